@@ -331,11 +331,14 @@ decisions (edge 9):
 The on-time soft symbols of each cycle, in lane order, are packed into
 beats of two (the first in ``frm_data[7:0]``) while at least one aperture
 is usable. A single symbol waits for the next. Beats enter a 32-beat FIFO
-ahead of the output register (``frm_valid``, ``frm_data``). ``frm_ready``
-drives the output register's load and the FIFO pop directly. A beat that
-finds the FIFO full is dropped whole, counted in ``OVF_COUNT`` and flags
-``STATUS.overflow``. The framer may hold ``frm_ready`` low for 32 beats in
-total at zero offset before a beat is lost.
+ahead of the output register (``frm_valid``, ``frm_data``). A beat goes
+straight to the output register when the FIFO is empty and the register is
+free or taken in that cycle. ``frm_ready`` drives the output register's load
+and the FIFO pop directly. A beat that finds the FIFO full, in a cycle
+without a pop, is dropped whole, counted in ``OVF_COUNT`` and flags
+``STATUS.overflow``. At zero offset every cycle makes a beat, so each cycle
+with ``frm_ready`` low adds one beat to the FIFO for good: the first 32 such
+cycles lose nothing and the 33rd loses one beat.
 
 4. Loops and latency
 ====================
@@ -407,8 +410,10 @@ datapath as they were. No port accepts a transfer while the logic behind it
 is in reset.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk``
-cycles for ``ring_rst_n``. Both exceed the synchronizer depth plus the
-handshake's round trip (2 + 2 cycles of each clock).
+cycles for ``ring_rst_n``, with both clocks running. Each reset must pass its
+own synchronizer and registered stage (three cycles of its own clock) and
+then clear that domain's half of the ring handshake, whose synchronizers are
+two cycles deep, so both lengths leave more than twice the margin needed.
 
 5.3 Configuration ring
 ----------------------
@@ -474,17 +479,22 @@ In ``test_mode`` the ring domain is clocked from ``clk`` through
 6.2 Memory BIST
 ---------------
 
-``mbist_start`` rising while ``mbist_mode`` is set starts March C- on all
+``mbist_start`` rising while ``mbist_mode`` is set and ``test_mode`` is
+clear, or a write of 1 to ``TEST[0]`` in any mode, starts March C- on all
 twelve SRAMs at once: up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
-down(r1, w0); up(r0), with data backgrounds 0x0000 and 0xFFFF. The
+down(r1, w0); up(r0). The march runs twice, first with 0 written as 0x0000
+and 1 as 0xFFFF, then with the data inverted. A start while MBIST runs is
+ignored. MBIST overwrites the buffers, so the datapath needs a core reset
+after it. The
 controller broadcasts ``mbist_en``, ``mbist_addr``, ``mbist_wdata``,
 ``mbist_we``, ``mbist_re`` and ``mbist_cmp`` over registered paths. Each
 collar drives its SRAMs' BIST ports (port A writes, port B reads), compares
 read data with the expected value sent with the read, and keeps a sticky
 ``mbist_fail``, cleared when ``mbist_en`` rises. No access is made in the
-cycle before and after ``mbist_en`` changes. ``mbist_done`` rises at the
-end and holds until the next start; ``mbist_fail`` is the OR of the four
-collars' flags.
+cycle before and after ``mbist_en`` changes (the controller keeps four
+quiet cycles on each side). ``mbist_done`` rises four cycles after
+``mbist_en`` falls and holds until the next start. ``mbist_fail`` is the
+registered OR of the four collars' flags.
 
 6.3 Scan
 --------
@@ -493,3 +503,332 @@ Every flop becomes a scan flop after the floorplan and is stitched by
 location after global placement: four chains in each partition, and sixteen
 at the top, each passing one partition chain and a share of the top's
 flops. Until stitching, ``scan_out`` is tied low.
+
+7. Floorplan
+============
+
+7.1 Arrangement
+---------------
+
+The die is a 3:2 rectangle. The four partitions stand in a row along the
+south edge, ``u_ap0`` at the west and ``u_ap3`` at the east, so that each
+takes its ADC bus straight from the die's south edge. All four are placed
+R0. The channels between partitions are plain and 10 um wide. No signal
+needs them, because every partition connection other than the ADC bus is
+made at the partition's north edge.
+
+A strip along the north edge holds the top logic. Its units are placed by
+data flow, as listed below.
+
+============================  ==============================================
+Place in the strip            Units
+============================  ==============================================
+West end                      test access controller, MBIST controller
+By the ring pins              ring controller
+Middle                        combiner, Gardner detector, loop filter, NCO
+North-east corner             PAM4 slicer, framer link
+============================  ==============================================
+
+The combiner, detector, loop filter and NCO sit midway along the row of
+partitions because the shared loop crosses every partition boundary twice
+within one cycle each way (section 4). Placed there, the flight from the
+farthest partition pin is about 1.2 mm. The framer link sits by the
+east-edge pins because ``frm_ready`` reaches its output register and FIFO
+without a register of its own (10.5).
+
+7.2 Partition
+-------------
+
+The ADC input register lies along the partition's south edge, next to the
+``adc_*`` pins. The three SRAMs are stacked in one column in the southern
+half, against a side edge of the partition, so that no halo is needed on
+that edge. Every SRAM has its pins on its lower edge, and that edge faces
+a logic band that holds its address, write data and read capture
+registers. A 20 um halo is kept on each SRAM side that faces logic.
+
+The sample window, interpolators, tracker, power estimator and weighting
+fill the area between the buffer and the north edge. The weighting output
+registers and the NCO and decision input registers sit at the north edge.
+Signals between the south edge and the buffer's logic bands pass beside
+the SRAM column, because Metal1 to Metal4 are blocked over the SRAMs and
+Metal5 carries the grid there.
+
+7.3 Pins and layers
+-------------------
+
+The edge of every pin is given with the ports in the interface
+specification. Each partition's ADC pins lie on its south edge in lane
+order, directly above the matching top pins, and all its other pins lie on
+its north edge facing the strip.
+
+The routing and grid layers of each level are listed below.
+
+=========  ========================  =====================================
+Level      Signal routing            Supply grid
+=========  ========================  =====================================
+Partition  Metal1 to Metal5          Metal1 rails, Metal5, TopMetal1
+Top        Metal1 to TopMetal2       Metal1 rails, TopMetal1, TopMetal2
+=========  ========================  =====================================
+
+Over the partitions the top uses TopMetal2 only, since the partition
+occupies every layer up to TopMetal1.
+
+8. Clocking
+===========
+
+8.1 Core clock
+--------------
+
+``clk`` enters at the south-west corner from the front end's divider. The
+trunk runs north along the west margin to the strip, then along the strip
+as a balanced structure to the ``clk`` pin of each partition (the centre of
+its north edge) and to the strip's registers. The four partitions share
+one internal tree, built once in the hardened partition, and the top pads
+its nearer branches to match the farthest.
+
+Insertion delay is at most 5.1 ns and skew at most 0.7 ns over every
+register of both levels, measured flat across the hierarchy. The limit on
+insertion holds because the framer samples the east-edge outputs on its
+own tree. The budget is given below and derived in 10.7.
+
+==========================================  =============  =============
+Item                                        Estimate       Limit
+==========================================  =============  =============
+Trunk, pin to the farthest partition pin    2.4 ns
+Partition tree, pin to register             1.9 ns
+Insertion with the late derate              4.5 ns         5.1 ns
+Skew over both levels                                      0.7 ns
+Measured                                    see runs/
+==========================================  =============  =============
+
+The SRAM clock pins are taken from the partition tree ahead of their read
+capture registers, so that they are clocked no later than those registers
+(10.3).
+
+8.2 Ring clock and test clocking
+--------------------------------
+
+``ring_clk`` enters on the north edge and is asynchronous to ``clk``. It
+clocks the ring controller and the ring node of each partition, and every
+crossing to the core domain goes through the handshake of 5.3. The ring
+tree has no insertion target, because the ring ports carry 25 ns budgets
+at 20 MHz.
+
+In ``test_mode`` the ring domain is clocked from ``clk`` through
+``dc_clock_mux``, and every flop then shifts on one clock. Scan shift and capture both run at 25 MHz on the core clock
+net. MBIST runs at 130 MHz on ``clk``. Clock gates (``dc_clock_gate``)
+take ``scan_en`` on their test enable.
+
+9. Power grid
+=============
+
+9.1 Supply entry and layers
+---------------------------
+
+The supply enters only through five VDD and five VSS taps on TopMetal2 along
+the north edge, where the chip's core pads sit. In the technology LEF
+Metal5 and TopMetal2 are horizontal and TopMetal1 is vertical. The current
+from the taps to the south edge therefore runs on TopMetal1, and over each
+partition that layer belongs to the partition.
+
+9.2 Partition grid
+------------------
+
+Each partition carries full-height TopMetal1 straps for each net, about 25%
+of its width per net (about 196 um in total at a width of 784 um). Its
+supply pins are the north ends of those straps only. The partition's own
+analysis therefore feeds the grid there and counts the drop along the
+partition's height.
+
+Metal5 runs horizontally over the SRAMs, where it joins their Metal4 supply
+pins, and is sparse elsewhere because partition signals share it. The
+Metal1 rails of the standard cell rows join the TopMetal1 straps through
+via stacks.
+
+9.3 Top grid
+------------
+
+TopMetal2 buses run along the strip and join the ten taps. TopMetal1 and
+TopMetal2 form a mesh over the strip's own logic. A TopMetal2 bus for each
+net runs along the partitions' north edges and joins the north end of every
+partition strap by TopVia2.
+
+9.4 Limits
+----------
+
+The static drop must stay within 2% of the supply per rail at 1.25 times
+the peak workload's power, and the drops of the two levels add. The grid
+analysis is made at the workload's power, so the two levels share 1.6%,
+as listed below.
+
+===================================  =================  =================
+Part of the path                     Limit              Level
+===================================  =================  =================
+Taps to partition pins, strip cells  0.6%               top
+Partition pins to cell rails         1.0%               partition
+Sum at the workload's power          1.6%
+Sum at 1.25 times that power         2.0%
+===================================  =================  =================
+
+Current density in every wire and via must stay under 70% of the
+technology LEF's DC limits at 1.25 times the peak workload's power, at
+125 C. It is checked by the project's current-density script from the
+currents that the grid analysis reports for each segment.
+
+The peak workload is the sustained full-rate run of the testbench
+(``+test=workload``), with full-scale random PAM4 on all four apertures,
+trackers locked and every SRAM reading and writing in each cycle. Its
+power is estimated at 200 to 300 mW until the first power run.
+
+10. Derivation of sizes and margins
+===================================
+
+The figures in this section are estimates made before synthesis. Each
+will be replaced by the figure from the first synthesis and placement,
+which stands in runs/.
+
+10.1 Area and outline
+---------------------
+
+Utilization is standard-cell area, buffers and clock tree included, over
+the core area left after macros and their halos. Both levels carry 15% for
+the clock tree and repair, on about 22.4 um2 a cell before it. The budget
+is listed below.
+
+=================================================  ===========================
+Item                                               Estimate
+=================================================  ===========================
+Partition cells (28,000 x 22.4 um2 x 1.15)         0.72 mm2
+Partition free area at 63%                         1.14 mm2
+Three SRAMs (402.61 x 219.77 um) with halos        0.33 mm2
+Partition outline                                  1.48 mm2 (784 x 1890 um)
+Top cells (20,000 x 22.4 um2 x 1.15)               0.52 mm2
+Top logic at 68%                                   0.76 mm2 (strip 240 um)
+Channels (3 x 10 x 1890 um) and margins            0.18 mm2
+Die (4 partitions, strip, channels, margins)       6.86 mm2 (3208 x 2139 um)
+Measured                                           see runs/
+=================================================  ===========================
+
+The SRAM row of the table counts the three macros (0.27 mm2) and a 20 um
+halo on the three sides of each that face logic (0.06 mm2). The die width
+is four partitions, three channels and 21 um on each side. The strip spans
+that width and is about 240 um tall, which leaves about 9 um of the die's
+height for the margins to the north and south edges.
+
+The die is about 2% under the 7.0 mm2 limit. ``LANES`` is set from the
+first synthesis so that the partition comes nearest 28,000 cells (four
+lanes where two counts are equally near), and the exact 3:2 outline is then
+derived from the measured areas. If that outline exceeds 7.0 mm2, the next
+lower ``LANES`` is taken.
+
+10.2 Pin counts
+---------------
+
+The pin counts at four lanes are listed below.
+
+===========================  ======  ==========  ==========================
+Edge                         Pins    Length      Average pitch
+===========================  ======  ==========  ==========================
+Partition north              207     784 um      3.8 um
+Partition south              45      784 um      17 um
+Die south (four ADC buses)   180     3208 um     18 um
+Die west                     39      2139 um     55 um
+Die north (ring)             20      3208 um     160 um
+Die east (framer link)       18      2139 um     119 um
+===========================  ======  ==========  ==========================
+
+The densest edge, the partition's north edge, needs one pin in about eight
+Metal2 tracks (0.48 um pitch), so the pins fit on one layer.
+
+10.3 SRAM read timing
+---------------------
+
+The SRAM's clock to data out is 6.42 ns at the slow corner, or 6.74 ns with
+the 5% late derate. The cycle less setup uncertainty is 7.692 - 0.25 =
+7.442 ns. A scan flop needs about 0.3 ns of setup at that corner, which
+leaves about 0.4 ns for the wire from the macro pin to the read capture
+register and for the clock paths' divergence. The read capture register is
+therefore placed at the macro's pins with no logic in between, and the SRAM
+clock pin is clocked no later than that register.
+
+10.4 Buffer depth
+-----------------
+
+The buffer holds 512 words, or 512 x 7.692 ns = 3.94 us, against 1.5 us of
+differential fiber skew (195 words). ``COARSE`` is limited to 2 to 500
+words, so the read address neither meets the write address nor reaches
+words older than the buffer holds. The tracker's range of plus or minus 8
+samples (two words at four lanes) lies within the seven-word window and
+does not move the read address.
+
+10.5 Port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the registers. The time
+left inside the block for each port is the period less the external budget
+and the setup uncertainty, as listed below.
+
+=============================  ==========  ==========  ================
+Port                           Period      External    Inside the block
+=============================  ==========  ==========  ================
+``adc*`` inputs                7.692 ns    3.5 ns      3.94 ns
+``frm_valid``, ``frm_data``    7.692 ns    3.1 ns      4.34 ns
+``frm_ready``                  7.692 ns    3.1 ns      4.34 ns
+Ring inputs and outputs        50 ns       25 ns       24.75 ns
+=============================  ==========  ==========  ================
+
+``frm_ready`` is the one top input that is not registered at its pin. Its
+path to the output register's load and the FIFO pop must fit in
+7.692 - 3.1 - 0.25 = 4.34 ns less derates and setup, which is why the
+framer link sits at the north-east corner by the east pins.
+
+10.6 Framer FIFO depth
+----------------------
+
+At zero offset the block makes one beat per clock, which is the link's
+whole capacity. Each cycle with ``frm_ready`` low leaves one more beat in
+the FIFO, and the FIFO drains only in cycles without a new beat. With 32
+beats the framer may hold ``frm_ready`` low for 32 cycles in total before a
+beat is lost. A transmitter 500 ppm slow leaves one cycle in 2,000 without
+a beat, which drains one beat every 15.4 us. A framer that lowers ready
+once in 1,000 cycles would fill 16 beats in 123 us and 32 beats in 246 us
+at zero offset, so the FIFO covers bursts, and the framer must take a beat
+in each cycle on average.
+
+10.7 Clock insertion
+--------------------
+
+The trunk runs about 2.1 mm north along the west margin and about 2.8 mm
+east along the strip to the centre of ``u_ap3``'s north edge, about 4.9 mm
+in all, for an estimated 2.4 ns at the slow corner. Inside a partition the
+farthest registers are the ADC input registers, 2.3 mm from the ``clk`` pin
+(1,890 um down and up to 392 um across). With about 4,700 flops at a
+fanout of 8 the tree has five levels and takes 1.7 to 1.9 ns, and 1.9 ns
+is carried. The sum is 4.3 ns, or 4.5 ns with the 5% late derate, which
+leaves 0.6 ns under the 5.1 ns limit.
+
+10.8 IR drop split
+------------------
+
+The limit of 2% at 1.25 times the workload's power is 2% / 1.25 = 1.6% at
+the workload's power, where the grid analysis is made, and it is split as
+9.4 gives. Of the partition's 1.0%, about half is spent along the
+TopMetal1 straps and the rest down to the rails.
+
+For a partition drawing 60 mA, the straps of one net (196 um wide, 1890 um
+long) make 9.6 squares of 0.021 ohm, or 0.20 ohm. With the current drawn
+evenly along their length the drop at the south end is
+60 mA x 0.20 ohm / 2 = 6.1 mV, or 0.51% of 1.2 V. The same straps carry
+15 mA/um x 196 um = 2.9 A at the LEF's DC limit, far above the 75 mA that
+a partition draws at 1.25 times its power.
+
+The estimates and results of the grid analysis are listed below.
+
+=================================================  ===========================
+Item                                               Value
+=================================================  ===========================
+Peak workload power                                200 to 300 mW (estimate)
+Partition current per net                          60 mA (estimate)
+Drop along partition TopMetal1                     0.5% (estimate)
+Measured                                           see runs/
+=================================================  ===========================

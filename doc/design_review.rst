@@ -1,0 +1,185 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan review and their covers
+.. ===========================================================================
+
+===========================
+Maar-DC design review
+===========================
+
+1. Scope
+========
+
+The plan of Maar-DC, its architecture with the floorplan, clocking and
+budgets, was reviewed against the Maar-DC requirements before design work.
+Concrete cases were worked through it and its budgets recomputed, and the
+plan was fixed for every finding below. Section numbers in the table refer
+to the specification.
+
+2. Findings
+===========
+
+The findings, their fixes and the runs that cover them are listed below.
+None of the covering runs has been run yet, so every cover is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - R1
+     - A three-word window at four lanes holds 12 samples and the
+       interpolators need 9, so at a sample offset of 3 a forward step needs
+       two words in one clock while port B reads one. Every fourth forward
+       step would slip the aperture.
+     - serious
+     - The read address stays at ``COARSE``. The tracker moves only the
+       selector of a seven-word window over plus or minus 8 samples, and
+       stops and flags at either end (3.3, 3.6).
+     - ``+test=tracker_range``: steps of more than one word each way within
+       the range, and one past the end that sets the range flag
+     - planned
+   * - R2
+     - At two symbols per clock, loop jitter near the wrap puts five
+       interpolants into four intervals (0.002 to 3.998), so one is dropped
+       and the on-time and mid labels swap. A transmitter 50 ppm fast needs
+       4.0002 interpolants per clock and loses a symbol every 5,000 clocks.
+     - serious
+     - The symbol clock is kept at or below half the sample rate (0 to
+       500 ppm slow). Lane assignment has a quarter-sample hysteresis, labels
+       carry across a missing interpolant, and a fast transmitter makes the
+       NCO drop a whole symbol, counted and flagged (3.10).
+     - ``+test=workload`` at zero offset (no slip, 520 Mb/s),
+       ``+test=slow_tx`` at 500 ppm slow (labels hold),
+       ``+test=fast_tx`` at 50 ppm fast (drops counted, flag set)
+     - planned
+   * - R3
+     - A ``frm_ready`` registered at the pin is known one edge late, so a
+       beat is taken twice or ``frm_valid`` must fall every other clock,
+       which halves the link to 260 Mb/s.
+     - serious
+     - ``frm_ready`` drives the output register's load and the FIFO pop
+       directly, within 4.34 ns less derates, as the one unregistered top
+       input (3.12, 10.5).
+     - Line rate of ``+test=workload`` (520 Mb/s goal), and the timing of
+       ``frm_ready`` at sign-off
+     - planned
+   * - R4
+     - At zero offset the block fills the link, so every cycle with
+       ``frm_ready`` low stays in the FIFO. A framer that lowers ready once
+       in 1,000 cycles overflows a 16-beat FIFO after 123 us, and a core
+       reset withdraws a beat on offer.
+     - serious
+     - The FIFO holds 32 beats, the framer may hold ready low for 32 beats
+       in total at zero offset, and on overflow whole beats are dropped,
+       counted and flagged. The withdrawal on reset is specified (3.12, 5.2).
+     - ``+test=framer_stall``: ready low in bursts within the FIFO (no loss,
+       order kept) and beyond it (drops counted, flag set, later data
+       correct)
+     - planned
+   * - R5
+     - Shifting the NCO phase by -c and every fine offset by +c moves no
+       interpolant, so nothing restores c. Tracker noise makes c a random walk
+       that reaches the 8-sample range in about 4.4 x 10^11 clocks.
+     - serious
+     - One reference aperture, the lowest-numbered usable one named on
+       ``ref_index``, holds its tracker. A new reference holds its offset
+       where it stands (5.1).
+     - ``+test=reference_handover``: the reference is lost and handed over
+       without loss of lock
+     - planned
+   * - R6
+     - With a write pointer that advances only on ``adc_valid``, a 3-cycle
+       gap moves aperture 1 by 12 samples against the others. That is beyond
+       the tracker's range, and no range check sees it.
+     - serious
+     - The write pointer advances in every cycle and a cycle without valid
+       writes an erased word, which the estimator and tracker skip. After
+       ``ERASE_LIMIT`` erased words the aperture is unusable and its weight
+       is zero (3.2, 5.1).
+     - ``+test=adc_gaps``: single-cycle and long gaps on one aperture in
+       mid-traffic, checking alignment, weight and status
+     - planned
+   * - R7
+     - With a shadow bank and one toggle, a ring reset after an odd number of
+       transfers flips the toggle and the core copies the default bank, so
+       coarse offsets revert and lock is lost. After an even number the
+       readback disagrees with the datapath.
+     - serious
+     - Core registers live only in the core domain, and each ring access
+       crosses by a four-phase handshake that acts on the rising edge of
+       the request. A ring reset clears only the ring transport (5.2, 5.3).
+     - ``+test=ring_reset``: a minimum-length ring reset alone in
+       mid-traffic and in each cycle of a ring-to-core transfer, each
+       followed by one write and one read
+     - planned
+   * - R8
+     - For the first ``COARSE`` cycles after reset (about 200 at full skew)
+       the read port returns unwritten words. In four-state simulation the X
+       reaches the loop filter integrator and NCO accumulator, which never
+       flush it, so ``nco_strobe`` and ``frm_valid`` stay unknown.
+     - serious
+     - The read port is disabled and the window holds zero until the buffer
+       holds ``COARSE`` + 2 words. The loop filter, trackers and estimators
+       hold until an aperture is usable (3.2, 3.9, 5.1).
+     - Four-state reset simulation (no control output unknown after reset),
+       and the gate-level runs from random start states
+     - planned
+   * - R9
+     - The top at 0.63 mm2 carried no tree and repair allowance and needs
+       0.76 mm2 at the partitions' rate. With 30 um channels the 3:2 die came
+       to 7.08 mm2 (7.19 mm2 at 20% repair), over the 7.0 mm2 limit.
+     - serious
+     - Both levels carry 15% for tree and repair, channels are 10 um, and no
+       SRAM halo is kept on the partition edge. The 3:2 outline is derived
+       from measured areas, with the next lower ``LANES`` if it exceeds
+       7.0 mm2 (7.1, 10.1).
+     - Area table of the first synthesis and placement in runs/, and the
+       die-area goal
+     - planned
+   * - R10
+     - TopMetal2 is horizontal and TopMetal1 vertical, so with straps in the
+       preferred direction the top owns no north-south metal over the
+       partitions. Channel TopMetal1 alone gives 3.9 ohm and 107 mV (8.9%)
+       at the south end of ``u_ap3``.
+     - serious
+     - The partitions' full-height TopMetal1 straps, about 25% of the width
+       per net, carry the current. Their north ends are the only supply
+       pins, so the partition's own analysis counts the drop along its
+       height. The limit is split 1.0% partition and 0.6% top (9, 10.8).
+     - Sign-off IR drop of the partition and of the top at the workload,
+       and the current-density script at 1.25 times peak power
+     - planned
+   * - R11
+     - 2.3 mm from the partition's ``clk`` pin to the south ADC registers and
+       about 4,700 flops at a fanout of 8 give a tree of 1.7 to 1.9 ns, not
+       the 1.5 ns first planned.
+     - minor
+     - 1.9 ns is carried, for a far insertion of about 4.5 ns against
+       5.1 ns (8.1, 10.7).
+     - Flat insertion and skew script on the first routed layout
+     - planned
+   * - R12
+     - The delay loop count left out the step path. A step that needed a
+       new SRAM address arrived about two cycles after the fine offset wrap.
+     - minor
+     - With the fix of R1 a step moves only the selector, in the same cycle
+       as the wrap, and both paths are counted (3.6, 4).
+     - Latency test in tests/latency (shared loop at most 18 cycles, delay
+       loop at most 20)
+     - planned
+   * - R13
+     - A partition of 34,000 cells at four lanes and 26,000 at three would
+       lead to three lanes and 390 Mb/s, although 34,000 cells is well within
+       what one level can sign off.
+     - minor
+     - No change. The requirements accept 2 to 4 lanes after trial
+       synthesis, so ``LANES`` is set to come nearest 28,000 cells per
+       partition, with four kept when two counts are equally near. The
+       throughput goal follows ``LANES`` (10.1).
+     - Cell counts of the first synthesis in runs/
+     - planned
