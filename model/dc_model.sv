@@ -1,0 +1,1023 @@
+// ============================================================================
+// dc_model.sv : cycle-exact reference model of the Maar-DC core
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module dc_model (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        adc0_valid,
+  input  logic [39:0] adc0_data,
+  input  logic [3:0]  adc0_ovr,
+  input  logic        adc1_valid,
+  input  logic [39:0] adc1_data,
+  input  logic [3:0]  adc1_ovr,
+  input  logic        adc2_valid,
+  input  logic [39:0] adc2_data,
+  input  logic [3:0]  adc2_ovr,
+  input  logic        adc3_valid,
+  input  logic [39:0] adc3_data,
+  input  logic [3:0]  adc3_ovr,
+
+  input  logic        frm_ready,
+  output logic        frm_valid,
+  output logic [15:0] frm_data,
+
+  output logic [3:0]  ap_usable,
+  output logic [1:0]  ref_index
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam int     LANES          = 4;
+  localparam int     APERTURES      = 4;
+  localparam int     WINDOW_WORDS   = 7;
+  localparam int     BUFFER_WORDS   = 512;
+  localparam int     FIFO_DEPTH     = 32;
+  localparam int     WEIGHT_LATENCY = 26;
+  localparam int     SEL_LIMIT      = 8;
+  localparam longint BLOCK_SYMBOLS  = 1024;
+  localparam longint FINE_LIMIT     = 40960;
+  localparam longint FINE_WRAP      = 65536;
+  localparam longint NCO_ONE        = 64'sd1 <<< 24;
+  localparam longint NCO_QUARTER    = 64'sd1 <<< 22;
+
+  localparam logic [47:0] ERASED_WORD = 48'h1000_0000_0000;
+
+  localparam logic [15:0] DEVICE_ID = 16'h4D44;
+
+  // --------------------------------------------------------------------------
+  // Arithmetic helpers
+  // --------------------------------------------------------------------------
+
+  function automatic longint saturate(input longint value, input int bits);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    low  = -(64'sd1 <<< (bits - 1));
+    if (value > high)
+      return high;
+    if (value < low)
+      return low;
+    return value;
+  endfunction
+
+  function automatic longint saturate_unsigned(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< bits) - 64'sd1;
+    if (value > high)
+      return high;
+    if (value < 0)
+      return 0;
+    return value;
+  endfunction
+
+  function automatic longint wrap_signed(input longint value, input int bits);
+    longint span;
+    longint low;
+    span = 64'sd1 <<< bits;
+    low  = value & (span - 64'sd1);
+    if (low >= (span >>> 1))
+      low = low - span;
+    return low;
+  endfunction
+
+  function automatic longint level_of(input logic [1:0] code);
+    return 2 * longint'(code) - 3;
+  endfunction
+
+  function automatic longint sample_of(input logic [47:0] word, input int lane);
+    logic [9:0] raw;
+    raw = word[10 * lane +: 10];
+    return longint'(signed'(raw));
+  endfunction
+
+  function automatic logic skip_of(input logic [47:0] word, input int lane);
+    return word[44] | word[40 + lane];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  logic reset_meta;
+  logic reset_sync;
+  logic core_rst_n;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_meta <= 1'b0;
+      reset_sync <= 1'b0;
+      core_rst_n <= 1'b0;
+    end else begin
+      reset_meta <= 1'b1;
+      reset_sync <= reset_meta;
+      core_rst_n <= reset_sync;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core registers
+  // --------------------------------------------------------------------------
+
+  // top node
+  logic        loop_enable;
+  logic [3:0]  kp_shift;
+  logic [4:0]  ki_shift;
+  logic [15:0] nco_freq;
+  logic        test_start;
+  logic        status_reset;
+  logic        status_drop;
+  logic        status_overflow;
+  logic [15:0] drop_count;
+  logic [15:0] ovf_count;
+
+  // aperture nodes
+  logic        ap_enable       [APERTURES];
+  logic        ap_hold         [APERTURES];
+  logic [8:0]  coarse          [APERTURES];
+  logic [7:0]  erase_limit     [APERTURES];
+  logic [3:0]  track_shift     [APERTURES];
+  logic [7:0]  weight_init     [APERTURES];
+  logic [3:0]  weight_shift    [APERTURES];
+  logic        status_range    [APERTURES];
+  logic        status_ap_reset [APERTURES];
+
+  // --------------------------------------------------------------------------
+  // Datapath state
+  // --------------------------------------------------------------------------
+
+  // ADC input register, buffer and window
+  logic        adc_valid_q  [APERTURES];
+  logic [39:0] adc_data_q   [APERTURES];
+  logic [3:0]  adc_ovr_q    [APERTURES];
+  logic [47:0] buffer       [APERTURES][BUFFER_WORDS];
+  logic [8:0]  wr_addr      [APERTURES];
+  logic [9:0]  fill_count   [APERTURES];
+  logic        filled       [APERTURES];
+  logic        read_enabled [APERTURES];
+  logic [47:0] sram_out     [APERTURES];
+  logic        sram_enabled [APERTURES];
+  logic [47:0] read_capture [APERTURES];
+  logic [47:0] window       [APERTURES][WINDOW_WORDS];
+  logic [7:0]  erase_run    [APERTURES];
+  logic        usable       [APERTURES];
+
+  // NCO input register, shared by value across the partitions
+  logic [11:0] nco_in_phase  [LANES];
+  logic        nco_in_strobe [LANES];
+  logic        nco_in_ontime [LANES];
+
+  // phase register
+  logic signed [1:0] phase_shift  [APERTURES][LANES];
+  logic [9:0]        phase_mu     [APERTURES][LANES];
+  logic              phase_strobe [APERTURES][LANES];
+  logic              phase_ontime [APERTURES][LANES];
+
+  // Farrow window register and stages
+  logic signed [9:0]  farrow_x      [APERTURES][LANES][4];
+  logic [9:0]         farrow_mu     [APERTURES][LANES][4];
+  logic               farrow_strobe [APERTURES][LANES][6];
+  logic               farrow_ontime [APERTURES][LANES][6];
+  logic               farrow_skip   [APERTURES][LANES][6];
+  logic signed [15:0] farrow_b3     [APERTURES][LANES];
+  logic signed [15:0] farrow_b2     [APERTURES][LANES];
+  logic signed [15:0] farrow_b1     [APERTURES][LANES];
+  logic signed [15:0] farrow_b0     [APERTURES][LANES][3];
+  logic signed [15:0] farrow_b1_d   [APERTURES][LANES];
+  logic signed [23:0] farrow_t2     [APERTURES][LANES];
+  logic signed [23:0] farrow_t1     [APERTURES][LANES];
+  logic signed [23:0] farrow_t0     [APERTURES][LANES];
+  logic signed [11:0] farrow_y      [APERTURES][LANES];
+
+  // interpolants delayed to meet the decisions
+  logic signed [11:0] aligned_y      [APERTURES][LANES][4];
+  logic               aligned_strobe [APERTURES][LANES][4];
+  logic               aligned_ontime [APERTURES][LANES][4];
+  logic               aligned_skip   [APERTURES][LANES][4];
+
+  // weighting
+  logic signed [15:0] wsmp_data   [APERTURES][LANES];
+  logic               wsmp_valid  [APERTURES][LANES];
+  logic               wsmp_ontime [APERTURES][LANES];
+
+  // combiner
+  logic signed [17:0] comb_data   [LANES];
+  logic               comb_valid  [LANES];
+  logic               comb_ontime [LANES];
+
+  // Gardner detector
+  logic signed [17:0] gardner_last;
+  logic               gardner_last_mid;
+  logic signed [17:0] gardner_prev_ontime;
+  logic               gardner_has_prev;
+  logic signed [12:0] gardner_d     [LANES];
+  logic signed [11:0] gardner_h6    [LANES];
+  logic               gardner_valid [LANES];
+  logic signed [31:0] gardner_error;
+
+  // loop filter
+  logic signed [31:0] loop_p;
+  logic signed [23:0] loop_i;
+  logic signed [20:0] loop_out;
+
+  // NCO
+  logic signed [27:0] nco_acc;
+  logic               nco_label;
+  logic [11:0]        nco_phase  [LANES];
+  logic               nco_strobe [LANES];
+  logic               nco_ontime [LANES];
+
+  // slicer and gain
+  logic signed [7:0] soft_symbol [LANES];
+  logic [3:0]        dec_valid;
+  logic [7:0]        dec_data;
+  logic [15:0]       gain;
+
+  // decision input register, shared by value across the partitions
+  logic [3:0] dec_in_valid;
+  logic [7:0] dec_in_data;
+
+  // delay tracker
+  logic signed [11:0] track_last       [APERTURES];
+  logic               track_last_skip  [APERTURES];
+  logic signed [2:0]  track_level      [APERTURES];
+  logic               track_has_level  [APERTURES];
+  logic signed [15:0] track_q          [APERTURES][LANES];
+  logic signed [17:0] track_error      [APERTURES];
+  logic signed [17:0] track_adjust     [APERTURES];
+  logic signed [19:0] track_sum        [APERTURES];
+  logic signed [17:0] fine             [APERTURES];
+  logic signed [1:0]  track_step       [APERTURES];
+  logic signed [4:0]  sel              [APERTURES];
+
+  // power estimator and weight
+  logic signed [23:0] amp_acc          [APERTURES];
+  logic [23:0]        noise_acc        [APERTURES];
+  logic [10:0]        symbol_count     [APERTURES];
+  logic [15:0]        amp              [APERTURES];
+  logic [13:0]        noise_mean       [APERTURES];
+  logic               first_block_done [APERTURES];
+  logic               weight_computed  [APERTURES];
+  logic [7:0]         weight_register  [APERTURES];
+  logic [7:0]         weight_pending   [APERTURES];
+  logic [4:0]         weight_countdown [APERTURES];
+  logic [7:0]         weight           [APERTURES];
+
+  // framer link
+  logic              pack_pending;
+  logic signed [7:0] pack_symbol;
+  logic [15:0]       fifo       [FIFO_DEPTH];
+  logic [4:0]        fifo_read;
+  logic [4:0]        fifo_write;
+  logic [5:0]        fifo_count;
+
+  // --------------------------------------------------------------------------
+  // Pins and status
+  // --------------------------------------------------------------------------
+
+  logic        adc_valid_pin [APERTURES];
+  logic [39:0] adc_data_pin  [APERTURES];
+  logic [3:0]  adc_ovr_pin   [APERTURES];
+  logic        any_usable;
+
+  assign adc_valid_pin[0] = adc0_valid;
+  assign adc_valid_pin[1] = adc1_valid;
+  assign adc_valid_pin[2] = adc2_valid;
+  assign adc_valid_pin[3] = adc3_valid;
+  assign adc_data_pin[0]  = adc0_data;
+  assign adc_data_pin[1]  = adc1_data;
+  assign adc_data_pin[2]  = adc2_data;
+  assign adc_data_pin[3]  = adc3_data;
+  assign adc_ovr_pin[0]   = adc0_ovr;
+  assign adc_ovr_pin[1]   = adc1_ovr;
+  assign adc_ovr_pin[2]   = adc2_ovr;
+  assign adc_ovr_pin[3]   = adc3_ovr;
+
+  always_comb begin
+    for (int a = 0; a < APERTURES; a++)
+      ap_usable[a] = usable[a];
+  end
+
+  assign any_usable = |ap_usable;
+
+  // weight in use, forced to zero while the aperture is not usable
+  always_comb begin
+    for (int a = 0; a < APERTURES; a++) begin
+      if (!usable[a])
+        weight[a] = 8'd0;
+      else if (weight_computed[a])
+        weight[a] = weight_register[a];
+      else
+        weight[a] = weight_init[a];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core clock domain
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk or negedge core_rst_n) begin : core
+    longint      value;
+    longint      sum;
+    longint      level;
+    longint      previous_level;
+    longint      previous_ontime;
+    longint      difference;
+    longint      last_value;
+    logic        last_skip;
+    logic        last_mid;
+    logic        has_previous;
+    logic        hold;
+    logic [47:0] incoming;
+    logic [8:0]  read_address;
+    int          base;
+    logic        any_skip;
+    longint      acc;
+    longint      step;
+    logic        label;
+    longint      position;
+    logic        pending;
+    logic [7:0]  pending_symbol;
+    logic        beat_ready;
+    logic [15:0] beat;
+    logic        pop;
+    logic        push;
+    longint      accumulated;
+    longint      noise;
+    longint      count;
+    longint      amplitude;
+    longint      mean;
+    logic        block_done;
+    logic [1:0]  lowest;
+
+    if (!core_rst_n) begin
+
+      // configuration defaults
+      loop_enable     <= 1'b1;
+      kp_shift        <= 4'd4;
+      ki_shift        <= 5'd12;
+      nco_freq        <= 16'd0;
+      test_start      <= 1'b0;
+      status_reset    <= 1'b1;
+      status_drop     <= 1'b0;
+      status_overflow <= 1'b0;
+      drop_count      <= 16'd0;
+      ovf_count       <= 16'd0;
+
+      for (int a = 0; a < APERTURES; a++) begin
+        ap_enable[a]       <= 1'b1;
+        ap_hold[a]         <= 1'b0;
+        coarse[a]          <= 9'd64;
+        erase_limit[a]     <= 8'd8;
+        track_shift[a]     <= 4'd3;
+        weight_init[a]     <= 8'h80;
+        weight_shift[a]    <= 4'd7;
+        status_range[a]    <= 1'b0;
+        status_ap_reset[a] <= 1'b1;
+      end
+
+      // aperture datapath
+      for (int a = 0; a < APERTURES; a++) begin
+        adc_valid_q[a]  <= 1'b0;
+        adc_data_q[a]   <= '0;
+        adc_ovr_q[a]    <= '0;
+        wr_addr[a]      <= '0;
+        fill_count[a]   <= '0;
+        filled[a]       <= 1'b0;
+        sram_enabled[a] <= 1'b0;
+        sram_out[a]     <= ERASED_WORD;
+        read_enabled[a] <= 1'b0;
+        read_capture[a] <= ERASED_WORD;
+        erase_run[a]    <= '0;
+        usable[a]       <= 1'b0;
+        for (int i = 0; i < WINDOW_WORDS; i++)
+          window[a][i] <= ERASED_WORD;
+
+        for (int k = 0; k < LANES; k++) begin
+          phase_shift[a][k]  <= '0;
+          phase_mu[a][k]     <= '0;
+          phase_strobe[a][k] <= 1'b0;
+          phase_ontime[a][k] <= 1'b0;
+          for (int j = 0; j < 4; j++)
+            farrow_x[a][k][j] <= '0;
+          for (int s = 0; s < 4; s++)
+            farrow_mu[a][k][s] <= '0;
+          for (int s = 0; s < 6; s++) begin
+            farrow_strobe[a][k][s] <= 1'b0;
+            farrow_ontime[a][k][s] <= 1'b0;
+            farrow_skip[a][k][s]   <= 1'b0;
+          end
+          farrow_b3[a][k]   <= '0;
+          farrow_b2[a][k]   <= '0;
+          farrow_b1[a][k]   <= '0;
+          farrow_b1_d[a][k] <= '0;
+          for (int s = 0; s < 3; s++)
+            farrow_b0[a][k][s] <= '0;
+          farrow_t2[a][k] <= '0;
+          farrow_t1[a][k] <= '0;
+          farrow_t0[a][k] <= '0;
+          farrow_y[a][k]  <= '0;
+          for (int s = 0; s < 4; s++) begin
+            aligned_y[a][k][s]      <= '0;
+            aligned_strobe[a][k][s] <= 1'b0;
+            aligned_ontime[a][k][s] <= 1'b0;
+            aligned_skip[a][k][s]   <= 1'b0;
+          end
+          wsmp_data[a][k]   <= '0;
+          wsmp_valid[a][k]  <= 1'b0;
+          wsmp_ontime[a][k] <= 1'b0;
+          track_q[a][k]     <= '0;
+        end
+
+        track_last[a]       <= '0;
+        track_last_skip[a]  <= 1'b0;
+        track_level[a]      <= '0;
+        track_has_level[a]  <= 1'b0;
+        track_error[a]      <= '0;
+        track_adjust[a]     <= '0;
+        track_sum[a]        <= '0;
+        fine[a]             <= '0;
+        track_step[a]       <= '0;
+        sel[a]              <= '0;
+
+        amp_acc[a]          <= '0;
+        noise_acc[a]        <= '0;
+        symbol_count[a]     <= '0;
+        amp[a]              <= '0;
+        noise_mean[a]       <= '0;
+        first_block_done[a] <= 1'b0;
+        weight_computed[a]  <= 1'b0;
+        weight_register[a]  <= '0;
+        weight_pending[a]   <= '0;
+        weight_countdown[a] <= '0;
+      end
+
+      // top datapath
+      for (int k = 0; k < LANES; k++) begin
+        nco_in_phase[k]  <= '0;
+        nco_in_strobe[k] <= 1'b0;
+        nco_in_ontime[k] <= 1'b0;
+        comb_data[k]     <= '0;
+        comb_valid[k]    <= 1'b0;
+        comb_ontime[k]   <= 1'b0;
+        gardner_d[k]     <= '0;
+        gardner_h6[k]    <= '0;
+        gardner_valid[k] <= 1'b0;
+        nco_phase[k]     <= '0;
+        nco_strobe[k]    <= 1'b0;
+        nco_ontime[k]    <= 1'b0;
+        soft_symbol[k]          <= '0;
+      end
+      gardner_last        <= '0;
+      gardner_last_mid    <= 1'b0;
+      gardner_prev_ontime <= '0;
+      gardner_has_prev    <= 1'b0;
+      gardner_error       <= '0;
+      loop_p              <= '0;
+      loop_i              <= '0;
+      loop_out            <= '0;
+      nco_acc             <= '0;
+      nco_label           <= 1'b1;
+      dec_valid           <= '0;
+      dec_data            <= '0;
+      gain                <= 16'd256;
+      dec_in_valid        <= '0;
+      dec_in_data         <= '0;
+      ref_index           <= '0;
+
+      pack_pending <= 1'b0;
+      pack_symbol  <= '0;
+      fifo_read    <= '0;
+      fifo_write   <= '0;
+      fifo_count   <= '0;
+      frm_valid    <= 1'b0;
+      frm_data     <= '0;
+
+    end else begin
+
+      test_start <= 1'b0;
+
+      for (int a = 0; a < APERTURES; a++) begin
+
+        // ADC input register
+        adc_valid_q[a] <= adc_valid_pin[a];
+        adc_data_q[a]  <= adc_data_pin[a];
+        adc_ovr_q[a]   <= adc_ovr_pin[a];
+
+        // buffer write
+        if (adc_valid_q[a])
+          buffer[a][wr_addr[a]] <= {4'b0000, adc_ovr_q[a], adc_data_q[a]};
+        else
+          buffer[a][wr_addr[a]] <= ERASED_WORD;
+        wr_addr[a] <= wr_addr[a] + 9'd1;
+
+        // fill
+        if (fill_count[a] < {1'b0, coarse[a]} + 10'd2)
+          fill_count[a] <= fill_count[a] + 10'd1;
+        filled[a] <= (fill_count[a] + 10'd1 >= {1'b0, coarse[a]} + 10'd2);
+
+        // macro read, then read capture register
+        read_address = wr_addr[a] - coarse[a];
+        if (filled[a])
+          sram_out[a] <= buffer[a][read_address];
+        sram_enabled[a] <= filled[a];
+        read_capture[a] <= sram_out[a];
+        read_enabled[a] <= sram_enabled[a];
+
+        // sample window
+        incoming = read_enabled[a] ? read_capture[a] : ERASED_WORD;
+        for (int i = 0; i < WINDOW_WORDS - 1; i++)
+          window[a][i] <= window[a][i + 1];
+        window[a][WINDOW_WORDS - 1] <= incoming;
+
+        // erased run and usable
+        if (!incoming[44])
+          erase_run[a] <= '0;
+        else if (erase_run[a] != 8'hFF)
+          erase_run[a] <= erase_run[a] + 8'd1;
+        usable[a] <= ap_enable[a] && filled[a] && (erase_run[a] < erase_limit[a]);
+
+        // phase register
+        for (int k = 0; k < LANES; k++) begin
+          value = longint'(signed'(nco_in_phase[k])) + (longint'(fine[a]) >>> 6);
+          if ((value >>> 10) < -1) begin
+            phase_shift[a][k] <= -2'sd1;
+            phase_mu[a][k]    <= 10'd0;
+          end else if ((value >>> 10) > 1) begin
+            phase_shift[a][k] <= 2'sd1;
+            phase_mu[a][k]    <= 10'd1023;
+          end else begin
+            phase_shift[a][k] <= 2'(value >>> 10);
+            phase_mu[a][k]    <= 10'(value - 1024 * (value >>> 10));
+          end
+          phase_strobe[a][k] <= nco_in_strobe[k];
+          phase_ontime[a][k] <= nco_in_ontime[k];
+        end
+
+        // Farrow window register
+        for (int k = 0; k < LANES; k++) begin
+          base     = 10 + int'(sel[a]) + k + int'(phase_shift[a][k]) + 1;
+          any_skip = 1'b0;
+          for (int j = 0; j < 4; j++) begin
+            farrow_x[a][k][j] <= 10'(sample_of(window[a][(base + j) / 4], (base + j) % 4));
+            any_skip = any_skip | skip_of(window[a][(base + j) / 4], (base + j) % 4);
+          end
+          farrow_mu[a][k][0]     <= phase_mu[a][k];
+          farrow_strobe[a][k][0] <= phase_strobe[a][k];
+          farrow_ontime[a][k][0] <= phase_ontime[a][k];
+          farrow_skip[a][k][0]   <= any_skip;
+        end
+
+        // Farrow stages
+        for (int k = 0; k < LANES; k++) begin
+          farrow_b3[a][k]    <= 16'(-longint'(farrow_x[a][k][0]) + 3 * longint'(farrow_x[a][k][1])
+                                    - 3 * longint'(farrow_x[a][k][2]) + longint'(farrow_x[a][k][3]));
+          farrow_b2[a][k]    <= 16'(3 * longint'(farrow_x[a][k][0]) - 6 * longint'(farrow_x[a][k][1])
+                                    + 3 * longint'(farrow_x[a][k][2]));
+          farrow_b1[a][k]    <= 16'(-2 * longint'(farrow_x[a][k][0]) - 3 * longint'(farrow_x[a][k][1])
+                                    + 6 * longint'(farrow_x[a][k][2]) - longint'(farrow_x[a][k][3]));
+          farrow_b0[a][k][0] <= 16'(6 * longint'(farrow_x[a][k][1]));
+
+          farrow_t2[a][k]    <= 24'(longint'(farrow_b2[a][k])
+                                    + ((longint'(farrow_b3[a][k]) * longint'(farrow_mu[a][k][1])) >>> 10));
+          farrow_b1_d[a][k]  <= farrow_b1[a][k];
+          farrow_b0[a][k][1] <= farrow_b0[a][k][0];
+
+          farrow_t1[a][k]    <= 24'(longint'(farrow_b1_d[a][k])
+                                    + ((longint'(farrow_t2[a][k]) * longint'(farrow_mu[a][k][2])) >>> 10));
+          farrow_b0[a][k][2] <= farrow_b0[a][k][1];
+
+          farrow_t0[a][k]    <= 24'(longint'(farrow_b0[a][k][2])
+                                    + ((longint'(farrow_t1[a][k]) * longint'(farrow_mu[a][k][3])) >>> 10));
+
+          farrow_y[a][k]     <= 12'(saturate((longint'(farrow_t0[a][k]) * 43691) >>> 18, 12));
+
+          for (int s = 1; s < 4; s++)
+            farrow_mu[a][k][s] <= farrow_mu[a][k][s - 1];
+          for (int s = 1; s < 6; s++) begin
+            farrow_strobe[a][k][s] <= farrow_strobe[a][k][s - 1];
+            farrow_ontime[a][k][s] <= farrow_ontime[a][k][s - 1];
+            farrow_skip[a][k][s]   <= farrow_skip[a][k][s - 1];
+          end
+        end
+
+        // alignment delay
+        for (int k = 0; k < LANES; k++) begin
+          aligned_y[a][k][0]      <= farrow_y[a][k];
+          aligned_strobe[a][k][0] <= farrow_strobe[a][k][5];
+          aligned_ontime[a][k][0] <= farrow_ontime[a][k][5];
+          aligned_skip[a][k][0]   <= farrow_skip[a][k][5];
+          for (int s = 1; s < 4; s++) begin
+            aligned_y[a][k][s]      <= aligned_y[a][k][s - 1];
+            aligned_strobe[a][k][s] <= aligned_strobe[a][k][s - 1];
+            aligned_ontime[a][k][s] <= aligned_ontime[a][k][s - 1];
+            aligned_skip[a][k][s]   <= aligned_skip[a][k][s - 1];
+          end
+        end
+
+        // weighting
+        for (int k = 0; k < LANES; k++) begin
+          if (farrow_strobe[a][k][5])
+            wsmp_data[a][k] <= 16'((longint'(farrow_y[a][k]) * longint'(weight[a])) >>> 4);
+          else
+            wsmp_data[a][k] <= '0;
+          wsmp_valid[a][k]  <= farrow_strobe[a][k][5];
+          wsmp_ontime[a][k] <= farrow_ontime[a][k][5];
+        end
+
+        // tracker correlator
+        hold           = !usable[a] || (ref_index == 2'(a)) || ap_hold[a];
+        last_value     = longint'(track_last[a]);
+        last_skip      = track_last_skip[a];
+        previous_level = longint'(track_level[a]);
+        has_previous   = track_has_level[a];
+        for (int k = 0; k < LANES; k++) begin
+          track_q[a][k] <= '0;
+          if (aligned_strobe[a][k][3]) begin
+            if (aligned_ontime[a][k][3] && dec_in_valid[k]) begin
+              level = level_of(dec_in_data[2 * k +: 2]);
+              if (has_previous && !last_skip && !hold)
+                track_q[a][k] <= 16'((previous_level - level) * last_value);
+              previous_level = level;
+              has_previous   = 1'b1;
+            end
+            last_value = longint'(aligned_y[a][k][3]);
+            last_skip  = aligned_skip[a][k][3];
+          end
+        end
+        track_last[a]      <= 12'(last_value);
+        track_last_skip[a] <= last_skip;
+        track_level[a]     <= 3'(previous_level);
+        track_has_level[a] <= has_previous;
+
+        // tracker filter
+        sum = 0;
+        for (int k = 0; k < LANES; k++)
+          sum = sum + longint'(track_q[a][k]);
+        track_error[a]  <= 18'(sum);
+        track_adjust[a] <= hold ? 18'sd0 : 18'(longint'(track_error[a]) >>> track_shift[a]);
+        track_sum[a]    <= 20'(longint'(fine[a]) + longint'(track_adjust[a]));
+
+        // fine offset and step
+        value = longint'(track_sum[a]);
+        if (value >= FINE_LIMIT && int'(sel[a]) < SEL_LIMIT) begin
+          fine[a]       <= 18'(value - FINE_WRAP);
+          track_step[a] <= 2'sd1;
+        end else if (value < -FINE_LIMIT && int'(sel[a]) > -SEL_LIMIT) begin
+          fine[a]       <= 18'(value + FINE_WRAP);
+          track_step[a] <= -2'sd1;
+        end else begin
+          track_step[a] <= 2'sd0;
+          if (value > FINE_LIMIT) begin
+            fine[a]         <= 18'(FINE_LIMIT);
+            status_range[a] <= 1'b1;
+          end else if (value < -FINE_LIMIT) begin
+            fine[a]         <= 18'(-FINE_LIMIT);
+            status_range[a] <= 1'b1;
+          end else begin
+            fine[a] <= 18'(value);
+          end
+        end
+        sel[a] <= sel[a] + 5'(track_step[a]);
+
+        // power estimator
+        if (!usable[a]) begin
+          amp_acc[a]          <= '0;
+          noise_acc[a]        <= '0;
+          symbol_count[a]     <= '0;
+          amp[a]              <= '0;
+          noise_mean[a]       <= '0;
+          first_block_done[a] <= 1'b0;
+          weight_computed[a]  <= 1'b0;
+          weight_countdown[a] <= '0;
+        end else begin
+
+          // divider result
+          if (weight_countdown[a] != 0) begin
+            if (weight_countdown[a] == 5'd1) begin
+              weight_register[a] <= weight_pending[a];
+              weight_computed[a] <= 1'b1;
+            end
+            weight_countdown[a] <= weight_countdown[a] - 5'd1;
+          end
+
+          // block accumulation
+          accumulated = longint'(amp_acc[a]);
+          noise       = longint'(noise_acc[a]);
+          count       = longint'(symbol_count[a]);
+          amplitude   = longint'(amp[a]);
+          mean        = longint'(noise_mean[a]);
+          block_done  = first_block_done[a];
+          for (int k = 0; k < LANES; k++) begin
+            if (aligned_strobe[a][k][3] && aligned_ontime[a][k][3] && dec_in_valid[k]
+                && !aligned_skip[a][k][3]) begin
+              level       = level_of(dec_in_data[2 * k +: 2]);
+              accumulated = wrap_signed(accumulated + longint'(aligned_y[a][k][3]) * level, 24);
+              value       = (amplitude * level * 13) >>> 4;
+              difference  = longint'(aligned_y[a][k][3]) - value;
+              if (difference < 0)
+                difference = -difference;
+              noise = (noise + saturate_unsigned(difference, 24)) & 64'hFF_FFFF;
+              count = count + 1;
+              if (count == BLOCK_SYMBOLS) begin
+                amplitude = (accumulated >>> 12) > 0 ? (accumulated >>> 12) : 0;
+                mean      = noise >>> 10;
+                if (block_done) begin
+                  weight_pending[a]   <= 8'(saturate_unsigned(
+                                           (amplitude <<< weight_shift[a]) / (mean * mean + 1), 8));
+                  weight_countdown[a] <= 5'(WEIGHT_LATENCY);
+                end
+                block_done  = 1'b1;
+                accumulated = 0;
+                noise       = 0;
+                count       = 0;
+              end
+            end
+          end
+          amp_acc[a]          <= 24'(accumulated);
+          noise_acc[a]        <= 24'(noise);
+          symbol_count[a]     <= 11'(count);
+          amp[a]              <= 16'(amplitude);
+          noise_mean[a]       <= 14'(mean);
+          first_block_done[a] <= block_done;
+        end
+      end
+
+      // NCO input register
+      for (int k = 0; k < LANES; k++) begin
+        nco_in_phase[k]  <= nco_phase[k];
+        nco_in_strobe[k] <= nco_strobe[k];
+        nco_in_ontime[k] <= nco_ontime[k];
+      end
+
+      // combiner
+      for (int k = 0; k < LANES; k++) begin
+        sum = 0;
+        for (int a = 0; a < APERTURES; a++)
+          sum = sum + longint'(wsmp_data[a][k]);
+        comb_data[k]   <= 18'(sum);
+        comb_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
+        comb_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
+      end
+
+      // Gardner detector
+      last_value     = longint'(gardner_last);
+      last_mid       = gardner_last_mid;
+      previous_ontime = longint'(gardner_prev_ontime);
+      has_previous   = gardner_has_prev;
+      for (int k = 0; k < LANES; k++) begin
+        gardner_valid[k] <= 1'b0;
+        gardner_d[k]     <= '0;
+        gardner_h6[k]    <= '0;
+        if (comb_valid[k]) begin
+          if (comb_ontime[k]) begin
+            if (has_previous && last_mid) begin
+              gardner_valid[k] <= 1'b1;
+              gardner_d[k]     <= 13'((previous_ontime >>> 6) - (longint'(comb_data[k]) >>> 6));
+              gardner_h6[k]    <= 12'(last_value >>> 6);
+            end
+            previous_ontime = longint'(comb_data[k]);
+            has_previous   = 1'b1;
+          end
+          last_value = longint'(comb_data[k]);
+          last_mid   = !comb_ontime[k];
+        end
+      end
+      gardner_last        <= 18'(last_value);
+      gardner_last_mid    <= last_mid;
+      gardner_prev_ontime <= 18'(previous_ontime);
+      gardner_has_prev    <= has_previous;
+
+      sum = 0;
+      for (int k = 0; k < LANES; k++)
+        if (gardner_valid[k])
+          sum = sum + longint'(gardner_h6[k]) * longint'(gardner_d[k]);
+      gardner_error <= 32'(sum);
+
+      // loop filter
+      hold   = !any_usable || !loop_enable;
+      loop_p <= 32'((longint'(gardner_error) <<< 4) >>> kp_shift);
+      if (!hold) begin
+        loop_i   <= 24'(saturate(longint'(loop_i) + ((longint'(gardner_error) <<< 4) >>> ki_shift), 24));
+        loop_out <= 21'(saturate(longint'(loop_p) + longint'(loop_i), 21));
+      end
+
+      // NCO
+      step = NCO_ONE + longint'(signed'(nco_freq)) + longint'(loop_out);
+      acc  = longint'(nco_acc);
+      if (acc < -NCO_QUARTER) begin
+        acc             = wrap_signed(acc + 2 * step, 28);
+        status_drop     <= 1'b1;
+        if (drop_count != 16'hFFFF)
+          drop_count <= drop_count + 16'd1;
+      end
+      label = nco_label;
+      for (int k = 0; k < LANES; k++) begin
+        position = wrap_signed(acc - longint'(k) * NCO_ONE, 28);
+        if (position < 5 * NCO_QUARTER) begin
+          nco_strobe[k] <= 1'b1;
+          nco_phase[k]  <= 12'(position >>> 14);
+          nco_ontime[k] <= label;
+          label          = !label;
+          acc            = wrap_signed(acc + step, 28);
+        end else begin
+          nco_strobe[k] <= 1'b0;
+          nco_phase[k]  <= '0;
+          nco_ontime[k] <= 1'b0;
+        end
+      end
+      nco_acc   <= 28'(wrap_signed(acc - LANES * NCO_ONE, 28));
+      nco_label <= label;
+
+      // PAM4 slicer
+      for (int k = 0; k < LANES; k++) begin
+        value   = saturate((longint'(comb_data[k]) * longint'(gain)) >>> 16, 8);
+        soft_symbol[k] <= 8'(value);
+        if (value >= 64)
+          dec_data[2 * k +: 2] <= 2'd3;
+        else if (value >= 0)
+          dec_data[2 * k +: 2] <= 2'd2;
+        else if (value >= -64)
+          dec_data[2 * k +: 2] <= 2'd1;
+        else
+          dec_data[2 * k +: 2] <= 2'd0;
+        dec_valid[k] <= comb_valid[k] & comb_ontime[k];
+      end
+
+      // gain control
+      if (any_usable) begin
+        sum = 0;
+        for (int k = 0; k < LANES; k++) begin
+          if (dec_valid[k]) begin
+            value = longint'(soft_symbol[k]) < 0 ? -longint'(soft_symbol[k]) : longint'(soft_symbol[k]);
+            if (dec_data[2 * k +: 2] == 2'd0 || dec_data[2 * k +: 2] == 2'd3)
+              sum = sum + 96 - value;
+            else
+              sum = sum + 32 - value;
+          end
+        end
+        value = longint'(gain) + (sum >>> 1);
+        if (value < 1)
+          value = 1;
+        if (value > 65535)
+          value = 65535;
+        gain <= 16'(value);
+      end
+
+      // decision input register
+      dec_in_valid <= dec_valid;
+      dec_in_data  <= dec_data;
+
+      // reference aperture
+      lowest = 2'd0;
+      for (int a = APERTURES - 1; a >= 0; a--)
+        if (usable[a])
+          lowest = 2'(a);
+      ref_index <= lowest;
+
+      // beat packing
+      pending        = pack_pending;
+      pending_symbol = pack_symbol;
+      beat_ready     = 1'b0;
+      beat           = '0;
+      if (any_usable) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (dec_valid[k]) begin
+            if (pending) begin
+              beat       = {soft_symbol[k], pending_symbol};
+              beat_ready = 1'b1;
+              pending    = 1'b0;
+            end else begin
+              pending_symbol = soft_symbol[k];
+              pending        = 1'b1;
+            end
+          end
+        end
+      end
+      pack_pending <= pending;
+      pack_symbol  <= pending_symbol;
+
+      // framer FIFO and output register
+      pop  = frm_ready && (fifo_count != 0);
+      push = beat_ready && (fifo_count != 6'(FIFO_DEPTH));
+      if (frm_ready) begin
+        frm_valid <= (fifo_count != 0);
+        if (fifo_count != 0)
+          frm_data <= fifo[fifo_read];
+      end
+      if (pop)
+        fifo_read <= fifo_read + 5'd1;
+      if (push) begin
+        fifo[fifo_write] <= beat;
+        fifo_write       <= fifo_write + 5'd1;
+      end
+      if (beat_ready && !push) begin
+        status_overflow <= 1'b1;
+        if (ovf_count != 16'hFFFF)
+          ovf_count <= ovf_count + 16'd1;
+      end
+      fifo_count <= fifo_count + 6'(push) - 6'(pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  // Call these away from the rising edge of clk, because the core process
+  // updates the same registers in that time step.
+  task automatic write_reg(input int node, input int addr, input int data);
+    int a;
+    if (!core_rst_n)
+      return;
+    if (node == 0) begin
+      case (addr)
+        'h00: loop_enable = data[0];
+        'h01: kp_shift    = data[3:0];
+        'h02: ki_shift    = data[4:0];
+        'h03: nco_freq    = data[15:0];
+        'h04: test_start  = data[0];
+        'h08: begin
+          if (data[0]) status_reset    = 1'b0;
+          if (data[1]) status_drop     = 1'b0;
+          if (data[2]) status_overflow = 1'b0;
+        end
+        'h09: drop_count = '0;
+        'h0A: ovf_count  = '0;
+        default: ;
+      endcase
+    end else if (node >= 1 && node <= APERTURES) begin
+      a = node - 1;
+      case (addr)
+        'h00: begin
+          ap_enable[a] = data[0];
+          ap_hold[a]   = data[1];
+        end
+        'h01: begin
+          if (data[8:0] < 9'd2)
+            coarse[a] = 9'd2;
+          else if (data[8:0] > 9'd500)
+            coarse[a] = 9'd500;
+          else
+            coarse[a] = data[8:0];
+          fill_count[a] = '0;
+          filled[a]     = 1'b0;
+        end
+        'h02: erase_limit[a] = data[7:0];
+        'h03: track_shift[a] = data[3:0];
+        'h04: begin
+          weight_init[a]  = data[7:0];
+          weight_shift[a] = data[11:8];
+        end
+        'h08: begin
+          if (data[2]) status_range[a]    = 1'b0;
+          if (data[3]) status_ap_reset[a] = 1'b0;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Returns -1 for an address that the node does not decode.
+  function automatic int read_reg(input int node, input int addr);
+    int a;
+    if (node == 0) begin
+      case (addr)
+        'h00: return int'({15'd0, loop_enable});
+        'h01: return int'({12'd0, kp_shift});
+        'h02: return int'({11'd0, ki_shift});
+        'h03: return int'(nco_freq);
+        'h04: return int'({15'd0, test_start});
+        'h08: return int'({2'd0, ref_index, ap_usable, 5'd0, status_overflow, status_drop, status_reset});
+        'h09: return int'(drop_count);
+        'h0A: return int'(ovf_count);
+        'h0B: return int'(DEVICE_ID);
+        'h0C: return int'(gain);
+        default: return -1;
+      endcase
+    end
+    if (node >= 1 && node <= APERTURES) begin
+      a = node - 1;
+      case (addr)
+        'h00: return int'({14'd0, ap_hold[a], ap_enable[a]});
+        'h01: return int'({7'd0, coarse[a]});
+        'h02: return int'({8'd0, erase_limit[a]});
+        'h03: return int'({12'd0, track_shift[a]});
+        'h04: return int'({4'd0, weight_shift[a], weight_init[a]});
+        'h08: return int'({12'd0, status_ap_reset[a], status_range[a], filled[a], usable[a]});
+        'h09: return int'({11'd0, sel[a]});
+        'h0A: return int'(fine[a][17:2]);
+        'h0B: return int'({8'd0, weight[a]});
+        'h0C: return int'({8'd0, erase_run[a]});
+        default: return -1;
+      endcase
+    end
+    return -1;
+  endfunction
+
+endmodule
