@@ -186,10 +186,11 @@ at the decision input register (edge 9).
 
 Interpolants are taken in time order: lane 0 to lane ``LANES-1`` of a
 cycle, strobed lanes only, with the last interpolants of the previous cycle
-carried over. For each on-time interpolant with decision level ``L``
-(``dec_valid`` set on its lane), let ``h`` be the interpolant just before
-it (a mid-symbol one) and ``Lp`` the level of the previous on-time
-decision. Then:
+carried over. For each strobed on-time interpolant with decision level
+``L`` (``dec_valid`` set on its lane), let ``h`` be the strobed interpolant
+just before it, whatever its label, and ``Lp`` the level of the previous
+such decision. The skip flag of the on-time interpolant itself is not used.
+Then:
 
 ::
 
@@ -197,48 +198,57 @@ decision. Then:
                   the tracker holds, or there is no previous decision (edge 10)
     correlator 2  e = sum of q over the cycle                   (edge 11)
     filter 1      a = e >>> TRACK_SHIFT                         (edge 12)
-    filter 2      f = fine + a                                  (edge 13)
-    step register if f >= 40960 and sel < 8:  fine = f - 65536, step = +1
-                  if f < -40960 and sel > -8: fine = f + 65536, step = -1
+    filter 2      a2 = a                                        (edge 13)
+    step register f = fine + a2, s = sel + step (the selector after the
+                  step still pending), then
+                  if f >= 40960 and s < 8:   fine = f - 65536, step = +1
+                  if f < -40960 and s > -8:  fine = f + 65536, step = -1
                   otherwise fine = f limited to -40960 .. 40960,
                   step = 0, and the range flag is set if it was limited
                                                                 (edge 14)
     phase         sel = sel + step; phase registers use the new fine
                                                                 (edge 15)
 
-The tracker holds (``a`` taken as 0) while the aperture is not usable,
-while ``ref_index`` equals ``ap_index``, or while ``CTRL.hold`` is set.
+``fine`` is the only integrator, so each correction moves it once. The
+tracker holds (``q`` and ``a`` taken as 0) while the aperture is not
+usable, while ``ref_index`` equals ``ap_index``, or while ``CTRL.hold`` is
+set.
 Reset clears ``fine`` and ``sel``. The range flag is sticky in ``STATUS``.
 
 3.7 Power estimator and weight
 ------------------------------
 
 The estimator takes the same aligned on-time interpolants and decisions as
-the tracker, skipping skipped ones, while the aperture is usable. For each
-symbol, with ``amp`` the last block's amplitude (16-bit unsigned, 0 after
-reset):
+the tracker (edge 10), while the aperture is usable. It uses only symbols
+decided as inner levels (``L`` of -1 or +1) whose interpolant is not
+skipped, because a fixed count of one level needs no division for the mean.
+For each such symbol, in lane order, with ``amp`` the last block's
+amplitude (16-bit unsigned, 0 after reset):
 
 ::
 
     amp_acc   += y * L                                    24-bit signed
-    pred       = (amp * L * 13) >>> 4
-    noise_acc += satu 24 (|y - pred|)                     24-bit unsigned
+    noise_acc += |y - amp * L|                            24-bit unsigned
     count     += 1
 
-When ``count`` reaches 1024 the block ends: ``amp`` takes
-``max(0, amp_acc >>> 12)``, ``m`` takes ``noise_acc >>> 10`` (14 bits),
-and the accumulators and ``count`` clear. From the second block after the
-estimator starts, a block end also computes
+When ``count`` reaches 512 the block ends: ``amp`` takes
+``max(0, amp_acc >>> 9)``, ``m`` takes ``noise_acc >>> 9`` (15 bits), and
+the accumulators and ``count`` clear. A second symbol of the same cycle
+starts the next block. From the second block after the estimator starts, a
+block end also computes
 
 ::
 
-    w = satu 8 ((amp << WSHIFT) / (m * m + 1))            integer division
+    w = (amp << WSHIFT) / (m * m + 1)                     integer division
+    w limited to 1 .. 255
 
 The first block after a start only sets ``amp``. Until the first weight is
 computed ``w`` is ``WINIT``. The estimator restarts (accumulators, count,
-``amp`` and block counter cleared, ``w`` back to ``WINIT``) whenever the
-aperture becomes usable. The weight register loads ``w`` 26 cycles after the
-estimator stage of the block's last symbol.
+``amp`` and block counter cleared, ``w`` back to ``WINIT``) on the edge at
+which the aperture becomes usable. The weight register loads ``w`` 26
+cycles after the estimator stage of the block's last symbol (edge 36). The
+lower limit of 1 keeps a faded aperture in the sum, so the slicer's gain
+control can recover from a deep fade of every aperture.
 
 3.8 Weighting
 -------------
@@ -319,11 +329,12 @@ decisions (edge 9):
 
 ::
 
-    err = sum over on-time lanes of (T(code) - |soft|), T = 96 for
-          codes 0 and 3, 32 for codes 1 and 2
+    err = sum over lanes with dec_valid of (64 - |soft|)
     g   = g + (err >>> 1), limited to 1 .. 65535
 
-``g`` is 256 after reset and holds while no aperture is usable.
+``g`` is 256 after reset and holds while no aperture is usable. The mean
+of ``|soft|`` over equiprobable PAM4 levels at 32 and 96 is 64, so the
+gain needs no decisions and has no false lock at half scale.
 
 3.12 Framer link
 ----------------
@@ -385,8 +396,11 @@ The limits are 18 cycles for the shared loop and 20 for each delay loop.
 ---------------------------------
 
 An aperture is usable while ``CTRL.enable`` is set, it is filled, and the
-run of consecutive erased words read into ``W6`` is below
-``ERASE_LIMIT``. ``ap_usable`` is registered. ``ref_index`` names the
+run of consecutive erased words entering ``W6`` is below
+``ERASE_LIMIT``. The run counts every erased word that enters ``W6``,
+including those that stand in for disabled reads, and is registered at the
+edge the word enters. ``ap_usable`` is registered one edge later, and is
+used in the top without a further register. ``ref_index`` names the
 lowest-numbered usable aperture (0 if none) and is registered in the top.
 An aperture whose ``ap_index`` equals ``ref_index`` holds its tracker, so
 a new reference holds its offset where it stands.
