@@ -1,0 +1,115 @@
+# ============================================================================
+# dc_aperture.toml : sign-off configuration of the aperture partition
+# ============================================================================
+
+include = "signoff/dc_aperture.limits.toml"
+design  = "designs/dc_aperture.json"
+
+[files]
+synth = "build/dc_aperture/synth/dc_aperture.v"
+def   = "build/dc_aperture/6_final.def"
+gds   = "build/dc_aperture/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dc_aperture/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dc_aperture/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dc_aperture/mbist.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The split of each boundary path with the top is derived in the partition's
+# constraints
+
+[[timing.port]]
+name     = "adc_*"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name     = ["nco_*", "dec_*", "ref_index*", "ap_index*", "mbist_en", "mbist_addr*",
+            "mbist_wdata*", "mbist_we", "mbist_re", "mbist_cmp", "scan_in*"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["wsmp_*", "ap_usable", "mbist_fail", "scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = ["ring_in_*", "ring_rst_n"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "four-phase request and acknowledge of the ring node, each through dc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame*", "u_ring_node.core_rdata*", "u_ring_node.core_known"]
+reason = "address, data and read data are held from the request until its acknowledge returns"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+mode     = "func"
+workload = "test=workload"

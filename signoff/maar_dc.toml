@@ -1,0 +1,109 @@
+# ============================================================================
+# maar_dc.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/maar_dc.limits.toml"
+design  = "designs/maar_dc.json"
+
+[files]
+synth = "build/maar_dc/synth/maar_dc.v"
+def   = "build/maar_dc/6_final.def"
+gds   = "build/maar_dc/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/maar_dc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/maar_dc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/maar_dc/mbist.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+[[timing.port]]
+name     = ["mbist_start", "scan_in*"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 1.9]
+
+[[timing.port]]
+name      = ["mbist_done", "mbist_fail", "scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 1.9]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "dc_aperture"
+lef  = "build/dc_aperture/views/dc_aperture.lef"
+gds  = "build/dc_aperture/views/dc_aperture.gds"
+
+[macro.lib]
+slow    = "build/dc_aperture/views/dc_aperture_slow.lib"
+typical = "build/dc_aperture/views/dc_aperture_typ.lib"
+fast    = "build/dc_aperture/views/dc_aperture_fast.lib"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_controller.u_node.req", "u_ring_controller.u_node.ack"]
+reason = "four-phase request and acknowledge of the top ring node, each through dc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_controller.u_node.frame*", "u_ring_controller.u_node.core_rdata*",
+          "u_ring_controller.u_node.core_known"]
+reason = "address, data and read data are held from the request until its acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "outside pins, asserted at once and released through dc_reset_sync in their own domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes rst_n around both synchronizers to every flop, and ring_rst_n is unused"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+mode     = "func"
+workload = "test=workload"
