@@ -284,11 +284,15 @@ The loop filter is proportional-integral:
 ::
 
     stage 1  p = (e <<< 4) >>> KP_SHIFT
-             i = i + ((e <<< 4) >>> KI_SHIFT), sat 24          (edge 10)
+             i = i + (((e <<< 4) + 2^(KI_SHIFT-1)) >>> KI_SHIFT), sat 24
+                                                                (edge 10)
     stage 2  lf = sat 21 (p + i)                                (edge 11)
 
-While no aperture is usable, or ``CTRL.loop`` is clear, ``i`` and ``lf``
-hold their values. Reset clears both.
+The integrator's increment is rounded, because a truncated one adds half an
+LSB of bias every cycle, which at low signal-to-noise ratio outweighs the
+detector's own output and pulls the NCO off frequency. While no aperture is
+usable, or ``CTRL.loop`` is clear, ``i`` and ``lf`` hold their values.
+Reset clears both.
 
 3.10 NCO
 --------
@@ -309,7 +313,11 @@ step is ``step = 2^24 + NCO_FREQ + lf``. The update completes in one cycle
         else:         strobe_k = 0; mu_k = 0; ontime_k = 0
     acc = acc - LANES
 
-The constants are in units of 2^-24 (0.25 is 2^22). ``nco_phase``,
+The constants are in units of 2^-24 (0.25 is 2^22). A drop moves ``acc``
+by two steps, beyond the 1.5-sample window of lane 0, so lane 0 stays idle
+in that cycle and each drop wins back one interpolant slot rather than two.
+Drops therefore come twice as often as the frequency excess alone needs
+(one in 5,000 cycles at 50 ppm fast). ``nco_phase``,
 ``nco_strobe`` and ``nco_ontime`` are the NCO's registers. Reset sets
 ``acc`` to 0 and the label to on-time.
 
@@ -330,11 +338,13 @@ decisions (edge 9):
 ::
 
     err = sum over lanes with dec_valid of (64 - |soft|)
-    g   = g + (err >>> 1), limited to 1 .. 65535
+    g   = g + ((err * g + 512) >>> 10), limited to 1 .. 65535
 
 ``g`` is 256 after reset and holds while no aperture is usable. The mean
 of ``|soft|`` over equiprobable PAM4 levels at 32 and 96 is 64, so the
-gain needs no decisions and has no false lock at half scale.
+gain needs no decisions and has no false lock at half scale. The step is in
+proportion to ``g``, so the loop settles at the same rate at every signal
+level and moves ``|soft|`` by about a quarter LSB a cycle in noise.
 
 3.12 Framer link
 ----------------
