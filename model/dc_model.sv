@@ -40,7 +40,12 @@ module dc_model (
   localparam int     FIFO_DEPTH     = 32;
   localparam int     WEIGHT_LATENCY = 26;
   localparam int     SEL_LIMIT      = 8;
-  localparam longint BLOCK_SYMBOLS  = 1024;
+  localparam longint BLOCK_SYMBOLS  = 512;
+  localparam int     BLOCK_SHIFT    = 9;
+  localparam longint WEIGHT_MIN     = 1;
+  localparam longint WEIGHT_MAX     = 255;
+  localparam longint GAIN_TARGET    = 64;
+  localparam longint GAIN_MAX       = 65535;
   localparam longint FINE_LIMIT     = 40960;
   localparam longint FINE_WRAP      = 65536;
   localparam longint NCO_ONE        = 64'sd1 <<< 24;
@@ -63,16 +68,6 @@ module dc_model (
       return high;
     if (value < low)
       return low;
-    return value;
-  endfunction
-
-  function automatic longint saturate_unsigned(input longint value, input int bits);
-    longint high;
-    high = (64'sd1 <<< bits) - 64'sd1;
-    if (value > high)
-      return high;
-    if (value < 0)
-      return 0;
     return value;
   endfunction
 
@@ -250,7 +245,7 @@ module dc_model (
   logic signed [15:0] track_q          [APERTURES][LANES];
   logic signed [17:0] track_error      [APERTURES];
   logic signed [17:0] track_adjust     [APERTURES];
-  logic signed [19:0] track_sum        [APERTURES];
+  logic signed [17:0] track_delayed    [APERTURES];
   logic signed [17:0] fine             [APERTURES];
   logic signed [1:0]  track_step       [APERTURES];
   logic signed [4:0]  sel              [APERTURES];
@@ -258,9 +253,9 @@ module dc_model (
   // power estimator and weight
   logic signed [23:0] amp_acc          [APERTURES];
   logic [23:0]        noise_acc        [APERTURES];
-  logic [10:0]        symbol_count     [APERTURES];
+  logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
-  logic [13:0]        noise_mean       [APERTURES];
+  logic [14:0]        noise_mean       [APERTURES];
   logic               first_block_done [APERTURES];
   logic               weight_computed  [APERTURES];
   logic [7:0]         weight_register  [APERTURES];
@@ -275,6 +270,16 @@ module dc_model (
   logic [4:0]        fifo_read;
   logic [4:0]        fifo_write;
   logic [5:0]        fifo_count;
+
+  // register writes waiting for their edge
+  typedef struct {
+    int      node;
+    int      addr;
+    int      data;
+    realtime issued;
+  } register_write;
+
+  register_write write_queue [$];
 
   // --------------------------------------------------------------------------
   // Pins and status
@@ -354,6 +359,16 @@ module dc_model (
     longint      mean;
     logic        block_done;
     logic [1:0]  lowest;
+    int          selector;
+    int          aperture;
+    logic        usable_next;
+    logic        becomes_usable;
+    logic        load;
+    logic        bypass;
+    logic        clear_drop_count;
+    logic        clear_ovf_count;
+    logic        restart_fill [APERTURES];
+    register_write request;
 
     if (!core_rst_n) begin
 
@@ -440,7 +455,7 @@ module dc_model (
         track_has_level[a]  <= 1'b0;
         track_error[a]      <= '0;
         track_adjust[a]     <= '0;
-        track_sum[a]        <= '0;
+        track_delayed[a]    <= '0;
         fine[a]             <= '0;
         track_step[a]       <= '0;
         sel[a]              <= '0;
@@ -490,6 +505,8 @@ module dc_model (
       dec_in_data         <= '0;
       ref_index           <= '0;
 
+      write_queue.delete();
+
       pack_pending <= 1'b0;
       pack_symbol  <= '0;
       fifo_read    <= '0;
@@ -501,6 +518,60 @@ module dc_model (
     end else begin
 
       test_start <= 1'b0;
+
+      // register writes
+      clear_drop_count = 1'b0;
+      clear_ovf_count  = 1'b0;
+      for (int a = 0; a < APERTURES; a++)
+        restart_fill[a] = 1'b0;
+      while (write_queue.size() != 0 && write_queue[0].issued < $realtime) begin
+        request = write_queue.pop_front();
+        if (request.node == 0) begin
+          case (request.addr)
+            'h00: loop_enable <= request.data[0];
+            'h01: kp_shift    <= request.data[3:0];
+            'h02: ki_shift    <= request.data[4:0];
+            'h03: nco_freq    <= request.data[15:0];
+            'h04: test_start  <= request.data[0];
+            'h08: begin
+              if (request.data[0]) status_reset    <= 1'b0;
+              if (request.data[1]) status_drop     <= 1'b0;
+              if (request.data[2]) status_overflow <= 1'b0;
+            end
+            'h09: clear_drop_count = 1'b1;
+            'h0A: clear_ovf_count  = 1'b1;
+            default: ;
+          endcase
+        end else if (request.node >= 1 && request.node <= APERTURES) begin
+          aperture = request.node - 1;
+          case (request.addr)
+            'h00: begin
+              ap_enable[aperture] <= request.data[0];
+              ap_hold[aperture]   <= request.data[1];
+            end
+            'h01: begin
+              if (request.data[8:0] < 9'd2)
+                coarse[aperture] <= 9'd2;
+              else if (request.data[8:0] > 9'd500)
+                coarse[aperture] <= 9'd500;
+              else
+                coarse[aperture] <= request.data[8:0];
+              restart_fill[aperture] = 1'b1;
+            end
+            'h02: erase_limit[aperture] <= request.data[7:0];
+            'h03: track_shift[aperture] <= request.data[3:0];
+            'h04: begin
+              weight_init[aperture]  <= request.data[7:0];
+              weight_shift[aperture] <= request.data[11:8];
+            end
+            'h08: begin
+              if (request.data[2]) status_range[aperture]    <= 1'b0;
+              if (request.data[3]) status_ap_reset[aperture] <= 1'b0;
+            end
+            default: ;
+          endcase
+        end
+      end
 
       for (int a = 0; a < APERTURES; a++) begin
 
@@ -517,9 +588,14 @@ module dc_model (
         wr_addr[a] <= wr_addr[a] + 9'd1;
 
         // fill
-        if (fill_count[a] < {1'b0, coarse[a]} + 10'd2)
-          fill_count[a] <= fill_count[a] + 10'd1;
-        filled[a] <= (fill_count[a] + 10'd1 >= {1'b0, coarse[a]} + 10'd2);
+        if (restart_fill[a]) begin
+          fill_count[a] <= '0;
+          filled[a]     <= 1'b0;
+        end else begin
+          if (fill_count[a] < {1'b0, coarse[a]} + 10'd2)
+            fill_count[a] <= fill_count[a] + 10'd1;
+          filled[a] <= (fill_count[a] + 10'd1 >= {1'b0, coarse[a]} + 10'd2);
+        end
 
         // macro read, then read capture register
         read_address = wr_addr[a] - coarse[a];
@@ -540,7 +616,9 @@ module dc_model (
           erase_run[a] <= '0;
         else if (erase_run[a] != 8'hFF)
           erase_run[a] <= erase_run[a] + 8'd1;
-        usable[a] <= ap_enable[a] && filled[a] && (erase_run[a] < erase_limit[a]);
+        usable_next    = ap_enable[a] && filled[a] && (erase_run[a] < erase_limit[a]);
+        becomes_usable = usable_next && !usable[a];
+        usable[a]     <= usable_next;
 
         // phase register
         for (int k = 0; k < LANES; k++) begin
@@ -659,16 +737,17 @@ module dc_model (
         sum = 0;
         for (int k = 0; k < LANES; k++)
           sum = sum + longint'(track_q[a][k]);
-        track_error[a]  <= 18'(sum);
-        track_adjust[a] <= hold ? 18'sd0 : 18'(longint'(track_error[a]) >>> track_shift[a]);
-        track_sum[a]    <= 20'(longint'(fine[a]) + longint'(track_adjust[a]));
+        track_error[a]   <= 18'(sum);
+        track_adjust[a]  <= hold ? 18'sd0 : 18'(longint'(track_error[a]) >>> track_shift[a]);
+        track_delayed[a] <= track_adjust[a];
 
-        // fine offset and step
-        value = longint'(track_sum[a]);
-        if (value >= FINE_LIMIT && int'(sel[a]) < SEL_LIMIT) begin
+        // fine offset and step, checked against the selector after its pending step
+        value    = longint'(fine[a]) + longint'(track_delayed[a]);
+        selector = int'(sel[a]) + int'(track_step[a]);
+        if (value >= FINE_LIMIT && selector < SEL_LIMIT) begin
           fine[a]       <= 18'(value - FINE_WRAP);
           track_step[a] <= 2'sd1;
-        end else if (value < -FINE_LIMIT && int'(sel[a]) > -SEL_LIMIT) begin
+        end else if (value < -FINE_LIMIT && selector > -SEL_LIMIT) begin
           fine[a]       <= 18'(value + FINE_WRAP);
           track_step[a] <= -2'sd1;
         end else begin
@@ -686,7 +765,7 @@ module dc_model (
         sel[a] <= sel[a] + 5'(track_step[a]);
 
         // power estimator
-        if (!usable[a]) begin
+        if (becomes_usable) begin
           amp_acc[a]          <= '0;
           noise_acc[a]        <= '0;
           symbol_count[a]     <= '0;
@@ -695,9 +774,9 @@ module dc_model (
           first_block_done[a] <= 1'b0;
           weight_computed[a]  <= 1'b0;
           weight_countdown[a] <= '0;
-        end else begin
+        end else if (usable[a]) begin
 
-          // divider result
+          // weight load
           if (weight_countdown[a] != 0) begin
             if (weight_countdown[a] == 5'd1) begin
               weight_register[a] <= weight_pending[a];
@@ -706,7 +785,7 @@ module dc_model (
             weight_countdown[a] <= weight_countdown[a] - 5'd1;
           end
 
-          // block accumulation
+          // inner-level blocks
           accumulated = longint'(amp_acc[a]);
           noise       = longint'(noise_acc[a]);
           count       = longint'(symbol_count[a]);
@@ -714,22 +793,25 @@ module dc_model (
           mean        = longint'(noise_mean[a]);
           block_done  = first_block_done[a];
           for (int k = 0; k < LANES; k++) begin
+            level = level_of(dec_in_data[2 * k +: 2]);
             if (aligned_strobe[a][k][3] && aligned_ontime[a][k][3] && dec_in_valid[k]
-                && !aligned_skip[a][k][3]) begin
-              level       = level_of(dec_in_data[2 * k +: 2]);
+                && !aligned_skip[a][k][3] && (level == 1 || level == -1)) begin
               accumulated = wrap_signed(accumulated + longint'(aligned_y[a][k][3]) * level, 24);
-              value       = (amplitude * level * 13) >>> 4;
-              difference  = longint'(aligned_y[a][k][3]) - value;
+              difference  = longint'(aligned_y[a][k][3]) - amplitude * level;
               if (difference < 0)
                 difference = -difference;
-              noise = (noise + saturate_unsigned(difference, 24)) & 64'hFF_FFFF;
+              noise = (noise + difference) & 64'hFF_FFFF;
               count = count + 1;
               if (count == BLOCK_SYMBOLS) begin
-                amplitude = (accumulated >>> 12) > 0 ? (accumulated >>> 12) : 0;
-                mean      = noise >>> 10;
+                amplitude = (accumulated >>> BLOCK_SHIFT) > 0 ? (accumulated >>> BLOCK_SHIFT) : 0;
+                mean      = noise >>> BLOCK_SHIFT;
                 if (block_done) begin
-                  weight_pending[a]   <= 8'(saturate_unsigned(
-                                           (amplitude <<< weight_shift[a]) / (mean * mean + 1), 8));
+                  value = (amplitude <<< weight_shift[a]) / (mean * mean + 1);
+                  if (value < WEIGHT_MIN)
+                    value = WEIGHT_MIN;
+                  if (value > WEIGHT_MAX)
+                    value = WEIGHT_MAX;
+                  weight_pending[a]   <= 8'(value);
                   weight_countdown[a] <= 5'(WEIGHT_LATENCY);
                 end
                 block_done  = 1'b1;
@@ -741,9 +823,9 @@ module dc_model (
           end
           amp_acc[a]          <= 24'(accumulated);
           noise_acc[a]        <= 24'(noise);
-          symbol_count[a]     <= 11'(count);
+          symbol_count[a]     <= 10'(count);
           amp[a]              <= 16'(amplitude);
-          noise_mean[a]       <= 14'(mean);
+          noise_mean[a]       <= 15'(mean);
           first_block_done[a] <= block_done;
         end
       end
@@ -855,17 +937,14 @@ module dc_model (
         for (int k = 0; k < LANES; k++) begin
           if (dec_valid[k]) begin
             value = longint'(soft_symbol[k]) < 0 ? -longint'(soft_symbol[k]) : longint'(soft_symbol[k]);
-            if (dec_data[2 * k +: 2] == 2'd0 || dec_data[2 * k +: 2] == 2'd3)
-              sum = sum + 96 - value;
-            else
-              sum = sum + 32 - value;
+            sum   = sum + GAIN_TARGET - value;
           end
         end
         value = longint'(gain) + (sum >>> 1);
         if (value < 1)
           value = 1;
-        if (value > 65535)
-          value = 65535;
+        if (value > GAIN_MAX)
+          value = GAIN_MAX;
         gain <= 16'(value);
       end
 
@@ -903,12 +982,16 @@ module dc_model (
       pack_symbol  <= pending_symbol;
 
       // framer FIFO and output register
-      pop  = frm_ready && (fifo_count != 0);
-      push = beat_ready && (fifo_count != 6'(FIFO_DEPTH));
-      if (frm_ready) begin
-        frm_valid <= (fifo_count != 0);
-        if (fifo_count != 0)
+      load   = frm_ready || !frm_valid;
+      bypass = load && (fifo_count == 0);
+      pop    = load && (fifo_count != 0);
+      push   = beat_ready && !bypass && ((fifo_count != 6'(FIFO_DEPTH)) || pop);
+      if (load) begin
+        frm_valid <= pop || beat_ready;
+        if (pop)
           frm_data <= fifo[fifo_read];
+        else if (beat_ready)
+          frm_data <= beat;
       end
       if (pop)
         fifo_read <= fifo_read + 5'd1;
@@ -916,12 +999,18 @@ module dc_model (
         fifo[fifo_write] <= beat;
         fifo_write       <= fifo_write + 5'd1;
       end
-      if (beat_ready && !push) begin
+      if (beat_ready && !bypass && !push) begin
         status_overflow <= 1'b1;
         if (ovf_count != 16'hFFFF)
           ovf_count <= ovf_count + 16'd1;
       end
       fifo_count <= fifo_count + 6'(push) - 6'(pop);
+
+      // counter clears win over the counts
+      if (clear_drop_count)
+        drop_count <= '0;
+      if (clear_ovf_count)
+        ovf_count <= '0;
     end
   end
 
@@ -929,61 +1018,24 @@ module dc_model (
   // Register access
   // --------------------------------------------------------------------------
 
-  // Call these away from the rising edge of clk, because the core process
-  // updates the same registers in that time step.
+  // A write is queued with its time and applied by the core process at the
+  // first rising edge of clk after the call, so the register holds the new
+  // value from that edge on. A call made in the time step of a rising edge
+  // is applied at the edge after it, whatever the order of the processes.
+  // Writes are ignored while the core is in reset.
   task automatic write_reg(input int node, input int addr, input int data);
-    int a;
+    register_write request;
     if (!core_rst_n)
       return;
-    if (node == 0) begin
-      case (addr)
-        'h00: loop_enable = data[0];
-        'h01: kp_shift    = data[3:0];
-        'h02: ki_shift    = data[4:0];
-        'h03: nco_freq    = data[15:0];
-        'h04: test_start  = data[0];
-        'h08: begin
-          if (data[0]) status_reset    = 1'b0;
-          if (data[1]) status_drop     = 1'b0;
-          if (data[2]) status_overflow = 1'b0;
-        end
-        'h09: drop_count = '0;
-        'h0A: ovf_count  = '0;
-        default: ;
-      endcase
-    end else if (node >= 1 && node <= APERTURES) begin
-      a = node - 1;
-      case (addr)
-        'h00: begin
-          ap_enable[a] = data[0];
-          ap_hold[a]   = data[1];
-        end
-        'h01: begin
-          if (data[8:0] < 9'd2)
-            coarse[a] = 9'd2;
-          else if (data[8:0] > 9'd500)
-            coarse[a] = 9'd500;
-          else
-            coarse[a] = data[8:0];
-          fill_count[a] = '0;
-          filled[a]     = 1'b0;
-        end
-        'h02: erase_limit[a] = data[7:0];
-        'h03: track_shift[a] = data[3:0];
-        'h04: begin
-          weight_init[a]  = data[7:0];
-          weight_shift[a] = data[11:8];
-        end
-        'h08: begin
-          if (data[2]) status_range[a]    = 1'b0;
-          if (data[3]) status_ap_reset[a] = 1'b0;
-        end
-        default: ;
-      endcase
-    end
+    request.node   = node;
+    request.addr   = addr;
+    request.data   = data;
+    request.issued = $realtime;
+    write_queue.push_back(request);
   endtask
 
-  // Returns -1 for an address that the node does not decode.
+  // Returns -1 for an address that the node does not decode. MBIST is not
+  // modelled, so the MBIST done and fail bits of both STATUS registers read 0.
   function automatic int read_reg(input int node, input int addr);
     int a;
     if (node == 0) begin
