@@ -288,7 +288,8 @@ The loop filter is proportional-integral:
                                                                 (edge 10)
     stage 2  lf = sat 21 (p + i)                                (edge 11)
 
-The integrator's increment is rounded, because a truncated one adds half an
+The rounding term is 0 where ``KI_SHIFT`` is 0. The integrator's increment
+is rounded, because a truncated one adds half an
 LSB of bias every cycle, which at low signal-to-noise ratio outweighs the
 detector's own output and pulls the NCO off frequency. While no aperture is
 usable, or ``CTRL.loop`` is clear, ``i`` and ``lf`` hold their values.
