@@ -345,7 +345,9 @@ decisions (edge 9):
 of ``|soft|`` over equiprobable PAM4 levels at 32 and 96 is 64, so the
 gain needs no decisions and has no false lock at half scale. The step is in
 proportion to ``g``, so the loop settles at the same rate at every signal
-level and moves ``|soft|`` by about a quarter LSB a cycle in noise.
+level. On random data it moves ``g`` by about 4% a cycle, because each
+symbol alone contributes 32 to ``err``, which stays within the slicer's
+margin of 32 around each threshold.
 
 3.12 Framer link
 ----------------

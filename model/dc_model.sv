@@ -357,6 +357,7 @@ module dc_model (
     longint      count;
     longint      amplitude;
     longint      mean;
+    longint      rounding;
     logic        block_done;
     logic [1:0]  lowest;
     int          selector;
@@ -884,8 +885,9 @@ module dc_model (
       // loop filter
       hold   = !any_usable || !loop_enable;
       loop_p <= 32'((longint'(gardner_error) <<< 4) >>> kp_shift);
+      rounding = ki_shift == 0 ? 0 : 64'sd1 <<< (ki_shift - 1);
       if (!hold) begin
-        loop_i   <= 24'(saturate(longint'(loop_i) + ((longint'(gardner_error) <<< 4) >>> ki_shift), 24));
+        loop_i   <= 24'(saturate(longint'(loop_i) + (((longint'(gardner_error) <<< 4) + rounding) >>> ki_shift), 24));
         loop_out <= 21'(saturate(longint'(loop_p) + longint'(loop_i), 21));
       end
 
@@ -940,7 +942,7 @@ module dc_model (
             sum   = sum + GAIN_TARGET - value;
           end
         end
-        value = longint'(gain) + (sum >>> 1);
+        value = longint'(gain) + ((sum * longint'(gain) + 512) >>> 10);
         if (value < 1)
           value = 1;
         if (value > GAIN_MAX)
