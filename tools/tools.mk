@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk : tool paths and the commands of each step
+# ============================================================================
+
+# ============================================================================
+# Tool paths
+# ============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+OPENROAD ?= openroad
+
+SDC_HELPER_DIR ?= /opt/signoff
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOX)
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+             SYNTH_BLACKBOX="$(5)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+             SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" THREADS=$(THREADS) \
+             SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+             $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(call layout,SCRIPT,LOG): LEVEL, BUILD and the library paths come from the
+# environment that the Makefile exports.
+layout = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# Pictures need the open tool, which reads DEF and draws offscreen.
+picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1
+
+# ============================================================================
+# Simulation and equivalence
+# ============================================================================
+
+# $(call simulate,FILELIST,TOP,SEED)
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call prove,JOB)
+prove = $(EQCHECK) --config $(1)
