@@ -1,0 +1,173 @@
+# ============================================================================
+# floorplan.tcl : dc_aperture outline, SRAMs, pins, grid and scan swap
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/dc_aperture/setup.tcl
+
+load_netlist
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set srams [block_instances]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_width     [expr {double([$sram_master_db getWidth]) / $dbu}]
+set sram_height    [expr {double([$sram_master_db getHeight]) / $dbu}]
+
+set cell_area   [standard_cell_area]
+set scan_area   [scan_swap_area]
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair)}]
+set free_area   [expr {$placed_area / $utilization}]
+
+set keepout_area 0.0
+for {set k 0} {$k < [llength $srams]} {incr k} {
+  set halos [expr {$k == 0 ? 1 : 2}]
+  set keepout_area [expr {$keepout_area + ($sram_width + $sram_halo) * ($sram_height + $halos * $sram_halo)}]
+}
+set partition_area [expr {$free_area + $keepout_area}]
+
+proc die_mismatch {width} {
+  global partition_area partition_count channel_width die_margin top_cell_area top_utilization die_aspect tree_and_repair
+  set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
+  set strip      [expr {$top_cell_area * (1.0 + $tree_and_repair) / $top_utilization / ($die_width - 2 * $die_margin)}]
+  set die_height [expr {2 * $die_margin + $channel_width + $partition_area / $width + $strip}]
+  return [expr {$die_width - $die_aspect * $die_height}]
+}
+
+set low  [expr {$sram_width + $sram_halo}]
+set high 4000.0
+for {set i 0} {$i < 60} {incr i} {
+  set middle [expr {($low + $high) / 2}]
+  if {[die_mismatch $middle] < 0} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+
+set width  [expr {ceil($high / $site_width) * $site_width}]
+set height [expr {ceil($partition_area / $width / $row_height) * $row_height}]
+set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
+set die_height [expr {$die_width / $die_aspect}]
+
+utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree and repair %.0f." $cell_area $scan_area $placed_area]
+utl::info FLW 11 [format "Free area %.0f um2 at %.0f%%, SRAM keep-out %.0f, partition %.0f." $free_area [expr {100 * $utilization}] $keepout_area $partition_area]
+utl::info FLW 12 [format "Partition %.2f x %.2f um; die about %.0f x %.0f um (%.2f mm2)." $width $height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+
+initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+make_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# SRAMs
+# ============================================================================
+
+# The SRAMs stand in a column on the west edge, flipped so that their pins
+# face north into a band of logic, with the column beside them left for
+# vertical wires. Edges on the partition boundary get no halo.
+set sram_pitch [expr {$sram_height + 2 * $sram_halo + $sram_band}]
+set k 0
+foreach sram $srams {
+  set y [expr {ceil($k * $sram_pitch / $row_height) * $row_height}]
+  place_macro -macro_name [$sram getName] -location [list 0 $y] -orientation MX -exact
+  $sram setPlacementStatus FIRM
+  incr k
+}
+set stack_top [expr {[[[lindex $srams end] getBBox] yMax] / double($dbu) + $sram_halo}]
+if {$stack_top > $height / 2} {
+  utl::warn FLW 13 [format "SRAM column reaches %.1f um, above half the height." $stack_top]
+}
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Read capture flops go in the band straight above their SRAM's pins
+foreach sram $srams {
+  set box    [$sram getBBox]
+  set x_low  [$box xMax]
+  set x_high [$box xMin]
+  set flops  {}
+  foreach iterm [$sram getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    set x_low  [expr {min($x_low, [$pin xMin])}]
+    set x_high [expr {max($x_high, [$pin xMax])}]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend flops {*}[flops_loading [$iterm getNet]]
+    }
+  }
+  set halo   [expr {round($sram_halo * $dbu)}]
+  set y_low  [expr {[$box yMax] + $halo}]
+  set region [list [expr {max(0, $x_low - $halo)}] $y_low \
+                   [expr {min([[$block getDieArea] xMax], $x_high + $halo)}] [expr {$y_low + round($sram_band * $dbu)}]]
+  hold_in_region "[$sram getName]_capture" $region $flops
+}
+
+# ADC input register along the south edge, beside the SRAM column
+set flops {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -glob $south_ports [regsub {\[.*} [$bterm getName] ""]] >= 0} {
+    lappend flops {*}[flops_loading [$bterm getNet]]
+  }
+}
+set logic_west [expr {round(($sram_width + $sram_halo) * $dbu)}]
+hold_in_region adc_register [list $logic_west 0 [[$block getDieArea] xMax] [expr {round($adc_band * $dbu)}]] $flops
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+swap_scan_flops scan_en
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set south_pins [list adc_valid]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  for {set bit 0} {$bit < $lane_width} {incr bit} {
+    lappend south_pins "adc_data\[[expr {$lane * $lane_width + $bit}]\]"
+  }
+  lappend south_pins "adc_ovr\[$lane\]"
+}
+
+set pin_west   [expr {$sram_width + $sram_halo}]
+set pin_step   [expr {($width - $pin_west) / ([llength $south_pins] + 1)}]
+set track      0.48
+set i 1
+foreach pin $south_pins {
+  set x [expr {round(($pin_west + $i * $pin_step) / $track) * $track}]
+  place_pin -pin_name $pin -layer $pin_layer_south -location [list $x 0] -force_to_die_boundary
+  incr i
+}
+
+place_pin -pin_name clk -layer $pin_layer_north -location [list [expr {round($width / 2 / $track) * $track}] $height] -force_to_die_boundary
+
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[lsearch -exact $south_pins $name] < 0 && $name ne "clk"} {
+    lappend north_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:*
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+source $flow_dir/dc_aperture/pdn.tcl
+
+save_step 2_floorplan

@@ -1,0 +1,135 @@
+# ============================================================================
+# floorplan.tcl : maar_dc die, partitions, channels, pins and scan swap
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/maar_dc/setup.tcl
+
+load_level netlist
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set aperture        [[ord::get_db] findMaster $aperture_master]
+set aperture_width  [expr {double([$aperture getWidth]) / $dbu}]
+set aperture_height [expr {double([$aperture getHeight]) / $dbu}]
+
+set cell_area   [standard_cell_area]
+set scan_area   [scan_swap_area]
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair)}]
+set strip_area  [expr {$placed_area / $strip_utilization}]
+
+# Channels and margins are whole sites, so that every partition origin, and
+# with it each partition pin, stays on the top's tracks.
+set channel_width [expr {$channel_sites * $site_width}]
+set margin_width  [expr {$margin_sites * $site_width}]
+
+# The strip spans the die above the partitions, so with W = 1.5 H
+# W * (W / 1.5 - Hp) = strip area, and W = 0.75 (Hp + sqrt(Hp^2 + 8/3 strip area)).
+# The row of partitions, channels and side margins bounds W from below.
+set width_by_area [expr {$die_aspect / 2 * ($aperture_height + sqrt($aperture_height ** 2 + 4.0 / $die_aspect * $strip_area))}]
+set width_by_row  [expr {$partition_count * $aperture_width + ($partition_count - 1) * $channel_width + 2 * $margin_width}]
+set die_width     [expr {ceil(max($width_by_area, $width_by_row) / $site_width - 1e-6) * $site_width}]
+set die_height    [expr {$die_width / $die_aspect}]
+set strip_height  [expr {$die_height - $aperture_height}]
+set west_margin   [expr {floor(($die_width - $width_by_row + 2 * $margin_width) / 2 / $site_width + 1e-6) * $site_width}]
+set die_area      [expr {$die_width * $die_height}]
+
+utl::info FLW 40 [format "Partition %.2f x %.2f um; top cells %.0f um2, scan swap adds %.0f, with tree and repair %.0f." \
+  $aperture_width $aperture_height $cell_area $scan_area $placed_area]
+utl::info FLW 41 [format "Strip needs %.0f um2 at %.0f%%; width %.2f um by area, %.2f um by the row." \
+  $strip_area [expr {100 * $strip_utilization}] $width_by_area $width_by_row]
+utl::info FLW 42 [format "Die %.2f x %.2f um (%.3f mm2); strip %.2f um tall, %.1f%% used after tree and repair." \
+  $die_width $die_height [expr {$die_area / 1e6}] $strip_height [expr {100 * $placed_area / ($die_width * $strip_height)}]]
+utl::info FLW 43 [format "West margin %.2f um, channels %.2f um." $west_margin $channel_width]
+
+if {$die_area > $die_area_limit} {
+  utl::error FLW 44 [format "Die of %.3f mm2 exceeds %.1f mm2." [expr {$die_area / 1e6}] [expr {$die_area_limit / 1e6}]]
+}
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Tracks on the cells' grid
+make_tracks Metal1    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
+make_tracks Metal2    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
+make_tracks Metal3    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
+make_tracks Metal4    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
+make_tracks Metal5    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.00 -x_pitch 4.00 -y_offset 2.00 -y_pitch 4.00
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Row along the south edge, u_ap0 at the west
+for {set n 0} {$n < $partition_count} {incr n} {
+  set x [expr {$west_margin + $n * ($aperture_width + $channel_width)}]
+  place_macro -macro_name u_ap$n -location [list $x 0] -orientation R0 -exact
+  [$block findInst u_ap$n] setPlacementStatus FIRM
+}
+
+# Plain channels
+for {set n 0} {$n < $partition_count - 1} {incr n} {
+  set x [expr {$west_margin + $n * ($aperture_width + $channel_width) + $aperture_width}]
+  create_blockage -region [list $x 0 [expr {$x + $channel_width}] $aperture_height]
+}
+cut_rows
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# ADC buses over the partitions' own pins
+# Each adcN port is drawn on the pin of u_apN that it drives, which lies on
+# the die's south edge, so the two meet without a wire.
+foreach port [get_ports adc*] {
+  set name [get_full_name $port]
+  regexp {^adc(\d)_(.*)$} $name -> n field
+  set origin [lindex [[$block findInst u_ap$n] getLocation] 0]
+  set shape  [lindex [[lindex [[$aperture findMTerm adc_$field] getMPins] 0] getGeometry] 0]
+  place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+    -location [list [expr {($origin + ([$shape xMin] + [$shape xMax]) / 2.0) / $dbu}] \
+                    [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {([$shape xMax] - [$shape xMin]) / double($dbu)}] \
+                    [expr {([$shape yMax] - [$shape yMin]) / double($dbu)}]]
+}
+
+# Clock at the south-west corner
+place_pin -pin_name clk -layer $pin_layer_side -location [list 0 $clock_pin_offset]
+
+# Test, MBIST and reset on the west edge of the strip
+set_io_pin_constraint -region left:[expr {$aperture_height + $pin_corner_keepout}]-[expr {$die_height - $pin_corner_keepout}] \
+  -pin_names [get_ports {rst_n mbist_* test_mode scan_*}]
+
+# Ring on the north edge, west of the middle
+lassign $ring_pin_span ring_start ring_end
+set_io_pin_constraint -region top:[expr {$ring_start * $die_width}]-[expr {$ring_end * $die_width}] \
+  -pin_names [get_ports ring_*]
+
+# Framer link at the north-east corner
+lassign $framer_pin_span framer_start framer_end
+set_io_pin_constraint -region right:[expr {$die_height - $framer_end}]-[expr {$die_height - $framer_start}] \
+  -pin_names [get_ports frm_*]
+
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north -corner_avoidance $pin_corner_keepout
+
+# ============================================================================
+# Scan swap
+# ============================================================================
+
+swap_scan_flops scan_en
+
+save_step 2_1_floorplan

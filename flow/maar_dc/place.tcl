@@ -1,0 +1,155 @@
+# ============================================================================
+# place.tcl : maar_dc placement, scan stitching and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/scan.tcl
+source $flow_dir/maar_dc/setup.tcl
+
+load_level 2_2_grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set die_width       [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_height      [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set aperture_height [expr {[[[ord::get_db] findMaster $aperture_master] getHeight] / double($dbu)}]
+
+# ============================================================================
+# Module regions
+# ============================================================================
+
+# Each group gets a box over the strip's height, centred at its share of the
+# die width and sized for its cells at the group density. A flat netlist
+# names only its registers after their module, and fencing those away from
+# their logic would lengthen every path, so the boxes are made only where
+# most cells carry a module name. Timing-driven placement places the rest.
+set cells 0
+set named 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    incr cells
+    if {[string first . [$inst getName]] > 0} {
+      incr named
+    }
+  }
+}
+utl::info FLW 50 "$named of $cells cells carry a module name."
+
+set strip_bottom [expr {round($aperture_height * $dbu)}]
+set strip_top    [expr {round($die_height * $dbu)}]
+
+foreach {name centre prefixes} $module_groups {
+  if {$named < $cells / 2} break
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $prefixes [lindex [split [$inst getName] .] 0]] >= 0} {
+      lappend members $inst
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  if {[llength $members] == 0} continue
+  set width [expr {round($area / $group_density / ($strip_top - $strip_bottom) * $dbu * $dbu)}]
+  set x0    [expr {max(0, min(round($die_width * $dbu) - $width, round($centre * $die_width * $dbu) - $width / 2))}]
+  hold_in_region $name [list $x0 $strip_bottom [expr {$x0 + $width}] $strip_top] $members
+}
+
+# Margins beside the partitions keep their rows for the clock trunk
+create_blockage -soft -region [list 0 0 10 $aperture_height]
+create_blockage -soft -region [list [expr {$die_width - 10}] 0 $die_width $aperture_height]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -virtual_cts -density $placement_density -random_seed $placement_seed
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Chain c enters partition c / 4 as its scan input c mod 4, leaves it on the
+# partition's scan output of that number, then passes the top flops of one
+# column of the strip and ends on scan_out[c]. The ring clock's flops open
+# chain 0, so that chain changes clock once.
+set ring {}
+set core {}
+foreach flop [scan_flops] {
+  if {[clock_root $flop] eq "clk"} {
+    lappend core $flop
+  } else {
+    lappend ring $flop
+  }
+}
+set chains [order_by_location $core $scan_chain_count [expr {50 * $dbu}]]
+lset chains 0 [concat [lindex [order_by_location $ring 1 [expr {50 * $dbu}]] 0] [lindex $chains 0]]
+
+for {set c 0} {$c < $scan_chain_count} {incr c} {
+  set inst  [$block findInst u_ap[expr {$c / $partition_chains}]]
+  set iterm [$inst findITerm "scan_out\[[expr {$c % $partition_chains}]\]"]
+  set previous [$iterm getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "[$inst getName]_scan_out_[expr {$c % $partition_chains}]"]
+    $iterm connect $previous
+  }
+
+  set chain [move_off_end [lindex $chains $c] $sync_first_stage]
+  foreach flop $chain {
+    set data [$flop findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set previous [output_net $flop]
+  }
+
+  set out_term [$block findBTerm "scan_out\[$c\]"]
+  set old_net  [$out_term getNet]
+  $out_term disconnect
+  $out_term connect $previous
+  remove_dangling_driver $old_net
+  utl::info FLW 52 "Chain $c: [$inst getName] then [llength $chain] flops."
+}
+
+set tie_net [$block findNet scan_tie_low]
+if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1} {
+  foreach iterm [$tie_net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $tie_net
+}
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set strip_cell_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore] && [lindex [$inst getLocation] 1] >= $strip_bottom} {
+    set strip_cell_area [expr {$strip_cell_area + [master_area [$inst getMaster]]}]
+  }
+}
+utl::info FLW 53 [format "Strip: %.0f um2 of cells, %.1f%% of %.0f um2." $strip_cell_area \
+  [expr {100 * $strip_cell_area / ($die_width * ($die_height - $aperture_height))}] \
+  [expr {$die_width * ($die_height - $aperture_height)}]]
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $build_dir/3_place.endpoints.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $build_dir/3_place.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place.drv.rpt
+
+save_step 3_place

@@ -1,0 +1,103 @@
+# ============================================================================
+# setup.tcl : maar_dc layout settings
+# ============================================================================
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+set dont_use_cells {
+  sg13g2_dlh*
+  sg13g2_dll*
+  sg13g2_lgcp_1
+}
+
+# Partition views
+set aperture_master  dc_aperture
+set aperture_lef     [expr {[info exists env(APERTURE_LEF)] ? $env(APERTURE_LEF) : "build/dc_aperture/views/dc_aperture.lef"}]
+set aperture_lib     [expr {[info exists env(APERTURE_LIB)] ? $env(APERTURE_LIB) : "build/dc_aperture/views/dc_aperture_slow.lib"}]
+
+# The partition's abstract and timing view join the libraries before the
+# design is read, in every step.
+proc load_level {step} {
+  read_libraries
+  read_lef $::aperture_lef
+  if {[file exists $::aperture_lib]} {
+    read_liberty $::aperture_lib
+  }
+  if {$step eq "netlist"} {
+    read_verilog $::env(NETLIST)
+    link_design $::level
+  } else {
+    read_db $::build_dir/$step.odb
+  }
+  read_constraints
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set site_name          CoreSite
+set tree_and_repair    0.15
+set strip_utilization  0.68
+set die_aspect         1.5
+set die_area_limit     7.0e6
+set partition_count    4
+set channel_sites      21
+set margin_sites       20
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_side     Metal3
+set pin_layer_north    Metal4
+set clock_pin_offset   8.4
+set ring_pin_span      {0.15 0.30}
+set framer_pin_span    {10.0 160.0}
+set pin_corner_keepout 10.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width         0.44
+set margin_strap_width 1.64
+set margin_strap_gap   2.92
+set margin_strap_start 0.82
+set bus_width          12.0
+set bus_pitch          40.0
+set bus_clearance      12.0
+set bus_edge_gap       2.0
+set joint_overlap      12.0
+set tap_count          5
+set tap_length         30.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count   16
+set partition_chains   4
+set scan_masters       {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set sync_first_stage   {*stage1*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set signal_layers      Metal2-TopMetal2
+set clock_layers       Metal3-TopMetal2
+set placement_density  0.70
+set placement_seed     1
+set group_density      0.60
+
+# Module groups of the strip: name, centre as a share of the die width, and
+# the instance names whose cells the group holds
+set module_groups {
+  test_access  0.06  {u_test_access u_mbist_controller u_core_reset_sync}
+  ring         0.22  {u_ring_controller u_ring_clock_mux u_ring_reset_sync}
+  loop         0.50  {u_combiner u_gardner u_loop_filter u_nco}
+  framer       0.92  {u_slicer u_framer_link}
+}
