@@ -52,6 +52,7 @@ add_pdn_stripe -grid strip -layer TopMetal1 -width $margin_strap_width \
   -spacing $margin_strap_gap -offset $margin_strap_start -pitch $die_width -number_of_straps 1
 
 # TopMetal1 straps over the partitions' own
+# The offset places a strap's centre line.
 # Each strap of the strip continues one TopMetal1 strap of the partition
 # below it, so the partitions' current runs straight north to the buses.
 foreach inst $apertures {
@@ -60,7 +61,7 @@ foreach inst $apertures {
     lassign [lindex $boxes 0] x0 y0 x1 y1
     add_pdn_stripe -grid strip -layer TopMetal1 -nets $net \
       -width  [expr {($x1 - $x0) / double($dbu)}] \
-      -offset [expr {$x0 / double($dbu)}] \
+      -offset [expr {($x0 + $x1) / 2.0 / $dbu}] \
       -pitch  [expr {([lindex $boxes 1 0] - $x0) / double($dbu)}] \
       -number_of_straps [llength $boxes]
   }
