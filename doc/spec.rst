@@ -354,8 +354,10 @@ margin of 32 around each threshold.
 
 The on-time soft symbols of each cycle, in lane order, are packed into
 beats of two (the first in ``frm_data[7:0]``) while at least one aperture
-is usable. A single symbol waits for the next. Beats enter a 32-beat FIFO
-ahead of the output register (``frm_valid``, ``frm_data``). A beat goes
+is usable. A single symbol waits for the next. The packer takes the slicer's
+registers of edge 8 and registers each beat at edge 9. At edge 10 the beat
+enters a 32-beat FIFO ahead of the output register (``frm_valid``,
+``frm_data``), or the output register itself. A beat goes
 straight to the output register when the FIFO is empty and the register is
 free or taken in that cycle. ``frm_ready`` drives the output register's load
 and the FIFO pop directly. A beat that finds the FIFO full, in a cycle
@@ -482,7 +484,9 @@ Each access to a core register crosses by a four-phase handshake through
 ``req``, captures read data, and raises ``ack``; the ring side takes the
 read data on its synchronized ``ack`` and lowers ``req``; the core side
 lowers ``ack``. A request that is still high when a core reset ends is
-served again after it.
+served again after it. A frame whose handshake meets a core reset returns
+with ``done`` or ``error`` set, and a write that it carried may be undone by
+the reset; ``STATUS.reset`` tells the host to program the block again.
 
 6. Test
 =======
