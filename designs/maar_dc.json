@@ -66,12 +66,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tracker_range",
+      "+test=track_steps",
       "+test=slow_tx",
       "+test=fast_tx",
-      "+test=framer_stall",
-      "+test=reference_handover",
-      "+test=adc_gaps",
+      "+test=stalls",
+      "+test=handover",
+      "+test=gaps",
       "+test=ring_reset",
       "+test=core_reset",
       "+test=registers",

@@ -40,7 +40,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - The read address stays at ``COARSE``. The tracker moves only the
        selector of a seven-word window over plus or minus 8 samples, and
        stops and flags at either end (3.3, 3.6).
-     - ``+test=tracker_range``: steps of more than one word each way within
+     - ``+test=track_steps``: steps of more than one word each way within
        the range, and one past the end that sets the range flag
      - planned
    * - R2
@@ -77,7 +77,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - The FIFO holds 32 beats, the framer may hold ready low for 32 beats
        in total at zero offset, and on overflow whole beats are dropped,
        counted and flagged. The withdrawal on reset is specified (3.12, 5.2).
-     - ``+test=framer_stall``: ready low in bursts within the FIFO (no loss,
+     - ``+test=stalls``: ready low in bursts within the FIFO (no loss,
        order kept) and beyond it (drops counted, flag set, later data
        correct)
      - planned
@@ -89,7 +89,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - One reference aperture, the lowest-numbered usable one named on
        ``ref_index``, holds its tracker. A new reference holds its offset
        where it stands (5.1).
-     - ``+test=reference_handover``: the reference is lost and handed over
+     - ``+test=handover``: the reference is lost and handed over
        without loss of lock
      - planned
    * - R6
@@ -101,7 +101,7 @@ None of the covering runs has been run yet, so every cover is planned.
        writes an erased word, which the estimator and tracker skip. After
        ``ERASE_LIMIT`` erased words the aperture is unusable and its weight
        is zero (3.2, 5.1).
-     - ``+test=adc_gaps``: single-cycle and long gaps on one aperture in
+     - ``+test=gaps``: single-cycle and long gaps on one aperture in
        mid-traffic, checking alignment, weight and status
      - planned
    * - R7
