@@ -11,6 +11,7 @@ LAYPNR   ?= laypnr
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 
 SDC_HELPER_DIR ?= /opt/signoff
 
@@ -31,10 +32,16 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 
 # $(call layout,SCRIPT,LOG): LEVEL, BUILD and the library paths come from the
 # environment that the Makefile exports.
-layout = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+layout = $(call layout_threads,$(1),$(2),$(THREADS))
+
+# $(call layout_threads,SCRIPT,LOG,THREADS): a step with its own thread count
+layout_threads = THREADS=$(3) $(LAYPNR) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 
 # Pictures need the open tool, which reads DEF and draws offscreen.
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call stream,SCRIPT,LOG): GDS merge in KLayout, settings from the environment
+stream = $(KLAYOUT) -zz -r $(1) > $(2) 2>&1
 
 # ============================================================================
 # Simulation and equivalence
@@ -42,6 +49,11 @@ picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&
 
 # $(call simulate,FILELIST,TOP,SEED)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call probe,FILELIST,TOP,LOG,PLUSARGS): one four-state run on pinned threads
+SIM_THREADS ?= 4
+probe = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) \
+        --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
 
 # $(call prove,JOB)
 prove = $(EQCHECK) --config $(1)
