@@ -7,7 +7,7 @@ LEVEL   ?= dc_aperture
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts check images clean FORCE
+.PHONY: all synth floorplan place cts route final gds views check images clean FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -26,11 +26,20 @@ FAST_LIB      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
 RC_SCRIPT     := $(PLATFORM)/setRC.tcl
+RCX_RULES     := $(PLATFORM)/rcx_patterns.rules
+CELL_GDS      := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
+TYP_LIB       := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB  := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+LAYER_MAP     := $(PLATFORM)/sg13g2.map
 
 SYNTH_LIBS    := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 KIT_FILES     := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SYNTH_LIBS) $(RC_SCRIPT)
 
+LAYOUT_KIT    := $(KIT_FILES) $(FAST_LIB) $(SRAM_FAST_LIB) $(RCX_RULES)
+
 export THREADS TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_SLOW_LIB SRAM_FAST_LIB RC_SCRIPT
+export RCX_RULES CELL_GDS SRAM_GDS TYP_LIB SRAM_TYP_LIB LAYER_MAP
 
 # ============================================================================
 # Sources
@@ -39,6 +48,10 @@ export THREADS TECH_LEF CELL_LEF SRAM_LEF SLOW_LIB FAST_LIB SRAM_SLOW_LIB SRAM_F
 RTL_FILES    ?= rtl/dc_pkg.sv $(filter-out rtl/dc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 APERTURE_SDC ?= constraints/dc_aperture/flow.sdc
 TOP_SDC      ?= constraints/maar_dc/flow.sdc
+
+# Each mode file sources the level's shared constraints, so a stamp holds
+# every SDC file of the level, not only the one that the step reads.
+AP_SDC_FILES := $(sort $(wildcard constraints/dc_aperture/*.sdc))
 
 AP := build/dc_aperture
 TP := build/maar_dc
@@ -62,52 +75,107 @@ FORCE:
 # Whole flow
 # ============================================================================
 
-all: $(AP)/4_cts.odb $(TP)/synth/maar_dc.v check
+all: $(AP)/4_cts.odb $(TP)/synth/maar_dc.v $(TP)/3_place.odb check
 
 synth:     synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 place:     place-$(LEVEL)
 cts:       cts-$(LEVEL)
+route:     route-$(LEVEL)
+final:     eco-$(LEVEL)
+gds:       gds-$(LEVEL)
+views:     views-$(LEVEL)
 
 # ============================================================================
 # Partition
 # ============================================================================
 
 AP_FLOW := flow/lib/setup.tcl flow/lib/scan.tcl flow/dc_aperture/setup.tcl
+AP_LATE := $(AP_FLOW) flow/lib/corners.tcl
+
+# Detailed routing runs on its own pinned thread count
+ROUTE_THREADS := 8
+
+# Scripts that the ECO step sources on the routed design, in order
+ECO_SCRIPTS ?=
 
 .PHONY: synth-dc_aperture floorplan-dc_aperture place-dc_aperture cts-dc_aperture
+.PHONY: route-dc_aperture eco-dc_aperture gds-dc_aperture views-dc_aperture
 synth-dc_aperture:     $(AP)/synth/dc_aperture.v
 floorplan-dc_aperture: $(AP)/2_floorplan.odb
 place-dc_aperture:     $(AP)/3_place.odb
 cts-dc_aperture:       $(AP)/4_cts.odb
+route-dc_aperture:     $(AP)/5_route.odb
+eco-dc_aperture:       $(AP)/6_final.odb
+gds-dc_aperture:       $(AP)/6_final.gds
+views-dc_aperture:     $(AP)/views/dc_aperture.lib.sha
 
 $(AP)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(APERTURE_SDC) tools/synth.tcl,$(KIT_FILES))
+	$(call stamp,$(RTL_FILES) $(AP_SDC_FILES) tools/synth.tcl,$(KIT_FILES))
 
 $(AP)/synth/dc_aperture.v: $(AP)/synth/inputs.sha
 	$(call synthesize,dc_aperture,$(@D),$(RTL_FILES),$(APERTURE_SDC),)
 
-$(AP)/floorplan.sha: FORCE
-	$(call stamp,$(AP)/synth/dc_aperture.v $(APERTURE_SDC) $(AP_FLOW) \
+$(AP)/floorplan.sha: FORCE $(AP)/synth/dc_aperture.v
+	$(call stamp,$(AP)/synth/dc_aperture.v $(AP_SDC_FILES) $(AP_FLOW) \
 	  flow/dc_aperture/floorplan.tcl flow/dc_aperture/pdn.tcl,$(KIT_FILES))
 
 $(AP)/2_floorplan.odb: $(AP)/floorplan.sha $(AP)/synth/dc_aperture.v
 	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) NETLIST=$(AP)/synth/dc_aperture.v \
 	  $(call layout,flow/dc_aperture/floorplan.tcl,$(AP)/2_floorplan.log)
 
-$(AP)/place.sha: FORCE
-	$(call stamp,$(AP)/2_floorplan.odb $(APERTURE_SDC) $(AP_FLOW) flow/dc_aperture/place.tcl,$(KIT_FILES))
+$(AP)/place.sha: FORCE $(AP)/2_floorplan.odb
+	$(call stamp,$(AP)/2_floorplan.odb $(AP_SDC_FILES) $(AP_FLOW) flow/dc_aperture/place.tcl,$(KIT_FILES))
 
 $(AP)/3_place.odb: $(AP)/place.sha $(AP)/2_floorplan.odb
 	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) \
 	  $(call layout,flow/dc_aperture/place.tcl,$(AP)/3_place.log)
 
-$(AP)/cts.sha: FORCE
-	$(call stamp,$(AP)/3_place.odb $(APERTURE_SDC) $(AP_FLOW) flow/dc_aperture/clock.tcl,$(KIT_FILES))
+$(AP)/cts.sha: FORCE $(AP)/3_place.odb
+	$(call stamp,$(AP)/3_place.odb $(AP_SDC_FILES) $(AP_LATE) flow/dc_aperture/clock.tcl,$(LAYOUT_KIT))
 
 $(AP)/4_cts.odb: $(AP)/cts.sha $(AP)/3_place.odb
 	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) \
 	  $(call layout,flow/dc_aperture/clock.tcl,$(AP)/4_cts.log)
+
+# Routing and the ECO time the functional mode, whose bounds between the core
+# and ring clocks count from the port budgets and not from either tree. Hold
+# between the trees in shift is repaired with the flow's constraints first.
+ROUTE_SDC := constraints/dc_aperture/func.sdc
+
+$(AP)/route.sha: FORCE $(AP)/4_cts.odb
+	$(call stamp,$(AP)/4_cts.odb $(AP_SDC_FILES) $(AP_LATE) flow/lib/routed.tcl flow/dc_aperture/route.tcl,$(LAYOUT_KIT) $(ROUTE_SDC))
+
+$(AP)/5_route.odb: $(AP)/route.sha $(AP)/4_cts.odb
+	rm -f $(AP)/5_route.stop
+	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(ROUTE_SDC) \
+	  $(call layout_threads,flow/dc_aperture/route.tcl,$(AP)/5_route.log,$(ROUTE_THREADS))
+
+$(AP)/eco.sha: FORCE $(AP)/5_route.odb
+	$(call stamp,$(AP)/5_route.odb $(AP_SDC_FILES) $(AP_LATE) flow/lib/routed.tcl flow/dc_aperture/eco.tcl $(ECO_SCRIPTS),$(LAYOUT_KIT) $(ROUTE_SDC))
+
+$(AP)/6_final.odb: $(AP)/eco.sha $(AP)/5_route.odb
+	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(ROUTE_SDC) \
+	  ECO_BASE=5_route ECO_OUT=6_final ECO_SCRIPTS="$(ECO_SCRIPTS)" \
+	  $(call layout_threads,flow/dc_aperture/eco.tcl,$(AP)/6_final.log,$(ROUTE_THREADS))
+
+$(AP)/6_final.gds: $(AP)/6_final.odb flow/lib/stream.py
+	DEF=$(AP)/6_final.def GDS=$@ TOP=dc_aperture \
+	  $(call stream,flow/lib/stream.py,$(AP)/6_final.gds.log)
+
+# Each corner's timing view is written in a session of its own, since a
+# session with several corners gives every view the slow clock-to-output.
+AP_VIEWS := $(AP)/views
+
+$(AP_VIEWS)/dc_aperture.lib.sha: $(AP)/6_final.odb $(AP)/6_final.gds flow/dc_aperture/views.tcl \
+                                 constraints/dc_aperture/views.sdc $(AP_SDC_FILES)
+	@mkdir -p $(AP_VIEWS)
+	cp $(AP)/6_final.gds $(AP_VIEWS)/dc_aperture.gds
+	for corner in slow typ fast; do \
+	  LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=constraints/dc_aperture/views.sdc VIEW_CORNER=$$corner \
+	    $(call layout,flow/dc_aperture/views.tcl,$(AP_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+	sha256sum $(AP_VIEWS)/dc_aperture* > $@
 
 # ============================================================================
 # Top
@@ -122,6 +190,8 @@ $(TP)/synth/inputs.sha: FORCE
 $(TP)/synth/maar_dc.v: $(TP)/synth/inputs.sha
 	$(call synthesize,maar_dc,$(@D),$(RTL_FILES),$(TOP_SDC),dc_aperture)
 
+include flow/maar_dc/maar_dc.mk
+
 # ============================================================================
 # Checks and pictures
 # ============================================================================
@@ -131,6 +201,21 @@ check: $(AP)/3_place.odb
 	  $(call layout,tests/floorplan_check.tcl,$(AP)/floorplan_check.log) \
 	  || { tail -n 40 $(AP)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(AP)/floorplan_check.log
+
+PROBES ?= build/tests
+
+.PHONY: latency reset_x
+latency:
+	mkdir -p $(PROBES)
+	$(call probe,tests/latency/files.f,dc_latency_tb,$(PROBES)/latency.log) \
+	  || { tail -n 20 $(PROBES)/latency.log; exit 1; }
+	@tail -n 12 $(PROBES)/latency.log
+
+reset_x:
+	mkdir -p $(PROBES)
+	$(call probe,tests/reset_x/files.f,dc_reset_x_tb,$(PROBES)/reset_x.log) \
+	  || { tail -n 8 $(PROBES)/reset_x.log; exit 1; }
+	@grep -E '^RESET X' $(PROBES)/reset_x.log
 
 images: doc/images/dc_aperture_placed.png
 

@@ -124,7 +124,15 @@ set far {}
 set inputs 0
 foreach bterm [$block getBTerms] {
   if {[lsearch -glob $south_ports [regsub {\[.*} [$bterm getName] ""]] < 0} continue
-  foreach load [[$bterm getNet] getITerms] {
+
+  # Loads behind the port's own buffer count as the port's
+  set loads [[$bterm getNet] getITerms]
+  foreach load $loads {
+    if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      lappend loads {*}[[[[$load getInst] findITerm X] getNet] getITerms]
+    }
+  }
+  foreach load $loads {
     if {[[$load getMTerm] getName] ne "D"} continue
     incr inputs
     if {[[[$load getInst] getBBox] yMax] > [$die yMin] + round($adc_band * $dbu)} {

@@ -3,9 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/scan.tcl
 source $flow_dir/dc_aperture/setup.tcl
 
-load_step 3_place
+load_corner_step 3_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -13,9 +15,9 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ============================================================================
 
-# The SRAM clock pins leave the tree while it is built and then join the net
-# one level above their read capture flops, so the SRAMs are clocked a buffer
-# earlier than the flops that capture their 6.4 ns read data.
+# The SRAM clock pins leave the tree while it is built and then hang on a
+# buffer of their own higher up the tree, so the SRAMs are clocked earlier
+# than the flops that capture their 6.4 ns read data.
 set sram_clocks {}
 foreach sram [block_instances] {
   set pins {}
@@ -34,6 +36,25 @@ foreach sram [block_instances] {
 
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# Input net of the cell that drives a clock net, or NULL at the root
+proc clock_parent {net} {
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    set input [[$driver getInst] findITerm CLK]
+  }
+  return [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+}
+
+# Each SRAM gets a buffer of its own on the net two levels above its read
+# capture flops, or higher where that net already drives the fanout limit,
+# so that the SRAM is clocked ahead of those flops and no net goes over the
+# limit of 8 loads.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set k 0
 foreach item $sram_clocks {
   lassign $item sram pins
   set capture ""
@@ -47,17 +68,26 @@ foreach item $sram_clocks {
     }
     if {$capture ne ""} break
   }
-  set leaf   [[$capture findITerm CLK] getNet]
-  set driver [$leaf getFirstOutput]
-  set net    $leaf
-  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
-    set net [[[$driver getInst] findITerm A] getNet]
+
+  set net [clock_parent [clock_parent [[$capture findITerm CLK] getNet]]]
+  while {[$net getITermCount] - 1 >= $clock_cluster_size && [clock_parent $net] ne "NULL"} {
+    set net [clock_parent $net]
   }
+
+  set buffer    [odb::dbInst_create $block $buffer_master sram_clock_buffer_$k]
+  set sram_net  [odb::dbNet_create $block sram_clock_$k]
+  set pin_box   [[lindex $pins 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $sram_net
   foreach pin $pins {
-    $pin connect $net
+    $pin connect $sram_net
   }
-  utl::info FLW 20 "[$sram getName] clocked from [$net getName], ahead of [$capture getName]."
+  utl::info FLW 20 "[$sram getName] clocked through [$buffer getName] from [$net getName], ahead of [$capture getName]."
+  incr k
 }
+detailed_placement
 
 # ============================================================================
 # Repair
@@ -68,7 +98,13 @@ read_constraints
 
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup
+
+# Sign-off bounds the strip's inputs into the ring node's registers without
+# the ring tree's latency, and here that tree gives them about 0.1 ns more
+# than sign-off does, so setup aims 0.1 ns past zero.
+repair_timing -setup -setup_margin 0.1
+
+# Hold is repaired at both corners at once, since the fast corner binds it
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -80,11 +116,14 @@ check_placement
 estimate_parasitics -placement
 report_design_area
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/4_cts.endpoints.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $build_dir/4_cts.hold.rpt
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_register_latency clk
+report_register_latency ring_clk
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build_dir/4_cts.endpoints.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -format end > $build_dir/4_cts.hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build_dir/4_cts.hold_fast.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $build_dir/4_cts.paths.rpt
 
 save_step 4_cts

@@ -170,4 +170,36 @@ place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north
 
 source $flow_dir/dc_aperture/pdn.tcl
 
+# ============================================================================
+# Pin clearance
+# ============================================================================
+
+# The via stacks on the outer rails reach the pin layers at the die edge, and
+# the pins were placed before the grid, so the north pins are placed again
+# with the stretches of edge around each stack closed to them.
+set die_top   [[$block getDieArea] yMax]
+set clearance [expr {round(1.0 * $dbu)}]
+set windows   {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire yMax] < $die_top - $clearance} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$wire getTechVia]
+      }
+      if {$pin_layer_north ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      set x_low  [expr {double([$wire xMin] - $clearance) / $dbu}]
+      set x_high [expr {double([$wire xMax] + $clearance) / $dbu}]
+      lappend windows [format "top:%.2f-%.2f" $x_low $x_high]
+    }
+  }
+}
+set excluded {}
+foreach window [lsort -unique $windows] {
+  lappend excluded -exclude $window
+}
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north {*}$excluded
+utl::info FLW 14 "North pins placed again clear of [llength [lsort -unique $windows]] via stacks."
+
 save_step 2_floorplan

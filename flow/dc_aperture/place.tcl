@@ -25,6 +25,9 @@ stitch_scan_chains scan_in scan_out $scan_chain_count $sync_first_stage
 # Repair and legalization
 # ============================================================================
 
+# Sign-off asks for a buffer at every port that switches
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 
