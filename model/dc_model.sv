@@ -266,6 +266,8 @@ module dc_model (
   // framer link
   logic              pack_pending;
   logic signed [7:0] pack_symbol;
+  logic              beat_valid;
+  logic [15:0]       beat_data;
   logic [15:0]       fifo       [FIFO_DEPTH];
   logic [4:0]        fifo_read;
   logic [4:0]        fifo_write;
@@ -510,6 +512,8 @@ module dc_model (
 
       pack_pending <= 1'b0;
       pack_symbol  <= '0;
+      beat_valid   <= 1'b0;
+      beat_data    <= '0;
       fifo_read    <= '0;
       fifo_write   <= '0;
       fifo_count   <= '0;
@@ -961,7 +965,7 @@ module dc_model (
           lowest = 2'(a);
       ref_index <= lowest;
 
-      // beat packing
+      // beat packing, edge 9
       pending        = pack_pending;
       pending_symbol = pack_symbol;
       beat_ready     = 1'b0;
@@ -982,26 +986,28 @@ module dc_model (
       end
       pack_pending <= pending;
       pack_symbol  <= pending_symbol;
+      beat_valid   <= beat_ready;
+      beat_data    <= beat;
 
-      // framer FIFO and output register
+      // framer FIFO and output register, edge 10
       load   = frm_ready || !frm_valid;
       bypass = load && (fifo_count == 0);
       pop    = load && (fifo_count != 0);
-      push   = beat_ready && !bypass && ((fifo_count != 6'(FIFO_DEPTH)) || pop);
+      push   = beat_valid && !bypass && ((fifo_count != 6'(FIFO_DEPTH)) || pop);
       if (load) begin
-        frm_valid <= pop || beat_ready;
+        frm_valid <= pop || beat_valid;
         if (pop)
           frm_data <= fifo[fifo_read];
-        else if (beat_ready)
-          frm_data <= beat;
+        else if (beat_valid)
+          frm_data <= beat_data;
       end
       if (pop)
         fifo_read <= fifo_read + 5'd1;
       if (push) begin
-        fifo[fifo_write] <= beat;
+        fifo[fifo_write] <= beat_data;
         fifo_write       <= fifo_write + 5'd1;
       end
-      if (beat_ready && !bypass && !push) begin
+      if (beat_valid && !bypass && !push) begin
         status_overflow <= 1'b1;
         if (ovf_count != 16'hFFFF)
           ovf_count <= ovf_count + 16'd1;
