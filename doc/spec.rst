@@ -130,7 +130,7 @@ zero word while the aperture is not filled, enters at ``W6``. The window's
 of ``Wi``), each with a skip flag that is set if its word is erased or the
 sample is overrange.
 
-The nine samples ``S[j]`` (j = 0 to 8) seen by the interpolators are window
+The ten samples ``S[j]`` (j = -1 to 8) seen by the interpolators are window
 samples ``10 + sel + j``, where ``sel`` is the tracker's selector (-8 to 8).
 Lane k's interpolator uses ``S[k + s_k + 1]`` to ``S[k + s_k + 4]`` as
 ``x[-1]``, ``x[0]``, ``x[1]`` and ``x[2]``, where ``s_k`` is the lane's
@@ -147,7 +147,7 @@ tracker's fine offset ``fine`` (3.6):
 ::
 
     p     = mu_k + (fine >>> 6)           13-bit signed, 10 fraction bits
-    s_k   = floor(p / 1024), limited to -1 .. 1
+    s_k   = floor(p / 1024), limited to -2 .. 1
     mu'_k = p - 1024 s_k, limited to 0 .. 1023
 
 ``mu'_k`` is unsigned with 10 fraction bits. Where ``s_k`` was limited,
@@ -305,7 +305,7 @@ step is ``step = 2^24 + NCO_FREQ + lf``. The update completes in one cycle
 
 ::
 
-    if acc < -0.25:                  a whole symbol is dropped
+    if acc < -0.5:                   a whole symbol is dropped
         acc = acc + 2 step; drop_count += 1; drop flag set
     for k in 0 .. LANES-1:
         m = acc - k
@@ -314,11 +314,17 @@ step is ``step = 2^24 + NCO_FREQ + lf``. The update completes in one cycle
         else:         strobe_k = 0; mu_k = 0; ontime_k = 0
     acc = acc - LANES
 
-The constants are in units of 2^-24 (0.25 is 2^22). A drop moves ``acc``
-by two steps, beyond the 1.5-sample window of lane 0, so lane 0 stays idle
-in that cycle and each drop wins back one interpolant slot rather than two.
-Drops therefore come twice as often as the frequency excess alone needs
-(one in 5,000 cycles at 50 ppm fast). ``nco_phase``,
+The constants are in units of 2^-24 (0.5 is 2^23). Lane 0 keeps an
+interpolant from -0.5 to 1.25 samples. The lower half sample lets the loop
+settle anywhere below the reset phase without a drop: with a limit of -0.25
+a reference aperture whose lock point lay between -0.25 and -0.5 made the
+NCO drop one symbol while it acquired at zero offset. A drop moves ``acc``
+by two steps, beyond the window of lane 0, so lane 0 stays idle in that
+cycle and each drop wins back one interpolant slot rather than two. Drops
+therefore come twice as often as the frequency excess alone needs (about
+one in 5,000 cycles at 50 ppm fast). With ``acc`` down to -0.5 and the fine
+offset down to -0.625, the phase register's sum reaches -1.125 samples, so
+its integer shift goes down to -2 and the window presents ten samples. ``nco_phase``,
 ``nco_strobe`` and ``nco_ontime`` are the NCO's registers. Reset sets
 ``acc`` to 0 and the label to on-time.
 
