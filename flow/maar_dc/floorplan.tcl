@@ -88,6 +88,14 @@ for {set n 0} {$n < $partition_count - 1} {incr n} {
 }
 cut_rows
 
+# The rows on the die's south edge go, since the vias on their rail would
+# reach outside the die
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================

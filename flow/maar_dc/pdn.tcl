@@ -67,18 +67,45 @@ foreach inst $apertures {
   }
 }
 
+# Straps over the channels and the east margin
+# The gap from each partition's last VSS strap to the next VDD strap holds a
+# pair of narrower straps, since the strip's logic above a channel is
+# otherwise fed only from straps 45 um apart.
+set boxes [supply_boxes [lindex $apertures 0] VSS]
+set gap_start [expr {[lindex $boxes end 2] / double($dbu)}]
+set gap_width [expr {[lindex [supply_boxes [lindex $apertures 1] VDD] 0 0] / double($dbu) - $gap_start}]
+set gap_space [expr {($gap_width - 2 * $gap_strap_width) / 3}]
+set partition_pitch [expr {([lindex [[lindex $apertures 1] getLocation] 0] - [lindex [[lindex $apertures 0] getLocation] 0]) / double($dbu)}]
+foreach net {VDD VSS} n {1 2} {
+  add_pdn_stripe -grid strip -layer TopMetal1 -nets $net -width $gap_strap_width \
+    -offset [expr {$gap_start + $n * $gap_space + ($n - 0.5) * $gap_strap_width}] \
+    -pitch $partition_pitch -number_of_straps [llength $apertures]
+}
+
 # TopMetal2 buses
-# Pairs at a 40 um pitch cover 60% of the strip, under the layer's density
+# Pairs at a 40 um pitch cover 67% of the strip, under the layer's density
 # limit of 70%. The northmost VDD bus ends 2 um inside the die.
 set bus_count  [expr {int(($die_height - $bus_edge_gap - $aperture_height - $bus_clearance) / $bus_pitch)}]
-set bus_offset [expr {$die_height - $bus_edge_gap - ($bus_count - 1) * $bus_pitch - $bus_pitch / 2 - $bus_width}]
+set bus_offset [expr {$die_height - $bus_edge_gap - $bus_width / 2 - $bus_pitch / 2 - ($bus_count - 1) * $bus_pitch}]
 add_pdn_stripe -grid strip -layer TopMetal2 -width $bus_width -spacing [expr {$bus_pitch / 2 - $bus_width}] \
   -pitch $bus_pitch -offset $bus_offset -number_of_straps $bus_count -starts_with GROUND
 
-add_pdn_connect -grid strip -layers {Metal1 TopMetal1} -max_columns 4
+# Metal4 and Metal5 mesh
+# The rails alone reach a strap of their net only every 40 um, and under the
+# slicer's 2 to 3 W/mm2 their own resistance then drops about 1%. The mesh
+# joins each rail every 5 um and carries the current to the straps. Its
+# Metal5 starts in the strip, clear of the margin rows.
+add_pdn_stripe -grid strip -layer Metal4 -width $mesh_width(Metal4) -pitch $mesh_pitch(Metal4) \
+  -spacing [expr {$mesh_pitch(Metal4) / 2 - $mesh_width(Metal4)}] -offset $mesh_offset(Metal4)
+add_pdn_stripe -grid strip -layer Metal5 -width $mesh_width(Metal5) -pitch $mesh_pitch(Metal5) \
+  -spacing [expr {$mesh_pitch(Metal5) / 2 - $mesh_width(Metal5)}] -offset [expr {$aperture_height + $mesh_offset(Metal5)}]
+
+add_pdn_connect -grid strip -layers {Metal1 Metal4}
+add_pdn_connect -grid strip -layers {Metal4 Metal5}
+add_pdn_connect -grid strip -layers {Metal5 TopMetal1}
 add_pdn_connect -grid strip -layers {TopMetal1 TopMetal2}
 
-pdngen
+pdngen -dont_add_pins
 
 # ============================================================================
 # Partition joints
@@ -102,25 +129,73 @@ foreach net {VDD VSS} {
 # Taps
 # ============================================================================
 
-# Five VDD taps on the northmost bus and five VSS taps on the bus below,
-# spread evenly along the north edge
+# Both nets' taps stand in one row along the north edge, on the VDD bus
+# there. The bus is cut around each VSS tap, which reaches down over the cut
+# to the VSS bus below. The taps are the only supply pins.
 set topmetal2 [$tech findLayer TopMetal2]
-foreach net {VDD VSS} bus {0 1} {
+set tap_top   [expr {round(($die_height - $bus_edge_gap) * $dbu)}]
+set tap_foot  [expr {round(($die_height - $bus_edge_gap - $bus_width) * $dbu)}]
+set vss_foot  [expr {round(($die_height - $bus_edge_gap - $bus_pitch / 2 - $bus_width) * $dbu)}]
+
+foreach net {VDD VSS} {
   set dbnet [$block findNet $net]
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $dbnet $net]
   }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   $bterm setSigType [$dbnet getSigType]
   $bterm setIoType INOUT
-  set y1 [expr {$die_height - $bus_edge_gap - $bus * $bus_pitch / 2}]
-  for {set k 0} {$k < $tap_count} {incr k} {
-    set x [expr {($k + 0.5) * $die_width / $tap_count + (2 * $bus - 1) * $tap_length}]
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $topmetal2 \
-      [expr {round(($x - $tap_length / 2) * $dbu)}] [expr {round(($y1 - $bus_width) * $dbu)}] \
-      [expr {round(($x + $tap_length / 2) * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+set grid [$tech getManufacturingGrid]
+set cuts {}
+for {set k 0} {$k < $tap_count} {incr k} {
+  set centre [expr {($k + 0.5) * $die_width / $tap_count}]
+  foreach net {VDD VSS} side {-1 1} {
+    set x0 [expr {round(($centre + $side * $tap_length - $tap_length / 2) * $dbu / $grid) * $grid}]
+    set x1 [expr {$x0 + round($tap_length * $dbu)}]
+    set bpin [odb::dbBPin_create [$block findBTerm $net]]
+    odb::dbBox_create $bpin $topmetal2 $x0 $tap_foot $x1 $tap_top
     $bpin setPlacementStatus FIRM
+    if {$net eq "VSS"} {
+      lappend cuts [list [expr {$x0 - round($tap_gap * $dbu)}] [expr {$x1 + round($tap_gap * $dbu)}]]
+      set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+      odb::dbSBox_create $swire $topmetal2 $x0 $vss_foot $x1 $tap_top STRIPE
+    }
+  }
+}
+
+# Cuts in the north VDD bus, its vias there included
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox yMin] < $tap_foot || [$sbox yMax] > $tap_top} continue
+    if {[$sbox isVia]} {
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[$via getTopLayer] ne $topmetal2} continue
+      foreach cut $cuts {
+        lassign $cut c0 c1
+        if {[$sbox xMax] > $c0 && [$sbox xMin] < $c1} {
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    } elseif {[$sbox getTechLayer] eq $topmetal2} {
+      set x    [$sbox xMin]
+      set xmax [$sbox xMax]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut c0 c1
+        odb::dbSBox_create $swire $topmetal2 $x $tap_foot $c0 $tap_top STRIPE
+        set x $c1
+      }
+      odb::dbSBox_create $swire $topmetal2 $x $tap_foot $xmax $tap_top STRIPE
+      odb::dbSBox_destroy $sbox
+    }
   }
 }
 

@@ -128,6 +128,10 @@ repair_design
 
 detailed_placement
 improve_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # ============================================================================
@@ -149,6 +153,8 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/3_place.endpoints.rpt
+report_checks -path_delay max -to [get_pins u_ap*/rst_n] -group_path_count 4 -endpoint_path_count 1 \
+  -format end > $build_dir/3_place.reset.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $build_dir/3_place.paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place.drv.rpt
 

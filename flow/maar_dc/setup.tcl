@@ -66,13 +66,26 @@ set rail_width         0.44
 set margin_strap_width 1.64
 set margin_strap_gap   2.92
 set margin_strap_start 0.82
-set bus_width          12.0
+set bus_width          16.0
 set bus_pitch          40.0
 set bus_clearance      12.0
 set bus_edge_gap       2.0
 set joint_overlap      12.0
 set tap_count          5
 set tap_length         30.0
+set tap_gap            4.0
+set gap_strap_width    6.0
+
+# Mesh over the strip, each pitch for a VDD and VSS pair; the Metal5 offset
+# counts from the strip's south edge
+array set mesh_width   {Metal4 0.6    Metal5 1.6}
+array set mesh_pitch   {Metal4 5.04   Metal5 15.12}
+array set mesh_offset  {Metal4 2.0    Metal5 3.72}
+
+# Drop estimate: the slow corner's supply in V, and the power of each
+# partition in W until its own power run exists
+set supply_volts       1.08
+set aperture_power     0.072
 
 # ============================================================================
 # Scan
@@ -101,3 +114,11 @@ set module_groups {
   loop         0.50  {u_combiner u_gardner u_loop_filter u_nco}
   framer       0.92  {u_slicer u_framer_link}
 }
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_cluster_size 8
+set clock_max_skew     0.3
+set hold_margin        0.05
