@@ -7,6 +7,8 @@ LEVEL   ?= dc_aperture
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 .PHONY: all synth floorplan place cts route final gds views check images clean FORCE
 .DELETE_ON_ERROR:
 
@@ -224,3 +226,11 @@ doc/images/dc_aperture_placed.png: $(AP)/3_place.def flow/lib/picture.tcl
 
 clean:
 	rm -rf $(AP) $(TP)/synth
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) tests/ci_checks.sh

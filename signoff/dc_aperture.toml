@@ -39,10 +39,17 @@ modes    = ["func", "mbist"]
 input_ns = [0.0, 3.8]
 
 [[timing.port]]
-name     = ["nco_*", "dec_*", "ref_index*", "ap_index*", "mbist_en", "mbist_addr*",
+name     = ["nco_*", "dec_*", "ref_index*", "mbist_en", "mbist_addr*",
             "mbist_wdata*", "mbist_we", "mbist_re", "mbist_cmp", "scan_in*"]
 modes    = ["func", "mbist"]
 input_ns = [0.0, 5.0]
+
+# The aperture strap is tied to a constant at the top, so only the tie
+# cell's delay lies ahead of the pin
+[[timing.port]]
+name     = "ap_index*"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = ["wsmp_*", "ap_usable", "mbist_fail", "scan_out*"]

@@ -47,14 +47,37 @@ add_pdn_connect -grid sram -layers [list $mesh_layer $strap_layer]
 pdngen
 
 # ============================================================================
+# Strap ends
+# ============================================================================
+
+# The boundary extension leaves the VDD straps 0.63 um past the die's north
+# edge. Cut them back to the edge, where the top joins them and the pins go.
+set die_top [[$block getDieArea] yMax]
+set layer   [[ord::get_db_tech] findLayer $strap_layer]
+set overhang {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer || [$wire yMax] <= $die_top} continue
+      lappend overhang [list $swire $wire]
+    }
+  }
+}
+foreach item $overhang {
+  lassign $item swire wire
+  set shape [$wire getWireShapeType]
+  set box   [list [$wire xMin] [$wire yMin] [$wire xMax] $die_top]
+  odb::dbSBox_destroy $wire
+  odb::dbSBox_create $swire $layer {*}$box $shape
+}
+
+# ============================================================================
 # Supply pins
 # ============================================================================
 
 # Pins only at the north ends of the straps, so that an analysis of this
 # level alone feeds the grid where the top does and counts the drop along
 # the partition's height.
-set die_top [[$block getDieArea] yMax]
-set layer   [[ord::get_db_tech] findLayer $strap_layer]
 set length  [expr {int($supply_pin_length * $dbu)}]
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]

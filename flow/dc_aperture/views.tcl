@@ -50,7 +50,35 @@ report_clock_latency
 # ============================================================================
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/dc_aperture.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/dc_aperture.lef.raw
+
+  # The writer bloats obstructions by a spacing, which takes them past the
+  # outline and over the edge pins; the top reaches those pins from outside,
+  # so the obstructions are cut back to the outline.
+  set die    [[ord::get_db_block] getDieArea]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set raw    [open $views_dir/dc_aperture.lef.raw r]
+  set lef    [open $views_dir/dc_aperture.lef w]
+  set in_obs 0
+  while {[gets $raw line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set x1 [expr {max($x1, 0.0)}]
+      set y1 [expr {max($y1, 0.0)}]
+      set x2 [expr {min($x2, $width)}]
+      set y2 [expr {min($y2, $height)}]
+      set line [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    puts $lef $line
+  }
+  close $raw
+  close $lef
+  file delete $views_dir/dc_aperture.lef.raw
   write_verilog $views_dir/dc_aperture.v
   write_sdc     $views_dir/dc_aperture.sdc
 }
