@@ -22,7 +22,10 @@ route-maar_dc:     $(TP)/5_2_route.odb
 # Floorplan and grid
 # ============================================================================
 
-$(TP)/floorplan.sha: $(TP)/synth/maar_dc.v FORCE
+# The partition's views come from its own flow
+$(APERTURE_LEF) $(APERTURE_LIB): $(AP)/views/dc_aperture.lib.sha
+
+$(TP)/floorplan.sha: $(TP)/synth/maar_dc.v $(APERTURE_LEF) FORCE
 	$(call stamp,$(TP)/synth/maar_dc.v $(TP_SDC_FILES) $(APERTURE_LEF) $(wildcard $(APERTURE_LIB)) \
 	  $(TP_FLOW) flow/maar_dc/floorplan.tcl,)
 
