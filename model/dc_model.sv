@@ -50,6 +50,7 @@ module dc_model (
   localparam longint FINE_WRAP      = 65536;
   localparam longint NCO_ONE        = 64'sd1 <<< 24;
   localparam longint NCO_QUARTER    = 64'sd1 <<< 22;
+  localparam longint NCO_HALF       = 64'sd1 <<< 23;
 
   localparam logic [47:0] ERASED_WORD = 48'h1000_0000_0000;
 
@@ -628,8 +629,8 @@ module dc_model (
         // phase register
         for (int k = 0; k < LANES; k++) begin
           value = longint'(signed'(nco_in_phase[k])) + (longint'(fine[a]) >>> 6);
-          if ((value >>> 10) < -1) begin
-            phase_shift[a][k] <= -2'sd1;
+          if ((value >>> 10) < -2) begin
+            phase_shift[a][k] <= -2'sd2;
             phase_mu[a][k]    <= 10'd0;
           end else if ((value >>> 10) > 1) begin
             phase_shift[a][k] <= 2'sd1;
@@ -898,7 +899,7 @@ module dc_model (
       // NCO
       step = NCO_ONE + longint'(signed'(nco_freq)) + longint'(loop_out);
       acc  = longint'(nco_acc);
-      if (acc < -NCO_QUARTER) begin
+      if (acc < -NCO_HALF) begin
         acc             = wrap_signed(acc + 2 * step, 28);
         status_drop     <= 1'b1;
         if (drop_count != 16'hFFFF)
