@@ -75,6 +75,7 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=registers",
+      "+test=loop_limits",
       "+test=mbist"
     ]
   },
