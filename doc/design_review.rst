@@ -19,7 +19,8 @@ to the specification.
 ===========
 
 The findings, their fixes and the runs that cover them are listed below.
-None of the covering runs has been run yet, so every cover is planned.
+The status column names the run that covered each finding, from ``runs/``,
+or says plainly what has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ None of the covering runs has been run yet, so every cover is planned.
        stops and flags at either end (3.3, 3.6).
      - ``+test=track_steps``: steps of more than one word each way within
        the range, and one past the end that sets the range flag
-     - planned
+     - passed, run B4
    * - R2
      - At two symbols per clock, loop jitter near the wrap puts five
        interpolants into four intervals (0.002 to 3.998), so one is dropped
@@ -56,7 +57,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - ``+test=workload`` at zero offset (no slip, 520 Mb/s),
        ``+test=slow_tx`` at 500 ppm slow (labels hold),
        ``+test=fast_tx`` at 50 ppm fast (drops counted, flag set)
-     - planned
+     - passed, run B4
    * - R3
      - A ``frm_ready`` registered at the pin is known one edge late, so a
        beat is taken twice or ``frm_valid`` must fall every other clock,
@@ -67,7 +68,7 @@ None of the covering runs has been run yet, so every cover is planned.
        input (3.12, 10.5).
      - Line rate of ``+test=workload`` (520 Mb/s goal), and the timing of
        ``frm_ready`` at sign-off
-     - planned
+     - line rate passed (520.06 Mb/s, run B4); sign-off timing of the top not yet run
    * - R4
      - At zero offset the block fills the link, so every cycle with
        ``frm_ready`` low stays in the FIFO. A framer that lowers ready once
@@ -80,7 +81,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - ``+test=stalls``: ready low in bursts within the FIFO (no loss,
        order kept) and beyond it (drops counted, flag set, later data
        correct)
-     - planned
+     - passed, run B4
    * - R5
      - Shifting the NCO phase by -c and every fine offset by +c moves no
        interpolant, so nothing restores c. Tracker noise makes c a random walk
@@ -91,7 +92,7 @@ None of the covering runs has been run yet, so every cover is planned.
        where it stands (5.1).
      - ``+test=handover``: the reference is lost and handed over
        without loss of lock
-     - planned
+     - passed, run B4
    * - R6
      - With a write pointer that advances only on ``adc_valid``, a 3-cycle
        gap moves aperture 1 by 12 samples against the others. That is beyond
@@ -103,7 +104,7 @@ None of the covering runs has been run yet, so every cover is planned.
        is zero (3.2, 5.1).
      - ``+test=gaps``: single-cycle and long gaps on one aperture in
        mid-traffic, checking alignment, weight and status
-     - planned
+     - passed, run B4
    * - R7
      - With a shadow bank and one toggle, a ring reset after an odd number of
        transfers flips the toggle and the core copies the default bank, so
@@ -116,7 +117,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - ``+test=ring_reset``: a minimum-length ring reset alone in
        mid-traffic and in each cycle of a ring-to-core transfer, each
        followed by one write and one read
-     - planned
+     - passed, run B4
    * - R8
      - For the first ``COARSE`` cycles after reset (about 200 at full skew)
        the read port returns unwritten words. In four-state simulation the X
@@ -128,7 +129,7 @@ None of the covering runs has been run yet, so every cover is planned.
        hold until an aperture is usable (3.2, 3.9, 5.1).
      - Four-state reset simulation (no control output unknown after reset),
        and the gate-level runs from random start states
-     - planned
+     - four-state check passed; gate-level runs not yet run
    * - R9
      - The top at 0.63 mm2 carried no tree and repair allowance and needs
        0.76 mm2 at the partitions' rate. With 30 um channels the 3:2 die came
@@ -140,7 +141,7 @@ None of the covering runs has been run yet, so every cover is planned.
        7.0 mm2 (7.1, 10.1).
      - Area table of the first synthesis and placement in runs/, and the
        die-area goal
-     - planned
+     - done: 4.61 mm2 (runs/sizing.rst)
    * - R10
      - TopMetal2 is horizontal and TopMetal1 vertical, so with straps in the
        preferred direction the top owns no north-south metal over the
@@ -153,7 +154,7 @@ None of the covering runs has been run yet, so every cover is planned.
        height. The limit is split 1.0% partition and 0.6% top (9, 10.8).
      - Sign-off IR drop of the partition and of the top at the workload,
        and the current-density script at 1.25 times peak power
-     - planned
+     - top estimate only (0.54% VDD, 0.47% VSS); sign-off ir not yet run
    * - R11
      - 2.3 mm from the partition's ``clk`` pin to the south ADC registers and
        about 4,700 flops at a fanout of 8 give a tree of 1.7 to 1.9 ns, not
@@ -162,7 +163,7 @@ None of the covering runs has been run yet, so every cover is planned.
      - 1.9 ns is carried, for a far insertion of about 4.5 ns against
        5.1 ns (8.1, 10.7).
      - Flat insertion and skew script on the first routed layout
-     - planned
+     - planned; flat script not yet written
    * - R12
      - The delay loop count left out the step path. A step that needed a
        new SRAM address arrived about two cycles after the fine offset wrap.
@@ -171,7 +172,7 @@ None of the covering runs has been run yet, so every cover is planned.
        as the wrap, and both paths are counted (3.6, 4).
      - Latency test in tests/latency (shared loop at most 18 cycles, delay
        loop at most 20)
-     - planned
+     - passed: 14 and 15 cycles
    * - R13
      - A partition of 34,000 cells at four lanes and 26,000 at three would
        lead to three lanes and 390 Mb/s, although 34,000 cells is well within
@@ -182,4 +183,4 @@ None of the covering runs has been run yet, so every cover is planned.
        partition, with four kept when two counts are equally near. The
        throughput goal follows ``LANES`` (10.1).
      - Cell counts of the first synthesis in runs/
-     - planned
+     - done: 23,376 and 13,939 cells (runs/sizing.rst)

@@ -31,7 +31,7 @@ step() {
 }
 
 # Function on the RTL
-step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" \
+step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
   --out "$out/function"
 
 # Flow at full size
