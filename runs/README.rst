@@ -16,24 +16,27 @@ estimates until sign-off extracts the routed layout.
 
 The runs so far are listed below.
 
-===  =======  ===========  ==========  ==========  ======  =============  =========  ===  =========================
-Run  Commit   Level        Stage       WNS ns      TNS ns  Hold ns        Overflow   DRC  Area
-===  =======  ===========  ==========  ==========  ======  =============  =========  ===  =========================
-S1   523b21b  dc_aperture  synthesis   +0.04       0       n/a            n/a        n/a  24,390 cells, 601,634 um2
-S1   523b21b  maar_dc      synthesis   +0.07       0       n/a            n/a        n/a  13,225 cells, 171,184 um2
-S2   35d83a2  dc_aperture  synthesis   +0.06       0       n/a            n/a        n/a  23,827 cells, 598,447 um2
-S3   342b213  dc_aperture  synthesis   +0.02       0       n/a            n/a        n/a  23,376 cells, 596,265 um2
-S3   342b213  maar_dc      synthesis   +0.17       0       n/a            n/a        n/a  13,939 cells, 179,124 um2
-P1   342b213  dc_aperture  placement   -0.50       -2.00   n/a            n/a        n/a  57.3% of free core
-C1   342b213  dc_aperture  clock tree  -0.21       -0.62   +0.10          n/a        n/a  66.4% with SRAMs
-P2   4e9ad07  maar_dc      placement   -1.94       -22.24  n/a            n/a        n/a  60.2% of the strip
-A    35d83a2  dc_aperture  clock tree  +0.03       0       +0.10          n/a        n/a  677,219 um2
-C    35d83a2  dc_aperture  route       +0.123 ext  0       +0.033/+0.018  45 tracks  11   681,438 um2
-G    35d83a2  dc_aperture  final       +0.315 ext  0       +0.187/+0.061  22 tracks  0    679,928 um2
-H    4d7908a  dc_aperture  placement   -0.36       -1.10   n/a            n/a        n/a  670,205 um2
-H    4d7908a  dc_aperture  clock tree  -0.086      -0.172  +0.175/+0.100  n/a        n/a  679,101 um2
-H    4d7908a  dc_aperture  final       -0.043 ext  -0.066  +0.201/+0.057  20 tracks  0    680,772 um2
-===  =======  ===========  ==========  ==========  ======  =============  =========  ===  =========================
+===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
+Run  Commit   Level        Stage       WNS ns      TNS ns  Hold ns        Overflow    DRC  Area
+===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
+S1   523b21b  dc_aperture  synthesis   +0.04       0       n/a            n/a         n/a  24,390 cells, 601,634 um2
+S1   523b21b  maar_dc      synthesis   +0.07       0       n/a            n/a         n/a  13,225 cells, 171,184 um2
+S2   35d83a2  dc_aperture  synthesis   +0.06       0       n/a            n/a         n/a  23,827 cells, 598,447 um2
+S3   342b213  dc_aperture  synthesis   +0.02       0       n/a            n/a         n/a  23,376 cells, 596,265 um2
+S3   342b213  maar_dc      synthesis   +0.17       0       n/a            n/a         n/a  13,939 cells, 179,124 um2
+P1   342b213  dc_aperture  placement   -0.50       -2.00   n/a            n/a         n/a  57.3% of free core
+C1   342b213  dc_aperture  clock tree  -0.21       -0.62   +0.10          n/a         n/a  66.4% with SRAMs
+P2   4e9ad07  maar_dc      placement   -1.94       -22.24  n/a            n/a         n/a  60.2% of the strip
+A    35d83a2  dc_aperture  clock tree  +0.03       0       +0.10          n/a         n/a  677,219 um2
+C    35d83a2  dc_aperture  route       +0.123 ext  0       +0.033/+0.018  45 tracks   11   681,438 um2
+G    35d83a2  dc_aperture  final       +0.315 ext  0       +0.187/+0.061  22 tracks   0    679,928 um2
+H    4d7908a  dc_aperture  placement   -0.36       -1.10   n/a            n/a         n/a  670,205 um2
+H    4d7908a  dc_aperture  clock tree  -0.086      -0.172  +0.175/+0.100  n/a         n/a  679,101 um2
+H    4d7908a  dc_aperture  final       -0.043 ext  -0.066  +0.201/+0.057  20 tracks   0    680,772 um2
+P3   14d5342  maar_dc      placement   +0.35       0       n/a            n/a         n/a  real partition views
+R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
+F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
+===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
 extracted wires; the overflow column gives the global router's overflowing
@@ -41,7 +44,13 @@ tracks, all on edges that still had free tracks. Runs A to H took the
 partition through routing while its flow was being written: A, C and G ran
 on the RTL of commit 35d83a2, and H on the committed flow of 4d7908a. H's
 final miss is on the aperture strap's paths (see ``partition_route.rst``).
-Area includes the three SRAMs (265,445 um2) at the partition. The top's
+Area includes the three SRAMs (265,445 um2) at the partition. F1 is the
+sign-off command's own timing of the routed partition (``--only`` layout,
+timing and electrical groups, in the CI run of a clean checkout), with
+extracted parasitics at every corner; its hold figures are at the slow
+and fast corners. R1 is the top's first route, flow mode at the slow corner
+only: global routing overflowed and the detours of the MBIST controller's
+address paths miss by up to 5.96 ns (see ``top_route.rst``). The top's
 synthesis holds the partition as a black box. P2 rests on a provisional
 partition abstract and timing model, so its figures are estimates.
 
@@ -55,3 +64,5 @@ partition abstract and timing model, so its figures are estimates.
   and first sign-off of its layout.
 - ``bench.rst``: the testbench against the RTL, and the NCO drop at zero
   offset.
+- ``top_route.rst``: the top's placement on the partition's views and its
+  first route.

@@ -47,9 +47,36 @@ Coverage                    passes its bars
   offset run over twelve seeds, and the fast-transmitter run still drops
   and counts symbols.
 
-3. Not yet run or open
-======================
+3. Mutants and coverage
+=======================
 
-Mutants ran in 658 s and missed their bars; the survivors are being
-answered with better tests. Gate-level simulation on the synthesized and
-final netlists has not run.
+Run B5 (bench of commit f248561) added checks for the mutants that survived
+the first mutant run, which caught 23 of 30 over all modules in 658 s. The
+results are listed below.
+
+=====================================  ===========  ==========  ==========
+Figure                                 Bar          First run   B5
+=====================================  ===========  ==========  ==========
+Mutants caught, all modules            26 of 30     23          27
+Mutants caught, control logic          14 of 20     16          17
+Line coverage                          90%          97.0%       97.3%
+Branch coverage                        90%          93.8%       95.3%
+=====================================  ===========  ==========  ==========
+
+The new checks write every read-write register of every node with three
+patterns and read it back, check the fill flag against the model through a
+refill at the largest offset, drive the loop filter into both output limits
+in a new run (``loop_limits``) and hold ``test_mode`` for 200 cycles of
+traffic in the MBIST run.
+
+4. Open
+=======
+
+- Survivors 2, 28 and 30 in the power estimator and 91 to 93 in control
+  logic were not answered. Survivors 2 and 28 look redundant but the proof
+  was left undecided; 30 starts a division with stale values at each
+  restart, and no output that shows it was found.
+- No run reaches the phase register's shift of -2, so the window's tenth
+  sample is not checked against the model. The shift-limit branches of the
+  phase register cannot be reached within the specified ranges.
+- Gate-level simulation on the synthesized and final netlists has not run.
