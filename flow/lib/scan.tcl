@@ -58,7 +58,7 @@ proc swap_scan_flops {scan_enable_port} {
   set enable [[$block findBTerm $scan_enable_port] getNet]
 
   set tie_master [$db findMaster sg13g2_tielo]
-  set tie        [odb::dbInst_create $block $tie_master scan_tie_low]
+  set tie        [odb::dbInst_create $block $tie_master scan_tie_cell]
   set tie_net    [odb::dbNet_create $block scan_tie_low]
   [$tie findITerm L_LO] connect $tie_net
 
