@@ -94,6 +94,11 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # ============================================================================
 
 [[crossing]]
+scheme = "static"
+from   = ["ap_index"]
+reason = "aperture strap, tied to a constant at the top, so it never changes while the ring node reads it"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.req", "u_ring_node.ack"]
 reason = "four-phase request and acknowledge of the ring node, each through dc_sync"
@@ -120,3 +125,12 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "kept in the partition's scan interface; the top selects the test clock and reset bypass, so nothing inside reads it"
