@@ -36,6 +36,7 @@ H    4d7908a  dc_aperture  final       -0.043 ext  -0.066  +0.201/+0.057  20 tra
 P3   14d5342  maar_dc      placement   +0.35       0       n/a            n/a         n/a  real partition views
 R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
 F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
+F2   7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -50,7 +51,11 @@ timing and electrical groups, in the CI run of a clean checkout), with
 extracted parasitics at every corner; its hold figures are at the slow
 and fast corners. R1 is the top's first route, flow mode at the slow corner
 only: global routing overflowed and the detours of the MBIST controller's
-address paths miss by up to 5.96 ns (see ``top_route.rst``). The top's
+address paths miss by up to 5.96 ns (see ``top_route.rst``). F2 is the
+sign-off command's structure, crossing, parasitics, power and IR checks on
+the routed partition: 53.9 mW on the workload run at the typical corner,
+and a static drop of 0.50% on VDD and 0.91% on VSS, fed only at the
+north ends of the TopMetal1 straps. The top's
 synthesis holds the partition as a black box. P2 rests on a provisional
 partition abstract and timing model, so its figures are estimates.
 
