@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts route final gds views check images clean FORCE
+.PHONY: all synth floorplan place cts route final gds views check check-top images clean FORCE
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -77,7 +77,7 @@ FORCE:
 # Whole flow
 # ============================================================================
 
-all: $(AP)/4_cts.odb $(TP)/synth/maar_dc.v $(TP)/3_place.odb check
+all: $(AP)/4_cts.odb $(TP)/synth/maar_dc.v $(TP)/3_place.odb check check-top
 
 synth:     synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
@@ -204,6 +204,12 @@ check: $(AP)/3_place.odb
 	  || { tail -n 40 $(AP)/floorplan_check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(AP)/floorplan_check.log
 
+check-top: $(TP)/3_place.odb
+	APERTURE_LEF=$(APERTURE_LEF) DEF=$(TP)/3_place.def \
+	  $(call layout,tests/floorplan_check_top.tcl,$(TP)/floorplan_check.log) \
+	  || { tail -n 40 $(TP)/floorplan_check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(TP)/floorplan_check.log
+
 PROBES ?= build/tests
 
 .PHONY: latency reset_x
@@ -226,6 +232,22 @@ doc/images/dc_aperture_placed.png: $(AP)/3_place.def flow/lib/picture.tcl
 
 clean:
 	rm -rf $(AP) $(TP)/synth
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Takes the routed top and the partition's views as they stand, so that it
+# never starts a layout step. A missing input stops the run.
+FLAT := build/flat
+
+.PHONY: flat
+flat:
+	mkdir -p $(FLAT)
+	TOP_DB=$(TP)/5_2_route.odb APERTURE_VIEWS=$(AP_VIEWS) FLAT_DIR=$(FLAT) SDC=constraints/maar_dc/func.sdc \
+	  $(call layout,tests/flat_timing.tcl,$(FLAT)/flat_timing.log) \
+	  || { tail -n 12 $(FLAT)/flat_timing.log; exit 1; }
+	@grep -E '^(Registers|Insertion|Skew|Setup|Hold|PASS|FAIL)' $(FLAT)/flat_timing.log
 
 # ============================================================================
 # Continuous integration
