@@ -163,7 +163,7 @@ or says plainly what has not run yet.
      - 1.9 ns is carried, for a far insertion of about 4.5 ns against
        5.1 ns (8.1, 10.7).
      - Flat insertion and skew script on the first routed layout
-     - planned; flat script not yet written
+     - insertion 3.171 ns and skew 0.650 ns flat (run FL1)
    * - R12
      - The delay loop count left out the step path. A step that needed a
        new SRAM address arrived about two cycles after the fine offset wrap.

@@ -70,4 +70,4 @@ partition abstract and timing model, so its figures are estimates.
 - ``bench.rst``: the testbench against the RTL, and the NCO drop at zero
   offset.
 - ``top_route.rst``: the top's placement on the partition's views and its
-  first route.
+  first route, and the flat clock figures (run FL1).

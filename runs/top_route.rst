@@ -2,9 +2,9 @@
 .. top_route.rst : top placement on the partition views and first route
 .. ===========================================================================
 
-==========================================
+===========================================
 Runs P2, P3 and R1: top placement and route
-==========================================
+===========================================
 
 1. Placement
 ============
@@ -45,12 +45,28 @@ A taller strip, a lighter mesh over the MBIST and test logic, or a
 placement region that spreads the MBIST controller are the next steps; none
 was run in this round.
 
-4. Clock tree
-=============
+4. Clock tree and flat timing (run FL1)
+=======================================
 
-The tree builder runs the trunk along the west margin to the strip. On the
-provisional abstract the strip's registers had 2.83 to 2.95 ns of insertion
-and the partitions' clock pins 1.34 to 1.57 ns; with the partition's own
-1.2 ns the flat skew is estimated at about 0.5 to 0.7 ns and the insertion
-at about 3 ns, against 0.7 ns and 5.1 ns. The project's flat timing script
-does not exist yet, so neither figure is measured.
+The tree builder runs the trunk along the west margin to the strip. The
+project's flat script (``make flat``) links the top's routed netlist of R1
+and the partition's final netlist in each of the four instances, with the
+top's extracted parasitics and the partition's slow-corner SPEF, and reads
+the functional constraints with propagated clocks. At the slow corner it
+gives the figures below.
+
+============================  =====================  ==========
+Figure                        Value                  Limit
+============================  =====================  ==========
+Flops on clk, both levels     11,978
+Insertion, min / mean / max   2.521 / 2.728 / 3.171  5.1 ns
+Skew                          0.650 ns               0.7 ns
+Setup, worst flat slack       -0.570 ns (slicer)     0
+Hold, worst flat slack        -0.259 ns (MBIST pin)  0
+============================  =====================  ==========
+
+The SRAM clock pins are left out of the skew, because the partition clocks
+them ahead of their read capture flops on purpose; with them counted the
+spread is 0.709 ns. The top's route had no repair after routing, which the
+setup and hold figures show. The script failed with exit 1 when given an
+insertion limit of 3.0 ns or a skew limit of 0.6 ns.
