@@ -37,6 +37,7 @@ P3   14d5342  maar_dc      placement   +0.35       0       n/a            n/a   
 R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
 F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
 F2   7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
+F3   e88bf0d  dc_aperture  LVS         n/a         n/a     n/a            n/a         n/a  clean
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
