@@ -37,7 +37,7 @@ P3   14d5342  maar_dc      placement   +0.35       0       n/a            n/a   
 R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
 F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
 F2   7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
-F3   e88bf0d  dc_aperture  LVS         n/a         n/a     n/a            n/a         n/a  clean
+F3   e88bf0d  dc_aperture  DRC, LVS    n/a         n/a     n/a            n/a         n/a  clean
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -56,7 +56,9 @@ address paths miss by up to 5.96 ns (see ``top_route.rst``). F2 is the
 sign-off command's structure, crossing, parasitics, power and IR checks on
 the routed partition: 53.9 mW on the workload run at the typical corner,
 and a static drop of 0.50% on VDD and 0.91% on VSS, fed only at the
-north ends of the TopMetal1 straps. The top's
+north ends of the TopMetal1 straps. F3 is the sign-off command's DRC and
+LVS of the partition's GDS: both clean, with the SRAMs compared at their
+pins and the density rules not checked. The top's
 synthesis holds the partition as a black box. P2 rests on a provisional
 partition abstract and timing model, so its figures are estimates.
 
