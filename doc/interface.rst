@@ -88,7 +88,10 @@ Port                   Dir    Width   Function
 =================
 
 Registers are 16 bits wide. Bits not listed read 0 and ignore writes. An
-unknown address sets the frame's ``error`` bit. W1C bits clear where a 1 is
+unknown address sets the frame's ``error`` bit. A frame to a node whose core
+is in reset, or one whose request was still pending when the core left
+reset, also returns with ``error`` and has no effect. The host then reads
+``STATUS`` and repeats the access. W1C bits clear where a 1 is
 written. Where a write and a hardware update of one register meet in one
 cycle, the hardware set wins for status bits and the write wins for
 counters.

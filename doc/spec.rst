@@ -442,13 +442,19 @@ framer FIFO (``frm_valid`` falls and a beat on offer is withdrawn) and sets
 ``STATUS.reset`` for the host. A ring reset alone clears the ring transport
 and drops any frame in flight, and leaves every core register and the
 datapath as they were. No port accepts a transfer while the logic behind it
-is in reset.
+is in reset, and every ring node refuses the accesses to a core in reset
+(section 5.3). Neither reset clears the registers that hold an access
+between the two domains, so a reset on one side cannot change what the
+other side is still taking over.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk``
 cycles for ``ring_rst_n``, with both clocks running. Each reset must pass its
-own synchronizer and registered stage (three cycles of its own clock) and
-then clear that domain's half of the ring handshake, whose synchronizers are
-two cycles deep, so both lengths leave more than twice the margin needed.
+own synchronizer and registered stage (three cycles of its own clock). A
+core reset then holds the ready flag of every ring node low for more than
+20 ``clk`` cycles (over 150 ns, three ``ring_clk`` periods), which the
+node's two-flop synchronizer is sure to see. A ring reset lasts at least
+400 ns, and the core side empties its request synchronizer within 3 ``clk``
+cycles (23 ns) of a falling ``req``.
 
 5.3 Configuration ring
 ----------------------
@@ -480,19 +486,63 @@ unknown address), puts the read value in bytes 2 and 3 on a read, and
 renews the check byte. A frame that arrives while a node still holds one
 is dropped. The host sends one frame at a time and waits for it to return.
 
-The node latency from the last byte in to the first byte out is 1 cycle
-for a frame addressed elsewhere, and 1 cycle after the acknowledge of the
-core handshake for its own (3 to 7 cycles in all).
+For its own frame a node waits for the end of the core handshake, which
+ends on the acknowledge or when the node sees its core in reset, whichever
+comes first. The node latency from the last byte in to the first byte out
+is listed below in ``ring_clk`` cycles. At the nominal clocks the core
+answers within one ``ring_clk`` period, and one cycle more is possible
+where a synchronizer settles late. No frame stays longer than 7 cycles in a
+node.
+
+=======================================================  ======
+Frame                                                    Cycles
+=======================================================  ======
+Addressed elsewhere, or with a bad check                 1
+Addressed to the node, core in reset                     1
+Addressed to the node, nominal clocks                    4
+Addressed to the node, ``ring_clk`` taken from ``clk``   7
+=======================================================  ======
 
 Each access to a core register crosses by a four-phase handshake through
-``dc_sync``: the ring side holds address, data and direction and raises
-``req``; the core side acts on the rising edge of its synchronized
-``req``, captures read data, and raises ``ack``; the ring side takes the
-read data on its synchronized ``ack`` and lowers ``req``; the core side
-lowers ``ack``. A request that is still high when a core reset ends is
-served again after it. A frame whose handshake meets a core reset returns
-with ``done`` or ``error`` set, and a write that it carried may be undone by
-the reset; ``STATUS.reset`` tells the host to program the block again.
+``dc_sync``. The ring side holds address, data and direction and raises
+``req``. The core side acts on the rising edge of its synchronized
+``req``, captures read data, and raises ``ack``. The ring side takes the
+read data on its synchronized ``ack`` and lowers ``req``, and the core side
+then lowers ``ack``. The ring side raises ``req`` only while its
+synchronized ``ack`` is low and takes an acknowledge only while ``req`` is
+high, so it ignores an acknowledge it is not waiting for.
+
+The registers that hold an access have no reset. They are the address,
+data and direction on the ring side and the read data with its known flag
+on the core side. Each keeps its value until the other side's synchronizer
+has emptied. The ring side takes in a new frame at least 6 ``ring_clk``
+cycles after it lowers ``req``, or after a ring reset (section 5.2), and
+the core side loads new read data only for the next request. A ring reset
+that clears ``req`` after the core has captured it lets the core carry out
+the whole access, and one that clears it earlier leaves the core with
+nothing to do, so an interrupted write takes effect completely or not at
+all. A read cut by a core reset returns the value read, or the frame is
+marked ``error``, and never returns cleared data as valid.
+
+Each node passes a ready flag from its core into ``ring_clk`` through
+``dc_sync``. The flag falls with the core reset and rises three ``clk``
+cycles after it ends, once the core's request synchronizer holds a real
+sample. While a node sees its core not ready, a frame addressed to that
+core is marked ``error`` and passed on at the latency of a frame addressed
+elsewhere, and no request is raised. A handshake in progress when the node
+sees the core reset is ended the same way, with ``req`` lowered and
+``error`` set.
+
+After a core reset the core side acts only on a rising edge of ``req`` that
+it sees after the reset. A request that is already high when it leaves
+reset is answered with ``ack`` and ``error`` and is not carried out,
+because the reset may have changed the registers that the host programmed
+before the request. A frame whose handshake meets a core reset therefore
+returns with ``done`` or ``error`` set. With ``done``, the access was
+carried out before the reset, which may have undone a write. With
+``error``, it was not carried out after the reset. Either way
+``STATUS.reset`` is set, and the host reads it, programs the block again
+and repeats the access.
 
 6. Test
 =======
