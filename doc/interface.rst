@@ -62,6 +62,7 @@ Port                   Dir    Width   Function
 ``adc_data``           in     40      samples (south edge)
 ``adc_ovr``            in     4       overrange flags (south edge)
 ``ap_usable``          out    1       aperture usable
+``ap_joined``          out    1       aperture usable and joined to the sum
 ``ref_index``          in     2       reference aperture
 ``wsmp_valid``         out    4       weighted sample strobes
 ``wsmp_ontime``        out    4       on-time labels of the strobes

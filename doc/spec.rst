@@ -212,7 +212,8 @@ Then:
 ``fine`` is the only integrator, so each correction moves it once. The
 tracker holds (``q`` and ``a`` taken as 0) while the aperture is not
 usable, while ``ref_index`` equals ``ap_index``, or while ``CTRL.hold`` is
-set.
+set. It runs while the aperture is usable but has not yet joined the sum
+(3.7), so an aperture is pulled in to the decisions before it adds to them.
 Reset clears ``fine`` and ``sel``. The range flag is sticky in ``STATUS``.
 
 3.7 Power estimator and weight
@@ -250,15 +251,32 @@ cycles after the estimator stage of the block's last symbol (edge 36). The
 lower limit of 1 keeps a faded aperture in the sum, so the slicer's gain
 control can recover from a deep fade of every aperture.
 
+An aperture *joins* the sum on the edge at which its weight register loads
+the first computed ``w`` since the estimator started, and leaves it on the
+edge at which it stops being usable. It must join again after that. The
+partition output ``ap_joined`` is set while the aperture is usable and has
+joined. An aperture whose tracker has not yet pulled in to the decisions
+correlates poorly with them, so its first weight is small in any case.
+
 3.8 Weighting
 -------------
 
-The weighting multiplies each lane's interpolant by the aperture's weight,
-which is forced to 0 while the aperture is not usable:
+The weighting multiplies each lane's interpolant by the weight in use
+``wu``. The partition registers ``ref_index == ap_index`` in every cycle as
+its reference flag, and
 
 ::
 
-    wsmp_k = strobe_k ? (y_k * w) >>> 4 : 0                    (edge 6)
+    wu     = w  if the aperture is usable, and joined or its reference
+                flag is set
+             0  otherwise
+    wsmp_k = strobe_k ? (y_k * wu) >>> 4 : 0                   (edge 6)
+
+The reference is therefore weighted with ``WINIT`` until its own first
+weight, and every other aperture adds 0 until it has joined. The reference
+flag takes ``ref_index`` through a register because the strip's ports
+arrive late in the cycle and the weight select feeds the multipliers.
+``WEIGHT`` reads ``wu``.
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag.
 These outputs are registered at the partition's north edge.
@@ -421,10 +439,23 @@ run of consecutive erased words entering ``W6`` is below
 ``ERASE_LIMIT``. The run counts every erased word that enters ``W6``,
 including those that stand in for disabled reads, and is registered at the
 edge the word enters. ``ap_usable`` is registered one edge later, and is
-used in the top without a further register. ``ref_index`` names the
-lowest-numbered usable aperture (0 if none) and is registered in the top.
-An aperture whose ``ap_index`` equals ``ref_index`` holds its tracker, so
-a new reference holds its offset where it stands.
+used in the top without a further register, as is ``ap_joined`` (3.7).
+
+``ref_index`` names the reference aperture. It is a top register, 0 after
+reset, and it changes only on an edge at which the aperture it names is not
+usable. It then takes the lowest-numbered aperture with ``ap_joined`` set,
+or the lowest-numbered usable aperture if none has joined. While no
+aperture is usable it holds its value. The aperture whose ``ap_index``
+equals ``ref_index`` holds its tracker and is weighted before it has joined
+(3.8), so a new reference keeps its offset where it stands.
+
+At start the first aperture to become usable is therefore the reference,
+and each other aperture is aligned to the decisions by its own tracker
+before it joins. At four lanes a word is two symbols, so an aperture can be
+a whole symbol out of line after ``COARSE`` is programmed. Its tracker pulls
+in that symbol (two samples) because it is not the reference. An aperture
+that returns from a fade does not take over as reference while the current
+one stays usable, so a stale offset is also tracked out before it joins.
 
 5.2 Resets
 ----------
@@ -766,7 +797,7 @@ The pin counts at four lanes are listed below.
 ===========================  ======  ==========  ==========================
 Edge                         Pins    Length      Average pitch
 ===========================  ======  ==========  ==========================
-Partition north              207     784 um      3.8 um
+Partition north              208     784 um      3.8 um
 Partition south              45      784 um      17 um
 Die south (four ADC buses)   180     3208 um     18 um
 Die west                     39      2139 um     55 um

@@ -264,6 +264,10 @@ module dc_model (
   logic [4:0]         weight_countdown [APERTURES];
   logic [7:0]         weight           [APERTURES];
 
+  // joining the sum
+  logic               joined           [APERTURES];
+  logic               reference_flag   [APERTURES];
+
   // framer link
   logic              pack_pending;
   logic signed [7:0] pack_symbol;
@@ -313,10 +317,16 @@ module dc_model (
 
   assign any_usable = |ap_usable;
 
-  // weight in use, forced to zero while the aperture is not usable
+  // An aperture joins the sum with its first computed weight. Until then only
+  // the reference is weighted, with WINIT.
+  always_comb begin
+    for (int a = 0; a < APERTURES; a++)
+      joined[a] = usable[a] && weight_computed[a];
+  end
+
   always_comb begin
     for (int a = 0; a < APERTURES; a++) begin
-      if (!usable[a])
+      if (!usable[a] || !(weight_computed[a] || reference_flag[a]))
         weight[a] = 8'd0;
       else if (weight_computed[a])
         weight[a] = weight_register[a];
@@ -363,6 +373,8 @@ module dc_model (
     longint      rounding;
     logic        block_done;
     logic [1:0]  lowest;
+    logic [1:0]  lowest_joined;
+    logic        found_joined;
     int          selector;
     int          aperture;
     logic        usable_next;
@@ -471,6 +483,7 @@ module dc_model (
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
+        reference_flag[a]   <= 1'b0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
@@ -625,6 +638,9 @@ module dc_model (
         usable_next    = ap_enable[a] && filled[a] && (erase_run[a] < erase_limit[a]);
         becomes_usable = usable_next && !usable[a];
         usable[a]     <= usable_next;
+
+        // reference flag
+        reference_flag[a] <= (ref_index == 2'(a));
 
         // phase register
         for (int k = 0; k < LANES; k++) begin
@@ -959,12 +975,20 @@ module dc_model (
       dec_in_valid <= dec_valid;
       dec_in_data  <= dec_data;
 
-      // reference aperture
-      lowest = 2'd0;
-      for (int a = APERTURES - 1; a >= 0; a--)
+      // reference aperture, changed only when it is not usable
+      lowest        = ref_index;
+      lowest_joined = ref_index;
+      found_joined  = 1'b0;
+      for (int a = APERTURES - 1; a >= 0; a--) begin
         if (usable[a])
           lowest = 2'(a);
-      ref_index <= lowest;
+        if (joined[a]) begin
+          lowest_joined = 2'(a);
+          found_joined  = 1'b1;
+        end
+      end
+      if (!usable[ref_index])
+        ref_index <= found_joined ? lowest_joined : lowest;
 
       // beat packing, edge 9
       pending        = pack_pending;

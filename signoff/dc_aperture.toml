@@ -52,7 +52,7 @@ modes    = ["func", "mbist"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
-name      = ["wsmp_*", "ap_usable", "mbist_fail", "scan_out*"]
+name      = ["wsmp_*", "ap_usable", "ap_joined", "mbist_fail", "scan_out*"]
 modes     = ["func", "mbist"]
 output_ns = [0.0, 5.0]
 
