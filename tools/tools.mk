@@ -55,5 +55,9 @@ SIM_THREADS ?= 4
 probe = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) \
         --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
 
+# $(call gatesim,ARGS,TOP,LOG,THREADS): a gate netlist from X at zero delay
+gatesim = $(POPPY) sim -nospecify $(1) --top $(2) --seed 1 --threads $(4) \
+          --build-threads $(4) > $(3) 2>&1
+
 # $(call prove,JOB)
 prove = $(EQCHECK) --config $(1)
