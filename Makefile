@@ -225,6 +225,8 @@ reset_x:
 	  || { tail -n 8 $(PROBES)/reset_x.log; exit 1; }
 	@grep -E '^RESET X' $(PROBES)/reset_x.log
 
+include tests/netsim.mk
+
 images: doc/images/dc_aperture_placed.png
 
 doc/images/dc_aperture_placed.png: $(AP)/3_place.def flow/lib/picture.tcl

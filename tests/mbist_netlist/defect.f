@@ -1,0 +1,10 @@
+// ============================================================================
+// defect.f : MBIST netlist run with the defective SRAM model
+// ============================================================================
+
++define+FUNCTIONAL
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+tests/mbist_netlist/sram_defect.sv
+tests/mbist_netlist/dc_mbist_netlist_tb.sv
