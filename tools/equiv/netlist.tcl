@@ -1,0 +1,6 @@
+# ============================================================================
+# netlist.tcl : gate netlist of a routed database
+# ============================================================================
+
+read_db       $env(EQUIV_DB)
+write_verilog $env(EQUIV_NETLIST)
