@@ -65,7 +65,10 @@ Port                   Dir    Width   Function
 ``ref_index``          in     2       reference aperture
 ``wsmp_valid``         out    4       weighted sample strobes
 ``wsmp_ontime``        out    4       on-time labels of the strobes
+``wsmp_erased``        out    4       skipped lane of an active aperture
 ``wsmp_data``          out    64      weighted samples, 16 bits a lane
+``wsmp_active``        out    1       weight in use is not 0
+``wsmp_amplitude``     out    16      expected weighted level of a symbol of 1
 ``nco_phase``          in     48      lane phases, 12 bits a lane (Q2.10)
 ``nco_strobe``         in     4       lane strobes
 ``nco_ontime``         in     4       lane on-time labels

@@ -59,8 +59,10 @@ Selector               5         signed integer, -8 to 8
 Interpolant ``y``      12        signed integer
 Weight ``w``           8         unsigned, 1/256 units (0 to 255/256)
 Weighted sample        16        signed integer
+Expected level ``v``   16        unsigned integer
 Combined sample ``c``  18        signed integer
 Slicer gain ``g``      16        unsigned, 1/65536 units
+Lane scale ``r``       12        unsigned, 8 fraction bits
 Soft symbol            8         signed integer
 Decision code          2         level = 2 x code - 3 (00 = -3, 11 = +3)
 =====================  ========  ==========================================
@@ -100,7 +102,9 @@ The write pointer ``wr_addr`` (9 bits) is cleared by reset and advances by
 one in every cycle. The word written is the ADC input register's content
 when its ``adc_valid`` is 1. Otherwise an erased word is written: samples
 and overrange flags zero, bit 44 set. A gap in ``adc_valid`` therefore never
-moves the aperture's timing.
+moves the aperture's timing. The interpolants that an erased word reaches
+are left out of the combined sum (3.8), and the slicer rescales its levels
+to the apertures that remain (3.11).
 
 The read address is ``wr_addr - COARSE`` (modulo 512). ``COARSE`` is an
 aperture register limited to 2 to 500, so the two ports never meet on one
@@ -181,8 +185,8 @@ the same cycle, and ``skip`` is the OR of the four samples' skip flags.
 
 The tracker compares the aperture's own interpolants with the combined
 decisions. The partition delays its Farrow outputs (``y``, strobe, ontime,
-skip) by four cycles, so that they meet the decisions of the same symbols
-at the decision input register (edge 9).
+skip) by five cycles, so that they meet the decisions of the same symbols
+at the decision input register (edge 10).
 
 Interpolants are taken in time order: lane 0 to lane ``LANES-1`` of a
 cycle, strobed lanes only, with the last interpolants of the previous cycle
@@ -195,19 +199,19 @@ Then:
 ::
 
     correlator 1  q = (Lp - L) * h, or 0 if h is skipped,
-                  the tracker holds, or there is no previous decision (edge 10)
-    correlator 2  e = sum of q over the cycle                   (edge 11)
-    filter 1      a = e >>> TRACK_SHIFT                         (edge 12)
-    filter 2      a2 = a                                        (edge 13)
+                  the tracker holds, or there is no previous decision (edge 11)
+    correlator 2  e = sum of q over the cycle                   (edge 12)
+    filter 1      a = e >>> TRACK_SHIFT                         (edge 13)
+    filter 2      a2 = a                                        (edge 14)
     step register f = fine + a2, s = sel + step (the selector after the
                   step still pending), then
                   if f >= 40960 and s < 8:   fine = f - 65536, step = +1
                   if f < -40960 and s > -8:  fine = f + 65536, step = -1
                   otherwise fine = f limited to -40960 .. 40960,
                   step = 0, and the range flag is set if it was limited
-                                                                (edge 14)
-    phase         sel = sel + step; phase registers use the new fine
                                                                 (edge 15)
+    phase         sel = sel + step; phase registers use the new fine
+                                                                (edge 16)
 
 ``fine`` is the only integrator, so each correction moves it once. The
 tracker holds (``q`` and ``a`` taken as 0) while the aperture is not
@@ -219,7 +223,7 @@ Reset clears ``fine`` and ``sel``. The range flag is sticky in ``STATUS``.
 ------------------------------
 
 The estimator takes the same aligned on-time interpolants and decisions as
-the tracker (edge 10), while the aperture is usable. It uses only symbols
+the tracker (edge 11), while the aperture is usable. It uses only symbols
 decided as inner levels (``L`` of -1 or +1) whose interpolant is not
 skipped, because a fixed count of one level needs no division for the mean.
 For each such symbol, in lane order, with ``amp`` the last block's
@@ -246,29 +250,49 @@ The first block after a start only sets ``amp``. Until the first weight is
 computed ``w`` is ``WINIT``. The estimator restarts (accumulators, count,
 ``amp`` and block counter cleared, ``w`` back to ``WINIT``) on the edge at
 which the aperture becomes usable. The weight register loads ``w`` 26
-cycles after the estimator stage of the block's last symbol (edge 36). The
+cycles after the estimator stage of the block's last symbol (edge 37). The
 lower limit of 1 keeps a faded aperture in the sum, so the slicer's gain
 control can recover from a deep fade of every aperture.
+
+The amplitude register that the weighting reads (3.8) takes the new
+``amp`` one edge after the estimator stage of the block's last symbol
+(edge 12), and is cleared on the edge at which the estimator restarts.
 
 3.8 Weighting
 -------------
 
 The weighting multiplies each lane's interpolant by the aperture's weight,
-which is forced to 0 while the aperture is not usable:
+which is forced to 0 while the aperture is not usable. The aperture is
+active while its weight is not 0. A skipped interpolant (3.5) adds 0 to
+the sum, rather than an interpolant built partly from erased zeros, and
+is flagged as erased while the aperture is active:
 
 ::
 
-    wsmp_k = strobe_k ? (y_k * w) >>> 4 : 0                    (edge 6)
+    wsmp_k   = (strobe_k and not skip_k) ? (y_k * w) >>> 4 : 0     (edge 6)
+    erased_k = skip_k and (w != 0)
+    active   = (w != 0)
+    v        = (amp * w) >> 4
 
-``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag.
-These outputs are registered at the partition's north edge.
+``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
+``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
+``wsmp_amplitude`` carries the expected level ``v``, the weighted sample
+that a symbol of level 1 gives on average, with ``amp`` from the amplitude
+register (3.7). Because ``amp`` is at most 2048, ``v`` stays below 2^15.
+These outputs are registered at the partition's north edge in every cycle.
+The erased flags of an inactive aperture stay clear, so that an aperture
+leaving the sum changes the levels at once, where the gain control follows
+the step, and not when the scale table (3.11) is next renewed.
 
 3.9 Combiner, Gardner detector and loop filter
 ----------------------------------------------
 
 The combiner registers the lane sums of the four apertures'
 ``wsmp_data`` (``c_k``, 18 bits) with the OR of their ``wsmp_valid`` and
-``wsmp_ontime`` (edge 7).
+``wsmp_ontime`` (edge 7). It also registers each lane's erasure pattern
+``p_k``, whose bit a is the ``wsmp_erased`` flag of aperture a, and the
+flag ``empty_k``, which is set where every active aperture is erased in
+the lane.
 
 The Gardner detector takes the combined interpolants in time order as the
 tracker does. For each on-time interpolant ``o`` with a previous on-time
@@ -331,16 +355,23 @@ its integer shift goes down to -2 and the window presents ten samples. ``nco_pha
 3.11 PAM4 slicer and gain control
 ---------------------------------
 
-For each lane, from ``c_k`` (edge 8):
+The slicer has two stages. The first applies the gain and looks up the
+lane's scale ``r_k`` in the scale table ``R`` by its erasure pattern, and
+the second rescales and decides:
 
 ::
 
-    soft_k = sat 8 ((c_k * g) >>> 16)
-    code_k = 3 if soft_k >= 64, 2 if soft_k >= 0, 1 if soft_k >= -64, else 0
+    stage 1  u_k    = sat 8 ((c_k * g) >>> 16)
+             r_k    = R[p_k]                                   (edge 8)
+    stage 2  soft_k = sat 8 ((u_k * r_k) >>> 8)
+             code_k = 3 if soft_k >= 64, 2 if soft_k >= 0,
+                      1 if soft_k >= -64, else 0               (edge 9)
 
-``dec_valid[k]`` is set for a strobed on-time lane. Decisions leave as
-``dec_valid`` and ``dec_data`` (2 bits a lane). The gain follows the
-decisions (edge 9):
+Every strobed on-time lane carries a soft symbol. It also carries a
+decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
+its ``c_k`` and soft symbol are 0. Decisions
+leave as ``dec_valid`` and ``dec_data`` (2 bits a lane). The gain follows
+the decisions (edge 10):
 
 ::
 
@@ -355,13 +386,37 @@ level. On random data it moves ``g`` by about 4% a cycle, because each
 symbol alone contributes 32 to ``err``, which stays within the slicer's
 margin of 32 around each threshold.
 
+The scale table restores the levels of a lane from which erased apertures
+are missing, so that the thresholds keep their places relative to the
+symbols that remain. With ``V`` the sum of the four apertures' expected
+levels ``v`` and ``P`` the sum over the apertures that are not erased in
+pattern ``p``, entry ``p`` holds:
+
+::
+
+    R[p] = 256                                 where P = 0
+    R[p] = min(4095, (V << 8) / P)             otherwise, integer division
+
+``R[0]`` and ``R[15]`` are always 256, and every entry is 256 after
+reset, so a lane without erasures is sliced as by the first stage alone.
+One sequential divider computes entries 1 to 14 in turn and then starts
+again with entry 1, 13 cycles an entry, from the first edge after reset
+on. Each entry is computed from the values of ``v`` at the first of its
+13 edges and written at the last, so entry 1 is first written at the
+13th edge after reset and each entry is renewed every 182 cycles. An
+aperture's ``v`` changes only at its block ends, weight loads and changes
+of usability, and every entry follows such a change within 194 cycles.
+The limit of 4095 is reached only where the apertures left in a lane
+carry a sixteenth of the expected level or less.
+
 3.12 Framer link
 ----------------
 
-The on-time soft symbols of each cycle, in lane order, are packed into
-beats of two (the first in ``frm_data[7:0]``) while at least one aperture
-is usable. A single symbol waits for the next. The packer takes the slicer's
-registers of edge 8 and registers each beat at edge 9. At edge 10 the beat
+The soft symbols of the strobed on-time lanes of each cycle, with or
+without a decision, are packed in lane order into beats of two (the first
+in ``frm_data[7:0]``) while at least one aperture is usable. A single
+symbol waits for the next. The packer takes the slicer's registers of
+edge 9 and registers each beat at edge 10. At edge 11 the beat
 enters a 32-beat FIFO ahead of the output register (``frm_valid``,
 ``frm_data``), or the output register itself. A beat goes
 straight to the output register when the FIFO is empty and the register is
@@ -400,15 +455,17 @@ The delay loop is listed below.
 Stage                                                 Cycles
 ====================================================  ======
 Farrow, weighting, flight and lane sum                7
-Slicer, registered decisions                          1
+Slicer: gain and lane scale, rescaled decisions       2
 Flight to the partitions, decision input register     1
 Correlator                                            2
 Tracker filter                                        2
 Fine offset and step registers, phase and selector    2
-Delay loop                                            15
+Delay loop                                            16
 ====================================================  ======
 
 The limits are 18 cycles for the shared loop and 20 for each delay loop.
+The slicer's second stage lies in the delay loop only, because the Gardner
+detector takes the combined samples before the slicer.
 
 5. Control
 ==========
@@ -766,7 +823,7 @@ The pin counts at four lanes are listed below.
 ===========================  ======  ==========  ==========================
 Edge                         Pins    Length      Average pitch
 ===========================  ======  ==========  ==========================
-Partition north              207     784 um      3.8 um
+Partition north              228     784 um      3.4 um
 Partition south              45      784 um      17 um
 Die south (four ADC buses)   180     3208 um     18 um
 Die west                     39      2139 um     55 um
@@ -774,7 +831,7 @@ Die north (ring)             20      3208 um     160 um
 Die east (framer link)       18      2139 um     119 um
 ===========================  ======  ==========  ==========================
 
-The densest edge, the partition's north edge, needs one pin in about eight
+The densest edge, the partition's north edge, needs one pin in about seven
 Metal2 tracks (0.48 um pitch), so the pins fit on one layer.
 
 10.3 SRAM read timing

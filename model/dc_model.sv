@@ -39,6 +39,12 @@ module dc_model (
   localparam int     BUFFER_WORDS   = 512;
   localparam int     FIFO_DEPTH     = 32;
   localparam int     WEIGHT_LATENCY = 26;
+  localparam int     ALIGN_DEPTH    = 5;
+  localparam int     SCALE_ONE      = 256;
+  localparam int     SCALE_SHIFT    = 8;
+  localparam longint SCALE_MAX      = 4095;
+  localparam int     ENTRY_CYCLES   = 13;
+  localparam int     LAST_PATTERN   = 14;
   localparam int     SEL_LIMIT      = 8;
   localparam longint BLOCK_SYMBOLS  = 512;
   localparam int     BLOCK_SHIFT    = 9;
@@ -90,6 +96,24 @@ module dc_model (
     logic [9:0] raw;
     raw = word[10 * lane +: 10];
     return longint'(signed'(raw));
+  endfunction
+
+  // total level over the level of the apertures not erased in the pattern
+  function automatic logic [11:0] scale_entry(input logic [15:0] levels [APERTURES], input int pattern);
+    longint total;
+    longint present;
+    longint quotient;
+    total   = 0;
+    present = 0;
+    for (int a = 0; a < APERTURES; a++) begin
+      total = total + longint'(levels[a]);
+      if (!pattern[a])
+        present = present + longint'(levels[a]);
+    end
+    if (present == 0)
+      return 12'(SCALE_ONE);
+    quotient = (total <<< SCALE_SHIFT) / present;
+    return 12'(quotient > SCALE_MAX ? SCALE_MAX : quotient);
   endfunction
 
   function automatic logic skip_of(input logic [47:0] word, input int lane);
@@ -191,20 +215,31 @@ module dc_model (
   logic signed [11:0] farrow_y      [APERTURES][LANES];
 
   // interpolants delayed to meet the decisions
-  logic signed [11:0] aligned_y      [APERTURES][LANES][4];
-  logic               aligned_strobe [APERTURES][LANES][4];
-  logic               aligned_ontime [APERTURES][LANES][4];
-  logic               aligned_skip   [APERTURES][LANES][4];
+  logic signed [11:0] aligned_y      [APERTURES][LANES][ALIGN_DEPTH];
+  logic               aligned_strobe [APERTURES][LANES][ALIGN_DEPTH];
+  logic               aligned_ontime [APERTURES][LANES][ALIGN_DEPTH];
+  logic               aligned_skip   [APERTURES][LANES][ALIGN_DEPTH];
 
   // weighting
   logic signed [15:0] wsmp_data   [APERTURES][LANES];
   logic               wsmp_valid  [APERTURES][LANES];
   logic               wsmp_ontime [APERTURES][LANES];
+  logic               wsmp_erased [APERTURES][LANES];
+  logic               wsmp_active [APERTURES];
+  logic [15:0]        wsmp_level  [APERTURES];
 
   // combiner
   logic signed [17:0] comb_data   [LANES];
   logic               comb_valid  [LANES];
   logic               comb_ontime [LANES];
+  logic [3:0]         comb_erased [LANES];
+  logic               comb_empty  [LANES];
+
+  // level scale table
+  logic [15:0]        level_snapshot [APERTURES];
+  int                 sweep_pattern;
+  int                 sweep_step;
+  logic [11:0]        scale_table    [16];
 
   // Gardner detector
   logic signed [17:0] gardner_last;
@@ -229,7 +264,12 @@ module dc_model (
   logic               nco_ontime [LANES];
 
   // slicer and gain
-  logic signed [7:0] soft_symbol [LANES];
+  logic signed [7:0] slice_gained [LANES];
+  logic [11:0]       slice_scale  [LANES];
+  logic              slice_symbol [LANES];
+  logic              slice_decide [LANES];
+  logic signed [7:0] soft_symbol  [LANES];
+  logic [3:0]        soft_valid;
   logic [3:0]        dec_valid;
   logic [7:0]        dec_data;
   logic [15:0]       gain;
@@ -256,6 +296,7 @@ module dc_model (
   logic [23:0]        noise_acc        [APERTURES];
   logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
+  logic [15:0]        amp_register     [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
   logic               first_block_done [APERTURES];
   logic               weight_computed  [APERTURES];
@@ -345,6 +386,7 @@ module dc_model (
     logic [8:0]  read_address;
     int          base;
     logic        any_skip;
+    logic        heard;
     longint      acc;
     longint      step;
     logic        label;
@@ -441,7 +483,7 @@ module dc_model (
           farrow_t1[a][k] <= '0;
           farrow_t0[a][k] <= '0;
           farrow_y[a][k]  <= '0;
-          for (int s = 0; s < 4; s++) begin
+          for (int s = 0; s < ALIGN_DEPTH; s++) begin
             aligned_y[a][k][s]      <= '0;
             aligned_strobe[a][k][s] <= 1'b0;
             aligned_ontime[a][k][s] <= 1'b0;
@@ -450,6 +492,7 @@ module dc_model (
           wsmp_data[a][k]   <= '0;
           wsmp_valid[a][k]  <= 1'b0;
           wsmp_ontime[a][k] <= 1'b0;
+          wsmp_erased[a][k] <= 1'b0;
           track_q[a][k]     <= '0;
         end
 
@@ -468,6 +511,10 @@ module dc_model (
         noise_acc[a]        <= '0;
         symbol_count[a]     <= '0;
         amp[a]              <= '0;
+        amp_register[a]     <= '0;
+        wsmp_active[a]      <= 1'b0;
+        wsmp_level[a]       <= '0;
+        level_snapshot[a]   <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
@@ -484,6 +531,12 @@ module dc_model (
         comb_data[k]     <= '0;
         comb_valid[k]    <= 1'b0;
         comb_ontime[k]   <= 1'b0;
+        comb_erased[k]   <= 4'h0;
+        comb_empty[k]    <= 1'b1;
+        slice_gained[k]  <= '0;
+        slice_scale[k]   <= '0;
+        slice_symbol[k]  <= 1'b0;
+        slice_decide[k]  <= 1'b0;
         gardner_d[k]     <= '0;
         gardner_h6[k]    <= '0;
         gardner_valid[k] <= 1'b0;
@@ -503,6 +556,11 @@ module dc_model (
       nco_acc             <= '0;
       nco_label           <= 1'b1;
       dec_valid           <= '0;
+      soft_valid          <= '0;
+      sweep_pattern       <= 1;
+      sweep_step          <= 0;
+      for (int p = 0; p < 16; p++)
+        scale_table[p] <= 12'(SCALE_ONE);
       dec_data            <= '0;
       gain                <= 16'd256;
       dec_in_valid        <= '0;
@@ -696,7 +754,7 @@ module dc_model (
           aligned_strobe[a][k][0] <= farrow_strobe[a][k][5];
           aligned_ontime[a][k][0] <= farrow_ontime[a][k][5];
           aligned_skip[a][k][0]   <= farrow_skip[a][k][5];
-          for (int s = 1; s < 4; s++) begin
+          for (int s = 1; s < ALIGN_DEPTH; s++) begin
             aligned_y[a][k][s]      <= aligned_y[a][k][s - 1];
             aligned_strobe[a][k][s] <= aligned_strobe[a][k][s - 1];
             aligned_ontime[a][k][s] <= aligned_ontime[a][k][s - 1];
@@ -704,15 +762,21 @@ module dc_model (
           end
         end
 
-        // weighting
+        // weighting, skipped interpolants left out whole
         for (int k = 0; k < LANES; k++) begin
-          if (farrow_strobe[a][k][5])
+          if (farrow_strobe[a][k][5] && !farrow_skip[a][k][5])
             wsmp_data[a][k] <= 16'((longint'(farrow_y[a][k]) * longint'(weight[a])) >>> 4);
           else
             wsmp_data[a][k] <= '0;
           wsmp_valid[a][k]  <= farrow_strobe[a][k][5];
           wsmp_ontime[a][k] <= farrow_ontime[a][k][5];
+          wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight[a] != 8'd0;
         end
+        wsmp_active[a] <= weight[a] != 8'd0;
+        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight[a])) >>> 4);
+
+        // the estimator's amplitude register follows its block end by one edge
+        amp_register[a] <= becomes_usable ? 16'd0 : amp[a];
 
         // tracker correlator
         hold           = !usable[a] || (ref_index == 2'(a)) || ap_hold[a];
@@ -722,16 +786,16 @@ module dc_model (
         has_previous   = track_has_level[a];
         for (int k = 0; k < LANES; k++) begin
           track_q[a][k] <= '0;
-          if (aligned_strobe[a][k][3]) begin
-            if (aligned_ontime[a][k][3] && dec_in_valid[k]) begin
+          if (aligned_strobe[a][k][ALIGN_DEPTH - 1]) begin
+            if (aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]) begin
               level = level_of(dec_in_data[2 * k +: 2]);
               if (has_previous && !last_skip && !hold)
                 track_q[a][k] <= 16'((previous_level - level) * last_value);
               previous_level = level;
               has_previous   = 1'b1;
             end
-            last_value = longint'(aligned_y[a][k][3]);
-            last_skip  = aligned_skip[a][k][3];
+            last_value = longint'(aligned_y[a][k][ALIGN_DEPTH - 1]);
+            last_skip  = aligned_skip[a][k][ALIGN_DEPTH - 1];
           end
         end
         track_last[a]      <= 12'(last_value);
@@ -800,10 +864,10 @@ module dc_model (
           block_done  = first_block_done[a];
           for (int k = 0; k < LANES; k++) begin
             level = level_of(dec_in_data[2 * k +: 2]);
-            if (aligned_strobe[a][k][3] && aligned_ontime[a][k][3] && dec_in_valid[k]
-                && !aligned_skip[a][k][3] && (level == 1 || level == -1)) begin
-              accumulated = wrap_signed(accumulated + longint'(aligned_y[a][k][3]) * level, 24);
-              difference  = longint'(aligned_y[a][k][3]) - amplitude * level;
+            if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
+                && !aligned_skip[a][k][ALIGN_DEPTH - 1] && (level == 1 || level == -1)) begin
+              accumulated = wrap_signed(accumulated + longint'(aligned_y[a][k][ALIGN_DEPTH - 1]) * level, 24);
+              difference  = longint'(aligned_y[a][k][ALIGN_DEPTH - 1]) - amplitude * level;
               if (difference < 0)
                 difference = -difference;
               noise = (noise + difference) & 64'hFF_FFFF;
@@ -851,6 +915,25 @@ module dc_model (
         comb_data[k]   <= 18'(sum);
         comb_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
         comb_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
+        comb_erased[k] <= {wsmp_erased[3][k], wsmp_erased[2][k], wsmp_erased[1][k], wsmp_erased[0][k]};
+        heard = 1'b0;
+        for (int a = 0; a < APERTURES; a++)
+          heard = heard | (wsmp_active[a] & !wsmp_erased[a][k]);
+        comb_empty[k] <= !heard;
+      end
+
+      // level scale table, entries 1 to 14 in turn, from the levels at the
+      // first of each entry's ENTRY_CYCLES edges, written at the last
+      if (sweep_step == 0) begin
+        for (int a = 0; a < APERTURES; a++)
+          level_snapshot[a] <= wsmp_level[a];
+        sweep_step <= 1;
+      end else if (sweep_step == ENTRY_CYCLES - 1) begin
+        scale_table[sweep_pattern] <= scale_entry(level_snapshot, sweep_pattern);
+        sweep_step    <= 0;
+        sweep_pattern <= (sweep_pattern == LAST_PATTERN) ? 1 : sweep_pattern + 1;
+      end else begin
+        sweep_step <= sweep_step + 1;
       end
 
       // Gardner detector
@@ -923,9 +1006,17 @@ module dc_model (
       nco_acc   <= 28'(wrap_signed(acc - LANES * NCO_ONE, 28));
       nco_label <= label;
 
-      // PAM4 slicer
+      // PAM4 slicer, gain and lane scale
       for (int k = 0; k < LANES; k++) begin
-        value   = saturate((longint'(comb_data[k]) * longint'(gain)) >>> 16, 8);
+        slice_gained[k] <= 8'(saturate((longint'(comb_data[k]) * longint'(gain)) >>> 16, 8));
+        slice_scale[k]  <= scale_table[comb_erased[k]];
+        slice_symbol[k] <= comb_valid[k] & comb_ontime[k];
+        slice_decide[k] <= comb_valid[k] & comb_ontime[k] & !comb_empty[k];
+      end
+
+      // PAM4 slicer, soft symbols and decisions
+      for (int k = 0; k < LANES; k++) begin
+        value   = saturate((longint'(slice_gained[k]) * longint'(slice_scale[k])) >>> SCALE_SHIFT, 8);
         soft_symbol[k] <= 8'(value);
         if (value >= 64)
           dec_data[2 * k +: 2] <= 2'd3;
@@ -935,7 +1026,8 @@ module dc_model (
           dec_data[2 * k +: 2] <= 2'd1;
         else
           dec_data[2 * k +: 2] <= 2'd0;
-        dec_valid[k] <= comb_valid[k] & comb_ontime[k];
+        dec_valid[k]  <= slice_decide[k];
+        soft_valid[k] <= slice_symbol[k];
       end
 
       // gain control
@@ -966,14 +1058,14 @@ module dc_model (
           lowest = 2'(a);
       ref_index <= lowest;
 
-      // beat packing, edge 9
+      // beat packing, edge 10
       pending        = pack_pending;
       pending_symbol = pack_symbol;
       beat_ready     = 1'b0;
       beat           = '0;
       if (any_usable) begin
         for (int k = 0; k < LANES; k++) begin
-          if (dec_valid[k]) begin
+          if (soft_valid[k]) begin
             if (pending) begin
               beat       = {soft_symbol[k], pending_symbol};
               beat_ready = 1'b1;
@@ -990,7 +1082,7 @@ module dc_model (
       beat_valid   <= beat_ready;
       beat_data    <= beat;
 
-      // framer FIFO and output register, edge 10
+      // framer FIFO and output register, edge 11
       load   = frm_ready || !frm_valid;
       bypass = load && (fifo_count == 0);
       pop    = load && (fifo_count != 0);
