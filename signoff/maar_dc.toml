@@ -104,6 +104,16 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 # Power
 # ============================================================================
 
+# Each net is fed at the centres of its five taps on TopMetal2. The taps
+# move with the die's size, and make tap_sources compares these points with
+# the routed layout.
 [power]
 mode     = "func"
 workload = "test=workload"
+
+sources.VDD = [["TopMetal2",  241.825, 1802.160], ["TopMetal2",  785.470, 1802.160],
+               ["TopMetal2", 1329.120, 1802.160], ["TopMetal2", 1872.770, 1802.160],
+               ["TopMetal2", 2416.415, 1802.160]]
+sources.VSS = [["TopMetal2",  301.825, 1802.160], ["TopMetal2",  845.470, 1802.160],
+               ["TopMetal2", 1389.120, 1802.160], ["TopMetal2", 1932.770, 1802.160],
+               ["TopMetal2", 2476.415, 1802.160]]

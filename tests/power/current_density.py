@@ -1,0 +1,711 @@
+#!/usr/bin/env python3
+# ============================================================================
+# current_density.py : supply grid currents against the LEF's DC limits
+# ============================================================================
+
+import argparse
+import bisect
+import csv
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+POWER_SCALE = 1.25
+LIMIT_SHARE = 0.70
+
+CSV_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+              "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+
+class CheckError(Exception):
+    pass
+
+
+# ============================================================================
+# Technology LEF
+# ============================================================================
+
+class Layer:
+    def __init__(self, name, kind):
+        self.name = name
+        self.kind = kind
+        self.limit = None
+
+
+def lef_statements(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if line:
+            yield number, line
+
+
+def read_tech_lef(path):
+    layers = []
+    vias = {}
+    block = None
+    skipped = None
+    for number, line in lef_statements(path):
+        words = line.replace(";", " ; ").split()
+        if skipped is not None:
+            if words[0] == "END" and len(words) >= 2 and words[1] == skipped:
+                skipped = None
+            continue
+        if block is None:
+            if words[0] == "LAYER" and len(words) == 2:
+                block = ("LAYER", Layer(words[1], None))
+            elif words[0] == "VIA" and len(words) >= 2 and ";" not in words:
+                block = ("VIA", words[1], [], [None])
+            elif words[0] in ("VIARULE", "SITE", "NONDEFAULTRULE", "MACRO") and len(words) >= 2:
+                skipped = words[1]
+            elif words[0] in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
+                skipped = words[0]
+            continue
+        if words[0] == "END" and len(words) >= 2 and words[1] == (
+                block[1].name if block[0] == "LAYER" else block[1]):
+            if block[0] == "LAYER":
+                layers.append(block[1])
+            else:
+                vias[block[1]] = block[2]
+            block = None
+            continue
+        if block[0] == "LAYER":
+            layer = block[1]
+            if words[0] == "TYPE":
+                layer.kind = words[1]
+            elif words[0] == "DCCURRENTDENSITY":
+                if len(words) != 4 or words[1] != "AVERAGE" or words[3] != ";":
+                    raise CheckError(f"{path}:{number}: DCCURRENTDENSITY of {layer.name} is not a single value")
+                layer.limit = float(words[2])
+        else:
+            if words[0] == "LAYER":
+                block[3][0] = words[1]
+            elif words[0] == "RECT":
+                values = [float(word) for word in words[1:5]]
+                block[2].append((block[3][0], values))
+    return layers, vias
+
+
+def limit_layers(layers):
+    routing = [layer for layer in layers if layer.kind == "ROUTING"]
+    if not routing:
+        raise CheckError("the technology LEF has no routing layer")
+    names = [layer.name for layer in layers]
+    first = names.index(routing[0].name)
+    last = names.index(routing[-1].name)
+    checked = [layer for layer in layers[first:last + 1] if layer.kind in ("ROUTING", "CUT")]
+    missing = [layer.name for layer in checked if layer.limit is None]
+    if missing:
+        raise CheckError("no DCCURRENTDENSITY in the technology LEF for " + ", ".join(missing))
+    return checked
+
+
+# ============================================================================
+# Cell and macro LEFs
+# ============================================================================
+
+def read_macro_pins(paths, wanted):
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        skipped = None
+        for number, line in lef_statements(path):
+            words = line.replace(";", " ; ").split()
+            if skipped is not None:
+                if words[:2] == ["END", skipped]:
+                    skipped = None
+                continue
+            if macro is None:
+                if words[0] == "PROPERTYDEFINITIONS":
+                    skipped = words[0]
+                elif words[0] == "MACRO" and len(words) == 2:
+                    macro = {"name": words[1], "size": None, "origin": (0.0, 0.0), "pins": defaultdict(list)}
+                continue
+            if pin is not None:
+                if words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT":
+                    values = [word for word in words[1:] if word != ";"]
+                    if values and values[0] == "MASK":
+                        values = values[2:]
+                    if len(values) != 4:
+                        raise CheckError(f"{path}:{number}: unread pin shape")
+                    macro["pins"][pin].append((layer, [float(value) for value in values]))
+                elif words[0] in ("POLYGON", "VIA"):
+                    raise CheckError(f"{path}:{number}: pin {pin} of {macro['name']} has a {words[0]} shape")
+                continue
+            if words[0] == "END" and len(words) >= 2 and words[1] == macro["name"]:
+                macros[macro["name"]] = macro
+                macro = None
+            elif words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "ORIGIN":
+                macro["origin"] = (float(words[1]), float(words[2]))
+            elif words[0] == "PIN" and words[1] in wanted:
+                pin = words[1]
+    return macros
+
+
+# ============================================================================
+# Routed DEF
+# ============================================================================
+
+ORIENTATIONS = {
+    "N":  lambda x, y: (x, y),
+    "W":  lambda x, y: (-y, x),
+    "S":  lambda x, y: (-x, -y),
+    "E":  lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FW": lambda x, y: (-y, -x),
+    "FS": lambda x, y: (x, -y),
+    "FE": lambda x, y: (y, x),
+}
+
+
+def turn(box, orient):
+    turned = [ORIENTATIONS[orient](x, y) for x, y in ((box[0], box[1]), (box[2], box[3]))]
+    return (min(turned[0][0], turned[1][0]), min(turned[0][1], turned[1][1]),
+            max(turned[0][0], turned[1][0]), max(turned[0][1], turned[1][1]))
+
+
+def def_section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def def_statements(section):
+    for statement in section.split(";"):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if tokens:
+            yield tokens
+
+
+def def_vias(text, scale, tech_vias):
+    vias = {}
+    for name, boxes in tech_vias.items():
+        vias[name] = [(layer, tuple(values)) for layer, values in boxes]
+    for tokens in def_statements(def_section(text, "VIAS")):
+        if tokens[0] != "-":
+            raise CheckError(f"unread via definition: {' '.join(tokens[:6])}")
+        name = tokens[1]
+        fields = defaultdict(list)
+        key = None
+        for token in tokens[2:]:
+            if token == "+":
+                key = None
+            elif key is None:
+                key = token
+                fields[key].append([])
+            elif token not in ("(", ")"):
+                fields[key][-1].append(token)
+        if "VIARULE" in fields:
+            cut_x, cut_y = (int(value) / scale for value in fields["CUTSIZE"][0])
+            bottom, cut, top = fields["LAYERS"][0]
+            space_x, space_y = (int(value) / scale for value in fields["CUTSPACING"][0])
+            enclosure = [int(value) / scale for value in fields["ENCLOSURE"][0]]
+            rows, columns = (int(value) for value in fields["ROWCOL"][0]) if "ROWCOL" in fields else (1, 1)
+            origin = [int(value) / scale for value in fields["ORIGIN"][0]] if "ORIGIN" in fields else [0.0, 0.0]
+            offset = [int(value) / scale for value in fields["OFFSET"][0]] if "OFFSET" in fields else [0.0] * 4
+            if "PATTERN" in fields:
+                raise CheckError(f"via {name} has a cut pattern, which is not read")
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            x0, y0 = origin[0] - width / 2, origin[1] - height / 2
+            boxes = []
+            for row in range(rows):
+                for column in range(columns):
+                    left = x0 + column * (cut_x + space_x)
+                    low = y0 + row * (cut_y + space_y)
+                    boxes.append((cut, (left, low, left + cut_x, low + cut_y)))
+            for layer, (enc_x, enc_y), (off_x, off_y) in (
+                    (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+                boxes.append((layer, (x0 - enc_x + off_x, y0 - enc_y + off_y,
+                                      x0 + width + enc_x + off_x, y0 + height + enc_y + off_y)))
+            vias[name] = boxes
+        elif "RECT" in fields:
+            if "POLYGON" in fields:
+                raise CheckError(f"via {name} has polygons, which are not read")
+            boxes = []
+            for values in fields["RECT"]:
+                layer = values[0]
+                x1, y1, x2, y2 = (int(value) / scale for value in values[-4:])
+                boxes.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+            vias[name] = boxes
+        else:
+            raise CheckError(f"via {name} is neither generated nor drawn")
+    return vias
+
+
+class NetShapes:
+    def __init__(self):
+        self.metal = defaultdict(list)
+        self.pin_names = set()
+        self.instance_pins = []
+
+
+def add_via(shapes, vias, layer_kinds, name, x, y):
+    if name not in vias:
+        raise CheckError(f"via {name} is not defined")
+    for layer, box in vias[name]:
+        placed = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+        kind = layer_kinds.get(layer)
+        if kind == "ROUTING":
+            shapes.metal[layer].append(placed)
+        elif kind is None:
+            raise CheckError(f"via {name} uses layer {layer}, which the technology LEF lacks")
+
+
+def wire_box(start, end, half_width, extensions):
+    (x0, y0), (x1, y1) = start, end
+    ext0, ext1 = extensions
+    if y0 == y1:
+        low, high = (x0 - ext0, x1 + ext1) if x0 <= x1 else (x1 - ext1, x0 + ext0)
+        return (low, y0 - half_width, high, y0 + half_width)
+    if x0 == x1:
+        low, high = (y0 - ext0, y1 + ext1) if y0 <= y1 else (y1 - ext1, y0 + ext0)
+        return (x0 - half_width, low, x0 + half_width, high)
+    raise CheckError(f"diagonal supply wire from {start} to {end}")
+
+
+def parse_special_net(tokens, scale, vias, layer_kinds, via_layers):
+    shapes = NetShapes()
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        close = tokens.index(")", index)
+        instance, pin = tokens[index + 1], tokens[index + 2]
+        if instance == "*":
+            shapes.pin_names.add(pin)
+        elif instance != "PIN":
+            shapes.instance_pins.append((instance, pin))
+        index = close + 1
+
+    layer = None
+    half_width = 0.0
+    point = None
+    extension = 0.0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+":
+            keyword = tokens[index + 1]
+            if keyword in ("ROUTED", "FIXED", "COVER"):
+                index += 2
+                layer, half_width = tokens[index], int(tokens[index + 1]) / scale / 2
+                point = None
+                index += 2
+            elif keyword == "SHIELD":
+                index += 3
+                layer, half_width = tokens[index], int(tokens[index + 1]) / scale / 2
+                point = None
+                index += 2
+            elif keyword in ("SHAPE", "STYLE", "MASK", "USE", "SOURCE", "WEIGHT", "VOLTAGE",
+                             "ORIGINAL", "PATTERN", "ESTCAP"):
+                index += 3
+            elif keyword == "RECT":
+                values = [int(value) / scale for value in tokens[index + 3:index + 11] if value not in ("(", ")")]
+                shapes.metal[tokens[index + 2]].append((min(values[0], values[2]), min(values[1], values[3]),
+                                                        max(values[0], values[2]), max(values[1], values[3])))
+                index += 11
+            else:
+                raise CheckError(f"unread special wiring keyword + {keyword}")
+        elif token == "NEW":
+            layer, half_width = tokens[index + 1], int(tokens[index + 2]) / scale / 2
+            point = None
+            index += 3
+        elif token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            x = point[0] if values[0] == "*" else int(values[0]) / scale
+            y = point[1] if values[1] == "*" else int(values[1]) / scale
+            ext = int(values[2]) / scale if len(values) > 2 else 0.0
+            if point is not None and (x, y) != point and half_width > 0:
+                shapes.metal[layer].append(wire_box(point, (x, y), half_width, (extension, ext)))
+            point = (x, y)
+            extension = ext
+            index = close + 1
+        elif token == "PROPERTY":
+            break
+        else:
+            if point is None:
+                raise CheckError(f"via {token} without a point")
+            count = (1, 1)
+            step = (0.0, 0.0)
+            index += 1
+            if index < len(tokens) and tokens[index] in ORIENTATIONS:
+                if tokens[index] != "N":
+                    raise CheckError(f"via {token} is rotated")
+                index += 1
+            if index < len(tokens) and tokens[index] == "DO":
+                count = (int(tokens[index + 1]), int(tokens[index + 3]))
+                step = (int(tokens[index + 5]) / scale, int(tokens[index + 6]) / scale)
+                index += 7
+            for column in range(count[0]):
+                for row in range(count[1]):
+                    add_via(shapes, vias, layer_kinds, token,
+                            point[0] + column * step[0], point[1] + row * step[1])
+            bottom, top = via_layers(token)
+            layer = top if layer == bottom else bottom
+    return shapes
+
+
+def read_block_pins(text, scale, nets):
+    pins = defaultdict(list)
+    for tokens in def_statements(def_section(text, "PINS")):
+        if tokens[0] != "-" or "NET" not in tokens:
+            continue
+        net = tokens[tokens.index("NET") + 1]
+        if net not in nets:
+            continue
+        ports = []
+        index = 0
+        while index < len(tokens):
+            if tokens[index] == "PORT" or (tokens[index] == "LAYER" and not ports):
+                ports.append({"boxes": [], "at": None})
+            if tokens[index] == "LAYER":
+                values = [int(value) / scale for value in tokens[index + 2:index + 10] if value not in ("(", ")")]
+                if tokens[index + 2] == "MASK" or len(values) != 4:
+                    raise CheckError(f"unread shape of pin {tokens[1]}")
+                ports[-1]["boxes"].append((tokens[index + 1], values))
+                index += 10
+                continue
+            if tokens[index] in ("POLYGON", "VIA"):
+                raise CheckError(f"pin {tokens[1]} has a {tokens[index]} shape")
+            if tokens[index] in ("FIXED", "PLACED", "COVER"):
+                ports[-1]["at"] = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale, tokens[index + 5])
+                index += 6
+                continue
+            index += 1
+        for port in ports:
+            if port["at"] is None:
+                raise CheckError(f"pin {tokens[1]} has an unplaced port")
+            x, y, orient = port["at"]
+            for layer, box in port["boxes"]:
+                box = turn(box, orient)
+                pins[net].append((layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y)))
+    return pins
+
+
+def read_def_text(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        raise CheckError(f"{path} has no distance units")
+    return text, int(units.group(1))
+
+
+def read_def(path, nets, tech_vias, layer_kinds, via_layers_of, macro_paths):
+    text, scale = read_def_text(path)
+    vias = def_vias(text, scale, tech_vias)
+
+    def via_layers(name):
+        return via_layers_of([layer for layer, _ in vias[name]])
+
+    found = {}
+    for tokens in def_statements(def_section(text, "SPECIALNETS")):
+        if tokens[0] == "-" and tokens[1] in nets:
+            found[tokens[1]] = parse_special_net(tokens, scale, vias, layer_kinds, via_layers)
+    missing = [net for net in nets if net not in found]
+    if missing:
+        raise CheckError(f"{path} has no special wiring for " + ", ".join(missing))
+
+    for net, boxes in read_block_pins(text, scale, found).items():
+        for layer, box in boxes:
+            found[net].metal[layer].append(box)
+
+    # Instance pins
+    wanted = set()
+    for shapes in found.values():
+        wanted |= shapes.pin_names | {pin for _, pin in shapes.instance_pins}
+    macros = read_macro_pins(macro_paths, wanted)
+    explicit = defaultdict(list)
+    for net, shapes in found.items():
+        for instance, pin in shapes.instance_pins:
+            explicit[instance].append((net, pin))
+    shared = [(net, pin) for net, shapes in found.items() for pin in shapes.pin_names]
+    component = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+    unplaced = set()
+    for statement in def_section(text, "COMPONENTS").split(";"):
+        match = component.search(statement)
+        if not match:
+            words = statement.split()
+            if words:
+                unplaced.add(words[1] if len(words) > 1 else words[0])
+            continue
+        instance, master, x, y, orient = match.groups()
+        connections = shared + explicit.get(instance, [])
+        if not connections:
+            continue
+        if master not in macros:
+            raise CheckError(f"no LEF given for {master} ({instance})")
+        macro = macros[master]
+        if macro["size"] is None:
+            raise CheckError(f"the LEF of {master} gives no size")
+        width, height = macro["size"]
+        corner = turn((0.0, 0.0, width, height), orient)
+        shift_x = int(x) / scale - corner[0]
+        shift_y = int(y) / scale - corner[1]
+        for net, pin in connections:
+            for layer, box in macro["pins"].get(pin, []):
+                box = (box[0] + macro["origin"][0], box[1] + macro["origin"][1],
+                       box[2] + macro["origin"][0], box[3] + macro["origin"][1])
+                box = turn(box, orient)
+                found[net].metal[layer].append((box[0] + shift_x, box[1] + shift_y,
+                                                box[2] + shift_x, box[3] + shift_y))
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} components are not placed, for example {sorted(unplaced)[0]}")
+    return found
+
+
+# ============================================================================
+# Wire widths
+# ============================================================================
+
+class Sections:
+    """Merged spans of a set of boxes, in bands along one axis."""
+
+    def __init__(self, spans):
+        self.edges = sorted({value for span in spans for value in (span[0], span[1])})
+        starts = defaultdict(list)
+        for span in spans:
+            starts[span[0]].append(span)
+        active = []
+        self.bands = []
+        for low in self.edges[:-1]:
+            active = [span for span in active if span[1] > low] + starts.get(low, [])
+            merged = []
+            for start, end in sorted((span[2], span[3]) for span in active):
+                if merged and start <= merged[-1][1]:
+                    merged[-1][1] = max(merged[-1][1], end)
+                else:
+                    merged.append([start, end])
+            self.bands.append(([span[0] for span in merged], merged))
+
+    def extent(self, along, across, tolerance=1e-4):
+        """Length of the merged span through a point, or None outside."""
+        found = []
+        position = bisect.bisect_left(self.edges, along - tolerance)
+        for band in (position - 1, position):
+            if band < 0 or band >= len(self.bands):
+                continue
+            if not self.edges[band] - tolerance <= along <= self.edges[band + 1] + tolerance:
+                continue
+            starts, spans = self.bands[band]
+            slot = bisect.bisect_right(starts, across + tolerance) - 1
+            if slot >= 0 and spans[slot][1] >= across - tolerance:
+                found.append(spans[slot][1] - spans[slot][0])
+        return min(found) if found else None
+
+
+class LayerMetal:
+    """The net's merged metal on one layer.
+
+    A segment counts at the narrower of the metal's two extents through its
+    midpoint, which along a wire is the analysis's own width. Across a rail
+    the analysis uses slices of a few nanometres between offset pin shapes,
+    and the rail's current that it sends through them is held against the
+    rail's width instead."""
+
+    def __init__(self, boxes):
+        self.across_x = Sections([(box[0], box[2], box[1], box[3]) for box in boxes])
+        self.across_y = Sections([(box[1], box[3], box[0], box[2]) for box in boxes])
+
+    def width(self, segment):
+        x0, y0, x1, y1 = segment
+        for x, y in ((x0, y0), (x1, y1)):
+            if self.across_x.extent(x, y) is None:
+                return None
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        extents = [extent for extent in (self.across_x.extent(x, y), self.across_y.extent(y, x)) if extent is not None]
+        return min(extents) if extents else None
+
+
+# ============================================================================
+# Sign-off run
+# ============================================================================
+
+def read_currents(path, order, kinds, limited):
+    wires = defaultdict(list)
+    vias = defaultdict(list)
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    with stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header != CSV_HEADER:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for number, row in enumerate(reader, 2):
+            try:
+                if len(row) != 7:
+                    raise ValueError
+                low, high = row[0], row[3]
+                x0, y0, x1, y1, current = (float(row[index]) for index in (1, 2, 4, 5, 6))
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unread line {','.join(row)}")
+            if not all(map(math.isfinite, (x0, y0, x1, y1, current))):
+                raise CheckError(f"{path}:{number}: unread line {','.join(row)}")
+            for name in (low, high):
+                if name not in limited:
+                    raise CheckError(f"{path}:{number}: layer {name} has no limit in the technology LEF")
+                if kinds[name] != "ROUTING":
+                    raise CheckError(f"{path}:{number}: a node on {name}, which is no routing layer")
+            if low == high:
+                wires[low].append(((x0, y0, x1, y1), abs(current)))
+            else:
+                if order[low] > order[high]:
+                    low, high, x0, y0, x1, y1 = high, low, x1, y1, x0, y0
+                vias[(low, high)].append(((x0, y0, x1, y1), abs(current)))
+    if not wires and not vias:
+        raise CheckError(f"{path} holds no segment")
+    return wires, vias
+
+
+def read_report(run):
+    path = run / "report.json"
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"can't read {path}: {error}")
+    checks = report.get("checks", {})
+    if "ir" not in checks:
+        raise CheckError(f"{path}: the run has no ir check")
+    if checks["ir"].get("status") not in ("pass", "fail", "open"):
+        raise CheckError(f"{path}: the ir check ended {checks['ir'].get('status')}")
+    figures = report.get("figures", {})
+    if "power_mw" not in figures:
+        raise CheckError(f"{path}: the run has no power figure")
+    return report
+
+
+# ============================================================================
+# Check
+# ============================================================================
+
+def check(arguments):
+    run = Path(arguments.run)
+    report = read_report(run)
+    tech_layers, tech_vias = read_tech_lef(arguments.tech_lef)
+    checked = limit_layers(tech_layers)
+    order = {layer.name: number for number, layer in enumerate(tech_layers)}
+    limits = {layer.name: layer.limit for layer in checked}
+    for item in arguments.limit:
+        name, _, value = item.partition("=")
+        if name not in limits:
+            raise CheckError(f"--limit names {name}, which has no limit")
+        limits[name] = float(value)
+        print(f"note: the limit of {name} is set to {value} for this run")
+    layer_kinds = {layer.name: layer.kind for layer in tech_layers}
+    routing = [layer.name for layer in checked if layer.kind == "ROUTING"]
+
+    def via_layers_of(names):
+        metals = sorted((order[name], name) for name in names if layer_kinds.get(name) == "ROUTING")
+        return metals[0][1], metals[-1][1]
+
+    def cut_between(low, high):
+        if routing.index(high) != routing.index(low) + 1:
+            raise CheckError(f"a via segment joins {low} and {high}, which are not adjacent")
+        between = [layer.name for layer in checked
+                   if layer.kind == "CUT" and order[low] < order[layer.name] < order[high]]
+        if len(between) != 1:
+            raise CheckError(f"no single cut layer between {low} and {high}")
+        return between[0]
+
+    def_path = Path(arguments.def_file) if arguments.def_file else run / "layout" / "final.def"
+    shapes = read_def(def_path, arguments.nets, tech_vias, layer_kinds, via_layers_of, arguments.lef)
+
+    power = report["figures"]["power_mw"]
+    print(f"Workload power        {power:.2f} mW, checked at {POWER_SCALE:g} times, {POWER_SCALE * power:.2f} mW")
+    for name in ("ir_drop_pct", "ir_drop_mv"):
+        if name in report["figures"]:
+            print(f"{name:<21} {report['figures'][name]:.3f}")
+    print(f"Bound                 {LIMIT_SHARE:.0%} of each DC limit, wires by width, vias per cut")
+    print()
+    print(f"{'Net':<5} {'Layer':<10} {'Items':>8} {'Worst mA':>9} {'Limit mA':>9} {'Ratio':>6}  Place")
+
+    failed = []
+    for net in arguments.nets:
+        wires, vias = read_currents(run / "ir" / f"{net}.current.csv", order, layer_kinds, limits)
+        net_shapes = shapes[net]
+        for name in routing:
+            segments = wires.get(name, [])
+            if not segments:
+                continue
+            metal = LayerMetal(net_shapes.metal.get(name, []))
+            worst = None
+            outside = 0
+            for segment, current in segments:
+                width = metal.width(segment)
+                if width is None:
+                    outside += 1
+                    continue
+                scaled = POWER_SCALE * current * 1e3
+                limit = limits[name] * width
+                ratio = scaled / limit
+                if worst is None or ratio > worst[0]:
+                    worst = (ratio, scaled, limit, segment, f"width {width:.2f} um")
+            if outside:
+                failed.append(f"{net} {name}: {outside} segments lie outside the net's shapes")
+            if worst is not None:
+                report_line(net, name, len(segments), worst, failed)
+
+        # The analysis merges neighbouring cuts of an array into one via
+        # segment and does not say how many, so each segment's whole current
+        # is held against the limit of a single cut.
+        for (low, high), segments in sorted(vias.items(), key=lambda item: order[item[0][0]]):
+            cut = cut_between(low, high)
+            worst = None
+            for segment, current in segments:
+                scaled = POWER_SCALE * current * 1e3
+                ratio = scaled / limits[cut]
+                if worst is None or ratio > worst[0]:
+                    worst = (ratio, scaled, limits[cut], segment, "")
+            report_line(net, cut, len(segments), worst, failed)
+
+    print()
+    for item in failed:
+        print(f"over: {item}")
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+def report_line(net, layer, count, worst, failed):
+    ratio, scaled, limit, segment, detail = worst
+    place = f"({(segment[0] + segment[2]) / 2:.2f}, {(segment[1] + segment[3]) / 2:.2f})"
+    print(f"{net:<5} {layer:<10} {count:>8} {scaled:>9.3f} {limit:>9.3f} {ratio:>6.3f}  {place} {detail}".rstrip())
+    if ratio > LIMIT_SHARE:
+        failed.append(f"{net} {layer}: {scaled:.3f} mA at {place} is {ratio:.0%} of {limit:.3f} mA")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check supply grid currents of a sign-off run against the DC limits.")
+    parser.add_argument("run", help="output folder of a sign-off run with its ir check")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with DCCURRENTDENSITY")
+    parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF with supply pins")
+    parser.add_argument("--def", dest="def_file", help="routed DEF (default: RUN/layout/final.def)")
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--limit", action="append", default=[], metavar="LAYER=MA",
+                        help="replace a layer's limit, to see the check fail")
+    arguments = parser.parse_args()
+    try:
+        return check(arguments)
+    except CheckError as error:
+        print(f"error: {error}")
+        print("FAIL")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
