@@ -64,6 +64,7 @@ Port                   Dir    Width   Function
 ``ap_usable``          out    1       aperture usable
 ``ap_joined``          out    1       aperture usable and joined to the sum
 ``ref_index``          in     2       reference aperture
+``sum_open``           in     1       no aperture has joined the sum yet
 ``wsmp_valid``         out    4       weighted sample strobes
 ``wsmp_ontime``        out    4       on-time labels of the strobes
 ``wsmp_erased``        out    4       skipped lane of an active aperture

@@ -217,7 +217,8 @@ Then:
 tracker holds (``q`` and ``a`` taken as 0) while the aperture is not
 usable, while ``ref_index`` equals ``ap_index``, or while ``CTRL.hold`` is
 set. It runs while the aperture is usable but has not yet joined the sum
-(3.7), so an aperture is pulled in to the decisions before it adds to them.
+(3.7), so an aperture that becomes usable after acquisition is pulled in to
+the decisions before it adds to them.
 Reset clears ``fine`` and ``sel``. The range flag is sticky in ``STATUS``.
 
 3.7 Power estimator and weight
@@ -255,12 +256,35 @@ cycles after the estimator stage of the block's last symbol (edge 37). The
 lower limit of 1 keeps a faded aperture in the sum, so the slicer's gain
 control can recover from a deep fade of every aperture.
 
+Each load is limited to a step from the weight register's value ``wp``
+(``WINIT`` before the first load):
+
+::
+
+    w = max(w, max(1, wp >> 1)),  w = min(w, 2 wp + 1)
+
+A first weight computed while the decisions were still poor can be far off
+the final one, and a jump of several times in one load changes the sum's
+amplitude faster than the slicer's gain follows, which gave decision errors
+after lock. Halving or doubling per block keeps the step within the gain
+control's reach.
+
 An aperture *joins* the sum on the edge at which its weight register loads
 the first computed ``w`` since the estimator started, and leaves it on the
 edge at which it stops being usable. It must join again after that. The
 partition output ``ap_joined`` is set while the aperture is usable and has
 joined. An aperture whose tracker has not yet pulled in to the decisions
-correlates poorly with them, so its first weight is small in any case.
+correlates poorly with them, so its first weight is at the lower end of
+its step in any case.
+
+The top register ``sum_open`` is set while no aperture has joined. It takes
+the NOR of the four ``ap_joined`` on every edge and is set by reset. An
+aperture that becomes usable on an edge at which ``sum_open`` is set *starts
+open*. The partition registers ``sum_open`` as its start flag on the edge at
+which the aperture becomes usable, holds the flag while the aperture stays
+usable, and clears it on an edge at which the aperture is not usable. Every
+aperture that fills before the first weight has been computed anywhere
+therefore starts open.
 
 The amplitude register that the weighting reads (3.8) takes the new
 ``amp`` one edge after the estimator stage of the block's last symbol
@@ -277,16 +301,17 @@ erased while the aperture is active:
 
 ::
 
-    wu       = w  if the aperture is usable, and joined or its reference
-                  flag is set
+    wu       = w  if the aperture is usable, and joined, started open or
+                  its reference flag is set
                0  otherwise
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
     v        = (amp * wu) >> 4
 
-The reference is therefore weighted with ``WINIT`` until its own first
-weight, and every other aperture adds 0 until it has joined. The reference
+An aperture that starts open is weighted with ``WINIT`` until its first
+weight, as is the reference. An aperture that becomes usable later, after a
+fade or when it is enabled, adds 0 until it has joined. The reference
 flag takes ``ref_index`` through a register because the strip's ports
 arrive late in the cycle and the weight select feeds the multipliers.
 ``WEIGHT`` reads ``wu``.
@@ -498,20 +523,37 @@ edge the word enters. ``ap_usable`` is registered one edge later, and is
 used in the top without a further register, as is ``ap_joined`` (3.7).
 
 ``ref_index`` names the reference aperture. It is a top register, 0 after
-reset, and it changes only on an edge at which the aperture it names is not
-usable. It then takes the lowest-numbered aperture with ``ap_joined`` set,
-or the lowest-numbered usable aperture if none has joined. While no
-aperture is usable it holds its value. The aperture whose ``ap_index``
-equals ``ref_index`` holds its tracker and is weighted before it has joined
-(3.8), so a new reference keeps its offset where it stands.
+reset, and it changes on an edge in the two cases below. Otherwise, and
+while no aperture is usable, it holds its value.
 
-At start the first aperture to become usable is therefore the reference,
-and each other aperture is aligned to the decisions by its own tracker
-before it joins. At four lanes a word is two symbols, so an aperture can be
-a whole symbol out of line after ``COARSE`` is programmed. Its tracker pulls
-in that symbol (two samples) because it is not the reference. An aperture
-that returns from a fade does not take over as reference while the current
-one stays usable, so a stale offset is also tracked out before it joins.
+* The aperture it names is not usable. ``ref_index`` then takes the
+  lowest-numbered aperture with ``ap_joined`` set, or the lowest-numbered
+  usable aperture if none has joined.
+* The aperture it names is usable and its expected level is weak, which
+  means ``4 * v[ref_index] < vmax``. ``vmax`` is the largest ``v``
+  (``wsmp_amplitude``, 3.8) among the apertures whose ``ap_joined`` is set
+  and was set on the previous edge as well. ``ref_index`` then takes the
+  aperture with ``vmax``, the lowest-numbered one on a tie.
+
+The second case takes ``ap_joined`` through a register because
+``wsmp_amplitude`` shows a new weight one edge after the weight register
+loads it. In the cycle in which an aperture joins, its ``v`` still carries
+``WINIT``. The aperture whose ``ap_index`` equals ``ref_index`` holds its
+tracker and is weighted before it has joined (3.8), so a new reference
+keeps its offset where it stands.
+
+At start the first aperture to become usable is the reference. Every
+aperture that starts open (3.7) adds to the sum with ``WINIT`` at once, so
+the timing loop acquires on the full signal. At four lanes a word is two
+symbols, so an aperture can be a whole symbol out of line after ``COARSE``
+is programmed. Its tracker pulls in that symbol (two samples) if it is not
+the reference. If it is the reference, it correlates poorly with the
+decisions, which follow the other apertures, so its first weight and its
+``v`` are small. It gives way to the strongest joined aperture, and its
+tracker then pulls in. An aperture that returns from a fade or is enabled
+later adds 0 until it has joined, and does not take over as reference while
+the current one stays usable and is not weak, so a stale offset is tracked
+out before it adds to the sum.
 
 5.2 Resets
 ----------
@@ -903,7 +945,7 @@ The pin counts at four lanes are listed below.
 ===========================  ======  ==========  ==========================
 Edge                         Pins    Length      Average pitch
 ===========================  ======  ==========  ==========================
-Partition north              229     784 um      3.4 um
+Partition north              230     784 um      3.4 um
 Partition south              45      784 um      17 um
 Die south (four ADC buses)   180     3208 um     18 um
 Die west                     39      2139 um     55 um

@@ -308,6 +308,9 @@ module dc_model (
   // joining the sum
   logic               joined           [APERTURES];
   logic               reference_flag   [APERTURES];
+  logic               start_open       [APERTURES];
+  logic               joined_before    [APERTURES];
+  logic               sum_open;
 
   // framer link
   logic              pack_pending;
@@ -359,7 +362,8 @@ module dc_model (
   assign any_usable = |ap_usable;
 
   // An aperture joins the sum with its first computed weight. Until then only
-  // the reference is weighted, with WINIT.
+  // the reference and an aperture usable since before any joined are weighted,
+  // with WINIT.
   always_comb begin
     for (int a = 0; a < APERTURES; a++)
       joined[a] = usable[a] && weight_computed[a];
@@ -367,7 +371,7 @@ module dc_model (
 
   always_comb begin
     for (int a = 0; a < APERTURES; a++) begin
-      if (!usable[a] || !(weight_computed[a] || reference_flag[a]))
+      if (!usable[a] || !(weight_computed[a] || reference_flag[a] || start_open[a]))
         weight[a] = 8'd0;
       else if (weight_computed[a])
         weight[a] = weight_register[a];
@@ -375,6 +379,18 @@ module dc_model (
         weight[a] = weight_init[a];
     end
   end
+
+  function automatic logic [7:0] limit_step(input logic [7:0] previous, input logic [7:0] computed);
+    int floor_value;
+    int ceiling_value;
+    floor_value   = (previous > 1) ? int'(previous) / 2 : 1;
+    ceiling_value = 2 * int'(previous) + 1;
+    if (int'(computed) < floor_value)
+      return 8'(floor_value);
+    if (int'(computed) > ceiling_value)
+      return 8'(ceiling_value);
+    return computed;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Core clock domain
@@ -417,6 +433,8 @@ module dc_model (
     logic [1:0]  lowest;
     logic [1:0]  lowest_joined;
     logic        found_joined;
+    logic [1:0]  strongest;
+    longint      strongest_level;
     int          selector;
     int          aperture;
     logic        usable_next;
@@ -531,6 +549,8 @@ module dc_model (
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
         reference_flag[a]   <= 1'b0;
+        start_open[a]       <= 1'b0;
+        joined_before[a]    <= 1'b0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
@@ -579,6 +599,7 @@ module dc_model (
       dec_in_valid        <= '0;
       dec_in_data         <= '0;
       ref_index           <= '0;
+      sum_open            <= 1'b1;
 
       write_queue.delete();
 
@@ -697,8 +718,12 @@ module dc_model (
         becomes_usable = usable_next && !usable[a];
         usable[a]     <= usable_next;
 
-        // reference flag
+        // reference flag and acquisition start
         reference_flag[a] <= (ref_index == 2'(a));
+        if (becomes_usable)
+          start_open[a] <= sum_open;
+        else if (!usable[a])
+          start_open[a] <= 1'b0;
 
         // phase register
         for (int k = 0; k < LANES; k++) begin
@@ -865,7 +890,8 @@ module dc_model (
           // weight load
           if (weight_countdown[a] != 0) begin
             if (weight_countdown[a] == 5'd1) begin
-              weight_register[a] <= weight_pending[a];
+              weight_register[a] <= limit_step(weight_computed[a] ? weight_register[a] : weight_init[a],
+                                               weight_pending[a]);
               weight_computed[a] <= 1'b1;
             end
             weight_countdown[a] <= weight_countdown[a] - 5'd1;
@@ -1067,7 +1093,14 @@ module dc_model (
       dec_in_valid <= dec_valid;
       dec_in_data  <= dec_data;
 
-      // reference aperture, changed only when it is not usable
+      // acquisition start, while no aperture has joined
+      sum_open <= 1'b1;
+      for (int a = 0; a < APERTURES; a++)
+        if (joined[a])
+          sum_open <= 1'b0;
+
+      // reference aperture, changed when it is not usable or when its expected
+      // level is below a quarter of the strongest joined aperture's
       lowest        = ref_index;
       lowest_joined = ref_index;
       found_joined  = 1'b0;
@@ -1079,8 +1112,20 @@ module dc_model (
           found_joined  = 1'b1;
         end
       end
+      strongest       = ref_index;
+      strongest_level = 0;
+      for (int a = 0; a < APERTURES; a++) begin
+        if (joined[a] && joined_before[a] && longint'(wsmp_level[a]) > strongest_level) begin
+          strongest       = 2'(a);
+          strongest_level = longint'(wsmp_level[a]);
+        end
+      end
+      for (int a = 0; a < APERTURES; a++)
+        joined_before[a] <= joined[a];
       if (!usable[ref_index])
         ref_index <= found_joined ? lowest_joined : lowest;
+      else if (4 * longint'(wsmp_level[ref_index]) < strongest_level)
+        ref_index <= strongest;
 
       // beat packing, edge 10
       pending        = pack_pending;
