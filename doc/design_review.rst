@@ -184,3 +184,88 @@ or says plainly what has not run yet.
        throughput goal follows ``LANES`` (10.1).
      - Cell counts of the first synthesis in runs/
      - done: 23,376 and 13,939 cells (runs/sizing.rst)
+
+3. Second review
+================
+
+A second reading of the plan against the requirements gave the six cases
+below. Each was first run as a directed bench run on the design as it then
+stood (commit f0c4896), and the design was changed at the cause where the
+run failed. The status names the run and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - S1
+     - The coarse offset is set in words of two symbols, so an aperture can
+       be left one symbol out of line. Where that aperture is the
+       reference, its tracker holds and the decisions follow the other
+       three, so it never aligns. An aperture back from a fade became the
+       reference at once with a stale offset.
+     - serious
+     - The reference changes only when it stops being usable, or when its
+       expected level falls below a quarter of the strongest joined
+       aperture's. Apertures that fill before any weight is computed
+       acquire together; a later one adds nothing until its first weight,
+       while its tracker pulls in. Weight loads halve or double at most
+       (3.7, 3.8, 5.1).
+     - ``ref_offset`` (aperture 0 one symbol late), ``ref_fade`` (return
+       at a stale offset), ``slow_tx`` (acquisition at 500 ppm)
+     - failed before the fix; ref_offset passes after it. Open: with the
+       late aperture filling first, it hands over but a scratch run ends
+       0.34 samples apart with one decision error
+   * - S2
+     - A ring reset after the core captured a write request cleared the
+       node's address and data, so the core wrote 0 to address 0, and a
+       core reset could clear read data under the ring's sample.
+     - serious
+     - The holding registers of an access have no reset and stay until the
+       other side's synchronizer has emptied, so an interrupted write takes
+       effect whole or not at all (5.2, 5.3).
+     - ``ring_reset_write`` sweeps a ring reset over a core write at
+       aperture 1 and at the top node
+     - the bench run passed before and after, since a cleared frame became
+       a read of address 0; a scratch check of register stability failed
+       before the fix and passes after. No bench run covers the read side
+   * - S3
+     - A write still requested when a second core reset ended was served
+       again and cleared the new ``STATUS.reset``, so the host never saw
+       the second reset.
+     - serious
+     - A request already high when the core leaves reset is answered with
+       ``error`` and not carried out (5.3).
+     - ``reset_repeat``
+     - failed before the fix, passes after it
+   * - S4
+     - Erased samples of the strongest aperture entered the sum as zeros
+       while the slicer's levels fitted the full sum, so outer symbols were
+       decided as inner ones although three apertures were clean.
+     - serious
+     - An erased interpolant adds exactly 0, and the slicer rescales each
+       lane by the expected level of the apertures not erased in it
+       (3.8, 3.11).
+     - ``strong_gap`` (amplitudes 1.73 : 1 : 1 : 1, gaps of 3 to 7 cycles
+       on aperture 0)
+     - failed before the fix (11 decision errors), passes after it
+   * - S5
+     - A node waiting for a core held in reset could not be passed, so a
+       long core reset stalled the ring and frames were lost.
+     - serious
+     - Each node sees its core's ready flag and refuses frames to a core in
+       reset at the latency of a passing frame, with ``error`` (5.3).
+     - ``ring_core_reset`` (core reset of 600 ring cycles)
+     - failed before the fix, passes after it
+   * - S6
+     - The plan gave two rules for the buffer's write pointer.
+     - minor
+     - None needed: the specification already lets the pointer advance in
+       every cycle and write an erased word without ``adc_valid`` (3.2).
+     - ``gap_timing`` (ten-word offset, ten-cycle gaps)
+     - passed on the design as it stood
