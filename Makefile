@@ -118,13 +118,15 @@ $(AP)/synth/inputs.sha: FORCE
 $(AP)/synth/dc_aperture.v: $(AP)/synth/inputs.sha
 	$(call synthesize,dc_aperture,$(@D),$(RTL_FILES),$(APERTURE_SDC),)
 
-$(AP)/floorplan.sha: FORCE $(AP)/synth/dc_aperture.v
-	$(call stamp,$(AP)/synth/dc_aperture.v $(AP_SDC_FILES) $(AP_FLOW) \
+# The outline follows from the top's cell area as well, so the top's
+# synthesis comes first.
+$(AP)/floorplan.sha: FORCE $(AP)/synth/dc_aperture.v $(TP)/synth/maar_dc.v
+	$(call stamp,$(AP)/synth/dc_aperture.v $(TP)/synth/maar_dc.area.rpt $(AP_SDC_FILES) $(AP_FLOW) \
 	  flow/dc_aperture/floorplan.tcl flow/dc_aperture/pdn.tcl,$(KIT_FILES))
 
 $(AP)/2_floorplan.odb: $(AP)/floorplan.sha $(AP)/synth/dc_aperture.v
 	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) NETLIST=$(AP)/synth/dc_aperture.v \
-	  $(call layout,flow/dc_aperture/floorplan.tcl,$(AP)/2_floorplan.log)
+	  TOP_AREA=$(TP)/synth/maar_dc.area.rpt $(call layout,flow/dc_aperture/floorplan.tcl,$(AP)/2_floorplan.log)
 
 $(AP)/place.sha: FORCE $(AP)/2_floorplan.odb
 	$(call stamp,$(AP)/2_floorplan.odb $(AP_SDC_FILES) $(AP_FLOW) flow/dc_aperture/place.tcl,$(KIT_FILES))
@@ -226,6 +228,7 @@ reset_x:
 	@grep -E '^RESET X' $(PROBES)/reset_x.log
 
 include tests/netsim.mk
+include tests/power.mk
 
 images: doc/images/dc_aperture_placed.png
 
@@ -239,17 +242,58 @@ clean:
 # Flat timing
 # ============================================================================
 
-# Takes the routed top and the partition's views as they stand, so that it
-# never starts a layout step. A missing input stops the run.
-FLAT := build/flat
+# Takes the final top and the partition's views as they stand, so that it
+# never starts a layout step. A missing input stops the run. Each mode and
+# corner is timed in a session of its own, and every one is run before the
+# target fails.
+FLAT         := build/flat
+FLAT_MODES   ?= func shift mbist
+FLAT_CORNERS ?= slow fast
 
 .PHONY: flat
 flat:
 	mkdir -p $(FLAT)
-	TOP_DB=$(TP)/5_2_route.odb APERTURE_VIEWS=$(AP_VIEWS) FLAT_DIR=$(FLAT) SDC=constraints/maar_dc/func.sdc \
-	  $(call layout,tests/flat_timing.tcl,$(FLAT)/flat_timing.log) \
-	  || { tail -n 12 $(FLAT)/flat_timing.log; exit 1; }
-	@grep -E '^(Registers|Insertion|Skew|Setup|Hold|PASS|FAIL)' $(FLAT)/flat_timing.log
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(FLAT)/flat_$${mode}_$${corner}.log; \
+	    TOP_DB=$(TP)/6_final.odb APERTURE_VIEWS=$(AP_VIEWS) FLAT_DIR=$(FLAT) MODE=$$mode CORNER=$$corner \
+	      SDC=constraints/maar_dc/$$mode.sdc $(call layout,tests/flat_timing.tcl,$$log) || failed=1; \
+	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $$mode $$corner: no result, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+include tools/equiv.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Rebuilds both levels to GDS from the sources, then runs the sign-off
+# command on the partition and on the top, each into a folder of its own,
+# and the project's own checks on the final layouts. It runs outside CI.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_DIR := build/signoff
+
+SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x \
+                  equiv-dc_aperture equiv-maar_dc tap_sources
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-dc_aperture views-dc_aperture gds-maar_dc THREADS=$(THREADS)
+	@failed=""; \
+	for level in dc_aperture maar_dc; do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	for level in dc_aperture maar_dc; do \
+	  $(MAKE) current_density LEVEL=$$level SIGNOFF_OUT=$(SIGNOFF_DIR)/$$level || failed="$$failed current_density-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
 
 # ============================================================================
 # Continuous integration

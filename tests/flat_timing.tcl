@@ -4,22 +4,31 @@
 
 set views_dir $env(APERTURE_VIEWS)
 set flat_dir  $env(FLAT_DIR)
+set mode      $env(MODE)
+set corner    $env(CORNER)
 
 # ============================================================================
 # Top netlist and parasitics
 # ============================================================================
 
+# One corner in each session, as sign-off times them
+set cell_libs [dict create slow $env(SLOW_LIB)      fast $env(FAST_LIB)]
+set sram_libs [dict create slow $env(SRAM_SLOW_LIB) fast $env(SRAM_FAST_LIB)]
+
 read_lef     $env(TECH_LEF)
 read_lef     $env(CELL_LEF)
 read_lef     $env(SRAM_LEF)
 read_lef     $views_dir/dc_aperture.lef
-read_liberty $env(SLOW_LIB)
-read_liberty $env(SRAM_SLOW_LIB)
+read_liberty [dict get $cell_libs $corner]
+read_liberty [dict get $sram_libs $corner]
 read_db      $env(TOP_DB)
 
-write_verilog $flat_dir/maar_dc.v
+# The extraction rules are the same at both corners
+set top_netlist $flat_dir/maar_dc_${mode}_${corner}.v
+set top_spef    $flat_dir/maar_dc_${mode}_${corner}.spef
+write_verilog $top_netlist
 extract_parasitics -ext_model_file $env(RCX_RULES)
-write_spef $flat_dir/maar_dc_slow.spef
+write_spef $top_spef
 
 # ============================================================================
 # Flat design
@@ -28,12 +37,12 @@ write_spef $flat_dir/maar_dc_slow.spef
 # Both netlists replace the routed top. The hierarchy is kept so that each
 # partition's SPEF can be read under its instance path.
 read_verilog $views_dir/dc_aperture.v
-read_verilog $flat_dir/maar_dc.v
+read_verilog $top_netlist
 link_design -hier maar_dc
 
-read_spef $flat_dir/maar_dc_slow.spef
+read_spef $top_spef
 foreach instance {u_ap0 u_ap1 u_ap2 u_ap3} {
-  read_spef -path $instance $views_dir/dc_aperture_slow.spef
+  read_spef -path $instance $views_dir/dc_aperture_$corner.spef
 }
 
 set clock_tree_built 1
@@ -77,15 +86,33 @@ puts [format "Insertion min      %6.3f ns  %s"  $earliest $first_pin]
 puts [format "Insertion max      %6.3f ns  %s"  $latest $last_pin]
 puts [format "Insertion mean     %6.3f ns"      $mean]
 puts [format "Skew               %6.3f ns"      $skew]
-puts [format "Setup worst slack  %6.3f ns"      [worst_slack -max]]
-puts [format "Hold worst slack   %6.3f ns"      [worst_slack -min]]
 
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+
+# The insertion and skew limits serve the framer's sampling of the east
+# outputs, so they bind in the modes that run the core clock at speed. In
+# shift the ring registers hang on clk behind the ring clock mux.
 set insertion_limit [expr {[info exists env(INSERTION_LIMIT)] ? $env(INSERTION_LIMIT) : 5.1}]
 set skew_limit      [expr {[info exists env(SKEW_LIMIT)]      ? $env(SKEW_LIMIT)      : 0.7}]
-set failures 0
-foreach {name value limit} [list insertion $latest $insertion_limit skew $skew $skew_limit] {
-  set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
-  puts [format "%s %s: %.3f ns, limit %.3f ns" $verdict $name $value $limit]
-  incr failures [expr {$verdict eq "FAIL"}]
+set misses {}
+if {$mode in {func mbist}} {
+  if {$latest > $insertion_limit} {
+    lappend misses [format "insertion over %.3f ns" $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend misses [format "skew over %.3f ns" $skew_limit]
+  }
 }
-exit [expr {$failures > 0}]
+if {$setup < 0} {
+  lappend misses "setup"
+}
+if {$hold < 0} {
+  lappend misses "hold"
+}
+
+set verdict [expr {[llength $misses] ? "FAIL" : "PASS"}]
+puts [format "%s %-5s %-4s %5d registers, insertion %.3f to %.3f ns, skew %.3f ns, setup %+.3f ns, hold %+.3f ns%s" \
+  $verdict $mode $corner [llength $arrivals] $earliest $latest $skew $setup $hold \
+  [expr {[llength $misses] ? " ([join $misses {, }])" : ""}]]
+exit [expr {[llength $misses] > 0}]

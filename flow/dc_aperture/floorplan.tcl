@@ -38,11 +38,26 @@ for {set k 0} {$k < [llength $srams]} {incr k} {
 }
 set partition_area [expr {$free_area + $keepout_area}]
 
+# Cell area of the top's synthesis, with this partition as a black box
+set stream [open $env(TOP_AREA) r]
+if {![regexp {area\s+([0-9.]+)} [read $stream] -> top_cell_area]} {
+  utl::error FLW 16 "No cell area in $env(TOP_AREA)."
+}
+close $stream
+
+# The SRAM column must stay in the southern half, which bounds the height
+# from below. Where the area alone gives a lower outline, the partition keeps
+# that height and grows wider instead, at a lower utilization.
+set sram_pitch   [expr {$sram_height + 2 * $sram_halo + $sram_band}]
+set column_top   [expr {ceil(([llength $srams] - 1) * $sram_pitch / $row_height) * $row_height + $sram_height + $sram_halo}]
+set least_height [expr {2 * $column_top}]
+
 proc die_mismatch {width} {
   global partition_area partition_count channel_width die_margin top_cell_area top_utilization die_aspect tree_and_repair
+  global least_height
   set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
   set strip      [expr {$top_cell_area * (1.0 + $tree_and_repair) / $top_utilization / ($die_width - 2 * $die_margin)}]
-  set die_height [expr {2 * $die_margin + $channel_width + $partition_area / $width + $strip}]
+  set die_height [expr {2 * $die_margin + $channel_width + max($partition_area / $width, $least_height) + $strip}]
   return [expr {$die_width - $die_aspect * $die_height}]
 }
 
@@ -58,13 +73,16 @@ for {set i 0} {$i < 60} {incr i} {
 }
 
 set width  [expr {ceil($high / $site_width) * $site_width}]
-set height [expr {ceil($partition_area / $width / $row_height) * $row_height}]
+set height [expr {ceil(max($partition_area / $width, $least_height) / $row_height) * $row_height}]
 set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
 set die_height [expr {$die_width / $die_aspect}]
 
-utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree and repair %.0f." $cell_area $scan_area $placed_area]
+utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree and repair %.0f; the top's %.0f." \
+  $cell_area $scan_area $placed_area $top_cell_area]
 utl::info FLW 11 [format "Free area %.0f um2 at %.0f%%, SRAM keep-out %.0f, partition %.0f." $free_area [expr {100 * $utilization}] $keepout_area $partition_area]
 utl::info FLW 12 [format "Partition %.2f x %.2f um; die about %.0f x %.0f um (%.2f mm2)." $width $height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+utl::info FLW 15 [format "SRAM column reaches %.1f um; the outline holds %.0f um2, %.0f over the area." \
+  $column_top [expr {$width * $height}] [expr {$width * $height - $partition_area}]]
 
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_tracks
@@ -77,7 +95,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The SRAMs stand in a column on the west edge, flipped so that their pins
 # face north into a band of logic, with the column beside them left for
 # vertical wires. Edges on the partition boundary get no halo.
-set sram_pitch [expr {$sram_height + 2 * $sram_halo + $sram_band}]
 set k 0
 foreach sram $srams {
   set y [expr {ceil($k * $sram_pitch / $row_height) * $row_height}]

@@ -20,9 +20,11 @@ set site_name         CoreSite
 set utilization       0.63
 set tree_and_repair   0.15
 
-# Cell area of the top's synthesis, with this partition as a black box
-set top_cell_area     179124.0
-set top_utilization   0.68
+# The top's cells, from its synthesis, set the strip above the partitions.
+# The strip's height is set by the partitions' buses that cross it rather
+# than by its own cells, and at 68% the strip overflowed global routing, so
+# its utilization is taken much lower. The top's strip_utilization matches.
+set top_utilization   0.36
 set die_aspect        1.5
 set channel_width     10.0
 set die_margin        10.0

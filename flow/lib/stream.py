@@ -13,6 +13,22 @@ top_name   = os.environ["TOP"]
 lef_files  = [os.environ["TECH_LEF"], os.environ["CELL_LEF"], os.environ["SRAM_LEF"]]
 cell_gds   = [os.environ["CELL_GDS"], os.environ["SRAM_GDS"]]
 
+# A hardened partition comes with its own abstract and GDS
+lef_files += os.environ.get("MACRO_LEFS", "").split()
+cell_gds  += os.environ.get("MACRO_GDS", "").split()
+
+# The reader takes relative LEF paths from the DEF's folder
+lef_files = [os.path.abspath(path) for path in lef_files]
+cell_gds  = [os.path.abspath(path) for path in cell_gds]
+
+
+# KLayout ends with status 0 on sys.exit with a message, so a failure prints
+# its reason and exits with 1.
+def fail(message):
+    print(f"stream: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 # ============================================================================
 # Read
 # ============================================================================
@@ -37,7 +53,7 @@ layout.read(def_file, options)
 
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"stream: no cell {top_name} in {def_file}")
+    fail(f"no cell {top_name} in {def_file}")
 
 # ============================================================================
 # Checks
@@ -50,7 +66,7 @@ for cell_index in top.each_child_cell():
     if child.is_empty() and child.child_cells() == 0:
         empty.append(child.name)
 if empty:
-    sys.exit(f"stream: {len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
+    fail(f"{len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
 
 pin_shapes = 0
 for layer_index in layout.layer_indexes():
@@ -66,6 +82,18 @@ for layer_index in layout.layer_indexes():
 # ============================================================================
 # Write
 # ============================================================================
+
+# A partition's GDS brings its own copies of the kit's cells, which the
+# reader renames with a numbered suffix. Their instances are moved back to
+# the kit's cell of the same name and size, so each cell is drawn once.
+for cell in list(layout.each_cell()):
+    base_name, mark, number = cell.name.rpartition("$")
+    base = layout.cell(base_name) if mark and number.isdigit() else None
+    if base is None or base.bbox() != cell.bbox():
+        continue
+    for parent in list(cell.each_parent_inst()):
+        parent.child_inst().cell_index = base.cell_index()
+    cell.delete()
 
 for cell in [c for c in layout.each_cell() if c.cell_index() != top.cell_index() and c.parent_cells() == 0]:
     cell.delete()

@@ -7,7 +7,7 @@ source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/maar_dc/setup.tcl
 
-load_level 3_place
+load_level_corners 3_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
@@ -40,9 +40,7 @@ check_placement
 
 estimate_parasitics -placement
 report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_corner_slack
 report_register_latency clk
 
 # Partition pins, whose own tree adds its latency behind them
@@ -51,7 +49,7 @@ foreach pin [get_pins u_ap*/clk] {
 }
 
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/4_cts.endpoints.rpt
-report_checks -path_delay min -group_path_count 10 -format end > $build_dir/4_cts.hold.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build_dir/4_cts.hold.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $build_dir/4_cts.paths.rpt
 report_checks -path_delay max -to [get_pins u_ap*/rst_n] -group_path_count 4 -endpoint_path_count 1 \
   -format end > $build_dir/4_cts.reset.rpt

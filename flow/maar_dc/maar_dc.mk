@@ -1,29 +1,38 @@
 # ============================================================================
-# maar_dc.mk : floorplan, grid, placement and picture of the top
+# maar_dc.mk : floorplan to GDS and picture of the top
 # ============================================================================
 
 TP_FLOW      := flow/lib/setup.tcl flow/lib/scan.tcl flow/maar_dc/setup.tcl
 TP_SDC_FILES := $(sort $(wildcard constraints/maar_dc/*.sdc))
 APERTURE_LEF ?= $(AP)/views/dc_aperture.lef
 APERTURE_LIB ?= $(AP)/views/dc_aperture_slow.lib
+APERTURE_FAST_LIB ?= $(AP)/views/dc_aperture_fast.lib
+APERTURE_GDS ?= $(AP)/views/dc_aperture.gds
+
+# Steps from the tree on load both corners
+TP_LATE := $(TP_FLOW) flow/lib/corners.tcl
 
 TP_ENV = LEVEL=maar_dc BUILD_DIR=$(TP) SDC=$(TOP_SDC) \
-         APERTURE_LEF=$(APERTURE_LEF) APERTURE_LIB=$(APERTURE_LIB)
+         APERTURE_LEF=$(APERTURE_LEF) APERTURE_LIB=$(APERTURE_LIB) APERTURE_FAST_LIB=$(APERTURE_FAST_LIB)
 
-.PHONY: floorplan-maar_dc grid-maar_dc place-maar_dc ir-maar_dc cts-maar_dc route-maar_dc
+.PHONY: floorplan-maar_dc grid-maar_dc place-maar_dc ir-maar_dc cts-maar_dc grt-maar_dc route-maar_dc
+.PHONY: eco-maar_dc gds-maar_dc
 floorplan-maar_dc: $(TP)/2_1_floorplan.odb
 grid-maar_dc:      $(TP)/2_2_grid.odb
 place-maar_dc:     $(TP)/3_place.odb
 ir-maar_dc:        $(TP)/3_place.ir.log
 cts-maar_dc:       $(TP)/4_cts.odb
+grt-maar_dc:       $(TP)/5_1_grt.odb
 route-maar_dc:     $(TP)/5_2_route.odb
+eco-maar_dc:       $(TP)/6_final.odb
+gds-maar_dc:       $(TP)/6_final.gds
 
 # ============================================================================
 # Floorplan and grid
 # ============================================================================
 
 # The partition's views come from its own flow
-$(APERTURE_LEF) $(APERTURE_LIB): $(AP)/views/dc_aperture.lib.sha
+$(APERTURE_LEF) $(APERTURE_LIB) $(APERTURE_FAST_LIB) $(APERTURE_GDS): $(AP)/views/dc_aperture.lib.sha
 
 $(TP)/floorplan.sha: $(TP)/synth/maar_dc.v $(APERTURE_LEF) FORCE
 	$(call stamp,$(TP)/synth/maar_dc.v $(TP_SDC_FILES) $(APERTURE_LEF) $(wildcard $(APERTURE_LIB)) \
@@ -60,8 +69,8 @@ $(TP)/3_place.ir.log: $(TP)/3_place.odb flow/maar_dc/ir.tcl $(TP_SDC_FILES) $(TP
 # Clock tree
 # ============================================================================
 
-$(TP)/cts.sha: $(TP)/3_place.odb FORCE
-	$(call stamp,$(TP)/3_place.odb $(TP_SDC_FILES) $(TP_FLOW) flow/lib/corners.tcl flow/maar_dc/clock.tcl,)
+$(TP)/cts.sha: $(TP)/3_place.odb $(APERTURE_FAST_LIB) FORCE
+	$(call stamp,$(TP)/3_place.odb $(APERTURE_FAST_LIB) $(TP_SDC_FILES) $(TP_LATE) flow/maar_dc/clock.tcl,$(LAYOUT_KIT))
 
 $(TP)/4_cts.odb: $(TP)/cts.sha $(TP)/3_place.odb
 	$(TP_ENV) $(call layout,flow/maar_dc/clock.tcl,$(TP)/4_cts.log)
@@ -70,13 +79,45 @@ $(TP)/4_cts.odb: $(TP)/cts.sha $(TP)/3_place.odb
 # Routing
 # ============================================================================
 
-TP_ROUTE_THREADS := 8
+$(TP)/grt.sha: $(TP)/4_cts.odb FORCE
+	$(call stamp,$(TP)/4_cts.odb $(APERTURE_FAST_LIB) $(TP_SDC_FILES) $(TP_LATE) flow/maar_dc/route.tcl,$(LAYOUT_KIT))
 
-$(TP)/route.sha: $(TP)/4_cts.odb FORCE
-	$(call stamp,$(TP)/4_cts.odb $(TP_SDC_FILES) $(TP_FLOW) flow/maar_dc/route.tcl,)
+$(TP)/5_1_grt.odb: $(TP)/grt.sha $(TP)/4_cts.odb
+	$(TP_ENV) $(call layout,flow/maar_dc/route.tcl,$(TP)/5_1_grt.log)
 
-$(TP)/5_2_route.odb: $(TP)/route.sha $(TP)/4_cts.odb
-	$(TP_ENV) $(call layout_threads,flow/maar_dc/route.tcl,$(TP)/5_route.log,$(TP_ROUTE_THREADS))
+# Detailed routing runs on the Makefile's pinned thread count
+$(TP)/route.sha: $(TP)/5_1_grt.odb FORCE
+	$(call stamp,$(TP)/5_1_grt.odb $(TP_SDC_FILES) $(TP_LATE) flow/lib/routed.tcl flow/maar_dc/detail_route.tcl,$(LAYOUT_KIT))
+
+$(TP)/5_2_route.odb: $(TP)/route.sha $(TP)/5_1_grt.odb
+	$(TP_ENV) $(call layout_threads,flow/maar_dc/detail_route.tcl,$(TP)/5_2_route.log,$(ROUTE_THREADS))
+
+# ============================================================================
+# ECO and GDS
+# ============================================================================
+
+# Scripts that the top's ECO step sources on the routed design, in order
+TP_ECO_SCRIPTS ?=
+
+# The ECO times the functional mode, where scan inputs into the partitions'
+# ring registers are bounded without clock latency. Hold between the trees
+# in shift is repaired with the flow's constraints up to global routing.
+TP_ECO_SDC := constraints/maar_dc/func.sdc
+
+$(TP)/eco.sha: $(TP)/5_2_route.odb FORCE
+	$(call stamp,$(TP)/5_2_route.odb $(TP_SDC_FILES) $(TP_LATE) flow/lib/routed.tcl flow/maar_dc/eco.tcl \
+	  $(TP_ECO_SCRIPTS),$(LAYOUT_KIT) $(TP_ECO_SDC))
+
+$(TP)/6_final.odb: $(TP)/eco.sha $(TP)/5_2_route.odb
+	$(TP_ENV) SDC=$(TP_ECO_SDC) ECO_BASE=5_2_route ECO_OUT=6_final ECO_SCRIPTS="$(TP_ECO_SCRIPTS)" \
+	  $(call layout_threads,flow/maar_dc/eco.tcl,$(TP)/6_final.log,$(ROUTE_THREADS))
+
+$(TP)/6_final.def: $(TP)/6_final.odb
+
+# The partition comes from its own GDS, the SRAMs and cells from the kit's
+$(TP)/6_final.gds: $(TP)/6_final.odb $(APERTURE_GDS) flow/lib/stream.py
+	DEF=$(TP)/6_final.def GDS=$@ TOP=maar_dc MACRO_LEFS="$(APERTURE_LEF)" MACRO_GDS="$(APERTURE_GDS)" \
+	  $(call stream,flow/lib/stream.py,$(TP)/6_final.gds.log)
 
 # ============================================================================
 # Picture

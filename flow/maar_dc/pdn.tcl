@@ -28,6 +28,12 @@ proc supply_boxes {inst net} {
   return [lsort -integer -index 0 $boxes]
 }
 
+# A length in microns on the manufacturing grid
+proc on_grid {value} {
+  set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [format %.4f [expr {round($value / $grid) * $grid}]]
+}
+
 # ============================================================================
 # Nets
 # ============================================================================
@@ -78,7 +84,7 @@ set gap_space [expr {($gap_width - 2 * $gap_strap_width) / 3}]
 set partition_pitch [expr {([lindex [[lindex $apertures 1] getLocation] 0] - [lindex [[lindex $apertures 0] getLocation] 0]) / double($dbu)}]
 foreach net {VDD VSS} n {1 2} {
   add_pdn_stripe -grid strip -layer TopMetal1 -nets $net -width $gap_strap_width \
-    -offset [expr {$gap_start + $n * $gap_space + ($n - 0.5) * $gap_strap_width}] \
+    -offset [on_grid [expr {$gap_start + $n * $gap_space + ($n - 0.5) * $gap_strap_width}]] \
     -pitch $partition_pitch -number_of_straps [llength $apertures]
 }
 
@@ -93,7 +99,7 @@ add_pdn_stripe -grid strip -layer TopMetal2 -width $bus_width -spacing [expr {$b
 # Metal4 and Metal5 mesh
 # The rails alone reach a strap of their net only every 40 um, and under the
 # slicer's 2 to 3 W/mm2 their own resistance then drops about 1%. The mesh
-# joins each rail every 5 um and carries the current to the straps. Its
+# joins each rail every 10 um and carries the current to the straps. Its
 # Metal5 starts in the strip, clear of the margin rows.
 add_pdn_stripe -grid strip -layer Metal4 -width $mesh_width(Metal4) -pitch $mesh_pitch(Metal4) \
   -spacing [expr {$mesh_pitch(Metal4) / 2 - $mesh_width(Metal4)}] -offset $mesh_offset(Metal4)
@@ -111,16 +117,37 @@ pdngen -dont_add_pins
 # Partition joints
 # ============================================================================
 
-# The strip's straps stop short of the partition outline. A TopMetal1 joint
-# over each supply pin closes that gap, on the pin's own net and width. The
-# pins are 5 um long, too short for TopMetal2 bars of both nets with TopVia2.
+# The strip's straps stop short of the partition outline, by an amount that
+# follows the mesh. A TopMetal1 joint over each supply pin runs up into the
+# strap above it, on the pin's own net and width. The pins are 5 um long, too
+# short for TopMetal2 bars of both nets with TopVia2.
 set topmetal1 [$tech findLayer TopMetal1]
 foreach net {VDD VSS} {
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set dbnet  [$block findNet $net]
+  set starts {}
+  foreach swire [$dbnet getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $topmetal1} {
+        lappend starts [list [$sbox xMin] [$sbox xMax] [$sbox yMin]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $dbnet ROUTED]
   foreach inst $apertures {
     foreach box [supply_boxes $inst $net] {
       lassign $box x0 y0 x1 y1
-      odb::dbSBox_create $swire $topmetal1 $x0 $y0 $x1 [expr {$y1 + round($joint_overlap * $dbu)}] STRIPE
+      set top [expr {$y1 + round($joint_overlap * $dbu)}]
+      set strap_foot ""
+      foreach start $starts {
+        lassign $start s0 s1 foot
+        if {$s0 <= $x0 && $s1 >= $x1 && $foot >= $y1 && ($strap_foot eq "" || $foot < $strap_foot)} {
+          set strap_foot $foot
+        }
+      }
+      if {$strap_foot ne ""} {
+        set top [expr {max($top, $strap_foot + round($joint_overlap * $dbu))}]
+      }
+      odb::dbSBox_create $swire $topmetal1 $x0 $y0 $x1 $top STRIPE
     }
   }
 }
@@ -198,6 +225,47 @@ foreach swire [[$block findNet VDD] getSWires] {
     }
   }
 }
+
+# ============================================================================
+# Pin clearance
+# ============================================================================
+
+# A mesh stripe can land at the die's edge, where its via stacks on the rails
+# meet the side pins on Metal3. Stacks near a signal pin go, their vias and
+# landing pads both, since every rail keeps its other stacks.
+set clearance [expr {round(1.0 * $dbu)}]
+set die       [$block getDieArea]
+set pins      {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+set doomed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && ([$sbox getDX] > 2 * $clearance || [$sbox getDY] > 2 * $clearance)} continue
+      if {[$sbox xMin] > [$die xMin] + 4 * $clearance && [$sbox xMax] < [$die xMax] - 4 * $clearance &&
+          [$sbox yMax] < [$die yMax] - 4 * $clearance} continue
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          lappend doomed $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+utl::info FLW 45 "[llength $doomed] grid vias and pads removed beside signal pins."
 
 # ============================================================================
 # Checks

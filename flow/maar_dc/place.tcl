@@ -22,30 +22,74 @@ set aperture_height [expr {[[[ord::get_db] findMaster $aperture_master] getHeigh
 
 # Each group gets a box over the strip's height, centred at its share of the
 # die width and sized for its cells at the group density. A flat netlist
-# names only its registers after their module, and fencing those away from
-# their logic would lengthen every path, so the boxes are made only where
-# most cells carry a module name. Timing-driven placement places the rest.
-set cells 0
-set named 0
+# names only its registers after their module, so a gate joins the group of
+# the registers it feeds, and only where every register, port and partition
+# pin in its fan-out lies in that one group. Shared logic is left free for
+# timing-driven placement.
+set group_of [dict create]
+foreach {name centre prefixes} $module_groups {
+  foreach prefix $prefixes {
+    dict set group_of $prefix $name
+  }
+}
+
+set label [dict create]
+set queue {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    incr cells
-    if {[string first . [$inst getName]] > 0} {
-      incr named
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set group other
+  } elseif {[$master isSequential]} {
+    set prefix [lindex [split [$inst getName] .] 0]
+    set group  [expr {[dict exists $group_of $prefix] ? [dict get $group_of $prefix] : "other"}]
+    dict set label [$inst getName] $group
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+      lappend queue [list [$iterm getNet] $group]
     }
   }
 }
-utl::info FLW 50 "$named of $cells cells carry a module name."
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend queue [list [$bterm getNet] other]
+  }
+}
+
+# A gate reached from two groups becomes mixed, and mixed spreads back
+# through its fan-in once.
+for {set i 0} {$i < [llength $queue]} {incr i} {
+  lassign [lindex $queue $i] net group
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || ![$master isCore]} continue
+  set name [$inst getName]
+  if {[dict exists $label $name]} {
+    set old [dict get $label $name]
+    if {$old eq $group || $old eq "mixed"} continue
+    set group mixed
+  }
+  dict set label $name $group
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] $group]
+    }
+  }
+}
 
 set strip_bottom [expr {round($aperture_height * $dbu)}]
 set strip_top    [expr {round($die_height * $dbu)}]
 
 foreach {name centre prefixes} $module_groups {
-  if {$named < $cells / 2} break
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $prefixes [lindex [split [$inst getName] .] 0]] >= 0} {
+    set inst_name [$inst getName]
+    if {[dict exists $label $inst_name] && [dict get $label $inst_name] eq $name} {
       lappend members $inst
       set area [expr {$area + [master_area [$inst getMaster]]}]
     }
@@ -122,6 +166,16 @@ if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1} {
 # ============================================================================
 # Repair and legalization
 # ============================================================================
+
+# Each ADC port is drawn on its partition's own pin at the die's edge, with
+# no row near it, so buffers there would go to the margins a millimetre away.
+# Every later step leaves these nets as they are.
+foreach port [get_ports adc*] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
+# Sign-off asks for a buffer at every other port that switches
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

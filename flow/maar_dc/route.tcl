@@ -1,49 +1,56 @@
 # ============================================================================
-# route.tcl : maar_dc global and detailed routing
+# route.tcl : maar_dc global route, repair and antennas
 # ============================================================================
 
 source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/corners.tcl
 source $flow_dir/maar_dc/setup.tcl
 
 set clock_tree_built 1
-load_level 4_cts
+load_level_corners 4_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
 # Global route
 # ============================================================================
 
-# Metal2 and Metal3 carry most pin access, so they keep more room in reserve
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach layer [lsort [array names route_adjustment]] {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
 
+# Overflow is allowed here so that its report and picture can be made. The
+# detailed routing step refuses a global route that overflowed.
 global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/5_1_grt.endpoints.rpt
-
-save_step 5_1_grt
+report_corner_slack
 
 # ============================================================================
-# Detailed route
+# Repair
 # ============================================================================
 
-detailed_route -output_drc $build_dir/5_2_route.drc.rpt -verbose 1
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
 
-save_step 5_2_route
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $build_dir/5_1_grt.antenna.rpt
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-# Extraction follows the saved step, since it drops the router's patches
-extract_parasitics -ext_model_file $env(RCX_RULES)
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -format end > $build_dir/5_2_route.endpoints.rpt
+estimate_parasitics -global_routing
+report_design_area
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build_dir/5_1_grt.endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build_dir/5_1_grt.hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/5_1_grt.paths.rpt
+
+save_step 5_1_grt

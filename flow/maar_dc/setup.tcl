@@ -16,6 +16,7 @@ set dont_use_cells {
 set aperture_master  dc_aperture
 set aperture_lef     [expr {[info exists env(APERTURE_LEF)] ? $env(APERTURE_LEF) : "build/dc_aperture/views/dc_aperture.lef"}]
 set aperture_lib     [expr {[info exists env(APERTURE_LIB)] ? $env(APERTURE_LIB) : "build/dc_aperture/views/dc_aperture_slow.lib"}]
+set aperture_fast    [expr {[info exists env(APERTURE_FAST_LIB)] ? $env(APERTURE_FAST_LIB) : "build/dc_aperture/views/dc_aperture_fast.lib"}]
 
 # The partition's abstract and timing view join the libraries before the
 # design is read, in every step.
@@ -34,13 +35,30 @@ proc load_level {step} {
   read_constraints
 }
 
+# Slow and fast corners together, for hold repair after the tree
+proc load_level_corners {step} {
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_lef $::aperture_lef
+  read_liberty -corner slow $::env(SLOW_LIB)
+  read_liberty -corner slow $::env(SRAM_SLOW_LIB)
+  read_liberty -corner slow $::aperture_lib
+  read_liberty -corner fast $::env(FAST_LIB)
+  read_liberty -corner fast $::env(SRAM_FAST_LIB)
+  read_liberty -corner fast $::aperture_fast
+  read_db $::build_dir/$step.odb
+  read_constraints
+}
+
 # ============================================================================
 # Floorplan
 # ============================================================================
 
 set site_name          CoreSite
 set tree_and_repair    0.15
-set strip_utilization  0.68
+set strip_utilization  0.36
 set die_aspect         1.5
 set die_area_limit     7.0e6
 set partition_count    4
@@ -77,9 +95,11 @@ set tap_gap            4.0
 set gap_strap_width    6.0
 
 # Mesh over the strip, each pitch for a VDD and VSS pair; the Metal5 offset
-# counts from the strip's south edge
+# counts from the strip's south edge. At pitches of 5.04 and 15.12 um its
+# vias and stripes took enough of Metal2 to Metal5 to double the overflow,
+# and at 15.12 um on Metal4 the drop in the slicer's cluster reached 0.9%.
 array set mesh_width   {Metal4 0.6    Metal5 1.6}
-array set mesh_pitch   {Metal4 5.04   Metal5 15.12}
+array set mesh_pitch   {Metal4 10.08  Metal5 30.24}
 array set mesh_offset  {Metal4 2.0    Metal5 3.72}
 
 # Drop estimate: the slow corner's supply in V, and the power of each
@@ -102,17 +122,17 @@ set sync_first_stage   {*stage1*}
 
 set signal_layers      Metal2-TopMetal2
 set clock_layers       Metal3-TopMetal2
-set placement_density  0.70
+set placement_density  0.50
 set placement_seed     1
 set group_density      0.60
 
 # Module groups of the strip: name, centre as a share of the die width, and
-# the instance names whose cells the group holds
+# the instance names whose cells the group holds. Only the test logic is
+# held at the west. Boxes for the ring, loop and framer groups left the
+# framer's gated clock branches 0.9 ns late, since the tree's buffers join no
+# group, and timing-driven placement already puts those groups in order.
 set module_groups {
   test_access  0.06  {u_test_access u_mbist_controller u_core_reset_sync}
-  ring         0.22  {u_ring_controller u_ring_clock_mux u_ring_reset_sync}
-  loop         0.50  {u_combiner u_gardner u_loop_filter u_nco}
-  framer       0.92  {u_slicer u_framer_link}
 }
 
 # ============================================================================
@@ -122,3 +142,13 @@ set module_groups {
 set clock_cluster_size 8
 set clock_max_skew     0.3
 set hold_margin        0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Share of each layer's tracks that global routing keeps in reserve. Metal2
+# and Metal3 carry most pin access, so they keep more.
+array set route_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

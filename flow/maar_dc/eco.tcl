@@ -1,0 +1,85 @@
+# ============================================================================
+# eco.tcl : maar_dc ECO on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib setup.tcl]
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/routed.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/maar_dc/setup.tcl
+
+set base $env(ECO_BASE)
+set out  $env(ECO_OUT)
+set clock_tree_built 1
+load_level_corners $base
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+if {[llength $env(ECO_SCRIPTS)] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  foreach script $env(ECO_SCRIPTS) {
+    source $script
+  }
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/$out.drc.rpt -verbose 1
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Setup is kept 0.4 ns clear on extracted wires. The MBIST and scan buses
+# run 2 mm to the far partitions, and sign-off's slow extraction read such a
+# path 0.37 ns later than this one. Hold keeps 50 ps.
+set eco_setup_margin 0.40
+set eco_hold_margin  0.05
+
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+report_corner_slack
+
+remove_fillers
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
+  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $env(RCX_RULES)] \
+    -route_args   [list -output_drc $build_dir/$out.drc.rpt]
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_route -output_drc $build_dir/$out.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_placement
+check_routed_design $out
+
+save_step $out
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+report_design_area
+report_register_latency clk
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_corner_slack
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build_dir/$out.endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build_dir/$out.hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} > $build_dir/$out.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$out.drv.rpt

@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. top_route2.rst : taller strip and the top to GDS
+.. ===========================================================================
+
+================================================
+Runs J, R2 and FL2: taller strip, top to GDS
+================================================
+
+1. Cause of the first route's overflow
+======================================
+
+The congestion report of R1 put 24,762 of its 26,246 overflowing tracks on
+horizontal edges, every one of them in the strip. Metal3 was at 130% of its
+adjusted capacity and Metal5 at 87%. Along the die the overflow peaked
+between x = 1,000 and 2,000 um, at 3,600 to 4,600 tracks for each 200 um,
+where the partitions' weighted-sample, NCO and MBIST buses converge on the
+combiner. A column of gcells across the 144 um strip offered about 460
+horizontal tracks on Metal3 and Metal5 against some 630 wanted there. The
+placed picture shows why. The strip was under a tenth of the partitions'
+height and held every bus that joins them.
+
+The MBIST controller's misses were detours, not logic. The path from
+``element[2]`` to ``address[1]`` (-5.96 ns) had three nets of 0.26 to
+0.29 pF, about 1.5 mm of wire each, inside a controller whose registers lay
+within 620 um of the west edge.
+
+The grid's mesh took tracks as well. On a trial floorplan with a 251 um
+strip, the earlier mesh (Metal4 every 5.04 um, Metal5 every 15.12 um) left
+23,607 tracks of overflow after the first routes and 161 at the end,
+against 13,816 and 4 with a mesh of 15.12 and 30.24 um.
+
+2. Changes
+==========
+
+- Strip. The top utilization that derives the partition outline, and the
+  strip utilization of the top, went from 68% to 36%. The partition now
+  takes the top's cell area from the top's own synthesis, which the new RTL
+  raised from 179,124 to 244,078 um2. The strip is 310 um tall.
+- Partition height. The SRAM column must stay in the southern half, so the
+  outline keeps a height of twice the column's top (791.6 um) and grows
+  wider instead. The partition is 696.48 x 1583.82 um, at 57.0% of the core
+  that the SRAMs leave.
+- Mesh. Metal4 every 10.08 um and Metal5 every 30.24 um. At 15.12 um on
+  Metal4 the flow's drop estimate reached 0.83% on VDD and 0.90% on VSS in
+  the slicer's cluster, over the top's share of 0.6%. Via stacks of the mesh
+  beside a side pin are removed, since one landed on three framer pins at
+  the east edge.
+- Test logic. The MBIST controller, test access and core reset synchronizer
+  are held in a box at 6% of the die width, with every gate whose fan-out
+  stays inside the group. Boxes for the ring, loop and framer groups were
+  tried and dropped, because the tree's buffers join no group and the
+  framer's gated branches came 0.9 ns late (spread 1.08 ns against 0.07 ns).
+- Ports. The ADC nets are left untouched, since buffers for them went to
+  the margins a millimetre away. Every other port gets a buffer.
+- Corners. The tree, global route and ECO steps load the slow and fast
+  corners, so hold at the fast corner is repaired. The ECO times the
+  functional mode and keeps 0.4 ns of setup in hand, since sign-off read an
+  MBIST data path to the far partition 0.37 ns later than the flow did.
+- Stages. Global route (``grt-maar_dc``), detailed route, ECO and GDS are
+  make targets with content stamps. Detailed routing refuses a global route
+  with any edge over its capacity by more than the smallest layer reserve.
+  The GDS holds the partition's own GDS and the SRAMs'.
+
+The layer adjustments of 0.65, 0.50, 0.15 and 0.15 on Metal2 to Metal5 were
+kept. Metal3 at 0.40 or 0.45, Metal5 at 0.10, more rounds, untimed routing,
+a lower placement density and a sparse band over the partitions' pins each
+left 1 to 11 edges a track over their adjusted capacity, as the kept
+settings do.
+
+3. Results
+==========
+
+The figures below compare the first route with the new one. Slack is at
+the slow corner and hold at the fast corner, both from the flow's own
+extraction.
+
+==========================  =====================  =======================
+Figure                      R1                     R2
+==========================  =====================  =======================
+Die                         2626 x 1751 um         2840 x 1893 um
+Die area                    4.60 mm2               5.38 mm2
+Partition outline           644.16 x 1606.50 um    696.48 x 1583.82 um
+Strip height                144 um                 310 um
+Strip cells, final          66.0% (placed)         35.1%
+Top cells                   13,939 synthesized     19,327 synthesized
+Global route overflow       24,697 tracks          0, then 2 edges at +1
+Setup at global route       -5.96 ns               +0.31 ns, +0.40 repaired
+Setup, after ECO            -5.96 ns               +0.455 ns
+Hold, after ECO             -0.34 ns (slow)        +0.101 ns
+Router violations           0                      0
+Drop estimate, VDD / VSS    0.54% / 0.47%          0.74% / 0.59%
+==========================  =====================  =======================
+
+After the repair at global route, two edges carried one track over their
+adjusted capacity, with free tracks left on each. Run J is the partition
+on the new outline: setup +0.232 ns and hold +0.072 ns after its ECO, no
+router violation and no antenna.
+
+The sign-off command's slack, routing and antenna groups pass on both
+levels, at every mode and corner. It times the top at +0.364 ns of setup
+and +0.105 ns of hold, and the partition as below.
+
+::
+
+    PASS  routing      6 of 6 items passed, 270 s
+    figures: wire_length_um=1.2787e+06 period_ns=7.692 setup_slack_ns=0.26329 hold_slack_ns=0.060156
+
+4. Scan and clock
+=================
+
+The top has sixteen chains. Each passes one partition chain (699 to 753
+flops) and 80 to 93 flops of the top. Chain 0 also takes the ring clock's
+flops and has 166. No chain ends on a synchronizer's first stage. The
+enable reaches 1,586 scan pins and the four partitions through 269
+buffers, none driving more than 8 loads.
+
+The tree clocks the partitions' ``clk`` pins at 1.45 to 1.47 ns and the
+top's flops at 2.50 to 2.59 ns, so each partition's own 1.0 to 1.3 ns
+brings its registers level with the strip. The flat script (run FL2) gives
+the figures below on the final netlists and SPEF of both levels, one mode
+and corner in each session.
+
+=====  ======  =========  ==============  =====  ========  ========
+Mode   Corner  Registers  Insertion ns    Skew   Setup     Hold
+=====  ======  =========  ==============  =====  ========  ========
+func   slow    12,683     2.293 to 2.540  0.247  +0.278    +0.214
+func   fast    12,683     1.013 to 1.107  0.095  +2.822    +0.073
+shift  slow    12,964     2.293 to 2.540  0.247  +22.491   +0.214
+shift  fast    12,964     1.013 to 1.107  0.095  +26.525   +0.071
+mbist  slow    12,683     2.293 to 2.540  0.247  +0.278    +0.214
+mbist  fast    12,683     1.013 to 1.107  0.095  +2.822    +0.073
+=====  ======  =========  ==============  =====  ========  ========
+
+The limits of 5.1 ns and 0.7 ns bind in the modes at speed. With a skew
+limit of 0.2 ns the script failed on func at the slow corner (skew 0.338 ns
+on an earlier layout of this run).
+
+5. Open
+=======
+
+The sign-off command's electrical group still lists the 180 ADC ports,
+which meet the partitions' pins with no buffer between. The partitions
+stand on the die's south edge, so no row lies between port and pin. A band
+of rows under the partitions would take the buffers, at the cost of moving
+the partitions off the edge.
+
+The flow's drop estimate at default activity reaches 0.74% on VDD in one
+cluster at (1,475, 1,864) um, over the top's share, while the rest of the
+strip stays under 0.6%. DRC, LVS, the strict antenna deck and the
+sign-off ir check were not run on the new GDS, and the taps have moved with
+the die.
