@@ -69,14 +69,54 @@ refill at the largest offset, drive the loop filter into both output limits
 in a new run (``loop_limits``) and hold ``test_mode`` for 200 cycles of
 traffic in the MBIST run.
 
-4. Open
+4. Run B6: second review and the partition's checks
+====================================================
+
+Run B6 (bench of commit c05f7e7, RTL of commit aa5dac0) follows the rules
+that the second plan review brought: the reference is taken from the
+reference model's own ``ref_index``, and the seven directed runs of that
+review are folded into the twelve judged runs as phases after a full reset
+of the design and the model. The partition's coverage and mutants run only
+the workload run on ``u_ap0``, so a second phase of that run exercises
+every register of aperture 0, its selector limits, overdrive, both resets
+against its writes, and MBIST. All nineteen run names pass alone in the
+simulator, and the sign-off command passes ``design`` and ``bench`` (16 of
+16 items). The figures are listed below.
+
+=====================================  ===========  ==========  ==========
+Figure                                 Bar          Before B6   B6
+=====================================  ===========  ==========  ==========
+Partition coverage, lines              90%          89.8%       97.2%
+Partition coverage, branches           90%          84.8%       95.9%
+Partition mutants, all modules         85%          20 of 30    23 of 30
+Partition mutants, control logic       70%          13 of 20    17 of 20
+Top coverage, lines and branches       90%          n/a         98.0%, 96.4%
+Top mutants, all and control           26, 14       n/a         27, 16
+=====================================  ===========  ==========  ==========
+
+The partition's mutant bar is missed. Four survivors have no input that
+tells them from the design, by the ranges of the specification: bit 1 of
+the tracker's step (a second crossing after a wrap needs a step of 0.25
+sample, and the step is at most 0.12), bit 10 of the amplitude (at most
+about 640), a constant of the window on an erased word (its samples are
+always skipped) and the stale acknowledge of the ring node (no 16-cycle
+core reset meets a request still high). Three more are argued but not
+proved: the Farrow's ``t1`` without reset, the estimator's clock gate and
+enable, and ``s1_positive``, which one run proved equivalent and the next
+left undecided. No survivor was removed by a change of the design or of
+the draw.
+
+5. Open
 =======
 
-- Survivors 2, 28 and 30 in the power estimator and 91 to 93 in control
-  logic were not answered. Survivors 2 and 28 look redundant but the proof
-  was left undecided; 30 starts a division with stale values at each
-  restart, and no output that shows it was found.
-- No run reaches the phase register's shift of -2, so the window's tenth
-  sample is not checked against the model. The shift-limit branches of the
-  phase register cannot be reached within the specified ranges.
-- Gate-level simulation on the synthesized and final netlists has not run.
+- The partition's mutants stand at 23 of 30 against 85%, as above.
+- ``ref_offset`` alone with ``+seed=2`` makes 5 decision errors after lock,
+  and with aperture 0 starting as the reference the reference moved
+  0, 3, 0, 2 within 2,600 cycles: a weak reference can be handed back to
+  the aperture that is still out of line.
+- Uncovered and not reachable within the specified ranges: the Farrow's
+  shift and output limits, the window's selector clamp and its -2 lane
+  case, and the collar's fail capture (the kit's SRAM model is ideal; the
+  netlist MBIST run with a defective model covers it). The write path
+  behind the register clock gate's scan enable, and a new frame while the
+  last acknowledge is still high, are not reached either.

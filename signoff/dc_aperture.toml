@@ -100,13 +100,27 @@ reason = "aperture strap, tied to a constant at the top, so it never changes whi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.req", "u_ring_node.ack"]
-reason = "four-phase request and acknowledge of the ring node, each through dc_sync"
+from   = ["u_ring_node.req", "u_ring_node.ack",
+          "u_ring_node.core_ready"]
+reason = "four-phase request and acknowledge of the ring node and the core's ready flag, each through dc_sync"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.frame*", "u_ring_node.core_rdata*", "u_ring_node.core_known"]
 reason = "address, data and read data are held from the request until its acknowledge returns"
+
+# ============================================================================
+# Registers that synthesis restructures
+# ============================================================================
+
+# Synthesis merges the window's equal skip flags and recodes the estimator's
+# pair and noise pipeline, so the register-by-register comparison finds no
+# partner for them. The equivalence run of the final netlist (make
+# equiv-dc_aperture) proves the whole partition equal to its RTL.
+[[retimed]]
+registers = ["u_estimator.*",
+             "u_window.lane_skip*", "u_window.window_skip*"]
+reason    = "merged or recoded by synthesis; the final netlist is proved equal to the RTL by make equiv-dc_aperture"
 
 # ============================================================================
 # Scan
