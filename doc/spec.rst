@@ -37,6 +37,11 @@ SRAMs                         12 x RM_IHPSG13_2P_512x16_c2_bm_bist
 Corners                       slow_1p08V_125C (setup), fast_1p32V_m40C (hold)
 ============================  ==========================================
 
+The RTL is frozen at commit aa5dac0 (2026-12-23), after the changes that
+the first full layout pass and the second plan review called for. An RTL
+change after it needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
 2. Number formats
 =================
 
