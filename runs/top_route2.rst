@@ -149,3 +149,113 @@ cluster at (1,475, 1,864) um, over the top's share, while the rest of the
 strip stays under 0.6%. DRC, LVS, the strict antenna deck and the
 sign-off ir check were not run on the new GDS, and the taps have moved with
 the die.
+
+6. Run R3: port buffers and supply drop
+=======================================
+
+6.1 Port-buffer band
+--------------------
+
+The partitions now stand on a band of three rows (11.34 um) at the south
+edge, and each of the 180 ADC ports drives one ``sg13g2_buf_1`` there,
+placed on the site below the partition pin that it feeds. The port is drawn
+at the die's edge straight under that pin. The band's lowest row is removed,
+since its rail vias would reach outside the die, and its top row stays
+empty, since the grid drops a rail on the partitions' edge. Blockages cover
+the band between the buffers. A Metal5 pair along the band joins its Metal4
+stubs to the margin straps, and every stub under an ADC pin column is
+removed with its vias and pads. The die grew to keep the strip's area at
+36%.
+
+The floorplan check's south-edge rule now asks that the partitions stand
+directly on a band of one to three rows and that every ADC port drive one
+cell in the band within 10 um of its partition pin. On the placed layout of
+R2 it fails as below, and on R3 it passes.
+
+::
+
+    FAIL partition_band: partitions stand on the port-buffer band at the south edge: bottoms at 0.00 um, 0.00 rows (1 to 3)
+    FAIL adc_port_buffers: 0 of 180 ADC ports drive one cell in the band within 10.0 um of their partition pin; ...
+    PASS partition_band: partitions stand on the port-buffer band at the south edge: bottoms at 11.34 um, 3.00 rows (1 to 3)
+    PASS adc_port_buffers: 180 of 180 ADC ports drive one cell in the band within 10.0 um of their partition pin; not:
+
+6.2 Supply drop
+---------------
+
+The sign-off ir map of the earlier layout put every one of its worst points
+in the west margin, falling steadily from 0.47% at y = 1,077 um to 1.16% at
+the clock root buffer in the south-west corner. The margin rows beside the
+partitions were fed by one pair of TopMetal1 straps 1.64 um wide and 1.6 mm
+long, and Metal5, the only layer that joins those straps to the rails, was
+laid in the strip alone. Between the strip and the corner the rows hung on
+Metal4 mesh stripes 0.6 um wide. The margin straps are now 7.0 um wide, and
+the Metal5 mesh starts at the band, so its pieces in the margins tie the
+rows to the straps every 30.24 um. The channels carry no Metal5 pieces,
+since the grid could not repair a channel crossed by them.
+
+The flow's hotspot near the north taps comes from its default activity. The
+sign-off map, with the workload's activity, reads 0.20% there and at most
+0.31% anywhere in the strip, so no strap was added over that cluster. Via
+stacks removed beside signal pins now go whole, because single Metal2 and
+Metal3 pads left behind broke the minimum area on ten markers.
+
+The sign-off command's ir check gave these drops on the candidate layouts,
+with each partition counted at the 55.44 mW of its own run.
+
+==========================================  ===========  ===========  ===========================
+Grid                                        VDD          VSS          Worst point
+==========================================  ===========  ===========  ===========================
+Earlier layout, straps 1.64 um              1.16%        1.15%        clock root, (6, 11)
+Straps 5.0 um                               0.562%       0.355%       west margin, (12, 880)
+Straps 7.0 um                               0.927%       0.351%       clock root, (6, 12)
+Straps 7.0 um, Metal5 in the margins        0.556%       0.305%       clock root, (6, 12)
+==========================================  ===========  ===========  ===========================
+
+The third row differs from the second in where placement put the clock
+root, which shows that the margin's Metal4 was the weak link. The kept grid
+leaves 0.04% of VDD in hand at the root.
+
+6.3 Results
+-----------
+
+The figures below compare R2 with R3. Slack is at the slow corner and hold
+at the fast corner, both from the flow's own extraction.
+
+==========================  =====================  =======================
+Figure                      R2                     R3
+==========================  =====================  =======================
+Die                         2840 x 1893 um         2855 x 1903 um
+Die area                    5.38 mm2               5.43 mm2
+Port-buffer band            none                   11.34 um, 180 buffers
+Margin straps               1.64 um                7.0 um
+Strip cells, placed         35.1%                  35.5%
+Setup, after ECO            +0.455 ns              +0.472 ns
+Hold, after ECO             +0.101 ns              +0.101 ns
+Router violations           0                      0
+Drop estimate, VDD / VSS    0.74% / 0.59%          0.87% / 0.56%
+Sign-off drop, VDD / VSS    not run                0.556% / 0.305%
+==========================  =====================  =======================
+
+The feed points of the sign-off configuration follow the new taps.
+
+The sign-off command's slack, electrical, routing, antenna, grid, macros and
+placement groups pass every item of their own on R3. Each group still lists
+its pending row, which nothing under it fails any more. The electrical group
+reads as below.
+
+::
+
+    PASS  port_buffers: 0 ports meet logic with no buffer or pad between
+    figures: die_area_um2=5.4342e+06 wire_length_um=1.5294e+06 period_ns=7.692 setup_slack_ns=0.33122 hold_slack_ns=0.082979
+
+The flat script passes in every mode and corner on R3, with setup +0.278 ns
+and hold +0.214 ns at the slow corner and hold +0.036 ns in shift at the
+fast corner. Skew is 0.170 ns at the slow corner and 0.088 ns at the fast.
+
+6.4 Open
+--------
+
+The VDD drop at the clock root leaves little in hand against the top's
+share. A wider margin would take a larger die, since the margin straps
+already fill the 19.2 um margin up to the partitions' spacing. DRC, LVS and
+the strict antenna deck were not run on the R3 GDS.

@@ -69,8 +69,9 @@ fast    = "build/dc_aperture/views/dc_aperture_fast.lib"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_controller.u_node.req", "u_ring_controller.u_node.ack"]
-reason = "four-phase request and acknowledge of the top ring node, each through dc_sync"
+from   = ["u_ring_controller.u_node.req", "u_ring_controller.u_node.ack",
+          "u_ring_controller.u_node.core_ready"]
+reason = "four-phase request and acknowledge of the top ring node and the core's ready flag, each through dc_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,9 +112,5 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 mode     = "func"
 workload = "test=workload"
 
-sources.VDD = [["TopMetal2",  241.825, 1802.160], ["TopMetal2",  785.470, 1802.160],
-               ["TopMetal2", 1329.120, 1802.160], ["TopMetal2", 1872.770, 1802.160],
-               ["TopMetal2", 2416.415, 1802.160]]
-sources.VSS = [["TopMetal2",  301.825, 1802.160], ["TopMetal2",  845.470, 1802.160],
-               ["TopMetal2", 1389.120, 1802.160], ["TopMetal2", 1932.770, 1802.160],
-               ["TopMetal2", 2476.415, 1802.160]]
+sources.VDD = [["TopMetal2", 255.505, 1893.360], ["TopMetal2", 826.510, 1893.360], ["TopMetal2", 1397.520, 1893.360], ["TopMetal2", 1968.530, 1893.360], ["TopMetal2", 2539.535, 1893.360]]
+sources.VSS = [["TopMetal2", 315.505, 1893.360], ["TopMetal2", 886.510, 1893.360], ["TopMetal2", 1457.520, 1893.360], ["TopMetal2", 2028.530, 1893.360], ["TopMetal2", 2599.535, 1893.360]]

@@ -34,6 +34,8 @@ set aspect_target    1.5
 set aspect_tolerance 0.005
 set die_area_max     7.0e6
 set channel_max      30.0
+set band_rows_max    3
+set buffer_shift_max 10.0
 set strip_util_max   0.75
 set scan_chain_count 16
 
@@ -69,12 +71,6 @@ result partition_count [expr {[llength $partitions] == 4}] "[llength $partitions
 result partition_order [expr {$names eq {u_ap0 u_ap1 u_ap2 u_ap3}}] "west to east: $names"
 result partition_orientation [expr {$orient eq "R0"}] "orientations: $orient"
 
-set off_south [lmap inst $partitions {
-  expr {[[$inst getBBox] yMin] == [$die yMin] ? [continue] : [$inst getName]}
-}]
-result partition_south_edge [expr {[llength $off_south] == 0}] \
-  "partitions not on the die's south edge: [llength $off_south] $off_south"
-
 set channels {}
 for {set i 1} {$i < [llength $partitions]} {incr i} {
   set west [[lindex $partitions [expr {$i - 1}]] getBBox]
@@ -84,6 +80,54 @@ for {set i 1} {$i < [llength $partitions]} {incr i} {
 set widest [tcl::mathfunc::max {*}$channels]
 set narrow [tcl::mathfunc::min {*}$channels]
 result channels [expr {$narrow >= 0 && $widest <= $channel_max}] "widths $channels um (at most $channel_max)"
+
+# ============================================================================
+# Port-buffer band
+# ============================================================================
+
+# The partitions stand on a band of one to three rows at the south edge. Each
+# ADC port feeds one cell there, which drives the partition pin above it.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_tops  [lsort -unique [lmap inst $partitions {[$inst getBBox] yMin}]]
+set band_top   [lindex $band_tops 0]
+set band_rows  [expr {double($band_top - [$die yMin]) / $row_height}]
+set whole_rows [expr {round($band_rows)}]
+result partition_band [expr {[llength $band_tops] == 1 && abs($band_rows - $whole_rows) < 1e-6 &&
+                             $whole_rows >= 1 && $whole_rows <= $band_rows_max}] \
+  "partitions stand on the port-buffer band at the south edge: bottoms at [lmap y $band_tops {microns $y}] um, [format %.2f $band_rows] rows (1 to $band_rows_max)"
+
+set port_buffers {}
+set unbuffered   {}
+set adc_ports    0
+foreach bterm [$block getBTerms] {
+  if {![string match adc* [$bterm getName]]} continue
+  incr adc_ports
+  set net    [$bterm getNet]
+  set loads  [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {$iterm getInst}]}]
+  set buffer [lindex $loads 0]
+  set placed 0
+  if {[llength $loads] == 1 && ![[$buffer getMaster] isBlock]} {
+    set outputs [lmap iterm [$buffer getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    set pins [lmap iterm [[lindex $outputs 0] getITerms] {
+      expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+    }]
+    set box [$buffer getBBox]
+    if {[llength $outputs] == 1 && [llength $pins] == 1} {
+      set pin   [[lindex $pins 0] getBBox]
+      set shift [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin xMin] + [$pin xMax]) / 2.0) / $dbu}]
+      set placed [expr {[$box yMin] >= [$die yMin] && [$box yMax] <= $band_top && $shift <= $buffer_shift_max}]
+    }
+  }
+  if {$placed} {
+    lappend port_buffers [$buffer getName]
+  } else {
+    lappend unbuffered [$bterm getName]
+  }
+}
+result adc_port_buffers [expr {$adc_ports > 0 && [llength $unbuffered] == 0}] \
+  "[llength $port_buffers] of $adc_ports ADC ports drive one cell in the band within $buffer_shift_max um of their partition pin; not: [lrange $unbuffered 0 5]"
 
 # ============================================================================
 # Strip utilization
@@ -96,7 +140,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [string match sg13g2_fill* [$master getName]]} continue
   set box [$inst getBBox]
-  if {[$box yMin] < $strip_bottom && [$box xMin] > [$die xMin] + 20 * $dbu} {
+  if {[$box yMin] < $strip_bottom && [$box xMin] > [$die xMin] + 20 * $dbu &&
+      [$inst getName] ni $port_buffers} {
     incr outside
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -104,8 +149,8 @@ foreach inst [$block getInsts] {
 set strip_area [expr {$width * (double([$die yMax] - $strip_bottom) / $dbu)}]
 set strip_util [expr {$cell_area / $strip_area}]
 result strip_utilization [expr {$strip_util <= $strip_util_max}] \
-  "[format %.1f [expr {100 * $strip_util}]]% of the strip (68% planned before tree and repair)"
-result strip_cells [expr {$outside == 0}] "cells south of the strip, away from the west margin: $outside"
+  "[format %.1f [expr {100 * $strip_util}]]% of the strip (36% planned before tree and repair)"
+result strip_cells [expr {$outside == 0}] "cells south of the strip, away from the west margin, other than port buffers: $outside"
 
 # ============================================================================
 # Pin sides

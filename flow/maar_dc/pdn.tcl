@@ -15,14 +15,16 @@ set apertures [block_instances]
 set die_width       [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_height      [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set aperture_height [expr {[[[ord::get_db] findMaster $aperture_master] getHeight] / double($dbu)}]
+set band_height     [expr {[[[lindex $apertures 0] getBBox] yMin] / double($dbu)}]
+set partition_top   [expr {$band_height + $aperture_height}]
 
 # Supply pin boxes of a partition in the die, {x0 y0 x1 y1} in dbu, west first
 proc supply_boxes {inst net} {
-  set origin [lindex [$inst getLocation] 0]
+  lassign [$inst getLocation] x y
   set boxes {}
   foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
     foreach box [$mpin getGeometry] {
-      lappend boxes [list [expr {$origin + [$box xMin]}] [$box yMin] [expr {$origin + [$box xMax]}] [$box yMax]]
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
   return [lsort -integer -index 0 $boxes]
@@ -52,8 +54,10 @@ define_pdn_grid -name strip -voltage_domains CORE
 add_pdn_stripe -grid strip -layer Metal1 -width $rail_width -followpins
 
 # Clock trunk rows in the west margin
-# These narrow straps must be defined ahead of the wide ones, or the grid
-# drops the margin rows as slivers that no strap of full width reaches.
+# These straps must be defined ahead of the wide ones, or the grid drops the
+# margin rows as slivers that no strap of full width reaches. They carry the
+# clock root and the band's west end 1.6 mm from the nearest bus, and at
+# 1.64 um wide they dropped 1.16% at the south-west corner.
 add_pdn_stripe -grid strip -layer TopMetal1 -width $margin_strap_width \
   -spacing $margin_strap_gap -offset $margin_strap_start -pitch $die_width -number_of_straps 1
 
@@ -91,7 +95,7 @@ foreach net {VDD VSS} n {1 2} {
 # TopMetal2 buses
 # Pairs at a 40 um pitch cover 67% of the strip, under the layer's density
 # limit of 70%. The northmost VDD bus ends 2 um inside the die.
-set bus_count  [expr {int(($die_height - $bus_edge_gap - $aperture_height - $bus_clearance) / $bus_pitch)}]
+set bus_count  [expr {int(($die_height - $bus_edge_gap - $partition_top - $bus_clearance) / $bus_pitch)}]
 set bus_offset [expr {$die_height - $bus_edge_gap - $bus_width / 2 - $bus_pitch / 2 - ($bus_count - 1) * $bus_pitch}]
 add_pdn_stripe -grid strip -layer TopMetal2 -width $bus_width -spacing [expr {$bus_pitch / 2 - $bus_width}] \
   -pitch $bus_pitch -offset $bus_offset -number_of_straps $bus_count -starts_with GROUND
@@ -100,18 +104,42 @@ add_pdn_stripe -grid strip -layer TopMetal2 -width $bus_width -spacing [expr {$b
 # The rails alone reach a strap of their net only every 40 um, and under the
 # slicer's 2 to 3 W/mm2 their own resistance then drops about 1%. The mesh
 # joins each rail every 10 um and carries the current to the straps. Its
-# Metal5 starts in the strip, clear of the margin rows.
+# Metal5 starts at the band, so that its pieces in the margins and channels
+# tie the margin rows to the margin straps every 30 um. With Metal5 only in
+# the strip those rows hung on Metal4 stripes 1.6 mm long, and the clock root
+# at the south-west corner dropped 0.93% on VDD.
 add_pdn_stripe -grid strip -layer Metal4 -width $mesh_width(Metal4) -pitch $mesh_pitch(Metal4) \
   -spacing [expr {$mesh_pitch(Metal4) / 2 - $mesh_width(Metal4)}] -offset $mesh_offset(Metal4)
 add_pdn_stripe -grid strip -layer Metal5 -width $mesh_width(Metal5) -pitch $mesh_pitch(Metal5) \
-  -spacing [expr {$mesh_pitch(Metal5) / 2 - $mesh_width(Metal5)}] -offset [expr {$aperture_height + $mesh_offset(Metal5)}]
+  -spacing [expr {$mesh_pitch(Metal5) / 2 - $mesh_width(Metal5)}] -offset [expr {$band_height + $mesh_offset(Metal5)}]
+
+# Port-buffer band
+# A Metal5 pair along the band joins the mesh's Metal4 stubs there to the
+# margin straps at both ends.
+add_pdn_stripe -grid strip -layer Metal5 -width $band_strap_width -spacing $band_strap_gap \
+  -offset $band_strap_start -pitch $die_height -number_of_straps 1
 
 add_pdn_connect -grid strip -layers {Metal1 Metal4}
 add_pdn_connect -grid strip -layers {Metal4 Metal5}
 add_pdn_connect -grid strip -layers {Metal5 TopMetal1}
 add_pdn_connect -grid strip -layers {TopMetal1 TopMetal2}
 
+# The channels take no Metal5 pieces, because the grid can't repair a
+# channel that they cut across. The obstructions go once the grid stands.
+set metal5 [$tech findLayer Metal5]
+set channel_obstructions {}
+for {set n 1} {$n < [llength $apertures]} {incr n} {
+  set west [[lindex $apertures [expr {$n - 1}]] getBBox]
+  set east [[lindex $apertures $n] getBBox]
+  lappend channel_obstructions [odb::dbObstruction_create $block $metal5 \
+    [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+}
+
 pdngen -dont_add_pins
+
+foreach obstruction $channel_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # ============================================================================
 # Partition joints
@@ -262,10 +290,91 @@ foreach net {VDD VSS} {
     }
   }
 }
+
+# A stack goes whole, since a pad left behind on its own breaks the minimum
+# area. Every via and pad of a stack shares one centre.
+set centres [dict create]
+foreach sbox $doomed {
+  dict set centres "[expr {[$sbox xMin] + [$sbox xMax]}] [expr {[$sbox yMin] + [$sbox yMax]}]" 1
+}
+set doomed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && ([$sbox getDX] > 2 * $clearance || [$sbox getDY] > 2 * $clearance)} continue
+      if {[dict exists $centres "[expr {[$sbox xMin] + [$sbox xMax]}] [expr {[$sbox yMin] + [$sbox yMax]}]"]} {
+        lappend doomed $sbox
+      }
+    }
+  }
+}
 foreach sbox $doomed {
   odb::dbSBox_destroy $sbox
 }
 utl::info FLW 45 "[llength $doomed] grid vias and pads removed beside signal pins."
+
+# ============================================================================
+# ADC pin columns
+# ============================================================================
+
+# Mesh stubs in the band under an ADC pin would meet the port and partition
+# pins on Metal4 or close the buffer's way to them. Each stub there goes with
+# its vias and landing pads, since the band's rails keep the stubs between
+# the columns.
+set band_top [expr {round($band_height * $dbu)}]
+set columns  {}
+foreach bterm [$block getBTerms] {
+  if {![string match adc* [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend columns [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+    }
+  }
+}
+set stubs  {}
+set doomed {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox yMin] >= $band_top || [$sbox isVia] || [$sbox getTechLayer] ne [$tech findLayer Metal4]} continue
+      foreach column $columns {
+        lassign $column x0 x1
+        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1} {
+          lappend doomed $sbox
+          lappend stubs [list [$sbox xMin] [$sbox xMax]]
+          break
+        }
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox yMin] >= $band_top} continue
+      if {![$sbox isVia] && ([$sbox getDX] > 2 * $clearance || [$sbox getDY] > 2 * $clearance)} continue
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getTopLayer] getName] in {TopMetal1 TopMetal2}} continue
+      }
+      set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      foreach stub $stubs {
+        lassign $stub x0 x1
+        if {$centre >= $x0 && $centre <= $x1} {
+          lappend doomed $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+utl::info FLW 47 "[llength $doomed] grid stubs and vias removed under ADC pins."
 
 # ============================================================================
 # Checks

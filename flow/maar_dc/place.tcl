@@ -14,7 +14,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set die_width       [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_height      [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set aperture_height [expr {[[[ord::get_db] findMaster $aperture_master] getHeight] / double($dbu)}]
+set band_height     [expr {[[[$block findInst u_ap0] getBBox] yMin] / double($dbu)}]
+set partition_top   [expr {[[[$block findInst u_ap0] getBBox] yMax] / double($dbu)}]
 
 # ============================================================================
 # Module regions
@@ -81,7 +82,7 @@ for {set i 0} {$i < [llength $queue]} {incr i} {
   }
 }
 
-set strip_bottom [expr {round($aperture_height * $dbu)}]
+set strip_bottom [expr {round($partition_top * $dbu)}]
 set strip_top    [expr {round($die_height * $dbu)}]
 
 foreach {name centre prefixes} $module_groups {
@@ -101,8 +102,8 @@ foreach {name centre prefixes} $module_groups {
 }
 
 # Margins beside the partitions keep their rows for the clock trunk
-create_blockage -soft -region [list 0 0 10 $aperture_height]
-create_blockage -soft -region [list [expr {$die_width - 10}] 0 $die_width $aperture_height]
+create_blockage -soft -region [list 0 $band_height 10 $partition_top]
+create_blockage -soft -region [list [expr {$die_width - 10}] $band_height $die_width $partition_top]
 
 # ============================================================================
 # Global placement
@@ -167,11 +168,14 @@ if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1} {
 # Repair and legalization
 # ============================================================================
 
-# Each ADC port is drawn on its partition's own pin at the die's edge, with
-# no row near it, so buffers there would go to the margins a millimetre away.
-# Every later step leaves these nets as they are.
+# The ADC ports have their buffers in the band from the floorplan. Every
+# later step leaves those buffers and both of their nets as they are.
 foreach port [get_ports adc*] {
   set_dont_touch [get_nets -of_objects $port]
+}
+foreach inst [get_cells port_buffer_*] {
+  set_dont_touch $inst
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
 }
 
 # Sign-off asks for a buffer at every other port that switches
@@ -199,8 +203,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 53 [format "Strip: %.0f um2 of cells, %.1f%% of %.0f um2." $strip_cell_area \
-  [expr {100 * $strip_cell_area / ($die_width * ($die_height - $aperture_height))}] \
-  [expr {$die_width * ($die_height - $aperture_height)}]]
+  [expr {100 * $strip_cell_area / ($die_width * ($die_height - $partition_top))}] \
+  [expr {$die_width * ($die_height - $partition_top)}]]
 
 estimate_parasitics -placement
 report_design_area

@@ -63,7 +63,9 @@ set die_aspect         1.5
 set die_area_limit     7.0e6
 set partition_count    4
 set channel_sites      21
-set margin_sites       20
+set margin_sites       30
+set band_rows          3
+set port_buffer_master sg13g2_buf_1
 
 # ============================================================================
 # Pins
@@ -81,9 +83,12 @@ set pin_corner_keepout 10.0
 # ============================================================================
 
 set rail_width         0.44
-set margin_strap_width 1.64
-set margin_strap_gap   2.92
-set margin_strap_start 0.82
+set margin_strap_width 7.0
+set margin_strap_gap   1.64
+set margin_strap_start 4.0
+set band_strap_width   2.0
+set band_strap_start   1.6
+set band_strap_gap     2.2
 set bus_width          16.0
 set bus_pitch          40.0
 set bus_clearance      12.0
