@@ -77,7 +77,7 @@ FORCE:
 # Whole flow
 # ============================================================================
 
-all: $(AP)/4_cts.odb $(TP)/synth/maar_dc.v $(TP)/3_place.odb check check-top
+all: views-dc_aperture gds-maar_dc check check-top
 
 synth:     synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)

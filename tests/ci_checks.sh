@@ -31,26 +31,32 @@ step() {
 }
 
 # Function on the RTL
-step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out "$out/function"
 
-# Flow at full size
+# Flow at full size: both levels through detailed routing, ECO and GDS
 step flow make all THREADS="$threads"
 
-# Partition layout as far as it goes, against the open items
-step views make views-dc_aperture THREADS="$threads"
-step layout_dc_aperture signoff run signoff/dc_aperture.toml \
-  --only placement,macros,grid,routing,antenna,slack,clocks,electrical --out "$out/layout_dc_aperture"
+# Layout of each level against the open items: unconstrained endpoints,
+# constraints that match nothing, illegal macros, unconnected supplies,
+# unrouted nets, router violations and negative slack
+layout_checks=placement,macros,grid,routing,antenna,slack,clocks,electrical,constrained,sdc,exceptions
+step layout_dc_aperture signoff run signoff/dc_aperture.toml --only "$layout_checks" \
+  --out "$out/layout_dc_aperture"
+step layout_maar_dc signoff run signoff/maar_dc.toml --only "$layout_checks" \
+  --out "$out/layout_maar_dc"
 
-# Own checks
+# Last netlist of each level against the RTL
+step equiv_dc_aperture make equiv-dc_aperture
+step equiv_maar_dc make equiv-maar_dc
+
+# Own checks on the RTL and on the final netlists
 step latency make latency PROBES="$out/probes"
 step reset_x make reset_x PROBES="$out/probes"
-
-# Early sign-off on each placed level
-step early_dc_aperture signoff run signoff/dc_aperture.toml --early build/dc_aperture/3_place.def \
-  --out "$out/early_dc_aperture"
-step early_maar_dc signoff run signoff/maar_dc.toml --early build/maar_dc/3_place.def \
-  --out "$out/early_maar_dc"
+step scan_shift make scan_shift
+step mbist_netlist make mbist_netlist
+step reset_x_netlist make reset_x_netlist
+step flat make flat THREADS="$threads"
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"
