@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of the placed maar_dc, drawn offscreen
+# image.tcl : picture of the maar_dc layout, drawn offscreen
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]

@@ -128,3 +128,9 @@ images: doc/images/maar_dc_placed.png
 doc/images/maar_dc_placed.png: $(TP)/3_place.def flow/maar_dc/image.tcl
 	DEF=$(TP)/3_place.def IMAGE=$@ APERTURE_LEF=$(APERTURE_LEF) \
 	  $(call picture,flow/maar_dc/image.tcl,$(TP)/picture.log)
+
+images: doc/images/maar_dc_routed.png
+
+doc/images/maar_dc_routed.png: $(TP)/6_final.def flow/maar_dc/image.tcl
+	DEF=$(TP)/6_final.def IMAGE=$@ APERTURE_LEF=$(APERTURE_LEF) \
+	  $(call picture,flow/maar_dc/image.tcl,$(TP)/picture_routed.log)
