@@ -59,7 +59,7 @@ bench of commit f248561.
     PASS  mutants      2 of 2 items passed, 558 s
     PASS  coverage     3 of 3 items passed, 90 s
 
-6. Whole sign-off of the partition (run W1)
+4. Whole sign-off of the partition (run W1)
 ===========================================
 
 The lines below are from a whole run of the sign-off command with
