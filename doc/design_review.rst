@@ -68,7 +68,8 @@ or says plainly what has not run yet.
        input (3.12, 10.5).
      - Line rate of ``+test=workload`` (520 Mb/s goal), and the timing of
        ``frm_ready`` at sign-off
-     - line rate passed (520.06 Mb/s, run B4); sign-off timing of the top not yet run
+     - line rate passed (520.06 Mb/s, run B6); the top's sign-off timing
+       passes with ``frm_ready`` at every mode and corner (run R3)
    * - R4
      - At zero offset the block fills the link, so every cycle with
        ``frm_ready`` low stays in the FIFO. A framer that lowers ready once
@@ -129,7 +130,8 @@ or says plainly what has not run yet.
        hold until an aperture is usable (3.2, 3.9, 5.1).
      - Four-state reset simulation (no control output unknown after reset),
        and the gate-level runs from random start states
-     - four-state check passed; gate-level runs not yet run
+     - four-state check passed on the RTL and on both levels' synthesized
+       and final netlists; partition gate-level simulation passed (run W1)
    * - R9
      - The top at 0.63 mm2 carried no tree and repair allowance and needs
        0.76 mm2 at the partitions' rate. With 30 um channels the 3:2 die came
@@ -154,7 +156,9 @@ or says plainly what has not run yet.
        height. The limit is split 1.0% partition and 0.6% top (9, 10.8).
      - Sign-off IR drop of the partition and of the top at the workload,
        and the current-density script at 1.25 times peak power
-     - top estimate only (0.54% VDD, 0.47% VSS); sign-off ir not yet run
+     - sign-off drop 0.50% and 0.91% in the partition (run W1), 0.556%
+       and 0.305% at the top fed at its taps (run R3); current density
+       at most 52% of the limit
    * - R11
      - 2.3 mm from the partition's ``clk`` pin to the south ADC registers and
        about 4,700 flops at a fanout of 8 give a tree of 1.7 to 1.9 ns, not
@@ -163,7 +167,8 @@ or says plainly what has not run yet.
      - 1.9 ns is carried, for a far insertion of about 4.5 ns against
        5.1 ns (8.1, 10.7).
      - Flat insertion and skew script on the first routed layout
-     - insertion 3.171 ns and skew 0.650 ns flat (run FL1)
+     - insertion 2.032 to 2.202 ns and skew 0.170 ns flat at the slow
+       corner (run FL3)
    * - R12
      - The delay loop count left out the step path. A step that needed a
        new SRAM address arrived about two cycles after the fine offset wrap.
