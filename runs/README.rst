@@ -38,6 +38,13 @@ R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697
 F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
 F2   7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
 F3   e88bf0d  dc_aperture  DRC, LVS    n/a         n/a     n/a            n/a         n/a  clean
+J    7dc392b  dc_aperture  final       +0.232      0       +0.072 fast    25 edges    0    446,146 um2, 57.0%
+R2   7dc392b  maar_dc      global rt.  +0.31       0       +0.052 fast    0           n/a  strip 304 um, 35.2%
+R2   7dc392b  maar_dc      final       +0.455 ext  0       +0.101 fast    0           0    die 5.35 mm2
+R3   e65d34d  maar_dc      final       +0.472 ext  0       +0.101 fast    0           0    die 5.434 mm2, 36.0%
+R3   e65d34d  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    drop 0.556% / 0.305%
+FL3  108f4ed  both         flat        +0.278      0       +0.036 shift   n/a         n/a  skew 0.170 ns
+W1   5dc24b6  dc_aperture  sign-off    +0.263      0       +0.060         n/a         0    OPEN (mutants), 43.3 mW
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -62,6 +69,16 @@ pins and the density rules not checked. The top's
 synthesis holds the partition as a black box. P2 rests on a provisional
 partition abstract and timing model, so its figures are estimates.
 
+J is the partition on the wider outline of the taller strip. R2 and R3 are
+the top on it: R2 with the taller strip, the lighter mesh and the MBIST box,
+R3 with the ADC port buffers in a band under the partitions and the margin
+grid that brought the top's sign-off drop under its share. FL3 is the flat
+script in every mode and corner; its worst hold is in shift at the fast
+corner. W1 is the partition's whole sign-off run, recorded in
+``signoff.csv``; its hold is the worst over every mode and corner. FL3
+comes from the CI run of a clean checkout of commit 108f4ed, the others
+from the flow's build of the commit named.
+
 2. Records
 ==========
 
@@ -74,3 +91,7 @@ partition abstract and timing model, so its figures are estimates.
   offset.
 - ``top_route.rst``: the top's placement on the partition's views and its
   first route, and the flat clock figures (run FL1).
+- ``top_route2.rst``: the cause of the first route's overflow, the taller
+  strip, the port-buffer band and the top's grid (runs J, R2, R3, FL2).
+- ``signoff_excerpts.rst``: short excerpts of the sign-off command's
+  reports, the whole runs W1 and W2 included.
