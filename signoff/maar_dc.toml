@@ -87,9 +87,16 @@ reason = "outside pins, asserted at once and released through dc_reset_sync in t
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode routes rst_n around both synchronizers to every flop, and ring_rst_n is unused"
+reason = "test_mode routes rst_n around both synchronizers to every flop; ring_rst_n is unused there"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_ap*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan input into a partition chain that starts on a ring_clk flop; it moves only with scan_en high in shift mode, where ring_clk is clk, and is held by scan_en = 0 here"
 
 # ============================================================================
 # Scan
