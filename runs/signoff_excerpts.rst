@@ -105,3 +105,64 @@ which ``signoff/pending`` lists.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     figures: bench_line_rate_mbps=520.06 bench_locked_from_ns=35791 bench_locked_to_ns=1.3242e+05 bench_cycles=1.1787e+05 synth_cells=24259 die_area_um2=1.1031e+06 core_area_um2=1.1031e+06 cell_area_u
     SIGNOFF OPEN dc_aperture (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+5. First whole sign-off of the top (run W2)
+===========================================
+
+The lines below are from a whole run of the sign-off command with
+``--record`` on the top of run R3, configuration of commit 108f4ed, after
+the partition's run W1. Two checks failed. The crossings check found the
+scan inputs of four top chains entering partition chains that start on a
+``ring_clk`` flop, and an unused reset name in the shift-mode entry; both
+are listed in the configuration since commit 00d6847,
+after which the check passes 11 of 11 items. DRC found the top's Metal5,
+Metal4 and Metal2 too close to the partitions' north edge, and one
+TopMetal2 spacing.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    6 of 6 items passed, 25 s
+    PASS  antenna      1 of 1 items passed, 75 s
+    PASS  placement    3 of 3 items passed, 75 s
+    FAIL  crossings    7 of 10 items passed, 110 s
+            fail unlisted/func: 4 crossings with no [[crossing]] entry: scan_in[12] (clk) to u_ap3.scan_in[0] (ring_clk). Mend the design, or list them (drafts in /var/cache/maar_dc/build/signoff/maar
+            fail unlisted/mbist: 4 crossings with no [[crossing]] entry: scan_in[12] (clk) to u_ap3.scan_in[0] (ring_clk). Mend the design, or list them (drafts in /var/cache/maar_dc/build/signoff/maa
+            fail other/rst_n: ring_rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 124 s
+    PASS  parasitics   3 of 3 items passed, 127 s
+    PASS  electrical   28 of 28 items passed, 130 s
+    PASS  slack        72 of 72 items passed, 131 s
+    PASS  corners      15 of 15 items passed, 132 s
+    PASS  macros       7 of 7 items passed, 216 s
+    PASS  bench        16 of 16 items passed, 222 s
+    PASS  clocks       21 of 21 items passed, 245 s
+    PASS  exceptions   3 of 3 items passed, 245 s
+    PASS  constrained  26 of 26 items passed, 245 s
+    PASS  sdc          33 of 33 items passed, 247 s
+    PASS  routing      6 of 6 items passed, 295 s
+    PASS  coverage     3 of 3 items passed, 388 s
+    PASS  gatesim      24 of 24 items passed, 398 s
+    PASS  power        4 of 4 items passed, 406 s
+    PASS  ir           2 of 2 items passed, 457 s
+    PASS  rtl          7 of 7 items passed, 557 s
+    PASS  lvs          10 of 10 items passed, 581 s
+    PASS  mutants      2 of 2 items passed, 612 s
+    FAIL  drc          3 of 8 items passed, 1734 s
+            fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (343.72, 1595.37) in maar_dc
+            fail rule/M4.b: 8 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (1210.16, 1595.37) in maar_dc, (1518.09, 1595.39) in maar_dc, (1518.09, 1595.39) in maar_dc and 5 more
+            fail rule/M5.b: 54 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 μm.' at (304.20, 1595.47) in maar_dc, (544.20, 1595.47) in maar_dc, (624.20, 1595.47) in maar_dc and 51 more
+            fail rule/M5.e: 54 of '5.17. M5.e Min. space of Metal5 lines if, at least one line is wider than 0.195 µm and the parallel run is more than 1.0 µm is 0.24 um' at (304.20, 1595.47) in maa
+            fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 µm and the parallel run is more than 50.0 µm is 5.0 um' at (2210.96, 1624.18)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dc_aperture: build/signoff/dc_aperture/report.json says OPEN [open: the partition's whole run is open on its mutant bar (23 of 30 against 85%), which leaves the top open]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_line_rate_mbps=520.06 bench_locked_from_ns=35791 bench_locked_to_ns=1.3242e+05 bench_cycles=1.1787e+05 synth_cells=19323 die_area_um2=5.4342e+06 core_area_um2=5.4176e+06 cell_area_u
+    SIGNOFF FAIL maar_dc (not signed off): 27 passed; failed: crossings, drc; open: levels; not applicable: frozen, rebuilt, faults, record
