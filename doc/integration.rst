@@ -9,8 +9,8 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of about 3208 x 2139 um
-(6.86 mm2, an estimate until the first placement, see runs/). It is placed
+``maar_dc`` is delivered as one hard block of 2855.04 x 1903.36 um
+(5.434 mm2, run R3 in runs/). It is placed
 with its south edge facing the four optical front ends, its east edge facing
 the PAM4 framer and its north edge facing the chip's core supply pads. The
 four ``dc_aperture`` partitions inside it need no handling by the chip.
