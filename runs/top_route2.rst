@@ -259,3 +259,81 @@ The VDD drop at the clock root leaves little in hand against the top's
 share. A wider margin would take a larger die, since the margin straps
 already fill the 19.2 um margin up to the partitions' spacing. DRC, LVS and
 the strict antenna deck were not run on the R3 GDS.
+
+7. Run R4: DRC at the partitions' north edge
+============================================
+
+7.1 Cause
+---------
+
+The top's DRC failed on 118 markers, every one of them along the partitions'
+north edge at y = 1,595.16 um or on the TopMetal2 bus above it. The
+partition's edge rail is VDD, and under each of its VDD TopMetal1 straps a
+via stack joins that rail to the strap. The stack's pads are centred on the
+outline, so they reach past it by 0.145 um on Metal2 and Metal4, 0.10 um on
+Metal3 and 0.31 um on Metal5. The partition's abstract ends at the outline,
+and the router put signal wires on the first track above it. The Metal5
+wires came 0.01 um from the pads, which is where the 54 pairs of M5.b and
+M5.e markers at the 40 um strap pitch stand. The M2.b and M4.b markers are
+the same pads on their layers.
+
+The TM2.bR marker is a 2 um signal wire on TopMetal2 that ran 608 um along
+the southmost bus at 2.36 um. The router applies the layer's minimum
+spacing of 2.0 um and not the kit's 5.0 um beside lines wider than 5 um.
+
+7.2 Fix
+-------
+
+The grid step now lays routing obstructions after the grid stands. One box
+on each of Metal2 to Metal5 covers each edge stack's pad, with the pad sizes
+kept in the layout settings, so the router keeps its spacing from them.
+The partition's signal pins on that edge have their centres at least
+1.88 um from a stack's centre, so none is covered. A TopMetal2 obstruction 3.0 um tall runs across the die below
+the southmost bus, which with the router's 2.0 um gives the 5.0 um. The
+gaps between the buses are 4 um and take no signal wire.
+
+7.3 Results
+-----------
+
+The kit's DRC deck (BEOL, recommended rules on) was run on a flat clip of
+the top from y = 1,580 to 1,650 um across the whole die, once on the GDS
+that the sign-off run had checked and once on the new one. Markers at the
+clip's cut edges are left out. The table below gives the counts.
+
+=========  ==========  ==========
+Rule       R3          R4
+=========  ==========  ==========
+M2.b       1           0
+M4.b       8           0
+M5.b       54          0
+M5.e       54          0
+TM2.bR     1           0
+=========  ==========  ==========
+
+The same deck on the whole top, with the partitions' cells emptied, gave no
+marker. The router reported no violation. It left one item uncounted, a
+short on TopMetal2 among supply shapes and blockages, and the GDS holds no
+shape inside the new TopMetal2 obstruction.
+
+The sign-off command's slack, electrical, routing, antenna, grid, macros,
+placement and ir groups pass on R4. The die and taps are those of R3. The
+figures below compare the two runs.
+
+==============================  ==============  ==============
+Figure                          R3              R4
+==============================  ==============  ==============
+Setup, after ECO (flow)         +0.472 ns       +0.439 ns
+Hold, after ECO (flow)          +0.101 ns       +0.100 ns
+Setup (sign-off)                +0.331 ns       +0.050 ns
+Hold (sign-off)                 +0.083 ns       +0.082 ns
+Wire length (sign-off)          1.529 m         1.524 m
+==============================  ==============  ==============
+
+7.4 Open
+--------
+
+The sign-off setup slack is set by a scan input port into the far
+partition's chain (``scan_in[8]`` to ``u_ap2/scan_in[0]``) in the
+functional mode at the slow corner, as it was on R3 with another chain. The
+reroute took 0.28 ns of its margin. The whole sign-off DRC, LVS and the
+strict antenna deck were not run on the R4 GDS.

@@ -377,6 +377,42 @@ foreach sbox $doomed {
 utl::info FLW 47 "[llength $doomed] grid stubs and vias removed under ADC pins."
 
 # ============================================================================
+# Routing keep-outs
+# ============================================================================
+
+# Rail stacks at the partitions' north edge
+set edge_y   [expr {round($partition_top * $dbu)}]
+set keepouts 0
+foreach inst $apertures {
+  foreach box [supply_boxes $inst $edge_stack_net] {
+    set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    foreach layer [array names edge_pad] {
+      lassign $edge_pad($layer) half overhang
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$centre - round($half * $dbu)}] [expr {$edge_y - round($overhang * $dbu)}] \
+        [expr {$centre + round($half * $dbu)}] [expr {$edge_y + round($overhang * $dbu)}]
+      incr keepouts
+    }
+  }
+}
+
+# TopMetal2 below the southmost bus
+set bus_foot ""
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $topmetal2 || [$sbox getDY] < round($bus_width * $dbu)} continue
+      if {$bus_foot eq "" || [$sbox yMin] < $bus_foot} {
+        set bus_foot [$sbox yMin]
+      }
+    }
+  }
+}
+set bus_keepout [expr {round($bus_wide_spacing * $dbu) - [$topmetal2 getSpacing]}]
+odb::dbObstruction_create $block $topmetal2 [$die xMin] [expr {$bus_foot - $bus_keepout}] [$die xMax] $bus_foot
+utl::info FLW 49 "$keepouts keep-outs over $edge_stack_net rail stacks at the partitions' edge, TopMetal2 kept [expr {$bus_keepout / double($dbu)}] um below the buses."
+
+# ============================================================================
 # Checks
 # ============================================================================
 

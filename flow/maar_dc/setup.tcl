@@ -99,6 +99,15 @@ set tap_length         30.0
 set tap_gap            4.0
 set gap_strap_width    6.0
 
+# Routing keep-outs. The partition's rail stacks on its north edge, one under
+# each TopMetal1 strap of its edge rail's net, reach past its outline by the
+# pads below (half width and overhang in um), which its abstract does not
+# show. TopMetal2 lines beside a bus need the kit's wide spacing, which the
+# router does not apply.
+set edge_stack_net     VDD
+array set edge_pad     {Metal2 {0.715 0.145}  Metal3 {0.76 0.10}  Metal4 {0.715 0.145}  Metal5 {1.57 0.31}}
+set bus_wide_spacing   5.0
+
 # Mesh over the strip, each pitch for a VDD and VSS pair; the Metal5 offset
 # counts from the strip's south edge. At pitches of 5.04 and 15.12 um its
 # vias and stripes took enough of Metal2 to Metal5 to double the overflow,
