@@ -45,6 +45,9 @@ R3   e65d34d  maar_dc      final       +0.472 ext  0       +0.101 fast    0     
 R3   e65d34d  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    drop 0.556% / 0.305%
 FL3  108f4ed  both         flat        +0.278      0       +0.036 shift   n/a         n/a  skew 0.170 ns
 W1   5dc24b6  dc_aperture  sign-off    +0.263      0       +0.060         n/a         0    OPEN (mutants), 43.3 mW
+R4   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         0           0    edge keep-outs, DRC clean
+W2   108f4ed  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    FAIL (crossings, DRC)
+W3   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         n/a         0    OPEN (levels), 186.9 mW
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -75,7 +78,9 @@ R3 with the ADC port buffers in a band under the partitions and the margin
 grid that brought the top's sign-off drop under its share. FL3 is the flat
 script in every mode and corner; its worst hold is in shift at the fast
 corner. W1 is the partition's whole sign-off run, recorded in
-``signoff.csv``; its hold is the worst over every mode and corner. FL3
+``signoff.csv``; its hold is the worst over every mode and corner. R4 keeps
+the top's wiring clear of the partitions' edge via stacks, which W2's DRC
+found. W3 is the top's whole run on R4, open only on levels. FL3
 comes from the CI run of a clean checkout of commit 108f4ed, the others
 from the flow's build of the commit named.
 

@@ -166,3 +166,53 @@ TopMetal2 spacing.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     figures: bench_line_rate_mbps=520.06 bench_locked_from_ns=35791 bench_locked_to_ns=1.3242e+05 bench_cycles=1.1787e+05 synth_cells=19323 die_area_um2=5.4342e+06 core_area_um2=5.4176e+06 cell_area_u
     SIGNOFF FAIL maar_dc (not signed off): 27 passed; failed: crossings, drc; open: levels; not applicable: frozen, rebuilt, faults, record
+
+6. Whole sign-off of the top (run W3)
+=====================================
+
+The lines below are from the whole run of the sign-off command with
+``--record`` on the top of run R4, commit 94d52b4, after the partition's
+run W1. Every check of the top passes; the verdict is open only on levels,
+because the partition's run is open on its mutant bar. The project's
+current-density script on this run's IR output gives at most 37% of the
+limit (TopVia2 next to a VDD tap) at 1.25 times the workload's 186.9 mW.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    6 of 6 items passed, 27 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  placement    3 of 3 items passed, 114 s
+    PASS  grid         7 of 7 items passed, 133 s
+    PASS  crossings    11 of 11 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 147 s
+    PASS  parasitics   3 of 3 items passed, 160 s
+    PASS  electrical   28 of 28 items passed, 162 s
+    PASS  slack        72 of 72 items passed, 163 s
+    PASS  corners      15 of 15 items passed, 168 s
+    PASS  macros       7 of 7 items passed, 340 s
+    PASS  bench        16 of 16 items passed, 386 s
+    PASS  routing      6 of 6 items passed, 476 s
+    PASS  clocks       21 of 21 items passed, 553 s
+    PASS  constrained  26 of 26 items passed, 555 s
+    PASS  exceptions   3 of 3 items passed, 562 s
+    PASS  sdc          33 of 33 items passed, 571 s
+    PASS  coverage     3 of 3 items passed, 572 s
+    PASS  gatesim      24 of 24 items passed, 620 s
+    PASS  power        4 of 4 items passed, 624 s
+    PASS  rtl          7 of 7 items passed, 669 s
+    PASS  ir           2 of 2 items passed, 695 s
+    PASS  mutants      2 of 2 items passed, 859 s
+    PASS  lvs          10 of 10 items passed, 860 s
+    PASS  drc          3 of 3 items passed, 2318 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dc_aperture: build/signoff/dc_aperture/report.json says OPEN [open: the partition's whole run is open on its mutant bar (23 of 30 against 85%), which leaves the top open]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_line_rate_mbps=520.06 bench_locked_from_ns=35791 bench_locked_to_ns=1.3242e+05 bench_cycles=1.1787e+05 synth_cells=19323 die_area_um2=5.4342e+06 core_area_um2=5.4176e+06 cell_area_u
+    SIGNOFF OPEN maar_dc (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
