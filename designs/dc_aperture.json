@@ -51,6 +51,7 @@
       "rtl/dc_loop_filter.sv",
       "rtl/dc_mbist_controller.sv",
       "rtl/dc_nco.sv",
+      "rtl/dc_pair_sum.sv",
       "rtl/dc_pam4_slicer.sv",
       "rtl/dc_reset_sync.sv",
       "rtl/dc_ring_controller.sv",
