@@ -9,6 +9,7 @@
 #   SYNTH_RTL        source files, package first
 #   SYNTH_SDC        constraint file
 #   SYNTH_BLACKBOX   modules kept as black boxes (may be empty)
+#   SYNTH_KEEP       modules built within their own borders (may be empty)
 #   SYNTH_LIBS       Liberty files, standard cells first, macros last
 #   SYNTH_LEFS       technology LEF, then cell and macro LEFs
 #   SDC_HELPER_DIR   folder of the helper that the constraints source
@@ -51,6 +52,12 @@ foreach module $env(SYNTH_BLACKBOX) {
 }
 read_rtl {*}$rtl_options {*}$env(SYNTH_RTL)
 
+# Kept modules are built where they stand, with no logic merged over their
+# borders, so that placement finds their cells by the module's path.
+if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -in_place {*}$env(SYNTH_KEEP)
+}
+
 # Registers stay one for one with the source, so that the RTL checks of sign-off
 # can pair them; this costs a few percent of cells.
 set_register_policy keep
@@ -77,4 +84,4 @@ report_cell_usage    > $out/$top.cells.rpt
 report_design_area   > $out/$top.area.rpt
 report_checks -path_count 20 > $out/$top.timing.rpt
 
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v

@@ -19,9 +19,9 @@ SDC_HELPER_DIR ?= /opt/signoff
 # Synthesis
 # ============================================================================
 
-# $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOX)
+# $(call synthesize,TOP,OUT,RTL,SDC,BLACKBOX,KEEP)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
-             SYNTH_BLACKBOX="$(5)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+             SYNTH_BLACKBOX="$(5)" SYNTH_KEEP="$(6)" SYNTH_LIBS="$(SYNTH_LIBS)" \
              SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" THREADS=$(THREADS) \
              SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
              $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1
