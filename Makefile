@@ -185,14 +185,18 @@ $(AP_VIEWS)/dc_aperture.lib.sha: $(AP)/6_final.odb $(AP)/6_final.gds flow/dc_ape
 # Top
 # ============================================================================
 
+# The combiner's pair sums keep their borders, so that each is placed beside
+# the two partitions that it adds.
+TOP_KEEP := dc_pair_sum
+
 .PHONY: synth-maar_dc
 synth-maar_dc: $(TP)/synth/maar_dc.v
 
 $(TP)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(KIT_FILES))
+	$(call stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(KIT_FILES) $(TOP_KEEP))
 
 $(TP)/synth/maar_dc.v: $(TP)/synth/inputs.sha
-	$(call synthesize,maar_dc,$(@D),$(RTL_FILES),$(TOP_SDC),dc_aperture)
+	$(call synthesize,maar_dc,$(@D),$(RTL_FILES),$(TOP_SDC),dc_aperture,$(TOP_KEEP))
 
 include flow/maar_dc/maar_dc.mk
 
@@ -200,17 +204,28 @@ include flow/maar_dc/maar_dc.mk
 # Checks and pictures
 # ============================================================================
 
-check: $(AP)/3_place.odb
-	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) DEF=$(AP)/3_place.def \
-	  $(call layout,tests/floorplan_check.tcl,$(AP)/floorplan_check.log) \
-	  || { tail -n 40 $(AP)/floorplan_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(AP)/floorplan_check.log
+# Each level's floorplan check runs on the placed layout that detailed
+# routing takes, with its tree and repairs, and on the final one, and fails
+# if either fails.
+check: $(AP)/4_cts.odb $(AP)/6_final.odb
+	@failed=0; \
+	for stage in 4_cts 6_final; do \
+	  LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) DEF=$(AP)/$$stage.def \
+	    $(call layout,tests/floorplan_check.tcl,$(AP)/floorplan_check_$$stage.log) \
+	    || { tail -n 40 $(AP)/floorplan_check_$$stage.log; failed=1; }; \
+	  echo "--- dc_aperture, $$stage"; grep -E '^(PASS|FAIL)' $(AP)/floorplan_check_$$stage.log; \
+	done; \
+	exit $$failed
 
-check-top: $(TP)/3_place.odb
-	APERTURE_LEF=$(APERTURE_LEF) DEF=$(TP)/3_place.def \
-	  $(call layout,tests/floorplan_check_top.tcl,$(TP)/floorplan_check.log) \
-	  || { tail -n 40 $(TP)/floorplan_check.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(TP)/floorplan_check.log
+check-top: $(TP)/5_1_grt.odb $(TP)/6_final.odb
+	@failed=0; \
+	for stage in 5_1_grt 6_final; do \
+	  APERTURE_LEF=$(APERTURE_LEF) DEF=$(TP)/$$stage.def \
+	    $(call layout,tests/floorplan_check_top.tcl,$(TP)/floorplan_check_$$stage.log) \
+	    || { tail -n 40 $(TP)/floorplan_check_$$stage.log; failed=1; }; \
+	  echo "--- maar_dc, $$stage"; grep -E '^(PASS|FAIL)' $(TP)/floorplan_check_$$stage.log; \
+	done; \
+	exit $$failed
 
 PROBES ?= build/tests
 

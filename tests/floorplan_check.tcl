@@ -36,6 +36,11 @@ proc overlap {a b} {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# The specification's utilization, held within one point on the placed and
+# final layouts, whatever the flow's own settings say
+set utilization_target    0.63
+set utilization_tolerance 0.01
+
 set srams {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -125,10 +130,13 @@ set inputs 0
 foreach bterm [$block getBTerms] {
   if {[lsearch -glob $south_ports [regsub {\[.*} [$bterm getName] ""]] < 0} continue
 
-  # Loads behind the port's own buffer count as the port's
+  # Loads behind the port's own buffer and behind hold delay cells count as
+  # the port's
   set loads [[$bterm getNet] getITerms]
-  foreach load $loads {
-    if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+  for {set i 0} {$i < [llength $loads]} {incr i} {
+    set load [lindex $loads $i]
+    set master [[[$load getInst] getMaster] getName]
+    if {[$load isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
       lappend loads {*}[[[[$load getInst] findITerm X] getNet] getITerms]
     }
   }
@@ -168,8 +176,9 @@ foreach keepout $keepouts {
   set free [expr {$free - double($x2 - $x1) * ($y2 - $y1)}]
 }
 set used [expr {$cell_area / $free}]
-result utilization [expr {$used <= $utilization}] \
-  [format "%.1f%% of the core left by SRAMs and halos, target %.0f%% with tree and repair" [expr {100 * $used}] [expr {100 * $utilization}]]
+result utilization [expr {abs($used - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.1f%% of the core left by SRAMs and halos, target %.0f%% within %.0f point" \
+    [expr {100 * $used}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # ============================================================================
 # Pins
@@ -249,17 +258,26 @@ result supply_pins [expr {$supply_faults == 0}] "$supply_faults supply pin shape
 # ============================================================================
 
 result routing_setting [expr {$high_layer eq "Metal5"}] "signal layers $signal_layers"
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $high_level} {
-      lappend layer_faults [$net getName]
-      break
+# Signal wires are read from the DEF's own text, net by net
+set stream  [open $env(DEF) r]
+set section ""
+set net_name ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(SPECIALNETS|NETS)\s} $line -> section]} continue
+  if {[regexp {^END (SPECIALNETS|NETS)} $line]} {
+    set section ""
+    continue
+  }
+  if {$section ne "NETS"} continue
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  if {[regexp {(?:ROUTED|NEW)\s+(\S+)} $line -> layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $high_level && [lsearch -exact $layer_faults $net_name] < 0} {
+      lappend layer_faults $net_name
     }
   }
 }
+close $stream
 result routing_layers [expr {[llength $layer_faults] == 0}] \
   "signal pins or wires above $high_layer: [llength $layer_faults] [lrange $layer_faults 0 4]"
 

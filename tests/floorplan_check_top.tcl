@@ -32,11 +32,12 @@ proc microns {value} {
 
 set aspect_target    1.5
 set aspect_tolerance 0.005
-set die_area_max     7.0e6
+set die_area_max     4.8e6
 set channel_max      30.0
 set band_rows_max    3
 set buffer_shift_max 10.0
-set strip_util_max   0.75
+set strip_util       0.68
+set strip_util_tol   0.01
 set scan_chain_count 16
 
 # ============================================================================
@@ -49,7 +50,7 @@ set aspect [expr {$width / $height}]
 result die_aspect [expr {abs($aspect - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
   "[format %.4f $aspect] (target 3:2), [format %.2f $width] x [format %.2f $height] um"
 result die_area [expr {$width * $height <= $die_area_max}] \
-  "[format %.3f [expr {$width * $height / 1e6}]] mm2 (at most 7.0)"
+  "[format %.3f [expr {$width * $height / 1e6}]] mm2 (at most [format %.1f [expr {$die_area_max / 1e6}]])"
 
 # ============================================================================
 # Partitions
@@ -147,9 +148,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set strip_area [expr {$width * (double([$die yMax] - $strip_bottom) / $dbu)}]
-set strip_util [expr {$cell_area / $strip_area}]
-result strip_utilization [expr {$strip_util <= $strip_util_max}] \
-  "[format %.1f [expr {100 * $strip_util}]]% of the strip (36% planned before tree and repair)"
+set used [expr {$cell_area / $strip_area}]
+result strip_utilization [expr {abs($used - $strip_util) <= $strip_util_tol}] \
+  "[format %.1f [expr {100 * $used}]]% of the strip, target [format %.0f [expr {100 * $strip_util}]]% within [format %.0f [expr {100 * $strip_util_tol}]] point"
 result strip_cells [expr {$outside == 0}] "cells south of the strip, away from the west margin, other than port buffers: $outside"
 
 # ============================================================================

@@ -46,41 +46,43 @@ if {![regexp {area\s+([0-9.]+)} [read $stream] -> top_cell_area]} {
 close $stream
 
 # The SRAM column must stay in the southern half, which bounds the height
-# from below. Where the area alone gives a lower outline, the partition keeps
-# that height and grows wider instead, at a lower utilization.
+# from below.
 set sram_pitch   [expr {$sram_height + 2 * $sram_halo + $sram_band}]
 set column_top   [expr {ceil(([llength $srams] - 1) * $sram_pitch / $row_height) * $row_height + $sram_height + $sram_halo}]
 set least_height [expr {2 * $column_top}]
 
-proc die_mismatch {width} {
-  global partition_area partition_count channel_width die_margin top_cell_area top_utilization die_aspect tree_and_repair
-  global least_height
-  set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
-  set strip      [expr {$top_cell_area * (1.0 + $tree_and_repair) / $top_utilization / ($die_width - 2 * $die_margin)}]
-  set die_height [expr {2 * $die_margin + $channel_width + max($partition_area / $width, $least_height) + $strip}]
-  return [expr {$die_width - $die_aspect * $die_height}]
-}
-
-set low  [expr {$sram_width + $sram_halo}]
-set high 4000.0
-for {set i 0} {$i < 60} {incr i} {
-  set middle [expr {($low + $high) / 2}]
-  if {[die_mismatch $middle] < 0} {
-    set low $middle
-  } else {
-    set high $middle
+# The partition's rows and sites fix the die, at 3:2, and with it the strip
+# that the top gets. A row more or less moves the strip by about 3 points of
+# its utilization, so the outline is the whole count of rows and sites that
+# comes nearest to both utilizations together.
+set top_area [expr {$top_cell_area * (1.0 + $top_growth)}]
+set best     ""
+set first    [expr {int(ceil($least_height / $row_height - 1e-6))}]
+for {set rows $first} {$rows < $first + 60} {incr rows} {
+  set trial_height [expr {$rows * $row_height}]
+  set sites [expr {int(ceil($partition_area / $trial_height / $site_width))}]
+  for {set step -4} {$step <= 4} {incr step} {
+    set trial_width [expr {($sites + $step) * $site_width}]
+    set trial_die   [expr {$partition_count * $trial_width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
+    set strip       [expr {$trial_die / $die_aspect - $band_height - $trial_height}]
+    if {$strip <= 0} continue
+    set used       [expr {$placed_area / ($trial_width * $trial_height - $keepout_area)}]
+    set strip_used [expr {$top_area / ($trial_die * $strip)}]
+    set miss       [expr {abs($used - $utilization) + abs($strip_used - $top_utilization)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $trial_width $trial_height $used $strip $strip_used]
+    }
   }
 }
-
-set width  [expr {ceil($high / $site_width) * $site_width}]
-set height [expr {ceil(max($partition_area / $width, $least_height) / $row_height) * $row_height}]
+lassign $best miss width height used strip strip_used
 set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
 set die_height [expr {$die_width / $die_aspect}]
 
 utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree and repair %.0f; the top's %.0f." \
   $cell_area $scan_area $placed_area $top_cell_area]
 utl::info FLW 11 [format "Free area %.0f um2 at %.0f%%, SRAM keep-out %.0f, partition %.0f." $free_area [expr {100 * $utilization}] $keepout_area $partition_area]
-utl::info FLW 12 [format "Partition %.2f x %.2f um; die about %.0f x %.0f um (%.2f mm2)." $width $height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+utl::info FLW 12 [format "Partition %.2f x %.2f um at %.1f%%; die about %.0f x %.0f um (%.2f mm2), strip %.1f um at %.1f%%." \
+  $width $height [expr {100 * $used}] $die_width $die_height [expr {$die_width * $die_height / 1e6}] $strip [expr {100 * $strip_used}]]
 utl::info FLW 15 [format "SRAM column reaches %.1f um; the outline holds %.0f um2, %.0f over the area." \
   $column_top [expr {$width * $height}] [expr {$width * $height - $partition_area}]]
 
@@ -169,7 +171,8 @@ foreach pin $south_pins {
   incr i
 }
 
-place_pin -pin_name clk -layer $pin_layer_north -location [list [expr {round($width / 2 / $track) * $track}] $height] -force_to_die_boundary
+set clock_x [expr {round($width / 2 / $track) * $track}]
+place_pin -pin_name clk -layer $pin_layer_north -location [list $clock_x $height] -force_to_die_boundary
 
 set north_pins {}
 foreach bterm [$block getBTerms] {
@@ -212,11 +215,13 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set excluded {}
+# The clock pin keeps free tracks beside it, since a signal pin on the next
+# track made the top's router jog into the partition's obstruction.
+set excluded [list -exclude [format "top:%.2f-%.2f" [expr {$clock_x - $clock_pin_clearance}] [expr {$clock_x + $clock_pin_clearance}]]]
 foreach window [lsort -unique $windows] {
   lappend excluded -exclude $window
 }
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north {*}$excluded
-utl::info FLW 14 "North pins placed again clear of [llength [lsort -unique $windows]] via stacks."
+utl::info FLW 14 "North pins placed again clear of [llength [lsort -unique $windows]] via stacks and the clock pin."
 
 save_step 2_floorplan

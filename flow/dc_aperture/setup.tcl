@@ -18,16 +18,21 @@ set dont_use_cells {
 
 set site_name         CoreSite
 set utilization       0.63
-set tree_and_repair   0.15
+set tree_and_repair   0.11
 
 # The top's cells, from its synthesis, set the strip above the partitions.
-# The strip's height is set by the partitions' buses that cross it rather
-# than by its own cells, and at 68% the strip overflowed global routing, so
-# its utilization is taken much lower. The top's strip_utilization matches.
-set top_utilization   0.36
+# Scan swap, tree, port buffers and repair take the top from 244,432 um2
+# synthesized to about 308,000 um2 routed on the 68% strip. The strip is
+# sized for 68.5% at the end, because after the clock tree it still stands
+# 1.3 points lower, and both must lie within a point of 68%. Channels, side
+# margins and the port-buffer band below the partitions are the top's (21
+# and 40 sites, three rows), so that the die of this estimate is the top's.
+set top_utilization   0.685
+set top_growth        0.26
 set die_aspect        1.5
-set channel_width     10.0
-set die_margin        10.0
+set channel_width     10.08
+set die_margin        19.20
+set band_height       11.34
 set partition_count   4
 
 set sram_master       RM_IHPSG13_2P_512x16_c2_bm_bist
@@ -43,6 +48,7 @@ set pin_layer_north   Metal4
 set pin_layer_south   Metal4
 set pin_layer_side    Metal3
 set south_ports       {adc_valid adc_data adc_ovr}
+set clock_pin_clearance 2.0
 set lane_count        4
 set lane_width        10
 

@@ -8,6 +8,7 @@ APERTURE_LEF ?= $(AP)/views/dc_aperture.lef
 APERTURE_LIB ?= $(AP)/views/dc_aperture_slow.lib
 APERTURE_FAST_LIB ?= $(AP)/views/dc_aperture_fast.lib
 APERTURE_GDS ?= $(AP)/views/dc_aperture.gds
+APERTURE_PADS ?= $(AP)/views/dc_aperture.edge_pads
 
 # Steps from the tree on load both corners
 TP_LATE := $(TP_FLOW) flow/lib/corners.tcl
@@ -32,7 +33,7 @@ gds-maar_dc:       $(TP)/6_final.gds
 # ============================================================================
 
 # The partition's views come from its own flow
-$(APERTURE_LEF) $(APERTURE_LIB) $(APERTURE_FAST_LIB) $(APERTURE_GDS): $(AP)/views/dc_aperture.lib.sha
+$(APERTURE_LEF) $(APERTURE_LIB) $(APERTURE_FAST_LIB) $(APERTURE_GDS) $(APERTURE_PADS): $(AP)/views/dc_aperture.lib.sha
 
 $(TP)/floorplan.sha: $(TP)/synth/maar_dc.v $(APERTURE_LEF) FORCE
 	$(call stamp,$(TP)/synth/maar_dc.v $(TP_SDC_FILES) $(APERTURE_LEF) $(wildcard $(APERTURE_LIB)) \
@@ -42,8 +43,8 @@ $(TP)/2_1_floorplan.odb: $(TP)/floorplan.sha $(TP)/synth/maar_dc.v $(APERTURE_LE
 	$(TP_ENV) NETLIST=$(TP)/synth/maar_dc.v \
 	  $(call layout,flow/maar_dc/floorplan.tcl,$(TP)/2_1_floorplan.log)
 
-$(TP)/grid.sha: $(TP)/2_1_floorplan.odb FORCE
-	$(call stamp,$(TP)/2_1_floorplan.odb $(TP_SDC_FILES) $(TP_FLOW) flow/maar_dc/pdn.tcl,)
+$(TP)/grid.sha: $(TP)/2_1_floorplan.odb $(APERTURE_PADS) FORCE
+	$(call stamp,$(TP)/2_1_floorplan.odb $(APERTURE_PADS) $(TP_SDC_FILES) $(TP_FLOW) flow/maar_dc/pdn.tcl,)
 
 $(TP)/2_2_grid.odb: $(TP)/grid.sha $(TP)/2_1_floorplan.odb
 	$(TP_ENV) $(call layout,flow/maar_dc/pdn.tcl,$(TP)/2_2_grid.log)

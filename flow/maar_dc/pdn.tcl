@@ -93,9 +93,10 @@ foreach net {VDD VSS} n {1 2} {
 }
 
 # TopMetal2 buses
-# Pairs at a 40 um pitch cover 67% of the strip, under the layer's density
-# limit of 70%. The northmost VDD bus ends 2 um inside the die.
-set bus_count  [expr {int(($die_height - $bus_edge_gap - $partition_top - $bus_clearance) / $bus_pitch)}]
+# Only the northmost pairs, which take the taps. Below them TopMetal2 stays
+# free for the long signal lines, and the TopMetal1 straps carry the supply
+# south. The northmost VDD bus ends 2 um inside the die.
+set bus_count  [expr {min($bus_pairs, int(($die_height - $bus_edge_gap - $partition_top - $bus_clearance) / $bus_pitch))}]
 set bus_offset [expr {$die_height - $bus_edge_gap - $bus_width / 2 - $bus_pitch / 2 - ($bus_count - 1) * $bus_pitch}]
 add_pdn_stripe -grid strip -layer TopMetal2 -width $bus_width -spacing [expr {$bus_pitch / 2 - $bus_width}] \
   -pitch $bus_pitch -offset $bus_offset -number_of_straps $bus_count -starts_with GROUND
@@ -291,6 +292,48 @@ foreach net {VDD VSS} {
   }
 }
 
+# A mesh stripe on a north pin's layer that runs into the pin ends below it,
+# and the stacks on its cut-off piece go with the stacks near the pins.
+set cut_stripes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMax] < [$die yMax]} continue
+      set pin_layer [$box getTechLayer]
+      set x0 [expr {[$box xMin] - $clearance}]
+      set x1 [expr {[$box xMax] + $clearance}]
+      set y0 [expr {[$box yMin] - $clearance - [$pin_layer getSpacing]}]
+      foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+          foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $pin_layer || [$sbox getDY] <= [$sbox getDX]} continue
+            if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 || [$sbox yMax] <= $y0} continue
+            set stripe_box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] $y0]
+            set shape [$sbox getWireShapeType]
+            foreach other_swire [[$block findNet $net] getSWires] {
+              foreach other [$other_swire getWires] {
+                if {![$other isVia] || [$other xMin] >= [$sbox xMax] || [$other xMax] <= [$sbox xMin] || [$other yMax] <= $y0} continue
+                set via [$other getBlockVia]
+                if {$via eq "NULL"} {
+                  set via [$other getTechVia]
+                }
+                if {$pin_layer in [list [$via getBottomLayer] [$via getTopLayer]]} {
+                  lappend doomed $other
+                }
+              }
+            }
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $pin_layer {*}$stripe_box $shape
+            incr cut_stripes
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 44 "$cut_stripes mesh stripes cut back below north pins."
+
 # A stack goes whole, since a pad left behind on its own breaks the minimum
 # area. Every via and pad of a stack shares one centre.
 set centres [dict create]
@@ -380,20 +423,30 @@ utl::info FLW 47 "[llength $doomed] grid stubs and vias removed under ADC pins."
 # Routing keep-outs
 # ============================================================================
 
-# Rail stacks at the partitions' north edge
-set edge_y   [expr {round($partition_top * $dbu)}]
+# Supply via pads of the partitions that cross their outline, from the
+# partition's own list, since its abstract does not show them. Metal1 is left
+# to the cells' pins.
+set pads_file [file rootname $aperture_lef].edge_pads
+if {![file exists $pads_file]} {
+  utl::error FLW 48 "No list of the partition's edge pads: $pads_file."
+}
+set stream [open $pads_file r]
+set pads   [split [string trim [read $stream]] \n]
+close $stream
 set keepouts 0
 foreach inst $apertures {
-  foreach box [supply_boxes $inst $edge_stack_net] {
-    set centre [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-    foreach layer [array names edge_pad] {
-      lassign $edge_pad($layer) half overhang
-      odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {$centre - round($half * $dbu)}] [expr {$edge_y - round($overhang * $dbu)}] \
-        [expr {$centre + round($half * $dbu)}] [expr {$edge_y + round($overhang * $dbu)}]
-      incr keepouts
-    }
+  lassign [$inst getLocation] origin_x origin_y
+  foreach pad $pads {
+    lassign $pad net layer x0 y0 x1 y1
+    if {$layer eq "Metal1"} continue
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$origin_x + round($x0 * $dbu)}] [expr {$origin_y + round($y0 * $dbu)}] \
+      [expr {$origin_x + round($x1 * $dbu)}] [expr {$origin_y + round($y1 * $dbu)}]
+    incr keepouts
   }
+}
+if {$keepouts == 0} {
+  utl::error FLW 50 "The list $pads_file holds no pads."
 }
 
 # TopMetal2 below the southmost bus
@@ -410,7 +463,7 @@ foreach net {VDD VSS} {
 }
 set bus_keepout [expr {round($bus_wide_spacing * $dbu) - [$topmetal2 getSpacing]}]
 odb::dbObstruction_create $block $topmetal2 [$die xMin] [expr {$bus_foot - $bus_keepout}] [$die xMax] $bus_foot
-utl::info FLW 49 "$keepouts keep-outs over $edge_stack_net rail stacks at the partitions' edge, TopMetal2 kept [expr {$bus_keepout / double($dbu)}] um below the buses."
+utl::info FLW 49 "$keepouts keep-outs over the partitions' edge pads, TopMetal2 kept [expr {$bus_keepout / double($dbu)}] um below the buses."
 
 # ============================================================================
 # Checks

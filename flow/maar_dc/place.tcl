@@ -101,15 +101,18 @@ foreach {name centre prefixes} $module_groups {
   hold_in_region $name [list $x0 $strip_bottom [expr {$x0 + $width}] $strip_top] $members
 }
 
-# Margins beside the partitions keep their rows for the clock trunk
-create_blockage -soft -region [list 0 $band_height 10 $partition_top]
-create_blockage -soft -region [list [expr {$die_width - 10}] $band_height $die_width $partition_top]
+# Margins beside the partitions keep their rows for the clock trunk. Cells
+# placed there hang on wires more than a millimetre long up to the strip.
+set west_edge [expr {[[[$block findInst u_ap0] getBBox] xMin] / double($dbu)}]
+set east_edge [expr {[[[$block findInst u_ap[expr {$partition_count - 1}]] getBBox] xMax] / double($dbu)}]
+create_blockage -soft -region [list 0 $band_height $west_edge $partition_top]
+create_blockage -soft -region [list $east_edge $band_height $die_width $partition_top]
 
 # ============================================================================
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -virtual_cts -density $placement_density -random_seed $placement_seed
+global_placement -timing_driven -routability_driven -virtual_cts -density $placement_density -random_seed $placement_seed
 
 # ============================================================================
 # Scan chains

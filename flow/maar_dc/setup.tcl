@@ -56,14 +56,17 @@ proc load_level_corners {step} {
 # Floorplan
 # ============================================================================
 
+# The strip's area at 68% after the tree and repairs, which took 12% on
+# the 68% strip, sets the die where it asks for more than the partitions'
+# row. The final layout stands about 1.2 points above the clock tree stage.
 set site_name          CoreSite
-set tree_and_repair    0.15
-set strip_utilization  0.36
+set tree_and_repair    0.12
+set strip_utilization  0.68
 set die_aspect         1.5
-set die_area_limit     7.0e6
+set die_area_limit     4.8e6
 set partition_count    4
 set channel_sites      21
-set margin_sites       30
+set margin_sites       40
 set band_rows          3
 set port_buffer_master sg13g2_buf_1
 
@@ -91,6 +94,7 @@ set band_strap_start   1.6
 set band_strap_gap     2.2
 set bus_width          16.0
 set bus_pitch          40.0
+set bus_pairs          2
 set bus_clearance      12.0
 set bus_edge_gap       2.0
 set joint_overlap      12.0
@@ -99,13 +103,8 @@ set tap_length         30.0
 set tap_gap            4.0
 set gap_strap_width    6.0
 
-# Routing keep-outs. The partition's rail stacks on its north edge, one under
-# each TopMetal1 strap of its edge rail's net, reach past its outline by the
-# pads below (half width and overhang in um), which its abstract does not
-# show. TopMetal2 lines beside a bus need the kit's wide spacing, which the
-# router does not apply.
-set edge_stack_net     VDD
-array set edge_pad     {Metal2 {0.715 0.145}  Metal3 {0.76 0.10}  Metal4 {0.715 0.145}  Metal5 {1.57 0.31}}
+# TopMetal2 lines beside a bus need the kit's wide spacing, which the router
+# does not apply.
 set bus_wide_spacing   5.0
 
 # Mesh over the strip, each pitch for a VDD and VSS pair; the Metal5 offset
@@ -113,7 +112,7 @@ set bus_wide_spacing   5.0
 # vias and stripes took enough of Metal2 to Metal5 to double the overflow,
 # and at 15.12 um on Metal4 the drop in the slicer's cluster reached 0.9%.
 array set mesh_width   {Metal4 0.6    Metal5 1.6}
-array set mesh_pitch   {Metal4 10.08  Metal5 30.24}
+array set mesh_pitch   {Metal4 10.08  Metal5 60.48}
 array set mesh_offset  {Metal4 2.0    Metal5 3.72}
 
 # Drop estimate: the slow corner's supply in V, and the power of each
@@ -136,9 +135,9 @@ set sync_first_stage   {*stage1*}
 
 set signal_layers      Metal2-TopMetal2
 set clock_layers       Metal3-TopMetal2
-set placement_density  0.50
+set placement_density  0.72
 set placement_seed     1
-set group_density      0.60
+set group_density      0.72
 
 # Module groups of the strip: name, centre as a share of the die width, and
 # the instance names whose cells the group holds. Only the test logic is
@@ -165,4 +164,4 @@ set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Share of each layer's tracks that global routing keeps in reserve. Metal2
 # and Metal3 carry most pin access, so they keep more.
-array set route_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+array set route_adjustment {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
