@@ -199,6 +199,7 @@ $(TP)/synth/maar_dc.v: $(TP)/synth/inputs.sha
 	$(call synthesize,maar_dc,$(@D),$(RTL_FILES),$(TOP_SDC),dc_aperture,$(TOP_KEEP))
 
 include flow/maar_dc/maar_dc.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Checks and pictures

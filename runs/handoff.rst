@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. handoff.rst : hand-off views and the top's Liberty view
+.. ===========================================================================
+
+=================================================
+Run HO1: hand-off views and the top's timing view
+=================================================
+
+1. Views
+========
+
+``make handoff`` writes the views of both levels into
+``build/handoff/<level>/`` and then checks them. HO1 built them from an
+empty build folder on the layout of commit 28f54d7, in 4.2 minutes at four
+threads. The views alone, once both levels stand at GDS, take 1.1 minutes.
+
+The files of each level are listed below with their sizes in that run.
+
+=========================  ==============  ===========  ==========================
+File                       dc_aperture     maar_dc      Written from
+=========================  ==============  ===========  ==========================
+``<level>.gds``            34.6 MB         69.8 MB      the level's final GDS
+``<level>.lef``            114 kB          125 kB       final database, slow
+``<level>.v``              4.5 MB          8.9 MB       final database
+``<level>_slow.lib``       918 kB          880 kB       one session a corner
+``<level>_typ.lib``        941 kB          883 kB       one session a corner
+``<level>_fast.lib``       929 kB          882 kB       one session a corner
+``<level>_<corner>.spef``  38.2 MB each    31.5 MB      one session a corner
+``<level>_func.sdc``       113 kB          121 kB       extracted final database
+``<level>_shift.sdc``      118 kB          119 kB       extracted final database
+``<level>_mbist.sdc``      113 kB          121 kB       extracted final database
+=========================  ==============  ===========  ==========================
+
+The partition's files are the views that the top was built on. The top's
+GDS holds the four partitions and the SRAMs, and its netlist holds the
+``dc_aperture`` module ahead of ``maar_dc``. Its SPEF holds the top's own
+nets, so a flat timing run reads the partition's SPEF under each of
+``u_ap0`` to ``u_ap3`` as well.
+
+2. Top as one block
+===================
+
+The top's Liberty view is written from both netlists with their SPEF, one
+corner in each session, so every path from a port into a partition is
+timed on the partition's own cells. It is written in the functional mode
+from ``constraints/maar_dc/views.sdc``, without the driving cells. In that
+session the top times at +0.28 ns of setup and +0.21 ns of hold at the
+slow corner, and +2.89 and +0.07 ns at the fast one.
+
+The abstract is written from the final database with every used layer
+blocked, and the obstructions are cut back to the outline, because the
+clock pin's shape straddles the west edge. The abstract writer gives each
+signal pin the antenna gate and diffusion areas of the cells and partition
+pins on its net. A scratch script compared them once with the sums over
+each net's cells in the final database: all 256 signal pins of the top and
+all 273 of the partition were equal. That comparison is not part of the
+target, which only requires the values to be present.
+
+The kit's extraction rules describe one process corner, so the three SPEF
+files of a level carry the same parasitics. The top's total is 265.71 pF on
+23,275 nets at every corner, with no net differing by more than 3 ppm.
+
+Each mode's SDC is read on the extracted final database, where the budget
+helper chooses the register nearest the mean clock arrival, and written as
+one plain file. Read back on the same database, each written file gives the
+slack of its source, as the table below shows. Written on estimated wires
+instead, the partition's functional file named another register and timed
+32 ps worse.
+
+===========  =====  ===========  ===========
+Level        Mode   Setup ns     Hold ns
+===========  =====  ===========  ===========
+dc_aperture  func   +0.2633      +0.2143
+dc_aperture  shift  +15.7514     +0.2143
+dc_aperture  mbist  +0.2633      +0.2143
+maar_dc      func   +0.4391      +0.3260
+maar_dc      shift  +23.4718     +0.1738
+maar_dc      mbist  +0.4391      +0.3260
+===========  =====  ===========  ===========
+
+3. Liberty view against flat timing
+===================================
+
+``make handoff-timing`` times the top's ports in the functional mode at the
+slow and fast corners twice. The flat session reads the hand-off netlist
+with the top's and the partitions' SPEF, as the flat timing script does.
+The other reads the top's Liberty view inside a wrapper with the same ports.
+Both read ``constraints/maar_dc/func.sdc``. The view has no registers from
+which to take a mean clock arrival, so in both sessions the port delays
+count from the clock edge at ``clk``. The slacks therefore differ from
+sign-off's, and the negative hold at the inputs is the clock latency that
+the project's budgets normally absorb.
+
+The worst slack of each port group is compared below. The differences are
+the largest over the group's ports.
+
+==============  =====  ===========  ========  ===========  ========
+Group           Ports  Setup, slow  Diff      Setup, fast  Diff
+==============  =====  ===========  ========  ===========  ========
+``adc*_data``   160    +4.632       0.001     +4.327       0.000
+``frm_data``    16     +1.344       0.002     +3.007       0.001
+``ring_out_*``  9      +19.310      0.004     +22.514      0.001
+``scan_out``    16     -0.178       0.007     +3.125       0.001
+``scan_in``     16     +2.394       1.179     +4.422       0.524
+``rst_n``       1      +6.926       1.906     +7.378       0.867
+``ring_rst_n``  1      +6.789       1.143     +7.333       0.476
+==============  =====  ===========  ========  ===========  ========
+
+Of the 253 ports with a setup path, 247 agree within 12 ps at both
+corners, and hold agrees within 10 ps at every port. Three ports are held
+constant in this mode and have no path in either session.
+
+The six ports that differ by more are ``rst_n``, ``ring_rst_n`` and
+``scan_in[0]``, ``[4]``, ``[8]`` and ``[12]``. Their paths are bounded by
+``set_max_delay -ignore_clock_latency``: the resets to keep their wiring
+short, and these four scan inputs because they enter chains that start on
+ring-clock flops. The view folds the capture clock's latency into its setup
+arc, so the exception cannot take it out again, and the view reads each of
+these paths later by that latency (about 1.9 ns for ``clk`` and 1.1 ns for
+``ring_clk`` at the slow corner). For ``scan_in[8]`` the flat path ends
+first below and the view's second.
+
+::
+
+       0.01    4.96 ^ u_ap2/u_ring_node.frame[3][2]$_DFFE_PP_/SCD (sg13g2_sdfrbp_1)
+               4.96   data arrival time
+       7.69    7.69   max_delay
+      -0.33    7.36   library setup time
+               2.39   slack (MET)
+
+       0.00    2.01 ^ u_maar_dc/scan_in[8] (maar_dc)
+               2.01   data arrival time
+       7.69    7.69   max_delay
+      -2.11    5.58   library setup time
+               3.57   slack (MET)
+
+The view is thus optimistic on these six paths. None of them carries data
+at speed in the functional mode, since the resets are released through
+synchronizers and the scan inputs move only in shift, but a chip-level
+check of the reset wiring must use the flat figures.
+
+4. Check
+========
+
+The target fails unless every one of the 24 files exists and is not empty,
+and every signal pin of both abstracts carries an antenna area. An input
+that reaches no gate passes on its diode's diffusion area. The first
+version asked for gate area on every input and failed on the partition's
+``test_mode``, which reaches only its antenna diode. On HO1 it gives
+``PASS handoff: 24 files, 533 signal pins with antenna areas``.
+
+To see it fail, ``maar_dc_typ.lib`` was emptied and the antenna lines were
+removed from ``maar_dc.lef``, as an abstract writer without antenna values
+would leave it. The target then stopped with exit 2.
+
+::
+
+    FAIL handoff: build/handoff/maar_dc/maar_dc.lef: input adc0_data[0] has no ANTENNAGATEAREA or ANTENNADIFFAREA
+    FAIL handoff: build/handoff/maar_dc/maar_dc_typ.lib is empty
+    FAIL handoff: 259 problems in 24 files
+
+5. Not checked
+==============
+
+The Liberty views model the functional mode only, and the typical corner,
+shift and MBIST were not compared with flat timing. No chip-level route,
+DRC or LVS was run on the abstract or the GDS in this run. The Liberty
+views give the cell area (5,088,231 um2 for the top) rather than the
+outline's 5,434,205 um2. The timing model leaves out the exceptions that
+name a ``-to`` object, here the bounds between the two clocks, and may be
+the tighter for it on paths inside the block. The mode SDC files name
+registers inside the level as budget references, so they serve timing on
+the netlist and SPEF, not on the Liberty view.
