@@ -10,52 +10,55 @@ Maar-DC integration notes
 ========
 
 ``maar_dc`` is delivered as one hard block of 2855.04 x 1903.36 um
-(5.434 mm2, run R3 in runs/). It is placed
-with its south edge facing the four optical front ends, its east edge facing
-the PAM4 framer and its north edge facing the chip's core supply pads. The
-four ``dc_aperture`` partitions inside it need no handling by the chip.
+(5.434 mm2). It is placed with its south edge facing the four optical front
+ends, its east edge facing the PAM4 framer and its north edge facing the
+chip's core supply pads. The four ``dc_aperture`` partitions inside it need
+no handling by the chip. Positions and figures in these notes are those of
+the top's sign-off run W3 (commit 94d52b4) on the partition of run W1
+(commit 5dc24b6), and of the CI run of a clean checkout of commit 94d52b4,
+whose final layouts are the same. They move with any new outline.
 
-2. Pins and sides
-=================
+2. Pins
+=======
 
-The pins are grouped by edge as listed below. Widths and functions are
-given in the interface specification, section 1, and exact positions in
-the block's LEF.
+The pins are listed below with their edge, layer and port budget. Widths and
+functions are given in the interface specification, section 1, and exact
+shapes in the block's LEF. Positions run along the edge from the south-west
+corner. Budgets count from the mean arrival of ``clk`` at the block's
+registers, and every minimum delay is 0. Signal pins on the south and north
+edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
+0.72 x 0.2 um on Metal3.
 
-=====================  =====================================================
-Edge                   Pins
-=====================  =====================================================
-South-west corner      ``clk``
-South                  ``adc0_*`` to ``adc3_*``, aperture 0 at the west, each
-                       bus in lane order below its partition
-East                   ``frm_valid``, ``frm_ready``, ``frm_data``
-North                  ``ring_*``, and the VDD and VSS taps (section 4)
-West                   ``rst_n``, ``mbist_*``, ``test_mode``, ``scan_en``,
-                       ``scan_in``, ``scan_out``
-=====================  =====================================================
+=====================================  ===  =====  ====================  ===========  ======
+Pins                                   Dir  Edge   Position (um)         Func, mbist  Shift
+=====================================  ===  =====  ====================  ===========  ======
+``clk``                                in   west   y 8.40                clock        clock
+``adc0_*``                             in   south  x 447.84 to 709.92    3.5 ns       10 ns
+``adc1_*``                             in   south  x 1154.40 to 1416.48  3.5 ns       10 ns
+``adc2_*``                             in   south  x 1860.96 to 2123.04  3.5 ns       10 ns
+``adc3_*``                             in   south  x 2567.52 to 2829.60  3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1743.42 to 1766.94  3.1 ns       10 ns
+``frm_ready``                          in   east   y 1746.78             3.1 ns       10 ns
+``ring_clk``                           in   north  x 741.60              clock        unused
+``ring_rst_n``                         in   north  x 714.72              async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 746.40 to 780.00    25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 848.16 to 855.84    25 ns        10 ns
+``rst_n``                              in   west   y 1753.50             async        10 ns
+``mbist_mode``                         in   west   y 1740.90             static       held 0
+``mbist_start``                        in   west   y 1738.38             1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1677.90 to 1679.58  1.9 ns       10 ns
+``test_mode``                          in   west   y 1685.46             held 0       held 1
+``scan_en``                            in   west   y 1726.62             held 0       10 ns
+``scan_in``                            in   west   y 1605.66 to 1618.26  1.9 ns       10 ns
+``scan_out``                           out  west   y 1619.10 to 1631.70  1.9 ns       10 ns
+VDD, VSS taps                               north  section 5
+=====================================  ===  =====  ====================  ===========  ======
 
-3. Clock and port timing
-========================
-
-``clk`` enters at the south-west corner from the front end's divider. Inside
-the block its insertion delay is at most 5.1 ns and its skew at most 0.7 ns
-over all registers. The port budgets below count from the mean arrival of
-``clk`` at the block's registers, not from the ``clk`` pin.
-
-=================================  ===========  ===========================
-Ports                              Budget       Direction
-=================================  ===========  ===========================
-``adc*``                           3.5 ns       input delay
-``frm_valid``, ``frm_data``        3.1 ns       output delay
-``frm_ready``                      3.1 ns       input delay
-``ring_in_*``, ``ring_out_*``      25 ns        input and output delay
-=================================  ===========  ===========================
-
-The chip's clock plan must therefore clock the front ends and the framer
-from points that are balanced against the block's insertion delay. The
-measured insertion stands in runs/. The minimum delays are zero at every
-port, so no input may change before the clock reaches the block's
-registers.
+Each ADC bus lies in lane order below its partition, aperture 0 at the
+west. The ring budgets count from ``ring_clk`` at its own registers. The
+asynchronous resets are bounded to one core period up to their
+synchronizers. In shift mode every data pin has a tester budget of a
+quarter of the 40 ns period on ``clk``.
 
 The framer must assume the following of the east-edge link:
 
@@ -74,28 +77,103 @@ The framer must assume the following of the east-edge link:
 * A core reset withdraws a beat on offer. ``frm_valid`` then falls without
   a transfer.
 
-4. Supply
+3. Clock
+========
+
+``clk`` enters on the west edge 8.40 um above the south-west corner, from
+the front end's divider. Inside the block its insertion delay is at most
+5.1 ns and its skew at most 0.7 ns over every register of both levels. The
+figures measured flat across the hierarchy (``make flat``, CI run of
+commit 94d52b4) are listed below.
+
+======  ======  =========  ==========================  ========
+Mode    Corner  Registers  Insertion                   Skew
+======  ======  =========  ==========================  ========
+func    slow    12,683     2.095 to 2.254 ns           0.159 ns
+func    fast    12,683     0.955 to 1.052 ns           0.097 ns
+shift   slow    12,964     2.095 to 2.313 ns           0.218 ns
+shift   fast    12,964     0.955 to 1.075 ns           0.119 ns
+======  ======  =========  ==========================  ========
+
+The mbist mode has the func mode's figures. The sign-off command takes the
+mean arrival at the registers, from which the port budgets count, as
+2.224 ns at the slow corner and 1.002 ns at the fast corner in W3.
+
+The framer samples the east-edge outputs and drives ``frm_ready`` on its
+own tree, and the front ends launch the ADC buses on theirs. The chip's
+clock plan must therefore bring ``clk`` to the block's pin earlier than to
+the framer's and the front ends' registers by the block's mean insertion,
+so that both sides see the same edge. Any difference between the two
+arrivals, at either corner, comes out of the 3.1 ns and 3.5 ns budgets.
+
+``ring_clk`` (20 MHz) has no insertion target, because the ring ports carry
+25 ns budgets. It is not used in test mode, where the ring domain runs on
+``clk``.
+
+4. Modes
+========
+
+The block has three modes, selected by static pins as listed below. Other
+combinations are not supported.
+
+========  =============  ===========  ==============  ================
+Mode      ``test_mode``  ``scan_en``  ``mbist_mode``  ``clk`` period
+========  =============  ===========  ==============  ================
+func      0              0            0               7.692 ns
+shift     1              0 or 1       0               40 ns
+mbist     0              0            1               7.692 ns
+========  =============  ===========  ==============  ================
+
+``test_mode`` switches the ring domain's clock through a plain mux cell and
+routes both resets around their synchronizers, so it must change only
+while ``rst_n`` and ``ring_rst_n`` are held low. ``mbist_mode`` only
+enables the ``mbist_start`` pin. A mode is entered as follows:
+
+* func: clear ``test_mode``, ``scan_en`` and ``mbist_mode``, apply both
+  resets (section 6), then program the block over the ring.
+* shift: hold both resets low, set ``test_mode``, clear ``mbist_mode``,
+  run ``clk`` at 25 MHz or slower and release ``rst_n``, which must then
+  stay high through shift and capture.
+* mbist: from func, set ``mbist_mode`` and raise ``mbist_start``
+  (section 8). The host can also start MBIST in any mode by writing 1 to
+  ``TEST[0]`` of the top node.
+
+The datapath must restart from a core reset after shift or MBIST, and the
+host then programs the block again.
+
+5. Supply
 =========
 
-Five VDD and five VSS taps lie on TopMetal2 along the north edge, and they
-are the block's only supply connections. All ten must be joined to the
-chip's core supply. The block's grid analysis takes the taps as ideal
-sources, so the drop from the pads to the taps belongs to the chip's own
-budget.
+Five VDD and five VSS taps on TopMetal2 along the north edge are the
+block's only supply connections, and all ten must be joined to the chip's
+core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
+die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
+currents at 1.25 times the peak workload's power (``make grid_drop`` on W3,
+upper bounds) are listed below.
 
-The current that the taps carry is estimated below. The measured power of
-the peak workload will replace these figures in runs/.
+==========  ===================  ===========  ===========  =================
+Tap pair    VDD centre (um)      VDD          VSS          VSS centre (um)
+==========  ===================  ===========  ===========  =================
+1           (255.505, 1893.36)   31.9 mA      41.5 mA      (315.505, 1893.36)
+2           (826.510, 1893.36)   42.2 mA      40.7 mA      (886.510, 1893.36)
+3           (1397.520, 1893.36)  37.5 mA      40.7 mA      (1457.520, 1893.36)
+4           (1968.530, 1893.36)  42.3 mA      39.7 mA      (2028.530, 1893.36)
+5           (2539.535, 1893.36)  44.9 mA      38.9 mA      (2599.535, 1893.36)
+==========  ===================  ===========  ===========  =================
 
-=================================================  ========================
-Item                                               Estimate
-=================================================  ========================
-Peak workload power                                200 to 300 mW
-Current per net at 1.2 V                           170 to 250 mA
-Current per net at 1.25 times peak                 up to 310 mA
-Current per tap at 1.25 times peak                 about 63 mA
-=================================================  ========================
+The block draws 155.7 mA on each net at the workload's 186.9 mW and 1.2 V,
+or 194.7 mA at 1.25 times that power. The block's analysis takes the taps
+as ideal sources at one potential. Its own drop at 1.25 times the power is
+at most 0.957% on VDD and 1.097% on VSS, taps to cells (the grid analysis,
+section 4). Within the requirement's 2% per rail the chip may therefore add
+at most 1.04% (12.5 mV) on VDD and 0.90% (10.8 mV) on VSS at 1.25 times the
+power between its pads and the taps, the difference between taps of one
+net included. These figures rest on W1 and W3, which took power over the
+whole workload run and not its locked window (grid analysis, section 2.3),
+so the block's current and drop will rise, and the chip's allowance fall,
+when both levels are run again.
 
-5. Reset
+6. Reset
 ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
@@ -115,93 +193,152 @@ Reset            Clock           Minimum length   Release inside the block
 At power-up both resets are held for at least their minimum lengths. They
 may be released in either order. The ring takes no frame until its reset
 has been released inside the block. A ring access to a core register that
-arrives during a core reset is held by its node and carried out after the
-reset ends.
+arrives during a core reset is refused with ``error`` (section 9).
 
 A core reset alone sets ``STATUS.reset``, and the host must then program
 the block again. A ring reset alone leaves the datapath and every core
 register as they were. In ``test_mode`` both resets follow the ``rst_n``
 pin.
 
-6. Configuration ring
+7. Scan
+=======
+
+Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
+i div 4 and a share of the top's flops. The chain lengths traced in the final
+netlists (CI run of commit 94d52b4) are listed below.
+
+=============================  =======  =============  =========
+Chains                         Flops    In partition   In top
+=============================  =======  =============  =========
+0                              919      753            166
+4, 8, 12                       846      753            93
+1, 2, 5, 6, 9, 10, 13, 14      794      701            93
+3, 7, 11                       792      699            93
+15                             779      699            80
+=============================  =======  =============  =========
+
+The sixteen chains hold all 12,964 flops (1,548 in the top and 2,854 in
+each partition). For chip-level ATPG:
+
+* ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
+  high, because in test mode it reaches every flop's reset directly.
+* Shift and capture both run at 25 MHz (40 ns) on ``clk``. Capture is not
+  at speed, so the patterns cover stuck-at faults and not transition
+  faults at 130 MHz.
+* ``scan_en`` high shifts and low captures. It is timed as an input with a
+  10 ns budget at the 40 ns period, as are ``scan_in`` and ``scan_out``,
+  and it also drives the test enable of every clock gate.
+* ``ring_clk`` and ``ring_rst_n`` are not used, since the ring domain runs
+  on ``clk``.
+
+The shift of every chain at its traced length was simulated on the final
+netlists (``make scan_shift``, 256 bits compared on each chain, all
+passing). No ATPG was run, and no scan DEF is written.
+
+8. Memory BIST
+==============
+
+MBIST tests all twelve SRAMs at once at 130 MHz (see the MBIST record for
+the algorithm and results). It is run from the pins as follows:
+
+1. Hold ``test_mode`` and ``scan_en`` low and set ``mbist_mode``.
+2. Raise ``mbist_start`` for at least one ``clk`` cycle. It is sampled
+   twice on ``clk`` and timed as a synchronous input (1.9 ns), so it must
+   come from a register on the chip's ``clk``. Its rising edge starts the
+   test, and a start while the test runs is ignored.
+3. ``mbist_done`` falls at the start and rises 10,254 cycles after the
+   ``mbist_start`` edge (78.9 us). It holds until the next start.
+4. ``mbist_fail`` is valid while ``mbist_done`` is high. High means that
+   at least one SRAM failed. It clears at the next start.
+5. Clear ``mbist_mode`` and apply a core reset.
+
+Both flags can also be read in the top node's ``STATUS`` register (bit 3
+done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
+aperture failed. The cycle count and the pass come from ``make
+mbist_netlist`` on the final netlists (CI run of commit 94d52b4). The
+twelve defect runs have not been made on those netlists.
+
+9. Configuration ring
 =====================
 
 The host reaches every register through the ring. The frame format is given
 in the specification, section 5.3, and the registers in the interface
-specification, section 3.
+specification, section 3. A frame is five bytes on five consecutive
+``ring_clk`` cycles with ``ring_in_valid`` high, followed by at least one
+idle cycle. It passes the top node and the four aperture nodes in turn,
+each of which stores the whole frame before sending it on, and returns on
+``ring_out_valid`` and ``ring_out_data`` with ``done`` or ``error`` set.
 
-The host must send one frame at a time and wait for it to return on
-``ring_out_valid`` and ``ring_out_data``, with ``done`` or ``error`` set,
-before it sends the next. A frame that meets another one still held by a
-node is dropped, and so is a frame in flight during a ring reset. Neither
-returns, so the host needs a time-out. Before it repeats a timed-out write,
-the host should read the register back, because some writes (such as those
-to W1C bits and counters) act again when repeated.
+The ring latency, from the first byte at ``ring_in`` to the first byte at
+``ring_out``, measured at the nominal clocks in the workload run
+(``make workload_activity``, RTL), is listed below.
+
+===================================================  ===============
+Frame                                                Latency
+===================================================  ===============
+Carried out by the addressed node, any node          35 cycles
+Refused with ``error`` (core in reset, bad frame)    31 cycles
+===================================================  ===============
+
+At 20 MHz, 35 cycles are 1.75 us. The specification allows an addressed
+node up to 7 cycles instead of 4, where a synchronizer settles late or in
+test mode, so no frame returns later than 38 cycles. The host must send one
+frame at a time and wait for it to return before it sends the next, with a
+time-out of at least 40 cycles. A frame that meets another one still held
+by a node is dropped, and so is a frame in flight during a ring reset.
+Neither returns. Before it repeats a timed-out write, the host should read
+the register back, because some writes (such as those to W1C bits and
+counters) act again when repeated.
 
 After reset every aperture is enabled with a coarse offset of 64 words. For
 normal operation the host sets each aperture's ``COARSE`` to its share of
 the differential fiber skew, then waits for ``STATUS.usable`` of the
 apertures in use.
 
-7. Modes and test
-=================
+10. Hand-off views
+==================
 
-The block has three modes, selected by ``test_mode``, ``scan_en`` and
-``mbist_mode`` as the specification gives in section 6.1. Other
-combinations of these pins are not supported.
+The views of each level are listed below with what the Makefile builds.
 
-7.1 Memory BIST
----------------
+=============  ===========================================  =================
+View           Content                                      Built now
+=============  ===========================================  =================
+GDS            ``maar_dc`` with the four partitions merged  ``make gds``
+LEF            abstract: outline, pins, taps, obstructions  partition only
+Liberty        timing model for slow_1p08V_125C and         partition only
+               fast_1p32V_m40C
+Netlist        routed gate-level netlist with scan chains   top from its
+               and SRAMs                                    database, and
+                                                            the partition
+SPEF           extracted parasitics for each corner         partition only
+SDC            constraints for func, shift and mbist        ``constraints/``
+=============  ===========================================  =================
 
-MBIST tests all twelve SRAMs at once at the functional clock of 130 MHz. It
-is run as follows:
+The partition's views exist because the top is assembled from them. The
+chip needs only the views of ``maar_dc``, whose abstract, timing models and
+parasitics are not yet built. The SRAM's fast view in the kit is
+characterized at -55 C, and it stands in the fast corner beside the cells'
+-40 C view.
 
-1. Hold ``test_mode`` and ``scan_en`` low and set ``mbist_mode``.
-2. Raise ``mbist_start``.
-3. Wait for ``mbist_done`` to rise, then read ``mbist_fail``. A high
-   ``mbist_fail`` means that at least one SRAM failed. Both flags can also
-   be read in the top node's ``STATUS`` register.
-4. Clear ``mbist_mode`` and apply a core reset.
+11. Sources of the figures
+==========================
 
-MBIST overwrites the elastic buffers, so the datapath must restart from a
-core reset before functional use, and the host then programs the block
-again.
+The figures of these notes come from the runs listed below.
 
-7.2 Scan
---------
+====================================  ==============================================
+Figures                               Source
+====================================  ==============================================
+Outline, pin positions, taps          routed DEF of W3
+Port budgets                          constraints of the top, sign-off configuration
+Insertion and skew                    ``make flat``, CI run of commit 94d52b4
+Tap currents, drop, allowance         ``make grid_drop`` on W1 and W3
+Reset lengths                         specification, section 5.2; testbench runs
+                                      ``ring_reset`` and ``core_reset``
+Scan chains                           ``make scan_shift``, CI run of commit 94d52b4
+MBIST cycles and pass                 ``make mbist_netlist``, CI run of commit 94d52b4
+Ring latency                          ``make workload_activity``, RTL at 94d52b4
+====================================  ==============================================
 
-All flops are scan flops on sixteen chains, from ``scan_in[i]`` to
-``scan_out[i]``. Each chain passes one partition chain and a share of the
-top's flops. Chain lengths are reported with the scan insertion in runs/.
-
-Scan is run with ``test_mode`` high and ``mbist_mode`` low, at up to 25 MHz
-on ``clk``. ``scan_en`` high shifts and low captures, and both are timed at
-that clock. In ``test_mode`` the ring domain is clocked from ``clk``, so
-``ring_clk`` is not needed, and both resets follow ``rst_n``, which must
-therefore be held high during shift.
-
-8. Hand-off views
-=================
-
-``make views`` builds the views listed below from the routed database of
-each level. The file names will be given here once they are fixed in the
-Makefile.
-
-=============  ========================================================
-View           Content
-=============  ========================================================
-GDS            ``maar_dc`` with the four partitions merged in
-LEF            abstract of ``maar_dc``: outline, pins, taps and
-               obstructions
-Liberty        timing model of ``maar_dc`` for each corner,
-               slow_1p08V_125C and fast_1p32V_m40C
-Netlist        routed gate-level netlist with scan chains and SRAMs
-SPEF           extracted parasitics for each corner
-SDC            constraints for each mode: func, shift and mbist
-=============  ========================================================
-
-The partition's own GDS, LEF and Liberty are built as well, because the
-top is assembled from them, but the chip needs only the views of
-``maar_dc``. The SRAM's fast view in the kit is characterized at -55 C, and
-it stands in the fast corner beside the cells' -40 C view. The state of
-the database that the views come from is recorded in runs/.
+Not run: ATPG, the MBIST defect runs on the final netlists, a sign-off run
+with the workload's locked window, and the top's abstract and timing views.

@@ -140,6 +140,13 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 mode     = "func"
 workload = "test=workload"
 
+# The workload run goes on after its locked traffic with register, reset and
+# MBIST phases, in which the SRAMs rest part of the time. Power is taken over
+# the locked window that the bench prints, where every SRAM reads and writes
+# in each cycle.
+from_ns  = "locked_from_ns"
+to_ns    = "locked_to_ns"
+
 # ============================================================================
 # Structure
 # ============================================================================

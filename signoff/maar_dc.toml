@@ -119,5 +119,12 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 mode     = "func"
 workload = "test=workload"
 
-sources.VDD = [["TopMetal2", 255.505, 1893.360], ["TopMetal2", 826.510, 1893.360], ["TopMetal2", 1397.520, 1893.360], ["TopMetal2", 1968.530, 1893.360], ["TopMetal2", 2539.535, 1893.360]]
-sources.VSS = [["TopMetal2", 315.505, 1893.360], ["TopMetal2", 886.510, 1893.360], ["TopMetal2", 1457.520, 1893.360], ["TopMetal2", 2028.530, 1893.360], ["TopMetal2", 2599.535, 1893.360]]
+# The workload run goes on after its locked traffic with register, reset and
+# MBIST phases, in which the SRAMs rest part of the time. Power is taken over
+# the locked window that the bench prints, where every SRAM reads and writes
+# in each cycle.
+from_ns  = "locked_from_ns"
+to_ns    = "locked_to_ns"
+
+sources.VDD = [["TopMetal2", 235.490, 1759.920], ["TopMetal2", 766.465, 1759.920], ["TopMetal2", 1297.440, 1759.920], ["TopMetal2", 1828.415, 1759.920], ["TopMetal2", 2359.390, 1759.920]]
+sources.VSS = [["TopMetal2", 295.490, 1759.920], ["TopMetal2", 826.465, 1759.920], ["TopMetal2", 1357.440, 1759.920], ["TopMetal2", 1888.415, 1759.920], ["TopMetal2", 2419.390, 1759.920]]

@@ -6,6 +6,7 @@
 import argparse
 import bisect
 import csv
+import hashlib
 import json
 import math
 import re
@@ -15,9 +16,27 @@ from pathlib import Path
 
 POWER_SCALE = 1.25
 LIMIT_SHARE = 0.70
+WORST_COUNT = 10
 
 CSV_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+# The kit states its DC limits for 11 years at 105 C. Black's equation at the
+# same lifetime, with a current exponent of 2 and an activation energy of
+# 0.9 eV (the upper end for aluminium lines, so the larger reduction), brings
+# them to the check's 125 C.
+LIMIT_CELSIUS = 105.0
+CHECK_CELSIUS = 125.0
+ACTIVATION_EV = 0.9
+CURRENT_EXPONENT = 2.0
+BOLTZMANN_EV = 8.617333e-5
+
+
+def temperature_factor(limit_celsius, check_celsius):
+    limit_kelvin = limit_celsius + 273.15
+    check_kelvin = check_celsius + 273.15
+    return math.exp(ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV) * (1 / check_kelvin - 1 / limit_kelvin))
+
 
 
 class CheckError(Exception):
@@ -249,20 +268,37 @@ def def_vias(text, scale, tech_vias):
 class NetShapes:
     def __init__(self):
         self.metal = defaultdict(list)
+        self.arrays = defaultdict(list)
         self.pin_names = set()
         self.instance_pins = []
+
+
+class ViaArray:
+    """The cuts of one placed via on one cut layer."""
+
+    def __init__(self, boxes):
+        self.cuts = len(boxes)
+        self.box = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                    max(box[2] for box in boxes), max(box[3] for box in boxes))
+        self.centre = ((self.box[0] + self.box[2]) / 2, (self.box[1] + self.box[3]) / 2)
+        self.current = 0.0
 
 
 def add_via(shapes, vias, layer_kinds, name, x, y):
     if name not in vias:
         raise CheckError(f"via {name} is not defined")
+    cuts = defaultdict(list)
     for layer, box in vias[name]:
         placed = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
         kind = layer_kinds.get(layer)
         if kind == "ROUTING":
             shapes.metal[layer].append(placed)
+        elif kind == "CUT":
+            cuts[layer].append(placed)
         elif kind is None:
             raise CheckError(f"via {name} uses layer {layer}, which the technology LEF lacks")
+    for layer, boxes in cuts.items():
+        shapes.arrays[layer].append(ViaArray(boxes))
 
 
 def wire_box(start, end, half_width, extensions):
@@ -531,6 +567,45 @@ class LayerMetal:
         return min(extents) if extents else None
 
 
+class ArrayFinder:
+    """Placed vias of one cut layer, found by a point in or near their cuts.
+
+    The analysis gives each cut its own node pair and then merges nodes that
+    lie closer than its node pitch, so a via segment stands for some cuts of
+    one array, with its ends moved within that array's metal."""
+
+    BUCKET = 20.0
+
+    def __init__(self, arrays, tolerance):
+        self.tolerance = tolerance
+        self.buckets = defaultdict(list)
+        for array in arrays:
+            x0, y0, x1, y1 = self.grown(array.box)
+            for column in range(self.slot(x0), self.slot(x1) + 1):
+                for row in range(self.slot(y0), self.slot(y1) + 1):
+                    self.buckets[(column, row)].append(array)
+
+    def slot(self, value):
+        return math.floor(value / self.BUCKET)
+
+    def grown(self, box):
+        return (box[0] - self.tolerance, box[1] - self.tolerance,
+                box[2] + self.tolerance, box[3] + self.tolerance)
+
+    def find(self, segment):
+        x0, y0, x1, y1 = segment
+        middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+        found = {}
+        for x, y in ((x0, y0), (x1, y1)):
+            for array in self.buckets.get((self.slot(x), self.slot(y)), []):
+                box = self.grown(array.box)
+                if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                    found[id(array)] = array
+        if not found:
+            return None
+        return min(found.values(), key=lambda array: math.dist(array.centre, middle))
+
+
 # ============================================================================
 # Sign-off run
 # ============================================================================
@@ -594,9 +669,26 @@ def read_report(run):
 # Check
 # ============================================================================
 
+def check_inputs(report, paths):
+    """A LEF that the run names among its inputs must be the file it read."""
+    recorded = {}
+    for name, digest in report.get("inputs", {}).items():
+        recorded.setdefault(Path(name).name, set()).add(digest)
+    for path in paths:
+        if Path(path).name not in recorded:
+            continue
+        try:
+            digest = hashlib.sha256(Path(path).read_bytes()).hexdigest()
+        except OSError as error:
+            raise CheckError(f"can't read {path}: {error.strerror}")
+        if digest not in recorded[Path(path).name]:
+            raise CheckError(f"{path} differs from the {Path(path).name} that the run read")
+
+
 def check(arguments):
     run = Path(arguments.run)
     report = read_report(run)
+    check_inputs(report, arguments.lef)
     tech_layers, tech_vias = read_tech_lef(arguments.tech_lef)
     checked = limit_layers(tech_layers)
     order = {layer.name: number for number, layer in enumerate(tech_layers)}
@@ -627,15 +719,19 @@ def check(arguments):
     shapes = read_def(def_path, arguments.nets, tech_vias, layer_kinds, via_layers_of, arguments.lef)
 
     power = report["figures"]["power_mw"]
+    factor = temperature_factor(LIMIT_CELSIUS, CHECK_CELSIUS)
     print(f"Workload power        {power:.2f} mW, checked at {POWER_SCALE:g} times, {POWER_SCALE * power:.2f} mW")
     for name in ("ir_drop_pct", "ir_drop_mv"):
         if name in report["figures"]:
             print(f"{name:<21} {report['figures'][name]:.3f}")
-    print(f"Bound                 {LIMIT_SHARE:.0%} of each DC limit, wires by width, vias per cut")
-    print()
-    print(f"{'Net':<5} {'Layer':<10} {'Items':>8} {'Worst mA':>9} {'Limit mA':>9} {'Ratio':>6}  Place")
+    print(f"Limits                the LEF's DC limits at {LIMIT_CELSIUS:g} C times {factor:.3f} at {CHECK_CELSIUS:g} C")
+    print(f"Bound                 {LIMIT_SHARE:.0%} of each limit at {CHECK_CELSIUS:g} C, wires by width, vias per cut")
 
+    # Every item is (ratio, net, mA, limit mA, place, detail)
+    items = defaultdict(list)
+    counts = defaultdict(int)
     failed = []
+    unplaced = defaultdict(int)
     for net in arguments.nets:
         wires, vias = read_currents(run / "ir" / f"{net}.current.csv", order, layer_kinds, limits)
         net_shapes = shapes[net]
@@ -644,7 +740,6 @@ def check(arguments):
             if not segments:
                 continue
             metal = LayerMetal(net_shapes.metal.get(name, []))
-            worst = None
             outside = 0
             for segment, current in segments:
                 width = metal.width(segment)
@@ -652,27 +747,64 @@ def check(arguments):
                     outside += 1
                     continue
                 scaled = POWER_SCALE * current * 1e3
-                limit = limits[name] * width
-                ratio = scaled / limit
-                if worst is None or ratio > worst[0]:
-                    worst = (ratio, scaled, limit, segment, f"width {width:.2f} um")
+                limit = limits[name] * factor * width
+                items[name].append((scaled / limit, net, scaled, limit, middle(segment), f"width {width:.2f} um"))
+            counts[(net, name)] = len(segments)
             if outside:
                 failed.append(f"{net} {name}: {outside} segments lie outside the net's shapes")
-            if worst is not None:
-                report_line(net, name, len(segments), worst, failed)
 
-        # The analysis merges neighbouring cuts of an array into one via
-        # segment and does not say how many, so each segment's whole current
-        # is held against the limit of a single cut.
+        # An array's current is taken as shared evenly by its cuts. A via
+        # segment that lies in no placed via of the net counts as one cut.
         for (low, high), segments in sorted(vias.items(), key=lambda item: order[item[0][0]]):
             cut = cut_between(low, high)
-            worst = None
+            arrays = net_shapes.arrays.get(cut, [])
+            finder = ArrayFinder(arrays, arguments.via_tolerance)
+            limit = limits[cut] * factor
+            for array in arrays:
+                array.current = 0.0
+            used = {}
             for segment, current in segments:
-                scaled = POWER_SCALE * current * 1e3
-                ratio = scaled / limits[cut]
-                if worst is None or ratio > worst[0]:
-                    worst = (ratio, scaled, limits[cut], segment, "")
-            report_line(net, cut, len(segments), worst, failed)
+                array = finder.find(segment)
+                if array is None:
+                    unplaced[cut] += 1
+                    scaled = POWER_SCALE * current * 1e3
+                    items[cut].append((scaled / limit, net, scaled, limit, middle(segment), "one cut, no via found"))
+                    continue
+                array.current += current
+                used[id(array)] = array
+            for array in used.values():
+                scaled = POWER_SCALE * array.current * 1e3 / array.cuts
+                items[cut].append((scaled / limit, net, scaled, limit, array.centre, f"{array.cuts} cuts"))
+            counts[(net, cut)] = len(segments)
+
+    print()
+    print(f"{'Net':<5} {'Layer':<10} {'Segments':>8} {'Worst mA':>9} {'Limit mA':>9} {'Ratio':>6}  Place")
+    for net in arguments.nets:
+        for layer in [layer.name for layer in checked]:
+            found = [item for item in items.get(layer, []) if item[1] == net]
+            if not found:
+                continue
+            worst = max(found)
+            report_line(net, layer, counts[(net, layer)], worst)
+    if unplaced:
+        listed = ", ".join(f"{count} on {layer}" for layer, count in unplaced.items())
+        print(f"note: via segments in no placed via of their net count as one cut: {listed}")
+
+    print()
+    print(f"Worst {arguments.worst} of each layer, in percent of the limit at {CHECK_CELSIUS:g} C")
+    for layer in [layer.name for layer in checked]:
+        if layer not in items:
+            continue
+        ranked = sorted(items[layer], reverse=True)[:arguments.worst]
+        for rank, item in enumerate(ranked, 1):
+            ratio, net, scaled, limit, place, detail = item
+            print(f"{layer:<10} {rank:>2}  {net:<4} {100 * ratio:6.2f}  {scaled:9.4f} of {limit:9.4f} mA"
+                  f"  ({place[0]:.2f}, {place[1]:.2f}) {detail}")
+        over = [item for item in items[layer] if item[0] > LIMIT_SHARE]
+        if over:
+            ratio, net, scaled, limit, place, _ = max(over)
+            failed.append(f"{layer}: {len(over)} items over, the worst {net} {scaled:.3f} mA at "
+                          f"({place[0]:.2f}, {place[1]:.2f}), {ratio:.0%} of {limit:.3f} mA")
 
     print()
     for item in failed:
@@ -681,12 +813,14 @@ def check(arguments):
     return 1 if failed else 0
 
 
-def report_line(net, layer, count, worst, failed):
-    ratio, scaled, limit, segment, detail = worst
-    place = f"({(segment[0] + segment[2]) / 2:.2f}, {(segment[1] + segment[3]) / 2:.2f})"
-    print(f"{net:<5} {layer:<10} {count:>8} {scaled:>9.3f} {limit:>9.3f} {ratio:>6.3f}  {place} {detail}".rstrip())
-    if ratio > LIMIT_SHARE:
-        failed.append(f"{net} {layer}: {scaled:.3f} mA at {place} is {ratio:.0%} of {limit:.3f} mA")
+def middle(segment):
+    return ((segment[0] + segment[2]) / 2, (segment[1] + segment[3]) / 2)
+
+
+def report_line(net, layer, count, worst):
+    ratio, _, scaled, limit, place, detail = worst
+    print(f"{net:<5} {layer:<10} {count:>8} {scaled:>9.4f} {limit:>9.4f} {ratio:>6.3f}"
+          f"  ({place[0]:.2f}, {place[1]:.2f}) {detail}".rstrip())
 
 
 def main():
@@ -697,7 +831,10 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF (default: RUN/layout/final.def)")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--limit", action="append", default=[], metavar="LAYER=MA",
-                        help="replace a layer's limit, to see the check fail")
+                        help="replace a layer's limit at the LEF's temperature, to see the check fail")
+    parser.add_argument("--worst", type=int, default=WORST_COUNT, help="items listed for each layer")
+    parser.add_argument("--via-tolerance", type=float, default=1.0,
+                        help="distance in um from a via's cuts within which its segments are sought")
     arguments = parser.parse_args()
     try:
         return check(arguments)
