@@ -23,10 +23,11 @@ equiv_space := $(equiv_empty) $(equiv_empty)
 # Tool calls
 # ============================================================================
 
-# $(call equiv_synthesize,TOP,OUT,SDC,BLACKBOX): the layout's synthesis call
-# with the script that also keeps stages and hints, so both share each option
+# $(call equiv_synthesize,TOP,OUT,SDC,BLACKBOX,KEEP): the layout's synthesis
+# call with the script that also keeps stages and hints, so both share each
+# option
 equiv_synthesize = EQUIV_HINTS=$(abspath $(2))/hints \
-                   $(subst tools/synth.tcl,tools/equiv/synth.tcl,$(call synthesize,$(1),$(2),$(RTL_FILES),$(3),$(4)))
+                   $(subst tools/synth.tcl,tools/equiv/synth.tcl,$(call synthesize,$(1),$(2),$(RTL_FILES),$(3),$(4),$(5)))
 
 # $(call equiv_reference,TOP,OUT,BLACKBOX)
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --blackbox ,$(3)) \
@@ -45,7 +46,7 @@ equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WAL
 # Steps of one level
 # ============================================================================
 
-# $(call equiv_level,TOP,DB,SDC,BLACKBOX,LAYOUT_SYNTH)
+# $(call equiv_level,TOP,DB,SDC,BLACKBOX,LAYOUT_SYNTH,KEEP)
 #
 # The final database is taken as it stands, so the check never starts a
 # layout step. The checker refuses a path through the build link and inputs
@@ -54,7 +55,7 @@ define equiv_level
 	@test -f $(2) || { echo "FAIL: no final database $(2)"; exit 1; }
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/synth $(EQUIV_DIR)/in
-	$(call equiv_synthesize,$(1),$(EQUIV_DIR)/synth,$(3),$(4)) \
+	$(call equiv_synthesize,$(1),$(EQUIV_DIR)/synth,$(3),$(4),$(6)) \
 	  || { tail -n 20 $(EQUIV_DIR)/synth/synth.log; exit 1; }
 	@cmp -s $(EQUIV_DIR)/synth/$(1).v $(5) \
 	  && echo "Synthesis: netlist equal to $(5)" \
@@ -88,4 +89,4 @@ equiv-dc_aperture:
 equiv-maar_dc: EQUIV_DIR = $(EQ)/maar_dc$(if $(EQUIV_FAULT),_fault)
 equiv-maar_dc: override THREADS := $(EQUIV_THREADS)
 equiv-maar_dc:
-	$(call equiv_level,maar_dc,$(EQUIV_TOP_DB),$(TOP_SDC),dc_aperture,$(TP)/synth/maar_dc.v)
+	$(call equiv_level,maar_dc,$(EQUIV_TOP_DB),$(TOP_SDC),dc_aperture,$(TP)/synth/maar_dc.v,$(TOP_KEEP))
