@@ -11,6 +11,37 @@ load_level_corners 4_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ============================================================================
+# Diodes at the partitions' outputs
+# ============================================================================
+
+# The partition's abstract has no antenna values, so the router never counts
+# the gate area behind a top wire that a partition drives. Each top gate on
+# such a net gets a diode beside it.
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach aperture [block_instances] {
+  foreach iterm [$aperture getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach sink [$net getITerms] {
+      if {$sink eq $iterm || ![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      lassign [[$sink getInst] getLocation] x y
+      set diode [odb::dbInst_create $block $diode_master [$aperture getName]_output_diode_$count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+}
+utl::info FLW 60 "$count diodes beside the gates that the partitions drive."
+
+global_connect
+detailed_placement
+check_placement
+
+# ============================================================================
 # Global route
 # ============================================================================
 
