@@ -40,7 +40,10 @@ Corners                       slow_1p08V_125C (setup), fast_1p32V_m40C (hold)
 The RTL is frozen at commit aa5dac0 (2026-12-23), after the changes that
 the first full layout pass and the second plan review called for. An RTL
 change after it needs a reason from a report, a review finding or a
-failing test, named in its commit.
+failing test, named in its commit. One change has followed: the combiner's
+lane sums are built as two pair sums (commit cb8e870), because the strip
+at 68% overflowed global routing where all sixteen weighted sample buses
+met (run R5).
 
 2. Number formats
 =================
@@ -336,7 +339,10 @@ the step, and not when the scale table (3.11) is next renewed.
 
 The combiner registers the lane sums of the four apertures'
 ``wsmp_data`` (``c_k``, 18 bits) with the OR of their ``wsmp_valid`` and
-``wsmp_ontime`` (edge 7). It also registers each lane's erasure pattern
+``wsmp_ontime`` (edge 7). Each lane sum is built as two pair sums of 17
+bits, apertures 0 and 1 and apertures 2 and 3 (``dc_pair_sum``), which are
+then added. Each pair sum is placed beside the two partitions that it adds
+(7.1), and synthesis keeps its borders so that placement finds it. It also registers each lane's erasure pattern
 ``p_k``, whose bit a is the ``wsmp_erased`` flag of aperture a, and the
 flag ``empty_k``, which is set where every active aperture is erased in
 the lane.
@@ -746,6 +752,7 @@ Place in the strip            Units
 ============================  ==============================================
 West end                      test access controller, MBIST controller
 By the ring pins              ring controller
+Over ``u_ap1``, ``u_ap2``     the pair sums of the combiner
 Middle                        combiner, Gardner detector, loop filter, NCO
 North-east corner             PAM4 slicer, framer link
 ============================  ==============================================
@@ -753,7 +760,10 @@ North-east corner             PAM4 slicer, framer link
 The combiner, detector, loop filter and NCO sit midway along the row of
 partitions because the shared loop crosses every partition boundary twice
 within one cycle each way (section 4). Placed there, the flight from the
-farthest partition pin is about 1.2 mm. The framer link sits by the
+farthest partition pin is about 1.2 mm. Only the two pair sums, not the
+sixteen weighted sample buses, meet there. Long lines leave the strip on
+TopMetal1 between the partitions' straps and run on TopMetal2 over the
+partitions, since the strip's height gives too few tracks for them. The framer link sits by the
 east-edge pins because ``frm_ready`` reaches its output register and FIFO
 without a register of its own (10.5).
 
@@ -791,8 +801,12 @@ Partition  Metal1 to Metal5          Metal1 rails, Metal5, TopMetal1
 Top        Metal1 to TopMetal2       Metal1 rails, TopMetal1, TopMetal2
 =========  ========================  =====================================
 
-Over the partitions the top uses TopMetal2 only, since the partition
-occupies every layer up to TopMetal1.
+Over the partitions the top uses TopMetal2, and TopMetal1 between the
+partition's straps. The partition's abstract blocks Metal1 to Metal5 over
+its whole outline and TopMetal1 only on its straps. The supply via pads
+of the partition's north edge rail reach past its outline, so the
+partition lists them with its views and the top keeps its wires clear of
+them.
 
 8. Clocking
 ===========
@@ -856,7 +870,7 @@ partition that layer belongs to the partition.
 ------------------
 
 Each partition carries full-height TopMetal1 straps for each net, about 25%
-of its width per net (about 196 um in total at a width of 784 um). Its
+of its width per net (about 162 um in total at a width of 646 um). Its
 supply pins are the north ends of those straps only. The partition's own
 analysis therefore feeds the grid there and counts the drop along the
 partition's height.
@@ -869,10 +883,12 @@ via stacks.
 9.3 Top grid
 ------------
 
-TopMetal2 buses run along the strip and join the ten taps. TopMetal1 and
-TopMetal2 form a mesh over the strip's own logic. A TopMetal2 bus for each
-net runs along the partitions' north edges and joins the north end of every
-partition strap by TopVia2.
+Two pairs of TopMetal2 buses run along the north edge and join the ten
+taps. TopMetal1 straps continue every partition strap north through the
+strip to those buses, and a pair of narrower straps stands over each
+channel. The strip's rails join the straps through a Metal4 mesh every
+10.08 um and a Metal5 mesh every 60.48 um. TopMetal2 below the north buses
+is left to signals, which is what lets the strip route at 68%.
 
 9.4 Limits
 ----------
@@ -904,62 +920,73 @@ power is estimated at 200 to 300 mW until the first power run.
 10. Derivation of sizes and margins
 ===================================
 
-The figures in this section are estimates made before synthesis. Each
-will be replaced by the figure from the first synthesis and placement,
-which stands in runs/.
+The first figures of this section were estimates made before synthesis.
+The area and outline below are the measured ones, and the other items
+name the runs that measured them.
 
 10.1 Area and outline
 ---------------------
 
-Utilization is standard-cell area, buffers and clock tree included, over
-the core area left after macros and their halos. Both levels carry 15% for
-the clock tree and repair, on about 22.4 um2 a cell before it. The budget
-is listed below.
+Utilization is standard-cell area, buffers, clock tree and diodes included
+and fill left out, over the core area left after macros and their halos.
+The partitions stand at 63% and the strip's logic at 68%, each within a
+point on the layout that detailed routing takes and on the final one. The
+outline is derived from the synthesized areas with the growth measured on
+the 68% layouts, as listed below (run R5).
 
-=================================================  ===========================
-Item                                               Estimate
-=================================================  ===========================
-Partition cells (28,000 x 22.4 um2 x 1.15)         0.72 mm2
-Partition free area at 63%                         1.14 mm2
-Three SRAMs (402.61 x 219.77 um) with halos        0.33 mm2
-Partition outline                                  1.48 mm2 (784 x 1890 um)
-Top cells (20,000 x 22.4 um2 x 1.15)               0.52 mm2
-Top logic at 68%                                   0.76 mm2 (strip 240 um)
-Channels (3 x 10 x 1890 um) and margins            0.18 mm2
-Die (4 partitions, strip, channels, margins)       6.86 mm2 (3208 x 2139 um)
-Measured                                           see runs/
-=================================================  ===========================
+=================================================  =============  ===========
+Item                                               Plan           Measured
+=================================================  =============  ===========
+Partition cells, synthesized and scan swapped      0.63 mm2       0.401 mm2
+Growth from tree, repair and diodes                15%            11%
+Partition free area at 63%                         1.14 mm2       0.707 mm2
+Three SRAMs with halos                             0.33 mm2       0.321 mm2
+Partition outline                                  1.48 mm2       1.026 mm2
+Top cells, synthesized and scan swapped            0.45 mm2       0.275 mm2
+Growth from tree, repair, port buffers and diodes  15%            13%
+Strip at 68%                                       0.76 mm2       0.454 mm2
+Die                                                6.86 mm2       4.699 mm2
+=================================================  =============  ===========
 
-The SRAM row of the table counts the three macros (0.27 mm2) and a 20 um
-halo on the three sides of each that face logic (0.06 mm2). The die width
-is four partitions, three channels and 21 um on each side. The strip spans
-that width and is about 240 um tall, which leaves about 9 um of the die's
-height for the margins to the north and south edges.
+The partition is 646.08 x 1587.60 um. Its height is bounded from below by
+the SRAM column, which must end in the southern half (791.6 um), and the
+partition's row of rows and sites fixes the die at 3:2 and with it the
+strip. A row of the partition moves the strip by about 3 points, so the
+outline is the whole count of rows and sites that comes nearest to both
+utilizations. The die is four partitions, three channels of 10.08 um and
+margins of 19.2 um, 2654.88 um wide and 1769.92 um tall. Below the
+partitions lies the port-buffer band of three rows (11.34 um), and the
+strip above them is 170.98 um tall. The strip is sized for 68.5% at the
+end, because the layout after the clock tree stands about a point lower.
 
-The die is about 2% under the 7.0 mm2 limit. ``LANES`` is set from the
-first synthesis so that the partition comes nearest 28,000 cells (four
-lanes where two counts are equally near), and the exact 3:2 outline is then
-derived from the measured areas. If that outline exceeds 7.0 mm2, the next
-lower ``LANES`` is taken.
+The cells as placed are listed below, fill left out.
+
+===========================  ===========  ==============
+Level                        Estimate     As placed (R5)
+===========================  ===========  ==============
+Partition                    28,000       28,623
+Top                          20,000       23,373
+Block (four partitions, top) 132,000      137,865
+===========================  ===========  ==============
 
 10.2 Pin counts
 ---------------
 
-The pin counts at four lanes are listed below.
+The pin counts at four lanes are listed below, on the outline of 10.1.
 
 ===========================  ======  ==========  ==========================
 Edge                         Pins    Length      Average pitch
 ===========================  ======  ==========  ==========================
-Partition north              230     784 um      3.4 um
-Partition south              45      784 um      17 um
-Die south (four ADC buses)   180     3208 um     18 um
-Die west                     39      2139 um     55 um
-Die north (ring)             20      3208 um     160 um
-Die east (framer link)       18      2139 um     119 um
+Partition north              230     646 um      2.8 um
+Partition south              45      646 um      14 um
+Die south (four ADC buses)   180     2655 um     15 um
+Die west                     39      1770 um     45 um
+Die north (ring)             20      2655 um     133 um
+Die east (framer link)       18      1770 um     98 um
 ===========================  ======  ==========  ==========================
 
-The densest edge, the partition's north edge, needs one pin in about seven
-Metal2 tracks (0.48 um pitch), so the pins fit on one layer.
+The densest edge, the partition's north edge, needs one pin in about six
+Metal4 tracks (0.48 um pitch), so the pins fit on one layer.
 
 10.3 SRAM read timing
 ---------------------
@@ -1036,11 +1063,11 @@ the workload's power, where the grid analysis is made, and it is split as
 9.4 gives. Of the partition's 1.0%, about half is spent along the
 TopMetal1 straps and the rest down to the rails.
 
-For a partition drawing 60 mA, the straps of one net (196 um wide, 1890 um
-long) make 9.6 squares of 0.021 ohm, or 0.20 ohm. With the current drawn
+For a partition drawing 60 mA, the straps of one net (162 um wide, 1588 um
+long) make 9.8 squares of 0.021 ohm, or 0.21 ohm. With the current drawn
 evenly along their length the drop at the south end is
-60 mA x 0.20 ohm / 2 = 6.1 mV, or 0.51% of 1.2 V. The same straps carry
-15 mA/um x 196 um = 2.9 A at the LEF's DC limit, far above the 75 mA that
+60 mA x 0.21 ohm / 2 = 6.3 mV, or 0.52% of 1.2 V. The same straps carry
+15 mA/um x 162 um = 2.4 A at the LEF's DC limit, far above the 75 mA that
 a partition draws at 1.25 times its power.
 
 The estimates and results of the grid analysis are listed below.

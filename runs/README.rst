@@ -48,6 +48,9 @@ W1   5dc24b6  dc_aperture  sign-off    +0.263      0       +0.060         n/a   
 R4   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         0           0    edge keep-outs, DRC clean
 W2   108f4ed  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    FAIL (crossings, DRC)
 W3   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         n/a         0    OPEN (levels), 186.9 mW
+K    6a43aea  dc_aperture  final       +0.361 ext  0       +0.114/+0.052  0 beyond    0    1.026 mm2, 62.6%
+R5   6a43aea  maar_dc      global rt.  +0.292      0       +0.079 fast    1,053 trk   n/a  strip 68%, attempt 6
+R5   3bdbfda  maar_dc      final       +0.416 ext  0       +0.303/+0.103  174 trk     0    4.699 mm2, 68.4%
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -71,6 +74,10 @@ LVS of the partition's GDS: both clean, with the SRAMs compared at their
 pins and the density rules not checked. The top's
 synthesis holds the partition as a black box. P2 rests on a provisional
 partition abstract and timing model, so its figures are estimates.
+
+K and R5 are both levels at the specification's 63% and 68% (record
+``outline.rst``): R5's global-route row is the sixth of its attempts, and
+its final row the kept layout with the diodes at the partitions' outputs.
 
 J is the partition on the wider outline of the taller strip. R2 and R3 are
 the top on it: R2 with the taller strip, the lighter mesh and the MBIST box,
