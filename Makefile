@@ -99,7 +99,7 @@ AP_LATE := $(AP_FLOW) flow/lib/corners.tcl
 ROUTE_THREADS := 8
 
 # Scripts that the ECO step sources on the routed design, in order
-ECO_SCRIPTS ?=
+ECO_SCRIPTS ?= flow/dc_aperture/eco_sync_hold.tcl
 
 .PHONY: synth-dc_aperture floorplan-dc_aperture place-dc_aperture cts-dc_aperture
 .PHONY: route-dc_aperture eco-dc_aperture gds-dc_aperture views-dc_aperture
@@ -245,6 +245,7 @@ reset_x:
 
 include tests/netsim.mk
 include tests/power.mk
+include tests/antenna.mk
 
 images: doc/images/dc_aperture_placed.png
 
@@ -293,11 +294,11 @@ include tools/equiv.mk
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x \
-                  equiv-dc_aperture equiv-maar_dc tap_sources
+                  equiv-dc_aperture equiv-maar_dc tap_sources grid strict_antenna handoff
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-dc_aperture views-dc_aperture gds-maar_dc THREADS=$(THREADS)
+	$(MAKE) all THREADS=$(THREADS)
 	@failed=""; \
 	for level in dc_aperture maar_dc; do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \

@@ -760,12 +760,13 @@ North-east corner             PAM4 slicer, framer link
 The combiner, detector, loop filter and NCO sit midway along the row of
 partitions because the shared loop crosses every partition boundary twice
 within one cycle each way (section 4). Placed there, the flight from the
-farthest partition pin is about 1.2 mm. Only the two pair sums, not the
+farthest partition pin is about 1.3 mm. Only the two pair sums, not the
 sixteen weighted sample buses, meet there. Long lines leave the strip on
 TopMetal1 between the partitions' straps and run on TopMetal2 over the
-partitions, since the strip's height gives too few tracks for them. The framer link sits by the
-east-edge pins because ``frm_ready`` reaches its output register and FIFO
-without a register of its own (10.5).
+partitions, since the strip's height gives too few tracks for them.
+
+The framer link sits by the east-edge pins because ``frm_ready`` reaches
+its output register and FIFO without a register of its own (10.5).
 
 7.2 Partition
 -------------
@@ -794,12 +795,13 @@ its north edge facing the strip.
 
 The routing and grid layers of each level are listed below.
 
-=========  ========================  =====================================
+=========  ========================  ==========================================
 Level      Signal routing            Supply grid
-=========  ========================  =====================================
+=========  ========================  ==========================================
 Partition  Metal1 to Metal5          Metal1 rails, Metal5, TopMetal1
-Top        Metal1 to TopMetal2       Metal1 rails, TopMetal1, TopMetal2
-=========  ========================  =====================================
+Top        Metal1 to TopMetal2       Metal1 rails, Metal4 and Metal5 mesh,
+                                     TopMetal1, TopMetal2
+=========  ========================  ==========================================
 
 Over the partitions the top uses TopMetal2, and TopMetal1 between the
 partition's straps. The partition's abstract blocks Metal1 to Metal5 over
@@ -807,6 +809,13 @@ its whole outline and TopMetal1 only on its straps. The supply via pads
 of the partition's north edge rail reach past its outline, so the
 partition lists them with its views and the top keeps its wires clear of
 them.
+
+The gaps between a partition's straps hold about 100 TopMetal1 tracks,
+fewer than the partition's north-edge signals whose far ends lie beyond
+its own column (about 166 at ``u_ap0``). Only the longest lines leave the
+strip that way, and the rest stay in the strip. In run R5 the global
+router used 2.6% of the top's TopMetal1 tracks and no edge of the top
+ended beyond its tracks.
 
 8. Clocking
 ===========
@@ -863,8 +872,9 @@ take ``scan_en`` on their test enable.
 The supply enters only through five VDD and five VSS taps on TopMetal2 along
 the north edge, where the chip's core pads sit. In the technology LEF
 Metal5 and TopMetal2 are horizontal and TopMetal1 is vertical. The current
-from the taps to the south edge therefore runs on TopMetal1, and over each
-partition that layer belongs to the partition.
+from the taps to the south edge therefore runs on TopMetal1. Over each
+partition the partition's straps carry it, and the top uses TopMetal1 only
+between them, for signals.
 
 9.2 Partition grid
 ------------------
@@ -950,13 +960,14 @@ Die                                                6.86 mm2       4.699 mm2
 
 The partition is 646.08 x 1587.60 um. Its height is bounded from below by
 the SRAM column, which must end in the southern half (791.6 um), and the
-partition's row of rows and sites fixes the die at 3:2 and with it the
-strip. A row of the partition moves the strip by about 3 points, so the
-outline is the whole count of rows and sites that comes nearest to both
-utilizations. The die is four partitions, three channels of 10.08 um and
-margins of 19.2 um, 2654.88 um wide and 1769.92 um tall. Below the
+partition's count of rows and sites fixes the die at 3:2 and with it the
+strip. A row of the partition moves the strip by about 1.5 points and a
+site by about 0.5 point, so the outline is the whole count of rows and
+sites that comes nearest to both utilizations. The die is four partitions, three channels of 10.08 um and
+margins of 20.16 um, 2654.88 um wide and 1769.92 um tall. Below the
 partitions lies the port-buffer band of three rows (11.34 um), and the
-strip above them is 170.98 um tall. The strip is sized for 68.5% at the
+strip above them is 170.98 um tall, of which 45 rows (170.10 um) hold
+cells. Utilization counts the strip's whole height. The strip is sized for 68.5% at the
 end, because the layout after the clock tree stands about a point lower.
 
 The cells as placed are listed below, fill left out.
@@ -1046,11 +1057,12 @@ in each cycle on average.
 10.7 Clock insertion
 --------------------
 
-The trunk runs about 2.1 mm north along the west margin and about 2.8 mm
-east along the strip to the centre of ``u_ap3``'s north edge, about 4.9 mm
-in all, for an estimated 2.4 ns at the slow corner. Inside a partition the
-farthest registers are the ADC input registers, 2.3 mm from the ``clk`` pin
-(1,890 um down and up to 392 um across). With about 4,700 flops at a
+The trunk runs about 1.6 mm north along the west margin and about 2.3 mm
+east along the strip to the centre of ``u_ap3``'s north edge, about 3.9 mm
+in all, for an estimated 2.0 ns at the slow corner (first estimated at
+2.4 ns on the outline of the plan). Inside a partition the farthest
+registers are the ADC input registers, about 1.9 mm from the ``clk`` pin
+(1,588 um down and up to 323 um across). With about 4,700 flops at a
 fanout of 8 the tree has five levels and takes 1.7 to 1.9 ns, and 1.9 ns
 is carried. The sum is 4.3 ns, or 4.5 ns with the 5% late derate, which
 leaves 0.6 ns under the 5.1 ns limit.

@@ -78,7 +78,7 @@ keep-outs), not from fixed values.
 ==============
 
 The partition's row of rows and sites fixes the die at 3:2, so one row of
-the partition moves the strip by about 3 points. The outline is now the
+the partition moves the strip by about 1.5 points. The outline is now the
 count of rows and sites that comes nearest to both targets, with the
 top's growth of 26% from synthesis to the routed layout. Repair after the
 tree and at global route adds about a point at the top, so the strip is

@@ -52,7 +52,7 @@ set column_top   [expr {ceil(([llength $srams] - 1) * $sram_pitch / $row_height)
 set least_height [expr {2 * $column_top}]
 
 # The partition's rows and sites fix the die, at 3:2, and with it the strip
-# that the top gets. A row more or less moves the strip by about 3 points of
+# that the top gets. A row more or less moves the strip by about 1.5 points of
 # its utilization, so the outline is the whole count of rows and sites that
 # comes nearest to both utilizations together.
 set top_area [expr {$top_cell_area * (1.0 + $top_growth)}]
@@ -110,6 +110,15 @@ if {$stack_top > $height / 2} {
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The rail on the south edge gets no via stacks, since they would reach
+# outside the die, so that row goes. Its cells hung on the rail alone and
+# dropped 12.4 mV on VSS, twice the row above (run W4).
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Read capture flops go in the band straight above their SRAM's pins
 foreach sram $srams {
