@@ -56,11 +56,12 @@ proc load_level_corners {step} {
 # Floorplan
 # ============================================================================
 
-# The strip's area at 68% after the tree and repairs, which took 12% on
-# the 68% strip, sets the die where it asks for more than the partitions'
-# row. The final layout stands about 1.2 points above the clock tree stage.
+# The strip's area at 68% after the tree, repairs, port buffers and diodes,
+# which took 13% on the 68% strip, sets the die where it asks for more than
+# the partitions' row. The final layout stands about a point above the
+# clock tree stage.
 set site_name          CoreSite
-set tree_and_repair    0.12
+set tree_and_repair    0.13
 set strip_utilization  0.68
 set die_aspect         1.5
 set die_area_limit     4.8e6

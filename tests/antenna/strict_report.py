@@ -48,15 +48,20 @@ def main():
             log = stream.read()
     except OSError as error:
         fail(f"no log: {error}")
-    expected = rule_names(arguments.deck)
-    if not expected:
-        fail(f"no rules found in {arguments.deck}")
-    categories = {element.findtext("name") for element in root.iter("category")}
-    missing = [name for name in expected if name.split("_")[0] not in categories and name not in categories]
+    literal = rule_names(arguments.deck)
+    executed = sorted(set(re.findall(r"Executing (?:rule )?(Ant\.[a-z](?:_[A-Za-z0-9]+)?)\s*$", log, re.M)))
+    if not literal or not executed:
+        fail(f"no rules found in {arguments.deck} or in the log")
+    unseen = [name for name in literal if name not in executed]
+    if unseen:
+        fail(f"rules of the deck that the log never reached: {' '.join(unseen)}")
+    categories = set()
+    top_categories = root.find("categories")
+    if top_categories is not None:
+        categories = {element.findtext("name") for element in top_categories.findall("category")}
+    missing = [name for name in executed if name not in categories and name.split("_")[0] not in categories]
     if missing:
         fail(f"rules without a category in the report: {' '.join(missing[:8])}")
-    if "Executing rule Ant.i" not in log:
-        fail("the log does not reach the last rule")
 
     counts = {}
     over = []
@@ -68,7 +73,7 @@ def main():
         if not ratios or max(ratios) > RATIO_ALLOWED:
             over.append((category, max(ratios) if ratios else None))
 
-    print(f"{len(expected)} rules of the deck, {len(categories)} categories in the report")
+    print(f"{len(executed)} rules run, {len(categories)} categories in the report")
     for category in sorted(counts):
         print(f"  {category:<24} {counts[category]} markers")
     if over:
