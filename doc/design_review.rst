@@ -223,9 +223,10 @@ run failed. The status names the run and what it showed.
        (3.7, 3.8, 5.1).
      - ``ref_offset`` (aperture 0 one symbol late), ``ref_fade`` (return
        at a stale offset), ``slow_tx`` (acquisition at 500 ppm)
-     - failed before the fix; ref_offset passes after it. Open: with the
-       late aperture filling first, it hands over but a scratch run ends
-       0.34 samples apart with one decision error
+     - failed before the fix; ref_offset passes at seed 1 after it. Open:
+       16 of 20 seeds of ref_offset and 19 of 20 of ref_fade pass, and
+       none where the late aperture fills first; three attempts at the
+       cause are recorded in runs/alignment.rst, none adopted
    * - S2
      - A ring reset after the core captured a write request cleared the
        node's address and data, so the core wrote 0 to address 0, and a
@@ -274,3 +275,77 @@ run failed. The status names the run and what it showed.
        every cycle and write an erased word without ``adc_valid`` (3.2).
      - ``gap_timing`` (ten-word offset, ten-cycle gaps)
      - passed on the design as it stood
+
+4. Third review: outline at 63% and 68%
+=======================================
+
+The plan was changed to bring both levels to the specification's
+utilizations: the combiner's lane sums became two pair sums, long lines
+leave the strip on TopMetal1 and run on TopMetal2 over the partitions, the
+top grid keeps two TopMetal2 bus pairs, and the outline was derived again.
+A reviewer given only the requirements and the changed plan gave the six
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - T1
+     - The gaps between a partition's straps hold about 98 TopMetal1
+       tracks, but 166 north-edge signals of ``u_ap0`` have far ends beyond
+       its column, so the lines that cannot leave the strip fall back into
+       it.
+     - serious
+     - No change of the plan: only the longest lines need to leave the
+       strip, and the rest route in it. The plan now states the crossing
+       count and the measured use (7.3).
+     - Global and detailed route of the top
+     - done: R5 used 2.6% of the top's TopMetal1 tracks, no edge beyond
+       its tracks, no router violation
+   * - T2
+     - The top's share of the drop (0.6%) is not derived for two TopMetal2
+       bus pairs, and buses wide enough by hand estimate would take most
+       of the strip's TopMetal2.
+     - moderate
+     - The top's drop is taken from the sign-off IR run on the routed
+       layout, with the ten taps as the only sources (9.3, 10.8).
+     - Sign-off ``ir`` of the top, grid analysis at 1.25 times the power
+     - see run W5 in runs/
+   * - T3
+     - The trunk and flight lengths in 10.7 and 7.1 were those of the old
+       outline (2.1 mm north, 1,890 um down).
+     - minor
+     - Derived again on the new outline (3.9 mm trunk, 1.9 mm inside a
+       partition, 1.3 mm flight).
+     - Flat timing, insertion and skew
+     - done: insertion 2.285 to 2.673 ns, skew 0.387 ns at the slow
+       corner (flat script on R5)
+   * - T4
+     - The die's width did not follow from four partitions, three
+       channels and margins of 19.2 um; the strip holds 45 whole rows; a
+       partition row moves the strip by 1.5 points, not 3.
+     - minor
+     - The margins are whole sites set by the die's width, the strip's rows
+       are stated, and the row's weight is corrected (10.1).
+     - Floorplan checks on the routed layouts
+     - done: both levels within a point of 63% and 68%
+   * - T5
+     - The layer table left out the top's Metal4 and Metal5 mesh, and 9.1
+       still gave TopMetal1 over the partitions to the partition alone.
+     - minor
+     - Both corrected (7.3, 9.1).
+     - Floorplan check of the layers
+     - done
+   * - T6
+     - The power estimate of 200 to 300 mW left almost nothing for the top
+       beside four partitions at 60 mA each.
+     - minor
+     - The estimate is replaced by the measured power of each level (9.4).
+     - Sign-off ``power`` of both levels
+     - see run W5 in runs/
