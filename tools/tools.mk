@@ -55,6 +55,9 @@ SIM_THREADS ?= 4
 probe = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) \
         --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
 
+# $(call random_start,SEED,MODULE): MODULE starts in two states from random values
+random_start = --two-state=random:$(1) --two-state-fast --two-state-module $(2)
+
 # $(call gatesim,ARGS,TOP,LOG,THREADS): a gate netlist from X at zero delay
 gatesim = $(POPPY) sim -nospecify $(1) --top $(2) --seed 1 --threads $(4) \
           --build-threads $(4) > $(3) 2>&1
