@@ -243,6 +243,65 @@ reset_x:
 	  || { tail -n 8 $(PROBES)/reset_x.log; exit 1; }
 	@grep -E '^RESET X' $(PROBES)/reset_x.log
 
+# ============================================================================
+# Reset sweep and alignment seeds
+# ============================================================================
+
+# A pass is ORDER:START:STEP. ORDER is how the resets come at power-up
+# (together, core first or ring first), START seeds the random start state
+# and STEP takes every STEP-th point of the sweep. The pass with both
+# resets together takes every point.
+BENCH_FILES  ?= tb/files.f
+SWEEP_PASSES ?= together:1:1 core:2:7 ring:3:7
+
+.PHONY: reset_sweep
+reset_sweep:
+	mkdir -p $(PROBES)
+	@failed=0; \
+	for pass in $(SWEEP_PASSES); do \
+	  order=$${pass%%:*}; rest=$${pass#*:}; start=$${rest%%:*}; step=$${rest#*:}; \
+	  log=$(PROBES)/reset_sweep_$$order.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  $(call probe,$(BENCH_FILES),maar_dc_tb,$$log,$(call random_start,$$start,maar_dc) \
+	    +test=reset_sweep +start=$$order +sweep_step=$$step) || rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	     && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	    echo "PASS reset_sweep $$order: $$(grep -o 'sweep points [0-9].*' $$log)"; \
+	  else \
+	    echo "FAIL reset_sweep $$order: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160), see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Both alignment runs over their seeds, one line a seed
+REF_TESTS ?= ref_offset ref_fade
+REF_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+
+.PHONY: ref_seeds
+ref_seeds:
+	mkdir -p $(PROBES)/ref_seeds
+	@failed=0; \
+	if [ $$(echo $(REF_SEEDS) | wc -w) -lt 20 ]; then echo "FAIL ref_seeds: fewer than 20 seeds"; failed=1; fi; \
+	for test in $(REF_TESTS); do \
+	  for seed in $(REF_SEEDS); do \
+	    log=$(PROBES)/ref_seeds/$${test}_$$seed.log; \
+	    rm -f $$log; \
+	    rc=0; \
+	    $(call probe,$(BENCH_FILES),maar_dc_tb,$$log,+test=$$test +seed=$$seed) || rc=$$?; \
+	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	       && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	      echo "PASS $$test seed $$seed: $$(grep -o 'decision errors [0-9]*' $$log | tail -n 1)"; \
+	    else \
+	      echo "FAIL $$test seed $$seed: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+
 include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk
@@ -294,7 +353,8 @@ include tools/equiv.mk
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x \
-                  equiv-dc_aperture equiv-maar_dc tap_sources grid strict_antenna handoff
+                  reset_sweep ref_seeds equiv-dc_aperture equiv-maar_dc tap_sources grid \
+                  strict_antenna handoff
 
 .PHONY: signoff
 signoff:

@@ -106,17 +106,154 @@ enable, and ``s1_positive``, which one run proved equivalent and the next
 left undecided. No survivor was removed by a change of the design or of
 the draw.
 
-5. Open
+5. Run B7: partition survivors, reset sweep and seeds
+=====================================================
+
+Run B7 (bench of this change, RTL of commit aa5dac0) answers the
+partition's survivors with new checks, sweeps both resets over ring
+accesses, and runs the two alignment runs over 24 seeds each.
+
+5.1 Survivors
+-------------
+
+The stale acknowledge of the ring node (survivor 7) answers a request that
+is still high when the core leaves reset. A core reset of the minimum
+length never gets there. It holds the ready flag low for more than three
+ring cycles, so the node cuts its handshake and lowers the request, and the
+core's request synchronizer, which the reset clears, samples it low again.
+A 1 ns pulse on ``rst_n`` half a nanosecond after the node's request keeps
+the ready flag low until the sixth core edge, before the next ring edge.
+The node then goes on waiting, and the core leaves reset with the request
+high. ``aperture_zero`` (node 1) and ``reset_repeat`` (top node) now make
+this access and expect ``error`` at the normal latency, the register at
+its default and ``STATUS.reset`` set. Without the stale acknowledge the
+node waits for good and every later frame is lost, which also catches the
+control mutant that keeps ``req_seen`` low. The same phase now cuts
+aperture 0 off for 600 words with ``ERASE_LIMIT`` at 255, runs it with
+``WCFG`` at 0x0FFF and full-scale samples without overrange flags, and
+sets ``ERASE_LIMIT`` to 0.
+
+The six other survivors were each put into a scratch copy of the RTL and
+run through all twelve judged runs, with every phase, and through the
+workload run from a random two-state start in the simulator. Every run
+passed on every copy. The reasons are listed below.
+
+===========  ==========================================  =============================================
+Survivor     Change                                      Why no input tells it apart
+===========  ==========================================  =============================================
+2            tracker step bit 1 stuck at 0 where the     It acts only in the cycle after a step of -1,
+             pending selector is formed                  and only if the offset crosses a limit again
+                                                         in it. That needs a filter output of at least
+                                                         16,384 (0.25 sample) in one cycle. The largest
+                                                         is 2 x 6 x 640 = 7,680 at ``TRACK_SHIFT`` 0.
+5            ``t1`` of lane 2 without reset              Its only reader multiplies it by ``mu3``,
+                                                         which the reset clears, and a clock edge in
+                                                         reset loads it with 0.
+9            estimator clock gate always open            The gate closes only with every valid flag
+                                                         of the estimator clear. The registers that
+                                                         then still load hold data that no valid flag
+                                                         selects, and a restart clears the flags.
+10           amplitude bit 10 stuck at 0 in the          The amplitude is a block mean of interpolants,
+             weighting's level                           which are at most 1.25 x 512 = 640.
+19           window sample 4 instead of 0 where the      Such a sample is always skipped, and no
+             read is not enabled                         output uses a skipped interpolant.
+31           ``s1_positive[0]`` cleared at a restart     The same edge clears ``s1_valid``, and the
+                                                         next edge loads the register again.
+===========  ==========================================  =============================================
+
+The interpolant bound holds at every phase: a cubic Lagrange interpolant
+between the middle two of four samples weights them by at most 1.25 in
+sum, and every sample lies within -512 to 511. The tracker sees at most
+two on-time symbols a cycle with a level step of at most 6.
+
+5.2 Reset sweep
+---------------
+
+The phase ``reset_sweep`` starts each reset at exactly its minimum length
+(core reset, ring reset, both) in every ring cycle of a write and of a
+read at node 1 and at the top node, and in every core cycle from 20 before
+the node's request to 28 after it, 1,128 points in all. The outcomes that
+each point accepts are given in the testbench's description. ``make
+reset_sweep`` runs it from a random two-state start, once with both resets
+together at power-up and every point, and once each with the core reset or
+the ring reset alone first and every seventh point. As a third phase of
+``ring_reset`` it takes every seventh point (160). The results are listed
+below.
+
+============================  ==========  ==========  ========  ==========
+Pass                          Points      ``done``    Error     Lost
+============================  ==========  ==========  ========  ==========
+Together, every point         1,128       276         132       720
+Core first, every seventh     160         38          19        103
+Ring first, every seventh     160         38          19        103
+============================  ==========  ==========  ========  ==========
+
+The frame after a ring reset always came back shorter and marked
+``error``, because its first byte met the ring logic still in reset. The
+sweep was seen to fail on a scratch copy of the ring node whose frame store
+the ring reset clears, the fault of review case S2::
+
+    FAIL reset_sweep together: exit 0, ERROR 898578.1 ns cycle 116820: ring
+    reset 608.1 ns into a write of node 1: register 04 reads 0a5c, reply none,
+    request captured by the core
+
+5.3 Alignment seeds
+-------------------
+
+``make ref_seeds`` runs ``ref_offset`` and ``ref_fade`` alone with seeds 1
+to 24 and fails today, as the lines below show. ``ref_offset`` fails with
+seeds 2, 8, 9, 15 and 24, and ``ref_fade`` with seed 6. Verilator gives the
+same errors for every seed. The target was also seen to fail on a missing
+file list, an unknown run name and fewer than 20 seeds. The failing seeds
+stay runs by name and seed until the design is fixed.
+
+::
+
+    FAIL ref_offset seed 2: exit 0, ERROR 78178.1 ns cycle 10164: 5 decision errors, 0 allowed
+    FAIL ref_offset seed 8: exit 0, ERROR 78178.1 ns cycle 10164: 1 decision errors, 0 allowed
+    FAIL ref_offset seed 24: exit 0, ERROR 78178.1 ns cycle 10164: 7 decision errors, 0 allowed
+    FAIL ref_fade seed 6: exit 0, ERROR 102878.1 ns cycle 13375: 6 decision errors, 4 allowed
+    PASS ref_fade seed 16: decision errors 4
+
+5.4 Figures
+-----------
+
+The figures are listed below.
+
+=====================================  ===========  ==========  ==========
+Figure                                 Bar          B6          B7
+=====================================  ===========  ==========  ==========
+Partition coverage, lines              90%          97.2%       97.4%
+Partition coverage, branches           90%          95.9%       96.3%
+Partition mutants, all modules         85%          23 of 30    24 of 30
+Partition mutants, control logic       70%          17 of 20    18 of 20
+Top coverage, lines                    90%          98.0%       98.4%
+Top coverage, branches                 90%          96.4%       96.8%
+Top mutants, all and control           26, 14       27, 16      27, 17
+Partition's run (``workload``)         40 s         3.5 s       3.4 s
+Top's twelve runs together             40 s         18.0 s      22 to 25 s
+``ring_reset`` run                                  2.4 s       6.8 to 7.8 s
+``make reset_sweep``                                n/a         248 s
+``make ref_seeds``                                  n/a         80 s
+=====================================  ===========  ==========  ==========
+
+Run times are Verilator's wall times in the sign-off command, and the
+simulator's for the two make targets. The partition's mutant bar is still
+missed by two, since no input reaches the last six survivors.
+
+6. Open
 =======
 
-- The partition's mutants stand at 23 of 30 against 85%, as above.
-- ``ref_offset`` alone with ``+seed=2`` makes 5 decision errors after lock,
-  and with aperture 0 starting as the reference the reference moved
-  0, 3, 0, 2 within 2,600 cycles: a weak reference can be handed back to
-  the aperture that is still out of line.
+- The partition's mutants stand at 24 of 30 against 85%, as above.
+- ``ref_offset`` fails with seeds 2, 8, 9, 15 and 24, and ``ref_fade``
+  with seed 6 (5.3). With ``+seed=2`` and aperture 0 starting as the
+  reference, the reference moved 0, 3, 0, 2 within 2,600 cycles: a weak
+  reference can be handed back to the aperture that is still out of line.
 - Uncovered and not reachable within the specified ranges: the Farrow's
   shift and output limits, the window's selector clamp and its -2 lane
   case, and the collar's fail capture (the kit's SRAM model is ideal; the
   netlist MBIST run with a defective model covers it). The write path
   behind the register clock gate's scan enable, and a new frame while the
   last acknowledge is still high, are not reached either.
+- The sign-off command runs the bench from a start of zeros, so the random
+  start is tried only by ``make reset_sweep``.
