@@ -126,5 +126,5 @@ workload = "test=workload"
 from_ns  = "locked_from_ns"
 to_ns    = "locked_to_ns"
 
-sources.VDD = [["TopMetal2", 235.490, 1759.920], ["TopMetal2", 766.465, 1759.920], ["TopMetal2", 1297.440, 1759.920], ["TopMetal2", 1828.415, 1759.920], ["TopMetal2", 2359.390, 1759.920]]
-sources.VSS = [["TopMetal2", 295.490, 1759.920], ["TopMetal2", 826.465, 1759.920], ["TopMetal2", 1357.440, 1759.920], ["TopMetal2", 1888.415, 1759.920], ["TopMetal2", 2419.390, 1759.920]]
+sources.VDD = [["TopMetal2", 235.730, 1761.520], ["TopMetal2", 767.185, 1761.520], ["TopMetal2", 1298.640, 1761.520], ["TopMetal2", 1830.095, 1761.520], ["TopMetal2", 2361.550, 1761.520]]
+sources.VSS = [["TopMetal2", 295.730, 1761.520], ["TopMetal2", 827.185, 1761.520], ["TopMetal2", 1358.640, 1761.520], ["TopMetal2", 1890.095, 1761.520], ["TopMetal2", 2421.550, 1761.520]]

@@ -45,12 +45,13 @@ set eco_hold_margin  0.05
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_corner_slack
 
+# The repair runs even where slack is met, since it also mends slew and
+# load limits on the routed wires: an SRAM's BIST data pin was left at
+# 0.96 ns of slew against 0.60 ns when it ran only for slack (run W5).
 remove_fillers
-if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
-  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $env(RCX_RULES)] \
-    -route_args   [list -output_drc $build_dir/$out.drc.rpt]
-}
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $env(RCX_RULES)] \
+  -route_args   [list -output_drc $build_dir/$out.drc.rpt]
 
 # ============================================================================
 # Antennas
