@@ -347,8 +347,9 @@ include tools/equiv.mk
 # ============================================================================
 
 # Rebuilds both levels to GDS from the sources, then runs the sign-off
-# command on the partition and on the top, each into a folder of its own,
-# and the project's own checks on the final layouts. It runs outside CI.
+# command on the partition and on the top, each into a folder of its own
+# and recording its figures in runs/signoff.csv, and the project's own
+# checks on the final layouts. It runs outside CI.
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
@@ -361,7 +362,7 @@ signoff:
 	$(MAKE) all THREADS=$(THREADS)
 	@failed=""; \
 	for level in dc_aperture maar_dc; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
+	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
