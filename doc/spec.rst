@@ -942,7 +942,7 @@ and fill left out, over the core area left after macros and their halos.
 The partitions stand at 63% and the strip's logic at 68%, each within a
 point on the layout that detailed routing takes and on the final one. The
 outline is derived from the synthesized areas with the growth measured on
-the 68% layouts, as listed below (run R5).
+the 68% layouts, as listed below (release layouts of commit 3703e56).
 
 =================================================  =============  ===========
 Item                                               Plan           Measured
@@ -954,8 +954,8 @@ Three SRAMs with halos                             0.33 mm2       0.321 mm2
 Partition outline                                  1.48 mm2       1.026 mm2
 Top cells, synthesized and scan swapped            0.45 mm2       0.275 mm2
 Growth from tree, repair, port buffers and diodes  15%            13%
-Strip at 68%                                       0.76 mm2       0.454 mm2
-Die                                                6.86 mm2       4.699 mm2
+Strip at 68%                                       0.76 mm2       0.459 mm2
+Die                                                6.86 mm2       4.707 mm2
 =================================================  =============  ===========
 
 The partition is 646.08 x 1587.60 um. Its height is bounded from below by
@@ -964,20 +964,22 @@ partition's count of rows and sites fixes the die at 3:2 and with it the
 strip. A row of the partition moves the strip by about 1.5 points and a
 site by about 0.5 point, so the outline is the whole count of rows and
 sites that comes nearest to both utilizations. The die is four partitions, three channels of 10.08 um and
-margins of 20.16 um, 2654.88 um wide and 1769.92 um tall. Below the
+margins of 21.12 um, 2657.28 um wide and 1771.52 um tall. The top's own
+sizing of the strip at 68% after 13% of growth asks for a little more
+than the partitions' row, so its margins are a site or two wider. Below the
 partitions lies the port-buffer band of three rows (11.34 um), and the
-strip above them is 170.98 um tall, of which 45 rows (170.10 um) hold
+strip above them is 172.58 um tall, of which 45 rows (170.10 um) hold
 cells. Utilization counts the strip's whole height. The strip is sized for 68.5% at the
 end, because the layout after the clock tree stands about a point lower.
 
 The cells as placed are listed below, fill left out.
 
 ===========================  ===========  ==============
-Level                        Estimate     As placed (R5)
+Level                        Estimate     As placed
 ===========================  ===========  ==============
-Partition                    28,000       28,623
-Top                          20,000       23,373
-Block (four partitions, top) 132,000      137,865
+Partition                    28,000       29,093
+Top                          20,000       23,469
+Block (four partitions, top) 132,000      139,841
 ===========================  ===========  ==============
 
 10.2 Pin counts
