@@ -51,6 +51,10 @@ W3   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         n/a   
 K    6a43aea  dc_aperture  final       +0.361 ext  0       +0.114/+0.052  0 beyond    0    1.026 mm2, 62.6%
 R5   6a43aea  maar_dc      global rt.  +0.292      0       +0.079 fast    1,053 trk   n/a  strip 68%, attempt 6
 R5   3bdbfda  maar_dc      final       +0.416 ext  0       +0.303/+0.103  174 trk     0    4.699 mm2, 68.4%
+W4   3bdbfda  dc_aperture  sign-off    n/a         n/a     n/a            n/a         0    FAIL (ir 1.031% VSS), layout groups
+W5   528930e  dc_aperture  sign-off    +0.364      0       +0.051         n/a         0    FAIL (electrical: 2 SRAM pins' slew)
+W6   3703e56  dc_aperture  sign-off    +0.367      0       +0.051         n/a         0    OPEN (mutants), 61.9 mW, drop 0.601%
+W6   3703e56  maar_dc      sign-off    @TS@      0       @TH@         n/a         0    @TV@
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -78,6 +82,16 @@ partition abstract and timing model, so its figures are estimates.
 K and R5 are both levels at the specification's 63% and 68% (record
 ``outline.rst``): R5's global-route row is the sixth of its attempts, and
 its final row the kept layout with the diodes at the partitions' outputs.
+
+W4 was the partition's layout groups on K: its sign-off drop reached
+1.031% on VSS in the south row, whose rail gets no via stacks on the die
+edge, so that row was taken out (0.601% in W5 and W6). W5 was a whole run
+of both levels on commit 528930e: the partition failed only its electrical
+check, on the slew of two SRAM pins that the ECO's repair skipped while
+slack was met, and the top's run was stopped in its DRC to make room for
+W6. W6 is the release's ``make signoff`` on a clean checkout of commit
+3703e56, at eight threads, with every own check on the same layouts
+(``signoff_excerpts.rst``, section 7).
 
 J is the partition on the wider outline of the taller strip. R2 and R3 are
 the top on it: R2 with the taller strip, the lighter mesh and the MBIST box,

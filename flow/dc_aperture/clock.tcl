@@ -49,10 +49,11 @@ proc clock_parent {net} {
   return [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
 }
 
-# Each SRAM gets a buffer of its own on the net two levels above its read
-# capture flops, or higher where that net already drives the fanout limit,
-# so that the SRAM is clocked ahead of those flops and no net goes over the
-# limit of 8 loads.
+# Each SRAM clock pin gets a buffer of its own on the net two levels above
+# the SRAM's read capture flops, or higher where that net would pass the
+# fanout limit, so that the SRAM is clocked ahead of those flops and no net
+# goes over the limit of 8 loads. One buffer for both ports drew 79% of the
+# DC limit in its Metal1 supply finger at 1.25 times the peak power (run W5).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set k 0
 foreach item $sram_clocks {
@@ -70,22 +71,22 @@ foreach item $sram_clocks {
   }
 
   set net [clock_parent [clock_parent [[$capture findITerm CLK] getNet]]]
-  while {[$net getITermCount] - 1 >= $clock_cluster_size && [clock_parent $net] ne "NULL"} {
+  while {[$net getITermCount] - 1 + [llength $pins] > $clock_cluster_size && [clock_parent $net] ne "NULL"} {
     set net [clock_parent $net]
   }
 
-  set buffer    [odb::dbInst_create $block $buffer_master sram_clock_buffer_$k]
-  set sram_net  [odb::dbNet_create $block sram_clock_$k]
-  set pin_box   [[lindex $pins 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMax]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $sram_net
   foreach pin $pins {
+    set buffer   [odb::dbInst_create $block $buffer_master sram_clock_buffer_$k]
+    set sram_net [odb::dbNet_create $block sram_clock_$k]
+    set pin_box  [$pin getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMax]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $sram_net
     $pin connect $sram_net
+    utl::info FLW 20 "[$sram getName] [[$pin getMTerm] getName] clocked through [$buffer getName] from [$net getName], ahead of [$capture getName]."
+    incr k
   }
-  utl::info FLW 20 "[$sram getName] clocked through [$buffer getName] from [$net getName], ahead of [$capture getName]."
-  incr k
 }
 detailed_placement
 
