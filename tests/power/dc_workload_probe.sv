@@ -46,8 +46,8 @@ module dc_sram_probe (
   longint writes_window = 0;
   longint reads_all     = 0;
   longint reads_window  = 0;
-  longint a_men_all     = 0;
-  longint b_men_all     = 0;
+  longint a_men_window  = 0;
+  longint b_men_window  = 0;
 
   logic write_now;
   logic read_now;
@@ -58,25 +58,26 @@ module dc_sram_probe (
   always @(posedge A_CLK) begin
     edges_all++;
     writes_all += (write_now === 1'b1);
-    a_men_all  += (A_MEN === 1'b1);
     if (dc_workload_probe.window.inside_window()) begin
       edges_window++;
       writes_window += (write_now === 1'b1);
+      a_men_window  += (A_MEN === 1'b1);
     end
   end
 
   always @(posedge B_CLK) begin
     reads_all += (read_now === 1'b1);
-    b_men_all += (B_MEN === 1'b1);
-    if (dc_workload_probe.window.inside_window())
+    if (dc_workload_probe.window.inside_window()) begin
       reads_window += (read_now === 1'b1);
+      b_men_window += (B_MEN === 1'b1);
+    end
   end
 
   // A_MEN and B_MEN alone are what the sign-off activity holds for the pins
   final
     $display("SRAM %m edges %0d %0d writes %0d %0d reads %0d %0d a_men %0d b_men %0d",
              edges_all, edges_window, writes_all, writes_window, reads_all, reads_window,
-             a_men_all, b_men_all);
+             a_men_window, b_men_window);
 
 endmodule
 

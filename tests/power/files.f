@@ -22,6 +22,7 @@ rtl/dc_loop_filter.sv
 rtl/dc_mbist_collar.sv
 rtl/dc_mbist_controller.sv
 rtl/dc_nco.sv
+rtl/dc_pair_sum.sv
 rtl/dc_pam4_slicer.sv
 rtl/dc_power_estimator.sv
 rtl/dc_reset_sync.sv

@@ -12,8 +12,8 @@ from pathlib import Path
 APERTURES = 4
 SRAMS_PER_APERTURE = 3
 
-# Share by which the probe's whole-run enable counts may differ from the
-# static probabilities in the sign-off activity
+# Share by which the probe's window counts of the enables may differ from
+# the static probabilities in the sign-off activity
 AGREEMENT = 0.005
 
 SRAM_LINE = re.compile(r"^SRAM \S*\.(u_ap\d)\.u_buffer\.g_sram\[(\d)\]\.u_sram\.u_macro\.sram_probe "
@@ -159,22 +159,23 @@ def check(arguments):
         if min(valid, usable, joined) != edges or abs(edges - cycles) > 1:
             failed.append(f"{name} is not valid, usable and joined in every cycle of the window")
 
-    # The probe's whole-run counts of the functional enables are held against
-    # the static probabilities that the sign-off run's power came from
+    # The probe's window counts of the functional enables are held against
+    # the static probabilities that the sign-off run's power came from. Both
+    # span the locked window, which the power windows below confirm.
     ap_report = read_report(arguments.ap_run)
     instance = measured_instance(ap_report, arguments.ap_run)
     activity = read_activity(arguments.ap_run)
     print()
-    print(f"Sign-off activity of {instance}, whole run, against the probe")
+    print(f"Sign-off activity of {instance}, locked window, against the probe")
     for sram in range(SRAMS_PER_APERTURE):
-        edges_all, _, _, _, _, _, a_men, b_men = srams[(instance, sram)]
+        _, edges_window, _, _, _, _, a_men, b_men = srams[(instance, sram)]
         for pin, probed in (("A_MEN", a_men), ("B_MEN", b_men)):
             key = f"u_buffer.g_sram[{sram}].u_sram.u_macro.{pin}"
             if key not in activity:
                 raise CheckError(f"the sign-off activity has no {key}")
             share = activity[key][1]
-            print(f"g_sram[{sram}] {pin}   {share:.4f} sign-off, {probed / edges_all:.4f} probe")
-            if abs(share - probed / edges_all) > AGREEMENT:
+            print(f"g_sram[{sram}] {pin}   {share:.4f} sign-off, {probed / edges_window:.4f} probe")
+            if abs(share - probed / edges_window) > AGREEMENT:
                 failed.append(f"g_sram[{sram}] {pin}: the probe does not match the sign-off activity")
 
     rings = [line for line in Path(arguments.probe_log).read_text().splitlines() if line.startswith("RING ")]
