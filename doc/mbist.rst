@@ -55,14 +55,15 @@ seen only by port A reads and port B writes, which the design never makes.
 3. Results on the final netlists
 ================================
 
-The pass run simulates the final netlists of both levels from the top's
-pins: the top written from its routed database after the ECO step and the
+Both runs simulate the final netlists of both levels from the top's pins:
+the top written from its routed database after the ECO step and the
 partition's netlist from its views, with the kit's cell models at zero
 delay. The testbench starts MBIST on ``mbist_start``, waits for
 ``mbist_done``, and reads the top's and every aperture's ``STATUS`` over the
-ring. The results of the CI run of a clean checkout of commit 94d52b4 are
-listed below. Its layouts are those of sign-off runs W1 and W3 (their
-final DEF files are identical).
+ring. The netlists are those of the layouts of sign-off run W5 (commit
+528930e).
+
+The pass run (``make mbist_netlist``) gave the results listed below.
 
 =====================================  ==================================
 Figure                                 Result
@@ -74,13 +75,24 @@ Aperture ``STATUS``, all four          0x000A (bit 4, MBIST fail, clear)
 Verdict                                ``MBIST PASS: twelve SRAMs``
 =====================================  ==================================
 
-The defect runs replace the kit's model with one that reads bit 6 of word
-0x0A5 as 1 on port B in one chosen SRAM, and run the same test once for
-each of the twelve positions. Each run must end with ``mbist_fail`` high,
-the top's ``STATUS`` showing the failure, and the ``STATUS`` of exactly
-the aperture that holds the defect with bit 4 set. The defect runs were
-not part of that CI run and have not been made on the final netlists of W1
-and W3. ``make mbist_defects`` gives their twelve result lines.
+The defect runs (``make mbist_defects``) replace the kit's model with one
+that reads bit 6 of word 0x0A5 as 1 on port B in one chosen SRAM, and run
+the same test once for each of the twelve positions. A run passes when it
+ends with ``mbist_fail`` high, the top's ``STATUS`` showing the failure,
+and bit 4 set in the ``STATUS`` of exactly the aperture that holds the
+defect. Every position was caught, with the results listed below.
+
+=====================================  ==================================
+Figure                                 Result, each of the twelve runs
+=====================================  ==================================
+Cycles from the start edge to done     10,254
+``mbist_fail``                         1
+Top ``STATUS``                         0x0019 (reset, MBIST done, fail)
+``STATUS`` of the defect's aperture    0x001A
+``STATUS`` of the other three          0x000A
+Verdict                                ``PASS mbist defect in aperture A
+                                       SRAM S caught``, 12 of 12
+=====================================  ==================================
 
 The fail flag is kept per partition, so a failure is located to its
 aperture and not to one of that aperture's three SRAMs.
