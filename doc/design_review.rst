@@ -316,7 +316,7 @@ cases below.
      - The top's drop is taken from the sign-off IR run on the routed
        layout, with the ten taps as the only sources (9.3, 10.8).
      - Sign-off ``ir`` of the top, grid analysis at 1.25 times the power
-     - see run W5 in runs/
+     - done: 0.295% VDD and 0.249% VSS in run W7, within 0.6%
    * - T3
      - The trunk and flight lengths in 10.7 and 7.1 were those of the old
        outline (2.1 mm north, 1,890 um down).
@@ -348,4 +348,4 @@ cases below.
      - minor
      - The estimate is replaced by the measured power of each level (9.4).
      - Sign-off ``power`` of both levels
-     - see run W5 in runs/
+     - done: 61.9 mW a partition and 270.2 mW for the block in run W7

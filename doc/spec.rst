@@ -925,7 +925,8 @@ currents that the grid analysis reports for each segment.
 The peak workload is the sustained full-rate run of the testbench
 (``+test=workload``), with full-scale random PAM4 on all four apertures,
 trackers locked and every SRAM reading and writing in each cycle. Its
-power is estimated at 200 to 300 mW until the first power run.
+power over the workload's locked window is 61.9 mW a partition and
+270.2 mW for the block at the typical corner (run W7).
 
 10. Derivation of sizes and margins
 ===================================
@@ -942,7 +943,7 @@ and fill left out, over the core area left after macros and their halos.
 The partitions stand at 63% and the strip's logic at 68%, each within a
 point on the layout that detailed routing takes and on the final one. The
 outline is derived from the synthesized areas with the growth measured on
-the 68% layouts, as listed below (release layouts of commit 3703e56).
+the 68% layouts, as listed below (release layouts of commit 5470e47).
 
 =================================================  =============  ===========
 Item                                               Plan           Measured
@@ -977,9 +978,9 @@ The cells as placed are listed below, fill left out.
 ===========================  ===========  ==============
 Level                        Estimate     As placed
 ===========================  ===========  ==============
-Partition                    28,000       29,093
-Top                          20,000       23,469
-Block (four partitions, top) 132,000      139,841
+Partition                    28,000       28,468
+Top                          20,000       23,696
+Block (four partitions, top) 132,000      137,568
 ===========================  ===========  ==============
 
 10.2 Pin counts
@@ -1084,13 +1085,13 @@ evenly along their length the drop at the south end is
 15 mA/um x 162 um = 2.4 A at the LEF's DC limit, far above the 75 mA that
 a partition draws at 1.25 times its power.
 
-The estimates and results of the grid analysis are listed below.
+The results of the grid analysis are listed below.
 
 =================================================  ===========================
 Item                                               Value
 =================================================  ===========================
-Peak workload power                                200 to 300 mW (estimate)
-Partition current per net                          60 mA (estimate)
-Drop along partition TopMetal1                     0.5% (estimate)
-Measured                                           see runs/
+Peak workload power, block                         270.2 mW (W7)
+Partition current per net                          51.6 mA (W7)
+Partition drop, worst net                          0.60% (W7)
+Top drop, worst net, fed at the taps               0.29% (W7)
 =================================================  ===========================

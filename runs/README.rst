@@ -54,7 +54,9 @@ R5   3bdbfda  maar_dc      final       +0.416 ext  0       +0.303/+0.103  174 tr
 W4   3bdbfda  dc_aperture  sign-off    n/a         n/a     n/a            n/a         0    FAIL (ir 1.031% VSS), layout groups
 W5   528930e  dc_aperture  sign-off    +0.364      0       +0.051         n/a         0    FAIL (electrical: 2 SRAM pins' slew)
 W6   3703e56  dc_aperture  sign-off    +0.367      0       +0.051         n/a         0    OPEN (mutants), 61.9 mW, drop 0.601%
-W6   3703e56  maar_dc      sign-off    @TS@      0       @TH@         n/a         0    @TV@
+W6   3703e56  maar_dc      sign-off    +0.237      0       +0.107         n/a         0    OPEN (levels), 270.5 mW, 0.291%
+W7   5470e47  dc_aperture  sign-off    +0.443      0       +0.050         n/a         0    OPEN (mutants), 61.9 mW, 0.602%
+W7   5470e47  maar_dc      sign-off    +0.321      0       +0.097         n/a         0    OPEN (levels), 270.2 mW, 0.295%
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 Hold is given at the slow and fast corners. "ext" marks slack timed on
@@ -89,9 +91,13 @@ edge, so that row was taken out (0.601% in W5 and W6). W5 was a whole run
 of both levels on commit 528930e: the partition failed only its electrical
 check, on the slew of two SRAM pins that the ECO's repair skipped while
 slack was met, and the top's run was stopped in its DRC to make room for
-W6. W6 is the release's ``make signoff`` on a clean checkout of commit
-3703e56, at eight threads, with every own check on the same layouts
-(``signoff_excerpts.rst``, section 7).
+W6. W6 was ``make signoff`` on a clean checkout of commit 3703e56: both
+levels open only on the partition's mutants, but the current-density
+script read 79% on W5's partition, in the supply finger of the buffer that
+clocks an SRAM's four clock pins, and W6 has the same buffer, so W6 was
+stopped in its own checks. W7 is the
+release's ``make signoff`` on a clean checkout of commit 5470e47, with a
+buffer for each SRAM clock pin (``signoff_excerpts.rst``, section 7).
 
 J is the partition on the wider outline of the taller strip. R2 and R3 are
 the top on it: R2 with the taller strip, the lighter mesh and the MBIST box,

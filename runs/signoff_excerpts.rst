@@ -216,3 +216,53 @@ limit (TopVia2 next to a VDD tap) at 1.25 times the workload's 186.9 mW.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     figures: bench_line_rate_mbps=520.06 bench_locked_from_ns=35791 bench_locked_to_ns=1.3242e+05 bench_cycles=1.1787e+05 synth_cells=19323 die_area_um2=5.4342e+06 core_area_um2=5.4176e+06 cell_area_u
     SIGNOFF OPEN maar_dc (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+7. Release run W7
+=================
+
+W7 is ``make signoff`` on a clean checkout of commit 5470e47 with an empty
+home folder, at eight threads, on the layouts at 63% and 68%. The
+partition's whole run is open only on its mutant bar; its main lines are
+below.
+
+::
+
+    PASS  electrical   28 of 28 items passed, 127 s
+    PASS  slack        63 of 63 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 431 s
+    PASS  routing      6 of 6 items passed, 516 s
+    PASS  gatesim      2 of 2 items passed, 563 s
+    PASS  lvs          10 of 10 items passed, 666 s
+    OPEN  mutants      1 of 2 items passed, 736 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside); see build/signoff/dc_aperture/mutants/mutants.csv [open: 24 of 
+    PASS  rtl          7 of 7 items passed, 749 s
+    PASS  power        4 of 4 items passed, 899 s
+    PASS  ir           2 of 2 items passed, 956 s
+    PASS  drc          3 of 3 items passed, 1443 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN dc_aperture (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The top's whole run follows below.
+
+::
+
+    PASS  electrical   28 of 28 items passed, 103 s
+    PASS  slack        72 of 72 items passed, 106 s
+    PASS  crossings    11 of 11 items passed, 147 s
+    PASS  routing      6 of 6 items passed, 564 s
+    PASS  power        4 of 4 items passed, 609 s
+    PASS  ir           2 of 2 items passed, 654 s
+    PASS  lvs          10 of 10 items passed, 695 s
+    PASS  mutants      2 of 2 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 1744 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dc_aperture: build/signoff/dc_aperture/report.json says OPEN [open: the partition's whole run is open on its mutant bar (24 of 30 against 85%), whi
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN maar_dc (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The top's drop is 0.295% on VDD and 0.249% on VSS at the clock root in
+the south-west corner, within its share of 0.6%, with only the two north
+TopMetal2 bus pairs. The stricter antenna deck on the top's merged GDS
+found no marker in 24.5 minutes and 2.65 GB. The partition's current
+density reads 71.9% of a Metal1 rail's limit at 125 C against 70%, on the
+rail above SRAM 1 where its four clock buffers stand (open).
