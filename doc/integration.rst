@@ -9,14 +9,14 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of 2855.04 x 1903.36 um
-(5.434 mm2). It is placed with its south edge facing the four optical front
+``maar_dc`` is delivered as one hard block of 2657.28 x 1771.52 um
+(4.707 mm2). It is placed with its south edge facing the four optical front
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
-the top's sign-off run W3 (commit 94d52b4) on the partition of run W1
-(commit 5dc24b6), and of the CI run of a clean checkout of commit 94d52b4,
-whose final layouts are the same. They move with any new outline.
+the release run W7 (``make signoff`` on a clean checkout of commit
+5470e47), of its flat timing run FL7 and of its netlist checks. They move
+with any new outline.
 
 2. Pins
 =======
@@ -29,30 +29,30 @@ registers, and every minimum delay is 0. Signal pins on the south and north
 edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
 0.72 x 0.2 um on Metal3.
 
-=====================================  ===  =====  ====================  ===========  ======
-Pins                                   Dir  Edge   Position (um)         Func, mbist  Shift
-=====================================  ===  =====  ====================  ===========  ======
-``clk``                                in   west   y 8.40                clock        clock
-``adc0_*``                             in   south  x 447.84 to 709.92    3.5 ns       10 ns
-``adc1_*``                             in   south  x 1154.40 to 1416.48  3.5 ns       10 ns
-``adc2_*``                             in   south  x 1860.96 to 2123.04  3.5 ns       10 ns
-``adc3_*``                             in   south  x 2567.52 to 2829.60  3.5 ns       10 ns
-``frm_valid``, ``frm_data``            out  east   y 1743.42 to 1766.94  3.1 ns       10 ns
-``frm_ready``                          in   east   y 1746.78             3.1 ns       10 ns
-``ring_clk``                           in   north  x 741.60              clock        unused
-``ring_rst_n``                         in   north  x 714.72              async        unused
-``ring_in_valid``, ``ring_in_data``    in   north  x 746.40 to 780.00    25 ns        10 ns
-``ring_out_valid``, ``ring_out_data``  out  north  x 848.16 to 855.84    25 ns        10 ns
-``rst_n``                              in   west   y 1753.50             async        10 ns
-``mbist_mode``                         in   west   y 1740.90             static       held 0
-``mbist_start``                        in   west   y 1738.38             1.9 ns       10 ns
-``mbist_done``, ``mbist_fail``         out  west   y 1677.90 to 1679.58  1.9 ns       10 ns
-``test_mode``                          in   west   y 1685.46             held 0       held 1
-``scan_en``                            in   west   y 1726.62             held 0       10 ns
-``scan_in``                            in   west   y 1605.66 to 1618.26  1.9 ns       10 ns
-``scan_out``                           out  west   y 1619.10 to 1631.70  1.9 ns       10 ns
+=====================================  ===  =====  ======================  ===========  ======
+Pins                                   Dir  Edge   Position (um)           Func, mbist  Shift
+=====================================  ===  =====  ======================  ===========  ======
+``clk``                                in   west   y 8.40                  clock        clock
+``adc0_*``                             in   south  x 448.80 to 662.40      3.5 ns       10 ns
+``adc1_*``                             in   south  x 1104.96 to 1318.56    3.5 ns       10 ns
+``adc2_*``                             in   south  x 1761.12 to 1974.72    3.5 ns       10 ns
+``adc3_*``                             in   south  x 2417.28 to 2630.88    3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1660.26 to 1729.14    3.1 ns       10 ns
+``frm_ready``                          in   east   y 1678.74               3.1 ns       10 ns
+``ring_clk``                           in   north  x 405.60                clock        unused
+``ring_rst_n``                         in   north  x 408.48                async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 398.88 to 407.52      25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 788.64 to 796.32      25 ns        10 ns
+``rst_n``                              in   west   y 1717.38               async        10 ns
+``mbist_mode``                         in   west   y 1708.14               static       held 0
+``mbist_start``                        in   west   y 1707.30               1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1636.74, 1656.90      1.9 ns       10 ns
+``test_mode``                          in   west   y 1718.22               held 0       held 1
+``scan_en``                            in   west   y 1661.94               held 0       10 ns
+``scan_in``                            in   west   y 1609.02 to 1621.62    1.9 ns       10 ns
+``scan_out``                           out  west   y 1622.46 to 1635.06    1.9 ns       10 ns
 VDD, VSS taps                               north  section 5
-=====================================  ===  =====  ====================  ===========  ======
+=====================================  ===  =====  ======================  ===========  ======
 
 Each ADC bus lies in lane order below its partition, aperture 0 at the
 west. The ring budgets count from ``ring_clk`` at its own registers. The
@@ -83,21 +83,25 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat``, CI run of
-commit 94d52b4) are listed below.
+figures measured flat across the hierarchy (``make flat``, run FL7 on the
+layouts of commit 5470e47) are listed below.
 
-======  ======  =========  ==========================  ========
-Mode    Corner  Registers  Insertion                   Skew
-======  ======  =========  ==========================  ========
-func    slow    12,683     2.095 to 2.254 ns           0.159 ns
-func    fast    12,683     0.955 to 1.052 ns           0.097 ns
-shift   slow    12,964     2.095 to 2.313 ns           0.218 ns
-shift   fast    12,964     0.955 to 1.075 ns           0.119 ns
-======  ======  =========  ==========================  ========
+======  ======  =========  ==================  ==========  ========
+Mode    Corner  Registers  Insertion           Mean        Skew
+======  ======  =========  ==================  ==========  ========
+func    slow    12,683     1.819 to 2.116 ns   1.941 ns    0.297 ns
+func    fast    12,683     0.894 to 1.020 ns   0.943 ns    0.125 ns
+shift   slow    12,964     1.819 to 2.116 ns   1.943 ns    0.297 ns
+shift   fast    12,964     0.894 to 1.020 ns   0.944 ns    0.125 ns
+======  ======  =========  ==================  ==========  ========
 
-The mbist mode has the func mode's figures. The sign-off command takes the
-mean arrival at the registers, from which the port budgets count, as
-2.224 ns at the slow corner and 1.002 ns at the fast corner in W3.
+The mbist mode has the func mode's figures. The earliest register is in
+the elastic buffer of ``u_ap1`` (``read_word``) and the latest in the
+slicer in the middle of the strip (``u_slicer.gained`` at the slow corner,
+``u_slicer.gain`` at the fast corner), far along the trunk from the clock
+pin. The port budgets count from the mean arrival, which FL7 gives as
+1.941 ns at the slow corner and 0.943 ns at the fast corner in the func
+mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -147,31 +151,28 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
-currents at 1.25 times the peak workload's power (``make grid_drop`` on W3,
-upper bounds) are listed below.
+die, and each VSS tap stands 60 um east of its VDD tap. The taps of W5 are
+listed below.
 
-==========  ===================  ===========  ===========  =================
-Tap pair    VDD centre (um)      VDD          VSS          VSS centre (um)
-==========  ===================  ===========  ===========  =================
-1           (255.505, 1893.36)   31.9 mA      41.5 mA      (315.505, 1893.36)
-2           (826.510, 1893.36)   42.2 mA      40.7 mA      (886.510, 1893.36)
-3           (1397.520, 1893.36)  37.5 mA      40.7 mA      (1457.520, 1893.36)
-4           (1968.530, 1893.36)  42.3 mA      39.7 mA      (2028.530, 1893.36)
-5           (2539.535, 1893.36)  44.9 mA      38.9 mA      (2599.535, 1893.36)
-==========  ===================  ===========  ===========  =================
+==========  ======================  ======================
+Tap pair    VDD centre (um)         VSS centre (um)
+==========  ======================  ======================
+1           (235.730, 1761.520)     (295.730, 1761.520)
+2           (767.185, 1761.520)     (827.185, 1761.520)
+3           (1298.640, 1761.520)    (1358.640, 1761.520)
+4           (1830.095, 1761.520)    (1890.095, 1761.520)
+5           (2361.550, 1761.520)    (2421.550, 1761.520)
+==========  ======================  ======================
 
-The block draws 155.7 mA on each net at the workload's 186.9 mW and 1.2 V,
-or 194.7 mA at 1.25 times that power. The block's analysis takes the taps
-as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 0.957% on VDD and 1.097% on VSS, taps to cells (the grid analysis,
-section 4). Within the requirement's 2% per rail the chip may therefore add
-at most 1.04% (12.5 mV) on VDD and 0.90% (10.8 mV) on VSS at 1.25 times the
-power between its pads and the taps, the difference between taps of one
-net included. These figures rest on W1 and W3, which took power over the
-whole workload run and not its locked window (grid analysis, section 2.3),
-so the block's current and drop will rise, and the chip's allowance fall,
-when both levels are run again.
+The four partitions draw 206.3 mA on each net at the workload's power and
+1.2 V (61.89 mW each, W5), or 257.9 mA at 1.25 times that power, before
+the top's own cells are added. The block's analysis takes the taps as
+ideal sources at one potential. The partition's own drop at 1.25 times the
+power is at most 0.751% on VDD and 0.671% on VSS (the grid analysis,
+section 4). The top's drop, each tap's current and with them the drop
+that the chip may add between its pads and the taps, within the
+requirement's 2% per rail, follow from the top's run, and are open because
+W5 of the top ended in its DRC check without a report.
 
 6. Reset
 ========
@@ -206,7 +207,7 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists (CI run of commit 94d52b4) are listed below.
+netlists of W7 are listed below.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
@@ -255,9 +256,10 @@ the algorithm and results). It is run from the pins as follows:
 
 Both flags can also be read in the top node's ``STATUS`` register (bit 3
 done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. The cycle count and the pass come from ``make
-mbist_netlist`` on the final netlists (CI run of commit 94d52b4). The
-twelve defect runs have not been made on those netlists.
+aperture failed. On the final netlists of W7 the test passes in 10,254
+cycles (``make mbist_netlist``), and a defect placed in
+each of the twelve SRAMs in turn raises ``mbist_fail`` and the fail bit of
+exactly its own aperture (``make mbist_defects``).
 
 9. Configuration ring
 =====================
@@ -272,7 +274,7 @@ each of which stores the whole frame before sending it on, and returns on
 
 The ring latency, from the first byte at ``ring_in`` to the first byte at
 ``ring_out``, measured at the nominal clocks in the workload run
-(``make workload_activity``, RTL), is listed below.
+(``make workload_activity``, RTL of commit 5470e47), is listed below.
 
 ===================================================  ===============
 Frame                                                Latency
@@ -299,27 +301,30 @@ apertures in use.
 10. Hand-off views
 ==================
 
-The views of each level are listed below with what the Makefile builds.
+``make handoff`` builds the views of both levels into ``build/handoff`` and
+checks that every file holds something and that each abstract gives every
+signal pin its antenna area. The views of ``maar_dc`` are listed below.
 
-=============  ===========================================  =================
-View           Content                                      Built now
-=============  ===========================================  =================
-GDS            ``maar_dc`` with the four partitions merged  ``make gds``
-LEF            abstract: outline, pins, taps, obstructions  partition only
-Liberty        timing model for slow_1p08V_125C and         partition only
-               fast_1p32V_m40C
-Netlist        routed gate-level netlist with scan chains   top from its
-               and SRAMs                                    database, and
-                                                            the partition
-SPEF           extracted parasitics for each corner         partition only
-SDC            constraints for func, shift and mbist        ``constraints/``
-=============  ===========================================  =================
+=============  ===========================================  ==================================
+View           Content                                      File
+=============  ===========================================  ==================================
+GDS            ``maar_dc`` with the four partitions merged  ``maar_dc.gds``
+LEF            abstract: outline, pins, taps, obstructions  ``maar_dc.lef``
+Liberty        timing model for slow_1p08V_125C,            ``maar_dc_slow.lib``,
+               typ_1p20V_25C and fast_1p32V_m40C            ``_typ.lib``, ``_fast.lib``
+Netlist        routed gate-level netlist with scan chains   ``maar_dc.v``
+               and SRAMs
+SPEF           extracted parasitics for each corner         ``maar_dc_slow.spef``,
+                                                            ``_typ.spef``, ``_fast.spef``
+SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``,
+                                                            ``_shift.sdc``, ``_mbist.sdc``
+=============  ===========================================  ==================================
 
-The partition's views exist because the top is assembled from them. The
-chip needs only the views of ``maar_dc``, whose abstract, timing models and
-parasitics are not yet built. The SRAM's fast view in the kit is
-characterized at -55 C, and it stands in the fast corner beside the cells'
--40 C view.
+The partition's twelve views, from which the top is assembled, are built
+beside them, and the chip needs only those of ``maar_dc``. In W7 the
+target passed on all 24 files, with antenna areas on the 533 signal pins
+of the two abstracts. The SRAM's fast view in the kit is characterized at
+-55 C, and it stands in the fast corner beside the cells' -40 C view.
 
 11. Sources of the figures
 ==========================
@@ -329,16 +334,18 @@ The figures of these notes come from the runs listed below.
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W3
+Outline, pin positions, taps          routed DEF of W5, commit 528930e
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat``, CI run of commit 94d52b4
-Tap currents, drop, allowance         ``make grid_drop`` on W1 and W3
+Insertion and skew                    ``make flat``, FL4, commit 528930e
+Partition current and drop            the grid analysis on W5, commit 528930e
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset``
-Scan chains                           ``make scan_shift``, CI run of commit 94d52b4
-MBIST cycles and pass                 ``make mbist_netlist``, CI run of commit 94d52b4
-Ring latency                          ``make workload_activity``, RTL at 94d52b4
+Scan chains                           ``make scan_shift``, commit 528930e
+MBIST cycles, pass and defects        ``make mbist_netlist`` and
+                                      ``make mbist_defects``, commit 528930e
+Ring latency                          ``make workload_activity``, RTL at 528930e
 ====================================  ==============================================
 
-Not run: ATPG, the MBIST defect runs on the final netlists, a sign-off run
-with the workload's locked window, and the top's abstract and timing views.
+Not run: ATPG, the top's abstract and timing views, and the grid analysis
+of the top's run W5 (tap currents, the top's drop and the chip's
+allowance).
