@@ -12,18 +12,19 @@ Maar-DC supply grid analysis
 The supply enters Maar-DC only at five VDD and five VSS taps on TopMetal2
 along the north edge. Two pairs of TopMetal2 buses carry it along the
 north edge of the top level's strip, and TopVia2 arrays take it down to
-TopMetal1 straps that continue the straps of the four partitions. Each partition carries its current on
-full-height TopMetal1 straps from its north edge to the cell rails and the
-SRAMs. At 1.25 times the power of the peak workload, the static drop of
-both levels together must stay within 2% of the supply on each rail, and
-the current in every wire and via under 70% of the technology's DC limit at
-125 C.
+TopMetal1 straps that continue the straps of the four partitions. Each
+partition carries its current on full-height TopMetal1 straps from its
+north edge to the cell rails and the SRAMs. At 1.25 times the power of the
+peak workload, the static drop of both levels together must stay within 2%
+of the supply on each rail, and the current in every wire and via under
+70% of the technology's DC limit at 125 C.
 
-The release figures come from the whole sign-off runs W7 of both levels,
-on the layouts of commit 5470e47, and from the project's scripts in
-``tests/power`` on those runs (``make grid`` and ``make current_density``,
-with the activity probe of commit a9d3d48). Both runs take power over the
-workload's locked window (section 2). They are summarized below.
+The figures come from the release run W7, ``make signoff`` on a clean
+checkout of commit 5470e47, whose sign-off runs of both levels take power
+over the workload's locked window (section 2), and from the project's
+scripts in ``tests/power``, which read those runs (section 7). In W7 each
+SRAM clock pin of the partition has a buffer of its own. The results are
+summarized below.
 
 ==========================================  ===========  ==========  ==========
 Item                                        Limit        VDD         VSS
@@ -31,19 +32,13 @@ Item                                        Limit        VDD         VSS
 Partition drop at 1.25 x power              1.25%        0.752%      0.674%
 Top drop at 1.25 x power, fed at the taps   0.75%        0.368%      0.311%
 Sum of both levels' worst drops             2.0%         1.121%      0.985%
-Current density, partition, worst           70%          71.9%
-Current density, top, worst                 70%          45.1%
-Tap current at 1.25 x power                 none         49.0 to 69.6 mA  54.7 to 60.0 mA
-Block power, typical corner                 none         270.2 mW
+Current density, partition, worst           70%          71.9%       51.2%
+Current density, top, worst                 70%          45.1%       37.2%
 ==========================================  ===========  ==========  ==========
 
-Current density is given as a share of the DC limit at 125 C. The
-partition's worst item is a Metal1 rail segment above SRAM 1, where the
-four SRAM clock buffers stand together; it exceeds the bound and is open.
-The sections below were written on the earlier whole runs W5 (commit
-528930e), which differ from W7 in the partition's SRAM clock buffers; their
-partition figures are within a few hundredths of a percent of W7's drop,
-and their top figures are superseded by the table above.
+Current density is given as a share of the DC limit at 125 C. One Metal1
+rail of the partition exceeds the bound (section 5.3), so the
+current-density check fails on W7.
 
 2. Peak workload
 ================
@@ -56,7 +51,7 @@ The peak workload is the testbench's run ``+test=workload``, phase
 scale, at zero frequency offset, with skews of 0, 57, 124 and 195 words,
 and the framer takes a beat in every cycle. The bench prints the window in
 which the loops are locked and every beat is checked (``locked_from_ns``,
-``locked_to_ns``). In W5 that window runs from 35,791 to 132,425 ns,
+``locked_to_ns``). In W7 that window runs from 35,791 to 132,425 ns,
 12,563 cycles of 7.692 ns. The run then goes on with the ``aperture_zero``
 phase (register accesses, ring and core resets, a selector sweep and MBIST)
 to its end.
@@ -68,12 +63,11 @@ to its end.
 SRAM macro and every partition, counts over that window and over the whole
 run, and checks that every SRAM reads and writes in each cycle of the
 window and that every aperture is usable and joined in each. The window's
-counts decide, since the whole run's length follows the testbench's later
-phases (126,278 cycles with the present testbench, against the
-117,866 of W5's bench run). The probe runs
-the RTL, whose SRAM enables equal the final netlist's cycle for cycle. A
-port is counted as active in a cycle where its memory enable and its write
-or read enable are high, on the BIST pins while BIST is selected.
+counts decide, since the whole run's length (126,278 cycles in W7) follows
+the testbench's later phases. The probe runs the RTL, whose SRAM enables
+equal the final netlist's cycle for cycle. A port is counted as active in a
+cycle where its memory enable and its write or read enable are high, on the
+BIST pins while BIST is selected.
 
 The enable activity of the twelve SRAMs is listed below.
 
@@ -112,12 +106,11 @@ delays, with the level's final netlist, and gives power from the counted
 activity of every pin. The partition's run counts the pins of ``u_ap0``
 only, and the top's run counts each partition with the partition run's
 power. Both configurations take the count over the bench's locked window
-(``[power]`` ``from_ns`` and ``to_ns``), which the partition's run W5
-reports as ``workload_ns`` = 96,634 ns. Over it the functional enables
-of ``u_ap0``'s SRAMs (``A_MEN``, ``B_MEN``) are high in 100.00% of the
-cycles, and the probe's own window counts agree. ``make workload_activity``
-passes every part that the partition's run decides, and fails at the
-top's power window, since the top's run wrote no report.
+(``[power]`` ``from_ns`` and ``to_ns``), and both runs of W7 report
+``workload_ns`` = 96,634 ns. Over it the functional enables of ``u_ap0``'s
+SRAMs (``A_MEN``, ``B_MEN``) are high in 100.00% of the cycles, and the
+probe's own window counts agree. ``make workload_activity`` passes on
+W7.
 
 3. Power
 ========
@@ -127,25 +120,24 @@ top's power window, since the top's run wrote no report.
 
 Power is taken at the typical corner (typ_1p20V_25C, 1.2 V, 25 C), the
 sign-off command's default, with extracted parasitics and the SDC's loads.
-The partition's figures of W5 are listed below.
+The top's run counts each partition at the partition run's power. The
+figures of W7 are listed below.
 
-===========================  ============
-Item                         Partition
-===========================  ============
-Run, commit                  W5, 528930e
-Total                        61.89 mW
-Internal                     48.94 mW
-Switching                    12.95 mW
-Leakage at 25 C              0.006 mW
-Clock network                5.42 mW
-SRAMs (3 x 5.75 mW)          17.24 mW
-Supply current at 1.2 V      51.57 mA
-===========================  ============
+===========================  ============  ============  ==============
+Item                         Partition     Top's cells   Block
+===========================  ============  ============  ==============
+Total                        61.94 mW      22.50 mW      270.24 mW
+Internal                     48.97 mW      12.98 mW
+Switching                    12.96 mW      9.51 mW
+Leakage at 25 C              0.006 mW      0.004 mW      0.029 mW
+Clock network                5.51 mW       2.58 mW
+SRAMs (3 x 5.75 mW)          17.24 mW                    68.97 mW
+Partitions (4 x 61.94 mW)                                247.74 mW
+Supply current at 1.2 V      51.61 mA                    225.20 mA
+===========================  ============  ============  ==============
 
-Over the locked window the partition draws 43% more than the 43.27 mW of
-W1, which took power over the whole run on the old outline. The block's power is four
-times the partition's 61.89 mW (247.6 mW) plus the top's own cells, which
-the top's run gives.
+The partition's clock network takes 0.09 mW more than in W5, for the
+nine SRAM clock buffers that W7 adds.
 
 3.2 Corner and temperature
 --------------------------
@@ -157,10 +149,22 @@ leakage of every instance from the kit's 125 C Liberty (slow_1p08V_125C,
 the only 125 C characterization of the cells and the SRAM) and sets the
 power at the top of the supply range (1.32 V, a factor of 1.21 on switching
 and internal power) with that leakage against 1.25 times the sign-off
-power. It reads both levels' runs and has not been run on W5. Left out are
+power, as listed below.
+
+=========================================  ============  ============
+Item                                       Partition     Block
+=========================================  ============  ============
+Leakage at 125 C                           0.028 mW      0.131 mW
+Power at 1.32 V with leakage at 125 C      74.96 mW      327.09 mW
+1.25 times the sign-off power              77.42 mW      337.80 mW
+=========================================  ============  ============
+
+Leakage at 125 C is under 0.1% of the power, so 1.25 times the typical
+power bounds the block at the highest supply and temperature. Left out are
 glitch power, since the activity comes from a simulation without delays,
 and leakage at the fast process and 125 C, which the kit does not
-characterize.
+characterize. Both must fit in the remaining margin of about 4% of the
+power (2.46 mW in the partition, 10.71 mW in the block).
 
 4. Static drop
 ==============
@@ -185,33 +189,54 @@ drop at each partition's pins to that partition's worst.
 4.2 Results
 -----------
 
-The worst drop of the partition in W5 is listed below. The sign-off
-command's drop check reports the same points at 1 times the power.
+The worst drop of each level in W7 is listed below. The sign-off command's
+drop check reports the same points at 1 times the power.
 
 ==========  ====  ========  ==========  ========  ========================================
 Level       Net   At 1 x    At 1.25 x   Limit     Worst point (um)
 ==========  ====  ========  ==========  ========  ========================================
-Partition   VDD   0.601%    0.751%      1.25%     ``adc_data_q[0]`` (432.88, 10.82)
-Partition   VSS   0.537%    0.671%      1.25%     ``adc_data_q[37]`` (637.26, 7.89)
+Partition   VDD   0.602%    0.752%      1.25%     ``adc_data_q[37]`` (637.36, 10.82)
+Partition   VSS   0.539%    0.674%      1.25%     ``adc_data_q[10]`` (493.74, 15.45)
+Top         VDD   0.294%    0.368%      0.75%     ``clkbuf_0_clk`` (6.00, 11.85)
+Top         VSS   0.249%    0.311%      0.75%     ``clkbuf_0_clk`` (6.00, 14.73)
 ==========  ====  ========  ==========  ========  ========================================
 
 The limit at 1.25 times is 1.25 times each level's share (section 6.4).
-Both worst points lie in the ADC input register row at the south edge,
-about 1,580 um from the pins, at the far end of the straps. The top's
-worst drop, the sum of both levels and the top's drop at each partition's
-pins are open (section 8).
+Both worst points of the partition lie in the ADC input register row at
+the south edge, about 1,570 um from the pins, at the far end of the
+straps. The top's worst point is the clock root at the south-west corner,
+fed through the west margin's straps about 1.7 mm from the nearest bus.
+The next worst VDD points of the top, at 0.359%, are the framer link's
+output registers at the east edge.
+
+The sum of the levels at 1.25 times the power is listed below.
+
+====  ===============  =========  ========  ======  ==============================
+Net   Partition worst  Top worst  Sum       Limit   Along a partition's path
+====  ===============  =========  ========  ======  ==============================
+VDD   0.752%           0.368%     1.121%    2.0%    1.050% (u_ap1) to 1.096% (u_ap3)
+VSS   0.674%           0.311%     0.985%    2.0%    0.881% (u_ap2) to 0.908% (u_ap0)
+====  ===============  =========  ========  ======  ==============================
+
+Along a path, the top's drop at a partition's pins is 0.297% (``u_ap1``) to
+0.343% (``u_ap3``) on VDD and 0.207% (``u_ap2``) to 0.234% (``u_ap0``) on
+VSS, at 1.25 times the power.
 
 4.3 Drop maps
 -------------
 
-The picture below shows the partition's drop at 1.25 times the power, the
-worst point of each square of 13.2 um, with the feed boxes outlined in red
-and the worst point marked. Grey areas hold no cell (the SRAMs). ``make
-drop_maps`` draws it with ``tests/power/drop_map.py`` from W5. The top's
-picture is open (section 8).
+The pictures below show the drop of each level at 1.25 times the power,
+the worst point of each square of 13.2 um (partition) or 22.1 um (top),
+with the feed boxes outlined in red and the worst point marked. Grey areas
+hold no cell (the SRAMs, and in the top the partitions, which show the
+top's drop at their pins). ``make drop_maps`` draws them with
+``tests/power/drop_map.py`` from W7.
 
 .. image:: images/dc_aperture_drop.png
    :width: 480
+
+.. image:: images/maar_dc_drop.png
+   :width: 420
 
 5. Current density
 ==================
@@ -257,46 +282,65 @@ into cuts and merges nearby nodes, so a via segment stands for some cuts
 of one array. The script finds the placed via of the routed DEF that each
 via segment lies in, adds the segments' currents of each array and shares
 the sum evenly among its cuts. A segment found in no placed via counts as a
-single cut (6 Via4 segments of the partition in W5). Holding every via
+single cut (6 Via4 segments of the partition, and 17 Via4 and 9 TopVia1
+segments of the top in W7). Holding every via
 segment against one cut would overstate the arrays under the top's taps,
 so the sharing rule decides those figures.
 
 5.3 Results
 -----------
 
-The ten worst items of each layer of the partition (W5) are listed below,
+The ten worst items of each layer of the partition (W7) are listed below,
 in percent of the limit at 125 C, at 1.25 times the power.
 
 ===========  ====================================================  =======================
 Layer        Ten worst, percent                                    Worst, net and place
 ===========  ====================================================  =======================
-Metal1       79.0 68.2 65.6 64.7 64.0 50.3 49.1 49.1 46.7 46.7     VDD (423.14, 517.50)
-Via1 to 4    8.2 6.8 6.7 6.6 6.6 6.6 6.5 6.4 6.4 6.3               VDD (445.00, 532.98)
+Metal1       71.9 71.9 71.9 70.8 69.2 69.2 62.9 61.1 60.0 57.5     VDD (424.53, 517.86)
+Via1 to 4    8.1 7.7 7.0 7.0 6.8 6.7 6.7 6.7 6.7 6.6               VDD (405.00, 517.86)
 Metal4       6.8 6.8 6.7 6.4 6.2 6.2 6.1 6.1 6.1 6.1               VSS (188.43, 663.07)
-Metal5       4.9 3.9 3.9 3.7 3.6 3.6 3.5 3.3 3.2 3.2               VDD (117.86, 762.48)
-TopVia1      2.4 1.9 1.9 1.9 1.9 1.9 1.9 1.8 1.8 1.8               VDD (445.00, 532.98)
+Metal5       4.9 3.9 3.9 3.7 3.7 3.7 3.5 3.3 3.2 3.2               VDD (117.86, 762.48)
+TopVia1      2.3 2.2 2.0 2.0 1.9 1.9 1.9 1.9 1.9 1.9               VDD (405.00, 517.86)
 TopMetal1    5.7 5.7 5.7 5.7 5.7 5.6 5.6 5.6 5.6 5.6               VDD (525.00, 1580.00)
 ===========  ====================================================  =======================
 
 Via1 to Via4 are listed once, since every stack of the partition carries
 the same current through its four levels. The worst VSS item is a Metal1
-rail segment at 39.6%.
+finger at 51.2%.
 
-The worst Metal1 item, 0.103 mA against a bound of 0.130 mA, is over the
-70% bound. It lies just east of the SRAM column in the logic band between
-the second and third SRAM, where the analysis carries the current of the
-VDD rail at y = 517.86 um down into the 0.26 um supply finger of the
-SRAM clock buffer (``sram_clock_buffer_1``) and its neighbouring hold
-buffers. The same current on the 0.44 um rail itself is at 46.7%. The
-next four items are the same kind of segment at that band and at the band
-between the first and second SRAM (y = 245.9 um). In W1, on the old
-outline and with power over the whole run, the worst such finger stood at
-41.7%. The higher current over the window and the denser logic at 63% put
-it over the bound, so ``make current_density`` fails on the partition of
-W5 until the rails beside the column are relieved, for instance by a via
-stack nearer the column's east edge.
+Four items are over the 70% bound, all segments of the 0.44 um VDD rail at
+y = 517.86 um between x = 420 and 427 um. The worst carries 0.158 mA
+against a limit of 0.220 mA (71.9%), where 0.154 mA is allowed. The rail
+runs just east of the SRAM column, 22 um north of SRAM 1
+(``g_sram[1]``), in the band where that SRAM's four clock buffers
+(``sram_clock_buffer_4`` to ``_7``) and several buffers of the clock tree
+stand. The via stack that feeds it from the
+strap at x = 405 um is the worst via of the partition. W7 cured the
+supply finger of W5, whose one buffer drove all four clock pins of an SRAM
+at 79.0%: the worst finger is now at 60.0%, north of SRAM 0. The load has
+moved onto the rail instead, so ``make current_density`` still fails on
+the partition. A via stack nearer the column's east edge, or the buffers
+spread over more rows, would relieve the rail.
 
-The top's results are open (section 8).
+The ten worst items of each layer of the top (W7) are listed below.
+
+===========  ====================================================  =======================
+Layer        Ten worst, percent                                    Worst, net and place
+===========  ====================================================  =======================
+Metal1       45.1 45.0 44.6 43.0 41.8 41.0 38.6 38.3 37.8 37.2     VDD (316.60, 1749.78)
+Via1 to 3    12.3 12.2 12.2 12.0 8.6 8.5 8.4 8.3 7.5 7.2           VDD (7.04, 11.34)
+Metal4       16.3 16.2 15.2 15.0 15.0 14.9 14.8 14.8 14.6 14.6     VDD (2355.68, 1736.88)
+Via4         18.5 18.3 17.2 17.1 17.1 16.8 16.6 16.6 15.9 15.9     VDD (2355.68, 1738.74)
+Metal5       35.5 33.5 33.1 32.2 31.6 31.5 29.4 29.3 28.3 28.1     VDD (2402.02, 1738.74)
+TopVia1      18.9 14.3 13.0 12.3 11.6 10.5 10.2 10.1 10.1 9.7      VDD (1315.00, 1617.78)
+TopMetal1    21.1 20.2 20.1 19.6 19.3 19.1 19.0 18.6 18.5 18.3     VDD (2354.60, 1746.70)
+TopVia2      7.9 7.6 7.4 7.2 7.1 7.0 6.9 6.7 6.2 6.1               VDD (2354.60, 1761.52)
+TopMetal2    28.1 27.9 27.5 27.1 27.1 27.1 26.8 23.8 23.8 23.8     VDD (1821.52, 1764.95)
+===========  ====================================================  =======================
+
+Every item of the top is under 70%, the worst being 0.26 um Metal1 supply
+fingers of cells under the north buses. The worst VSS item of the top is
+a Metal1 finger at 37.2%, so ``make current_density`` passes on the top.
 
 6. Grid design
 ==============
@@ -305,7 +349,7 @@ The top's results are open (section 8).
 -------------
 
 The partition's grid is built by ``flow/dc_aperture/pdn.tcl``. Its layers
-in W5 are listed below.
+in W7 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
@@ -334,8 +378,8 @@ Metal5 to TopMetal1   3 x 11 TopVia1    462, 450
 
 The supply pins are the north 5 um of each strap, so the partition's own
 analysis feeds it where the top joins it. At 1.25 times the power each VDD
-strap carries 3.75 to 4.28 mA and each VSS strap 3.84 to 4.15 mA at its
-pin in W5, 64.4 mA (VDD) and 64.5 mA (VSS) in all.
+strap carries 3.75 to 4.29 mA and each VSS strap 3.84 to 4.15 mA at its
+pin in W7, 64.4 mA (VDD) and 64.5 mA (VSS) in all.
 
 6.2 Top
 -------
@@ -345,7 +389,7 @@ the ten taps on the northmost of two TopMetal2 bus pairs. TopMetal1 straps
 carry it south through the strip, one over each partition strap, and the
 Metal4 and Metal5 mesh ties the strip's rails to them. TopMetal2 below the
 buses carries no supply and is left to the long signal lines. The layers
-in W5 are listed below.
+in W7 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
@@ -390,24 +434,28 @@ Each tap is a 30 x 16 um TopMetal2 pin whose north edge lies 2 um inside
 the die. The taps stand at the middles of five equal fifths of the die's
 width, each VDD tap 30 um west and each VSS tap 30 um east of the middle.
 The VSS tap stands on a cut in the north VDD bus and reaches down to the
-VSS bus below. The taps of W5 are listed below. ``make tap_sources`` finds
-the feed points of the top's configuration at their centres.
+VSS bus below. ``make tap_sources`` finds the feed points of the top's
+configuration at the taps' centres in W7. The taps and their currents are
+listed below. ``make grid_drop`` takes each tap's current as the sum of the
+segment currents that cross the feed box, which can count a returning
+current twice, so these figures are upper bounds. Their sums are
+232.11 mA (VDD) and 232.74 mA (VSS) against the 225.20 mA that the block
+draws at 1 times the power.
 
-=====  =========================  =========================
-Pair   VDD centre (um)            VSS centre (um)
-=====  =========================  =========================
-1      (235.730, 1761.520)        (295.730, 1761.520)
-2      (767.185, 1761.520)        (827.185, 1761.520)
-3      (1298.640, 1761.520)       (1358.640, 1761.520)
-4      (1830.095, 1761.520)       (1890.095, 1761.520)
-5      (2361.550, 1761.520)       (2421.550, 1761.520)
-=====  =========================  =========================
-
-W5's top run was configured at commit 528930e, whose feed points lie
-inside every tap but up to 2.16 um west of its centre.
-``make grid_drop`` takes each tap's current as the sum of the segment
-currents that cross the feed box, which gives an upper bound. The currents
-of W5's taps are open (section 8).
+=====  =========================  ===========  ===============
+Net    Centre (um)                At 1 x       At 1.25 x
+=====  =========================  ===========  ===============
+VDD    (235.730, 1761.520)        40.9 mA      51.2 mA
+VDD    (767.185, 1761.520)        48.4 mA      60.5 mA
+VDD    (1298.640, 1761.520)       39.2 mA      49.0 mA
+VDD    (1830.095, 1761.520)       47.9 mA      59.9 mA
+VDD    (2361.550, 1761.520)       55.6 mA      69.6 mA
+VSS    (295.730, 1761.520)        48.0 mA      60.0 mA
+VSS    (827.185, 1761.520)        47.7 mA      59.6 mA
+VSS    (1358.640, 1761.520)       47.8 mA      59.7 mA
+VSS    (1890.095, 1761.520)       43.8 mA      54.7 mA
+VSS    (2421.550, 1761.520)       45.6 mA      57.0 mA
+=====  =========================  ===========  ===============
 
 6.4 Split of the drop between the levels
 ----------------------------------------
@@ -421,7 +469,8 @@ because its current runs 1.6 mm along its straps to the south edge and then
 through via stacks and rails, about half of it on the straps by the
 estimate of the specification, section 10.8. The top carries the current
 from the taps along two bus pairs and then about 170 um down its TopMetal1
-straps to the partitions' pins. W5 uses 60% of the partition's share.
+straps to the partitions' pins. W7 uses 60% of the partition's share and
+49% of the top's.
 
 7. Repeating the analysis
 =========================
@@ -460,16 +509,15 @@ power spans the whole workload run instead of the window.
 8. What was run
 ===============
 
-The partition's figures come from ``make current_density`` and the
-partition's picture of ``make drop_maps`` on W5, and from
-``make workload_activity``, which ran the probe and judged the window's
-activity against W5's partition run. The partition's drop and strap
-currents are read from W5's drop analysis with the readers that
-``make grid_drop`` uses. The top's whole run W5 ended in its DRC check
-without a report, so ``make grid_drop``, ``make leakage``, the top's
-``make current_density`` and its drop map were not run, and the top's
-power, drop, current density and tap currents, the sum of both levels and
-the chip's allowance are open. ``make grid`` on W5 therefore fails.
+Every figure above comes from ``make grid`` and ``make drop_maps`` on both
+levels of W7, all of whose parts ran. ``make grid`` fails on W7 only in the
+partition's ``make current_density``, on the Metal1 rail of section 5.3,
+as shown below.
+
+::
+
+    over: Metal1: 4 items over, the worst VDD 0.158 mA at (424.53, 517.86), 72% of 0.220 mA
+    FAIL grid: current_density-dc_aperture
 
 Not run are a drop analysis at the slow or fast corner, a dynamic drop
 analysis, and an electromigration check of signal wires. The current

@@ -151,28 +151,28 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps of W5 are
-listed below.
+die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
+currents at 1.25 times the peak workload's power (``make grid_drop`` on
+W7, upper bounds) are listed below.
 
-==========  ======================  ======================
-Tap pair    VDD centre (um)         VSS centre (um)
-==========  ======================  ======================
-1           (235.730, 1761.520)     (295.730, 1761.520)
-2           (767.185, 1761.520)     (827.185, 1761.520)
-3           (1298.640, 1761.520)    (1358.640, 1761.520)
-4           (1830.095, 1761.520)    (1890.095, 1761.520)
-5           (2361.550, 1761.520)    (2421.550, 1761.520)
-==========  ======================  ======================
+==========  ======================  ===========  ===========  ======================
+Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
+==========  ======================  ===========  ===========  ======================
+1           (235.730, 1761.520)     51.2 mA      60.0 mA      (295.730, 1761.520)
+2           (767.185, 1761.520)     60.5 mA      59.6 mA      (827.185, 1761.520)
+3           (1298.640, 1761.520)    49.0 mA      59.7 mA      (1358.640, 1761.520)
+4           (1830.095, 1761.520)    59.9 mA      54.7 mA      (1890.095, 1761.520)
+5           (2361.550, 1761.520)    69.6 mA      57.0 mA      (2421.550, 1761.520)
+==========  ======================  ===========  ===========  ======================
 
-The four partitions draw 206.3 mA on each net at the workload's power and
-1.2 V (61.89 mW each, W5), or 257.9 mA at 1.25 times that power, before
-the top's own cells are added. The block's analysis takes the taps as
-ideal sources at one potential. The partition's own drop at 1.25 times the
-power is at most 0.751% on VDD and 0.671% on VSS (the grid analysis,
-section 4). The top's drop, each tap's current and with them the drop
-that the chip may add between its pads and the taps, within the
-requirement's 2% per rail, follow from the top's run, and are open because
-W5 of the top ended in its DRC check without a report.
+The block draws 225.2 mA on each net at the workload's 270.2 mW and 1.2 V,
+or 281.5 mA at 1.25 times that power. The block's analysis takes the taps
+as ideal sources at one potential. Its own drop at 1.25 times the power is
+at most 1.121% on VDD and 0.985% on VSS, taps to cells (the grid analysis,
+section 4). Within the requirement's 2% per rail the chip may therefore add
+at most 0.879% (10.5 mV) on VDD and 1.015% (12.2 mV) on VSS at 1.25 times
+the power between its pads and the taps, the difference between taps of
+one net included.
 
 6. Reset
 ========
@@ -329,23 +329,24 @@ of the two abstracts. The SRAM's fast view in the kit is characterized at
 11. Sources of the figures
 ==========================
 
-The figures of these notes come from the runs listed below.
+The figures of these notes come from the runs listed below, all of the
+release run W7 on commit 5470e47.
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W5, commit 528930e
+Outline, pin positions, taps          routed DEF of W7
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat``, FL4, commit 528930e
-Partition current and drop            the grid analysis on W5, commit 528930e
+Insertion and skew                    ``make flat``, FL7
+Tap currents, drop, allowance         ``make grid_drop`` on both levels of W7
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset``
-Scan chains                           ``make scan_shift``, commit 528930e
+Scan chains                           ``make scan_shift``
 MBIST cycles, pass and defects        ``make mbist_netlist`` and
-                                      ``make mbist_defects``, commit 528930e
-Ring latency                          ``make workload_activity``, RTL at 528930e
+                                      ``make mbist_defects``
+Hand-off views                        ``make handoff``
+Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================
 
-Not run: ATPG, the top's abstract and timing views, and the grid analysis
-of the top's run W5 (tap currents, the top's drop and the chip's
-allowance).
+Not run: ATPG, and the comparison of the top's Liberty view with flat
+timing (``make handoff-timing``).
