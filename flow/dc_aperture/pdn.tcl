@@ -47,6 +47,75 @@ add_pdn_connect -grid sram -layers [list $mesh_layer $strap_layer]
 pdngen
 
 # ============================================================================
+# Channel ties
+# ============================================================================
+
+# The straps over the SRAM column carry the SRAMs' current as well and sag
+# further than their neighbours. The difference then flows along the few
+# Metal1 rails that cross from the column into the logic, in the capture
+# band above each SRAM, and overloaded one of them (71.9% of its limit in
+# run W7). A pair of Metal5 ties across the partition, in the halo above
+# each SRAM, joins every strap there instead. The grid generator cannot
+# draw a single strap without its channel repair failing, so the ties are
+# drawn here, with the same cut arrays as the SRAM mesh. Each tie lies on a
+# rail of its own net (VDD on the odd rails from the core's edge), so that
+# the rail stacks beneath it stay clear of the other net.
+set tech    [ord::get_db_tech]
+set strap   [$tech findLayer $strap_layer]
+set mesh    [$tech findLayer $mesh_layer]
+set tie_via [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
+      set via [$wire getBlockVia]
+      if {[$via getBottomLayer] ne $mesh || [$via getTopLayer] ne $strap} continue
+      if {[$wire getDY] != round($sram_mesh_width * $dbu)} continue
+      dict set tie_via $net_name $via
+    }
+  }
+}
+
+set core_low  [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set die_right [[$block getDieArea] xMax]
+set half      [expr {round($tie_width * $dbu / 2)}]
+foreach sram [block_instances] {
+  set clear [expr {[[$sram getBBox] yMax] / double($dbu) + $tie_clearance - $core_low}]
+  set rail  [expr {int(ceil($clear / $row_height))}]
+  if {$rail % 2 == 0} {
+    incr rail
+  }
+  foreach net_name {VDD VSS} offset [list 0 $row_height] {
+    set net    [$block findNet $net_name]
+    set swire  [lindex [$net getSWires] 0]
+    set center [expr {round(($core_low + $rail * $row_height + $offset) * $dbu)}]
+    odb::dbSBox_create $swire $mesh 0 [expr {$center - $half}] $die_right [expr {$center + $half}] STRIPE
+    set straps {}
+    set joined {}
+    foreach other [$net getSWires] {
+      foreach wire [$other getWires] {
+        if {[$wire yMin] > $center + $half || [$wire yMax] < $center - $half} continue
+        if {![$wire isVia] && [$wire getTechLayer] eq $strap} {
+          lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        } elseif {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [[$wire getBlockVia] getTopLayer] eq $strap} {
+          lappend joined [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      }
+    }
+    # A rail stack may already stand at a crossing
+    foreach x [lsort -unique -integer $straps] {
+      set taken 0
+      foreach other $joined {
+        if {abs($other - $x) < round($strap_width * $dbu / 2)} { set taken 1 }
+      }
+      if {!$taken} {
+        odb::dbSBox_create $swire [dict get $tie_via $net_name] $x $center STRIPE
+      }
+    }
+  }
+}
+
+# ============================================================================
 # Strap ends
 # ============================================================================
 

@@ -68,8 +68,8 @@ set strap_layer       TopMetal1
 set strap_width       10.0
 set strap_pitch       40.0
 set mesh_layer        Metal5
-set mesh_width        2.0
-set mesh_pitch        120.0
+set tie_width         3.0
+set tie_clearance     5.0
 set sram_mesh_width   3.0
 set sram_mesh_pitch   15.0
 set supply_pin_length 5.0
