@@ -69,7 +69,9 @@ set partition_count    4
 set channel_sites      21
 set margin_sites       40
 set band_rows          3
-set port_buffer_master sg13g2_buf_1
+# The ADC registers of the eastern partitions sit late on the tree, and a
+# plain buffer left their flat hold at +0.005 ns (run FL7)
+set port_buffer_master sg13g2_dlygate4sd1_1
 
 # ============================================================================
 # Pins
