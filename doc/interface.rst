@@ -64,13 +64,13 @@ Port                   Dir    Width   Function
 ``ap_usable``          out    1       aperture usable
 ``ap_joined``          out    1       aperture usable and joined to the sum
 ``ref_index``          in     2       reference aperture
-``sum_open``           in     1       no aperture has joined the sum yet
 ``wsmp_valid``         out    4       weighted sample strobes
 ``wsmp_ontime``        out    4       on-time labels of the strobes
 ``wsmp_erased``        out    4       skipped lane of an active aperture
 ``wsmp_data``          out    64      weighted samples, 16 bits a lane
 ``wsmp_active``        out    1       weight in use is not 0
 ``wsmp_amplitude``     out    16      expected weighted level of a symbol of 1
+``wsmp_weight``        out    8       weight that forms the next ``wsmp_data``
 ``nco_phase``          in     48      lane phases, 12 bits a lane (Q2.10)
 ``nco_strobe``         in     4       lane strobes
 ``nco_ontime``         in     4       lane on-time labels

@@ -43,7 +43,9 @@ change after it needs a reason from a report, a review finding or a
 failing test, named in its commit. One change has followed: the combiner's
 lane sums are built as two pair sums (commit cb8e870), because the strip
 at 68% overflowed global routing where all sixteen weighted sample buses
-met (run R5).
+met (run R5). The second is the acquisition and slicer redesign of the
+reference alignment record (attempt 4), because a reference one symbol
+late gave decision errors after lock.
 
 2. Number formats
 =================
@@ -69,7 +71,12 @@ Weight ``w``           8         unsigned, 1/256 units (0 to 255/256)
 Weighted sample        16        signed integer
 Expected level ``v``   16        unsigned integer
 Combined sample ``c``  18        signed integer
-Slicer gain ``g``      16        unsigned, 1/65536 units
+Weight sum ``W``       10        unsigned integer
+Reciprocal ``rw``      8         unsigned integer, 64 to 128
+Reciprocal shift       4         unsigned integer, 3 to 12
+Normalized sample      13        signed integer
+Slicer gain ``g``      16        unsigned, 1/4096 units
+Lane gain ``gl``       16        unsigned, 1/4096 units
 Lane scale ``r``       12        unsigned, 8 fraction bits
 Soft symbol            8         signed integer
 Decision code          2         level = 2 x code - 3 (00 = -3, 11 = +3)
@@ -271,28 +278,28 @@ Each load is limited to a step from the weight register's value ``wp``
 
     w = max(w, max(1, wp >> 1)),  w = min(w, 2 wp + 1)
 
-A first weight computed while the decisions were still poor can be far off
-the final one, and a jump of several times in one load changes the sum's
-amplitude faster than the slicer's gain follows, which gave decision errors
-after lock. Halving or doubling per block keeps the step within the gain
-control's reach.
+The slicer follows a change of the weights in the same cycle (3.11), but a
+step of one aperture's weight still moves that aperture's share of the
+sum. Halving or doubling per block bounds what one block's estimate can
+change.
 
-An aperture *joins* the sum on the edge at which its weight register loads
-the first computed ``w`` since the estimator started, and leaves it on the
-edge at which it stops being usable. It must join again after that. The
-partition output ``ap_joined`` is set while the aperture is usable and has
-joined. An aperture whose tracker has not yet pulled in to the decisions
-correlates poorly with them, so its first weight is at the lower end of
-its step in any case.
+An aperture *joins* the sum on the edge at which its weight register first
+loads a computed ``w`` since the estimator started, and leaves it on the
+edge at which it stops being usable. It must join again after that. Until
+it has joined, a load whose computed ``w`` (before the step limit) lies
+below ``max(1, WINIT >> 1)`` is skipped, so the weight register keeps
+``WINIT`` and the aperture stays out of the sum. The partition output
+``ap_joined`` is set while the aperture is usable and has joined.
 
-The top register ``sum_open`` is set while no aperture has joined. It takes
-the NOR of the four ``ap_joined`` on every edge and is set by reset. An
-aperture that becomes usable on an edge at which ``sum_open`` is set *starts
-open*. The partition registers ``sum_open`` as its start flag on the edge at
-which the aperture becomes usable, holds the flag while the aperture stays
-usable, and clears it on an edge at which the aperture is not usable. Every
-aperture that fills before the first weight has been computed anywhere
-therefore starts open.
+The skipped load holds an aperture out until its tracker has pulled in.
+A tracker that is still moving towards the decisions leaves the
+interpolants up to a symbol away from them, and the noise mean ``m`` of
+such a block is several times that of an aligned aperture, so its ``w``
+falls far below the threshold. With the default ``WINIT`` and ``WSHIFT``
+an aperture joins once ``m * m + 1 <= 2 amp``. A host that runs an
+aperture whose noise mean is above that when aligned lowers ``WINIT`` for
+it, because otherwise the aperture never joins. The reference adds to the
+sum with ``WINIT`` whether or not it has joined (3.8).
 
 The amplitude register that the weighting reads (3.8) takes the new
 ``amp`` one edge after the estimator stage of the block's last symbol
@@ -302,27 +309,32 @@ The amplitude register that the weighting reads (3.8) takes the new
 -------------
 
 The weighting multiplies each lane's interpolant by the weight in use
-``wu``. The partition registers ``ref_index == ap_index`` in every cycle as
-its reference flag. A skipped interpolant (3.5) adds 0 to the sum, rather
-than an interpolant built partly from erased zeros, and is flagged as
-erased while the aperture is active:
+``wu``, which the weight port register ``wsmp_weight`` holds one edge
+ahead of the samples. The partition registers ``ref_index == ap_index`` in
+every cycle as its reference flag. A skipped interpolant (3.5) adds 0 to
+the sum, rather than an interpolant built partly from erased zeros, and is
+flagged as erased while the aperture is active:
 
 ::
 
-    wu       = w  if the aperture is usable, and joined, started open or
-                  its reference flag is set
+    wsel     = w  if the aperture is usable, and joined or its reference
+                  flag is set
                0  otherwise
+    wu       = wsel                                              (edge 5)
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
     v        = (amp * wu) >> 4
 
-An aperture that starts open is weighted with ``WINIT`` until its first
-weight, as is the reference. An aperture that becomes usable later, after a
-fade or when it is enabled, adds 0 until it has joined. The reference
-flag takes ``ref_index`` through a register because the strip's ports
-arrive late in the cycle and the weight select feeds the multipliers.
-``WEIGHT`` reads ``wu``.
+Only the reference and the joined apertures add to the sum. The reference
+is weighted with ``WINIT`` until its first weight, and every other
+aperture adds 0 until it has joined, whether it filled at start, returns
+from a fade or is enabled later. The reference flag takes ``ref_index``
+through a register because the strip's ports arrive late in the cycle.
+``WEIGHT`` reads ``wsel``. A change of ``wsel`` reaches the samples one
+edge later than it would without the port register, and the top sums the
+four ``wsmp_weight`` in that edge (3.9), so the slicer's normalization
+meets the samples that the new weights form.
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
@@ -331,7 +343,7 @@ that a symbol of level 1 gives on average, with ``amp`` from the amplitude
 register (3.7). Because ``amp`` is at most 2048, ``v`` stays below 2^15.
 These outputs are registered at the partition's north edge in every cycle.
 The erased flags of an inactive aperture stay clear, so that an aperture
-leaving the sum changes the levels at once, where the gain control follows
+leaving the sum changes the levels at once, where the weight sum follows
 the step, and not when the scale table (3.11) is next renewed.
 
 3.9 Combiner, Gardner detector and loop filter
@@ -347,14 +359,39 @@ then added. Each pair sum is placed beside the two partitions that it adds
 flag ``empty_k``, which is set where every active aperture is erased in
 the lane.
 
-The Gardner detector takes the combined interpolants in time order as the
-tracker does. For each on-time interpolant ``o`` with a previous on-time
-``op`` and the mid-symbol ``h`` between them:
+Beside the lane sums the top forms the weight sum ``W`` of the four
+``wsmp_weight`` and its reciprocal as a factor ``rw`` and a shift ``sw``,
+so that both are registered with the lane sums that those weights form:
 
 ::
 
-    stage 1  d = (op >>> 6) - (o >>> 6),  h6 = h >>> 6          (edge 8)
-    stage 2  e = sum over the cycle of h6 * d                   (edge 9)
+    W  = sum over apertures of wsmp_weight                       (edge 6)
+    x  = floor(log2 W)
+    mt = W >> (x - 6)  where x >= 6,  W << (6 - x)  otherwise
+    rw = floor(2^13 / mt),  sw = x + 3
+    rw = 128,  sw = 11  where W = 0                              (edge 7)
+
+``mt`` holds the leading seven bits of ``W`` (64 to 127), and a table of
+64 entries holds ``rw`` (64 to 128). ``rw / 2^sw`` is ``16 / W`` to
+within 1.6%, and exactly where ``W`` is a power of two.
+
+The Gardner detector takes the normalized samples ``n_k`` of the slicer's
+first stage (3.11), which are the lane sums over the weight sum, in time
+order as the tracker does. Its gain is therefore the same whichever
+apertures are in the sum and whatever their weights. For each on-time
+sample ``o`` with a previous on-time ``op`` and the mid-symbol ``h``
+between them, with ``t = n >>> 1``:
+
+::
+
+    stage 1  d = t(op) - t(o),  h6 = t(h)                       (edge 9)
+    stage 2  e = sum over the cycle of h6 * d                   (edge 10)
+
+A symbol of level 1 gives ``t`` of half the interpolants' amplitude
+(about 55 in the bench). That is the scale that ``c >>> 6`` had with four
+apertures at the default ``WINIT``, the sum on which the loop pulled in a
+transmitter 500 ppm slow before the joining rule, so the default loop
+shifts keep that pull-in with the reference alone in the sum.
 
 The loop filter is proportional-integral:
 
@@ -362,8 +399,8 @@ The loop filter is proportional-integral:
 
     stage 1  p = (e <<< 4) >>> KP_SHIFT
              i = i + (((e <<< 4) + 2^(KI_SHIFT-1)) >>> KI_SHIFT), sat 24
-                                                                (edge 10)
-    stage 2  lf = sat 21 (p + i)                                (edge 11)
+                                                                (edge 11)
+    stage 2  lf = sat 21 (p + i)                                (edge 12)
 
 The rounding term is 0 where ``KI_SHIFT`` is 0. The integrator's increment
 is rounded, because a truncated one adds half an
@@ -378,7 +415,7 @@ Reset clears both.
 The NCO keeps ``acc``, the position of the next interpolant relative to
 lane 0 of the current cycle, and the label of the next interpolant. Its
 step is ``step = 2^24 + NCO_FREQ + lf``. The update completes in one cycle
-(edge 12):
+(edge 13):
 
 ::
 
@@ -408,36 +445,50 @@ its integer shift goes down to -2 and the window presents ten samples. ``nco_pha
 3.11 PAM4 slicer and gain control
 ---------------------------------
 
-The slicer has two stages. The first applies the gain and looks up the
-lane's scale ``r_k`` in the scale table ``R`` by its erasure pattern, and
-the second rescales and decides:
+The slicer divides each lane sum by the weight sum that formed it, and
+then applies the gain ``g``, which follows the level that remains. The
+thresholds at 0 and at twice the mean level of a symbol of 1 are fixed in
+soft units, so normalizing the sum places them in the sum's own units. The
+first stage normalizes the lane sum and forms the lane's gain from ``g``
+and the lane's scale ``r_k``, which the scale table ``R`` holds for its
+erasure pattern. The second stage scales and decides:
 
 ::
 
-    stage 1  u_k    = sat 8 ((c_k * g) >>> 16)
-             r_k    = R[p_k]                                   (edge 8)
-    stage 2  soft_k = sat 8 ((u_k * r_k) >>> 8)
+    stage 1  n_k    = sat 13 ((c_k * rw) >>> sw)
+             gl_k   = min(65535, (g * R[p_k]) >> 8)             (edge 8)
+    stage 2  soft_k = sat 8 ((n_k * gl_k) >>> 12)
              code_k = 3 if soft_k >= 64, 2 if soft_k >= 0,
                       1 if soft_k >= -64, else 0               (edge 9)
 
+``n_k`` is the weighted mean of the apertures' interpolants (3.9). A weight
+load, an aperture joining or leaving the sum and a fade that takes an
+aperture out all change ``c_k`` and ``rw`` on the same edge, so they leave
+``n_k`` and the soft symbols where they were, to within the difference
+between the apertures' amplitudes. The gain therefore only follows the
+apertures' amplitudes, and no longer a step of the sum's level.
+
 Every strobed on-time lane carries a soft symbol. It also carries a
 decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
-its ``c_k`` and soft symbol are 0. Decisions
-leave as ``dec_valid`` and ``dec_data`` (2 bits a lane). The gain follows
-the decisions (edge 10):
+its ``c_k`` and soft symbol are 0. Decisions leave as ``dec_valid`` and
+``dec_data`` (2 bits a lane). The gain follows the decisions (edge 10):
 
 ::
 
     err = sum over lanes with dec_valid of (64 - |soft|)
     g   = g + ((err * g + 512) >>> 10), limited to 1 .. 65535
 
-``g`` is 256 after reset and holds while no aperture is usable. The mean
-of ``|soft|`` over equiprobable PAM4 levels at 32 and 96 is 64, so the
-gain needs no decisions and has no false lock at half scale. The step is in
-proportion to ``g``, so the loop settles at the same rate at every signal
-level. On random data it moves ``g`` by about 4% a cycle, because each
-symbol alone contributes 32 to ``err``, which stays within the slicer's
-margin of 32 around each threshold.
+``g`` is 256 after reset and holds while no aperture is usable. A symbol
+of level 1 at an interpolant amplitude of ``A`` needs ``g`` of about
+``131072 / A``, 1,190 for the bench's amplitude of 110, so ``g`` covers
+amplitudes down to 2 and reaches its settled value from reset in about 40
+cycles. The mean of ``|soft|`` over equiprobable PAM4 levels at 32 and 96
+is 64, so the gain needs no decisions and has no false lock at half
+scale. The step is in proportion to ``g``, so the loop settles at the same
+rate at every signal level. On random data it moves ``g`` by about 4% a
+cycle, because each symbol alone contributes 32 to ``err``, which stays
+within the slicer's margin of 32 around each threshold. The loop's delay
+from ``g`` to the next ``g`` is three edges, and ``rw`` lies outside it.
 
 The scale table restores the levels of a lane from which erased apertures
 are missing, so that the thresholds keep their places relative to the
@@ -451,7 +502,7 @@ pattern ``p``, entry ``p`` holds:
     R[p] = min(4095, (V << 8) / P)             otherwise, integer division
 
 ``R[0]`` and ``R[15]`` are always 256, and every entry is 256 after
-reset, so a lane without erasures is sliced as by the first stage alone.
+reset, so a lane without erasures takes ``g`` as its gain.
 One sequential divider computes entries 1 to 14 in turn and then starts
 again with entry 1, 13 cycles an entry, from the first edge after reset
 on. Each entry is computed from the values of ``v`` at the first of its
@@ -494,12 +545,13 @@ Stage                                                 Level        Cycles
 Farrow: branch sums, three Horner steps, output       partition    5
 Weighting into the north-edge register                partition    1
 Flight to the top and lane sum                        top          1
+Slicer stage 1: sum over the weight sum               top          1
 Gardner detector                                      top          2
 Loop filter                                           top          2
 NCO update                                            top          1
 Flight to the partitions, NCO input register          partition    1
 Fine offset add into the phase register               partition    1
-Shared loop                                                        14
+Shared loop                                                        15
 ====================================================  ===========  ======
 
 The delay loop is listed below.
@@ -508,7 +560,7 @@ The delay loop is listed below.
 Stage                                                 Cycles
 ====================================================  ======
 Farrow, weighting, flight and lane sum                7
-Slicer: gain and lane scale, rescaled decisions       2
+Slicer: normalized samples and lane gains, decisions  2
 Flight to the partitions, decision input register     1
 Correlator                                            2
 Tracker filter                                        2
@@ -517,8 +569,10 @@ Delay loop                                            16
 ====================================================  ======
 
 The limits are 18 cycles for the shared loop and 20 for each delay loop.
-The slicer's second stage lies in the delay loop only, because the Gardner
-detector takes the combined samples before the slicer.
+The Gardner detector takes the slicer's first stage, so only the second
+stage lies in the delay loop alone. The weight sum and its reciprocal are
+formed beside the data path from the weight registers, one edge ahead of
+the samples, and add no cycle to either loop.
 
 5. Control
 ==========
@@ -543,28 +597,31 @@ while no aperture is usable, it holds its value.
 * The aperture it names is usable and its expected level is weak, which
   means ``4 * v[ref_index] < vmax``. ``vmax`` is the largest ``v``
   (``wsmp_amplitude``, 3.8) among the apertures whose ``ap_joined`` is set
-  and was set on the previous edge as well. ``ref_index`` then takes the
-  aperture with ``vmax``, the lowest-numbered one on a tie.
+  and was set two edges before as well. ``ref_index`` then takes
+  the aperture with ``vmax``, the lowest-numbered one on a tie.
 
-The second case takes ``ap_joined`` through a register because
-``wsmp_amplitude`` shows a new weight one edge after the weight register
-loads it. In the cycle in which an aperture joins, its ``v`` still carries
-``WINIT``. The aperture whose ``ap_index`` equals ``ref_index`` holds its
+The second case takes ``ap_joined`` through two registers because
+``wsmp_amplitude`` shows a new weight two edges after the weight register
+loads it, one for the weight port register (3.8) and one for its own. Until
+then an aperture's ``v`` still carries the weight it had before it joined. The aperture whose ``ap_index`` equals ``ref_index`` holds its
 tracker and is weighted before it has joined (3.8), so a new reference
 keeps its offset where it stands.
 
-At start the first aperture to become usable is the reference. Every
-aperture that starts open (3.7) adds to the sum with ``WINIT`` at once, so
-the timing loop acquires on the full signal. At four lanes a word is two
-symbols, so an aperture can be a whole symbol out of line after ``COARSE``
-is programmed. Its tracker pulls in that symbol (two samples) if it is not
-the reference. If it is the reference, it correlates poorly with the
-decisions, which follow the other apertures, so its first weight and its
-``v`` are small. It gives way to the strongest joined aperture, and its
-tracker then pulls in. An aperture that returns from a fade or is enabled
-later adds 0 until it has joined, and does not take over as reference while
-the current one stays usable and is not weak, so a stale offset is tracked
-out before it adds to the sum.
+At start the first aperture to become usable is the reference, and the
+timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
+detector's gain does not depend on the number of apertures in the sum
+(3.9), so the loop acquires as fast on one aperture as on four. Every other
+aperture tracks the decisions from the edge at which it becomes usable and
+joins only once its weight shows that its tracker has pulled in (3.7). At
+four lanes a word is two symbols, so an aperture can be a whole symbol out
+of line after ``COARSE`` is programmed. If it is not the reference, its
+tracker pulls in that symbol (two samples) before it joins. If it is the
+reference, the decisions follow it, and every other aperture's tracker
+pulls in to it instead, so the apertures end aligned to each other with
+the common offset in the NCO and the trackers. An aperture that returns
+from a fade or is enabled later adds 0 until it has joined, and does not
+take over as reference while the current one stays usable and is not weak,
+so a stale offset is tracked out before it adds to the sum.
 
 5.2 Resets
 ----------

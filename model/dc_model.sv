@@ -116,6 +116,24 @@ module dc_model (
     return 12'(quotient > SCALE_MAX ? SCALE_MAX : quotient);
   endfunction
 
+  // 2^16 over the sum of the weights in use, as a reciprocal of its
+  // leading seven bits and a right shift, {shift, reciprocal}
+  function automatic logic [11:0] weight_scale_of(input logic [9:0] total);
+    int     exponent;
+    longint mantissa;
+    if (total == 0)
+      return {4'd11, 8'd128};
+    exponent = 0;
+    for (int b = 0; b < 10; b++)
+      if (total[b])
+        exponent = b;
+    if (exponent >= 6)
+      mantissa = longint'(total) >> (exponent - 6);
+    else
+      mantissa = longint'(total) << (6 - exponent);
+    return {4'(exponent + 3), 8'((64'sd1 <<< 13) / mantissa)};
+  endfunction
+
   function automatic logic skip_of(input logic [47:0] word, input int lane);
     return word[44] | word[40 + lane];
   endfunction
@@ -227,6 +245,11 @@ module dc_model (
   logic               wsmp_erased [APERTURES][LANES];
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
+  logic [7:0]         weight_port [APERTURES];
+
+  // weight sum and its reciprocal
+  logic [9:0]         weight_total;
+  logic [11:0]        weight_scale;
 
   // combiner
   logic signed [17:0] comb_data   [LANES];
@@ -242,6 +265,8 @@ module dc_model (
   logic [11:0]        scale_table    [16];
 
   // Gardner detector
+  logic               gardner_in_valid  [LANES];
+  logic               gardner_in_ontime [LANES];
   logic signed [17:0] gardner_last;
   logic               gardner_last_mid;
   logic signed [17:0] gardner_prev_ontime;
@@ -264,8 +289,8 @@ module dc_model (
   logic               nco_ontime [LANES];
 
   // slicer and gain
-  logic signed [7:0] slice_gained [LANES];
-  logic [11:0]       slice_scale  [LANES];
+  logic signed [12:0] slice_norm  [LANES];
+  logic [15:0]        slice_gain  [LANES];
   logic              slice_symbol [LANES];
   logic              slice_decide [LANES];
   logic signed [7:0] soft_symbol  [LANES];
@@ -308,9 +333,7 @@ module dc_model (
   // joining the sum
   logic               joined           [APERTURES];
   logic               reference_flag   [APERTURES];
-  logic               start_open       [APERTURES];
-  logic               joined_before    [APERTURES];
-  logic               sum_open;
+  logic [1:0]         joined_before    [APERTURES];
 
   // framer link
   logic              pack_pending;
@@ -362,8 +385,7 @@ module dc_model (
   assign any_usable = |ap_usable;
 
   // An aperture joins the sum with its first computed weight. Until then only
-  // the reference and an aperture usable since before any joined are weighted,
-  // with WINIT.
+  // the reference is weighted, with WINIT.
   always_comb begin
     for (int a = 0; a < APERTURES; a++)
       joined[a] = usable[a] && weight_computed[a];
@@ -371,7 +393,7 @@ module dc_model (
 
   always_comb begin
     for (int a = 0; a < APERTURES; a++) begin
-      if (!usable[a] || !(weight_computed[a] || reference_flag[a] || start_open[a]))
+      if (!usable[a] || !(weight_computed[a] || reference_flag[a]))
         weight[a] = 8'd0;
       else if (weight_computed[a])
         weight[a] = weight_register[a];
@@ -549,8 +571,8 @@ module dc_model (
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
         reference_flag[a]   <= 1'b0;
-        start_open[a]       <= 1'b0;
-        joined_before[a]    <= 1'b0;
+        joined_before[a]    <= '0;
+        weight_port[a]      <= '0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
@@ -566,10 +588,12 @@ module dc_model (
         comb_ontime[k]   <= 1'b0;
         comb_erased[k]   <= 4'h0;
         comb_empty[k]    <= 1'b1;
-        slice_gained[k]  <= '0;
-        slice_scale[k]   <= '0;
+        slice_norm[k]    <= '0;
+        slice_gain[k]    <= '0;
         slice_symbol[k]  <= 1'b0;
         slice_decide[k]  <= 1'b0;
+        gardner_in_valid[k]  <= 1'b0;
+        gardner_in_ontime[k] <= 1'b0;
         gardner_d[k]     <= '0;
         gardner_h6[k]    <= '0;
         gardner_valid[k] <= 1'b0;
@@ -596,10 +620,11 @@ module dc_model (
         scale_table[p] <= 12'(SCALE_ONE);
       dec_data            <= '0;
       gain                <= 16'd256;
+      weight_total        <= '0;
+      weight_scale        <= {4'd11, 8'd128};
       dec_in_valid        <= '0;
       dec_in_data         <= '0;
       ref_index           <= '0;
-      sum_open            <= 1'b1;
 
       write_queue.delete();
 
@@ -718,12 +743,8 @@ module dc_model (
         becomes_usable = usable_next && !usable[a];
         usable[a]     <= usable_next;
 
-        // reference flag and acquisition start
+        // reference flag
         reference_flag[a] <= (ref_index == 2'(a));
-        if (becomes_usable)
-          start_open[a] <= sum_open;
-        else if (!usable[a])
-          start_open[a] <= 1'b0;
 
         // phase register
         for (int k = 0; k < LANES; k++) begin
@@ -803,18 +824,21 @@ module dc_model (
           end
         end
 
+        // weight register at the port, ahead of the multipliers
+        weight_port[a] <= weight[a];
+
         // weighting, skipped interpolants left out whole
         for (int k = 0; k < LANES; k++) begin
           if (farrow_strobe[a][k][5] && !farrow_skip[a][k][5])
-            wsmp_data[a][k] <= 16'((longint'(farrow_y[a][k]) * longint'(weight[a])) >>> 4);
+            wsmp_data[a][k] <= 16'((longint'(farrow_y[a][k]) * longint'(weight_port[a])) >>> 4);
           else
             wsmp_data[a][k] <= '0;
           wsmp_valid[a][k]  <= farrow_strobe[a][k][5];
           wsmp_ontime[a][k] <= farrow_ontime[a][k][5];
-          wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight[a] != 8'd0;
+          wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight_port[a] != 8'd0;
         end
-        wsmp_active[a] <= weight[a] != 8'd0;
-        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight[a])) >>> 4);
+        wsmp_active[a] <= weight_port[a] != 8'd0;
+        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight_port[a])) >>> 4);
 
         // the estimator's amplitude register follows its block end by one edge
         amp_register[a] <= becomes_usable ? 16'd0 : amp[a];
@@ -889,7 +913,8 @@ module dc_model (
 
           // weight load
           if (weight_countdown[a] != 0) begin
-            if (weight_countdown[a] == 5'd1) begin
+            if (weight_countdown[a] == 5'd1
+                && (weight_computed[a] || weight_pending[a] >= limit_step(weight_init[a], 8'd0))) begin
               weight_register[a] <= limit_step(weight_computed[a] ? weight_register[a] : weight_init[a],
                                                weight_pending[a]);
               weight_computed[a] <= 1'b1;
@@ -978,6 +1003,19 @@ module dc_model (
         sweep_step <= sweep_step + 1;
       end
 
+      // weight sum and its reciprocal, edges 6 and 7
+      sum = 0;
+      for (int a = 0; a < APERTURES; a++)
+        sum = sum + longint'(weight_port[a]);
+      weight_total <= 10'(sum);
+      weight_scale <= weight_scale_of(weight_total);
+
+      // Gardner input register, beside the slicer's normalized samples
+      for (int k = 0; k < LANES; k++) begin
+        gardner_in_valid[k]  <= comb_valid[k];
+        gardner_in_ontime[k] <= comb_ontime[k];
+      end
+
       // Gardner detector
       last_value     = longint'(gardner_last);
       last_mid       = gardner_last_mid;
@@ -987,18 +1025,18 @@ module dc_model (
         gardner_valid[k] <= 1'b0;
         gardner_d[k]     <= '0;
         gardner_h6[k]    <= '0;
-        if (comb_valid[k]) begin
-          if (comb_ontime[k]) begin
+        if (gardner_in_valid[k]) begin
+          if (gardner_in_ontime[k]) begin
             if (has_previous && last_mid) begin
               gardner_valid[k] <= 1'b1;
-              gardner_d[k]     <= 13'((previous_ontime >>> 6) - (longint'(comb_data[k]) >>> 6));
-              gardner_h6[k]    <= 12'(last_value >>> 6);
+              gardner_d[k]     <= 13'(previous_ontime - (longint'(slice_norm[k]) >>> 1));
+              gardner_h6[k]    <= 12'(last_value);
             end
-            previous_ontime = longint'(comb_data[k]);
+            previous_ontime = (longint'(slice_norm[k]) >>> 1);
             has_previous   = 1'b1;
           end
-          last_value = longint'(comb_data[k]);
-          last_mid   = !comb_ontime[k];
+          last_value = (longint'(slice_norm[k]) >>> 1);
+          last_mid   = !gardner_in_ontime[k];
         end
       end
       gardner_last        <= 18'(last_value);
@@ -1048,17 +1086,18 @@ module dc_model (
       nco_acc   <= 28'(wrap_signed(acc - LANES * NCO_ONE, 28));
       nco_label <= label;
 
-      // PAM4 slicer, gain and lane scale
+      // PAM4 slicer, normalized samples and lane gains
       for (int k = 0; k < LANES; k++) begin
-        slice_gained[k] <= 8'(saturate((longint'(comb_data[k]) * longint'(gain)) >>> 16, 8));
-        slice_scale[k]  <= scale_table[comb_erased[k]];
+        slice_norm[k]   <= 13'(saturate((longint'(comb_data[k]) * longint'(weight_scale[7:0])) >>> weight_scale[11:8], 13));
+        value            = (longint'(gain) * longint'(scale_table[comb_erased[k]])) >>> SCALE_SHIFT;
+        slice_gain[k]   <= 16'(value > GAIN_MAX ? GAIN_MAX : value);
         slice_symbol[k] <= comb_valid[k] & comb_ontime[k];
         slice_decide[k] <= comb_valid[k] & comb_ontime[k] & !comb_empty[k];
       end
 
       // PAM4 slicer, soft symbols and decisions
       for (int k = 0; k < LANES; k++) begin
-        value   = saturate((longint'(slice_gained[k]) * longint'(slice_scale[k])) >>> SCALE_SHIFT, 8);
+        value   = saturate((longint'(slice_norm[k]) * longint'(slice_gain[k])) >>> 12, 8);
         soft_symbol[k] <= 8'(value);
         if (value >= 64)
           dec_data[2 * k +: 2] <= 2'd3;
@@ -1093,12 +1132,6 @@ module dc_model (
       dec_in_valid <= dec_valid;
       dec_in_data  <= dec_data;
 
-      // acquisition start, while no aperture has joined
-      sum_open <= 1'b1;
-      for (int a = 0; a < APERTURES; a++)
-        if (joined[a])
-          sum_open <= 1'b0;
-
       // reference aperture, changed when it is not usable or when its expected
       // level is below a quarter of the strongest joined aperture's
       lowest        = ref_index;
@@ -1115,13 +1148,13 @@ module dc_model (
       strongest       = ref_index;
       strongest_level = 0;
       for (int a = 0; a < APERTURES; a++) begin
-        if (joined[a] && joined_before[a] && longint'(wsmp_level[a]) > strongest_level) begin
+        if (joined[a] && joined_before[a][1] && longint'(wsmp_level[a]) > strongest_level) begin
           strongest       = 2'(a);
           strongest_level = longint'(wsmp_level[a]);
         end
       end
       for (int a = 0; a < APERTURES; a++)
-        joined_before[a] <= joined[a];
+        joined_before[a] <= {joined_before[a][0], joined[a]};
       if (!usable[ref_index])
         ref_index <= found_joined ? lowest_joined : lowest;
       else if (4 * longint'(wsmp_level[ref_index]) < strongest_level)

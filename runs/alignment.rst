@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. alignment.rst : three attempts at the reference-alignment miss
+.. alignment.rst : four attempts at the reference-alignment miss
 .. ===========================================================================
 
 ==================================================
-Reference alignment: three attempts, still open
+Reference alignment: four attempts
 ==================================================
 
 1. Miss
@@ -64,11 +64,208 @@ over about 300 cycles; seed 2's remaining errors then fall where aperture
 latency probe reads the shared loop at 31 cycles, a figure not yet
 explained.
 
-4. Open
-=======
+4. Attempt 4: acquisition on the reference, normalized loops
+=============================================================
 
-The miss stays open with the figures of row 0. The failing seeds stand as
-bench runs, and the seed sweep of ``make signoff`` runs both cases over 20
-seeds. A fix needs the shared loop to own the common phase without
-weakening acquisition at 500 ppm, and a slicer gain that follows a common
-weight step in the same cycle.
+Attempt 4 completes attempt 1. The reference acquires alone, every other
+aperture joins only once its tracker has pulled in, the Gardner detector
+and the slicer both take the lane sums over the weight sum that formed
+them, and the partition's new ``wsmp_weight`` port gives the top that sum
+one edge ahead of the samples. ``sum_open`` and the start flag are gone.
+The specification's sections 3.7 to 3.9, 3.11, 4 and 5.1 describe the
+result. Each run below decided a step. Runs are single-threaded, ``+seed``
+as named, and the seed sweeps run seeds 1 to 24 of ``ref_offset`` and
+``ref_fade``, 1 to 24 of the late-reference case and 1 to 8 of ``slow_tx``.
+
+4.1 Why one aperture did not pull in 500 ppm
+--------------------------------------------
+
+A trace of ``slow_tx +seed=1`` with attempt 1's rule on main (the top's
+``sum_open`` held clear) shows the detector's gain as the cause. With
+aperture 3 alone at ``WINIT`` of 128, the lane sum is a quarter of main's
+four apertures at 128, and the mean of ``|e|`` is a sixteenth. The
+integrator must reach about 8,400 for 500 ppm. Sums of ``e`` over 250
+cycles and the integrator read:
+
+::
+
+    attempt 1 rule  LF 3750 int 225  emean 290  eabs 562  wu 0 0 0 128
+                    LF 4000 int 455  emean 241  eabs 709  wu 0 0 0 128
+    main            LF 3750 int 3283 emean 3523 eabs 8772 wu 128 128 128 128
+                    LF 4000 int 6659 emean 3550 eabs 9362 wu 128 128 128 128
+
+The detector's noise is no larger than main's, and the loop shifts are the
+same. After the first weights, computed from poor decisions, every weight
+halved at each load down to 3 to 8, and the detector's gain fell with the
+square of the sum again (``eabs`` 7 to 70). The integrator stayed near
+2,400, alignment was lost 8 times and the run made 2,483 decision errors.
+Normalizing the detector's input to the weight sum cures both, so no
+acquisition gear was added. In the final design the same run with the
+reference alone in the sum reads:
+
+::
+
+    LF 3750 int 3470  emean 4311 eabs 8482  wu 0 0 0 128
+    LF 4000 int 7721  emean 4264 eabs 9125  wu 0 0 0 128
+    LF 4250 int 10211 emean 2507 eabs 7736  wu 0 0 0 128
+
+4.2 Slicer gain behind the weight sum
+-------------------------------------
+
+The first version scaled the slicer's gain register by the reciprocal of
+the weight sum, ``(g * rw) >> 8``, one edge ahead of stage 1. It passed
+``ref_fade`` on 24 seeds but made one or two isolated decision errors in
+``ref_offset`` seeds 1 and 7 and in four of eight ``slow_tx`` seeds, none
+near a weight change. The RMS distance of the soft symbols from the
+nearest level over 1,000 cycles in lock of ``slow_tx +seed=1`` was 8.0 to
+8.5 against 7.4 to 8.0 on main. With the gain product taken without its
+register (a scratch variant only) it returned to 7.4 to 8.0 and the run
+passed: the register had lengthened the gain loop from three edges to four.
+The final slicer divides the lane sum instead (``n_k``, specification
+section 3.11) and forms the lane gain ``g * R[p_k]`` beside it, so the
+gain loop keeps three edges and the decisions keep their edge.
+
+4.3 Apertures that joined before they had pulled in
+---------------------------------------------------
+
+With the normalized slicer, ``ref_offset``, ``ref_fade`` and ``slow_tx``
+passed on every seed, but the late-reference case failed seeds 2, 8 and 19
+(``the apertures' symbols lie 0.55 samples apart``, 0.30 and 0.45). In
+seed 2 the other three apertures loaded their first weights while their
+selectors were still at -1, halfway through the two samples that they had
+to pull in. Their computed weights were 0, but the step limit raised them
+to 64, so they joined, the sum's timing moved towards them, the decisions
+failed (6 errors), the weights halved to 8 to 17 and the weak-reference
+rule moved the reference off aperture 0, whose held tracker then stayed
+half a sample off the others. An aperture now joins only with a first
+computed weight of at least ``max(1, WINIT >> 1)``. The computed weights
+at the first loads of seeds 2 and 8 are listed below.
+
+===============================================  ==========  =======  ========
+Tracker at the block end                         ``amp``     ``m``    ``w``
+===============================================  ==========  =======  ========
+Selector still stepping (-1 of -2)               17 to 36    183-211  0
+Selector in place, fine offset still moving      43 to 105   25-149   0 to 21
+Pulled in                                        105 to 108  7 to 12  95 to 255
+The reference's own first block, in acquisition  106 to 107  13, 14   69, 79
+===============================================  ==========  =======  ========
+
+4.4 Late-reference case
+-----------------------
+
+The case is a scratch copy of the testbench in which ``run_ref_offset``
+calls ``bring_up(fade_words)`` in place of ``bring_up(short_words)``.
+Nothing else changes: the apertures are equal (amplitude 110, noise 4),
+aperture 0's path still grows by ``delay[0] += 2.0`` before the streams
+start, and ``check_alignment`` runs 500 cycles after the 1,200 cycles of
+acquisition. ``fade_words`` gives aperture 0 the largest skew (83 words,
+then 0, 21 and 46), so its ``COARSE`` of 167 is the smallest, it fills
+first and becomes the reference while it is a symbol late. It is run as
+``+test=ref_offset +seed=N`` with the copy in place of the testbench in
+the file list.
+
+4.5 Results
+-----------
+
+The seeds passing and the loop latencies are listed below. Row 0 was
+measured again on main for this record.
+
+===  ==================================  ==========  ========  ========  ========  ===========  ========
+No.  Design                              ref_offset  ref_fade  Late ref  slow_tx   Judged runs  Latency
+===  ==================================  ==========  ========  ========  ========  ===========  ========
+0    main                                19 of 24    23 of 24  1 of 24   8 of 8    12 of 12     14, 16
+4a   normalized detector, gain register  22 of 24    24 of 24  19 of 24  4 of 8    not run      not run
+4b   normalized samples in the slicer    24 of 24    24 of 24  21 of 24  8 of 8    not run      not run
+4    4b and the join threshold (final)   24 of 24    24 of 24  24 of 24  8 of 8    12 of 12     15, 16
+===  ==================================  ==========  ========  ========  ========  ===========  ========
+
+Main fails ``ref_offset`` seeds 2, 8, 9, 15 and 24 and ``ref_fade`` seed 6.
+Every run of the final design ends with no decision error after lock, and
+every beat matches the model. ``make ref_seeds`` passes all 48 runs, and
+``make latency`` reads:
+
+::
+
+    first phase change by partition: 15 15 15 15
+    shared loop, impulse at aperture 0: 15 cycles, limit 18
+    delay loop, impulse at aperture 0: 16 cycles, limit 20
+
+The delay loop reads 16 with the impulse at each of the four apertures.
+The sign-off bench (``--only design,bench``) passes the twelve judged
+runs in 18.9 and 25.5 s of simulation (``rtl_simulation_s``) on two runs,
+against 22.9 s for main on the same machine, with the same cycle counts.
+
+4.6 Area and synthesis timing
+-----------------------------
+
+The first version of the normalized slicer took a 17-bit reciprocal into
+four 18 x 17 multipliers and a 20-bit lane gain, and the top grew from
+244,432 to 316,135 um2 at synthesis. A reciprocal of 8 bits with a shift
+after the product and a lane gain saturated to 16 bits keep the same
+behaviour in every seed run and bring it to 287,223 um2, 17.5% above main.
+The worst synthesis slack of the top is -0.97 ns (the Gardner detector's
+sum) against -1.06 ns on main (the slicer's second stage), from the same
+script and constraints:
+
+::
+
+    main   Endpoint u_slicer.dec_data[6]$_DFF_PP0_/D, slack -1.0608
+    final  Endpoint u_gardner.timing_error[24]$_DFF_PP0_/D, slack -0.9744
+    final  Endpoint u_slicer.gain[6]$_DFF_PP0_/D, slack -0.9443
+
+The partition's cells stay at 608,182 um2 (609,448 on main). Its worst
+synthesis slack is -1.44 ns in the Farrow interpolator, whose logic is
+unchanged, against -1.19 ns on main, and the weighting multipliers behind
+the new weight register reach -1.29 ns. Both levels' paths are repaired in
+layout, which was not rerun.
+
+5. The shared loop's reading of 31 cycles
+=========================================
+
+The probe reads a loop's latency as the first edge at which a phase
+register of the design with the impulse differs from that of the design
+without it, and the shared loop as the latest partition. Attempt 3's
+patch on main reproduces its reading, and a trace of both designs shows
+why:
+
+::
+
+    first phase change by partition: 31 17 17 17
+    LQ 3031 err 2744/435   lf 2467/2467   acc 8459516/8459516
+    LQ 3033 err 0/0        lf 2739/421    acc 8457704/8457704
+    LQ 3034 err 2256/2256  lf -2125/-628  acc 8468660/8459388
+    LQ 3051                               mu0 516/515
+
+The impulse reaches the detector at edge 9 and the NCO at edge 12, as in
+main, so the path is the 14 cycles of the loop table. But the NCO's
+accumulators part by 9,272, and a phase LSB is 16,384, so no phase
+register changes at edge 14. Partitions 1 to 3 change at 17 through their
+own trackers, which follow the changed decisions. Partition 0 is the
+reference, whose tracker holds, and changes only once the integrator's
+growing difference carries ``mu`` across an LSB, at edge 31. Main's kick
+is just as small, with the weights at 55 in this stimulus in both, but its
+accumulator happened to lie close to an LSB boundary, so it read 14.
+Attempt 3's reading was therefore a probe artefact, not a loop of 31
+cycles. With the detector normalized to the weight sum, the same impulse
+moves the final design's accumulator by 57,292 (3.5 LSB) at once, so its
+reading of 15 does not depend on where the accumulator lies.
+
+In this stimulus the other apertures compute weights of about 55 and,
+under the join threshold, stay out of the sum, so the final design's shared
+loop is timed with the reference alone in the sum.
+
+6. Status and open points
+=========================
+
+The miss is closed on the RTL and the model. The points below are
+unchecked or open.
+
+* Layout was not rerun. The top's cells grow by 17.5% at synthesis, and
+  the strip was sized for main's top, so the floorplan must be checked
+  again. The partition gains one 8-bit register and one port.
+* Gate-level runs, equivalence and the scan shift test on a new netlist
+  were not run. The scan shift bench lost its ``sum_open`` connection.
+* An aperture whose noise mean stays above ``sqrt(2 amp)`` when aligned,
+  with the default ``WINIT``, never joins. The host must lower ``WINIT``
+  for such an aperture.
+* The bench has no late-reference run yet. Section 4.4 describes the case.

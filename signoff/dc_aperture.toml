@@ -39,7 +39,7 @@ modes    = ["func", "mbist"]
 input_ns = [0.0, 3.8]
 
 [[timing.port]]
-name     = ["nco_*", "dec_*", "ref_index*", "sum_open", "mbist_en", "mbist_addr*",
+name     = ["nco_*", "dec_*", "ref_index*", "mbist_en", "mbist_addr*",
             "mbist_wdata*", "mbist_we", "mbist_re", "mbist_cmp", "scan_in*"]
 modes    = ["func", "mbist"]
 input_ns = [0.0, 5.0]

@@ -78,7 +78,6 @@ module dc_scan_shift_tb;
     .adc_ovr        (4'd0),
     .ap_usable      (),
     .ref_index      (2'd0),
-    .sum_open       (1'b0),
     .wsmp_valid     (),
     .wsmp_ontime    (),
     .wsmp_data      (),
