@@ -241,14 +241,158 @@ Run times are Verilator's wall times in the sign-off command, and the
 simulator's for the two make targets. The partition's mutant bar is still
 missed by two, since no input reaches the last six survivors.
 
-6. Open
+6. Run B8: survivors cycle by cycle and the late reference
+==========================================================
+
+Run B8 (bench of this change, RTL of commit c387a49, the RTL of release
+run W7) compares the six partition survivors of W7 with the design in
+every cycle, and adds the late reference to the judged runs.
+
+6.1 Survivors cycle by cycle
+----------------------------
+
+The repeat command of each survivor (2, 5, 9, 10, 19 and 31) passes again,
+with a log equal to the one of W7. The sign-off command runs a partition
+mutant only through the partition's own judged run (``workload``). For the
+comparison the mutated design of W7 was built in Verilator with the
+options of its mutant runs and a scratch copy of this testbench (with
+``ref_late``), which writes every output port of the four partitions to a
+text file at each falling ``clk`` edge. The ring ports, which change on
+``ring_clk``, are sampled there too. They hold each value for six ``clk``
+cycles or more, so none is missed. Each survivor and a mutant number that
+selects no mutant were run through all twelve judged runs, seed 1, and the
+files were compared line by line. The mutated design stands in for all
+four partitions in that build, so ``u_ap1`` to ``u_ap3`` were compared as
+well as ``u_ap0``.
+
+No output port of any partition differs in any cycle, with its valid flag
+high or low, for any of the six survivors. The cycles compared are listed
+below.
+
+===============  ==========  ==========================================
+Judged run       Cycles      Cycles with a differing port, each survivor
+===============  ==========  ==========================================
+``workload``     126,277     0
+``track_steps``  30,242      0
+``slow_tx``      16,936      0
+``fast_tx``      26,999      0
+``stalls``       11,470      0
+``handover``     32,088      0
+``gaps``         40,513      0
+``ring_reset``   362,308     0
+``core_reset``   53,097      0
+``registers``    189,973     0
+``loop_limits``  30,346      0
+``mbist``        31,061      0
+Total            951,310     0
+===============  ==========  ==========================================
+
+The comparison was seen to find a change. The caught mutants 0 (a window
+sample bit stuck at 1) and 6 (the buffer's read valid stuck at 1) differ
+from the design in 56,579 and 22,218 cycles of ``workload``, from cycles
+3,280 (``wsmp_data`` of aperture 3) and 17,588 (``ring_out_data`` of every
+partition).
+
+Because no port shows any of the six, even where its valid flag is low,
+no behaviour of a port with its valid flag low was added to the
+interface description and no check was added for them. The reasons of
+section 5.1 stand. Each survivor changes only state that no output reads
+within the specified ranges or that the next edge overwrites, so no
+check at the partition's ports can catch it with these stimuli.
+
+6.2 Late reference
+------------------
+
+The new phase ``ref_late`` sets equal amplitudes and the skews of
+``ref_fade``, so aperture 0, with the smallest ``COARSE`` (167 words),
+fills first and is the first reference. Its path is two samples (one
+symbol) longer than its ``COARSE`` gives. The phase first requires the
+model's first usable aperture to be aperture 0 alone and the reference to
+stay on it, then checks as ``ref_offset`` does: every aperture usable, all
+four within a quarter sample of a common symbol phase, aperture 0's weight
+at least half of the others', and no decision error after lock. It runs
+as the third phase of ``loop_limits`` and alone by its name, so ``make
+ref_seeds REF_TESTS=ref_late`` sweeps it.
+
+On the RTL of commit c387a49 it fails with 23 of 24 seeds and passes with
+seed 22 only. Every failing seed has decision errors after lock (2 to 1,303), 20
+of them leave the apertures 0.26 to 1.80 samples apart, and seeds 7, 10,
+16 and 17 also leave aperture 0's weight below half of the others'.
+Verilator gives the same errors as the simulator for seed 1 (6.4). Some
+lines of the sweep are shown below.
+
+::
+
+    FAIL ref_late seed 1: exit 0, ERROR 77378.1 ns cycle 10060: after acquisition: the apertures' symbols lie 0.33 samples apart
+    FAIL ref_late seed 2: exit 0, ERROR 85978.1 ns cycle 11178: 17 decision errors, 0 allowed
+    FAIL ref_late seed 15: exit 0, ERROR 90278.1 ns cycle 11737: after acquisition: the apertures' symbols lie 1.80 samples apart
+    PASS ref_late seed 22: decision errors 0
+
+With seed 24 the residuals after acquisition are -1.15 (aperture 0) and
+-1.50 to -2.10 (the others), and every weight is 3 or 4.
+
+On the RTL of commit ca30035 (alignment attempt 4) the same sweep passes
+all 24 seeds with no decision error after lock, and ``make ref_seeds`` now
+sweeps ``ref_late`` beside ``ref_offset`` and ``ref_fade``.
+
+6.3 New check and its failure
+-----------------------------
+
+The phase's one new check, that aperture 0 alone is the first usable
+aperture and the reference, was seen to fail in a scratch copy of the
+testbench that brings the phase up with the skews of ``ref_offset``
+instead, where aperture 3 fills first::
+
+    ERROR 25656.7 ns cycle 3335: first usable apertures 1000, then reference 3: aperture 0 is not the first reference
+
+The alignment, weight and decision checks are those of ``ref_offset`` and
+failed on the RTL of commit c387a49 as shown in 6.2.
+
+6.4 Run times
+-------------
+
+The twelve judged runs were timed one after another from a Verilator
+build of this bench with the options of the sign-off command, seed 1.
+Together they take 22.5 s against the bar of 40 s. The times are listed
+below.
+
+===============  ==========  ==========
+Judged run       Wall time   Result
+===============  ==========  ==========
+``workload``     2.98 s      pass
+``track_steps``  0.66 s      pass
+``slow_tx``      0.45 s      pass
+``fast_tx``      1.10 s      pass
+``stalls``       0.42 s      pass
+``handover``     0.85 s      pass
+``gaps``         1.36 s      pass
+``ring_reset``   8.81 s      pass
+``core_reset``   1.24 s      pass
+``registers``    3.25 s      pass
+``loop_limits``  0.88 s      fail (``ref_late``)
+``mbist``        0.51 s      pass
+Total            22.5 s
+===============  ==========  ==========
+
+``loop_limits`` fails in its third phase with the errors of the simulator's
+seed 1 run::
+
+    ERROR 231278.1 ns cycle 30067: after acquisition: the apertures' symbols lie 0.33 samples apart
+    ERROR 233428.1 ns cycle 30347: 4 decision errors, 0 allowed
+
+The Verilator build itself took 26 min and the simulator's ``make
+ref_seeds REF_TESTS=ref_late`` 38 s.
+
+7. Open
 =======
 
-- The partition's mutants stand at 24 of 30 against 85%, as above.
-- ``ref_offset`` fails with seeds 2, 8, 9, 15 and 24, and ``ref_fade``
-  with seed 6 (5.3). With ``+seed=2`` and aperture 0 starting as the
-  reference, the reference moved 0, 3, 0, 2 within 2,600 cycles: a weak
-  reference can be handed back to the aperture that is still out of line.
+- The partition's mutants stand at 24 of 30 against 85%, as above. The
+  six survivors change no output port of any partition in any cycle of
+  the twelve judged runs (6.1). They were compared with seed 1 and the
+  start state of the sign-off command's runs only.
+- ``ref_late`` failed with every seed but 22 on the RTL of commit c387a49
+  (6.2), and ``ref_offset`` with seeds 2, 8, 9, 15 and 24 and ``ref_fade``
+  with seed 6 (5.3). All pass on the RTL of commit ca30035.
 - Uncovered and not reachable within the specified ranges: the Farrow's
   shift and output limits, the window's selector clamp and its -2 lane
   case, and the collar's fail capture (the kit's SRAM model is ideal; the
