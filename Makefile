@@ -302,6 +302,47 @@ ref_seeds:
 	exit $$failed
 
 
+# Design review runs over their seeds, one line a run, then the reciprocal sweep
+REVIEW_TESTS ?= unequal_amplitudes fade_step join_leave weak_slow_tx weak_fast_tx weight_probe \
+                noisy_join early_join early_ref_fade zero_weight leave_return
+REVIEW_SEEDS ?= 1 2 3
+
+# The review runs probe inside the design, which the judged bench may not, so
+# their tests and probes build only with this file list
+REVIEW_FILES ?= tests/review/files.f
+
+.PHONY: review_runs
+review_runs:
+	mkdir -p $(PROBES)/review
+	@failed=0; \
+	for test in $(REVIEW_TESTS); do \
+	  for seed in $(REVIEW_SEEDS); do \
+	    log=$(PROBES)/review/$${test}_$$seed.log; \
+	    rm -f $$log; \
+	    rc=0; \
+	    $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=$$test +seed=$$seed) || rc=$$?; \
+	    figures="$$(grep -E '^FIGURE' $$log 2>/dev/null | grep -v -E 'FIGURE (cycles|weight_rule|empty_sum|weight_sum)' | cut -c 8- | paste -s -d ',' -)"; \
+	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	       && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	      echo "PASS $$test seed $$seed: $$(grep -o 'decision errors [0-9]*' $$log | tail -n 1), $$figures"; \
+	    else \
+	      echo "FAIL $$test seed $$seed: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160), $$figures"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	log=$(PROBES)/review/recip.log; \
+	rc=0; \
+	$(call probe,tests/recip/files.f,dc_recip_tb,$$log) || rc=$$?; \
+	if [ $$rc -eq 0 ] && grep -q '^RECIP PASS' $$log; then \
+	  echo "PASS recip: $$(grep '^RECIP largest' $$log | cut -c 7- | paste -s -d ',' -)"; \
+	else \
+	  echo "FAIL recip: exit $$rc, $$(grep -m 1 -E '^(FAIL|RECIP FAIL)' $$log 2>/dev/null)"; \
+	  failed=1; \
+	fi; \
+	exit $$failed
+
+
 include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk

@@ -383,7 +383,145 @@ seed 1 run::
 The Verilator build itself took 26 min and the simulator's ``make
 ref_seeds REF_TESTS=ref_late`` 38 s.
 
-7. Open
+7. Run B9: design review runs
+=============================
+
+Run B9 (bench of this change, RTL and model of commit ca30035) settles
+findings R1 to R6 of the review of the redesigned acquisition with eleven
+runs of the bench and a probe of the reciprocal. ``make review_runs`` runs
+each of the eleven with seeds 1 to 3 and then the probe, in 82 s at two
+threads, and fails on the R2 runs and one seed of ``zero_weight``. The
+runs and their probes reach inside the design, which the judged bench may
+not, so they build only with ``tests/review/files.f``, which defines
+``DC_REVIEW_PROBES``; the judged runs do not arm the checks of 7.1. The runs judge the design against the
+specification, and against the bench's usual allowance of 4 decision errors
+after lock where an aperture's level changes.
+
+7.1 Probes
+----------
+
+Every review run arms two checks on every core cycle. The first is that an
+aperture's ``wsmp_weight`` is 0 unless the aperture was joined in the cycle
+before, or usable and the reference two cycles before (the weight port
+register and the registered reference flag). The second is that the weight
+sum is 0 for no more than 4 cycles while any aperture is usable.
+``weight_probe`` drives the same noiseless samples into all four apertures
+with every tracker held, so that their interpolants agree exactly. It then
+compares each normalized lane of the slicer's first stage with aperture 0's
+interpolant three edges earlier, allowing 1.6% for the reciprocal, one LSB
+of truncation per weighted sample in the sum (16 / ``W`` each) and 2. It
+runs through the joins at start, a leave and a return of aperture 2, and 400
+weights forced into the weight select of random apertures on random cycles.
+The reciprocal probe (``tests/recip``) sets every weight sum from 0 to 1020
+on the slicer alone and compares ``rw / 2^sw`` with 16 / ``W``.
+
+7.2 Results
+-----------
+
+The results over seeds 1 to 3 are listed below.
+
+=======  ==================  =====  ========  =============================================
+Finding  Test                Seeds  Result    Figures
+=======  ==================  =====  ========  =============================================
+R1       unequal_amplitudes  1-3    pass      0, 2, 0 errors; apertures at 0, -6, 0, -6 dB
+R1       fade_step           1-3    pass      0 errors in 4,000 cycles after a 6 dB step
+R1       join_leave          1-3    pass      0 errors at the leave and at the join
+R2       weak_slow_tx        1-3    **miss**  826, 1,460, 866 errors; alignment lost twice
+R2       weak_fast_tx        1-3    **miss**  533, 574, 621 errors; 18, 17, 20 drops
+R3       weight_probe        1-3    pass      60,311 lanes compared, 0 outside, worst 2.6%
+R3       every run           1-3    pass      0 weight port misses, empty sum at most 3 cycles
+R4       recip               all W  pass      worst 1.367% (W 519), mean 0.417%, jump 1.848%
+R5       noisy_join          1-3    pass      held out as specified; WINIT 40 admits (41)
+R5       early_join          1-3    pass      joined within 0.003, 0.045, 0.074 samples
+R6       early_ref_fade      1-3    pass      aperture 0 takes over, empty sum 3 cycles
+R6       zero_weight         1-3    **miss**  seed 1: 8 errors, 4 allowed; weight 1, not 0
+R6       leave_return        1-3    pass      out until a computed weight, back at 81
+=======  ==================  =====  ========  =============================================
+
+R1. The slicer keeps its levels with unequal amplitudes. Seed 2 shows 2
+errors in each of the three runs, all outside the windows after the step,
+the leave and the join, which add none.
+
+R2. With the reference alone at -6 dB (amplitude 55, noise 4) the loop
+does not hold a transmitter 500 ppm slow or fast. The decisions first align
+1,493 to 1,545 cycles after the streams start, lose alignment two or three
+times, and show 533 to 1,460 errors. A scratch copy at the full amplitude
+of 110 alone gave 0 errors, so the miss follows the amplitude, as R2
+predicts, and not the aperture count. The specification does not name a
+lowest usable amplitude, so -6 dB was taken.
+
+R3. The reciprocal is aligned with the lane sums in every cycle, under
+joins, leaves and forced weights alike, and no aperture outside the sum
+puts a weight on its port. The worst deviation of 2.6% is the truncation
+of the weighted samples at small weight sums.
+
+R4. The table meets the specification: within 1.6% for every ``W``, exact
+at the powers of two, and ``rw`` 128 with ``sw`` 11 at ``W`` = 0. The error
+steps by up to 1.848% between adjacent sums (655 and 656), which moves the
+levels by that much when a weight load crosses the step.
+
+R5. With noise 25 on aperture 1 and the default ``WCFG``, the aperture stays
+out of the sum, as specified. The host sees ``STATUS`` 0x0003 (usable and
+filled) and ``WEIGHT`` 0, and nothing else tells it that the aperture is
+held out. A user would expect a flag of its own. After ``WINIT`` is written
+to 40 in traffic, the design of commit ca30035 still held the aperture out,
+while the model joined it at weight 41: the design loaded ``WINIT`` into the
+weight register only when the aperture became usable and compared with that
+copy, whereas the specification and the model take the written ``WINIT``.
+The estimator now weights an aperture that has not joined with the written
+``WINIT`` and takes its join threshold from it, and the run passes on all
+three seeds (joined at 41, 42 and 37, every beat equal to the model's). With
+``WINIT`` 40 written before the streams start, a whole symbol of skew is
+pulled in before the join in every seed. Seed 2 joined at weight 20, exactly
+at the threshold, so the margin is small.
+
+R6. When the reference fades before any other aperture has joined,
+aperture 0 takes over at ``WINIT`` within 4 cycles, the sum is empty for 3
+cycles, and every aperture joins and aligns afterwards. A reference held at
+no signal for ten blocks falls to weight 1, never 0, and is back at 255
+within twelve blocks. With seed 1 the 25% loss of level when it went silent
+cost 8 errors against the allowance of 4, which the specification does not
+bound. An aperture that leaves and returns is out of the sum until a
+computed weight, more than two blocks after its return, and comes back
+from ``WINIT`` (weight 81 at most from ``WINIT`` 40, against 255 before).
+
+7.3 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail on a bad input, as listed below. The
+empty sum bound failed on an earlier form of ``weight_probe`` that forced
+every weight to 0 at its end, and every other check in a scratch copy of
+the bench or the probe outside the repository.
+
+==========================================  =============================================
+Check                                       Bad input
+==========================================  =============================================
+Weight port rule                            weight 40 forced on unjoined aperture 1
+Empty sum bound                             all four weights forced to 0 for 20 cycles
+Normalized lane against the interpolant     weight-sum register bypassed (``rw`` an edge early)
+Reciprocal within 1.6%                      tolerance set to 1.0%, 49 sums fail
+Reciprocal at ``W`` = 0                     expected ``rw`` set to 127
+Aperture joined                             noise 25 on aperture 1 of ``unequal_amplitudes``
+Decision errors after the step              fade step with the sign inverted, 9 errors
+Drop counts, slow and fast                  expected counts inverted
+Held out with the default ``WINIT``         noise 4 instead of 25, joined at 255
+Joined within a quarter sample              window set to 0.001 samples
+Never joined                                noise 25 and the default ``WINIT``
+No join before the reference fades          fade 2,000 cycles later, 0111 joined
+New reference                               expected aperture 2
+Lowest weight                               weight 1 rejected
+Restart from ``WINIT``                      ``WINIT`` left at 128, back at 210
+==========================================  =============================================
+
+The joined flag of ``leave_return`` was not seen to fail: a scratch copy
+that waited only 600 cycles after the return still passed, and was not
+looked into. The lock bound of the two R2 runs fired once on an earlier
+form of the bench that counted from reset. The R2 runs and seed 1 of
+``zero_weight`` fail on the design and stay in as misses. ``noisy_join``
+failed on the RTL of commit ca30035 and passes since the estimator's fix
+(R5).
+
+8. Open
 =======
 
 - The partition's mutants stand at 24 of 30 against 85%, as above. The
@@ -393,6 +531,11 @@ ref_seeds REF_TESTS=ref_late`` 38 s.
 - ``ref_late`` failed with every seed but 22 on the RTL of commit c387a49
   (6.2), and ``ref_offset`` with seeds 2, 8, 9, 15 and 24 and ``ref_fade``
   with seed 6 (5.3). All pass on the RTL of commit ca30035.
+- With the reference alone at -6 dB the loop does not hold a transmitter
+  500 ppm slow or fast (R2, 7.2): the detector's gain still goes with the
+  square of the amplitude. A reference that loses its signal while it is
+  alone costs 8 decision errors with seed 1 of ``zero_weight`` (R6).
+- Nothing tells the host that an aperture is held out of the sum (R5).
 - Uncovered and not reachable within the specified ranges: the Farrow's
   shift and output limits, the window's selector clamp and its -2 lane
   case, and the collar's fail capture (the kit's SRAM model is ideal; the
