@@ -18,7 +18,7 @@ set dont_use_cells {
 
 set site_name         CoreSite
 set utilization       0.63
-set tree_and_repair   0.11
+set tree_and_repair   0.10
 
 # The top's cells, from its synthesis, set the strip above the partitions.
 # Scan swap, tree, port buffers and repair take the top from 244,432 um2
