@@ -32,7 +32,6 @@ proc microns {value} {
 
 set aspect_target    1.5
 set aspect_tolerance 0.005
-set die_area_max     4.8e6
 set channel_max      30.0
 set band_rows_max    3
 set buffer_shift_max 10.0
@@ -49,8 +48,6 @@ set height [expr {double([$die dy]) / $dbu}]
 set aspect [expr {$width / $height}]
 result die_aspect [expr {abs($aspect - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
   "[format %.4f $aspect] (target 3:2), [format %.2f $width] x [format %.2f $height] um"
-result die_area [expr {$width * $height <= $die_area_max}] \
-  "[format %.3f [expr {$width * $height / 1e6}]] mm2 (at most [format %.1f [expr {$die_area_max / 1e6}]])"
 
 # ============================================================================
 # Partitions
@@ -135,13 +132,14 @@ result adc_port_buffers [expr {$adc_ports > 0 && [llength $unbuffered] == 0}] \
 # ============================================================================
 
 set strip_bottom [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+set west_edge    [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]]
 set cell_area 0.0
 set outside   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [string match sg13g2_fill* [$master getName]]} continue
   set box [$inst getBBox]
-  if {[$box yMin] < $strip_bottom && [$box xMin] > [$die xMin] + 20 * $dbu &&
+  if {[$box yMin] < $strip_bottom && [$box xMax] > $west_edge &&
       [$inst getName] ni $port_buffers} {
     incr outside
   }

@@ -56,12 +56,12 @@ proc load_level_corners {step} {
 # Floorplan
 # ============================================================================
 
-# The strip's area at 68% after the tree, repairs, port buffers and diodes,
-# which took 13% on the 68% strip, sets the die where it asks for more than
-# the partitions' row. The final layout stands about a point above the
-# clock tree stage.
+# The strip's area at 68% after the tree, repairs, port buffers and diodes
+# sets the die where it asks for more than the partitions' row. They took
+# 13% before the normalized slicer and 16% with it, whose stages are longer
+# and take more upsizing (70.0% final on a strip sized with 13%).
 set site_name          CoreSite
-set tree_and_repair    0.13
+set tree_and_repair    0.16
 set strip_utilization  0.68
 set die_aspect         1.5
 set die_area_limit     4.8e6
@@ -140,7 +140,9 @@ set signal_layers      Metal2-TopMetal2
 set clock_layers       Metal3-TopMetal2
 set placement_density  0.72
 set placement_seed     1
-set group_density      0.72
+# The test group's box is sized from the cells of synthesis, which
+# timing-driven placement then enlarges by about 12%
+set group_density      0.65
 
 # Module groups of the strip: name, centre as a share of the die width, and
 # the instance names whose cells the group holds. Only the test logic is
