@@ -349,3 +349,128 @@ cases below.
      - The estimate is replaced by the measured power of each level (9.4).
      - Sign-off ``power`` of both levels
      - done: 61.9 mW a partition and 270.2 mW for the block in run W7
+
+5. Fourth review: acquisition on the reference and normalized loops
+===================================================================
+
+Alignment attempt 4 changed the plan: the reference acquires alone, every
+other aperture joins on its first computed weight of at least half of
+``WINIT``, the partitions send their applied weights on ``wsmp_weight``,
+and the Gardner detector and the slicer take the lane sums over the weight
+sum. A reviewer given only the requirements and the changed plan gave the
+twelve findings below. Each has a run of its own. The review runs (R1 to
+R6) are ``make review_runs`` (testbench record, run B9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - U1
+     - The slicer's levels move on a fade and, with unequal amplitudes, on
+       a join or a weight load, since the normalized sum is the weighted
+       mean of the apertures' levels.
+     - major
+     - No change: the gain follows the amplitudes within three edges, and
+       the weights follow at the next load.
+     - ``unequal_amplitudes``, ``fade_step``, ``join_leave``
+     - done: no error added by a 6 dB step, a join or a leave; 0 to 2
+       errors a run, 4 allowed
+   * - U2
+     - The detector's gain still goes with the square of the amplitude, so
+       a weak reference alone pulls in more slowly; only a slow transmitter
+       was run.
+     - major
+     - Not fixed in this release. Taking the detector's input after the
+       slicer's gain would remove the dependence and adds a cycle.
+     - ``weak_slow_tx``, ``weak_fast_tx`` (reference alone at -6 dB)
+     - open: 533 to 1,460 decision errors, alignment lost two or three
+       times; 0 at full amplitude
+   * - U3
+     - The alignment of the reciprocal with the lane sums is not shown in
+       registers, nor that an aperture out of the sum sends weight 0.
+     - major
+     - None needed: the weight register leads the samples by one edge and
+       the sum and table take that edge (specification 3.11).
+     - ``weight_probe`` with 400 forced weight loads, and a check of the
+       weight port in every cycle
+     - done: 0 of about 60,000 lanes a seed outside the table's error; 0
+       weights on the port out of the sum
+   * - U4
+     - The reciprocal's range, rounding and the zero sum are not given.
+     - minor
+     - Stated in the specification (3.11).
+     - Sweep of every weight sum 0 to 1020 (``tests/recip``)
+     - done: worst 1.367%, mean 0.417%, exact at powers of two, rw 128 and
+       sw 11 at 0
+   * - U5
+     - ``WINIT`` both weights the reference and sets the join threshold;
+       an aligned but noisy aperture never joins and nothing says so.
+     - major
+     - The estimator now takes the written ``WINIT`` for an aperture that
+       has not joined, as the specification says (commit 8a28e59). No
+       status flag for a held-out aperture was added.
+     - ``noisy_join``, ``early_join``
+     - done for the threshold (joins at 41, 42, 37 after ``WINIT`` 40);
+       open: no held-out flag
+   * - U6
+     - The reference may fade before any other aperture has joined; a
+       weight may reach 0; a returning aperture is not described.
+     - major
+     - None needed: the next usable aperture becomes the reference at
+       ``WINIT``, the step limit keeps every weight at 1 or more, and a
+       returning aperture starts again from ``WINIT``.
+     - ``early_ref_fade``, ``zero_weight``, ``leave_return``
+     - done, but seed 1 of ``zero_weight`` makes 8 decision errors (4
+       allowed) when the lone reference loses its signal: open
+   * - U7
+     - Reset values of the new registers are not given, and an unknown
+       value in the detector's path would stay in the loop filter.
+     - major
+     - Every new register has an asynchronous reset (specification 5.1).
+     - ``make reset_x``, ``make scan_shift``, ``make reset_sweep``
+     - done: control outputs known 400 cycles after reset from an all-X
+       start; release run figures in the release notes
+   * - U8
+     - Timing at 130 MHz of the new slicer stages and of the weight path
+       across the boundary is not shown.
+     - minor
+     - None in the plan; the layout decides.
+     - Sign-off timing of both levels and ``make flat``
+     - see the release notes
+   * - U9
+     - The loop latencies are stated, not measured.
+     - minor
+     - Measured by the latency probe, whose 31-cycle reading of attempt 3
+       is explained in the alignment record.
+     - ``make latency``
+     - done: shared loop 15 cycles (18), delay loop 16 (20); RTL only
+   * - U10
+     - The host cannot see the join state, the computed weight or an
+       empty sum.
+     - minor
+     - No change of the register map in this release. A held-out
+       aperture reads usable in its ``STATUS`` and 0 in ``WEIGHT``; a flag
+       of its own is open (U5).
+     - ``noisy_join`` reads ``STATUS`` and ``WEIGHT``
+     - open
+   * - U11
+     - The top's growth, the new boundary pins and the power of the new
+       multipliers are not carried into the outline and the grid.
+     - minor
+     - The strip is sized again with the measured repair growth (16%),
+       and the grid analysis is run on the release layouts.
+     - Floorplan checks, sign-off ``goals``, ``make grid``
+     - open: die 4.848 mm2 against the goal of 4.8 mm2, strip and
+       partition within a point
+   * - U12
+     - The evidence covers only nominal RTL cases.
+     - note
+     - The review runs, the release run and its own checks.
+     - ``make signoff`` on a clean checkout
+     - see the release notes
