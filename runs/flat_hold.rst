@@ -1,0 +1,63 @@
+.. ===========================================================================
+.. flat_hold.rst : hold margin of the ADC input registers in flat timing
+.. ===========================================================================
+
+===============================================
+Flat hold on the ADC input registers
+===============================================
+
+1. Miss
+=======
+
+Flat timing of the release layouts (run FL7, ``make flat`` on W7) passed
+with a hold margin of +0.005 ns at the fast corner, the thinnest of the
+block. The five worst endpoints of ``clk`` were all ADC input registers of
+``u_ap3``:
+
+::
+
+    u_ap3/adc_data_q[39]$_DFF_PN0_/D (sg13g2_sdfrbp_1)    0.91    0.91    0.00 (MET)
+    u_ap3/adc_data_q[37]$_DFF_PN0_/D (sg13g2_sdfrbp_1)    0.91    0.92    0.01 (MET)
+    u_ap3/adc_data_q[25]$_DFF_PN0_/D (sg13g2_sdfrbp_1)    0.91    0.92    0.01 (MET)
+
+2. Cause
+========
+
+An ADC port's earliest arrival is its minimum input delay of 0.0 ns,
+counted from the mean clock arrival at the registers (0.943 ns in FL7 at
+the fast corner). Between the die's pin and the register there is only the
+port buffer in the band and a few tens of micrometres of wire. The
+register's own clock arrives later than the mean, because the partitions'
+ADC registers sit at the far south end of each partition's tree and
+``u_ap3`` is the last partition on the top's trunk, so the hold
+requirement (its clock arrival plus the hold time) nearly meets the
+data. The partition's own run, which counts the same budget from its own
+mean, sees +0.050 ns. The clock arrivals of the individual registers were
+not listed from FL7.
+
+3. Fix
+======
+
+The band's port buffers became ``sg13g2_dlygate4sd1_1`` (commit 75e2cbf).
+By the Liberty tables at a small load it is 0.043 ns slower than
+``sg13g2_buf_1`` at the fast corner and 0.107 ns slower at the slow corner.
+The ADC paths hold more than 3 ns of setup margin, so the slower cell costs
+no setup that binds: the worst setup paths lie inside the partitions.
+
+4. Results
+==========
+
+The figures are listed below. G1 is the W7 design with the partition's
+Metal5 ties and the delay cells, in its own build folder.
+
+=================================  ==================  ==================
+Item                               FL7 (W7)            G1
+=================================  ==================  ==================
+Flat hold, fast corner             +0.005 ns (u_ap3)   +0.027 ns (u_ap2)
+Flat setup, slow corner            +0.338 ns           +0.278 ns
+Worst hold endpoints               ADC registers       ADC registers
+=================================  ==================  ==================
+
+The setup figure moved with the partition's new layout, not with the ADC
+paths. The ADC registers remain the thinnest hold endpoints. The release
+run's flat figures are given in the release notes.
