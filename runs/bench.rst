@@ -521,13 +521,94 @@ form of the bench that counted from reset. The R2 runs and seed 1 of
 failed on the RTL of commit ca30035 and passes since the estimator's fix
 (R5).
 
-8. Open
+8. Run B10: mutant 31
+=====================
+
+Run B10 (bench of this change, RTL and model of the main branch at commit
+cc52190) catches partition mutant 31, which holds the delay tracker's
+``last_code_valid`` at 1. The flag is cleared only by the core reset and
+lets the correlator pair a decision with the previous one. With the
+mutant, the first decision after a core reset is paired with a previous
+code of 0 and adds one correlation term, but only in a tracker that is
+usable, not the reference and not held at that moment. In every judged run
+the reference fills first and the other apertures later, so none of them
+was free at the first decision.
+
+8.1 Phase
+---------
+
+The new phase ``equal_fill`` runs last in ``workload``. It brings the
+design up from both resets with a skew of 0 words on every aperture, so
+all four ``COARSE`` values are equal and the four apertures fill in the
+same cycle, so apertures 1 to 3 should be usable and free when the first
+decision arrives. Which tracker takes the extra term was not probed inside
+the design. After the usual acquisition of 1,200 cycles and 500
+cycles of counted decisions it checks the top status (all four usable,
+reference by the rule) and each aperture. Every beat is compared with the
+model, as in the other phases, and the phase is judged for decision
+errors, slips and alignment. It takes 9,044 cycles (cycles 126,282 to
+135,326 of the run).
+
+8.2 Catch
+---------
+
+A scratch copy of the RTL in the build folder, with the register
+assignment of ``last_code_valid`` replaced by ``1'b1``, was simulated with
+``+test=workload`` through a scratch file list. The first two phases pass
+as before. In ``equal_fill`` 169 of 5,627 beats differ from the model by
+one LSB, from the 1,156th beat of the phase on. The first failing lines
+are::
+
+    ERROR 1006532.8 ns cycle 130854: beat 1156 differs from the model: design a61e at cycle 130854, model a61d at cycle 130854
+    ERROR 1006555.9 ns cycle 130857: beat 1159 differs from the model: design 1ba1 at cycle 130857, model 1ba0 at cycle 130857
+
+The decisions themselves stay correct (0 errors, 8,782 symbols checked),
+so only the bit-exact comparison finds the mutant. The same run on the
+design passes with 0 mismatches in 5,627 beats.
+
+8.3 Run times
+-------------
+
+The twelve judged runs were run one after another with the simulator at
+four threads, seed 1, with the command of ``make ref_seeds`` and each
+run's plusarg alone. All twelve pass. The wall times below include each
+run's build.
+
+===============  ==========  ==========
+Judged run       Wall time   Result
+===============  ==========  ==========
+``workload``     11.60 s     pass
+``track_steps``  3.62 s      pass
+``slow_tx``      1.96 s      pass
+``fast_tx``      2.65 s      pass
+``stalls``       1.95 s      pass
+``handover``     2.97 s      pass
+``gaps``         4.34 s      pass
+``ring_reset``   23.91 s     pass
+``core_reset``   4.45 s      pass
+``registers``    12.12 s     pass
+``loop_limits``  4.35 s      pass
+``mbist``        2.25 s      pass
+Total            76.2 s
+===============  ==========  ==========
+
+The sign-off bar of 40 s applies to the Verilator build, which was not
+rebuilt for this run. The phase adds 9,044 cycles to the 126,277 of
+``workload`` (7%), which from the times of 6.4 gives about 3.2 s for
+``workload`` and 22.7 s for the twelve runs. This estimate was not
+measured, and the sign-off command's mutant run was not repeated.
+
+9. Open
 =======
 
-- The partition's mutants stand at 24 of 30 against 85%, as above. The
-  six survivors change no output port of any partition in any cycle of
-  the twelve judged runs (6.1). They were compared with seed 1 and the
-  start state of the sign-off command's runs only.
+- The partition's mutants stood at 24 of 30 in W7 and at 25 of 30 in W8
+  (RTL of commit 8a28e59), against 85%. W8's survivors are 2, 9, 19, 31
+  and 33; 5 and 30 were proved equivalent there. The W7 survivors change
+  no output port of any partition in any cycle of the twelve judged runs
+  (6.1), compared with seed 1 and the start state of the sign-off
+  command's runs only. Survivor 33 keeps the estimator's clock gate open,
+  as 9 does. Survivor 31 is caught by ``equal_fill`` (section 8); the
+  release run gives the count.
 - ``ref_late`` failed with every seed but 22 on the RTL of commit c387a49
   (6.2), and ``ref_offset`` with seeds 2, 8, 9, 15 and 24 and ``ref_fade``
   with seed 6 (5.3). All pass on the RTL of commit ca30035.
@@ -542,5 +623,8 @@ failed on the RTL of commit ca30035 and passes since the estimator's fix
   netlist MBIST run with a defective model covers it). The write path
   behind the register clock gate's scan enable, and a new frame while the
   last acknowledge is still high, are not reached either.
+- Mutant 31 is caught by ``equal_fill`` in the bench (8.2), but the
+  sign-off command's mutant run was not repeated, and the Verilator time
+  of ``workload`` with the new phase is an estimate (8.3).
 - The sign-off command runs the bench from a start of zeros, so the random
   start is tried only by ``make reset_sweep``.
