@@ -126,5 +126,5 @@ workload = "test=workload"
 from_ns  = "locked_from_ns"
 to_ns    = "locked_to_ns"
 
-sources.VDD = [["TopMetal2", 235.730, 1761.520], ["TopMetal2", 767.185, 1761.520], ["TopMetal2", 1298.640, 1761.520], ["TopMetal2", 1830.095, 1761.520], ["TopMetal2", 2361.550, 1761.520]]
-sources.VSS = [["TopMetal2", 295.730, 1761.520], ["TopMetal2", 827.185, 1761.520], ["TopMetal2", 1358.640, 1761.520], ["TopMetal2", 1890.095, 1761.520], ["TopMetal2", 2421.550, 1761.520]]
+sources.VDD = [["TopMetal2", 239.665, 1787.760], ["TopMetal2", 778.990, 1787.760], ["TopMetal2", 1318.320, 1787.760], ["TopMetal2", 1857.650, 1787.760], ["TopMetal2", 2396.975, 1787.760]]
+sources.VSS = [["TopMetal2", 299.665, 1787.760], ["TopMetal2", 838.990, 1787.760], ["TopMetal2", 1378.320, 1787.760], ["TopMetal2", 1917.650, 1787.760], ["TopMetal2", 2456.975, 1787.760]]
