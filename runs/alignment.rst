@@ -257,15 +257,27 @@ loop is timed with the reference alone in the sum.
 6. Status and open points
 =========================
 
-The miss is closed on the RTL and the model. The points below are
-unchecked or open.
+The RTL of the release (commit cefe094) adds one fix to attempt 4: an
+aperture that has not joined is weighted with the written ``WINIT``, which
+also sets its join threshold, as the specification and the model say
+(commit 8a28e59, found by the review run ``noisy_join``). On that RTL
+``make ref_seeds`` passes all 72 runs (``ref_offset``, ``ref_fade`` and
+``ref_late``, seeds 1 to 24, no decision error after lock), the late
+reference is a phase of the judged run ``loop_limits``, and ``make
+latency`` reads 15 and 16 cycles. The layouts, gate-level runs, equivalence
+and scan shift were rerun in the release run (release notes). The points
+below are open.
 
-* Layout was not rerun. The top's cells grow by 17.5% at synthesis, and
-  the strip was sized for main's top, so the floorplan must be checked
-  again. The partition gains one 8-bit register and one port.
-* Gate-level runs, equivalence and the scan shift test on a new netlist
-  were not run. The scan shift bench lost its ``sum_open`` connection.
+* A wider sweep of the transmitter offsets, ``make ref_seeds
+  REF_TESTS="slow_tx fast_tx"`` over seeds 1 to 24, fails ``slow_tx`` with
+  seeds 10 and 16 (2 decision errors each, none allowed) and ``fast_tx``
+  with seed 19 (5 errors). The same seeds pass on the RTL of commit
+  c387a49, so attempt 4 costs these three seeds. The cause was not traced.
+  The judged runs use seed 1 and pass, and seeds 1 to 8 pass.
+* A reference alone at -6 dB does not pull in 500 ppm (review finding
+  U2): the detector's gain still goes with the square of the amplitude.
 * An aperture whose noise mean stays above ``sqrt(2 amp)`` when aligned,
   with the default ``WINIT``, never joins. The host must lower ``WINIT``
-  for such an aperture.
-* The bench has no late-reference run yet. Section 4.4 describes the case.
+  for such an aperture, and no status flag says that it is held out.
+* The top's cells grew by 17.5% at synthesis, and the die misses its goal
+  of 4.8 mm2 (``runs/outline.rst``, section 5).

@@ -617,6 +617,10 @@ measured, and the sign-off command's mutant run was not repeated.
   square of the amplitude. A reference that loses its signal while it is
   alone costs 8 decision errors with seed 1 of ``zero_weight`` (R6).
 - Nothing tells the host that an aperture is held out of the sum (R5).
+- ``slow_tx`` fails with seeds 10 and 16 and ``fast_tx`` with seed 19 of
+  24 on the RTL of commit cefe094 (2, 2 and 5 decision errors after lock),
+  where the RTL of commit c387a49 passed them (alignment record, section
+  6). The judged runs use seed 1.
 - Uncovered and not reachable within the specified ranges: the Farrow's
   shift and output limits, the window's selector clamp and its -2 lane
   case, and the collar's fail capture (the kit's SRAM model is ideal; the
