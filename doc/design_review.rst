@@ -435,14 +435,16 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - Every new register has an asynchronous reset (specification 5.1).
      - ``make reset_x``, ``make scan_shift``, ``make reset_sweep``
      - done: control outputs known 400 cycles after reset from an all-X
-       start; release run figures in the release notes
+       start; W10 passes the four-state checks on both netlists and the
+       scan shift
    * - U8
      - Timing at 130 MHz of the new slicer stages and of the weight path
        across the boundary is not shown.
      - minor
      - None in the plan; the layout decides.
      - Sign-off timing of both levels and ``make flat``
-     - see the release notes
+     - done: top +0.063 ns, partition +0.174 ns, flat +0.276 ns at the
+       slow corner (W10); the top's margin is thin
    * - U9
      - The loop latencies are stated, not measured.
      - minor
@@ -466,11 +468,13 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - The strip is sized again with the measured repair growth (16%),
        and the grid analysis is run on the release layouts.
      - Floorplan checks, sign-off ``goals``, ``make grid``
-     - open: die 4.848 mm2 against the goal of 4.8 mm2, strip and
-       partition within a point
+     - open: die 4.848 mm2 against the goal of 4.8 mm2; strip 67.1% and
+       partition 63.1%; drop 1.130% of 2% and partition current density
+       65.2% of 70% at 1.25 times the power (W10)
    * - U12
      - The evidence covers only nominal RTL cases.
      - note
      - The review runs, the release run and its own checks.
      - ``make signoff`` on a clean checkout
-     - see the release notes
+     - done: W10; the partition is signed off, the top fails DRC in the
+       port-buffer band and misses the die's goal

@@ -982,8 +982,8 @@ currents that the grid analysis reports for each segment.
 The peak workload is the sustained full-rate run of the testbench
 (``+test=workload``), with full-scale random PAM4 on all four apertures,
 trackers locked and every SRAM reading and writing in each cycle. Its
-power over the workload's locked window is 61.9 mW a partition and
-270.2 mW for the block at the typical corner (run W7).
+power over the workload's locked window is 61.2 mW a partition and
+269.3 mW for the block at the typical corner (run W10).
 
 10. Derivation of sizes and margins
 ===================================
@@ -1000,44 +1000,43 @@ and fill left out, over the core area left after macros and their halos.
 The partitions stand at 63% and the strip's logic at 68%, each within a
 point on the layout that detailed routing takes and on the final one. The
 outline is derived from the synthesized areas with the growth measured on
-the 68% layouts, as listed below (release layouts of commit 5470e47).
+the 68% layouts, as listed below (release layouts of run W10).
 
 =================================================  =============  ===========
 Item                                               Plan           Measured
 =================================================  =============  ===========
 Partition cells, synthesized and scan swapped      0.63 mm2       0.401 mm2
-Growth from tree, repair and diodes                15%            11%
-Partition free area at 63%                         1.14 mm2       0.707 mm2
+Growth from tree, repair and diodes                15%            10.5%
+Partition free area at 63%                         1.14 mm2       0.700 mm2
 Three SRAMs with halos                             0.33 mm2       0.321 mm2
-Partition outline                                  1.48 mm2       1.026 mm2
-Top cells, synthesized and scan swapped            0.45 mm2       0.275 mm2
-Growth from tree, repair, port buffers and diodes  15%            13%
-Strip at 68%                                       0.76 mm2       0.459 mm2
-Die                                                6.86 mm2       4.707 mm2
+Partition outline                                  1.48 mm2       1.024 mm2
+Top cells, synthesized and scan swapped            0.45 mm2       0.320 mm2
+Growth from tree, repair, port buffers and diodes  15%            14.7%
+Strip at 68%                                       0.76 mm2       0.546 mm2
+Die                                                6.86 mm2       4.848 mm2
 =================================================  =============  ===========
 
-The partition is 646.08 x 1587.60 um. Its height is bounded from below by
-the SRAM column, which must end in the southern half (791.6 um), and the
-partition's count of rows and sites fixes the die at 3:2 and with it the
-strip. A row of the partition moves the strip by about 1.5 points and a
-site by about 0.5 point, so the outline is the whole count of rows and
-sites that comes nearest to both utilizations. The die is four partitions, three channels of 10.08 um and
-margins of 21.12 um, 2657.28 um wide and 1771.52 um tall. The top's own
-sizing of the strip at 68% after 13% of growth asks for a little more
-than the partitions' row, so its margins are a site or two wider. Below the
-partitions lies the port-buffer band of three rows (11.34 um), and the
-strip above them is 172.58 um tall, of which 45 rows (170.10 um) hold
-cells. Utilization counts the strip's whole height. The strip is sized for 68.5% at the
-end, because the layout after the clock tree stands about a point lower.
+The partition is 646.56 x 1583.82 um. Its height is bounded from below by
+the SRAM column, which must end in the southern half (791.6 um with its
+halo), so the partition takes its least height and the width that brings
+it nearest 63% (sized with 10% of growth). The top's cells set the strip:
+at 68% after 16% of growth it asks for more than the partitions' row, so
+the die is sized by the strip at 3:2, 2696.64 um wide and 1797.76 um tall,
+with margins of 39.84 um beside four partitions and three channels of
+10.08 um. Below the partitions lies the port-buffer band of three rows
+(11.34 um), and the strip above them is 202.60 um tall. Utilization counts
+the strip's whole height. The die misses the goal of 4.8 mm2 by 1.0%,
+because the normalized slicer of section 3.11 added 17.5% to the top's
+cells at synthesis; a die cut to 4.8 mm2 would put the strip at about 70%.
 
 The cells as placed are listed below, fill left out.
 
 ===========================  ===========  ==============
 Level                        Estimate     As placed
 ===========================  ===========  ==============
-Partition                    28,000       28,468
-Top                          20,000       23,696
-Block (four partitions, top) 132,000      137,568
+Partition                    28,000       29,068
+Top                          20,000       29,130
+Block (four partitions, top) 132,000      145,402
 ===========================  ===========  ==============
 
 10.2 Pin counts
@@ -1147,8 +1146,8 @@ The results of the grid analysis are listed below.
 =================================================  ===========================
 Item                                               Value
 =================================================  ===========================
-Peak workload power, block                         270.2 mW (W7)
-Partition current per net                          51.6 mA (W7)
-Partition drop, worst net                          0.60% (W7)
-Top drop, worst net, fed at the taps               0.29% (W7)
+Peak workload power, block                         269.3 mW (W10)
+Partition current per net                          51.0 mA (W10)
+Partition drop, worst net                          0.58% (W10)
+Top drop, worst net, fed at the taps               0.33% (W10)
 =================================================  ===========================

@@ -61,10 +61,16 @@ G1   75e2cbf  dc_aperture  final       +0.278 ext  0       +0.183/+0.064  n/a   
 A1   ca30035+ maar_dc      final       +0.155 ext  0       +0.304/+0.098  n/a         0    die cut to 4.800 mm2, 69.7%
 A2   8a28e59+ maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a         0    4.822 mm2, 70.0%
 A3   615fa71  maar_dc      final       +0.236 ext  0       +0.148/+0.102  n/a         0    4.848 mm2, 67.1%
+W10  cefe094  dc_aperture  sign-off    +0.174      0       +0.066         n/a         0    PASS, --release PASS, 61.2 mW, 0.578%
+W10  cefe094  maar_dc      sign-off    +0.063      0       +0.105         n/a         152  FAIL (drc), OPEN (goals), 269.3 mW
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
-not yet committed (outline record, section 5). Hold is given at the slow
+not yet committed (outline record, section 5). W8 and W9, ``make signoff``
+on clean checkouts of 98236d2 and 8b28c0b, were stopped during the top's
+run: W8's partition missed the mutant bar by one, and W9's partition met
+it but failed on the pending row that W10 removes. W10 is the release run
+of 1.1; its layouts are those of W8, W9 and A3, bit for bit. Hold is given at the slow
 and fast corners. "ext" marks slack timed on
 extracted wires; the overflow column gives the global router's overflowing
 tracks, all on edges that still had free tracks. Runs A to H took the

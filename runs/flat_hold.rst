@@ -60,4 +60,11 @@ Worst hold endpoints               ADC registers       ADC registers
 
 The setup figure moved with the partition's new layout, not with the ADC
 paths. The ADC registers remain the thinnest hold endpoints. The release
-run's flat figures are given in the release notes.
+run W10 reads +0.059 ns of flat hold at the fast corner (FL10).
+
+The delay cells are 3.84 um wide against 1.92 um for the buffer, and at
+the 4.80 um pitch of the partition pins they stand two sites apart. Their
+wells reach past their outlines, and the band is kept free of fill, so
+W10's top failed DRC with 152 NW.b markers (NWell space below 0.62 um) in
+those gaps. The floorplan now abuts a buffer that would leave a gap of
+less than three sites, which moves it at most 0.96 um from its pin.
