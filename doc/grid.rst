@@ -19,26 +19,27 @@ peak workload, the static drop of both levels together must stay within 2%
 of the supply on each rail, and the current in every wire and via under
 70% of the technology's DC limit at 125 C.
 
-The figures come from the release run W7, ``make signoff`` on a clean
-checkout of commit 5470e47, whose sign-off runs of both levels take power
+The figures come from the release run W10, ``make signoff`` on a clean
+checkout of commit cefe094, whose sign-off runs of both levels take power
 over the workload's locked window (section 2), and from the project's
-scripts in ``tests/power``, which read those runs (section 7). In W7 each
-SRAM clock pin of the partition has a buffer of its own. The results are
-summarized below.
+scripts in ``tests/power``, which read those runs (section 7). In W10 each
+SRAM clock pin of the partition has a buffer of its own, and a pair of
+Metal5 ties crosses the partition above each SRAM (section 6.1). The
+results are summarized below.
 
 ==========================================  ===========  ==========  ==========
 Item                                        Limit        VDD         VSS
 ==========================================  ===========  ==========  ==========
-Partition drop at 1.25 x power              1.25%        0.752%      0.674%
-Top drop at 1.25 x power, fed at the taps   0.75%        0.368%      0.311%
-Sum of both levels' worst drops             2.0%         1.121%      0.985%
-Current density, partition, worst           70%          71.9%       51.2%
-Current density, top, worst                 70%          45.1%       37.2%
+Partition drop at 1.25 x power              1.25%        0.722%      0.659%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.408%      0.254%
+Sum of both levels' worst drops             2.0%         1.130%      0.913%
+Current density, partition, worst           70%          65.2%       41.9%
+Current density, top, worst                 70%          51.6%       62.9%
 ==========================================  ===========  ==========  ==========
 
-Current density is given as a share of the DC limit at 125 C. One Metal1
-rail of the partition exceeds the bound (section 5.3), so the
-current-density check fails on W7.
+Current density is given as a share of the DC limit at 125 C. Every item
+of both levels is under the bound in W10, including the partition's
+Metal1 rail that failed W7 at 71.9% (section 5.3).
 
 2. Peak workload
 ================
@@ -51,10 +52,11 @@ The peak workload is the testbench's run ``+test=workload``, phase
 scale, at zero frequency offset, with skews of 0, 57, 124 and 195 words,
 and the framer takes a beat in every cycle. The bench prints the window in
 which the loops are locked and every beat is checked (``locked_from_ns``,
-``locked_to_ns``). In W7 that window runs from 35,791 to 132,425 ns,
+``locked_to_ns``). In W10 that window runs from 35,791 to 132,425 ns,
 12,563 cycles of 7.692 ns. The run then goes on with the ``aperture_zero``
 phase (register accesses, ring and core resets, a selector sweep and MBIST)
-to its end.
+and the ``equal_fill`` phase, in which all four apertures fill in the same
+cycle, to its end.
 
 2.2 Activity in the window
 --------------------------
@@ -63,7 +65,7 @@ to its end.
 SRAM macro and every partition, counts over that window and over the whole
 run, and checks that every SRAM reads and writes in each cycle of the
 window and that every aperture is usable and joined in each. The window's
-counts decide, since the whole run's length (126,278 cycles in W7) follows
+counts decide, since the whole run's length (135,326 cycles in W10) follows
 the testbench's later phases. The probe runs the RTL, whose SRAM enables
 equal the final netlist's cycle for cycle. A port is counted as active in a
 cycle where its memory enable and its write or read enable are high, on the
@@ -74,10 +76,10 @@ The enable activity of the twelve SRAMs is listed below.
 =====================  ============  ===========  ==========  =========
 SRAM                   Window write  Window read  Run write   Run read
 =====================  ============  ===========  ==========  =========
-u_ap0, g_sram[0..2]    100.00%       100.00%      95.94%      92.28%
-u_ap1, g_sram[0..2]    100.00%       100.00%      95.94%      94.05%
-u_ap2, g_sram[0..2]    100.00%       100.00%      95.94%      94.07%
-u_ap3, g_sram[0..2]    100.00%       100.00%      95.94%      94.08%
+u_ap0, g_sram[0..2]    100.00%       100.00%      96.21%      92.55%
+u_ap1, g_sram[0..2]    100.00%       100.00%      96.21%      94.20%
+u_ap2, g_sram[0..2]    100.00%       100.00%      96.21%      94.22%
+u_ap3, g_sram[0..2]    100.00%       100.00%      96.21%      94.23%
 =====================  ============  ===========  ==========  =========
 
 The three SRAMs of a partition share their enables, so each row holds three
@@ -106,11 +108,11 @@ delays, with the level's final netlist, and gives power from the counted
 activity of every pin. The partition's run counts the pins of ``u_ap0``
 only, and the top's run counts each partition with the partition run's
 power. Both configurations take the count over the bench's locked window
-(``[power]`` ``from_ns`` and ``to_ns``), and both runs of W7 report
-``workload_ns`` = 96,634 ns. Over it the functional enables of ``u_ap0``'s
-SRAMs (``A_MEN``, ``B_MEN``) are high in 100.00% of the cycles, and the
-probe's own window counts agree. ``make workload_activity`` passes on
-W7.
+(``[power]`` ``from_ns`` and ``to_ns``), and both runs of W10 report
+``workload_ns`` = 96,634 ns, counted from 35,791 to 132,425 ns. Over it the
+functional enables of ``u_ap0``'s SRAMs (``A_MEN``, ``B_MEN``) are high in
+100.00% of the cycles, and the probe's own window counts agree.
+``make workload_activity`` passes on W10.
 
 3. Power
 ========
@@ -121,23 +123,20 @@ W7.
 Power is taken at the typical corner (typ_1p20V_25C, 1.2 V, 25 C), the
 sign-off command's default, with extracted parasitics and the SDC's loads.
 The top's run counts each partition at the partition run's power. The
-figures of W7 are listed below.
+figures of W10 are listed below.
 
 ===========================  ============  ============  ==============
 Item                         Partition     Top's cells   Block
 ===========================  ============  ============  ==============
-Total                        61.94 mW      22.50 mW      270.24 mW
-Internal                     48.97 mW      12.98 mW
-Switching                    12.96 mW      9.51 mW
-Leakage at 25 C              0.006 mW      0.004 mW      0.029 mW
-Clock network                5.51 mW       2.58 mW
+Total                        61.18 mW      24.64 mW      269.34 mW
+Internal                     48.56 mW      14.48 mW
+Switching                    12.61 mW      10.16 mW
+Leakage at 25 C              0.006 mW      0.005 mW      0.030 mW
+Clock network                5.70 mW       3.09 mW
 SRAMs (3 x 5.75 mW)          17.24 mW                    68.97 mW
-Partitions (4 x 61.94 mW)                                247.74 mW
-Supply current at 1.2 V      51.61 mA                    225.20 mA
+Partitions (4 x 61.18 mW)                                244.70 mW
+Supply current at 1.2 V      50.98 mA                    224.45 mA
 ===========================  ============  ============  ==============
-
-The partition's clock network takes 0.09 mW more than in W5, for the
-nine SRAM clock buffers that W7 adds.
 
 3.2 Corner and temperature
 --------------------------
@@ -154,9 +153,9 @@ power, as listed below.
 =========================================  ============  ============
 Item                                       Partition     Block
 =========================================  ============  ============
-Leakage at 125 C                           0.028 mW      0.131 mW
-Power at 1.32 V with leakage at 125 C      74.96 mW      327.09 mW
-1.25 times the sign-off power              77.42 mW      337.80 mW
+Leakage at 125 C                           0.029 mW      0.135 mW
+Power at 1.32 V with leakage at 125 C      74.04 mW      326.01 mW
+1.25 times the sign-off power              76.47 mW      336.68 mW
 =========================================  ============  ============
 
 Leakage at 125 C is under 0.1% of the power, so 1.25 times the typical
@@ -164,7 +163,7 @@ power bounds the block at the highest supply and temperature. Left out are
 glitch power, since the activity comes from a simulation without delays,
 and leakage at the fast process and 125 C, which the kit does not
 characterize. Both must fit in the remaining margin of about 4% of the
-power (2.46 mW in the partition, 10.71 mW in the block).
+power (2.43 mW in the partition, 10.68 mW in the block).
 
 4. Static drop
 ==============
@@ -189,54 +188,51 @@ drop at each partition's pins to that partition's worst.
 4.2 Results
 -----------
 
-The worst drop of each level in W7 is listed below. The sign-off command's
-drop check reports the same points at 1 times the power.
+The worst drop of each level in W10 is listed below. The sign-off
+command's drop check reports the same points at 1 times the power.
 
 ==========  ====  ========  ==========  ========  ========================================
 Level       Net   At 1 x    At 1.25 x   Limit     Worst point (um)
 ==========  ====  ========  ==========  ========  ========================================
-Partition   VDD   0.602%    0.752%      1.25%     ``adc_data_q[37]`` (637.36, 10.82)
-Partition   VSS   0.539%    0.674%      1.25%     ``adc_data_q[10]`` (493.74, 15.45)
-Top         VDD   0.294%    0.368%      0.75%     ``clkbuf_0_clk`` (6.00, 11.85)
-Top         VSS   0.249%    0.311%      0.75%     ``clkbuf_0_clk`` (6.00, 14.73)
+Partition   VDD   0.578%    0.722%      1.25%     ``adc_data_q[38]`` (637.84, 10.82)
+Partition   VSS   0.527%    0.659%      1.25%     ``rebuffer658`` (645.57, 15.33)
+Top         VDD   0.326%    0.408%      0.75%     ``clkbuf_leaf_122_clk`` (2072.14, 1787.45)
+Top         VSS   0.203%    0.254%      0.75%     ``clkbuf_leaf_41_clk`` (409.32, 1617.46)
 ==========  ====  ========  ==========  ========  ========================================
 
 The limit at 1.25 times is 1.25 times each level's share (section 6.4).
 Both worst points of the partition lie in the ADC input register row at
 the south edge, about 1,570 um from the pins, at the far end of the
-straps. The top's worst point is the clock root at the south-west corner,
-fed through the west margin's straps about 1.7 mm from the nearest bus.
-The next worst VDD points of the top, at 0.359%, are the framer link's
-output registers at the east edge.
+straps. On VSS the buffer ties with ``adc_data_q[39]`` and
+``adc_ovr_q[3]`` of the same row at 0.659%. The top's worst VDD point is a
+clock buffer in the rows under the north buses, midway between the VDD
+taps at x = 1,857.65 and 2,396.98 um, and two of the slicer's registers
+beside it (``u_slicer.norm_data``) show the same 0.408%. The top's worst
+VSS point is a clock buffer in the strip about 22 um north of ``u_ap0``.
 
 The sum of the levels at 1.25 times the power is listed below.
 
 ====  ===============  =========  ========  ======  ==============================
 Net   Partition worst  Top worst  Sum       Limit   Along a partition's path
 ====  ===============  =========  ========  ======  ==============================
-VDD   0.752%           0.368%     1.121%    2.0%    1.050% (u_ap1) to 1.096% (u_ap3)
-VSS   0.674%           0.311%     0.985%    2.0%    0.881% (u_ap2) to 0.908% (u_ap0)
+VDD   0.722%           0.408%     1.130%    2.0%    1.079% (u_ap1) to 1.115% (u_ap3)
+VSS   0.659%           0.254%     0.913%    2.0%    0.886% (u_ap1) to 0.901% (u_ap0)
 ====  ===============  =========  ========  ======  ==============================
 
-Along a path, the top's drop at a partition's pins is 0.297% (``u_ap1``) to
-0.343% (``u_ap3``) on VDD and 0.207% (``u_ap2``) to 0.234% (``u_ap0``) on
+Along a path, the top's drop at a partition's pins is 0.356% (``u_ap1``) to
+0.392% (``u_ap3``) on VDD and 0.227% (``u_ap1``) to 0.242% (``u_ap0``) on
 VSS, at 1.25 times the power.
 
 4.3 Drop maps
 -------------
 
-The pictures below show the drop of each level at 1.25 times the power,
-the worst point of each square of 13.2 um (partition) or 22.1 um (top),
-with the feed boxes outlined in red and the worst point marked. Grey areas
-hold no cell (the SRAMs, and in the top the partitions, which show the
-top's drop at their pins). ``make drop_maps`` draws them with
-``tests/power/drop_map.py`` from W7.
-
-.. image:: images/dc_aperture_drop.png
-   :width: 480
-
-.. image:: images/maar_dc_drop.png
-   :width: 420
+``make drop_maps`` draws the drop of each level at 1.25 times the power
+with ``tests/power/drop_map.py``, the worst point of each square of about
+13 um (partition) or 22 um (top), with the feed boxes outlined in red and
+the worst point marked. Grey areas hold no cell (the SRAMs, and in the top
+the partitions, which show the top's drop at their pins). It needs both
+levels' runs and is not part of ``make signoff``, so the maps of W10 were
+not drawn. The stored pictures still show W7 and are left out here.
 
 5. Current density
 ==================
@@ -282,65 +278,80 @@ into cuts and merges nearby nodes, so a via segment stands for some cuts
 of one array. The script finds the placed via of the routed DEF that each
 via segment lies in, adds the segments' currents of each array and shares
 the sum evenly among its cuts. A segment found in no placed via counts as a
-single cut (6 Via4 segments of the partition, and 17 Via4 and 9 TopVia1
-segments of the top in W7). Holding every via
+single cut (6 Via4 segments of the partition, and 18 Via4, 10 TopVia1 and
+33 TopVia2 segments of the top in W10). Holding every via
 segment against one cut would overstate the arrays under the top's taps,
 so the sharing rule decides those figures.
 
 5.3 Results
 -----------
 
-The ten worst items of each layer of the partition (W7) are listed below,
+The ten worst items of each layer of the partition (W10) are listed below,
 in percent of the limit at 125 C, at 1.25 times the power.
 
 ===========  ====================================================  =======================
 Layer        Ten worst, percent                                    Worst, net and place
 ===========  ====================================================  =======================
-Metal1       71.9 71.9 71.9 70.8 69.2 69.2 62.9 61.1 60.0 57.5     VDD (424.53, 517.86)
-Via1 to 4    8.1 7.7 7.0 7.0 6.8 6.7 6.7 6.7 6.7 6.6               VDD (405.00, 517.86)
-Metal4       6.8 6.8 6.7 6.4 6.2 6.2 6.1 6.1 6.1 6.1               VSS (188.43, 663.07)
-Metal5       4.9 3.9 3.9 3.7 3.7 3.7 3.5 3.3 3.2 3.2               VDD (117.86, 762.48)
-TopVia1      2.3 2.2 2.0 2.0 1.9 1.9 1.9 1.9 1.9 1.9               VDD (405.00, 517.86)
-TopMetal1    5.7 5.7 5.7 5.7 5.7 5.6 5.6 5.6 5.6 5.6               VDD (525.00, 1580.00)
+Metal1       65.2 48.9 45.8 44.8 44.8 44.8 44.8 44.8 44.8 44.8     VDD (369.02, 820.51)
+Via1 to 4    8.0 7.4 7.0 6.8 6.8 6.7 6.7 6.3 6.1 6.1               VDD (445.00, 11.34)
+Metal4       7.2 7.1 6.9 6.7 6.7 6.6 6.6 6.5 6.5 6.4               VDD (132.12, 637.87)
+Metal5       17.9 16.2 12.9 11.7 10.5 9.8 8.7 7.9 7.6 7.6          VDD (426.05, 230.58)
+TopVia1      10.1 8.3 5.0 3.8 3.0 2.8 2.7 2.3 2.1 2.1              VDD (445.00, 230.58)
+TopMetal1    6.2 6.2 6.1 6.1 6.1 6.0 6.0 6.0 6.0 6.0               VDD (605.00, 1578.16)
 ===========  ====================================================  =======================
 
 Via1 to Via4 are listed once, since every stack of the partition carries
-the same current through its four levels. The worst VSS item is a Metal1
-finger at 51.2%.
+the same current through its four levels. The worst VSS item is a 0.16 um
+Metal1 finger at (465.71, 1368.09), at 41.9%.
 
-Four items are over the 70% bound, all segments of the 0.44 um VDD rail at
-y = 517.86 um between x = 420 and 427 um. The worst carries 0.158 mA
-against a limit of 0.220 mA (71.9%), where 0.154 mA is allowed. The rail
-runs just east of the SRAM column, 22 um north of SRAM 1
-(``g_sram[1]``), in the band where that SRAM's four clock buffers
-(``sram_clock_buffer_4`` to ``_7``) and several buffers of the clock tree
-stand. The via stack that feeds it from the
-strap at x = 405 um is the worst via of the partition. W7 cured the
-supply finger of W5, whose one buffer drove all four clock pins of an SRAM
-at 79.0%: the worst finger is now at 60.0%, north of SRAM 0. The load has
-moved onto the rail instead, so ``make current_density`` still fails on
-the partition. A via stack nearer the column's east edge, or the buffers
-spread over more rows, would relieve the rail.
+No item is over the 70% bound. The worst is a 0.26 um Metal1 supply finger
+at (369.02, 820.51), 0.0847 mA against a limit of 0.130 mA (65.2%). The
+0.44 um VDD rail at y = 517.86 um, which failed W7 at 71.9%, now carries
+at most 0.0985 mA (44.8%), because the Metal5 ties carry the difference
+between the straps over the SRAM column and those in the logic. The VDD
+tie above SRAM 0, just east of the column (x = 426 um), is now the
+partition's most loaded Metal5 at 17.9%, and the stack where it meets the
+first strap in the logic (x = 445 um) its most loaded TopVia1 at 10.1%.
 
-The ten worst items of each layer of the top (W7) are listed below.
+The partition before and after the ties is compared below, both at 1.25
+times the power.
+
+=======================================  ========  ========
+Item                                     W7        W10
+=======================================  ========  ========
+Metal1, VDD, worst                       71.9%     65.2%
+Metal1 VDD rail at y = 517.86 um         71.9%     44.8%
+Metal1, VSS, worst                       51.2%     41.9%
+Metal5, worst                            4.9%      17.9%
+TopVia1, worst                           2.3%      10.1%
+Items over 70%                           4         0
+Drop at 1 x, VDD / VSS                   0.602%,   0.578%,
+                                         0.539%    0.527%
+=======================================  ========  ========
+
+The ten worst items of each layer of the top (W10) are listed below.
 
 ===========  ====================================================  =======================
 Layer        Ten worst, percent                                    Worst, net and place
 ===========  ====================================================  =======================
-Metal1       45.1 45.0 44.6 43.0 41.8 41.0 38.6 38.3 37.8 37.2     VDD (316.60, 1749.78)
-Via1 to 3    12.3 12.2 12.2 12.0 8.6 8.5 8.4 8.3 7.5 7.2           VDD (7.04, 11.34)
-Metal4       16.3 16.2 15.2 15.0 15.0 14.9 14.8 14.8 14.6 14.6     VDD (2355.68, 1736.88)
-Via4         18.5 18.3 17.2 17.1 17.1 16.8 16.6 16.6 15.9 15.9     VDD (2355.68, 1738.74)
-Metal5       35.5 33.5 33.1 32.2 31.6 31.5 29.4 29.3 28.3 28.1     VDD (2402.02, 1738.74)
-TopVia1      18.9 14.3 13.0 12.3 11.6 10.5 10.2 10.1 10.1 9.7      VDD (1315.00, 1617.78)
-TopMetal1    21.1 20.2 20.1 19.6 19.3 19.1 19.0 18.6 18.5 18.3     VDD (2354.60, 1746.70)
-TopVia2      7.9 7.6 7.4 7.2 7.1 7.0 6.9 6.7 6.2 6.1               VDD (2354.60, 1761.52)
-TopMetal2    28.1 27.9 27.5 27.1 27.1 27.1 26.8 23.8 23.8 23.8     VDD (1821.52, 1764.95)
+Metal1       62.9 51.6 46.9 43.2 42.7 41.9 41.9 41.1 38.6 38.2     VSS (1443.73, 1784.41)
+Via1 to 3    6.2 6.2 5.9 5.9 5.8 5.8 5.8 5.7 5.7 5.7               VDD (7.04, 11.34)
+Metal4       13.1 12.9 12.4 12.3 12.2 12.2 12.1 12.0 12.0 11.9     VSS (304.40, 1765.23)
+Via4         16.3 15.7 15.5 15.5 15.3 15.3 15.2 15.2 15.1 15.0     VDD (2375.84, 1738.74)
+Metal5       36.9 34.9 34.4 33.4 32.8 29.2 27.4 26.7 26.7 26.1     VDD (1336.19, 1617.78)
+TopVia1      21.1 16.3 14.5 14.5 13.4 11.3 9.9 9.7 9.6 9.4         VDD (1334.36, 1617.78)
+TopMetal1    22.4 22.0 21.6 21.4 20.8 19.9 19.6 19.0 16.8 16.3     VDD (2414.76, 1765.80)
+TopVia2      8.4 8.3 8.1 8.0 7.8 7.5 7.4 7.1 6.3 5.9               VDD (2414.76, 1787.76)
+TopMetal2    38.2 34.4 33.3 31.8 27.5 26.9 26.9 26.9 26.8 26.7     VDD (2386.65, 1787.76)
 ===========  ====================================================  =======================
 
-Every item of the top is under 70%, the worst being 0.26 um Metal1 supply
-fingers of cells under the north buses. The worst VSS item of the top is
-a Metal1 finger at 37.2%, so ``make current_density`` passes on the top.
+Every item of the top is under 70%. The worst is a 0.26 um Metal1 supply
+finger of a cell under the north buses at (1443.73, 1784.41), 0.0817 mA
+against a limit of 0.130 mA (62.9%), and the worst VDD item is a finger
+of the same kind nearby at 51.6%. The busiest wires of the grid itself are
+the north VDD bus at the fifth VDD tap (TopMetal2, 38.2%) and the Metal5
+mesh where it meets the 6 um TopMetal1 strap east of the last strap of
+``u_ap1`` (36.9%). ``make current_density`` passes on the top.
 
 6. Grid design
 ==============
@@ -349,37 +360,49 @@ a Metal1 finger at 37.2%, so ``make current_density`` passes on the top.
 -------------
 
 The partition's grid is built by ``flow/dc_aperture/pdn.tcl``. Its layers
-in W7 are listed below.
+in W10 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
 ==========  =====  ========  ================  ==========================================
 Metal1      H      0.44 um   7.56 um           every cell row, rails alternating
 Metal5      H      3.0 um    15 um             over the SRAM column only (45 VSS, 42 VDD)
+Metal5      H      3.0 um    one pair          ties across the full width in the halo
+                             above each SRAM   above each SRAM (3 VDD, 3 VSS)
 TopMetal1   V      10 um     40 um             full height, 16 VDD from x = 5 um and
                                                16 VSS from x = 25 um (strap centres)
 ==========  =====  ========  ================  ==========================================
 
-The straps of each net cover 160 um, 24.8% of the partition's 646.08 um
+The straps of each net cover 160 um, 24.7% of the partition's 646.56 um
 width. The SRAM column stands against the west edge, so the straps from
-x = 5 um to 405 um pass over it and join it through Metal5. The via arrays
-are listed below.
+x = 5 um to 405 um pass over it and join it through Metal5.
+
+The ties lie at y = 230.58, 502.74 and 782.46 um (VDD) and one row higher
+at 234.36, 506.52 and 786.24 um (VSS), 7.0 to 10.8 um above the SRAMs'
+north edges. Each lies on a cell rail of its own net. It joins the straps
+over the SRAM column through arrays like those of the mesh, and the straps
+in the logic through the rail stacks that already stand there. The straps
+over the column carry the SRAMs' current as well and sag further than
+their neighbours, and without the ties the difference flowed along the
+few Metal1 rails that cross from the column into the logic above each SRAM
+(section 5.3). The via arrays are listed below.
 
 ====================  ================  ===================================
 Joint                 Array             Count (VDD, VSS)
 ====================  ================  ===================================
-Metal1 to TopMetal1   1 x 4 cuts on     2,249, 2,360 stacks
+Metal1 to TopMetal1   1 x 4 cuts on     2,248, 2,344 stacks
                       each of Via1 to
                       Via4 and TopVia1
 SRAM pins to Metal5   6 x 9 and 6 x 6   1,008, 1,080
                       Via4
-Metal5 to TopMetal1   3 x 11 TopVia1    462, 450
+Metal5 to TopMetal1   3 x 11 TopVia1    495, 480 (462, 450 on the mesh,
+                                        33, 30 on the ties)
 ====================  ================  ===================================
 
 The supply pins are the north 5 um of each strap, so the partition's own
 analysis feeds it where the top joins it. At 1.25 times the power each VDD
-strap carries 3.75 to 4.29 mA and each VSS strap 3.84 to 4.15 mA at its
-pin in W7, 64.4 mA (VDD) and 64.5 mA (VSS) in all.
+strap carries 3.37 to 4.65 mA and each VSS strap 3.54 to 4.30 mA at its
+pin in W10, 63.7 mA (VDD) and 63.5 mA (VSS) in all.
 
 6.2 Top
 -------
@@ -389,7 +412,7 @@ the ten taps on the northmost of two TopMetal2 bus pairs. TopMetal1 straps
 carry it south through the strip, one over each partition strap, and the
 Metal4 and Metal5 mesh ties the strip's rails to them. TopMetal2 below the
 buses carries no supply and is left to the long signal lines. The layers
-in W7 are listed below.
+in W10 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
@@ -411,20 +434,20 @@ TopMetal2   H      16 um     40 um             two buses of each net at the nort
 TopMetal2   H      2.0 um    one pair          along the port band
 ==========  =====  ========  ================  ==========================================
 
-The buses lie at y = 1,761.52 um (VDD, with the taps), 1,741.52 um (VSS),
-1,721.52 um (VDD) and 1,701.52 um (VSS). The via arrays are listed below.
+The buses lie at y = 1,787.76 um (VDD, with the taps), 1,767.76 um (VSS),
+1,747.76 um (VDD) and 1,727.76 um (VSS). The via arrays are listed below.
 
 ====================  ================  ===================================
 Joint                 Array             Count (VDD, VSS)
 ====================  ================  ===================================
-Metal1 to Metal4      single cuts       7,475, 7,761 stacks
-Metal4 to Metal5      4 x 1, 5 x 1      1,105, 1,118
-Metal5 to TopMetal1   1 x 11 (also      330, 329
+Metal1 to Metal4      single cuts       9,521, 9,496 stacks
+Metal4 to Metal5      4 x 1, 5 x 1      1,221, 1,240
+Metal5 to TopMetal1   1 x 11 (also      330, 330
                       1 x 5 to 1 x 7)
-TopMetal1 to          8 x 5 (also       132, 137
+TopMetal1 to          8 x 5 (also       131, 138
 TopMetal2, buses      8 x 3)
 TopMetal1 to          1 x 5 (also       70, 69
-TopMetal2, band       1 x 3)
+TopMetal2, band       1 x 3 and 1 x 1)
 ====================  ================  ===================================
 
 6.3 Taps
@@ -435,26 +458,26 @@ the die. The taps stand at the middles of five equal fifths of the die's
 width, each VDD tap 30 um west and each VSS tap 30 um east of the middle.
 The VSS tap stands on a cut in the north VDD bus and reaches down to the
 VSS bus below. ``make tap_sources`` finds the feed points of the top's
-configuration at the taps' centres in W7. The taps and their currents are
+configuration at the taps' centres in W10. The taps and their currents are
 listed below. ``make grid_drop`` takes each tap's current as the sum of the
 segment currents that cross the feed box, which can count a returning
 current twice, so these figures are upper bounds. Their sums are
-232.11 mA (VDD) and 232.74 mA (VSS) against the 225.20 mA that the block
+224.69 mA (VDD) and 233.13 mA (VSS) against the 224.45 mA that the block
 draws at 1 times the power.
 
 =====  =========================  ===========  ===============
 Net    Centre (um)                At 1 x       At 1.25 x
 =====  =========================  ===========  ===============
-VDD    (235.730, 1761.520)        40.9 mA      51.2 mA
-VDD    (767.185, 1761.520)        48.4 mA      60.5 mA
-VDD    (1298.640, 1761.520)       39.2 mA      49.0 mA
-VDD    (1830.095, 1761.520)       47.9 mA      59.9 mA
-VDD    (2361.550, 1761.520)       55.6 mA      69.6 mA
-VSS    (295.730, 1761.520)        48.0 mA      60.0 mA
-VSS    (827.185, 1761.520)        47.7 mA      59.6 mA
-VSS    (1358.640, 1761.520)       47.8 mA      59.7 mA
-VSS    (1890.095, 1761.520)       43.8 mA      54.7 mA
-VSS    (2421.550, 1761.520)       45.6 mA      57.0 mA
+VDD    (239.665, 1787.760)        39.4 mA      49.2 mA
+VDD    (778.990, 1787.760)        40.8 mA      51.0 mA
+VDD    (1318.320, 1787.760)       44.0 mA      55.0 mA
+VDD    (1857.650, 1787.760)       48.1 mA      60.1 mA
+VDD    (2396.975, 1787.760)       52.5 mA      65.6 mA
+VSS    (299.665, 1787.760)        47.8 mA      59.7 mA
+VSS    (838.990, 1787.760)        48.2 mA      60.2 mA
+VSS    (1378.320, 1787.760)       48.3 mA      60.3 mA
+VSS    (1917.650, 1787.760)       45.1 mA      56.3 mA
+VSS    (2456.975, 1787.760)       43.9 mA      54.8 mA
 =====  =========================  ===========  ===============
 
 6.4 Split of the drop between the levels
@@ -468,9 +491,9 @@ sign-off command analyses each level. The partition takes 1.0% and the top
 because its current runs 1.6 mm along its straps to the south edge and then
 through via stacks and rails, about half of it on the straps by the
 estimate of the specification, section 10.8. The top carries the current
-from the taps along two bus pairs and then about 170 um down its TopMetal1
-straps to the partitions' pins. W7 uses 60% of the partition's share and
-49% of the top's.
+from the taps along two bus pairs and then 130 to 190 um down its
+TopMetal1 straps to the partitions' pins. W10 uses 58% of the partition's
+share and 54% of the top's.
 
 7. Repeating the analysis
 =========================
@@ -509,15 +532,24 @@ power spans the whole workload run instead of the window.
 8. What was run
 ===============
 
-Every figure above comes from ``make grid`` and ``make drop_maps`` on both
-levels of W7, all of whose parts ran. ``make grid`` fails on W7 only in the
-partition's ``make current_density``, on the Metal1 rail of section 5.3,
-as shown below.
+Every figure above comes from ``make grid`` and ``make tap_sources`` on
+both levels of W10, which ran within ``make signoff`` and passed, and from
+the closing ``make current_density`` of each level. The current-density
+checks pass on both levels of W10, as the worst lines of the partition and
+then of the top show below.
 
 ::
 
-    over: Metal1: 4 items over, the worst VDD 0.158 mA at (424.53, 517.86), 72% of 0.220 mA
-    FAIL grid: current_density-dc_aperture
+    VDD   Metal1       133160    0.0847    0.1299  0.652  (369.02, 820.51) width 0.26 um
+    PASS
+
+    VSS   Metal1       116627    0.0817    0.1299  0.629  (1443.73, 1784.41) width 0.26 um
+    PASS
+
+``make drop_maps`` is not part of ``make signoff`` and was not run on W10,
+so the drop maps of section 4.3 are missing. ``make signoff`` itself fails
+on W10, on the DRC check of the top's sign-off run (152 NWell spacing
+markers), which the grid analysis does not touch.
 
 Not run are a drop analysis at the slow or fast corner, a dynamic drop
 analysis, and an electromigration check of signal wires. The current

@@ -9,14 +9,16 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of 2657.28 x 1771.52 um
-(4.707 mm2). It is placed with its south edge facing the four optical front
+``maar_dc`` is delivered as one hard block of 2696.64 x 1797.76 um
+(4.848 mm2). It is placed with its south edge facing the four optical front
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
-the release run W7 (``make signoff`` on a clean checkout of commit
-5470e47), of its flat timing run FL7 and of its netlist checks. They move
-with any new outline.
+the release run W10 (``make signoff`` on a clean checkout of commit
+cefe094). They move with any new outline. The top's sign-off run of W10
+fails its DRC check on 152 NWell spacing markers (rule NW.b) in the port
+buffer band along the south edge, between y = 3.4 and 5.8 um, so the block
+is not yet signed off.
 
 2. Pins
 =======
@@ -33,32 +35,34 @@ edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
 Pins                                   Dir  Edge   Position (um)           Func, mbist  Shift
 =====================================  ===  =====  ======================  ===========  ======
 ``clk``                                in   west   y 8.40                  clock        clock
-``adc0_*``                             in   south  x 448.80 to 662.40      3.5 ns       10 ns
-``adc1_*``                             in   south  x 1104.96 to 1318.56    3.5 ns       10 ns
-``adc2_*``                             in   south  x 1761.12 to 1974.72    3.5 ns       10 ns
-``adc3_*``                             in   south  x 2417.28 to 2630.88    3.5 ns       10 ns
-``frm_valid``, ``frm_data``            out  east   y 1660.26 to 1729.14    3.1 ns       10 ns
-``frm_ready``                          in   east   y 1678.74               3.1 ns       10 ns
-``ring_clk``                           in   north  x 405.60                clock        unused
-``ring_rst_n``                         in   north  x 408.48                async        unused
-``ring_in_valid``, ``ring_in_data``    in   north  x 398.88 to 407.52      25 ns        10 ns
-``ring_out_valid``, ``ring_out_data``  out  north  x 788.64 to 796.32      25 ns        10 ns
-``rst_n``                              in   west   y 1717.38               async        10 ns
-``mbist_mode``                         in   west   y 1708.14               static       held 0
-``mbist_start``                        in   west   y 1707.30               1.9 ns       10 ns
-``mbist_done``, ``mbist_fail``         out  west   y 1636.74, 1656.90      1.9 ns       10 ns
-``test_mode``                          in   west   y 1718.22               held 0       held 1
-``scan_en``                            in   west   y 1661.94               held 0       10 ns
-``scan_in``                            in   west   y 1609.02 to 1621.62    1.9 ns       10 ns
-``scan_out``                           out  west   y 1622.46 to 1635.06    1.9 ns       10 ns
+``adc0_*``                             in   south  x 467.52 to 681.60      3.5 ns       10 ns
+``adc1_*``                             in   south  x 1124.16 to 1338.24    3.5 ns       10 ns
+``adc2_*``                             in   south  x 1780.80 to 1994.88    3.5 ns       10 ns
+``adc3_*``                             in   south  x 2437.44 to 2651.52    3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1638.42 to 1683.78    3.1 ns       10 ns
+``frm_ready``                          in   east   y 1639.26               3.1 ns       10 ns
+``ring_clk``                           in   north  x 457.44                clock        unused
+``ring_rst_n``                         in   north  x 413.28                async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 404.64 to 412.32      25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 801.12 to 808.80      25 ns        10 ns
+``rst_n``                              in   west   y 1607.34               async        10 ns
+``mbist_mode``                         in   west   y 1605.66               static       held 0
+``mbist_start``                        in   west   y 1606.50               1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1663.62, 1664.46      1.9 ns       10 ns
+``test_mode``                          in   west   y 1629.18               held 0       held 1
+``scan_en``                            in   west   y 1665.30               held 0       10 ns
+``scan_in``                            in   west   y 1608.18 to 1620.78    1.9 ns       10 ns
+``scan_out``                           out  west   y 1621.62 to 1635.06    1.9 ns       10 ns
 VDD, VSS taps                               north  section 5
 =====================================  ===  =====  ======================  ===========  ======
 
 Each ADC bus lies in lane order below its partition, aperture 0 at the
-west. The ring budgets count from ``ring_clk`` at its own registers. The
-asynchronous resets are bounded to one core period up to their
-synchronizers. In shift mode every data pin has a tester budget of a
-quarter of the 40 ns period on ``clk``.
+west. ``test_mode`` stands among the ``scan_out`` pins, between
+``scan_out[15]`` and ``scan_out[3]``, and the ``frm_data`` bits are not in
+index order along the east edge. The ring budgets count from ``ring_clk``
+at its own registers. The asynchronous resets are bounded to one core
+period up to their synchronizers. In shift mode every data pin has a
+tester budget of a quarter of the 40 ns period on ``clk``.
 
 The framer must assume the following of the east-edge link:
 
@@ -83,25 +87,29 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat``, run FL7 on the
-layouts of commit 5470e47) are listed below.
+figures measured flat across the hierarchy (``make flat``, run FL10 on the
+layouts of commit cefe094) are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,683     1.819 to 2.116 ns   1.941 ns    0.297 ns
-func    fast    12,683     0.894 to 1.020 ns   0.943 ns    0.125 ns
-shift   slow    12,964     1.819 to 2.116 ns   1.943 ns    0.297 ns
-shift   fast    12,964     0.894 to 1.020 ns   0.944 ns    0.125 ns
+func    slow    12,780     2.102 to 2.366 ns   2.199 ns    0.264 ns
+func    fast    12,780     0.919 to 1.028 ns   0.960 ns    0.109 ns
+shift   slow    13,061     2.102 to 2.385 ns   2.202 ns    0.283 ns
+shift   fast    13,061     0.919 to 1.049 ns   0.962 ns    0.130 ns
+mbist   slow    12,780     2.102 to 2.366 ns   2.199 ns    0.264 ns
+mbist   fast    12,780     0.919 to 1.028 ns   0.960 ns    0.109 ns
 ======  ======  =========  ==================  ==========  ========
 
-The mbist mode has the func mode's figures. The earliest register is in
-the elastic buffer of ``u_ap1`` (``read_word``) and the latest in the
-slicer in the middle of the strip (``u_slicer.gained`` at the slow corner,
-``u_slicer.gain`` at the fast corner), far along the trunk from the clock
-pin. The port budgets count from the mean arrival, which FL7 gives as
-1.941 ns at the slow corner and 0.943 ns at the fast corner in the func
-mode.
+The mbist mode has the func mode's figures. In the shift mode the ring
+domain's 281 registers run on ``clk`` as well. The earliest register is in
+a partition (the elastic buffer of ``u_ap3`` at the slow corner, the power
+estimator of ``u_ap2`` at the fast corner), and the latest is in the
+slicer (``u_slicer.lane_gain``) at the slow corner and in the framer link
+(``u_framer_link``) at the fast corner. In the shift mode the latest is a
+ring node's frame register. The port budgets count from the mean arrival,
+which FL10 gives as 2.199 ns at the slow corner and 0.960 ns at the fast
+corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -151,26 +159,26 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
-currents at 1.25 times the peak workload's power (``make grid_drop`` on
-W7, upper bounds) are listed below.
+die, and each VSS tap stands 60 um east of its VDD tap. The taps of W10
+and their currents at 1.25 times the peak workload's power
+(``make grid_drop``, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (235.730, 1761.520)     51.2 mA      60.0 mA      (295.730, 1761.520)
-2           (767.185, 1761.520)     60.5 mA      59.6 mA      (827.185, 1761.520)
-3           (1298.640, 1761.520)    49.0 mA      59.7 mA      (1358.640, 1761.520)
-4           (1830.095, 1761.520)    59.9 mA      54.7 mA      (1890.095, 1761.520)
-5           (2361.550, 1761.520)    69.6 mA      57.0 mA      (2421.550, 1761.520)
+1           (239.665, 1787.760)     49.2 mA      59.7 mA      (299.665, 1787.760)
+2           (778.990, 1787.760)     51.0 mA      60.2 mA      (838.990, 1787.760)
+3           (1318.320, 1787.760)    55.0 mA      60.3 mA      (1378.320, 1787.760)
+4           (1857.650, 1787.760)    60.1 mA      56.3 mA      (1917.650, 1787.760)
+5           (2396.975, 1787.760)    65.6 mA      54.8 mA      (2456.975, 1787.760)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 225.2 mA on each net at the workload's 270.2 mW and 1.2 V,
-or 281.5 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 224.5 mA on each net at the workload's 269.3 mW and 1.2 V,
+or 280.6 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.121% on VDD and 0.985% on VSS, taps to cells (the grid analysis,
+at most 1.130% on VDD and 0.913% on VSS, taps to cells (the grid analysis,
 section 4). Within the requirement's 2% per rail the chip may therefore add
-at most 0.879% (10.5 mV) on VDD and 1.015% (12.2 mV) on VSS at 1.25 times
+at most 0.870% (10.4 mV) on VDD and 1.087% (13.0 mV) on VSS at 1.25 times
 the power between its pads and the taps, the difference between taps of
 one net included.
 
@@ -207,19 +215,19 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists of W7 are listed below.
+netlists of W10 are listed below.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
 =============================  =======  =============  =========
-0                              919      753            166
-4, 8, 12                       846      753            93
-1, 2, 5, 6, 9, 10, 13, 14      794      701            93
-3, 7, 11                       792      699            93
-15                             779      699            80
+0                              925      755            170
+4, 8, 12                       852      755            97
+1, 2, 5, 6, 9, 10, 13, 14      800      703            97
+3, 7, 11                       797      700            97
+15                             789      700            89
 =============================  =======  =============  =========
 
-The sixteen chains hold all 12,964 flops (1,548 in the top and 2,854 in
+The sixteen chains hold all 13,061 flops (1,617 in the top and 2,861 in
 each partition). For chip-level ATPG:
 
 * ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
@@ -256,10 +264,10 @@ the algorithm and results). It is run from the pins as follows:
 
 Both flags can also be read in the top node's ``STATUS`` register (bit 3
 done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. On the final netlists of W7 the test passes in 10,254
-cycles (``make mbist_netlist``), and a defect placed in
-each of the twelve SRAMs in turn raises ``mbist_fail`` and the fail bit of
-exactly its own aperture (``make mbist_defects``).
+aperture failed. On the final netlists of W10 the test passes in 10,254
+cycles (``make mbist_netlist``), and a defect placed in each of the twelve
+SRAMs in turn raises ``mbist_fail`` and the fail bit of exactly its own
+aperture (``make mbist_defects``).
 
 9. Configuration ring
 =====================
@@ -274,23 +282,27 @@ each of which stores the whole frame before sending it on, and returns on
 
 The ring latency, from the first byte at ``ring_in`` to the first byte at
 ``ring_out``, measured at the nominal clocks in the workload run
-(``make workload_activity``, RTL of commit 5470e47), is listed below.
+(``make workload_activity``, RTL of commit cefe094), is listed below for
+each addressed node (node 0 is the top node and nodes 1 to 4 are the
+aperture nodes).
 
-===================================================  ===============
-Frame                                                Latency
-===================================================  ===============
-Carried out by the addressed node, any node          35 cycles
-Refused with ``error`` (core in reset, bad frame)    31 cycles
-===================================================  ===============
+===================================================  ===========  ===============
+Addressed node                                       Frames       Latency
+===================================================  ===========  ===============
+0, 2, 3 and 4                                        27 each      35 cycles
+1, refused frames included                           255          31 to 35 cycles
+===================================================  ===========  ===============
 
-At 20 MHz, 35 cycles are 1.75 us. The specification allows an addressed
-node up to 7 cycles instead of 4, where a synchronizer settles late or in
-test mode, so no frame returns later than 38 cycles. The host must send one
-frame at a time and wait for it to return before it sends the next, with a
-time-out of at least 40 cycles. A frame that meets another one still held
-by a node is dropped, and so is a frame in flight during a ring reset.
-Neither returns. Before it repeats a timed-out write, the host should read
-the register back, because some writes (such as those to W1C bits and
+Every frame that the run refuses with ``error`` is addressed to node 1,
+and only node 1 has frames that return in fewer than 35 cycles. At 20 MHz,
+35 cycles are 1.75 us. The specification allows an addressed node up to 7
+cycles instead of 4, where a synchronizer settles late or in test mode, so
+no frame returns later than 38 cycles. The host must send one frame at a
+time and wait for it to return before it sends the next, with a time-out
+of at least 40 cycles. A frame that meets another one still held by a node
+is dropped, and so is a frame in flight during a ring reset. Neither
+returns. Before it repeats a timed-out write, the host should read the
+register back, because some writes (such as those to W1C bits and
 counters) act again when repeated.
 
 After reset every aperture is enabled with a coarse offset of 64 words. For
@@ -321,8 +333,8 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. In W7 the
-target passed on all 24 files, with antenna areas on the 533 signal pins
+beside them, and the chip needs only those of ``maar_dc``. In W10 the
+target passed on all 24 files, with antenna areas on the 540 signal pins
 of the two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
@@ -330,15 +342,15 @@ of the two abstracts. The SRAM's fast view in the kit is characterized at
 ==========================
 
 The figures of these notes come from the runs listed below, all of the
-release run W7 on commit 5470e47.
+release run W10 on commit cefe094.
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W7
+Outline, pin positions, taps          routed DEF of W10
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat``, FL7
-Tap currents, drop, allowance         ``make grid_drop`` on both levels of W7
+Insertion and skew                    ``make flat``, FL10
+Tap currents, drop, allowance         ``make grid_drop`` on both levels of W10
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset``
 Scan chains                           ``make scan_shift``

@@ -1031,13 +1031,13 @@ cells at synthesis; a die cut to 4.8 mm2 would put the strip at about 70%.
 
 The cells as placed are listed below, fill left out.
 
-===========================  ===========  ==============
-Level                        Estimate     As placed
-===========================  ===========  ==============
-Partition                    28,000       29,068
-Top                          20,000       29,130
-Block (four partitions, top) 132,000      145,402
-===========================  ===========  ==============
+============================  ===========  ==============
+Level                         Estimate     As placed
+============================  ===========  ==============
+Partition                     28,000       29,068
+Top                           20,000       29,130
+Block (four partitions, top)  132,000      145,402
+============================  ===========  ==============
 
 10.2 Pin counts
 ---------------

@@ -58,8 +58,8 @@ W6   3703e56  maar_dc      sign-off    +0.237      0       +0.107         n/a   
 W7   5470e47  dc_aperture  sign-off    +0.443      0       +0.050         n/a         0    OPEN (mutants), 61.9 mW, 0.602%
 W7   5470e47  maar_dc      sign-off    +0.321      0       +0.097         n/a         0    OPEN (levels), 270.2 mW, 0.295%
 G1   75e2cbf  dc_aperture  final       +0.278 ext  0       +0.183/+0.064  n/a         0    Metal5 ties, rail 47.5% of limit
-A1   ca30035+ maar_dc      final       +0.155 ext  0       +0.304/+0.098  n/a         0    die cut to 4.800 mm2, 69.7%
-A2   8a28e59+ maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a         0    4.822 mm2, 70.0%
+A1   ca30035  maar_dc      final       +0.155 ext  0       +0.304/+0.098  n/a         0    die cut to 4.800 mm2, 69.7%
+A2   8a28e59  maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a         0    4.822 mm2, 70.0%
 A3   615fa71  maar_dc      final       +0.236 ext  0       +0.148/+0.102  n/a         0    4.848 mm2, 67.1%
 W10  cefe094  dc_aperture  sign-off    +0.174      0       +0.066         n/a         0    PASS, --release PASS, 61.2 mW, 0.578%
 W10  cefe094  maar_dc      sign-off    +0.063      0       +0.105         n/a         152  FAIL (drc), OPEN (goals), 269.3 mW

@@ -75,16 +75,18 @@ times the power. The Metal1 pieces off the rails (cell pin shapes) are
 counted against the 0.26 um limit, which is the worst case. The figures
 are listed below.
 
-=================================  ============  ============
-Item                               W7            G1
-=================================  ============  ============
-VDD Metal1 rail, worst             71.9%         47.5%
-VDD Metal1 off the rails, worst    60.0%         65.1%
-VSS Metal1 rail, worst             30.2%         35.0%
-VSS Metal1 off the rails, worst    51.2%         59.2%
-IR drop VDD / VSS                  0.602/0.539%  0.58/0.53%
-Flow slack, slow setup, fast hold  +0.338/+0.058 +0.278/+0.064
-=================================  ============  ============
+=================================  ==============  ==============
+Item                               W7              G1
+=================================  ==============  ==============
+VDD Metal1 rail, worst             71.9%           47.5%
+VDD Metal1 off the rails, worst    60.0%           65.1%
+VSS Metal1 rail, worst             30.2%           35.0%
+VSS Metal1 off the rails, worst    51.2%           59.2%
+IR drop VDD / VSS                  0.602/0.539%    0.58/0.53%
+Flow slack, slow setup, fast hold  +0.338/+0.058   +0.278/+0.064
+=================================  ==============  ==============
 
-The release run's figures from ``make current_density`` at both levels
-are given in the release notes.
+The release run W10 (``make current_density`` on its sign-off runs) reads
+65.2% at worst in the partition, a 0.26 um Metal1 VDD finger at (369.02,
+820.51), with the W7 rail at 44.8%, and 62.9% at worst in the top, so both
+levels pass.
