@@ -66,5 +66,8 @@ The delay cells are 3.84 um wide against 1.92 um for the buffer, and at
 the 4.80 um pitch of the partition pins they stand two sites apart. Their
 wells reach past their outlines, and the band is kept free of fill, so
 W10's top failed DRC with 152 NW.b markers (NWell space below 0.62 um) in
-those gaps. The floorplan now abuts a buffer that would leave a gap of
-less than three sites, which moves it at most 0.96 um from its pin.
+those gaps. A scratch build that abuts a buffer which would leave a gap
+of less than three sites (at most 0.96 um from its pin) had gaps of 0,
+1.44 and 1.92 um only, but its top came out at 66.7% of the strip, outside
+a point of 68%, and its DRC run had not ended when this was written. It is
+not committed, and the DRC miss stays open.
