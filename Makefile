@@ -302,6 +302,36 @@ ref_seeds:
 	exit $$failed
 
 
+# The slot slicer against the slicer of release 1.1 over random inputs with at
+# most two on-time lanes a cycle, then once with a third, which must fail
+SLOT_SEEDS ?= 1 2 3
+
+.PHONY: slicer_slots
+slicer_slots:
+	mkdir -p $(PROBES)/slicer
+	@failed=0; \
+	for seed in $(SLOT_SEEDS); do \
+	  log=$(PROBES)/slicer/slots_$$seed.log; \
+	  rc=0; \
+	  $(call probe,tests/slicer/files.f,dc_slicer_tb,$$log,+seed=$$seed +cycles=400000) || rc=$$?; \
+	  if [ $$rc -eq 0 ] && grep -q '^SLOTS PASS' $$log; then \
+	    echo "PASS slicer_slots seed $$seed: $$(grep '^SLOTS compared' $$log | cut -c 7-)"; \
+	  else \
+	    echo "FAIL slicer_slots seed $$seed: exit $$rc, $$(grep -m 1 -E '^(FAIL|ERROR)' $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	log=$(PROBES)/slicer/slots_bad.log; \
+	rc=0; \
+	$(call probe,tests/slicer/files.f,dc_slicer_tb,$$log,+seed=1 +cycles=20000 +bad=1) || rc=$$?; \
+	if [ $$rc -ne 0 ] && grep -q 'on-time lanes in one cycle' $$log; then \
+	  echo "PASS slicer_slots bad input: exit $$rc, $$(grep -m 1 'on-time lanes' $$log | cut -c 1-100)"; \
+	else \
+	  echo "FAIL slicer_slots bad input: exit $$rc, the third on-time lane went unseen"; \
+	  failed=1; \
+	fi; \
+	exit $$failed
+
 # Design review runs over their seeds, one line a run, then the reciprocal sweep
 REVIEW_TESTS ?= unequal_amplitudes fade_step join_leave weak_slow_tx weak_fast_tx weight_probe \
                 noisy_join early_join early_ref_fade zero_weight leave_return
@@ -394,7 +424,7 @@ include tools/equiv.mk
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
-SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x \
+SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
                   reset_sweep ref_seeds equiv-dc_aperture equiv-maar_dc tap_sources grid \
                   strict_antenna handoff
 

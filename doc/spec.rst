@@ -503,6 +503,18 @@ pattern ``p``, entry ``p`` holds:
 
 ``R[0]`` and ``R[15]`` are always 256, and every entry is 256 after
 reset, so a lane without erasures takes ``g`` as its gain.
+
+The NCO alternates its labels over the strobes (3.10), so a cycle carries
+at most two on-time lanes. The lane gains and soft symbols are therefore
+formed in two slots, not in each lane: slot 0 takes the lowest on-time
+lane of the cycle and slot 1 the highest. Each slot's entry of ``R`` is
+read at edge 7 from the lane's erasure pattern as that edge registers it,
+and from the table as that edge leaves it, so it equals ``R[p_k]`` at edge
+8. ``soft_k`` and ``code_k`` are those of the lane's slot, and a lane that
+holds no on-time symbol carries a soft symbol of 0, which no reader takes.
+The gain's sum over lanes with ``dec_valid`` is taken over the two slots.
+The figures are those of a computation in each lane, and an assertion in
+the slicer stops a simulation that finds a third on-time lane.
 One sequential divider computes entries 1 to 14 in turn and then starts
 again with entry 1, 13 cycles an entry, from the first edge after reset
 on. Each entry is computed from the values of ``v`` at the first of its

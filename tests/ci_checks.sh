@@ -53,6 +53,7 @@ step equiv_maar_dc make equiv-maar_dc
 # Own checks on the RTL and on the final netlists
 step latency make latency PROBES="$out/probes"
 step reset_x make reset_x PROBES="$out/probes"
+step slicer_slots make slicer_slots PROBES="$out/probes"
 step scan_shift make scan_shift
 step mbist_netlist make mbist_netlist
 step reset_x_netlist make reset_x_netlist
