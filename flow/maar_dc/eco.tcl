@@ -35,10 +35,11 @@ if {[llength $env(ECO_SCRIPTS)] > 0} {
 # Timing repair
 # ============================================================================
 
-# Setup is kept 0.4 ns clear on extracted wires. The MBIST and scan buses
-# run 2 mm to the far partitions, and sign-off's slow extraction read such a
-# path 0.37 ns later than this one. Hold keeps 50 ps.
-set eco_setup_margin 0.40
+# Setup is kept 0.6 ns clear on extracted wires. The MBIST and scan buses
+# run 2.4 mm to the far partitions, sign-off's slow extraction read such a
+# path 0.44 ns later than this one, and sign-off's target is 0.15 ns. Hold
+# keeps 50 ps.
+set eco_setup_margin 0.60
 set eco_hold_margin  0.05
 
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
