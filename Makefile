@@ -276,7 +276,7 @@ reset_sweep:
 	exit $$failed
 
 # The alignment runs over their seeds, one line a seed
-REF_TESTS ?= ref_offset ref_fade ref_late
+REF_TESTS ?= ref_offset ref_fade ref_late slow_tx fast_tx
 REF_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 
 .PHONY: ref_seeds

@@ -45,7 +45,11 @@ lane sums are built as two pair sums (commit cb8e870), because the strip
 at 68% overflowed global routing where all sixteen weighted sample buses
 met (run R5). The second is the acquisition and slicer redesign of the
 reference alignment record (attempt 4), because a reference one symbol
-late gave decision errors after lock.
+late gave decision errors after lock. The third takes an aperture out of
+the sum in a cycle with a skipped interpolant while the scale table has
+not yet followed a rise of its weight (3.8), because a join after lock
+left the table without the new aperture's level and gave decision errors
+in ``slow_tx`` and ``fast_tx``.
 
 2. Number formats
 =================
@@ -320,11 +324,16 @@ flagged as erased while the aperture is active:
     wsel     = w  if the aperture is usable, and joined or its reference
                   flag is set
                0  otherwise
-    wu       = wsel                                              (edge 5)
+    rise     = (wsel > wh)
+    settle   = 255 if rise, else settle - 1 down to 0
+    leave    = (rise or settle != 0) and not the reference flag
+               and some lane entering y is strobed and skipped
+    wh       = wsel                                              (edge 5)
+    wu       = leave ? 0 : wsel                                  (edge 5)
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
-    v        = (amp * wu) >> 4
+    v        = (amp * wh) >> 4
 
 Only the reference and the joined apertures add to the sum. The reference
 is weighted with ``WINIT`` until its first weight, and every other
@@ -335,6 +344,19 @@ through a register because the strip's ports arrive late in the cycle.
 edge later than it would without the port register, and the top sums the
 four ``wsmp_weight`` in that edge (3.9), so the slicer's normalization
 meets the samples that the new weights form.
+
+A rise of ``wsel`` (a join, a weight load that raises the weight, or a new
+reference flag) leaves the scale table (3.11) stale for up to 194 cycles.
+An entry that still holds the old level would rescale a lane in which the
+aperture is erased too little, by as much as the aperture's share of the
+level, which is the whole of a new aperture's level after a join. For 255
+cycles after the rise, a cycle in which one of the aperture's strobed
+interpolants is skipped therefore takes the whole aperture out of the sum
+(``wu`` of 0, no erased flags), so its lanes need no table entry. The 255
+cycles cover the table's 194 cycles and the three edges from the weight
+port register to the slicer. The reference is exempt, so that the sum is
+never emptied by the rule. ``v`` takes the weight before the rule, so the
+scale table and the reference rule (5.1) see no step in such a cycle.
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
@@ -522,6 +544,8 @@ on. Each entry is computed from the values of ``v`` at the first of its
 13th edge after reset and each entry is renewed every 182 cycles. An
 aperture's ``v`` changes only at its block ends, weight loads and changes
 of usability, and every entry follows such a change within 194 cycles.
+Until then the weighting takes an aperture whose weight rose out of the
+sum in the cycles in which it would be erased (3.8).
 The limit of 4095 is reached only where the apertures left in a lane
 carry a sixteenth of the expected level or less.
 

@@ -246,6 +246,8 @@ module dc_model (
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
   logic [7:0]         weight_port [APERTURES];
+  logic [7:0]         weight_held  [APERTURES];
+  logic [7:0]         settle_count [APERTURES];
 
   // weight sum and its reciprocal
   logic [9:0]         weight_total;
@@ -434,6 +436,8 @@ module dc_model (
     logic [8:0]  read_address;
     int          base;
     logic        any_skip;
+    logic        weight_rise;
+    logic        leave_cycle;
     logic        heard;
     longint      acc;
     longint      step;
@@ -573,6 +577,8 @@ module dc_model (
         reference_flag[a]   <= 1'b0;
         joined_before[a]    <= '0;
         weight_port[a]      <= '0;
+        weight_held[a]      <= '0;
+        settle_count[a]     <= '0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
@@ -824,8 +830,21 @@ module dc_model (
           end
         end
 
-        // weight register at the port, ahead of the multipliers
-        weight_port[a] <= weight[a];
+        // weight register at the port, ahead of the multipliers. For 255
+        // cycles after the weight rises, a skipped interpolant entering the
+        // weighting takes the aperture out of the sum for its cycle, because
+        // the scale table does not yet hold the new level.
+        weight_rise = weight[a] > weight_held[a];
+        any_skip    = 1'b0;
+        for (int k = 0; k < LANES; k++)
+          any_skip = any_skip | (farrow_strobe[a][k][4] && farrow_skip[a][k][4]);
+        leave_cycle = (weight_rise || settle_count[a] != 8'd0) && !reference_flag[a] && any_skip;
+        weight_held[a] <= weight[a];
+        if (weight_rise)
+          settle_count[a] <= 8'hFF;
+        else if (settle_count[a] != 8'd0)
+          settle_count[a] <= settle_count[a] - 8'd1;
+        weight_port[a] <= leave_cycle ? 8'd0 : weight[a];
 
         // weighting, skipped interpolants left out whole
         for (int k = 0; k < LANES; k++) begin
@@ -838,7 +857,7 @@ module dc_model (
           wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight_port[a] != 8'd0;
         end
         wsmp_active[a] <= weight_port[a] != 8'd0;
-        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight_port[a])) >>> 4);
+        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight_held[a])) >>> 4);
 
         // the estimator's amplitude register follows its block end by one edge
         amp_register[a] <= becomes_usable ? 16'd0 : amp[a];

@@ -281,3 +281,112 @@ below are open.
   for such an aperture, and no status flag says that it is held out.
 * The top's cells grew by 17.5% at synthesis, and the die misses its goal
   of 4.8 mm2 (``runs/outline.rst``, section 5).
+
+7. Transmitter seeds after a join
+=================================
+
+7.1 Cause
+---------
+
+The three seeds fail in the same way. The timing loops are not involved:
+at each error the four trackers agree within 0.02 samples, and every
+aperture's interpolants read close to their levels (``y / amp`` of -2.98 to
+-3.14 for a symbol of -3). Each error falls 50 to 150 cycles after
+aperture 0 joins the sum, in a lane where aperture 0's interpolant is
+skipped because a sample clipped (aperture 0 has the largest amplitude,
+118). The scale table still holds entries computed before the join, when
+aperture 0's expected level was 0, so entry 1 (aperture 0 erased) reads 256
+where the levels in use give 368 to 389. The soft symbol of a -3 falls to
+two thirds of its place, at the threshold of -64. A probe of every decided
+lane with an erasure pattern, from the first check on, reads:
+
+::
+
+    slow_tx 10  join of ap 0 at 4959 (w 85)   5029  pattern 0001  table 256  exact 389  soft -63, -61
+    slow_tx 16  join of ap 0 at 4983 (w 179)  5072  pattern 0001  table 256  exact 368  soft -64, -63
+    fast_tx 19  join of ap 0 at 4945 (w 255)  4956 to 5098, 10 lanes, table 256  exact 384
+
+The RTL of release 1.0 sees the same clipped samples, because the stimulus
+is the same. In seed 16 its table is exact there. In seeds 10 and 19 it is
+stale too, but after a weight load of aperture 0 and not a join: entry 1
+reads 340 and 332 against 406 and 410 (0.84 and 0.81 of the exact value),
+which leaves a -3 near -78. All four apertures were in the sum from the
+start, so each expected level had left 0 during acquisition, before the
+check began. A scratch slicer whose table
+is computed from the levels in use in every cycle passes all three seeds
+with no decision error.
+
+7.2 Fix
+-------
+
+For 255 cycles after an aperture's weight in use rises, a cycle in which
+one of its strobed interpolants is skipped takes the whole aperture out of
+the sum (weight 0 on the port, no erased flags), so the lanes of that cycle
+need no table entry for it (specification section 3.8). The expected level
+``v`` keeps the weight before the rule. The reference is exempt. The
+Farrow interpolator gives its stage-5 strobe and skip flags one edge ahead,
+and the weighting adds an 8-bit copy of the weight and an 8-bit counter.
+The change is confined to the partition, adds no cycle to either loop,
+and is mirrored in the model. The partition was not synthesized again; the
+estimate is 16 flops and about 45 gates.
+
+7.3 Results
+-----------
+
+The runs are listed below. ``make ref_seeds`` now runs ``slow_tx`` and
+``fast_tx`` beside the three alignment cases.
+
+==================================  =================  ===================
+Run                                 Release RTL        With the fix
+==================================  =================  ===================
+``slow_tx`` seeds 10 and 16         2 errors each      0
+``fast_tx`` seed 19                 5 errors           0
+``make ref_seeds``, 5 x 24 seeds    117 of 120         120 of 120
+Judged runs, seed 1                 12 of 12           12 of 12
+``make latency``, shared loop       15 cycles          15 cycles (18)
+Delay loop, impulse at each         16 cycles          16 cycles (20)
+``weak_slow_tx``, seeds 1 to 3      826 to 1,460       826 to 1,460
+``weak_fast_tx``, seeds 1 to 3      533 to 621         533 to 621
+``zero_weight``, seeds 1 to 3       8, 0, 0            8, 0, 0
+==================================  =================  ===================
+
+The review runs of the release RTL were run again for this record, with
+the same counts as with the fix (alignment lost two or three times in
+each ``weak_`` run). The other review runs pass with the fix.
+
+7.4 Detector after the slicer's gain
+------------------------------------
+
+A trial took the Gardner detector's input from the slicer's gained
+samples of every strobed lane (the soft product before its 8-bit
+saturation, saturated to 10 bits, times 7/4), which adds one edge. The
+shared loop then reads 16 cycles. ``weak_slow_tx`` passed seeds 1 to 3 and
+``weak_fast_tx`` made no decision error, locking 1,493 cycles after the
+streams in all six runs. But ``fast_tx`` seeds 8 and 15 of ``make
+ref_seeds`` and ``weak_fast_tx`` seeds 1 and 3 fail the slip count by one
+symbol:
+
+::
+
+    FAIL fast_tx seed 8: decisions slipped by 4 symbols, expected 5
+    FAIL weak_fast_tx seed 3: decisions slipped by 23 symbols, expected 22
+
+In ``fast_tx`` seed 8 the first drop comes at cycle 4,500, after the
+testbench has read ``DROP_COUNT`` and before its check starts at 4,639, so
+the drop is expected but never seen as a slip. The one extra edge moves
+the drops into that window. The trial was not adopted, and finding U2
+stays open.
+
+7.5 Open points
+---------------
+
+* ``zero_weight`` seed 1 still makes 8 decision errors (U6). The reference
+  (aperture 3) carries no signal but keeps its weight of 255 until its next
+  block end, about 300 cycles later, so the normalized sum falls to 74% and
+  the gain must rise by a third. The errors at cycles 7,323 to 7,328 come
+  where the gain dips to 983 to 1,040 against a mean of 1,401 in that
+  window. No fix was tried.
+* A new reference is exempt from the rule of 7.2, so its step from 0 to
+  ``WINIT`` still leaves the table stale for 194 cycles. No run shows an
+  error from it.
+* The partition's synthesis, layout and sign-off were not rerun.
