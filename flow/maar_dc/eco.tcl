@@ -35,12 +35,20 @@ if {[llength $env(ECO_SCRIPTS)] > 0} {
 # Timing repair
 # ============================================================================
 
-# Setup is kept 0.6 ns clear on extracted wires. The MBIST and scan buses
-# run 2.4 mm to the far partitions, sign-off's slow extraction read such a
-# path 0.44 ns later than this one, and sign-off's target is 0.15 ns. Hold
-# keeps 50 ps.
-set eco_setup_margin 0.60
+# Setup is kept 0.45 ns clear on extracted wires: sign-off's target of 0.15
+# ns, and the 0.31 ns by which sign-off's extraction read the top's 40 worst
+# endpoints later than this session's, on average (its wires carry about 15%
+# more capacitance). Hold keeps 50 ps.
+set eco_setup_margin 0.45
 set eco_hold_margin  0.05
+
+# The scan feeds to the ring-clock flops of the far partitions run 2.4 mm,
+# and sign-off read such a path 0.45 ns later than this session, 0.15 ns
+# more than the mean, so the ECO bounds them that much tighter than the
+# constraints do.
+set feed_gap 0.15
+set_max_delay [expr {7.692 - $feed_gap}] -ignore_clock_latency \
+  -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_corner_slack
