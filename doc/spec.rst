@@ -529,7 +529,8 @@ reset, so a lane without erasures takes ``g`` as its gain.
 The NCO alternates its labels over the strobes (3.10), so a cycle carries
 at most two on-time lanes. The lane gains and soft symbols are therefore
 formed in two slots, not in each lane: slot 0 takes the lowest on-time
-lane of the cycle and slot 1 the highest. Each slot's entry of ``R`` is
+lane of the cycle and slot 1 the highest, and slot 1 stays empty in a
+cycle with a single on-time lane. Each slot's entry of ``R`` is
 read at edge 7 from the lane's erasure pattern as that edge registers it,
 and from the table as that edge leaves it, so it equals ``R[p_k]`` at edge
 8. ``soft_k`` and ``code_k`` are those of the lane's slot, and a lane that

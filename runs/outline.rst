@@ -451,3 +451,90 @@ ECO at the eight threads that the Makefile sets, as W7 did. The split of
 area by unit and of each path's delay was computed outside the flow, from
 the layouts and sign-off's reports of both runs, and is not repeated by any
 target.
+
+8. The slot slicer and the top's ECO margin
+===========================================
+
+8.1 Area
+--------
+
+Section 6 puts a third of the top's placed area in the slicer's twelve
+lane products, and the lane gain products alone at 12.9%. Only the lanes
+that carry an on-time symbol need a lane gain and a soft product, and the
+NCO's alternating labels allow at most two of them in a cycle. Commit
+788aa02 therefore forms both products in two slots, for the lowest and the
+highest on-time lane, and keeps the normalized sample in every lane, since
+the Gardner detector reads all four (specification section 3.11). Each
+slot's level scale is read at the combiner's edge, with the table's write
+of that edge forwarded, so the slot's gain product starts from a register
+and no longer from the 16-way scale multiplexer. Every port carries the
+values of a computation in each lane. ``make slicer_slots`` compares the
+slicer with that of release 1.1 over 1.2 million random cycles, and fails
+on a third on-time lane, which an assertion in the slicer reports. The
+gain control sums over the two slots.
+
+The areas are listed below. The synthesis with every unit's border kept is
+the one of section 6, and the layout figures are without the partitions
+and fill.
+
+==================================  ============  ============  ======
+Figure                              Release 1.1   Slot slicer   Change
+==================================  ============  ============  ======
+Synthesis, borders kept (um2)       290,521       254,989       -12.2%
+Slicer, border kept (um2)           153,039       117,880       -23.0%
+Flow's synthesis (um2)              287,337       252,494       -12.1%
+Placed cells                        28,303        23,487        -17.0%
+Placed area (um2)                   370,232       322,544       -12.9%
+Final cells                         29,130        24,108        -17.2%
+Final area (um2)                    366,817       328,798       -10.4%
+Repair and clock-tree cells, final  6,679         4,453         -33.3%
+Die (um)                            2696.64 x     2666.40 x
+                                    1797.76       1777.60
+Die area (mm2)                      4.848         4.740         -2.2%
+==================================  ============  ============  ======
+
+The die follows from the strip at 68% (section 5), so the saving buys a
+die of 4.740 mm2 at 3:2, under the goal of 4.8 mm2, with the strip at
+67.6% and the partitions at 62.9% and 63.1% on the final layout (run E4).
+The partitions' outline did not move.
+
+8.2 Setup margin
+----------------
+
+With the slot slicer the top's worst path was still the scan feed of
+section 7 (``scan_in[12]`` to ``u_ap3/scan_in[0]``), which sign-off read at
+-0.029 ns while the router's own extraction read +0.41 ns, above the ECO's
+margin of 0.40 ns, so the ECO left its ``buf_1`` repeaters. The routed
+layout, timed in the router's session with sign-off's parasitics in place
+of its own, reads the 40 worst endpoints 0.31 ns later on average (0.03 to
+0.45 ns), and the wires of the worst paths carry about 15% more
+capacitance (0.21 against 0.18 pF on the east partition's
+``wsmp_ontime[1]``, 0.25 against 0.22 pF inside the slicer). No option of
+the router's extraction (context depth, coupling reach, LEF resistance)
+closes the gap, and a flat rise of the late capacitance shifts paths by
+-0.49 to +0.28 ns against sign-off. The ECO therefore keeps the mean gap
+on top of sign-off's target: 0.45 ns for every path, and 0.15 ns more for
+the scan feeds to the ring-clock flops of the partitions, by a tighter
+bound in the ECO's session only.
+
+The runs are listed below. E1 to E4 ran the top's ECO and sign-off's slack
+check only, E3 on commit a8efd54 with the ECO settings of its row.
+
+===  =======  =====================================  ========  ======  ======
+Run  Commit   ECO margin                             Strip     Setup   Hold
+===  =======  =====================================  ========  ======  ======
+W10  cefe094  0.40 ns                                67.1%     +0.063  +0.105
+E1   191d8fc  0.60 ns, slot slicer                   67.4%     +0.398  +0.117
+E2   a8efd54  0.60 ns, partition of the seed fix     69.6%     n/a     n/a
+E3   a8efd54  0.30 ns, feeds 0.45 ns tighter         67.6%     +0.090  +0.109
+E4   62496b7  0.45 ns, feeds 0.15 ns tighter         67.6%     +0.240  +0.109
+===  =======  =====================================  ========  ======  ======
+
+E2 met its margin with 944 new buffers and 1,151 resized cells, which put
+the final strip outside 68% within a point, so its slack was not read. In
+E3 the worst path was the new slot-scale read from the east partition's
+``wsmp_ontime[1]`` (+0.090 ns), whose unbuffered 1 mm wire sign-off reads
+with 17% more capacitance. E4 passes sign-off's target of +0.15 ns at the
+top. The partition's worst path is unchanged by this work (+0.174 ns in
+W10, ``mbist_en`` to an SRAM's ``B_MEN``), since its RTL change lies off
+that path.
