@@ -47,7 +47,7 @@ met (run R5). The second is the acquisition and slicer redesign of the
 reference alignment record (attempt 4), because a reference one symbol
 late gave decision errors after lock. The third takes an aperture out of
 the sum in a cycle with a skipped interpolant while the scale table has
-not yet followed a rise of its weight (3.8), because a join after lock
+not yet followed its join (3.8), because a join after lock
 left the table without the new aperture's level and gave decision errors
 in ``slow_tx`` and ``fast_tx``.
 
@@ -324,9 +324,9 @@ flagged as erased while the aperture is active:
     wsel     = w  if the aperture is usable, and joined or its reference
                   flag is set
                0  otherwise
-    rise     = (wsel > wh)
-    settle   = 255 if rise, else settle - 1 down to 0
-    leave    = (rise or settle != 0) and not the reference flag
+    join     = (wsel != 0) and (wh = 0)
+    settle   = 255 if join, else settle - 1 down to 0
+    leave    = (join or settle != 0) and not the reference flag
                and some lane entering y is strobed and skipped
     wh       = wsel                                              (edge 5)
     wu       = leave ? 0 : wsel                                  (edge 5)
@@ -345,18 +345,21 @@ edge later than it would without the port register, and the top sums the
 four ``wsmp_weight`` in that edge (3.9), so the slicer's normalization
 meets the samples that the new weights form.
 
-A rise of ``wsel`` (a join, a weight load that raises the weight, or a new
-reference flag) leaves the scale table (3.11) stale for up to 194 cycles.
-An entry that still holds the old level would rescale a lane in which the
-aperture is erased too little, by as much as the aperture's share of the
-level, which is the whole of a new aperture's level after a join. For 255
-cycles after the rise, a cycle in which one of the aperture's strobed
-interpolants is skipped therefore takes the whole aperture out of the sum
-(``wu`` of 0, no erased flags), so its lanes need no table entry. The 255
-cycles cover the table's 194 cycles and the three edges from the weight
-port register to the slicer. The reference is exempt, so that the sum is
-never emptied by the rule. ``v`` takes the weight before the rule, so the
-scale table and the reference rule (5.1) see no step in such a cycle.
+A join (``wsel`` leaving 0) leaves the scale table (3.11) without the
+aperture's level for up to 194 cycles, so an entry of a pattern in which
+the aperture is erased rescales its lane as if the aperture carried no
+level at all. For 255 cycles after the join, a cycle in which one of the
+aperture's strobed interpolants is skipped therefore takes the whole
+aperture out of the sum (``wu`` of 0, no erased flags), so its lanes need
+no such entry. The 255 cycles cover the table's 194 cycles and the three
+edges from the weight port register to the slicer. The reference is
+exempt, so that the sum is never emptied by the rule. ``v`` takes the
+weight before the rule, so the scale table and the reference rule (5.1)
+see no step in such a cycle. A weight load leaves the table stale too, but
+only by the change of the aperture's level, and the rule does not act on
+it: in a leave cycle the lanes are scaled by the apertures left in the sum,
+which is exact only where the leaving aperture's interpolant amplitude is
+that of the others (design review, finding R2).
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.

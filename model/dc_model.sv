@@ -831,10 +831,10 @@ module dc_model (
         end
 
         // weight register at the port, ahead of the multipliers. For 255
-        // cycles after the weight rises, a skipped interpolant entering the
-        // weighting takes the aperture out of the sum for its cycle, because
-        // the scale table does not yet hold the new level.
-        weight_rise = weight[a] > weight_held[a];
+        // cycles after the aperture joins the sum, a skipped interpolant
+        // entering the weighting takes it out of the sum for its cycle,
+        // because the scale table does not yet hold its level.
+        weight_rise = weight[a] != 8'd0 && weight_held[a] == 8'd0;
         any_skip    = 1'b0;
         for (int k = 0; k < LANES; k++)
           any_skip = any_skip | (farrow_strobe[a][k][4] && farrow_skip[a][k][4]);
