@@ -373,6 +373,32 @@ review_runs:
 	exit $$failed
 
 
+# Leave-rule and slot runs around the judged bench, each rule-on run beside
+# the same run with the rule forced off, then the slot test with a probe of
+# the scale table's forwarding. The judge prints one line a run.
+REVIEW5_FILES ?= tests/review5/files.f
+REVIEW5_DIR   := $(PROBES)/review5
+
+.PHONY: review5_runs
+review5_runs:
+	mkdir -p $(REVIEW5_DIR)
+	@grep -v -E '^(#|$$)' tests/review5/runs.txt | while read -r name rest; do \
+	  seeds=$$(echo "$$rest" | grep -o -E '^([0-9]+ +)+'); \
+	  test=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 1); \
+	  args=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 2- | sed -E 's/^ +//'); \
+	  for seed in $$seeds; do \
+	    log=$(REVIEW5_DIR)/$${name}_$$seed.log; \
+	    rm -f $$log; \
+	    rc=0; \
+	    $(call probe,$(REVIEW5_FILES),dc_review5_tb,$$log,+test=$$test +seed=$$seed +case=$$name $$args) || rc=$$?; \
+	    echo "exit $$rc" >> $$log; \
+	  done; \
+	done
+	@log=$(REVIEW5_DIR)/r7_forward_1.log; rc=0; \
+	$(call probe,tests/review5/forward.f,dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
+	echo "exit $$rc" >> $$log
+	@python3 tests/review5/judge.py $(REVIEW5_DIR)
+
 include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk

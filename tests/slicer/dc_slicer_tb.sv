@@ -114,6 +114,7 @@ module dc_slicer_tb;
 
   longint compared   = 0;
   longint symbols    = 0;
+  longint one_symbol = 0;
   longint two_symbol = 0;
   longint mismatches = 0;
 
@@ -132,6 +133,9 @@ module dc_slicer_tb;
     if (soft_valid[0] !== soft_valid[1] || dec_valid[0] !== dec_valid[1]) begin
       mismatch($sformatf("flags %b %b against %b %b", soft_valid[0], dec_valid[0],
                          soft_valid[1], dec_valid[1]), cycle);
+    end
+    if ($countones(soft_valid[1]) == 1) begin
+      one_symbol++;
     end
     if ($countones(soft_valid[1]) == 2) begin
       two_symbol++;
@@ -216,9 +220,9 @@ module dc_slicer_tb;
       compare(cycle);
     end
 
-    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with two symbols, %0d mismatches",
-             compared, symbols, two_symbol, mismatches);
-    if (mismatches == 0 && symbols > 0 && two_symbol > 0) begin
+    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with one symbol, %0d with two, %0d mismatches",
+             compared, symbols, one_symbol, two_symbol, mismatches);
+    if (mismatches == 0 && symbols > 0 && one_symbol > 0 && two_symbol > 0) begin
       $display("SLOTS PASS");
     end else begin
       $display("SLOTS FAIL");

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# ============================================================================
+# judge.py : one PASS or FAIL line a leave-rule run
+# ============================================================================
+
+import glob
+import os
+import re
+import sys
+
+LOG_DIR = sys.argv[1]
+
+
+def read(name, seed):
+    path = os.path.join(LOG_DIR, f"{name}_{seed}.log")
+    if not os.path.exists(path):
+        return None
+    text = open(path).read()
+    run = {"text": text, "path": path, "groups": {}, "apertures": {}}
+    run["exit"] = int(re.search(r"^exit (\d+)", text, re.M).group(1)) if re.search(r"^exit \d+", text, re.M) else -1
+    run["done"] = "REVIEW5 loop cycles" in text
+    errors = re.findall(r"decision errors (\d+)", text)
+    run["bench_errors"] = int(errors[-1]) if errors else -1
+    for match in re.finditer(r"REVIEW5 group (\w+) symbols (\d+) errors (\d+) outer ([\d.]+) inner ([\d.]+) rms ([\d.]+)", text):
+        run["groups"][match.group(1)] = {
+            "symbols": int(match.group(2)), "errors": int(match.group(3)),
+            "outer": float(match.group(4)), "inner": float(match.group(5)), "rms": float(match.group(6))}
+    match = re.search(r"REVIEW5 all symbols (\d+) errors (\d+) rms ([\d.]+)", text)
+    if match:
+        run["all"] = {"symbols": int(match.group(1)), "errors": int(match.group(2)), "rms": float(match.group(3))}
+    for match in re.finditer(r"REVIEW5 aperture (\d) window ([\d.]+) out_of_sum ([\d.]+) fine_rms ([\d.]+) fine_span (-?\d+)", text):
+        run["apertures"][int(match.group(1))] = {
+            "window": float(match.group(2)), "out": float(match.group(3)),
+            "fine_rms": float(match.group(4)), "fine_span": int(match.group(5))}
+    match = re.search(r"REVIEW5 loop cycles (\d+) error_rms ([\d.]+) filter_rms ([\d.]+) empty_weight (\d+) lost_symbols (\d+)", text)
+    if match:
+        run["loop"] = {"cycles": int(match.group(1)), "error_rms": float(match.group(2)),
+                       "filter_rms": float(match.group(3)), "empty": int(match.group(4)), "lost": int(match.group(5))}
+    joins = re.findall(r"joined ([01]{4})", text)
+    run["joined"] = joins[-1] if joins else "0000"
+    return run
+
+
+def seeds_of(name):
+    found = []
+    for path in glob.glob(os.path.join(LOG_DIR, f"{name}_*.log")):
+        tail = os.path.basename(path)[len(name) + 1:-4]
+        if tail.isdigit():
+            found.append(int(tail))
+    return sorted(found)
+
+
+failed = 0
+
+
+def line(ok, name, seed, text):
+    global failed
+    if not ok:
+        failed += 1
+    print(f"{'PASS' if ok else 'FAIL'} {name} seed {seed}: {text}")
+
+
+def broken(run, name, seed):
+    if run is None:
+        line(False, name, seed, "no log")
+        return True
+    if not run["done"]:
+        line(False, name, seed, f"no figures, exit {run['exit']}, see {run['path']}")
+        return True
+    return False
+
+
+def group_text(group, name):
+    return f"{name} {group['symbols']} symbols, outer {group['outer']:.1f}, inner {group['inner']:.1f}, errors {group['errors']}"
+
+
+# ----------------------------------------------------------------------------
+# Rule on against rule off
+# ----------------------------------------------------------------------------
+
+def leave_pair(prefix, group_name):
+    for seed in seeds_of(prefix + "_on"):
+        on = read(prefix + "_on", seed)
+        off = read(prefix + "_off", seed)
+        if broken(on, prefix + "_on", seed) or broken(off, prefix + "_off", seed):
+            continue
+        group = on["groups"][group_name]
+        off_group = off["groups"][group_name]
+        ok = (group["symbols"] > 0 and group["outer"] > 80.0 and group["errors"] == 0
+              and on["bench_errors"] <= off["bench_errors"])
+        line(ok, prefix + "_on", seed,
+             f"{group_text(group, group_name)}; rule off {group_text(off_group, group_name)}; "
+             f"decision errors {on['bench_errors']} on, {off['bench_errors']} off")
+        line(True, prefix + "_off", seed, f"reference run, decision errors {off['bench_errors']}")
+
+
+leave_pair("r2a", "leave")
+leave_pair("r2b", "leave_erased")
+
+# ----------------------------------------------------------------------------
+# Stale table after a level change without a window
+# ----------------------------------------------------------------------------
+
+for name, group_name in (("r3_fade", "erased"), ("r3_step", "self_erased")):
+    for seed in seeds_of(name):
+        run = read(name, seed)
+        if broken(run, name, seed):
+            continue
+        group = run["groups"][group_name]
+        clean = run["groups"]["clean"]["outer"]
+        ratio = group["outer"] / clean if clean else 0.0
+        ok = group["symbols"] > 0 and group["errors"] == 0 and 0.9 <= ratio <= 1.1
+        line(ok, name, seed, f"{group_text(group, group_name)}, {100.0 * ratio:.0f}% of clean outer {clean:.1f}; "
+                             f"decision errors {run['bench_errors']}")
+
+# ----------------------------------------------------------------------------
+# Reference loss with the others in their windows
+# ----------------------------------------------------------------------------
+
+for seed in seeds_of("r4_on"):
+    on = read("r4_on", seed)
+    off = read("r4_off", seed)
+    if broken(on, "r4_on", seed) or broken(off, "r4_off", seed):
+        continue
+    ok = on["loop"]["empty"] == 0 and on["loop"]["lost"] <= off["loop"]["lost"]
+    line(ok, "r4_on", seed, f"weight sum 0 in {on['loop']['empty']} cycles, {on['loop']['lost']} symbols without a decision; "
+                            f"rule off {off['loop']['empty']} and {off['loop']['lost']}; decision errors "
+                            f"{on['bench_errors']} on, {off['bench_errors']} off")
+    line(True, "r4_off", seed, f"reference run, decision errors {off['bench_errors']}")
+
+# ----------------------------------------------------------------------------
+# Window occupancy in steady state and under scintillation
+# ----------------------------------------------------------------------------
+
+for prefix in ("r5_steady", "r5_scint"):
+    for seed in seeds_of(prefix + "_on"):
+        on = read(prefix + "_on", seed)
+        off = read(prefix + "_off", seed)
+        if broken(on, prefix + "_on", seed) or broken(off, prefix + "_off", seed):
+            continue
+        windows = " ".join(f"{on['apertures'][a]['window']:.3f}" for a in range(4))
+        outs = " ".join(f"{on['apertures'][a]['out']:.4f}" for a in range(4))
+        ok = on["all"]["errors"] <= off["all"]["errors"] and on["all"]["rms"] <= off["all"]["rms"] * 1.02
+        if prefix == "r5_steady":
+            ok = ok and max(on["apertures"][a]["window"] for a in range(4)) < 0.01
+        line(ok, prefix + "_on", seed,
+             f"window {windows}, out of the sum {outs}; soft rms {on['all']['rms']:.2f} on, {off['all']['rms']:.2f} off; "
+             f"errors {on['all']['errors']} on, {off['all']['errors']} off")
+        line(True, prefix + "_off", seed, f"reference run, decision errors {off['bench_errors']}")
+
+# ----------------------------------------------------------------------------
+# Timing loops and trackers against single-cycle leaves
+# ----------------------------------------------------------------------------
+
+for seed in seeds_of("r2a_on"):
+    on = read("r2a_on", seed)
+    off = read("r2a_off", seed)
+    if on is None or off is None or not on["done"] or not off["done"]:
+        line(False, "r8", seed, "no figures from r2a")
+        continue
+    joined = [a for a in range(4) if on["joined"][3 - a] == "1"]
+    worse = [f"error rms {on['loop']['error_rms']:.0f} against {off['loop']['error_rms']:.0f}",
+             f"filter rms {on['loop']['filter_rms']:.0f} against {off['loop']['filter_rms']:.0f}"]
+    ok = (on["loop"]["error_rms"] <= 1.05 * off["loop"]["error_rms"]
+          and on["loop"]["filter_rms"] <= 1.05 * off["loop"]["filter_rms"])
+    for a in joined:
+        worse.append(f"fine rms {a} {on['apertures'][a]['fine_rms']:.0f} against {off['apertures'][a]['fine_rms']:.0f}")
+        if on["apertures"][a]["fine_rms"] > 1.05 * off["apertures"][a]["fine_rms"]:
+            ok = False
+    line(ok, "r8", seed, ", ".join(worse))
+
+# ----------------------------------------------------------------------------
+# Partitions whose labels disagree
+# ----------------------------------------------------------------------------
+
+for seed in seeds_of("r6_label"):
+    run = read("r6_label", seed)
+    if broken(run, "r6_label", seed):
+        continue
+    fired = len(re.findall(r"on-time lanes in one cycle", run["text"]))
+    # the design has no flag of its own for a third lane
+    line(False, "r6_label", seed, f"third lane seen only by the simulation's assertion ({fired} messages, exit "
+                                  f"{run['exit']}), decision errors {run['bench_errors']}")
+
+# ----------------------------------------------------------------------------
+# Forwarding of a table write into a slot read
+# ----------------------------------------------------------------------------
+
+path = os.path.join(LOG_DIR, "r7_forward_1.log")
+if os.path.exists(path):
+    text = open(path).read()
+    slots = re.search(r"^SLOTS compared (.*)$", text, re.M)
+    forward = re.search(r"^FORWARD (.*)$", text, re.M)
+    new = re.search(r"with a new value (\d+)", text)
+    ok = "SLOTS PASS" in text and new is not None and int(new.group(1)) > 0
+    line(ok, "r7_forward", 1, f"{slots.group(1) if slots else 'no comparison'}; {forward.group(1) if forward else 'no probe'}")
+else:
+    line(False, "r7_forward", 1, "no log")
+
+sys.exit(1 if failed else 0)
