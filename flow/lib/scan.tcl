@@ -237,6 +237,40 @@ proc stitch_scan_chains {in_port out_port chain_count sync_pattern} {
     }
     odb::dbNet_destroy $tie_net
   }
+  remove_unloaded_buffers
+}
+
+# Timing-driven global placement buffers the tie net before the chains take
+# its loads, which leaves trees of buffers that drive nothing.
+proc remove_unloaded_buffers {} {
+  set block   [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv|tielo|tiehi)} [[$inst getMaster] getName]]} continue
+      set outputs {}
+      set loaded  0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getBTermCount] > 0 || [$net getITermCount] > 1} {
+          set loaded 1
+        }
+        lappend outputs $net
+      }
+      if {$loaded} continue
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  utl::info FLW 54 "Removed $removed buffers and tie cells that drive nothing."
 }
 
 proc remove_dangling_driver {net} {

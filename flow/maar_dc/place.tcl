@@ -166,6 +166,7 @@ if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1} {
   }
   odb::dbNet_destroy $tie_net
 }
+remove_unloaded_buffers
 
 # ============================================================================
 # Repair and legalization

@@ -59,9 +59,11 @@ proc load_level_corners {step} {
 # The strip's area at 68% after the tree, repairs, port buffers and diodes
 # sets the die where it asks for more than the partitions' row. They took
 # 13% before the normalized slicer and 16% with it, whose stages are longer
-# and take more upsizing (70.0% final on a strip sized with 13%).
+# and take more upsizing (70.0% final on a strip sized with 13%). The slot
+# slicer, and the tie net's dead buffers taken out, bring them to 14%
+# (66.9% final on a strip sized with 16%).
 set site_name          CoreSite
-set tree_and_repair    0.16
+set tree_and_repair    0.14
 set strip_utilization  0.68
 set die_aspect         1.5
 set die_area_limit     4.8e6
