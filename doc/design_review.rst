@@ -478,3 +478,112 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - ``make signoff`` on a clean checkout
      - done: W10; the partition is signed off, the top fails DRC in the
        port-buffer band and misses the die's goal
+
+6. Fifth review: slot slicer and the join rule
+==============================================
+
+Release 1.2 changed the plan twice. The slicer forms its lane gains and
+soft products in two slots, for the lowest and the highest on-time lane of
+a cycle, and reads each slot's level scale one edge early with the
+table's write forwarded (specification section 3.11). The weighting takes
+an aperture out of the sum in a cycle with a skipped interpolant for 255
+cycles after it joins, since the scale table does not yet hold its level
+(specification section 3.8). A reviewer given only the requirements and
+these two sections gave the eight findings below, on the rule as it was
+then, which opened the window at any rise of the weight. Each has a run of
+its own. The runs R2 to R8 are ``make review5_runs``, which drives the
+testbench from a wrapper top with forces on the design (skips on one
+aperture after a join, the rule switched off, labels disagreeing), and
+their figures are those of commit 884cb03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - R1
+     - With a single on-time lane both slots name it, and the gain counts
+       it twice.
+     - fault
+     - The RTL leaves slot 1 empty then. The specification now says so.
+     - ``make slicer_slots``: about 25,000 cycles with one on-time lane
+       in each of three seeds
+     - done: 0 mismatches against the slicer of release 1.1
+   * - R2
+     - In a leave cycle every lane is scaled by the apertures left in the
+       sum, which is exact only where the leaving aperture's amplitude is
+       that of the others, and a lane with another aperture erased reads
+       a table with the leaving aperture's level.
+     - fault
+     - Not fixed in this release. An exact fix computes the new table in
+       a second bank and switches it with the weight, which changes the
+       partition's ports. The rule now acts only after a join (R5).
+     - ``r2a`` (joiner at three times the reference's amplitude, forced
+       skips), ``r2b`` (three equal apertures, reference and joiner
+       skipped together), each with the rule on and off
+     - open: ``r2a`` 60, 61 and 77 decision errors with the rule against
+       32, 26 and 52 without (outer level 52 to 61 in leave cycles);
+       ``r2b`` 2 and 0 against 1 and 1
+   * - R3
+     - A fade, a fall of another aperture's level or a step of the
+       amplitude leaves the table stale in the harmful direction.
+     - fault
+     - No change. The table follows within 194 cycles, and these changes
+       move an entry by the change of a level only.
+     - ``r3_fade`` (one of three apertures fades, another erased),
+       ``r3_step`` (amplitude doubled)
+     - open: fade 91% and 97% of the clean level, no error; step 93% and
+       100%, 1 and 2 decision errors in the stepped aperture's erased lanes
+   * - R4
+     - The reference is exempt, so a new reference's erased lanes read a
+       stale table, and the sum can empty when the reference is lost.
+     - fault
+     - No change. A new reference is always a joined aperture where one
+       exists (ring controller), so it brings no join.
+     - ``r4`` (reference cut off while the others' windows are forced
+       open), rule on and off
+     - open: weight sum 0 in 2 cycles at the handover, 115 symbols
+       without a decision against 112 with the rule off
+   * - R5
+     - Any rise of a weight re-arms the window, so with noisy weight
+       loads it never closes and costs diversity.
+     - risk
+     - The window now opens at a join only (commit 3e97a5a).
+     - ``r5_steady`` (four apertures, 0.2% skips), ``r5_scint`` (20%
+       scintillation)
+     - done: window open 0% of the cycles in steady state (14 to 26%
+       before), soft rms and errors equal with the rule off
+   * - R6
+     - At most two on-time lanes is not shown for resets, test modes or
+       partitions whose labels disagree, and a third lane is dropped
+       without a flag.
+     - risk
+     - The assertion checks from the first reset on, so sign-off's gate
+       runs from all-ones state pass. No status bit reports a third lane.
+     - ``make reset_sweep``; ``r6_label`` (one partition's labels forced
+       to the other phase for 20 cycles)
+     - open: no trip in the sweep's 1,128 points; ``r6_label`` is seen
+       only by the simulation's assertion (21 messages) and slips the
+       stream by 42 symbols; netlist runs carry no assertion
+   * - R7
+     - The slot-scale read and the partition's weight path may not close
+       at 130 MHz, and a stage added for them would cost loop latency.
+     - risk
+     - Both close without a stage.
+     - Sign-off slack of both levels; ``make latency``; ``r7_forward``
+     - done: slot-scale paths +0.162 ns at the top's worst, partition
+       +0.420 ns; loops 15 and 16 cycles; 501 forwarded reads exact
+   * - R8
+     - One-cycle drops may disturb the Gardner detector, the trackers and
+       other readers of the aperture's activity.
+     - question
+     - Only the combiner's empty flag, the slicer's weight sum and the
+       ``WEIGHT`` register read it.
+     - ``r8``: ``r2a`` with the rule on and off
+     - open: timing error rms equal within 1% in all three seeds; one
+       tracker's fine offset rms 1,572 against 2,449 in seed 2
