@@ -327,8 +327,18 @@ need no table entry for it (specification section 3.8). The expected level
 Farrow interpolator gives its stage-5 strobe and skip flags one edge ahead,
 and the weighting adds an 8-bit copy of the weight and an 8-bit counter.
 The change is confined to the partition, adds no cycle to either loop,
-and is mirrored in the model. The partition was not synthesized again; the
-estimate is 16 flops and about 45 gates.
+and is mirrored in the model. The partition's synthesis reads 24,328 cells
+of 610,225 um2 with 2,877 registers, against 24,257 cells of 609,036 um2
+with 2,861 registers on release 1.1.
+
+The design review of this change (design review, section 6) found the
+window re-armed by every small rise of a weight load, open 14 to 26% of
+the cycles in steady state (finding R5). Since a weight load moves a table
+entry only by the change of the aperture's level, the window now opens at a
+join only (commit 3e97a5a), and the three seeds and ``make ref_seeds`` pass
+as before. The review also found that a leave cycle scales every lane by
+the apertures left in the sum, which adds decision errors where the joiner's
+amplitude is far from the others' (finding R2, open).
 
 7.3 Results
 -----------
@@ -389,4 +399,8 @@ stays open.
 * A new reference is exempt from the rule of 7.2, so its step from 0 to
   ``WINIT`` still leaves the table stale for 194 cycles. No run shows an
   error from it.
-* The partition's synthesis, layout and sign-off were not rerun.
+* A leave cycle mis-scales its lanes where the joining aperture's
+  amplitude differs from the others' (design review finding R2): with a
+  joiner at three times the reference's amplitude and forced skips, 60 to
+  77 decision errors against 26 to 52 without the rule. An exact fix needs
+  a second table bank switched with the weight.
