@@ -126,5 +126,5 @@ workload = "test=workload"
 from_ns  = "locked_from_ns"
 to_ns    = "locked_to_ns"
 
-sources.VDD = [["TopMetal2", 239.665, 1787.760], ["TopMetal2", 778.990, 1787.760], ["TopMetal2", 1318.320, 1787.760], ["TopMetal2", 1857.650, 1787.760], ["TopMetal2", 2396.975, 1787.760]]
-sources.VSS = [["TopMetal2", 299.665, 1787.760], ["TopMetal2", 838.990, 1787.760], ["TopMetal2", 1378.320, 1787.760], ["TopMetal2", 1917.650, 1787.760], ["TopMetal2", 2456.975, 1787.760]]
+sources.VDD = [["TopMetal2", 236.210, 1764.720], ["TopMetal2", 768.625, 1764.720], ["TopMetal2", 1301.040, 1764.720], ["TopMetal2", 1833.455, 1764.720], ["TopMetal2", 2365.870, 1764.720]]
+sources.VSS = [["TopMetal2", 296.210, 1764.720], ["TopMetal2", 828.625, 1764.720], ["TopMetal2", 1361.040, 1764.720], ["TopMetal2", 1893.455, 1764.720], ["TopMetal2", 2425.870, 1764.720]]
