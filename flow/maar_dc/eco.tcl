@@ -66,6 +66,13 @@ if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_mar
 
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_route -output_drc $build_dir/$out.drc.rpt -verbose 1
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# The band is filled last, so that its blockages hold through every repair
+source $flow_dir/maar_dc/band_fill.tcl
 filler_placement $fill_cells
 global_connect
 
