@@ -63,6 +63,10 @@ A2   8a28e59  maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a   
 A3   615fa71  maar_dc      final       +0.236 ext  0       +0.148/+0.102  n/a         0    4.848 mm2, 67.1%
 W10  cefe094  dc_aperture  sign-off    +0.174      0       +0.066         n/a         0    PASS, --release PASS, 61.2 mW, 0.578%
 W10  cefe094  maar_dc      sign-off    +0.063      0       +0.105         n/a         152  FAIL (drc), OPEN (goals), 269.3 mW
+E4   62496b7  maar_dc      final       +0.240      0       +0.109         n/a         n/a  ECO margin 0.45 ns, 4.740 mm2, 67.6%
+W11  e8bb283  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    FAIL (pending row of the clean DRC)
+W12  2ce29a0  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 61.3 mW, 0.583%
+W12  2ce29a0  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    PASS, --release, 4.724 mm2, 267.7 mW
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row

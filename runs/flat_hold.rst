@@ -71,3 +71,47 @@ of less than three sites (at most 0.96 um from its pin) had gaps of 0,
 1.44 and 1.92 um only, but its top came out at 66.7% of the strip, outside
 a point of 68%, and its DRC run had not ended when this was written. It is
 not committed, and the DRC miss stays open.
+
+5. Fill in the band
+===================
+
+W10's top failed DRC on 152 NW.b markers, one in each 0.96 um gap between
+two delay cells of the band. Every cell of the kit draws its N-well 0.24 um
+past its outline, so such a gap leaves 0.48 um of well space, while the 24
+gaps of 1.44 um leave 0.96 um and pass. The blockages that keep repair
+cells out of the band also kept the fill out of it.
+
+The top's ECO now fills every free site of the band's rows with fill cells
+after its last repair and detailed route (commit e8bb283), marks them
+LOCKED so that a later ECO's fill removal leaves them, and then removes the
+band's blockages, which would otherwise lie over the fill and fail the
+placement check. On W10's routed layout 679 fill cells went into 181 gaps,
+and the band row's N-well became one shape across the die. The final DEF
+differed from W10's only in those cells and blockages. Sourcing the fill
+before the ECO's repair instead changed the state that the repair started
+from (126 violating endpoints against 206), so it stands at the end.
+
+The figures are listed below. The band fill column is the layout of W10
+with the fill added, whose sign-off DRC run finished the N-well deck and
+was stopped in the main deck; W12 is the release run of 1.2, on a new
+layout.
+
+=============================  ===============  ===============  ===============
+Item                           W10              Band fill        W12
+=============================  ===============  ===============  ===============
+NW.b markers                   152              0 (N-well deck)  0, DRC passes
+Sign-off setup slack           +0.063 ns        +0.063 ns        +0.162 ns
+Sign-off hold slack            +0.105 ns        +0.105 ns        +0.103 ns
+Flat hold, fast corner         +0.059 ns        +0.059 ns        +0.064 ns
+Strip utilization, 6_final     67.1%            67.1%            68.2%
+=============================  ===============  ===============  ===============
+
+The strip check counts every cell on the die except fill, the band's 180
+delay cells (2,613 um2) among them, against the area of the strip above
+the partitions alone (546,339 um2 in W10), so the band's arrangement enters
+neither term directly. The scratch build that abutted the buffers read
+66.7% because its placement started from other fixed cells and blockages:
+only 406 of 26,420 cells stood in the same place (median shift 10.4 um),
+and its repairs and tree came out 2,199 um2 smaller, all of it in the
+strip's logic. The unchanged flow with another placement seed read 65.5%,
+so placement alone moves the strip by up to 1.6 points.

@@ -159,7 +159,39 @@ would leave it. The target then stopped with exit 2.
     FAIL handoff: build/handoff/maar_dc/maar_dc_typ.lib is empty
     FAIL handoff: 259 problems in 24 files
 
-5. Not checked
+5. Release 1.2 layouts
+======================
+
+``make handoff-timing`` was run again on the layouts of release 1.2 (run
+W12, commit 2ce29a0), with the same sessions as section 3. ``make handoff``
+gives ``PASS handoff: 24 files, 540 signal pins with antenna areas``. The
+worst slack of each port group is compared below.
+
+==============  =====  ===========  ========  ===========  ========
+Group           Ports  Setup, slow  Diff      Setup, fast  Diff
+==============  =====  ===========  ========  ===========  ========
+``adc*_data``   160    +4.569       0.001     +4.310       0.000
+``frm_data``    16     +1.187       0.002     +2.944       0.001
+``ring_out_*``  9      +19.439      0.005     +22.552      0.001
+``scan_out``    16     -0.858       0.007     +2.855       0.002
+``scan_in``     16     +2.815       1.118     +4.589       0.463
+``rst_n``       1      +6.895       2.010     +7.363       0.913
+``ring_rst_n``  1      +6.889       1.024     +7.371       0.443
+==============  =====  ===========  ========  ===========  ========
+
+Of the 256 ports, none is timed in one view only, and the same six ports
+differ by more than 40 ps, for the reason given in section 3. Every other
+port agrees within 7 ps of setup and 31 ps of hold at both corners.
+``scan_out`` reads -0.858 ns at the slow corner in both sessions, against
+-0.178 ns on the layouts of 1.0. Both sessions count the port delays from
+the clock edge and not from the mean clock arrival. Sign-off, which counts
+the budgets from the mean arrival, reads its worst output, ``scan_out[11]``
+from a framer FIFO entry, at +1.208 ns in the functional mode. Why the
+worst grew by 0.68 ns against 1.0 was not traced.
+The negative hold at the inputs is again the
+clock latency that the budgets absorb.
+
+6. Not checked
 ==============
 
 The Liberty views model the functional mode only, and the typical corner,

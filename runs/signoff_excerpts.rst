@@ -266,3 +266,58 @@ TopMetal2 bus pairs. The stricter antenna deck on the top's merged GDS
 found no marker in 24.5 minutes and 2.65 GB. The partition's current
 density reads 71.9% of a Metal1 rail's limit at 125 C against 70%, on the
 rail above SRAM 1 where its four clock buffers stand (open).
+
+8. Release run W12
+==================
+
+W12 is ``make signoff`` on a clean checkout of commit 2ce29a0 at eight
+threads (48 minutes). The partition's whole run ends as below, with the
+mutant survivors that it names.
+
+::
+
+    PASS  slack        63 of 63 items passed, 67 s
+    PASS  lvs          10 of 10 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 568 s
+            note: survivor 2 (all): rtl/dc_delay_tracker.sv:178: u_tracker.step[1] stuck at 0 in 'sel + SEL_W'(step)', in the logic of u_tracker.sel_pendi
+            note: survivor 8 (all): rtl/dc_weighting.sv:48: u_weighting.weight_join stuck at 0 in 'weight_join || settle_count != '0', in the logic of u_w
+            note: survivor 10 (all): rtl/dc_clock_gate.sv:19: '!rst_n' stuck at 1 in 'enable || !rst_n', in the logic of u_estimator.u_est_gate.gate
+            note: survivor 19 (all): rtl/dc_sample_window.sv:42: bit 2 of a constant inverted in 'read_valid ? read_word[SAMPLE_W*k +: SAMPLE_W] : '0', in
+            note: survivor 103 (control): rtl/dc_power_estimator.sv:52: 'usable || usable_start || pipe_busy' stuck at 1, in the logic of u_estimator.est_
+            note: survivor 104 (control): rtl/dc_ring_node.sv:68: 'byte_count != 3'd0' stuck at 0, in the logic of u_ring_node.frame_short
+            note: survivor 110 (control): rtl/dc_weighting.sv:60: bit 3 of a constant inverted in 'settle_count <= '1;', in the logic of u_weighting.settl
+    PASS  ir           2 of 2 items passed, 662 s
+    PASS  drc          3 of 3 items passed, 734 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's whole run ends as below.
+
+::
+
+    PASS  slack        72 of 72 items passed, 50 s
+    PASS  lvs          10 of 10 items passed, 307 s
+    PASS  ir           2 of 2 items passed, 352 s
+    PASS  mutants      2 of 2 items passed, 546 s
+            note: survivor 3 (all): rtl/dc_power_estimator.sv:287: u_ap1.u_estimator.s4_weigh is never reset
+            note: survivor 12 (all): rtl/dc_gardner.sv:96: u_gardner.norm_valid[0] stuck at 1 in 'norm_valid[k] && norm_ontime[k]', in the logic of u_gard
+            note: survivor 18 (all): rtl/dc_ring_controller.sv:130: u_ring_controller.joined_before[3] stuck at 1 (Yosys's $aldff, pin Q, bit 3 of 4)
+            note: survivor 30 (all): rtl/dc_power_estimator.sv:303: 's3_valid[0] || s3_valid[1]' stuck at 1, in the logic of u_ap0.u_estimator.s4_valid
+            note: survivor 92 (control): rtl/dc_mbist_controller.sv:201: u_mbist_controller.op_read stuck at 0 in '!op_read', in the logic of u_mbist_cont
+            note: survivor 93 (control): rtl/dc_weighting.sv:47: 'weight != '0' stuck at 0 in 'weight != '0 && weight_held == '0', in the logic of u_ap2.u
+            note: survivor 96 (control): rtl/dc_ring_node.sv:215: u_ap0.u_ring_node.core_ready is never reset
+    PASS  drc          3 of 3 items passed, 886 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures lines of the two runs give, among others:
+
+::
+
+    dc_aperture  setup_slack_ns=0.42018 hold_slack_ns=0.076871 power_mw=61.273 synth_cells=24325
+    maar_dc      setup_slack_ns=0.162 hold_slack_ns=0.1029 power_mw=267.74 synth_cells=19876
+
+The release candidate's first run, W11 on commit e8bb283, gave the same
+layouts bit for bit. Its top failed only on the pending row of the band's
+DRC, under which nothing failed any more.
