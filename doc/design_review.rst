@@ -444,7 +444,8 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - None in the plan; the layout decides.
      - Sign-off timing of both levels and ``make flat``
      - done: top +0.063 ns, partition +0.174 ns, flat +0.276 ns at the
-       slow corner (W10); the top's margin is thin
+       slow corner (W10); in release 1.2 top +0.162 ns, partition +0.420
+       ns, flat +0.244 ns (W12)
    * - U9
      - The loop latencies are stated, not measured.
      - minor
@@ -468,16 +469,17 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - The strip is sized again with the measured repair growth (16%),
        and the grid analysis is run on the release layouts.
      - Floorplan checks, sign-off ``goals``, ``make grid``
-     - open: die 4.848 mm2 against the goal of 4.8 mm2; strip 67.1% and
-       partition 63.1%; drop 1.130% of 2% and partition current density
-       65.2% of 70% at 1.25 times the power (W10)
+     - done in release 1.2: die 4.724 mm2 against the goal of 4.8 mm2;
+       strip 68.2% and partition 62.6%; drop 1.109% of 2% and partition
+       current density 60.0% of 70% at 1.25 times the power (W12); in W10
+       the die was 4.848 mm2
    * - U12
      - The evidence covers only nominal RTL cases.
      - note
      - The review runs, the release run and its own checks.
      - ``make signoff`` on a clean checkout
-     - done: W10; the partition is signed off, the top fails DRC in the
-       port-buffer band and misses the die's goal
+     - done: W12, both levels signed off (in W10 the top failed DRC in
+       the port-buffer band and missed the die's goal)
 
 6. Fifth review: slot slicer and the join rule
 ==============================================

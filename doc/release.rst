@@ -6,10 +6,157 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
+from one ``make signoff`` on a clean checkout of it at eight threads, with
+the locked limits beside it (run W12, 48 minutes), and ``signoff run
+--release`` passes at both levels on W12's build. Later commits change
+documents, pictures and the recorded figures only. A first run on commit
+e8bb283 (W11) gave the same layouts bit for bit, and its top failed only on
+the pending row of the band's DRC, under which nothing failed any more, so
+the row was removed and the run repeated.
+
+Both levels are signed off: SIGNOFF PASS at the partition and at the top,
+and every own check of ``make signoff`` passes.
+
+1.2 Changes since 1.1
+---------------------
+
+The changes are listed below with their reasons.
+
+* The slicer forms its lane gains and soft products in two slots, for the
+  lowest and the highest on-time lane of a cycle, since the NCO's
+  alternating labels allow at most two, and reads each slot's level scale
+  one edge early with the table's write forwarded (specification section
+  3.11). Every port carries the values of a computation in each lane
+  (``make slicer_slots``, 1.2 million random cycles against the slicer of
+  1.1). The top's cells at synthesis fell by 12.1%, and the die by 2.6% to
+  4.724 mm2 (``runs/outline.rst``, section 8).
+* For 255 cycles after an aperture joins, a cycle with a skipped
+  interpolant takes it out of the sum, because the scale table does not
+  yet hold its level (specification section 3.8). This was the cause of the
+  transmitter seeds that 1.1 failed (``runs/alignment.rst``, section 7).
+  ``make ref_seeds`` now also runs ``slow_tx`` and ``fast_tx`` and passes
+  all 120 runs. The first version opened the window at any weight rise,
+  which the design review showed re-armed in steady state (finding R5).
+* The top's ECO keeps 0.45 ns of setup on its own extraction, the target of
+  0.15 ns plus the 0.31 ns by which sign-off's extraction reads the worst
+  paths later, and bounds the scan feeds to the far partitions' ring-clock
+  flops 0.15 ns tighter (``runs/outline.rst``, section 8).
+* The ECO fills the gaps of the port-buffer band with locked fill cells,
+  which join the ADC delay cells' wells and clear the 152 NW.b markers of
+  1.1 (``runs/flat_hold.rst``, section 5).
+* The dead buffer trees on the scan tie net (503 in the partition, 284 at
+  the top) are removed after stitching, and the strip is sized with the
+  measured 14% of tree and repair.
+* The partition's ECO puts a delay cell ahead of the first core flop of
+  chain 0, where the chain leaves the ring clock's tree, since the flow's
+  constraints see no shift hold between the two trees (-0.033 ns before).
+* The slicer's assertion checks from the first reset on, since sign-off's
+  gate-level runs start every flop at one.
+* The top is fed at the taps of the new die, and the area by unit and the
+  worst setup paths of 1.1 against 1.0 are recorded (``runs/outline.rst``,
+  sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
+  design review (design review, section 6).
+
+1.3 Signed-off checks
+---------------------
+
+Every check of the sign-off command passes at both levels. The main
+figures of W12 are listed below.
+
+=======================================  ================  ================
+Figure                                   Partition         Top
+=======================================  ================  ================
+Setup slack, slow corner, every mode     +0.420 ns         +0.162 ns
+Hold slack, every mode and corner        +0.077 ns         +0.103 ns
+Power, peak workload window              61.3 mW           267.7 mW
+IR drop, VDD / VSS                       0.583% / 0.535%   0.305% / 0.238%
+Outline                                  646.56 x 1583.82  2662.08 x 1774.72
+                                         um (1.024 mm2)    um (4.724 mm2)
+Cells as placed                          28,236 each       24,041
+Mutants caught, all / control            26/30, 17/20      26/30, 17/20
+Line / branch coverage                   97.1% / 96.0%     97.7% / 95.8%
+=======================================  ================  ================
+
+The project's own checks in W12 are listed below.
+
+=======================================  ================================================
+Own check                                Result in W12
+=======================================  ================================================
+Floorplan, both levels                   pass: 62.4% and 62.6%, 68.1% and 68.2%
+Flat timing, six modes and corners       pass; setup +0.244 ns, hold +0.064 ns
+Scan shift, 4 + 16 chains                pass
+MBIST on the final netlists              pass in 10,254 cycles; 12 of 12 defects caught
+Four-state reset on the netlists         pass on the synthesized and final netlists
+Reset sweep over ring transfers          pass: 1,128 points, and 160 in each order
+Loop latency probe                       pass: shared loop 15 cycles
+Four-state reset of the RTL              pass
+Slot slicer against release 1.1          pass: 3 seeds of 400,000 cycles; third lane caught
+Alignment and transmitter seeds          pass: 120 of 120 runs, no decision error
+Equivalence of both final netlists       pass at both levels
+Feed points against the taps             pass
+Grid analysis at 1.25 x power            pass: drop 1.109% VDD and 0.966% VSS of 2%
+Stricter antenna deck, top GDS           pass: 0 markers, 11.6 min, 2.7 GB
+Hand-off views                           pass: 24 files, 540 pins with antenna areas
+Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
+=======================================  ================================================
+
+``make handoff-timing`` was run on W12's build (``runs/handoff.rst``,
+section 5). ``make review_runs`` is not part of ``make signoff``; on commit
+2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
+``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
+(section 1.4).
+
+1.4 Open items
+--------------
+
+No sign-off item is open. The open items of the design are listed below
+with their best figures and causes.
+
+======================  =======================  =================================================
+Item                    Best figure              Cause
+======================  =======================  =================================================
+Leave cycles with       60 to 77 decision        a leave cycle scales every lane by the apertures
+unequal amplitudes      errors against 26 to 52  left in the sum; an exact fix needs a second
+(review R2)             without the rule         table bank switched with the weight
+Stale table after a     1 and 2 errors, level    the table follows a level change within 194
+step or fade (R3)       91% to 100%              cycles; only a join is covered
+Label disagreement      42 symbols slipped,      a third on-time lane is dropped without a
+(R6)                    seen by the assertion    status flag
+Weak reference alone    533 to 1,460 errors at   the detector's gain goes with the square of the
+(U2)                    500 ppm, -6 dB           amplitude; a trial with the detector after the
+                                                 slicer's gain cost two seeds one slip each
+Lone reference losing   8 decision errors, 4     the level drops by a quarter while the gain loop
+its signal (U6)         allowed (seed 1 of 3)    follows; no fix tried
+Held-out flag (U5,      none                     no status bit tells the host that an aperture is
+U10)                                             held out of the sum
+Mutant survivors        26 of 30 at each level   the judged testbench, which is locked, does not
+                        (85% met)                catch the join rule's survivors 8 and 110 of the
+                                                 partition and 93 of the top; no test of their
+                                                 own was added
+======================  =======================  =================================================
+
+1.5 Not run
+-----------
+
+The kit's density rules were not run on either GDS, and no metal fill is
+drawn. The SRAM models of the kit are ideal, so the MBIST figures and the
+SRAMs' share of power are estimates. The latency probe and the review runs
+simulate the RTL only. The delay loop's latency (16 cycles) was read by
+hand with the probe's delay option, since ``make latency`` times only the
+shared loop.
+
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -30,9 +177,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 1.4).
+buffers, half as wide, stood far enough apart (section 2.4).
 
-1.2 Changes since 1.0
+2.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -63,7 +210,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-1.3 Signed-off checks
+2.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -94,9 +241,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 1.4.
+it passes 27 of 34 runs and fails the seven listed in section 2.4.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -125,7 +272,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-1.5 Not run
+2.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -136,10 +283,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -155,7 +302,7 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-2.2 Signed-off checks
+3.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
@@ -191,7 +338,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -218,7 +365,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

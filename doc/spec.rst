@@ -1022,8 +1022,8 @@ currents that the grid analysis reports for each segment.
 The peak workload is the sustained full-rate run of the testbench
 (``+test=workload``), with full-scale random PAM4 on all four apertures,
 trackers locked and every SRAM reading and writing in each cycle. Its
-power over the workload's locked window is 61.2 mW a partition and
-269.3 mW for the block at the typical corner (run W10).
+power over the workload's locked window is 61.3 mW a partition and
+267.7 mW for the block at the typical corner (run W12).
 
 10. Derivation of sizes and margins
 ===================================
@@ -1040,43 +1040,44 @@ and fill left out, over the core area left after macros and their halos.
 The partitions stand at 63% and the strip's logic at 68%, each within a
 point on the layout that detailed routing takes and on the final one. The
 outline is derived from the synthesized areas with the growth measured on
-the 68% layouts, as listed below (release layouts of run W10).
+the 68% layouts, as listed below (release layouts of run W12).
 
 =================================================  =============  ===========
 Item                                               Plan           Measured
 =================================================  =============  ===========
-Partition cells, synthesized and scan swapped      0.63 mm2       0.401 mm2
-Growth from tree, repair and diodes                15%            10.5%
-Partition free area at 63%                         1.14 mm2       0.700 mm2
+Partition cells, synthesized and scan swapped      0.63 mm2       0.402 mm2
+Growth from tree, repair and diodes                15%            9.2%
+Partition free area at 63%                         1.14 mm2       0.703 mm2
 Three SRAMs with halos                             0.33 mm2       0.321 mm2
 Partition outline                                  1.48 mm2       1.024 mm2
-Top cells, synthesized and scan swapped            0.45 mm2       0.320 mm2
-Growth from tree, repair, port buffers and diodes  15%            14.7%
-Strip at 68%                                       0.76 mm2       0.546 mm2
-Die                                                6.86 mm2       4.848 mm2
+Top cells, synthesized and scan swapped            0.45 mm2       0.285 mm2
+Growth from tree, repair, port buffers and diodes  15%            14.4%
+Strip at 68%                                       0.76 mm2       0.478 mm2
+Die                                                6.86 mm2       4.724 mm2
 =================================================  =============  ===========
 
 The partition is 646.56 x 1583.82 um. Its height is bounded from below by
 the SRAM column, which must end in the southern half (791.6 um with its
 halo), so the partition takes its least height and the width that brings
 it nearest 63% (sized with 10% of growth). The top's cells set the strip:
-at 68% after 16% of growth it asks for more than the partitions' row, so
-the die is sized by the strip at 3:2, 2696.64 um wide and 1797.76 um tall,
-with margins of 39.84 um beside four partitions and three channels of
-10.08 um. Below the partitions lies the port-buffer band of three rows
-(11.34 um), and the strip above them is 202.60 um tall. Utilization counts
-the strip's whole height. The die misses the goal of 4.8 mm2 by 1.0%,
-because the normalized slicer of section 3.11 added 17.5% to the top's
-cells at synthesis; a die cut to 4.8 mm2 would put the strip at about 70%.
+at 68% after 14% of growth it asks for slightly more than the partitions'
+row (2661.94 um against 2654.88 um), so the die is sized by the strip at
+3:2, 2662.08 um wide and 1774.72 um tall, with a west margin of 22.56 um
+beside four partitions and three channels of 10.08 um. Below the
+partitions lies the port-buffer band of three rows (11.34 um), filled where
+no buffer stands, and the strip above them is 179.56 um tall. Utilization
+counts the strip's whole height. The die meets the goal of 4.8 mm2 with
+1.6% to spare, since the slicer of section 3.11 forms its products in two
+slots and not in four lanes.
 
 The cells as placed are listed below, fill left out.
 
 ============================  ===========  ==============
 Level                         Estimate     As placed
 ============================  ===========  ==============
-Partition                     28,000       29,068
-Top                           20,000       29,130
-Block (four partitions, top)  132,000      145,402
+Partition                     28,000       28,236
+Top                           20,000       24,041
+Block (four partitions, top)  132,000      136,985
 ============================  ===========  ==============
 
 10.2 Pin counts
@@ -1186,8 +1187,8 @@ The results of the grid analysis are listed below.
 =================================================  ===========================
 Item                                               Value
 =================================================  ===========================
-Peak workload power, block                         269.3 mW (W10)
-Partition current per net                          51.0 mA (W10)
-Partition drop, worst net                          0.58% (W10)
-Top drop, worst net, fed at the taps               0.33% (W10)
+Peak workload power, block                         267.7 mW (W12)
+Partition current per net                          51.0 mA (W12)
+Partition drop, worst net                          0.58% (W12)
+Top drop, worst net, fed at the taps               0.31% (W12)
 =================================================  ===========================
