@@ -496,7 +496,10 @@ Die area (mm2)                      4.848         4.740         -2.2%
 The die follows from the strip at 68% (section 5), so the saving buys a
 die of 4.740 mm2 at 3:2, under the goal of 4.8 mm2, with the strip at
 67.6% and the partitions at 62.9% and 63.1% on the final layout (run E4).
-The partitions' outline did not move.
+The partitions' outline did not move. With the tie net's dead buffers
+removed and the strip sized for 14% (commit 861fe29), the release run W12
+stands at 2662.08 x 1774.72 um (4.724 mm2), the strip at 68.1% after global
+route and 68.2% final, and the partitions at 62.4% and 62.6%.
 
 8.2 Setup margin
 ----------------
