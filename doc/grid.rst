@@ -19,26 +19,27 @@ peak workload, the static drop of both levels together must stay within 2%
 of the supply on each rail, and the current in every wire and via under
 70% of the technology's DC limit at 125 C.
 
-The figures come from the release run W10, ``make signoff`` on a clean
-checkout of commit cefe094, whose sign-off runs of both levels take power
+The figures come from the release run W12, ``make signoff`` on a clean
+checkout of commit 2ce29a0, whose sign-off runs of both levels take power
 over the workload's locked window (section 2), and from the project's
-scripts in ``tests/power``, which read those runs (section 7). In W10 each
-SRAM clock pin of the partition has a buffer of its own, and a pair of
-Metal5 ties crosses the partition above each SRAM (section 6.1). The
-results are summarized below.
+scripts in ``tests/power``, which read those runs (section 7). In W12 each
+SRAM clock pin of the partition has a buffer of its own, a pair of Metal5
+ties crosses the partition above each SRAM (section 6.1), and the top is
+fed at the taps of its 2662.08 x 1774.72 um die (section 6.3). The results
+are summarized below.
 
 ==========================================  ===========  ==========  ==========
 Item                                        Limit        VDD         VSS
 ==========================================  ===========  ==========  ==========
-Partition drop at 1.25 x power              1.25%        0.722%      0.659%
-Top drop at 1.25 x power, fed at the taps   0.75%        0.408%      0.254%
-Sum of both levels' worst drops             2.0%         1.130%      0.913%
-Current density, partition, worst           70%          65.2%       41.9%
-Current density, top, worst                 70%          51.6%       62.9%
+Partition drop at 1.25 x power              1.25%        0.728%      0.668%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.381%      0.298%
+Sum of both levels' worst drops             2.0%         1.109%      0.966%
+Current density, partition, worst           70%          60.0%       39.5%
+Current density, top, worst                 70%          38.5%       37.0%
 ==========================================  ===========  ==========  ==========
 
 Current density is given as a share of the DC limit at 125 C. Every item
-of both levels is under the bound in W10, including the partition's
+of both levels is under the bound in W12, including the partition's
 Metal1 rail that failed W7 at 71.9% (section 5.3).
 
 2. Peak workload
@@ -52,7 +53,7 @@ The peak workload is the testbench's run ``+test=workload``, phase
 scale, at zero frequency offset, with skews of 0, 57, 124 and 195 words,
 and the framer takes a beat in every cycle. The bench prints the window in
 which the loops are locked and every beat is checked (``locked_from_ns``,
-``locked_to_ns``). In W10 that window runs from 35,791 to 132,425 ns,
+``locked_to_ns``). In W12 that window runs from 35,791 to 132,425 ns,
 12,563 cycles of 7.692 ns. The run then goes on with the ``aperture_zero``
 phase (register accesses, ring and core resets, a selector sweep and MBIST)
 and the ``equal_fill`` phase, in which all four apertures fill in the same
@@ -65,7 +66,7 @@ cycle, to its end.
 SRAM macro and every partition, counts over that window and over the whole
 run, and checks that every SRAM reads and writes in each cycle of the
 window and that every aperture is usable and joined in each. The window's
-counts decide, since the whole run's length (135,326 cycles in W10) follows
+counts decide, since the whole run's length (135,326 cycles in W12) follows
 the testbench's later phases. The probe runs the RTL, whose SRAM enables
 equal the final netlist's cycle for cycle. A port is counted as active in a
 cycle where its memory enable and its write or read enable are high, on the
@@ -108,11 +109,11 @@ delays, with the level's final netlist, and gives power from the counted
 activity of every pin. The partition's run counts the pins of ``u_ap0``
 only, and the top's run counts each partition with the partition run's
 power. Both configurations take the count over the bench's locked window
-(``[power]`` ``from_ns`` and ``to_ns``), and both runs of W10 report
+(``[power]`` ``from_ns`` and ``to_ns``), and both runs of W12 report
 ``workload_ns`` = 96,634 ns, counted from 35,791 to 132,425 ns. Over it the
 functional enables of ``u_ap0``'s SRAMs (``A_MEN``, ``B_MEN``) are high in
 100.00% of the cycles, and the probe's own window counts agree.
-``make workload_activity`` passes on W10.
+``make workload_activity`` passes on W12.
 
 3. Power
 ========
@@ -123,19 +124,19 @@ functional enables of ``u_ap0``'s SRAMs (``A_MEN``, ``B_MEN``) are high in
 Power is taken at the typical corner (typ_1p20V_25C, 1.2 V, 25 C), the
 sign-off command's default, with extracted parasitics and the SDC's loads.
 The top's run counts each partition at the partition run's power. The
-figures of W10 are listed below.
+figures of W12 are listed below.
 
 ===========================  ============  ============  ==============
 Item                         Partition     Top's cells   Block
 ===========================  ============  ============  ==============
-Total                        61.18 mW      24.64 mW      269.34 mW
-Internal                     48.56 mW      14.48 mW
-Switching                    12.61 mW      10.16 mW
-Leakage at 25 C              0.006 mW      0.005 mW      0.030 mW
-Clock network                5.70 mW       3.09 mW
+Total                        61.27 mW      22.65 mW      267.74 mW
+Internal                     48.63 mW      13.93 mW
+Switching                    12.64 mW      8.71 mW
+Leakage at 25 C              0.006 mW      0.004 mW      0.029 mW
+Clock network                5.59 mW       2.91 mW
 SRAMs (3 x 5.75 mW)          17.24 mW                    68.97 mW
-Partitions (4 x 61.18 mW)                                244.70 mW
-Supply current at 1.2 V      50.98 mA                    224.45 mA
+Partitions (4 x 61.27 mW)                                245.09 mW
+Supply current at 1.2 V      51.06 mA                    223.12 mA
 ===========================  ============  ============  ==============
 
 3.2 Corner and temperature
@@ -153,9 +154,9 @@ power, as listed below.
 =========================================  ============  ============
 Item                                       Partition     Block
 =========================================  ============  ============
-Leakage at 125 C                           0.029 mW      0.135 mW
-Power at 1.32 V with leakage at 125 C      74.04 mW      326.01 mW
-1.25 times the sign-off power              76.47 mW      336.68 mW
+Leakage at 125 C                           0.028 mW      0.133 mW
+Power at 1.32 V with leakage at 125 C      74.16 mW      324.06 mW
+1.25 times the sign-off power              76.59 mW      334.67 mW
 =========================================  ============  ============
 
 Leakage at 125 C is under 0.1% of the power, so 1.25 times the typical
@@ -163,7 +164,7 @@ power bounds the block at the highest supply and temperature. Left out are
 glitch power, since the activity comes from a simulation without delays,
 and leakage at the fast process and 125 C, which the kit does not
 characterize. Both must fit in the remaining margin of about 4% of the
-power (2.43 mW in the partition, 10.68 mW in the block).
+power (2.43 mW in the partition, 10.61 mW in the block).
 
 4. Static drop
 ==============
@@ -188,39 +189,43 @@ drop at each partition's pins to that partition's worst.
 4.2 Results
 -----------
 
-The worst drop of each level in W10 is listed below. The sign-off
+The worst drop of each level in W12 is listed below. The sign-off
 command's drop check reports the same points at 1 times the power.
 
 ==========  ====  ========  ==========  ========  ========================================
 Level       Net   At 1 x    At 1.25 x   Limit     Worst point (um)
 ==========  ====  ========  ==========  ========  ========================================
-Partition   VDD   0.578%    0.722%      1.25%     ``adc_data_q[38]`` (637.84, 10.82)
-Partition   VSS   0.527%    0.659%      1.25%     ``rebuffer658`` (645.57, 15.33)
-Top         VDD   0.326%    0.408%      0.75%     ``clkbuf_leaf_122_clk`` (2072.14, 1787.45)
-Top         VSS   0.203%    0.254%      0.75%     ``clkbuf_leaf_41_clk`` (409.32, 1617.46)
+Partition   VDD   0.583%    0.728%      1.25%     ``rebuffer649`` (640.29, 11.17)
+Partition   VSS   0.535%    0.668%      1.25%     ``adc_data_q[39]`` (637.74, 14.79)
+Top         VDD   0.305%    0.381%      0.75%     ``_23339_`` (1595.08, 1765.66)
+Top         VSS   0.238%    0.298%      0.75%     ``clkbuf_0_clk`` (6.00, 14.73)
 ==========  ====  ========  ==========  ========  ========================================
 
 The limit at 1.25 times is 1.25 times each level's share (section 6.4).
 Both worst points of the partition lie in the ADC input register row at
 the south edge, about 1,570 um from the pins, at the far end of the
-straps. On VSS the buffer ties with ``adc_data_q[39]`` and
-``adc_ovr_q[3]`` of the same row at 0.659%. The top's worst VDD point is a
-clock buffer in the rows under the north buses, midway between the VDD
-taps at x = 1,857.65 and 2,396.98 um, and two of the slicer's registers
-beside it (``u_slicer.norm_data``) show the same 0.408%. The top's worst
-VSS point is a clock buffer in the strip about 22 um north of ``u_ap0``.
+straps. On VDD the buffer ties with two more buffers and two ADC
+registers of the same row at 0.728%, and on VSS the register ties with
+``adc_ovr_q[3]`` at 0.668%. The top's worst VDD point is a logic cell in
+the rows under the north buses, about midway between the VDD taps at
+x = 1,301.04 and 1,833.46 um, and four cells beside it show the same
+0.381%. The top's worst VSS point is the clock root buffer beside the
+``clk`` pin at the south-west corner, about 1,750 um south of the taps at
+the far end of the west margin's full-height straps. The next buffer of
+the tree on the same straps (y = 945.39 um) shows 0.290%, and no point in
+the strip exceeds 0.238%.
 
 The sum of the levels at 1.25 times the power is listed below.
 
 ====  ===============  =========  ========  ======  ==============================
 Net   Partition worst  Top worst  Sum       Limit   Along a partition's path
 ====  ===============  =========  ========  ======  ==============================
-VDD   0.722%           0.408%     1.130%    2.0%    1.079% (u_ap1) to 1.115% (u_ap3)
-VSS   0.659%           0.254%     0.913%    2.0%    0.886% (u_ap1) to 0.901% (u_ap0)
+VDD   0.728%           0.381%     1.109%    2.0%    1.023% (u_ap0) to 1.080% (u_ap3)
+VSS   0.668%           0.298%     0.966%    2.0%    0.882% (u_ap2) to 0.894% (u_ap0)
 ====  ===============  =========  ========  ======  ==============================
 
-Along a path, the top's drop at a partition's pins is 0.356% (``u_ap1``) to
-0.392% (``u_ap3``) on VDD and 0.227% (``u_ap1``) to 0.242% (``u_ap0``) on
+Along a path, the top's drop at a partition's pins is 0.294% (``u_ap0``) to
+0.352% (``u_ap3``) on VDD and 0.214% (``u_ap2``) to 0.226% (``u_ap0``) on
 VSS, at 1.25 times the power.
 
 4.3 Drop maps
@@ -231,8 +236,21 @@ with ``tests/power/drop_map.py``, the worst point of each square of about
 13 um (partition) or 22 um (top), with the feed boxes outlined in red and
 the worst point marked. Grey areas hold no cell (the SRAMs, and in the top
 the partitions, which show the top's drop at their pins). It needs both
-levels' runs and is not part of ``make signoff``, so the maps of W10 were
-not drawn. The stored pictures still show W7 and are left out here.
+levels' runs and is not part of ``make signoff``. The maps below were
+redrawn from W12's runs by ``make drop_maps``, which reports a worst drop
+of 0.728% for the partition and 0.381% for the top at 1.25 times the
+power.
+
+.. figure:: images/dc_aperture_drop.png
+   :alt: Static drop of the partition at 1.25 times the power, W12
+
+   Static drop of ``dc_aperture`` at 1.25 times the power (W12).
+
+.. figure:: images/maar_dc_drop.png
+   :alt: Static drop of the top at 1.25 times the power, W12
+
+   Static drop of ``maar_dc`` at 1.25 times the power, with each
+   partition's drop at its pins (W12).
 
 5. Current density
 ==================
@@ -278,80 +296,82 @@ into cuts and merges nearby nodes, so a via segment stands for some cuts
 of one array. The script finds the placed via of the routed DEF that each
 via segment lies in, adds the segments' currents of each array and shares
 the sum evenly among its cuts. A segment found in no placed via counts as a
-single cut (6 Via4 segments of the partition, and 18 Via4, 10 TopVia1 and
-33 TopVia2 segments of the top in W10). Holding every via
+single cut (6 Via4 segments of the partition, and 23 Via4 and 9 TopVia1
+segments of the top in W12). Holding every via
 segment against one cut would overstate the arrays under the top's taps,
 so the sharing rule decides those figures.
 
 5.3 Results
 -----------
 
-The ten worst items of each layer of the partition (W10) are listed below,
+The ten worst items of each layer of the partition (W12) are listed below,
 in percent of the limit at 125 C, at 1.25 times the power.
 
 ===========  ====================================================  =======================
 Layer        Ten worst, percent                                    Worst, net and place
 ===========  ====================================================  =======================
-Metal1       65.2 48.9 45.8 44.8 44.8 44.8 44.8 44.8 44.8 44.8     VDD (369.02, 820.51)
-Via1 to 4    8.0 7.4 7.0 6.8 6.8 6.7 6.7 6.3 6.1 6.1               VDD (445.00, 11.34)
-Metal4       7.2 7.1 6.9 6.7 6.7 6.6 6.6 6.5 6.5 6.4               VDD (132.12, 637.87)
-Metal5       17.9 16.2 12.9 11.7 10.5 9.8 8.7 7.9 7.6 7.6          VDD (426.05, 230.58)
-TopVia1      10.1 8.3 5.0 3.8 3.0 2.8 2.7 2.3 2.1 2.1              VDD (445.00, 230.58)
-TopMetal1    6.2 6.2 6.1 6.1 6.1 6.0 6.0 6.0 6.0 6.0               VDD (605.00, 1578.16)
+Metal1       60.0 60.0 55.5 51.2 51.2 48.2 48.0 45.9 45.8 44.6     VDD (429.99, 252.93)
+Via1 to 4    7.9 7.4 7.3 6.8 6.8 6.8 6.7 6.7 6.6 6.6               VDD (445.00, 11.34)
+Metal4       7.2 7.2 7.0 6.9 6.7 6.7 6.7 6.6 6.6 6.5               VDD (132.12, 637.87)
+Metal5       19.3 17.2 13.9 12.4 11.5 10.3 9.2 9.0 8.6 8.5         VDD (426.05, 230.58)
+TopVia1      10.6 9.0 4.5 3.8 3.7 3.7 3.0 2.3 2.2 2.1              VDD (445.00, 230.58)
+TopMetal1    6.3 6.2 6.2 6.1 6.1 6.1 6.1 6.0 6.0 6.0               VDD (605.00, 1578.16)
 ===========  ====================================================  =======================
 
 Via1 to Via4 are listed once, since every stack of the partition carries
-the same current through its four levels. The worst VSS item is a 0.16 um
-Metal1 finger at (465.71, 1368.09), at 41.9%.
+the same current through its four levels. The worst VSS item is a 0.26 um
+Metal1 finger at (266.76, 1020.35), at 39.5%.
 
 No item is over the 70% bound. The worst is a 0.26 um Metal1 supply finger
-at (369.02, 820.51), 0.0847 mA against a limit of 0.130 mA (65.2%). The
-0.44 um VDD rail at y = 517.86 um, which failed W7 at 71.9%, now carries
-at most 0.0985 mA (44.8%), because the Metal5 ties carry the difference
-between the straps over the SRAM column and those in the logic. The VDD
-tie above SRAM 0, just east of the column (x = 426 um), is now the
-partition's most loaded Metal5 at 17.9%, and the stack where it meets the
-first strap in the logic (x = 445 um) its most loaded TopVia1 at 10.1%.
+at (429.99, 252.93), just above the VDD tie over SRAM 0, 0.0779 mA against
+a limit of 0.130 mA (60.0%). The 0.44 um VDD rail at y = 517.86 um, which
+failed W7 at 71.9%, carries at most 0.1125 mA (51.2%), because the Metal5
+ties carry the difference between the straps over the SRAM column and
+those in the logic. The VDD tie above SRAM 0, just east of the column
+(x = 426 um), is the partition's most loaded Metal5 at 19.3%, and the
+stack where it meets the first strap in the logic (x = 445 um) its most
+loaded TopVia1 at 10.6%.
 
 The partition before and after the ties is compared below, both at 1.25
 times the power.
 
 =======================================  ========  ========
-Item                                     W7        W10
+Item                                     W7        W12
 =======================================  ========  ========
-Metal1, VDD, worst                       71.9%     65.2%
-Metal1 VDD rail at y = 517.86 um         71.9%     44.8%
-Metal1, VSS, worst                       51.2%     41.9%
-Metal5, worst                            4.9%      17.9%
-TopVia1, worst                           2.3%      10.1%
+Metal1, VDD, worst                       71.9%     60.0%
+Metal1 VDD rail at y = 517.86 um         71.9%     51.2%
+Metal1, VSS, worst                       51.2%     39.5%
+Metal5, worst                            4.9%      19.3%
+TopVia1, worst                           2.3%      10.6%
 Items over 70%                           4         0
-Drop at 1 x, VDD / VSS                   0.602%,   0.578%,
-                                         0.539%    0.527%
+Drop at 1 x, VDD / VSS                   0.602%,   0.583%,
+                                         0.539%    0.535%
 =======================================  ========  ========
 
-The ten worst items of each layer of the top (W10) are listed below.
+The ten worst items of each layer of the top (W12) are listed below.
 
 ===========  ====================================================  =======================
 Layer        Ten worst, percent                                    Worst, net and place
 ===========  ====================================================  =======================
-Metal1       62.9 51.6 46.9 43.2 42.7 41.9 41.9 41.1 38.6 38.2     VSS (1443.73, 1784.41)
-Via1 to 3    6.2 6.2 5.9 5.9 5.8 5.8 5.8 5.7 5.7 5.7               VDD (7.04, 11.34)
-Metal4       13.1 12.9 12.4 12.3 12.2 12.2 12.1 12.0 12.0 11.9     VSS (304.40, 1765.23)
-Via4         16.3 15.7 15.5 15.5 15.3 15.3 15.2 15.2 15.1 15.0     VDD (2375.84, 1738.74)
-Metal5       36.9 34.9 34.4 33.4 32.8 29.2 27.4 26.7 26.7 26.1     VDD (1336.19, 1617.78)
-TopVia1      21.1 16.3 14.5 14.5 13.4 11.3 9.9 9.7 9.6 9.4         VDD (1334.36, 1617.78)
-TopMetal1    22.4 22.0 21.6 21.4 20.8 19.9 19.6 19.0 16.8 16.3     VDD (2414.76, 1765.80)
-TopVia2      8.4 8.3 8.1 8.0 7.8 7.5 7.4 7.1 6.3 5.9               VDD (2414.76, 1787.76)
-TopMetal2    38.2 34.4 33.3 31.8 27.5 26.9 26.9 26.9 26.8 26.7     VDD (2386.65, 1787.76)
+Metal1       38.5 37.0 34.9 34.1 33.9 33.7 33.0 32.6 31.8 31.0     VDD (2426.98, 1757.37)
+Via1 to 3    11.3 11.2 11.2 11.1 10.7 10.5 10.5 10.4 8.0 7.7       VDD (7.04, 11.34)
+Metal4       16.2 15.3 15.2 14.7 14.6 14.5 14.4 14.3 14.2 14.1     VDD (2355.68, 1736.88)
+Via4         18.6 18.2 17.5 17.2 17.1 17.1 17.0 16.6 16.3 16.3     VDD (1821.44, 1738.74)
+Metal5       36.7 35.9 35.6 35.6 34.3 33.6 30.5 30.5 29.3 29.2     VDD (1322.48, 1617.78)
+TopVia1      19.9 15.2 14.1 12.2 11.9 11.5 10.2 10.1 9.7 9.3       VDD (1317.08, 1617.78)
+TopMetal1    21.6 20.6 20.3 20.0 19.4 19.1 18.9 18.9 18.0 17.5     VDD (2357.48, 1748.30)
+TopVia2      8.1 7.6 7.5 7.3 7.1 6.6 6.5 6.5 6.1 6.0               VDD (2357.48, 1764.72)
+TopMetal2    34.0 32.6 29.6 28.5 28.2 27.4 27.4 27.4 27.1 26.9     VDD (1829.25, 1764.72)
 ===========  ====================================================  =======================
 
 Every item of the top is under 70%. The worst is a 0.26 um Metal1 supply
-finger of a cell under the north buses at (1443.73, 1784.41), 0.0817 mA
-against a limit of 0.130 mA (62.9%), and the worst VDD item is a finger
-of the same kind nearby at 51.6%. The busiest wires of the grid itself are
-the north VDD bus at the fifth VDD tap (TopMetal2, 38.2%) and the Metal5
-mesh where it meets the 6 um TopMetal1 strap east of the last strap of
-``u_ap1`` (36.9%). ``make current_density`` passes on the top.
+finger of a cell under the north buses at (2426.98, 1757.37), 0.0500 mA
+against a limit of 0.130 mA (38.5%), and the worst VSS item is a 0.24 um
+finger of the same kind at (136.81, 1761.23), at 37.0%. The busiest wires
+of the grid itself are the Metal5 mesh where it meets the 6 um TopMetal1
+strap east of the last strap of ``u_ap1`` (36.7%) and the north VDD bus
+at the fourth VDD tap (TopMetal2, 34.0%). ``make current_density`` passes
+on the top.
 
 6. Grid design
 ==============
@@ -360,7 +380,7 @@ mesh where it meets the 6 um TopMetal1 strap east of the last strap of
 -------------
 
 The partition's grid is built by ``flow/dc_aperture/pdn.tcl``. Its layers
-in W10 are listed below.
+in W12 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
@@ -401,8 +421,8 @@ Metal5 to TopMetal1   3 x 11 TopVia1    495, 480 (462, 450 on the mesh,
 
 The supply pins are the north 5 um of each strap, so the partition's own
 analysis feeds it where the top joins it. At 1.25 times the power each VDD
-strap carries 3.37 to 4.65 mA and each VSS strap 3.54 to 4.30 mA at its
-pin in W10, 63.7 mA (VDD) and 63.5 mA (VSS) in all.
+strap carries 3.44 to 4.74 mA and each VSS strap 3.59 to 4.32 mA at its
+pin in W12, 63.8 mA (VDD) and 63.6 mA (VSS) in all.
 
 6.2 Top
 -------
@@ -412,7 +432,7 @@ the ten taps on the northmost of two TopMetal2 bus pairs. TopMetal1 straps
 carry it south through the strip, one over each partition strap, and the
 Metal4 and Metal5 mesh ties the strip's rails to them. TopMetal2 below the
 buses carries no supply and is left to the long signal lines. The layers
-in W10 are listed below.
+in W12 are listed below.
 
 ==========  =====  ========  ================  ==========================================
 Layer       Dir.   Width     Pitch, each net   Extent
@@ -434,17 +454,18 @@ TopMetal2   H      16 um     40 um             two buses of each net at the nort
 TopMetal2   H      2.0 um    one pair          along the port band
 ==========  =====  ========  ================  ==========================================
 
-The buses lie at y = 1,787.76 um (VDD, with the taps), 1,767.76 um (VSS),
-1,747.76 um (VDD) and 1,727.76 um (VSS). The via arrays are listed below.
+The buses lie at y = 1,764.72 um (VDD, with the taps), 1,744.72 um (VSS),
+1,724.72 um (VDD) and 1,704.72 um (VSS) in W12. The via arrays of the
+routed DEF are listed below.
 
 ====================  ================  ===================================
 Joint                 Array             Count (VDD, VSS)
 ====================  ================  ===================================
-Metal1 to Metal4      single cuts       9,521, 9,496 stacks
-Metal4 to Metal5      4 x 1, 5 x 1      1,221, 1,240
-Metal5 to TopMetal1   1 x 11 (also      330, 330
+Metal1 to Metal4      single cuts       8,018, 7,752 stacks
+Metal4 to Metal5      4 x 1, 5 x 1      1,111, 1,113
+Metal5 to TopMetal1   1 x 11 (also      330, 329
                       1 x 5 to 1 x 7)
-TopMetal1 to          8 x 5 (also       131, 138
+TopMetal1 to          8 x 5 (also       132, 137
 TopMetal2, buses      8 x 3)
 TopMetal1 to          1 x 5 (also       70, 69
 TopMetal2, band       1 x 3 and 1 x 1)
@@ -458,26 +479,28 @@ the die. The taps stand at the middles of five equal fifths of the die's
 width, each VDD tap 30 um west and each VSS tap 30 um east of the middle.
 The VSS tap stands on a cut in the north VDD bus and reaches down to the
 VSS bus below. ``make tap_sources`` finds the feed points of the top's
-configuration at the taps' centres in W10. The taps and their currents are
-listed below. ``make grid_drop`` takes each tap's current as the sum of the
-segment currents that cross the feed box, which can count a returning
-current twice, so these figures are upper bounds. Their sums are
-224.69 mA (VDD) and 233.13 mA (VSS) against the 224.45 mA that the block
+configuration at the taps' centres in W12. The analysis draws each VSS
+feed box 30 um high, from the tap down to the VSS bus, so ``make
+grid_drop`` gives its centre at y = 1,757.72 um. The taps and their
+currents are listed below. ``make grid_drop`` takes each tap's current as
+the sum of the segment currents that cross the feed box, which can count a
+returning current twice, so these figures are upper bounds. Their sums are
+234.87 mA (VDD) and 230.77 mA (VSS) against the 223.12 mA that the block
 draws at 1 times the power.
 
 =====  =========================  ===========  ===============
 Net    Centre (um)                At 1 x       At 1.25 x
 =====  =========================  ===========  ===============
-VDD    (239.665, 1787.760)        39.4 mA      49.2 mA
-VDD    (778.990, 1787.760)        40.8 mA      51.0 mA
-VDD    (1318.320, 1787.760)       44.0 mA      55.0 mA
-VDD    (1857.650, 1787.760)       48.1 mA      60.1 mA
-VDD    (2396.975, 1787.760)       52.5 mA      65.6 mA
-VSS    (299.665, 1787.760)        47.8 mA      59.7 mA
-VSS    (838.990, 1787.760)        48.2 mA      60.2 mA
-VSS    (1378.320, 1787.760)       48.3 mA      60.3 mA
-VSS    (1917.650, 1787.760)       45.1 mA      56.3 mA
-VSS    (2456.975, 1787.760)       43.9 mA      54.8 mA
+VDD    (236.210, 1764.720)        41.6 mA      52.0 mA
+VDD    (768.625, 1764.720)        52.9 mA      66.1 mA
+VDD    (1301.040, 1764.720)       40.4 mA      50.6 mA
+VDD    (1833.455, 1764.720)       47.0 mA      58.7 mA
+VDD    (2365.870, 1764.720)       53.0 mA      66.2 mA
+VSS    (296.210, 1764.720)        48.0 mA      60.0 mA
+VSS    (828.625, 1764.720)        46.8 mA      58.5 mA
+VSS    (1361.040, 1764.720)       46.9 mA      58.6 mA
+VSS    (1893.455, 1764.720)       44.7 mA      55.9 mA
+VSS    (2425.870, 1764.720)       44.4 mA      55.5 mA
 =====  =========================  ===========  ===============
 
 6.4 Split of the drop between the levels
@@ -491,9 +514,9 @@ sign-off command analyses each level. The partition takes 1.0% and the top
 because its current runs 1.6 mm along its straps to the south edge and then
 through via stacks and rails, about half of it on the straps by the
 estimate of the specification, section 10.8. The top carries the current
-from the taps along two bus pairs and then 130 to 190 um down its
-TopMetal1 straps to the partitions' pins. W10 uses 58% of the partition's
-share and 54% of the top's.
+from the taps along two bus pairs and then 110 to 170 um down its
+TopMetal1 straps to the partitions' pins. W12 uses 58% of the partition's
+share and 51% of the top's.
 
 7. Repeating the analysis
 =========================
@@ -533,23 +556,22 @@ power spans the whole workload run instead of the window.
 ===============
 
 Every figure above comes from ``make grid`` and ``make tap_sources`` on
-both levels of W10, which ran within ``make signoff`` and passed, and from
+both levels of W12, which ran within ``make signoff`` and passed, and from
 the closing ``make current_density`` of each level. The current-density
-checks pass on both levels of W10, as the worst lines of the partition and
+checks pass on both levels of W12, as the worst lines of the partition and
 then of the top show below.
 
 ::
 
-    VDD   Metal1       133160    0.0847    0.1299  0.652  (369.02, 820.51) width 0.26 um
+    VDD   Metal1       131736    0.0779    0.1299  0.600  (429.99, 252.93) width 0.26 um
     PASS
 
-    VSS   Metal1       116627    0.0817    0.1299  0.629  (1443.73, 1784.41) width 0.26 um
+    VDD   Metal1       104988    0.0500    0.1299  0.385  (2426.98, 1757.37) width 0.26 um
     PASS
 
-``make drop_maps`` is not part of ``make signoff`` and was not run on W10,
-so the drop maps of section 4.3 are missing. ``make signoff`` itself fails
-on W10, on the DRC check of the top's sign-off run (152 NWell spacing
-markers), which the grid analysis does not touch.
+``make drop_maps`` is not part of ``make signoff``. It was run on W12's
+runs after the sign-off and drew the maps of section 4.3. ``make signoff``
+passes on W12, with the sign-off runs of both levels passing every check.
 
 Not run are a drop analysis at the slow or fast corner, a dynamic drop
 analysis, and an electromigration check of signal wires. The current

@@ -9,16 +9,14 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of 2696.64 x 1797.76 um
-(4.848 mm2). It is placed with its south edge facing the four optical front
+``maar_dc`` is delivered as one hard block of 2662.08 x 1774.72 um
+(4.724 mm2). It is placed with its south edge facing the four optical front
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
-the release run W10 (``make signoff`` on a clean checkout of commit
-cefe094). They move with any new outline. The top's sign-off run of W10
-fails its DRC check on 152 NWell spacing markers (rule NW.b) in the port
-buffer band along the south edge, between y = 3.4 and 5.8 um, so the block
-is not yet signed off.
+the release run W12 (``make signoff`` on a clean checkout of commit
+2ce29a0), in which the sign-off runs of both levels pass. They move with
+any new outline.
 
 2. Pins
 =======
@@ -35,34 +33,35 @@ edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
 Pins                                   Dir  Edge   Position (um)           Func, mbist  Shift
 =====================================  ===  =====  ======================  ===========  ======
 ``clk``                                in   west   y 8.40                  clock        clock
-``adc0_*``                             in   south  x 467.52 to 681.60      3.5 ns       10 ns
-``adc1_*``                             in   south  x 1124.16 to 1338.24    3.5 ns       10 ns
-``adc2_*``                             in   south  x 1780.80 to 1994.88    3.5 ns       10 ns
-``adc3_*``                             in   south  x 2437.44 to 2651.52    3.5 ns       10 ns
-``frm_valid``, ``frm_data``            out  east   y 1638.42 to 1683.78    3.1 ns       10 ns
-``frm_ready``                          in   east   y 1639.26               3.1 ns       10 ns
-``ring_clk``                           in   north  x 457.44                clock        unused
-``ring_rst_n``                         in   north  x 413.28                async        unused
-``ring_in_valid``, ``ring_in_data``    in   north  x 404.64 to 412.32      25 ns        10 ns
-``ring_out_valid``, ``ring_out_data``  out  north  x 801.12 to 808.80      25 ns        10 ns
-``rst_n``                              in   west   y 1607.34               async        10 ns
-``mbist_mode``                         in   west   y 1605.66               static       held 0
-``mbist_start``                        in   west   y 1606.50               1.9 ns       10 ns
-``mbist_done``, ``mbist_fail``         out  west   y 1663.62, 1664.46      1.9 ns       10 ns
-``test_mode``                          in   west   y 1629.18               held 0       held 1
-``scan_en``                            in   west   y 1665.30               held 0       10 ns
-``scan_in``                            in   west   y 1608.18 to 1620.78    1.9 ns       10 ns
-``scan_out``                           out  west   y 1621.62 to 1635.06    1.9 ns       10 ns
+``adc0_*``                             in   south  x 450.24 to 664.32      3.5 ns       10 ns
+``adc1_*``                             in   south  x 1106.88 to 1320.96    3.5 ns       10 ns
+``adc2_*``                             in   south  x 1763.52 to 1977.60    3.5 ns       10 ns
+``adc3_*``                             in   south  x 2420.16 to 2634.24    3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1616.58 to 1668.66    3.1 ns       10 ns
+``frm_ready``                          in   east   y 1624.14               3.1 ns       10 ns
+``ring_clk``                           in   north  x 728.16                clock        unused
+``ring_rst_n``                         in   north  x 703.20                async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 571.68 to 606.24      25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 790.56 to 798.24      25 ns        10 ns
+``rst_n``                              in   west   y 1745.10               async        10 ns
+``mbist_mode``                         in   west   y 1606.50               static       held 0
+``mbist_start``                        in   west   y 1605.66               1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1641.78, 1648.50      1.9 ns       10 ns
+``test_mode``                          in   west   y 1651.86               held 0       held 1
+``scan_en``                            in   west   y 1635.90               held 0       10 ns
+``scan_in``                            in   west   y 1607.34 to 1619.94    1.9 ns       10 ns
+``scan_out``                           out  west   y 1620.78 to 1634.22    1.9 ns       10 ns
 VDD, VSS taps                               north  section 5
 =====================================  ===  =====  ======================  ===========  ======
 
 Each ADC bus lies in lane order below its partition, aperture 0 at the
-west. ``test_mode`` stands among the ``scan_out`` pins, between
-``scan_out[15]`` and ``scan_out[3]``, and the ``frm_data`` bits are not in
-index order along the east edge. The ring budgets count from ``ring_clk``
-at its own registers. The asynchronous resets are bounded to one core
-period up to their synchronizers. In shift mode every data pin has a
-tester budget of a quarter of the 40 ns period on ``clk``.
+west. The ``frm_data`` bits along the east edge, the ``ring_in_data``
+bits along the north edge and the ``scan_in`` and ``scan_out`` bits along
+the west edge are not in index order, so each pin must be taken from the
+LEF by name. The ring budgets count from ``ring_clk`` at its own
+registers. The asynchronous resets are bounded to one core period up to
+their synchronizers. In shift mode every data pin has a tester budget of a
+quarter of the 40 ns period on ``clk``.
 
 The framer must assume the following of the east-edge link:
 
@@ -87,29 +86,26 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat``, run FL10 on the
-layouts of commit cefe094) are listed below.
+figures measured flat across the hierarchy (``make flat`` within W12, on
+the layouts of commit 2ce29a0) are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,780     2.102 to 2.366 ns   2.199 ns    0.264 ns
-func    fast    12,780     0.919 to 1.028 ns   0.960 ns    0.109 ns
-shift   slow    13,061     2.102 to 2.385 ns   2.202 ns    0.283 ns
-shift   fast    13,061     0.919 to 1.049 ns   0.962 ns    0.130 ns
-mbist   slow    12,780     2.102 to 2.366 ns   2.199 ns    0.264 ns
-mbist   fast    12,780     0.919 to 1.028 ns   0.960 ns    0.109 ns
+func    slow    12,850     2.105 to 2.358 ns   2.192 ns    0.253 ns
+func    fast    12,850     0.981 to 1.081 ns   1.027 ns    0.100 ns
+shift   slow    13,131     2.105 to 2.358 ns   2.195 ns    0.253 ns
+shift   fast    13,131     0.981 to 1.081 ns   1.027 ns    0.100 ns
+mbist   slow    12,850     2.105 to 2.358 ns   2.192 ns    0.253 ns
+mbist   fast    12,850     0.981 to 1.081 ns   1.027 ns    0.100 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
-domain's 281 registers run on ``clk`` as well. The earliest register is in
-a partition (the elastic buffer of ``u_ap3`` at the slow corner, the power
-estimator of ``u_ap2`` at the fast corner), and the latest is in the
-slicer (``u_slicer.lane_gain``) at the slow corner and in the framer link
-(``u_framer_link``) at the fast corner. In the shift mode the latest is a
-ring node's frame register. The port budgets count from the mean arrival,
-which FL10 gives as 2.199 ns at the slow corner and 0.960 ns at the fast
-corner in the func mode.
+domain's 281 registers run on ``clk`` as well. At both corners and in every
+mode the earliest register is in the delay tracker of ``u_ap1``, and the
+latest is ``u_ring_controller.u_regs.nco_freq[2]`` in the top. The port
+budgets count from the mean arrival, which W12 gives as 2.192 ns at the
+slow corner and 1.027 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -159,26 +155,26 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps of W10
+die, and each VSS tap stands 60 um east of its VDD tap. The taps of W12
 and their currents at 1.25 times the peak workload's power
 (``make grid_drop``, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (239.665, 1787.760)     49.2 mA      59.7 mA      (299.665, 1787.760)
-2           (778.990, 1787.760)     51.0 mA      60.2 mA      (838.990, 1787.760)
-3           (1318.320, 1787.760)    55.0 mA      60.3 mA      (1378.320, 1787.760)
-4           (1857.650, 1787.760)    60.1 mA      56.3 mA      (1917.650, 1787.760)
-5           (2396.975, 1787.760)    65.6 mA      54.8 mA      (2456.975, 1787.760)
+1           (236.210, 1764.720)     52.0 mA      60.0 mA      (296.210, 1764.720)
+2           (768.625, 1764.720)     66.1 mA      58.5 mA      (828.625, 1764.720)
+3           (1301.040, 1764.720)    50.6 mA      58.6 mA      (1361.040, 1764.720)
+4           (1833.455, 1764.720)    58.7 mA      55.9 mA      (1893.455, 1764.720)
+5           (2365.870, 1764.720)    66.2 mA      55.5 mA      (2425.870, 1764.720)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 224.5 mA on each net at the workload's 269.3 mW and 1.2 V,
-or 280.6 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 223.1 mA on each net at the workload's 267.7 mW and 1.2 V,
+or 278.9 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.130% on VDD and 0.913% on VSS, taps to cells (the grid analysis,
-section 4). Within the requirement's 2% per rail the chip may therefore add
-at most 0.870% (10.4 mV) on VDD and 1.087% (13.0 mV) on VSS at 1.25 times
+at most 1.109% on VDD and 0.966% on VSS, taps to cells (the grid analysis,
+section 4, whose drop maps were redrawn from W12 by ``make drop_maps``). Within the requirement's 2% per rail the chip may therefore add
+at most 0.891% (10.7 mV) on VDD and 1.034% (12.4 mV) on VSS at 1.25 times
 the power between its pads and the taps, the difference between taps of
 one net included.
 
@@ -215,19 +211,19 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists of W10 are listed below.
+netlists of W12 are listed below.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
 =============================  =======  =============  =========
-0                              925      755            170
-4, 8, 12                       852      755            97
-1, 2, 5, 6, 9, 10, 13, 14      800      703            97
-3, 7, 11                       797      700            97
-15                             789      700            89
+0                              929      759            170
+4, 8, 12                       856      759            97
+1, 2, 5, 6, 9, 10, 13, 14      804      707            97
+3, 7, 11                       801      704            97
+15                             799      704            95
 =============================  =======  =============  =========
 
-The sixteen chains hold all 13,061 flops (1,617 in the top and 2,861 in
+The sixteen chains hold all 13,131 flops (1,623 in the top and 2,877 in
 each partition). For chip-level ATPG:
 
 * ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
@@ -242,7 +238,7 @@ each partition). For chip-level ATPG:
   on ``clk``.
 
 The shift of every chain at its traced length was simulated on the final
-netlists (``make scan_shift``, 256 bits compared on each chain, all
+netlists of W12 (``make scan_shift``, 256 bits compared on each chain, all
 passing). No ATPG was run, and no scan DEF is written.
 
 8. Memory BIST
@@ -264,7 +260,7 @@ the algorithm and results). It is run from the pins as follows:
 
 Both flags can also be read in the top node's ``STATUS`` register (bit 3
 done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. On the final netlists of W10 the test passes in 10,254
+aperture failed. On the final netlists of W12 the test passes in 10,254
 cycles (``make mbist_netlist``), and a defect placed in each of the twelve
 SRAMs in turn raises ``mbist_fail`` and the fail bit of exactly its own
 aperture (``make mbist_defects``).
@@ -282,7 +278,7 @@ each of which stores the whole frame before sending it on, and returns on
 
 The ring latency, from the first byte at ``ring_in`` to the first byte at
 ``ring_out``, measured at the nominal clocks in the workload run
-(``make workload_activity``, RTL of commit cefe094), is listed below for
+(``make workload_activity``, RTL of commit 2ce29a0), is listed below for
 each addressed node (node 0 is the top node and nodes 1 to 4 are the
 aperture nodes).
 
@@ -333,7 +329,7 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. In W10 the
+beside them, and the chip needs only those of ``maar_dc``. In W12 the
 target passed on all 24 files, with antenna areas on the 540 signal pins
 of the two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
@@ -341,24 +337,29 @@ of the two abstracts. The SRAM's fast view in the kit is characterized at
 11. Sources of the figures
 ==========================
 
-The figures of these notes come from the runs listed below, all of the
-release run W10 on commit cefe094.
+The figures of these notes come from the runs listed below, all on the
+build of the release run W12 (commit 2ce29a0).
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W10
+Outline, pin positions, taps          routed DEF of W12, sign-off configuration
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat``, FL10
-Tap currents, drop, allowance         ``make grid_drop`` on both levels of W10
+Insertion and skew                    ``make flat`` of W12
+Tap currents, drop, allowance         ``make grid_drop`` on both levels of W12
 Reset lengths                         specification, section 5.2; testbench runs
-                                      ``ring_reset`` and ``core_reset``
+                                      ``ring_reset`` and ``core_reset`` of the
+                                      top's sign-off run
 Scan chains                           ``make scan_shift``
 MBIST cycles, pass and defects        ``make mbist_netlist`` and
                                       ``make mbist_defects``
 Hand-off views                        ``make handoff``
+Liberty view against flat timing      ``make handoff-timing`` on W12's build
 Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================
 
-Not run: ATPG, and the comparison of the top's Liberty view with flat
-timing (``make handoff-timing``).
+``make handoff-timing`` compared the top's Liberty view with flat timing on
+W12's build (the record of run HO1, section 5). Of the 256 ports none is
+timed in one view only, and the largest difference is 2.010 ns at the slow
+corner and 0.913 ns at the fast corner, both on the setup of ``rst_n``.
+ATPG was not run.
