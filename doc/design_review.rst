@@ -557,7 +557,9 @@ their figures are those of commit 884cb03.
      - risk
      - The window now opens at a join only (commit 3e97a5a).
      - ``r5_steady`` (four apertures, 0.2% skips), ``r5_scint`` (20%
-       scintillation)
+       scintillation); ``join_ap1`` to ``join_ap3`` (each aperture leaves,
+       joins again and is skipped in its window; they fail with the rule
+       removed)
      - done: window open 0% of the cycles in steady state (14 to 26%
        before), soft rms and errors equal with the rule off
    * - R6

@@ -136,10 +136,12 @@ Lone reference losing   8 decision errors, 4     the level drops by a quarter wh
 its signal (U6)         allowed (seed 1 of 3)    follows; no fix tried
 Held-out flag (U5,      none                     no status bit tells the host that an aperture is
 U10)                                             held out of the sum
-Mutant survivors        26 of 30 at each level   the judged testbench, which is locked, does not
-                        (85% met)                catch the join rule's survivors 8 and 110 of the
-                                                 partition and 93 of the top; no test of their
-                                                 own was added
+Mutant survivors        26 of 30 at each level   the locked judged testbench misses the join
+                        (85% met)                rule's survivors 8 and 110 of the partition and
+                                                 93 of the top. The runs ``join_ap1`` to ``3`` of
+                                                 ``make review5_runs`` catch a rule taken off an
+                                                 aperture (93); 8 (the join cycle alone) and 110
+                                                 (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
 1.5 Not run

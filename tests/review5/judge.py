@@ -186,6 +186,22 @@ for seed in seeds_of("r6_label"):
 # Forwarding of a table write into a slot read
 # ----------------------------------------------------------------------------
 
+# Each non-reference aperture leaves and joins again with skips forced in
+# its window, and must be taken out of the sum in some of those cycles
+for watched in (1, 2, 3):
+    name = f"join_ap{watched}"
+    for seed in seeds_of(name):
+        run = read(name, seed)
+        if broken(run, name, seed):
+            continue
+        figures = run["apertures"].get(watched)
+        if figures is None:
+            line(False, name, seed, "no aperture figures")
+            continue
+        ok = figures["window"] > 0 and figures["out"] > 0
+        line(ok, name, seed, f"aperture {watched} window {figures['window']:.4f}, "
+             f"out of the sum {figures['out']:.4f}")
+
 path = os.path.join(LOG_DIR, "r7_forward_1.log")
 if os.path.exists(path):
     text = open(path).read()
