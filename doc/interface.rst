@@ -113,8 +113,9 @@ Addr     Name            Access  Default    Content
 0x04     ``TEST``        RW      0x0000     [0] start MBIST (self-clearing)
 0x08     ``STATUS``      RO/W1C  0x0001     [0] reset (W1C), [1] drop (W1C),
                                             [2] overflow (W1C), [3] mbist
-                                            done, [4] mbist fail, [11:8]
-                                            ``ap_usable``, [13:12] ``ref_index``
+                                            done, [4] mbist fail, [5] third
+                                            lane (W1C), [11:8] ``ap_usable``,
+                                            [13:12] ``ref_index``
 0x09     ``DROP_COUNT``  RW      0x0000     symbols dropped by the NCO, saturating;
                                             a write clears it
 0x0A     ``OVF_COUNT``   RW      0x0000     beats dropped at the FIFO, saturating;
@@ -137,10 +138,109 @@ Addr     Name             Access  Default    Content
 0x04     ``WCFG``         RW      0x0780     [7:0] ``WINIT``, [11:8] ``WSHIFT``
 0x08     ``STATUS``       RO/W1C  0x0008     [0] usable, [1] filled, [2] range
                                              (W1C), [3] reset (W1C), [4] mbist
-                                             fail
+                                             fail, [5] in sum, [6] held out
+                                             (W1C)
 0x09     ``SELECT``       RO      0x0000     [4:0] selector ``sel``
 0x0A     ``FINE``         RO      0x0000     fine offset bits 17:2
 0x0B     ``WEIGHT``       RO      0x0000     [7:0] weight in use
 0x0C     ``ERASE_RUN``    RO      0x0000     [7:0] erased words in a row,
                                              saturating
 =======  ===============  ======  =========  ===================================
+
+4. Combining status
+===================
+
+Release 1.3 adds three status bits, which show the host how the apertures
+are combined. They use bits that read 0 in release 1.2, so the register
+map and every other bit stay as they were. The table below gives each bit.
+
+==============  =====  ======  ==========================================
+Register        Bit    Reset   Name and kind
+==============  =====  ======  ==========================================
+aperture 0x08   5      0       ``in_sum``, live, read only
+aperture 0x08   6      0       ``held_out``, sticky, W1C
+top 0x08        5      0       ``third_lane``, sticky, W1C
+==============  =====  ======  ==========================================
+
+``in_sum`` reads 1 while the weight port register ``wsmp_weight`` (``wu`` in
+the specification, section 3.8) is not 0, which means that the aperture's
+samples enter the combined sum with a weight. ``wu`` takes ``wsel`` one edge
+after ``ap_usable`` and the reference flag that form it, so ``in_sum``
+follows a change of usability one edge late, on the rise and on the fall.
+It reads 0 while the aperture waits to join, in each cycle that the join
+rule takes it out, and while ``WINIT`` is 0 and it has not joined.
+
+``held_out`` is set on each edge 5 at which the aperture is usable and
+``wu`` loads 0, with ``ap_usable`` the value that forms ``wsel`` on that
+edge:
+
+::
+
+    held_out = held_out or (ap_usable and (leave or wsel = 0))
+
+It therefore sets for an aligned aperture that never joins, in each cycle
+that the join rule takes a joined aperture out of the sum, and for a usable
+aperture while it waits for its first join. An aperture that is not usable
+leaves it as it is. The cases below show it at start and at a change of
+reference.
+
+=========================================  ==============================
+Case                                       ``held_out``
+=========================================  ==============================
+Reference (``ref_index`` names it) becomes  stays 0, and ``in_sum`` reads
+usable at edge E                           1 from edge E+1
+Aperture 0 disabled, aperture 2 becomes    sets at E+1 and E+2, and
+usable first at E                          ``in_sum`` reads 1 from E+3
+Non-reference becomes usable               sets at E+1 and on every edge
+                                           until the edge that it joins
+Joined aperture, leave cycle of the join   sets on the edge of the leave
+rule
+``WINIT`` written 0 while a reference      sets on every edge after the
+has not joined                             write until its first load
+Joined aperture becomes unusable           stays as it was
+=========================================  ==============================
+
+In the second case ``ref_index`` takes 2 at E+1 and the partition
+registers its reference flag at E+2 (specification, section 5.1). The
+weight of an aperture that has not joined is ``WINIT`` as the host holds it
+in each cycle, so a write of ``WINIT`` acts on the next edge. A host that
+starts the block clears ``held_out`` once ``in_sum`` reads 1 at every
+usable aperture, and a later read of 1 then reports an aperture that was
+held out of the sum since. An aperture that never joins keeps ``in_sum`` at
+0, so a start procedure that waits for every ``in_sum`` needs a time limit.
+
+``third_lane`` is set on the edge at which the slicer fills its two symbol
+slots (edge 7) from a cycle that holds more than two on-time lanes. Slot 0
+takes the lowest on-time lane and slot 1 the highest (specification,
+section 3.11), so each lane between them is lost. Such a lane carries a
+soft symbol of 0 and, where it is decided, ``dec_valid`` set with the code
+of a soft symbol of 0 (2), which is a wrong decision in most cases. The
+NCO's labels allow at most two on-time lanes, so the bit stays clear in
+normal operation and is set only where the labels of the partitions
+disagree. An assertion in the slicer reports the same cycle in RTL
+simulation.
+
+Each sticky bit is cleared by a write of ``STATUS`` with a 1 in its
+position, and a write with a 0 there leaves it as it is, so a host writes 1
+only to the bits that it clears. Where a set and a clear meet on one edge,
+the set wins and the bit reads 1, as for the other status bits.
+
+A core reset (``rst_n``) clears all three bits. The first read that a
+core accepts after its reset returns 0 in each of them, with
+``STATUS.reset`` set. A read that the core accepted before the reset may
+still return, with the word of that earlier cycle. The partitions take the
+top's registered core reset, so an aperture's bits clear with the top's.
+While the core is in reset the ring nodes refuse every access (section 3),
+so no read or clear reaches the bits then. A ring reset (``ring_rst_n``)
+alone leaves the bits as they are. A write that the core accepted before
+the ring reset still acts, although its frame is dropped, so after a ring
+reset the host reads ``STATUS`` before it repeats a clear.
+
+The bits are core registers and reach the ring clock as the other status
+bits do. The core accepts an access in the cycle in which its request
+synchronizer first shows the request. The read word is the registers'
+values in that cycle, and a write or clear acts on the edge that ends it.
+The ring node's read data register takes the word on that edge and holds
+it until the acknowledge has returned, so a live bit reads its value in the
+cycle in which the access was accepted, and a set on the edge of a clear
+is not seen by that access.

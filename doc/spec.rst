@@ -371,6 +371,18 @@ The erased flags of an inactive aperture stay clear, so that an aperture
 leaving the sum changes the levels at once, where the weight sum follows
 the step, and not when the scale table (3.11) is next renewed.
 
+From release 1.3 the aperture's ``STATUS`` shows the weighting to the
+host. ``in_sum`` reads ``wu != 0``, and the sticky ``held_out`` is set at
+each edge 5 at which the aperture is usable and ``wu`` loads 0, with
+``usable`` the value that forms ``wsel``:
+
+::
+
+    held_out = held_out or (usable and (leave or wsel = 0))      (edge 5)
+
+The bits, their clears and their resets are given in the interface
+specification, section 4.
+
 3.9 Combiner, Gardner detector and loop filter
 ----------------------------------------------
 
@@ -540,7 +552,10 @@ and from the table as that edge leaves it, so it equals ``R[p_k]`` at edge
 holds no on-time symbol carries a soft symbol of 0, which no reader takes.
 The gain's sum over lanes with ``dec_valid`` is taken over the two slots.
 The figures are those of a computation in each lane, and an assertion in
-the slicer stops a simulation that finds a third on-time lane.
+the slicer stops a simulation that finds a third on-time lane. From
+release 1.3 such a cycle also sets the sticky ``STATUS.third_lane`` of the
+top at edge 7, where the slots are filled, so that the host learns of the
+lost symbols where no assertion runs (interface specification, section 4).
 One sequential divider computes entries 1 to 14 in turn and then starts
 again with entry 1, 13 cycles an entry, from the first edge after reset
 on. Each entry is computed from the values of ``v`` at the first of its
