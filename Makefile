@@ -230,12 +230,63 @@ check-top: $(TP)/5_1_grt.odb $(TP)/6_final.odb
 
 PROBES ?= build/tests
 
+# The loop latency probe reads the RTL of LATENCY_RTL, so that the same runs
+# time a patched copy (make latency LATENCY_RTL=build/eco/src/rtl). Each loop
+# prints one line. Two runs then lengthen the delay loop in the bench, the
+# first at the fine offset and the selector, the second at the selector
+# alone, and each must fail with its count.
+LATENCY_RTL     ?= rtl
+LATENCY_DIR     := $(PROBES)/latency/$(subst /,_,$(patsubst %/,%,$(LATENCY_RTL)))
+LATENCY_SOURCES := $(LATENCY_RTL)/dc_pkg.sv \
+                   $(filter-out $(LATENCY_RTL)/dc_pkg.sv,$(sort $(wildcard $(LATENCY_RTL)/*.sv)))
+LATENCY_LATE    := 5
+LATENCY_TIMEOUT ?= 600
+
 .PHONY: latency reset_x
 latency:
-	mkdir -p $(PROBES)
-	$(call probe,tests/latency/files.f,dc_latency_tb,$(PROBES)/latency.log) \
-	  || { tail -n 20 $(PROBES)/latency.log; exit 1; }
-	@tail -n 12 $(PROBES)/latency.log
+	@test -f $(LATENCY_RTL)/dc_pkg.sv && test -f $(LATENCY_RTL)/maar_dc.sv \
+	  || { echo "FAIL latency: no RTL in $(LATENCY_RTL)"; exit 1; }
+	@mkdir -p $(LATENCY_DIR)
+	@{ cat tests/latency/kit.f; printf '%s\n' $(LATENCY_SOURCES) tests/latency/dc_latency_tb.sv; } \
+	  > $(LATENCY_DIR)/files.f
+	@echo "--- loop latency of $(LATENCY_RTL)"
+	@failed=0; \
+	for run in shared delay_0 delay_1 delay_2 delay_3; do \
+	  case $$run in \
+	    shared) args="+loop=shared" ;; \
+	    *)      args="+loop=delay +aperture=$${run#delay_}" ;; \
+	  esac; \
+	  log=$(LATENCY_DIR)/$$run.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  timeout $(LATENCY_TIMEOUT) $(call probe,$(LATENCY_DIR)/files.f,dc_latency_tb,$$log,$$args) || rc=$$?; \
+	  line="$$(grep -E '^(PASS|FAIL) ' $$log 2>/dev/null | tail -n 1)"; \
+	  if [ $$rc -eq 0 ] && [ "$${line%% *}" = PASS ]; then \
+	    echo "$$line"; \
+	  else \
+	    echo "$${line:-FAIL $$run: no result}, exit $$rc, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	for run in late_both late_selector; do \
+	  case $$run in \
+	    late_both) late="+late_fine=$(LATENCY_LATE) +late_selector=$(LATENCY_LATE)" ;; \
+	    *)         late="+late_selector=$(LATENCY_LATE)" ;; \
+	  esac; \
+	  log=$(LATENCY_DIR)/$$run.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  timeout $(LATENCY_TIMEOUT) $(call probe,$(LATENCY_DIR)/files.f,dc_latency_tb,$$log,+loop=delay +aperture=0 $$late) \
+	    || rc=$$?; \
+	  line="$$(grep -E '^FAIL delay loop, aperture 0: [0-9]+ cycles, limit' $$log 2>/dev/null | tail -n 1)"; \
+	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && [ -n "$$line" ]; then \
+	    echo "PASS lengthened delay loop ($$late) caught: $$line"; \
+	  else \
+	    echo "FAIL lengthened delay loop ($$late) not caught: exit $$rc, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 reset_x:
 	mkdir -p $(PROBES)
