@@ -426,14 +426,17 @@ review_runs:
 
 # Leave-rule and slot runs around the judged bench, each rule-on run beside
 # the same run with the rule forced off, then the slot test with a probe of
-# the scale table's forwarding. The judge prints one line a run.
+# the scale table's forwarding. The judge prints one line a run. The runs of
+# release 1.3 take REVIEW5_RUNS=tests/review5/runs_eco.txt and
+# REVIEW5_FILES=tests/review5/eco.f.
 REVIEW5_FILES ?= tests/review5/files.f
+REVIEW5_RUNS  ?= tests/review5/runs.txt
 REVIEW5_DIR   := $(PROBES)/review5
 
 .PHONY: review5_runs
 review5_runs:
 	mkdir -p $(REVIEW5_DIR)
-	@grep -v -E '^(#|$$)' tests/review5/runs.txt | while read -r name rest; do \
+	@cat $(REVIEW5_RUNS) | grep -v -E '^(#|$$)' | while read -r name rest; do \
 	  seeds=$$(echo "$$rest" | grep -o -E '^([0-9]+ +)+'); \
 	  test=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 1); \
 	  args=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 2- | sed -E 's/^ +//'); \
@@ -453,6 +456,7 @@ review5_runs:
 include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk
+include tests/faults.mk
 
 images: doc/images/dc_aperture_placed.png
 
