@@ -203,7 +203,10 @@ Joined aperture becomes unusable           stays as it was
 In the second case ``ref_index`` takes 2 at E+1 and the partition
 registers its reference flag at E+2 (specification, section 5.1). The
 weight of an aperture that has not joined is ``WINIT`` as the host holds it
-in each cycle, so a write of ``WINIT`` acts on the next edge. A host that
+in each cycle, so a write of ``WINIT`` acts on the next edge. A reference
+weighted 0 has a level of 0, so another usable aperture with a level takes
+over as reference (specification, section 5.1). Where there is none, the
+sum stays empty, no weight is loaded and ``held_out`` stays set. A host that
 starts the block clears ``held_out`` once ``in_sum`` reads 1 at every
 usable aperture, and a later read of 1 then reports an aperture that was
 held out of the sum since. An aperture that never joins keeps ``in_sum`` at
@@ -217,8 +220,8 @@ soft symbol of 0 and, where it is decided, ``dec_valid`` set with the code
 of a soft symbol of 0 (2), which is a wrong decision in most cases. The
 NCO's labels allow at most two on-time lanes, so the bit stays clear in
 normal operation and is set only where the labels of the partitions
-disagree. An assertion in the slicer reports the same cycle in RTL
-simulation.
+disagree. An assertion in the slicer reports such a cycle in RTL
+simulation, one edge after the bit is set.
 
 Each sticky bit is cleared by a write of ``STATUS`` with a 1 in its
 position, and a write with a 0 there leaves it as it is, so a host writes 1

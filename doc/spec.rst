@@ -552,7 +552,8 @@ and from the table as that edge leaves it, so it equals ``R[p_k]`` at edge
 holds no on-time symbol carries a soft symbol of 0, which no reader takes.
 The gain's sum over lanes with ``dec_valid`` is taken over the two slots.
 The figures are those of a computation in each lane, and an assertion in
-the slicer stops a simulation that finds a third on-time lane. From
+the slicer reports each cycle with a third on-time lane, which ends the
+simulation with an error. From
 release 1.3 such a cycle also sets the sticky ``STATUS.third_lane`` of the
 top at edge 7, where the slots are filled, so that the host learns of the
 lost symbols where no assertion runs (interface specification, section 4).
