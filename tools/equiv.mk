@@ -2,14 +2,15 @@
 # equiv.mk : equivalence of each level's final netlist to the RTL
 # ============================================================================
 
-EQ            := build/equiv
+EQ            ?= build/equiv
 EQUIV_THREADS := 2
 EQUIV_WALL_S  ?= 600
 EQUIV_FAULT   ?=
 PYTHON        ?= python3
 
-EQUIV_AP_DB   ?= $(AP)/6_final.odb
-EQUIV_TOP_DB  ?= $(TP)/6_final.odb
+# Final databases against the RTL below SRC
+EQUIV_AP_DB   ?= $(FINAL_AP)/6_final.odb
+EQUIV_TOP_DB  ?= $(FINAL_TP)/6_final.odb
 
 EQUIV_LIBERTY := $(SLOW_LIB) $(SRAM_SLOW_LIB)
 
@@ -27,12 +28,12 @@ equiv_space := $(equiv_empty) $(equiv_empty)
 # call with the script that also keeps stages and hints, so both share each
 # option
 equiv_synthesize = EQUIV_HINTS=$(abspath $(2))/hints \
-                   $(subst tools/synth.tcl,tools/equiv/synth.tcl,$(call synthesize,$(1),$(2),$(RTL_FILES),$(3),$(4),$(5)))
+                   $(subst tools/synth.tcl,tools/equiv/synth.tcl,$(call synthesize,$(1),$(2),$(SRC_RTL_FILES),$(3),$(4),$(5)))
 
 # $(call equiv_reference,TOP,OUT,BLACKBOX)
 equiv_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --blackbox ,$(3)) \
                   --remove-port scan_out --threads $(EQUIV_THREADS) --findings $(2)/ref.findings \
-                  -o $(2)/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+                  -o $(2)/ref.v $(SRC_RTL_FILES) > $(2)/ref.log 2>&1
 
 # $(call equiv_netlist,DB,NETLIST,LOG)
 equiv_netlist = EQUIV_DB=$(1) EQUIV_NETLIST=$(2) $(call layout_threads,tools/equiv/netlist.tcl,$(3),$(EQUIV_THREADS))
@@ -83,10 +84,12 @@ endef
 equiv-dc_aperture: EQUIV_DIR = $(EQ)/dc_aperture$(if $(EQUIV_FAULT),_fault)
 equiv-dc_aperture: override THREADS := $(EQUIV_THREADS)
 equiv-dc_aperture:
-	$(call equiv_level,dc_aperture,$(EQUIV_AP_DB),$(APERTURE_SDC),,$(AP)/synth/dc_aperture.v)
+	$(call equiv_level,dc_aperture,$(EQUIV_AP_DB),$(APERTURE_SDC),,$(FINAL_AP)/synth/dc_aperture.v)
 
 # The top holds each partition as a box, compared at its pins
 equiv-maar_dc: EQUIV_DIR = $(EQ)/maar_dc$(if $(EQUIV_FAULT),_fault)
 equiv-maar_dc: override THREADS := $(EQUIV_THREADS)
 equiv-maar_dc:
-	$(call equiv_level,maar_dc,$(EQUIV_TOP_DB),$(TOP_SDC),dc_aperture,$(TP)/synth/maar_dc.v,$(TOP_KEEP))
+	$(call equiv_level,maar_dc,$(EQUIV_TOP_DB),$(TOP_SDC),dc_aperture,$(FINAL_TP)/synth/maar_dc.v,$(TOP_KEEP))
+
+# =====================================================================
