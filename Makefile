@@ -59,6 +59,22 @@ AP := build/dc_aperture
 TP := build/maar_dc
 
 # ============================================================================
+# Inputs of the own checks
+# ============================================================================
+
+# The own checks read the final layouts, the partition's views and the RTL,
+# model and testbench named here, by default this release's. The layout
+# rules keep to AP and TP whatever these are set to, so a check on another
+# layout can only start the rule that writes that layout's final database.
+FINAL_AP       ?= $(AP)
+FINAL_TP       ?= $(TP)
+FINAL_AP_VIEWS ?= $(FINAL_AP)/views
+SRC            ?= .
+
+SRC_RTL       := $(patsubst ./%,%,$(SRC)/rtl)
+SRC_RTL_FILES := $(SRC_RTL)/dc_pkg.sv $(filter-out $(SRC_RTL)/dc_pkg.sv,$(sort $(wildcard $(SRC_RTL)/*.sv)))
+
+# ============================================================================
 # Content stamps
 # ============================================================================
 
@@ -200,6 +216,7 @@ $(TP)/synth/maar_dc.v: $(TP)/synth/inputs.sha
 
 include flow/maar_dc/maar_dc.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ============================================================================
 # Checks and pictures
@@ -228,6 +245,47 @@ check-top: $(TP)/5_1_grt.odb $(TP)/6_final.odb
 	done; \
 	exit $$failed
 
+# ============================================================================
+# File lists
+# ============================================================================
+
+# The lists in the tree name rtl/, model/ and tb/ files. With SRC set to
+# another folder, every list is rewritten into LISTS with those paths below
+# SRC, and the RTL checks read the rewritten ones. The bench's list comes
+# from SRC as well, and a whole-design list also takes every RTL file that
+# SRC adds to the tree's.
+LISTS      ?= build/lists
+LIST_FILES := tb/files.f $(sort $(wildcard tests/*/*.f))
+NEW_RTL     = $(filter-out $(notdir $(wildcard rtl/*.sv)),$(notdir $(SRC_RTL_FILES)))
+
+# $(call src_list,LIST): the list that a check reads for the tree's LIST
+src_list = $(if $(filter .,$(SRC)),$(1),$(LISTS)/$(1))
+
+.PHONY: file_lists
+file_lists:
+ifneq ($(SRC),.)
+	@test -d $(SRC)/rtl -a -d $(SRC)/model -a -f $(SRC)/tb/files.f \
+	  || { echo "FAIL $@: no rtl, model and tb below $(SRC)"; exit 1; }
+	@for list in $(LIST_FILES); do \
+	  source=$$list; \
+	  case $$list in tb/*) source=$(SRC)/$$list;; esac; \
+	  extra=""; \
+	  for file in $(NEW_RTL); do grep -q "^rtl/$$file$$" $$source || extra="$$extra $$file"; done; \
+	  mkdir -p $(LISTS)/$$(dirname $$list); \
+	  { echo "// Written by make from $$source for the sources below $(SRC)"; \
+	    awk -v src=$(SRC) -v lists=$(LISTS) -v extra="$$extra" \
+	      '/^(rtl|model|tb)\// { print src "/" $$0; \
+	                            if ($$0 == "rtl/maar_dc.sv") { n = split(extra, files, " "); \
+	                              for (i = 1; i <= n; i++) print src "/rtl/" files[i] } ; next } \
+	       /^-f / { print "-f " lists "/" $$2; next } \
+	       { print }' $$source; } > $(LISTS)/$$list || exit 1; \
+	done
+endif
+
+# ============================================================================
+# Probes on the RTL
+# ============================================================================
+
 PROBES ?= build/tests
 
 # The loop latency probe reads the RTL of LATENCY_RTL, so that the same runs
@@ -235,7 +293,7 @@ PROBES ?= build/tests
 # prints one line. Two runs then lengthen the delay loop in the bench, the
 # first at the fine offset and the selector, the second at the selector
 # alone, and each must fail with its count.
-LATENCY_RTL     ?= rtl
+LATENCY_RTL     ?= $(patsubst ./%,%,$(SRC)/rtl)
 LATENCY_DIR     := $(PROBES)/latency/$(subst /,_,$(patsubst %/,%,$(LATENCY_RTL)))
 LATENCY_SOURCES := $(LATENCY_RTL)/dc_pkg.sv \
                    $(filter-out $(LATENCY_RTL)/dc_pkg.sv,$(sort $(wildcard $(LATENCY_RTL)/*.sv)))
@@ -288,9 +346,9 @@ latency:
 	done; \
 	exit $$failed
 
-reset_x:
+reset_x: file_lists
 	mkdir -p $(PROBES)
-	$(call probe,tests/reset_x/files.f,dc_reset_x_tb,$(PROBES)/reset_x.log) \
+	$(call probe,$(call src_list,tests/reset_x/files.f),dc_reset_x_tb,$(PROBES)/reset_x.log) \
 	  || { tail -n 8 $(PROBES)/reset_x.log; exit 1; }
 	@grep -E '^RESET X' $(PROBES)/reset_x.log
 
@@ -302,11 +360,11 @@ reset_x:
 # (together, core first or ring first), START seeds the random start state
 # and STEP takes every STEP-th point of the sweep. The pass with both
 # resets together takes every point.
-BENCH_FILES  ?= tb/files.f
+BENCH_FILES  ?= $(call src_list,tb/files.f)
 SWEEP_PASSES ?= together:1:1 core:2:7 ring:3:7
 
 .PHONY: reset_sweep
-reset_sweep:
+reset_sweep: file_lists
 	mkdir -p $(PROBES)
 	@failed=0; \
 	for pass in $(SWEEP_PASSES); do \
@@ -331,7 +389,7 @@ REF_TESTS ?= ref_offset ref_fade ref_late slow_tx fast_tx
 REF_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
 
 .PHONY: ref_seeds
-ref_seeds:
+ref_seeds: file_lists
 	mkdir -p $(PROBES)/ref_seeds
 	@failed=0; \
 	if [ $$(echo $(REF_SEEDS) | wc -w) -lt 20 ]; then echo "FAIL ref_seeds: fewer than 20 seeds"; failed=1; fi; \
@@ -358,13 +416,13 @@ ref_seeds:
 SLOT_SEEDS ?= 1 2 3
 
 .PHONY: slicer_slots
-slicer_slots:
+slicer_slots: file_lists
 	mkdir -p $(PROBES)/slicer
 	@failed=0; \
 	for seed in $(SLOT_SEEDS); do \
 	  log=$(PROBES)/slicer/slots_$$seed.log; \
 	  rc=0; \
-	  $(call probe,tests/slicer/files.f,dc_slicer_tb,$$log,+seed=$$seed +cycles=400000) || rc=$$?; \
+	  $(call probe,$(call src_list,tests/slicer/files.f),dc_slicer_tb,$$log,+seed=$$seed +cycles=400000) || rc=$$?; \
 	  if [ $$rc -eq 0 ] && grep -q '^SLOTS PASS' $$log; then \
 	    echo "PASS slicer_slots seed $$seed: $$(grep '^SLOTS compared' $$log | cut -c 7-)"; \
 	  else \
@@ -374,7 +432,7 @@ slicer_slots:
 	done; \
 	log=$(PROBES)/slicer/slots_bad.log; \
 	rc=0; \
-	$(call probe,tests/slicer/files.f,dc_slicer_tb,$$log,+seed=1 +cycles=20000 +bad=1) || rc=$$?; \
+	$(call probe,$(call src_list,tests/slicer/files.f),dc_slicer_tb,$$log,+seed=1 +cycles=20000 +bad=1) || rc=$$?; \
 	if [ $$rc -ne 0 ] && grep -q 'on-time lanes in one cycle' $$log; then \
 	  echo "PASS slicer_slots bad input: exit $$rc, $$(grep -m 1 'on-time lanes' $$log | cut -c 1-100)"; \
 	else \
@@ -390,10 +448,10 @@ REVIEW_SEEDS ?= 1 2 3
 
 # The review runs probe inside the design, which the judged bench may not, so
 # their tests and probes build only with this file list
-REVIEW_FILES ?= tests/review/files.f
+REVIEW_FILES ?= $(call src_list,tests/review/files.f)
 
 .PHONY: review_runs
-review_runs:
+review_runs: file_lists
 	mkdir -p $(PROBES)/review
 	@failed=0; \
 	for test in $(REVIEW_TESTS); do \
@@ -414,7 +472,7 @@ review_runs:
 	done; \
 	log=$(PROBES)/review/recip.log; \
 	rc=0; \
-	$(call probe,tests/recip/files.f,dc_recip_tb,$$log) || rc=$$?; \
+	$(call probe,$(call src_list,tests/recip/files.f),dc_recip_tb,$$log) || rc=$$?; \
 	if [ $$rc -eq 0 ] && grep -q '^RECIP PASS' $$log; then \
 	  echo "PASS recip: $$(grep '^RECIP largest' $$log | cut -c 7- | paste -s -d ',' -)"; \
 	else \
@@ -429,12 +487,12 @@ review_runs:
 # the scale table's forwarding. The judge prints one line a run. The runs of
 # release 1.3 take REVIEW5_RUNS=tests/review5/runs_eco.txt and
 # REVIEW5_FILES=tests/review5/eco.f.
-REVIEW5_FILES ?= tests/review5/files.f
+REVIEW5_FILES ?= $(call src_list,tests/review5/files.f)
 REVIEW5_RUNS  ?= tests/review5/runs.txt
 REVIEW5_DIR   := $(PROBES)/review5
 
 .PHONY: review5_runs
-review5_runs:
+review5_runs: file_lists
 	mkdir -p $(REVIEW5_DIR)
 	@cat $(REVIEW5_RUNS) | grep -v -E '^(#|$$)' | while read -r name rest; do \
 	  seeds=$$(echo "$$rest" | grep -o -E '^([0-9]+ +)+'); \
@@ -449,9 +507,35 @@ review5_runs:
 	  done; \
 	done
 	@log=$(REVIEW5_DIR)/r7_forward_1.log; rc=0; \
-	$(call probe,tests/review5/forward.f,dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
+	$(call probe,$(call src_list,tests/review5/forward.f),dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
 	echo "exit $$rc" >> $$log
 	@python3 tests/review5/judge.py $(REVIEW5_DIR)
+
+# Status-bit runs of release 1.3 on the patched copy: the edge-by-edge probe
+# run over its seeds, the forced third on-time lane among the fifth review's
+# runs, and the survivor faults
+STATUS_SEEDS ?= 1 2 3
+
+.PHONY: status_runs
+status_runs: eco-src
+	mkdir -p $(PROBES)/status
+	@failed=0; \
+	for seed in $(STATUS_SEEDS); do \
+	  log=$(PROBES)/status/status_edges_$$seed.log; \
+	  rc=0; \
+	  $(call probe,tests/review/eco.f,maar_dc_tb,$$log,+test=status_edges +seed=$$seed) || rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	     && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	    echo "PASS status_edges seed $$seed"; \
+	  else \
+	    echo "FAIL status_edges seed $$seed: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory review5_runs REVIEW5_RUNS=tests/review5/runs_eco.txt \
+	  REVIEW5_FILES=tests/review5/eco.f PROBES=$(PROBES)/status || failed=1; \
+	$(MAKE) --no-print-directory faults PROBES=$(PROBES)/status || failed=1; \
+	exit $$failed
 
 include tests/netsim.mk
 include tests/power.mk
@@ -474,7 +558,7 @@ clean:
 # never starts a layout step. A missing input stops the run. Each mode and
 # corner is timed in a session of its own, and every one is run before the
 # target fails.
-FLAT         := build/flat
+FLAT         ?= build/flat
 FLAT_MODES   ?= func shift mbist
 FLAT_CORNERS ?= slow fast
 
@@ -485,7 +569,7 @@ flat:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT)/flat_$${mode}_$${corner}.log; \
-	    TOP_DB=$(TP)/6_final.odb APERTURE_VIEWS=$(AP_VIEWS) FLAT_DIR=$(FLAT) MODE=$$mode CORNER=$$corner \
+	    TOP_DB=$(FINAL_TP)/6_final.odb APERTURE_VIEWS=$(FINAL_AP_VIEWS) FLAT_DIR=$(FLAT) MODE=$$mode CORNER=$$corner \
 	      SDC=constraints/maar_dc/$$mode.sdc $(call layout,tests/flat_timing.tcl,$$log) || failed=1; \
 	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $$mode $$corner: no result, see $$log"; failed=1; }; \
 	  done; \
@@ -498,19 +582,67 @@ include tools/equiv.mk
 # Sign-off
 # ============================================================================
 
-# Rebuilds both levels to GDS from the sources, then runs the sign-off
-# command on the partition and on the top, each into a folder of its own
-# and recording its figures in runs/signoff.csv, and the project's own
-# checks on the final layouts. It runs outside CI.
-# Every step runs, and the target fails at the end if any of them failed.
+# The sign-off of release 1.2 rebuilds both levels to GDS from the sources,
+# then runs the sign-off command on the partition and on the top, each into
+# a folder of its own and recording its figures in runs/signoff.csv, and the
+# project's own checks on the final layouts. The sign-off of release 1.3
+# rebuilds 1.2, builds the ECO of both levels on it and signs off the ECO's
+# layouts and patched sources in the same way. Both run outside CI. Every
+# step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
                   reset_sweep ref_seeds equiv-dc_aperture equiv-maar_dc tap_sources grid \
                   strict_antenna handoff
 
-.PHONY: signoff
+# Checks of the ECO alone: its timing in every mode and the status-bit runs
+ECO_ONLY_CHECKS := eco-timing status_runs
+
+# Inputs and result folders of the checks on the ECO
+ECO_CHECK_VARS  = FINAL_AP=$(ECO)/dc_aperture FINAL_TP=$(ECO)/maar_dc SRC=$(ECO)/src \
+                  LISTS=$(ECO)/lists PROBES=$(ECO)/tests NETSIM=$(ECO)/netsim \
+                  FLAT=$(ECO)/flat EQ=$(ECO)/equiv HANDOFF=$(ECO)/handoff \
+                  PORT_TIMING=$(ECO)/handoff_timing ANTENNA_DIR=$(ECO)/strict_antenna \
+                  POWER_OUT=$(ECO)/power TAP_CONFIG=signoff/maar_dc_eco.toml \
+                  AP_SIGNOFF_OUT=$(SIGNOFF_DIR)/dc_aperture_eco TOP_SIGNOFF_OUT=$(SIGNOFF_DIR)/maar_dc_eco
+
+# $(call own_checks,VARIABLES,SUFFIX): every own check with VARIABLES, then
+# the current density of each level's sign-off run in the folder named by the
+# level and SUFFIX. Each failure is added to the shell's $failed.
+own_checks = for check in $(SIGNOFF_CHECKS); do \
+               $(MAKE) $$check THREADS=$(THREADS) $(1) || failed="$$failed $$check"; \
+             done; \
+             for level in dc_aperture maar_dc; do \
+               $(MAKE) current_density LEVEL=$$level SIGNOFF_OUT=$(SIGNOFF_DIR)/$${level}$(2) $(1) \
+                 || failed="$$failed current_density-$$level"; \
+             done
+
+.PHONY: signoff signoff-1.2 eco_checks
 signoff:
+	@failed=""; \
+	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
+	$(MAKE) eco THREADS=$(THREADS) || failed="$$failed eco"; \
+	for level in dc_aperture maar_dc; do \
+	  signoff run signoff/$${level}_eco.toml --record --out $(SIGNOFF_DIR)/$${level}_eco \
+	    || failed="$$failed signoff-$${level}_eco"; \
+	done; \
+	$(call own_checks,$(ECO_CHECK_VARS),_eco); \
+	for check in $(ECO_ONLY_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
+
+eco_checks:
+	@failed=""; \
+	$(call own_checks,$(ECO_CHECK_VARS),_eco); \
+	for check in $(ECO_ONLY_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL eco_checks:$$failed"; exit 1; fi; \
+	echo "PASS eco_checks"
+
+signoff-1.2:
 	$(MAKE) all THREADS=$(THREADS)
 	@failed=""; \
 	for level in dc_aperture maar_dc; do \
@@ -522,8 +654,8 @@ signoff:
 	for level in dc_aperture maar_dc; do \
 	  $(MAKE) current_density LEVEL=$$level SIGNOFF_OUT=$(SIGNOFF_DIR)/$$level || failed="$$failed current_density-$$level"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff"
+	if [ -n "$$failed" ]; then echo "FAIL signoff-1.2:$$failed"; exit 1; fi; \
+	echo "PASS signoff-1.2"
 
 # ============================================================================
 # Continuous integration

@@ -5,9 +5,9 @@
 # The kit's deck passes a net whose driver only a higher metal joins. A
 # run-time copy in the build folder counts such a driver as absent, and the
 # deck then runs on the merged GDS of the top, partitions included.
-ANTENNA_DIR  := build/strict_antenna
+ANTENNA_DIR  ?= build/strict_antenna
 KIT_DECKS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_GDS  ?= $(TP)/6_final.gds
+ANTENNA_GDS  ?= $(FINAL_TP)/6_final.gds
 ANTENNA_THREADS ?= 4
 
 .PHONY: strict_antenna

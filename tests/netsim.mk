@@ -2,16 +2,16 @@
 # netsim.mk : scan shift, MBIST and reset runs on gate netlists
 # ============================================================================
 
-NETSIM         := build/netsim
+NETSIM         ?= build/netsim
 NETSIM_THREADS := 3
 
 # The final netlists are the defaults. The top's is written from its
 # database, so TOP_DB=build/maar_dc/5_2_route.odb runs on the routed top
 # instead, and a TOP_NETLIST given to make is taken as it is.
-AP_NETLIST  ?= $(AP)/views/dc_aperture.v
-AP_SYNTH    ?= $(AP)/synth/dc_aperture.v
-TOP_DB      ?= $(TP)/6_final.odb
-TOP_SYNTH   ?= $(TP)/synth/maar_dc.v
+AP_NETLIST  ?= $(FINAL_AP_VIEWS)/dc_aperture.v
+AP_SYNTH    ?= $(FINAL_AP)/synth/dc_aperture.v
+TOP_DB      ?= $(FINAL_TP)/6_final.odb
+TOP_SYNTH   ?= $(FINAL_TP)/synth/maar_dc.v
 TOP_NETLIST ?= $(NETSIM)/maar_dc_$(notdir $(basename $(TOP_DB))).v
 
 # Chain whose middle flop loses its scan input in a copy of the netlist

@@ -33,10 +33,11 @@ current_density:
 
 # The top's feed points in its sign-off configuration against the taps of
 # its routed layout
-TAP_DEF ?= $(TP)/6_final.def
+TAP_CONFIG ?= signoff/maar_dc.toml
+TAP_DEF    ?= $(FINAL_TP)/6_final.def
 
 tap_sources:
-	python3 -B tests/power/tap_sources.py signoff/maar_dc.toml $(TAP_DEF)
+	python3 -B tests/power/tap_sources.py $(TAP_CONFIG) $(TAP_DEF)
 
 # ============================================================================
 # Peak workload
@@ -45,12 +46,12 @@ tap_sources:
 # The bench's workload run with a probe bound into every SRAM and partition,
 # counted over the locked window that the partition's run reports. The probe
 # runs the RTL, whose SRAM enables equal the netlist's cycle for cycle.
-workload_activity:
+workload_activity: file_lists
 	@$(call need_run,$(AP_SIGNOFF_OUT))
 	@mkdir -p $(POWER_OUT)
 	@window=$$(python3 -B tests/power/workload_activity.py window $(AP_SIGNOFF_OUT)) \
 	  || { echo "FAIL $@: $$window"; exit 1; }; \
-	$(call probe,tests/power/files.f,dc_workload_probe,$(POWER_OUT)/workload_probe.log,+test=workload $$window); \
+	$(call probe,$(call src_list,tests/power/files.f),dc_workload_probe,$(POWER_OUT)/workload_probe.log,+test=workload $$window); \
 	simulated=$$?; \
 	python3 -B tests/power/workload_activity.py check $(AP_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT) \
 	  $(POWER_OUT)/workload_probe.log --simulated $$simulated > $(POWER_OUT)/workload_activity.log 2>&1; \

@@ -1,0 +1,210 @@
+# ============================================================================
+# eco.mk : functional ECO of both levels on the final databases
+# ============================================================================
+
+ECO     := build/eco
+ECO_SRC := $(ECO)/src
+EAP     := $(ECO)/dc_aperture
+ETP     := $(ECO)/maar_dc
+
+ECO_PATCH_FILES := $(sort $(wildcard eco/*.patch))
+ECO_MODES   := func shift mbist
+
+# Sources that a patch adds join the list as well
+ECO_ADDED := $(shell sed -n -E 's|^\+\+\+ b/(rtl/[^[:space:]]+\.sv).*|\1|p' /dev/null $(ECO_PATCH_FILES))
+ECO_RTL   := $(addprefix $(ECO_SRC)/,rtl/dc_pkg.sv $(filter-out rtl/dc_pkg.sv,$(sort $(wildcard rtl/*.sv) $(ECO_ADDED))))
+
+ECO_FLOW  := flow/lib/eco.tcl tools/layout_hooks.tcl flow/lib/routed.tcl flow/lib/corners.tcl flow/lib/setup.tcl flow/lib/scan.tcl
+EAP_FLOW  := $(ECO_FLOW) flow/dc_aperture/setup.tcl flow/dc_aperture/eco_settings.tcl
+ETP_FLOW  := $(ECO_FLOW) flow/maar_dc/setup.tcl flow/maar_dc/eco_settings.tcl
+
+.PHONY: eco eco-src eco-synth eco-route eco-partition eco-top eco-timing eco-equiv
+
+# The top's edit reads the partition's new views, so eco-route takes the
+# partition to its views before the top is routed.
+eco:             eco-partition eco-top eco-timing
+eco-src:         $(ECO_SRC)/patched.sha
+eco-synth:       $(EAP)/synth/dc_aperture.v $(ETP)/synth/maar_dc.v
+eco-route:       $(EAP)/2_route.odb $(ETP)/2_route.odb
+eco-partition:   $(EAP)/views/dc_aperture.lib.sha
+eco-top:         $(ETP)/6_final.gds
+eco-timing:      $(EAP)/eco_timing.txt $(ETP)/eco_timing.txt
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# The frozen sources are copied and patched under the build folder. Patches
+# must apply exactly, without fuzz, or the step fails.
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$(shell find rtl model tb -type f | sort) $(ECO_PATCH_FILES),)
+
+$(ECO_SRC)/patched.sha: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCH_FILES); do \
+	  echo "patch $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && find rtl model tb -type f | sort | xargs sha256sum > patched.sha
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Same script, settings and kept modules as the release databases
+$(EAP)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.sha
+	$(call stamp,$(ECO_RTL) $(AP_SDC_FILES) tools/synth.tcl,$(KIT_FILES))
+
+$(EAP)/synth/dc_aperture.v: $(EAP)/synth/inputs.sha
+	$(call synthesize,dc_aperture,$(@D),$(ECO_RTL),$(APERTURE_SDC),)
+
+$(ETP)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.sha
+	$(call stamp,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl,$(KIT_FILES) $(TOP_KEEP))
+
+$(ETP)/synth/maar_dc.v: $(ETP)/synth/inputs.sha
+	$(call synthesize,maar_dc,$(@D),$(ECO_RTL),$(TOP_SDC),dc_aperture,$(TOP_KEEP))
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+EAP_ENV = LEVEL=dc_aperture BUILD_DIR=$(EAP) SDC=$(ROUTE_SDC)
+
+# The start is the release database as the partition's flow leaves it
+$(EAP)/0_start.odb: $(AP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Registers whose logic differs, by an equivalence check of the release's
+# netlist against the new one
+$(EAP)/diff/points.txt: $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v tools/equiv/points.py
+	$(call eco_points,dc_aperture,$(@D),$(AP)/synth/dc_aperture.v,$(EAP)/synth/dc_aperture.v,)
+
+$(EAP)/edit.sha: FORCE $(EAP)/0_start.odb $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v $(EAP)/diff/points.txt
+	$(call stamp,$(EAP)/0_start.odb $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v $(EAP)/diff/points.txt \
+	  $(wildcard eco/dc_aperture.registers) $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
+
+$(EAP)/1_edit.odb: $(EAP)/edit.sha
+	$(EAP_ENV) ECO_NETLIST=$(EAP)/synth/dc_aperture.v ECO_REFERENCE=$(AP)/synth/dc_aperture.v \
+	  ECO_REGISTERS=eco/dc_aperture.registers ECO_POINTS=$(EAP)/diff/points.txt \
+	  $(call layout,flow/lib/eco_edit.tcl,$(EAP)/1_edit.log)
+
+$(EAP)/route.sha: FORCE $(EAP)/1_edit.odb
+	$(call stamp,$(EAP)/1_edit.odb $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_route.tcl,$(LAYOUT_KIT))
+
+$(EAP)/2_route.odb: $(EAP)/route.sha
+	$(EAP_ENV) $(call layout_threads,flow/lib/eco_route.tcl,$(EAP)/2_route.log,$(ROUTE_THREADS))
+
+$(EAP)/final.sha: FORCE $(EAP)/2_route.odb
+	$(call stamp,$(EAP)/2_route.odb $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_final.tcl,$(LAYOUT_KIT))
+
+$(EAP)/6_final.odb: $(EAP)/final.sha
+	$(EAP_ENV) $(call layout_threads,flow/lib/eco_final.tcl,$(EAP)/6_final.log,$(ROUTE_THREADS))
+
+$(EAP)/6_final.def: $(EAP)/6_final.odb
+
+$(EAP)/6_final.gds: $(EAP)/6_final.odb flow/lib/stream.py
+	DEF=$(EAP)/6_final.def GDS=$@ TOP=dc_aperture \
+	  $(call stream,flow/lib/stream.py,$(EAP)/6_final.gds.log)
+
+# Views as the partition's flow writes them, one corner a session
+$(EAP)/views/dc_aperture.lib.sha: $(EAP)/6_final.odb $(EAP)/6_final.gds flow/dc_aperture/views.tcl \
+                                  constraints/dc_aperture/views.sdc $(AP_SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(EAP)/6_final.gds $(@D)/dc_aperture.gds
+	for corner in slow typ fast; do \
+	  LEVEL=dc_aperture BUILD_DIR=$(EAP) SDC=constraints/dc_aperture/views.sdc VIEW_CORNER=$$corner \
+	    $(call layout,flow/dc_aperture/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+	sha256sum $(@D)/dc_aperture* > $@
+
+# ============================================================================
+# Top
+# ============================================================================
+
+# The top reads the partition's new views throughout
+EAP_VIEWS := $(EAP)/views
+ETP_ENV    = LEVEL=maar_dc BUILD_DIR=$(ETP) SDC=$(TP_ECO_SDC) APERTURE_LEF=$(EAP_VIEWS)/dc_aperture.lef \
+             APERTURE_LIB=$(EAP_VIEWS)/dc_aperture_slow.lib APERTURE_FAST_LIB=$(EAP_VIEWS)/dc_aperture_fast.lib
+
+$(EAP_VIEWS)/dc_aperture.lef $(EAP_VIEWS)/dc_aperture_slow.lib $(EAP_VIEWS)/dc_aperture_fast.lib \
+  $(EAP_VIEWS)/dc_aperture.gds: $(EAP_VIEWS)/dc_aperture.lib.sha
+
+$(ETP)/0_start.odb: $(TP)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The partition is a box of the release's timing view, whose ports the ECO
+# keeps
+$(ETP)/diff/points.txt: $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(APERTURE_LIB) tools/equiv/points.py
+	$(call eco_points,maar_dc,$(@D),$(TP)/synth/maar_dc.v,$(ETP)/synth/maar_dc.v,$(APERTURE_LIB))
+
+$(ETP)/edit.sha: FORCE $(ETP)/0_start.odb $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(ETP)/diff/points.txt \
+                 $(EAP_VIEWS)/dc_aperture.lef
+	$(call stamp,$(ETP)/0_start.odb $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(ETP)/diff/points.txt \
+	  $(EAP_VIEWS)/dc_aperture.lef \
+	  $(EAP_VIEWS)/dc_aperture_slow.lib $(EAP_VIEWS)/dc_aperture_fast.lib \
+	  $(wildcard eco/maar_dc.registers) $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
+
+$(ETP)/1_edit.odb: $(ETP)/edit.sha
+	@cmp -s $(EAP_VIEWS)/dc_aperture.lef $(APERTURE_LEF) \
+	  && echo "Partition abstract unchanged by the ECO" \
+	  || echo "Partition abstract changed by the ECO"
+	$(ETP_ENV) ECO_NETLIST=$(ETP)/synth/maar_dc.v ECO_REFERENCE=$(TP)/synth/maar_dc.v \
+	  ECO_REGISTERS=eco/maar_dc.registers ECO_POINTS=$(ETP)/diff/points.txt \
+	  $(call layout,flow/lib/eco_edit.tcl,$(ETP)/1_edit.log)
+
+$(ETP)/route.sha: FORCE $(ETP)/1_edit.odb
+	$(call stamp,$(ETP)/1_edit.odb $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_route.tcl,$(LAYOUT_KIT))
+
+$(ETP)/2_route.odb: $(ETP)/route.sha
+	$(ETP_ENV) $(call layout_threads,flow/lib/eco_route.tcl,$(ETP)/2_route.log,$(ROUTE_THREADS))
+
+$(ETP)/final.sha: FORCE $(ETP)/2_route.odb
+	$(call stamp,$(ETP)/2_route.odb $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_final.tcl,$(LAYOUT_KIT))
+
+$(ETP)/6_final.odb: $(ETP)/final.sha
+	$(ETP_ENV) $(call layout_threads,flow/lib/eco_final.tcl,$(ETP)/6_final.log,$(ROUTE_THREADS))
+
+$(ETP)/6_final.def: $(ETP)/6_final.odb
+
+$(ETP)/6_final.gds: $(ETP)/6_final.odb $(EAP_VIEWS)/dc_aperture.gds flow/lib/stream.py
+	DEF=$(ETP)/6_final.def GDS=$@ TOP=maar_dc MACRO_LEFS="$(EAP_VIEWS)/dc_aperture.lef" \
+	  MACRO_GDS="$(EAP_VIEWS)/dc_aperture.gds" \
+	  $(call stream,flow/lib/stream.py,$(ETP)/6_final.gds.log)
+
+# ============================================================================
+# Timing by mode
+# ============================================================================
+
+# Each mode is timed in a session of its own, with both corners. Every mode
+# runs before the step fails, and the results stay in eco_timing.log.
+define eco_timing
+	@failed=0; rm -f $(@D)/eco_timing.log; \
+	for mode in $(ECO_MODES); do \
+	  log=$(@D)/timing_$$mode.log; \
+	  $(2) SDC=constraints/$(1)/$$mode.sdc MODE=$$mode \
+	    $(call layout,flow/lib/eco_timing.tcl,$$log) || failed=1; \
+	  grep -E '^(PASS|FAIL) ' $$log >> $(@D)/eco_timing.log \
+	    || { echo "FAIL $$mode: no result, see $$log" >> $(@D)/eco_timing.log; failed=1; }; \
+	done; \
+	cat $(@D)/eco_timing.log; \
+	if grep -q '^FAIL' $(@D)/eco_timing.log; then failed=1; fi; \
+	[ $$failed = 0 ] && cp $(@D)/eco_timing.log $@
+endef
+
+$(EAP)/eco_timing.txt: $(EAP)/6_final.odb flow/lib/eco_timing.tcl $(EAP_FLOW) $(AP_SDC_FILES)
+	$(call eco_timing,dc_aperture,$(EAP_ENV))
+
+$(ETP)/eco_timing.txt: $(ETP)/6_final.odb flow/lib/eco_timing.tcl $(ETP_FLOW) $(TP_SDC_FILES)
+	$(call eco_timing,maar_dc,$(ETP_ENV))
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Each final layout against the patched RTL, by the project's own steps
+eco-equiv: $(EAP)/6_final.odb $(ETP)/6_final.odb
+	$(MAKE) equiv-dc_aperture EQ=$(ECO)/equiv EQUIV_AP_DB=$(EAP)/6_final.odb RTL_FILES="$(ECO_RTL)"
+	$(MAKE) equiv-maar_dc EQ=$(ECO)/equiv EQUIV_TOP_DB=$(ETP)/6_final.odb RTL_FILES="$(ECO_RTL)"
