@@ -417,7 +417,7 @@ R6) are ``make review_runs`` (testbench record, run B9).
        status flag for a held-out aperture was added.
      - ``noisy_join``, ``early_join``
      - done for the threshold (joins at 41, 42, 37 after ``WINIT`` 40);
-       open: no held-out flag
+       the held-out flag ``held_out`` came with release 1.3 (section 7)
    * - U6
      - The reference may fade before any other aperture has joined; a
        weight may reach 0; a returning aperture is not described.
@@ -460,8 +460,11 @@ R6) are ``make review_runs`` (testbench record, run B9).
      - No change of the register map in this release. A held-out
        aperture reads usable in its ``STATUS`` and 0 in ``WEIGHT``; a flag
        of its own is open (U5).
-     - ``noisy_join`` reads ``STATUS`` and ``WEIGHT``
-     - open
+     - ``noisy_join`` reads ``STATUS`` and ``WEIGHT``; in release 1.3
+       ``status_bits`` reads ``in_sum`` and ``held_out``
+     - done in release 1.3: ``in_sum`` shows whether the aperture is in
+       the sum (section 7); the computed weight and an empty sum are
+       still not shown
    * - U11
      - The top's growth, the new boundary pins and the power of the new
        multipliers are not carried into the outline and the grid.
@@ -571,9 +574,10 @@ their figures are those of commit 884cb03.
        runs from all-ones state pass. No status bit reports a third lane.
      - ``make reset_sweep``; ``r6_label`` (one partition's labels forced
        to the other phase for 20 cycles)
-     - open: no trip in the sweep's 1,128 points; ``r6_label`` is seen
-       only by the simulation's assertion (21 messages) and slips the
-       stream by 42 symbols; netlist runs carry no assertion
+     - no trip in the sweep's 1,128 points; ``r6_label`` is seen only by
+       the simulation's assertion (21 messages) and slips the stream by 42
+       symbols. Release 1.3 adds ``STATUS.third_lane`` (section 7), which
+       the ``third_lane`` run sets
    * - R7
      - The slot-scale read and the partition's weight path may not close
        at 130 MHz, and a stage added for them would cost loop latency.
@@ -591,3 +595,118 @@ their figures are those of commit 884cb03.
      - ``r8``: ``r2a`` with the rule on and off
      - open: timing error rms equal within 1% in all three seeds; one
        tracker's fine offset rms 1,572 against 2,449 in seed 2
+
+7. Sixth review: combining status bits
+======================================
+
+Release 1.3 adds the status bits ``in_sum`` and ``held_out`` to each
+aperture's ``STATUS`` and ``third_lane`` to the top's, as a functional ECO
+on release 1.2 (interface specification, section 4). A reviewer given only
+the requirements and the changed sections of the specification reviewed
+the bits before the RTL patch was written, and gave the ten findings below.
+The specification was then changed as the table says, and each finding has
+a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - S1
+     - ``third_lane`` is set only by a cycle with three on-time lanes,
+       which no port can cause, and the slicer's assertion reports that
+       cycle, so the set, its clear and its reset are not verified.
+     - major
+     - The interface specification now says that the bit is set only
+       where the partitions' labels disagree. The test forces them.
+     - ``third_lane`` among the fifth review's runs (``make
+       status_runs``): one partition's labels forced for 705 cycles; set,
+       W1C, a clear meeting a set, ring and core reset
+     - done: set on the edge of each of the 705 cycles, and 705 assertion
+       messages
+   * - S2
+     - The lost lane is not defined: with lanes 0, 1 and 2 on time, lane
+       1 is lost, and it still carries a decision.
+     - minor
+     - Specified: each lane between the two slots carries a soft symbol
+       of 0 and, where decided, the code of a soft 0 (2).
+     - none
+     - open: no run checks the soft symbol and code of a lost lane
+   * - S3
+     - The set rule of ``held_out`` could be read against the register
+       ``wu`` or the value that it loads, one edge apart.
+     - minor
+     - Specified as ``held_out or (ap_usable and (leave or wsel = 0))``
+       with the ``ap_usable`` that forms ``wsel``, so the reference never
+       sets it at start.
+     - ``status_bits`` (judged, in the ``registers`` run) and
+       ``status_edges`` (probe, every edge against the model)
+     - done: the reference at start never sets it; 0 misses in three
+       seeds
+   * - S4
+     - ``in_sum`` follows ``ap_usable`` one edge late, so a read can show
+       ``in_sum`` set on an aperture that is no longer usable.
+     - minor
+     - Specified as ``wu != 0`` with the lag stated.
+     - ``status_edges``
+     - done: ``in_sum`` falls one edge after ``ap_usable``
+   * - S5
+     - A reference named after another aperture became usable enters the
+       sum two edges later, and ``held_out`` sets meanwhile.
+     - minor
+     - The case is listed with its edges (E+1, E+2; ``in_sum`` from E+3).
+     - ``status_start`` (judged) and ``status_edges``
+     - done: sets at E+1 and E+2, ``in_sum`` from E+3
+   * - S6
+     - A clear that the core accepted acts even where a ring reset drops
+       its frame.
+     - minor
+     - Specified: such a write still acts, and the host reads ``STATUS``
+       before it repeats a clear.
+     - ``status_resets``: a clear cut by a ring reset in its first ring
+       cycle, and one cut three cycles before its reply
+     - done: the first has no effect, the second acts though its frame is
+       dropped
+   * - S7
+     - "The first read after a core reset" is ambiguous for a read
+       accepted before the reset that returns after it.
+     - minor
+     - Specified as the first read that the core accepts after its reset.
+     - ``status_resets``: the first read served at each node after a core
+       reset
+     - done: 0 in the three bits with ``STATUS.reset`` set; a read
+       accepted before the reset that returns after it is not run
+   * - S8
+     - The cycle in which a live bit is taken, and the edge on which a
+       clear acts, are not named.
+     - minor
+     - Specified: the word is that of the accepting cycle, and the clear
+       acts on the edge that ends it.
+     - ``status_edges``: each returned read against the model's word in
+       its accepting cycle
+     - done: 0 misses
+   * - S9
+     - ``WINIT`` written 0 while the reference has not joined is not
+       described.
+     - minor
+     - Specified: the weight before the first load follows ``WINIT`` in
+       each cycle, so ``held_out`` sets from the edge after the write.
+     - ``status_start``: ``WINIT`` written 0 for the reference before its
+       first load
+     - done: ``in_sum`` 0 and ``held_out`` set until the first load
+   * - S10
+     - A host that clears ``STATUS`` by writing 0xFFFF clears the new
+       sticky bits unread, and a start procedure that waits for every
+       ``in_sum`` never ends if an aperture never joins.
+     - risk
+     - The interface specification and the integration notes say to
+       write 1 only to the bits being cleared, and that such a wait needs
+       a time limit.
+     - ``status_bits``: writes of 0, 0x0008 and ~0x0040 while
+       ``held_out`` is set
+     - done: the bit stays set, and 0x0040 clears it

@@ -306,6 +306,19 @@ normal operation the host sets each aperture's ``COARSE`` to its share of
 the differential fiber skew, then waits for ``STATUS.usable`` of the
 apertures in use.
 
+From release 1.3 the status registers also show the combining (interface
+specification, section 4). After the apertures in use are usable, the host
+waits, with a time limit, until ``STATUS.in_sum`` reads 1 at each of them,
+since an aperture whose noise keeps it from joining never sets it. It then
+clears ``held_out`` of each aperture and ``third_lane`` of the top, and
+reads them at its polling interval. A ``held_out`` of 1 with ``in_sum`` of
+0 is an aperture held out of the sum, for which the host lowers ``WINIT``
+(specification, section 3.7), and a ``held_out`` of 1 with ``in_sum`` of 1
+is an aperture that the join rule took out for some cycles. A
+``third_lane`` of 1 means that symbols were lost. A host writes 1 only to
+the ``STATUS`` bits that it clears: software of release 1.2 that writes
+0xFFFF to clear ``STATUS`` would also clear the new bits unread.
+
 10. Hand-off views
 ==================
 
