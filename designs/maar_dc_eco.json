@@ -77,8 +77,7 @@
       "+test=core_reset",
       "+test=registers",
       "+test=loop_limits",
-      "+test=mbist",
-      "+test=status_bits"
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -206,5 +206,5 @@ $(ETP)/eco_timing.txt: $(ETP)/6_final.odb flow/lib/eco_timing.tcl $(ETP_FLOW) $(
 
 # Each final layout against the patched RTL, by the project's own steps
 eco-equiv: $(EAP)/6_final.odb $(ETP)/6_final.odb
-	$(MAKE) equiv-dc_aperture EQ=$(ECO)/equiv EQUIV_AP_DB=$(EAP)/6_final.odb RTL_FILES="$(ECO_RTL)"
-	$(MAKE) equiv-maar_dc EQ=$(ECO)/equiv EQUIV_TOP_DB=$(ETP)/6_final.odb RTL_FILES="$(ECO_RTL)"
+	$(MAKE) equiv-dc_aperture $(ECO_CHECK_VARS)
+	$(MAKE) equiv-maar_dc $(ECO_CHECK_VARS)

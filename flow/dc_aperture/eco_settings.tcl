@@ -37,8 +37,10 @@ array set eco_route_adjustment {Metal1 0.50 Metal2 0.65 Metal3 0.50 Metal4 0.15 
 # Timing
 # ============================================================================
 
-# Sign-off asks 0.15 ns of setup. Hold keeps the 50 ps of the release ECO.
+# Sign-off asks 0.15 ns of setup. Sign-off read the shift hold of the new
+# read path 0.019 ns below this extraction, at +0.036 ns, so the edited
+# logic keeps 0.10 ns of hold, which leaves flat timing its 0.05 ns.
 set eco_setup_margin  0.15
-set eco_hold_margin   0.05
+set eco_hold_margin   0.10
 set eco_setup_target  0.15
 set eco_hold_target   0.0

@@ -42,8 +42,9 @@ array set eco_route_adjustment [array get route_adjustment]
 # ============================================================================
 
 # Setup keeps the release ECO's 0.45 ns on extracted wires, sign-off's 0.15
-# and the 0.31 ns by which sign-off's extraction reads the top later.
+# and the 0.31 ns by which sign-off's extraction reads the top later. Hold
+# keeps 0.10 ns on the edited logic, as in the partition.
 set eco_setup_margin  0.45
-set eco_hold_margin   0.05
+set eco_hold_margin   0.10
 set eco_setup_target  0.15
 set eco_hold_target   0.0
