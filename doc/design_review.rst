@@ -635,8 +635,10 @@ a run.
      - minor
      - Specified: each lane between the two slots carries a soft symbol
        of 0 and, where decided, the code of a soft 0 (2).
-     - none
-     - open: no run checks the soft symbol and code of a lost lane
+     - ``third_lane``: each lane between the two slots in every cycle with
+       more than two on-time lanes, two edges later at the slicer's outputs
+     - done: 1,410 lost lanes, each with soft 0 and code 2; only the
+       pattern of four on-time lanes occurs, and none with ``empty_k``
    * - S3
      - The set rule of ``held_out`` could be read against the register
        ``wu`` or the value that it loads, one edge apart.

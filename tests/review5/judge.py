@@ -188,21 +188,25 @@ for seed in seeds_of("r6_label"):
 
 # The slicer's assertion reports each cycle with a third on-time lane, which
 # makes the simulator exit with an error. The run passes where the bench
-# passes its own checks of the flag and the assertion fired in exactly the
-# cycles that the bench counted at the combiner.
+# passes its own checks of the flag and of the lost lanes, some lanes were
+# checked, and the assertion fired in exactly the cycles that the bench
+# counted at the combiner.
 for seed in seeds_of("third_lane"):
     run = read("third_lane", seed)
     if broken(run, "third_lane", seed):
         continue
     fired = len(re.findall(r"on-time lanes in one cycle", run["text"]))
-    counted = re.search(r"^FIGURE third_lane_cycles (\d+)", run["text"], re.M)
+    counted = re.search(r"^FIGURE third_lane_cycles (\d+)$", run["text"], re.M)
+    lost = re.search(r"^FIGURE third_lane_lost_lanes (\d+)$", run["text"], re.M)
     bench_errors = re.findall(r"^ERROR(?!:).*$", run["text"], re.M)
     passed = re.search(r"^BENCH PASS$", run["text"], re.M) is not None
     cycles = int(counted.group(1)) if counted else -1
-    ok = passed and not bench_errors and cycles > 0 and fired == cycles and run["exit"] in (0, 1)
+    lanes = int(lost.group(1)) if lost else -1
+    ok = (passed and not bench_errors and cycles > 0 and lanes > 0 and fired == cycles
+          and run["exit"] in (0, 1))
     detail = bench_errors[0][:120] if bench_errors else ("bench pass" if passed else "no bench verdict")
     line(ok, "third_lane", seed, f"{cycles} cycles with a third lane counted, {fired} assertion messages, "
-                                 f"{detail}, exit {run['exit']}")
+                                 f"{lanes} lost lanes checked, {detail}, exit {run['exit']}")
 
 # ----------------------------------------------------------------------------
 # Forwarding of a table write into a slot read
