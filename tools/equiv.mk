@@ -92,4 +92,20 @@ equiv-maar_dc: override THREADS := $(EQUIV_THREADS)
 equiv-maar_dc:
 	$(call equiv_level,maar_dc,$(EQUIV_TOP_DB),$(TOP_SDC),dc_aperture,$(FINAL_TP)/synth/maar_dc.v,$(TOP_KEEP))
 
-# =====================================================================
+# ============================================================================
+# ECO points
+# ============================================================================
+
+# $(call eco_points,TOP,DIR,OLD,NEW,BOX_LIBS): registers, macro pins and ports
+# whose logic differs between two netlists, compared register by register,
+# one a line in DIR/points.txt. Boxes are compared at their pins through the
+# given Liberty views.
+eco_points = rm -rf $(2) && mkdir -p $(2)/in \
+             && cp $(3) $(2)/in/old.v && cp $(4) $(2)/in/new.v $(foreach lib,$(5),&& cp $(lib) $(2)/in/) \
+             && cd "$$(readlink -f $(2))" \
+             && { $(EQCHECK) in/old.v in/new.v --top $(1) --paired $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+                    $(foreach lib,$(5),--lib in/$(notdir $(lib))) --clock clk --clock ring_clk \
+                    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json --log eqcheck.log \
+                    > eqcheck.out 2>&1; echo $$? > status; } \
+             && cd $(CURDIR) \
+             && $(PYTHON) tools/equiv/points.py $(2)/report.json $$(cat $(2)/status) > $(2)/points.txt
