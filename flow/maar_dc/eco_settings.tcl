@@ -41,10 +41,11 @@ array set eco_route_adjustment [array get route_adjustment]
 # Timing
 # ============================================================================
 
-# Setup keeps the release ECO's 0.45 ns on extracted wires, sign-off's 0.15
-# and the 0.31 ns by which sign-off's extraction reads the top later. Hold
-# keeps 0.10 ns on the edited logic, as in the partition.
-set eco_setup_margin  0.45
+# Sign-off read the new flag's clear path 0.41 ns later than this
+# extraction (+0.144 ns against +0.55 ns, run W13), where weak gates drive
+# long wires across the strip, so the edited logic keeps 0.60 ns of setup,
+# sign-off's 0.15 and that gap. Hold keeps 0.10 ns, as in the partition.
+set eco_setup_margin  0.60
 set eco_hold_margin   0.10
 set eco_setup_target  0.15
 set eco_hold_target   0.0
