@@ -595,8 +595,9 @@ SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist la
                   reset_sweep ref_seeds equiv-dc_aperture equiv-maar_dc tap_sources grid \
                   strict_antenna handoff
 
-# Checks of the ECO alone: its timing in every mode and the status-bit runs
-ECO_ONLY_CHECKS := eco-timing status_runs
+# Checks of the ECO alone: its timing in every mode, the floorplan checks of
+# its layouts and the status-bit runs
+ECO_ONLY_CHECKS := eco-timing eco-check status_runs
 
 # Inputs and result folders of the checks on the ECO
 ECO_CHECK_VARS  = FINAL_AP=$(ECO)/dc_aperture FINAL_TP=$(ECO)/maar_dc SRC=$(ECO)/src \

@@ -18,7 +18,7 @@ ECO_FLOW  := flow/lib/eco.tcl tools/layout_hooks.tcl flow/lib/routed.tcl flow/li
 EAP_FLOW  := $(ECO_FLOW) flow/dc_aperture/setup.tcl flow/dc_aperture/eco_settings.tcl
 ETP_FLOW  := $(ECO_FLOW) flow/maar_dc/setup.tcl flow/maar_dc/eco_settings.tcl
 
-.PHONY: eco eco-src eco-synth eco-route eco-partition eco-top eco-timing eco-equiv
+.PHONY: eco eco-src eco-synth eco-route eco-partition eco-top eco-timing eco-equiv eco-check
 
 # The top's edit reads the partition's new views, so eco-route takes the
 # partition to its views before the top is routed.
@@ -208,3 +208,20 @@ $(ETP)/eco_timing.txt: $(ETP)/6_final.odb flow/lib/eco_timing.tcl $(ETP_FLOW) $(
 eco-equiv: $(EAP)/6_final.odb $(ETP)/6_final.odb
 	$(MAKE) equiv-dc_aperture $(ECO_CHECK_VARS)
 	$(MAKE) equiv-maar_dc $(ECO_CHECK_VARS)
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+
+# The floorplan and scan checks of each level on its ECO'd final layout
+eco-check: $(EAP)/6_final.odb $(ETP)/6_final.odb
+	@failed=0; \
+	LEVEL=dc_aperture BUILD_DIR=$(EAP) SDC=$(APERTURE_SDC) DEF=$(EAP)/6_final.def \
+	  $(call layout,tests/floorplan_check.tcl,$(EAP)/floorplan_check.log) \
+	  || { tail -n 40 $(EAP)/floorplan_check.log; failed=1; }; \
+	echo "--- dc_aperture, ECO"; grep -E '^(PASS|FAIL)' $(EAP)/floorplan_check.log; \
+	APERTURE_LEF=$(EAP)/views/dc_aperture.lef DEF=$(ETP)/6_final.def \
+	  $(call layout,tests/floorplan_check_top.tcl,$(ETP)/floorplan_check.log) \
+	  || { tail -n 40 $(ETP)/floorplan_check.log; failed=1; }; \
+	echo "--- maar_dc, ECO"; grep -E '^(PASS|FAIL)' $(ETP)/floorplan_check.log; \
+	exit $$failed

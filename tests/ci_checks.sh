@@ -63,6 +63,7 @@ step flat make flat THREADS="$threads"
 # every mode, its netlists against the patched RTL, and the patched bench
 step eco make eco THREADS="$threads"
 step eco_timing make eco-timing THREADS="$threads"
+step eco_check make eco-check THREADS="$threads"
 step eco_equiv make eco-equiv
 step eco_function signoff run signoff/maar_dc_eco.toml --only "${CI_ECO_FUNCTION_CHECKS:-lock,design,bench}" \
   --out "$out/eco_function"
