@@ -225,3 +225,14 @@ eco-check: $(EAP)/6_final.odb $(ETP)/6_final.odb
 	  || { tail -n 40 $(ETP)/floorplan_check.log; failed=1; }; \
 	echo "--- maar_dc, ECO"; grep -E '^(PASS|FAIL)' $(ETP)/floorplan_check.log; \
 	exit $$failed
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+.PHONY: eco-images
+eco-images: doc/images/maar_dc_eco_routed.png
+
+doc/images/maar_dc_eco_routed.png: $(ETP)/6_final.def flow/maar_dc/image.tcl
+	DEF=$(ETP)/6_final.def IMAGE=$@ APERTURE_LEF=$(EAP)/views/dc_aperture.lef \
+	  $(call picture,flow/maar_dc/image.tcl,$(ETP)/picture_routed.log)
