@@ -42,6 +42,22 @@ Current density is given as a share of the DC limit at 125 C. Every item
 of both levels is under the bound in W12, including the partition's
 Metal1 rail that failed W7 at 71.9% (section 5.3).
 
+Release 1.3 adds about 130 cells at the partition and 90 at the top by its
+ECO, which leaves the grid as it was. Its release run W15 (``make signoff``
+on a clean checkout of commit ae7a644) repeated the analysis on the ECO's
+layouts, as listed below. The sections that follow give W12's figures,
+which W15 matches within 0.1 mW of power and 0.001 points of drop.
+
+==========================================  ===========  ==========  ==========
+Item, release run W15                       Limit        VDD         VSS
+==========================================  ===========  ==========  ==========
+Partition drop at 1.25 x power              1.25%        0.728%      0.668%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.381%      0.298%
+Sum of both levels' worst drops             2.0%         1.110%      0.966%
+Current density, partition, worst           70%          60.0%       39.6%
+Current density, top, worst                 70%          38.5%       37.0%
+==========================================  ===========  ==========  ==========
+
 2. Peak workload
 ================
 
@@ -237,20 +253,21 @@ with ``tests/power/drop_map.py``, the worst point of each square of about
 the worst point marked. Grey areas hold no cell (the SRAMs, and in the top
 the partitions, which show the top's drop at their pins). It needs both
 levels' runs and is not part of ``make signoff``. The maps below were
-redrawn from W12's runs by ``make drop_maps``, which reports a worst drop
+redrawn from the ECO configurations' runs of W15 (release 1.3) by ``make
+drop_maps``, which reports a worst drop
 of 0.728% for the partition and 0.381% for the top at 1.25 times the
 power.
 
 .. figure:: images/dc_aperture_drop.png
-   :alt: Static drop of the partition at 1.25 times the power, W12
+   :alt: Static drop of the partition at 1.25 times the power, W15
 
-   Static drop of ``dc_aperture`` at 1.25 times the power (W12).
+   Static drop of ``dc_aperture`` at 1.25 times the power (W15).
 
 .. figure:: images/maar_dc_drop.png
-   :alt: Static drop of the top at 1.25 times the power, W12
+   :alt: Static drop of the top at 1.25 times the power, W15
 
    Static drop of ``maar_dc`` at 1.25 times the power, with each
-   partition's drop at its pins (W12).
+   partition's drop at its pins (W15).
 
 5. Current density
 ==================

@@ -14,9 +14,11 @@ Maar-DC integration notes
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
-the release run W12 (``make signoff`` on a clean checkout of commit
-2ce29a0), in which the sign-off runs of both levels pass. They move with
-any new outline.
+the release run W15 of release 1.3 (``make signoff`` on a clean checkout of
+commit ae7a644), in which the sign-off runs of both levels' ECO
+configurations pass, unless a figure names another run. The ECO keeps the
+outline, pins and placement of release 1.2. The figures move with any new
+outline.
 
 2. Pins
 =======
@@ -86,25 +88,25 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W12, on
-the layouts of commit 2ce29a0) are listed below.
+figures measured flat across the hierarchy (``make flat`` within W15, on
+the ECO's layouts) are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,850     2.105 to 2.358 ns   2.192 ns    0.253 ns
-func    fast    12,850     0.981 to 1.081 ns   1.027 ns    0.100 ns
-shift   slow    13,131     2.105 to 2.358 ns   2.195 ns    0.253 ns
-shift   fast    13,131     0.981 to 1.081 ns   1.027 ns    0.100 ns
-mbist   slow    12,850     2.105 to 2.358 ns   2.192 ns    0.253 ns
-mbist   fast    12,850     0.981 to 1.081 ns   1.027 ns    0.100 ns
+func    slow    12,855     2.106 to 2.359 ns   2.194 ns    0.253 ns
+func    fast    12,855     0.982 to 1.081 ns   1.027 ns    0.100 ns
+shift   slow    13,136     2.106 to 2.364 ns   2.196 ns    0.258 ns
+shift   fast    13,136     0.982 to 1.081 ns   1.028 ns    0.100 ns
+mbist   slow    12,855     2.106 to 2.359 ns   2.194 ns    0.253 ns
+mbist   fast    12,855     0.982 to 1.081 ns   1.027 ns    0.100 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. At both corners and in every
 mode the earliest register is in the delay tracker of ``u_ap1``, and the
 latest is ``u_ring_controller.u_regs.nco_freq[2]`` in the top. The port
-budgets count from the mean arrival, which W12 gives as 2.192 ns at the
+budgets count from the mean arrival, which W15 gives as 2.194 ns at the
 slow corner and 1.027 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
@@ -155,9 +157,9 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps of W12
-and their currents at 1.25 times the peak workload's power
-(``make grid_drop``, upper bounds) are listed below.
+die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
+currents at 1.25 times the peak workload's power (``make grid_drop`` on
+W12, upper bounds) are listed below. W15 draws 0.1 mW more.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
@@ -172,9 +174,10 @@ Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 The block draws 223.1 mA on each net at the workload's 267.7 mW and 1.2 V,
 or 278.9 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.109% on VDD and 0.966% on VSS, taps to cells (the grid analysis,
-section 4, whose drop maps were redrawn from W12 by ``make drop_maps``). Within the requirement's 2% per rail the chip may therefore add
-at most 0.891% (10.7 mV) on VDD and 1.034% (12.4 mV) on VSS at 1.25 times
+at most 1.110% on VDD and 0.966% on VSS in W15, taps to cells (the grid
+analysis, section 1). Within the requirement's 2% per rail the chip may
+therefore add at most 0.890% (10.7 mV) on VDD and 1.034% (12.4 mV) on VSS
+at 1.25 times
 the power between its pads and the taps, the difference between taps of
 one net included.
 
@@ -211,19 +214,22 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists of W12 are listed below.
+netlists of W15 are listed below. Release 1.3's ECO put its new flop into
+chain 1 of each partition and into the top's share of chain 6.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
 =============================  =======  =============  =========
 0                              929      759            170
 4, 8, 12                       856      759            97
-1, 2, 5, 6, 9, 10, 13, 14      804      707            97
+1, 5, 9, 13                    805      708            97
+6                              805      707            98
+2, 10, 14                      804      707            97
 3, 7, 11                       801      704            97
 15                             799      704            95
 =============================  =======  =============  =========
 
-The sixteen chains hold all 13,131 flops (1,623 in the top and 2,877 in
+The sixteen chains hold all 13,136 flops (1,624 in the top and 2,878 in
 each partition). For chip-level ATPG:
 
 * ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
@@ -238,7 +244,7 @@ each partition). For chip-level ATPG:
   on ``clk``.
 
 The shift of every chain at its traced length was simulated on the final
-netlists of W12 (``make scan_shift``, 256 bits compared on each chain, all
+netlists of W15 (``make scan_shift``, 256 bits compared on each chain, all
 passing). No ATPG was run, and no scan DEF is written.
 
 8. Memory BIST
@@ -260,7 +266,7 @@ the algorithm and results). It is run from the pins as follows:
 
 Both flags can also be read in the top node's ``STATUS`` register (bit 3
 done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. On the final netlists of W12 the test passes in 10,254
+aperture failed. On the final netlists of W15 the test passes in 10,254
 cycles (``make mbist_netlist``), and a defect placed in each of the twelve
 SRAMs in turn raises ``mbist_fail`` and the fail bit of exactly its own
 aperture (``make mbist_defects``).
@@ -342,8 +348,8 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. In W12 the
-target passed on all 24 files, with antenna areas on the 540 signal pins
+beside them, and the chip needs only those of ``maar_dc``. In W15 they
+come from the ECO's databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
 of the two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
@@ -351,15 +357,16 @@ of the two abstracts. The SRAM's fast view in the kit is characterized at
 ==========================
 
 The figures of these notes come from the runs listed below, all on the
-build of the release run W12 (commit 2ce29a0).
+build of the release run W15 (commit ae7a644) unless W12 is named.
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W12, sign-off configuration
+Outline, pin positions, taps          routed DEF of W15, sign-off configuration
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat`` of W12
-Tap currents, drop, allowance         ``make grid_drop`` on both levels of W12
+Insertion and skew                    ``make flat`` of W15
+Tap currents, drop, allowance         ``make grid_drop`` of W12 (currents) and
+                                      W15 (drop)
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset`` of the
                                       top's sign-off run
@@ -367,7 +374,7 @@ Scan chains                           ``make scan_shift``
 MBIST cycles, pass and defects        ``make mbist_netlist`` and
                                       ``make mbist_defects``
 Hand-off views                        ``make handoff``
-Liberty view against flat timing      ``make handoff-timing`` on W12's build
+Liberty view against flat timing      ``make handoff-timing`` on W15's build
 Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================
 

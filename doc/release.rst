@@ -6,10 +6,173 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
+status bits added as a functional ECO, and its layouts and figures come
+from one ``make signoff`` on a clean checkout of it at eight threads, with
+the locked limits beside it (run W15, 62 minutes). That run rebuilds
+both levels of release 1.2 from the frozen sources, applies the ECO to
+each level's final database, signs off the two ECO configurations and runs
+every own check on the ECO's layouts and the patched sources. Release
+1.2's own configurations stay in place, and ``make signoff-1.2`` still
+rebuilds and signs off its layouts.
+
+Both levels are signed off: SIGNOFF PASS on the partition's and the top's
+ECO configurations, each with its ``[frozen]`` table passing, ``signoff
+run --release`` passes on both, and ``make signoff`` ends with PASS.
+``signoff/pending`` holds no item.
+
+1.2 The change
+--------------
+
+Chip integration asked for the host's view of the combining. In release
+1.2 an aperture that is aligned but held out of the sum reads usable in
+its ``STATUS`` and 0 in ``WEIGHT`` with nothing else to tell it so (design
+review findings U5 and U10), and a third on-time lane that the slicer drops
+is seen only by a simulation's assertion (R6). Release 1.3 adds the bits
+below, in bits that read 0 in release 1.2, so the register map stays
+compatible (interface specification, section 4).
+
+==============  ===  ===================================================
+Register        Bit  Content
+==============  ===  ===================================================
+aperture 0x08   5    ``in_sum``: the weight on the aperture's samples is
+                     not 0 (live)
+aperture 0x08   6    ``held_out``: the aperture was usable but out of the
+                     sum on some edge (sticky, W1C)
+top 0x08        5    ``third_lane``: a cycle held more than two on-time
+                     lanes, whose middle ones were lost (sticky, W1C)
+==============  ===  ===================================================
+
+The partition's ports are unchanged, so the top's abstract keeps its pins.
+The change was reviewed before the patch was written (design review,
+section 7), and the specification took the review's ten findings.
+
+1.3 The ECO
+-----------
+
+The frozen RTL, model and testbench stay as they are, and their changes
+are patches that make applies to a copy. The ECO copies the fan-in cones
+of the changed registers from the netlist of the patched RTL into each
+level's release 1.2 database, splices each new flop into a scan chain,
+removes the dead gates of the old cones, places the new cells near their
+loads with every start cell locked, routes the touched nets again and
+repairs only the edited logic (the record of the functional ECO). Its
+figures in W15 are listed below, as the sign-off command counts them.
+
+======================  ==========================  ==========================
+Figure                  Partition                   Top
+======================  ==========================  ==========================
+Changed registers       ``held_out`` (new), read    ``third_lane`` (new), read
+                        data bits 5 and 6           data bit 5
+Cells added             125 (goal 200)              84 (goal 150)
+Cells removed           9 (goal 20)                 5 (goal 20)
+Start cells moved       0                           0
+Nets rerouted           256 (goal 300)              198 (goal 200)
+======================  ==========================  ==========================
+
+The ``[frozen]`` table of each level starts from release 1.2's final DEF
+and keeps pins, pin order, outline, placement, clock tree and logic. Its
+exceptions are the removed cells, the new flop and clock buffer, and the
+registers whose logic changed, the flop after each new scan flop included.
+
+1.4 Signed-off checks
+---------------------
+
+Every check of the sign-off command passes on both ECO configurations.
+The main figures of W15 are listed below, beside those of release 1.2.
+
+=======================================  ==================  ==================
+Figure                                   Partition           Top
+=======================================  ==================  ==================
+Setup slack, slow corner, every mode     +0.420 ns (+0.420)  +0.160 ns (+0.162)
+Hold slack, every mode and corner        +0.077 ns (+0.077)  +0.103 ns (+0.103)
+Power, peak workload window              61.3 mW (61.3)      267.8 mW (267.7)
+IR drop, VDD / VSS                       0.583% / 0.535%     0.305% / 0.238%
+Outline                                  646.56 x 1583.82    2662.08 x 1774.72
+                                         um (1.024 mm2)      um (4.724 mm2)
+Cells as placed                          28,352 each         24,123
+Mutants caught, all / control            27/30, 18/20        26/30, 18/20
+Line / branch coverage                   97.1% / 96.1%       97.6% / 95.6%
+=======================================  ==================  ==================
+
+Release 1.2's figures of W12 stand in parentheses. The partition's worst
+setup and hold paths are those of release 1.2. The top's worst setup path
+is again the scan feed from ``scan_in[14]`` to ``u_ap3``, 2 ps later with
+the partition's new timing view, and the new flag's path is no longer among
+the worst paths of the report.
+The mutation runs drew two mutants of the new logic (the held-out flag's
+set and the weighting's weight-off term), and the status runs caught both
+(``status_bits`` at the partition, the ``registers`` run with its status
+phases at the top).
+
+The project's own checks in W15 are listed below.
+
+=======================================  ================================================
+Own check                                Result in W15
+=======================================  ================================================
+Floorplan, ECO layouts                   pass: 62.7% and 68.4%, 2,878 scan flops
+ECO timing, every mode                   pass; at least +0.244 ns setup, +0.064 ns hold
+Flat timing, six modes and corners       pass; setup +0.244 ns, hold +0.064 ns
+Scan shift, 4 + 16 chains                pass
+MBIST on the final netlists              pass in 10,254 cycles; 12 of 12 defects caught
+Four-state reset on the netlists         pass on the synthesized and final netlists
+Reset sweep over ring transfers          pass: 1,128 points, and 160 in each order
+Loop latency probe                       pass: shared loop 15, delay loop 16 at each
+                                         aperture; both lengthened loops caught
+Four-state reset of the RTL              pass
+Slot slicer against release 1.1          pass: 3 seeds of 400,000 cycles; third lane caught
+Alignment and transmitter seeds          pass: 120 of 120 runs, no decision error
+Equivalence of both final netlists       pass at both levels, against the patched RTL
+Feed points against the taps             pass
+Grid analysis at 1.25 x power            pass: drop 1.110% VDD and 0.966% VSS of 2%
+Stricter antenna deck, top GDS           pass: 0 markers, 13.0 min, 2.7 GB
+Hand-off views                           pass: 24 files from the ECO's databases
+Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
+Status runs                              pass: status edges in 3 seeds, third lane, both faults
+=======================================  ================================================
+
+1.5 Open items
+--------------
+
+No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
+listed in section 2.4, with the same runs and figures, since the ECO
+changes no logic that they involve. The status bits close U5, U10 and the
+flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
+1.2's partition mutation run. The weaknesses found while testing the bits
+are listed below.
+
+* The judged testbench sees the bits only through ring reads, so a
+  one-edge error of ``in_sum`` or a clear that wins over a set on a bit
+  that sets on every edge passes it. ``status_edges`` of ``make
+  status_runs`` checks every edge against the model and catches both.
+* ``third_lane`` cannot be set from the ports. Its run forces one
+  partition's labels, and only the pattern of four on-time lanes occurs
+  there, so a lost lane with ``empty_k`` set is not exercised.
+* A read accepted before a core reset that returns after it is not run.
+* The ECO handles no new clock gate, macro or clock change. It buffers
+  every new load more than 50 um from its driver, and the top's edited
+  logic needs 0.60 ns of setup margin on the flow's extraction, because
+  sign-off read a copied path 0.41 ns later.
+
+1.6 Not run
+-----------
+
+The kit's density rules were not run on either GDS, and no metal fill is
+drawn. The SRAM models of the kit are ideal, so the MBIST figures and the
+SRAMs' share of power are estimates. The latency probe, the review runs and
+the status runs simulate the RTL only.
+
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -24,7 +187,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-1.2 Changes since 1.1
+2.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -64,7 +227,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-1.3 Signed-off checks
+2.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -111,9 +274,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 1.4).
+(section 2.4).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -144,7 +307,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-1.5 Not run
+2.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -155,10 +318,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -179,9 +342,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 2.4).
+buffers, half as wide, stood far enough apart (section 3.4).
 
-2.2 Changes since 1.0
+3.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -212,7 +375,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-2.3 Signed-off checks
+3.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -243,9 +406,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 2.4.
+it passes 27 of 34 runs and fails the seven listed in section 3.4.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -274,7 +437,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-2.5 Not run
+3.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -285,10 +448,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -304,7 +467,7 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-3.2 Signed-off checks
+4.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
@@ -340,7 +503,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -367,7 +530,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-3.4 Not run
+4.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

@@ -67,6 +67,17 @@ E4   62496b7  maar_dc      final       +0.240      0       +0.109         n/a   
 W11  e8bb283  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    FAIL (pending row of the clean DRC)
 W12  2ce29a0  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 61.3 mW, 0.583%
 W12  2ce29a0  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    PASS, --release, 4.724 mm2, 267.7 mW
+X1   0692ef6  dc_aperture  ECO final   +0.244 ext  0       +0.055 shift   n/a         0    ECO: 121 cells added, 9 removed
+X1   0692ef6  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 75 cells added, 5 removed
+W13a 6b865a1  dc_aperture  sign-off    +0.420      0       +0.036 shift   n/a         0    FAIL (bench: FIGURE lines)
+W13a 6b865a1  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  stopped in DRC; bench, design, lvs
+X2   3f59795  dc_aperture  ECO final   +0.244 ext  0       +0.064         n/a         0    hold margin 0.10 ns, 2 delay cells
+X2   3f59795  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 82 cells added, 5 removed
+W13  5655ca3  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, 125 cells added, 256 nets
+W13  5655ca3  maar_dc      sign-off    +0.144      0       +0.103         n/a         0    PASS, below the +0.15 aim
+X3   961c7e3  maar_dc      sign-off    +0.160      0       +0.103         n/a         n/a  ECO setup margin 0.60, slack only
+W15  ae7a644  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 125 added, 256 nets
+W15  ae7a644  maar_dc      sign-off    +0.160      0       +0.103         n/a         0    PASS, --release, 84 added, 198 nets
 ===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -127,6 +138,13 @@ found. W3 is the top's whole run on R4, open only on levels. FL3
 comes from the CI run of a clean checkout of commit 108f4ed, the others
 from the flow's build of the commit named.
 
+X1 and X2 are the functional ECO of release 1.3 on the release 1.2
+databases, ``make eco`` in the main build, timed on the flow's extraction;
+W13a is the sign-off command on both ECO configurations at once, whose top
+run was stopped during its DRC. W13 is the first release run of 1.3, X3
+the sign-off command's timing of the top after the setup margin was
+raised, and W15 the release run (``eco.rst``).
+
 2. Records
 ==========
 
@@ -143,3 +161,5 @@ from the flow's build of the commit named.
   strip, the port-buffer band and the top's grid (runs J, R2, R3, FL2).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off command's
   reports, the whole runs W1 and W2 included.
+- ``eco.rst``: the functional ECO of release 1.3 (runs X1, X2, W13a and
+  the release run W13).

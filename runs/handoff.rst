@@ -191,7 +191,35 @@ worst grew by 0.68 ns against 1.0 was not traced.
 The negative hold at the inputs is again the
 clock latency that the budgets absorb.
 
-6. Not checked
+6. Release 1.3 layouts
+======================
+
+``make handoff`` and ``make handoff-timing`` were run on the ECO's
+databases of release 1.3 (run W15, commit ae7a644), with the checks'
+variables pointing at the ECO build. ``make handoff`` gives ``PASS
+handoff: 24 files, 540 signal pins with antenna areas``, as in W12, since
+the partition keeps its ports. The worst slack of each port group is
+compared below.
+
+==============  =====  ===========  ========  ===========  ========
+Group           Ports  Setup, slow  Diff      Setup, fast  Diff
+==============  =====  ===========  ========  ===========  ========
+``adc*_data``   160    +4.570       0.001     +4.311       0.000
+``frm_data``    16     +1.187       0.002     +2.944       0.001
+``ring_out_*``  9      +19.448      0.005     +22.556      0.001
+``scan_out``    16     -0.837       0.007     +2.863       0.002
+``scan_in``     16     +2.814       1.122     +4.588       0.465
+``rst_n``       1      +6.531       2.012     +7.214       0.914
+``ring_rst_n``  1      +6.889       1.024     +7.371       0.443
+==============  =====  ===========  ========  ===========  ========
+
+None of the 256 ports is timed in one view only, and the same six ports
+differ by more than 40 ps as in section 5. The other groups move by at
+most 0.03 ns against W12, ``scan_out`` included, whose -0.837 ns at the
+slow corner has the cause given in section 5 and is still not traced.
+``rst_n`` reads 0.36 ns less setup at the slow corner in both sessions.
+
+7. Not checked
 ==============
 
 The Liberty views model the functional mode only, and the typical corner,

@@ -321,3 +321,61 @@ The figures lines of the two runs give, among others:
 The release candidate's first run, W11 on commit e8bb283, gave the same
 layouts bit for bit. Its top failed only on the pending row of the band's
 DRC, under which nothing failed any more.
+
+9. Release run W15
+==================
+
+W15 is ``make signoff`` on a clean checkout of commit ae7a644 at eight
+threads. It rebuilt release 1.2, applied the ECO and ran the sign-off
+command on the two ECO configurations. The partition's run ends as below.
+
+::
+
+    PASS  slack        63 of 63 items passed, 88 s
+    PASS  frozen       7 of 7 items passed, 155 s
+            note: placement: frozen.except allows 9 changes
+            note: clock_tree: frozen.except allows 2 changes
+            note: logic: frozen.except allows 4 changes
+    PASS  lvs          10 of 10 items passed, 332 s
+    PASS  mutants      2 of 2 items passed, 601 s
+            note: survivor 2 (all): ../../rel5_build/eco/src/rtl/dc_delay_tracker.sv:178: u_tracker.step[1] stuck at 0 in 'sel + SEL_W'(step)', in the
+            note: survivor 10 (all): ../../rel5_build/eco/src/rtl/dc_clock_gate.sv:19: '!rst_n' stuck at 1 in 'enable || !rst_n', in the logic of u_est
+            note: survivor 20 (all): ../../rel5_build/eco/src/rtl/dc_sample_window.sv:42: bit 2 of a constant inverted in 'read_valid ? read_word[SAMP
+            note: survivor 103 (control): ../../rel5_build/eco/src/rtl/dc_power_estimator.sv:52: 'usable || usable_start || pipe_busy' stuck at 1, in t
+            note: survivor 104 (control): ../../rel5_build/eco/src/rtl/dc_ring_node.sv:68: 'byte_count != 3'd0' stuck at 0, in the logic of u_ring_node
+    PASS  drc          3 of 3 items passed, 866 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS dc_aperture_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The top's run ends as below.
+
+::
+
+    PASS  slack        72 of 72 items passed, 61 s
+    PASS  frozen       7 of 7 items passed, 219 s
+    PASS  lvs          10 of 10 items passed, 502 s
+    PASS  mutants      2 of 2 items passed, 885 s
+            note: survivor 3 (all): ../../rel5_build/eco/src/rtl/dc_power_estimator.sv:287: u_ap1.u_estimator.s4_weigh is never reset
+            note: survivor 12 (all): ../../rel5_build/eco/src/rtl/dc_gardner.sv:96: u_gardner.norm_valid[0] stuck at 1 in 'norm_valid[k] && norm_onti
+            note: survivor 18 (all): ../../rel5_build/eco/src/rtl/dc_ring_controller.sv:132: u_ring_controller.joined_before[3] stuck at 1 (Yosys's $al
+            note: survivor 30 (all): ../../rel5_build/eco/src/rtl/dc_power_estimator.sv:303: 's3_valid[0] || s3_valid[1]' stuck at 1, in the logic of
+            note: survivor 92 (control): ../../rel5_build/eco/src/rtl/dc_mbist_controller.sv:201: u_mbist_controller.op_read stuck at 0 in '!op_read',
+            note: survivor 96 (control): ../../rel5_build/eco/src/rtl/dc_ring_node.sv:215: u_ap0.u_ring_node.core_ready is never reset
+    PASS  drc          3 of 3 items passed, 1093 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS maar_dc_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The figures of the two runs give, among others:
+
+::
+
+    dc_aperture_eco  setup_slack_ns=0.41971 hold_slack_ns=0.076871 power_mw=61.29 cells_added=125 nets_rerouted=256
+    maar_dc_eco      setup_slack_ns=0.16015 hold_slack_ns=0.103093 power_mw=267.83 cells_added=84 nets_rerouted=198
+
+Every survivor is of a kind that release 1.2's runs also left, and none
+lies in the new logic. The two mutants drawn in the new logic were both
+caught: the held-out flag's set stuck at 1 (partition, mutant 14) by
+``status_bits``, and the weight-off term without its leave cycle (top,
+mutant 16) by the ``registers`` run, which holds the status phases at the
+top.
