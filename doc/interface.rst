@@ -184,21 +184,21 @@ aperture while it waits for its first join. An aperture that is not usable
 leaves it as it is. The cases below show it at start and at a change of
 reference.
 
-=========================================  ==============================
-Case                                       ``held_out``
-=========================================  ==============================
-Reference (``ref_index`` names it) becomes  stays 0, and ``in_sum`` reads
-usable at edge E                           1 from edge E+1
-Aperture 0 disabled, aperture 2 becomes    sets at E+1 and E+2, and
-usable first at E                          ``in_sum`` reads 1 from E+3
-Non-reference becomes usable               sets at E+1 and on every edge
-                                           until the edge that it joins
-Joined aperture, leave cycle of the join   sets on the edge of the leave
+============================================  ==============================
+Case                                          ``held_out``
+============================================  ==============================
+Reference (``ref_index`` names it) becomes    stays 0, and ``in_sum`` reads
+usable at edge E                              1 from edge E+1
+Aperture 0 disabled, aperture 2 becomes       sets at E+1 and E+2, and
+usable first at E                             ``in_sum`` reads 1 from E+3
+Non-reference becomes usable                  sets at E+1 and on every edge
+                                              until the edge that it joins
+Joined aperture, leave cycle of the join      sets on the edge of the leave
 rule
-``WINIT`` written 0 while a reference      sets on every edge after the
-has not joined                             write until its first load
-Joined aperture becomes unusable           stays as it was
-=========================================  ==============================
+``WINIT`` written 0 while a reference         sets on every edge after the
+has not joined                                write until its first load
+Joined aperture becomes unusable              stays as it was
+============================================  ==============================
 
 In the second case ``ref_index`` takes 2 at E+1 and the partition
 registers its reference flag at E+2 (specification, section 5.1). The

@@ -16,69 +16,69 @@ estimates until sign-off extracts the routed layout.
 
 The runs so far are listed below.
 
-===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
-Run  Commit   Level        Stage       WNS ns      TNS ns  Hold ns        Overflow    DRC  Area
-===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
-S1   523b21b  dc_aperture  synthesis   +0.04       0       n/a            n/a         n/a  24,390 cells, 601,634 um2
-S1   523b21b  maar_dc      synthesis   +0.07       0       n/a            n/a         n/a  13,225 cells, 171,184 um2
-S2   35d83a2  dc_aperture  synthesis   +0.06       0       n/a            n/a         n/a  23,827 cells, 598,447 um2
-S3   342b213  dc_aperture  synthesis   +0.02       0       n/a            n/a         n/a  23,376 cells, 596,265 um2
-S3   342b213  maar_dc      synthesis   +0.17       0       n/a            n/a         n/a  13,939 cells, 179,124 um2
-P1   342b213  dc_aperture  placement   -0.50       -2.00   n/a            n/a         n/a  57.3% of free core
-C1   342b213  dc_aperture  clock tree  -0.21       -0.62   +0.10          n/a         n/a  66.4% with SRAMs
-P2   4e9ad07  maar_dc      placement   -1.94       -22.24  n/a            n/a         n/a  60.2% of the strip
-A    35d83a2  dc_aperture  clock tree  +0.03       0       +0.10          n/a         n/a  677,219 um2
-C    35d83a2  dc_aperture  route       +0.123 ext  0       +0.033/+0.018  45 tracks   11   681,438 um2
-G    35d83a2  dc_aperture  final       +0.315 ext  0       +0.187/+0.061  22 tracks   0    679,928 um2
-H    4d7908a  dc_aperture  placement   -0.36       -1.10   n/a            n/a         n/a  670,205 um2
-H    4d7908a  dc_aperture  clock tree  -0.086      -0.172  +0.175/+0.100  n/a         n/a  679,101 um2
-H    4d7908a  dc_aperture  final       -0.043 ext  -0.066  +0.201/+0.057  20 tracks   0    680,772 um2
-P3   14d5342  maar_dc      placement   +0.35       0       n/a            n/a         n/a  real partition views
-R1   705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
-F1   cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
-F2   7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
-F3   e88bf0d  dc_aperture  DRC, LVS    n/a         n/a     n/a            n/a         n/a  clean
-J    7dc392b  dc_aperture  final       +0.232      0       +0.072 fast    25 edges    0    446,146 um2, 57.0%
-R2   7dc392b  maar_dc      global rt.  +0.31       0       +0.052 fast    0           n/a  strip 304 um, 35.2%
-R2   7dc392b  maar_dc      final       +0.455 ext  0       +0.101 fast    0           0    die 5.35 mm2
-R3   e65d34d  maar_dc      final       +0.472 ext  0       +0.101 fast    0           0    die 5.434 mm2, 36.0%
-R3   e65d34d  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    drop 0.556% / 0.305%
-FL3  108f4ed  both         flat        +0.278      0       +0.036 shift   n/a         n/a  skew 0.170 ns
-W1   5dc24b6  dc_aperture  sign-off    +0.263      0       +0.060         n/a         0    OPEN (mutants), 43.3 mW
-R4   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         0           0    edge keep-outs, DRC clean
-W2   108f4ed  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    FAIL (crossings, DRC)
-W3   94d52b4  maar_dc      sign-off    +0.050      0       +0.082         n/a         0    OPEN (levels), 186.9 mW
-K    6a43aea  dc_aperture  final       +0.361 ext  0       +0.114/+0.052  0 beyond    0    1.026 mm2, 62.6%
-R5   6a43aea  maar_dc      global rt.  +0.292      0       +0.079 fast    1,053 trk   n/a  strip 68%, attempt 6
-R5   3bdbfda  maar_dc      final       +0.416 ext  0       +0.303/+0.103  174 trk     0    4.699 mm2, 68.4%
-W4   3bdbfda  dc_aperture  sign-off    n/a         n/a     n/a            n/a         0    FAIL (ir 1.031% VSS), layout groups
-W5   528930e  dc_aperture  sign-off    +0.364      0       +0.051         n/a         0    FAIL (electrical: 2 SRAM pins' slew)
-W6   3703e56  dc_aperture  sign-off    +0.367      0       +0.051         n/a         0    OPEN (mutants), 61.9 mW, drop 0.601%
-W6   3703e56  maar_dc      sign-off    +0.237      0       +0.107         n/a         0    OPEN (levels), 270.5 mW, 0.291%
-W7   5470e47  dc_aperture  sign-off    +0.443      0       +0.050         n/a         0    OPEN (mutants), 61.9 mW, 0.602%
-W7   5470e47  maar_dc      sign-off    +0.321      0       +0.097         n/a         0    OPEN (levels), 270.2 mW, 0.295%
-G1   75e2cbf  dc_aperture  final       +0.278 ext  0       +0.183/+0.064  n/a         0    Metal5 ties, rail 47.5% of limit
-A1   ca30035  maar_dc      final       +0.155 ext  0       +0.304/+0.098  n/a         0    die cut to 4.800 mm2, 69.7%
-A2   8a28e59  maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a         0    4.822 mm2, 70.0%
-A3   615fa71  maar_dc      final       +0.236 ext  0       +0.148/+0.102  n/a         0    4.848 mm2, 67.1%
-W10  cefe094  dc_aperture  sign-off    +0.174      0       +0.066         n/a         0    PASS, --release PASS, 61.2 mW, 0.578%
-W10  cefe094  maar_dc      sign-off    +0.063      0       +0.105         n/a         152  FAIL (drc), OPEN (goals), 269.3 mW
-E4   62496b7  maar_dc      final       +0.240      0       +0.109         n/a         n/a  ECO margin 0.45 ns, 4.740 mm2, 67.6%
-W11  e8bb283  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    FAIL (pending row of the clean DRC)
-W12  2ce29a0  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 61.3 mW, 0.583%
-W12  2ce29a0  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    PASS, --release, 4.724 mm2, 267.7 mW
-X1   0692ef6  dc_aperture  ECO final   +0.244 ext  0       +0.055 shift   n/a         0    ECO: 121 cells added, 9 removed
-X1   0692ef6  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 75 cells added, 5 removed
-W13a 6b865a1  dc_aperture  sign-off    +0.420      0       +0.036 shift   n/a         0    FAIL (bench: FIGURE lines)
-W13a 6b865a1  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  stopped in DRC; bench, design, lvs
-X2   3f59795  dc_aperture  ECO final   +0.244 ext  0       +0.064         n/a         0    hold margin 0.10 ns, 2 delay cells
-X2   3f59795  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 82 cells added, 5 removed
-W13  5655ca3  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, 125 cells added, 256 nets
-W13  5655ca3  maar_dc      sign-off    +0.144      0       +0.103         n/a         0    PASS, below the +0.15 aim
-X3   961c7e3  maar_dc      sign-off    +0.160      0       +0.103         n/a         n/a  ECO setup margin 0.60, slack only
-W15  ae7a644  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 125 added, 256 nets
-W15  ae7a644  maar_dc      sign-off    +0.160      0       +0.103         n/a         0    PASS, --release, 84 added, 198 nets
-===  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
+====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
+Run   Commit   Level        Stage       WNS ns      TNS ns  Hold ns        Overflow    DRC  Area
+====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
+S1    523b21b  dc_aperture  synthesis   +0.04       0       n/a            n/a         n/a  24,390 cells, 601,634 um2
+S1    523b21b  maar_dc      synthesis   +0.07       0       n/a            n/a         n/a  13,225 cells, 171,184 um2
+S2    35d83a2  dc_aperture  synthesis   +0.06       0       n/a            n/a         n/a  23,827 cells, 598,447 um2
+S3    342b213  dc_aperture  synthesis   +0.02       0       n/a            n/a         n/a  23,376 cells, 596,265 um2
+S3    342b213  maar_dc      synthesis   +0.17       0       n/a            n/a         n/a  13,939 cells, 179,124 um2
+P1    342b213  dc_aperture  placement   -0.50       -2.00   n/a            n/a         n/a  57.3% of free core
+C1    342b213  dc_aperture  clock tree  -0.21       -0.62   +0.10          n/a         n/a  66.4% with SRAMs
+P2    4e9ad07  maar_dc      placement   -1.94       -22.24  n/a            n/a         n/a  60.2% of the strip
+A     35d83a2  dc_aperture  clock tree  +0.03       0       +0.10          n/a         n/a  677,219 um2
+C     35d83a2  dc_aperture  route       +0.123 ext  0       +0.033/+0.018  45 tracks   11   681,438 um2
+G     35d83a2  dc_aperture  final       +0.315 ext  0       +0.187/+0.061  22 tracks   0    679,928 um2
+H     4d7908a  dc_aperture  placement   -0.36       -1.10   n/a            n/a         n/a  670,205 um2
+H     4d7908a  dc_aperture  clock tree  -0.086      -0.172  +0.175/+0.100  n/a         n/a  679,101 um2
+H     4d7908a  dc_aperture  final       -0.043 ext  -0.066  +0.201/+0.057  20 tracks   0    680,772 um2
+P3    14d5342  maar_dc      placement   +0.35       0       n/a            n/a         n/a  real partition views
+R1    705b9af  maar_dc      route       -5.96       -69.73  -0.34          24,697 trk  0    strip 68%
+F1    cde1d44  dc_aperture  sign-off    +0.334      0       +0.245/+0.032  n/a         0    27,722 cells, 66.9%
+F2    7e81811  dc_aperture  power, IR   n/a         n/a     n/a            n/a         n/a  53.9 mW, drop 0.91%
+F3    e88bf0d  dc_aperture  DRC, LVS    n/a         n/a     n/a            n/a         n/a  clean
+J     7dc392b  dc_aperture  final       +0.232      0       +0.072 fast    25 edges    0    446,146 um2, 57.0%
+R2    7dc392b  maar_dc      global rt.  +0.31       0       +0.052 fast    0           n/a  strip 304 um, 35.2%
+R2    7dc392b  maar_dc      final       +0.455 ext  0       +0.101 fast    0           0    die 5.35 mm2
+R3    e65d34d  maar_dc      final       +0.472 ext  0       +0.101 fast    0           0    die 5.434 mm2, 36.0%
+R3    e65d34d  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    drop 0.556% / 0.305%
+FL3   108f4ed  both         flat        +0.278      0       +0.036 shift   n/a         n/a  skew 0.170 ns
+W1    5dc24b6  dc_aperture  sign-off    +0.263      0       +0.060         n/a         0    OPEN (mutants), 43.3 mW
+R4    94d52b4  maar_dc      sign-off    +0.050      0       +0.082         0           0    edge keep-outs, DRC clean
+W2    108f4ed  maar_dc      sign-off    +0.331      0       +0.083         n/a         0    FAIL (crossings, DRC)
+W3    94d52b4  maar_dc      sign-off    +0.050      0       +0.082         n/a         0    OPEN (levels), 186.9 mW
+K     6a43aea  dc_aperture  final       +0.361 ext  0       +0.114/+0.052  0 beyond    0    1.026 mm2, 62.6%
+R5    6a43aea  maar_dc      global rt.  +0.292      0       +0.079 fast    1,053 trk   n/a  strip 68%, attempt 6
+R5    3bdbfda  maar_dc      final       +0.416 ext  0       +0.303/+0.103  174 trk     0    4.699 mm2, 68.4%
+W4    3bdbfda  dc_aperture  sign-off    n/a         n/a     n/a            n/a         0    FAIL (ir 1.031% VSS), layout groups
+W5    528930e  dc_aperture  sign-off    +0.364      0       +0.051         n/a         0    FAIL (electrical: 2 SRAM pins' slew)
+W6    3703e56  dc_aperture  sign-off    +0.367      0       +0.051         n/a         0    OPEN (mutants), 61.9 mW, drop 0.601%
+W6    3703e56  maar_dc      sign-off    +0.237      0       +0.107         n/a         0    OPEN (levels), 270.5 mW, 0.291%
+W7    5470e47  dc_aperture  sign-off    +0.443      0       +0.050         n/a         0    OPEN (mutants), 61.9 mW, 0.602%
+W7    5470e47  maar_dc      sign-off    +0.321      0       +0.097         n/a         0    OPEN (levels), 270.2 mW, 0.295%
+G1    75e2cbf  dc_aperture  final       +0.278 ext  0       +0.183/+0.064  n/a         0    Metal5 ties, rail 47.5% of limit
+A1    ca30035  maar_dc      final       +0.155 ext  0       +0.304/+0.098  n/a         0    die cut to 4.800 mm2, 69.7%
+A2    8a28e59  maar_dc      final       +0.208 ext  0       +0.329/+0.105  n/a         0    4.822 mm2, 70.0%
+A3    615fa71  maar_dc      final       +0.236 ext  0       +0.148/+0.102  n/a         0    4.848 mm2, 67.1%
+W10   cefe094  dc_aperture  sign-off    +0.174      0       +0.066         n/a         0    PASS, --release PASS, 61.2 mW, 0.578%
+W10   cefe094  maar_dc      sign-off    +0.063      0       +0.105         n/a         152  FAIL (drc), OPEN (goals), 269.3 mW
+E4    62496b7  maar_dc      final       +0.240      0       +0.109         n/a         n/a  ECO margin 0.45 ns, 4.740 mm2, 67.6%
+W11   e8bb283  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    FAIL (pending row of the clean DRC)
+W12   2ce29a0  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 61.3 mW, 0.583%
+W12   2ce29a0  maar_dc      sign-off    +0.162      0       +0.103         n/a         0    PASS, --release, 4.724 mm2, 267.7 mW
+X1    0692ef6  dc_aperture  ECO final   +0.244 ext  0       +0.055 shift   n/a         0    ECO: 121 cells added, 9 removed
+X1    0692ef6  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 75 cells added, 5 removed
+W13a  6b865a1  dc_aperture  sign-off    +0.420      0       +0.036 shift   n/a         0    FAIL (bench: FIGURE lines)
+W13a  6b865a1  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  stopped in DRC; bench, design, lvs
+X2    3f59795  dc_aperture  ECO final   +0.244 ext  0       +0.064         n/a         0    hold margin 0.10 ns, 2 delay cells
+X2    3f59795  maar_dc      ECO final   +0.472 ext  0       +0.103         n/a         0    ECO: 82 cells added, 5 removed
+W13   5655ca3  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, 125 cells added, 256 nets
+W13   5655ca3  maar_dc      sign-off    +0.144      0       +0.103         n/a         0    PASS, below the +0.15 aim
+X3    961c7e3  maar_dc      sign-off    +0.160      0       +0.103         n/a         n/a  ECO setup margin 0.60, slack only
+W15   ae7a644  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 125 added, 256 nets
+W15   ae7a644  maar_dc      sign-off    +0.160      0       +0.103         n/a         0    PASS, --release, 84 added, 198 nets
+====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
 not yet committed (outline record, section 5). W8 and W9, ``make signoff``
