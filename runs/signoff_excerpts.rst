@@ -366,6 +366,14 @@ The top's run ends as below.
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS maar_dc_eco: 31 passed; not applicable: rebuilt, faults, record
 
+``signoff run --release`` on W15's build then ended as below for the two
+configurations.
+
+::
+
+    SIGNOFF PASS dc_aperture_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS maar_dc_eco: 32 passed; not applicable: rebuilt, faults
+
 The figures of the two runs give, among others:
 
 ::
