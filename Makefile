@@ -484,9 +484,8 @@ review_runs: file_lists
 
 # Leave-rule and slot runs around the judged bench, each rule-on run beside
 # the same run with the rule forced off, then the slot test with a probe of
-# the scale table's forwarding. The judge prints one line a run. The runs of
-# release 1.3 take REVIEW5_RUNS=tests/review5/runs_eco.txt and
-# REVIEW5_FILES=tests/review5/eco.f.
+# the scale table's forwarding. The judge prints one line a run.
+# REVIEW5_ONLY names the runs to take, all by default.
 REVIEW5_FILES ?= $(call src_list,tests/review5/files.f)
 REVIEW5_RUNS  ?= tests/review5/runs.txt
 REVIEW5_DIR   := $(PROBES)/review5
@@ -495,6 +494,7 @@ REVIEW5_DIR   := $(PROBES)/review5
 review5_runs: file_lists
 	mkdir -p $(REVIEW5_DIR)
 	@cat $(REVIEW5_RUNS) | grep -v -E '^(#|$$)' | while read -r name rest; do \
+	  if [ -n "$(REVIEW5_ONLY)" ] && ! echo " $(REVIEW5_ONLY) " | grep -q " $$name "; then continue; fi; \
 	  seeds=$$(echo "$$rest" | grep -o -E '^([0-9]+ +)+'); \
 	  test=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 1); \
 	  args=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 2- | sed -E 's/^ +//'); \
@@ -506,24 +506,25 @@ review5_runs: file_lists
 	    echo "exit $$rc" >> $$log; \
 	  done; \
 	done
-	@log=$(REVIEW5_DIR)/r7_forward_1.log; rc=0; \
-	$(call probe,$(call src_list,tests/review5/forward.f),dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
-	echo "exit $$rc" >> $$log
-	@python3 tests/review5/judge.py $(REVIEW5_DIR)
+	@if [ -z "$(REVIEW5_ONLY)" ] || echo " $(REVIEW5_ONLY) " | grep -q " r7_forward "; then \
+	  log=$(REVIEW5_DIR)/r7_forward_1.log; rc=0; \
+	  $(call probe,$(call src_list,tests/review5/forward.f),dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
+	  echo "exit $$rc" >> $$log; \
+	fi
+	@python3 tests/review5/judge.py $(REVIEW5_DIR) $(REVIEW5_ONLY)
 
-# Status-bit runs of release 1.3 on the patched copy: the edge-by-edge probe
-# run over its seeds, the forced third on-time lane among the fifth review's
-# runs, and the survivor faults
+# Status-bit runs: the edge-by-edge probe run over its seeds, the forced
+# third on-time lane among the fifth review's runs, and the survivor faults
 STATUS_SEEDS ?= 1 2 3
 
 .PHONY: status_runs
-status_runs: eco-src
+status_runs: file_lists
 	mkdir -p $(PROBES)/status
 	@failed=0; \
 	for seed in $(STATUS_SEEDS); do \
 	  log=$(PROBES)/status/status_edges_$$seed.log; \
 	  rc=0; \
-	  $(call probe,tests/review/eco.f,maar_dc_tb,$$log,+test=status_edges +seed=$$seed) || rc=$$?; \
+	  $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=status_edges +seed=$$seed) || rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
 	     && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
 	    echo "PASS status_edges seed $$seed"; \
@@ -532,8 +533,7 @@ status_runs: eco-src
 	    failed=1; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory review5_runs REVIEW5_RUNS=tests/review5/runs_eco.txt \
-	  REVIEW5_FILES=tests/review5/eco.f PROBES=$(PROBES)/status || failed=1; \
+	$(MAKE) --no-print-directory review5_runs REVIEW5_ONLY=third_lane PROBES=$(PROBES)/status || failed=1; \
 	$(MAKE) --no-print-directory faults PROBES=$(PROBES)/status || failed=1; \
 	exit $$failed
 
@@ -582,30 +582,16 @@ include tools/equiv.mk
 # Sign-off
 # ============================================================================
 
-# The sign-off of release 1.2 rebuilds both levels to GDS from the sources,
-# then runs the sign-off command on the partition and on the top, each into
-# a folder of its own and recording its figures in runs/signoff.csv, and the
-# project's own checks on the final layouts. The sign-off of release 1.3
-# rebuilds 1.2, builds the ECO of both levels on it and signs off the ECO's
-# layouts and patched sources in the same way. Both run outside CI. Every
+# The sign-off rebuilds both levels to GDS from the sources, then runs the
+# sign-off command on the partition and on the top, each into a folder of
+# its own and recording its figures in runs/signoff.csv, and the project's
+# own checks on the final layouts and the sources. It runs outside CI. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
-                  reset_sweep ref_seeds equiv-dc_aperture equiv-maar_dc tap_sources grid \
+                  reset_sweep ref_seeds status_runs equiv-dc_aperture equiv-maar_dc tap_sources grid \
                   strict_antenna handoff
-
-# Checks of the ECO alone: its timing in every mode, the floorplan checks of
-# its layouts and the status-bit runs
-ECO_ONLY_CHECKS := eco-timing eco-check status_runs
-
-# Inputs and result folders of the checks on the ECO
-ECO_CHECK_VARS  = FINAL_AP=$(ECO)/dc_aperture FINAL_TP=$(ECO)/maar_dc SRC=$(ECO)/src \
-                  LISTS=$(ECO)/lists PROBES=$(ECO)/tests NETSIM=$(ECO)/netsim \
-                  FLAT=$(ECO)/flat EQ=$(ECO)/equiv HANDOFF=$(ECO)/handoff \
-                  PORT_TIMING=$(ECO)/handoff_timing ANTENNA_DIR=$(ECO)/strict_antenna \
-                  POWER_OUT=$(ECO)/power TAP_CONFIG=signoff/maar_dc_eco.toml \
-                  AP_SIGNOFF_OUT=$(SIGNOFF_DIR)/dc_aperture_eco TOP_SIGNOFF_OUT=$(SIGNOFF_DIR)/maar_dc_eco
 
 # $(call own_checks,VARIABLES,SUFFIX): every own check with VARIABLES, then
 # the current density of each level's sign-off run in the folder named by the
@@ -618,45 +604,23 @@ own_checks = for check in $(SIGNOFF_CHECKS); do \
                  || failed="$$failed current_density-$$level"; \
              done
 
-.PHONY: signoff signoff-1.2 eco_checks
+.PHONY: signoff own_checks
 signoff:
 	@failed=""; \
 	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
-	$(MAKE) eco THREADS=$(THREADS) || failed="$$failed eco"; \
-	for level in dc_aperture maar_dc; do \
-	  signoff run signoff/$${level}_eco.toml --record --out $(SIGNOFF_DIR)/$${level}_eco \
-	    || failed="$$failed signoff-$${level}_eco"; \
-	done; \
-	$(call own_checks,$(ECO_CHECK_VARS),_eco); \
-	for check in $(ECO_ONLY_CHECKS); do \
-	  $(MAKE) $$check THREADS=$(THREADS) $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff"
-
-eco_checks:
-	@failed=""; \
-	$(call own_checks,$(ECO_CHECK_VARS),_eco); \
-	for check in $(ECO_ONLY_CHECKS); do \
-	  $(MAKE) $$check THREADS=$(THREADS) $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL eco_checks:$$failed"; exit 1; fi; \
-	echo "PASS eco_checks"
-
-signoff-1.2:
-	$(MAKE) all THREADS=$(THREADS)
-	@failed=""; \
 	for level in dc_aperture maar_dc; do \
 	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
-	done; \
-	for level in dc_aperture maar_dc; do \
-	  $(MAKE) current_density LEVEL=$$level SIGNOFF_OUT=$(SIGNOFF_DIR)/$$level || failed="$$failed current_density-$$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff-1.2:$$failed"; exit 1; fi; \
-	echo "PASS signoff-1.2"
+	$(call own_checks,,); \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
+
+# The own checks alone, on the layouts as they stand
+own_checks:
+	@failed=""; \
+	$(call own_checks,,); \
+	if [ -n "$$failed" ]; then echo "FAIL own_checks:$$failed"; exit 1; fi; \
+	echo "PASS own_checks"
 
 # ============================================================================
 # Continuous integration

@@ -66,7 +66,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=status_bits"
     ],
     "instance": "dut.u_ap0"
   },

@@ -40,6 +40,7 @@ $(ECO_SRC)/inputs.sha: FORCE
 	$(call stamp,$(shell find rtl model tb -type f | sort) $(ECO_PATCH_FILES),)
 
 $(ECO_SRC)/patched.sha: $(ECO_SRC)/inputs.sha
+	@test -n "$(ECO_PATCH_FILES)" || { echo "FAIL eco-src: no patch in eco/, nothing to change"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
 	cp -r rtl model tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCH_FILES); do \
@@ -199,6 +200,47 @@ $(EAP)/eco_timing.txt: $(EAP)/6_final.odb flow/lib/eco_timing.tcl $(EAP_FLOW) $(
 
 $(ETP)/eco_timing.txt: $(ETP)/6_final.odb flow/lib/eco_timing.tcl $(ETP_FLOW) $(TP_SDC_FILES)
 	$(call eco_timing,maar_dc,$(ETP_ENV))
+
+# ============================================================================
+# Checks on the ECO
+# ============================================================================
+
+# Inputs and result folders of the own checks on the ECO's layouts and
+# patched sources. An ECO brings its sign-off configurations as
+# signoff/LEVEL_eco.toml, whose folders these name.
+ECO_CHECK_VARS  = FINAL_AP=$(ECO)/dc_aperture FINAL_TP=$(ECO)/maar_dc SRC=$(ECO)/src \
+                  LISTS=$(ECO)/lists PROBES=$(ECO)/tests NETSIM=$(ECO)/netsim \
+                  FLAT=$(ECO)/flat EQ=$(ECO)/equiv HANDOFF=$(ECO)/handoff \
+                  PORT_TIMING=$(ECO)/handoff_timing ANTENNA_DIR=$(ECO)/strict_antenna \
+                  POWER_OUT=$(ECO)/power TAP_CONFIG=signoff/maar_dc_eco.toml \
+                  AP_SIGNOFF_OUT=$(SIGNOFF_DIR)/dc_aperture_eco TOP_SIGNOFF_OUT=$(SIGNOFF_DIR)/maar_dc_eco
+
+# Checks of the ECO alone: its timing in every mode and the floorplan checks
+# of its layouts
+ECO_ONLY_CHECKS := eco-timing eco-check
+
+# The ECO's sign-off: the ECO at both levels, the sign-off command on each
+# level's ECO configuration, and every own check on the ECO's layouts
+.PHONY: eco-signoff eco_checks
+eco-signoff:
+	@failed=""; \
+	$(MAKE) eco THREADS=$(THREADS) || failed="$$failed eco"; \
+	for level in dc_aperture maar_dc; do \
+	  signoff run signoff/$${level}_eco.toml --record --out $(SIGNOFF_DIR)/$${level}_eco \
+	    || failed="$$failed signoff-$${level}_eco"; \
+	done; \
+	$(MAKE) eco_checks THREADS=$(THREADS) || failed="$$failed eco_checks"; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-signoff:$$failed"; exit 1; fi; \
+	echo "PASS eco-signoff"
+
+eco_checks:
+	@failed=""; \
+	$(call own_checks,$(ECO_CHECK_VARS),_eco); \
+	for check in $(ECO_ONLY_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL eco_checks:$$failed"; exit 1; fi; \
+	echo "PASS eco_checks"
 
 # ============================================================================
 # Equivalence

@@ -59,15 +59,9 @@ step mbist_netlist make mbist_netlist
 step reset_x_netlist make reset_x_netlist
 step flat make flat THREADS="$threads"
 
-# Release 1.3: the ECO of both levels on the layouts above, its timing in
-# every mode, its netlists against the patched RTL, and the patched bench
-step eco make eco THREADS="$threads"
-step eco_timing make eco-timing THREADS="$threads"
-step eco_check make eco-check THREADS="$threads"
-step eco_equiv make eco-equiv
-step eco_function signoff run signoff/maar_dc_eco.toml --only "${CI_ECO_FUNCTION_CHECKS:-lock,design,bench}" \
-  --out "$out/eco_function"
-step eco_status make status_runs PROBES="$out/eco_probes"
+# Status bits: the edge-by-edge probe, the forced third on-time lane and the
+# deliberate faults that the status tests must catch
+step status make status_runs PROBES="$out/probes"
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed steps: ${failures[*]}"

@@ -2,20 +2,17 @@
 # faults.mk : deliberate RTL faults that the status runs must catch
 # ============================================================================
 
-# A fault is NAME:TEST with its patch in tests/faults/NAME.patch. The
-# release 1.3 sources are the frozen tree with the patches of eco/, and each
-# fault goes into a copy of them. TEST must pass on the release sources and
-# end with BENCH FAIL on the faulty copy.
+# A fault is NAME:TEST with its patch in tests/faults/NAME.patch. Each fault
+# goes into a copy of the release sources. TEST must pass on the release
+# sources and end with BENCH FAIL on the faulty copy.
 FAULTS      ?= join_cycle:join_skip window_247:window_end
 FAULT_DIR   := $(PROBES)/faults
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 
 .PHONY: faults
 faults:
 	@rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)/release
 	@cp -r rtl model tb $(FAULT_DIR)/release/
-	@for file in $(ECO_PATCHES); do patch -s -d $(FAULT_DIR)/release -p1 < $$file || exit 1; done
 	@sed -E 's@^(rtl|model|tb)/@$(FAULT_DIR)/release/\1/@' tb/files.f > $(FAULT_DIR)/release/files.f
 	@failed=0; \
 	for fault in $(FAULTS); do \
@@ -35,9 +32,9 @@ faults:
 	  $(call probe,$$tree/files.f,maar_dc_tb,$$bad,+test=$$test +seed=1) || bad_rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$good)" = "BENCH PASS" ] && ! grep -q -E '^(ERROR|BENCH FAIL)' $$good \
 	     && grep -q '^BENCH FAIL' $$bad; then \
-	    echo "PASS $$name: $$test passes on release 1.3 and fails with the fault, $$(grep -m 1 '^ERROR' $$bad | cut -c 1-140)"; \
+	    echo "PASS $$name: $$test passes on the release sources and fails with the fault, $$(grep -m 1 '^ERROR' $$bad | cut -c 1-140)"; \
 	  else \
-	    echo "FAIL $$name: $$test exit $$rc, $$(tail -n 1 $$good) on release 1.3; exit $$bad_rc, $$(tail -n 1 $$bad) with the fault"; \
+	    echo "FAIL $$name: $$test exit $$rc, $$(tail -n 1 $$good) on the release sources; exit $$bad_rc, $$(tail -n 1 $$bad) with the fault"; \
 	    failed=1; \
 	  fi; \
 	done; \

@@ -9,6 +9,9 @@ import re
 import sys
 
 LOG_DIR = sys.argv[1]
+# Further arguments name the only runs to judge; a run not named is not
+# judged even where its log lies in the folder.
+ONLY = set(sys.argv[2:])
 
 
 def read(name, seed):
@@ -43,6 +46,8 @@ def read(name, seed):
 
 def seeds_of(name):
     found = []
+    if ONLY and name not in ONLY and not (name.startswith("r2a") and "r8" in ONLY):
+        return found
     for path in glob.glob(os.path.join(LOG_DIR, f"{name}_*.log")):
         tail = os.path.basename(path)[len(name) + 1:-4]
         if tail.isdigit():
@@ -51,10 +56,12 @@ def seeds_of(name):
 
 
 failed = 0
+judged = 0
 
 
 def line(ok, name, seed, text):
-    global failed
+    global failed, judged
+    judged += 1
     if not ok:
         failed += 1
     print(f"{'PASS' if ok else 'FAIL'} {name} seed {seed}: {text}")
@@ -229,7 +236,9 @@ for watched in (1, 2, 3):
              f"out of the sum {figures['out']:.4f}")
 
 path = os.path.join(LOG_DIR, "r7_forward_1.log")
-if os.path.exists(path):
+if ONLY and "r7_forward" not in ONLY:
+    pass
+elif os.path.exists(path):
     text = open(path).read()
     slots = re.search(r"^SLOTS compared (.*)$", text, re.M)
     forward = re.search(r"^FORWARD (.*)$", text, re.M)
@@ -239,4 +248,7 @@ if os.path.exists(path):
 else:
     line(False, "r7_forward", 1, "no log")
 
+if judged == 0:
+    failed += 1
+    print(f"FAIL no run judged in {LOG_DIR}" + (f" among {' '.join(sorted(ONLY))}" if ONLY else ""))
 sys.exit(1 if failed else 0)

@@ -1,40 +1,0 @@
-// ============================================================================
-// files.f : sources of the top-level testbench on the release 1.3 copy
-// ============================================================================
-
-+define+FUNCTIONAL
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
--v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
-build/eco/src/rtl/dc_pkg.sv
-build/eco/src/rtl/dc_aperture.sv
-build/eco/src/rtl/dc_aperture_regs.sv
-build/eco/src/rtl/dc_clock_gate.sv
-build/eco/src/rtl/dc_clock_mux.sv
-build/eco/src/rtl/dc_combiner.sv
-build/eco/src/rtl/dc_delay_tracker.sv
-build/eco/src/rtl/dc_elastic_buffer.sv
-build/eco/src/rtl/dc_farrow.sv
-build/eco/src/rtl/dc_framer_link.sv
-build/eco/src/rtl/dc_gardner.sv
-build/eco/src/rtl/dc_loop_filter.sv
-build/eco/src/rtl/dc_mbist_collar.sv
-build/eco/src/rtl/dc_mbist_controller.sv
-build/eco/src/rtl/dc_nco.sv
-build/eco/src/rtl/dc_pair_sum.sv
-build/eco/src/rtl/dc_pam4_slicer.sv
-build/eco/src/rtl/dc_power_estimator.sv
-build/eco/src/rtl/dc_reset_sync.sv
-build/eco/src/rtl/dc_ring_controller.sv
-build/eco/src/rtl/dc_ring_node.sv
-build/eco/src/rtl/dc_sample_window.sv
-build/eco/src/rtl/dc_sram_2p512x16.sv
-build/eco/src/rtl/dc_sync.sv
-build/eco/src/rtl/dc_test_access.sv
-build/eco/src/rtl/dc_top_regs.sv
-build/eco/src/rtl/dc_weighting.sv
-build/eco/src/rtl/maar_dc.sv
-build/eco/src/model/dc_model.sv
-build/eco/src/tb/dc_tb_pkg.sv
-build/eco/src/tb/maar_dc_tb.sv
