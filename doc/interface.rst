@@ -167,8 +167,8 @@ the specification, section 3.8) is not 0, which means that the aperture's
 samples enter the combined sum with a weight. ``wu`` takes ``wsel`` one edge
 after ``ap_usable`` and the reference flag that form it, so ``in_sum``
 follows a change of usability one edge late, on the rise and on the fall.
-It reads 0 while the aperture waits to join, in each cycle that the join
-rule takes it out, and while ``WINIT`` is 0 and it has not joined.
+It reads 0 while the aperture waits to join, and while ``WINIT`` is 0 and
+it has not joined.
 
 ``held_out`` is set on each edge 5 at which the aperture is usable and
 ``wu`` loads 0, with ``ap_usable`` the value that forms ``wsel`` on that
@@ -176,11 +176,12 @@ edge:
 
 ::
 
-    held_out = held_out or (ap_usable and (leave or wsel = 0))
+    held_out = held_out or (ap_usable and wsel = 0)
 
-It therefore sets for an aligned aperture that never joins, in each cycle
-that the join rule takes a joined aperture out of the sum, and for a usable
-aperture while it waits for its first join. An aperture that is not usable
+It therefore sets for an aligned aperture that never joins, and for a
+usable aperture while it waits for its first join. In release 1.3 it
+also set in each cycle that the join rule took a joined aperture out of
+the sum, and release 1.4 has no such rule (specification, section 3.8). An aperture that is not usable
 leaves it as it is. The cases below show it at start and at a change of
 reference.
 
@@ -193,8 +194,6 @@ Aperture 0 disabled, aperture 2 becomes       sets at E+1 and E+2, and
 usable first at E                             ``in_sum`` reads 1 from E+3
 Non-reference becomes usable                  sets at E+1 and on every edge
                                               until the edge that it joins
-Joined aperture, leave cycle of the join      sets on the edge of the leave
-rule
 ``WINIT`` written 0 while a reference         sets on every edge after the
 has not joined                                write until its first load
 Joined aperture becomes unusable              stays as it was

@@ -49,7 +49,13 @@ late gave decision errors after lock. The third takes an aperture out of
 the sum in a cycle with a skipped interpolant while the scale table has
 not yet followed its join (3.8), because a join after lock
 left the table without the new aperture's level and gave decision errors
-in ``slow_tx`` and ``fast_tx``.
+in ``slow_tx`` and ``fast_tx``. Release 1.4 replaces the scale table and
+that rule by a normalization of each lane by the expected level of the
+apertures present in it (3.11), because a cycle that the rule took an
+aperture out of rescaled every lane by the apertures left (design review,
+finding R2), and takes the Gardner detector's input from the same
+normalized samples, so that its gain no longer follows the square of the
+amplitude (finding U2).
 
 2. Number formats
 =================
@@ -78,10 +84,11 @@ Combined sample ``c``  18        signed integer
 Weight sum ``W``       10        unsigned integer
 Reciprocal ``rw``      8         unsigned integer, 64 to 128
 Reciprocal shift       4         unsigned integer, 3 to 12
+Lane level ``P``       17        unsigned integer
+Level reciprocal       8         unsigned integer, 111 to 220
+Shifted lane sum       16        signed integer
 Normalized sample      13        signed integer
 Slicer gain ``g``      16        unsigned, 1/4096 units
-Lane gain ``gl``       16        unsigned, 1/4096 units
-Lane scale ``r``       12        unsigned, 8 fraction bits
 Soft symbol            8         signed integer
 Decision code          2         level = 2 x code - 3 (00 = -3, 11 = +3)
 =====================  ========  ==========================================
@@ -324,16 +331,11 @@ flagged as erased while the aperture is active:
     wsel     = w  if the aperture is usable, and joined or its reference
                   flag is set
                0  otherwise
-    join     = (wsel != 0) and (wh = 0)
-    settle   = 255 if join, else settle - 1 down to 0
-    leave    = (join or settle != 0) and not the reference flag
-               and some lane entering y is strobed and skipped
-    wh       = wsel                                              (edge 5)
-    wu       = leave ? 0 : wsel                                  (edge 5)
+    wu       = wsel                                              (edge 5)
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
-    v        = (amp * wh) >> 4
+    v        = (amp * wu) >> 4
 
 Only the reference and the joined apertures add to the sum. The reference
 is weighted with ``WINIT`` until its first weight, and every other
@@ -342,24 +344,19 @@ from a fade or is enabled later. The reference flag takes ``ref_index``
 through a register because the strip's ports arrive late in the cycle.
 ``WEIGHT`` reads ``wsel``. A change of ``wsel`` reaches the samples one
 edge later than it would without the port register, and the top sums the
-four ``wsmp_weight`` in that edge (3.9), so the slicer's normalization
-meets the samples that the new weights form.
+four ``wsmp_weight`` in that edge (3.9), so the weight sum meets the
+samples that the new weights form.
 
-A join (``wsel`` leaving 0) leaves the scale table (3.11) without the
-aperture's level for up to 194 cycles, so an entry of a pattern in which
-the aperture is erased rescales its lane as if the aperture carried no
-level at all. For 255 cycles after the join, a cycle in which one of the
-aperture's strobed interpolants is skipped therefore takes the whole
-aperture out of the sum (``wu`` of 0, no erased flags), so its lanes need
-no such entry. The 255 cycles cover the table's 194 cycles and the three
-edges from the weight port register to the slicer. The reference is
-exempt, so that the sum is never emptied by the rule. ``v`` takes the
-weight before the rule, so the scale table and the reference rule (5.1)
-see no step in such a cycle. A weight load leaves the table stale too, but
-only by the change of the aperture's level, and the rule does not act on
-it: in a leave cycle the lanes are scaled by the apertures left in the sum,
-which is exact only where the leaving aperture's interpolant amplitude is
-that of the others (design review, finding R2).
+``v`` is the weighted sample that a symbol of level 1 gives on average,
+and it is formed from the same ``wu`` as the samples that leave with it.
+The slicer divides each lane's sum by the sum of ``v`` over the apertures
+present in that lane (3.11), so a join, a leave, a weight load and an
+erasure change a lane's sum and its divisor on the same edge, and the lane
+keeps its level whichever apertures it holds. Until release 1.3 a joined
+aperture was taken out of the sum for 255 cycles after its join in any
+cycle with a skipped interpolant, because the slicer's scale table took up
+to 194 cycles to hold its level. The per-lane divisor needs no such rule
+(design review, findings R2 to R4).
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
@@ -367,9 +364,8 @@ that of the others (design review, finding R2).
 that a symbol of level 1 gives on average, with ``amp`` from the amplitude
 register (3.7). Because ``amp`` is at most 2048, ``v`` stays below 2^15.
 These outputs are registered at the partition's north edge in every cycle.
-The erased flags of an inactive aperture stay clear, so that an aperture
-leaving the sum changes the levels at once, where the weight sum follows
-the step, and not when the scale table (3.11) is next renewed.
+The erased flags of an inactive aperture stay clear, and the top takes
+``v`` only from active apertures (3.9).
 
 From release 1.3 the aperture's ``STATUS`` shows the weighting to the
 host. ``in_sum`` reads ``wu != 0``, and the sticky ``held_out`` is set at
@@ -378,7 +374,7 @@ each edge 5 at which the aperture is usable and ``wu`` loads 0, with
 
 ::
 
-    held_out = held_out or (usable and (leave or wsel = 0))      (edge 5)
+    held_out = held_out or (usable and wsel = 0)                 (edge 5)
 
 The bits, their clears and their resets are given in the interface
 specification, section 4.
@@ -391,10 +387,19 @@ The combiner registers the lane sums of the four apertures'
 ``wsmp_ontime`` (edge 7). Each lane sum is built as two pair sums of 17
 bits, apertures 0 and 1 and apertures 2 and 3 (``dc_pair_sum``), which are
 then added. Each pair sum is placed beside the two partitions that it adds
-(7.1), and synthesis keeps its borders so that placement finds it. It also registers each lane's erasure pattern
-``p_k``, whose bit a is the ``wsmp_erased`` flag of aperture a, and the
-flag ``empty_k``, which is set where every active aperture is erased in
-the lane.
+(7.1), and synthesis keeps its borders so that placement finds it. It also registers each lane's level ``P_k``,
+the sum of the expected levels of the apertures present in the lane, and
+the flag ``empty_k``, which is set where every active aperture is erased in
+the lane:
+
+::
+
+    P_k = sum over apertures a with wsmp_active and not
+          wsmp_erased[k] of wsmp_amplitude                       (edge 7)
+
+``P_k`` is 0 where the lane is empty, and also where every aperture
+present in it still has ``amp`` of 0, which is the case for a reference
+until its estimator's first block ends (3.7).
 
 Beside the lane sums the top forms the weight sum ``W`` of the four
 ``wsmp_weight`` and its reciprocal as a factor ``rw`` and a shift ``sw``,
@@ -413,9 +418,11 @@ so that both are registered with the lane sums that those weights form:
 within 1.6%, and exactly where ``W`` is a power of two.
 
 The Gardner detector takes the normalized samples ``n_k`` of the slicer's
-first stage (3.11), which are the lane sums over the weight sum, in time
-order as the tracker does. Its gain is therefore the same whichever
-apertures are in the sum and whatever their weights. For each on-time
+first stage (3.11), which are the lane sums over the lane's level, in time
+order as the tracker does. A symbol of level 1 gives ``n`` of 110
+whichever apertures are in the sum, whatever their weights and whatever
+their amplitudes, so the detector's gain no longer goes with the square of
+the amplitude (design review, finding U2). For each on-time
 sample ``o`` with a previous on-time ``op`` and the mid-symbol ``h``
 between them, with ``t = n >>> 1``:
 
@@ -424,11 +431,13 @@ between them, with ``t = n >>> 1``:
     stage 1  d = t(op) - t(o),  h6 = t(h)                       (edge 9)
     stage 2  e = sum over the cycle of h6 * d                   (edge 10)
 
-A symbol of level 1 gives ``t`` of half the interpolants' amplitude
-(about 55 in the bench). That is the scale that ``c >>> 6`` had with four
-apertures at the default ``WINIT``, the sum on which the loop pulled in a
-transmitter 500 ppm slow before the joining rule, so the default loop
-shifts keep that pull-in with the reference alone in the sum.
+A symbol of level 1 gives ``t`` of 55, which is the scale that
+``c >>> 6`` had with four apertures of the bench's amplitude (110) at the
+default ``WINIT``, the sum on which the loop pulled in a transmitter
+500 ppm slow, so the default loop shifts keep that pull-in at every
+amplitude. Until the reference's first amplitude estimate the lanes take
+the weight-sum normalization (3.11), and ``t`` is then half the
+interpolants' amplitude.
 
 The loop filter is proportional-integral:
 
@@ -482,28 +491,44 @@ its integer shift goes down to -2 and the window presents ten samples. ``nco_pha
 3.11 PAM4 slicer and gain control
 ---------------------------------
 
-The slicer divides each lane sum by the weight sum that formed it, and
-then applies the gain ``g``, which follows the level that remains. The
-thresholds at 0 and at twice the mean level of a symbol of 1 are fixed in
-soft units, so normalizing the sum places them in the sum's own units. The
-first stage normalizes the lane sum and forms the lane's gain from ``g``
-and the lane's scale ``r_k``, which the scale table ``R`` holds for its
-erasure pattern. The second stage scales and decides:
+The slicer divides each lane sum by the lane's level ``P_k`` (3.9), so
+that a symbol of level 1 reads 110 whichever apertures, weights and
+amplitudes formed it, and then applies the gain ``g``, which follows the
+small error that remains. The thresholds at 0 and at twice the mean level
+of a symbol of 1 are fixed in soft units. The first stage normalizes the
+lane sum, and the second scales and decides:
 
 ::
 
-    stage 1  n_k    = sat 13 ((c_k * rw) >>> sw)
-             gl_k   = min(65535, (g * R[p_k]) >> 8)             (edge 8)
-    stage 2  soft_k = sat 8 ((n_k * gl_k) >>> 12)
+    stage 1  x_k    = floor(log2 P_k)
+             s_k    = sat 16 (c_k <<< (10 - x_k))
+             m_k    = (P_k <<< (10 - x_k)) >> 4                  64 to 127
+             rp_k   = RP[m_k] = round(14080 / m_k)             111 to 220
+             n_k    = sat 13 ((s_k * rp_k) >>> 11)     where P_k != 0
+             n_k    = sat 13 ((c_k * rw) >>> sw)       where P_k = 0
+             gs     = g                                          (edge 8)
+    stage 2  soft_k = sat 8 ((n_k * gs) >>> 12)
              code_k = 3 if soft_k >= 64, 2 if soft_k >= 0,
-                      1 if soft_k >= -64, else 0               (edge 9)
+                      1 if soft_k >= -64, else 0                 (edge 9)
 
-``n_k`` is the weighted mean of the apertures' interpolants (3.9). A weight
-load, an aperture joining or leaving the sum and a fade that takes an
-aperture out all change ``c_k`` and ``rw`` on the same edge, so they leave
-``n_k`` and the soft symbols where they were, to within the difference
-between the apertures' amplitudes. The gain therefore only follows the
-apertures' amplitudes, and no longer a step of the sum's level.
+``<<<`` by a negative count is an arithmetic right shift by its size.
+``P_k`` shifted by ``10 - x_k`` lies in 1024 to 2047, so ``m_k`` holds its
+leading seven bits and the 64 entries of ``RP`` hold 110 x 2^11 / 16 over
+them, rounded. ``n_k`` is then ``110 c_k / P_k`` to within 2%, mostly from the
+truncation of ``P_k`` to seven bits, and exactly where ``P_k`` is a power
+of two. ``c_k`` of a symbol of level L is about ``L P_k`` whichever
+apertures are present, so ``n_k`` is about ``110 L``. A weight load, an
+aperture joining or leaving the sum, an erasure and a fade that takes an
+aperture out all change ``c_k`` and ``P_k`` on the same edge, so they
+leave ``n_k`` and the soft symbols where they were. Only a change of an
+aperture's amplitude between two of its estimator's block ends moves the
+levels, and the gain follows that.
+
+A lane whose ``P_k`` is 0 takes the lane sum over the weight sum (3.9),
+which is the weighted mean of the apertures' interpolants, about ``A L``
+at an interpolant amplitude ``A``. That is the case while the reference
+waits for its first amplitude estimate, and in an empty lane, whose
+``c_k`` is 0.
 
 Every strobed on-time lane carries a soft symbol. It also carries a
 decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
@@ -515,59 +540,33 @@ its ``c_k`` and soft symbol are 0. Decisions leave as ``dec_valid`` and
     err = sum over lanes with dec_valid of (64 - |soft|)
     g   = g + ((err * g + 512) >>> 10), limited to 1 .. 65535
 
-``g`` is 256 after reset and holds while no aperture is usable. A symbol
-of level 1 at an interpolant amplitude of ``A`` needs ``g`` of about
-``131072 / A``, 1,190 for the bench's amplitude of 110, so ``g`` covers
-amplitudes down to 2 and reaches its settled value from reset in about 40
-cycles. The mean of ``|soft|`` over equiprobable PAM4 levels at 32 and 96
-is 64, so the gain needs no decisions and has no false lock at half
-scale. The step is in proportion to ``g``, so the loop settles at the same
-rate at every signal level. On random data it moves ``g`` by about 4% a
-cycle, because each symbol alone contributes 32 to ``err``, which stays
-within the slicer's margin of 32 around each threshold. The loop's delay
-from ``g`` to the next ``g`` is three edges, and ``rw`` lies outside it.
-
-The scale table restores the levels of a lane from which erased apertures
-are missing, so that the thresholds keep their places relative to the
-symbols that remain. With ``V`` the sum of the four apertures' expected
-levels ``v`` and ``P`` the sum over the apertures that are not erased in
-pattern ``p``, entry ``p`` holds:
-
-::
-
-    R[p] = 256                                 where P = 0
-    R[p] = min(4095, (V << 8) / P)             otherwise, integer division
-
-``R[0]`` and ``R[15]`` are always 256, and every entry is 256 after
-reset, so a lane without erasures takes ``g`` as its gain.
+``g`` is 256 after reset and holds while no aperture is usable. A
+normalized symbol of level 1 needs ``g`` of 131072 / 110, about 1,190, and
+a lane on the weight-sum normalization needs about ``131072 / A``, so
+``g`` covers amplitudes down to 2 there. It reaches its settled value from
+reset in about 40 cycles. The mean of ``|soft|`` over equiprobable PAM4
+levels at 32 and 96 is 64, so the gain needs no decisions and has no false
+lock at half scale. The step is in proportion to ``g``, so the loop
+settles at the same rate at every signal level. On random data it moves
+``g`` by about 4% a cycle, because each symbol alone contributes 32 to
+``err``, which stays within the slicer's margin of 32 around each
+threshold. The loop's delay from ``g`` to the next ``g`` is three edges,
+and ``P_k`` and ``rw`` lie outside it.
 
 The NCO alternates its labels over the strobes (3.10), so a cycle carries
-at most two on-time lanes. The lane gains and soft symbols are therefore
-formed in two slots, not in each lane: slot 0 takes the lowest on-time
-lane of the cycle and slot 1 the highest, and slot 1 stays empty in a
-cycle with a single on-time lane. Each slot's entry of ``R`` is
-read at edge 7 from the lane's erasure pattern as that edge registers it,
-and from the table as that edge leaves it, so it equals ``R[p_k]`` at edge
-8. ``soft_k`` and ``code_k`` are those of the lane's slot, and a lane that
-holds no on-time symbol carries a soft symbol of 0, which no reader takes.
-The gain's sum over lanes with ``dec_valid`` is taken over the two slots.
-The figures are those of a computation in each lane, and an assertion in
-the slicer reports each cycle with a third on-time lane, which ends the
-simulation with an error. From
-release 1.3 such a cycle also sets the sticky ``STATUS.third_lane`` of the
-top at edge 7, where the slots are filled, so that the host learns of the
-lost symbols where no assertion runs (interface specification, section 4).
-One sequential divider computes entries 1 to 14 in turn and then starts
-again with entry 1, 13 cycles an entry, from the first edge after reset
-on. Each entry is computed from the values of ``v`` at the first of its
-13 edges and written at the last, so entry 1 is first written at the
-13th edge after reset and each entry is renewed every 182 cycles. An
-aperture's ``v`` changes only at its block ends, weight loads and changes
-of usability, and every entry follows such a change within 194 cycles.
-Until then the weighting takes an aperture whose weight rose out of the
-sum in the cycles in which it would be erased (3.8).
-The limit of 4095 is reached only where the apertures left in a lane
-carry a sixteenth of the expected level or less.
+at most two on-time lanes. The soft symbols are therefore formed in two
+slots, not in each lane: slot 0 takes the lowest on-time lane of the cycle
+and slot 1 the highest, and slot 1 stays empty in a cycle with a single
+on-time lane. Each slot is filled at edge 7 from the on-time flags as that
+edge registers them. ``soft_k`` and ``code_k`` are those of the lane's
+slot, and a lane that holds no on-time symbol carries a soft symbol of 0,
+which no reader takes. The gain's sum over lanes with ``dec_valid`` is
+taken over the two slots. The figures are those of a computation in each
+lane, and an assertion in the slicer reports each cycle with a third
+on-time lane, which ends the simulation with an error. From release 1.3
+such a cycle also sets the sticky ``STATUS.third_lane`` of the top at edge
+7, where the slots are filled, so that the host learns of the lost symbols
+where no assertion runs (interface specification, section 4).
 
 3.12 Framer link
 ----------------
@@ -616,7 +615,7 @@ The delay loop is listed below.
 Stage                                                 Cycles
 ====================================================  ======
 Farrow, weighting, flight and lane sum                7
-Slicer: normalized samples and lane gains, decisions  2
+Slicer: normalized samples, decisions                 2
 Flight to the partitions, decision input register     1
 Correlator                                            2
 Tracker filter                                        2
@@ -628,7 +627,8 @@ The limits are 18 cycles for the shared loop and 20 for each delay loop.
 The Gardner detector takes the slicer's first stage, so only the second
 stage lies in the delay loop alone. The weight sum and its reciprocal are
 formed beside the data path from the weight registers, one edge ahead of
-the samples, and add no cycle to either loop.
+the samples, and the lane levels beside the lane sums, so neither adds a
+cycle to either loop.
 
 5. Control
 ==========
@@ -665,8 +665,10 @@ keeps its offset where it stands.
 
 At start the first aperture to become usable is the reference, and the
 timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
-detector's gain does not depend on the number of apertures in the sum
-(3.9), so the loop acquires as fast on one aperture as on four. Every other
+detector's gain depends neither on the number of apertures in the sum nor,
+once the reference has its first amplitude estimate, on their amplitude
+(3.9), so the loop acquires as fast on one aperture as on four, and on a
+weak one as on a strong one. Every other
 aperture tracks the decisions from the edge at which it becomes usable and
 joins only once its weight shows that its tracker has pulled in (3.7). At
 four lanes a word is two symbols, so an aperture can be a whole symbol out
