@@ -312,9 +312,21 @@ aperture whose noise mean is above that when aligned lowers ``WINIT`` for
 it, because otherwise the aperture never joins. The reference adds to the
 sum with ``WINIT`` whether or not it has joined (3.8).
 
-The amplitude register that the weighting reads (3.8) takes the new
-``amp`` one edge after the estimator stage of the block's last symbol
-(edge 12), and is cleared on the edge at which the estimator restarts.
+The amplitude register ``ar`` that the weighting reads (3.8) follows the
+new ``amp`` from one edge after the estimator stage of the block's last
+symbol (edge 12). It takes the first ``amp`` after a start at once, and
+moves towards each later one by at most ``st = max(1, ar >> 5)`` an edge:
+
+::
+
+    ar = amp          where ar = 0 or |amp - ar| <= st
+    ar = ar + st      where amp > ar + st
+    ar = ar - st      where amp < ar - st
+
+A step of the amplitude by 6 dB is thus followed in about 22 cycles, and
+the slicer's gain follows it on the way rather than in one edge, which cost
+about three times the decision errors of the step itself (design review,
+finding S2). ``ar`` is cleared on the edge at which the estimator restarts.
 
 3.8 Weighting
 -------------
@@ -335,7 +347,7 @@ flagged as erased while the aperture is active:
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
-    v        = (amp * wu) >> 4
+    v        = (ar * wu) >> 4   where ar >= AMP_MIN (16), else 0
 
 Only the reference and the joined apertures add to the sum. The reference
 is weighted with ``WINIT`` until its first weight, and every other
@@ -349,6 +361,15 @@ samples that the new weights form.
 
 ``v`` is the weighted sample that a symbol of level 1 gives on average,
 and it is formed from the same ``wu`` as the samples that leave with it.
+An aperture whose amplitude lies below ``AMP_MIN``, 17 dB under the
+bench's 110, adds its samples but no level. A lane of such apertures alone
+therefore keeps the weight-sum normalization, as every lane had until
+release 1.3, and the division by the level never lifts noise by more than
+110 / 16. Without the floor a fade of 30 dB left ``amp`` at 3, the
+returning signal saturated the shifted sum at every level, and the slicer
+decided every symbol as an outer one, so that no block ended and ``amp``
+stayed at 3 (finding S1). The faded lanes also drove the loop filter with
+noise at full gain (finding S4).
 The slicer divides each lane's sum by the sum of ``v`` over the apertures
 present in that lane (3.11), so a join, a leave, a weight load and an
 erasure change a lane's sum and its divisor on the same edge, and the lane
@@ -389,8 +410,8 @@ bits, apertures 0 and 1 and apertures 2 and 3 (``dc_pair_sum``), which are
 then added. Each pair sum is placed beside the two partitions that it adds
 (7.1), and synthesis keeps its borders so that placement finds it. It also registers each lane's level ``P_k``,
 the sum of the expected levels of the apertures present in the lane, and
-the flag ``empty_k``, which is set where every active aperture is erased in
-the lane:
+the flag ``empty_k``, which is set where no active aperture is present in
+the lane, every active one erased or none active at all:
 
 ::
 
@@ -505,7 +526,9 @@ lane sum, and the second scales and decides:
              m_k    = (P_k <<< (10 - x_k)) >> 4                  64 to 127
              rp_k   = RP[m_k] = round(14080 / m_k)             111 to 220
              n_k    = sat 13 ((s_k * rp_k) >>> 11)     where P_k != 0
-             n_k    = sat 13 ((c_k * rw) >>> sw)       where P_k = 0
+                                                       and s_k is not
+                                                       saturated
+             n_k    = sat 13 ((c_k * rw) >>> sw)       otherwise
              gs     = g                                          (edge 8)
     stage 2  soft_k = sat 8 ((n_k * gs) >>> 12)
              code_k = 3 if soft_k >= 64, 2 if soft_k >= 0,
@@ -527,8 +550,27 @@ levels, and the gain follows that.
 A lane whose ``P_k`` is 0 takes the lane sum over the weight sum (3.9),
 which is the weighted mean of the apertures' interpolants, about ``A L``
 at an interpolant amplitude ``A``. That is the case while the reference
-waits for its first amplitude estimate, and in an empty lane, whose
-``c_k`` is 0.
+waits for its first amplitude estimate, for apertures faded below
+``AMP_MIN`` (3.8), and in an empty lane, whose ``c_k`` is 0. A lane whose
+shifted sum saturates, because its apertures' amplitudes have risen far
+above their last estimates, takes it too, since the weight sum keeps its
+levels apart.
+
+The slicer tracks which normalization its decisions take, and loads the
+gain for the level normalization when its decisions move to it, so that
+the move does not start the gain from a value set for an amplitude ``A``:
+
+::
+
+    on_level  = some slot with dec_valid at edge 9 took n_k from P_k
+    on_weight = some slot with dec_valid at edge 9 took n_k from rw
+    path      = 0 where on_weight, 1 where on_level, else held  (edge 10)
+    g         = GAIN_LEVEL (1192) where path rises, else the
+                update below                                    (edge 10)
+
+``path`` is 0 after reset. Without the load, a reference at -6 dB made
+about five decision errors when its first estimate moved the lanes from
+its amplitude of 55 to the level of 110 (finding S3).
 
 Every strobed on-time lane carries a soft symbol. It also carries a
 decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
@@ -600,7 +642,7 @@ Stage                                                 Level        Cycles
 Farrow: branch sums, three Horner steps, output       partition    5
 Weighting into the north-edge register                partition    1
 Flight to the top and lane sum                        top          1
-Slicer stage 1: sum over the weight sum               top          1
+Slicer stage 1: sum over the lane level              top          1
 Gardner detector                                      top          2
 Loop filter                                           top          2
 NCO update                                            top          1
@@ -667,8 +709,10 @@ At start the first aperture to become usable is the reference, and the
 timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
 detector's gain depends neither on the number of apertures in the sum nor,
 once the reference has its first amplitude estimate, on their amplitude
-(3.9), so the loop acquires as fast on one aperture as on four, and on a
-weak one as on a strong one. Every other
+(3.9), so the loop acquires as fast on one aperture as on four. Until that
+estimate, about 500 cycles after the start, the gain goes with the square
+of the reference's amplitude, as in release 1.3, so a weak reference pulls
+in more slowly over that first block. Every other
 aperture tracks the decisions from the edge at which it becomes usable and
 joins only once its weight shows that its tracker has pulled in (3.7). At
 four lanes a word is two symbols, so an aperture can be a whole symbol out
