@@ -642,7 +642,7 @@ Stage                                                 Level        Cycles
 Farrow: branch sums, three Horner steps, output       partition    5
 Weighting into the north-edge register                partition    1
 Flight to the top and lane sum                        top          1
-Slicer stage 1: sum over the lane level              top          1
+Slicer stage 1: sum over the lane level               top          1
 Gardner detector                                      top          2
 Loop filter                                           top          2
 NCO update                                            top          1
