@@ -312,6 +312,22 @@ aperture whose noise mean is above that when aligned lowers ``WINIT`` for
 it, because otherwise the aperture never joins. The reference adds to the
 sum with ``WINIT`` whether or not it has joined (3.8).
 
+An aperture loses its signal on the edge at which two on-time
+interpolants entering the weighting in a row, skipped ones left out and
+taken in lane order across cycles, each have a magnitude below
+``ar >> 2``. On that edge a joined aperture's weight register loads
+``max(1, w_r >> 4)``, with ``w_r`` the register's value, in place of any
+load of that edge, and the weighting forms ``wsel`` from the cut value in
+the same cycle. The run then counts again from the next interpolant at or
+above ``ar >> 2``, and the weight grows at the following block ends under
+the step limit. Without the cut a faded aperture kept its full weight and
+level until its next block end, so the combined level fell by the
+aperture's share of the sum in one cycle, 26% in one run of the design
+review, and the slicer's gain, which wanders by about 10% rms, let outer
+symbols fall below their threshold (finding U6). A run of two is the
+shortest that no unfaded aperture of the bench completed, and a quarter
+of ``ar`` lies below the inner level of a 6 dB step.
+
 The amplitude register ``ar`` that the weighting reads (3.8) follows the
 new ``amp`` from one edge after the estimator stage of the block's last
 symbol (edge 12). It takes the first ``amp`` after a start at once, and
