@@ -356,8 +356,8 @@ flagged as erased while the aperture is active:
 
 ::
 
-    wsel     = w  if the aperture is usable, and joined or its reference
-                  flag is set
+    wsel     = w  if the aperture is usable, and its reference flag is
+                  set, or it has joined and ar >= AMP_MIN (16)
                0  otherwise
     wu       = wsel                                              (edge 5)
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
@@ -377,15 +377,6 @@ samples that the new weights form.
 
 ``v`` is the weighted sample that a symbol of level 1 gives on average,
 and it is formed from the same ``wu`` as the samples that leave with it.
-An aperture whose amplitude lies below ``AMP_MIN``, 17 dB under the
-bench's 110, adds its samples but no level. A lane of such apertures alone
-therefore keeps the weight-sum normalization, as every lane had until
-release 1.3, and the division by the level never lifts noise by more than
-110 / 16. Without the floor a fade of 30 dB left ``amp`` at 3, the
-returning signal saturated the shifted sum at every level, and the slicer
-decided every symbol as an outer one, so that no block ended and ``amp``
-stayed at 3 (finding S1). The faded lanes also drove the loop filter with
-noise at full gain (finding S4).
 The slicer divides each lane's sum by the sum of ``v`` over the apertures
 present in that lane (3.11), so a join, a leave, a weight load and an
 erasure change a lane's sum and its divisor on the same edge, and the lane
@@ -394,6 +385,22 @@ aperture was taken out of the sum for 255 cycles after its join in any
 cycle with a skipped interpolant, because the slicer's scale table took up
 to 194 cycles to hold its level. The per-lane divisor needs no such rule
 (design review, findings R2 to R4).
+
+An aperture whose amplitude register lies below ``AMP_MIN``, 17 dB under
+the bench's 110, carries no usable level. Unless it is the reference it
+leaves the sum until its estimate has risen above the floor, and the
+reference stays in the sum with a level of 0, so that its lanes take the
+weight-sum normalization, as every lane had until release 1.3. The
+division by the level therefore never lifts noise by more than 110 / 16,
+and no lane adds samples of an aperture whose level it does not hold.
+Without the floor a fade of 30 dB left ``amp`` at 3, the returning signal
+saturated the shifted sum at every level, and the slicer decided every
+symbol as an outer one, so that no block ended and ``amp`` stayed at 3
+(finding S1). The faded lanes also drove the loop filter with noise at
+full gain (finding S4). With the floor on ``v`` alone, the first aperture
+whose estimate rose again after a fade of all four carried the level of
+lanes that held the others' returned samples too, and the normalized
+samples came out several times too large.
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
