@@ -51,6 +51,10 @@ RTL_FILES    ?= rtl/dc_pkg.sv $(filter-out rtl/dc_pkg.sv,$(sort $(wildcard rtl/*
 APERTURE_SDC ?= constraints/dc_aperture/flow.sdc
 TOP_SDC      ?= constraints/maar_dc/flow.sdc
 
+# The partition's synthesis reads constraints of its own, since its logic
+# drives the outputs' port buffers and not the top's wiring behind them
+APERTURE_SYNTH_SDC ?= constraints/dc_aperture/synth.sdc
+
 # Each mode file sources the level's shared constraints, so a stamp holds
 # every SDC file of the level, not only the one that the step reads.
 AP_SDC_FILES := $(sort $(wildcard constraints/dc_aperture/*.sdc))
@@ -132,7 +136,7 @@ $(AP)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(AP_SDC_FILES) tools/synth.tcl,$(KIT_FILES))
 
 $(AP)/synth/dc_aperture.v: $(AP)/synth/inputs.sha
-	$(call synthesize,dc_aperture,$(@D),$(RTL_FILES),$(APERTURE_SDC),)
+	$(call synthesize,dc_aperture,$(@D),$(RTL_FILES),$(APERTURE_SYNTH_SDC),)
 
 # The outline follows from the top's cell area as well, so the top's
 # synthesis comes first.

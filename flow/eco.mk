@@ -58,7 +58,7 @@ $(EAP)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.sha
 	$(call stamp,$(ECO_RTL) $(AP_SDC_FILES) tools/synth.tcl,$(KIT_FILES))
 
 $(EAP)/synth/dc_aperture.v: $(EAP)/synth/inputs.sha
-	$(call synthesize,dc_aperture,$(@D),$(ECO_RTL),$(APERTURE_SDC),)
+	$(call synthesize,dc_aperture,$(@D),$(ECO_RTL),$(APERTURE_SYNTH_SDC),)
 
 $(ETP)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.sha
 	$(call stamp,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl,$(KIT_FILES) $(TOP_KEEP))

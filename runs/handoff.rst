@@ -183,13 +183,12 @@ Of the 256 ports, none is timed in one view only, and the same six ports
 differ by more than 40 ps, for the reason given in section 3. Every other
 port agrees within 7 ps of setup and 31 ps of hold at both corners.
 ``scan_out`` reads -0.858 ns at the slow corner in both sessions, against
--0.178 ns on the layouts of 1.0. Both sessions count the port delays from
-the clock edge and not from the mean clock arrival. Sign-off, which counts
-the budgets from the mean arrival, reads its worst output, ``scan_out[11]``
-from a framer FIFO entry, at +1.208 ns in the functional mode. Why the
-worst grew by 0.68 ns against 1.0 was not traced.
-The negative hold at the inputs is again the
-clock latency that the budgets absorb.
+-0.178 ns in section 3. Both sessions count the port delays from the clock
+edge and not from the mean clock arrival. Sign-off, which counts the
+budgets from the mean arrival, reads its worst output, ``scan_out[11]``
+from a framer FIFO entry, at +1.208 ns in the functional mode. Section 7
+traces the difference. The negative hold at the inputs is again the clock
+latency that the budgets absorb.
 
 6. Release 1.3 layouts
 ======================
@@ -216,10 +215,76 @@ Group           Ports  Setup, slow  Diff      Setup, fast  Diff
 None of the 256 ports is timed in one view only, and the same six ports
 differ by more than 40 ps as in section 5. The other groups move by at
 most 0.03 ns against W12, ``scan_out`` included, whose -0.837 ns at the
-slow corner has the cause given in section 5 and is still not traced.
+slow corner section 7 traces.
 ``rst_n`` reads 0.36 ns less setup at the slow corner in both sessions.
 
-7. Not checked
+7. The scan_out figure
+======================
+
+The worst ``scan_out`` path lies in the top alone. Chain 11 passes chain 3
+of ``u_ap2`` and then column 11 of the strip, since the top's flops are
+stitched in sixteen columns by x, and it ends on
+``u_framer_link.g_entry[26].stored[8]`` at x = 2,313 um in the framer link.
+The ``scan_out`` pins all lie on the west edge, so its last flop drives a
+line of 2,431 um (Manhattan) through nine ``sg13g2_buf_1``: the port
+buffer and eight that the repairs inserted for slew and timing, none of
+them sized up since the path meets its budget. Chains 10 to 15 all end at
+the east end of the strip, 2.4 to 2.7 mm from their pins.
+
+``make handoff-timing`` reads ``constraints/maar_dc/func.sdc``, so the path
+is timed in the functional mode on ``clk`` at 7.692 ns, with
+``test_mode`` and ``scan_en`` held at 0 and the 1.9 ns output budget that
+the top gives its scan and MBIST pins in that mode and in mbist. The
+tester reads ``scan_out`` only in shift, where the budget is 10 ns at
+40 ns and sign-off reads +25.441 ns on this path (W15). The budget was
+left as it is.
+
+Both sessions count from the clock edge because ``port_timing.tcl`` reads
+the constraints with ``clock_tree_built`` at 0: the Liberty view has no
+register whose arrival the budget helper could take, so the output delay
+counts from ``clk`` at the pin, and the flat session does the same to be
+compared with it. The launch flop's whole insertion is then charged
+against the budget, and the capture side gets none. The budgets count from
+the mean arrival (specification, section 10.5), which the chip's clock
+plan must match (integration notes, section 3). The edge figure is
+therefore the budget's slack less the mean arrival, and it is no
+violation.
+
+The layouts were timed again as the flat session times them, once from
+the edge and once from the mean arrival, with the path's parts listed
+below. The 1.0 and HO1 layouts were rebuilt from clean exports of their
+commits with the present tools: the HO1 rebuild reads -0.178 ns on its
+die of 2855.04 x 1903.36 um as in section 3, and the 1.0 rebuild has
+W7's die of 2657.28 x 1771.52 um. 1.2 is the release layout that W15
+rebuilds before its ECO.
+
+=====================  ============  ============  ============  ============
+Item                   HO1, 28f54d7  1.0, c387a49  1.2, 2ce29a0  1.3, ae7a644
+=====================  ============  ============  ============  ============
+Worst port             ``[15]``      ``[15]``      ``[11]``      ``[11]``
+Framer entry, bit      22, 8         29, 6         26, 8         26, 8
+Line to the pin        2,851 um      2,721 um      2,431 um      2,431 um
+Cells on the line      6             6             9             9
+Clock at the flop      2.182 ns      2.052 ns      2.306 ns      2.306 ns
+Clock to output        0.356 ns      0.521 ns      0.354 ns      0.355 ns
+Flop to pin            3.182 ns      3.663 ns      3.740 ns      3.718 ns
+Slack from the edge    -0.178 ns     -0.694 ns     -0.858 ns     -0.837 ns
+Mean arrival           2.036 ns      1.763 ns      2.031 ns      2.032 ns
+Slack from the mean    +1.858 ns     +1.069 ns     +1.173 ns     +1.195 ns
+=====================  ============  ============  ============  ============
+
+The -0.178 ns of section 3 is not the figure of 1.0. HO1 ran on the
+layout of commit 28f54d7, before the partitions were sized at 63% and the
+strip at 68% (commit 6a43aea), and 1.0 itself reads -0.694 ns. The
+smaller, fuller strip cost the path 0.48 ns on its line, although the
+line grew shorter, and 0.17 ns in the flop's clock to output. From 1.0 to
+1.2 the edge figure lost another 0.16 ns while the budget's slack gained
+0.10 ns: the mean arrival rose by 0.27 ns, as the flat insertion did
+(1.819 to 2.116 ns in FL7, 2.106 to 2.359 ns in W15), and only the edge
+count pays for it. Sign-off reads +1.208 ns on 1.2 and +1.233 ns on 1.3
+with its own extraction.
+
+8. Not checked
 ==============
 
 The Liberty views model the functional mode only, and the typical corner,

@@ -31,6 +31,35 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# ============================================================================
+# Output drivers
+# ============================================================================
+
+# Each output's port buffer takes the smallest size that brings its edge
+# under 0.25 ns at the load that the top puts on the pin, about what the
+# strip's own nets reach. The buffers are then held, because the repair at
+# global routing sizes the drivers of met paths down again, which left 61
+# outputs on sg13g2_buf_1 under loads of up to 0.28 pF.
+set port_slew    0.25
+set port_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_sizes   [dict create]
+foreach port [all_outputs] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set buffer [get_cells -of_objects $driver]
+  if {[get_property $buffer ref_name] ni $port_masters} continue
+  foreach master $port_masters {
+    replace_cell $buffer $master
+    if {max([get_property $driver slew_max_rise], [get_property $driver slew_max_fall]) <= $port_slew} break
+  }
+  set_dont_touch $buffer
+  dict incr port_sizes $master
+}
+if {[dict size $port_sizes] == 0} {
+  utl::error FLW 83 "No output port has a buffer to size."
+}
+utl::info FLW 84 "Output buffers: [join [lmap {master count} $port_sizes {format "%d %s" $count $master}] {, }]."
+
 detailed_placement
 check_placement -verbose
 

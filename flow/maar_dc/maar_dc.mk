@@ -121,6 +121,35 @@ $(TP)/6_final.gds: $(TP)/6_final.odb $(APERTURE_GDS) flow/lib/stream.py
 	  $(call stream,flow/lib/stream.py,$(TP)/6_final.gds.log)
 
 # ============================================================================
+# Partition output loads
+# ============================================================================
+
+# The loads that a routed top puts on the partition's outputs are written
+# into the partition's constraints. The file is an input of the partition,
+# so no rule of the flow remakes it: the target is run by hand on a
+# release's top, and its result is committed. LOADS_SPEF can name sign-off's
+# slow-corner parasitics of the same top, whose loads read 4 to 13% above
+# the flow's extraction.
+LOADS_TOP    ?= $(FINAL_TP)
+LOADS_VIEWS  ?= $(FINAL_AP_VIEWS)
+LOADS_RUN    ?= the layout in $(LOADS_TOP)
+LOADS_MARGIN ?= 0.20
+LOADS_SPEF   ?=
+LOADS_DIR    := build/port_loads
+
+.PHONY: port_loads
+port_loads:
+	@test -f $(LOADS_TOP)/6_final.odb || { echo "FAIL port_loads: no routed top in $(LOADS_TOP)"; exit 1; }
+	@mkdir -p $(LOADS_DIR)
+	@LEVEL=maar_dc BUILD_DIR=$(LOADS_TOP) SDC=constraints/maar_dc/func.sdc \
+	  APERTURE_LEF=$(LOADS_VIEWS)/dc_aperture.lef APERTURE_LIB=$(LOADS_VIEWS)/dc_aperture_slow.lib \
+	  LOADS_SDC=constraints/dc_aperture/port_loads.sdc LOADS_TABLE=$(LOADS_DIR)/port_loads.txt \
+	  LOADS_RUN="$(LOADS_RUN)" LOADS_MARGIN=$(LOADS_MARGIN) LOADS_SPEF="$(LOADS_SPEF)" \
+	  $(call layout,flow/lib/port_loads.tcl,$(LOADS_DIR)/port_loads.log) \
+	  || { tail -n 5 $(LOADS_DIR)/port_loads.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(LOADS_DIR)/port_loads.log
+
+# ============================================================================
 # Picture
 # ============================================================================
 
