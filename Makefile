@@ -149,7 +149,7 @@ $(AP)/2_floorplan.odb: $(AP)/floorplan.sha $(AP)/synth/dc_aperture.v
 	  TOP_AREA=$(TP)/synth/maar_dc.area.rpt $(call layout,flow/dc_aperture/floorplan.tcl,$(AP)/2_floorplan.log)
 
 $(AP)/place.sha: FORCE $(AP)/2_floorplan.odb
-	$(call stamp,$(AP)/2_floorplan.odb $(AP_SDC_FILES) $(AP_FLOW) flow/dc_aperture/place.tcl,$(KIT_FILES))
+	$(call stamp,$(AP)/2_floorplan.odb $(AP_SDC_FILES) $(AP_FLOW) flow/lib/spares.tcl flow/dc_aperture/place.tcl,$(KIT_FILES))
 
 $(AP)/3_place.odb: $(AP)/place.sha $(AP)/2_floorplan.odb
 	LEVEL=dc_aperture BUILD_DIR=$(AP) SDC=$(APERTURE_SDC) \
@@ -248,6 +248,51 @@ check-top: $(TP)/5_1_grt.odb $(TP)/6_final.odb
 	  echo "--- maar_dc, $$stage"; grep -E '^(PASS|FAIL)' $(TP)/floorplan_check_$$stage.log; \
 	done; \
 	exit $$failed
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The spare check reads each final layout as it stands, so it never starts a
+# layout step, and prints one line an item. A missing layout fails it.
+SPARE_DIR = $(PROBES)/spare_check
+
+.PHONY: spare_check spare_check_bad
+spare_check:
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	for level in dc_aperture maar_dc; do \
+	  case $$level in \
+	    dc_aperture) def=$(FINAL_AP)/6_final.def; views="" ;; \
+	    maar_dc)     def=$(FINAL_TP)/6_final.def; views=$(FINAL_AP_VIEWS)/dc_aperture.lef ;; \
+	  esac; \
+	  log=$(SPARE_DIR)/$$level.log; \
+	  echo "--- $$level, $$def"; \
+	  APERTURE_LEF=$$views DEF=$$def $(call layout,tests/spare_check.tcl,$$log) || failed=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL spare_check $$level: no result, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The check must fail on a copy of the partition's final layout that lacks
+# one group, and for the reach of the kinds alone
+spare_check_bad:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_DIR)/dropped.def $(SPARE_DIR)/dropped.log
+	@test -f $(FINAL_AP)/6_final.def || { echo "FAIL $@: no final layout $(FINAL_AP)/6_final.def"; exit 1; }
+	@DEF=$(FINAL_AP)/6_final.def DROPPED_DEF=$(SPARE_DIR)/dropped.def \
+	  $(call layout,tests/spare_drop.tcl,$(SPARE_DIR)/spare_drop.log) \
+	  || { echo "FAIL $@: no copy without a group, see $(SPARE_DIR)/spare_drop.log"; exit 1; }
+	@grep -E '^Removed' $(SPARE_DIR)/spare_drop.log
+	@rc=0; \
+	DEF=$(SPARE_DIR)/dropped.def $(call layout,tests/spare_check.tcl,$(SPARE_DIR)/dropped.log) || rc=$$?; \
+	grep -E '^(PASS|FAIL)' $(SPARE_DIR)/dropped.log | sed 's/^/  /'; \
+	others=$$(grep -E '^FAIL ' $(SPARE_DIR)/dropped.log | grep -v -E '^FAIL (reach_[a-z]+|spare_check):' | wc -l); \
+	if [ $$rc -ne 0 ] && grep -q '^FAIL reach_' $(SPARE_DIR)/dropped.log && [ $$others -eq 0 ]; then \
+	  echo "PASS $@: the check fails on the reach alone, exit $$rc"; \
+	else \
+	  echo "FAIL $@: exit $$rc, reach failures $$(grep -c '^FAIL reach_' $(SPARE_DIR)/dropped.log), other failures $$others"; \
+	  exit 1; \
+	fi
 
 # ============================================================================
 # File lists
@@ -595,7 +640,7 @@ SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
                   reset_sweep ref_seeds status_runs equiv-dc_aperture equiv-maar_dc tap_sources grid \
-                  strict_antenna handoff
+                  strict_antenna handoff spare_check
 
 # $(call own_checks,VARIABLES,SUFFIX): every own check with VARIABLES, then
 # the current density of each level's sign-off run in the folder named by the

@@ -37,6 +37,11 @@ step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-loc
 # Flow at full size: both levels through detailed routing, ECO and GDS
 step flow make all THREADS="$threads"
 
+# Spare cells of both final layouts, and the check caught on a copy that
+# lacks one group
+step spare_check make spare_check PROBES="$out/probes"
+step spare_check_bad make spare_check_bad PROBES="$out/probes"
+
 # Layout of each level against the open items: unconstrained endpoints,
 # constraints that match nothing, illegal macros, unconnected supplies,
 # unrouted nets, router violations and negative slack

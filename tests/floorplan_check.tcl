@@ -285,17 +285,24 @@ result routing_layers [expr {[llength $layer_faults] == 0}] \
 # Scan chains
 # ============================================================================
 
+# Spare flops stand outside the chains, which the spare check proves, so
+# they are counted apart. One that a chain passes makes the chain item fail.
 set plain 0
 set scan_count 0
+set spare_count 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $scan_masters $master] >= 0} {
-    incr scan_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    } else {
+      incr scan_count
+    }
   } elseif {[regexp {^sg13g2_(dfrbp|sdfbbp)} $master]} {
     incr plain
   }
 }
-result scan_flops [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan flops, $plain plain flops"
+result scan_flops [expr {$plain == 0 && $scan_count > 0}] "$scan_count scan flops and $spare_count spares, $plain plain flops"
 
 # The next element of a chain is the scan data pin or scan output that a net
 # reaches, through buffers and inverters that repair may have put in.

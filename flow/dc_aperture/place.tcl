@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/dc_aperture/setup.tcl
 
 load_step 2_floorplan
@@ -20,6 +21,14 @@ global_placement -timing_driven -density $placement_density -random_seed $placem
 # ============================================================================
 
 stitch_scan_chains scan_in scan_out $scan_chain_count $sync_first_stage
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares come after stitching, so that no chain takes their flops
+set core [[ord::get_db_block] getCoreArea]
+place_spare_groups [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # ============================================================================
 # Repair and legalization

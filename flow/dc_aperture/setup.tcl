@@ -90,6 +90,29 @@ set placement_density 0.70
 set placement_seed    1
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups are laid out for 90 um, so that a cell of each combinational kind
+# stays within 100 um of every placed cell after legalization, and scan
+# flops, in fewer groups, for 150 um against 160. A group moves up to 5 um
+# from its tile's centre to where global placement left the fewest cells.
+set spare_reach       90.0
+set spare_flop_reach  150.0
+set spare_shift       5.0
+set spare_tie_fanout  8
+set spare_flop        sg13g2_sdfrbp_1
+set spare_kinds {
+  inv  sg13g2_inv_2
+  buf  sg13g2_buf_2
+  nand sg13g2_nand2_1
+  nor  sg13g2_nor2_1
+  aoi  sg13g2_a21oi_1
+  oai  sg13g2_o21ai_1
+  mux  sg13g2_mux2_1
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

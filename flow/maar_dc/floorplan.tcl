@@ -28,7 +28,7 @@ set aperture_height [expr {double([$aperture getHeight]) / $dbu}]
 
 set cell_area   [standard_cell_area]
 set scan_area   [scan_swap_area]
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair)}]
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair) * (1.0 + $spare_share)}]
 set strip_area  [expr {$placed_area / $strip_utilization}]
 
 # Channels and margins are whole sites, so that every partition origin, and
@@ -49,7 +49,7 @@ set strip_height  [expr {$die_height - $partition_top}]
 set west_margin   [expr {floor(($die_width - $width_by_row + 2 * $margin_width) / 2 / $site_width + 1e-6) * $site_width}]
 set die_area      [expr {$die_width * $die_height}]
 
-utl::info FLW 40 [format "Partition %.2f x %.2f um; top cells %.0f um2, scan swap adds %.0f, with tree and repair %.0f." \
+utl::info FLW 40 [format "Partition %.2f x %.2f um; top cells %.0f um2, scan swap adds %.0f, with tree, repair and spares %.0f." \
   $aperture_width $aperture_height $cell_area $scan_area $placed_area]
 utl::info FLW 41 [format "Strip needs %.0f um2 at %.0f%%; width %.2f um by area, %.2f um by the row." \
   $strip_area [expr {100 * $strip_utilization}] $width_by_area $width_by_row]

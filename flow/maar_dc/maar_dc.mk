@@ -54,7 +54,7 @@ $(TP)/2_2_grid.odb: $(TP)/grid.sha $(TP)/2_1_floorplan.odb
 # ============================================================================
 
 $(TP)/place.sha: $(TP)/2_2_grid.odb FORCE
-	$(call stamp,$(TP)/2_2_grid.odb $(TP_SDC_FILES) $(TP_FLOW) flow/maar_dc/place.tcl,)
+	$(call stamp,$(TP)/2_2_grid.odb $(TP_SDC_FILES) $(TP_FLOW) flow/lib/spares.tcl flow/maar_dc/place.tcl,)
 
 $(TP)/3_place.odb: $(TP)/place.sha $(TP)/2_2_grid.odb
 	$(TP_ENV) $(call layout,flow/maar_dc/place.tcl,$(TP)/3_place.log)

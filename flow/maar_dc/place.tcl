@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. lib setup.tcl]
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/maar_dc/setup.tcl
 
 load_level 2_2_grid
@@ -167,6 +168,14 @@ if {$tie_net ne "NULL" && [$tie_net getITermCount] <= 1} {
   odb::dbNet_destroy $tie_net
 }
 remove_unloaded_buffers
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The top's spares stand in the strip. They come after stitching, so that no
+# chain takes their flops.
+place_spare_groups [list 0 $strip_bottom [expr {round($die_width * $dbu)}] $strip_top]
 
 # ============================================================================
 # Repair and legalization

@@ -61,9 +61,11 @@ proc load_level_corners {step} {
 # 13% before the normalized slicer and 16% with it, whose stages are longer
 # and take more upsizing (70.0% final on a strip sized with 13%). The slot
 # slicer, and the tie net's dead buffers taken out, bring them to 14%
-# (66.9% final on a strip sized with 16%).
+# (66.9% final on a strip sized with 16%). The spare groups add 1.4% to
+# the placed cells (36 groups, 22 with a flop, 4,616 um2 on the strip).
 set site_name          CoreSite
 set tree_and_repair    0.14
+set spare_share        0.014
 set strip_utilization  0.68
 set die_aspect         1.5
 set die_area_limit     4.8e6
@@ -153,6 +155,30 @@ set group_density      0.65
 # group, and timing-driven placement already puts those groups in order.
 set module_groups {
   test_access  0.06  {u_test_access u_mbist_controller u_core_reset_sync}
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Groups are laid out for 90 um, so that a cell of each combinational kind
+# stays within 100 um of every cell in the strip after legalization, and
+# scan flops, in fewer groups, for 150 um against 160. A group moves up to
+# 5 um from its tile's centre to where global placement left the fewest
+# cells.
+set spare_reach        90.0
+set spare_flop_reach   150.0
+set spare_shift        5.0
+set spare_tie_fanout   8
+set spare_flop         sg13g2_sdfrbp_1
+set spare_kinds {
+  inv  sg13g2_inv_2
+  buf  sg13g2_buf_2
+  nand sg13g2_nand2_1
+  nor  sg13g2_nor2_1
+  aoi  sg13g2_a21oi_1
+  oai  sg13g2_o21ai_1
+  mux  sg13g2_mux2_1
 }
 
 # ============================================================================

@@ -1,0 +1,403 @@
+# ============================================================================
+# spare_check.tcl : spare groups, reach, ties and scan of a layout
+# ============================================================================
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+# Each group holds exactly one cell of each combinational kind below, at
+# most one scan flop, and the tie cells that hold its inputs.
+set kinds {
+  inv   sg13g2_inv_*
+  buf   sg13g2_buf_*
+  nand  sg13g2_nand2_*
+  nor   sg13g2_nor2_*
+  aoi   sg13g2_a21oi_*
+  oai   sg13g2_o21ai_*
+  mux   sg13g2_mux2_*
+}
+set flop_kind   {flop sg13g2_sdfrbp_*}
+set tie_kinds   {tielo sg13g2_tielo tiehi sg13g2_tiehi}
+
+# At the top only the strip above the partitions counts, since the port
+# buffers below them and the clock trunk beside them hold no logic that a
+# change would touch.
+set partition_master dc_aperture
+
+# Largest distance from a placed cell to the nearest spare of each kind.
+# Scan flops stand in fewer groups than the gates, so theirs is longer.
+set reach_limit      100.0
+set flop_reach_limit 160.0
+set tie_fanout_limit 8
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+set failures 0
+
+proc result {name passed detail} {
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc give_up {detail} {
+  puts "FAIL spare_check: $detail"
+  exit 1
+}
+
+set lefs [list $env(TECH_LEF) $env(CELL_LEF) $env(SRAM_LEF)]
+if {[info exists env(APERTURE_LEF)] && $env(APERTURE_LEF) ne ""} {
+  lappend lefs $env(APERTURE_LEF)
+}
+if {![info exists env(DEF)]} {
+  give_up "no DEF given"
+}
+foreach file [concat $lefs [list $env(DEF)]] {
+  if {![file readable $file]} {
+    give_up "cannot read $file"
+  }
+}
+if {[catch {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $env(DEF)
+} message]} {
+  give_up "layout not read: $message"
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
+  give_up "no placed instances in $env(DEF)"
+}
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc master_area {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+}
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+set all_kinds [concat $kinds $flop_kind $tie_kinds]
+set groups    [dict create]
+set spares    {}
+set unread    {}
+set wrong     {}
+set cells     {}
+set strip_bottom ""
+set cell_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {[$master isBlock]} {
+    if {[$master getName] eq $partition_master} {
+      set top [[$inst getBBox] yMax]
+      set strip_bottom [expr {$strip_bottom eq "" ? $top : max($strip_bottom, $top)}]
+    }
+    continue
+  }
+  if {![$master isCore] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [master_area $inst]}]
+  if {![string match spare_* $name]} {
+    lappend cells $inst
+    continue
+  }
+  set spare_area [expr {$spare_area + [master_area $inst]}]
+  if {![regexp {^spare_(\d+)_([a-z]+)_(\d+)$} $name -> group kind number] || ![dict exists $all_kinds $kind]} {
+    lappend unread $name
+    continue
+  }
+  if {![string match [dict get $all_kinds $kind] [$master getName]]} {
+    lappend wrong "$name [$master getName]"
+  }
+  if {![$inst isPlaced]} {
+    lappend wrong "$name unplaced"
+  }
+  dict lappend groups $group [list $kind $inst]
+  lappend spares [list $kind $inst]
+}
+
+if {[llength $spares] == 0} {
+  give_up "no spare cells in $env(DEF)"
+}
+
+set off_mix {}
+set flop_groups 0
+foreach group [dict keys $groups] {
+  set tally [dict create]
+  foreach item [dict get $groups $group] {
+    dict incr tally [lindex $item 0]
+  }
+  set faults {}
+  foreach {kind pattern} $kinds {
+    set count [expr {[dict exists $tally $kind] ? [dict get $tally $kind] : 0}]
+    if {$count != 1} {
+      lappend faults "$count $kind"
+    }
+  }
+  set flops [expr {[dict exists $tally flop] ? [dict get $tally flop] : 0}]
+  if {$flops > 1} {
+    lappend faults "$flops flops"
+  }
+  if {$flops == 1} {
+    incr flop_groups
+  }
+  set ties 0
+  foreach {kind pattern} $tie_kinds {
+    if {[dict exists $tally $kind]} {
+      incr ties [dict get $tally $kind]
+    }
+  }
+  if {$ties == 0} {
+    lappend faults "no tie cell"
+  }
+  if {[llength $faults]} {
+    lappend off_mix "group $group: [join $faults {, }]"
+  }
+}
+
+set group_count [dict size $groups]
+result spare_names [expr {[llength $unread] == 0 && [llength $wrong] == 0}] \
+  "[llength $spares] spare cells read, names not read: [llength $unread] [lrange $unread 0 3], wrong master or unplaced: [llength $wrong] [lrange $wrong 0 3]"
+result spare_mix [expr {[llength $off_mix] == 0}] \
+  [format "%d groups, each with [join [dict keys $kinds] {, }] and its ties, %d with a scan flop, %.0f um2 in all (%.2f%% of %.0f um2 of cells); off the mix: %d %s" \
+    $group_count $flop_groups $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area [llength $off_mix] [lrange $off_mix 0 2]]
+
+# ============================================================================
+# Reach
+# ============================================================================
+
+# Every placed cell but fill and the spares counts
+set measured {}
+set skipped  0
+foreach inst $cells {
+  lassign [centre $inst] x y
+  if {$strip_bottom ne "" && $y < $strip_bottom} {
+    incr skipped
+    continue
+  }
+  lappend measured [list $x $y [$inst getName]]
+}
+if {[llength $measured] == 0} {
+  give_up "no placed standard cells to measure"
+}
+
+foreach {kind pattern} [concat $kinds $flop_kind] {
+  set points {}
+  foreach item $spares {
+    if {[lindex $item 0] eq $kind} {
+      lappend points [centre [lindex $item 1]]
+    }
+  }
+  set limit [expr {$kind eq "flop" ? $flop_reach_limit : $reach_limit}]
+  if {[llength $points] == 0} {
+    result reach_$kind 0 "no spare $kind"
+    continue
+  }
+  set worst 0.0
+  set worst_cell ""
+  foreach cell $measured {
+    lassign $cell x y name
+    set nearest ""
+    foreach point $points {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  set worst [expr {$worst / $dbu}]
+  result reach_$kind [expr {$worst <= $limit}] \
+    [format "%.1f um from %s to the nearest of %d, limit %.0f um, %d cells measured%s" \
+      $worst $worst_cell [llength $points] $limit [llength $measured] \
+      [expr {$skipped ? ", $skipped below the strip left out" : ""}]]
+}
+
+# ============================================================================
+# Inputs and outputs
+# ============================================================================
+
+proc tie_level {net} {
+  if {[$net getSigType] eq "POWER"} {
+    return high
+  }
+  if {[$net getSigType] eq "GROUND"} {
+    return low
+  }
+  set level ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    switch -glob [[[$iterm getInst] getMaster] getName] {
+      sg13g2_tiehi { set level high }
+      sg13g2_tielo { set level low }
+      default      { return logic }
+    }
+  }
+  return $level
+}
+
+set inputs    0
+set floating  {}
+set driven    {}
+set resets    0
+set reset_low {}
+set tie_nets  [dict create]
+set outputs   0
+set connected {}
+foreach item $spares {
+  lassign $item kind inst
+  if {[dict exists $tie_kinds $kind]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      if {$net eq "NULL"} {
+        lappend floating $pin
+        continue
+      }
+      set level [tie_level $net]
+      if {$level eq ""} {
+        lappend floating $pin
+      } elseif {$level eq "logic"} {
+        lappend driven $pin
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set tie_nets [$net getName] $net
+      }
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        incr resets
+        if {$level ne "high"} {
+          lappend reset_low $pin
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+      if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+        lappend connected $pin
+      }
+    }
+  }
+}
+
+# Tie nets drive spares alone, so that a change to one group leaves every
+# other net as it is
+set crowded {}
+set shared  {}
+foreach name [dict keys $tie_nets] {
+  set net   [dict get $tie_nets $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      lappend shared $name
+    }
+  }
+  if {$loads > $tie_fanout_limit} {
+    lappend crowded "$name $loads"
+  }
+}
+set shared [lsort -unique $shared]
+
+result spare_inputs_tied [expr {[llength $floating] == 0 && [llength $driven] == 0 && [llength $reset_low] == 0 &&
+                                [llength $crowded] == 0 && [llength $shared] == 0 && $inputs > 0}] \
+  "$inputs inputs; floating [llength $floating] [lrange $floating 0 2], driven by logic [llength $driven] [lrange $driven 0 2], resets held active [llength $reset_low] of $resets; [dict size $tie_nets] tie nets, over $tie_fanout_limit loads [llength $crowded] [lrange $crowded 0 2], shared with other logic [llength $shared] [lrange $shared 0 2]"
+result spare_outputs_open [expr {[llength $connected] == 0 && $outputs > 0}] \
+  "$outputs outputs, connected: [llength $connected] [lrange $connected 0 3]"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains are followed from the scan inputs, and at the top from the
+# partitions' scan outputs, through buffers, inverters and delay cells to
+# each scan data pin, then on from that flop's output.
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+set sources [llength $pending]
+set seen    [dict create]
+set chained [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin    [[$iterm getMTerm] getName]
+    set next   NULL
+    if {$pin eq "SCD"} {
+      dict set chained [$inst getName] $inst
+      set next [[$inst findITerm Q] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set next [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set next [[$inst findITerm Y] getNet]
+    }
+    if {$next ne "NULL"} {
+      lappend pending $next
+    }
+  }
+}
+
+set in_chain {}
+set flops    0
+set enabled  {}
+foreach item $spares {
+  lassign $item kind inst
+  if {$kind ne "flop"} continue
+  incr flops
+  if {[dict exists $chained [$inst getName]]} {
+    lappend in_chain [$inst getName]
+  }
+  set enable [[$inst findITerm SCE] getNet]
+  if {$enable eq "NULL" || [tie_level $enable] ne "low"} {
+    lappend enabled [$inst getName]
+  }
+}
+result spare_scan [expr {$sources > 0 && [dict size $chained] > 0 && [llength $in_chain] == 0 && [llength $enabled] == 0}] \
+  "[dict size $chained] flops in the chains from $sources scan sources; spare flops in a chain: [llength $in_chain] of $flops [lrange $in_chain 0 2], scan enable not tied low: [llength $enabled]"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures} {
+  puts "FAIL spare_check: $failures checks failed"
+  exit 1
+}
+puts "PASS spare_check: all checks passed"
+exit 0
