@@ -999,6 +999,43 @@ strip that way, and the rest stay in the strip. In run R5 the global
 router used 2.6% of the top's TopMetal1 tracks and no edge of the top
 ended beyond its tracks.
 
+7.4 Spare cells
+---------------
+
+Both levels hold spare cells, so that a later change of a few gates can
+be made in the metal layers alone. They stand in groups of one inverter
+(sg13g2_inv_2), one buffer (buf_2), one NAND (nand2_1), one NOR
+(nor2_1), one AOI (a21oi_1), one OAI (o21ai_1) and one multiplexer
+(mux2_1), and in some groups a scan flop (sdfrbp_1). Every input is tied
+through tie cells of the group (at most eight loads a tie cell), the
+flop's reset held inactive, and every output is left open. The spares
+are placed after scan stitching and fixed, so no chain passes them, and
+utilization counts them. The partition's spares come with it into each
+of its four places.
+
+Each level's core is cut into the fewest tiles whose half-diagonal is at
+most 90 um, which leaves 10 um for the spread of a group within the
+100 um that a placed cell may lie from a spare gate of each kind. Every
+tile that holds rows gets a group near its centre. A flop is added to as
+few groups as bring every row within 150 um of one, because a change
+needs gates far more often than a register. The result is listed below
+(run SP1).
+
+=========  =========  ==========  =======  ==========  ===============
+Level      Tiles      Groups      Flops    Cells       Area
+=========  =========  ==========  =======  ==========  ===============
+Partition  5 x 13     53          30       537         6,613 um2, 1.48%
+Top        18 x 2     36          23       370         4,692 um2, 1.43%
+=========  =========  ==========  =======  ==========  ===============
+
+Twelve of the partition's tiles lie over the SRAM column and hold no
+rows, and six groups stand in the capture bands between the SRAMs. The
+reach sets the number of groups, so the spares take about 1.5% of the
+cell area rather than 1%. At 1% the partition would hold about 28 full
+groups, whose reach would exceed 110 um. The top's spares stand in the
+strip, and the port buffers of the band below the partitions have none
+within reach.
+
 8. Clocking
 ===========
 
@@ -1277,3 +1314,23 @@ Partition current per net                          51.0 mA (W12)
 Partition drop, worst net                          0.58% (W12)
 Top drop, worst net, fed at the taps               0.31% (W12)
 =================================================  ===========================
+
+10.9 Partition output loads
+---------------------------
+
+Each partition output drives the strip's wiring to the pair sums, the
+ring node or a scan column, up to 231 fF at the slow corner's extraction
+in the routed top of release 1.3. The partition's constraints give each
+output bus the worst load of its bits over the four instances plus 20%
+for the next layout, rounded up to 5 fF and 20 fF at least (0.020 to
+0.280 pF), because single bits move between layouts while a bus keeps its
+worst. Layout then sizes each output's port buffer to the smallest that
+gives an edge under 0.25 ns at that load, between the median (0.16 ns)
+and the 90th percentile (0.30 ns) of the strip's own input edges, and
+holds it. Synthesis keeps 20 fF, since its logic drives those buffers
+and never the strip. On one tree the port buffers went from sg13g2_buf_1
+to buf_8 at 111 of 117 outputs, and the top's setup slack from +0.160 to
++0.544 ns (runs PL0 and PL1). ``wsmp_active`` and ``mbist_fail`` carry
+20 and 40 fF from the loads of release 1.3 but read 104 and 181 fF on the
+top of run PL1, and keep more than 1.7 ns of slack there.
+
