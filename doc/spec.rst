@@ -330,19 +330,24 @@ of ``ar`` lies below the inner level of a 6 dB step.
 
 The amplitude register ``ar`` that the weighting reads (3.8) follows the
 new ``amp`` from one edge after the estimator stage of the block's last
-symbol (edge 12). It takes the first ``amp`` after a start at once, and
-moves towards each later one by at most ``st = max(1, ar >> 5)`` an edge:
+symbol (edge 12). It takes ``amp`` at once while it lies below
+``AMP_MIN`` (16, 3.8), which includes the first ``amp`` after a start, and
+otherwise moves towards it by at most ``st = max(1, ar >> 5)`` an edge:
 
 ::
 
-    ar = amp          where ar = 0 or |amp - ar| <= st
+    ar = amp          where ar < AMP_MIN or |amp - ar| <= st
     ar = ar + st      where amp > ar + st
     ar = ar - st      where amp < ar - st
 
 A step of the amplitude by 6 dB is thus followed in about 22 cycles, and
 the slicer's gain follows it on the way rather than in one edge, which cost
 about three times the decision errors of the step itself (design review,
-finding S2). ``ar`` is cleared on the edge at which the estimator restarts.
+finding S2). Below the floor the aperture carries no level, so the jump
+changes nothing until ``ar`` reaches the floor, and a signal that returns
+from a deep fade is not divided by a level of 16 while ``ar`` climbs to
+it (finding T2). ``ar`` is cleared on the edge at which the estimator
+restarts.
 
 3.8 Weighting
 -------------
