@@ -343,7 +343,7 @@ otherwise moves towards it by at most ``st = max(1, ar >> 5)`` an edge:
 A step of the amplitude by 6 dB is thus followed in about 22 cycles, and
 the slicer's gain follows it on the way rather than in one edge, which cost
 about three times the decision errors of the step itself (design review,
-finding S2). Below the floor the aperture carries no level, so the jump
+finding V2). Below the floor the aperture carries no level, so the jump
 changes nothing until ``ar`` reaches the floor, and a signal that returns
 from a deep fade is not divided by a level of 16 while ``ar`` climbs to
 it (finding T2). ``ar`` is cleared on the edge at which the estimator
@@ -401,8 +401,8 @@ and no lane adds samples of an aperture whose level it does not hold.
 Without the floor a fade of 30 dB left ``amp`` at 3, the returning signal
 saturated the shifted sum at every level, and the slicer decided every
 symbol as an outer one, so that no block ended and ``amp`` stayed at 3
-(finding S1). The faded lanes also drove the loop filter with noise at
-full gain (finding S4). With the floor on ``v`` alone, the first aperture
+(finding V1). The faded lanes also drove the loop filter with noise at
+full gain (finding V4). With the floor on ``v`` alone, the first aperture
 whose estimate rose again after a fade of all four carried the level of
 lanes that held the others' returned samples too, and the normalized
 samples came out several times too large.
@@ -598,7 +598,7 @@ the move does not start the gain from a value set for an amplitude ``A``:
 
 ``path`` is 0 after reset. Without the load, a reference at -6 dB made
 about five decision errors when its first estimate moved the lanes from
-its amplitude of 55 to the level of 110 (finding S3).
+its amplitude of 55 to the level of 110 (finding V3).
 
 Every strobed on-time lane carries a soft symbol. It also carries a
 decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
