@@ -460,8 +460,9 @@ ref_seeds: file_lists
 	exit $$failed
 
 
-# The slot slicer against the slicer of release 1.1 over random inputs with at
-# most two on-time lanes a cycle, then once with a third, which must fail
+# The combiner and slot slicer against a per-lane computation of the lane
+# levels and the slicer over random partition outputs with at most two
+# on-time lanes a cycle, then once with a third, which must fail
 SLOT_SEEDS ?= 1 2 3
 
 .PHONY: slicer_slots
@@ -490,10 +491,13 @@ slicer_slots: file_lists
 	fi; \
 	exit $$failed
 
-# Design review runs over their seeds, one line a run, then the reciprocal sweep
+# Design review runs over their seeds, one line a run, then the reciprocal
+# sweeps, and the sweeps again with a wrong entry in the model's level
+# reciprocal table (RECIP_BAD_ENTRY), which must fail
 REVIEW_TESTS ?= unequal_amplitudes fade_step join_leave weak_slow_tx weak_fast_tx weight_probe \
                 noisy_join early_join early_ref_fade zero_weight leave_return
 REVIEW_SEEDS ?= 1 2 3
+RECIP_BAD_ENTRY ?= 100
 
 # The review runs probe inside the design, which the judged bench may not, so
 # their tests and probes build only with this file list
@@ -528,13 +532,24 @@ review_runs: file_lists
 	  echo "FAIL recip: exit $$rc, $$(grep -m 1 -E '^(FAIL|RECIP FAIL)' $$log 2>/dev/null)"; \
 	  failed=1; \
 	fi; \
+	log=$(PROBES)/review/recip_bad_entry.log; \
+	rc=0; \
+	$(call probe,$(call src_list,tests/recip/files.f),dc_recip_tb,$$log,+corrupt_entry=$(RECIP_BAD_ENTRY)) || rc=$$?; \
+	if grep -q '^RECIP FAIL' $$log && grep -q '^FAIL entry $(RECIP_BAD_ENTRY):' $$log; then \
+	  echo "PASS recip with entry $(RECIP_BAD_ENTRY) wrong: exit $$rc, $$(grep -m 1 '^FAIL entry' $$log)"; \
+	else \
+	  echo "FAIL recip with entry $(RECIP_BAD_ENTRY) wrong: exit $$rc, the wrong entry went unseen, see $$log"; \
+	  failed=1; \
+	fi; \
 	exit $$failed
 
 
-# Leave-rule and slot runs around the judged bench, each rule-on run beside
-# the same run with the rule forced off, then the slot test with a probe of
-# the scale table's forwarding. The judge prints one line a run.
-# REVIEW5_ONLY names the runs to take, all by default.
+# The fifth review's runs around the judged bench. The design has no leave
+# rule since release 1.4, so each rule-on run and its rule-off run are the
+# same run, and the wrapper tracks the cycles that release 1.3's rule would
+# have taken out. The r7 runs compare every normalized lane with its lane
+# level. The judge prints one line a run. REVIEW5_ONLY names the runs to
+# take, all by default.
 REVIEW5_FILES ?= $(call src_list,tests/review5/files.f)
 REVIEW5_RUNS  ?= tests/review5/runs.txt
 REVIEW5_DIR   := $(PROBES)/review5
@@ -546,7 +561,7 @@ review5_runs: file_lists
 	  if [ -n "$(REVIEW5_ONLY)" ] && ! echo " $(REVIEW5_ONLY) " | grep -q " $$name "; then continue; fi; \
 	  seeds=$$(echo "$$rest" | grep -o -E '^([0-9]+ +)+'); \
 	  test=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 1); \
-	  args=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -d ' ' -f 2- | sed -E 's/^ +//'); \
+	  args=$$(echo "$$rest" | sed -E 's/^([0-9]+ +)+//' | cut -s -d ' ' -f 2- | sed -E 's/^ +//'); \
 	  for seed in $$seeds; do \
 	    log=$(REVIEW5_DIR)/$${name}_$$seed.log; \
 	    rm -f $$log; \
@@ -555,16 +570,23 @@ review5_runs: file_lists
 	    echo "exit $$rc" >> $$log; \
 	  done; \
 	done
-	@if [ -z "$(REVIEW5_ONLY)" ] || echo " $(REVIEW5_ONLY) " | grep -q " r7_forward "; then \
-	  log=$(REVIEW5_DIR)/r7_forward_1.log; rc=0; \
-	  $(call probe,$(call src_list,tests/review5/forward.f),dc_slicer_tb --top dc_review5_forward,$$log,+seed=1 +cycles=400000) || rc=$$?; \
-	  echo "exit $$rc" >> $$log; \
-	fi
 	@python3 tests/review5/judge.py $(REVIEW5_DIR) $(REVIEW5_ONLY)
 
-# Status-bit runs: the edge-by-edge probe run over its seeds, the forced
-# third on-time lane among the fifth review's runs, and the survivor faults
+# Status-bit runs: the edge-by-edge probe run over its seeds, the faded
+# joined aperture over the same seeds and once with each force of
+# FADED_FAULTS, which must fail with its own message, and the forced third
+# on-time lane among the fifth review's runs. The survivor faults of release
+# 1.3 patched the join rule and are retired (tests/faults.mk).
 STATUS_SEEDS ?= 1 2 3
+FADED_FAULTS ?= late_cut faded_in_sum level_kept
+
+# message that a forced faded_status run must print
+FADED_EXPECT = case $$fault in \
+                 late_cut)     expect='weight cut to [0-9]+ not on the port at the edge after the run' ;; \
+                 faded_in_sum) expect='in_sum 1 held_out [01] at the edge after its amplitude register fell to [0-9]+, below AMP_MIN' ;; \
+                 level_kept)   expect='wsmp_amplitude [0-9]+, expected 0 from amplitude register' ;; \
+                 *)            expect='' ;; \
+               esac
 
 .PHONY: status_runs
 status_runs: file_lists
@@ -582,8 +604,99 @@ status_runs: file_lists
 	    failed=1; \
 	  fi; \
 	done; \
+	for seed in $(STATUS_SEEDS); do \
+	  log=$(PROBES)/status/faded_status_$$seed.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=faded_status +seed=$$seed) || rc=$$?; \
+	  figures="$$(grep -E '^FIGURE (cut_cycle|floor_cycle|back_cycle|weight_cuts)' $$log 2>/dev/null | cut -c 8- | paste -s -d ',' -)"; \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	     && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	    echo "PASS faded_status seed $$seed: $$(grep -o 'decision errors [0-9]*' $$log | tail -n 1), $$figures"; \
+	  else \
+	    echo "FAIL faded_status seed $$seed: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160), $$figures"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	for fault in $(FADED_FAULTS); do \
+	  $(FADED_EXPECT); \
+	  log=$(PROBES)/status/faded_status_$$fault.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=faded_status +seed=1 +fault=$$fault) || rc=$$?; \
+	  if [ -n "$$expect" ] && grep -q -E "^ERROR .*$$expect" $$log 2>/dev/null && grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS faded_status with $$fault caught: $$(grep -m 1 -E "^ERROR .*$$expect" $$log | cut -c 1-160)"; \
+	  else \
+	    echo "FAIL faded_status with $$fault not caught: exit $$rc, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
 	$(MAKE) --no-print-directory review5_runs REVIEW5_ONLY=third_lane PROBES=$(PROBES)/status || failed=1; \
-	$(MAKE) --no-print-directory faults PROBES=$(PROBES)/status || failed=1; \
+	exit $$failed
+
+# Runs of the review of the level normalization over their seeds, one line
+# a run. Each check is then run once with a force on the design, as
+# TEST:FAULT, and passes only where the run fails with that check's own
+# message (REVIEW8_EXPECT).
+REVIEW8_TESTS  ?= deep_fade_one deep_fade_all step_one step_all weak_reference_6db weak_reference_12db \
+                  long_fade empty_handover
+REVIEW8_SEEDS  ?= 1 2 3
+REVIEW8_FAULTS ?= deep_fade_one:gain_kick deep_fade_all:stuck_estimate step_one:gain_kick \
+                  weak_reference_6db:no_gain_load long_fade:integrator_off empty_handover:decided_empty
+REVIEW8_DIR    := $(PROBES)/review8
+
+# messages that a forced run must print, one list a fault, patterns split by ';'
+REVIEW8_EXPECT = case $$test:$$fault in \
+                   deep_fade_one:gain_kick)          expect='decision errors and [0-9]+ lost alignments after the return' ;; \
+                   deep_fade_all:stuck_estimate)     expect='estimate [0-9.]+, not back to' ;; \
+                   step_one:gain_kick)               expect='lost alignments after the -6 dB step' ;; \
+                   weak_reference_6db:no_gain_load)  expect='cycles of the amplitude load after the restart' ;; \
+                   long_fade:integrator_off)         expect='decisions (not aligned again|aligned again [0-9]+ cycles) after the return' ;; \
+                   empty_handover:decided_empty)     expect='earlier: combiner lanes empty;earlier: dec_valid;earlier: gain moved' ;; \
+                   *)                                expect='' ;; \
+                 esac
+
+.PHONY: review8_runs
+review8_runs: file_lists
+	mkdir -p $(REVIEW8_DIR)
+	@failed=0; \
+	for test in $(REVIEW8_TESTS); do \
+	  for seed in $(REVIEW8_SEEDS); do \
+	    log=$(REVIEW8_DIR)/$${test}_$$seed.log; \
+	    rm -f $$log; \
+	    rc=0; \
+	    $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=$$test +seed=$$seed) || rc=$$?; \
+	    figures="$$(grep -E '^FIGURE' $$log 2>/dev/null | grep -v -E 'FIGURE (cycles|weight_rule|empty_sum|weight_sum)' | cut -c 8- | paste -s -d ',' -)"; \
+	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	       && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
+	      echo "PASS $$test seed $$seed: $$(grep -o 'decision errors [0-9]*' $$log | tail -n 1), $$figures"; \
+	    else \
+	      echo "FAIL $$test seed $$seed: exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-160), $$figures"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	for item in $(REVIEW8_FAULTS); do \
+	  test=$${item%%:*}; fault=$${item#*:}; \
+	  $(REVIEW8_EXPECT); \
+	  log=$(REVIEW8_DIR)/$${test}_$$fault.log; \
+	  rm -f $$log; \
+	  rc=0; \
+	  $(call probe,$(REVIEW_FILES),maar_dc_tb,$$log,+test=$$test +seed=1 +fault=$$fault) || rc=$$?; \
+	  missing=""; \
+	  if [ -z "$$expect" ]; then missing="no expected message"; fi; \
+	  oldifs=$$IFS; IFS=';'; \
+	  for pattern in $$expect; do \
+	    grep -q -E "^ERROR .*$$pattern" $$log 2>/dev/null || missing="$$missing '$$pattern'"; \
+	  done; \
+	  IFS=$$oldifs; \
+	  if [ -z "$$missing" ] && grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS $$test with $$fault caught: $$(grep -m 1 -E "^ERROR .*($$(echo "$$expect" | tr ';' '|'))" $$log | cut -c 1-160)"; \
+	  else \
+	    echo "FAIL $$test with $$fault not caught: exit $$rc, missing$$missing, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 include tests/netsim.mk

@@ -40,16 +40,17 @@ module dc_model (
   localparam int     FIFO_DEPTH     = 32;
   localparam int     WEIGHT_LATENCY = 26;
   localparam int     ALIGN_DEPTH    = 5;
-  localparam int     SCALE_ONE      = 256;
-  localparam int     SCALE_SHIFT    = 8;
-  localparam longint SCALE_MAX      = 4095;
-  localparam int     ENTRY_CYCLES   = 13;
-  localparam int     LAST_PATTERN   = 14;
+  localparam int     LEVEL_POINT    = 10;
+  localparam int     LEVEL_ENTRIES  = 64;
+  localparam longint LEVEL_ONE      = 14080;
+  localparam longint AMP_MIN        = 16;
+  localparam longint GAIN_LEVEL     = 1192;
   localparam int     SEL_LIMIT      = 8;
   localparam longint BLOCK_SYMBOLS  = 512;
   localparam int     BLOCK_SHIFT    = 9;
   localparam longint WEIGHT_MIN     = 1;
   localparam longint WEIGHT_MAX     = 255;
+  localparam int     LOST_RUN       = 2;
   localparam longint GAIN_TARGET    = 64;
   localparam longint GAIN_MAX       = 65535;
   localparam longint FINE_LIMIT     = 40960;
@@ -98,24 +99,6 @@ module dc_model (
     return longint'(signed'(raw));
   endfunction
 
-  // total level over the level of the apertures not erased in the pattern
-  function automatic logic [11:0] scale_entry(input logic [15:0] levels [APERTURES], input int pattern);
-    longint total;
-    longint present;
-    longint quotient;
-    total   = 0;
-    present = 0;
-    for (int a = 0; a < APERTURES; a++) begin
-      total = total + longint'(levels[a]);
-      if (!pattern[a])
-        present = present + longint'(levels[a]);
-    end
-    if (present == 0)
-      return 12'(SCALE_ONE);
-    quotient = (total <<< SCALE_SHIFT) / present;
-    return 12'(quotient > SCALE_MAX ? SCALE_MAX : quotient);
-  endfunction
-
   // 2^16 over the sum of the weights in use, as a reciprocal of its
   // leading seven bits and a right shift, {shift, reciprocal}
   function automatic logic [11:0] weight_scale_of(input logic [9:0] total);
@@ -136,6 +119,75 @@ module dc_model (
 
   function automatic logic skip_of(input logic [47:0] word, input int lane);
     return word[44] | word[40 + lane];
+  endfunction
+
+  // Level reciprocal RP[m] = round(14080 / m) for m = 64 to 127, held as a
+  // table so that a test can load a wrong entry into it
+  logic [7:0] level_reciprocal [LEVEL_ENTRIES];
+
+  initial begin
+    for (int m = LEVEL_ENTRIES; m < 2 * LEVEL_ENTRIES; m++)
+      level_reciprocal[m - LEVEL_ENTRIES] = 8'((2 * LEVEL_ONE + m) / (2 * m));
+  end
+
+  function automatic int level_exponent(input longint level);
+    int exponent;
+    exponent = 0;
+    for (int b = 0; b < 17; b++)
+      if (level[b])
+        exponent = b;
+    return exponent;
+  endfunction
+
+  // lane sum with the level's leading one moved to bit 10, before saturation
+  function automatic longint shifted_sum_of(input longint lane_sum, input longint level);
+    int exponent;
+    exponent = level_exponent(level);
+    if (exponent <= LEVEL_POINT)
+      return lane_sum <<< (LEVEL_POINT - exponent);
+    return lane_sum >>> (exponent - LEVEL_POINT);
+  endfunction
+
+  // A lane takes the level normalization where its level is not 0 and its
+  // shifted sum does not saturate. A shifted sum of exactly -32768 or 32767
+  // is taken as not saturated.
+  function automatic logic on_level_of(input longint lane_sum, input longint level);
+    longint shifted;
+    if (level == 0)
+      return 1'b0;
+    shifted = shifted_sum_of(lane_sum, level);
+    return shifted == saturate(shifted, 16);
+  endfunction
+
+  // Slicer stage 1: the lane sum over the lane level, through the level's
+  // leading seven bits, or over the weight sum
+  function automatic longint normalized_of(input longint lane_sum, input longint level,
+                                           input logic [11:0] scale);
+    int     exponent;
+    longint shifted;
+    longint mantissa;
+    if (!on_level_of(lane_sum, level))
+      return saturate((lane_sum * longint'(scale[7:0])) >>> scale[11:8], 13);
+    exponent = level_exponent(level);
+    shifted  = shifted_sum_of(lane_sum, level);
+    if (exponent <= LEVEL_POINT)
+      mantissa = (level << (LEVEL_POINT - exponent)) >> 4;
+    else
+      mantissa = (level >> (exponent - LEVEL_POINT)) >> 4;
+    return saturate((shifted * longint'(level_reciprocal[mantissa - LEVEL_ENTRIES])) >>> 11, 13);
+  endfunction
+
+  // amplitude register step towards the estimator's amp, by at most 1/32
+  function automatic logic [15:0] slewed_amp(input logic [15:0] held, input logic [15:0] target);
+    longint step;
+    step = longint'(held) >> 5;
+    if (step < 1)
+      step = 1;
+    if (held == 0 || (longint'(target) <= longint'(held) + step && longint'(target) >= longint'(held) - step))
+      return target;
+    if (longint'(target) > longint'(held))
+      return 16'(longint'(held) + step);
+    return 16'(longint'(held) - step);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -248,8 +300,6 @@ module dc_model (
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
   logic [7:0]         weight_port [APERTURES];
-  logic [7:0]         weight_held  [APERTURES];
-  logic [7:0]         settle_count [APERTURES];
 
   // weight sum and its reciprocal
   logic [9:0]         weight_total;
@@ -259,14 +309,8 @@ module dc_model (
   logic signed [17:0] comb_data   [LANES];
   logic               comb_valid  [LANES];
   logic               comb_ontime [LANES];
-  logic [3:0]         comb_erased [LANES];
+  logic [16:0]        comb_level  [LANES];
   logic               comb_empty  [LANES];
-
-  // level scale table
-  logic [15:0]        level_snapshot [APERTURES];
-  int                 sweep_pattern;
-  int                 sweep_step;
-  logic [11:0]        scale_table    [16];
 
   // Gardner detector
   logic               gardner_in_valid  [LANES];
@@ -294,13 +338,16 @@ module dc_model (
 
   // slicer and gain
   logic signed [12:0] slice_norm  [LANES];
-  logic [15:0]        slice_gain  [LANES];
+  logic               slice_level [LANES];
+  logic [15:0]        slice_gain;
   logic              slice_symbol [LANES];
   logic              slice_decide [LANES];
   logic signed [7:0] soft_symbol  [LANES];
   logic [3:0]        soft_valid;
   logic [3:0]        dec_valid;
   logic [7:0]        dec_data;
+  logic [3:0]        dec_level;
+  logic              gain_path;
   logic [15:0]       gain;
 
   // decision input register, shared by value across the partitions
@@ -333,6 +380,12 @@ module dc_model (
   logic [7:0]         weight_pending   [APERTURES];
   logic [4:0]         weight_countdown [APERTURES];
   logic [7:0]         weight           [APERTURES];
+
+  // lost signal
+  logic [1:0]         lost_run         [APERTURES];
+  logic [1:0]         lost_run_next    [APERTURES];
+  logic               signal_lost      [APERTURES];
+  logic               weight_cut       [APERTURES];
 
   // joining the sum
   logic               joined           [APERTURES];
@@ -395,10 +448,45 @@ module dc_model (
       joined[a] = usable[a] && weight_computed[a];
   end
 
+  // Lost signal: on-time interpolants as the Farrow's last stage forms them
+  // for edge 5, skipped ones left out, in lane order across cycles. A run
+  // that reaches LOST_RUN below ar >> 2 stays there, so that it cuts once,
+  // until an interpolant at or above ar >> 2 clears it.
   always_comb begin
     for (int a = 0; a < APERTURES; a++) begin
-      if (!usable[a] || !(weight_computed[a] || reference_flag[a]))
+      longint magnitude;
+      lost_run_next[a] = lost_run[a];
+      signal_lost[a]   = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (farrow_strobe[a][k][4] && farrow_ontime[a][k][4] && !farrow_skip[a][k][4]) begin
+          magnitude = saturate((longint'(farrow_t0[a][k]) * 43691) >>> 18, 12);
+          if (magnitude < 0)
+            magnitude = -magnitude;
+          if (magnitude >= longint'(amp_register[a] >> 2)) begin
+            lost_run_next[a] = 2'd0;
+          end else if (lost_run_next[a] != 2'(LOST_RUN)) begin
+            lost_run_next[a] = lost_run_next[a] + 2'd1;
+            if (lost_run_next[a] == 2'(LOST_RUN))
+              signal_lost[a] = 1'b1;
+          end
+        end
+      end
+      weight_cut[a] = joined[a] && signal_lost[a];
+    end
+  end
+
+  function automatic logic [7:0] cut_of(input logic [7:0] held);
+    return (held >> 4) == 8'd0 ? 8'd1 : held >> 4;
+  endfunction
+
+  // A joined aperture other than the reference leaves the sum while its
+  // amplitude register lies below AMP_MIN
+  always_comb begin
+    for (int a = 0; a < APERTURES; a++) begin
+      if (!usable[a] || !(reference_flag[a] || (weight_computed[a] && longint'(amp_register[a]) >= AMP_MIN)))
         weight[a] = 8'd0;
+      else if (weight_cut[a])
+        weight[a] = cut_of(weight_register[a]);
       else if (weight_computed[a])
         weight[a] = weight_register[a];
       else
@@ -438,9 +526,11 @@ module dc_model (
     logic [8:0]  read_address;
     int          base;
     logic        any_skip;
-    logic        weight_rise;
-    logic        leave_cycle;
     logic        heard;
+    longint      present;
+    logic        on_level;
+    logic        on_weight;
+    logic        path_next;
     int          ontime_lanes;
     longint      acc;
     longint      step;
@@ -575,18 +665,16 @@ module dc_model (
         amp_register[a]     <= '0;
         wsmp_active[a]      <= 1'b0;
         wsmp_level[a]       <= '0;
-        level_snapshot[a]   <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
         reference_flag[a]   <= 1'b0;
         joined_before[a]    <= '0;
         weight_port[a]      <= '0;
-        weight_held[a]      <= '0;
-        settle_count[a]     <= '0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
+        lost_run[a]         <= '0;
       end
 
       // top datapath
@@ -597,10 +685,10 @@ module dc_model (
         comb_data[k]     <= '0;
         comb_valid[k]    <= 1'b0;
         comb_ontime[k]   <= 1'b0;
-        comb_erased[k]   <= 4'h0;
+        comb_level[k]    <= '0;
         comb_empty[k]    <= 1'b1;
         slice_norm[k]    <= '0;
-        slice_gain[k]    <= '0;
+        slice_level[k]   <= 1'b0;
         slice_symbol[k]  <= 1'b0;
         slice_decide[k]  <= 1'b0;
         gardner_in_valid[k]  <= 1'b0;
@@ -625,11 +713,10 @@ module dc_model (
       nco_label           <= 1'b1;
       dec_valid           <= '0;
       soft_valid          <= '0;
-      sweep_pattern       <= 1;
-      sweep_step          <= 0;
-      for (int p = 0; p < 16; p++)
-        scale_table[p] <= 12'(SCALE_ONE);
+      slice_gain          <= '0;
       dec_data            <= '0;
+      dec_level           <= '0;
+      gain_path           <= 1'b0;
       gain                <= 16'd256;
       weight_total        <= '0;
       weight_scale        <= {4'd11, 8'd128};
@@ -837,24 +924,12 @@ module dc_model (
           end
         end
 
-        // weight register at the port, ahead of the multipliers. For 255
-        // cycles after the aperture joins the sum, a skipped interpolant
-        // entering the weighting takes it out of the sum for its cycle,
-        // because the scale table does not yet hold its level.
-        weight_rise = weight[a] != 8'd0 && weight_held[a] == 8'd0;
-        any_skip    = 1'b0;
-        for (int k = 0; k < LANES; k++)
-          any_skip = any_skip | (farrow_strobe[a][k][4] && farrow_skip[a][k][4]);
-        leave_cycle = (weight_rise || settle_count[a] != 8'd0) && !reference_flag[a] && any_skip;
-        weight_held[a] <= weight[a];
-        if (weight_rise)
-          settle_count[a] <= 8'hFF;
-        else if (settle_count[a] != 8'd0)
-          settle_count[a] <= settle_count[a] - 8'd1;
-        weight_port[a] <= leave_cycle ? 8'd0 : weight[a];
+        // weight register at the port, ahead of the multipliers
+        weight_port[a] <= weight[a];
+        lost_run[a]    <= lost_run_next[a];
 
         // held out of the sum while usable, set after the clears above
-        if (usable[a] && (leave_cycle || weight[a] == 8'd0))
+        if (usable[a] && weight[a] == 8'd0)
           status_held_out[a] <= 1'b1;
 
         // weighting, skipped interpolants left out whole
@@ -868,10 +943,15 @@ module dc_model (
           wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight_port[a] != 8'd0;
         end
         wsmp_active[a] <= weight_port[a] != 8'd0;
-        wsmp_level[a]  <= 16'((longint'(amp_register[a]) * longint'(weight_held[a])) >>> 4);
+        if (longint'(amp_register[a]) >= AMP_MIN)
+          wsmp_level[a] <= 16'((longint'(amp_register[a]) * longint'(weight_port[a])) >>> 4);
+        else
+          wsmp_level[a] <= '0;
 
-        // the estimator's amplitude register follows its block end by one edge
-        amp_register[a] <= becomes_usable ? 16'd0 : amp[a];
+        // The amplitude register slews towards amp from one edge after its block
+        // end, on every edge. While the aperture is not usable its weight in use
+        // is 0, so the register shows on no port.
+        amp_register[a] <= becomes_usable ? 16'd0 : slewed_amp(amp_register[a], amp[a]);
 
         // tracker correlator
         hold           = !usable[a] || (ref_index == 2'(a)) || ap_hold[a];
@@ -952,6 +1032,10 @@ module dc_model (
             weight_countdown[a] <= weight_countdown[a] - 5'd1;
           end
 
+          // the cut takes the place of a load of the same edge
+          if (weight_cut[a])
+            weight_register[a] <= cut_of(weight_register[a]);
+
           // inner-level blocks
           accumulated = longint'(amp_acc[a]);
           noise       = longint'(noise_acc[a]);
@@ -1012,10 +1096,15 @@ module dc_model (
         comb_data[k]   <= 18'(sum);
         comb_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
         comb_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
-        comb_erased[k] <= {wsmp_erased[3][k], wsmp_erased[2][k], wsmp_erased[1][k], wsmp_erased[0][k]};
-        heard = 1'b0;
-        for (int a = 0; a < APERTURES; a++)
-          heard = heard | (wsmp_active[a] & !wsmp_erased[a][k]);
+        heard   = 1'b0;
+        present = 0;
+        for (int a = 0; a < APERTURES; a++) begin
+          if (wsmp_active[a] && !wsmp_erased[a][k]) begin
+            heard   = 1'b1;
+            present = present + longint'(wsmp_level[a]);
+          end
+        end
+        comb_level[k] <= 17'(present);
         comb_empty[k] <= !heard;
       end
 
@@ -1029,20 +1118,6 @@ module dc_model (
           ontime_lanes++;
       if (ontime_lanes > 2)
         status_third_lane <= 1'b1;
-
-      // level scale table, entries 1 to 14 in turn, from the levels at the
-      // first of each entry's ENTRY_CYCLES edges, written at the last
-      if (sweep_step == 0) begin
-        for (int a = 0; a < APERTURES; a++)
-          level_snapshot[a] <= wsmp_level[a];
-        sweep_step <= 1;
-      end else if (sweep_step == ENTRY_CYCLES - 1) begin
-        scale_table[sweep_pattern] <= scale_entry(level_snapshot, sweep_pattern);
-        sweep_step    <= 0;
-        sweep_pattern <= (sweep_pattern == LAST_PATTERN) ? 1 : sweep_pattern + 1;
-      end else begin
-        sweep_step <= sweep_step + 1;
-      end
 
       // weight sum and its reciprocal, edges 6 and 7
       sum = 0;
@@ -1127,18 +1202,18 @@ module dc_model (
       nco_acc   <= 28'(wrap_signed(acc - LANES * NCO_ONE, 28));
       nco_label <= label;
 
-      // PAM4 slicer, normalized samples and lane gains
+      // PAM4 slicer, normalized samples and the gain they meet
       for (int k = 0; k < LANES; k++) begin
-        slice_norm[k]   <= 13'(saturate((longint'(comb_data[k]) * longint'(weight_scale[7:0])) >>> weight_scale[11:8], 13));
-        value            = (longint'(gain) * longint'(scale_table[comb_erased[k]])) >>> SCALE_SHIFT;
-        slice_gain[k]   <= 16'(value > GAIN_MAX ? GAIN_MAX : value);
+        slice_norm[k]   <= 13'(normalized_of(longint'(comb_data[k]), longint'(comb_level[k]), weight_scale));
+        slice_level[k]  <= on_level_of(longint'(comb_data[k]), longint'(comb_level[k]));
         slice_symbol[k] <= comb_valid[k] & comb_ontime[k];
         slice_decide[k] <= comb_valid[k] & comb_ontime[k] & !comb_empty[k];
       end
+      slice_gain <= gain;
 
       // PAM4 slicer, soft symbols and decisions
       for (int k = 0; k < LANES; k++) begin
-        value   = saturate((longint'(slice_norm[k]) * longint'(slice_gain[k])) >>> 12, 8);
+        value   = saturate((longint'(slice_norm[k]) * longint'(slice_gain)) >>> 12, 8);
         soft_symbol[k] <= 8'(value);
         if (value >= 64)
           dec_data[2 * k +: 2] <= 2'd3;
@@ -1149,10 +1224,24 @@ module dc_model (
         else
           dec_data[2 * k +: 2] <= 2'd0;
         dec_valid[k]  <= slice_decide[k];
+        dec_level[k]  <= slice_level[k];
         soft_valid[k] <= slice_symbol[k];
       end
 
-      // gain control
+      // Normalization of the decided lanes, the weight sum first. The path
+      // follows the decisions also while no aperture is usable and the gain holds.
+      on_level  = 1'b0;
+      on_weight = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (dec_valid[k]) begin
+          on_level  = on_level | dec_level[k];
+          on_weight = on_weight | !dec_level[k];
+        end
+      end
+      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
+      gain_path <= path_next;
+
+      // gain control, loaded for the level normalization when the decisions move to it
       if (any_usable) begin
         sum = 0;
         for (int k = 0; k < LANES; k++) begin
@@ -1166,6 +1255,8 @@ module dc_model (
           value = 1;
         if (value > GAIN_MAX)
           value = GAIN_MAX;
+        if (path_next && !gain_path)
+          value = GAIN_LEVEL;
         gain <= 16'(value);
       end
 

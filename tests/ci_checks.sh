@@ -64,8 +64,7 @@ step mbist_netlist make mbist_netlist
 step reset_x_netlist make reset_x_netlist
 step flat make flat THREADS="$threads"
 
-# Status bits: the edge-by-edge probe, the forced third on-time lane and the
-# deliberate faults that the status tests must catch
+# Status bits: the edge-by-edge probe and the forced third on-time lane
 step status make status_runs PROBES="$out/probes"
 
 echo

@@ -1,15 +1,20 @@
 # ============================================================================
-# faults.mk : deliberate RTL faults that the status runs must catch
+# faults.mk : deliberate RTL faults that bench runs must catch
 # ============================================================================
 
 # A fault is NAME:TEST with its patch in tests/faults/NAME.patch. Each fault
 # goes into a copy of the release sources. TEST must pass on the release
-# sources and end with BENCH FAIL on the faulty copy.
-FAULTS      ?= join_cycle:join_skip window_247:window_end
+# sources and end with BENCH FAIL on the faulty copy. The list is empty
+# since release 1.4: its two faults, survivors 8 and 110 of release 1.2's
+# mutation run, were patches of the weighting's join rule, which release
+# 1.4 removed. An empty list fails, so that the target never passes
+# without a fault to catch.
+FAULTS      ?=
 FAULT_DIR   := $(PROBES)/faults
 
 .PHONY: faults
 faults:
+	@if [ -z "$(strip $(FAULTS))" ]; then echo "FAIL faults: no fault to run"; exit 1; fi
 	@rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)/release
 	@cp -r rtl model tb $(FAULT_DIR)/release/

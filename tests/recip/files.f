@@ -1,5 +1,5 @@
 // ============================================================================
-// files.f : sources of the weight-sum reciprocal probe
+// files.f : sources of the reciprocal sweeps
 // ============================================================================
 
 +define+FUNCTIONAL
@@ -8,4 +8,5 @@
 rtl/dc_pkg.sv
 rtl/dc_clock_gate.sv
 rtl/dc_pam4_slicer.sv
+model/dc_model.sv
 tests/recip/dc_recip_tb.sv

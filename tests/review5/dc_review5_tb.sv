@@ -1,5 +1,5 @@
 // ============================================================================
-// dc_review5_tb.sv : leave-rule and slot runs around the top-level testbench
+// dc_review5_tb.sv : erasure, level and slot runs around the bench
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -14,6 +14,9 @@ module dc_review5_tb;
   localparam int LANE_N    = 4;
   localparam int TAG_DELAY = 5;
   localparam int GROUPS    = 6;
+
+  // release 1.3's window after a join, which the runs still track
+  localparam int JOIN_WINDOW = 255;
 
   // ==========================================================================
   // Settings
@@ -39,6 +42,7 @@ module dc_review5_tb;
   real    ovr_rate    = 0.0;
   logic   scintillate = 1'b0;
   logic   label_skew  = 1'b0;
+  longint norm_stuck  = -1;
 
   function automatic void read_channel();
     string text;
@@ -74,6 +78,7 @@ module dc_review5_tb;
       scintillate = (text == "1");
     if ($value$plusargs("label_skew=%s", text))
       label_skew = (text == "1");
+    void'($value$plusargs("norm_stuck=%d", norm_stuck));
     read_channel();
 
     // the bench's run sets its channel at time zero, so this follows it
@@ -89,39 +94,47 @@ module dc_review5_tb;
              bench.amplitude[2], bench.amplitude[3], bench.noise_sigma[0], bench.noise_sigma[1],
              bench.noise_sigma[2], bench.noise_sigma[3]);
 
-    // The model keeps the rule, so its beats no longer match once the rule
-    // is forced off or skips are forced inside the design.
-    if (rule_off) begin
-      force bench.dut.u_ap0.u_weighting.leave_cycle = 1'b0;
-      force bench.dut.u_ap1.u_weighting.leave_cycle = 1'b0;
-      force bench.dut.u_ap2.u_weighting.leave_cycle = 1'b0;
-      force bench.dut.u_ap3.u_weighting.leave_cycle = 1'b0;
-      bench.stop_exact("leave rule forced off");
-    end
+    // The design has no leave rule, so a run with the rule off is the same
+    // run as with it on. Each pair is kept so that both halves still match.
+    if (rule_off)
+      $display("REVIEW5 rule off: the design has no leave rule, the run is the same as with the rule on");
     if (inject_mask != 0 || gap_cycle >= 0 || label_skew)
       bench.stop_exact("skips forced inside the design");
+    if (norm_stuck >= 0)
+      bench.stop_exact("normalized samples forced");
   end
 
   // ==========================================================================
   // Aperture probes
   // ==========================================================================
 
+  // Release 1.3's rule is tracked here from the weights and the reference
+  // index: a join is the weight in use leaving 0, the window runs for
+  // JOIN_WINDOW cycles after it, and a strobed skipped interpolant entering
+  // the weighting of a non-reference aperture in it would have taken the
+  // aperture out of the sum for that cycle.
   logic [LANE_N-1:0] strobe_skip [APS];
   logic              would_leave [APS];
   logic              in_window   [APS];
   logic              rise        [APS];
+  logic              reference   [APS];
   logic              out_of_sum  [APS];
+  logic              active      [APS];
+  logic [LANE_N-1:0] erased      [APS];
   int                level       [APS];
   int                wsel        [APS];
+  int                wsel_before [APS] = '{0, 0, 0, 0};
+  int                settle      [APS] = '{0, 0, 0, 0};
+  int                port_weight [APS];
   int                fine        [APS];
+  int                ref_before  = 0;
 
 `define R5_SAMPLE(n) \
     n: begin \
       strobe_skip[n] = bench.dut.u_ap``n.u_weighting.next_strobe & bench.dut.u_ap``n.u_weighting.next_skip; \
-      in_window[n]   = bench.dut.u_ap``n.u_weighting.settle_count != 0; \
-      rise[n]        = bench.dut.u_ap``n.u_weighting.weight_join; \
-      would_leave[n] = (rise[n] || in_window[n]) && !bench.dut.u_ap``n.u_weighting.reference && |strobe_skip[n]; \
-      out_of_sum[n]  = bench.dut.u_ap``n.wsmp_weight == 0 && bench.dut.u_ap``n.u_weighting.weight_held != 0; \
+      active[n]      = bench.dut.u_ap``n.wsmp_active; \
+      erased[n]      = bench.dut.u_ap``n.wsmp_erased; \
+      port_weight[n] = int'(bench.dut.u_ap``n.wsmp_weight); \
       level[n]       = int'(bench.dut.u_ap``n.wsmp_amplitude); \
       wsel[n]        = int'(bench.dut.u_ap``n.weight_in_use); \
       fine[n]        = int'(bench.dut.u_ap``n.fine); \
@@ -134,6 +147,20 @@ module dc_review5_tb;
       `R5_SAMPLE(2)
       `R5_SAMPLE(3)
     endcase
+    rise[a]        = wsel[a] != 0 && wsel_before[a] == 0;
+    in_window[a]   = settle[a] != 0;
+    reference[a]   = ref_before == a;
+    would_leave[a] = (rise[a] || in_window[a]) && !reference[a] && |strobe_skip[a];
+    out_of_sum[a]  = port_weight[a] == 0 && wsel_before[a] != 0;
+  endtask
+
+  // the window and weight as the edge after this sample leaves them
+  task automatic advance_aperture(input int a);
+    if (rise[a])
+      settle[a] = JOIN_WINDOW;
+    else if (settle[a] != 0)
+      settle[a]--;
+    wsel_before[a] = wsel[a];
   endtask
 
   // Skips are forced on the interpolators' window registers, so that they
@@ -159,27 +186,14 @@ module dc_review5_tb;
     endcase
   endtask
 
-`define R5_WINDOW(n) \
-    n: if (open) force bench.dut.u_ap``n.u_weighting.settle_count = 8'd200; \
-       else release bench.dut.u_ap``n.u_weighting.settle_count;
-
-  task automatic force_window(input int a, input logic open);
-    case (a)
-      `R5_WINDOW(0)
-      `R5_WINDOW(1)
-      `R5_WINDOW(2)
-      `R5_WINDOW(3)
-    endcase
-  endtask
-
   // ==========================================================================
   // Symbol groups
   // ==========================================================================
 
-  // 0 no skip in the lane, 1 the watched aperture leaves, 2 it leaves and an
-  // injected aperture is erased in the lane, 3 an injected aperture erased
-  // outside a leave, 4 the watched aperture erased outside a leave, 5 any
-  // other aperture erased
+  // 0 no skip in the lane, 1 the watched aperture would leave, 2 it would
+  // leave and an injected aperture is erased in the lane, 3 an injected
+  // aperture erased outside such a cycle, 4 the watched aperture erased
+  // outside it, 5 any other aperture erased
   string group_name [GROUPS] = '{"clean", "leave", "leave_erased", "erased", "self_erased", "other_erased"};
 
   typedef struct {
@@ -253,6 +267,8 @@ module dc_review5_tb;
   int     fine_high   [APS];
   longint window_cycles [APS];
   longint leave_cycles  [APS];
+  longint leave_chances [APS];
+  longint kept_erased   [APS];
   longint after_cycles  = 0;
   longint empty_weight  = 0;
   longint lost_symbols  = 0;
@@ -276,6 +292,8 @@ module dc_review5_tb;
       fine_high[a]     = -(1 << 30);
       window_cycles[a] = 0;
       leave_cycles[a]  = 0;
+      leave_chances[a] = 0;
+      kept_erased[a]   = 0;
     end
     for (int d = 0; d < TAG_DELAY; d++)
       for (int k = 0; k < LANE_N; k++)
@@ -301,6 +319,15 @@ module dc_review5_tb;
   logic [1:0] reference_seen = 2'd0;
   logic [3:0] joined_seen    = 4'h0;
 
+  // skipped lanes of a would-leave cycle, two edges before the weighting's
+  // register shows them
+  logic [LANE_N-1:0] leave_lanes [2][APS];
+
+  initial
+    for (int d = 0; d < 2; d++)
+      for (int a = 0; a < APS; a++)
+        leave_lanes[d][a] = '0;
+
   always @(negedge bench.clk) begin
     if (bench.rst_n === 1'b1 && (bench.dut.ref_index !== reference_seen || bench.dut.ap_joined !== joined_seen))
       $display("REVIEW5 cycle %0d: reference %0d, joined %04b, weights %0d %0d %0d %0d", bench.cycle,
@@ -319,6 +346,18 @@ module dc_review5_tb;
 
     for (int a = 0; a < APS; a++)
       sample_aperture(a);
+
+    // A would-leave cycle must keep the aperture in the sum with its
+    // skipped lanes flagged erased, two edges later at the north edge.
+    for (int a = 0; a < APS; a++) begin
+      if (leave_lanes[1][a] != '0 && bench.rst_n === 1'b1 && tracking && cycle >= after) begin
+        leave_chances[a]++;
+        if (active[a] && (erased[a] & leave_lanes[1][a]) == leave_lanes[1][a])
+          kept_erased[a]++;
+      end
+      leave_lanes[1][a] = leave_lanes[0][a];
+      leave_lanes[0][a] = would_leave[a] ? strobe_skip[a] : '0;
+    end
 
     // soft symbols that the packer takes at the next edge, tagged from the
     // weighting inputs of four edges before their slicer register
@@ -383,6 +422,10 @@ module dc_review5_tb;
     end
 
     // triggers and forced skips
+    for (int a = 0; a < APS; a++)
+      advance_aperture(a);
+    ref_before = int'(bench.dut.ref_index);
+
     if (trigger == 0 && rise[watched] && cycle >= after) begin
       trigger_at = cycle;
       triggers++;
@@ -418,7 +461,8 @@ module dc_review5_tb;
     if (cut_ap >= 0 && cycle == cut_at + cut_len)
       bench.gap[cut_ap] = 1'b0;
 
-    // reference loss with every other aperture in its window
+    // Reference loss with skips on every other aperture. Release 1.3 also
+    // forced their windows open here, and there is no window to force now.
     if (gap_cycle >= 0 && cycle == gap_cycle) begin
       gap_reference = int'(bench.dut.ref_index);
       gap_started   = cycle;
@@ -432,7 +476,6 @@ module dc_review5_tb;
         if (a != gap_reference) begin
           logic open;
           open = (cycle - gap_started) >= 100 && (cycle - gap_started) < 400;
-          force_window(a, open);
           force_skips(a, open ? LANE_N'(1) << (cycle % LANE_N) : '0);
         end
       end
@@ -442,6 +485,151 @@ module dc_review5_tb;
       force bench.dut.u_ap1.nco_ontime_q = bench.dut.u_ap1.nco_strobe_q & ~bench.dut.u_ap0.nco_ontime_q;
     else if (label_skew && cycle == after + 20)
       release bench.dut.u_ap1.nco_ontime_q;
+  end
+
+  // ==========================================================================
+  // Normalized samples against the lane levels
+  // ==========================================================================
+
+  // Each lane's sum and level are formed here from the partitions' ports at
+  // their north-edge register, and the normalized lane two edges later must
+  // be 110 times the one over the other, after the saturation of the
+  // shifted lane sum. It may lie 2% and LEVEL_LSB below or 2% above, where
+  // LEVEL_LSB holds the truncation of the product and that of the shifted
+  // lane sum for a level of 2048 or more (at most 220 / 2048). A lane
+  // without a level must equal the weight-sum normalization exactly, with
+  // the weights of an edge before.
+  localparam int  LEVEL_LAG = 2;
+  localparam real LEVEL_LSB = 1.0 + 220.0 / 2048.0;
+
+  int     lane_sums   [LEVEL_LAG][LANE_N];
+  int     lane_levels [LEVEL_LAG][LANE_N];
+  int     lane_weight [LEVEL_LAG];
+  int     weight_before  = 0;
+  int     level_history  = 0;
+  longint level_compared = 0;
+  longint level_levelled = 0;
+  longint level_misses   = 0;
+  longint level_measured = 0;
+  real    level_worst    = 0.0;
+  real    level_error    = 0.0;
+
+  function automatic real absolute(input real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic int weight_normalized(input int lane_sum, input int weights);
+    int     exponent;
+    int     mantissa;
+    int     reciprocal;
+    int     shift;
+    longint value;
+    if (weights == 0) begin
+      reciprocal = 128;
+      shift      = 11;
+    end else begin
+      exponent = 0;
+      for (int b = 0; b < 10; b++)
+        if (weights[b])
+          exponent = b;
+      mantissa   = (exponent >= 6) ? weights >> (exponent - 6) : weights << (6 - exponent);
+      reciprocal = 8192 / mantissa;
+      shift      = exponent + 3;
+    end
+    value = (longint'(lane_sum) * longint'(reciprocal)) >>> shift;
+    return (value > 4095) ? 4095 : (value < -4096) ? -4096 : int'(value);
+  endfunction
+
+  function automatic real level_normalized(input int lane_sum, input int lane_level);
+    int  exponent;
+    real scale;
+    real shifted;
+    real value;
+    exponent = 0;
+    for (int b = 0; b < 17; b++)
+      if (lane_level[b])
+        exponent = b;
+    scale   = 2.0 ** (10 - exponent);
+    shifted = real'(lane_sum) * scale;
+    shifted = (shifted > 32767.0) ? 32767.0 : (shifted < -32768.0) ? -32768.0 : shifted;
+    value   = 110.0 * shifted / (real'(lane_level) * scale);
+    return (value > 4095.0) ? 4095.0 : (value < -4096.0) ? -4096.0 : value;
+  endfunction
+
+  always @(negedge bench.clk) begin
+    int   sum;
+    int   present;
+    int   actual;
+    real  expected;
+    real  error;
+    logic miss;
+    if (bench.rst_n !== 1'b1) begin
+      level_history = 0;
+    end else begin
+      if (level_history >= LEVEL_LAG) begin
+        for (int k = 0; k < LANE_N; k++) begin
+          actual = int'($signed(bench.dut.norm_data[k]));
+          level_compared++;
+          if (lane_levels[LEVEL_LAG - 1][k] == 0) begin
+            expected = real'(weight_normalized(lane_sums[LEVEL_LAG - 1][k], lane_weight[LEVEL_LAG - 1]));
+            miss     = real'(actual) != expected;
+          end else begin
+            level_levelled++;
+            expected = level_normalized(lane_sums[LEVEL_LAG - 1][k], lane_levels[LEVEL_LAG - 1][k]);
+            miss     = real'(actual) > expected + 0.02 * absolute(expected)
+                       || real'(actual) < expected - 0.02 * absolute(expected) - LEVEL_LSB;
+            if (absolute(expected) >= 64.0) begin
+              error        = 100.0 * absolute(real'(actual) - expected) / absolute(expected);
+              level_error += error;
+              level_worst  = (error > level_worst) ? error : level_worst;
+              level_measured++;
+            end
+          end
+          if (miss) begin
+            level_misses++;
+            if (level_misses <= 4)
+              $display("REVIEW5 cycle %0d: lane %0d normalized %0d, expected %0.1f from lane sum %0d, level %0d, weight sum %0d",
+                       bench.cycle, k, actual, expected, lane_sums[LEVEL_LAG - 1][k],
+                       lane_levels[LEVEL_LAG - 1][k], lane_weight[LEVEL_LAG - 1]);
+          end
+        end
+      end
+
+      for (int d = LEVEL_LAG - 1; d > 0; d--) begin
+        lane_sums[d]   = lane_sums[d - 1];
+        lane_levels[d] = lane_levels[d - 1];
+        lane_weight[d] = lane_weight[d - 1];
+      end
+      for (int k = 0; k < LANE_N; k++) begin
+        sum     = 0;
+        present = 0;
+        for (int a = 0; a < APS; a++) begin
+          sum += int'($signed(bench.dut.wsmp_data[a][k]));
+          if (bench.dut.wsmp_active[a] && !bench.dut.wsmp_erased[a][k])
+            present += int'(bench.dut.wsmp_amplitude[a]);
+        end
+        lane_sums[0][k]   = sum;
+        lane_levels[0][k] = present;
+      end
+      lane_weight[0] = weight_before;
+      level_history++;
+    end
+    weight_before = 0;
+    for (int a = 0; a < APS; a++)
+      weight_before += int'(bench.dut.wsmp_weight[a]);
+  end
+
+  // a stuck normalized bus, which the comparison above must catch
+  initial begin
+    #2;
+    if (norm_stuck >= 0) begin
+      wait (bench.cycle >= norm_stuck);
+      @(negedge bench.clk);
+      $display("REVIEW5 cycle %0d: normalized samples held at 0 for 50 cycles", bench.cycle);
+      force bench.dut.norm_data = '0;
+      repeat (50) @(negedge bench.clk);
+      release bench.dut.norm_data;
+    end
   end
 
   // ==========================================================================
@@ -501,13 +689,16 @@ module dc_review5_tb;
     for (int a = 0; a < APS; a++) begin
       real mean;
       mean = (loop_count == 0) ? 0.0 : fine_sum[a] / real'(loop_count);
-      $display("REVIEW5 aperture %0d window %0.4f out_of_sum %0.4f fine_rms %0.1f fine_span %0d",
+      $display("REVIEW5 aperture %0d window %0.4f out_of_sum %0.4f fine_rms %0.1f fine_span %0d would_leave %0d kept_erased %0d",
                a, (after_cycles == 0) ? 0.0 : real'(window_cycles[a]) / real'(after_cycles),
                (after_cycles == 0) ? 0.0 : real'(leave_cycles[a]) / real'(after_cycles),
                (loop_count == 0) ? 0.0 : $sqrt(fine_square[a] / real'(loop_count) - mean * mean),
-               fine_high[a] - fine_low[a]);
+               fine_high[a] - fine_low[a], leave_chances[a], kept_erased[a]);
     end
     filter_mean = (loop_count == 0) ? 0.0 : filter_sum / real'(loop_count);
+    $display("REVIEW5 levels compared %0d levelled %0d misses %0d worst %0.3f%% mean %0.3f%%",
+             level_compared, level_levelled, level_misses, level_worst,
+             (level_measured == 0) ? 0.0 : level_error / real'(level_measured));
     $display("REVIEW5 loop cycles %0d error_rms %0.1f filter_rms %0.1f empty_weight %0d lost_symbols %0d",
              loop_count, (loop_count == 0) ? 0.0 : $sqrt(error_square / real'(loop_count)),
              (loop_count == 0) ? 0.0 : $sqrt(filter_square / real'(loop_count) - filter_mean * filter_mean),

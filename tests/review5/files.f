@@ -1,5 +1,5 @@
 // ============================================================================
-// files.f : testbench with the probes of the leave-rule runs
+// files.f : testbench with the probes of the fifth review's runs
 // ============================================================================
 
 -f tests/review/files.f

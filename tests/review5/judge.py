@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# judge.py : one PASS or FAIL line a leave-rule run
+# judge.py : one PASS or FAIL line a fifth-review run
 # ============================================================================
 
 import glob
@@ -31,10 +31,16 @@ def read(name, seed):
     match = re.search(r"REVIEW5 all symbols (\d+) errors (\d+) rms ([\d.]+)", text)
     if match:
         run["all"] = {"symbols": int(match.group(1)), "errors": int(match.group(2)), "rms": float(match.group(3))}
-    for match in re.finditer(r"REVIEW5 aperture (\d) window ([\d.]+) out_of_sum ([\d.]+) fine_rms ([\d.]+) fine_span (-?\d+)", text):
+    for match in re.finditer(r"REVIEW5 aperture (\d) window ([\d.]+) out_of_sum ([\d.]+) fine_rms ([\d.]+) fine_span (-?\d+)"
+                             r" would_leave (\d+) kept_erased (\d+)", text):
         run["apertures"][int(match.group(1))] = {
             "window": float(match.group(2)), "out": float(match.group(3)),
-            "fine_rms": float(match.group(4)), "fine_span": int(match.group(5))}
+            "fine_rms": float(match.group(4)), "fine_span": int(match.group(5)),
+            "would_leave": int(match.group(6)), "kept": int(match.group(7))}
+    match = re.search(r"REVIEW5 levels compared (\d+) levelled (\d+) misses (\d+) worst ([\d.]+)% mean ([\d.]+)%", text)
+    if match:
+        run["levels"] = {"compared": int(match.group(1)), "levelled": int(match.group(2)),
+                         "misses": int(match.group(3)), "worst": float(match.group(4)), "mean": float(match.group(5))}
     match = re.search(r"REVIEW5 loop cycles (\d+) error_rms ([\d.]+) filter_rms ([\d.]+) empty_weight (\d+) lost_symbols (\d+)", text)
     if match:
         run["loop"] = {"cycles": int(match.group(1)), "error_rms": float(match.group(2)),
@@ -216,11 +222,15 @@ for seed in seeds_of("third_lane"):
                                  f"{lanes} lost lanes checked, {detail}, exit {run['exit']}")
 
 # ----------------------------------------------------------------------------
-# Forwarding of a table write into a slot read
+# Skips after a join
 # ----------------------------------------------------------------------------
 
 # Each non-reference aperture leaves and joins again with skips forced in
-# its window, and must be taken out of the sum in some of those cycles
+# the 255 cycles after the join. Release 1.3 took it out of the sum in those
+# cycles. Now every such cycle keeps it in the sum with the skipped lanes
+# flagged erased, the port weight is never 0 while the weight in use is
+# not, and the lanes that the rule would have taken out are decided
+# without error.
 for watched in (1, 2, 3):
     name = f"join_ap{watched}"
     for seed in seeds_of(name):
@@ -228,25 +238,40 @@ for watched in (1, 2, 3):
         if broken(run, name, seed):
             continue
         figures = run["apertures"].get(watched)
-        if figures is None:
+        group = run["groups"].get("leave")
+        if figures is None or group is None:
             line(False, name, seed, "no aperture figures")
             continue
-        ok = figures["window"] > 0 and figures["out"] > 0
-        line(ok, name, seed, f"aperture {watched} window {figures['window']:.4f}, "
-             f"out of the sum {figures['out']:.4f}")
+        ok = (figures["would_leave"] > 0 and figures["kept"] == figures["would_leave"] and figures["out"] == 0
+              and group["symbols"] > 0 and group["errors"] == 0)
+        line(ok, name, seed, f"aperture {watched}: {figures['kept']} of {figures['would_leave']} cycles of the "
+             f"window kept in the sum and erased, out of the sum {figures['out']:.4f}; "
+             f"{group_text(group, 'leave')}")
 
-path = os.path.join(LOG_DIR, "r7_forward_1.log")
-if ONLY and "r7_forward" not in ONLY:
-    pass
-elif os.path.exists(path):
-    text = open(path).read()
-    slots = re.search(r"^SLOTS compared (.*)$", text, re.M)
-    forward = re.search(r"^FORWARD (.*)$", text, re.M)
-    new = re.search(r"with a new value (\d+)", text)
-    ok = "SLOTS PASS" in text and new is not None and int(new.group(1)) > 0
-    line(ok, "r7_forward", 1, f"{slots.group(1) if slots else 'no comparison'}; {forward.group(1) if forward else 'no probe'}")
-else:
-    line(False, "r7_forward", 1, "no log")
+# ----------------------------------------------------------------------------
+# Normalized samples against the lane levels
+# ----------------------------------------------------------------------------
+
+# Every lane of the run against 110 c / P (2% and one LSB), or the weight-sum
+# normalization where P is 0. The bad run holds the normalized bus at 0 for
+# 50 cycles and must be caught.
+for name in ("r7_levels", "r7_erased", "r7_levels_bad"):
+    if not seeds_of(name) and (not ONLY or name in ONLY):
+        line(False, name, 1, "no log")
+    for seed in seeds_of(name):
+        run = read(name, seed)
+        if broken(run, name, seed):
+            continue
+        levels = run.get("levels")
+        if levels is None:
+            line(False, name, seed, "no level figures")
+            continue
+        text = (f"{levels['compared']} lanes compared, {levels['levelled']} with a level, {levels['misses']} misses, "
+                f"worst {levels['worst']:.3f}%, mean {levels['mean']:.3f}%")
+        if name == "r7_levels_bad":
+            line(levels["misses"] > 0, name, seed, f"stuck normalized bus {'caught' if levels['misses'] else 'not caught'}, {text}")
+        else:
+            line(levels["misses"] == 0 and levels["levelled"] >= 10000, name, seed, text)
 
 if judged == 0:
     failed += 1

@@ -1,378 +1,232 @@
 // ============================================================================
-// dc_slicer_lanes.sv : release 1.1 slicer, one product set a lane
+// dc_slicer_lanes.sv : per-lane lane sums, levels and slicer
 // ============================================================================
 
-// Reference for the slot test: the slicer of release 1.1 (commit cefe094)
-// under a module name of its own, read only by tests/slicer.
+// Reference for the slot test: the combiner register and the slicer of
+// release 1.4 computed in every lane from the partitions' ports, with no
+// slots. Read only by tests/slicer.
 
 module dc_slicer_lanes
   import dc_pkg::*;
 #(
   parameter int NORM_DATA_W = 13
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                scan_en,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
 
-  input  logic                                any_usable,
+  input  logic                                   any_usable,
 
-  input  logic [LANES-1:0]                    comb_valid,
-  input  logic [LANES-1:0]                    comb_ontime,
-  input  logic [LANES-1:0][3:0]               comb_erased,
-  input  logic [LANES-1:0]                    comb_empty,
-  input  logic [LANES-1:0][COMB_W-1:0]        comb_data,
-  input  logic [3:0][WSMP_W-1:0]              wsmp_amplitude,
-  input  logic [3:0][WEIGHT_W-1:0]            wsmp_weight,
-  output logic [LANES-1:0][NORM_DATA_W-1:0]   norm_data,
+  input  logic [3:0][LANES-1:0]                  wsmp_valid,
+  input  logic [3:0][LANES-1:0]                  wsmp_ontime,
+  input  logic [3:0][LANES-1:0]                  wsmp_erased,
+  input  logic [3:0][LANES-1:0][WSMP_W-1:0]      wsmp_data,
+  input  logic [3:0]                             wsmp_active,
+  input  logic [3:0][WSMP_W-1:0]                 wsmp_amplitude,
+  input  logic [3:0][WEIGHT_W-1:0]               wsmp_weight,
 
-  output logic [LANES-1:0][SOFT_W-1:0]        soft_symbol,
-  output logic [LANES-1:0]                    soft_valid,
-  output logic [LANES-1:0]                    dec_valid,
-  output logic [LANES-1:0][CODE_W-1:0]        dec_data,
-  output logic [GAIN_W-1:0]                   gain
+  output logic [LANES-1:0][NORM_DATA_W-1:0]      norm_data,
+  output logic [LANES-1:0][SOFT_W-1:0]           soft_symbol,
+  output logic [LANES-1:0]                       soft_valid,
+  output logic [LANES-1:0]                       dec_valid,
+  output logic [LANES-1:0][CODE_W-1:0]           dec_data,
+  output logic [GAIN_W-1:0]                      gain
 );
 
-  localparam int APERTURES    = 4;
-  localparam int ERR_W        = 10;
-  localparam int GAIN_SUM_W   = GAIN_W + 2;
-  localparam int STEP_W       = ERR_W + GAIN_W + 1;
-
-  localparam int SCALE_W      = 12;
-  localparam int SCALE_FRAC   = 8;
-  localparam int TOTAL_W      = WSMP_W + 2;
-  localparam int HEAD_SHIFT   = SCALE_W - SCALE_FRAC;
-  localparam int STEP_CNT_W   = 5;
-  localparam int PATTERNS     = 1 << APERTURES;
-
-  localparam int WEIGHT_SUM_W = WEIGHT_W + 2;
-  localparam int MANTISSA_W   = 7;
-  localparam int NORM_PROD_W  = COMB_W + 9;
-  localparam int SOFT_PROD_W  = NORM_DATA_W + GAIN_W + 1;
-
-  localparam logic signed [NORM_PROD_W-1:0]  NORM_MAX     = NORM_PROD_W'((1 << (NORM_DATA_W - 1)) - 1);
-  localparam logic signed [NORM_PROD_W-1:0]  NORM_MIN     = -NORM_PROD_W'(1 << (NORM_DATA_W - 1));
-  localparam logic signed [SOFT_PROD_W-13:0] LIMIT_MAX    = (SOFT_PROD_W-12)'(127);
-  localparam logic signed [SOFT_PROD_W-13:0] LIMIT_MIN    = -(SOFT_PROD_W-12)'(128);
-  localparam logic [GAIN_W-1:0]              GAIN_INIT    = GAIN_W'(256);
-  localparam logic [7:0]                     SCALE_EMPTY  = 8'd128;
-  localparam logic [3:0]                     SHIFT_EMPTY  = 4'd11;
-  localparam logic signed [ERR_W-1:0]        TARGET       = ERR_W'(64);
-  localparam logic [SCALE_W-1:0]             UNITY        = SCALE_W'(1 << SCALE_FRAC);
-  localparam logic [STEP_CNT_W-1:0]          LAST_STEP    = STEP_CNT_W'(SCALE_W);
-  localparam logic [APERTURES-1:0]           LAST_PATTERN = APERTURES'(PATTERNS - 2);
-
-  // floor(2^13 / m) for the mantissas m = 64 to 127
-  localparam logic [7:0] RECIPROCAL [64] = '{
-    8'd128, 8'd126, 8'd124, 8'd122, 8'd120, 8'd118, 8'd117, 8'd115,
-    8'd113, 8'd112, 8'd110, 8'd109, 8'd107, 8'd106, 8'd105, 8'd103,
-    8'd102, 8'd101,  8'd99,  8'd98,  8'd97,  8'd96,  8'd95,  8'd94,
-     8'd93,  8'd92,  8'd91,  8'd90,  8'd89,  8'd88,  8'd87,  8'd86,
-     8'd85,  8'd84,  8'd83,  8'd82,  8'd81,  8'd81,  8'd80,  8'd79,
-     8'd78,  8'd78,  8'd77,  8'd76,  8'd75,  8'd75,  8'd74,  8'd73,
-     8'd73,  8'd72,  8'd71,  8'd71,  8'd70,  8'd70,  8'd69,  8'd68,
-     8'd68,  8'd67,  8'd67,  8'd66,  8'd66,  8'd65,  8'd65,  8'd64
-  };
+  localparam int APERTURES = 4;
 
   // ==========================================================================
-  // Weight sum and its reciprocal
+  // Arithmetic
   // ==========================================================================
 
-  // Each partition registers its weight ahead of its multipliers and sends
-  // it at the same edge, so the reciprocal of the weight sum meets the
-  // samples that those weights form at the combiner register.
-  logic [WEIGHT_SUM_W-1:0]       weight_sum;
-  logic [WEIGHT_SUM_W-1:0]       weight_total;
-  logic [3:0]                    exponent;
-  logic [MANTISSA_W-2:0]         mantissa;
-  logic [7:0]                    reciprocal_next;
-  logic [3:0]                    shift_next;
-  logic [7:0]                    weight_scale;
-  logic [3:0]                    weight_shift;
+  function automatic longint saturate(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    if (value > high)
+      return high;
+    if (value < -high - 64'sd1)
+      return -high - 64'sd1;
+    return value;
+  endfunction
 
-  always_comb begin
-    weight_sum = '0;
-    for (int a = 0; a < APERTURES; a++) begin
-      weight_sum = weight_sum + WEIGHT_SUM_W'(wsmp_weight[a]);
-    end
-  end
+  function automatic int leading_one(input longint value);
+    int position;
+    position = 0;
+    for (int b = 0; b < 32; b++)
+      if (value[b])
+        position = b;
+    return position;
+  endfunction
 
-  // 2^16 over the weight sum as a reciprocal of its leading seven bits and
-  // a right shift. The mantissa keeps the six bits below the leading one.
-  always_comb begin
-    exponent = '0;
-    for (int b = 0; b < WEIGHT_SUM_W; b++) begin
-      if (weight_total[b]) begin
-        exponent = 4'(b);
-      end
-    end
-    if (exponent >= 4'd6) begin
-      mantissa = (MANTISSA_W-1)'(weight_total >> (exponent - 4'd6));
-    end else begin
-      mantissa = (MANTISSA_W-1)'(weight_total << (4'd6 - exponent));
-    end
-    if (weight_total == '0) begin
-      reciprocal_next = SCALE_EMPTY;
-      shift_next      = SHIFT_EMPTY;
-    end else begin
-      reciprocal_next = RECIPROCAL[mantissa];
-      shift_next      = exponent + 4'd3;
-    end
-  end
+  // c * 16 / W through W's leading seven bits
+  function automatic longint by_weight_sum(input longint lane_sum, input longint weights);
+    int     exponent;
+    longint mantissa;
+    if (weights == 0)
+      return saturate((lane_sum * 128) >>> 11, NORM_DATA_W);
+    exponent = leading_one(weights);
+    mantissa = (exponent >= 6) ? weights >> (exponent - 6) : weights << (6 - exponent);
+    return saturate((lane_sum * (8192 / mantissa)) >>> (exponent + 3), NORM_DATA_W);
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // lane sum with P's leading one at bit 10, before saturation
+  function automatic longint shifted_sum(input longint lane_sum, input longint level);
+    int exponent;
+    exponent = leading_one(level);
+    return (exponent <= 10) ? lane_sum <<< (10 - exponent) : lane_sum >>> (exponent - 10);
+  endfunction
+
+  // a lane whose shifted sum saturates keeps the weight sum
+  function automatic logic by_level_taken(input longint lane_sum, input longint level);
+    longint shifted;
+    shifted = shifted_sum(lane_sum, level);
+    return level != 0 && shifted == saturate(shifted, 16);
+  endfunction
+
+  // 110 c / P through round(14080 / m) of P's leading seven bits
+  function automatic longint by_level(input longint lane_sum, input longint level);
+    int     exponent;
+    longint mantissa;
+    exponent = leading_one(level);
+    if (exponent <= 10)
+      mantissa = (level << (10 - exponent)) >> 4;
+    else
+      mantissa = (level >> (exponent - 10)) >> 4;
+    return saturate((shifted_sum(lane_sum, level) * ((2 * 14080 + mantissa) / (2 * mantissa))) >>> 11,
+                    NORM_DATA_W);
+  endfunction
+
+  // ==========================================================================
+  // Lane sums and levels, edge 7
+  // ==========================================================================
+
+  longint lane_sum   [LANES];
+  longint lane_level [LANES];
+  logic   lane_valid [LANES];
+  logic   lane_ontime [LANES];
+  logic   lane_empty [LANES];
+  longint weight_sum;
+  longint weights;
+
+  always @(posedge clk or negedge rst_n) begin
+    longint sum;
+    longint level;
+    logic   heard;
     if (!rst_n) begin
-      weight_total <= '0;
-      weight_scale <= SCALE_EMPTY;
-      weight_shift <= SHIFT_EMPTY;
+      for (int k = 0; k < LANES; k++) begin
+        lane_sum[k]    <= 0;
+        lane_level[k]  <= 0;
+        lane_valid[k]  <= 1'b0;
+        lane_ontime[k] <= 1'b0;
+        lane_empty[k]  <= 1'b1;
+      end
+      weight_sum <= 0;
+      weights    <= 0;
     end else begin
-      weight_total <= weight_sum;
-      weight_scale <= reciprocal_next;
-      weight_shift <= shift_next;
+      for (int k = 0; k < LANES; k++) begin
+        sum   = 0;
+        level = 0;
+        heard = 1'b0;
+        for (int a = 0; a < APERTURES; a++) begin
+          sum = sum + longint'($signed(wsmp_data[a][k]));
+          if (wsmp_active[a] && !wsmp_erased[a][k]) begin
+            heard = 1'b1;
+            level = level + longint'(wsmp_amplitude[a]);
+          end
+        end
+        lane_sum[k]    <= sum;
+        lane_level[k]  <= level;
+        lane_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
+        lane_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
+        lane_empty[k]  <= !heard;
+      end
+
+      // the weight sum of edge 6 meets the lane sums of edge 7
+      sum = 0;
+      for (int a = 0; a < APERTURES; a++)
+        sum = sum + longint'(wsmp_weight[a]);
+      weight_sum <= sum;
+      weights    <= weight_sum;
     end
   end
 
   // ==========================================================================
-  // Level scale table
+  // Stage 1, edge 8, and stage 2, edge 9
   // ==========================================================================
 
-  // Entry p is the total expected level over the level left in erasure
-  // pattern p. One divider refreshes entries 1 to 14 in turn, 13 cycles an
-  // entry, without pause. Patterns 0 and 15 read unity.
-  logic [APERTURES-1:0]               sweep_pattern;
-  logic [STEP_CNT_W-1:0]              sweep_step;
-  logic [SCALE_W-1:0]                 scale_entry [1:PATTERNS-2];
-  logic [SCALE_W-1:0]                 scale_table [PATTERNS];
+  longint stage_gain;
+  logic   lane_symbol [LANES];
+  logic   lane_decide [LANES];
+  logic   lane_by_level [LANES];
+  logic   dec_by_level  [LANES];
+  logic   gain_path;
 
-  always_comb begin
-    scale_table[0]          = UNITY;
-    scale_table[PATTERNS-1] = UNITY;
-    for (int p = 1; p < PATTERNS - 1; p++) begin
-      scale_table[p] = scale_entry[p];
-    end
-  end
-
-  logic [TOTAL_W-1:0]                 total;
-  logic [TOTAL_W-1:0]                 present;
-
-  always_comb begin
-    total   = '0;
-    present = '0;
-    for (int a = 0; a < APERTURES; a++) begin
-      total = total + TOTAL_W'(wsmp_amplitude[a]);
-      if (!sweep_pattern[a]) begin
-        present = present + TOTAL_W'(wsmp_amplitude[a]);
-      end
-    end
-  end
-
-  // Restoring division of the total, shifted up by SCALE_FRAC, by the present
-  // sum. The load takes the head of the numerator, which the first step
-  // compares with the divisor to find every quotient too large for an entry,
-  // and the SCALE_W steps bring in its low bits.
-  logic [TOTAL_W-1:0]                 remainder;
-  logic [SCALE_W-1:0]                 numerator_low;
-  logic [TOTAL_W-1:0]                 divisor;
-  logic [SCALE_W-2:0]                 quotient;
-  logic                               saturated;
-  logic [TOTAL_W:0]                   shifted;
-  logic [TOTAL_W+1:0]                 difference;
-  logic                               step_fits;
-  logic                               head_fits;
-  logic [SCALE_W-1:0]                 quotient_next;
-  logic [SCALE_W-1:0]                 entry_value;
-
-  assign shifted       = {remainder, numerator_low[SCALE_W-1]};
-  assign difference    = {1'b0, shifted} - (TOTAL_W+2)'(divisor);
-  assign step_fits     = !difference[TOTAL_W+1];
-  assign head_fits     = remainder >= divisor;
-  assign quotient_next = {quotient, step_fits};
-
-  always_comb begin
-    if (divisor == '0) begin
-      entry_value = UNITY;
-    end else if (saturated) begin
-      entry_value = '1;
-    end else begin
-      entry_value = quotient_next;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_pattern <= APERTURES'(1);
-      sweep_step    <= '0;
-      remainder     <= '0;
-      numerator_low <= '0;
-      divisor       <= '0;
-      quotient      <= '0;
-      saturated     <= 1'b0;
-      for (int p = 1; p < PATTERNS - 1; p++) begin
-        scale_entry[p] <= UNITY;
-      end
-    end else if (sweep_step == '0) begin
-      remainder     <= total >> HEAD_SHIFT;
-      numerator_low <= SCALE_W'(total) << SCALE_FRAC;
-      divisor       <= present;
-      sweep_step    <= STEP_CNT_W'(1);
-    end else begin
-      remainder     <= step_fits ? difference[TOTAL_W-1:0] : shifted[TOTAL_W-1:0];
-      numerator_low <= numerator_low << 1;
-      quotient      <= quotient_next[SCALE_W-2:0];
-      sweep_step    <= sweep_step + STEP_CNT_W'(1);
-      if (sweep_step == STEP_CNT_W'(1)) begin
-        saturated <= head_fits;
-      end
-      if (sweep_step == LAST_STEP) begin
-        scale_entry[sweep_pattern] <= entry_value;
-        sweep_step                 <= '0;
-        sweep_pattern              <= (sweep_pattern == LAST_PATTERN) ? APERTURES'(1)
-                                                                      : sweep_pattern + APERTURES'(1);
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Stage 1: normalized samples and lane gains
-  // ==========================================================================
-
-  logic signed [NORM_PROD_W-1:0]      norm_product [LANES];
-  logic signed [NORM_PROD_W-1:0]      norm_shifted [LANES];
-  logic [LANES-1:0][NORM_DATA_W-1:0]  norm_next;
-  logic [GAIN_W+SCALE_W-1:0]          lane_product [LANES];
-  logic [LANES-1:0]                   decide_next;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      norm_product[k] = NORM_PROD_W'($signed(comb_data[k])) * $signed({1'b0, weight_scale});
-      norm_shifted[k] = norm_product[k] >>> weight_shift;
-      if (norm_shifted[k] > NORM_MAX) begin
-        norm_next[k] = NORM_MAX[NORM_DATA_W-1:0];
-      end else if (norm_shifted[k] < NORM_MIN) begin
-        norm_next[k] = NORM_MIN[NORM_DATA_W-1:0];
-      end else begin
-        norm_next[k] = norm_shifted[k][NORM_DATA_W-1:0];
-      end
-
-      lane_product[k] = gain * scale_table[comb_erased[k]];
-      decide_next[k]  = comb_valid[k] && comb_ontime[k] && !comb_empty[k];
-    end
-  end
-
-  logic [LANES-1:0][GAIN_W-1:0]       lane_gain;
-  logic [LANES-1:0]                   lane_symbol;
-  logic [LANES-1:0]                   lane_decide;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    longint value;
+    longint error;
+    longint next_gain;
+    logic   on_level;
+    logic   on_weight;
+    logic   path_next;
     if (!rst_n) begin
       norm_data   <= '0;
-      lane_gain   <= '0;
-      lane_symbol <= '0;
-      lane_decide <= '0;
-    end else begin
-      norm_data   <= norm_next;
-      lane_symbol <= comb_valid & comb_ontime;
-      lane_decide <= decide_next;
-      for (int k = 0; k < LANES; k++) begin
-        if (lane_product[k][GAIN_W+SCALE_W-1:GAIN_W+SCALE_FRAC] != '0) begin
-          lane_gain[k] <= '1;
-        end else begin
-          lane_gain[k] <= lane_product[k][GAIN_W+SCALE_FRAC-1:SCALE_FRAC];
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Stage 2: soft symbols and decisions
-  // ==========================================================================
-
-  logic signed [SOFT_PROD_W-1:0]  soft_product [LANES];
-  logic signed [SOFT_PROD_W-13:0] soft_shifted [LANES];
-  logic [LANES-1:0][SOFT_W-1:0]   soft_symbol_next;
-  logic [LANES-1:0][CODE_W-1:0]   code_next;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      soft_product[k] = SOFT_PROD_W'($signed(norm_data[k])) * $signed({1'b0, lane_gain[k]});
-      soft_shifted[k] = soft_product[k][SOFT_PROD_W-1:12];
-      if (soft_shifted[k] > LIMIT_MAX) begin
-        soft_symbol_next[k] = LIMIT_MAX[SOFT_W-1:0];
-      end else if (soft_shifted[k] < LIMIT_MIN) begin
-        soft_symbol_next[k] = LIMIT_MIN[SOFT_W-1:0];
-      end else begin
-        soft_symbol_next[k] = soft_shifted[k][SOFT_W-1:0];
-      end
-
-      // Codes 3, 2, 1, 0 split the soft range at 64, 0 and -64
-      code_next[k] = {!soft_symbol_next[k][SOFT_W-1], soft_symbol_next[k][SOFT_W-2]};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       soft_symbol <= '0;
       soft_valid  <= '0;
       dec_valid   <= '0;
       dec_data    <= '0;
-    end else begin
-      soft_symbol <= soft_symbol_next;
-      soft_valid  <= lane_symbol;
-      dec_valid   <= lane_decide;
-      dec_data    <= code_next;
-    end
-  end
-
-  // ==========================================================================
-  // Gain control
-  // ==========================================================================
-
-  logic signed [ERR_W-1:0]       level_error;
-  logic signed [ERR_W-1:0]       magnitude;
-  logic signed [STEP_W-1:0]      gain_product;
-  logic signed [GAIN_SUM_W-1:0]  gain_step;
-  logic signed [GAIN_SUM_W-1:0]  gain_sum;
-  logic [GAIN_W-1:0]             gain_next;
-
-  always_comb begin
-    level_error = '0;
-    for (int k = 0; k < LANES; k++) begin
-      magnitude = ERR_W'($signed(soft_symbol[k]));
-      if (magnitude < 0) begin
-        magnitude = -magnitude;
+      stage_gain  <= 0;
+      gain        <= GAIN_W'(256);
+      gain_path   <= 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        lane_symbol[k]   <= 1'b0;
+        lane_decide[k]   <= 1'b0;
+        lane_by_level[k] <= 1'b0;
+        dec_by_level[k]  <= 1'b0;
       end
-      if (dec_valid[k]) begin
-        level_error = level_error + TARGET - magnitude;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        if (by_level_taken(lane_sum[k], lane_level[k]))
+          norm_data[k] <= NORM_DATA_W'(by_level(lane_sum[k], lane_level[k]));
+        else
+          norm_data[k] <= NORM_DATA_W'(by_weight_sum(lane_sum[k], weights));
+        lane_by_level[k] <= by_level_taken(lane_sum[k], lane_level[k]);
+        lane_symbol[k] <= lane_valid[k] && lane_ontime[k];
+        lane_decide[k] <= lane_valid[k] && lane_ontime[k] && !lane_empty[k];
       end
-    end
+      stage_gain <= longint'(gain);
 
-    // Step in proportion to the gain, rounded
-    gain_product = STEP_W'(level_error) * $signed({1'b0, gain});
-    gain_step    = GAIN_SUM_W'((gain_product + STEP_W'(512)) >>> 10);
-    gain_sum     = GAIN_SUM_W'({1'b0, gain}) + gain_step;
-    if (gain_sum < GAIN_SUM_W'(1)) begin
-      gain_next = GAIN_W'(1);
-    end else if (gain_sum > GAIN_SUM_W'(65535)) begin
-      gain_next = GAIN_W'(65535);
-    end else begin
-      gain_next = gain_sum[GAIN_W-1:0];
-    end
-  end
+      for (int k = 0; k < LANES; k++) begin
+        value = saturate((longint'($signed(norm_data[k])) * stage_gain) >>> 12, SOFT_W);
+        soft_symbol[k] <= SOFT_W'(value);
+        dec_data[k]    <= (value >= 64) ? 2'd3 : (value >= 0) ? 2'd2 : (value >= -64) ? 2'd1 : 2'd0;
+        soft_valid[k]  <= lane_symbol[k];
+        dec_valid[k]   <= lane_decide[k];
+        dec_by_level[k] <= lane_by_level[k];
+      end
 
-  logic gain_clk;
+      // normalization path of the decided lanes, edge 10
+      on_level  = 1'b0;
+      on_weight = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (dec_valid[k]) begin
+          on_level  = on_level | dec_by_level[k];
+          on_weight = on_weight | !dec_by_level[k];
+        end
+      end
+      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
+      gain_path <= path_next;
 
-  dc_clock_gate u_lanes_gain_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (any_usable),
-    .test_enable (scan_en),
-    .gclk        (gain_clk)
-  );
-
-  always_ff @(posedge gain_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain <= GAIN_INIT;
-    end else begin
-      gain <= gain_next;
+      // gain, edge 10
+      if (any_usable) begin
+        error = 0;
+        for (int k = 0; k < LANES; k++) begin
+          value = longint'($signed(soft_symbol[k]));
+          if (dec_valid[k])
+            error = error + 64 - ((value < 0) ? -value : value);
+        end
+        next_gain = longint'(gain) + ((error * longint'(gain) + 512) >>> 10);
+        next_gain = (next_gain < 1) ? 1 : (next_gain > 65535) ? 65535 : next_gain;
+        gain <= GAIN_W'((path_next && !gain_path) ? 1192 : next_gain);
+      end
     end
   end
 

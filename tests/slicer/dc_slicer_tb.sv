@@ -1,5 +1,5 @@
 // ============================================================================
-// dc_slicer_tb.sv : slot slicer against the slicer of release 1.1
+// dc_slicer_tb.sv : slot slicer against a per-lane slicer
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -17,44 +17,29 @@ module dc_slicer_tb;
   always #5 clk = ~clk;
 
   // ==========================================================================
-  // Stimulus
+  // Partition ports
   // ==========================================================================
 
-  logic [LANES-1:0]                   next_valid     = '0;
-  logic [LANES-1:0]                   next_ontime    = '0;
-  logic [LANES-1:0][3:0]              next_erased    = '0;
-  logic [LANES-1:0]                   next_empty     = '1;
-  logic [LANES-1:0][COMB_W-1:0]       next_data      = '0;
-  logic [3:0][WSMP_W-1:0]             wsmp_amplitude = '0;
-  logic [3:0][WEIGHT_W-1:0]           wsmp_weight    = '0;
-  logic                               any_usable     = 1'b0;
+  logic [APERTURES-1:0][LANES-1:0]              wsmp_valid     = '0;
+  logic [APERTURES-1:0][LANES-1:0]              wsmp_ontime    = '0;
+  logic [APERTURES-1:0][LANES-1:0]              wsmp_erased    = '0;
+  logic [APERTURES-1:0][LANES-1:0][WSMP_W-1:0]  wsmp_data      = '0;
+  logic [APERTURES-1:0]                         wsmp_active    = '0;
+  logic [APERTURES-1:0][WSMP_W-1:0]             wsmp_amplitude = '0;
+  logic [APERTURES-1:0][WEIGHT_W-1:0]           wsmp_weight    = '0;
+  logic                                         any_usable     = 1'b0;
 
-  // Combiner register, as the design has it
+  // ==========================================================================
+  // Combiner and slot slicer, as the top wires them, and the reference
+  // ==========================================================================
+
+  logic [LANES-1:0]                   next_symbol;
   logic [LANES-1:0]                   comb_valid;
   logic [LANES-1:0]                   comb_ontime;
-  logic [LANES-1:0][3:0]              comb_erased;
   logic [LANES-1:0]                   comb_empty;
   logic [LANES-1:0][COMB_W-1:0]       comb_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      comb_valid  <= '0;
-      comb_ontime <= '0;
-      comb_erased <= '0;
-      comb_empty  <= '1;
-      comb_data   <= '0;
-    end else begin
-      comb_valid  <= next_valid;
-      comb_ontime <= next_ontime;
-      comb_erased <= next_erased;
-      comb_empty  <= next_empty;
-      comb_data   <= next_data;
-    end
-  end
-
-  // ==========================================================================
-  // Slot slicer and reference
-  // ==========================================================================
+  logic [LANES-1:0][WSMP_W:0]         comb_level;
+  logic                               third_lane;
 
   logic [LANES-1:0][NORM_DATA_W-1:0]  norm_data     [2];
   logic [LANES-1:0][SOFT_W-1:0]       soft_symbol   [2];
@@ -63,6 +48,23 @@ module dc_slicer_tb;
   logic [LANES-1:0][CODE_W-1:0]       dec_data      [2];
   logic [GAIN_W-1:0]                  gain          [2];
 
+  dc_combiner u_combiner (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .wsmp_valid     (wsmp_valid),
+    .wsmp_ontime    (wsmp_ontime),
+    .wsmp_erased    (wsmp_erased),
+    .wsmp_data      (wsmp_data),
+    .wsmp_active    (wsmp_active),
+    .wsmp_amplitude (wsmp_amplitude),
+    .next_symbol    (next_symbol),
+    .comb_valid     (comb_valid),
+    .comb_ontime    (comb_ontime),
+    .comb_empty     (comb_empty),
+    .comb_data      (comb_data),
+    .comb_level     (comb_level)
+  );
+
   dc_pam4_slicer #(
     .NORM_DATA_W (NORM_DATA_W)
   ) u_slots (
@@ -70,20 +72,20 @@ module dc_slicer_tb;
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .any_usable     (any_usable),
-    .next_symbol    (next_valid & next_ontime),
-    .next_erased    (next_erased),
+    .next_symbol    (next_symbol),
     .comb_valid     (comb_valid),
     .comb_ontime    (comb_ontime),
     .comb_empty     (comb_empty),
     .comb_data      (comb_data),
-    .wsmp_amplitude (wsmp_amplitude),
+    .comb_level     (comb_level),
     .wsmp_weight    (wsmp_weight),
     .norm_data      (norm_data[0]),
     .soft_symbol    (soft_symbol[0]),
     .soft_valid     (soft_valid[0]),
     .dec_valid      (dec_valid[0]),
     .dec_data       (dec_data[0]),
-    .gain           (gain[0])
+    .gain           (gain[0]),
+    .third_lane     (third_lane)
   );
 
   dc_slicer_lanes #(
@@ -91,13 +93,12 @@ module dc_slicer_tb;
   ) u_lanes (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
     .any_usable     (any_usable),
-    .comb_valid     (comb_valid),
-    .comb_ontime    (comb_ontime),
-    .comb_erased    (comb_erased),
-    .comb_empty     (comb_empty),
-    .comb_data      (comb_data),
+    .wsmp_valid     (wsmp_valid),
+    .wsmp_ontime    (wsmp_ontime),
+    .wsmp_erased    (wsmp_erased),
+    .wsmp_data      (wsmp_data),
+    .wsmp_active    (wsmp_active),
     .wsmp_amplitude (wsmp_amplitude),
     .wsmp_weight    (wsmp_weight),
     .norm_data      (norm_data[1]),
@@ -116,6 +117,10 @@ module dc_slicer_tb;
   longint symbols    = 0;
   longint one_symbol = 0;
   longint two_symbol = 0;
+  longint levelled   = 0;
+  longint weighted   = 0;
+  longint saturated  = 0;
+  longint path_rises = 0;
   longint mismatches = 0;
 
   task automatic mismatch(input string what, input int cycle);
@@ -142,12 +147,14 @@ module dc_slicer_tb;
     end
     for (int k = 0; k < LANES; k++) begin
       if (norm_data[0][k] !== norm_data[1][k]) begin
-        mismatch($sformatf("lane %0d norm %0d against %0d", k, norm_data[0][k], norm_data[1][k]), cycle);
+        mismatch($sformatf("lane %0d norm %0d against %0d", k, $signed(norm_data[0][k]),
+                           $signed(norm_data[1][k])), cycle);
       end
       if (soft_valid[1][k]) begin
         symbols++;
         if (soft_symbol[0][k] !== soft_symbol[1][k]) begin
-          mismatch($sformatf("lane %0d soft %0d against %0d", k, soft_symbol[0][k], soft_symbol[1][k]), cycle);
+          mismatch($sformatf("lane %0d soft %0d against %0d", k, $signed(soft_symbol[0][k]),
+                             $signed(soft_symbol[1][k])), cycle);
         end
       end
       if (dec_valid[1][k] && dec_data[0][k] !== dec_data[1][k]) begin
@@ -155,6 +162,33 @@ module dc_slicer_tb;
       end
     end
   endtask
+
+  // lanes that the first stage normalizes by their level or by the weight
+  // sum, lanes with a level whose shifted sum saturates, and the moves of
+  // the decisions to the level normalization
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k])) begin
+          levelled++;
+        end else if (u_lanes.lane_sum[k] != 0) begin
+          weighted++;
+        end
+        if (u_lanes.lane_level[k] != 0 && !u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k])) begin
+          saturated++;
+        end
+      end
+    end
+  end
+
+  logic path_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && u_lanes.gain_path && !path_before) begin
+      path_rises++;
+    end
+    path_before = u_lanes.gain_path;
+  end
 
   // ==========================================================================
   // Run
@@ -164,41 +198,74 @@ module dc_slicer_tb;
   // carries at most two on-time lanes. The bad run adds a third once.
   logic label = 1'b1;
 
+  // a weighted sample near a symbol level, or any 16-bit value
+  function automatic logic [WSMP_W-1:0] weighted_sample(input int amplitude);
+    int level;
+    int value;
+    if ($urandom_range(0, 3) == 0) begin
+      return WSMP_W'($urandom);
+    end
+    level = 2 * int'($urandom_range(0, 3)) - 3;
+    value = level * amplitude + int'($urandom_range(0, 2 * amplitude / 8 + 2)) - amplitude / 8 - 1;
+    if (value > 32767) begin
+      value = 32767;
+    end
+    if (value < -32768) begin
+      value = -32768;
+    end
+    return WSMP_W'(value);
+  endfunction
+
   task automatic draw(input int cycle, input bit third);
-    next_valid  = LANES'($urandom_range(0, 15));
+    logic [LANES-1:0] valid;
+    logic [LANES-1:0] ontime;
+    valid = LANES'($urandom_range(0, 15));
     if ($urandom_range(0, 9) != 0) begin
-      next_valid = '1;
+      valid = '1;
     end
     for (int k = 0; k < LANES; k++) begin
-      next_ontime[k] = 1'b0;
-      if (next_valid[k]) begin
-        next_ontime[k] = label;
-        label          = !label;
+      ontime[k] = 1'b0;
+      if (valid[k]) begin
+        ontime[k] = label;
+        label     = !label;
       end
-      next_erased[k] = ($urandom_range(0, 3) == 0) ? 4'($urandom_range(0, 15)) : 4'h0;
-      next_empty[k]  = $urandom_range(0, 31) == 0;
-      case ($urandom_range(0, 3))
-        0:       next_data[k] = COMB_W'($signed($urandom_range(0, 4095)) - 2048);
-        1:       next_data[k] = COMB_W'($signed($urandom_range(0, 65535)) - 32768);
-        default: next_data[k] = COMB_W'($urandom);
-      endcase
     end
     if (third) begin
-      next_valid  = '1;
-      next_ontime = 4'b1011;
+      valid  = '1;
+      ontime = 4'b1011;
+    end
+
+    if (cycle % 37 == 0) begin
+      for (int a = 0; a < APERTURES; a++) begin
+        case ($urandom_range(0, 5))
+          0:       wsmp_amplitude[a] = '0;
+          1:       wsmp_amplitude[a] = WSMP_W'($urandom_range(1, 64));
+          2:       wsmp_amplitude[a] = WSMP_W'($urandom_range(65, 2047));
+          default: wsmp_amplitude[a] = WSMP_W'($urandom_range(2048, 32767));
+        endcase
+      end
     end
     if (cycle % 97 == 0) begin
       for (int a = 0; a < APERTURES; a++) begin
         wsmp_weight[a] = ($urandom_range(0, 4) == 0) ? '0 : WEIGHT_W'($urandom_range(0, 255));
-      end
-    end
-    if (cycle % 331 == 0) begin
-      for (int a = 0; a < APERTURES; a++) begin
-        wsmp_amplitude[a] = ($urandom_range(0, 5) == 0) ? '0 : WSMP_W'($urandom_range(0, 40000));
+        wsmp_active[a] = $urandom_range(0, 5) != 0;
       end
     end
     if (cycle % 53 == 0) begin
       any_usable = $urandom_range(0, 7) != 0;
+    end
+
+    for (int a = 0; a < APERTURES; a++) begin
+      wsmp_valid[a]  = valid;
+      wsmp_ontime[a] = ontime;
+      for (int k = 0; k < LANES; k++) begin
+        wsmp_erased[a][k] = wsmp_active[a] && $urandom_range(0, 5) == 0;
+        if (!wsmp_active[a] || wsmp_erased[a][k] || !valid[k]) begin
+          wsmp_data[a][k] = ($urandom_range(0, 15) == 0) ? WSMP_W'($urandom) : '0;
+        end else begin
+          wsmp_data[a][k] = weighted_sample(int'(wsmp_amplitude[a]));
+        end
+      end
     end
   endtask
 
@@ -220,9 +287,9 @@ module dc_slicer_tb;
       compare(cycle);
     end
 
-    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with one symbol, %0d with two, %0d mismatches",
-             compared, symbols, one_symbol, two_symbol, mismatches);
-    if (mismatches == 0 && symbols > 0 && one_symbol > 0 && two_symbol > 0) begin
+    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with one symbol, %0d with two, %0d lanes by level, %0d by weight sum, %0d saturated, %0d rises to the level, %0d mismatches",
+             compared, symbols, one_symbol, two_symbol, levelled, weighted, saturated, path_rises, mismatches);
+    if (mismatches == 0 && symbols > 0 && one_symbol > 0 && two_symbol > 0 && levelled > 0 && weighted > 0) begin
       $display("SLOTS PASS");
     end else begin
       $display("SLOTS FAIL");
