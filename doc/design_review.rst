@@ -712,3 +712,157 @@ a run.
      - ``status_bits``: writes of 0, 0x0008 and ~0x0040 while
        ``held_out`` is set
      - done: the bit stays set, and 0x0040 clears it
+
+8. Seventh review: level normalization
+======================================
+
+Release 1.4 divides each lane sum by the lane's level and removes the
+scale table and the join rule (specification, sections 3.8, 3.9 and
+3.11). A reviewer given only the requirements and the changed sections,
+with a bit-exact model of its own, gave the six findings below before the
+RTL was written. The specification was changed as the table says. The
+runs are ``make review8_runs``, whose figures so far come from a trial
+RTL of the change and not from the RTL on ``main``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+     - Status
+   * - V1
+     - An aperture faded by 30 dB for 2,000 cycles keeps ``amp`` at 3, so
+       the returning signal saturates the shifted sum at every level, every
+       symbol is decided as an outer one and no block ends again.
+     - fault
+     - Floor ``AMP_MIN`` on the level, a faded non-reference aperture
+       leaves the sum, a saturated shifted sum takes the weight-sum path.
+     - ``deep_fade_one``, ``deep_fade_all``
+     - open: one aperture passes (0 errors); all four failed with the
+       floor on the level alone (468, 40, 30 errors), not yet run with
+       the aperture taken out
+   * - V2
+     - An amplitude step moves the levels a second time at the next block
+       end (10.6 errors against 2.9 on the weight sum).
+     - risk
+     - The amplitude register slews by 1/32 an edge.
+     - ``step_one``, ``step_all``
+     - done on the trial RTL: 0 errors in every seed
+   * - V3
+     - A weak reference's first estimate steps its lanes from its
+       amplitude to 110, and the gain starts from the wrong value.
+     - risk
+     - The gain loads 1192 where the decisions move to the level path.
+     - ``weak_reference_6db``, ``weak_reference_12db``
+     - open: -6 dB passes (0 to 3 errors), -12 dB makes 5 errors (4
+       allowed)
+   * - V4
+     - In a fade of every aperture the normalized samples are noise at
+       full loop gain, which the integrator takes in.
+     - risk
+     - The floor keeps faded lanes on the weight-sum path.
+     - ``long_fade``
+     - open: seeds 1 and 2 realign after 1,491 cycles, seed 3 makes 311
+       errors
+   * - V5
+     - The level path of the slicer's first stage may not close at
+       130 MHz.
+     - risk
+     - The combiner registers the level's exponent and mantissa at
+       edge 7.
+     - Layout timing
+     - open: +0.547 ns on a trial layout of the flow; no sign-off run
+   * - V6
+     - With no active aperture at a handover, ``empty_k`` was not defined.
+     - question
+     - Defined as set where no active aperture is present.
+     - ``empty_handover``
+     - done on the trial RTL: lanes empty and gain held in both cycles
+
+9. Eighth review: floor, signal loss, spares and output loads
+=============================================================
+
+A second reviewer, given the requirements and the sections changed after
+the seventh review (3.7, 3.8, 7.4 and 10.9), gave the findings below.
+Only T2 has changed the design so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - T1
+     - Every aperture fades and the reference stays faded. The returned
+       apertures estimate against decisions from its noise and do not
+       rise above the floor, and the reference is never handed over.
+     - fault
+     - Proposed: step the reference at its block ends while it is below
+       the floor and no joined aperture has a level.
+     - open, no run
+   * - T2
+     - A lone reference returns with ``ar`` at 7, crosses the floor while
+       ``amp`` is 110, and its lanes read 6.9 times the level for 69
+       edges (8.4 errors in the reviewer's model).
+     - fault
+     - ``ar`` takes ``amp`` at once below the floor (3.7).
+     - in the RTL; the model does not yet take it
+   * - T3
+     - The cut misses a reference that never joined (40% of the level)
+       and an aperture that fades in the 26 cycles before its join load.
+     - fault
+     - Proposed: cut every aperture in the sum and skip a join load that
+       meets a lost signal.
+     - open, no run
+   * - T4
+     - False cuts come once in 1,200 cycles at an amplitude of 16.
+     - minor
+     - The rate is to be given in 3.7.
+     - open
+   * - T5
+     - A handover may pick a joined aperture below the floor for an edge.
+     - minor
+     - Proposed: pick the joined aperture with the largest level.
+     - open
+   * - T6
+     - Utilization with the spares lies near the top of its tolerance.
+     - risk
+     - Measured: partition 63.9%, strip 67.5% on the 1.3 sources.
+     - open until the 1.4 layouts
+   * - T7
+     - Spare flops have tied clocks and no chain.
+     - question
+     - Sign-off's items passed on run SP1; an ECO that uses one must
+       stitch it.
+     - stated
+   * - T8
+     - The only spare buffer is buf_2, and the port-buffer band has no
+       spares.
+     - risk
+     - Proposed: a buf_8 in the top's groups and groups in the band.
+     - open
+   * - T9
+     - ``wsmp_active`` and ``mbist_fail`` carry 20 and 40 fF against 104
+       and 181 fF on the last top.
+     - fault
+     - Proposed: a floor for single-bit outputs and loads read again
+       from the 1.4 top.
+     - open
+   * - T10
+     - Hold of the partition-to-strip paths at the fast corner with the
+       larger port buffers is not shown.
+     - question
+     - Sign-off's hold check covers it.
+     - open until the 1.4 layouts
+   * - T11
+     - The 100 um and 150 um reaches are not derived.
+     - minor
+     - Taken from the release request.
+     - stated

@@ -6,10 +6,81 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.3
+1. Release 1.4, in progress
+===========================
+
+Release 1.4 is the next base revision. It is not signed off, and no
+``make signoff`` has been run on its sources. This section gives what
+stands on ``main`` and what is open.
+
+1.1 Changes
+-----------
+
+The changes and their reasons are listed below.
+
+======================================  =====================================
+Change                                  Reason
+======================================  =====================================
+Status bits of 1.3 folded into the      base revision, no ECO patches
+sources
+Lane sums divided by the lane's level   findings R2 to R4 and U2 (design
+``P_k``, scale table and join rule      review, sections 5 and 6)
+removed (specification 3.9, 3.11)
+Amplitude register slewed by 1/32,      findings V1 to V4 and T2 of the two
+floor ``AMP_MIN``, faded aperture out   reviews of the change (sections 8
+of the sum, gain load at the move to    and 9)
+the level path
+Weight cut of a lost signal (3.7)       finding U6
+Spare cells in both levels (7.4)        metal-only changes after 1.4
+Partition output drivers sized for the  0.8 to 1.4 ns of the top's worst
+top's loads (10.9)                      paths
+======================================  =====================================
+
+The partition's ports are unchanged. Synthesis gives 24,610 partition
+cells (24,366 before) and 21,458 top cells without the partitions
+(19,995), from the RTL change alone.
+
+1.2 Figures reached
+-------------------
+
+Spares (run SP1): 53 groups and 537 cells in the partition (1.48% of the
+cell area), 36 groups and 370 cells at the top (1.43%), largest reach to
+a spare gate 95.3 um, die 4.740 mm2, partition 646.56 x 1583.82 um at
+63.9% final on the 1.3 sources. ``make spare_check`` passes on both
+levels and fails on a layout with one group removed. Output drivers (runs
+PL0 and PL1, on the 1.3 sources): top setup +0.160 to +0.544 ns at
+sign-off's timing. The hand-off timing's ``scan_out`` figure is traced
+(``runs/handoff.rst``, section 7): a functional-mode count from the
+clock edge, +1.195 ns from the mean arrival. U6's ``zero_weight`` run
+gave 0, 0 and 0 errors with the cut on release 1.3's RTL (8, 0, 0
+before), after a gain step of a quarter (1, 0, 0) and a run of four (2,
+0, 0). On a trial RTL of the level normalization the leave group of
+``r2a`` read an outer level of 94 to 95 with 0 errors (52 to 61 in 1.3),
+and ``weak_slow_tx`` and ``weak_fast_tx`` locked after about 1,500 cycles
+with 0 to 3 errors (533 to 1,460 in 1.3).
+
+1.3 Open
+--------
+
+* The judged testbench passes 13 of 16 runs on the RTL of commit b63d0d4.
+  ``workload``, ``track_steps`` and ``loop_limits`` differ from the model,
+  which does not yet take the amplitude register's jump below the floor
+  and was brought to the cut and the floor in part. The review runs
+  (``review_runs``, ``review5_runs``, ``review8_runs``), the seeds, the
+  slot slicer and reciprocal unit runs, whose wiring still names a lane
+  level port that the RTL splits into three fields, were not run on it.
+* Findings T1, T3 and T9 of the second review are open (design review,
+  section 9): a reference that stays faded keeps the returned apertures
+  out of the sum, a reference that never joined is not cut, and two
+  single-bit outputs carry loads below those of the last top.
+* Not run: both levels' layouts with the new RTL, ``make signoff``,
+  ``signoff run --release``, grid analysis, hand-off views, MBIST record,
+  mutants of the changed logic, CI on a clean clone of the head.
+
+2. Release 1.3
 ==============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -27,7 +98,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-1.2 The change
+2.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -53,7 +124,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-1.3 The ECO
+2.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -81,7 +152,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-1.4 Signed-off checks
+2.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -137,7 +208,7 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-1.5 Open items
+2.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
@@ -160,7 +231,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-1.6 Not run
+2.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -169,10 +240,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -187,7 +258,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-2.2 Changes since 1.1
+3.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -227,7 +298,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-2.3 Signed-off checks
+3.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -276,7 +347,7 @@ section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
 (section 2.4).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -307,7 +378,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-2.5 Not run
+3.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -318,10 +389,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -344,7 +415,7 @@ pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
 buffers, half as wide, stood far enough apart (section 3.4).
 
-3.2 Changes since 1.0
+4.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -375,7 +446,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-3.3 Signed-off checks
+4.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -408,7 +479,7 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
 it passes 27 of 34 runs and fails the seven listed in section 3.4.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -437,7 +508,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-3.5 Not run
+4.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -448,10 +519,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -467,7 +538,7 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-4.2 Signed-off checks
+5.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
@@ -503,7 +574,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -530,7 +601,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-4.4 Not run
+5.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
