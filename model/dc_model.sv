@@ -183,7 +183,7 @@ module dc_model (
     step = longint'(held) >> 5;
     if (step < 1)
       step = 1;
-    if (held == 0 || (longint'(target) <= longint'(held) + step && longint'(target) >= longint'(held) - step))
+    if (held < AMP_MIN || (longint'(target) <= longint'(held) + step && longint'(target) >= longint'(held) - step))
       return target;
     if (longint'(target) > longint'(held))
       return 16'(longint'(held) + step);
@@ -448,8 +448,9 @@ module dc_model (
       joined[a] = usable[a] && weight_computed[a];
   end
 
-  // Lost signal: on-time interpolants as the Farrow's last stage forms them
-  // for edge 5, skipped ones left out, in lane order across cycles. A run
+  // Lost signal: the on-time interpolants that edge 5 loads, taken before
+  // their register, skipped ones left out, in lane order across cycles, so
+  // that the cut weight meets the interpolant that completes the run. A run
   // that reaches LOST_RUN below ar >> 2 stays there, so that it cuts once,
   // until an interpolant at or above ar >> 2 clears it.
   always_comb begin

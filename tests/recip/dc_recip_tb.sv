@@ -25,6 +25,26 @@ module dc_recip_tb;
   logic [3:0][WEIGHT_W-1:0]           wsmp_weight = '0;
   logic [LANES-1:0][COMB_W-1:0]       comb_data   = '0;
   logic [LANES-1:0][WSMP_W:0]         comb_level  = '0;
+
+  // The combiner registers each lane level as its leading one's position and
+  // the six bits below it; the sweep drives those fields from its level.
+  logic [LANES-1:0]                       comb_level_valid;
+  logic [LANES-1:0][LEVEL_EXPONENT_W-1:0] comb_level_exponent;
+  logic [LANES-1:0][LEVEL_MANTISSA_W-1:0] comb_level_mantissa;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      comb_level_valid[k]    = comb_level[k] != '0;
+      comb_level_exponent[k] = '0;
+      for (int b = 0; b <= WSMP_W; b++) begin
+        if (comb_level[k][b]) comb_level_exponent[k] = LEVEL_EXPONENT_W'(b);
+      end
+      if (comb_level_exponent[k] >= LEVEL_EXPONENT_W'(LEVEL_MANTISSA_W))
+        comb_level_mantissa[k] = LEVEL_MANTISSA_W'(comb_level[k] >> (comb_level_exponent[k] - LEVEL_EXPONENT_W'(LEVEL_MANTISSA_W)));
+      else
+        comb_level_mantissa[k] = LEVEL_MANTISSA_W'(comb_level[k] << (LEVEL_EXPONENT_W'(LEVEL_MANTISSA_W) - comb_level_exponent[k]));
+    end
+  end
   logic [LANES-1:0][NORM_W-1:0]       norm_data;
   logic [LANES-1:0][SOFT_W-1:0]       soft_symbol;
   logic [LANES-1:0]                   soft_valid;
@@ -43,7 +63,9 @@ module dc_recip_tb;
     .comb_ontime    ('0),
     .comb_empty     ('0),
     .comb_data      (comb_data),
-    .comb_level     (comb_level),
+    .comb_level_valid    (comb_level_valid),
+    .comb_level_exponent (comb_level_exponent),
+    .comb_level_mantissa (comb_level_mantissa),
     .wsmp_weight    (wsmp_weight),
     .norm_data      (norm_data),
     .soft_symbol    (soft_symbol),

@@ -38,7 +38,9 @@ module dc_slicer_tb;
   logic [LANES-1:0]                   comb_ontime;
   logic [LANES-1:0]                   comb_empty;
   logic [LANES-1:0][COMB_W-1:0]       comb_data;
-  logic [LANES-1:0][WSMP_W:0]         comb_level;
+  logic [LANES-1:0]                       comb_level_valid;
+  logic [LANES-1:0][LEVEL_EXPONENT_W-1:0] comb_level_exponent;
+  logic [LANES-1:0][LEVEL_MANTISSA_W-1:0] comb_level_mantissa;
   logic                               third_lane;
 
   logic [LANES-1:0][NORM_DATA_W-1:0]  norm_data     [2];
@@ -62,7 +64,9 @@ module dc_slicer_tb;
     .comb_ontime    (comb_ontime),
     .comb_empty     (comb_empty),
     .comb_data      (comb_data),
-    .comb_level     (comb_level)
+    .comb_level_valid    (comb_level_valid),
+    .comb_level_exponent (comb_level_exponent),
+    .comb_level_mantissa (comb_level_mantissa)
   );
 
   dc_pam4_slicer #(
@@ -77,7 +81,9 @@ module dc_slicer_tb;
     .comb_ontime    (comb_ontime),
     .comb_empty     (comb_empty),
     .comb_data      (comb_data),
-    .comb_level     (comb_level),
+    .comb_level_valid    (comb_level_valid),
+    .comb_level_exponent (comb_level_exponent),
+    .comb_level_mantissa (comb_level_mantissa),
     .wsmp_weight    (wsmp_weight),
     .norm_data      (norm_data[0]),
     .soft_symbol    (soft_symbol[0]),
