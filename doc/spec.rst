@@ -279,8 +279,11 @@ computed ``w`` is ``WINIT``. The estimator restarts (accumulators, count,
 ``amp`` and block counter cleared, ``w`` back to ``WINIT``) on the edge at
 which the aperture becomes usable. The weight register loads ``w`` 26
 cycles after the estimator stage of the block's last symbol (edge 37). The
-lower limit of 1 keeps a faded aperture in the sum, so the slicer's gain
-control can recover from a deep fade of every aperture.
+lower limit of 1 keeps the weight register above 0, so that an aperture
+that faded below ``AMP_MIN`` and left the sum (3.8) comes back with a
+weight that the step limit lets grow, and the reference, which stays in
+the sum at any amplitude, keeps the slicer's gain control working through
+a deep fade of every aperture.
 
 Each load is limited to a step from the weight register's value ``wp``
 (``WINIT`` before the first load):
@@ -313,13 +316,17 @@ it, because otherwise the aperture never joins. The reference adds to the
 sum with ``WINIT`` whether or not it has joined (3.8).
 
 An aperture loses its signal on the edge at which two on-time
-interpolants entering the weighting in a row, skipped ones left out and
-taken in lane order across cycles, each have a magnitude below
-``ar >> 2``. On that edge a joined aperture's weight register loads
-``max(1, w_r >> 4)``, with ``w_r`` the register's value, in place of any
-load of that edge, and the weighting forms ``wsel`` from the cut value in
-the same cycle. The run then counts again from the next interpolant at or
-above ``ar >> 2``, and the weight grows at the following block ends under
+interpolants in a row, skipped ones left out and taken in lane order
+across cycles, each have a magnitude below ``ar >> 2``. The run reads the
+saturated interpolants that the Farrow's interpolant register loads on
+that edge (edge 5), before the register, so that the interpolant that
+completes the run is the first to meet the cut weight. On that edge a
+joined aperture's weight register loads ``max(1, w_r >> 4)``, with
+``w_r`` the register's value, in place of any load of that edge, and the
+weight port register loads the cut value, so the weighting multiplies the
+completing interpolant by it one edge later. A run that has reached two
+stays there, and so cuts once, until an interpolant at or above
+``ar >> 2`` clears it. The weight then grows at the following block ends under
 the step limit. Without the cut a faded aperture kept its full weight and
 level until its next block end, so the combined level fell by the
 aperture's share of the sum in one cycle, 26% in one run of the design

@@ -144,6 +144,22 @@ proc place_spare_groups {region} {
       set point [nearest_row_point $rows $box [expr {$x0 + ($c + 0.5) * $pitch_x}] [expr {$y0 + ($r + 0.5) * $pitch_y}]]
       if {$point eq ""} continue
       set point [sparse_point $rows $density [lindex $point 1] [lindex $point 2 2] [expr {round($::spare_shift * $dbu)}] $site]
+      # Where a macro leaves two tiles rows only at their common edge, both
+      # find the same point: the first group serves both, and its lines
+      # would otherwise overlap the second's
+      set shared ""
+      foreach group $groups {
+        if {abs([lindex $group 2] - [lindex $point 0]) < 40 * $dbu &&
+            abs([lindex $group 3 2] - [lindex $point 1 2]) < 20 * $dbu} {
+          set shared $group
+        }
+      }
+      if {$shared ne ""} {
+        utl::info FLW 94 [format "Spare tile %d,%d shares the group of tile %d,%d at %.2f, %.2f um." \
+          $c $r [lindex $shared 0] [lindex $shared 1] [expr {[lindex $point 0] / double($dbu)}] \
+          [expr {[lindex $point 1 2] / double($dbu)}]]
+        continue
+      }
       lappend groups [list $c $r {*}$point 0]
     }
   }
@@ -295,12 +311,16 @@ proc spare_group {number x row rows flop site} {
     lset widths $line [expr {[lindex $widths $line] + $width}]
   }
 
-  # Rows: the group's own, then the nearest others that span the point. Lines
-  # that find no row of their own join the last one.
+  # Rows: the group's own, then the nearest others that span the point
+  # within three row heights of it, so that a group beside a macro's halo
+  # never reaches across it into another tile's group. Lines that find no
+  # row of their own join the last one.
+  set row_height [expr {[lindex $row 2] - [lindex $row 3]}]
   set others {}
   foreach other $rows {
     lassign $other low high centre
     if {$centre == [lindex $row 2] || $low > $x || $x > $high} continue
+    if {abs($centre - [lindex $row 2]) > 6 * $row_height} continue
     lappend others [list [expr {abs($centre - [lindex $row 2])}] $other]
   }
   set line_rows [list $row]

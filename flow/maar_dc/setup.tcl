@@ -63,8 +63,12 @@ proc load_level_corners {step} {
 # slicer, and the tie net's dead buffers taken out, bring them to 14%
 # (66.9% final on a strip sized with 16%). The spare groups add 1.4% to
 # the placed cells (36 groups, 22 with a flop, 4,616 um2 on the strip).
+# Release 1.4's level normalization took them to 12.3%: its first layout,
+# on a strip sized with 14%, placed 325,518 um2 at the end, 66.9% of a
+# 2687.04 x 181.08 um strip, against 285,777 um2 synthesized with the scan
+# swap and 1.4% of spares.
 set site_name          CoreSite
-set tree_and_repair    0.14
+set tree_and_repair    0.135
 set spare_share        0.014
 set strip_utilization  0.68
 set die_aspect         1.5
