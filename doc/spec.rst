@@ -337,13 +337,17 @@ of ``ar`` lies below the inner level of a 6 dB step.
 
 The amplitude register ``ar`` that the weighting reads (3.8) follows the
 new ``amp`` from one edge after the estimator stage of the block's last
-symbol (edge 12). It takes ``amp`` at once while it lies below
-``AMP_MIN`` (16, 3.8), which includes the first ``amp`` after a start, and
-otherwise moves towards it by at most ``st = max(1, ar >> 5)`` an edge:
+symbol (edge 12). While it lies below ``AMP_MIN`` (16, 3.8) it takes
+``amp`` at once, which includes the first ``amp`` after a start, except an
+``amp`` at or above ``AMP_MIN`` whose block followed one that ended below
+it, which it does not take. Otherwise it moves towards ``amp`` by at most
+``st = max(1, ar >> 5)`` an edge:
 
 ::
 
-    ar = amp          where ar < AMP_MIN or |amp - ar| <= st
+    ar = ar           where ar < AMP_MIN, amp >= AMP_MIN and the block
+                      before amp's ended with amp < AMP_MIN
+    ar = amp          where ar < AMP_MIN otherwise, or |amp - ar| <= st
     ar = ar + st      where amp > ar + st
     ar = ar - st      where amp < ar - st
 
@@ -353,8 +357,13 @@ about three times the decision errors of the step itself (design review,
 finding V2). Below the floor the aperture carries no level, so the jump
 changes nothing until ``ar`` reaches the floor, and a signal that returns
 from a deep fade is not divided by a level of 16 while ``ar`` climbs to
-it (finding T2). ``ar`` is cleared on the edge at which the estimator
-restarts.
+it (finding T2). A block that spans the return of a signal from a fade
+averages noise and signal, and its ``amp`` (35 where the signal returned
+at 110 in one run) would set a level three times too small, so ``ar``
+crosses the floor only with the second ``amp`` after the fade (finding
+V1). That delays an aperture's return to the sum by one block. ``ar`` is
+cleared on the edge at which the estimator restarts, and the first block
+after a start counts as one that followed a block at or above the floor.
 
 3.8 Weighting
 -------------
@@ -455,7 +464,20 @@ the lane, every active one erased or none active at all:
 
 ``P_k`` is 0 where the lane is empty, and also where every aperture
 present in it still has ``amp`` of 0, which is the case for a reference
-until its estimator's first block ends (3.7).
+until its estimator's first block ends (3.7). The lane's level is taken
+only where every aperture present in it carries one, which the flag
+``lv_k`` registers with ``P_k``:
+
+::
+
+    lv_k = (P_k != 0) and no aperture a with wsmp_active and not
+           wsmp_erased[k] has wsmp_amplitude = 0                 (edge 7)
+
+An active aperture has ``v`` of 0 only as a reference below ``AMP_MIN``
+(3.8). Its samples still add to the lane sum, so the level of the other
+apertures alone would divide them too, and the normalized samples of a
+lane whose reference came back from a fade with a joined aperture read up
+to six times too large (finding V1).
 
 Beside the lane sums the top forms the weight sum ``W`` of the four
 ``wsmp_weight`` and its reciprocal as a factor ``rw`` and a shift ``sw``,
@@ -560,7 +582,7 @@ lane sum, and the second scales and decides:
              s_k    = sat 16 (c_k <<< (10 - x_k))
              m_k    = (P_k <<< (10 - x_k)) >> 4                  64 to 127
              rp_k   = RP[m_k] = round(14080 / m_k)             111 to 220
-             n_k    = sat 13 ((s_k * rp_k) >>> 11)     where P_k != 0
+             n_k    = sat 13 ((s_k * rp_k) >>> 11)     where lv_k is set
                                                        and s_k is not
                                                        saturated
              n_k    = sat 13 ((c_k * rw) >>> sw)       otherwise
@@ -582,10 +604,10 @@ leave ``n_k`` and the soft symbols where they were. Only a change of an
 aperture's amplitude between two of its estimator's block ends moves the
 levels, and the gain follows that.
 
-A lane whose ``P_k`` is 0 takes the lane sum over the weight sum (3.9),
-which is the weighted mean of the apertures' interpolants, about ``A L``
-at an interpolant amplitude ``A``. That is the case while the reference
-waits for its first amplitude estimate, for apertures faded below
+A lane whose ``lv_k`` is clear takes the lane sum over the weight sum
+(3.9), which is the weighted mean of the apertures' interpolants, about
+``A L`` at an interpolant amplitude ``A``. That is the case while the
+reference waits for its first amplitude estimate or lies below
 ``AMP_MIN`` (3.8), and in an empty lane, whose ``c_k`` is 0. A lane whose
 shifted sum saturates, because its apertures' amplitudes have risen far
 above their last estimates, takes it too, since the weight sum keeps its
@@ -597,15 +619,21 @@ the move does not start the gain from a value set for an amplitude ``A``:
 
 ::
 
-    on_level  = some slot with dec_valid at edge 9 took n_k from P_k
-    on_weight = some slot with dec_valid at edge 9 took n_k from rw
-    path      = 0 where on_weight, 1 where on_level, else held  (edge 10)
-    g         = GAIN_LEVEL (1192) where path rises, else the
-                update below                                    (edge 10)
+    on_level  = some lane that stage 1 normalizes for a decision
+                (comb_valid, comb_ontime, not empty_k) takes n_k from P_k
+    on_weight = some such lane takes n_k from rw
+    path      = 0 where on_weight, 1 where on_level, else held  (edge 8)
+    gs, g     = GAIN_LEVEL (1192) where path rises, in place of
+                their other loads                               (edge 8)
 
 ``path`` is 0 after reset. Without the load, a reference at -6 dB made
 about five decision errors when its first estimate moved the lanes from
-its amplitude of 55 to the level of 110 (finding V3).
+its amplitude of 55 to the level of 110 (finding V3). The load is taken
+from the lanes as stage 1 forms them, so that the first normalized
+samples of the level path meet the loaded ``gs``. Taken from the decisions
+at edge 9, it came three edges after them, and a reference at -12 dB made
+up to five errors in those edges with the gain still four times too
+large.
 
 Every strobed on-time lane carries a soft symbol. It also carries a
 decision (``dec_valid[k]`` set) unless ``empty_k`` is set, in which case
