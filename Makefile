@@ -699,6 +699,38 @@ review8_runs: file_lists
 	done; \
 	exit $$failed
 
+# ============================================================================
+# Area of the changed units
+# ============================================================================
+
+# Each unit that release 1.4 changed is synthesized alone, from the tree and
+# from UNIT_AREA_BASE, a folder whose rtl/ holds release 1.3's sources
+# (build/eco/src after make eco-src in a checkout of commit ae7a644), and
+# one line a unit gives both cell areas. Ports that a unit lacks make the
+# partition's constraints warn, and leave its clock in place.
+UNIT_AREA_UNITS ?= dc_farrow dc_weighting dc_power_estimator dc_combiner dc_pam4_slicer
+UNIT_AREA_BASE  ?=
+UNIT_AREA_DIR   := build/unit_area
+
+.PHONY: unit_area
+unit_area:
+	@test -n "$(UNIT_AREA_BASE)" -a -f "$(UNIT_AREA_BASE)/rtl/dc_pkg.sv" \
+	  || { echo "FAIL unit_area: UNIT_AREA_BASE names no folder with rtl/dc_pkg.sv"; exit 1; }
+	@failed=0; \
+	for unit in $(UNIT_AREA_UNITS); do \
+	  for side in base tree; do \
+	    case $$side in base) root=$(UNIT_AREA_BASE);; tree) root=.;; esac; \
+	    out=$(UNIT_AREA_DIR)/$$side/$$unit; mkdir -p $$out; \
+	    files="$$root/rtl/dc_pkg.sv $$(ls $$root/rtl/*.sv | grep -v dc_pkg.sv)"; \
+	    $(call synthesize,$$unit,$$out,$$files,$(APERTURE_SYNTH_SDC),) || failed=1; \
+	  done; \
+	  base=$$(awk '/^area/ {print $$2}' $(UNIT_AREA_DIR)/base/$$unit/$$unit.area.rpt 2>/dev/null); \
+	  tree=$$(awk '/^area/ {print $$2}' $(UNIT_AREA_DIR)/tree/$$unit/$$unit.area.rpt 2>/dev/null); \
+	  if [ -z "$$base" ] || [ -z "$$tree" ]; then echo "FAIL unit_area $$unit: no area report"; failed=1; continue; fi; \
+	  echo "AREA $$unit: $$base um2 in release 1.3, $$tree um2 now"; \
+	done; \
+	exit $$failed
+
 include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk
