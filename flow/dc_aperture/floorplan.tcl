@@ -28,7 +28,7 @@ set sram_height    [expr {double([$sram_master_db getHeight]) / $dbu}]
 
 set cell_area   [standard_cell_area]
 set scan_area   [scan_swap_area]
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair)}]
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $tree_and_repair) * (1.0 + $spare_share)}]
 set free_area   [expr {$placed_area / $utilization}]
 
 set keepout_area 0.0
@@ -78,7 +78,7 @@ lassign $best miss width height used strip strip_used
 set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
 set die_height [expr {$die_width / $die_aspect}]
 
-utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree and repair %.0f; the top's %.0f." \
+utl::info FLW 10 [format "Cell area %.0f um2, scan swap adds %.0f, with tree, repair and spares %.0f; the top's %.0f." \
   $cell_area $scan_area $placed_area $top_cell_area]
 utl::info FLW 11 [format "Free area %.0f um2 at %.0f%%, SRAM keep-out %.0f, partition %.0f." $free_area [expr {100 * $utilization}] $keepout_area $partition_area]
 utl::info FLW 12 [format "Partition %.2f x %.2f um at %.1f%%; die about %.0f x %.0f um (%.2f mm2), strip %.1f um at %.1f%%." \

@@ -16,9 +16,13 @@ set dont_use_cells {
 # Floorplan
 # ============================================================================
 
+# The spare groups (spec 7.4) count in utilization: 53 groups of 6,461 um2
+# took 1.4% of the placed cells, which put release 1.4's first partitions
+# at 63.9% to 64.3% of an outline sized without them.
 set site_name         CoreSite
 set utilization       0.63
 set tree_and_repair   0.10
+set spare_share       0.014
 
 # The top's cells, from its synthesis, set the strip above the partitions.
 # Scan swap, tree, port buffers and repair take the top from 244,432 um2
