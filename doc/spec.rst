@@ -645,7 +645,9 @@ its ``c_k`` and soft symbol are 0. Decisions leave as ``dec_valid`` and
     err = sum over lanes with dec_valid of (64 - |soft|)
     g   = g + ((err * g + 512) >>> 10), limited to 1 .. 65535
 
-``g`` is 256 after reset and holds while no aperture is usable. A
+``g`` is 256 after reset and holds while no aperture is usable, which
+takes precedence over the load at a rise of ``path``, while ``gs`` and
+``path`` follow the lanes as in every cycle. A
 normalized symbol of level 1 needs ``g`` of 131072 / 110, about 1,190, and
 a lane on the weight-sum normalization needs about ``131072 / A``, so
 ``g`` covers amplitudes down to 2 there. It reaches its settled value from

@@ -148,12 +148,14 @@ module dc_model (
     return lane_sum >>> (exponent - LEVEL_POINT);
   endfunction
 
-  // A lane takes the level normalization where its level is not 0 and its
-  // shifted sum does not saturate. A shifted sum of exactly -32768 or 32767
-  // is taken as not saturated.
-  function automatic logic on_level_of(input longint lane_sum, input longint level);
+  // A lane takes the level normalization where its level flag is set (a level
+  // that is not 0 from apertures that all carry one) and its shifted sum does
+  // not saturate. A shifted sum of exactly -32768 or 32767 is taken as not
+  // saturated.
+  function automatic logic on_level_of(input longint lane_sum, input longint level,
+                                       input logic level_valid);
     longint shifted;
-    if (level == 0)
+    if (level == 0 || !level_valid)
       return 1'b0;
     shifted = shifted_sum_of(lane_sum, level);
     return shifted == saturate(shifted, 16);
@@ -162,11 +164,11 @@ module dc_model (
   // Slicer stage 1: the lane sum over the lane level, through the level's
   // leading seven bits, or over the weight sum
   function automatic longint normalized_of(input longint lane_sum, input longint level,
-                                           input logic [11:0] scale);
+                                           input logic level_valid, input logic [11:0] scale);
     int     exponent;
     longint shifted;
     longint mantissa;
-    if (!on_level_of(lane_sum, level))
+    if (!on_level_of(lane_sum, level, level_valid))
       return saturate((lane_sum * longint'(scale[7:0])) >>> scale[11:8], 13);
     exponent = level_exponent(level);
     shifted  = shifted_sum_of(lane_sum, level);
@@ -177,12 +179,18 @@ module dc_model (
     return saturate((shifted * longint'(level_reciprocal[mantissa - LEVEL_ENTRIES])) >>> 11, 13);
   endfunction
 
-  // amplitude register step towards the estimator's amp, by at most 1/32
-  function automatic logic [15:0] slewed_amp(input logic [15:0] held, input logic [15:0] target);
+  // Amplitude register step towards the estimator's amp, by at most 1/32. Below
+  // the floor it takes amp at once, except an amp at or above the floor whose
+  // block followed one that ended below it, because that block spans the
+  // return from a fade.
+  function automatic logic [15:0] slewed_amp(input logic [15:0] held, input logic [15:0] target,
+                                             input logic after_low);
     longint step;
     step = longint'(held) >> 5;
     if (step < 1)
       step = 1;
+    if (held < AMP_MIN && target >= AMP_MIN && after_low)
+      return held;
     if (held < AMP_MIN || (longint'(target) <= longint'(held) + step && longint'(target) >= longint'(held) - step))
       return target;
     if (longint'(target) > longint'(held))
@@ -310,6 +318,7 @@ module dc_model (
   logic               comb_valid  [LANES];
   logic               comb_ontime [LANES];
   logic [16:0]        comb_level  [LANES];
+  logic               comb_level_valid [LANES];
   logic               comb_empty  [LANES];
 
   // Gardner detector
@@ -338,7 +347,6 @@ module dc_model (
 
   // slicer and gain
   logic signed [12:0] slice_norm  [LANES];
-  logic               slice_level [LANES];
   logic [15:0]        slice_gain;
   logic              slice_symbol [LANES];
   logic              slice_decide [LANES];
@@ -346,7 +354,6 @@ module dc_model (
   logic [3:0]        soft_valid;
   logic [3:0]        dec_valid;
   logic [7:0]        dec_data;
-  logic [3:0]        dec_level;
   logic              gain_path;
   logic [15:0]       gain;
 
@@ -373,6 +380,7 @@ module dc_model (
   logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
+  logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
   logic               first_block_done [APERTURES];
   logic               weight_computed  [APERTURES];
@@ -528,6 +536,7 @@ module dc_model (
     int          base;
     logic        any_skip;
     logic        heard;
+    logic        whole;
     longint      present;
     logic        on_level;
     logic        on_weight;
@@ -550,6 +559,7 @@ module dc_model (
     longint      mean;
     longint      rounding;
     logic        block_done;
+    logic        after_low;
     logic [1:0]  lowest;
     logic [1:0]  lowest_joined;
     logic        found_joined;
@@ -664,6 +674,7 @@ module dc_model (
         symbol_count[a]     <= '0;
         amp[a]              <= '0;
         amp_register[a]     <= '0;
+        amp_after_low[a]    <= 1'b0;
         wsmp_active[a]      <= 1'b0;
         wsmp_level[a]       <= '0;
         noise_mean[a]       <= '0;
@@ -687,9 +698,9 @@ module dc_model (
         comb_valid[k]    <= 1'b0;
         comb_ontime[k]   <= 1'b0;
         comb_level[k]    <= '0;
+        comb_level_valid[k] <= 1'b0;
         comb_empty[k]    <= 1'b1;
         slice_norm[k]    <= '0;
-        slice_level[k]   <= 1'b0;
         slice_symbol[k]  <= 1'b0;
         slice_decide[k]  <= 1'b0;
         gardner_in_valid[k]  <= 1'b0;
@@ -716,7 +727,6 @@ module dc_model (
       soft_valid          <= '0;
       slice_gain          <= '0;
       dec_data            <= '0;
-      dec_level           <= '0;
       gain_path           <= 1'b0;
       gain                <= 16'd256;
       weight_total        <= '0;
@@ -952,7 +962,7 @@ module dc_model (
         // The amplitude register slews towards amp from one edge after its block
         // end, on every edge. While the aperture is not usable its weight in use
         // is 0, so the register shows on no port.
-        amp_register[a] <= becomes_usable ? 16'd0 : slewed_amp(amp_register[a], amp[a]);
+        amp_register[a] <= becomes_usable ? 16'd0 : slewed_amp(amp_register[a], amp[a], amp_after_low[a]);
 
         // tracker correlator
         hold           = !usable[a] || (ref_index == 2'(a)) || ap_hold[a];
@@ -1016,6 +1026,7 @@ module dc_model (
           noise_acc[a]        <= '0;
           symbol_count[a]     <= '0;
           amp[a]              <= '0;
+          amp_after_low[a]    <= 1'b0;
           noise_mean[a]       <= '0;
           first_block_done[a] <= 1'b0;
           weight_computed[a]  <= 1'b0;
@@ -1044,6 +1055,7 @@ module dc_model (
           amplitude   = longint'(amp[a]);
           mean        = longint'(noise_mean[a]);
           block_done  = first_block_done[a];
+          after_low   = amp_after_low[a];
           for (int k = 0; k < LANES; k++) begin
             level = level_of(dec_in_data[2 * k +: 2]);
             if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
@@ -1055,6 +1067,7 @@ module dc_model (
               noise = (noise + difference) & 64'hFF_FFFF;
               count = count + 1;
               if (count == BLOCK_SYMBOLS) begin
+                after_low = block_done && amplitude < AMP_MIN;
                 amplitude = (accumulated >>> BLOCK_SHIFT) > 0 ? (accumulated >>> BLOCK_SHIFT) : 0;
                 mean      = noise >>> BLOCK_SHIFT;
                 if (block_done) begin
@@ -1074,6 +1087,7 @@ module dc_model (
             end
           end
           amp_acc[a]          <= 24'(accumulated);
+          amp_after_low[a]    <= after_low;
           noise_acc[a]        <= 24'(noise);
           symbol_count[a]     <= 10'(count);
           amp[a]              <= 16'(amplitude);
@@ -1098,15 +1112,19 @@ module dc_model (
         comb_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
         comb_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
         heard   = 1'b0;
+        whole   = 1'b1;
         present = 0;
         for (int a = 0; a < APERTURES; a++) begin
           if (wsmp_active[a] && !wsmp_erased[a][k]) begin
             heard   = 1'b1;
             present = present + longint'(wsmp_level[a]);
+            if (wsmp_level[a] == 16'd0)
+              whole = 1'b0;
           end
         end
-        comb_level[k] <= 17'(present);
-        comb_empty[k] <= !heard;
+        comb_level[k]       <= 17'(present);
+        comb_level_valid[k] <= present != 0 && whole;
+        comb_empty[k]       <= !heard;
       end
 
       // The slicer has two symbol slots. Its flag is set on the edge that
@@ -1205,12 +1223,27 @@ module dc_model (
 
       // PAM4 slicer, normalized samples and the gain they meet
       for (int k = 0; k < LANES; k++) begin
-        slice_norm[k]   <= 13'(normalized_of(longint'(comb_data[k]), longint'(comb_level[k]), weight_scale));
-        slice_level[k]  <= on_level_of(longint'(comb_data[k]), longint'(comb_level[k]));
+        slice_norm[k]   <= 13'(normalized_of(longint'(comb_data[k]), longint'(comb_level[k]),
+                                             comb_level_valid[k], weight_scale));
         slice_symbol[k] <= comb_valid[k] & comb_ontime[k];
         slice_decide[k] <= comb_valid[k] & comb_ontime[k] & !comb_empty[k];
       end
-      slice_gain <= gain;
+
+      // normalization path of the lanes that stage 1 forms for a decision,
+      // the weight sum first
+      on_level  = 1'b0;
+      on_weight = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (comb_valid[k] && comb_ontime[k] && !comb_empty[k]) begin
+          if (on_level_of(longint'(comb_data[k]), longint'(comb_level[k]), comb_level_valid[k]))
+            on_level = 1'b1;
+          else
+            on_weight = 1'b1;
+        end
+      end
+      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
+      gain_path <= path_next;
+      slice_gain <= (path_next && !gain_path) ? 16'(GAIN_LEVEL) : gain;
 
       // PAM4 slicer, soft symbols and decisions
       for (int k = 0; k < LANES; k++) begin
@@ -1225,25 +1258,15 @@ module dc_model (
         else
           dec_data[2 * k +: 2] <= 2'd0;
         dec_valid[k]  <= slice_decide[k];
-        dec_level[k]  <= slice_level[k];
         soft_valid[k] <= slice_symbol[k];
       end
 
-      // Normalization of the decided lanes, the weight sum first. The path
-      // follows the decisions also while no aperture is usable and the gain holds.
-      on_level  = 1'b0;
-      on_weight = 1'b0;
-      for (int k = 0; k < LANES; k++) begin
-        if (dec_valid[k]) begin
-          on_level  = on_level | dec_level[k];
-          on_weight = on_weight | !dec_level[k];
-        end
-      end
-      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
-      gain_path <= path_next;
-
-      // gain control, loaded for the level normalization when the decisions move to it
-      if (any_usable) begin
+      // Gain control, loaded for the level normalization where the path rises.
+      // While no aperture is usable the gain holds through a rise too, and
+      // only the stage gain takes the load.
+      if (any_usable && path_next && !gain_path) begin
+        gain <= 16'(GAIN_LEVEL);
+      end else if (any_usable) begin
         sum = 0;
         for (int k = 0; k < LANES; k++) begin
           if (dec_valid[k]) begin
@@ -1256,8 +1279,6 @@ module dc_model (
           value = 1;
         if (value > GAIN_MAX)
           value = GAIN_MAX;
-        if (path_next && !gain_path)
-          value = GAIN_LEVEL;
         gain <= 16'(value);
       end
 

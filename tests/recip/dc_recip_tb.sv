@@ -27,14 +27,16 @@ module dc_recip_tb;
   logic [LANES-1:0][WSMP_W:0]         comb_level  = '0;
 
   // The combiner registers each lane level as its leading one's position and
-  // the six bits below it; the sweep drives those fields from its level.
+  // the six bits below it, with the flag of a level from apertures that all
+  // carry one; the sweep drives those fields from its level and level_whole.
+  logic [LANES-1:0]                       level_whole = '1;
   logic [LANES-1:0]                       comb_level_valid;
   logic [LANES-1:0][LEVEL_EXPONENT_W-1:0] comb_level_exponent;
   logic [LANES-1:0][LEVEL_MANTISSA_W-1:0] comb_level_mantissa;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      comb_level_valid[k]    = comb_level[k] != '0;
+      comb_level_valid[k]    = comb_level[k] != '0 && level_whole[k];
       comb_level_exponent[k] = '0;
       for (int b = 0; b <= WSMP_W; b++) begin
         if (comb_level[k][b]) comb_level_exponent[k] = LEVEL_EXPONENT_W'(b);
@@ -214,7 +216,7 @@ module dc_recip_tb;
     real error;
     int  model;
     ideal = ideal_of(lane_sum, level);
-    model = int'(u_model.normalized_of(longint'(lane_sum), longint'(level), 12'h000));
+    model = int'(u_model.normalized_of(longint'(lane_sum), longint'(level), 1'b1, 12'h000));
     level_compared++;
     if (real'(actual) > ideal + LEVEL_SPAN * absolute(ideal)
         || real'(actual) < ideal - LEVEL_SPAN * absolute(ideal) - LEVEL_LSB)
@@ -283,12 +285,45 @@ module dc_recip_tb;
       end
       @(negedge clk);
       entry = int'($signed(norm_data[0]));
-      model = int'(u_model.normalized_of(64'sd2048, longint'(16 * m), 12'h000));
+      model = int'(u_model.normalized_of(64'sd2048, longint'(16 * m), 1'b1, 12'h000));
       if (entry != (2 * 14080 + m) / (2 * m) || model != entry) begin
         entry_misses++;
         $display("FAIL entry %0d: RP %0d, model %0d, 14080 / m is %0.3f", m, entry, model, 14080.0 / real'(m));
       end
     end
+  endtask
+
+  // A lane whose level is not 0 but whose flag is clear (an aperture present
+  // at level 0) takes the weight sum, here W = 0 (rw 128, sw 11), in the
+  // design and in the model.
+  int partial_lanes  = 0;
+  int partial_misses = 0;
+
+  task automatic sweep_partial();
+    int sums [LANES];
+    int expected;
+    int model;
+    level_whole = '0;
+    for (int level = 1; level <= MAX_LEVEL; level = 2 * level + 1) begin
+      for (int k = 0; k < LANES; k++) begin
+        sums[k]       = clip_lane(longint'($urandom_range(0, 8 * level)) - 4 * longint'(level));
+        comb_data[k]  = COMB_W'(sums[k]);
+        comb_level[k] = (WSMP_W + 1)'(level);
+      end
+      @(negedge clk);
+      for (int k = 0; k < LANES; k++) begin
+        expected = int'(u_model.saturate((longint'(sums[k]) * 128) >>> 11, NORM_W));
+        model    = int'(u_model.normalized_of(longint'(sums[k]), longint'(level), 1'b0, {4'd11, 8'd128}));
+        partial_lanes++;
+        if (int'($signed(norm_data[k])) != expected || model != expected) begin
+          partial_misses++;
+          if (partial_misses <= 8)
+            $display("FAIL P %0d c %0d without a whole level: n %0d, model %0d, weight sum gives %0d",
+                     level, sums[k], $signed(norm_data[k]), model, expected);
+        end
+      end
+    end
+    level_whole = '1;
   endtask
 
   initial begin
@@ -306,6 +341,7 @@ module dc_recip_tb;
     wsmp_weight = '0;
     sweep_levels();
     sweep_entries();
+    sweep_partial();
 
     $display("RECIP largest error %0.3f%% at W %0d, mean %0.3f%%", 100.0 * worst, worst_at, 100.0 * mean);
     $display("RECIP largest jump %0.3f%% between W %0d and %0d", 100.0 * jump, jump_at - 1, jump_at);
@@ -314,12 +350,14 @@ module dc_recip_tb;
              level_lanes);
     $display("RECIP levels 1 to %0d: %0d lanes, %0d outside the error, %0d apart from the model, %0d entries wrong",
              MAX_LEVEL, level_compared, level_misses, model_misses, entry_misses);
-    if (failures == 0 && level_misses == 0 && model_misses == 0 && entry_misses == 0 && level_lanes > 0)
+    $display("RECIP levels without their flag: %0d lanes, %0d not on the weight sum", partial_lanes, partial_misses);
+    if (failures == 0 && level_misses == 0 && model_misses == 0 && entry_misses == 0 && level_lanes > 0
+        && partial_lanes > 0 && partial_misses == 0)
       $display("RECIP PASS, W 0 to %0d within %0.1f%%, P 1 to %0d within %0.0f%% and %0.2f LSB",
                MAX_SUM, 100.0 * TOLERANCE, MAX_LEVEL, 100.0 * LEVEL_SPAN, LEVEL_LSB);
     else
-      $display("RECIP FAIL, %0d sums, %0d levels, %0d model lanes, %0d entries",
-               failures, level_misses, model_misses, entry_misses);
+      $display("RECIP FAIL, %0d sums, %0d levels, %0d model lanes, %0d entries, %0d lanes without their flag",
+               failures, level_misses, model_misses, entry_misses, partial_misses);
     $finish;
   end
 

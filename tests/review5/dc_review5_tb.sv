@@ -42,6 +42,7 @@ module dc_review5_tb;
   real    ovr_rate    = 0.0;
   logic   scintillate = 1'b0;
   logic   label_skew  = 1'b0;
+  logic   third_stuck = 1'b0;
   longint norm_stuck  = -1;
 
   function automatic void read_channel();
@@ -78,6 +79,8 @@ module dc_review5_tb;
       scintillate = (text == "1");
     if ($value$plusargs("label_skew=%s", text))
       label_skew = (text == "1");
+    if ($value$plusargs("third_stuck=%s", text))
+      third_stuck = (text == "1");
     void'($value$plusargs("norm_stuck=%d", norm_stuck));
     read_channel();
 
@@ -485,6 +488,22 @@ module dc_review5_tb;
       force bench.dut.u_ap1.nco_ontime_q = bench.dut.u_ap1.nco_strobe_q & ~bench.dut.u_ap0.nco_ontime_q;
     else if (label_skew && cycle == after + 20)
       release bench.dut.u_ap1.nco_ontime_q;
+  end
+
+  // Skewed labels: the host reads the top STATUS over the ring after the
+  // skew, while the bench's run waits, and the judge takes third_lane from
+  // it. The bad run holds the flag clear.
+  initial begin
+    logic [15:0] value;
+    #1;
+    if (label_skew) begin
+      if (third_stuck)
+        force bench.dut.u_ring_controller.u_regs.third_lane_flag = 1'b0;
+      wait (bench.cycle >= after + 200);
+      bench.ring_read(TOP_NODE, TOP_STATUS, value);
+      $display("REVIEW5 third_lane STATUS %04h flag %0d read at cycle %0d", value, value[TOP_STATUS_THIRD],
+               bench.cycle);
+    end
   end
 
   // ==========================================================================

@@ -186,14 +186,22 @@ for seed in seeds_of("r2a_on"):
 # Partitions whose labels disagree
 # ----------------------------------------------------------------------------
 
+# Since release 1.3 the top's sticky STATUS.third_lane flags the cycles
+# that the slicer's assertion reports. The run passes only where the host's
+# read of STATUS after the skew shows the flag set.
 for seed in seeds_of("r6_label"):
     run = read("r6_label", seed)
     if broken(run, "r6_label", seed):
         continue
     fired = len(re.findall(r"on-time lanes in one cycle", run["text"]))
-    # the design has no flag of its own for a third lane
-    line(False, "r6_label", seed, f"third lane seen only by the simulation's assertion ({fired} messages, exit "
-                                  f"{run['exit']}), decision errors {run['bench_errors']}")
+    status = re.search(r"^REVIEW5 third_lane STATUS ([0-9a-fA-F]{4}) flag ([01]) read at cycle (\d+)$", run["text"], re.M)
+    if status is None:
+        line(False, "r6_label", seed, f"no read of STATUS.third_lane ({fired} assertion messages, exit {run['exit']})")
+        continue
+    flag = status.group(2) == "1"
+    line(flag, "r6_label", seed, f"STATUS {status.group(1)} at cycle {status.group(3)}, third_lane "
+                                 f"{'set' if flag else 'clear'}, {fired} assertion messages, exit {run['exit']}, "
+                                 f"decision errors {run['bench_errors']}")
 
 # ----------------------------------------------------------------------------
 # Status flag of a third on-time lane (release 1.3)

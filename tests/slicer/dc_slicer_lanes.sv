@@ -75,11 +75,12 @@ module dc_slicer_lanes
     return (exponent <= 10) ? lane_sum <<< (10 - exponent) : lane_sum >>> (exponent - 10);
   endfunction
 
-  // a lane whose shifted sum saturates keeps the weight sum
-  function automatic logic by_level_taken(input longint lane_sum, input longint level);
+  // a lane without a whole level, or whose shifted sum saturates, keeps the
+  // weight sum
+  function automatic logic by_level_taken(input longint lane_sum, input longint level, input logic whole);
     longint shifted;
     shifted = shifted_sum(lane_sum, level);
-    return level != 0 && shifted == saturate(shifted, 16);
+    return whole && level != 0 && shifted == saturate(shifted, 16);
   endfunction
 
   // 110 c / P through round(14080 / m) of P's leading seven bits
@@ -101,6 +102,7 @@ module dc_slicer_lanes
 
   longint lane_sum   [LANES];
   longint lane_level [LANES];
+  logic   lane_whole [LANES];
   logic   lane_valid [LANES];
   logic   lane_ontime [LANES];
   logic   lane_empty [LANES];
@@ -111,10 +113,12 @@ module dc_slicer_lanes
     longint sum;
     longint level;
     logic   heard;
+    logic   whole;
     if (!rst_n) begin
       for (int k = 0; k < LANES; k++) begin
         lane_sum[k]    <= 0;
         lane_level[k]  <= 0;
+        lane_whole[k]  <= 1'b0;
         lane_valid[k]  <= 1'b0;
         lane_ontime[k] <= 1'b0;
         lane_empty[k]  <= 1'b1;
@@ -126,15 +130,19 @@ module dc_slicer_lanes
         sum   = 0;
         level = 0;
         heard = 1'b0;
+        whole = 1'b1;
         for (int a = 0; a < APERTURES; a++) begin
           sum = sum + longint'($signed(wsmp_data[a][k]));
           if (wsmp_active[a] && !wsmp_erased[a][k]) begin
             heard = 1'b1;
             level = level + longint'(wsmp_amplitude[a]);
+            if (wsmp_amplitude[a] == '0)
+              whole = 1'b0;
           end
         end
         lane_sum[k]    <= sum;
         lane_level[k]  <= level;
+        lane_whole[k]  <= level != 0 && whole;
         lane_valid[k]  <= wsmp_valid[0][k] | wsmp_valid[1][k] | wsmp_valid[2][k] | wsmp_valid[3][k];
         lane_ontime[k] <= wsmp_ontime[0][k] | wsmp_ontime[1][k] | wsmp_ontime[2][k] | wsmp_ontime[3][k];
         lane_empty[k]  <= !heard;
@@ -156,8 +164,6 @@ module dc_slicer_lanes
   longint stage_gain;
   logic   lane_symbol [LANES];
   logic   lane_decide [LANES];
-  logic   lane_by_level [LANES];
-  logic   dec_by_level  [LANES];
   logic   gain_path;
 
   always @(posedge clk or negedge rst_n) begin
@@ -177,22 +183,33 @@ module dc_slicer_lanes
       gain        <= GAIN_W'(256);
       gain_path   <= 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        lane_symbol[k]   <= 1'b0;
-        lane_decide[k]   <= 1'b0;
-        lane_by_level[k] <= 1'b0;
-        dec_by_level[k]  <= 1'b0;
+        lane_symbol[k] <= 1'b0;
+        lane_decide[k] <= 1'b0;
       end
     end else begin
       for (int k = 0; k < LANES; k++) begin
-        if (by_level_taken(lane_sum[k], lane_level[k]))
+        if (by_level_taken(lane_sum[k], lane_level[k], lane_whole[k]))
           norm_data[k] <= NORM_DATA_W'(by_level(lane_sum[k], lane_level[k]));
         else
           norm_data[k] <= NORM_DATA_W'(by_weight_sum(lane_sum[k], weights));
-        lane_by_level[k] <= by_level_taken(lane_sum[k], lane_level[k]);
         lane_symbol[k] <= lane_valid[k] && lane_ontime[k];
         lane_decide[k] <= lane_valid[k] && lane_ontime[k] && !lane_empty[k];
       end
-      stage_gain <= longint'(gain);
+
+      // normalization path of the lanes formed for a decision, edge 8
+      on_level  = 1'b0;
+      on_weight = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_valid[k] && lane_ontime[k] && !lane_empty[k]) begin
+          if (by_level_taken(lane_sum[k], lane_level[k], lane_whole[k]))
+            on_level = 1'b1;
+          else
+            on_weight = 1'b1;
+        end
+      end
+      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
+      gain_path <= path_next;
+      stage_gain <= (path_next && !gain_path) ? 1192 : longint'(gain);
 
       for (int k = 0; k < LANES; k++) begin
         value = saturate((longint'($signed(norm_data[k])) * stage_gain) >>> 12, SOFT_W);
@@ -200,23 +217,14 @@ module dc_slicer_lanes
         dec_data[k]    <= (value >= 64) ? 2'd3 : (value >= 0) ? 2'd2 : (value >= -64) ? 2'd1 : 2'd0;
         soft_valid[k]  <= lane_symbol[k];
         dec_valid[k]   <= lane_decide[k];
-        dec_by_level[k] <= lane_by_level[k];
       end
 
-      // normalization path of the decided lanes, edge 10
-      on_level  = 1'b0;
-      on_weight = 1'b0;
-      for (int k = 0; k < LANES; k++) begin
-        if (dec_valid[k]) begin
-          on_level  = on_level | dec_by_level[k];
-          on_weight = on_weight | !dec_by_level[k];
-        end
-      end
-      path_next = on_weight ? 1'b0 : (on_level ? 1'b1 : gain_path);
-      gain_path <= path_next;
-
-      // gain, edge 10
-      if (any_usable) begin
+      // Gain, edge 10, or the load of edge 8 in its place. While no aperture
+      // is usable the gain holds through a rise of the path too, and only
+      // the stage gain takes the load.
+      if (path_next && !gain_path && any_usable) begin
+        gain <= GAIN_W'(1192);
+      end else if (any_usable) begin
         error = 0;
         for (int k = 0; k < LANES; k++) begin
           value = longint'($signed(soft_symbol[k]));
@@ -225,7 +233,7 @@ module dc_slicer_lanes
         end
         next_gain = longint'(gain) + ((error * longint'(gain) + 512) >>> 10);
         next_gain = (next_gain < 1) ? 1 : (next_gain > 65535) ? 65535 : next_gain;
-        gain <= GAIN_W'((path_next && !gain_path) ? 1192 : next_gain);
+        gain <= GAIN_W'(next_gain);
       end
     end
   end

@@ -126,6 +126,7 @@ module dc_slicer_tb;
   longint levelled   = 0;
   longint weighted   = 0;
   longint saturated  = 0;
+  longint partial    = 0;
   longint path_rises = 0;
   longint mismatches = 0;
 
@@ -175,13 +176,17 @@ module dc_slicer_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < LANES; k++) begin
-        if (u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k])) begin
+        if (u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k], u_lanes.lane_whole[k])) begin
           levelled++;
         end else if (u_lanes.lane_sum[k] != 0) begin
           weighted++;
         end
-        if (u_lanes.lane_level[k] != 0 && !u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k])) begin
+        if (u_lanes.lane_whole[k]
+            && !u_lanes.by_level_taken(u_lanes.lane_sum[k], u_lanes.lane_level[k], u_lanes.lane_whole[k])) begin
           saturated++;
+        end
+        if (u_lanes.lane_level[k] != 0 && !u_lanes.lane_whole[k]) begin
+          partial++;
         end
       end
     end
@@ -293,9 +298,10 @@ module dc_slicer_tb;
       compare(cycle);
     end
 
-    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with one symbol, %0d with two, %0d lanes by level, %0d by weight sum, %0d saturated, %0d rises to the level, %0d mismatches",
-             compared, symbols, one_symbol, two_symbol, levelled, weighted, saturated, path_rises, mismatches);
-    if (mismatches == 0 && symbols > 0 && one_symbol > 0 && two_symbol > 0 && levelled > 0 && weighted > 0) begin
+    $display("SLOTS compared %0d cycles, %0d symbols, %0d cycles with one symbol, %0d with two, %0d lanes by level, %0d by weight sum, %0d saturated, %0d with a level but an aperture at 0, %0d rises to the level, %0d mismatches",
+             compared, symbols, one_symbol, two_symbol, levelled, weighted, saturated, partial, path_rises, mismatches);
+    if (mismatches == 0 && symbols > 0 && one_symbol > 0 && two_symbol > 0 && levelled > 0 && weighted > 0
+        && partial > 0 && path_rises > 0) begin
       $display("SLOTS PASS");
     end else begin
       $display("SLOTS FAIL");
