@@ -37,10 +37,13 @@ if {[llength $env(ECO_SCRIPTS)] > 0} {
 # Timing repair
 # ============================================================================
 
-# Setup and hold are kept 50 ps clear on extracted wires, for the spread
-# between this extraction and sign-off's corner rules.
-set eco_setup_margin 0.05
-set eco_hold_margin  0.05
+# Setup is kept 0.25 ns clear on extracted wires: sign-off's target of
+# 0.15 ns, and the 0.08 ns by which sign-off read the partition's worst
+# path below this session's in run O6. Hold keeps 70 ps: the flat check's
+# 50 ps, and the 7 ps by which sign-off and flat timing read the partition's
+# scan paths below this session in run O8, with some room.
+set eco_setup_margin 0.25
+set eco_hold_margin  0.07
 
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_corner_slack

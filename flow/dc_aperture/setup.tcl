@@ -18,10 +18,13 @@ set dont_use_cells {
 
 # The spare groups (spec 7.4) count in utilization: 53 groups of 6,461 um2
 # took 1.4% of the placed cells, which put release 1.4's first partitions
-# at 63.9% to 64.3% of an outline sized without them.
+# at 63.9% to 64.3% of an outline sized without them. Output buffers sized
+# for the release 1.4 top's loads (87 buf_8 and 29 buf_16) took the final
+# partition from the 63.1% of this estimate to 64.0% with 10% for tree and
+# repair (run O7), so these take 11.5%.
 set site_name         CoreSite
 set utilization       0.63
-set tree_and_repair   0.10
+set tree_and_repair   0.115
 set spare_share       0.014
 
 # The top's cells, from its synthesis, set the strip above the partitions.

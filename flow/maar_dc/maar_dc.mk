@@ -98,7 +98,7 @@ $(TP)/5_2_route.odb: $(TP)/route.sha $(TP)/5_1_grt.odb
 # ============================================================================
 
 # Scripts that the top's ECO step sources on the routed design, in order
-TP_ECO_SCRIPTS ?=
+TP_ECO_SCRIPTS ?= flow/maar_dc/eco_shift_hold.tcl
 
 # The ECO times the functional mode, where scan inputs into the partitions'
 # ring registers are bounded without clock latency. Hold between the trees
