@@ -386,11 +386,17 @@ R6) are ``make review_runs`` (testbench record, run B9).
        a weak reference alone pulls in more slowly; only a slow transmitter
        was run.
      - major
-     - Not fixed in this release. Taking the detector's input after the
-       slicer's gain would remove the dependence and adds a cycle.
+     - Release 1.4 divides each lane by its level (specification 3.11),
+       so once the reference's first estimate is in, the detector's
+       samples no longer follow its amplitude.
      - ``weak_slow_tx``, ``weak_fast_tx`` (reference alone at -6 dB)
-     - open: 533 to 1,460 decision errors, alignment lost two or three
-       times; 0 at full amplitude
+     - open in release 1.4 (attempt 1): lock after about 1,500 cycles;
+       ``weak_slow_tx`` 0, 1 and 3 and ``weak_fast_tx`` 1, 0 and 0
+       decision errors, 0 allowed (533 to 1,460 in 1.3). The errors lie 4
+       to 390 cycles after alignment, while the loop integrator still
+       rings from the acquisition. A first estimate after 64 symbols gave
+       0, 3, 0 and 0, 0, 0 in a trial but stopped both weak-reference
+       runs, and was not taken
    * - U3
      - The alignment of the reciprocal with the lane sums is not shown in
        registers, nor that an aperture out of the sum sends weight 0.
@@ -426,8 +432,9 @@ R6) are ``make review_runs`` (testbench record, run B9).
        ``WINIT``, the step limit keeps every weight at 1 or more, and a
        returning aperture starts again from ``WINIT``.
      - ``early_ref_fade``, ``zero_weight``, ``leave_return``
-     - done, but seed 1 of ``zero_weight`` makes 8 decision errors (4
-       allowed) when the lone reference loses its signal: open
+     - done in release 1.4 by the weight cut of a lost signal
+       (specification 3.7, attempt 3): ``zero_weight`` 0, 0 and 0
+       decision errors (8, 0 and 0 in 1.3)
    * - U7
      - Reset values of the new registers are not given, and an unknown
        value in the detector's path would stay in the loop filter.
@@ -525,35 +532,43 @@ their figures are those of commit 884cb03.
        that of the others, and a lane with another aperture erased reads
        a table with the leaving aperture's level.
      - fault
-     - Not fixed in this release. An exact fix computes the new table in
-       a second bank and switches it with the weight, which changes the
-       partition's ports. The rule now acts only after a join (R5).
+     - Release 1.4 removes the table and the rule and divides each lane
+       sum by the level of the apertures present in it (specification
+       3.9 and 3.11). The partition's ports are unchanged.
      - ``r2a`` (joiner at three times the reference's amplitude, forced
        skips), ``r2b`` (three equal apertures, reference and joiner
        skipped together), each with the rule on and off
-     - open: ``r2a`` 60, 61 and 77 decision errors with the rule against
-       32, 26 and 52 without (outer level 52 to 61 in leave cycles);
-       ``r2b`` 2 and 0 against 1 and 1
+     - done in release 1.4: ``r2a`` 1, 0 and 2 decision errors, outer
+       level 94.3 to 95.1 in leave cycles (60 to 77 errors and 52 to 61
+       in 1.3); ``r2b`` 0 and 0
    * - R3
      - A fade, a fall of another aperture's level or a step of the
        amplitude leaves the table stale in the harmful direction.
      - fault
-     - No change. The table follows within 194 cycles, and these changes
-       move an entry by the change of a level only.
+     - Release 1.4 has no table: each lane takes its level at the edge of
+       its sum (attempt 1). A fade changes sum and level together. An
+       amplitude step still moves the levels until the stepped aperture's
+       next block end.
      - ``r3_fade`` (one of three apertures fades, another erased),
        ``r3_step`` (amplitude doubled)
-     - open: fade 91% and 97% of the clean level, no error; step 93% and
-       100%, 1 and 2 decision errors in the stepped aperture's erased lanes
+     - fade done in release 1.4: 94% and 99% of the clean level, no
+       error. Step open: 96% and 99%, 1 and 2 decision errors in the
+       stepped aperture's erased lanes. Until its next block end its
+       ``ar`` is 58 for 120, so lanes that hold it read 1.33 times the
+       level and lanes where it is erased 1.0, and the one gain settles
+       between them, which leaves outer symbols of the erased lanes at
+       soft 57 to 63. Refreshing ``ar`` within a block would remove it
+       (about 60 to 100 cells an aperture, not tried)
    * - R4
      - The reference is exempt, so a new reference's erased lanes read a
        stale table, and the sum can empty when the reference is lost.
      - fault
-     - No change. A new reference is always a joined aperture where one
-       exists (ring controller), so it brings no join.
+     - Release 1.4 removes the rule, so no window exempts the reference
+       and the sum no longer empties at a handover.
      - ``r4`` (reference cut off while the others' windows are forced
        open), rule on and off
-     - open: weight sum 0 in 2 cycles at the handover, 115 symbols
-       without a decision against 112 with the rule off
+     - done in release 1.4: weight sum 0 in 0 cycles, 112 symbols
+       without a decision, as with the rule off (2 cycles and 115 in 1.3)
    * - R5
      - Any rise of a weight re-arms the window, so with noisy weight
        loads it never closes and costs diversity.
@@ -577,7 +592,9 @@ their figures are those of commit 884cb03.
      - no trip in the sweep's 1,128 points; ``r6_label`` is seen only by
        the simulation's assertion (21 messages) and slips the stream by 42
        symbols. Release 1.3 adds ``STATUS.third_lane`` (section 7), which
-       the ``third_lane`` run sets
+       the ``third_lane`` run sets. From release 1.4 ``r6_label`` passes
+       only where it reads the bit set (``STATUS`` 0x3f20 after the forced
+       cycles), and fails with the bit forced clear
    * - R7
      - The slot-scale read and the partition's weight path may not close
        at 130 MHz, and a stage added for them would cost loop latency.
@@ -593,8 +610,10 @@ their figures are those of commit 884cb03.
      - Only the combiner's empty flag, the slicer's weight sum and the
        ``WEIGHT`` register read it.
      - ``r8``: ``r2a`` with the rule on and off
-     - open: timing error rms equal within 1% in all three seeds; one
-       tracker's fine offset rms 1,572 against 2,449 in seed 2
+     - answered in release 1.4, which has no one-cycle drops: timing
+       error, loop filter and fine offset rms equal with the forced rule
+       on and off in all three seeds (error rms 11,554 to 11,697; 1.3 had
+       one tracker at 1,572 against 2,449)
 
 7. Sixth review: combining status bits
 ======================================
@@ -721,8 +740,8 @@ scale table and the join rule (specification, sections 3.8, 3.9 and
 3.11). A reviewer given only the requirements and the changed sections,
 with a bit-exact model of its own, gave the six findings below before the
 RTL was written. The specification was changed as the table says. The
-runs are ``make review8_runs``, whose figures so far come from a trial
-RTL of the change and not from the RTL on ``main``.
+runs are ``make review8_runs``, and the figures are those of release
+1.4's RTL (commit af4f7bc).
 
 .. list-table::
    :header-rows: 1
@@ -740,34 +759,39 @@ RTL of the change and not from the RTL on ``main``.
        symbol is decided as an outer one and no block ends again.
      - fault
      - Floor ``AMP_MIN`` on the level, a faded non-reference aperture
-       leaves the sum, a saturated shifted sum takes the weight-sum path.
+       leaves the sum, a saturated shifted sum takes the weight-sum path
+       (attempt 1). A lane that holds a reference below the floor keeps
+       the weight-sum path, and ``ar`` crosses the floor only with an
+       estimate whose block followed one above it (attempt 2, 3.7, 3.9).
      - ``deep_fade_one``, ``deep_fade_all``
-     - open: one aperture passes (0 errors); all four failed with the
-       floor on the level alone (468, 40, 30 errors), not yet run with
-       the aperture taken out
+     - done: ``deep_fade_one`` 0, 0, 0 and ``deep_fade_all`` 0, 0, 0
+       decision errors (468, 40, 30 with the floor on the level alone;
+       2, 7, 10 after attempt 1)
    * - V2
      - An amplitude step moves the levels a second time at the next block
        end (10.6 errors against 2.9 on the weight sum).
      - risk
      - The amplitude register slews by 1/32 an edge.
      - ``step_one``, ``step_all``
-     - done on the trial RTL: 0 errors in every seed
+     - done: 0 errors in every seed
    * - V3
      - A weak reference's first estimate steps its lanes from its
        amplitude to 110, and the gain starts from the wrong value.
      - risk
-     - The gain loads 1192 where the decisions move to the level path.
+     - The gain loads 1192 where the decisions move to the level path
+       (attempt 1), taken from stage 1 at edge 8 so that the first
+       level-path samples meet it (attempt 2, 3.11).
      - ``weak_reference_6db``, ``weak_reference_12db``
-     - open: -6 dB passes (0 to 3 errors), -12 dB makes 5 errors (4
-       allowed)
+     - done: -6 dB 0, 1 and 3 errors, -12 dB 3, 2 and 2 (4 allowed; 5 in
+       every seed after attempt 1), 0 in the 200 cycles after the restart
+       load
    * - V4
      - In a fade of every aperture the normalized samples are noise at
        full loop gain, which the integrator takes in.
      - risk
      - The floor keeps faded lanes on the weight-sum path.
      - ``long_fade``
-     - open: seeds 1 and 2 realign after 1,491 cycles, seed 3 makes 311
-       errors
+     - done: 0 decision errors in each seed
    * - V5
      - The level path of the slicer's first stage may not close at
        130 MHz.
@@ -775,20 +799,21 @@ RTL of the change and not from the RTL on ``main``.
      - The combiner registers the level's exponent and mantissa at
        edge 7.
      - Layout timing
-     - open: +0.547 ns on a trial layout of the flow; no sign-off run
+     - done: sign-off setup +0.276 ns at the top (run W16)
    * - V6
      - With no active aperture at a handover, ``empty_k`` was not defined.
      - question
      - Defined as set where no active aperture is present.
      - ``empty_handover``
-     - done on the trial RTL: lanes empty and gain held in both cycles
+     - done: lanes empty and gain held in both cycles, 0 errors
 
 9. Eighth review: floor, signal loss, spares and output loads
 =============================================================
 
 A second reviewer, given the requirements and the sections changed after
 the seventh review (3.7, 3.8, 7.4 and 10.9), gave the findings below.
-Only T2 has changed the design so far.
+T2, T9 and T10 changed the design. The trace of the remaining misses that
+followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
 
 .. list-table::
    :header-rows: 1
@@ -812,8 +837,9 @@ Only T2 has changed the design so far.
        ``amp`` is 110, and its lanes read 6.9 times the level for 69
        edges (8.4 errors in the reviewer's model).
      - fault
-     - ``ar`` takes ``amp`` at once below the floor (3.7).
-     - in the RTL; the model does not yet take it
+     - ``ar`` takes ``amp`` at once below the floor (3.7), since V1's
+       attempt 2 only from a second estimate above it.
+     - done: in the RTL and the model; ``deep_fade_all`` 0 errors
    * - T3
      - The cut misses a reference that never joined (40% of the level)
        and an aperture that fades in the 26 cycles before its join load.
@@ -834,8 +860,9 @@ Only T2 has changed the design so far.
    * - T6
      - Utilization with the spares lies near the top of its tolerance.
      - risk
-     - Measured: partition 63.9%, strip 67.5% on the 1.3 sources.
-     - open until the 1.4 layouts
+     - Measured on the 1.4 layouts, and the partition's estimate now
+       counts its spares (outline record, section 9).
+     - done: partition 62.4% and 62.5%, strip 67.7% and 68.5% (run W16)
    * - T7
      - Spare flops have tied clocks and no chain.
      - question
@@ -852,15 +879,17 @@ Only T2 has changed the design so far.
      - ``wsmp_active`` and ``mbist_fail`` carry 20 and 40 fF against 104
        and 181 fF on the last top.
      - fault
-     - Proposed: a floor for single-bit outputs and loads read again
-       from the 1.4 top.
-     - open
+     - Loads read again from the release 1.4 top (run O6).
+     - done: ``wsmp_active`` 105 fF and ``mbist_fail`` 245 fF set
+       (specification 10.9)
    * - T10
      - Hold of the partition-to-strip paths at the fast corner with the
        larger port buffers is not shown.
      - question
-     - Sign-off's hold check covers it.
-     - open until the 1.4 layouts
+     - Flat timing found the shift-mode inputs 0.07 to 0.13 ns below the
+       flow. Delay cells on those inputs and hold margins of 0.12 ns at
+       the top and 70 ps in the partition.
+     - done: flat hold +0.070 ns in every mode and corner (run W16)
    * - T11
      - The 100 um and 150 um reaches are not derived.
      - minor

@@ -1060,23 +1060,26 @@ most 90 um, which leaves 10 um for the spread of a group within the
 100 um that a placed cell may lie from a spare gate of each kind. Every
 tile that holds rows gets a group near its centre. A flop is added to as
 few groups as bring every row within 150 um of one, because a change
-needs gates far more often than a register. The result is listed below
-(run SP1).
+needs gates far more often than a register. Where an SRAM leaves two
+tiles rows only at their common edge, both would find the same point,
+and the first tile's group serves the second. The result of the release
+layouts is listed below (run W16), with the share of each level's cell
+area.
 
 =========  =========  ==========  =======  ==========  ===============
 Level      Tiles      Groups      Flops    Cells       Area
 =========  =========  ==========  =======  ==========  ===============
-Partition  5 x 13     53          30       537         6,613 um2, 1.48%
-Top        18 x 2     36          23       370         4,692 um2, 1.43%
+Partition  5 x 14     58          31       584         7,098 um2, 1.52%
+Top        18 x 2     36          19       362         4,387 um2, 1.32%
 =========  =========  ==========  =======  ==========  ===============
 
-Twelve of the partition's tiles lie over the SRAM column and hold no
-rows, and six groups stand in the capture bands between the SRAMs. The
-reach sets the number of groups, so the spares take about 1.5% of the
-cell area rather than 1%. At 1% the partition would hold about 28 full
-groups, whose reach would exceed 110 um. The top's spares stand in the
-strip, and the port buffers of the band below the partitions have none
-within reach.
+The partition's tiles over the SRAM column hold no rows. The reach sets the number of groups, so the spares take about 1.5%
+of the partition's cell area rather than 1%. At 1% the partition would
+hold about 38 full groups, whose reach would exceed 110 um. The largest
+distance from a placed cell to a spare gate of each kind is 94.0 um in
+the partition and 89.4 um at the top, and to a spare flop 146.7 and 153.0
+um. The top's spares stand in the strip, and the port buffers of the band
+below the partitions have none within reach.
 
 8. Clocking
 ===========
@@ -1203,46 +1206,57 @@ Utilization is standard-cell area, buffers, clock tree and diodes included
 and fill left out, over the core area left after macros and their halos.
 The partitions stand at 63% and the strip's logic at 68%, each within a
 point on the layout that detailed routing takes and on the final one. The
-outline is derived from the synthesized areas with the growth measured on
-the 68% layouts, as listed below (release layouts of run W12).
+spare cells of 7.4 count. The outline is derived from the synthesized
+areas with the growth measured on the 68% layouts, as listed below
+(release layouts of run W16, release 1.4; release 1.3's W15 in the last
+column).
 
-=================================================  =============  ===========
-Item                                               Plan           Measured
-=================================================  =============  ===========
-Partition cells, synthesized and scan swapped      0.63 mm2       0.402 mm2
-Growth from tree, repair and diodes                15%            9.2%
-Partition free area at 63%                         1.14 mm2       0.703 mm2
-Three SRAMs with halos                             0.33 mm2       0.321 mm2
-Partition outline                                  1.48 mm2       1.024 mm2
-Top cells, synthesized and scan swapped            0.45 mm2       0.285 mm2
-Growth from tree, repair, port buffers and diodes  15%            14.4%
-Strip at 68%                                       0.76 mm2       0.478 mm2
-Die                                                6.86 mm2       4.724 mm2
-=================================================  =============  ===========
+=================================================  =============  ===========  ===========
+Item                                               Plan           Measured     Release 1.3
+=================================================  =============  ===========  ===========
+Partition cells, synthesized and scan swapped      0.63 mm2       0.414 mm2    0.402 mm2
+Growth from tree, repair, drivers and diodes       15%            10.8%        9.2%
+Spares                                                            1.5%
+Partition free area at 63%                         1.14 mm2       0.746 mm2    0.703 mm2
+Three SRAMs with halos                             0.33 mm2       0.321 mm2    0.321 mm2
+Partition outline                                  1.48 mm2       1.067 mm2    1.024 mm2
+Top cells, synthesized and scan swapped            0.45 mm2       0.286 mm2    0.285 mm2
+Growth from tree, repair, port buffers and diodes  15%            14.4%        14.4%
+Spares                                                            1.3%
+Strip at 68%                                       0.76 mm2       0.485 mm2    0.478 mm2
+Die                                                6.86 mm2       4.903 mm2    4.724 mm2
+=================================================  =============  ===========  ===========
 
-The partition is 646.56 x 1583.82 um. Its height is bounded from below by
+The partition is 659.52 x 1617.84 um. Its height is bounded from below by
 the SRAM column, which must end in the southern half (791.6 um with its
-halo), so the partition takes its least height and the width that brings
-it nearest 63% (sized with 10% of growth). The top's cells set the strip:
-at 68% after 14% of growth it asks for slightly more than the partitions'
-row (2661.94 um against 2654.88 um), so the die is sized by the strip at
-3:2, 2662.08 um wide and 1774.72 um tall, with a west margin of 22.56 um
-beside four partitions and three channels of 10.08 um. Below the
-partitions lies the port-buffer band of three rows (11.34 um), filled where
-no buffer stands, and the strip above them is 179.56 um tall. Utilization
-counts the strip's whole height. The die meets the goal of 4.8 mm2 with
-1.6% to spare, since the slicer of section 3.11 forms its products in two
-slots and not in four lanes.
+halo), and the outline takes the whole count of rows and sites nearest
+to 63% for the partition and 68% for the strip together, sized with 11.5%
+of growth and 1.4% of spares. The top's cells set the strip: at 68% after
+13.5% of growth and 1.4% of spares it asks for slightly more than the
+partitions' row (2711.93 um against 2706.72 um), so the die is sized by
+the strip at 3:2, 2712.00 um wide and 1808.00 um tall, with a west margin
+of 21.60 um beside four partitions and three channels of 10.08 um. Below
+the partitions lies the port-buffer band of three rows (11.34 um), filled
+where no buffer stands, and the strip above them is 178.82 um tall.
+Utilization counts the strip's whole height. Release 1.4's logic, spares
+and output drivers take the partition 1.6% over its goal of 1.05 mm2 and
+the die 2.2% over the goal of 4.8 mm2, both listed as open with their
+derivation in the outline record.
 
 The cells as placed are listed below, fill left out.
 
-============================  ===========  ==============
-Level                         Estimate     As placed
-============================  ===========  ==============
-Partition                     28,000       28,236
-Top                           20,000       24,041
-Block (four partitions, top)  132,000      136,985
-============================  ===========  ==============
+============================  ===========  ==============  ===========
+Level                         Estimate     As placed       Release 1.3
+============================  ===========  ==============  ===========
+Partition                     28,000       30,789          28,352
+Top                           20,000       26,474          24,123
+Block (four partitions, top)  132,000      149,630         137,531
+============================  ===========  ==============  ===========
+
+The block holds 13% more cells than the plan's estimate. Of the growth
+against release 1.3, the spares are 584 cells a partition and 362 at the
+top, and the hold margin that flat timing asked of the top 475 hold
+buffers.
 
 10.2 Pin counts
 ---------------
@@ -1361,18 +1375,38 @@ Top drop, worst net, fed at the taps               0.31% (W12)
 ---------------------------
 
 Each partition output drives the strip's wiring to the pair sums, the
-ring node or a scan column, up to 231 fF at the slow corner's extraction
-in the routed top of release 1.3. The partition's constraints give each
-output bus the worst load of its bits over the four instances plus 20%
-for the next layout, rounded up to 5 fF and 20 fF at least (0.020 to
-0.280 pF), because single bits move between layouts while a bus keeps its
-worst. Layout then sizes each output's port buffer to the smallest that
-gives an edge under 0.25 ns at that load, between the median (0.16 ns)
-and the 90th percentile (0.30 ns) of the strip's own input edges, and
-holds it. Synthesis keeps 20 fF, since its logic drives those buffers
-and never the strip. On one tree the port buffers went from sg13g2_buf_1
-to buf_8 at 111 of 117 outputs, and the top's setup slack from +0.160 to
-+0.544 ns (runs PL0 and PL1). ``wsmp_active`` and ``mbist_fail`` carry
-20 and 40 fF from the loads of release 1.3 but read 104 and 181 fF on the
-top of run PL1, and keep more than 1.7 ns of slack there.
+combiner's lane levels, the ring node or a scan column, 86 to 430 fF at
+the slow corner's sign-off extraction in the routed top of release 1.4
+(run O6). The partition's constraints give each output bus the worst load
+of its bits over the four instances plus 20% for the next layout, rounded
+up to 5 fF and 20 fF at least, because single bits move between layouts
+while a bus keeps its worst. Layout then sizes each output's port buffer
+to the smallest that gives an edge under 0.25 ns at that load, between
+the median (0.16 ns) and the 90th percentile (0.30 ns) of the strip's own
+input edges, and holds it. Synthesis keeps 20 fF, since its logic drives
+those buffers and never the strip. The loads set are listed below.
+
+==================  ====  ========  ============
+Group               Bits  Set, pF   Release 1.3
+==================  ====  ========  ============
+``wsmp_amplitude``  16    0.520     0.250
+``wsmp_weight``     8     0.460     0.240
+``wsmp_erased``     4     0.340     0.180
+``ap_usable``       1     0.335     0.175
+``wsmp_data``       64    0.300     0.280
+``ring_out_data``   8     0.295     0.270
+``ap_joined``       1     0.280     0.195
+``wsmp_ontime``     4     0.275     0.245
+``ring_out_valid``  1     0.270     0.240
+``mbist_fail``      1     0.245     0.040
+``wsmp_valid``      4     0.245     0.250
+``scan_out``        4     0.190     0.080
+``wsmp_active``     1     0.105     0.020
+==================  ====  ========  ============
+
+The lane levels of section 3.9 add the combiner's loads to
+``wsmp_amplitude``, ``wsmp_active`` and ``wsmp_erased``. With these loads
+the port buffers are 87 sg13g2_buf_8, 29 buf_16 and one buf_4. On release
+1.3's sources the same sizing took the top's setup slack from +0.160 to
++0.544 ns (runs PL0 and PL1).
 

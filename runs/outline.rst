@@ -541,3 +541,81 @@ with 17% more capacitance. E4 passes sign-off's target of +0.15 ns at the
 top. The partition's worst path is unchanged by this work (+0.174 ns in
 W10, ``mbist_en`` to an SRAM's ``B_MEN``), since its RTL change lies off
 that path.
+
+9. Release 1.4
+==============
+
+Release 1.4 adds the level normalization (specification, sections 3.7 to
+3.11), spare groups at both levels (section 7.4) and partition output
+drivers sized for the top's loads (section 10.9). Synthesis gives the
+figures below against release 1.3's sources (the ECO's patched RTL of
+run W15), and ``make unit_area`` synthesizes each changed unit alone.
+
+=======================================  =================  =================
+Item                                     Release 1.3        Release 1.4
+=======================================  =================  =================
+Partition, synthesized                   24,366 cells,      25,570 cells,
+                                         610,097 um2        621,938 um2
+Top without partitions, synthesized      19,995 cells,      21,608 cells,
+                                         253,199 um2        258,392 um2
+Farrow interpolator (four a partition)   39,782 um2         39,908 um2
+Weighting                                24,873 um2         26,300 um2
+Power estimator                          55,025 um2         58,095 um2
+Combiner                                 12,463 um2         29,168 um2
+PAM4 slicer                              110,706 um2        99,225 um2
+=======================================  =================  =================
+
+The estimator holds the amplitude register's slew, floor crossing and
+weight cut, the weighting the lost-signal run, and the combiner the lane
+levels, their leading-one search and the level flag, while the slicer
+lost its scale table and join rule. The partition's logic grew by 2.0%
+and the top's by 2.1%. The spares add 7,098 um2 in the partition and
+4,387 um2 in the strip, and the output drivers sized for the loads of
+run O6 (87 ``sg13g2_buf_8``, 29 ``buf_16`` and one ``buf_4``) about
+0.9 points of the partition's utilization.
+
+The layouts that set the outline are listed below. O1 to O5 ran on commit
+f70cb05 with the strip's growth allowance of their row, O6 on f4451f6,
+and O7 and O8 on the sources of de876bf with only the settings of their
+row, O9 on de876bf itself.
+
+===  =======  ====================================  ===========  ===========  =========
+Run  Commit   Change                                Partition    Strip        Die mm2
+===  =======  ====================================  ===========  ===========  =========
+O1   f70cb05  strip growth 14%                      63.8, 63.9%  66.8, 66.9%  4.813
+O2   f70cb05  strip growth 12.3% (measured in O1)   63.8, 63.9%  69.0, 69.1%  4.800
+O3   f70cb05  strip growth 13%                      63.8, 63.9%  70.2, 70.2%  4.805
+O4   f70cb05  12.3%, tree repair of failing paths   63.8, 63.9%  70.9, 70.9%  4.800
+O5   f70cb05  strip growth 13.5%, kept              63.8, 63.9%  68.9, 69.0%  4.808
+O6   f4451f6  lane-level RTL, spares in the         63.4, 63.6%  67.1, 67.2%  4.848
+              partition's estimate
+O7   de876bf  output loads of O6                    63.6, 64.0%  67.3, 67.3%  4.848
+O8   de876bf  partition growth 11.5%, setup         62.4, 62.5%  67.3, 67.4%  4.903
+              margin 0.25 ns
+O9   de876bf  hold margins and shift delay cells    62.4, 62.5%  67.7, 68.5%  4.903
+===  =======  ====================================  ===========  ===========  =========
+
+Utilization is given after the tree (the partition) or global routing
+(the strip) and at the end. The strip's growth from synthesis to the
+final layout came out at 12.3% to 17.2% in O1 to O4, with the die one or
+two sites wider or narrower, because the repair after the tree sized
+every cell for two late resets in some of them and not in others (669
+against 2,211 buffers). Repairing only the failing paths there (O4) kept
+the sizing down but took away the size reductions that the full repair
+makes, and ended higher. O5 takes the mean and lands inside the point.
+With the lane-level RTL the partition, whose estimate left out its
+spares, stood at 64.1% and 64.3%, outside its point, so its estimate now
+counts them (1.4%). O6's top gave the output loads of section 10.9; with
+them the partition reached 64.0% (O7) and its worst path fell to +0.156
+ns in the flow, so its estimate takes 11.5% of growth and its ECO keeps
+0.25 ns of setup (O8). O9 adds the hold margins that flat timing asked
+for (the run table and section 10.7 of the specification).
+
+The partition needs 1,066,998 um2 (659.52 x 1617.84 um) at 63% with its
+spares and drivers, 1.6% over the goal of 1.05 mm2, and the die at 3:2
+with the strip at 68% needs 4,903,296 um2 (2712.00 x 1808.00 um), 2.2%
+over the goal of 4.8 mm2. The partition's width is set by its area,
+since its height is the SRAM column's least, and the die is set by the
+strip's area, 0.2% wider than the row of partitions. Both goals are listed
+in ``signoff/pending`` with these figures. Against release 1.3 (W15) the
+partition gained 43,000 um2 of outline and the die 179,000 um2.

@@ -126,5 +126,5 @@ workload = "test=workload"
 from_ns  = "locked_from_ns"
 to_ns    = "locked_to_ns"
 
-sources.VDD = [["TopMetal2", 236.210, 1764.720], ["TopMetal2", 768.625, 1764.720], ["TopMetal2", 1301.040, 1764.720], ["TopMetal2", 1833.455, 1764.720], ["TopMetal2", 2365.870, 1764.720]]
-sources.VSS = [["TopMetal2", 296.210, 1764.720], ["TopMetal2", 828.625, 1764.720], ["TopMetal2", 1361.040, 1764.720], ["TopMetal2", 1893.455, 1764.720], ["TopMetal2", 2425.870, 1764.720]]
+sources.VDD = [["TopMetal2", 241.200, 1798.000], ["TopMetal2", 783.600, 1798.000], ["TopMetal2", 1326.000, 1798.000], ["TopMetal2", 1868.400, 1798.000], ["TopMetal2", 2410.800, 1798.000]]
+sources.VSS = [["TopMetal2", 301.200, 1798.000], ["TopMetal2", 843.600, 1798.000], ["TopMetal2", 1386.000, 1798.000], ["TopMetal2", 1928.400, 1798.000], ["TopMetal2", 2470.800, 1798.000]]
