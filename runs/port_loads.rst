@@ -151,3 +151,48 @@ were not read again from PL1's. Two single bits are sized below what
 PL1's top puts on them: ``mbist_fail`` (set 40 fF, 181 fF in PL1) and
 ``wsmp_active`` (set 20 fF, 104 fF), whose paths hold over 1.7 ns of
 slack at the top.
+
+5. Release 1.4
+==============
+
+Release 1.4's combiner adds each lane's level from ``wsmp_amplitude``,
+``wsmp_active`` and ``wsmp_erased``, and its top has a new placement, so
+the loads were read again, from the routed top of run O6 (commit f4451f6,
+the lane-level RTL) with sign-off's slow-corner parasitics of that
+layout. The worst load of each group over its bits and instances, and the
+load set with 20% added, are listed below.
+
+==================  ====  ============  ========  ============
+Group               Bits  Worst, fF     Set, pF   Set in 1.3
+==================  ====  ============  ========  ============
+``wsmp_amplitude``  16    242 to 430    0.520     0.250
+``wsmp_weight``     8     133 to 381    0.460     0.240
+``wsmp_erased``     4     187 to 282    0.340     0.180
+``ap_usable``       1     276           0.335     0.175
+``wsmp_data``       64    148 to 249    0.300     0.280
+``ring_out_data``   8     203 to 242    0.295     0.270
+``ap_joined``       1     229           0.280     0.195
+``wsmp_ontime``     4     175 to 228    0.275     0.245
+``ring_out_valid``  1     222           0.270     0.240
+``wsmp_valid``      4     149 to 204    0.245     0.250
+``mbist_fail``      1     201           0.245     0.040
+``scan_out``        4     120 to 155    0.190     0.080
+``wsmp_active``     1     86            0.105     0.020
+==================  ====  ============  ========  ============
+
+``mbist_fail`` and ``wsmp_active`` now carry their own loads (finding T9
+of the design review). The port buffers became 87 ``sg13g2_buf_8``, 29
+``buf_16`` and one ``buf_4``, and with them the partition's final
+utilization rose from 63.6% to 64.0% (run O7), so its outline now allows
+11.5% for tree, repair and drivers (outline record, section 9). In the
+release layouts (W16) the top's sign-off setup slack is +0.276 ns and the
+partition's +0.363 ns. Read back from the release top (O9, the layout of
+W16) with the flow's extraction, which reads 4 to 13% below sign-off's,
+every group stays under its setting except two single bits:
+``wsmp_active`` at 296 fF (2.8 times its 105 fF) and ``mbist_fail`` at
+290 fF (1.18 times), whose loads moved with the strip's new placement as
+those of release 1.3 did. Sign-off times the top with the partition's
+views and the real wires, and its electrical limits and setup hold on
+both, so they stay as set. A floor for
+single bits at the worst bus load (finding T9's proposal) would end the
+chase, and is left for the next release.
