@@ -78,6 +78,16 @@ W13   5655ca3  maar_dc      sign-off    +0.144      0       +0.103         n/a  
 X3    961c7e3  maar_dc      sign-off    +0.160      0       +0.103         n/a         n/a  ECO setup margin 0.60, slack only
 W15   ae7a644  dc_aperture  sign-off    +0.420      0       +0.077         n/a         0    PASS, --release, 125 added, 256 nets
 W15   ae7a644  maar_dc      sign-off    +0.160      0       +0.103         n/a         0    PASS, --release, 84 added, 198 nets
+PL0   2e25a95  maar_dc      sign-off    +0.160      0       +0.120         n/a         n/a  1.3 sources, buf_1 outputs
+PL1   2e25a95  maar_dc      sign-off    +0.544      0       +0.097         n/a         n/a  outputs sized for W15's loads
+SP1   fbac2de  both         final       n/a         n/a     n/a            n/a         n/a  spares, 63.9% and 67.5%
+O5    f70cb05  maar_dc      final       +0.499 ext  0       +0.098         n/a         n/a  strip 69.0%, die 4.808 mm2
+O6    f4451f6  maar_dc      sign-off    +0.181      0       +0.078         n/a         n/a  lane-level RTL, loads read
+O6    f4451f6  dc_aperture  sign-off    +0.219      0       +0.054         n/a         n/a  63.6%, 1.053 mm2
+O8    de876bf  maar_dc      sign-off    +0.296      0       +0.112         n/a         n/a  flat hold -0.018 ns (shift)
+O8    de876bf  dc_aperture  sign-off    +0.363      0       +0.043         n/a         n/a  62.5%, 1.067 mm2
+O9    de876bf  maar_dc      sign-off    +0.276      0       +0.140         n/a         n/a  flat hold +0.070 ns, 4.903 mm2
+O9    de876bf  dc_aperture  sign-off    +0.363      0       +0.064         n/a         n/a  62.5%, 1.067 mm2
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -144,6 +154,13 @@ W13a is the sign-off command on both ECO configurations at once, whose top
 run was stopped during its DRC. W13 is the first release run of 1.3, X3
 the sign-off command's timing of the top after the setup margin was
 raised, and W15 the release run (``eco.rst``).
+
+PL0 and PL1 sized the partition's output drivers on release 1.3's
+sources (``port_loads.rst``), and SP1 placed the spare groups
+(``spares.rst``). O1 to O9 are release 1.4's layouts that set its outline
+and margins (outline record, section 9); their sign-off rows are the
+slack and electrical checks alone on the main build, and O7 and O8 ran on
+de876bf's sources with only the settings of their row.
 
 2. Records
 ==========
