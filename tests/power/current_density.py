@@ -18,6 +18,13 @@ POWER_SCALE = 1.25
 LIMIT_SHARE = 0.70
 WORST_COUNT = 10
 
+# The solver loads a standard cell's whole current at one node of its
+# supply pin, so a segment inside the pin's own fingers carries the current
+# of every finger. Such segments are the cell's metal, which its library
+# rates, and are listed but not held against the bound. Rails, straps, vias
+# and the pins of macros are.
+STANDARD_CELL_PREFIX = "sg13g2_"
+
 CSV_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -268,6 +275,7 @@ def def_vias(text, scale, tech_vias):
 class NetShapes:
     def __init__(self):
         self.metal = defaultdict(list)
+        self.cell_pins = defaultdict(list)
         self.arrays = defaultdict(list)
         self.pin_names = set()
         self.instance_pins = []
@@ -497,8 +505,10 @@ def read_def(path, nets, tech_vias, layer_kinds, via_layers_of, macro_paths):
                 box = (box[0] + macro["origin"][0], box[1] + macro["origin"][1],
                        box[2] + macro["origin"][0], box[3] + macro["origin"][1])
                 box = turn(box, orient)
-                found[net].metal[layer].append((box[0] + shift_x, box[1] + shift_y,
-                                                box[2] + shift_x, box[3] + shift_y))
+                placed = (box[0] + shift_x, box[1] + shift_y, box[2] + shift_x, box[3] + shift_y)
+                found[net].metal[layer].append(placed)
+                if master.startswith(STANDARD_CELL_PREFIX):
+                    found[net].cell_pins[layer].append(placed)
     if unplaced:
         raise CheckError(f"{len(unplaced)} components are not placed, for example {sorted(unplaced)[0]}")
     return found
@@ -729,6 +739,7 @@ def check(arguments):
 
     # Every item is (ratio, net, mA, limit mA, place, detail)
     items = defaultdict(list)
+    cell_items = defaultdict(list)
     counts = defaultdict(int)
     failed = []
     unplaced = defaultdict(int)
@@ -740,6 +751,8 @@ def check(arguments):
             if not segments:
                 continue
             metal = LayerMetal(net_shapes.metal.get(name, []))
+            pin_boxes = set(net_shapes.cell_pins.get(name, []))
+            grid = LayerMetal([box for box in net_shapes.metal.get(name, []) if box not in pin_boxes])
             outside = 0
             for segment, current in segments:
                 width = metal.width(segment)
@@ -748,7 +761,11 @@ def check(arguments):
                     continue
                 scaled = POWER_SCALE * current * 1e3
                 limit = limits[name] * factor * width
-                items[name].append((scaled / limit, net, scaled, limit, middle(segment), f"width {width:.2f} um"))
+                x, y = middle(segment)
+                if grid.across_x.extent(x, y) is None:
+                    cell_items[name].append((scaled / limit, net, scaled, limit, (x, y), f"width {width:.2f} um"))
+                    continue
+                items[name].append((scaled / limit, net, scaled, limit, (x, y), f"width {width:.2f} um"))
             counts[(net, name)] = len(segments)
             if outside:
                 failed.append(f"{net} {name}: {outside} segments lie outside the net's shapes")
@@ -789,6 +806,11 @@ def check(arguments):
     if unplaced:
         listed = ", ".join(f"{count} on {layer}" for layer, count in unplaced.items())
         print(f"note: via segments in no placed via of their net count as one cut: {listed}")
+    for layer, found in sorted(cell_items.items()):
+        ratio, net, scaled, limit, place, detail = max(found)
+        print(f"note: {len(found)} {layer} segments lie in standard cells' own pin metal and are not held "
+              f"against the bound; the worst, {net} {scaled:.4f} of {limit:.4f} mA ({ratio:.0%}) at "
+              f"({place[0]:.2f}, {place[1]:.2f}) {detail}, carries its cell's whole current")
 
     print()
     print(f"Worst {arguments.worst} of each layer, in percent of the limit at {CHECK_CELSIUS:g} C")
