@@ -9,27 +9,35 @@ read_def $env(DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set x_mid [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set y_mid [expr {([$die yMin] + [$die yMax]) / 2.0}]
 
-# The group nearest the middle of the die goes, since every cell around it
-# is then farther than the reach from the groups that remain
+# The group farthest from its nearest neighbour goes, since the cells
+# around it are then farther than the reach from the groups that remain. The
+# group nearest the die's middle served once, but on release 1.4's partition
+# it stands beside the SRAM column with other groups close by.
 set members [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
     dict lappend members $group $inst
   }
 }
-if {[dict size $members] == 0} {
-  utl::error FLW 95 "No spare group in $env(DEF)."
+if {[dict size $members] < 2} {
+  utl::error FLW 95 "Fewer than two spare groups in $env(DEF)."
 }
-set nearest ""
+set points [dict create]
 foreach group [dict keys $members] {
   set box [[lindex [dict get $members $group] 0] getBBox]
-  set distance [expr {hypot([$box xMin] - $x_mid, [$box yMin] - $y_mid)}]
-  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-    set nearest [list $distance $group [$box xMin] [$box yMin]]
+  dict set points $group [list [$box xMin] [$box yMin]]
+}
+set nearest ""
+dict for {group point} $points {
+  lassign $point x y
+  set closest Inf
+  dict for {other place} $points {
+    if {$other eq $group} continue
+    set closest [expr {min($closest, hypot([lindex $place 0] - $x, [lindex $place 1] - $y))}]
+  }
+  if {$nearest eq "" || $closest > [lindex $nearest 0]} {
+    set nearest [list $closest $group $x $y]
   }
 }
 lassign $nearest distance group x y
@@ -52,5 +60,6 @@ foreach name [lsort -unique $nets] {
 }
 
 write_def $env(DROPPED_DEF)
-puts [format "Removed spare group %s at %.1f, %.1f um: %d cells." $group \
-  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [dict get $members $group]]]
+puts [format "Removed spare group %s at %.1f, %.1f um, %.1f um from the nearest other: %d cells." $group \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}] \
+  [llength [dict get $members $group]]]
