@@ -58,6 +58,35 @@ Current density, partition, worst           70%          60.0%       39.6%
 Current density, top, worst                 70%          38.5%       37.0%
 ==========================================  ===========  ==========  ==========
 
+Release 1.4 changed both outlines, the partition's output drivers and the
+top's power sources, so its release run W16 (``make signoff`` on a clean
+checkout of commit ef95475) analysed the grid again, as listed below. The
+taps moved with the die to y = 1798.00 um, and ``make tap_sources`` finds
+them in the routed layout. The drop maps of section 4 are W16's.
+
+==========================================  ===========  ==========  ==========
+Item, release run W16                       Limit        VDD         VSS
+==========================================  ===========  ==========  ==========
+Partition drop at 1.25 x power              1.25%        0.666%      0.702%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.425%      0.268%
+Sum of both levels' worst drops             2.0%         1.090%      0.970%
+Current density, partition, worst           70%          59.4%       62.1%
+Current density, top, worst                 70%          58.2%       38.2%
+==========================================  ===========  ==========  ==========
+
+W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
+workload window. The partition's worst current density lies in the Metal1
+rail of the top row beside a TopMetal1 strap, where the output drivers
+sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
+current. From release 1.4 the current density script lists the segments
+inside standard cells' own pin metal apart and does not hold them against
+the bound, because the solver loads each cell's whole current at one node
+of its supply pin. Its worst such reading in W16 is 105% of the bound on
+one 0.26 um finger of the buf_8 that drives ``wsmp_data[20]``, whose
+current enters through five such fingers, and 59% at the top. The rail
+beside it reads 62.1%. With Metal1's limit replaced by 0.8 mA/um the
+script fails on that rail (78%).
+
 2. Peak workload
 ================
 
@@ -253,21 +282,21 @@ with ``tests/power/drop_map.py``, the worst point of each square of about
 the worst point marked. Grey areas hold no cell (the SRAMs, and in the top
 the partitions, which show the top's drop at their pins). It needs both
 levels' runs and is not part of ``make signoff``. The maps below were
-redrawn from the ECO configurations' runs of W15 (release 1.3) by ``make
+redrawn from the runs of W16 (release 1.4) by ``make
 drop_maps``, which reports a worst drop
 of 0.728% for the partition and 0.381% for the top at 1.25 times the
 power.
 
 .. figure:: images/dc_aperture_drop.png
-   :alt: Static drop of the partition at 1.25 times the power, W15
+   :alt: Static drop of the partition at 1.25 times the power, W16
 
-   Static drop of ``dc_aperture`` at 1.25 times the power (W15).
+   Static drop of ``dc_aperture`` at 1.25 times the power (W16).
 
 .. figure:: images/maar_dc_drop.png
-   :alt: Static drop of the top at 1.25 times the power, W15
+   :alt: Static drop of the top at 1.25 times the power, W16
 
    Static drop of ``maar_dc`` at 1.25 times the power, with each
-   partition's drop at its pins (W15).
+   partition's drop at its pins (W16).
 
 5. Current density
 ==================

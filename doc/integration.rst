@@ -9,16 +9,15 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of 2662.08 x 1774.72 um
-(4.724 mm2). It is placed with its south edge facing the four optical front
+``maar_dc`` is delivered as one hard block of 2712.00 x 1808.00 um
+(4.903 mm2). It is placed with its south edge facing the four optical front
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
-the release run W15 of release 1.3 (``make signoff`` on a clean checkout of
-commit ae7a644), in which the sign-off runs of both levels' ECO
-configurations pass, unless a figure names another run. The ECO keeps the
-outline, pins and placement of release 1.2. The figures move with any new
-outline.
+the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
+commit ef95475), unless a figure names another run. Release 1.4 keeps the
+pins, register map and modes of release 1.3 on a larger outline (50 um
+wider and 33 um taller), so the figures below moved with it.
 
 2. Pins
 =======
@@ -88,26 +87,27 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W15, on
-the ECO's layouts) are listed below.
+figures measured flat across the hierarchy (``make flat`` within W16)
+are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,855     2.106 to 2.359 ns   2.194 ns    0.253 ns
-func    fast    12,855     0.982 to 1.081 ns   1.027 ns    0.100 ns
-shift   slow    13,136     2.106 to 2.364 ns   2.196 ns    0.258 ns
-shift   fast    13,136     0.982 to 1.081 ns   1.028 ns    0.100 ns
-mbist   slow    12,855     2.106 to 2.359 ns   2.194 ns    0.253 ns
-mbist   fast    12,855     0.982 to 1.081 ns   1.027 ns    0.100 ns
+func    slow    12,627     2.375 to 2.722 ns   2.475 ns    0.347 ns
+func    fast    12,627     1.055 to 1.206 ns   1.101 ns    0.152 ns
+shift   slow    12,908     2.375 to 2.726 ns   2.478 ns    0.351 ns
+shift   fast    12,908     1.055 to 1.206 ns   1.103 ns    0.152 ns
+mbist   slow    12,627     2.375 to 2.722 ns   2.475 ns    0.347 ns
+mbist   fast    12,627     1.055 to 1.206 ns   1.101 ns    0.152 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. At both corners and in every
-mode the earliest register is in the delay tracker of ``u_ap1``, and the
-latest is ``u_ring_controller.u_regs.nco_freq[2]`` in the top. The port
-budgets count from the mean arrival, which W15 gives as 2.194 ns at the
-slow corner and 1.027 ns at the fast corner in the func mode.
+mode the earliest register is in a Farrow interpolator of ``u_ap1``, and
+the latest is in the framer link's FIFO in the top (the ring node's output
+register in shift at the slow corner). The port budgets count from the
+mean arrival, which W16 gives as 2.475 ns at the slow corner and 1.101 ns
+at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -159,27 +159,26 @@ block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
 currents at 1.25 times the peak workload's power (``make grid_drop`` on
-W12, upper bounds) are listed below. W15 draws 0.1 mW more.
+W16, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (236.210, 1764.720)     52.0 mA      60.0 mA      (296.210, 1764.720)
-2           (768.625, 1764.720)     66.1 mA      58.5 mA      (828.625, 1764.720)
-3           (1301.040, 1764.720)    50.6 mA      58.6 mA      (1361.040, 1764.720)
-4           (1833.455, 1764.720)    58.7 mA      55.9 mA      (1893.455, 1764.720)
-5           (2365.870, 1764.720)    66.2 mA      55.5 mA      (2425.870, 1764.720)
+1           (241.200, 1798.000)     53.6 mA      63.8 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     82.4 mA      58.6 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    51.3 mA      53.4 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    58.6 mA      57.1 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    69.1 mA      55.2 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 223.1 mA on each net at the workload's 267.7 mW and 1.2 V,
-or 278.9 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 229.3 mA on each net at the workload's 275.2 mW and 1.2 V,
+or 286.7 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.110% on VDD and 0.966% on VSS in W15, taps to cells (the grid
+at most 1.090% on VDD and 0.970% on VSS in W16, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.890% (10.7 mV) on VDD and 1.034% (12.4 mV) on VSS
-at 1.25 times
-the power between its pads and the taps, the difference between taps of
-one net included.
+therefore add at most 0.910% (10.9 mV) on VDD and 1.030% (12.4 mV) on VSS
+at 1.25 times the power between its pads and the taps, the difference
+between taps of one net included.
 
 6. Reset
 ========
@@ -214,23 +213,22 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists of W15 are listed below. Release 1.3's ECO put its new flop into
-chain 1 of each partition and into the top's share of chain 6.
+netlists of W16 are listed below.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
 =============================  =======  =============  =========
-0                              929      759            170
-4, 8, 12                       856      759            97
-1, 5, 9, 13                    805      708            97
-6                              805      707            98
-2, 10, 14                      804      707            97
-3, 7, 11                       801      704            97
-15                             799      704            95
+0                              915      759            156
+4, 8, 12                       842      759            83
+1, 5, 9, 13                    790      707            83
+2, 6, 10, 14                   790      707            83
+3, 7, 11                       788      705            83
+15                             783      705            78
 =============================  =======  =============  =========
 
-The sixteen chains hold all 13,136 flops (1,624 in the top and 2,878 in
-each partition). For chip-level ATPG:
+The sixteen chains hold all 12,908 flops (1,396 in the top and 2,878 in
+each partition). The spare flops of both levels are in no chain (the
+specification, section 7.4). For chip-level ATPG:
 
 * ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
   high, because in test mode it reaches every flop's reset directly.
@@ -244,7 +242,7 @@ each partition). For chip-level ATPG:
   on ``clk``.
 
 The shift of every chain at its traced length was simulated on the final
-netlists of W15 (``make scan_shift``, 256 bits compared on each chain, all
+netlists of W16 (``make scan_shift``, 256 bits compared on each chain, all
 passing). No ATPG was run, and no scan DEF is written.
 
 8. Memory BIST
@@ -266,7 +264,7 @@ the algorithm and results). It is run from the pins as follows:
 
 Both flags can also be read in the top node's ``STATUS`` register (bit 3
 done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. On the final netlists of W15 the test passes in 10,254
+aperture failed. On the final netlists of W16 the test passes in 10,254
 cycles (``make mbist_netlist``), and a defect placed in each of the twelve
 SRAMs in turn raises ``mbist_fail`` and the fail bit of exactly its own
 aperture (``make mbist_defects``).
@@ -348,8 +346,8 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. In W15 they
-come from the ECO's databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
+beside them, and the chip needs only those of ``maar_dc``. In W16 they
+come from the release databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
 of the two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
@@ -357,16 +355,15 @@ of the two abstracts. The SRAM's fast view in the kit is characterized at
 ==========================
 
 The figures of these notes come from the runs listed below, all on the
-build of the release run W15 (commit ae7a644) unless W12 is named.
+build of the release run W16 (commit ef95475).
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W15, sign-off configuration
+Outline, pin positions, taps          routed DEF of W16, sign-off configuration
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat`` of W15
-Tap currents, drop, allowance         ``make grid_drop`` of W12 (currents) and
-                                      W15 (drop)
+Insertion and skew                    ``make flat`` of W16
+Tap currents, drop, allowance         ``make grid_drop`` of W16
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset`` of the
                                       top's sign-off run
@@ -374,12 +371,13 @@ Scan chains                           ``make scan_shift``
 MBIST cycles, pass and defects        ``make mbist_netlist`` and
                                       ``make mbist_defects``
 Hand-off views                        ``make handoff``
-Liberty view against flat timing      ``make handoff-timing`` on W15's build
+Liberty view against flat timing      ``make handoff-timing`` on W16's build
 Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================
 
 ``make handoff-timing`` compared the top's Liberty view with flat timing on
-W12's build (the record of run HO1, section 5). Of the 256 ports none is
-timed in one view only, and the largest difference is 2.010 ns at the slow
-corner and 0.913 ns at the fast corner, both on the setup of ``rst_n``.
+W16's build (the record of run HO1, section 5, gives the method). Of the
+256 ports none is timed in one view only, and the largest difference is
+2.269 ns at the slow corner and 0.992 ns at the fast corner, both on the
+setup of ``rst_n``, which release 1.4 delays at its port for shift hold.
 ATPG was not run.

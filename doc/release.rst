@@ -6,76 +6,250 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.4, in progress
-===========================
+1. Release 1.4
+==============
 
-Release 1.4 is the next base revision. It is not signed off, and no
-``make signoff`` has been run on its sources. This section gives what
-stands on ``main`` and what is open.
-
-1.1 Changes
+1.1 Release
 -----------
 
-The changes and their reasons are listed below.
+Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
+after release 1.3: new layouts of both levels from RTL that holds the 1.3
+status bits, the per-lane level normalization that replaces the slicer's
+scale table and the join rule, the fixes of the reviews of that change,
+spare cells at both levels and partition output drivers sized for the
+top's loads. Its figures come from one ``make signoff`` on a clean
+checkout of it at eight threads (run W16, 59 minutes).
 
-======================================  =====================================
-Change                                  Reason
-======================================  =====================================
-Status bits of 1.3 folded into the      base revision, no ECO patches
-sources
-Lane sums divided by the lane's level   findings R2 to R4 and U2 (design
-``P_k``, scale table and join rule      review, sections 5 and 6)
-removed (specification 3.9, 3.11)
-Amplitude register slewed by 1/32,      findings V1 to V4 and T2 of the two
-floor ``AMP_MIN``, faded aperture out   reviews of the change (sections 8
-of the sum, gain load at the move to    and 9)
-the level path
-Weight cut of a lost signal (3.7)       finding U6
-Spare cells in both levels (7.4)        metal-only changes after 1.4
-Partition output drivers sized for the  0.8 to 1.4 ns of the top's worst
-top's loads (10.9)                      paths
-======================================  =====================================
+Both levels are SIGNOFF OPEN in W16, open only on their die-area goals,
+which ``signoff/pending`` lists with the outline record's derivation (the
+top's ``levels`` check follows the partition's open goal). Every other
+check of the sign-off command passes at both levels, and ``make signoff``
+ends with PASS, every own check passing. ``signoff run --release``, which
+accepts no pending row, fails on both levels on those goals alone (the
+top's ``levels`` with them), so release 1.4 is not signed off for
+release. Later commits change only documents and the spare check's failing
+copy that CI runs, which W16 does not read.
 
-The partition's ports are unchanged. Synthesis gives 24,610 partition
-cells (24,366 before) and 21,458 top cells without the partitions
-(19,995), from the RTL change alone.
+1.2 Changes
+-----------
 
-1.2 Figures reached
--------------------
+The changes and their reasons are listed below. Sections name the
+specification.
 
-Spares (run SP1): 53 groups and 537 cells in the partition (1.48% of the
-cell area), 36 groups and 370 cells at the top (1.43%), largest reach to
-a spare gate 95.3 um, die 4.740 mm2, partition 646.56 x 1583.82 um at
-63.9% final on the 1.3 sources. ``make spare_check`` passes on both
-levels and fails on a layout with one group removed. Output drivers (runs
-PL0 and PL1, on the 1.3 sources): top setup +0.160 to +0.544 ns at
-sign-off's timing. The hand-off timing's ``scan_out`` figure is traced
-(``runs/handoff.rst``, section 7): a functional-mode count from the
-clock edge, +1.195 ns from the mean arrival. U6's ``zero_weight`` run
-gave 0, 0 and 0 errors with the cut on release 1.3's RTL (8, 0, 0
-before), after a gain step of a quarter (1, 0, 0) and a run of four (2,
-0, 0). On a trial RTL of the level normalization the leave group of
-``r2a`` read an outer level of 94 to 95 with 0 errors (52 to 61 in 1.3),
-and ``weak_slow_tx`` and ``weak_fast_tx`` locked after about 1,500 cycles
-with 0 to 3 errors (533 to 1,460 in 1.3).
+========================================  =====================================
+Change                                    Reason
+========================================  =====================================
+Status bits of 1.3 folded into the        a base revision carries no ECO
+sources                                   patches
+Each lane sum divided by the lane's       findings R2 to R4 and U2 (design
+level ``P_k``, the scale table and the    review, sections 5 and 6)
+join rule removed (3.9, 3.11)
+Amplitude register slewed by 1/32 an      findings V1 to V4 of the seventh
+edge, floor ``AMP_MIN``, faded aperture   review (section 8)
+out of the sum, gain load at the move to
+the level path (3.7, 3.8, 3.11)
+Register jumps below the floor (3.7)      finding T2 (section 9)
+Weight cut of a lost signal (3.7)         finding U6, three attempts
+Lane level only where every aperture in   finding V1, deep_fade_all 2/7/10
+it has one (``lv_k``), floor crossed      errors after the first attempt
+only on a second estimate (3.7, 3.9)
+Gain load taken at stage 1 (3.11)         finding V3, weak_reference_12db
+                                          5 errors against 4
+Spare cells in both levels (7.4)          metal-only changes after 1.4
+Partition output drivers sized for the    0.8 to 1.4 ns of the top's worst
+release 1.4 top's loads (10.9)            paths in 1.3; finding T9
+Hold margins and delay cells on the       flat hold -0.018 ns on the first
+inputs timed only in shift                layouts; finding T10
+========================================  =====================================
 
-1.3 Open
---------
+The partition's ports are unchanged, and so is the register map, so the
+top's abstract keeps its pins and a host of release 1.3 runs unchanged.
+Chip integration sees a larger die and partition and new supply taps
+(1.4).
 
-* The judged testbench passes 13 of 16 runs on the RTL of commit b63d0d4.
-  ``workload``, ``track_steps`` and ``loop_limits`` differ from the model,
-  which does not yet take the amplitude register's jump below the floor
-  and was brought to the cut and the floor in part. The review runs
-  (``review_runs``, ``review5_runs``, ``review8_runs``), the seeds, the
-  slot slicer and reciprocal unit runs, whose wiring still names a lane
-  level port that the RTL splits into three fields, were not run on it.
-* Findings T1, T3 and T9 of the second review are open (design review,
-  section 9): a reference that stays faded keeps the returned apertures
-  out of the sum, a reference that never joined is not cut, and two
-  single-bit outputs carry loads below those of the last top.
-* Not run: both levels' layouts with the new RTL, ``make signoff``,
-  ``signoff run --release``, grid analysis, hand-off views, MBIST record,
-  mutants of the changed logic, CI on a clean clone of the head.
+1.3 Figures against release 1.3
+-------------------------------
+
+The figures of W16 are listed below beside those of release 1.3 (W15).
+
+=======================================  =========================  =========================
+Figure                                   Release 1.4 (W16)          Release 1.3 (W15)
+=======================================  =========================  =========================
+Partition setup / hold, sign-off         +0.363 / +0.064 ns         +0.420 / +0.077 ns
+Top setup / hold, sign-off               +0.276 / +0.140 ns         +0.160 / +0.103 ns
+Flat setup / hold, six modes, corners    +0.342 / +0.070 ns         +0.244 / +0.064 ns
+Insertion, flat, slow corner             2.375 to 2.722 ns          2.106 to 2.359 ns
+Skew, flat, slow / fast corner           0.348 / 0.152 ns           0.253 / 0.100 ns
+Partition outline                        659.52 x 1617.84 um,       646.56 x 1583.82 um,
+                                         1.067 mm2                  1.024 mm2
+Die                                      2712.00 x 1808.00 um,      2662.08 x 1774.72 um,
+                                         4.903 mm2                  4.724 mm2
+Utilization, partition                   62.4% tree, 62.5% final    62.4% tree, 62.7% final
+Utilization, strip                       67.7% global route,        68.1% global route,
+                                         68.5% final                68.4% final
+Cells synthesized, partition / top       25,570 / 21,608            24,366 / 19,995
+Cells as placed, partition / top / all   30,789 / 26,474 / 149,630  28,352 / 24,123 / 137,531
+Shared / delay loop latency              15 / 16 cycles             15 / 16 cycles
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+=======================================  =========================  =========================
+
+Power over the workload window is 63.3 mW a partition and 275.2 mW for the
+block (61.3 and 267.8 mW in W15). Mutants: 26 of 30 and 18 of 20 at each
+level (27 and 26 in W15 for all). The top's mutant run of W16 drew a new
+mutant of the estimator's pipeline, ``s3_valid[0] || s3_valid[1]`` stuck
+at 1 into ``s4_valid`` (survivor 31), which no run caught and which was
+not traced; the two survivors of the changed slicer logic that the first
+1.4 layouts left (a weight bit of the weight sum and ``on_level`` stuck at
+1) are caught by the new ``weight_gap`` phase. Coverage of lines and
+branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
+top.
+
+1.4 Spare cells
+---------------
+
+Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
+nor2_1, a21oi_1, o21ai_1 and mux2_1, with their tie cells, and some a scan
+flop sdfrbp_1 (specification, section 7.4). Inputs are tied, outputs left
+open, and no chain passes them.
+
+=========  ===========  ======  =====  =====  ================  ==================
+Level      Tiles        Groups  Flops  Cells  Area              Reach, gate / flop
+=========  ===========  ======  =====  =====  ================  ==================
+Partition  5 x 14       58      31     584    7,098 um2, 1.52%  94.0 / 146.7 um
+Top        18 x 2       36      19     362    4,387 um2, 1.32%  89.4 / 153.0 um
+=========  ===========  ======  =====  =====  ================  ==================
+
+The tiles are 131.90 x 115.56 um in the partition and 150.67 x 89.41 um
+in the strip, the fewest whose half-diagonal stays within 90 um. The
+reach is the largest distance from a placed cell to the nearest group
+with a gate of each kind and with a flop (limits 100 and 160 um), as
+``make spare_check`` measures it on both final layouts. The check fails
+on a copy of the partition with one group removed (``make
+spare_check_bad``, on the reach alone). The partition's spares come with
+it into each of its four places.
+
+1.5 For chip integration
+------------------------
+
+The partition's pins and the block's ports, the register map and the
+modes are those of release 1.3. The die is 2712.00 x 1808.00 um (50.0 um
+wider and 33.3 um taller), and the partition 659.52 x 1617.84 um. The ten
+supply taps on TopMetal2 along the north edge stand at y = 1798.00 um,
+VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
+east of each (integration notes, section 5). Hand-off views of both levels
+come from W16's databases (``make handoff``).
+
+1.6 Testbench against release 1.3
+---------------------------------
+
+The judged bench keeps every run, phase and allowance of release 1.3's
+patched bench. The checks that read the removed join rule now read its
+replacement, as listed below, and nothing else was taken out.
+
+=====================================  ===========================================
+Release 1.3's check                    Release 1.4
+=====================================  ===========================================
+``join_skip``, ``window_end``: a       the aperture stays in the sum with its
+skip after a join takes the aperture   skipped lanes flagged erased and adding 0,
+out of the sum for 255 cycles          against the model's beats
+Normalized lane of ``weight_probe``    the same comparison with the lane divided
+over the weight sum                    by its level (3.11)
+``zero_weight``: port weight at 1 or   port weight 0 once the faded aperture lies
+more                                   below ``AMP_MIN``; ``WEIGHT`` 0, ``in_sum``
+                                       0, ``held_out`` 1
+Slips counted to the end of the run    slips of drops after the closing
+                                       ``DROP_COUNT`` read left out, each drop
+                                       still owing exactly one slip
+Faults ``join_cycle``, ``window_247``  retired with the rule they patched; an
+of ``make faults``                     empty list fails
+=====================================  ===========================================
+
+Added: the ``weight_gap`` phase of the ``gaps`` run (the gain held in
+cycles without a decision while every lane takes the weight sum, which
+catches mutants 27 and 31), the ``faded_status`` status run, ``make
+review8_runs`` with its six forced faults, the level flag ``lv_k``, the
+floor crossing and the stage-1 gain load in the model, and the slot
+slicer's per-lane reference for the lane levels.
+
+1.7 Review findings and runs
+----------------------------
+
+The findings of the design review that release 1.4 answers, and those
+that stay open with their best figure and cause, are listed below. Each
+fault had up to three attempts.
+
+=======  ===============================  ===============================  ========
+Finding  Best figure in release 1.4       Cause, or what was tried         State
+=======  ===============================  ===============================  ========
+R2       ``r2a`` 1, 0, 2 errors, outer    level normalization (attempt 1)  closed
+         94.3 to 95.1 (60 to 77 in 1.3)
+R3       ``r3_fade`` 0 errors, 94% and    a doubled amplitude reads 1.33   open
+         99% of the level; ``r3_step``    times the level in its lanes
+         1 and 2 errors                   until the next block end, the
+                                          erased lanes 1.0, and one gain
+                                          serves both (attempt 1; a
+                                          refresh of ``ar`` in a block
+                                          not tried)
+R4       weight sum never empty at a      the rule removed                 closed
+         handover (2 cycles in 1.3)
+R6       ``r6_label`` reads               the judge read no flag           closed
+         ``STATUS.third_lane`` set
+R8       rms equal with and without the   no one-cycle drops remain        closed
+         drops in all seeds
+U2       ``weak_slow_tx`` 0, 1, 3 and     acquisition tail: the loop       open
+         ``weak_fast_tx`` 1, 0, 0         integrator rings for a few
+         errors, 0 allowed (533 to        hundred cycles after alignment
+         1,460 in 1.3)                    (attempt 1; a 64-symbol first
+                                          estimate gave 0, 3, 0 and 0, 0,
+                                          0 in a trial but stopped the
+                                          weak-reference runs)
+U6       ``zero_weight`` 0, 0, 0 (8, 0,   weight cut of a lost signal      closed
+         0 in 1.3)                        (attempt 3)
+V1       ``deep_fade_all`` 0, 0, 0 (468,  level flag and floor crossing    closed
+         40, 30, then 2, 7, 10)           (attempt 2)
+V2, V4,  0 errors in every seed           slew, floor, ``empty_k``         closed
+V6
+V3       -12 dB 3, 2, 2 errors, 4         gain load at stage 1 (attempt    closed
+         allowed (5 after attempt 1)      2)
+V5       top setup +0.276 ns              exponent and mantissa            closed
+                                          registered at edge 7
+T1       no run                           a reference that stays faded     open
+                                          keeps returned apertures out
+T3       no run                           the cut misses a reference that  open
+                                          never joined
+T4, T5,  no run                           false-cut rate, handover below   open
+T8                                        the floor, spares of the band
+T9       every group within its load      loads read from the 1.4 top;     closed
+         but two single bits on the       ``wsmp_active`` and
+         release top (1.8)                ``mbist_fail`` read 2.8 and
+                                          1.18 times their settings back
+T10      flat hold +0.070 ns              delay cells on the shift-timed   closed
+                                          inputs, hold margins
+=======  ===============================  ===============================  ========
+
+The die-area goals of both levels stand in ``signoff/pending``: the
+partition needs 1,066,998 um2 against 1,050,000 and the die 4,903,296 um2
+against 4,800,000 at 63% and 68% with the new logic, spares and output
+drivers (outline record, section 9).
+
+1.8 Not run or not checked
+--------------------------
+
+* The loads of W16's own top were only read back with the flow's
+  extraction, not written into the partition's constraints, which carry
+  those of run O6; two single bits drive more than set (T9).
+* The current density check lists the segments inside standard cells'
+  own pin metal apart since this release, because the grid solver loads a
+  cell's whole current at one node of its pin (the grid analysis, section
+  1). Its worst such reading is a buf_8 port driver's finger in the
+  partition at 105% of the bound, carried by one of five fingers.
+* T1, T3, T4, T5 and T8 have no run. R3's refresh of ``ar`` within a block
+  and U2's detector input after the gain were not tried.
+* ``make faults`` has no deliberate fault since the join rule's two were
+  retired, and its empty list fails. It is not part of ``make signoff``.
+* ``make review_runs`` and ``make review5_runs`` are not part of ``make
+  signoff``; their figures above come from the main build of commit
+  af4f7bc, whose RTL W16 holds.
 
 2. Release 1.3
 ==============

@@ -88,6 +88,8 @@ O8    de876bf  maar_dc      sign-off    +0.296      0       +0.112         n/a  
 O8    de876bf  dc_aperture  sign-off    +0.363      0       +0.043         n/a         n/a  62.5%, 1.067 mm2
 O9    de876bf  maar_dc      sign-off    +0.276      0       +0.140         n/a         n/a  flat hold +0.070 ns, 4.903 mm2
 O9    de876bf  dc_aperture  sign-off    +0.363      0       +0.064         n/a         n/a  62.5%, 1.067 mm2
+W16   ef95475  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    OPEN (goals), 63.3 mW, --release FAIL
+W16   ef95475  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    OPEN (goals), 275.2 mW, --release FAIL
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -160,7 +162,11 @@ sources (``port_loads.rst``), and SP1 placed the spare groups
 (``spares.rst``). O1 to O9 are release 1.4's layouts that set its outline
 and margins (outline record, section 9); their sign-off rows are the
 slack and electrical checks alone on the main build, and O7 and O8 ran on
-de876bf's sources with only the settings of their row.
+de876bf's sources with only the settings of their row. W16 is release
+1.4's ``make signoff`` on a clean checkout of ef95475 (59 minutes at eight
+threads): both levels open only on their die-area goals, every own check
+passing, and ``--release`` failing on those goals; its layouts are O9's
+bit for bit.
 
 2. Records
 ==========
