@@ -230,7 +230,8 @@ T10      flat hold +0.070 ns              delay cells on the shift-timed   close
 The die-area goals of both levels stand in ``signoff/pending``: the
 partition needs 1,066,998 um2 against 1,050,000 and the die 4,903,296 um2
 against 4,800,000 at 63% and 68% with the new logic, spares and output
-drivers (outline record, section 9).
+drivers (outline record, section 9). The open findings and the untraced
+mutant stand there too, as the project's own rows with their figures.
 
 1.8 Not run or not checked
 --------------------------
