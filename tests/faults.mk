@@ -2,15 +2,27 @@
 # faults.mk : deliberate RTL faults that bench runs must catch
 # ============================================================================
 
-# A fault is NAME:TEST with its patch in tests/faults/NAME.patch. Each fault
-# goes into a copy of the release sources. TEST must pass on the release
-# sources and end with BENCH FAIL on the faulty copy. The list is empty
-# since release 1.4: its two faults, survivors 8 and 110 of release 1.2's
-# mutation run, were patches of the weighting's join rule, which release
-# 1.4 removed. An empty list fails, so that the target never passes
-# without a fault to catch.
-FAULTS      ?=
-FAULT_DIR   := $(PROBES)/faults
+# A fault is NAME:TEST with its patch in tests/faults/NAME.patch. Each patch
+# goes into a copy of the release sources and must change the RTL alone,
+# because a patched model or bench could hide the fault. A patch that does
+# not apply, changes nothing or touches model/ or tb/ fails. TEST runs with
+# the review runs' list, which adds the probes inside the design that the
+# review tests need, and must pass on the release sources and end with
+# BENCH FAIL on the faulty copy. An empty list fails, so that the target
+# never passes without a fault to catch.
+#
+# The faults are slips in release 1.4's level normalization and weight cut
+# on a lost signal. Those of earlier releases patched the join rule and were
+# retired with it.
+LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:zero_weight lane_zero_mantissa:leave_return
+CUT_FAULTS   ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
+FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS)
+FAULT_DIR    := $(PROBES)/faults
+
+# $(call fault_lists,TREE): the bench list and the review list of TREE
+fault_lists = sed -E "s@^(rtl|model|tb)/@$(1)/\1/@" tb/files.f > $(1)/files.f && \
+              sed -E "s@^-f tb/files.f\$$@-f $(1)/files.f@" tests/review/files.f > $(1)/review.f && \
+              grep -q -x -e "-f $(1)/files.f" $(1)/review.f
 
 .PHONY: faults
 faults:
@@ -18,7 +30,8 @@ faults:
 	@rm -rf $(FAULT_DIR)
 	@mkdir -p $(FAULT_DIR)/release
 	@cp -r rtl model tb $(FAULT_DIR)/release/
-	@sed -E 's@^(rtl|model|tb)/@$(FAULT_DIR)/release/\1/@' tb/files.f > $(FAULT_DIR)/release/files.f
+	@$(call fault_lists,$(FAULT_DIR)/release) \
+	  || { echo "FAIL faults: the review list does not read tb/files.f"; exit 1; }
 	@failed=0; \
 	for fault in $(FAULTS); do \
 	  name=$${fault%%:*}; test=$${fault#*:}; \
@@ -28,13 +41,18 @@ faults:
 	  if ! patch -s -d $$tree -p1 < tests/faults/$$name.patch; then \
 	    echo "FAIL $$name: the fault does not apply"; failed=1; continue; \
 	  fi; \
-	  sed -E "s@^(rtl|model|tb)/@$$tree/\1/@" tb/files.f > $$tree/files.f; \
+	  if diff -r -q $(FAULT_DIR)/release/rtl $$tree/rtl > /dev/null \
+	     || ! diff -r -q $(FAULT_DIR)/release/model $$tree/model > /dev/null \
+	     || ! diff -r -q $(FAULT_DIR)/release/tb $$tree/tb > /dev/null; then \
+	    echo "FAIL $$name: the patch must change the RTL and nothing else"; failed=1; continue; \
+	  fi; \
+	  $(call fault_lists,$$tree) || { echo "FAIL $$name: no file list"; failed=1; continue; }; \
 	  good=$(FAULT_DIR)/$${test}_release.log; \
 	  bad=$(FAULT_DIR)/$${test}_$$name.log; \
 	  rc=0; \
-	  $(call probe,$(FAULT_DIR)/release/files.f,maar_dc_tb,$$good,+test=$$test +seed=1) || rc=$$?; \
+	  $(call probe,$(FAULT_DIR)/release/review.f,maar_dc_tb,$$good,+test=$$test +seed=1) || rc=$$?; \
 	  bad_rc=0; \
-	  $(call probe,$$tree/files.f,maar_dc_tb,$$bad,+test=$$test +seed=1) || bad_rc=$$?; \
+	  $(call probe,$$tree/review.f,maar_dc_tb,$$bad,+test=$$test +seed=1) || bad_rc=$$?; \
 	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$good)" = "BENCH PASS" ] && ! grep -q -E '^(ERROR|BENCH FAIL)' $$good \
 	     && grep -q '^BENCH FAIL' $$bad; then \
 	    echo "PASS $$name: $$test passes on the release sources and fails with the fault, $$(grep -m 1 '^ERROR' $$bad | cut -c 1-140)"; \
