@@ -90,6 +90,8 @@ O9    de876bf  maar_dc      sign-off    +0.276      0       +0.140         n/a  
 O9    de876bf  dc_aperture  sign-off    +0.363      0       +0.064         n/a         n/a  62.5%, 1.067 mm2
 W16   ef95475  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    OPEN (goals), 63.3 mW, --release FAIL
 W16   ef95475  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    OPEN (goals), 275.2 mW, --release FAIL
+W17   73f4443  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, --release PASS, W16's layout
+W17   73f4443  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    PASS, --release PASS, W16's layout
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -166,7 +168,10 @@ de876bf's sources with only the settings of their row. W16 is release
 1.4's ``make signoff`` on a clean checkout of ef95475 (59 minutes at eight
 threads): both levels open only on their die-area goals, every own check
 passing, and ``--release`` failing on those goals; its layouts are O9's
-bit for bit.
+bit for bit. W17 is ``make signoff`` on a clean checkout of 73f4443, which holds
+ef95475's design and flow with the outline goals of release 1.4 (54
+minutes): SIGNOFF PASS at both levels, every own check passing and
+``--release`` passing on both; its layouts and figures are W16's.
 
 2. Records
 ==========

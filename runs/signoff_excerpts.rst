@@ -387,3 +387,24 @@ caught: the held-out flag's set stuck at 1 (partition, mutant 14) by
 ``status_bits``, and the weight-off term without its leave cycle (top,
 mutant 16) by the ``registers`` run, which holds the status phases at the
 top.
+
+10. Release run W17
+===================
+
+W17 is ``make signoff`` on a clean checkout of commit 73f4443 at eight
+threads, whose design, flow and layouts are those of W16 with release
+1.4's outline goals. The verdicts and the goal checks read as below, from
+its log and from ``signoff run --release`` on its build.
+
+::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
