@@ -64,3 +64,11 @@ gatesim = $(POPPY) sim -nospecify $(1) --top $(2) --seed 1 --threads $(4) \
 
 # $(call prove,JOB)
 prove = $(EQCHECK) --config $(1)
+
+# ============================================================================
+# Metal-only patch
+# ============================================================================
+
+# $(call synth_spares,RTL,OUT,CELLS): the patch module on the spare kinds alone
+synth_spares = SPARE_RTL=$(1) SPARE_OUT=$(2) SPARE_CELLS="$(3)" SPARE_LIB=$(SLOW_LIB) THREADS=$(THREADS) \
+               $(GATESYN) tools/synth_spares.tcl > $(2)/spares.log 2>&1
