@@ -1,30 +1,33 @@
 # ============================================================================
-# eco.mk : functional ECO of both levels on the final databases
+# eco.mk : metal-only ECO of both levels on the final databases
 # ============================================================================
 
-ECO     := build/eco
+# Both may be set on the command line, so that a patch set that is not
+# applied can be counted in a folder of its own
+ECO             ?= build/eco
 ECO_SRC := $(ECO)/src
 EAP     := $(ECO)/dc_aperture
 ETP     := $(ECO)/maar_dc
 
-ECO_PATCH_FILES := $(sort $(wildcard eco/*.patch))
+ECO_PATCH_FILES ?= $(sort $(wildcard eco/*.patch))
 ECO_MODES   := func shift mbist
 
 # Sources that a patch adds join the list as well
 ECO_ADDED := $(shell sed -n -E 's|^\+\+\+ b/(rtl/[^[:space:]]+\.sv).*|\1|p' /dev/null $(ECO_PATCH_FILES))
 ECO_RTL   := $(addprefix $(ECO_SRC)/,rtl/dc_pkg.sv $(filter-out rtl/dc_pkg.sv,$(sort $(wildcard rtl/*.sv) $(ECO_ADDED))))
 
-ECO_FLOW  := flow/lib/eco.tcl tools/layout_hooks.tcl flow/lib/routed.tcl flow/lib/corners.tcl flow/lib/setup.tcl flow/lib/scan.tcl
+ECO_FLOW  := flow/lib/eco.tcl flow/lib/eco_spares.tcl flow/lib/routed.tcl flow/lib/corners.tcl flow/lib/setup.tcl flow/lib/scan.tcl
 EAP_FLOW  := $(ECO_FLOW) flow/dc_aperture/setup.tcl flow/dc_aperture/eco_settings.tcl
 ETP_FLOW  := $(ECO_FLOW) flow/maar_dc/setup.tcl flow/maar_dc/eco_settings.tcl
 
-.PHONY: eco eco-src eco-synth eco-route eco-partition eco-top eco-timing eco-equiv eco-check
+.PHONY: eco eco-src eco-synth eco-patch eco-count eco-route eco-partition eco-top eco-timing eco-equiv eco-check
 
 # The top's edit reads the partition's new views, so eco-route takes the
 # partition to its views before the top is routed.
 eco:             eco-partition eco-top eco-timing
 eco-src:         $(ECO_SRC)/patched.sha
 eco-synth:       $(EAP)/synth/dc_aperture.v $(ETP)/synth/maar_dc.v
+eco-patch:       $(EAP)/patch/spares.v $(ETP)/patch/spares.v
 eco-route:       $(EAP)/2_route.odb $(ETP)/2_route.odb
 eco-partition:   $(EAP)/views/dc_aperture.lib.sha
 eco-top:         $(ETP)/6_final.gds
@@ -82,14 +85,46 @@ $(EAP)/0_start.odb: $(AP)/6_final.odb
 $(EAP)/diff/points.txt: $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v tools/equiv/points.py
 	$(call eco_points,dc_aperture,$(@D),$(AP)/synth/dc_aperture.v,$(EAP)/synth/dc_aperture.v,)
 
-$(EAP)/edit.sha: FORCE $(EAP)/0_start.odb $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v $(EAP)/diff/points.txt
+# The changed logic as a module on the start nets, and that module on
+# the spare kinds alone
+$(EAP)/patch.sha: FORCE $(EAP)/0_start.odb $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v $(EAP)/diff/points.txt
 	$(call stamp,$(EAP)/0_start.odb $(EAP)/synth/dc_aperture.v $(AP)/synth/dc_aperture.v $(EAP)/diff/points.txt \
-	  $(wildcard eco/dc_aperture.registers) $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
+	  $(wildcard eco/dc_aperture.registers) $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_patch.tcl,$(LAYOUT_KIT))
+
+$(EAP)/patch/patch.v: $(EAP)/patch.sha
+	@mkdir -p $(@D)
+	$(EAP_ENV) ECO_NETLIST=$(EAP)/synth/dc_aperture.v ECO_REFERENCE=$(AP)/synth/dc_aperture.v \
+	  ECO_REGISTERS=eco/dc_aperture.registers ECO_POINTS=$(EAP)/diff/points.txt PATCH_DIR=$(@D) \
+	  $(call layout,flow/lib/eco_patch.tcl,$(@D)/patch.log) || { grep -E '^FAIL|ERROR' $(@D)/patch.log; exit 1; }
+
+# A patch mapped by hand (eco/LEVEL_patch.v with its start pins in
+# eco/LEVEL.connect) takes the place of the synthesized one for the patch
+# set of eco/. A patch set named on the command line is always synthesized.
+ECO_OWN_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_OTHER_SET   := $(filter-out $(ECO_OWN_PATCHES),$(ECO_PATCH_FILES))$(filter-out $(ECO_PATCH_FILES),$(ECO_OWN_PATCHES))
+EAP_HAND        := $(if $(ECO_OTHER_SET),,$(wildcard eco/dc_aperture_patch.v))
+
+ifneq ($(EAP_HAND),)
+$(EAP)/patch/spares.v: $(EAP_HAND) eco/dc_aperture.connect $(EAP)/0_start.odb flow/lib/eco_hand.tcl $(EAP_FLOW)
+	@mkdir -p $(@D)
+	$(EAP_ENV) PATCH_DIR=$(@D) ECO_HAND=$(EAP_HAND) ECO_CONNECT=eco/dc_aperture.connect \
+	  $(call layout,flow/lib/eco_hand.tcl,$(@D)/hand.log) || { tail -n 20 $(@D)/hand.log; exit 1; }
+else
+$(EAP)/patch/spares.v: $(EAP)/patch/patch.v tools/synth_spares.tcl
+	$(call synth_spares,$<,$(@D),$$(cat $(@D)/spare_cells)) || { tail -n 20 $(@D)/spares.log; exit 1; }
+endif
+
+$(EAP)/patch/binding.txt: $(EAP)/patch/spares.v $(EAP)/0_start.odb flow/lib/eco_count.tcl
+	@$(EAP_ENV) PATCH_DIR=$(@D) $(call layout,flow/lib/eco_count.tcl,$(@D)/count.log) \
+	  ; status=$$?; cat $(@D)/count.txt; grep -E '^(PASS|FAIL) ' $(@D)/count.log \
+	  || echo "FAIL eco-count dc_aperture: no result, see $(@D)/count.log"; exit $$status
+
+$(EAP)/edit.sha: FORCE $(EAP)/patch/binding.txt
+	$(call stamp,$(EAP)/0_start.odb $(EAP)/patch/spares.v $(EAP)/patch/binding.txt $(EAP)/patch/patch.ports \
+	  $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
 
 $(EAP)/1_edit.odb: $(EAP)/edit.sha
-	$(EAP_ENV) ECO_NETLIST=$(EAP)/synth/dc_aperture.v ECO_REFERENCE=$(AP)/synth/dc_aperture.v \
-	  ECO_REGISTERS=eco/dc_aperture.registers ECO_POINTS=$(EAP)/diff/points.txt \
-	  $(call layout,flow/lib/eco_edit.tcl,$(EAP)/1_edit.log)
+	$(EAP_ENV) PATCH_DIR=$(EAP)/patch $(call layout,flow/lib/eco_edit.tcl,$(EAP)/1_edit.log)
 
 $(EAP)/route.sha: FORCE $(EAP)/1_edit.odb
 	$(call stamp,$(EAP)/1_edit.odb $(AP_SDC_FILES) $(EAP_FLOW) flow/lib/eco_route.tcl,$(LAYOUT_KIT))
@@ -141,20 +176,38 @@ $(ETP)/0_start.odb: $(TP)/6_final.odb
 $(ETP)/diff/points.txt: $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(APERTURE_LIB) tools/equiv/points.py
 	$(call eco_points,maar_dc,$(@D),$(TP)/synth/maar_dc.v,$(ETP)/synth/maar_dc.v,$(APERTURE_LIB))
 
-$(ETP)/edit.sha: FORCE $(ETP)/0_start.odb $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(ETP)/diff/points.txt \
-                 $(EAP_VIEWS)/dc_aperture.lef
+# The top's patch and count read the release's partition views, whose
+# ports a metal-only change keeps, so that they need no partition ECO
+ETP_PATCH_ENV = LEVEL=maar_dc BUILD_DIR=$(ETP) SDC=$(TP_ECO_SDC)
+
+$(ETP)/patch.sha: FORCE $(ETP)/0_start.odb $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(ETP)/diff/points.txt
 	$(call stamp,$(ETP)/0_start.odb $(ETP)/synth/maar_dc.v $(TP)/synth/maar_dc.v $(ETP)/diff/points.txt \
-	  $(EAP_VIEWS)/dc_aperture.lef \
-	  $(EAP_VIEWS)/dc_aperture_slow.lib $(EAP_VIEWS)/dc_aperture_fast.lib \
-	  $(wildcard eco/maar_dc.registers) $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
+	  $(wildcard eco/maar_dc.registers) $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_patch.tcl,$(LAYOUT_KIT))
+
+$(ETP)/patch/patch.v: $(ETP)/patch.sha
+	@mkdir -p $(@D)
+	$(ETP_PATCH_ENV) ECO_NETLIST=$(ETP)/synth/maar_dc.v ECO_REFERENCE=$(TP)/synth/maar_dc.v \
+	  ECO_REGISTERS=eco/maar_dc.registers ECO_POINTS=$(ETP)/diff/points.txt PATCH_DIR=$(@D) \
+	  $(call layout,flow/lib/eco_patch.tcl,$(@D)/patch.log) || { grep -E '^FAIL|ERROR' $(@D)/patch.log; exit 1; }
+
+$(ETP)/patch/spares.v: $(ETP)/patch/patch.v tools/synth_spares.tcl
+	$(call synth_spares,$<,$(@D),$$(cat $(@D)/spare_cells)) || { tail -n 20 $(@D)/spares.log; exit 1; }
+
+$(ETP)/patch/binding.txt: $(ETP)/patch/spares.v $(ETP)/0_start.odb flow/lib/eco_count.tcl
+	@$(ETP_PATCH_ENV) PATCH_DIR=$(@D) $(call layout,flow/lib/eco_count.tcl,$(@D)/count.log) \
+	  ; status=$$?; cat $(@D)/count.txt; grep -E '^(PASS|FAIL) ' $(@D)/count.log \
+	  || echo "FAIL eco-count maar_dc: no result, see $(@D)/count.log"; exit $$status
+
+$(ETP)/edit.sha: FORCE $(ETP)/patch/binding.txt $(EAP_VIEWS)/dc_aperture.lef
+	$(call stamp,$(ETP)/0_start.odb $(ETP)/patch/spares.v $(ETP)/patch/binding.txt $(ETP)/patch/patch.ports \
+	  $(EAP_VIEWS)/dc_aperture.lef $(EAP_VIEWS)/dc_aperture_slow.lib $(EAP_VIEWS)/dc_aperture_fast.lib \
+	  $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_edit.tcl,$(LAYOUT_KIT))
 
 $(ETP)/1_edit.odb: $(ETP)/edit.sha
 	@cmp -s $(EAP_VIEWS)/dc_aperture.lef $(APERTURE_LEF) \
 	  && echo "Partition abstract unchanged by the ECO" \
 	  || echo "Partition abstract changed by the ECO"
-	$(ETP_ENV) ECO_NETLIST=$(ETP)/synth/maar_dc.v ECO_REFERENCE=$(TP)/synth/maar_dc.v \
-	  ECO_REGISTERS=eco/maar_dc.registers ECO_POINTS=$(ETP)/diff/points.txt \
-	  $(call layout,flow/lib/eco_edit.tcl,$(ETP)/1_edit.log)
+	$(ETP_ENV) PATCH_DIR=$(ETP)/patch $(call layout,flow/lib/eco_edit.tcl,$(ETP)/1_edit.log)
 
 $(ETP)/route.sha: FORCE $(ETP)/1_edit.odb
 	$(call stamp,$(ETP)/1_edit.odb $(TP_SDC_FILES) $(ETP_FLOW) flow/lib/eco_route.tcl,$(LAYOUT_KIT))
@@ -176,6 +229,20 @@ $(ETP)/6_final.gds: $(ETP)/6_final.odb $(EAP_VIEWS)/dc_aperture.gds flow/lib/str
 	  $(call stream,flow/lib/stream.py,$(ETP)/6_final.gds.log)
 
 # ============================================================================
+# Spare count
+# ============================================================================
+
+# Both levels are counted before the step fails
+eco-count:
+	@failed=""; \
+	for target in $(EAP)/patch/binding.txt $(ETP)/patch/binding.txt; do \
+	  $(MAKE) --no-print-directory $$target ECO=$(ECO) ECO_PATCH_FILES="$(ECO_PATCH_FILES)" THREADS=$(THREADS) \
+	    || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-count:$$failed"; exit 1; fi; \
+	echo "PASS eco-count"
+
+# ============================================================================
 # Timing by mode
 # ============================================================================
 
@@ -187,7 +254,7 @@ define eco_timing
 	  log=$(@D)/timing_$$mode.log; \
 	  $(2) SDC=constraints/$(1)/$$mode.sdc MODE=$$mode \
 	    $(call layout,flow/lib/eco_timing.tcl,$$log) || failed=1; \
-	  grep -E '^(PASS|FAIL) ' $$log >> $(@D)/eco_timing.log \
+	  grep -E '^(PASS|FAIL|Patch paths) ' $$log >> $(@D)/eco_timing.log \
 	    || { echo "FAIL $$mode: no result, see $$log" >> $(@D)/eco_timing.log; failed=1; }; \
 	done; \
 	cat $(@D)/eco_timing.log; \
@@ -212,7 +279,7 @@ ECO_CHECK_VARS  = FINAL_AP=$(ECO)/dc_aperture FINAL_TP=$(ECO)/maar_dc SRC=$(ECO)
                   LISTS=$(ECO)/lists PROBES=$(ECO)/tests NETSIM=$(ECO)/netsim \
                   FLAT=$(ECO)/flat EQ=$(ECO)/equiv HANDOFF=$(ECO)/handoff \
                   PORT_TIMING=$(ECO)/handoff_timing ANTENNA_DIR=$(ECO)/strict_antenna \
-                  POWER_OUT=$(ECO)/power TAP_CONFIG=signoff/maar_dc_eco.toml \
+                  POWER_OUT=$(ECO)/power TAP_CONFIG=signoff/maar_dc_eco.toml SPARES_USED=any \
                   AP_SIGNOFF_OUT=$(SIGNOFF_DIR)/dc_aperture_eco TOP_SIGNOFF_OUT=$(SIGNOFF_DIR)/maar_dc_eco
 
 # Checks of the ECO alone: its timing in every mode and the floorplan checks
@@ -255,7 +322,9 @@ eco-equiv: $(EAP)/6_final.odb $(ETP)/6_final.odb
 # Floorplan checks
 # ============================================================================
 
-# The floorplan and scan checks of each level on its ECO'd final layout
+# The floorplan and scan checks of each level on its ECO'd final layout, and
+# its cells against the start's: a metal-only change adds, removes, moves,
+# turns and resizes none
 eco-check: $(EAP)/6_final.odb $(ETP)/6_final.odb
 	@failed=0; \
 	LEVEL=dc_aperture BUILD_DIR=$(EAP) SDC=$(APERTURE_SDC) DEF=$(EAP)/6_final.def \
@@ -266,6 +335,10 @@ eco-check: $(EAP)/6_final.odb $(ETP)/6_final.odb
 	  $(call layout,tests/floorplan_check_top.tcl,$(ETP)/floorplan_check.log) \
 	  || { tail -n 40 $(ETP)/floorplan_check.log; failed=1; }; \
 	echo "--- maar_dc, ECO"; grep -E '^(PASS|FAIL)' $(ETP)/floorplan_check.log; \
+	for level in dc_aperture maar_dc; do \
+	  echo "--- $$level, cells against the start"; \
+	  $(PYTHON) tests/eco_def_compare.py build/$$level/6_final.def $(ECO)/$$level/6_final.def || failed=1; \
+	done; \
 	exit $$failed
 
 # ============================================================================

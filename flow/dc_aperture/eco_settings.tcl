@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_settings.tcl : dc_aperture settings of the functional ECO
+# eco_settings.tcl : dc_aperture settings of the metal-only ECO
 # ============================================================================
 
 # ============================================================================
@@ -10,7 +10,7 @@ proc load_eco_step {name} {
   load_corner_step $name
 }
 
-# The partition times mbist as func, so the repair adds shift alone
+# The partition times mbist as func, so shift is the only other mode
 set eco_test_modes  {shift}
 set eco_corner_libs [dict create slow [list $env(SLOW_LIB) $env(SRAM_SLOW_LIB)] \
                                  fast [list $env(FAST_LIB) $env(SRAM_FAST_LIB)]]
@@ -23,10 +23,9 @@ proc eco_func_constraints {} {
 # ============================================================================
 
 set eco_prefix        eco_
+set eco_gate_reach    100.0
+set eco_flop_reach    150.0
 set eco_fanout_limit  8
-set eco_tap_distance  50.0
-set eco_tap_cell      sg13g2_buf_2
-set eco_block_diodes  0
 set eco_clocks        {clk ring_clk}
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -37,10 +36,7 @@ array set eco_route_adjustment {Metal1 0.50 Metal2 0.65 Metal3 0.50 Metal4 0.15 
 # Timing
 # ============================================================================
 
-# Sign-off asks 0.15 ns of setup. Sign-off read the shift hold of the new
-# read path 0.019 ns below this extraction, at +0.036 ns, so the edited
-# logic keeps 0.10 ns of hold, which leaves flat timing its 0.05 ns.
-set eco_setup_margin  0.15
-set eco_hold_margin   0.10
+# Sign-off asks 0.15 ns of setup and no hold slack below zero. A metal-only
+# change adds and sizes no cell, so these are checked and never repaired.
 set eco_setup_target  0.15
 set eco_hold_target   0.0

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : register cones of a new netlist onto a routed design
+# eco.tcl : changed ends of a new netlist in a routed design
 # ============================================================================
 
 namespace eval eco {
@@ -16,20 +16,10 @@ namespace eval eco {
   variable net_id;   array set net_id   {}
   variable db_id;    array set db_id    {}
   variable db_numbers; array set db_numbers {}
+  variable inverse;  array set inverse  {}
 
-  variable mapped;   array set mapped   {}
-  variable root;     array set root     {}
   variable touched;  array set touched  {}
   variable by_base;  array set by_base  {}
-  variable taps;     array set taps     {}
-  variable removed       {}
-  variable new_cells     {}
-  variable tap_cells     {}
-  variable clock_cells   {}
-  variable new_flops     {}
-  variable chain_changed {}
-  variable counter       0
-  variable reused        0
 }
 
 # Cones are walked by recursion, as deep as the logic
@@ -227,6 +217,9 @@ proc eco::ends_of {inst} {
   set ends {}
   set cell $master(new,$inst)
   foreach {pin net} $pins(new,$inst) {
+    # A clock gate's scan enable is tied in synthesis and wired by scan
+    # insertion, so it is no end of the functional logic
+    if {$pin eq "SCE" && [kind $cell] eq "gate"} continue
     if {[is_input $cell $pin] && ![is_clock $cell $pin]} {
       lappend ends [list [base_name $inst] $pin] [list $inst $net]
     }
@@ -345,6 +338,12 @@ proc eco::net_number {tag net} {
       const { set key "const $inst" }
       default {
         set cell $master($tag,$inst)
+        # Buffers pass their input's number, as in the database, whose
+        # repair removed and added its own
+        if {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+          set net_id($tag,$net) [net_number $tag [pin_net $tag $inst A]]
+          return $net_id($tag,$net)
+        }
         if {[kind $cell] in {comb tie}} {
           set inputs {}
           foreach {pin input} $pins($tag,$inst) {
@@ -359,10 +358,25 @@ proc eco::net_number {tag net} {
       }
     }
   }
+  set net_id($tag,$net) [node_number $key]
+  return $net_id($tag,$net)
+}
+
+# The number of a structure. Two inverters in a row pass their input's
+# number, since repair drives loads from either end of such a pair.
+proc eco::node_number {key} {
+  variable node_id
+  variable inverse
+  set inverter [expr {[lindex $key 0] eq "sg13g2_inv" && [llength $key] == 4}]
+  if {$inverter && [info exists inverse([lindex $key 3])]} {
+    return $inverse([lindex $key 3])
+  }
   if {![info exists node_id($key)]} {
     set node_id($key) [array size node_id]
+    if {$inverter} {
+      set inverse($node_id($key)) [lindex $key 3]
+    }
   }
-  set net_id($tag,$net) $node_id($key)
   return $node_id($key)
 }
 
@@ -419,11 +433,8 @@ proc eco::db_number {net} {
       set key [list out [base_name [$inst getName]] $pin]
     }
   }
-  if {![info exists node_id($key)]} {
-    set node_id($key) [array size node_id]
-  }
-  set db_id($name) $node_id($key)
-  return $node_id($key)
+  set db_id($name) [node_number $key]
+  return $db_id($name)
 }
 
 # Inputs of a cell as pin and number pairs in pin order; the inputs of a
@@ -433,27 +444,20 @@ proc eco::cell_inputs {cell inputs} {
   if {[regexp {^sg13g2_(and|or|nand|nor|xor|xnor)[0-9]_} $cell]} {
     return [lsort -integer [lmap {pin number} $inputs {set number}]]
   }
-  return [lsort -stride 2 -index 0 $inputs]
-}
 
-# A start net that carries the logic of a net of the new netlist, the one
-# nearest to the given point, or NULL
-proc eco::start_net {net xy} {
-  variable db_numbers
-  set number [net_number new $net]
-  if {![info exists db_numbers($number)]} {
-    return "NULL"
-  }
-  set best      "NULL"
-  set best_cost ""
-  foreach candidate $db_numbers($number) {
-    set cost [net_distance $candidate $xy]
-    if {$cost ne "" && ($best_cost eq "" || $cost < $best_cost)} {
-      set best      $candidate
-      set best_cost $cost
+  # The pins of one AND or OR term of a complex gate may be swapped too
+  if {[regexp {^sg13g2_[ao][0-9]+(oi|ai|o|a)?_} $cell]} {
+    set groups {}
+    foreach {pin number} $inputs {
+      dict lappend groups [string index $pin 0] $number
     }
+    set result {}
+    foreach group [lsort [dict keys $groups]] {
+      lappend result $group [lsort -integer [dict get $groups $group]]
+    }
+    return $result
   }
-  return $best
+  return [lsort -stride 2 -index 0 $inputs]
 }
 
 # An end of a start register whose logic is built alike in both netlists
@@ -586,23 +590,6 @@ proc eco::signal_loads {net} {
   return $count
 }
 
-# A net and every net below it through plain buffers carry the same signal
-proc eco::copies {net} {
-  set copies [list $net]
-  for {set i 0} {$i < [llength $copies] && $i < 256} {incr i} {
-    foreach iterm [[lindex $copies $i] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend copies $output
-      }
-    }
-  }
-  return $copies
-}
-
 # Distance from a point to the nearest placed pin or port of a net
 proc eco::net_distance {net xy} {
   set cost ""
@@ -621,69 +608,9 @@ proc eco::net_distance {net xy} {
   return $cost
 }
 
-# A new load joins the copy nearest to it with room under the fanout limit
-proc eco::nearest_copy {net xy} {
-  if {$xy eq ""} {
-    return $net
-  }
-  set best      $net
-  set best_cost ""
-  foreach candidate [copies $net] {
-    set cost [net_distance $candidate $xy]
-    if {$cost eq ""} continue
-    if {[signal_loads $candidate] >= $::eco_fanout_limit} {
-      set cost [expr {$cost + 1000000000}]
-    }
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best      $candidate
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-# New loads far from every copy of a signal get a buffer of their own at
-# the signal's driver, so that the start net carries a short stub and not
-# the ECO's wire: a partition's output pin slowed a critical path of the
-# top by 0.8 ns when its net took the new gates directly. Loads of one
-# signal share the buffer.
-proc eco::tap {net xy} {
-  variable taps
-  variable tap_cells
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [net_distance $net $xy]
-  if {$xy eq "" || $reach eq "" || $reach <= $::eco_tap_distance * $dbu} {
-    return $net
-  }
-  if {[info exists taps([$net getName])]} {
-    return [[ord::get_db_block] findNet $taps([$net getName])]
-  }
-  set source [$net getFirstOutput]
-  if {$source ne "NULL"} {
-    set at [list [[$source getBBox] xMin] [[$source getBBox] yMin]]
-  } else {
-    set at [bterm_xy [lindex [$net getBTerms] 0]]
-  }
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::eco_tap_cell] [new_name]]
-  $buffer setLocation {*}$at
-  $buffer setPlacementStatus PLACED
-  set output [create_net]
-  connect [$buffer findITerm A] $net
-  connect [$buffer findITerm X] $output
-  lappend tap_cells $buffer
-  set taps([$net getName]) [$output getName]
-  return $output
-}
-
 # ============================================================================
 # Edits
 # ============================================================================
-
-proc eco::new_name {} {
-  variable counter
-  incr counter
-  return "$::eco_prefix$counter"
-}
 
 proc eco::touch {net} {
   variable touched
@@ -703,161 +630,6 @@ proc eco::connect {iterm net} {
   touch $net
 }
 
-proc eco::create_net {} {
-  return [odb::dbNet_create [ord::get_db_block] [new_name]_net]
-}
-
-# A new register becomes a scan flop of the same name, placed and hooked to
-# its clock and chain once its neighbours are known. New clock gates and
-# macros are not taken.
-proc eco::create_flop {inst} {
-  variable master
-  variable new_flops
-  variable by_base
-  set scan [scan_master_for $master(new,$inst)]
-  if {[kind $master(new,$inst)] ne "reg" || $scan eq ""} {
-    utl::error FLW 106 "$inst ($master(new,$inst)) is new, and only new flops with a scan twin can be added."
-  }
-  set flop [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $scan] $inst]
-  lappend new_flops [list $flop $inst]
-  set by_base([base_name $inst]) $flop
-  return $flop
-}
-
-# The database net that carries a net of the new netlist. Registers, clock
-# gates, macros and ports are found by name, and logic by its structure in
-# the start database; other cells are copied with the cells ahead of them.
-proc eco::map_net {net xy} {
-  variable mapped
-  variable root
-  variable reused
-  variable driver
-  variable master
-  variable pins
-  variable new_cells
-  if {[info exists mapped($net)]} {
-    return $mapped($net)
-  }
-  set block [ord::get_db_block]
-  if {![info exists driver(new,$net)]} {
-    utl::error FLW 107 "Net $net of the new netlist has no driver."
-  }
-  set source [lindex $driver(new,$net) 0]
-  if {$source eq "port"} {
-    set bterm [$block findBTerm $net]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      utl::error FLW 108 "Port $net is missing from the database."
-    }
-    set root($net) [$bterm getNet]
-    set result [tap [nearest_copy $root($net) $xy] $xy]
-  } elseif {$source eq "const"} {
-    set value  [lindex $driver(new,$net) 1]
-    set cell   [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-    set tie    [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [new_name]]
-    set result [create_net]
-    connect [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] $result
-    lappend new_cells $tie
-  } else {
-    lassign $driver(new,$net) -> inst out_pin
-    set cell $master(new,$inst)
-    if {[kind $cell] in {reg gate macro}} {
-      set target [find_register [base_name $inst]]
-      if {$target eq "NULL"} {
-        set target [create_flop $inst]
-      }
-      set iterm [$target findITerm $out_pin]
-      if {$iterm eq "NULL"} {
-        utl::error FLW 109 "[$target getName] has no pin $out_pin."
-      }
-      if {[$iterm getNet] eq "NULL"} {
-        connect $iterm [create_net]
-      }
-      set root($net) [$iterm getNet]
-      set result [tap [nearest_copy $root($net) $xy] $xy]
-    } elseif {[set start [start_net $net $xy]] ne "NULL"} {
-      set root($net) $start
-      set result [tap [nearest_copy $start $xy] $xy]
-      incr reused
-    } else {
-      set copy   [odb::dbInst_create $block [[ord::get_db] findMaster $cell] [new_name]]
-      set result [create_net]
-      connect [$copy findITerm $out_pin] $result
-      lappend new_cells $copy
-      set mapped($net) $result
-      foreach {pin input} $pins(new,$inst) {
-        if {$pin ne $out_pin && [is_input $cell $pin]} {
-          connect [$copy findITerm $pin] [map_net $input $xy]
-        }
-      }
-    }
-  }
-  set mapped($net) $result
-  return $result
-}
-
-# Where the cone of one end is built: at the end's cell, or for a new
-# register at the registers and ports that its logic joins
-proc eco::end_location {inst} {
-  variable driver
-  set target [find_register [base_name $inst]]
-  if {$target ne "NULL" && [$target isPlaced]} {
-    return [inst_xy $target]
-  }
-  set points {}
-  foreach net [cone_leaves new [lmap {pin net} [eco::pins_of new $inst] {set net}]] {
-    set source $driver(new,$net)
-    if {[lindex $source 0] eq "port"} {
-      set bterm [[ord::get_db_block] findBTerm $net]
-      if {$bterm ne "NULL"} {
-        lappend points [bterm_xy $bterm]
-      }
-    } elseif {[lindex $source 0] eq "cell"} {
-      set leaf [find_register [base_name [lindex $source 1]]]
-      if {$leaf ne "NULL" && [$leaf isPlaced]} {
-        lappend points [inst_xy $leaf]
-      }
-    }
-  }
-  return [centroid $points]
-}
-
-proc eco::pins_of {tag inst} {
-  variable pins
-  variable master
-  set inputs {}
-  foreach {pin net} $pins($tag,$inst) {
-    if {[is_input $master($tag,$inst) $pin] && ![is_clock $master($tag,$inst) $pin]} {
-      lappend inputs $pin $net
-    }
-  }
-  return $inputs
-}
-
-# Nets at the edge of the logic ahead of the given nets
-proc eco::cone_leaves {tag nets} {
-  variable driver
-  variable master
-  variable pins
-  set seen   {}
-  set leaves {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen $net] || ![info exists driver($tag,$net)]} continue
-    dict set seen $net 1
-    lassign $driver($tag,$net) source inst out_pin
-    if {$source eq "cell" && [kind $master($tag,$inst)] eq "comb"} {
-      foreach {pin input} $pins($tag,$inst) {
-        if {$pin ne $out_pin} {
-          lappend nets $input
-        }
-      }
-    } else {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 proc eco::centroid {points} {
   if {[llength $points] == 0} {
     return ""
@@ -869,392 +641,6 @@ proc eco::centroid {points} {
     incr y [lindex $point 1]
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Each changed end takes the copied cone. Returns the nets that lost a load.
-proc eco::rewire_ends {changed} {
-  variable root
-  set block  [ord::get_db_block]
-  set orphan {}
-  foreach {key end} $changed {
-    lassign $key base pin
-    lassign $end inst net
-    if {$base eq "port"} {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        utl::error FLW 110 "Output port $pin is missing from the database."
-      }
-      set old [$bterm getNet]
-      set new [map_net $net [bterm_xy $bterm]]
-      if {$old ne $new} {
-        $bterm disconnect
-        $bterm connect $new
-        touch $old
-        touch $new
-        lappend orphan $old
-      }
-      continue
-    }
-    set target [find_register $base]
-    if {$target eq "NULL"} {
-      set target [create_flop $inst]
-    }
-    set iterm [$target findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 111 "[$target getName] has no pin $pin."
-    }
-    # An end that already reads a buffered copy of its new source keeps it
-    set old [$iterm getNet]
-    set new [map_net $net [end_location $inst]]
-    if {$old ne "NULL" && [info exists root($net)] && [lsearch -exact [copies $root($net)] $old] >= 0} continue
-    if {$old ne $new} {
-      connect $iterm $new
-      if {$old ne "NULL"} {
-        lappend orphan $old
-      }
-    }
-  }
-  return $orphan
-}
-
-# Registers of the old netlist that the new one lacks leave their chain and
-# the design. Returns their input nets.
-proc eco::remove_registers {} {
-  variable removed
-  set orphan {}
-  set new_registers [registers new]
-  foreach base [dict keys [registers old]] {
-    if {[dict exists $new_registers $base]} continue
-    set flop [find_register $base]
-    if {$flop eq "NULL"} continue
-    bypass_in_chain $flop
-    foreach iterm [$flop getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$iterm isOutputSignal] && [signal_loads $net] > 0} {
-        utl::error FLW 112 "Register $base is gone from the new netlist, but [$net getName] still has loads."
-      }
-      $iterm disconnect
-      touch $net
-      lappend orphan $net
-    }
-    dict incr removed [[$flop getMaster] getName]
-    odb::dbInst_destroy $flop
-  }
-  return $orphan
-}
-
-# ============================================================================
-# Dead logic
-# ============================================================================
-
-# Cells whose outputs drive nothing go, then the cells ahead of them, from
-# the nets that lost a load. Diodes on a net that goes go with it.
-proc eco::sweep {nets} {
-  variable removed
-  set block [ord::get_db_block]
-  set names [lmap net $nets {$net getName}]
-  set count 0
-  while {[llength $names] > 0} {
-    set names [lassign $names name]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [signal_loads $net] - [diode_count $net] > 0} continue
-    set driver_term [$net getFirstOutput]
-    if {$driver_term eq "NULL"} {
-      if {[$net getBTermCount] == 0} {
-        remove_net $net
-      }
-      continue
-    }
-    set inst [$driver_term getInst]
-    if {[kind [[$inst getMaster] getName]] ni {comb tie}} continue
-    set busy 0
-    foreach iterm [$inst getITerms] {
-      set output [$iterm getNet]
-      if {[$iterm isOutputSignal] && $output ne "NULL" && [signal_loads $output] - [diode_count $output] > 0} {
-        set busy 1
-      }
-    }
-    if {$busy} continue
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
-      $iterm disconnect
-      if {[$iterm isOutputSignal]} {
-        remove_net $other
-      } else {
-        touch $other
-        lappend names [$other getName]
-      }
-    }
-    dict incr removed [[$inst getMaster] getName]
-    odb::dbInst_destroy $inst
-    incr count
-  }
-  return $count
-}
-
-proc eco::diode_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc eco::remove_net {net} {
-  variable removed
-  variable touched
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-      dict incr removed [[$inst getMaster] getName]
-      odb::dbInst_destroy $inst
-    }
-  }
-  if {[$net getITermCount] + [$net getBTermCount] == 0} {
-    unset -nocomplain touched([$net getName])
-    odb::dbNet_destroy $net
-  }
-}
-
-# ============================================================================
-# Scan and clock of new flops
-# ============================================================================
-
-# The flop that follows in the chain, through buffers and delay cells, as
-# the SCD pin or scan port that the chain reaches
-proc eco::chain_successor {flop} {
-  set net [[$flop findITerm Q] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm isInputSignal]} {
-        return $iterm
-      }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set cell [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $cell]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL" && [chain_reaches $output]} {
-          set next $output
-        }
-      }
-    }
-    set net $next
-  }
-  return "NULL"
-}
-
-proc eco::chain_reaches {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        return 1
-      }
-      if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-    set net $next
-  }
-  return 0
-}
-
-proc eco::bypass_in_chain {flop} {
-  set next [chain_successor $flop]
-  set data [[$flop findITerm SCD] getNet]
-  if {$next eq "NULL" || $data eq "NULL"} {
-    utl::error FLW 113 "[$flop getName] is gone, but its place in the scan chain was not found."
-  }
-  connect $next $data
-}
-
-# The nearest start flop that the new netlist clocks from the same net as
-# the given register and that passes the test
-proc eco::nearest_flop {inst xy test} {
-  variable new_flops
-  set clock_net [pin_net new $inst CLK]
-  set best      "NULL"
-  set best_cost ""
-  dict for {base other} [registers new] {
-    if {[pin_net new $other CLK] ne $clock_net} continue
-    set candidate [find_register $base]
-    if {$candidate eq "NULL" || [lsearch -index 0 $new_flops $candidate] >= 0} continue
-    if {![{*}$test $candidate]} continue
-    set cost [distance [inst_xy $candidate] $xy]
-    if {$best_cost eq "" || $cost < $best_cost} {
-      set best      $candidate
-      set best_cost $cost
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 114 "No start flop shares the clock of $inst."
-  }
-  return $best
-}
-
-# A flop may lead a new one in its chain if the next flop is on the same
-# clock and it is no synchronizer's first stage
-proc eco::can_lead {flop} {
-  if {[string match $::sync_first_stage [$flop getName]]} {
-    return 0
-  }
-  set next [chain_successor $flop]
-  return [expr {$next ne "NULL" && [clock_root [$next getInst]] eq [clock_root $flop]}]
-}
-
-proc eco::any_flop {flop} {
-  return 1
-}
-
-# The clock net of a nearby flop, or where that net has no room under the
-# fanout limit, a copy of its leaf buffer beside the new flop, fed from the
-# same parent net
-proc eco::clock_net_near {flop xy} {
-  variable new_cells
-  variable clock_cells
-  set leaf [[$flop findITerm CLK] getNet]
-  if {[signal_loads $leaf] < $::eco_fanout_limit} {
-    return $leaf
-  }
-  set source [$leaf getFirstOutput]
-  if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
-    utl::error FLW 116 "Clock net [$leaf getName] is full and has no leaf buffer to copy."
-  }
-  set buffer [$source getInst]
-  set parent [[$buffer findITerm A] getNet]
-  if {[signal_loads $parent] >= $::eco_fanout_limit} {
-    utl::warn FLW 117 "Clock net [$parent getName] gets a load past the fanout limit."
-  }
-  set copy [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] [new_name]]
-  $copy setLocation {*}$xy
-  $copy setPlacementStatus PLACED
-  set net [create_net]
-  $net setSigType CLOCK
-  connect [$copy findITerm A] $parent
-  connect [$copy findITerm X] $net
-  lappend new_cells $copy
-  lappend clock_cells $copy
-  return $net
-}
-
-# Each new flop joins the clock of the nearest start flop on the same clock
-# net of the new netlist, and follows the nearest such flop that can lead it
-# in a scan chain, taking its scan enable.
-proc eco::hook_new_flops {} {
-  variable new_flops
-  variable chain_changed
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach item $new_flops {
-    lassign $item flop inst
-    set xy [inst_xy $flop]
-
-    set neighbour [nearest_flop $inst $xy eco::any_flop]
-    connect [$flop findITerm CLK] [clock_net_near $neighbour $xy]
-
-    set leader [nearest_flop $inst $xy eco::can_lead]
-    set next   [chain_successor $leader]
-    lappend chain_changed [base_name [[$next getInst] getName]]
-    connect [$flop findITerm SCE] [[$leader findITerm SCE] getNet]
-    connect [$flop findITerm SCD] [$next getNet]
-    connect $next [[$flop findITerm Q] getNet]
-
-    utl::info FLW 115 [format "%s: clock net %s, beside %s (%.1f um); follows %s in its chain (%.1f um)." \
-      $inst [[[$flop findITerm CLK] getNet] getName] [$neighbour getName] \
-      [expr {double([distance [inst_xy $neighbour] $xy]) / $dbu}] [$leader getName] \
-      [expr {double([distance [inst_xy $leader] $xy]) / $dbu}]]
-  }
-}
-
-# A new gate on a net that a hardened block drives gets a diode beside it,
-# since the block's abstract has no antenna values. Returns the diodes.
-proc eco::add_block_diodes {cells} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes {}
-  foreach inst $cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} continue
-      set source [$net getFirstOutput]
-      if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} continue
-      set diode [odb::dbInst_create $block $master [new_name]]
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      connect [$diode findITerm A] $net
-      lappend diodes $diode
-    }
-  }
-  return $diodes
-}
-
-# ============================================================================
-# Placement
-# ============================================================================
-
-# New cells start at the centroid of the placed pins on their nets, taken
-# over and over so that a chain of new cells settles between its ends.
-proc eco::seed_locations {cells} {
-  set pending $cells
-  set core [[ord::get_db_block] getCoreArea]
-  for {set round 0} {[llength $pending] > 0 && $round < 64} {incr round} {
-    set waiting {}
-    foreach inst $pending {
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        foreach other [$net getITerms] {
-          if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
-            lappend points [inst_xy [$other getInst]]
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          lappend points [bterm_xy $bterm]
-        }
-      }
-      if {[llength $points] == 0} {
-        lappend waiting $inst
-        continue
-      }
-      lassign [centroid $points] x y
-      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-      $inst setPlacementStatus PLACED
-    }
-    if {[llength $waiting] == [llength $pending]} break
-    set pending $waiting
-  }
-  foreach inst $pending {
-    $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Every start cell is LOCKED while the new cells are legalized, then takes
-# its own status back.
-proc eco::legalize {cells} {
-  set moving {}
-  foreach inst $cells {
-    dict set moving $inst 1
-  }
-  set status {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $moving $inst]} continue
-    dict set status $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {inst value} $status {
-    $inst setPlacementStatus $value
-  }
 }
 
 # ============================================================================
@@ -1277,76 +663,6 @@ proc eco::time_modes {sdc_dir modes corner_libs} {
     set_propagated_clock [all_clocks]
   }
   set_mode func
-}
-
-# ============================================================================
-# Repair bounds
-# ============================================================================
-
-# Repair may size and add cells only at the ECO: new cells and the cells on
-# a net that the edits touched stay free, with their nets, but for a macro's
-# other nets; every other cell and net is held. Start cells are LOCKED so
-# that no legalization moves them. Returns what was held and locked.
-proc eco::hold_all_but_edits {start nets_file} {
-  set block [ord::get_db_block]
-  set free  {}
-  foreach name [read_lines $nets_file] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      dict set free [$iterm getInst] 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]]} {
-      dict set free $inst 1
-    }
-  }
-  set free_nets {}
-  dict for {inst -} $free {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set free_nets $net 1
-      }
-    }
-  }
-
-  set held   {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $free $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
-    }
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $free_nets $net] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  utl::info FLW 124 "Repair bounds: [dict size $free] cells and [dict size $free_nets] nets free."
-  return [list $held $locked]
-}
-
-proc eco::release_all {saved} {
-  lassign $saved held locked
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  # Repair may remove a free start cell, so they go by name
-  foreach name $locked {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
 }
 
 # ============================================================================
@@ -1491,8 +807,7 @@ proc eco::summary {start_cells start_nets build_dir} {
        [join [lmap {kind names} $resized {format "%s: %s" $kind [plain_list $names]}] {; }]] \
     [format "%-22s%d" "start cells moved:" [llength $moved]] \
     [format "%-22s%d, and %d new nets" "nets rerouted:" $rerouted $new_nets] \
-    [format "%-22s%d after the ECO route, %d after the last route" "router DRC:" \
-       [drc_count $build_dir/2_route.drc.rpt] [drc_count $build_dir/6_final.drc.rpt]] \
+    [format "%-22s%s after the ECO route" "router DRC:" [drc_count $build_dir/2_route.drc.rpt]] \
     [format "%-22ssetup WNS %.3f ns, hold WNS %.3f ns (func)" "slow corner:" \
        [worst_slack -max -corner slow] [worst_slack -min -corner slow]] \
     [format "%-22ssetup WNS %.3f ns, hold WNS %.3f ns (func)" "fast corner:" \
@@ -1504,12 +819,15 @@ proc eco::summary {start_cells start_nets build_dir} {
   if {[llength $moved] > 0} {
     utl::error FLW 125 "[llength $moved] start cells moved, such as [lindex $moved 0]."
   }
+  if {[dict size $added] + [dict size $removed] + [dict size $resized] > 0} {
+    utl::error FLW 127 "A metal-only change added, removed or resized cells."
+  }
   return $lines
 }
 
 proc eco::drc_count {path} {
   if {![file exists $path]} {
-    return 0
+    return "no report"
   }
   set stream [open $path r]
   set count [llength [regexp -all -inline -line {^\s*violation type} [read $stream]]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_edit.tcl : new register cones into the start database
+# eco_edit.tcl : patch wired onto spare cells of the start database
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -7,6 +7,7 @@ source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/routed.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/eco_spares.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/eco_settings.tcl
 
@@ -21,43 +22,96 @@ set block [ord::get_db_block]
 eco::write_start $build_dir/0_start.cells
 
 # ============================================================================
-# Changed ends
+# Patch
 # ============================================================================
 
-eco::read_netlist new $env(ECO_NETLIST)
-eco::read_netlist old $env(ECO_REFERENCE)
-eco::index_database
-eco::number_database
+set patch_dir $env(PATCH_DIR)
+lassign [eco::read_ports $patch_dir/patch.ports] inputs outputs
+lassign [eco::read_spare_netlist $patch_dir/spares.v] cells assigns
+set binding [eco::read_binding $patch_dir/binding.txt]
+if {[dict size $binding] != [dict size $cells]} {
+  utl::error FLW 141 "The binding holds [dict size $binding] of [dict size $cells] patch cells: run the count step first."
+}
 
-lassign [eco::changed_ends $env(ECO_REGISTERS) $env(ECO_POINTS)] changed reasons
-eco::report_changed $changed $reasons $env(ECO_REGISTERS)
+# A port of the patch names a start net; every other net of it is new
+set db_nets {}
+proc patch_db_net {name} {
+  global inputs assigns db_nets block eco_prefix
+  if {[dict exists $db_nets $name]} {
+    return [dict get $db_nets $name]
+  }
+  if {[dict exists $inputs $name]} {
+    set net [$block findNet [dict get $inputs $name]]
+    if {$net eq "NULL"} {
+      utl::error FLW 142 "Start net [dict get $inputs $name] is missing from the database."
+    }
+  } elseif {[dict exists $assigns $name]} {
+    set net [patch_db_net [dict get $assigns $name]]
+  } else {
+    set net [odb::dbNet_create $block "${eco_prefix}[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  }
+  dict set db_nets $name $net
+  return $net
+}
 
 # ============================================================================
 # Edits
 # ============================================================================
 
-remove_fillers
 global_route -start_incremental
 
-set orphans [eco::rewire_ends $changed]
-lappend orphans {*}[eco::remove_registers]
-set swept [eco::sweep $orphans]
-
-# Taps stay at the drivers that they buffer; other new cells start between
-# their pins
-set new_flops [lmap item $eco::new_flops {lindex $item 0}]
-eco::seed_locations [concat $eco::new_cells $new_flops]
-eco::hook_new_flops
-set added [concat $eco::new_cells $eco::tap_cells $new_flops]
-if {$eco_block_diodes} {
-  lappend added {*}[eco::add_block_diodes [concat $eco::new_cells $eco::tap_cells]]
+# Each used input leaves its tie net, whose tie cell stays with the others.
+# The spare and the tie net are held again once wired.
+set used {}
+dict for {name item} $cells {
+  lassign $item cell connections
+  set spare [$block findInst [dict get $binding $name]]
+  $spare setDoNotTouch 0
+  foreach {pin net_name} $connections {
+    set iterm [$spare findITerm $pin]
+    set old   [$iterm getNet]
+    if {$old ne "NULL" && [$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      eco::connect $iterm [patch_db_net $net_name]
+      $old setDoNotTouch 1
+    } else {
+      eco::connect $iterm [patch_db_net $net_name]
+    }
+  }
+  $spare setDoNotTouch 1
+  dict lappend used [eco::spare_kind $cell] [$spare getName]
 }
-eco::legalize $added
-check_placement
+
+# Each changed end moves onto its patch output. The logic that drove it
+# stays where it is, whether or not anything still reads it.
+set moved 0
+dict for {port ends} $outputs {
+  set net [patch_db_net $port]
+  foreach end $ends {
+    lassign $end inst pin
+    if {$inst eq "port"} {
+      set bterm [$block findBTerm $pin]
+      set old   [$bterm getNet]
+      if {$old ne $net} {
+        $bterm disconnect
+        $bterm connect $net
+        eco::touch $old
+        eco::touch $net
+      }
+    } else {
+      set target [$block findInst $inst]
+      set held   [$target isDoNotTouch]
+      $target setDoNotTouch 0
+      eco::connect [$target findITerm $pin] $net
+      $target setDoNotTouch $held
+    }
+    incr moved
+  }
+}
 
 # Wires of every net whose pins changed are routed anew
 set rerouted 0
-foreach name [array names eco::touched] {
+foreach name [lsort [array names eco::touched]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -66,41 +120,51 @@ foreach name [array names eco::touched] {
 }
 global_route -end_incremental
 
-filler_placement $fill_cells
-global_connect
-
 save_step 1_edit
 
 # ============================================================================
 # Record
 # ============================================================================
 
-set kept_registers [eco::registers new]
-set gone_registers [lmap base [dict keys [eco::registers old]] {
-  expr {[dict exists $kept_registers $base] ? [continue] : $base}
-}]
-set record [open $build_dir/1_edit.txt w]
-puts $record [format "%-22s%d" "changed registers:" [dict size $reasons]]
-dict for {base why} $reasons {
-  puts $record "  [eco::plain $base]: [join [lsort -unique $why] {, }]"
+set left {}
+dict for {name item} [eco::spare_inventory] {
+  if {[lindex $item 3]} {
+    dict incr left [lindex $item 0]
+  }
 }
-puts $record [format "%-22s%d (%s)" "removed registers:" [llength $gone_registers] [eco::plain_list $gone_registers]]
-puts $record [format "%-22s%d (%s)" "chain followers:" [llength $eco::chain_changed] [eco::plain_list $eco::chain_changed]]
-puts $record [format "%-22s%d" "start nets reused:" $eco::reused]
-puts $record [format "%-22s%d (%s)" "cells swept:" $swept [eco::format_counts $eco::removed]]
-puts $record [format "%-22s%d, %d of them with wires removed" "nets touched:" [array size eco::touched] $rerouted]
+set new_nets [llength [lmap {name net} $db_nets {expr {[dict exists $inputs $name] || [dict exists $assigns $name] ? [continue] : $net}}]]
+
+set stream [open $patch_dir/patch.txt r]
+set lines  [split [string trimright [read $stream]] "\n"]
+close $stream
+set record [open $build_dir/1_edit.txt w]
+puts $record [join $lines "\n"]
+puts $record [format "%-22s%d" "patch cells:" [dict size $cells]]
+foreach kind [lsort -unique [concat [dict keys $used] [dict keys $left]]] {
+  set names [eco::dict_value $used $kind]
+  puts $record [format "  %-6s used %3d, left %3d  %s" $kind [llength $names] [eco::dict_value $left $kind] [join [lsort $names] { }]]
+}
+puts $record [format "%-22s%d" "ends moved:" $moved]
+puts $record [format "%-22s%d, %d of them new" "nets touched:" [array size eco::touched] $new_nets]
+puts $record [format "%-22s%d" "wires removed:" $rerouted]
 close $record
 
-# What the frozen check of sign-off will see change: registers whose logic
-# changed or that follow a new flop in a chain, and the clock tree's new
-# sinks and buffers
 set stream [open $build_dir/1_edit.frozen w]
-puts $stream [list logic [lsort -unique [concat [dict keys $reasons] $eco::chain_changed]]]
-puts $stream [list clock_tree [lmap inst [concat $eco::clock_cells $new_flops] {$inst getName}]]
+set logic {}
+dict for {port ends} $outputs {
+  foreach end $ends {
+    set inst [$block findInst [lindex $end 0]]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+      lappend logic [eco::base_name [$inst getName]]
+    }
+  }
+}
+puts $stream [list logic [lsort -unique $logic]]
+puts $stream [list clock_tree {}]
 close $stream
 
 set stream [open $build_dir/1_edit.nets w]
 puts $stream [join [lsort [array names eco::touched]] "\n"]
 close $stream
 
-utl::info FLW 121 "ECO edits: [llength $added] cells added, $swept swept, [array size eco::touched] nets touched."
+utl::info FLW 143 "ECO edits: [dict size $cells] spares wired, $moved ends moved, [array size eco::touched] nets touched."

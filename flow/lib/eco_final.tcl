@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_final.tcl : repair, antennas, fill and reports after the ECO
+# eco_final.tcl : checks and reports of the metal-only ECO
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,7 +9,6 @@ source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/eco.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/eco_settings.tcl
-source [file join [file dirname $flow_dir] tools layout_hooks.tcl]
 
 set clock_tree_built 1
 load_eco_step 2_route
@@ -18,30 +17,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 lassign [eco::read_start $build_dir/0_start.cells] start_cells start_nets
-
-# ============================================================================
-# Timing repair
-# ============================================================================
-
-extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
-report_corner_slack
-utl::info FLW 126 [format "All modes: setup WNS %.3f ns, hold WNS %.3f ns." [worst_slack -max] [worst_slack -min]]
-
-remove_fillers
-set saved [eco::hold_all_but_edits $start_cells $build_dir/1_edit.nets]
-repair_routed_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $env(RCX_RULES)] \
-  -route_args   [list -output_drc $build_dir/6_final.drc.rpt]
-eco::release_all $saved
-
-# ============================================================================
-# Antennas and fill
-# ============================================================================
-
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_route -output_drc $build_dir/6_final.drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
 
 # ============================================================================
 # Checks
@@ -56,6 +31,7 @@ save_step 6_final
 # Reports
 # ============================================================================
 
+# Timing is read and reported, never repaired
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_design_area
 foreach clock $eco_clocks {

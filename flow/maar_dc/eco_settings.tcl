@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_settings.tcl : maar_dc settings of the functional ECO
+# eco_settings.tcl : maar_dc settings of the metal-only ECO
 # ============================================================================
 
 # ============================================================================
@@ -26,14 +26,10 @@ proc eco_func_constraints {} {
 # ============================================================================
 
 set eco_prefix        eco_
+set eco_gate_reach    100.0
+set eco_flop_reach    150.0
 set eco_fanout_limit  8
-set eco_tap_distance  50.0
-set eco_tap_cell      sg13g2_buf_2
 set eco_clocks        {clk}
-
-# New gates on a net that a partition drives get a diode beside them, as
-# the routing step gave the old ones
-set eco_block_diodes  1
 
 array set eco_route_adjustment [array get route_adjustment]
 
@@ -41,11 +37,7 @@ array set eco_route_adjustment [array get route_adjustment]
 # Timing
 # ============================================================================
 
-# Sign-off read the new flag's clear path 0.41 ns later than this
-# extraction (+0.144 ns against +0.55 ns, run W13), where weak gates drive
-# long wires across the strip, so the edited logic keeps 0.60 ns of setup,
-# sign-off's 0.15 and that gap. Hold keeps 0.10 ns, as in the partition.
-set eco_setup_margin  0.60
-set eco_hold_margin   0.10
+# Sign-off asks 0.15 ns of setup and no hold slack below zero. A metal-only
+# change adds and sizes no cell, so these are checked and never repaired.
 set eco_setup_target  0.15
 set eco_hold_target   0.0
