@@ -81,11 +81,60 @@ sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments
 inside standard cells' own pin metal apart and does not hold them against
 the bound, because the solver loads each cell's whole current at one node
-of its supply pin. Its worst such reading in W16 is 105% of the bound on
-one 0.26 um finger of the buf_8 that drives ``wsmp_data[20]``, whose
-current enters through five such fingers, and 59% at the top. The rail
-beside it reads 62.1%. With Metal1's limit replaced by 0.8 mA/um the
-script fails on that rail (78%).
+of its supply pin. Its worst such reading in W16 is 105% of the limit at
+125 C (150% of the bound) on one 0.26 um finger of the buf_8 that drives
+``wsmp_data[20]``, whose pins have six such fingers each, and 59% at the
+top. The rail beside it reads 62.1%. With Metal1's limit replaced by
+0.8 mA/um the script fails on that rail (78%).
+
+A second reading in ``make current_density`` judges the cells' own
+currents. Each standard cell's power in the sign-off run's power report,
+at 1.25 times, is taken as a current at the supply voltage and shared over
+the Metal1 fingers of its VDD and VSS pins in the cell LEF in proportion to
+their width, because the current enters through every finger in parallel.
+A finger is the pin metal that crosses a line 0.10 um inside the rail, so
+every finger of one cell reads the same share of its limit, which is held
+against the same 70% bound. The reading fails on a finger over the bound
+that ``tests/power/finger_open.txt`` does not list with its cause for the
+next base revision, and on a listed row whose finger is under the bound.
+The list holds no row.
+
+Run CD2 repeated the analysis on commit 73f4443, which holds release 1.4's
+layouts. It consists of a whole sign-off run of the partition, which
+passed, the top's power and ir checks, and ``make current_density`` on
+both levels. It reproduces W16's figures (63.3 and 275.2 mW, first
+readings 62.1% and 58.2%, pin metal 105% and 59%). The segments listed
+apart carry rail current, not the cells' own. The 105% segment is a VSS
+finger of ``output4673`` at (627.99, 1610.53) with 0.1366 mA, as much as
+the rail piece that it rejoins and 7.9 times the buffer's own 0.0174 mA,
+because the solver's only path along the rail between x = 627.61 and
+628.11 um runs through two nodes in the pin's fingers. The same current is
+held against the rail's 0.44 um width beside it, at 62.1%. The top's 59%
+lies on a finger of an a22oi_1 (``_39283_``) that draws only 98 pW of
+leakage.
+
+The two readings of CD2 are compared below, in percent of the limit at
+125 C.
+
+==========================================  =============  ==============
+Item, run CD2                               First reading  Second reading
+==========================================  =============  ==============
+Partition, worst in cells' pin metal        105%           5.9%
+``output4673`` (``wsmp_data[20]``), worst   105%           2.2%
+Top, worst in cells' pin metal              59%            9.5%
+Fingers over 70%                            1, not judged  0
+==========================================  =============  ==============
+
+The partition's worst finger is a VSS finger of the clock buffer
+``clkbuf_3_3_0_clk`` (buf_8) at (551.12, 408.56), 0.0076 of 0.1299 mA, and
+the top's a VSS finger of the buf_1 ``rebuffer2240`` at (1384.25,
+1663.52), 0.0118 of 0.1249 mA. Even with its whole current through its
+narrowest finger no cell reaches the bound. The highest are buf_16 clock
+buffers, at 40.9% in the partition and 60.9% at the top, so the cells' pin
+metal is under the bound however the current divides among the fingers.
+With Metal1's limit replaced by 0.1 mA/um the second reading fails at the
+top on 20 fingers (``clkbuf_3_0__f_clk``, 80.0%), and with 0.08 mA/um in
+the partition on 4 (73.2%).
 
 2. Peak workload
 ================
@@ -346,6 +395,8 @@ single cut (6 Via4 segments of the partition, and 23 Via4 and 9 TopVia1
 segments of the top in W12). Holding every via
 segment against one cut would overstate the arrays under the top's taps,
 so the sharing rule decides those figures.
+Segments inside standard cells' own pin metal are listed apart, and the
+second reading of section 1 judges the cells' fingers.
 
 5.3 Results
 -----------
@@ -586,8 +637,10 @@ Target                      Result, and what fails it
                             carry less than the block draws
 ``make leakage``            section 3.2, fails if the bound exceeds 1.25
                             times the power or a Liberty is not at 125 C
-``make current_density``    section 5 for ``LEVEL``, fails over 70% or where
-                            a LEF differs from the one the run read
+``make current_density``    section 5 for ``LEVEL`` and the second reading
+                            of section 1, fails over 70% or where a LEF
+                            differs from the one the run read, and on a
+                            finger over 70% that is not listed open
 ``make drop_maps``          the two pictures of section 4.3
 ``make grid``               all but the pictures, on both levels
 ==========================  ==================================================
@@ -595,8 +648,9 @@ Target                      Result, and what fails it
 A missing file, an unread line or a missing figure fails each target. Each
 script was seen to fail on a bad input: a top share of 0.4%, the typical
 Liberty in place of the 125 C one, a partition abstract of another outline,
-a window from 0 ns, a folder without a run, and a partition run whose
-power spans the whole workload run instead of the window.
+a window from 0 ns, a folder without a run, a partition run whose
+power spans the whole workload run instead of the window, and a Metal1
+limit of 0.1 mA/um for the cells' fingers.
 
 8. What was run
 ===============

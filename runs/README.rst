@@ -92,6 +92,8 @@ W16   ef95475  dc_aperture  sign-off    +0.363      0       +0.064         n/a  
 W16   ef95475  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    OPEN (goals), 275.2 mW, --release FAIL
 W17   73f4443  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, --release PASS, W16's layout
 W17   73f4443  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    PASS, --release PASS, W16's layout
+CD2   73f4443  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, 63.3 mW, fingers 5.9%
+CD2   73f4443  maar_dc      power, ir   n/a         n/a     n/a            n/a         n/a  275.2 mW, fingers 9.5%
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row

@@ -23,13 +23,21 @@ need_run = test -f $(1)/report.json || { echo "FAIL $@: no sign-off run in $(1)"
 # Current density
 # ============================================================================
 
+# The second reading shares each standard cell's current over its own
+# Metal1 fingers, which the first lists apart. Both run, and either fails it.
+FINGER_OPEN ?= tests/power/finger_open.txt
+
 current_density:
 	@test -n "$(DENSITY_LEFS_$(LEVEL))" || { echo "LEVEL must be dc_aperture or maar_dc"; exit 1; }
 	@$(call need_run,$(SIGNOFF_OUT))
 	@mkdir -p $(POWER_OUT)
 	@python3 -B tests/power/current_density.py $(SIGNOFF_OUT) --tech-lef $(TECH_LEF) \
 	  $(addprefix --lef ,$(DENSITY_LEFS_$(LEVEL))) > $(POWER_OUT)/current_density_$(LEVEL).log 2>&1; \
-	  status=$$?; cat $(POWER_OUT)/current_density_$(LEVEL).log; exit $$status
+	  status=$$?; cat $(POWER_OUT)/current_density_$(LEVEL).log; \
+	python3 -B tests/power/finger_density.py $(SIGNOFF_OUT) --tech-lef $(TECH_LEF) --lef $(CELL_LEF) \
+	  --open-list $(FINGER_OPEN) > $(POWER_OUT)/finger_density_$(LEVEL).log 2>&1; \
+	  fingers=$$?; echo; cat $(POWER_OUT)/finger_density_$(LEVEL).log; \
+	  [ $$status -eq 0 ] && [ $$fingers -eq 0 ]
 
 # The top's feed points in its sign-off configuration against the taps of
 # its routed layout
