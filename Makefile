@@ -254,8 +254,11 @@ check-top: $(TP)/5_1_grt.odb $(TP)/6_final.odb
 # ============================================================================
 
 # The spare check reads each final layout as it stands, so it never starts a
-# layout step, and prints one line an item. A missing layout fails it.
-SPARE_DIR = $(PROBES)/spare_check
+# layout step, and prints one line an item and one a group with used
+# spares. A missing layout fails it. SPARES_USED=any admits used spares, as
+# on an ECO'd layout.
+SPARE_DIR   = $(PROBES)/spare_check
+SPARES_USED ?= none
 
 .PHONY: spare_check spare_check_bad
 spare_check:
@@ -268,8 +271,9 @@ spare_check:
 	  esac; \
 	  log=$(SPARE_DIR)/$$level.log; \
 	  echo "--- $$level, $$def"; \
-	  APERTURE_LEF=$$views DEF=$$def $(call layout,tests/spare_check.tcl,$$log) || failed=1; \
-	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL spare_check $$level: no result, see $$log"; failed=1; }; \
+	  SPARES_USED=$(SPARES_USED) APERTURE_LEF=$$views DEF=$$def $(call layout,tests/spare_check.tcl,$$log) || failed=1; \
+	  grep -E '^(SPARES|PASS|FAIL)' $$log; \
+	  grep -q -E '^(PASS|FAIL) spare_check' $$log || { echo "FAIL spare_check $$level: no result, see $$log"; failed=1; }; \
 	done; \
 	exit $$failed
 
@@ -284,7 +288,7 @@ spare_check_bad:
 	  || { echo "FAIL $@: no copy without a group, see $(SPARE_DIR)/spare_drop.log"; exit 1; }
 	@grep -E '^Removed' $(SPARE_DIR)/spare_drop.log
 	@rc=0; \
-	DEF=$(SPARE_DIR)/dropped.def $(call layout,tests/spare_check.tcl,$(SPARE_DIR)/dropped.log) || rc=$$?; \
+	SPARES_USED=$(SPARES_USED) DEF=$(SPARE_DIR)/dropped.def $(call layout,tests/spare_check.tcl,$(SPARE_DIR)/dropped.log) || rc=$$?; \
 	grep -E '^(PASS|FAIL)' $(SPARE_DIR)/dropped.log | sed 's/^/  /'; \
 	others=$$(grep -E '^FAIL ' $(SPARE_DIR)/dropped.log | grep -v -E '^FAIL (reach_[a-z]+|spare_check):' | wc -l); \
 	if [ $$rc -ne 0 ] && grep -q '^FAIL reach_' $(SPARE_DIR)/dropped.log && [ $$others -eq 0 ]; then \
@@ -776,11 +780,15 @@ include tools/equiv.mk
 # Sign-off
 # ============================================================================
 
-# The sign-off rebuilds both levels to GDS from the sources, then runs the
-# sign-off command on the partition and on the top, each into a folder of
-# its own and recording its figures in runs/signoff.csv, and the project's
-# own checks on the final layouts and the sources. It runs outside CI. Every
-# step runs, and the target fails at the end if any of them failed.
+# The sign-off rebuilds both levels of release 1.4 to GDS from the frozen
+# sources, applies the ECO of release 1.5 to them, then runs the sign-off
+# command on the ECO configuration of the partition and then of the top,
+# each into a folder of its own and recording its figures in
+# runs/signoff.csv, and every own check on the ECO'd layouts and the
+# patched sources. signoff-1.4 is release 1.4's sign-off alone: the same
+# rebuild, the sign-off command on each level's release configuration and
+# every own check on its layouts. Both run outside CI. Every step runs, and
+# the target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
@@ -798,16 +806,23 @@ own_checks = for check in $(SIGNOFF_CHECKS); do \
                  || failed="$$failed current_density-$$level"; \
              done
 
-.PHONY: signoff own_checks
+.PHONY: signoff signoff-1.4 own_checks
 signoff:
+	@failed=""; \
+	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
+	$(MAKE) eco-signoff THREADS=$(THREADS) || failed="$$failed eco-signoff"; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
+
+signoff-1.4:
 	@failed=""; \
 	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
 	for level in dc_aperture maar_dc; do \
 	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	$(call own_checks,,); \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff"
+	if [ -n "$$failed" ]; then echo "FAIL signoff-1.4:$$failed"; exit 1; fi; \
+	echo "PASS signoff-1.4"
 
 # The own checks alone, on the layouts as they stand
 own_checks:

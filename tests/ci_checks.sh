@@ -55,6 +55,19 @@ step layout_maar_dc signoff run signoff/maar_dc.toml --only "$layout_checks" \
 step equiv_dc_aperture make equiv-dc_aperture
 step equiv_maar_dc make equiv-maar_dc
 
+# ECO of both levels through routing and each final netlist against the
+# patched RTL. The ECO'd layouts are held only to router violations,
+# antennas, slack and release 1.4's frozen layout, to keep CI near its
+# time, since the full set of layout groups took six minutes on the
+# partition alone and the ECO changes no constraint.
+step eco_build make eco THREADS="$threads"
+step eco_equiv make eco-equiv THREADS="$threads"
+eco_checks=routing,antenna,slack,frozen
+step eco_layout_dc_aperture signoff run signoff/dc_aperture_eco.toml --only "$eco_checks" \
+  --out "$out/eco_layout_dc_aperture"
+step eco_layout_maar_dc signoff run signoff/maar_dc_eco.toml --only "$eco_checks" \
+  --out "$out/eco_layout_maar_dc"
+
 # Own checks on the RTL and on the final netlists
 step latency make latency PROBES="$out/probes"
 step reset_x make reset_x PROBES="$out/probes"

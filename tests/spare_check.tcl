@@ -31,6 +31,10 @@ set reach_limit      100.0
 set flop_reach_limit 160.0
 set tie_fanout_limit 8
 
+# A base layout has no used spare. An ECO'd one may use any, and the reach
+# is then measured from the spares that are left.
+set used_allowed [expr {[info exists env(SPARES_USED)] && $env(SPARES_USED) eq "any"}]
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -179,61 +183,7 @@ result spare_mix [expr {[llength $off_mix] == 0}] \
     $group_count $flop_groups $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area [llength $off_mix] [lrange $off_mix 0 2]]
 
 # ============================================================================
-# Reach
-# ============================================================================
-
-# Every placed cell but fill and the spares counts
-set measured {}
-set skipped  0
-foreach inst $cells {
-  lassign [centre $inst] x y
-  if {$strip_bottom ne "" && $y < $strip_bottom} {
-    incr skipped
-    continue
-  }
-  lappend measured [list $x $y [$inst getName]]
-}
-if {[llength $measured] == 0} {
-  give_up "no placed standard cells to measure"
-}
-
-foreach {kind pattern} [concat $kinds $flop_kind] {
-  set points {}
-  foreach item $spares {
-    if {[lindex $item 0] eq $kind} {
-      lappend points [centre [lindex $item 1]]
-    }
-  }
-  set limit [expr {$kind eq "flop" ? $flop_reach_limit : $reach_limit}]
-  if {[llength $points] == 0} {
-    result reach_$kind 0 "no spare $kind"
-    continue
-  }
-  set worst 0.0
-  set worst_cell ""
-  foreach cell $measured {
-    lassign $cell x y name
-    set nearest ""
-    foreach point $points {
-      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_cell $name
-    }
-  }
-  set worst [expr {$worst / $dbu}]
-  result reach_$kind [expr {$worst <= $limit}] \
-    [format "%.1f um from %s to the nearest of %d, limit %.0f um, %d cells measured%s" \
-      $worst $worst_cell [llength $points] $limit [llength $measured] \
-      [expr {$skipped ? ", $skipped below the strip left out" : ""}]]
-}
-
-# ============================================================================
-# Inputs and outputs
+# Use
 # ============================================================================
 
 proc tie_level {net} {
@@ -255,45 +205,156 @@ proc tie_level {net} {
   return $level
 }
 
-set inputs    0
-set floating  {}
-set driven    {}
-set resets    0
-set reset_low {}
-set tie_nets  [dict create]
-set outputs   0
-set connected {}
+# A spare is used once its output drives a load or logic drives one of its
+# inputs in place of a tie
+set used [dict create]
 foreach item $spares {
   lassign $item kind inst
   if {[dict exists $tie_kinds $kind]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isOutputSignal] && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      dict set used [$inst getName] $kind
+    } elseif {[$iterm isInputSignal] && [tie_level $net] eq "logic"} {
+      dict set used [$inst getName] $kind
+    }
+  }
+}
+
+set used_groups 0
+foreach group [lsort -integer [dict keys $groups]] {
+  set taken {}
+  set left  {}
+  foreach item [dict get $groups $group] {
+    lassign $item kind inst
+    if {[dict exists $tie_kinds $kind]} continue
+    if {[dict exists $used [$inst getName]]} {
+      lappend taken "$kind ([$inst getName])"
+    } else {
+      lappend left $kind
+    }
+  }
+  if {[llength $taken]} {
+    incr used_groups
+    puts "SPARES group $group: used [join $taken {, }]; left [expr {[llength $left] ? [join $left {, }] : {none}}]"
+  }
+}
+
+set free_count [dict create]
+set used_count [dict create]
+foreach {kind pattern} [concat $kinds $flop_kind] {
+  dict set free_count $kind 0
+  dict set used_count $kind 0
+}
+foreach item $spares {
+  lassign $item kind inst
+  if {![dict exists $free_count $kind]} continue
+  if {[dict exists $used [$inst getName]]} {
+    dict incr used_count $kind
+  } else {
+    dict incr free_count $kind
+  }
+}
+set tally {}
+foreach kind [dict keys $free_count] {
+  lappend tally "$kind [dict get $used_count $kind]/[dict get $free_count $kind]"
+}
+result spare_use [expr {$used_allowed || [dict size $used] == 0}] \
+  [format "%d spares used in %d of %d groups%s; used/left by kind: %s" \
+    [dict size $used] $used_groups $group_count [expr {$used_allowed ? "" : ", none allowed on a base layout"}] \
+    [join $tally {, }]]
+
+# ============================================================================
+# Reach
+# ============================================================================
+
+# Every placed cell but fill and the spares counts, and only the spares
+# that are left can serve the next change
+set measured {}
+set skipped  0
+foreach inst $cells {
+  lassign [centre $inst] x y
+  if {$strip_bottom ne "" && $y < $strip_bottom} {
+    incr skipped
+    continue
+  }
+  lappend measured [list $x $y [$inst getName]]
+}
+if {[llength $measured] == 0} {
+  give_up "no placed standard cells to measure"
+}
+
+foreach {kind pattern} [concat $kinds $flop_kind] {
+  set points {}
+  foreach item $spares {
+    if {[lindex $item 0] eq $kind && ![dict exists $used [[lindex $item 1] getName]]} {
+      lappend points [centre [lindex $item 1]]
+    }
+  }
+  set limit [expr {$kind eq "flop" ? $flop_reach_limit : $reach_limit}]
+  if {[llength $points] == 0} {
+    result reach_$kind 0 "no free spare $kind"
+    continue
+  }
+  set worst 0.0
+  set worst_cell ""
+  foreach cell $measured {
+    lassign $cell x y name
+    set nearest ""
+    foreach point $points {
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell $name
+    }
+  }
+  set worst [expr {$worst / $dbu}]
+  result reach_$kind [expr {$worst <= $limit}] \
+    [format "%.1f um from %s to the nearest of %d free, %d used, limit %.0f um, %d cells measured%s" \
+      $worst $worst_cell [llength $points] [dict get $used_count $kind] $limit [llength $measured] \
+      [expr {$skipped ? ", $skipped below the strip left out" : ""}]]
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Logic may drive the inputs of a used spare, and a used flop takes its
+# reset from the design, but no input of any spare floats
+set inputs    0
+set floating  {}
+set resets    0
+set reset_low {}
+set tie_nets  [dict create]
+foreach item $spares {
+  lassign $item kind inst
+  if {[dict exists $tie_kinds $kind]} continue
+  set free [expr {![dict exists $used [$inst getName]]}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[$iterm isInputSignal]} {
-      incr inputs
-      if {$net eq "NULL"} {
-        lappend floating $pin
-        continue
-      }
-      set level [tie_level $net]
-      if {$level eq ""} {
-        lappend floating $pin
-      } elseif {$level eq "logic"} {
-        lappend driven $pin
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set tie_nets [$net getName] $net
-      }
-      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        incr resets
-        if {$level ne "high"} {
-          lappend reset_low $pin
-        }
-      }
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-      if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
-        lappend connected $pin
+    incr inputs
+    if {$net eq "NULL"} {
+      lappend floating $pin
+      continue
+    }
+    set level [tie_level $net]
+    if {$level eq ""} {
+      lappend floating $pin
+    }
+    if {$level ne "logic" && [$net getSigType] ni {POWER GROUND}} {
+      dict set tie_nets [$net getName] $net
+    }
+    if {$free && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr resets
+      if {$level ne "high"} {
+        lappend reset_low $pin
       }
     }
   }
@@ -319,11 +380,9 @@ foreach name [dict keys $tie_nets] {
 }
 set shared [lsort -unique $shared]
 
-result spare_inputs_tied [expr {[llength $floating] == 0 && [llength $driven] == 0 && [llength $reset_low] == 0 &&
+result spare_inputs_tied [expr {[llength $floating] == 0 && [llength $reset_low] == 0 &&
                                 [llength $crowded] == 0 && [llength $shared] == 0 && $inputs > 0}] \
-  "$inputs inputs; floating [llength $floating] [lrange $floating 0 2], driven by logic [llength $driven] [lrange $driven 0 2], resets held active [llength $reset_low] of $resets; [dict size $tie_nets] tie nets, over $tie_fanout_limit loads [llength $crowded] [lrange $crowded 0 2], shared with other logic [llength $shared] [lrange $shared 0 2]"
-result spare_outputs_open [expr {[llength $connected] == 0 && $outputs > 0}] \
-  "$outputs outputs, connected: [llength $connected] [lrange $connected 0 3]"
+  "$inputs inputs; floating [llength $floating] [lrange $floating 0 2], resets of free flops held active [llength $reset_low] of $resets; [dict size $tie_nets] tie nets, over $tie_fanout_limit loads [llength $crowded] [lrange $crowded 0 2], shared with other logic [llength $shared] [lrange $shared 0 2]"
 
 # ============================================================================
 # Scan
@@ -373,12 +432,23 @@ while {[llength $pending]} {
   }
 }
 
-set in_chain {}
-set flops    0
-set enabled  {}
+# A used flop may join a chain. A free one stays out, with its scan enable
+# tied low.
+set in_chain   {}
+set flops      0
+set enabled    {}
+set used_flops 0
+set used_chain 0
 foreach item $spares {
   lassign $item kind inst
   if {$kind ne "flop"} continue
+  if {[dict exists $used [$inst getName]]} {
+    incr used_flops
+    if {[dict exists $chained [$inst getName]]} {
+      incr used_chain
+    }
+    continue
+  }
   incr flops
   if {[dict exists $chained [$inst getName]]} {
     lappend in_chain [$inst getName]
@@ -389,7 +459,7 @@ foreach item $spares {
   }
 }
 result spare_scan [expr {$sources > 0 && [dict size $chained] > 0 && [llength $in_chain] == 0 && [llength $enabled] == 0}] \
-  "[dict size $chained] flops in the chains from $sources scan sources; spare flops in a chain: [llength $in_chain] of $flops [lrange $in_chain 0 2], scan enable not tied low: [llength $enabled]"
+  "[dict size $chained] flops in the chains from $sources scan sources; free spare flops in a chain: [llength $in_chain] of $flops [lrange $in_chain 0 2], scan enable not tied low: [llength $enabled]; used flops in a chain: $used_chain of $used_flops"
 
 # ============================================================================
 # Verdict

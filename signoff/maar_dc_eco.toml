@@ -1,0 +1,261 @@
+# ============================================================================
+# maar_dc_eco.toml : release 1.5 ECO sign-off of the top level
+# ============================================================================
+
+include = "signoff/maar_dc.limits.toml"
+design  = "designs/maar_dc_eco.json"
+
+[files]
+synth = "build/eco/maar_dc/synth/maar_dc.v"
+def   = "build/eco/maar_dc/6_final.def"
+gds   = "build/eco/maar_dc/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/maar_dc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/maar_dc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/maar_dc/mbist.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+[[timing.port]]
+name     = ["mbist_start", "scan_in*"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 1.9]
+
+[[timing.port]]
+name      = ["mbist_done", "mbist_fail", "scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 1.9]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "dc_aperture"
+lef  = "build/eco/dc_aperture/views/dc_aperture.lef"
+gds  = "build/eco/dc_aperture/views/dc_aperture.gds"
+
+[macro.lib]
+slow    = "build/eco/dc_aperture/views/dc_aperture_slow.lib"
+typical = "build/eco/dc_aperture/views/dc_aperture_typ.lib"
+fast    = "build/eco/dc_aperture/views/dc_aperture_fast.lib"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_controller.u_node.req", "u_ring_controller.u_node.ack",
+          "u_ring_controller.u_node.core_ready"]
+reason = "four-phase request and acknowledge of the top ring node and the core's ready flag, each through dc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_controller.u_node.frame*", "u_ring_controller.u_node.core_rdata*",
+          "u_ring_controller.u_node.core_known"]
+reason = "address, data and read data are held from the request until its acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "outside pins, asserted at once and released through dc_reset_sync in their own domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes rst_n around both synchronizers to every flop; ring_rst_n is unused there"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_ap*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan input into a partition chain that starts on a ring_clk flop; it moves only with scan_en high in shift mode, where ring_clk is clk, and is held by scan_en = 0 here"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Each net is fed at the centres of its five taps on TopMetal2. The taps
+# move with the die's size, and make tap_sources compares these points with
+# the routed layout.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# The workload run goes on after its locked traffic with register, reset and
+# MBIST phases, in which the SRAMs rest part of the time. Power is taken over
+# the locked window that the bench prints, where every SRAM reads and writes
+# in each cycle.
+from_ns  = "locked_from_ns"
+to_ns    = "locked_to_ns"
+
+sources.VDD = [["TopMetal2", 241.200, 1798.000], ["TopMetal2", 783.600, 1798.000], ["TopMetal2", 1326.000, 1798.000], ["TopMetal2", 1868.400, 1798.000], ["TopMetal2", 2410.800, 1798.000]]
+sources.VSS = [["TopMetal2", 301.200, 1798.000], ["TopMetal2", 843.600, 1798.000], ["TopMetal2", 1386.000, 1798.000], ["TopMetal2", 1928.400, 1798.000], ["TopMetal2", 2470.800, 1798.000]]
+
+# ============================================================================
+# Release 1.5 ECO
+# ============================================================================
+
+# The ECO starts from release 1.4's final layout as make rebuilds it, with
+# the partitions' ECO'd views in their places, and binds each patch gate to
+# a spare cell of the strip. No cell is added, removed, moved or resized,
+# fill included, so every base layer stays and only the metal above the
+# cells changes. The partitions keep their pins, so the top's nets to them
+# stay as they are.
+#
+# The register under except changes its logic with the patch: ref_index,
+# which at a handover takes the strongest joined aperture where that one
+# has a level. A patch that takes a spare flop lists it here as well, since
+# its clock pin joins a leaf of the tree.
+[frozen]
+start  = "build/maar_dc/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "base_layers", "logic", "clock_tree"]
+reason = "release 1.5 changes the top's netlist nowhere: only the partition's layout and views change, behind the same abstract"
+
+# Every patch gate is a spare already placed
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+# Fill and the unused spares stay, and no dead gate is swept
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# A new size would change the base layers
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Spares are bound where they stand
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The top's netlist is that of release 1.4, so no net is routed again
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
+# Mutants are drawn in the modules that the patches change. The modules
+# below are release 1.4's as they stand, whose mutants its own run drew,
+# and are simulated as written. A patch that changes one of them takes it
+# off this list. The top's own module cannot be kept. The pair sums
+# and the synchronizer and SRAM wrappers have no instance in the design as
+# the mutant run reads it, so none of them can be listed.
+[[mutants.keep]]
+module = "dc_aperture_regs"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_clock_gate"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_clock_mux"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_combiner"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_delay_tracker"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_elastic_buffer"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_farrow"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_framer_link"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_gardner"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_loop_filter"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_mbist_collar"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_mbist_controller"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_nco"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_pam4_slicer"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_reset_sync"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_ring_node"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_ring_controller"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_sample_window"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_test_access"
+reason = "unchanged since release 1.4, whose mutant run covered it"
+
+[[mutants.keep]]
+module = "dc_top_regs"
+reason = "unchanged since release 1.4, whose mutant run covered it"
