@@ -739,6 +739,7 @@ include tests/netsim.mk
 include tests/power.mk
 include tests/antenna.mk
 include tests/faults.mk
+include tests/findings.mk
 
 images: doc/images/dc_aperture_placed.png
 

@@ -302,7 +302,16 @@ loads a computed ``w`` since the estimator started, and leaves it on the
 edge at which it stops being usable. It must join again after that. Until
 it has joined, a load whose computed ``w`` (before the step limit) lies
 below ``max(1, WINIT >> 1)`` is skipped, so the weight register keeps
-``WINIT`` and the aperture stays out of the sum. The partition output
+``WINIT`` and the aperture stays out of the sum. From release 1.5 every load is
+also skipped, joined or not, while the aperture is usable and its
+lost-signal run register (below) holds two, because the block before it ended was formed from the
+signal before the fade. The register holds two from the edge after the one
+that completes the run up to the edge at which an interpolant clears it,
+that edge included. A run that completes on the load edge itself does not
+skip that load (design review, finding T3). While the register holds two,
+the weight register also keeps its value when a run clears and completes
+again within one cycle, so that the weight port shows a further cut for
+that edge alone. The partition output
 ``ap_joined`` is set while the aperture is usable and has joined.
 
 The skipped load holds an aperture out until its tracker has pulled in.
@@ -326,8 +335,9 @@ joined aperture's weight register loads ``max(1, w_r >> 4)``, with
 weight port register loads the cut value, so the weighting multiplies the
 completing interpolant by it one edge later. A run that has reached two
 stays there, and so cuts once, until an interpolant at or above
-``ar >> 2`` clears it. The weight then grows at the following block ends under
-the step limit. Without the cut a faded aperture kept its full weight and
+``ar >> 2`` clears it. The weight register keeps the cut value while the
+run stands at two, since its loads are skipped, and grows from it under
+the step limit at the block ends after the run has cleared. Without the cut a faded aperture kept its full weight and
 level until its next block end, so the combined level fell by the
 aperture's share of the sum in one cycle, 26% in one run of the design
 review, and the slicer's gain, which wanders by about 10% rms, let outer

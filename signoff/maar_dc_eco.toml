@@ -133,46 +133,12 @@ sources.VSS = [["TopMetal2", 301.200, 1798.000], ["TopMetal2", 843.600, 1798.000
 # Release 1.5 ECO
 # ============================================================================
 
-# The ECO starts from release 1.4's final layout as make rebuilds it, with
-# the partitions' ECO'd views in their places, and binds each patch gate to
-# a spare cell of the strip. No cell is added, removed, moved or resized,
-# fill included, so every base layer stays and only the metal above the
-# cells changes. The partitions keep their pins, so the top's nets to them
-# stay as they are.
-#
-# The register under except changes its logic with the patch: ref_index,
-# which at a handover takes the strongest joined aperture where that one
-# has a level. A patch that takes a spare flop lists it here as well, since
-# its clock pin joins a leaf of the tree.
-[frozen]
-start  = "build/maar_dc/6_final.def"
-keep   = ["pins", "pin_order", "outline", "placement", "base_layers", "logic", "clock_tree"]
-reason = "release 1.5 changes the top's netlist nowhere: only the partition's layout and views change, behind the same abstract"
-
-# Every patch gate is a spare already placed
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-# Fill and the unused spares stay, and no dead gate is swept
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-# A new size would change the base layers
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# Spares are bound where they stand
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# The top's netlist is that of release 1.4, so no net is routed again
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# Release 1.5 changes the top's netlist and layout nowhere: its ECO
+# routes no net, and its final DEF is release 1.4's byte for byte, which
+# the DEF compare of make eco-check also shows. The sign-off command takes
+# no [frozen] table whose start is the final layout itself, so the top has
+# none, and with it none of the ECO's cell and net figures. Only the
+# partition's GDS and views inside the same abstract change.
 
 # Mutants are drawn in the modules that the patches change. The modules
 # below are release 1.4's as they stand, whose mutants its own run drew,
