@@ -205,39 +205,3 @@ max    = 0
 figure = "nets_rerouted"
 max    = 30
 
-# Mutants are drawn in the modules that the patches change. The modules
-# below are release 1.4's as they stand, whose mutants its own run drew,
-# and are simulated as written. A patch that changes one of them takes it
-# off this list. The synchronizer and SRAM wrappers have no instance in
-# the design as the mutant run reads it, so they cannot be listed.
-[[mutants.keep]]
-module = "dc_aperture_regs"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_clock_gate"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_delay_tracker"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_elastic_buffer"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_farrow"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_mbist_collar"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_ring_node"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_sample_window"
-reason = "unchanged since release 1.4, whose mutant run covered it"

@@ -140,88 +140,3 @@ sources.VSS = [["TopMetal2", 301.200, 1798.000], ["TopMetal2", 843.600, 1798.000
 # none, and with it none of the ECO's cell and net figures. Only the
 # partition's GDS and views inside the same abstract change.
 
-# Mutants are drawn in the modules that the patches change. The modules
-# below are release 1.4's as they stand, whose mutants its own run drew,
-# and are simulated as written. A patch that changes one of them takes it
-# off this list. The top's own module cannot be kept. The pair sums
-# and the synchronizer and SRAM wrappers have no instance in the design as
-# the mutant run reads it, so none of them can be listed.
-[[mutants.keep]]
-module = "dc_aperture_regs"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_clock_gate"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_clock_mux"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_combiner"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_delay_tracker"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_elastic_buffer"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_farrow"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_framer_link"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_gardner"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_loop_filter"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_mbist_collar"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_mbist_controller"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_nco"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_pam4_slicer"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_reset_sync"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_ring_node"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_ring_controller"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_sample_window"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_test_access"
-reason = "unchanged since release 1.4, whose mutant run covered it"
-
-[[mutants.keep]]
-module = "dc_top_regs"
-reason = "unchanged since release 1.4, whose mutant run covered it"
