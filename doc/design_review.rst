@@ -895,3 +895,147 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
      - minor
      - Taken from the release request.
      - stated
+
+10. Ninth review: fixes of release 1.5
+======================================
+
+Release 1.5 is a metal-only ECO on the spare cells of release 1.4. Its
+proposed changes were the weight cut of the reference and a load skipped
+on a lost signal (T3), the handover to the joined aperture with the
+largest level (T5), a stepped reference (T1), a refresh of ``ar`` within
+a block (R3, attempt 2), the detector input after the gain (U2, attempt
+2) and a run for the false-cut rate (T4). A reviewer given only the
+requirements and those changes with the sections that they touch (3.7
+to 3.9, 3.11, 5.1 and 7.4) gave the findings below. Only the load skip
+fits the spares, so release 1.5 carries it alone, and the other changes
+stand as measured patches for the next base revision (release notes,
+section 1). The runs are ``make findings`` (run F1), the review runs on
+the patched sources and the patches' own runs (run RX1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - X1
+     - A joined aperture fades ten cycles before its load. The load goes
+       ahead because only an unjoined aperture's load was to be skipped,
+       and the step limit takes the weight from the cut value 4 to 9.
+     - minor
+     - Every load is skipped while the aperture is usable and its run
+       register holds two, joined or not (3.7).
+     - done in release 1.5: ``cut_load_skip`` keeps the cut weight 15
+       (31 on release 1.4)
+   * - X2
+     - The port of a reference that has not joined shows the live
+       ``WINIT``, so the interpolant that completes the run is weighted 64,
+       not 4, unless the port's cut takes the reference too.
+     - minor
+     - The base-revision patch cuts the port's weight of the reference on
+       the same edge.
+     - open with the reference cut: ``reference_cut`` fails on 1.4 and
+       1.5, passes with the patch (run F1)
+   * - X3
+     - A reference that never meets the join test joins at the cut, and
+       after a handover stays in the sum at its own weight, where 1.4 took
+       it out.
+     - question
+     - Intended: its weight then follows its own estimates. Stated in the
+       base-revision patch.
+     - open with the reference cut
+   * - X4
+     - Two copies of ``WINIT`` disagree once the host lowers it in traffic,
+       so the cut takes a quarter of the weight in use.
+     - question
+     - The base-revision patch cuts the weight in use.
+     - open with the reference cut
+   * - X5
+     - The shortcut for ``vmax`` above 0 (the strongest aperture is not the
+       reference) is not equal to the rule in two cases: a joined
+       aperture that joined one edge ago, and no qualifying aperture.
+     - minor
+     - The rule and the patch form the strongest aperture from the
+       reference with a strict comparison, so both cases keep the rule of
+       release 1.4. Runs for both cases.
+     - ``join_handover`` and ``unjoined_handover`` pass on 1.4 and 1.5;
+       the handover itself (``floor_handover``) stays open, 65 spare cells
+       at the top (run M1)
+   * - X6
+     - A real signal below the floor on the reference (amplitude 12) is
+       replaced by noise for 6,144 of every 8,192 cycles while the others
+       stay faded.
+     - fault
+     - Base revision: run the timer only while the reference's blocks show
+       no signal.
+     - open: the T1 patch has the fault; ``faded_reference`` fails on 1.4
+       and 1.5 (listed)
+   * - X7
+     - If the first reference's signal returns first, recovery takes about
+       7,250 cycles instead of 1,100.
+     - risk
+     - None within a timer. To be stated with the base-revision fix.
+     - open
+   * - X8
+     - A returned signal needs up to 1,480 cycles to cross the floor,
+       which leaves 570 cycles of 2,048 to acquire.
+     - risk
+     - Base revision: a dwell of three of the new reference's block ends
+       and a measured acquisition.
+     - open; T1 needs 11 flops and about 60 gates at the top (run RX1)
+   * - X9
+     - The mid-block update lets ``ar`` cross the floor on a mixed
+       estimate (45 where the signal is 110), which V1 forbids.
+     - fault
+     - Attempt 3 applies the floor rule per window of 64 symbols.
+     - open: attempt 3 measured (run RX1)
+   * - X10
+     - The half-block refresh shortens the stale time by less than half.
+     - minor
+     - None in the logic; rerun.
+     - attempt 2: ``r3_step`` 1 and 4 errors; attempt 3: 0 and 0 (2
+       errors over seeds 3 to 8, against 3 on 1.4)
+   * - X11
+     - The mid update in the first block sets the first level during
+       pull-in.
+     - question
+     - Run the weak runs with the R3 patch.
+     - attempt 3: ``weak_reference_6db`` and ``12db`` no worse than 1.4
+   * - X12
+     - The refresh needs about 16 flops and 16 multiplexers near the
+       estimator, where about four groups lie.
+     - fault
+     - Moved to the next base revision.
+     - open: attempt 2 needs 14 flops, attempt 3 34 (run RX1)
+   * - X13
+     - The detector input after the gain gives ``t`` of 32 for a symbol of
+       level 1, not 55, a third of the loop gain.
+     - fault
+     - The product is scaled by 55 / 2^17 (attempt 2).
+     - attempt 2: ``weak_slow_tx`` and ``weak_fast_tx`` 0 errors in every
+       seed
+   * - X14
+     - The gain product exists only for the two on-time slots; the
+       mid-symbol samples need more multipliers.
+     - fault
+     - Base revision.
+     - open: four per-lane multipliers, 4,771 cells, and the path misses
+       the period by 0.87 ns in synthesis
+   * - X15
+     - In a fade of every aperture the gain lifts noise to full scale and
+       reopens V4.
+     - fault
+     - Attempt 3 takes the scaled input only until the lanes first move to
+       the level normalization after a start.
+     - attempt 2 failed ``deep_fade_all`` (484 to 1,239 errors);
+       attempt 3: 0 errors there and in every weak run (run RX1)
+   * - X16
+     - At amplitude 110 a false cut is far rarer than a run can see, and
+       the rates at 16 and 32 mean nothing without the noise.
+     - question
+     - The run reports the noise mean, the share of interpolants below
+       ``ar >> 2`` and the cuts at each amplitude (3.7).
+     - done: ``false_cuts`` runs (run F1)

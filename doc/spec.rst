@@ -311,7 +311,9 @@ that edge included. A run that completes on the load edge itself does not
 skip that load (design review, finding T3). While the register holds two,
 the weight register also keeps its value when a run clears and completes
 again within one cycle, so that the weight port shows a further cut for
-that edge alone. The partition output
+that edge alone. That takes three on-time interpolants of one aperture in
+a cycle, which the NCO's alternating labels never give (3.11), so the case
+does not arise in operation. The partition output
 ``ap_joined`` is set while the aperture is usable and has joined.
 
 The skipped load holds an aperture out until its tracker has pulled in.
@@ -344,6 +346,30 @@ review, and the slicer's gain, which wanders by about 10% rms, let outer
 symbols fall below their threshold (finding U6). A run of two is the
 shortest that no unfaded aperture of the bench completed, and a quarter
 of ``ar`` lies below the inner level of a 6 dB step.
+
+False cuts, runs that an unfaded aperture completes, are rare at the
+bench's noise (a sum of four uniform draws with a standard deviation of
+4) and are listed below for 400,000 cycles of each case (design review,
+finding T4; ``make findings``, run F1). ``q`` is the share of on-time
+interpolants below ``ar >> 2``. A cut weight takes 3,500 to 6,100 cycles
+to regrow under the step limit, so false cuts cost weight only where they
+come more often than that.
+
+======================================  =============  =============  ==============
+Case                                    ``m``          ``q``          False cuts
+======================================  =============  =============  ==============
+One aperture at 110                     4.0 to 7.5     0              0
+One aperture at 32, the others at 110   3.00           0              0
+One aperture at 16, the others at 110   2.54           2.25e-5        0 (about one
+                                                                      in 1e9 cycles)
+Every aperture at 16                    2.95 to 3.26   5e-4 to 7e-4   8 to 21 an
+                                                                      aperture, in
+                                                                      bursts
+======================================  =============  =============  ==============
+
+With every aperture at 16 the reference moves as the amplitude registers
+cross ``AMP_MIN`` and the run fails its decision checks on release 1.4 as
+well, so that case lies outside the working range.
 
 The amplitude register ``ar`` that the weighting reads (3.8) follows the
 new ``amp`` from one edge after the estimator stage of the block's last
