@@ -396,7 +396,10 @@ R6) are ``make review_runs`` (testbench record, run B9).
        to 390 cycles after alignment, while the loop integrator still
        rings from the acquisition. A first estimate after 64 symbols gave
        0, 3, 0 and 0, 0, 0 in a trial but stopped both weak-reference
-       runs, and was not taken
+       runs, and was not taken. Release 1.5 keeps these figures. Attempt
+       3 for the next base revision, the detector input after the gain
+       until the first move to the level normalization, gives 0 errors in
+       every seed but takes about 4,800 cells (section 10, X13 to X15)
    * - U3
      - The alignment of the reciprocal with the lane sums is not shown in
        registers, nor that an aperture out of the sum sends weight 0.
@@ -557,8 +560,10 @@ their figures are those of commit 884cb03.
        ``ar`` is 58 for 120, so lanes that hold it read 1.33 times the
        level and lanes where it is erased 1.0, and the one gain settles
        between them, which leaves outer symbols of the erased lanes at
-       soft 57 to 63. Refreshing ``ar`` within a block would remove it
-       (about 60 to 100 cells an aperture, not tried)
+       soft 57 to 63. Release 1.5 keeps these figures. A half-block
+       refresh (attempt 2) gave 1 and 4 errors, and a 64-symbol window
+       (attempt 3) 0 and 0, with 2 errors over seeds 3 to 8 against 3 on
+       1.4; it needs 34 flops, for the next base revision (section 10)
    * - R4
      - The reference is exempt, so a new reference's erased lanes read a
        stale table, and the sum can empty when the reference is lost.
@@ -831,7 +836,9 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
      - fault
      - Proposed: step the reference at its block ends while it is below
        the floor and no joined aperture has a level.
-     - open, no run
+     - open: ``faded_reference`` fails on 1.4 and 1.5 (run F1); the step
+       needs 11 flops at the top and has faults of its own (section 10,
+       X6 to X8): next base revision
    * - T2
      - A lone reference returns with ``ar`` at 7, crosses the floor while
        ``amp`` is 110, and its lanes read 6.9 times the level for 69
@@ -846,17 +853,21 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
      - fault
      - Proposed: cut every aperture in the sum and skip a join load that
        meets a lost signal.
-     - open, no run
+     - release 1.5 skips every load while the run register holds two:
+       ``first_load_fade`` and ``cut_load_skip`` fail on 1.4 and pass on
+       1.5 (run F1). The reference's cut is open: ``reference_cut`` fails
+       on 1.4 and 1.5, for the next base revision
    * - T4
      - False cuts come once in 1,200 cycles at an amplitude of 16.
      - minor
      - The rate is to be given in 3.7.
-     - open
+     - done: 3.7 lists the false cuts by amplitude (run F1)
    * - T5
      - A handover may pick a joined aperture below the floor for an edge.
      - minor
      - Proposed: pick the joined aperture with the largest level.
-     - open
+     - open: ``floor_handover`` fails on 1.4 and 1.5 (run F1); the patch
+       needs 65 spare cells at the top (run M1): next base revision
    * - T6
      - Utilization with the spares lies near the top of its tolerance.
      - risk
@@ -874,7 +885,7 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
        spares.
      - risk
      - Proposed: a buf_8 in the top's groups and groups in the band.
-     - open
+     - open: a base-layer change, not run
    * - T9
      - ``wsmp_active`` and ``mbist_fail`` carry 20 and 40 fF against 104
        and 181 fF on the last top.
@@ -938,7 +949,7 @@ the patched sources and the patches' own runs (run RX1).
      - The base-revision patch cuts the port's weight of the reference on
        the same edge.
      - open with the reference cut: ``reference_cut`` fails on 1.4 and
-       1.5, passes with the patch (run F1)
+       1.5 (run F1), passes with the base-revision patch (run RX2)
    * - X3
      - A reference that never meets the join test joins at the cut, and
        after a handover stays in the sum at its own weight, where 1.4 took
@@ -963,7 +974,8 @@ the patched sources and the patches' own runs (run RX1).
        release 1.4. Runs for both cases.
      - ``join_handover`` and ``unjoined_handover`` pass on 1.4 and 1.5;
        the handover itself (``floor_handover``) stays open, 65 spare cells
-       at the top (run M1)
+       at the top (run M1), and passes with the base-revision patch (run
+       RX2)
    * - X6
      - A real signal below the floor on the reference (amplitude 12) is
        replaced by noise for 6,144 of every 8,192 cycles while the others
