@@ -94,6 +94,16 @@ W17   73f4443  dc_aperture  sign-off    +0.363      0       +0.064         n/a  
 W17   73f4443  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    PASS, --release PASS, W16's layout
 CD2   73f4443  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, 63.3 mW, fingers 5.9%
 CD2   73f4443  maar_dc      power, ir   n/a         n/a     n/a            n/a         n/a  275.2 mW, fingers 9.5%
+M1    10e353e  both         ECO count   n/a         n/a     n/a            n/a         n/a  trial T3+T5: 400 / 65 spare cells, FAIL
+M2    10e353e  both         ECO final   +0.342      0       +0.070         n/a         0    small patch, 3 / 5 spares, proved
+M3    af243b2  dc_aperture  ECO count   n/a         n/a     n/a            n/a         n/a  load skip: 10 synthesized, 4 hand, PASS
+M4    af243b2  dc_aperture  ECO final   +0.342      0       +0.070         n/a         0    4 spares, 13 nets, proved in 106 s
+M4    af243b2  maar_dc      ECO final   +0.477      0       +0.133         n/a         0    DEF equal to release 1.4's
+MU1   af243b2  dc_aperture  mutants     n/a         n/a     n/a            n/a         n/a  changed modules only: 23 of 30, FAIL
+MU2   472962e  dc_aperture  mutants     n/a         n/a     n/a            n/a         n/a  every module: PASS
+F1    472962e  both         bench       n/a         n/a     n/a            n/a         n/a  make findings PASS, 3 runs open
+RX1   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  R3, U2, T1 patches for the base revision
+RX2   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  T3 and T5 patch: its runs pass
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -175,6 +185,13 @@ ef95475's design and flow with the outline goals of release 1.4 (54
 minutes): SIGNOFF PASS at both levels, every own check passing and
 ``--release`` passing on both; its layouts and figures are W16's.
 
+M1 to M4, MU1 and MU2 are the runs of the metal-only ECO
+(``eco_metal.rst``). F1 is ``make findings``, the bench runs of the
+review findings on the release and the patched sources. RX1 and RX2 ran
+the patches of ``eco/next`` on the RTL of release 1.4: RX1 the attempts
+for R3, U2 and T1 with the review runs, RX2 the weight cut of the
+reference and the handover with the findings' runs.
+
 2. Records
 ==========
 
@@ -191,5 +208,7 @@ minutes): SIGNOFF PASS at both levels, every own check passing and
   strip, the port-buffer band and the top's grid (runs J, R2, R3, FL2).
 - ``signoff_excerpts.rst``: short excerpts of the sign-off command's
   reports, the whole runs W1 and W2 included.
+- ``eco_metal.rst``: the metal-only ECO on the spare cells, its runs M1
+  to M4, MU1 and MU2, and release 1.5's ECO.
 - ``eco.rst``: the functional ECO of release 1.3 (runs X1, X2, W13a and
   the release run W13).
