@@ -104,6 +104,7 @@ MU2   472962e  dc_aperture  mutants     n/a         n/a     n/a            n/a  
 F1    472962e  both         bench       n/a         n/a     n/a            n/a         n/a  make findings PASS, 3 runs open
 RX1   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  R3, U2, T1 patches for the base revision
 RX2   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  T3 and T5 patch: its runs pass
+TR1   738468b  both         bench       n/a         n/a     n/a            n/a         n/a  faded_reference, 48 seeds: 18 vs 15
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
