@@ -23,8 +23,10 @@ ETP_FLOW  := $(ECO_FLOW) flow/maar_dc/setup.tcl flow/maar_dc/eco_settings.tcl
 .PHONY: eco eco-src eco-synth eco-patch eco-count eco-route eco-partition eco-top eco-timing eco-equiv eco-check
 
 # The top's edit reads the partition's new views, so eco-route takes the
-# partition to its views before the top is routed.
-eco:             eco-partition eco-top eco-timing
+# partition to its views before the top is routed. A hand-mapped patch
+# needs no resynthesis for its edit, but the resynthesized netlists are
+# the sign-off's synthesis results, so eco builds them too.
+eco:             eco-synth eco-partition eco-top eco-timing
 eco-src:         $(ECO_SRC)/patched.sha
 eco-synth:       $(EAP)/synth/dc_aperture.v $(ETP)/synth/maar_dc.v
 eco-patch:       $(EAP)/patch/spares.v $(ETP)/patch/spares.v
