@@ -272,7 +272,7 @@ spare_check:
 	  log=$(SPARE_DIR)/$$level.log; \
 	  echo "--- $$level, $$def"; \
 	  SPARES_USED=$(SPARES_USED) APERTURE_LEF=$$views DEF=$$def $(call layout,tests/spare_check.tcl,$$log) || failed=1; \
-	  grep -E '^(SPARES|PASS|FAIL)' $$log; \
+	  grep -E '^(SPARES|NOTE|PASS|FAIL)' $$log; \
 	  grep -q -E '^(PASS|FAIL) spare_check' $$log || { echo "FAIL spare_check $$level: no result, see $$log"; failed=1; }; \
 	done; \
 	exit $$failed

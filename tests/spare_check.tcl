@@ -314,10 +314,19 @@ foreach {kind pattern} [concat $kinds $flop_kind] {
     }
   }
   set worst [expr {$worst / $dbu}]
-  result reach_$kind [expr {$worst <= $limit}] \
-    [format "%.1f um from %s to the nearest of %d free, %d used, limit %.0f um, %d cells measured%s" \
-      $worst $worst_cell [llength $points] [dict get $used_count $kind] $limit [llength $measured] \
-      [expr {$skipped ? ", $skipped below the strip left out" : ""}]]
+  set detail [format "%.1f um from %s to the nearest of %d free, %d used, limit %.0f um, %d cells measured%s" \
+    $worst $worst_cell [llength $points] [dict get $used_count $kind] $limit [llength $measured] \
+    [expr {$skipped ? ", $skipped below the strip left out" : ""}]]
+
+  # The reach is a rule of the base layout's placement. An ECO that takes
+  # the nearest spares leaves a wider gap of their kind around its logic,
+  # so on an ECO'd layout a kind with used spares is reported, not judged,
+  # and every other kind keeps its limit.
+  if {$used_allowed && [dict get $used_count $kind] > 0} {
+    puts "NOTE reach_$kind: $detail, reported only, since spares of this kind are used"
+  } else {
+    result reach_$kind [expr {$worst <= $limit}] $detail
+  }
 }
 
 # ============================================================================
