@@ -17,7 +17,13 @@ no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
 commit ef95475), unless a figure names another run. Release 1.4 keeps the
 pins, register map and modes of release 1.3 on a larger outline (50 um
-wider and 33 um taller), so the figures below moved with it.
+wider and 33 um taller), so the figures below moved with it. Release
+1.5 (run W20, commit 0dc955b) is a metal-only ECO of release 1.4: inside
+each partition four spare gates are wired anew, and the top's layout,
+the partitions' abstract, pins, taps and port budgets are those of
+release 1.4. The hand-off views of release 1.5 come from the ECO'd
+databases (section 10), and the figures that W20 measured again are
+named with it.
 
 2. Pins
 =======
@@ -346,8 +352,10 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. In W16 they
-come from the release databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
+beside them, and the chip needs only those of ``maar_dc``. For release
+1.5 they come from the ECO'd databases (``make handoff`` with the ECO's
+variables, within W20, 24 files passing); in W16 they came from the
+release databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
 of the two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
@@ -375,8 +383,9 @@ Liberty view against flat timing      ``make handoff-timing`` on W16's build
 Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================
 
-``make handoff-timing`` compared the top's Liberty view with flat timing on
-W16's build (the record of run HO1, section 5, gives the method). Of the
+``make handoff-timing`` on the ECO'd databases of W20's build gives the
+same figures as on W16's. It compared the top's Liberty view with flat
+timing on W16's build (the record of run HO1, section 5, gives the method). Of the
 256 ports none is timed in one view only, and the largest difference is
 2.269 ns at the slow corner and 0.992 ns at the fast corner, both on the
 setup of ``rst_n``, which release 1.4 delays at its port for shift hold.

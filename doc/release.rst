@@ -6,10 +6,281 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Release
+-----------
+
+Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
+release 1.4 (section 2), made on the spare cells that release 1.4 placed,
+as a block does once its base layers are fabricated. The design of
+release 1.4 stays frozen, so ``make`` still rebuilds its databases, and
+the RTL, model and testbench changes are patches in ``eco/`` that make
+applies to a copy. Its figures come from one ``make signoff`` on a clean
+checkout at eight threads (run W20, 58 minutes), which rebuilds
+release 1.4, applies the ECO and signs off both levels' ECO
+configurations.
+
+W20 gives SIGNOFF PASS on both ECO configurations, and every own check
+passes on the ECO'd layouts and the patched sources. ``signoff run
+--release`` then passed on both configurations on W20's build (15 and 10
+minutes), so release 1.5 is signed off. Two earlier release runs did not
+count: W18 on commit 738468b failed because ``make eco`` left out the
+resynthesized netlists, which the ECO configurations read as their
+synthesis result, and the spare check judged the reach of the spare kinds
+that the ECO used; W19 was stopped once both were mended. Later commits
+change only documents and ``runs/signoff.csv``.
+
+1.2 The change
+--------------
+
+The partition skips every weight load while the aperture is usable and
+its lost-signal run register holds two, joined or not (specification 3.7,
+design review, finding T3 and the ninth review's X1). An aperture whose
+signal is lost in the cycles before its first load no longer joins with
+the weight of the block before the fade, and a joined aperture that
+fades just before a load keeps its cut weight instead of taking a weight
+that the step limit raises from it. While the register holds two, the
+weight register also keeps its value when a run clears and completes
+again within one cycle, and the weight port shows the further cut for
+that edge alone. That last rule follows the spare patch: the first patch
+forced the weight register's clock gate off whenever the register held
+two, which also blocked such a second cut, and the equivalence check did
+not prove it equal to the RTL of the load skip alone (inconclusive after
+524 seconds). The RTL now states the rule, and the patch is proved equal
+to it (106 seconds).
+
+The top's netlist and layout are release 1.4's: its final DEF is the
+start DEF byte for byte, and only the partition's GDS and views change
+inside the same abstract.
+
+The other fixes of the request do not fit the spares and are kept as
+measured patches for the next base revision (``eco/next``), listed in
+1.7: the weight cut of a reference that never joined (T3), the handover
+to the joined aperture with the largest level (T5), the stepped reference
+(T1), the refresh of the amplitude register (R3) and the detector input
+after the gain (U2).
+
+1.3 Spares
+----------
+
+Synthesis mapped the load skip onto ten spare-kind gates, seven of them
+NAND gates, one to a group, of which four lay beyond the 100 um reach
+(run M3). The patch is therefore mapped by hand onto four gates, listed
+in ``eco/dc_aperture_patch.v`` with its start pins in
+``eco/dc_aperture.connect``, and the count and the binding are the flow's
+own. The spares used and left are listed below (run W20).
+
+=========  ===================  =======  =======  =======  =======  =======  =======  ======
+Level      Spares used          inv      buf      nand     nor      aoi      oai      mux
+=========  ===================  =======  =======  =======  =======  =======  =======  ======
+Partition  4 in groups 41, 46   0 / 58   0 / 58   1 / 57   1 / 57   0 / 58   0 / 58   2 / 56
+Top        none                 0 / 36   0 / 36   0 / 36   0 / 36   0 / 36   0 / 36   0 / 36
+=========  ===================  =======  =======  =======  =======  =======  =======  ======
+
+Each entry gives the spares used and left of a kind. No spare flop is
+used (31 and 19 left). The partition's patch takes ``spare_46_nor_0``
+and ``spare_46_nand_0`` for the skip condition, ``spare_46_mux_0`` for the
+join flag and ``spare_41_mux_0`` for the clock gate's enable, at 55 to 61
+um from the centroids of their loads. It touches 13 nets, four of them
+new. The free spares of the kinds that it used now lie up to 111.2 um
+(NAND), 114.0 um (NOR) and 141.3 um (multiplexer) from a placed cell,
+beyond the 100 um of specification 7.4, so the spare check reports those
+kinds on an ECO'd layout and judges the others, which keep their reach
+(listed in ``signoff/pending``).
+
+1.4 Frozen checks
+-----------------
+
+The partition's ECO configuration compares the final layout with release
+1.4's as make rebuilds it, keeping pins, pin order, outline, placement,
+base layers, logic and the clock tree, with the join flag and the weight
+register under ``except`` because the patch changes their next state.
+Its goals allow no cell added, removed, resized or moved and at most 30
+rerouted nets (four spare gates reading six start nets, two moved ends,
+two new nets and the freed tie nets, doubled for the router). The
+sign-off command measured 0, 0, 0 and 0 cells and 13 nets. The top's
+final DEF is release 1.4's byte for byte, and the sign-off command takes
+no ``[frozen]`` table whose start is the final layout itself, so the top's
+configuration has none; the DEF compare of ``make eco-check`` shows every
+start cell in place at both levels.
+
+1.5 Figures against release 1.4
+-------------------------------
+
+The figures of W20 are listed below beside those of release 1.4 (W17,
+whose figures are W16's). The top's layout and the partition's placement
+are unchanged, so most figures are equal.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.5 (W20)          Release 1.4 (W17)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.363 / +0.064 ns         +0.363 / +0.064 ns
+Top setup / hold                         +0.276 / +0.140 ns         +0.276 / +0.140 ns
+Patch paths, setup / hold (flow)         +0.398 / +0.315 ns         none
+Flat setup / hold                        +0.342 / +0.070 ns         +0.342 / +0.070 ns
+Insertion, skew, slow corner             2.376 to 2.722, 0.347 ns   2.375 to 2.722, 0.348 ns
+Cells synthesized, partition             25,724                     25,570
+Cells placed, partition / top            30,789 / 26,474            30,789 / 26,474
+Cells added, removed, moved, resized     0, 0, 0, 0                 none
+Nets rerouted, partition                 13                         none
+Power, partition / block                 63.3 / 275.2 mW            63.3 / 275.2 mW
+Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.090% / 0.970%
+Current density, partition / top         62.1% / 58.2%              62.1% / 58.2%
+Supply fingers, partition / top          5.9% / 9.5%                5.9% / 9.5% (CD2)
+Mutants, partition / top                 26/30, 18/20 each          26/30, 18/20 each
+Coverage, partition lines / branches     97.3% / 96.5%              97.3% / 96.5%
+MBIST on the final netlists              10,254 cycles, 12 defects  10,254 cycles, 12 defects
+Strict antenna deck, top                 0 markers                  0 markers
+Hand-off timing, largest difference      2.269 / 0.992 ns           2.269 / 0.992 ns
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
+=======================================  =========================  =========================
+
+The partition's synthesized count rises by 154 cells because the patched
+RTL was synthesized anew; the layout takes none of them, and the
+equivalence checks prove the ECO'd netlist equal to the patched RTL. The
+hand-off views and ``make handoff-timing`` come from the ECO'd databases
+of W20's build (256 ports, none timed in one view only, the largest
+difference on the setup of ``rst_n`` as in release 1.4).
+
+1.6 Testbench and model
+-----------------------
+
+The release patches the model and the bench as well as the RTL. The
+model skips the loads as the RTL does (``eco/20_model_load_skip.patch``).
+The bench patches add, inside the review probes only, so that the judged
+runs are unchanged:
+
+* a check that an aperture's estimator clock has no edge from the 25th
+  cycle after the aperture leaves use, which fails with the top's mutant
+  survivor 31 of release 1.4 (``s4_valid`` held at 1 keeps the gate
+  open). The survivor changes no output in any run, and the sign-off
+  command's mutant run builds the judged bench without the probes, so it
+  still counts it as a survivor;
+* the runs of ``make findings`` (run F1) for findings T1, T3, T4 and T5
+  and the ninth review's handover cases, each run once on the release
+  sources with the patched bench and once on the patched sources.
+
+The patches change the files below (lines added and removed, from
+``git apply --stat``). No run, threshold or seed of release 1.4's bench
+changes: the bench patches only add code inside the review probes and
+text to the bench's record.
+
+===============================  ==========================  ======  =======
+Patch                            File                        Added   Removed
+===============================  ==========================  ======  =======
+``10_load_skip``                 ``rtl/dc_aperture.sv``      4       1
+                                 ``rtl/dc_power_estimator``  9       4
+                                 ``rtl/dc_weighting.sv``     4       1
+``20_model_load_skip``           ``model/dc_model.sv``       9       4
+``30_tb_survivor31``             ``tb/maar_dc_tb.sv``        64      0
+                                 ``tb/README.rst``           16      0
+``31_tb_findings``               ``tb/maar_dc_tb.sv``        1,014   0
+                                 ``tb/README.rst``           118     0
+===============================  ==========================  ======  =======
+
+The results of F1 are listed below. A run of T3 fails on the release with
+its own message and passes on 1.5; an open finding's run fails on both.
+
+===========================  ===============================  ==========  ==========
+Run (seeds 1 to 3)           Finding                          1.4         1.5
+===========================  ===============================  ==========  ==========
+``first_load_fade``          T3, lost before the first load   fail        pass
+``cut_load_skip``            T3, fade before a joined load    fail        pass
+``reference_cut``            T3, reference never joined       fail        fail, open
+``floor_handover``           T5                               fail        fail, open
+``join_handover``            X5, case a                       pass        pass
+``unjoined_handover``        X5, case b                       pass        pass
+``faded_reference``          T1                               seed 1      fail, open
+                                                              passes
+``faded_reference_30db``     T1 at -30 dB                     pass        pass
+``start_cuts``               X16, start case                  pass        pass
+``false_cuts`` (16 to 110)   T4                               pass        pass
+``false_cuts_16``            T4, every aperture at 16         fail        fail, open
+===========================  ===============================  ==========  ==========
+
+On the patched sources the twelve judged runs, the 120 alignment seeds,
+``make status_runs`` and ``make review8_runs`` pass, and ``make
+review_runs`` and ``make review5_runs`` keep release 1.4's misses with
+the same figures. The load skip acted 70 times in those runs (a count in
+a scratch copy), on joined apertures but for two loads that the join
+test would also have skipped. The further-cut rule of 3.7 never acted,
+since it needs three on-time interpolants of one aperture in a cycle.
+``faded_reference`` reads worse on 1.5 in seeds 1 to 3: seed 1, which
+recovers on 1.4 at 12,345 cycles, does not recover within 20,000, and
+seed 2 makes 713 decision errors against 66. The trace of run TR1 found
+no fault of the skip. Every skipped load falls in the first 400 cycles
+of the fade, none after the return, and the skip kept the cut weights
+there as 3.7 states. After the return the failure of T1 leaves each
+returned aperture estimating against the reference's noise, and whether
+its ``ar`` crosses the floor turns on single blocks: in seed 2 one
+block's ``amp`` read 16 on 1.5 and 15 on 1.4, which let a third aperture
+into the sum at a level several times too small. Over seeds 1 to 48 the
+floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
+which Fisher's exact test does not separate (p = 0.67 and 0.59).
+
+1.7 Open items
+--------------
+
+Each item below is listed in ``signoff/pending`` with its best figure
+and cause. A fix that the spares cannot carry waits for the next base
+revision as a measured patch in ``eco/next`` (run RX1 for T1, R3 and U2,
+run RX2 for the base-revision patch of T3 and T5).
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause, or what was tried           State
+========  ==================================  =================================  ==============================
+U2        ``weak_slow_tx`` 0/1/3 and          acquisition tail; attempt 2,       attempt 3 gives 0/0/0 and
+          ``weak_fast_tx`` 1/0/0 errors       detector after the gain, 0         0/0/0 but about 4,800 cells
+                                              errors but reopens V4 (484 to      and 0.87 ns short in
+                                              1,239 in ``deep_fade_all``)        synthesis: next base revision
+R3        ``r3_step`` 1 and 2 errors          stale ``ar``; attempt 2, half      attempt 3 (64-symbol window)
+                                              block, 1 and 4                     0 and 0, 34 flops: next base
+                                                                                 revision
+T1        ``faded_reference`` fails           the reference stays faded; the     11 flops and about 60 gates
+                                              step has faults (X6 to X8)         at the top: next base revision
+T3        ``reference_cut`` fails             a reference that never joined      400 spare cells with T5 (M1);
+                                              keeps ``WINIT``; the patch         next base revision
+                                              passes (RX2) but costs
+                                              ``weak_reference_12db`` seed 2
+                                              11 errors (4 allowed)
+T5        ``floor_handover`` fails            lowest joined aperture below the   65 spare cells at the top, 29
+                                              floor for one edge                 beyond reach: next base
+                                                                                 revision
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+31        survivor of the mutant run          keeps the estimator's clock        caught by a review-probe
+                                              gate open, no port shows it        check only
+MU1       23 of 30 in the changed modules     seven survivors of the clock       ECO configurations draw over
+                                              gate and pipeline flags            every module
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
+========  ==================================  =================================  ==============================
+
+1.8 Not run or not checked
+--------------------------
+
+* The sign-off command's mutant run cannot see survivor 31 or the seven
+  clock-gate survivors of MU1, since it builds the judged bench without
+  the review probes.
+* No run sets up the further-cut case of 3.7 or a load on the edge that
+  completes a run, so both rest on the specification and the equivalence
+  proof alone.
+* The base-revision patches of ``eco/next`` were simulated on RTL only:
+  no layout, equivalence or model change was made for R3, U2 and T1, and
+  their beat comparisons with the model fail.
+* The ECO's spare flops are not wired to a clock leaf, reset and scan
+  chain; release 1.5 uses none.
+* T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
+  TR1 was run once and is not part of a target.
+
+2. Release 1.4
+==============
+
+2.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -31,7 +302,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -68,7 +339,7 @@ top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
 (1.4).
 
-1.3 Figures against release 1.3
+2.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -105,7 +376,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-1.4 Spare cells
+2.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -129,7 +400,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-1.5 For chip integration
+2.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -140,7 +411,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-1.6 Testbench against release 1.3
+2.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -172,7 +443,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-1.7 Review findings and runs
+2.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -234,7 +505,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-1.8 Not run or not checked
+2.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -253,10 +524,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -274,7 +545,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-2.2 The change
+3.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -300,7 +571,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-2.3 The ECO
+3.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -328,7 +599,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-2.4 Signed-off checks
+3.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -384,11 +655,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-2.5 Open items
+3.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 2.4, with the same runs and figures, since the ECO
+listed in section 3.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -407,7 +678,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-2.6 Not run
+3.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -416,10 +687,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -434,7 +705,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-3.2 Changes since 1.1
+4.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -474,7 +745,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-3.3 Signed-off checks
+4.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -521,9 +792,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 2.4).
+(section 3.4).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -554,7 +825,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-3.5 Not run
+4.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -565,10 +836,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -589,9 +860,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 3.4).
+buffers, half as wide, stood far enough apart (section 4.4).
 
-4.2 Changes since 1.0
+5.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -622,7 +893,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-4.3 Signed-off checks
+5.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -655,7 +926,7 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
 it passes 27 of 34 runs and fails the seven listed in section 3.4.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -684,7 +955,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-4.5 Not run
+5.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -695,10 +966,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -714,7 +985,7 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-5.2 Signed-off checks
+6.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
@@ -750,7 +1021,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -777,7 +1048,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-5.4 Not run
+6.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

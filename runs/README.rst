@@ -105,6 +105,10 @@ F1    472962e  both         bench       n/a         n/a     n/a            n/a  
 RX1   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  R3, U2, T1 patches for the base revision
 RX2   73f4443  both         RTL runs    n/a         n/a     n/a            n/a         n/a  T3 and T5 patch: its runs pass
 TR1   738468b  both         bench       n/a         n/a     n/a            n/a         n/a  faded_reference, 48 seeds: 18 vs 15
+W18   738468b  dc_aperture  sign-off    n/a         n/a     n/a            n/a         n/a  FAIL: no resynthesized netlist
+W19   eed2548  both         sign-off    n/a         n/a     n/a            n/a         n/a  stopped: spare reach of used kinds
+W20   0dc955b  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, --release PASS, 4 spares, 13 nets
+W20   0dc955b  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    PASS, --release PASS, DEF of 1.4
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row

@@ -16,23 +16,23 @@ dc_aperture,setup_slack_ns,0.363446
 dc_aperture,synth_cells,25567
 dc_aperture,timed_endpoints,29825
 dc_aperture,wire_length_um,1.30426e+06
-dc_aperture_eco,bench_cycles,135326
+dc_aperture_eco,bench_cycles,135327
 dc_aperture_eco,bench_line_rate_mbps,520.06
 dc_aperture_eco,bench_locked_from_ns,35791
 dc_aperture_eco,bench_locked_to_ns,132425
-dc_aperture_eco,cell_area_um2,440437
-dc_aperture_eco,core_area_um2,1.02159e+06
-dc_aperture_eco,die_area_um2,1.02403e+06
+dc_aperture_eco,cell_area_um2,466081
+dc_aperture_eco,core_area_um2,1.0645e+06
+dc_aperture_eco,die_area_um2,1.067e+06
 dc_aperture_eco,excepted_endpoints,368
 dc_aperture_eco,exceptions,7
-dc_aperture_eco,hold_slack_ns,0.076871
+dc_aperture_eco,hold_slack_ns,0.064129
 dc_aperture_eco,max_delays_ns,7.692
 dc_aperture_eco,period_ns,7.692
-dc_aperture_eco,power_mw,61.2898
-dc_aperture_eco,setup_slack_ns,0.419706
-dc_aperture_eco,synth_cells,24363
+dc_aperture_eco,power_mw,63.2996
+dc_aperture_eco,setup_slack_ns,0.363284
+dc_aperture_eco,synth_cells,25724
 dc_aperture_eco,timed_endpoints,29825
-dc_aperture_eco,wire_length_um,1.23662e+06
+dc_aperture_eco,wire_length_um,1.30494e+06
 maar_dc,bench_cycles,135327
 maar_dc,bench_line_rate_mbps,520.06
 maar_dc,bench_locked_from_ns,35791
@@ -50,20 +50,20 @@ maar_dc,setup_slack_ns,0.275742
 maar_dc,synth_cells,21604
 maar_dc,timed_endpoints,16000
 maar_dc,wire_length_um,1.4829e+06
-maar_dc_eco,bench_cycles,135326
+maar_dc_eco,bench_cycles,135327
 maar_dc_eco,bench_line_rate_mbps,520.06
 maar_dc_eco,bench_locked_from_ns,35791
 maar_dc_eco,bench_locked_to_ns,132425
-maar_dc_eco,cell_area_um2,326719
-maar_dc_eco,core_area_um2,4.70933e+06
-maar_dc_eco,die_area_um2,4.72445e+06
-maar_dc_eco,excepted_endpoints,480
+maar_dc_eco,cell_area_um2,332119
+maar_dc_eco,core_area_um2,4.8899e+06
+maar_dc_eco,die_area_um2,4.9033e+06
+maar_dc_eco,excepted_endpoints,476
 maar_dc_eco,exceptions,14
-maar_dc_eco,hold_slack_ns,0.103093
+maar_dc_eco,hold_slack_ns,0.139511
 maar_dc_eco,max_delays_ns,7.692
 maar_dc_eco,period_ns,7.692
-maar_dc_eco,power_mw,267.828
-maar_dc_eco,setup_slack_ns,0.160155
-maar_dc_eco,synth_cells,19991
-maar_dc_eco,timed_endpoints,18279
-maar_dc_eco,wire_length_um,1.38975e+06
+maar_dc_eco,power_mw,275.217
+maar_dc_eco,setup_slack_ns,0.275742
+maar_dc_eco,synth_cells,21604
+maar_dc_eco,timed_endpoints,16000
+maar_dc_eco,wire_length_um,1.4829e+06

@@ -408,3 +408,27 @@ its log and from ``signoff run --release`` on its build.
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+11. Release run W20
+===================
+
+W20 is ``make signoff`` on a clean checkout of commit 0dc955b at eight
+threads, release 1.5's metal-only ECO on release 1.4's layouts. Its
+verdicts, the partition's frozen check and goals, and ``signoff run
+--release`` on its build read as below.
+
+::
+
+    PASS  frozen       8 of 8 items passed
+    SIGNOFF PASS dc_aperture_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc_eco: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS eco-signoff
+    PASS signoff
+
+    dc_aperture_eco  cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=13
+    dc_aperture_eco  setup_slack_ns=0.363284 hold_slack_ns=0.064129 power_mw=63.30
+    maar_dc_eco      setup_slack_ns=0.275742 hold_slack_ns=0.139511 power_mw=275.22
+
+    --release:
+    SIGNOFF PASS dc_aperture_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS maar_dc_eco: 31 passed; not applicable: frozen, rebuilt, faults
