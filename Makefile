@@ -220,7 +220,6 @@ $(TP)/synth/maar_dc.v: $(TP)/synth/inputs.sha
 
 include flow/maar_dc/maar_dc.mk
 include flow/handoff.mk
-include flow/eco.mk
 
 # ============================================================================
 # Checks and pictures
@@ -781,15 +780,11 @@ include tools/equiv.mk
 # Sign-off
 # ============================================================================
 
-# The sign-off rebuilds both levels of release 1.4 to GDS from the frozen
-# sources, applies the ECO of release 1.5 to them, then runs the sign-off
-# command on the ECO configuration of the partition and then of the top,
-# each into a folder of its own and recording its figures in
-# runs/signoff.csv, and every own check on the ECO'd layouts and the
-# patched sources. signoff-1.4 is release 1.4's sign-off alone: the same
-# rebuild, the sign-off command on each level's release configuration and
-# every own check on its layouts. Both run outside CI. Every step runs, and
-# the target fails at the end if any of them failed.
+# The sign-off rebuilds both levels to GDS from the sources, runs the
+# sign-off command on the partition and then on the top, each into a folder
+# of its own and recording its figures in runs/signoff.csv, and every own
+# check on their layouts. It runs outside CI. Every step runs, and the
+# target fails at the end if any of them failed.
 SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
@@ -807,23 +802,16 @@ own_checks = for check in $(SIGNOFF_CHECKS); do \
                  || failed="$$failed current_density-$$level"; \
              done
 
-.PHONY: signoff signoff-1.4 own_checks
+.PHONY: signoff own_checks
 signoff:
-	@failed=""; \
-	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
-	$(MAKE) eco-signoff THREADS=$(THREADS) || failed="$$failed eco-signoff"; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff"
-
-signoff-1.4:
 	@failed=""; \
 	$(MAKE) all THREADS=$(THREADS) || failed="$$failed all"; \
 	for level in dc_aperture maar_dc; do \
 	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_DIR)/$$level || failed="$$failed signoff-$$level"; \
 	done; \
 	$(call own_checks,,); \
-	if [ -n "$$failed" ]; then echo "FAIL signoff-1.4:$$failed"; exit 1; fi; \
-	echo "PASS signoff-1.4"
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff"
 
 # The own checks alone, on the layouts as they stand
 own_checks:
