@@ -205,8 +205,10 @@ Reset            Clock           Minimum length   Release inside the block
 
 At power-up both resets are held for at least their minimum lengths. They
 may be released in either order. The ring takes no frame until its reset
-has been released inside the block. A ring access to a core register that
-arrives during a core reset is refused with ``error`` (section 9).
+has been released inside the block. A frame whose first byte is sampled on
+the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is taken.
+A ring access to a core register that arrives during a core reset is
+refused with ``error`` (section 9).
 
 A core reset alone sets ``STATUS.reset``, and the host must then program
 the block again. A ring reset alone leaves the datapath and every core
@@ -268,12 +270,14 @@ the algorithm and results). It is run from the pins as follows:
    at least one SRAM failed. It clears at the next start.
 5. Clear ``mbist_mode`` and apply a core reset.
 
-Both flags can also be read in the top node's ``STATUS`` register (bit 3
-done, bit 4 fail), and bit 4 of each aperture node's ``STATUS`` tells which
-aperture failed. On the final netlists of W16 the test passes in 10,254
-cycles (``make mbist_netlist``), and a defect placed in each of the twelve
-SRAMs in turn raises ``mbist_fail`` and the fail bit of exactly its own
-aperture (``make mbist_defects``).
+A start by a write of ``TEST[0]`` raises ``mbist_done`` 10,253 cycles after
+the edge at which the write acts. Both flags can also be read in the top
+node's ``STATUS`` register (bit 3 done, bit 4 fail), and bit 4 of each
+aperture node's ``STATUS`` tells which aperture failed. On the final
+netlists of W16 the test passes in 10,254 cycles (``make mbist_netlist``),
+and a defect placed in each of the twelve SRAMs in turn raises
+``mbist_fail`` and the fail bit of exactly its own aperture
+(``make mbist_defects``).
 
 9. Configuration ring
 =====================
@@ -284,7 +288,9 @@ specification, section 3. A frame is five bytes on five consecutive
 ``ring_clk`` cycles with ``ring_in_valid`` high, followed by at least one
 idle cycle. It passes the top node and the four aperture nodes in turn,
 each of which stores the whole frame before sending it on, and returns on
-``ring_out_valid`` and ``ring_out_data`` with ``done`` or ``error`` set.
+``ring_out_valid`` and ``ring_out_data``. A frame to any of nodes 0 to 4
+returns with ``done`` or ``error`` set, and a frame to node 5, 6 or 7 returns
+unchanged, with neither set (specification, section 5.3).
 
 The ring latency, from the first byte at ``ring_in`` to the first byte at
 ``ring_out``, measured at the nominal clocks in the workload run

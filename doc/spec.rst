@@ -135,9 +135,12 @@ to the apertures that remain (3.11).
 The read address is ``wr_addr - COARSE`` (modulo 512). ``COARSE`` is an
 aperture register limited to 2 to 500, so the two ports never meet on one
 address. A fill counter counts written words after reset or after any write
-to ``COARSE``. The aperture is *filled* once the counter reaches
-``COARSE + 2``. Until then the read port is disabled (``B_MEN`` low) and
-the window holds erased zero words.
+to ``COARSE``. The aperture is *filled* while its flag ``filled`` is set.
+``filled`` is set on the edge at which the counter reaches ``COARSE + 2``,
+so the first enabled read is presented on the (``COARSE + 3``)th edge after
+a reset ends or after the edge at which a ``COARSE`` write acts. Until then
+the read port is disabled (``B_MEN`` low) and the window holds erased zero
+words.
 
 The SRAM's clock to data out is 6.42 ns at the slow corner, so ``B_DOUT``
 is captured by a register at the macro's pins (read capture register) with
@@ -155,10 +158,10 @@ that would fill it was not enabled.
 
 The window is a shift register of seven words ``W0`` (oldest) to ``W6``
 (newest). In every cycle the read capture register's word, or an erased
-zero word while the aperture is not filled, enters at ``W6``. The window's
-28 samples are numbered 0 to 27 in time order (sample ``4i + k`` is lane k
-of ``Wi``), each with a skip flag that is set if its word is erased or the
-sample is overrange.
+zero word where the read that would fill it was not enabled (3.2), enters
+at ``W6``. The window's 28 samples are numbered 0 to 27 in time order
+(sample ``4i + k`` is lane k of ``Wi``), each with a skip flag that is set
+if its word is erased or the sample is overrange.
 
 The ten samples ``S[j]`` (j = -1 to 8) seen by the interpolators are window
 samples ``10 + sel + j``, where ``sel`` is the tracker's selector (-8 to 8).
@@ -278,8 +281,9 @@ The first block after a start only sets ``amp``. Until the first weight is
 computed ``w`` is ``WINIT``. The estimator restarts (accumulators, count,
 ``amp`` and block counter cleared, ``w`` back to ``WINIT``) on the edge at
 which the aperture becomes usable. The weight register loads ``w`` 26
-cycles after the estimator stage of the block's last symbol (edge 37). The
-lower limit of 1 keeps the weight register above 0, so that an aperture
+cycles after the estimator stage of the block's last symbol (edge 37). A
+load still on its way when the estimator restarts is dropped. The lower
+limit of 1 keeps the weight register above 0, so that an aperture
 that faded below ``AMP_MIN`` and left the sum (3.8) comes back with a
 weight that the step limit lets grow, and the reference, which stays in
 the sum at any amplitude, keeps the slicer's gain control working through
@@ -326,26 +330,30 @@ aperture whose noise mean is above that when aligned lowers ``WINIT`` for
 it, because otherwise the aperture never joins. The reference adds to the
 sum with ``WINIT`` whether or not it has joined (3.8).
 
-An aperture loses its signal on the edge at which two on-time
-interpolants in a row, skipped ones left out and taken in lane order
-across cycles, each have a magnitude below ``ar >> 2``. The run reads the
-saturated interpolants that the Farrow's interpolant register loads on
-that edge (edge 5), before the register, so that the interpolant that
-completes the run is the first to meet the cut weight. On that edge a
-joined aperture's weight register loads ``max(1, w_r >> 4)``, with
-``w_r`` the register's value, in place of any load of that edge, and the
-weight port register loads the cut value, so the weighting multiplies the
-completing interpolant by it one edge later. A run that has reached two
-stays there, and so cuts once, until an interpolant at or above
-``ar >> 2`` clears it. The weight register keeps the cut value while the
-run stands at two, since its loads are skipped, and grows from it under
-the step limit at the block ends after the run has cleared. Without the cut a faded aperture kept its full weight and
-level until its next block end, so the combined level fell by the
-aperture's share of the sum in one cycle, 26% in one run of the design
-review, and the slicer's gain, which wanders by about 10% rms, let outer
-symbols fall below their threshold (finding U6). A run of two is the
-shortest that no unfaded aperture of the bench completed, and a quarter
-of ``ar`` lies below the inner level of a 6 dB step.
+An aperture loses its signal on the edge at which two on-time interpolants
+in a row, skipped ones left out and taken in lane order across cycles, each
+have a magnitude below ``ar >> 2``. The run reads the saturated
+interpolants that the Farrow's interpolant register loads on that edge
+(edge 5), before the register, so that the interpolant that completes the
+run is the first to meet the cut weight. On that edge a joined aperture's
+weight register loads ``max(1, w_r >> 4)``, with ``w_r`` the register's
+value, in place of any load of that edge, and the weight port register
+loads the cut value, so the weighting multiplies the completing interpolant
+by it one edge later. A run that has reached two stays there, and so cuts
+once, until an interpolant at or above ``ar >> 2`` clears it. The run
+register counts whether or not the aperture is usable, and a restart of the
+estimator leaves it as it is. The weight register keeps the cut value while
+the run stands at two, since its loads are skipped, and grows from it under
+the step limit at the block ends after the run has cleared. Without the cut
+a faded aperture kept its full weight and level until its next block end,
+so the combined level fell by the aperture's share of the sum in one cycle,
+26% in one run of the design review, and the slicer's gain, which wanders
+by about 10% rms, let outer symbols fall below their threshold (finding
+U6). A run of two is the shortest that no unfaded aperture of the bench
+completed, and a quarter of ``ar`` lies below the inner level of a 6 dB
+step. The onset of an abrupt fade of one aperture can cost up to two
+decision errors, from interpolants that it only partly fades, which lie
+above ``ar >> 2`` and are neither cut nor left out.
 
 False cuts, runs that an unfaded aperture completes, are rare at the
 bench's noise (a sum of four uniform draws with a standard deviation of
@@ -880,11 +888,14 @@ Byte   Content
 
 Every node stores a whole frame and then sends it on. A node checks the
 check byte; a bad check, or valid falling within a frame, sets ``error``
-and the frame is passed on without action. The addressed node carries out
-the access on its core registers, sets ``done`` (or ``error`` for an
-unknown address), puts the read value in bytes 2 and 3 on a read, and
-renews the check byte. A frame that arrives while a node still holds one
-is dropped. The host sends one frame at a time and waits for it to return.
+and the frame is passed on without action. Every node renews the check
+byte as it sends a frame on, and a frame cut short leaves as five bytes,
+its missing bytes zero. The addressed node carries out the access on its
+core registers, sets ``done`` (or ``error`` for an unknown address) and
+puts the read value in bytes 2 and 3 on a read. A frame to node 5, 6 or 7
+passes every node and returns unchanged, with neither ``done`` nor
+``error`` set. A frame that arrives while a node still holds one is
+dropped. The host sends one frame at a time and waits for it to return.
 
 For its own frame a node waits for the end of the core handshake, which
 ends on the acknowledge or when the node sees its core in reset, whichever
@@ -916,13 +927,14 @@ The registers that hold an access have no reset. They are the address,
 data and direction on the ring side and the read data with its known flag
 on the core side. Each keeps its value until the other side's synchronizer
 has emptied. The ring side takes in a new frame at least 6 ``ring_clk``
-cycles after it lowers ``req``, or after a ring reset (section 5.2), and
-the core side loads new read data only for the next request. A ring reset
-that clears ``req`` after the core has captured it lets the core carry out
-the whole access, and one that clears it earlier leaves the core with
-nothing to do, so an interrupted write takes effect completely or not at
-all. A read cut by a core reset returns the value read, or the frame is
-marked ``error``, and never returns cleared data as valid.
+cycles after it lowers ``req``, or after a ring reset clears ``req``
+(section 5.2), and the core side loads new read data only for the next
+request. A ring reset that clears ``req`` after the core has captured it
+lets the core carry out the whole access, and one that clears it earlier
+leaves the core with nothing to do, so an interrupted write takes effect
+completely or not at all. A read cut by a core reset returns the value
+read, or the frame is marked ``error``, and never returns cleared data as
+valid.
 
 Each node passes a ready flag from its core into ``ring_clk`` through
 ``dc_sync``. The flag falls with the core reset and rises three ``clk``
@@ -980,8 +992,10 @@ read data with the expected value sent with the read, and keeps a sticky
 ``mbist_fail``, cleared when ``mbist_en`` rises. No access is made in the
 cycle before and after ``mbist_en`` changes (the controller keeps four
 quiet cycles on each side). ``mbist_done`` rises four cycles after
-``mbist_en`` falls and holds until the next start. ``mbist_fail`` is the
-registered OR of the four collars' flags.
+``mbist_en`` falls, 10,254 cycles after the ``mbist_start`` edge, and
+holds until the next start. A start by a write of ``TEST[0]`` raises
+``mbist_done`` 10,253 cycles after the edge at which the write acts.
+``mbist_fail`` is the registered OR of the four collars' flags.
 
 6.3 Scan
 --------
