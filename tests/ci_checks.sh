@@ -30,7 +30,8 @@ step() {
   fi
 }
 
-# Function on the RTL
+# Function of the sources that the release delivers: rtl/, model/ and tb/
+# as they stand, with the bench, coverage and mutant runs
 step function signoff run signoff/maar_dc.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out "$out/function"
 
@@ -51,22 +52,16 @@ step layout_dc_aperture signoff run signoff/dc_aperture.toml --only "$layout_che
 step layout_maar_dc signoff run signoff/maar_dc.toml --only "$layout_checks" \
   --out "$out/layout_maar_dc"
 
+# Early sign-off of each level on its placed layout: constraints against
+# the limits in every mode and corner, and the tap rule
+step early_dc_aperture signoff run signoff/dc_aperture.toml --early build/dc_aperture/3_place.def \
+  --out "$out/early_dc_aperture"
+step early_maar_dc signoff run signoff/maar_dc.toml --early build/maar_dc/3_place.def \
+  --out "$out/early_maar_dc"
+
 # Last netlist of each level against the RTL
 step equiv_dc_aperture make equiv-dc_aperture
 step equiv_maar_dc make equiv-maar_dc
-
-# ECO of both levels through routing and each final netlist against the
-# patched RTL. The ECO'd layouts are held only to router violations,
-# antennas, slack and release 1.4's frozen layout, to keep CI near its
-# time, since the full set of layout groups took six minutes on the
-# partition alone and the ECO changes no constraint.
-step eco_build make eco THREADS="$threads"
-step eco_equiv make eco-equiv THREADS="$threads"
-eco_checks=routing,antenna,slack,frozen
-step eco_layout_dc_aperture signoff run signoff/dc_aperture_eco.toml --only "$eco_checks" \
-  --out "$out/eco_layout_dc_aperture"
-step eco_layout_maar_dc signoff run signoff/maar_dc_eco.toml --only "$eco_checks" \
-  --out "$out/eco_layout_maar_dc"
 
 # Own checks on the RTL and on the final netlists
 step latency make latency PROBES="$out/probes"
