@@ -1,59 +1,74 @@
 # ============================================================================
-# findings.mk : bench runs of design review findings T1, T3 to T5
+# findings.mk : defect and finding runs, release 1.5 against the tree
 # ============================================================================
 
-# The runs take the bench of FINDINGS_PATCHES, once with the release RTL
-# and model and once with the patched sources of eco-src, one line a run
-# and source. A run is NAME:CLASS:SEEDS. Class T3 is a finding's run, which
-# must fail on the release with its own message and pass on the patched
-# sources. Class open is a finding's run that must fail on the release
-# with its own message and whose fix is left for the next base revision,
-# so it is a listed miss on the patched sources. Class pass must pass on
-# the patched sources, and class T1 or floor is a listed miss, reported
-# without failing the target.
-FINDINGS_PATCHES ?= $(sort $(wildcard eco/3*_tb_*.patch))
+# The release side takes rtl/ and model/ from git at FINDINGS_BASE with the
+# load-skip patches of that commit applied, which are the sources release
+# 1.5 delivered, and the bench of the tree. The tree side takes rtl/, model/
+# and tb/ as they stand. A run is NAME:CLASS:SEEDS, one line a run, seed and
+# side. Class defect must fail on the release with its own message and pass
+# on the tree. Class pass must pass on both. Class open must fail on the
+# release with its own message and is a listed miss on the tree. Class miss
+# is a listed miss on both.
+FINDINGS_BASE    ?= 1391d09
+FINDINGS_PATCHES ?= eco/10_load_skip.patch eco/20_model_load_skip.patch
 FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
 FINDINGS_THREADS ?= 1
 
-FINDINGS_RUNS ?= reference_cut:open:1,2,3 first_load_fade:T3:1,2,3 cut_load_skip:T3:1,2,3 \
-                 floor_handover:open:1,2,3 join_handover:pass:1,2,3 unjoined_handover:pass:1,2,3 \
-                 faded_reference:T1:1,2,3 faded_reference_30db:pass:1,2,3 start_cuts:pass:1,2,3 \
-                 false_cuts:pass:1 false_cuts_16:floor:1 false_cuts_32:pass:1 false_cuts_110:pass:1
+FINDINGS_RUNS ?= gain_outer_runs:defect:1,2,3 gain_inner_runs:defect:1,2,3 gain_random:defect:2 \
+                 floor_exit:defect:1,2,3 tracker_walk:defect:1 \
+                 dark_reference:defect:1,2,3 dark_reference_fade:defect:1,2,3 faded_reference:defect:1,3 \
+                 floor_handover:defect:1,2,3 floor_handover_40:defect:2,3,5 reset_link:defect:1 \
+                 first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
+                 unjoined_handover:pass:1,2,3 faded_reference_30db:pass:1,2,3 start_cuts:pass:1,2,3 \
+                 false_cuts:pass:1 false_cuts_32:pass:1 false_cuts_110:pass:1 \
+                 reference_cut:open:1,2,3 false_cuts_16:miss:1
 
-# message that a finding's run must print on the release
+# message that a run of class defect or open must print on the release
 FINDINGS_EXPECT = case $$test in \
-                    reference_cut)   expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
-                    first_load_fade) expect='ap_joined 1 and wsmp_weight [0-9]+ at the edge of its first load' ;; \
-                    cut_load_skip)   expect='expected the cut weight [0-9]+ kept' ;; \
-                    floor_handover)  expect='expected aperture [0-9] with the largest level' ;; \
-                    *)               expect='' ;; \
+                    gain_outer_runs)     expect='decision errors in [0-9]+ symbols with runs of 24 symbols of \+-3' ;; \
+                    gain_inner_runs)     expect='decision errors in [0-9]+ symbols with runs of 48 symbols of \+-1' ;; \
+                    gain_random)         expect='decision errors in [0-9]+ symbols of random PAM4' ;; \
+                    floor_exit)          expect='while the faded aperture 0 slewed through the floor' ;; \
+                    tracker_walk)        expect='common offset of the trackers walked beyond' ;; \
+                    dark_reference*)     expect='ref_index 0, the aperture without light' ;; \
+                    faded_reference)     expect='faded reference [0-9] not handed over within' ;; \
+                    floor_handover)      expect='expected aperture [0-9] with the largest level' ;; \
+                    floor_handover_40)   expect='at the handover from reference 0 with aperture 1 joined below the floor' ;; \
+                    reset_link)          expect='expected no change between edges' ;; \
+                    reference_cut)       expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
+                    *)                   expect='' ;; \
                   esac
 
 # figures that every review run prints, left off the lines
-FINDINGS_QUIET := cycles|weight_rule|empty_sum|weight_sum|weight_cuts|reference_rule|below_floor_picks
+FINDINGS_QUIET := cycles|weight_rule|empty_sum|weight_sum|weight_cuts|reference_rule|below_floor_picks|estimator_gate
 
 .PHONY: findings findings_release findings_runs
 
-# release RTL and model with the patched bench
+# release RTL and model from git, the tree's bench
 findings_release:
-	@for patch in $(FINDINGS_PATCHES); do \
-	  test -f $$patch || { echo "FAIL findings: no bench patch $$patch"; exit 1; }; \
-	done
+	@command -v git > /dev/null || { echo "FAIL findings: no git"; exit 1; }
+	@git rev-parse --verify --quiet $(FINDINGS_BASE)^{commit} > /dev/null \
+	  || { echo "FAIL findings: no commit $(FINDINGS_BASE)"; exit 1; }
 	rm -rf $(FINDINGS_RELEASE)
 	mkdir -p $(FINDINGS_RELEASE)
-	cp -r rtl model tb $(FINDINGS_RELEASE)/
+	git archive $(FINDINGS_BASE) rtl model | tar -x -C $(FINDINGS_RELEASE)
 	@for patch in $(FINDINGS_PATCHES); do \
-	  echo "patch $$patch"; \
-	  patch -p1 -d $(FINDINGS_RELEASE) --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	  echo "patch $$patch at $(FINDINGS_BASE)"; \
+	  git show $(FINDINGS_BASE):$$patch > $(FINDINGS_RELEASE)/$$(basename $$patch) \
+	    || { echo "FAIL findings: no $$patch at $(FINDINGS_BASE)"; exit 1; }; \
+	  patch -p1 -d $(FINDINGS_RELEASE) --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	    -i $(CURDIR)/$(FINDINGS_RELEASE)/$$(basename $$patch) || { echo "FAIL findings: $$patch does not apply"; exit 1; }; \
 	done
+	cp -r tb $(FINDINGS_RELEASE)/
 
-findings: findings_release eco-src
+findings: findings_release
 	@failed=0; \
-	for side in release patched; do \
+	for side in release tree; do \
 	  case $$side in \
 	    release) source=$(FINDINGS_RELEASE) ;; \
-	    patched) source=$(ECO_SRC) ;; \
+	    tree)    source=. ;; \
 	  esac; \
 	  echo "--- $$side sources, $$source"; \
 	  $(MAKE) --no-print-directory findings_runs FINDINGS_SIDE=$$side SRC=$$source \
@@ -81,20 +96,19 @@ findings_runs: file_lists
 	      result=FAIL; detail="exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-200)"; \
 	    fi; \
 	    case $$class in \
-	      T3)    note="finding $$class, expected to fail on release 1.4" ;; \
-	      open)  note="finding left open, expected to fail on release 1.4, listed miss on release 1.5" ;; \
-	      T1)    note="listed miss T1" ;; \
-	      floor) note="listed miss, every aperture at the floor" ;; \
-	      *)     note="expected to pass" ;; \
+	      defect) note="defect, expected to fail on release 1.5 and pass on the tree" ;; \
+	      open)   note="finding left open, expected to fail on release 1.5, listed miss on the tree" ;; \
+	      miss)   note="listed miss, every aperture at the floor" ;; \
+	      *)      note="expected to pass" ;; \
 	    esac; \
 	    verdict=""; \
 	    case $(FINDINGS_SIDE):$$class:$$result in \
-	      release:T3:PASS|release:open:PASS) verdict="not as expected, the finding does not show"; failed=1 ;; \
-	      release:T3:FAIL|release:open:FAIL) \
+	      release:defect:PASS|release:open:PASS) verdict="not as expected, the defect does not show"; failed=1 ;; \
+	      release:defect:FAIL|release:open:FAIL) \
 	        if [ -z "$$expect" ] || ! grep -q -E "^ERROR .*$$expect" $$log || ! grep -q '^BENCH FAIL' $$log; then \
-	          verdict="not as expected, without the finding's message"; failed=1; \
+	          verdict="not as expected, without the defect's message"; failed=1; \
 	        fi ;; \
-	      patched:T3:FAIL|patched:pass:FAIL) verdict="not as expected"; failed=1 ;; \
+	      *:pass:FAIL|tree:defect:FAIL) verdict="not as expected"; failed=1 ;; \
 	    esac; \
 	    echo "$$result $(FINDINGS_SIDE) $$test seed $$seed ($$note)$${verdict:+: $$verdict}$${detail:+: $$detail}"; \
 	    grep -E '^FIGURE' $$log 2>/dev/null | grep -v -E "^FIGURE ($(FINDINGS_QUIET))" | cut -c 8- | sed 's/^/  /'; \
