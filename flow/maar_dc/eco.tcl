@@ -53,6 +53,17 @@ set feed_gap 0.15
 set_max_delay [expr {7.692 - $feed_gap}] -ignore_clock_latency \
   -from [get_ports {scan_in[*]}] -to [get_clocks ring_clk]
 
+# Sign-off's extraction read a 920 um net of the top 13% heavier than this
+# session's (306 fF there, 270 fF here, against 300 fF), so the load and
+# slew limits keep 15% in hand on the extracted wires
+remove_fillers
+global_route -start_incremental
+extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
+repair_design -cap_margin 15 -slew_margin 15
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/$out.drc.rpt -verbose 1
+
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_corner_slack
 
