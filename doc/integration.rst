@@ -84,8 +84,12 @@ The framer must assume the following of the east-edge link:
   total before beats are dropped, so it must take a beat in each cycle on
   average. Dropped beats are counted in ``OVF_COUNT``.
 * No beats are offered while no aperture is usable.
-* A core reset withdraws a beat on offer. ``frm_valid`` then falls without
-  a transfer.
+* ``frm_valid`` and ``frm_data`` change only on ``clk`` edges, at a core
+  reset too. ``frm_valid`` falls on the second ``clk`` edge after ``rst_n``
+  falls, or on the third where ``rst_n`` falls within the setup and hold
+  window of an edge. Up to that edge beats move as usual, so a beat on
+  offer at that edge moves where ``frm_ready`` is high and is withdrawn
+  where it is low.
 
 3. Clock
 ========
@@ -197,11 +201,22 @@ The minimum lengths are listed below. They count cycles of a running
 clock, so both clocks must run while their resets are held.
 
 ===============  ==============  ===============  ===========================
-Reset            Clock           Minimum length   Release inside the block
+Reset            Clock           Minimum length   Entry and release inside
+                                                  the block
 ===============  ==============  ===============  ===========================
-``rst_n``        ``clk``         16 cycles        3 or 4 edges after the pin
-``ring_rst_n``   ``ring_clk``    8 cycles         3 or 4 edges after the pin
+``rst_n``        ``clk``         16 cycles        entry 1 or 2 edges, release
+                                                  3 or 4 edges after the pin
+``ring_rst_n``   ``ring_clk``    8 cycles         entry 1 or 2 edges, release
+                                                  3 or 4 edges after the pin
 ===============  ==============  ===============  ===========================
+
+Each domain enters reset on an edge of its own clock, so no output of the
+block changes between clock edges. The framer link's output register and
+the ring's pin register are cleared one edge after the rest of their
+domain, so ``frm_valid`` falls on the second ``clk`` edge after ``rst_n``
+falls and ``ring_out_valid`` on the second ``ring_clk`` edge after
+``ring_rst_n`` falls, one edge later where the pin falls within the setup
+and hold window of an edge (section 2).
 
 At power-up both resets are held for at least their minimum lengths. They
 may be released in either order. The ring takes no frame until its reset

@@ -230,7 +230,8 @@ Then:
     correlator 1  q = (Lp - L) * h, or 0 if h is skipped,
                   the tracker holds, or there is no previous decision (edge 11)
     correlator 2  e = sum of q over the cycle                   (edge 12)
-    filter 1      a = e >>> TRACK_SHIFT                         (edge 13)
+    filter 1      a = (e + r) >>> TRACK_SHIFT
+                  r = (e + r) - (a <<< TRACK_SHIFT)             (edge 13)
     filter 2      a2 = a                                        (edge 14)
     step register f = fine + a2, s = sel + step (the selector after the
                   step still pending), then
@@ -243,12 +244,49 @@ Then:
                                                                 (edge 16)
 
 ``fine`` is the only integrator, so each correction moves it once. The
-tracker holds (``q`` and ``a`` taken as 0) while the aperture is not
-usable, while ``ref_index`` equals ``ap_index``, or while ``CTRL.hold`` is
-set. It runs while the aperture is usable but has not yet joined the sum
-(3.7), so an aperture that becomes usable after acquisition is pulled in to
-the decisions before it adds to them.
-Reset clears ``fine`` and ``sel``. The range flag is sticky in ``STATUS``.
+remainder ``r`` (15 bits, 0 to 2^TRACK_SHIFT - 1) carries the bits that
+the shift drops into the next cycle's sum, so ``fine`` integrates
+``e / 2^TRACK_SHIFT`` without bias. A truncated ``a`` would settle the
+tracker 0.0018 samples early of the correlator's zero at the default
+``TRACK_SHIFT``.
+
+The tracker holds (``q``, ``a`` and ``r`` taken as 0) while the aperture
+is not usable or while ``CTRL.hold`` is set. It runs while the aperture is
+usable but has not yet joined the sum (3.7), so an aperture that becomes
+usable after acquisition is pulled in to the decisions before it adds to
+them.
+
+While ``ref_index`` equals ``ap_index``, the aperture is usable and
+``CTRL.hold`` is clear, ``q`` and ``r`` are 0 and filter 1 returns the
+offset to 0:
+
+::
+
+    o = 65536 * s + f, from the s and f that the step register checks
+        in the same cycle
+    a = -4 if o > 8,  a = +4 if o < -8,  a = 0 otherwise        (edge 13)
+
+The step register applies ``a`` with its usual wrap and range rules, so
+the offset moves by 4/65536 of a sample a cycle (16,384 cycles a sample)
+and stops within 8/65536 of 0. The correction still in flight is not in
+``o``, so without that margin the return would dither about 0. The NCO
+follows the reference while its offset moves, and every other tracker
+follows the NCO, so each other aperture ends at its skew relative to the
+reference and the common offset returns to the NCO after every change of
+reference (5.1). To the NCO the return is a frequency offset of 15 ppm.
+Half the rate is too slow, because the common offset then still grew by
+0.8 samples in every 100 fades of a reference that faded every 3,200
+cycles.
+
+A reference that takes over with an offset of whole samples moves the NCO
+by as much while it returns. From a negative offset the NCO drops one
+symbol a sample (3.10), so a handover to an aperture at -4 samples drops 4
+symbols in the 65,536 cycles of the return. A returning reference can also
+lose its place to the weak rule before it reaches 0, and its tracker then
+pulls it back to its skew.
+
+Reset clears ``fine``, ``r`` and ``sel``. The range flag is sticky in
+``STATUS``.
 
 3.7 Power estimator and weight
 ------------------------------
@@ -424,11 +462,11 @@ flagged as erased while the aperture is active:
     wsel     = w  if the aperture is usable, and its reference flag is
                   set, or it has joined and ar >= AMP_MIN (16)
                0  otherwise
-    wu       = wsel                                              (edge 5)
+    wu       = wsel,  au = ar                                    (edge 5)
     wsmp_k   = (strobe_k and not skip_k) ? (y_k * wu) >>> 4 : 0    (edge 6)
     erased_k = skip_k and (wu != 0)
     active   = (wu != 0)
-    v        = (ar * wu) >> 4   where ar >= AMP_MIN (16), else 0
+    v        = (au * wu) >> 4   where au >= AMP_MIN (16), else 0
 
 Only the reference and the joined apertures add to the sum. The reference
 is weighted with ``WINIT`` until its first weight, and every other
@@ -442,6 +480,12 @@ samples that the new weights form.
 
 ``v`` is the weighted sample that a symbol of level 1 gives on average,
 and it is formed from the same ``wu`` as the samples that leave with it.
+``au`` is the value of ``ar`` that formed ``wsel``, registered beside the
+weight port register, so that every figure that the top takes for one edge
+(samples, ``active``, ``erased_k``, ``v`` and ``wsmp_weight``) comes from
+one value of ``ar``. Where ``ar`` slews across ``AMP_MIN``, a level read
+from its next value would be 0 for one edge while the aperture is still
+active.
 The slicer divides each lane's sum by the sum of ``v`` over the apertures
 present in that lane (3.11), so a join, a leave, a weight load and an
 erasure change a lane's sum and its divisor on the same edge, and the lane
@@ -686,23 +730,56 @@ its ``c_k`` and soft symbol are 0. Decisions leave as ``dec_valid`` and
 
 ::
 
-    err = sum over lanes with dec_valid of (64 - |soft|)
-    g   = g + ((err * g + 512) >>> 10), limited to 1 .. 65535
+    t_k = 160 where code_k is 0 or 3, 96 otherwise
+    err = sum over lanes with dec_valid of (t_k - 2 |soft_k|)
+    g   = g + ((err * g + 1024) >>> 11), limited to 1 .. 65535
 
 ``g`` is 256 after reset and holds while no aperture is usable, which
 takes precedence over the load at a rise of ``path``, while ``gs`` and
 ``path`` follow the lanes as in every cycle. A
 normalized symbol of level 1 needs ``g`` of 131072 / 110, about 1,190, and
 a lane on the weight-sum normalization needs about ``131072 / A``, so
-``g`` covers amplitudes down to 2 there. It reaches its settled value from
-reset in about 40 cycles. The mean of ``|soft|`` over equiprobable PAM4
-levels at 32 and 96 is 64, so the gain needs no decisions and has no false
-lock at half scale. The step is in proportion to ``g``, so the loop
-settles at the same rate at every signal level. On random data it moves
-``g`` by about 4% a cycle, because each symbol alone contributes 32 to
-``err``, which stays within the slicer's margin of 32 around each
-threshold. The loop's delay from ``g`` to the next ``g`` is three edges,
-and ``P_k`` and ``rw`` lie outside it.
+``g`` covers amplitudes down to 2 there.
+
+Each symbol's term is the sum of two errors. ``(32 or 96) - |soft|``
+measures it against the level that it was decided as, and is 0 at the
+right gain whatever the data, but alone it also rests where outer
+symbols read as inner ones (half the gain) or inner ones as outer ones
+(twice the gain). ``64 - |soft|`` measures it against the mean magnitude
+of equiprobable levels and rests only at the right gain, but only where
+the levels are equiprobable. Over equiprobable levels the sum is positive
+at every gain below the right one and negative at every gain above it, so
+the gain acquires from any value, with decisions right or wrong, and has
+no false lock. A run of outer symbols alone rests where they read 80, and
+a run of inner symbols where they read 48, so no data, however long a run
+of one class it holds, moves a symbol past half its margin of 32 to a
+threshold. The step is in proportion to ``g``, so the loop settles at the
+same rate at every signal level. The loop's delay from ``g`` to the next
+``g`` is three edges, and ``P_k`` and ``rw`` lie outside it.
+
+The loop's behaviour at the bench's noise (a sum of four uniform draws,
+standard deviation 4 on each aperture) is listed below. Settling is
+counted to within 5% of the settled gain, and the margins are those of the
+decided soft symbols after lock.
+
+==============================================  ==========================
+Case                                            Figure
+==============================================  ==========================
+From reset, four apertures at 110               64 cycles
+From reset, one aperture at 55                  78 cycles
+From the ``GAIN_LEVEL`` load, four at 110       3 cycles
+From the ``GAIN_LEVEL`` load, one at 55         12 cycles
+Wander of ``g`` after lock, four at 110         7.4% rms
+Random PAM4, 400,000 symbols, four at 110       outer 76 or more, inner
+                                                47 or less, no error
+Runs of 24 to 96 outer symbols every 600        outer 73 or more, no error
+Runs of 24 to 96 inner symbols every 600        inner 57 or less, no error
+==============================================  ==========================
+
+A fade that takes an aperture out changes ``c_k`` and ``P_k`` on the same
+edge and leaves ``g`` where it was. A change of amplitude that the levels
+have not yet followed moves every ``|soft|`` by one factor, which the sum
+of both errors corrects as the second error alone would.
 
 The NCO alternates its labels over the strobes (3.10), so a cycle carries
 at most two on-time lanes. The soft symbols are therefore formed in two
@@ -795,24 +872,43 @@ edge the word enters. ``ap_usable`` is registered one edge later, and is
 used in the top without a further register, as is ``ap_joined`` (3.7).
 
 ``ref_index`` names the reference aperture. It is a top register, 0 after
-reset, and it changes on an edge in the two cases below. Otherwise, and
-while no aperture is usable, it holds its value.
+reset, and it changes on an edge in the three cases below, of which the
+first that holds applies. Otherwise, and while no aperture is usable, it
+holds its value. Each case reads ``ap_usable``, ``ap_joined``, ``v``
+(``wsmp_amplitude``, 3.8) and the gain register ``g`` (3.11) as they stand
+before the edge. ``vmax`` is the largest ``v`` among the apertures whose
+``ap_joined`` is set and was set two edges before as well, or 0 where
+there is none. Where ``vmax`` is above 0, the *strongest* aperture is the
+lowest-numbered aperture with ``vmax``.
 
 * The aperture it names is not usable. ``ref_index`` then takes the
-  lowest-numbered aperture with ``ap_joined`` set, or the lowest-numbered
-  usable aperture if none has joined.
+  strongest aperture where ``vmax`` is above 0, else the lowest-numbered
+  aperture with ``ap_joined`` set, or the lowest-numbered usable aperture
+  if none has joined.
 * The aperture it names is usable and its expected level is weak, which
-  means ``4 * v[ref_index] < vmax``. ``vmax`` is the largest ``v``
-  (``wsmp_amplitude``, 3.8) among the apertures whose ``ap_joined`` is set
-  and was set two edges before as well. ``ref_index`` then takes
-  the aperture with ``vmax``, the lowest-numbered one on a tie.
+  means ``4 * v[ref_index] < vmax``. ``ref_index`` then takes the
+  strongest aperture.
+* The aperture it names is dark, its dark count is 511 and ``g`` is 32768
+  or more. ``ref_index`` then takes the first usable aperture after it in
+  ring order, ``ref_index + 1``, ``+ 2`` or ``+ 3`` modulo 4.
 
-The second case takes ``ap_joined`` through two registers because
-``wsmp_amplitude`` shows a new weight two edges after the weight register
-loads it, one for the weight port register (3.8) and one for its own. Until
-then an aperture's ``v`` still carries the weight it had before it joined. The aperture whose ``ap_index`` equals ``ref_index`` holds its
-tracker and is weighted before it has joined (3.8), so a new reference
-keeps its offset where it stands.
+The reference is dark while it is usable, its ``v`` is 0 and another
+aperture is usable. The dark count is a 9-bit top register, 0 after
+reset. On each edge it clears where the reference is not dark, where
+``g`` is below 16384 or where ``ref_index`` changes on that edge.
+Otherwise it adds 1 where ``g`` is 32768 or more and holds where ``g``
+lies between.
+
+A handover therefore gives the reference to a joined aperture below
+``AMP_MIN`` only while ``vmax`` is 0, that is while no aperture that
+joined two edges or more before carries a level. ``vmax`` takes
+``ap_joined`` through two registers because ``wsmp_amplitude`` shows a new
+weight two edges after the weight register loads it, one for the weight
+port register (3.8) and one for its own. Until then an aperture's ``v``
+still carries the weight it had before it joined. The aperture whose
+``ap_index`` equals ``ref_index`` returns its tracker's offset to 0 (3.6)
+and is weighted before it has joined (3.8), so a new reference takes over
+at its offset and then brings it back to 0.
 
 At start the first aperture to become usable is the reference, and the
 timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
@@ -831,22 +927,111 @@ reference, the decisions follow it, and every other aperture's tracker
 pulls in to it instead, so the apertures end aligned to each other with
 the common offset in the NCO and the trackers. An aperture that returns
 from a fade or is enabled later adds 0 until it has joined, and does not
-take over as reference while the current one stays usable and is not weak,
-so a stale offset is tracked out before it adds to the sum.
+take over as reference while the current one stays usable and is neither
+weak nor dark, so a stale offset is tracked out before it adds to the sum.
+
+A reference without light gives decisions from its noise, against which no
+other aperture estimates a level or joins, so only the dark case moves it
+(design review, finding T1). With ``v`` of 0 and no joined aperture
+carrying a level, the reference is alone in the sum on the weight-sum
+normalization, where ``g`` settles near 131072 / A for a signal of
+amplitude A (3.11), so ``g`` tells light from noise without an estimate.
+The measured figures below are for the bench's noise (standard deviation
+4) over four seeds each, with the cycles counted from the edge at which
+``g`` first reaches 32768.
+
+====================================================  ==================  ======================
+Case                                                  ``g``               Reference
+====================================================  ==================  ======================
+No light from the start, lit apertures next in ring   32768 or more on    moves after 512
+order, behind one or behind two dark apertures        every edge          cycles, 1,024 or 1,536
+Every aperture without light after a fade             32768 or more on    steps every 680
+                                                      69% to 72% of       cycles on average
+                                                      edges, never below
+                                                      16384
+Real signal at amplitude 12, the others without       below 16384 on      kept, no move in 20,000
+light                                                 99.8% of edges      cycles
+Real signal at amplitude 6, the others without        32768 or more on    kept, no move in 20,000
+light                                                 0.1% to 3.6%        cycles
+Real signal at amplitude 4                            never below 16384   steps, as without light
+====================================================  ==================  ======================
+
+A dark reference therefore passes the decisions to a lit aperture that
+follows k dark ones in ring order after k + 1 counts, at most three with
+four usable apertures, which is 1,536 cycles with ``g`` at 32768 or more and
+about 2,000 cycles after a fade of every aperture. The step needs no
+estimate of the new reference. Where that one has light, ``g`` falls below
+16384 within 20 cycles of the step, so it is kept while its amplitude
+register climbs to the floor with its second block, which takes up to
+1,480 cycles (finding X8). The loop then pulls in on it as at a start, and
+the other lit apertures join once its decisions have formed their weights.
+
+During a fade of every aperture the reference steps round them for as long
+as the fade lasts, so the first aperture whose light returns takes over
+within three counts, whichever it is. Where the first reference returned
+alone, it took over 698 to 930 cycles after its light reached the
+combiner, and 2,014 cycles in a run where the count ran out just before
+(finding X7). A reference that carried a level when its light went counts
+as dark only once its amplitude register has fallen below ``AMP_MIN`` at
+its next block end (3.7).
+
+A signal of amplitude 6 or more keeps the reference however faded the
+others are (finding X6), and one at 4 or less reads as noise. Noise strong
+enough to hold ``g`` below 16384, a mean magnitude above 16 in the
+normalized samples, makes an aperture without light read as lit.
+
+Because the reference's tracker returns its offset to 0 (3.6), fades and
+changes of reference do not accumulate in the trackers. With four
+apertures at one delay and the reference's light lost for 3,000 of every
+8,000 cycles 70 times, or for 200 of every 3,200 cycles 1,000 times, no
+tracker's offset exceeded 0.11 samples during the fades on three seeds,
+and an aperture whose skew then moved 4 samples in 16,000 cycles was
+followed without a range flag. The apertures end aligned to within 0.053
+samples of each other, the largest spread of the four trackers' positions
+less the apertures' fractional delays after acquisition in the 48 runs of
+``ref_offset`` and ``ref_late`` (``make ref_seeds``, 24 seeds each). The
+reference itself is placed by the Gardner detector, which settles 0.005 to
+0.012 samples from the trackers' correlators depending on the fractional
+delay, so the reference lies off the others by that difference times the
+weight sum over its own weight. In the fade runs it sat 0.02 to 0.06
+samples from the others, and up to 0.09 samples with a ``WEIGHT`` of 52
+to 80.
 
 5.2 Resets
 ----------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and released
-through two-flop synchronizers in the top (``dc_reset_sync``). The
-synchronized resets are registered once more and sent to the partitions,
-so that all four leave reset in the same cycle. The top's own logic of each
-domain uses the same registered reset, so every register of a domain leaves
-reset on one edge.
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+taken by a synchronizer in the top (``dc_reset_sync``), which clears its
+two flops as the pin falls and releases them through both on its own
+domain's clock. A register on that clock follows the synchronizer and is
+sent to the partitions, so that all four enter and leave reset in the same
+cycle, and the top's own logic of each domain uses the same registered
+reset. This register has no asynchronous clear, so every register of a
+domain enters and leaves reset on one edge of its clock. A domain enters
+reset on the first edge of its clock after the pin falls and leaves it on
+the third edge after the pin rises, one edge later in each case where the
+pin changes within the setup and hold window of an edge. The registered
+reset is the first stage of the synchronizer for a falling pin, and every
+register that it clears synchronously is the second.
+
+The outputs that a neighbour samples on its own clock change only on that
+clock's edges. The framer link's output register (``frm_valid``,
+``frm_data``) is cleared by the registered reset on ``clk``, so
+``frm_valid`` falls on the second ``clk`` edge after ``rst_n`` falls (the
+third in the window). Up to that edge the link runs as in operation: a
+beat on offer moves at each edge at which ``frm_ready`` is high, that
+edge included, and a beat on offer at that edge with ``frm_ready`` low is
+withdrawn. The ring's pin register
+(``ring_out_valid``, ``ring_out_data``) is cleared the same way on
+``ring_clk``, so ``ring_out_valid`` falls on the second ``ring_clk`` edge
+after ``ring_rst_n`` falls (the third in the window), and a byte on the
+ring output still leaves at the edge before. ``mbist_done`` and
+``mbist_fail`` are cleared by the registered core reset just after the
+first ``clk`` edge, and hold in operation.
 
 A core reset alone returns every core register to its default, returns the
 datapath to acquisition (pointers, fill, loops, weights, gain), empties the
-framer FIFO (``frm_valid`` falls and a beat on offer is withdrawn) and sets
+framer FIFO (``frm_valid`` falls as given above) and sets
 ``STATUS.reset`` for the host. A ring reset alone clears the ring transport
 and drops any frame in flight, and leaves every core register and the
 datapath as they were. No port accepts a transfer while the logic behind it
@@ -858,11 +1043,11 @@ other side is still taking over.
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk``
 cycles for ``ring_rst_n``, with both clocks running. Each reset must pass its
 own synchronizer and registered stage (three cycles of its own clock). A
-core reset then holds the ready flag of every ring node low for more than
-20 ``clk`` cycles (over 150 ns, three ``ring_clk`` periods), which the
-node's two-flop synchronizer is sure to see. A ring reset lasts at least
-400 ns, and the core side empties its request synchronizer within 3 ``clk``
-cycles (23 ns) of a falling ``req``.
+core reset then holds the ready flag of every ring node low for at least
+20 ``clk`` cycles (154 ns, three ``ring_clk`` periods), which the node's
+two-flop synchronizer is sure to see. A ring reset holds the ring domain
+in reset for at least 400 ns, and the core side empties its request
+synchronizer within 3 ``clk`` cycles (23 ns) of a falling ``req``.
 
 5.3 Configuration ring
 ----------------------

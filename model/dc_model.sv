@@ -51,7 +51,8 @@ module dc_model (
   localparam longint WEIGHT_MIN     = 1;
   localparam longint WEIGHT_MAX     = 255;
   localparam int     LOST_RUN       = 2;
-  localparam longint GAIN_TARGET    = 64;
+  localparam longint GAIN_OUTER     = 160;
+  localparam longint GAIN_INNER     = 96;
   localparam longint GAIN_MAX       = 65535;
   localparam longint FINE_LIMIT     = 40960;
   localparam longint FINE_WRAP      = 65536;
@@ -210,13 +211,16 @@ module dc_model (
     if (!rst_n) begin
       reset_meta <= 1'b0;
       reset_sync <= 1'b0;
-      core_rst_n <= 1'b0;
     end else begin
       reset_meta <= 1'b1;
       reset_sync <= reset_meta;
-      core_rst_n <= reset_sync;
     end
   end
+
+  // No asynchronous clear on the registered reset, so the core enters reset
+  // on the first clk edge after the pin falls, not between edges.
+  always @(posedge clk)
+    core_rst_n <= reset_sync;
 
   // --------------------------------------------------------------------------
   // Core registers
@@ -308,6 +312,7 @@ module dc_model (
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
   logic [7:0]         weight_port [APERTURES];
+  logic [15:0]        amp_in_use  [APERTURES];
 
   // weight sum and its reciprocal
   logic [9:0]         weight_total;
@@ -369,6 +374,7 @@ module dc_model (
   logic signed [15:0] track_q          [APERTURES][LANES];
   logic signed [17:0] track_error      [APERTURES];
   logic signed [17:0] track_adjust     [APERTURES];
+  logic [14:0]        track_remainder  [APERTURES];
   logic signed [17:0] track_delayed    [APERTURES];
   logic signed [17:0] fine             [APERTURES];
   logic signed [1:0]  track_step       [APERTURES];
@@ -399,6 +405,9 @@ module dc_model (
   logic               joined           [APERTURES];
   logic               reference_flag   [APERTURES];
   logic [1:0]         joined_before    [APERTURES];
+
+  // reference without light
+  logic [8:0]         dark_count;
 
   // framer link
   logic              pack_pending;
@@ -531,6 +540,7 @@ module dc_model (
     logic        last_mid;
     logic        has_previous;
     logic        hold;
+    longint      offset;
     logic [47:0] incoming;
     logic [8:0]  read_address;
     int          base;
@@ -565,6 +575,10 @@ module dc_model (
     logic        found_joined;
     logic [1:0]  strongest;
     longint      strongest_level;
+    logic        other_usable;
+    logic        dark;
+    logic [1:0]  following;
+    logic [1:0]  reference_next;
     int          selector;
     int          aperture;
     logic        usable_next;
@@ -664,6 +678,7 @@ module dc_model (
         track_has_level[a]  <= 1'b0;
         track_error[a]      <= '0;
         track_adjust[a]     <= '0;
+        track_remainder[a]  <= '0;
         track_delayed[a]    <= '0;
         fine[a]             <= '0;
         track_step[a]       <= '0;
@@ -683,6 +698,7 @@ module dc_model (
         reference_flag[a]   <= 1'b0;
         joined_before[a]    <= '0;
         weight_port[a]      <= '0;
+        amp_in_use[a]       <= '0;
         weight_register[a]  <= '0;
         weight_pending[a]   <= '0;
         weight_countdown[a] <= '0;
@@ -734,6 +750,7 @@ module dc_model (
       dec_in_valid        <= '0;
       dec_in_data         <= '0;
       ref_index           <= '0;
+      dark_count          <= '0;
 
       write_queue.delete();
 
@@ -744,8 +761,6 @@ module dc_model (
       fifo_read    <= '0;
       fifo_write   <= '0;
       fifo_count   <= '0;
-      frm_valid    <= 1'b0;
-      frm_data     <= '0;
 
     end else begin
 
@@ -935,8 +950,10 @@ module dc_model (
           end
         end
 
-        // weight register at the port, ahead of the multipliers
+        // weight register at the port, ahead of the multipliers, with the
+        // amplitude that formed it
         weight_port[a] <= weight[a];
+        amp_in_use[a]  <= amp_register[a];
         lost_run[a]    <= lost_run_next[a];
 
         // held out of the sum while usable, set after the clears above
@@ -954,8 +971,8 @@ module dc_model (
           wsmp_erased[a][k] <= farrow_skip[a][k][5] && weight_port[a] != 8'd0;
         end
         wsmp_active[a] <= weight_port[a] != 8'd0;
-        if (longint'(amp_register[a]) >= AMP_MIN)
-          wsmp_level[a] <= 16'((longint'(amp_register[a]) * longint'(weight_port[a])) >>> 4);
+        if (longint'(amp_in_use[a]) >= AMP_MIN)
+          wsmp_level[a] <= 16'((longint'(amp_in_use[a]) * longint'(weight_port[a])) >>> 4);
         else
           wsmp_level[a] <= '0;
 
@@ -993,8 +1010,24 @@ module dc_model (
         sum = 0;
         for (int k = 0; k < LANES; k++)
           sum = sum + longint'(track_q[a][k]);
-        track_error[a]   <= 18'(sum);
-        track_adjust[a]  <= hold ? 18'sd0 : 18'(longint'(track_error[a]) >>> track_shift[a]);
+        track_error[a] <= 18'(sum);
+
+        // filter 1 with remainder, or the reference's return to 0
+        // The offset is the f and s that the step register checks below, without
+        // the correction still in flight, so the return stops within 8 of 0.
+        offset = FINE_WRAP * (longint'(sel[a]) + longint'(track_step[a]))
+               + longint'(fine[a]) + longint'(track_delayed[a]);
+        sum    = longint'(track_error[a]) + longint'(track_remainder[a]);
+        if (!usable[a] || ap_hold[a]) begin
+          track_adjust[a]    <= '0;
+          track_remainder[a] <= '0;
+        end else if (ref_index == 2'(a)) begin
+          track_adjust[a]    <= (offset > 8) ? -18'sd4 : (offset < -8) ? 18'sd4 : 18'sd0;
+          track_remainder[a] <= '0;
+        end else begin
+          track_adjust[a]    <= 18'(sum >>> track_shift[a]);
+          track_remainder[a] <= 15'(sum - ((sum >>> track_shift[a]) <<< track_shift[a]));
+        end
         track_delayed[a] <= track_adjust[a];
 
         // fine offset and step, checked against the selector after its pending step
@@ -1276,10 +1309,13 @@ module dc_model (
         for (int k = 0; k < LANES; k++) begin
           if (dec_valid[k]) begin
             value = longint'(soft_symbol[k]) < 0 ? -longint'(soft_symbol[k]) : longint'(soft_symbol[k]);
-            sum   = sum + GAIN_TARGET - value;
+            if (dec_data[2 * k +: 2] == 2'd0 || dec_data[2 * k +: 2] == 2'd3)
+              sum = sum + GAIN_OUTER - 2 * value;
+            else
+              sum = sum + GAIN_INNER - 2 * value;
           end
         end
-        value = longint'(gain) + ((sum * longint'(gain) + 512) >>> 10);
+        value = longint'(gain) + ((sum * longint'(gain) + 1024) >>> 11);
         if (value < 1)
           value = 1;
         if (value > GAIN_MAX)
@@ -1291,8 +1327,7 @@ module dc_model (
       dec_in_valid <= dec_valid;
       dec_in_data  <= dec_data;
 
-      // reference aperture, changed when it is not usable or when its expected
-      // level is below a quarter of the strongest joined aperture's
+      // reference aperture
       lowest        = ref_index;
       lowest_joined = ref_index;
       found_joined  = 1'b0;
@@ -1304,6 +1339,8 @@ module dc_model (
           found_joined  = 1'b1;
         end
       end
+
+      // strongest aperture among those joined for two edges or more
       strongest       = ref_index;
       strongest_level = 0;
       for (int a = 0; a < APERTURES; a++) begin
@@ -1314,10 +1351,35 @@ module dc_model (
       end
       for (int a = 0; a < APERTURES; a++)
         joined_before[a] <= {joined_before[a][0], joined[a]};
-      if (!usable[ref_index])
-        ref_index <= found_joined ? lowest_joined : lowest;
-      else if (4 * longint'(wsmp_level[ref_index]) < strongest_level)
-        ref_index <= strongest;
+
+      // dark reference and the next usable aperture in ring order
+      other_usable = 1'b0;
+      following    = ref_index;
+      for (int distance = APERTURES - 1; distance >= 1; distance--) begin
+        if (usable[2'(ref_index + distance)]) begin
+          other_usable = 1'b1;
+          following    = 2'(ref_index + distance);
+        end
+      end
+      dark = usable[ref_index] && other_usable && wsmp_level[ref_index] == 16'd0;
+
+      reference_next = ref_index;
+      if (!usable[ref_index]) begin
+        if (strongest_level > 0)
+          reference_next = strongest;
+        else
+          reference_next = found_joined ? lowest_joined : lowest;
+      end else if (4 * longint'(wsmp_level[ref_index]) < strongest_level) begin
+        reference_next = strongest;
+      end else if (dark && dark_count == 9'd511 && gain >= 16'd32768) begin
+        reference_next = following;
+      end
+      ref_index <= reference_next;
+
+      if (!dark || gain < 16'd16384 || reference_next != ref_index)
+        dark_count <= '0;
+      else if (gain >= 16'd32768)
+        dark_count <= dark_count + 9'd1;
 
       // beat packing, edge 10
       pending        = pack_pending;
@@ -1343,18 +1405,11 @@ module dc_model (
       beat_valid   <= beat_ready;
       beat_data    <= beat;
 
-      // framer FIFO and output register, edge 11
+      // framer FIFO, edge 11
       load   = frm_ready || !frm_valid;
       bypass = load && (fifo_count == 0);
       pop    = load && (fifo_count != 0);
       push   = beat_valid && !bypass && ((fifo_count != 6'(FIFO_DEPTH)) || pop);
-      if (load) begin
-        frm_valid <= pop || beat_valid;
-        if (pop)
-          frm_data <= fifo[fifo_read];
-        else if (beat_valid)
-          frm_data <= beat_data;
-      end
       if (pop)
         fifo_read <= fifo_read + 5'd1;
       if (push) begin
@@ -1373,6 +1428,25 @@ module dc_model (
         drop_count <= '0;
       if (clear_ovf_count)
         ovf_count <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Framer output register
+  // --------------------------------------------------------------------------
+
+  // Cleared on clk by the registered reset, one edge after the rest of the
+  // core, so a beat on offer still moves at that edge where frm_ready is high.
+  always @(posedge clk) begin : framer_output
+    if (!core_rst_n) begin
+      frm_valid <= 1'b0;
+      frm_data  <= '0;
+    end else if (frm_ready || !frm_valid) begin
+      frm_valid <= (fifo_count != 0) || beat_valid;
+      if (fifo_count != 0)
+        frm_data <= fifo[fifo_read];
+      else if (beat_valid)
+        frm_data <= beat_data;
     end
   end
 

@@ -9,7 +9,10 @@
 # side. Class defect must fail on the release with its own message and pass
 # on the tree. Class pass must pass on both. Class open must fail on the
 # release with its own message and is a listed miss on the tree. Class miss
-# is a listed miss on both.
+# is a listed miss on both. The release side checks the level on the
+# weight ports as release 1.5 forms it, from the amplitude register of the
+# edge before (+level_from_ar), so that its runs show their own findings;
+# floor_exit judges the amended level at the ports on both sides.
 FINDINGS_BASE    ?= 1391d09
 FINDINGS_PATCHES ?= eco/10_load_skip.patch eco/20_model_load_skip.patch
 FINDINGS_DIR     := build/findings
@@ -19,9 +22,10 @@ FINDINGS_THREADS ?= 1
 FINDINGS_RUNS ?= gain_outer_runs:defect:1,2,3 gain_inner_runs:defect:1,2,3 gain_random:defect:2 \
                  floor_exit:defect:1,2,3 tracker_walk:defect:1 \
                  dark_reference:defect:1,2,3 dark_reference_fade:defect:1,2,3 faded_reference:defect:1,3 \
+                 faded_reference_30db:defect:1,2,3 \
                  floor_handover:defect:1,2,3 floor_handover_40:defect:2,3,5 reset_link:defect:1 \
                  first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
-                 unjoined_handover:pass:1,2,3 faded_reference_30db:pass:1,2,3 start_cuts:pass:1,2,3 \
+                 unjoined_handover:pass:1,2,3 start_cuts:pass:1,2,3 \
                  false_cuts:pass:1 false_cuts_32:pass:1 false_cuts_110:pass:1 \
                  reference_cut:open:1,2,3 false_cuts_16:miss:1
 
@@ -34,6 +38,7 @@ FINDINGS_EXPECT = case $$test in \
                     tracker_walk)        expect='common offset of the trackers walked beyond' ;; \
                     dark_reference*)     expect='ref_index 0, the aperture without light' ;; \
                     faded_reference)     expect='faded reference [0-9] not handed over within' ;; \
+                    faded_reference_30db) expect='ref_index [0-9] after this edge, expected [0-9] from reference [0-9]' ;; \
                     floor_handover)      expect='expected aperture [0-9] with the largest level' ;; \
                     floor_handover_40)   expect='at the handover from reference 0 with aperture 1 joined below the floor' ;; \
                     reset_link)          expect='expected no change between edges' ;; \
@@ -88,7 +93,7 @@ findings_runs: file_lists
 	    log=$(PROBES)/findings/$${test}_$$seed.log; \
 	    rm -f $$log; \
 	    rc=0; \
-	    $(call probe,$(call src_list,tests/review/files.f),maar_dc_tb,$$log,+test=$$test +seed=$$seed) || rc=$$?; \
+	    $(call probe,$(call src_list,tests/review/files.f),maar_dc_tb,$$log,+test=$$test +seed=$$seed $(if $(filter release,$(FINDINGS_SIDE)),+level_from_ar)) || rc=$$?; \
 	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
 	       && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
 	      result=PASS; detail=""; \
