@@ -88,6 +88,37 @@ foreach item $sram_clocks {
     incr k
   }
 }
+
+# A clock buffer whose registers all lie in one fenced band joins that band
+# at their centre. Left outside, the legalizer moved the buffers of four
+# read capture bands past the next SRAM, and their 300 um wires gave 182 ps
+# of clock slew against 150 ps (run W22).
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set region ""
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    set sink_region [$sink getRegion]
+    if {$sink_region eq "NULL" || ($region ne "" && $sink_region ne $region)} {
+      set region NULL
+      break
+    }
+    set region $sink_region
+    set box [$sink getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$region eq "" || $region eq "NULL"} continue
+  $region addInst $inst
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  utl::info FLW 21 "[$inst getName] placed in [$region getName] with its $count registers."
+}
 detailed_placement
 
 # ============================================================================
