@@ -14,7 +14,7 @@
 # The faults are slips in release 1.4's level normalization and weight cut
 # on a lost signal. Those of earlier releases patched the join rule and were
 # retired with it.
-LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:zero_weight lane_zero_mantissa:leave_return
+LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:faded_reference lane_zero_mantissa:leave_return
 CUT_FAULTS   ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
 FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS)
 FAULT_DIR    := $(PROBES)/faults
