@@ -38,12 +38,13 @@ if {[llength $env(ECO_SCRIPTS)] > 0} {
 # Setup is kept 0.45 ns clear on extracted wires: sign-off's target of 0.15
 # ns, and the 0.31 ns by which sign-off's extraction read the top's 40 worst
 # endpoints later than this session's, on average (its wires carry about 15%
-# more capacitance). Hold keeps 0.12 ns: the flat check's 0.05 ns, and the
-# 0.07 ns by which flat timing of the whole block read the ring and framer
-# input registers below this session in run O8 (ring_in_data to in_data in
-# shift at the fast corner -0.018 ns, frm_ready to frm_data +0.024 ns).
+# more capacitance). Hold keeps 0.09 ns: the flat check's 0.05 ns and 0.04
+# ns for the gap between this session and flat timing. The ring and framer
+# inputs, which flat timing read 0.07 ns below this session in run O8,
+# carry delay cells at their ports since then (eco_shift_hold.tcl), and a
+# margin of 0.12 ns took 505 hold buffers and the strip to 69.3% in run W23.
 set eco_setup_margin 0.45
-set eco_hold_margin  0.12
+set eco_hold_margin  0.09
 
 # The scan feeds to the ring-clock flops of the far partitions run 2.4 mm,
 # and sign-off read such a path 0.45 ns later than this session, 0.15 ns
