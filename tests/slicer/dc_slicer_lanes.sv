@@ -228,10 +228,11 @@ module dc_slicer_lanes
         error = 0;
         for (int k = 0; k < LANES; k++) begin
           value = longint'($signed(soft_symbol[k]));
+          // Target 160 for an outer decision (code 0 or 3), 96 for an inner one
           if (dec_valid[k])
-            error = error + 64 - ((value < 0) ? -value : value);
+            error = error + ((value >= 64 || value < -64) ? 160 : 96) - 2 * ((value < 0) ? -value : value);
         end
-        next_gain = longint'(gain) + ((error * longint'(gain) + 512) >>> 10);
+        next_gain = longint'(gain) + ((error * longint'(gain) + 1024) >>> 11);
         next_gain = (next_gain < 1) ? 1 : (next_gain > 65535) ? 65535 : next_gain;
         gain <= GAIN_W'(next_gain);
       end
