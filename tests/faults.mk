@@ -11,12 +11,15 @@
 # BENCH FAIL on the faulty copy. An empty list fails, so that the target
 # never passes without a fault to catch.
 #
-# The faults are slips in release 1.4's level normalization and weight cut
-# on a lost signal. Those of earlier releases patched the join rule and were
-# retired with it.
+# The faults are slips in the level normalization, the weight cut on a
+# lost signal and the dark step of the reference. The dark step's two are
+# the survivors 16 and 94 of the sign-off command's mutant run on the top,
+# whose judged runs hold no dark reference. Those of earlier releases
+# patched the join rule and were retired with it.
 LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:faded_reference lane_zero_mantissa:leave_return
 CUT_FAULTS   ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
-FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS)
+DARK_FAULTS  ?= dark_level_dropped:dark_reference dark_pair_usable:dark_reference_skip
+FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS) $(DARK_FAULTS)
 FAULT_DIR    := $(PROBES)/faults
 
 # $(call fault_lists,TREE): the bench list and the review list of TREE

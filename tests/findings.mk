@@ -21,7 +21,8 @@ FINDINGS_THREADS ?= 1
 
 FINDINGS_RUNS ?= gain_outer_runs:defect:1,2,3 gain_inner_runs:defect:1,2,3 gain_random:defect:2 \
                  floor_exit:defect:1,2,3 tracker_walk:defect:1 \
-                 dark_reference:defect:1,2,3 dark_reference_fade:defect:1,2,3 faded_reference:defect:1,3 \
+                 dark_reference:defect:1,2,3 dark_reference_fade:defect:1,2,3 dark_reference_skip:defect:1,2,3 \
+                 faded_reference:defect:1,3 \
                  faded_reference_30db:defect:1,2,3 \
                  floor_handover:defect:1,2,3 floor_handover_40:defect:2,3,5 reset_link:defect:1 \
                  first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
