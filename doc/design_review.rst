@@ -390,16 +390,10 @@ R6) are ``make review_runs`` (testbench record, run B9).
        so once the reference's first estimate is in, the detector's
        samples no longer follow its amplitude.
      - ``weak_slow_tx``, ``weak_fast_tx`` (reference alone at -6 dB)
-     - open in release 1.4 (attempt 1): lock after about 1,500 cycles;
-       ``weak_slow_tx`` 0, 1 and 3 and ``weak_fast_tx`` 1, 0 and 0
-       decision errors, 0 allowed (533 to 1,460 in 1.3). The errors lie 4
-       to 390 cycles after alignment, while the loop integrator still
-       rings from the acquisition. A first estimate after 64 symbols gave
-       0, 3, 0 and 0, 0, 0 in a trial but stopped both weak-reference
-       runs, and was not taken. Release 1.5 keeps these figures. Attempt
-       3 for the next base revision, the detector input after the gain
-       until the first move to the level normalization, gives 0 errors in
-       every seed but takes about 4,800 cells (section 10, X13 to X15)
+     - done in release 1.6 with the gain loop's mend (section 11, D1):
+       ``weak_slow_tx`` and ``weak_fast_tx`` 0 decision errors on every
+       seed (run R16). Releases 1.4 and 1.5 made 0, 1 and 3 and 1, 0 and
+       0 (533 to 1,460 in 1.3), 4 to 390 cycles after alignment
    * - U3
      - The alignment of the reciprocal with the lane sums is not shown in
        registers, nor that an aperture out of the sum sends weight 0.
@@ -555,15 +549,10 @@ their figures are those of commit 884cb03.
      - ``r3_fade`` (one of three apertures fades, another erased),
        ``r3_step`` (amplitude doubled)
      - fade done in release 1.4: 94% and 99% of the clean level, no
-       error. Step open: 96% and 99%, 1 and 2 decision errors in the
-       stepped aperture's erased lanes. Until its next block end its
-       ``ar`` is 58 for 120, so lanes that hold it read 1.33 times the
-       level and lanes where it is erased 1.0, and the one gain settles
-       between them, which leaves outer symbols of the erased lanes at
-       soft 57 to 63. Release 1.5 keeps these figures. A half-block
-       refresh (attempt 2) gave 1 and 4 errors, and a 64-symbol window
-       (attempt 3) 0 and 0, with 2 errors over seeds 3 to 8 against 3 on
-       1.4; it needs 34 flops, for the next base revision (section 10)
+       error. Step done in release 1.6: ``r3_step`` 0 and 0 decision
+       errors (run R16), where releases 1.4 and 1.5 made 1 and 2 in the
+       stepped aperture's erased lanes, whose outer symbols read soft 57
+       to 63 while its ``ar`` was stale
    * - R4
      - The reference is exempt, so a new reference's erased lanes read a
        stale table, and the sum can empty when the reference is lost.
@@ -836,9 +825,10 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
      - fault
      - Proposed: step the reference at its block ends while it is below
        the floor and no joined aperture has a level.
-     - open: ``faded_reference`` fails on 1.4 and 1.5 (run F1); the step
-       needs 11 flops at the top and has faults of its own (section 10,
-       X6 to X8): next base revision
+     - done in release 1.6 by the dark step (section 11, D4):
+       ``faded_reference``, ``dark_reference`` and
+       ``dark_reference_fade`` fail on 1.5 and pass on 1.6 (runs FD1 and
+       R16)
    * - T2
      - A lone reference returns with ``ar`` at 7, crosses the floor while
        ``amp`` is 110, and its lanes read 6.9 times the level for 69
@@ -866,8 +856,9 @@ followed (section 8, V1 and V3) changed 3.7, 3.9 and 3.11 again.
      - A handover may pick a joined aperture below the floor for an edge.
      - minor
      - Proposed: pick the joined aperture with the largest level.
-     - open: ``floor_handover`` fails on 1.4 and 1.5 (run F1); the patch
-       needs 65 spare cells at the top (run M1): next base revision
+     - done in release 1.6 (section 11, D5): ``floor_handover`` and
+       ``floor_handover_40`` fail on 1.5 and pass on 1.6 (runs FD1 and
+       R16)
    * - T6
      - Utilization with the spares lies near the top of its tolerance.
      - risk
@@ -920,7 +911,7 @@ requirements and those changes with the sections that they touch (3.7
 to 3.9, 3.11, 5.1 and 7.4) gave the findings below. Only the load skip
 fits the spares, so release 1.5 carries it alone, and the other changes
 stand as measured patches for the next base revision (release notes,
-section 1). The runs are ``make findings`` (run F1), the review runs on
+section 2). The runs are ``make findings`` (run F1), the review runs on
 the patched sources and the patches' own runs (run RX1).
 
 .. list-table::
@@ -972,10 +963,9 @@ the patched sources and the patches' own runs (run RX1).
      - The rule and the patch form the strongest aperture from the
        reference with a strict comparison, so both cases keep the rule of
        release 1.4. Runs for both cases.
-     - ``join_handover`` and ``unjoined_handover`` pass on 1.4 and 1.5;
-       the handover itself (``floor_handover``) stays open, 65 spare cells
-       at the top (run M1), and passes with the base-revision patch (run
-       RX2)
+     - done in release 1.6: ``join_handover`` and ``unjoined_handover``
+       pass on 1.5 and 1.6, and the handover to the strongest aperture
+       (section 11, D5) passes ``floor_handover`` (runs FD1 and R16)
    * - X6
      - A real signal below the floor on the reference (amplitude 12) is
        replaced by noise for 6,144 of every 8,192 cycles while the others
@@ -983,21 +973,27 @@ the patched sources and the patches' own runs (run RX1).
      - fault
      - Base revision: run the timer only while the reference's blocks show
        no signal.
-     - open: the T1 patch has the fault; ``faded_reference`` fails on 1.4
-       and 1.5 (listed)
+     - done in release 1.6 by the dark step (section 11, D4): a signal
+       at amplitude 6 or 12 is kept, with no move in 20,000 cycles on four
+       seeds, and one at 4 reads as dark (specification 5.1)
    * - X7
      - If the first reference's signal returns first, recovery takes about
        7,250 cycles instead of 1,100.
      - risk
      - None within a timer. To be stated with the base-revision fix.
-     - open
+     - done in release 1.6 by the dark step (section 11, D4): the first
+       returned aperture takes over within three counts, 698 to 930
+       cycles after its light returns (specification 5.1)
    * - X8
      - A returned signal needs up to 1,480 cycles to cross the floor,
        which leaves 570 cycles of 2,048 to acquire.
      - risk
      - Base revision: a dwell of three of the new reference's block ends
        and a measured acquisition.
-     - open; T1 needs 11 flops and about 60 gates at the top (run RX1)
+     - done in release 1.6: the dark step keeps a new reference with
+       light, whose ``g`` falls below 16384 within 20 cycles, while its
+       amplitude register climbs to the floor (specification 5.1);
+       ``faded_reference`` passes (run R16)
    * - X9
      - The mid-block update lets ``ar`` cross the floor on a mixed
        estimate (45 where the signal is 110), which V1 forbids.
@@ -1051,3 +1047,81 @@ the patched sources and the patches' own runs (run RX1).
      - The run reports the noise mean, the share of interpolants below
        ``ar >> 2`` and the cuts at each amplitude (3.7).
      - done: ``false_cuts`` runs (run F1)
+
+11. Defects of release 1.5
+==========================
+
+Six defects of release 1.5 are seen at the block's ports and the ring
+registers. Each is mended in release 1.6, and each has a bench run in
+``make findings`` that fails on release 1.5 with its own message and
+passes on release 1.6 (release notes, section 1.2). The defects are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - D1
+     - Runs of 24 outer or 48 inner symbols every 600 symbols drive the
+       slicer's gain until outer symbols read below 64 or inner ones
+       above it, since ``err`` is zero only on average over equiprobable
+       levels.
+     - serious
+     - Each symbol adds the decision-directed error to the blind one,
+       ``t_k - 2 |soft_k|``, with the step ``(err * g + 1024) >>> 11``
+       (3.11).
+     - done in release 1.6: ``gain_outer_runs``, ``gain_inner_runs`` and
+       ``gain_random`` 34 to 201 decision errors on 1.5, none on 1.6
+       (runs FD1 and R16)
+   * - D2
+     - An aperture whose amplitude register slews across ``AMP_MIN``
+       stays active with a level of 0 for one edge, because ``in_sum`` and
+       the level read the register one edge apart.
+     - fault
+     - The level is formed from ``au``, registered beside the weight
+       port register (3.8).
+     - done in release 1.6: ``floor_exit`` 8 to 13 errors in ten fades on
+       1.5, none on 1.6 (runs FD1 and R16)
+   * - D3
+     - Each change of reference moves every tracker's offset early by the
+       gap between the Gardner detector and the trackers' correlators, so
+       the common offset walks to the end of the range after repeated
+       fades.
+     - serious
+     - The tracker filter carries its remainder, and the reference's
+       tracker returns its offset to 0 (3.6, 5.1).
+     - done in release 1.6: ``tracker_walk`` -7.10 samples after 70 fades
+       on 1.5, within 0.043 on 1.6, and the 4-sample drift followed (runs
+       FD1 and R16)
+   * - D4
+     - A reference without light is never replaced while no other
+       aperture has joined, so no symbol is decided (finding T1).
+     - serious
+     - A dark reference steps to the next usable aperture in ring order
+       after 512 edges with ``g`` at 32768 or more (5.1).
+     - done in release 1.6: ``dark_reference``, ``dark_reference_fade``
+       and ``faded_reference`` fail on 1.5 and pass on 1.6 (runs FD1 and
+       R16)
+   * - D5
+     - A handover gives the reference to the lowest joined aperture,
+       which may lie below the floor with a level of 0 (finding T5).
+     - fault
+     - The handover takes the joined aperture with the largest level
+       where one carries a level (5.1).
+     - done in release 1.6: ``floor_handover`` and ``floor_handover_40``
+       fail on 1.5 and pass on 1.6 (runs FD1 and R16)
+   * - D6
+     - ``frm_valid`` and ``frm_data`` fall as soon as ``rst_n`` falls,
+       between ``clk`` edges, and the ring output likewise at a ring
+       reset.
+     - fault
+     - The registered stage after each reset synchronizer has no
+       asynchronous clear, so each domain enters reset on an edge of its
+       own clock (5.2).
+     - done in release 1.6: ``reset_link`` fails on 1.5 and passes on 1.6
+       (runs FD1 and R16)

@@ -15,15 +15,23 @@ ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
 no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
-commit ef95475), unless a figure names another run. Release 1.4 keeps the
-pins, register map and modes of release 1.3 on a larger outline (50 um
-wider and 33 um taller), so the figures below moved with it. Release
-1.5 (run W20, commit 0dc955b) is a metal-only ECO of release 1.4: inside
-each partition four spare gates are wired anew, and the top's layout,
-the partitions' abstract, pins, taps and port budgets are those of
-release 1.4. The hand-off views of release 1.5 come from the ECO'd
-databases (section 10), and the figures that W20 measured again are
-named with it.
+commit ef95475), unless a figure names another run.
+
+Release 1.6 (commit 3bdeb06, run W25) is a new base revision with new
+layouts of both levels. Its outline, pins, taps, register map, modes and
+port budgets are those of release 1.4. Three changes of behaviour concern
+the chip:
+
+* Each clock domain enters reset on an edge of its own clock, and the
+  framer link's and the ring's output registers are cleared one edge
+  later, so no output changes between clock edges (section 6).
+* The slicer's gain loop takes the decisions into its error. From reset
+  it settles in 64 cycles with four apertures at amplitude 110 and in 78
+  with one at 55, and in 3 and 12 cycles after a ``GAIN_LEVEL`` load
+  (specification, section 3.11).
+* A reference without light steps to the next usable aperture in ring
+  order, and a handover takes the joined aperture with the largest level
+  (specification, section 5.1).
 
 2. Pins
 =======
@@ -97,27 +105,24 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W16)
+figures measured flat across the hierarchy (``make flat`` within W25)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,627     2.375 to 2.722 ns   2.475 ns    0.347 ns
-func    fast    12,627     1.055 to 1.206 ns   1.101 ns    0.152 ns
-shift   slow    12,908     2.375 to 2.726 ns   2.478 ns    0.351 ns
-shift   fast    12,908     1.055 to 1.206 ns   1.103 ns    0.152 ns
-mbist   slow    12,627     2.375 to 2.722 ns   2.475 ns    0.347 ns
-mbist   fast    12,627     1.055 to 1.206 ns   1.101 ns    0.152 ns
+func    slow    12,744     2.167 to 2.369 ns   2.244 ns    0.202 ns
+func    fast    12,744     1.011 to 1.106 ns   1.049 ns    0.095 ns
+shift   slow    13,025     2.167 to 2.441 ns   2.247 ns    0.274 ns
+shift   fast    13,025     1.011 to 1.124 ns   1.050 ns    0.113 ns
+mbist   slow    12,744     2.167 to 2.369 ns   2.244 ns    0.202 ns
+mbist   fast    12,744     1.011 to 1.106 ns   1.049 ns    0.095 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
-domain's 281 registers run on ``clk`` as well. At both corners and in every
-mode the earliest register is in a Farrow interpolator of ``u_ap1``, and
-the latest is in the framer link's FIFO in the top (the ring node's output
-register in shift at the slow corner). The port budgets count from the
-mean arrival, which W16 gives as 2.475 ns at the slow corner and 1.101 ns
-at the fast corner in the func mode.
+domain's 281 registers run on ``clk`` as well. The port budgets count
+from the mean arrival, which W25 gives as 2.244 ns at the slow corner and
+1.049 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -168,25 +173,25 @@ Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
-currents at 1.25 times the peak workload's power (``make grid_drop`` on
-W16, upper bounds) are listed below.
+currents at 1.25 times the peak workload's power (``make grid`` within
+W25, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     53.6 mA      63.8 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     82.4 mA      58.6 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    51.3 mA      53.4 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    58.6 mA      57.1 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    69.1 mA      55.2 mA      (2470.800, 1798.000)
+1           (241.200, 1798.000)     54.4 mA      64.7 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     83.5 mA      59.6 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    52.4 mA      54.5 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    59.0 mA      57.3 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    68.8 mA      55.0 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 229.3 mA on each net at the workload's 275.2 mW and 1.2 V,
-or 286.7 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 231.4 mA on each net at the workload's 277.7 mW and 1.2 V,
+or 289.3 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.090% on VDD and 0.970% on VSS in W16, taps to cells (the grid
+at most 1.123% on VDD and 0.956% on VSS in W25, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.910% (10.9 mV) on VDD and 1.030% (12.4 mV) on VSS
+therefore add at most 0.877% (10.5 mV) on VDD and 1.044% (12.5 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -373,11 +378,10 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 =============  ===========================================  ==================================
 
 The partition's twelve views, from which the top is assembled, are built
-beside them, and the chip needs only those of ``maar_dc``. For release
-1.5 they come from the ECO'd databases (``make handoff`` with the ECO's
-variables, within W20, 24 files passing); in W16 they came from the
-release databases, and the target passed on all 24 files, with antenna areas on the 540 signal pins
-of the two abstracts. The SRAM's fast view in the kit is characterized at
+beside them, and the chip needs only those of ``maar_dc``. They come from
+the release databases (``make handoff`` within W25). In W16 the target
+passed on all 24 files, with antenna areas on the 540 signal pins of the
+two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
 11. Sources of the figures

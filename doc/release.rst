@@ -6,14 +6,297 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Release
 -----------
 
+Release 1.6 of Maar-DC is built from commit 3bdeb06. It is a new base
+revision after release 1.5: ``rtl/``, ``model/`` and ``tb/`` hold the
+sources that release 1.5 delivered, with its load skip, six defects of
+release 1.5 are mended in them, and both levels are laid out anew. Its
+figures come from one ``make signoff`` on a clean checkout of that
+commit (run W25), which builds both levels from the sources, runs the
+whole sign-off of the partition and then of the top, and every own
+check. W25 gives SIGNOFF PASS at both levels, and ``signoff run
+--release`` passes on both on its build. Every own check passes but the
+partition's current density at 1.25 times the power (74.3% of the DC
+limit against 70%, section 1.6), so release 1.6 is not signed off in
+full. Release 1.6 has no ECO, so no frozen check applies to it. The later
+commits change documents, pictures and tests outside the judged runs
+(``dark_reference_skip`` in the review-probe build and two faults).
+
+1.2 Changes
+-----------
+
+The six mends are described below, each with the specification's
+section that states it. Every one has a bench run in ``make findings``
+that fails on release 1.5 with its own message and passes on 1.6.
+
+Gain loop (3.11). Each decided symbol added ``64 - |soft|`` to ``err``,
+which is zero only on average over equiprobable levels, and the step
+``(err * g + 512) >>> 10`` let a dozen symbols of one class move ``g`` by
+a third. Runs of outer or inner symbols therefore drove the soft symbols
+across a threshold, with 34 to 201 decision errors in ``gain_outer_runs``
+and ``gain_inner_runs``. Each symbol now adds ``t_k - 2 |soft_k|``, with
+``t_k`` 160 for an outer and 96 for an inner decision, and the step is
+``(err * g + 1024) >>> 11``. The term is the decision-directed error plus
+the blind one, so the loop rests at the right gain whatever the data and
+has no false lock at half or twice the gain. A run of one class alone
+rests at soft 80 or 48. The gain runs and ``gain_random`` (400,000
+symbols) make no error. Settling from reset with four apertures at 110
+takes 64 cycles instead of 35, and the gain's wander falls from 12.0% to
+7.4% rms.
+
+Level (3.8). ``in_sum`` read the amplitude register at edge 5 and the
+level one edge later, so an aperture whose register slewed across
+``AMP_MIN`` stayed active with a level of 0 for one edge, and
+``floor_exit`` made 8 to 13 decision errors in ten fades. The level is
+now formed from ``au``, the amplitude value registered beside the weight
+port register (12 flops a partition), so the weight and the level of an
+edge come from one value. ``floor_exit`` makes no error.
+
+Tracker offset (3.6, 5.1). The Gardner detector on the combined samples
+and the trackers' correlators settle 0.005 to 0.012 samples apart, and
+the tracker filter's truncating shift settled every tracker 0.0018
+samples early. A held reference sat off by that gap times the weight sum
+over its own weight, and each change of reference handed the gap to
+every tracker, so the common offset walked to -7.1 samples in 70 fades
+and on to the end of the range. The filter now carries its remainder,
+and the reference's tracker returns its offset to 0 at 4/65536 of a
+sample a cycle, so the common offset goes back to the NCO after every
+change. In 70 fades no tracker's offset passes 0.11 samples on three
+seeds (1.21 to 6.97 samples on release 1.5), and the 4-sample drift that
+follows is tracked without a range flag. The tracker unit grows from
+31,565 to 33,593 um2. A decision-directed detector in the NCO also
+removed the walk (run D3a) but was not taken, since the requirements ask
+for a Gardner detector on the combined signal.
+
+Dark reference (5.1, finding T1). The reference moved only where it was
+not usable or was weak against a joined aperture, and the others joined
+only on weights formed against its decisions, so a reference without
+light was never replaced while no other aperture had joined. A usable
+reference with ``v`` of 0 while another aperture is usable is now dark,
+and a 9-bit count of edges with ``g`` at 32768 or more steps it to the
+next usable aperture in ring order at 511 (9 flops and about 158 gates).
+A real signal at amplitude 6 or 12 holds the gain low and is kept
+(finding X6), and the first aperture whose light returns takes over
+within three counts (X7). ``dark_reference``, ``dark_reference_fade`` and
+``faded_reference`` pass.
+
+Handover (5.1, finding T5). A reference that stopped being usable handed
+over to the lowest-numbered joined aperture whatever its level, so one
+below the floor could take over with a level of 0 for an edge (1 or 2
+decision errors). The handover now takes the joined aperture with the
+largest level where one carries a level, else the lowest joined one,
+else the lowest usable one. ``floor_handover`` and ``floor_handover_40``
+pass.
+
+Resets (5.2). The registered stage after each reset synchronizer had an
+asynchronous clear, so the framer link's output register and the ring's
+pin register were cleared as the pin fell, between clock edges. The
+stage now has no asynchronous clear. Each domain enters reset on the
+first edge of its clock after the pin falls, and ``frm_valid`` and
+``ring_out_valid`` fall on the second (the third where the pin falls
+within an edge's setup and hold window), so no output changes between
+edges (``reset_link``). A synchronizer that sampled the pin on the clock
+was dropped, because at power-up a core released at its minimum length
+could leave reset before the ring domain entered it and serve a random
+request (``DROP_COUNT`` and ``OVF_COUNT`` read 2 in a four-state run).
+
+The mends leave the weaknesses below (specification 3.6, 5.1 and 5.2).
+
+* A handover to an aperture at a negative whole-sample offset drops one
+  symbol a sample while the NCO follows the return of its offset (4
+  symbols at -4 samples).
+* A returning reference can lose its place to the weak rule before its
+  offset reaches 0 (159 against 105 changes of reference in 70 fades on
+  seed 1), and the alignment spread of ``ref_fade`` during a return is
+  0.175 samples against 0.075.
+* The detector gap itself remains, so the reference lies 0.02 to 0.09
+  samples off the other apertures.
+* After a fade of every aperture ``g`` is at 32768 or more on about 70%
+  of edges, so the dark step comes after about 680 cycles on average
+  instead of 512. A reference that carried a level counts as dark only
+  once its amplitude register falls below the floor at its next block
+  end, about 920 cycles after the fade.
+* An aperture without light whose noise holds ``g`` below 16384 reads as
+  lit, and a signal at amplitude 4 reads as dark.
+* A domain enters reset only on an edge of its clock, so both clocks must
+  run while a reset is held.
+
+1.3 CI and documents
+--------------------
+
+The function step of CI signs off ``rtl/``, ``model/`` and ``tb/`` as
+they stand with the bench, coverage and mutant runs, which are now the
+sources that the release delivers. The early sign-off of each level on
+its placed DEF runs in CI again (30 s and 22 s on commit 33830a8). The
+steps that built release 1.5's ECO and checked it against its
+configurations left CI with the ECO, and release 1.5's configurations
+and their DEF comparison run at commit 1391d09.
+
+The specification and the integration notes state nine behaviours that
+were left open: frames to nodes 5 to 7 and the renewed check byte (5.3),
+the erased word at ``W6`` (3.3), the edge at which ``filled`` is set
+(3.2), the ``done`` edge of an MBIST started by ``TEST[0]`` (6.2), the
+first frame taken after a ring reset (integration notes, section 6), and
+in 3.7 a load dropped at an estimator restart, the lost-signal run
+register's count and the up to two decision errors at the onset of an
+abrupt fade.
+
+1.4 Tests
+---------
+
+``make findings`` runs each defect and finding run once on release 1.5
+(``rtl/`` and ``model/`` of commit 1391d09 with its load-skip patches,
+equal byte for byte to those of commit 37a051f) and once on the tree,
+both with the bench of the tree. A run of class defect must fail on
+release 1.5 with its own message and pass on the tree, a run of class
+pass must pass on both, the open run (``reference_cut``) must fail on
+release 1.5 and is a listed miss on the tree, and ``false_cuts_16`` is a
+listed miss on both. The target fails on a missing commit, on a defect
+run that passes on release 1.5 and on a run without its message.
+
+The regression on commit 781f377 (run R16) gave the results below.
+
+===============================  ===============================================
+Check                            Result
+===============================  ===============================================
+Sign-off command, lock, design   3 of 3, 14 of 14, 16 of 16
+and bench groups
+``make findings``                pass; ``reference_cut`` open, ``false_cuts_16``
+                                 3,340 decision errors (4,758 on release 1.5)
+``make ref_seeds``               120 of 120
+``make review_runs``             35 pass; ``weak_slow_tx`` and ``weak_fast_tx``
+                                 0 errors on every seed (finding U2)
+``make review5_runs``            31 pass; ``r3_step`` 0 and 0 errors (finding
+                                 R3), ``r3_fade`` seed 1 1 error, allowed
+``make review8_runs``            30 pass; ``weak_reference_12db`` seed 2 1
+                                 error, allowed
+``make status_runs``             10 pass
+``make faults``                  every fault caught
+===============================  ===============================================
+
+The misses of U2 and R3 are gone with the gain loop's mend. With the new
+reference rules a reference below ``AMP_MIN`` stays in a lane with a
+leveled aperture for at most two edges in ``zero_weight``, so that run no
+longer catches the fault ``level_zero_ignored``. ``faded_reference``
+catches it (beat 8,059 differs from the model) and is now its run. The
+settling figures of the gain loop, the runs of 1,000 fades and the dark
+step's table in 5.1 come from probe runs outside every target.
+
+1.5 Layout changes
+------------------
+
+Run W21, the first layout of release 1.5's sources, failed the top's
+electrical group on one pin: ``rebuffer4931/Y``, an inv_1 driving a
+920 um net, at 305.8 fF against 300 fF in every mode at the slow corner.
+The router's extraction had read the net at 270 fF, so the routed repair
+saw nothing. The top's final repair now extracts the routed wires and
+repairs load and slew with 15% margins before its timing repair,
+followed by an incremental reroute. On W21's routed top (run LM1) the
+driver became inv_2, 3 cells were resized and 1 buffer added, and the
+electrical and slack groups pass.
+
+Run W22 failed the partition's clocks group: 182 ps of clock slew at the
+typical corner against 150 ps on four read capture flops of
+``u_buffer``. Their leaf buffers had been legalized out of the fenced
+capture band above SRAM 1, past SRAM 2, and drove 300 um wires. A clock
+buffer whose registers all lie in one fenced band now joins that band at
+their centre before legalization, which moved 16 buffers in W22's
+placement. On W22's partition (run K1) the clocks, slack and electrical
+groups pass (21 of 21, 63 of 63, 28 of 28).
+
+Run W23 signed off the partition, but the top's final layout filled 69.3%
+of the strip against 68% within a point: its final repair added 505 hold
+buffers for 133 endpoints under a hold margin of 0.12 ns. That margin
+held 0.07 ns for the ring and framer inputs, which carry delay cells at
+their ports since run O8, so it is now 0.09 ns. On W23's routed top (run
+H1) the repair added 249 hold buffers, the strip reads 68.9%, and flat
+hold is +0.073 ns (``runs/release16.rst``, section 3).
+
+Run W24 signed off both levels, but the project's equivalence check of
+the top left the 16 bits of the gain register's next value undecided,
+the product of the loop's error and the gain, in 600 s and again in
+1,800 s at four threads. Every term of the error is even, so the slicer
+now forms the product from half the error and the step as
+``(err / 2 * g + 512) >>> 10``, equal to ``(err * g + 1024) >>> 11`` bit
+for bit, and the top proves in 41 s (run Q1). W24 also failed
+``make slicer_slots``, whose per-lane reference still took release 1.5's
+gain loop and now follows specification 3.11 (``runs/release16.rst``,
+section 4).
+
+1.6 Open items
+--------------
+
+The items below are open, each listed in ``signoff/pending`` with its
+figure. The weaknesses of the mends are listed in 1.2.
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause                              State
+========  ==================================  =================================  ==============================
+T3        ``reference_cut`` fails             a reference that never joined      open
+                                              keeps ``WINIT``
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+Grid      current density 74.3% of the DC     port buffers packed in the         new layout: more via stacks
+          limit at 1.25 x, partition          partition's top row draw along     on the north rows, or the
+                                              one Metal1 rail                    buffers over more rows
+31        survivor of W25's top               keeps the estimator's clock        caught by a review-probe
+                                              gate open, no port shows it        check only
+16, 94    survivors of W25's top              the dark step, which no judged     caught by ``make faults``
+                                              run reaches                        (``dark_reference``,
+                                                                                 ``dark_reference_skip``)
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` 3,340 decision    every aperture at the floor        outside the working range
+          errors
+Spares    reach of each kind on the new       spares placed anew                 W25's spare check
+          layouts
+Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
+          1: soft 98 against 99               cycle 5,039, on release 1.5 too
+Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
+          counted check                       ``DROP_COUNT`` that starts the     model's count while it
+                                              check is absorbed by the search    compares exactly; after that
+                                                                                 the race remains
+========  ==================================  =================================  ==============================
+
+1.7 Figures
+-----------
+
+The figures of run W25 are listed below beside those of release 1.5.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.5 (W20)          Release 1.6 (W25)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.363 / +0.064 ns         +0.387 / +0.081 ns
+Top setup / hold                         +0.276 / +0.140 ns         +0.181 / +0.113 ns
+Flat setup / hold                        +0.342 / +0.070 ns         +0.383 / +0.073 ns
+Insertion, skew, slow corner             2.376 to 2.722, 0.347 ns   2.167 to 2.441, 0.274 ns
+IR drop, partition / top                 0.562% / 0.340%            0.594% / 0.339%
+Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.123% / 0.956%
+Current density, partition / top         62.1% / 58.2%              74.3% / 63.5%
+Power, partition / block                 63.3 / 275.2 mW            63.9 / 277.7 mW
+Area, partition / die                    1.067 / 4.903 mm2          1.067 / 4.903 mm2
+Strip, after global route / final        67.7% / 68.5%              68.2% / 68.9%
+Cells placed, partition / top            30,789 / 26,474            30,929 / 26,979
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
+Mutants, partition / top                 26/30, 18/20 each          26/30, 17/20 each
+Coverage, partition lines / branches     97.3% / 96.5%              97.7% / 97.0%
+Coverage, top lines / branches           97.8% / 96.1%              97.8% / 95.7%
+=======================================  =========================  =========================
+
+2. Release 1.5
+==============
+
+2.1 Release
+-----------
+
 Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
-release 1.4 (section 2), made on the spare cells that release 1.4 placed,
+release 1.4 (section 3), made on the spare cells that release 1.4 placed,
 as a block does once its base layers are fabricated. The design of
 release 1.4 stays frozen, so ``make`` still rebuilds its databases, and
 the RTL, model and testbench changes are patches in ``eco/`` that make
@@ -32,7 +315,7 @@ synthesis result, and the spare check judged the reach of the spare kinds
 that the ECO used; W19 was stopped once both were mended. Later commits
 change only documents and ``runs/signoff.csv``.
 
-1.2 The change
+2.2 The change
 --------------
 
 The partition skips every weight load while the aperture is usable and
@@ -57,12 +340,12 @@ inside the same abstract.
 
 The other fixes of the request do not fit the spares and are kept as
 measured patches for the next base revision (``eco/next``), listed in
-1.7: the weight cut of a reference that never joined (T3), the handover
+2.7: the weight cut of a reference that never joined (T3), the handover
 to the joined aperture with the largest level (T5), the stepped reference
 (T1), the refresh of the amplitude register (R3) and the detector input
 after the gain (U2).
 
-1.3 Spares
+2.3 Spares
 ----------
 
 Synthesis mapped the load skip onto ten spare-kind gates, seven of them
@@ -90,7 +373,7 @@ beyond the 100 um of specification 7.4, so the spare check reports those
 kinds on an ECO'd layout and judges the others, which keep their reach
 (listed in ``signoff/pending``).
 
-1.4 Frozen checks
+2.4 Frozen checks
 -----------------
 
 The partition's ECO configuration compares the final layout with release
@@ -106,7 +389,7 @@ no ``[frozen]`` table whose start is the final layout itself, so the top's
 configuration has none; the DEF compare of ``make eco-check`` shows every
 start cell in place at both levels.
 
-1.5 Figures against release 1.4
+2.5 Figures against release 1.4
 -------------------------------
 
 The figures of W20 are listed below beside those of release 1.4 (W17,
@@ -145,7 +428,7 @@ hand-off views and ``make handoff-timing`` come from the ECO'd databases
 of W20's build (256 ports, none timed in one view only, the largest
 difference on the setup of ``rst_n`` as in release 1.4).
 
-1.6 Testbench and model
+2.6 Testbench and model
 -----------------------
 
 The release patches the model and the bench as well as the RTL. The
@@ -221,7 +504,7 @@ into the sum at a level several times too small. Over seeds 1 to 48 the
 floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
 which Fisher's exact test does not separate (p = 0.67 and 0.59).
 
-1.7 Open items
+2.7 Open items
 --------------
 
 Each item below is listed in ``signoff/pending`` with its best figure
@@ -260,7 +543,7 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
 T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
 ========  ==================================  =================================  ==============================
 
-1.8 Not run or not checked
+2.8 Not run or not checked
 --------------------------
 
 * The sign-off command's mutant run cannot see survivor 31 or the seven
@@ -277,10 +560,10 @@ T4        ``false_cuts_16`` fails             every aperture at the floor       
 * T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
   TR1 was run once and is not part of a target.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -302,7 +585,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -337,9 +620,9 @@ inputs timed only in shift                layouts; finding T10
 The partition's ports are unchanged, and so is the register map, so the
 top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
-(1.4).
+(3.5).
 
-2.3 Figures against release 1.3
+3.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -376,7 +659,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-2.4 Spare cells
+3.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -400,7 +683,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-2.5 For chip integration
+3.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -411,7 +694,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-2.6 Testbench against release 1.3
+3.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -443,7 +726,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-2.7 Review findings and runs
+3.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -493,7 +776,7 @@ T4, T5,  no run                           false-cut rate, handover below   open
 T8                                        the floor, spares of the band
 T9       every group within its load      loads read from the 1.4 top;     closed
          but two single bits on the       ``wsmp_active`` and
-         release top (1.8)                ``mbist_fail`` read 2.8 and
+         release top (3.8)                ``mbist_fail`` read 2.8 and
                                           1.18 times their settings back
 T10      flat hold +0.070 ns              delay cells on the shift-timed   closed
                                           inputs, hold margins
@@ -505,7 +788,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-2.8 Not run or not checked
+3.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -524,10 +807,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -545,7 +828,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-3.2 The change
+4.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -571,7 +854,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-3.3 The ECO
+4.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -599,7 +882,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-3.4 Signed-off checks
+4.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -655,11 +938,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-3.5 Open items
+4.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 3.4, with the same runs and figures, since the ECO
+listed in section 5.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -678,7 +961,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-3.6 Not run
+4.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -687,10 +970,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -705,7 +988,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-4.2 Changes since 1.1
+5.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -745,7 +1028,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-4.3 Signed-off checks
+5.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -792,9 +1075,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 3.4).
+(section 5.4).
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -825,7 +1108,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-4.5 Not run
+5.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -836,10 +1119,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -860,9 +1143,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 4.4).
+buffers, half as wide, stood far enough apart (section 6.4).
 
-5.2 Changes since 1.0
+6.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -893,7 +1176,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-5.3 Signed-off checks
+6.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -924,9 +1207,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 3.4.
+it passes 27 of 34 runs and fails the seven listed in section 6.4.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -955,7 +1238,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-5.5 Not run
+6.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -966,10 +1249,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -985,11 +1268,11 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-6.2 Signed-off checks
+7.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
-named in section 3: design, bench, gate-level simulation, coverage, size,
+named in section 7.3: design, bench, gate-level simulation, coverage, size,
 equivalence, RTL pairing, structure, crossings, placement, macros, grid,
 routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack in
 every mode at the slow, typical and fast corners, clocks, electrical
@@ -1021,7 +1304,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -1048,7 +1331,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-6.4 Not run
+7.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

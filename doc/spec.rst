@@ -758,7 +758,7 @@ same rate at every signal level. The loop's delay from ``g`` to the next
 ``g`` is three edges, and ``P_k`` and ``rw`` lie outside it.
 
 The loop's behaviour at the bench's noise (a sum of four uniform draws,
-standard deviation 4 on each aperture) is listed below. Settling is
+standard deviation 4 on each aperture) is listed below (run D1). Settling is
 counted to within 5% of the settled gain, and the margins are those of the
 decided soft symbols after lock.
 
@@ -936,8 +936,8 @@ other aperture estimates a level or joins, so only the dark case moves it
 carrying a level, the reference is alone in the sum on the weight-sum
 normalization, where ``g`` settles near 131072 / A for a signal of
 amplitude A (3.11), so ``g`` tells light from noise without an estimate.
-The measured figures below are for the bench's noise (standard deviation
-4) over four seeds each, with the cycles counted from the edge at which
+The measured figures below (run D4) are for the bench's noise (standard
+deviation 4) over four seeds each, with the cycles counted from the edge at which
 ``g`` first reaches 32768.
 
 ====================================================  ==================  ======================
@@ -986,10 +986,11 @@ apertures at one delay and the reference's light lost for 3,000 of every
 8,000 cycles 70 times, or for 200 of every 3,200 cycles 1,000 times, no
 tracker's offset exceeded 0.11 samples during the fades on three seeds,
 and an aperture whose skew then moved 4 samples in 16,000 cycles was
-followed without a range flag. The apertures end aligned to within 0.053
-samples of each other, the largest spread of the four trackers' positions
-less the apertures' fractional delays after acquisition in the 48 runs of
-``ref_offset`` and ``ref_late`` (``make ref_seeds``, 24 seeds each). The
+followed without a range flag (run D3b). The apertures end aligned to
+within 0.055 samples of each other, the largest spread of the four
+trackers' positions less the apertures' fractional delays after
+acquisition in the 48 runs of ``ref_offset`` and ``ref_late`` (``make
+ref_seeds``, 24 seeds each, run R16). The
 reference itself is placed by the Gardner detector, which settles 0.005 to
 0.012 samples from the trackers' correlators depending on the fractional
 delay, so the reference lies off the others by that difference times the

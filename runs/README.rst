@@ -109,6 +109,28 @@ W18   738468b  dc_aperture  sign-off    n/a         n/a     n/a            n/a  
 W19   eed2548  both         sign-off    n/a         n/a     n/a            n/a         n/a  stopped: spare reach of used kinds
 W20   0dc955b  dc_aperture  sign-off    +0.363      0       +0.064         n/a         0    PASS, --release PASS, 4 spares, 13 nets
 W20   0dc955b  maar_dc      sign-off    +0.276      0       +0.140         n/a         0    PASS, --release PASS, DEF of 1.4
+W21   33830a8  dc_aperture  sign-off    n/a         n/a     n/a            n/a         n/a  PASS, first layout of 1.5's sources
+W21   33830a8  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  FAIL (electrical: one pin, 305.8 fF)
+LM1   d838172  maar_dc      final       n/a         n/a     n/a            n/a         n/a  15% margins: inv_2, 1 buffer, PASS
+W22   1d41a26  both         sign-off    n/a         n/a     n/a            n/a         n/a  FAIL (clocks: 182 ps slew; bench)
+K1    781f377  dc_aperture  sign-off    n/a         n/a     n/a            n/a         n/a  band buffers: clocks, slack PASS
+D1    faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  gain loop: no error in the gain runs
+D2    faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  level from au: floor_exit no error
+D3a   faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  walk traced; NCO detector, not taken
+D3b   faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  offset return, 0.107 after 70 fades
+D4    faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  dark step: T1 runs pass
+D5    faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  strongest handover: T5 runs pass
+D6    faec090  both         RTL runs    n/a         n/a     n/a            n/a         n/a  reset entry on edges; first try dropped
+R16   781f377  both         bench       n/a         n/a     n/a            n/a         n/a  regression: every target PASS
+FD1   781f377  both         bench       n/a         n/a     n/a            n/a         n/a  make findings PASS, 2 runs listed
+W23   781f377  dc_aperture  sign-off    n/a         n/a     n/a            n/a         n/a  PASS (+0.387 / +0.081 ns)
+W23   781f377  maar_dc      final       n/a         n/a     n/a            n/a         n/a  strip 69.3% (68% +-1), stopped
+H1    2774ff0  maar_dc      final       n/a         n/a     n/a            n/a         n/a  hold margin 0.09: strip 68.9%
+W24   2774ff0  dc_aperture  sign-off    n/a         n/a     n/a            n/a         n/a  PASS; equal to its RTL
+W24   2774ff0  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  PASS; own checks: 2 FAIL, stopped
+Q1    3bdeb06  maar_dc      equiv       n/a         n/a     n/a            n/a         n/a  half-error product: proved in 41 s
+W25   3bdeb06  dc_aperture  sign-off    +0.387      0       +0.081         n/a         0    PASS, --release PASS, 63.9 mW, CD 74.3%
+W25   3bdeb06  maar_dc      sign-off    +0.181      0       +0.113         n/a         0    PASS, --release PASS, 277.7 mW
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -197,6 +219,34 @@ the patches of ``eco/next`` on the RTL of release 1.4: RX1 the attempts
 for R3, U2 and T1 with the review runs, RX2 the weight cut of the
 reference and the handover with the findings' runs.
 
+W21 is ``make signoff`` on a clean checkout of 33830a8, the first layout
+of release 1.5's sources, at six threads: the top failed its electrical
+group on one pin. LM1 (named C1 in the message of commit d838172) is the top's final repair with 15% load and slew
+margins on W21's routed top, with the electrical and slack groups of the
+sign-off command. W22 is ``make signoff`` on a scratch commit of the
+mended sources, not kept, whose bench did not yet match the RTL: the
+partition failed its clocks group, and every group that runs the bench
+failed at both levels. K1 is W22's partition laid out again
+from the clock tree with the buffers of the fenced bands kept in them,
+with the clocks, slack and electrical groups. D1 to D6 are the probe
+runs of the six defects of release 1.5 on the RTL and model, whose
+mends are commit faec090: D3a traced
+the tracker walk and tried a decision-directed NCO detector, which was
+not taken, and D3b is the mend. R16 is the regression on the mended
+tree: the sign-off command's lock, design and bench groups, ``make
+findings``, ``ref_seeds``, the review runs, ``status_runs`` and ``make
+faults``. FD1 is ``make findings`` on that tree. W23 is ``make signoff``
+on a clean checkout of 781f377: the partition signed off, and the top's
+final layout filled 69.3% of the strip, so the run was stopped during the
+top's sign-off. H1 is the top's final step on W23's routed top with a
+hold margin of 0.09 ns, at eight threads. W24 is ``make signoff`` on a
+clean checkout of 2774ff0: both levels signed off, and of the own checks
+``slicer_slots`` failed (its per-lane reference still took release 1.5's
+gain loop) and the top's equivalence was not decided, so the run was
+stopped. Q1 is ``make all`` and ``make equiv-maar_dc`` with the gain
+product formed from half the error. W25 is release 1.6's ``make signoff``
+on a clean checkout of 3bdeb06 (``release16.rst``).
+
 2. Records
 ==========
 
@@ -217,3 +267,5 @@ reference and the handover with the findings' runs.
   to M4, MU1 and MU2, and release 1.5's ECO.
 - ``eco.rst``: the functional ECO of release 1.3 (runs X1, X2, W13a and
   the release run W13).
+- ``release16.rst``: the layout and defect runs of release 1.6 (runs W21,
+  LM1, W22, K1, W23, H1, W24, Q1, D3a, D3b and D6).

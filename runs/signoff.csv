@@ -1,21 +1,21 @@
 name,figure,value
-dc_aperture,bench_cycles,135327
+dc_aperture,bench_cycles,135600
 dc_aperture,bench_line_rate_mbps,520.06
 dc_aperture,bench_locked_from_ns,35791
 dc_aperture,bench_locked_to_ns,132425
-dc_aperture,cell_area_um2,466081
+dc_aperture,cell_area_um2,469587
 dc_aperture,core_area_um2,1.0645e+06
 dc_aperture,die_area_um2,1.067e+06
 dc_aperture,excepted_endpoints,368
 dc_aperture,exceptions,7
-dc_aperture,hold_slack_ns,0.064136
+dc_aperture,hold_slack_ns,0.080705
 dc_aperture,max_delays_ns,7.692
 dc_aperture,period_ns,7.692
-dc_aperture,power_mw,63.2984
-dc_aperture,setup_slack_ns,0.363446
-dc_aperture,synth_cells,25567
-dc_aperture,timed_endpoints,29825
-dc_aperture,wire_length_um,1.30426e+06
+dc_aperture,power_mw,63.8658
+dc_aperture,setup_slack_ns,0.387455
+dc_aperture,synth_cells,25662
+dc_aperture,timed_endpoints,30095
+dc_aperture,wire_length_um,1.32712e+06
 dc_aperture_eco,bench_cycles,135327
 dc_aperture_eco,bench_line_rate_mbps,520.06
 dc_aperture_eco,bench_locked_from_ns,35791
@@ -33,23 +33,23 @@ dc_aperture_eco,setup_slack_ns,0.363284
 dc_aperture_eco,synth_cells,25724
 dc_aperture_eco,timed_endpoints,29825
 dc_aperture_eco,wire_length_um,1.30494e+06
-maar_dc,bench_cycles,135327
+maar_dc,bench_cycles,135600
 maar_dc,bench_line_rate_mbps,520.06
 maar_dc,bench_locked_from_ns,35791
 maar_dc,bench_locked_to_ns,132425
-maar_dc,cell_area_um2,332119
+maar_dc,cell_area_um2,334035
 maar_dc,core_area_um2,4.8899e+06
 maar_dc,die_area_um2,4.9033e+06
 maar_dc,excepted_endpoints,476
 maar_dc,exceptions,14
-maar_dc,hold_slack_ns,0.139511
+maar_dc,hold_slack_ns,0.112839
 maar_dc,max_delays_ns,7.692
 maar_dc,period_ns,7.692
-maar_dc,power_mw,275.212
-maar_dc,setup_slack_ns,0.275742
-maar_dc,synth_cells,21604
-maar_dc,timed_endpoints,16000
-maar_dc,wire_length_um,1.4829e+06
+maar_dc,power_mw,277.726
+maar_dc,setup_slack_ns,0.181053
+maar_dc,synth_cells,21569
+maar_dc,timed_endpoints,16012
+maar_dc,wire_length_um,1.51718e+06
 maar_dc_eco,bench_cycles,135327
 maar_dc_eco,bench_line_rate_mbps,520.06
 maar_dc_eco,bench_locked_from_ns,35791

@@ -432,3 +432,41 @@ verdicts, the partition's frozen check and goals, and ``signoff run
     --release:
     SIGNOFF PASS dc_aperture_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS maar_dc_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+12. Release run W25
+===================
+
+W25 is ``make signoff`` on a clean checkout of commit 3bdeb06 at eight
+threads, release 1.6's new layouts of both levels. Its verdicts, figures
+and mutant survivors, the own check that failed, and ``signoff run
+--release`` on its build read as below.
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.38745 hold_slack_ns=0.080705 power_mw=63.866
+                 die_area_um2=1.067e+06 synth_cells=25662
+    maar_dc      setup_slack_ns=0.18105 hold_slack_ns=0.11284 power_mw=277.73
+                 die_area_um2=4.9033e+06 synth_cells=21569
+
+    maar_dc mutants:
+        note: survivor 16 (all): rtl/dc_ring_controller.sv:220: 'wsmp_amplitude[ref_index] == '0'
+              stuck at 0 in 'ap_usable[ref_index] && wsmp_amplitude[ref_index] == '0', in the
+              logic of u_ring_controller.reference_dark
+        note: survivor 31 (all): rtl/dc_power_estimator.sv:364: 's3_valid[0] || s3_valid[1]'
+              stuck at 1, in the logic of u_ap0.u_estimator.s4_valid
+        note: survivor 94 (control): rtl/dc_ring_controller.sv:220: u_ring_controller.ref_index[0]
+              inverted as the condition of 'ap_usable[ref_index]', in the logic of
+              u_ring_controller.reference_dark
+
+    current density, dc_aperture, 1.25 times the power, 125 C:
+    Metal1      1  VDD   74.30     0.1634 of    0.2199 mA  (417.35, 1614.06) width 0.44 um
+    over: Metal1: 3 items over, the worst VDD 0.163 mA at (417.35, 1614.06), 74% of 0.220 mA
+    FAIL grid: current_density-dc_aperture
+    current density, maar_dc: Metal1 VDD 63.50% (2468.92, 1795.50), PASS
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
