@@ -74,8 +74,27 @@ Current density, partition, worst           70%          59.4%       62.1%
 Current density, top, worst                 70%          58.2%       38.2%
 ==========================================  ===========  ==========  ==========
 
+Release 1.6 lays both levels out anew on the same outlines, grid and
+taps, and its release run W25 (``make signoff`` on a clean checkout of
+commit 3bdeb06) gives the figures below. The partition's worst current
+density, 74.3%, breaks the bound on three Metal1 VDD rail segments of its
+top row (x 405 to 418 um, 0.163 mA against 0.220 mA), where the input port
+buffers are packed west of the nearest via stacks, and is listed open
+(``grid:density`` in ``signoff/pending``).
+
+==========================================  ===========  ==========  ==========
+Item, release run W25                       Limit        VDD         VSS
+==========================================  ===========  ==========  ==========
+Partition drop at 1.25 x power              1.25%        0.743%      0.719%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.424%      0.301%
+Sum of both levels' worst drops             2.0%         1.167%      1.020%
+Sum along each partition's path, worst      2.0%         1.123%      0.956%
+Current density, partition, worst           70%          74.3%       43.7%
+Current density, top, worst                 70%          63.5%       29.7%
+==========================================  ===========  ==========  ==========
+
 W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
-workload window. The partition's worst current density lies in the Metal1
+workload window, and W25 63.9 mW and 277.7 mW. The partition's worst current density lies in the Metal1
 rail of the top row beside a TopMetal1 strap, where the output drivers
 sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments

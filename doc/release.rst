@@ -253,8 +253,6 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
                                               the saturation fallback left out
 T4        ``false_cuts_16`` 3,340 decision    every aperture at the floor        outside the working range
           errors
-Spares    reach of each kind on the new       spares placed anew                 W25's spare check
-          layouts
 Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
           1: soft 98 against 99               cycle 5,039, on release 1.5 too
 Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
@@ -276,7 +274,7 @@ Top setup / hold                         +0.276 / +0.140 ns         +0.181 / +0.
 Flat setup / hold                        +0.342 / +0.070 ns         +0.383 / +0.073 ns
 Insertion, skew, slow corner             2.376 to 2.722, 0.347 ns   2.167 to 2.441, 0.274 ns
 IR drop, partition / top                 0.562% / 0.340%            0.594% / 0.339%
-Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.123% / 0.956%
+Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.167% / 1.020%
 Current density, partition / top         62.1% / 58.2%              74.3% / 63.5%
 Power, partition / block                 63.3 / 275.2 mW            63.9 / 277.7 mW
 Area, partition / die                    1.067 / 4.903 mm2          1.067 / 4.903 mm2
