@@ -116,6 +116,96 @@ foreach sram [block_instances] {
 }
 
 # ============================================================================
+# North band
+# ============================================================================
+
+# The port buffers stand in the rows along the north edge, under the pins,
+# and draw more current per length of rail than any other rows. A stack's
+# cuts (about 20 ohm from Metal1 to Metal5) weigh more than the 40 um of
+# Metal1 rail between two stacks of one net (about 12 ohm), so the current
+# of a crowded stretch runs along the rail to several stacks. On every rail
+# of the top rows, a stack from Metal1 to Metal5 under each strap of the
+# other net halves the distance between stacks, and a Metal5 tie along the
+# rail joins those stacks to the rail's own. A tie 1 um wide leaves most of
+# the band's Metal5 tracks to the signals.
+set metal1    [$tech findLayer Metal1]
+set die_top_band [[$block getDieArea] yMax]
+set band_low  [expr {$die_top_band - round($north_band_rows * $row_height * $dbu)}]
+set tie_half  [expr {round($north_tie_width * $dbu / 2)}]
+set die_left  [[$block getDieArea] xMin]
+set centres   [dict create VDD {} VSS {}]
+set rails     [dict create VDD {} VSS {}]
+set all_rails [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} continue
+      if {[$wire getTechLayer] eq $strap} {
+        dict lappend centres $net_name [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      } elseif {[$wire getTechLayer] eq $metal1 && [$wire getWireShapeType] eq "FOLLOWPIN"} {
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        dict lappend all_rails $net_name $y
+        if {$y >= $band_low && $y < $die_top_band} {
+          dict lappend rails $net_name $y
+        }
+      }
+    }
+  }
+  dict set centres   $net_name [lsort -unique -integer [dict get $centres $net_name]]
+  dict set rails     $net_name [lsort -unique -integer [dict get $rails $net_name]]
+  dict set all_rails $net_name [lsort -unique -integer [dict get $all_rails $net_name]]
+}
+
+# The rail stacks' own vias, one for each cut layer from Via1 to Via4: the
+# vias of this net that stand on one of its rails under one of its straps
+set stack_layers {Metal1 Metal2 Metal3 Metal4}
+set stack_vias   [dict create]
+foreach net_name {VDD VSS} {
+  set counts [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
+      set via [$wire getBlockVia]
+      set bottom [[$via getBottomLayer] getName]
+      if {$bottom ni $stack_layers} continue
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {$x ni [dict get $centres $net_name] || $y ni [dict get $all_rails $net_name]} continue
+      dict incr counts [list $bottom [$via getName]]
+    }
+  }
+  foreach bottom $stack_layers {
+    set best {}
+    set most 0
+    dict for {key count} $counts {
+      if {[lindex $key 0] eq $bottom && $count > $most} {
+        set best [lindex $key 1]
+        set most $count
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 170 "No rail stack of $net_name has a via on $bottom."
+    }
+    dict lappend stack_vias $net_name [$block findVia $best]
+  }
+}
+
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set count 0
+  foreach y [dict get $rails $net_name] {
+    odb::dbSBox_create $swire $mesh $die_left [expr {$y - $tie_half}] $die_right [expr {$y + $tie_half}] STRIPE
+    foreach x [dict get $centres $other] {
+      foreach via [dict get $stack_vias $net_name] {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+      }
+      incr count
+    }
+  }
+  utl::info FLW 171 "North band: $net_name ties on [llength [dict get $rails $net_name]] rails, $count stacks."
+}
+
+# ============================================================================
 # Strap ends
 # ============================================================================
 

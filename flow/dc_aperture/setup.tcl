@@ -80,6 +80,8 @@ set tie_clearance     5.0
 set sram_mesh_width   3.0
 set sram_mesh_pitch   15.0
 set supply_pin_length 5.0
+set north_band_rows   4
+set north_tie_width   1.0
 
 # ============================================================================
 # Scan
