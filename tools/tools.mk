@@ -34,8 +34,12 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
 # environment that the Makefile exports.
 layout = $(call layout_threads,$(1),$(2),$(THREADS))
 
+# Steps that only this layout tool has, behind neutral names, which
+# flow/lib/setup.tcl sources in every session
+LAYOUT_HOOKS ?= $(abspath tools/layout_hooks.tcl)
+
 # $(call layout_threads,SCRIPT,LOG,THREADS): a step with its own thread count
-layout_threads = THREADS=$(3) $(LAYPNR) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
+layout_threads = LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(3) $(LAYPNR) -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 
 # Pictures need the open tool, which reads DEF and draws offscreen.
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(1) > $(2) 2>&1
