@@ -52,7 +52,7 @@ report_corner_slack
 # load limits on the routed wires: an SRAM's BIST data pin was left at
 # 0.96 ns of slew against 0.60 ns when it ran only for slack (run W5).
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_routed_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $env(RCX_RULES)] \
   -route_args   [list -output_drc $build_dir/$out.drc.rpt]
 

@@ -8,6 +8,12 @@ set build_dir $env(BUILD_DIR)
 
 set_thread_count $env(THREADS)
 
+# Steps that only the layout tool in use has stand behind neutral names in
+# the hook file that the tool include names
+if {[info exists env(LAYOUT_HOOKS)]} {
+  source $env(LAYOUT_HOOKS)
+}
+
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints measure only once this is set and the tree stands.
 set clock_tree_built 0

@@ -68,9 +68,18 @@ detailed_route -output_drc $build_dir/$out.drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $env(RCX_RULES)
 report_corner_slack
 
+# The repair also prices the wires of paths near its target 15% heavier,
+# as sign-off's extraction reads them, and keeps 1.5% of the period in hand
+# for that (eco_wire_share). A chain of weak drivers on long wires gains
+# the most delay from the heavier wires, and the setup margin alone, set by
+# the mean gap, left such a chain (mbist_en to the far partition) 0.47 ns
+# late against this session in run W26.
+set eco_wire_share 0.015
+
 remove_fillers
 if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
-  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  repair_routed_design -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -wire_share $eco_wire_share \
     -extract_args [list -ext_model_file $env(RCX_RULES)] \
     -route_args   [list -output_drc $build_dir/$out.drc.rpt]
 }
