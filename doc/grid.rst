@@ -74,27 +74,28 @@ Current density, partition, worst           70%          59.4%       62.1%
 Current density, top, worst                 70%          58.2%       38.2%
 ==========================================  ===========  ==========  ==========
 
-Release 1.6 lays both levels out anew on the same outlines, grid and
-taps, and its release run W25 (``make signoff`` on a clean checkout of
-commit 3bdeb06) gives the figures below. The partition's worst current
-density, 74.3%, breaks the bound on three Metal1 VDD rail segments of its
-top row (x 405 to 418 um, 0.163 mA against 0.220 mA), where the input port
-buffers are packed west of the nearest via stacks, and is listed open
-(``grid:density`` in ``signoff/pending``).
+Release 1.6 lays both levels out anew on the same outlines and taps. Its
+first release run W25 (commit 3bdeb06) read a current density of 74.3% on
+three Metal1 VDD rail segments of the partition's top row (x 405 to 418
+um, 0.163 mA against 0.220 mA), where the port buffers stand under the
+north pins, against the bound of 70%. The rails of the partition's four
+north rows now have stacks twice as often (section 6.1), and release 1.6's
+run W27 (``make signoff`` on a clean checkout of commit 7e2dd77) gives the
+figures below.
 
 ==========================================  ===========  ==========  ==========
-Item, release run W25                       Limit        VDD         VSS
+Item, release run W27                       Limit        VDD         VSS
 ==========================================  ===========  ==========  ==========
-Partition drop at 1.25 x power              1.25%        0.743%      0.719%
-Top drop at 1.25 x power, fed at the taps   0.75%        0.424%      0.301%
-Sum of both levels' worst drops             2.0%         1.167%      1.020%
-Sum along each partition's path, worst      2.0%         1.123%      0.956%
-Current density, partition, worst           70%          74.3%       43.7%
-Current density, top, worst                 70%          63.5%       29.7%
+Partition drop at 1.25 x power              1.25%        0.780%      0.720%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.422%      0.301%
+Sum of both levels' worst drops             2.0%         1.201%      1.021%
+Sum along each partition's path, worst      2.0%         1.159%      0.957%
+Current density, partition, worst           70%          52.7%       43.9%
+Current density, top, worst                 70%          60.0%       33.0%
 ==========================================  ===========  ==========  ==========
 
 W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
-workload window, and W25 63.9 mW and 277.7 mW. The partition's worst current density lies in the Metal1
+workload window, and W27 63.9 mW and 277.2 mW. The partition's worst current density lies in the Metal1
 rail of the top row beside a TopMetal1 strap, where the output drivers
 sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments
@@ -534,6 +535,18 @@ SRAM pins to Metal5   6 x 9 and 6 x 6   1,008, 1,080
 Metal5 to TopMetal1   3 x 11 TopVia1    495, 480 (462, 450 on the mesh,
                                         33, 30 on the ties)
 ====================  ================  ===================================
+
+The rails of the four north rows (VSS at y = 1602.72 and 1610.28 um, VDD
+at 1606.50 and 1614.06 um) have more stacks. The port buffers stand in
+those rows under the north pins, and a rail stack, about 20 ohm from
+Metal1 to Metal5 through its cuts, weighs more than the 40 um of rail
+between two stacks of a net (about 12 ohm), so the current of a crowded
+stretch runs along the rail to several stacks. Each of those rails has a
+further stack from Metal1 to Metal5 under every strap of the other net,
+32 VDD and 34 VSS stacks in all, and a Metal5 tie 1 um wide along the
+whole rail that joins them to the rail's own stacks. The top row's VDD
+rail read 74.3% of its limit in W25 without them, and the same shapes
+added to W25's layout 52.8% (run CD1, ``runs/release16.rst``, section 7).
 
 The supply pins are the north 5 um of each strap, so the partition's own
 analysis feeds it where the top joins it. At 1.25 times the power each VDD

@@ -17,7 +17,7 @@ no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
 commit ef95475), unless a figure names another run.
 
-Release 1.6 (commit 3bdeb06, run W25) is a new base revision with new
+Release 1.6 (commit 7e2dd77, run W27) is a new base revision with new
 layouts of both levels. Its outline, pins, taps, register map, modes and
 port budgets are those of release 1.4. Three changes of behaviour concern
 the chip:
@@ -105,24 +105,24 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W25)
+figures measured flat across the hierarchy (``make flat`` within W27)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,744     2.167 to 2.369 ns   2.244 ns    0.202 ns
-func    fast    12,744     1.011 to 1.106 ns   1.049 ns    0.095 ns
-shift   slow    13,025     2.167 to 2.441 ns   2.247 ns    0.274 ns
-shift   fast    13,025     1.011 to 1.124 ns   1.050 ns    0.113 ns
-mbist   slow    12,744     2.167 to 2.369 ns   2.244 ns    0.202 ns
-mbist   fast    12,744     1.011 to 1.106 ns   1.049 ns    0.095 ns
+func    slow    12,744     2.070 to 2.344 ns   2.156 ns    0.274 ns
+func    fast    12,744     0.988 to 1.111 ns   1.036 ns    0.124 ns
+shift   slow    13,025     2.070 to 2.352 ns   2.158 ns    0.282 ns
+shift   fast    13,025     0.988 to 1.111 ns   1.037 ns    0.124 ns
+mbist   slow    12,744     2.070 to 2.344 ns   2.156 ns    0.274 ns
+mbist   fast    12,744     0.988 to 1.111 ns   1.036 ns    0.124 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. The port budgets count
-from the mean arrival, which W25 gives as 2.244 ns at the slow corner and
-1.049 ns at the fast corner in the func mode.
+from the mean arrival, which W27 gives as 2.156 ns at the slow corner and
+1.036 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -174,24 +174,24 @@ block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
 currents at 1.25 times the peak workload's power (``make grid`` within
-W25, upper bounds) are listed below.
+W27, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     54.4 mA      64.7 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     83.5 mA      59.6 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    52.4 mA      54.5 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    59.0 mA      57.3 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    68.8 mA      55.0 mA      (2470.800, 1798.000)
+1           (241.200, 1798.000)     54.3 mA      64.6 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     83.3 mA      59.4 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    52.3 mA      54.5 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    59.0 mA      57.2 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    68.7 mA      54.7 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 231.4 mA on each net at the workload's 277.7 mW and 1.2 V,
-or 289.3 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 231.0 mA on each net at the workload's 277.2 mW and 1.2 V,
+or 288.8 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.123% on VDD and 0.956% on VSS in W25, taps to cells (the grid
+at most 1.159% on VDD and 0.957% on VSS in W27, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.877% (10.5 mV) on VDD and 1.044% (12.5 mV) on VSS
+therefore add at most 0.841% (10.1 mV) on VDD and 1.043% (12.5 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -379,7 +379,7 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 
 The partition's twelve views, from which the top is assembled, are built
 beside them, and the chip needs only those of ``maar_dc``. They come from
-the release databases (``make handoff`` within W25). In W16 the target
+the release databases (``make handoff`` within W27). In W16 the target
 passed on all 24 files, with antenna areas on the 540 signal pins of the
 two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
@@ -388,7 +388,9 @@ two abstracts. The SRAM's fast view in the kit is characterized at
 ==========================
 
 The figures of these notes come from the runs listed below, all on the
-build of the release run W16 (commit ef95475).
+build of the release run W16 (commit ef95475), except those that name run
+W27 (release 1.6, commit 7e2dd77), which come from the same targets on
+W27's build.
 
 ====================================  ==============================================
 Figures                               Source

@@ -12,20 +12,20 @@ Maar-DC release notes
 1.1 Release
 -----------
 
-Release 1.6 of Maar-DC is built from commit 3bdeb06. It is a new base
+Release 1.6 of Maar-DC is built from commit 7e2dd77. It is a new base
 revision after release 1.5: ``rtl/``, ``model/`` and ``tb/`` hold the
 sources that release 1.5 delivered, with its load skip, six defects of
 release 1.5 are mended in them, and both levels are laid out anew. Its
 figures come from one ``make signoff`` on a clean checkout of that
-commit (run W25), which builds both levels from the sources, runs the
-whole sign-off of the partition and then of the top, and every own
-check. W25 gives SIGNOFF PASS at both levels, and ``signoff run
---release`` passes on both on its build. Every own check passes but the
-partition's current density at 1.25 times the power (74.3% of the DC
-limit against 70%, section 1.6), so release 1.6 is not signed off in
-full. Release 1.6 has no ECO, so no frozen check applies to it. The later
-commits change documents, pictures and tests outside the judged runs
-(``dark_reference_skip`` in the review-probe build and two faults).
+commit (run W27, 55 minutes at eight threads), which builds both levels
+from the sources, runs the whole sign-off of the partition and then of
+the top, and every own check. W27 gives SIGNOFF PASS at both levels and
+every own check passes, and ``signoff run --release`` then passed on both
+levels on its build, so release 1.6 is signed off. Release 1.6 has no
+ECO, so no frozen check applies to it. Two earlier release runs did not
+count: W25 on commit 3bdeb06 failed the partition's current density, and
+W26 on commit 8c7d104 the top's setup (section 1.5). Later commits
+change only documents, pictures and ``runs/signoff.csv``.
 
 1.2 Changes
 -----------
@@ -228,6 +228,25 @@ for bit, and the top proves in 41 s (run Q1). W24 also failed
 gain loop and now follows specification 3.11 (``runs/release16.rst``,
 section 4).
 
+Run W25 signed off both levels, but the project's current-density check
+failed on the partition: 74.3% of the DC limit at 1.25 times the power on
+the Metal1 VDD rail of its top row, against 70%. The port buffers stand in
+the four rows under the north pins, and a rail stack's cuts weigh more
+than the 40 um of rail between two stacks of a net, so their current ran
+along the rail to several stacks. On each rail of those rows a stack from
+Metal1 to Metal5 now stands under every strap of the other net, joined to
+the rail's own stacks by a Metal5 tie 1 um wide along the rail. The same
+shapes on W25's layout read 52.8% (run CD1), and the new layout 52.7%
+(``runs/release16.rst``, section 7).
+
+Run W26 signed off the partition with the new grid, but the top missed
+setup by 2.5 ps on ``mbist_en`` to the far partition, a chain of six
+sg13g2_buf_1 on long wires that the top's final step read at +0.47 ns,
+since sign-off's extraction reads the wires about 15% heavier. The top's
+final repair now prices the wires of paths near its target 15% heavier,
+and the top's setup at sign-off rose to +0.598 ns on CI's layout of the
+same sources (run SL1, ``runs/release16.rst``, section 8).
+
 1.6 Open items
 --------------
 
@@ -241,12 +260,9 @@ T3        ``reference_cut`` fails             a reference that never joined     
                                               keeps ``WINIT``
 T8        no run                              no spares in the port-buffer       base layers
                                               band, buf_2 the only buffer
-Grid      current density 74.3% of the DC     port buffers packed in the         new layout: more via stacks
-          limit at 1.25 x, partition          partition's top row draw along     on the north rows, or the
-                                              one Metal1 rail                    buffers over more rows
-31        survivor of W25's top               keeps the estimator's clock        caught by a review-probe
+31        survivor of W27's top               keeps the estimator's clock        caught by a review-probe
                                               gate open, no port shows it        check only
-16, 94    survivors of W25's top              the dark step, which no judged     caught by ``make faults``
+16, 94    survivors of W27's top              the dark step, which no judged     caught by ``make faults``
                                               run reaches                        (``dark_reference``,
                                                                                  ``dark_reference_skip``)
 Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
@@ -264,22 +280,22 @@ Bench     drops counted at the start of a     a drop during the ring read of    
 1.7 Figures
 -----------
 
-The figures of run W25 are listed below beside those of release 1.5.
+The figures of run W27 are listed below beside those of release 1.5.
 
 =======================================  =========================  =========================
-Figure                                   Release 1.5 (W20)          Release 1.6 (W25)
+Figure                                   Release 1.5 (W20)          Release 1.6 (W27)
 =======================================  =========================  =========================
-Partition setup / hold                   +0.363 / +0.064 ns         +0.387 / +0.081 ns
-Top setup / hold                         +0.276 / +0.140 ns         +0.181 / +0.113 ns
-Flat setup / hold                        +0.342 / +0.070 ns         +0.383 / +0.073 ns
-Insertion, skew, slow corner             2.376 to 2.722, 0.347 ns   2.167 to 2.441, 0.274 ns
-IR drop, partition / top                 0.562% / 0.340%            0.594% / 0.339%
-Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.167% / 1.020%
-Current density, partition / top         62.1% / 58.2%              74.3% / 63.5%
-Power, partition / block                 63.3 / 275.2 mW            63.9 / 277.7 mW
+Partition setup / hold                   +0.363 / +0.064 ns         +0.381 / +0.063 ns
+Top setup / hold                         +0.276 / +0.140 ns         +0.598 / +0.138 ns
+Flat setup / hold                        +0.342 / +0.070 ns         +0.377 / +0.071 ns
+Insertion, skew, slow corner             2.376 to 2.722, 0.347 ns   2.070 to 2.352, 0.282 ns
+IR drop, partition / top                 0.562% / 0.340%            0.624% / 0.337%
+Drop sum at 1.25 x, VDD / VSS            1.090% / 0.970%            1.201% / 1.021%
+Current density, partition / top         62.1% / 58.2%              52.7% / 60.0%
+Power, partition / block                 63.3 / 275.2 mW            63.9 / 277.2 mW
 Area, partition / die                    1.067 / 4.903 mm2          1.067 / 4.903 mm2
-Strip, after global route / final        67.7% / 68.5%              68.2% / 68.9%
-Cells placed, partition / top            30,789 / 26,474            30,929 / 26,979
+Strip, after global route / final        67.7% / 68.5%              67.3% / 67.6%
+Cells placed, partition / top            30,789 / 26,474            30,944 / 25,898
 Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
 Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
 Mutants, partition / top                 26/30, 18/20 each          26/30, 17/20 each

@@ -131,6 +131,14 @@ W24   2774ff0  maar_dc      sign-off    n/a         n/a     n/a            n/a  
 Q1    3bdeb06  maar_dc      equiv       n/a         n/a     n/a            n/a         n/a  half-error product: proved in 41 s
 W25   3bdeb06  dc_aperture  sign-off    +0.387      0       +0.081         n/a         0    PASS, --release PASS, 63.9 mW, CD 74.3%
 W25   3bdeb06  maar_dc      sign-off    +0.181      0       +0.113         n/a         0    PASS, --release PASS, 277.7 mW
+CD1   3bdeb06  dc_aperture  power, ir   n/a         n/a     n/a            n/a         n/a  north-row stacks on W25: CD 52.8%
+W26   8c7d104  dc_aperture  sign-off    +0.381      0       +0.063         n/a         0    PASS, 63.9 mW, CD 52.7%
+W26   8c7d104  maar_dc      sign-off    -0.003      -0.003  +0.137         n/a         n/a  FAIL slack (mbist_en), stopped
+SL1   8c7d104  maar_dc      final       +0.598      0       +0.138         n/a         n/a  wires near target 15% heavier, kept
+SL2   8c7d104  maar_dc      final       +0.451      0       +0.137         n/a         n/a  session max transition 0.75 ns
+SL3   8c7d104  maar_dc      final       +0.357      0       +0.137         n/a         n/a  setup margin 0.55 ns
+W27   7e2dd77  dc_aperture  sign-off    +0.381      0       +0.063         n/a         0    PASS, --release PASS, 63.9 mW, CD 52.7%
+W27   7e2dd77  maar_dc      sign-off    +0.598      0       +0.138         n/a         0    PASS, --release PASS, 277.2 mW, CD 60.0%
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -244,8 +252,17 @@ clean checkout of 2774ff0: both levels signed off, and of the own checks
 ``slicer_slots`` failed (its per-lane reference still took release 1.5's
 gain loop) and the top's equivalence was not decided, so the run was
 stopped. Q1 is ``make all`` and ``make equiv-maar_dc`` with the gain
-product formed from half the error. W25 is release 1.6's ``make signoff``
-on a clean checkout of 3bdeb06 (``release16.rst``).
+product formed from half the error. W25 is ``make signoff`` on a clean
+checkout of 3bdeb06: both levels signed off, and the partition's current
+density failed the own check. CD1 is the grid of W25's routed partition
+with the north rows' stacks added in a scratch session, solved as the
+sign-off run solves it. W26 is ``make signoff`` on a clean checkout of
+8c7d104: the partition signed off, the top missed setup by 2.5 ps, and
+the run was stopped during the top's sign-off. SL1 to SL3 are the top's
+final step on CI's routed top of 8c7d104 (the same layout as W26's) with
+three changes, each with the sign-off command's slack and electrical
+groups. W27 is release 1.6's ``make signoff`` on a clean checkout of
+7e2dd77 (``release16.rst``).
 
 2. Records
 ==========
@@ -268,4 +285,5 @@ on a clean checkout of 3bdeb06 (``release16.rst``).
 - ``eco.rst``: the functional ECO of release 1.3 (runs X1, X2, W13a and
   the release run W13).
 - ``release16.rst``: the layout and defect runs of release 1.6 (runs W21,
-  LM1, W22, K1, W23, H1, W24, Q1, D3a, D3b and D6).
+  LM1, W22, K1, W23, H1, W24, Q1, D3a, D3b, D6, W25, CD1, W26 and SL1 to
+  SL3).

@@ -2,9 +2,9 @@
 .. release16.rst : layout and defect runs of release 1.6
 .. ===========================================================================
 
-========================================================
-Release 1.6 runs: W21 to W24, LM1, K1, H1, Q1, D3 and D6
-========================================================
+=====================================================================
+Release 1.6 runs: W21 to W26, LM1, K1, H1, Q1, D3, D6, CD1 and SL1-3
+=====================================================================
 
 1. Load limit at the top (W21, LM1)
 ===================================
@@ -226,3 +226,85 @@ rises. The framer link's output register and the ring's pin register
 are cleared by the registered reset one edge later, and ``mbist_done``
 and ``mbist_fail`` just after the first edge. ``reset_link`` passes,
 where every reset point changed an output between edges on release 1.5.
+
+7. Current density of the partition's north rows (W25, CD1)
+===========================================================
+
+Run W25 signed off both levels, but the project's current-density check
+failed on the partition: 74.3% of the DC limit at 125 C, at 1.25 times
+the workload's power, on three Metal1 VDD segments of the top row's rail
+(x 405 to 418 um, y 1614.06 um, 0.163 mA against 0.220 mA), against the
+bound of 70%. The next worst rail read 46% (y 260.82 um).
+
+The port buffers stand in the rows under the north pins: 213 of the 231
+buffers of the north ports have their origin in the top four rows, and
+the VDD rail at 1614.06 um feeds the two rows that hold 138 of them. The sign-off run's
+solver takes 20 ohm for each cut of Via1 to Via4, so a stack of four cuts
+a layer weighs about 20 ohm from Metal1 to Metal5, more than the 40 um of
+0.44 um rail between two stacks of a net (about 12 ohm at 0.135 ohm a
+square). The current of a crowded stretch therefore runs along the rail
+to several stacks: at the workload's power, the segment east of the
+stack at x 405 um carried 0.131 mA, the stack itself 0.060 mA.
+
+Run CD1 added stacks from Metal1 to Metal5 under the other net's straps
+on the four rails of the top rows, and a Metal5 tie 1 um wide along each
+of those rails, to W25's routed partition (a scratch session, wiring left
+as it was), wrote the DEF and solved both nets' grids with the sign-off
+run's own solver script and powers, read from that DEF instead of its
+database. The same script on W25's unchanged DEF gave W25's figures
+exactly. The project's check was then run on the results.
+
+==========================================  ============  ============  ============
+Figure                                      W25           Midway        Every 10 um
+==========================================  ============  ============  ============
+Worst Metal1 segment, VDD                   74.3%         52.8%         46.2%
+Place of the worst                          top row       top row       y 260.82 um
+Worst Metal1 segment, VSS                   43.7%         43.7%         43.7%
+Worst via, VDD                              13.9%         11.7%         11.7%
+==========================================  ============  ============  ============
+
+The midway stacks were kept (commit 8c7d104): stacks every 10 um gain
+little more and block more of the band's Metal2 to Metal4. The pins stay
+where they were, since the new stacks stand at least 3.78 um inside the
+edge and in the columns of the edge rail's own stacks. Run W26 laid the
+partition out with the new grid and read 52.7% (section 8).
+
+8. Setup of mbist_en at the top (W26, SL1 to SL3)
+=================================================
+
+Run W26 was ``make signoff`` on a clean checkout of commit 8c7d104 at
+eight threads. The partition gave SIGNOFF PASS (setup +0.381 ns, hold
++0.063 ns) with a current density of 52.7%. The top failed its slack
+group in two modes:
+
+::
+
+    FAIL  slack        70 of 72 items passed, 52 s
+            fail setup/func/slow_1p08V_125C: -0.002548 ns (at least 0), u_mbist_controller.mbist_en$_DFF_PP0_/Q to u_ap3/mbist_en; 1 of 3486 endpoints miss, by 0.002548 ns in all
+            fail setup/mbist/slow_1p08V_125C: -0.002548 ns (at least 0), u_mbist_controller.mbist_en$_DFF_PP0_/Q to u_ap3/mbist_en; 1 of 3486 endpoints miss, by 0.002548 ns in all
+
+W26 was stopped during the top's sign-off. CI on a clean checkout of the
+same commit, at four threads, laid out the same top and failed the same
+way. The path runs from the MBIST controller in the north strip to the
+far partition through six sg13g2_buf_1, four of them on 112 to 237 fF
+of wire, with slews up to 1.5 ns. The top's final step read the
+design's worst slack at +0.467 ns, this path included, and left it. Its setup margin of 0.45 ns covers the mean gap to
+sign-off's extraction, which reads the wires about 15% heavier, but the
+delay of a weak driver on a long wire grows with the whole of that
+difference.
+
+Three changes of the top's final step ran on CI's routed top, each
+followed by the sign-off command's slack and electrical groups.
+
+=====  =========================================  ===========  ===========  =====
+Run    Change                                     Setup ns     Hold ns      Strip
+=====  =========================================  ===========  ===========  =====
+CI     none                                       -0.003       +0.137       67.4%
+SL1    wires of paths near the target priced      +0.598       +0.138       67.6%
+       15% heavier, 1.5% of the period in hand
+SL2    session maximum transition 0.75 ns         +0.451       +0.137       67.8%
+SL3    setup margin 0.55 ns                       +0.357       +0.137       67.4%
+=====  =========================================  ===========  ===========  =====
+
+SL1 was kept (commit 7e2dd77): it prices the wires as sign-off reads them,
+and gives the most slack. Electrical passed 28 of 28 in each.

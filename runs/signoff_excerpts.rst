@@ -470,3 +470,35 @@ and mutant survivors, the own check that failed, and ``signoff run
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+13. Release run W27
+===================
+
+W27 is ``make signoff`` on a clean checkout of commit 7e2dd77 at eight
+threads, release 1.6 with the partition's north-row stacks and the top's
+wire pricing (``release16.rst``, sections 7 and 8). Its verdicts,
+figures, both levels' current density and ``signoff run --release`` on
+its build read as below; ``make signoff`` ended ``PASS signoff``. The
+top's mutant run left survivors 3, 13, 16 and 31 of all mutants and 92,
+94 and 96 of the control mutants, the same as in W25 (section 12 quotes
+16, 31 and 94).
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.381443 hold_slack_ns=0.063268 power_mw=63.8996
+                 die_area_um2=1.067e+06 synth_cells=25662
+    maar_dc      setup_slack_ns=0.597739 hold_slack_ns=0.13764 power_mw=277.224
+                 die_area_um2=4.9033e+06 synth_cells=21569
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  Metal1      1  VDD   52.71     0.1159 of    0.2199 mA  (429.83, 1614.06) width 0.44 um
+    maar_dc      Metal1      1  VDD   60.03     0.1320 of    0.2199 mA  (2477.09, 1780.38) width 0.44 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
