@@ -167,7 +167,7 @@ Check                            Result
 Sign-off command, lock, design   3 of 3, 14 of 14, 16 of 16
 and bench groups
 ``make findings``                pass; ``reference_cut`` open, ``false_cuts_16``
-                                 3,340 decision errors (4,758 on release 1.5)
+                                 5,151 decision errors (4,758 on release 1.5)
 ``make ref_seeds``               120 of 120
 ``make review_runs``             35 pass; ``weak_slow_tx`` and ``weak_fast_tx``
                                  0 errors on every seed (finding U2)
@@ -178,6 +178,15 @@ and bench groups
 ``make status_runs``             10 pass
 ``make faults``                  every fault caught
 ===============================  ===============================================
+
+The record of R16 gave 3,340 decision errors for ``false_cuts_16`` on the
+tree. ``make findings`` on a clean checkout of commit 781f377 gives 5,151,
+as it does on the release commit 7e2dd77 (run FD2), so the figure above is
+5,151; the source of 3,340 is not known. On release 1.5 both give 4,758.
+Run FD2 (``make findings`` and ``make faults`` on a clean checkout of
+7e2dd77) passes both targets: every defect run fails on release 1.5 with
+its own message and passes on the tree, ``reference_cut`` and
+``false_cuts_16`` are the listed misses, and all eight faults are caught.
 
 The misses of U2 and R3 are gone with the gain loop's mend. With the new
 reference rules a reference below ``AMP_MIN`` stays in a lane with a
@@ -267,7 +276,7 @@ T8        no run                              no spares in the port-buffer      
                                                                                  ``dark_reference_skip``)
 Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
                                               the saturation fallback left out
-T4        ``false_cuts_16`` 3,340 decision    every aperture at the floor        outside the working range
+T4        ``false_cuts_16`` 5,151 decision    every aperture at the floor        outside the working range
           errors
 Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
           1: soft 98 against 99               cycle 5,039, on release 1.5 too

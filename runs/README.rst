@@ -139,6 +139,7 @@ SL2   8c7d104  maar_dc      final       +0.451      0       +0.137         n/a  
 SL3   8c7d104  maar_dc      final       +0.357      0       +0.137         n/a         n/a  setup margin 0.55 ns
 W27   7e2dd77  dc_aperture  sign-off    +0.381      0       +0.063         n/a         0    PASS, --release PASS, 63.9 mW, CD 52.7%
 W27   7e2dd77  maar_dc      sign-off    +0.598      0       +0.138         n/a         0    PASS, --release PASS, 277.2 mW, CD 60.0%
+FD2   7e2dd77  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,151), faults 8/8
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -262,7 +263,10 @@ the run was stopped during the top's sign-off. SL1 to SL3 are the top's
 final step on CI's routed top of 8c7d104 (the same layout as W26's) with
 three changes, each with the sign-off command's slack and electrical
 groups. W27 is release 1.6's ``make signoff`` on a clean checkout of
-7e2dd77 (``release16.rst``).
+7e2dd77 (``release16.rst``). FD2 is ``make findings`` and ``make
+faults`` on W27's checkout; ``false_cuts_16`` makes 5,151 decision errors
+on the tree there and on a clean checkout of 781f377, where R16's record
+gave 3,340.
 
 2. Records
 ==========
