@@ -258,32 +258,37 @@ them.
 
 While ``ref_index`` equals ``ap_index``, the aperture is usable and
 ``CTRL.hold`` is clear, ``q`` and ``r`` are 0 and filter 1 returns the
-offset to 0:
+offset to the nearest whole sample, which the selector keeps:
 
 ::
 
-    o = 65536 * s + f, from the s and f that the step register checks
-        in the same cycle
-    a = -4 if o > 8,  a = +4 if o < -8,  a = 0 otherwise        (edge 13)
+    f and s as the step register checks them in the same cycle
+    a = +4  if f > 32768 and s < 8       (to the whole sample above)
+    a = -4  if f <= -32768 and s > -8    (to the whole sample below)
+    a = -4  if f > 8,  a = +4 if f < -8,  a = 0 otherwise       (edge 13)
 
 The step register applies ``a`` with its usual wrap and range rules, so
-the offset moves by 4/65536 of a sample a cycle (16,384 cycles a sample)
-and stops within 8/65536 of 0. The correction still in flight is not in
-``o``, so without that margin the return would dither about 0. The NCO
-follows the reference while its offset moves, and every other tracker
-follows the NCO, so each other aperture ends at its skew relative to the
-reference and the common offset returns to the NCO after every change of
-reference (5.1). To the NCO the return is a frequency offset of 15 ppm.
-Half the rate is too slow, because the common offset then still grew by
-0.8 samples in every 100 fades of a reference that faded every 3,200
-cycles.
+the offset moves by 4/65536 of a sample a cycle (16,384 cycles a sample),
+by half a sample at most, and stops within 8/65536 of the whole sample.
+Half a sample exactly goes to the whole sample below. The correction
+still in flight is not in ``f``, so without that margin the return would
+dither. The NCO follows the reference while its offset moves, and every
+other tracker follows the NCO, so each other aperture ends at its skew
+relative to the reference, and the fraction of a sample that a change of
+reference leaves in the common offset returns to the NCO after each
+change (5.1). To the NCO the return is a frequency offset of 15 ppm. Half
+the rate is too slow, because the common offset then still grew by 0.8
+samples in every 100 fades of a reference that faded every 3,200 cycles.
 
-A reference that takes over with an offset of whole samples moves the NCO
-by as much while it returns. From a negative offset the NCO drops one
-symbol a sample (3.10), so a handover to an aperture at -4 samples drops 4
-symbols in the 65,536 cycles of the return. A returning reference can also
-lose its place to the weak rule before it reaches 0, and its tracker then
-pulls it back to its skew.
+The whole samples of a new reference's offset are its skew against the
+apertures that it takes over from, and they stay in its selector.
+Returning them would move the symbol timing by whole samples, and the NCO
+follows a move early only by dropping symbols, one a sample (3.10). A
+change of reference therefore moves the NCO by half a sample at most:
+late where the new reference's offset lies above its nearest whole
+sample, early where it lies below. An early move of ``d`` samples costs no
+symbol while the NCO's phase lies more than ``d`` above its lower limit of
+-0.5 samples.
 
 Reset clears ``fine``, ``r`` and ``sel``. The range flag is sticky in
 ``STATUS``.

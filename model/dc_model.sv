@@ -56,6 +56,7 @@ module dc_model (
   localparam longint GAIN_MAX       = 65535;
   localparam longint FINE_LIMIT     = 40960;
   localparam longint FINE_WRAP      = 65536;
+  localparam longint RETURN_HALF    = 32768;
   localparam longint NCO_ONE        = 64'sd1 <<< 24;
   localparam longint NCO_QUARTER    = 64'sd1 <<< 22;
   localparam longint NCO_HALF       = 64'sd1 <<< 23;
@@ -1012,17 +1013,23 @@ module dc_model (
           sum = sum + longint'(track_q[a][k]);
         track_error[a] <= 18'(sum);
 
-        // filter 1 with remainder, or the reference's return to 0
+        // filter 1 with remainder, or the reference's return to the nearest
+        // whole sample
         // The offset is the f and s that the step register checks below, without
-        // the correction still in flight, so the return stops within 8 of 0.
-        offset = FINE_WRAP * (longint'(sel[a]) + longint'(track_step[a]))
-               + longint'(fine[a]) + longint'(track_delayed[a]);
+        // the correction still in flight, so the return stops within 8 of it.
+        offset   = longint'(fine[a]) + longint'(track_delayed[a]);
+        selector = int'(sel[a]) + int'(track_step[a]);
         sum    = longint'(track_error[a]) + longint'(track_remainder[a]);
         if (!usable[a] || ap_hold[a]) begin
           track_adjust[a]    <= '0;
           track_remainder[a] <= '0;
         end else if (ref_index == 2'(a)) begin
-          track_adjust[a]    <= (offset > 8) ? -18'sd4 : (offset < -8) ? 18'sd4 : 18'sd0;
+          if (offset > RETURN_HALF && selector < SEL_LIMIT)
+            track_adjust[a] <= 18'sd4;
+          else if (offset <= -RETURN_HALF && selector > -SEL_LIMIT)
+            track_adjust[a] <= -18'sd4;
+          else
+            track_adjust[a] <= (offset > 8) ? -18'sd4 : (offset < -8) ? 18'sd4 : 18'sd0;
           track_remainder[a] <= '0;
         end else begin
           track_adjust[a]    <= 18'(sum >>> track_shift[a]);
