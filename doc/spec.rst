@@ -893,15 +893,15 @@ lowest-numbered aperture with ``vmax``.
 * The aperture it names is usable and its expected level is weak, which
   means ``4 * v[ref_index] < vmax``. ``ref_index`` then takes the
   strongest aperture.
-* The aperture it names is dark, its dark count is 511 and ``g`` is 32768
+* The aperture it names is dark, its dark count is 511 and ``g`` is 16384
   or more. ``ref_index`` then takes the first usable aperture after it in
   ring order, ``ref_index + 1``, ``+ 2`` or ``+ 3`` modulo 4.
 
 The reference is dark while it is usable, its ``v`` is 0 and another
 aperture is usable. The dark count is a 9-bit top register, 0 after
 reset. On each edge it clears where the reference is not dark, where
-``g`` is below 16384 or where ``ref_index`` changes on that edge.
-Otherwise it adds 1 where ``g`` is 32768 or more and holds where ``g``
+``g`` is below 12288 or where ``ref_index`` changes on that edge.
+Otherwise it adds 1 where ``g`` is 16384 or more and holds where ``g``
 lies between.
 
 A handover therefore gives the reference to a joined aperture below
@@ -935,73 +935,84 @@ from a fade or is enabled later adds 0 until it has joined, and does not
 take over as reference while the current one stays usable and is neither
 weak nor dark, so a stale offset is tracked out before it adds to the sum.
 
-A reference without light gives decisions from its noise, against which no
-other aperture estimates a level or joins, so only the dark case moves it
-(design review, finding T1). With ``v`` of 0 and no joined aperture
-carrying a level, the reference is alone in the sum on the weight-sum
-normalization, where ``g`` settles near 131072 / A for a signal of
-amplitude A (3.11), so ``g`` tells light from noise without an estimate.
-The measured figures below (run D4) are for the bench's noise (standard
-deviation 4) over four seeds each, with the cycles counted from the edge at which
-``g`` first reaches 32768.
+A reference without light gives decisions from its noise, and one with a
+signal below amplitude 8 gives decisions of which about one in ten is
+wrong at the bench's noise. Against either no other aperture estimates a
+level or joins, so only the dark case moves it (design review, finding T1).
+With ``v`` of 0 and no joined aperture carrying a level, the reference is
+alone in the sum on the weight-sum normalization, where ``g`` settles near
+131072 / A for a signal of amplitude A (3.11), so ``g`` tells a signal
+that carries the decisions from noise or a weaker one without an
+estimate: ``g`` of 16384 or more is an amplitude below 8, and ``g`` below
+12288 one above 10.7. The measured figures below (run WR1) are for the
+bench's noise (standard deviation 4) over three seeds each, with the
+cycles counted from the edge at which ``g`` first reaches 16384.
 
 ====================================================  ==================  ======================
 Case                                                  ``g``               Reference
 ====================================================  ==================  ======================
-No light from the start, lit apertures next in ring   32768 or more on    moves after 512
-order, behind one or behind two dark apertures        every edge          cycles, 1,024 or 1,536
-Every aperture without light after a fade             32768 or more on    steps every 680
-                                                      69% to 72% of       cycles on average
-                                                      edges, never below
-                                                      16384
-Real signal at amplitude 12, the others without       below 16384 on      kept, no move in 20,000
-light                                                 99.8% of edges      cycles
-Real signal at amplitude 6, the others without        32768 or more on    kept, no move in 20,000
-light                                                 0.1% to 3.6%        cycles
-Real signal at amplitude 4                            never below 16384   steps, as without light
+No light from the start, lit apertures next in ring   16384 or more on    moves after 512
+order, behind one, two or three dark apertures        every edge          cycles, 1,024 or 1,536
+Signal at amplitude 6 to 8 from the start, the        16384 or more       a lit aperture takes
+others lit                                                                over 840 to 1,348
+                                                                          cycles after the start
+Every aperture without light after a fade             16384 or more on    steps every 512 cycles
+                                                      99.2% of edges
+Signal at amplitude 6 or 4, or no light, the others   16384 or more on    steps every 512 cycles,
+without light                                         every edge          on aperture 0 a quarter
+                                                                          of the time
+Signal at amplitude 12, the others without light      below 12288 on      kept, no move in 30,000
+                                                      85% of edges,       cycles
+                                                      never 16384
 ====================================================  ==================  ======================
 
 A dark reference therefore passes the decisions to a lit aperture that
 follows k dark ones in ring order after k + 1 counts, at most three with
-four usable apertures, which is 1,536 cycles with ``g`` at 32768 or more and
-about 2,000 cycles after a fade of every aperture. The step needs no
-estimate of the new reference. Where that one has light, ``g`` falls below
-16384 within 20 cycles of the step, so it is kept while its amplitude
+four usable apertures, which is 1,536 cycles with ``g`` at 16384 or more. The
+step needs no estimate of the new reference. Where that one has light,
+``g`` falls below 12288 and clears the count, so it is kept while its amplitude
 register climbs to the floor with its second block, which takes up to
 1,480 cycles (finding X8). The loop then pulls in on it as at a start, and
 the other lit apertures join once its decisions have formed their weights.
 
 During a fade of every aperture the reference steps round them for as long
 as the fade lasts, so the first aperture whose light returns takes over
-within three counts, whichever it is. Where the first reference returned
-alone, it took over 698 to 930 cycles after its light reached the
-combiner, and 2,014 cycles in a run where the count ran out just before
-(finding X7). A reference that carried a level when its light went counts
+within three counts, whichever it is. A reference that carried a level when its light went counts
 as dark only once its amplitude register has fallen below ``AMP_MIN`` at
 its next block end (3.7).
 
-A signal of amplitude 6 or more keeps the reference however faded the
-others are (finding X6), and one at 4 or less reads as noise. Noise strong
-enough to hold ``g`` below 16384, a mean magnitude above 16 in the
+A signal of amplitude 11 or more keeps the reference however faded the
+others are (finding X6), and one below 8 counts as dark, so with the
+others without light it carries the decisions a quarter of the time, of
+which about one in ten is wrong. Between the two the count holds where
+``g`` lies between 12288 and 16384 and clears below, so the reference
+stays in most cases, and a lit aperture takes over once it joins against
+its decisions, within 5,220 cycles at amplitude 9 (run WR1). Noise strong
+enough to hold ``g`` below 12288, a mean magnitude above 21 in the
 normalized samples, makes an aperture without light read as lit.
 
-Because the reference's tracker returns its offset to 0 (3.6), fades and
-changes of reference do not accumulate in the trackers. With four
-apertures at one delay and the reference's light lost for 3,000 of every
-8,000 cycles 70 times, or for 200 of every 3,200 cycles 1,000 times, no
-tracker's offset exceeded 0.11 samples during the fades on three seeds,
+Because the reference's tracker returns its offset to the nearest whole
+sample (3.6), fades and changes of reference do not accumulate in the
+trackers. With four apertures at one delay and the reference's light lost
+for 3,000 of every 8,000 cycles 70 times, the trackers' common offset
+ended within 0.03 samples of its value before the fades on three seeds,
 and an aperture whose skew then moved 4 samples in 16,000 cycles was
-followed without a range flag (run D3b). The apertures end aligned to
-within 0.055 samples of each other, the largest spread of the four
-trackers' positions less the apertures' fractional delays after
-acquisition in the 48 runs of ``ref_offset`` and ``ref_late`` (``make
-ref_seeds``, 24 seeds each, run R16). The
-reference itself is placed by the Gardner detector, which settles 0.005 to
-0.012 samples from the trackers' correlators depending on the fractional
-delay, so the reference lies off the others by that difference times the
-weight sum over its own weight. In the fade runs it sat 0.02 to 0.06
-samples from the others, and up to 0.09 samples with a ``WEIGHT`` of 52
-to 80.
+followed without a range flag (``tracker_walk``, run FD3). A change of
+reference to an aperture at a whole-sample skew keeps that skew in its
+selector, so no symbol is lost or doubled (``early_handover`` and
+``late_handover``, run FD3).
+
+Every aperture ends within 0.14 samples of the reference, with
+raised-cosine pulses of roll-off 0.35 to 1.0: the largest distance of an
+aperture's tracker position from the reference's over 20,000 cycles after
+acquisition, four apertures at one delay, was 0.087 samples at roll-off
+0.35, 0.096 at 0.5 and 0.137 at 1.0 on three seeds (``alignment_spread``,
+run AS1). At roll-off 0.35 the bench's amplitude of 110 overshoots the
+ADC's full scale, and 427 to 566 samples are clipped in each run. The
+reference is placed by the Gardner detector, which settles 0.005 to 0.012
+samples from the trackers' correlators depending on the fractional delay,
+so the reference lies off the others by that difference times the weight
+sum over its own weight.
 
 5.2 Resets
 ----------

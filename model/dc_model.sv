@@ -1378,14 +1378,14 @@ module dc_model (
           reference_next = found_joined ? lowest_joined : lowest;
       end else if (4 * longint'(wsmp_level[ref_index]) < strongest_level) begin
         reference_next = strongest;
-      end else if (dark && dark_count == 9'd511 && gain >= 16'd32768) begin
+      end else if (dark && dark_count == 9'd511 && gain >= 16'd16384) begin
         reference_next = following;
       end
       ref_index <= reference_next;
 
-      if (!dark || gain < 16'd16384 || reference_next != ref_index)
+      if (!dark || gain < 16'd12288 || reference_next != ref_index)
         dark_count <= '0;
-      else if (gain >= 16'd32768)
+      else if (gain >= 16'd16384)
         dark_count <= dark_count + 9'd1;
 
       // beat packing, edge 10
