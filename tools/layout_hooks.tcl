@@ -23,3 +23,10 @@ proc repair_routed_design {args} {
   }
   repair_routed_timing {*}$options
 }
+
+# Setup repair that changes only the cells of failing paths, a few at a
+# time, each timed (laypnr's repair_timing -setup -few_cells). Further
+# options as for repair_timing.
+proc repair_failing_setup {args} {
+  repair_timing -setup -few_cells {*}$args
+}
