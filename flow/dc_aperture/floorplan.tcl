@@ -54,18 +54,21 @@ set least_height [expr {2 * $column_top}]
 # The partition's rows and sites fix the die, at 3:2, and with it the strip
 # that the top gets. A row more or less moves the strip by about 1.5 points of
 # its utilization, so the outline is the whole count of rows and sites that
-# comes nearest to both utilizations together.
+# comes nearest to both utilizations together within the die-area goals. An
+# area past the partition's goal is sought at the goal, and fills it fuller.
 set top_area [expr {$top_cell_area * (1.0 + $top_growth)}]
+set sized    [expr {min($partition_area, $area_goal)}]
 set best     ""
 set first    [expr {int(ceil($least_height / $row_height - 1e-6))}]
 for {set rows $first} {$rows < $first + 60} {incr rows} {
   set trial_height [expr {$rows * $row_height}]
-  set sites [expr {int(ceil($partition_area / $trial_height / $site_width))}]
+  set sites [expr {int(ceil($sized / $trial_height / $site_width))}]
   for {set step -4} {$step <= 4} {incr step} {
     set trial_width [expr {($sites + $step) * $site_width}]
     set trial_die   [expr {$partition_count * $trial_width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]
     set strip       [expr {$trial_die / $die_aspect - $band_height - $trial_height}]
     if {$strip <= 0} continue
+    if {$trial_width * $trial_height > $area_goal || $trial_die ** 2 / $die_aspect > $top_area_goal} continue
     set used       [expr {$placed_area / ($trial_width * $trial_height - $keepout_area)}]
     set strip_used [expr {$top_area / ($trial_die * $strip)}]
     set miss       [expr {abs($used - $utilization) + abs($strip_used - $top_utilization)}]
@@ -73,6 +76,9 @@ for {set rows $first} {$rows < $first + 60} {incr rows} {
       set best [list $miss $trial_width $trial_height $used $strip $strip_used]
     }
   }
+}
+if {$best eq ""} {
+  utl::error FLW 17 [format "No outline within the die-area goals of %.0f and %.0f um2." $area_goal $top_area_goal]
 }
 lassign $best miss width height used strip strip_used
 set die_width  [expr {$partition_count * $width + ($partition_count - 1) * $channel_width + 2 * $die_margin}]

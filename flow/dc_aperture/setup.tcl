@@ -42,6 +42,12 @@ set die_margin        19.20
 set band_height       11.34
 set partition_count   4
 
+# Sign-off's die-area goals of the partition and of the top. The outline is
+# sought within both, so that a little more area from either synthesis
+# fills the outline further rather than taking it past a goal.
+set area_goal         1067000.0
+set top_area_goal     4904000.0
+
 set sram_master       RM_IHPSG13_2P_512x16_c2_bm_bist
 set sram_halo         20.0
 set sram_band         16.0

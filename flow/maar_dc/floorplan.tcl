@@ -43,7 +43,8 @@ set margin_width  [expr {$margin_sites * $site_width}]
 set partition_top [expr {$band_height + $aperture_height}]
 set width_by_area [expr {$die_aspect / 2 * ($partition_top + sqrt($partition_top ** 2 + 4.0 / $die_aspect * $strip_area))}]
 set width_by_row  [expr {$partition_count * $aperture_width + ($partition_count - 1) * $channel_width + 2 * $margin_width}]
-set die_width     [expr {ceil(max($width_by_area, $width_by_row) / $site_width - 1e-6) * $site_width}]
+set width_by_cap  [expr {floor(sqrt($die_area_cap * $die_aspect) / $site_width + 1e-6) * $site_width}]
+set die_width     [expr {ceil(max(min($width_by_area, $width_by_cap), $width_by_row) / $site_width - 1e-6) * $site_width}]
 set die_height    [expr {$die_width / $die_aspect}]
 set strip_height  [expr {$die_height - $partition_top}]
 set west_margin   [expr {floor(($die_width - $width_by_row + 2 * $margin_width) / 2 / $site_width + 1e-6) * $site_width}]
@@ -51,8 +52,8 @@ set die_area      [expr {$die_width * $die_height}]
 
 utl::info FLW 40 [format "Partition %.2f x %.2f um; top cells %.0f um2, scan swap adds %.0f, with tree, repair and spares %.0f." \
   $aperture_width $aperture_height $cell_area $scan_area $placed_area]
-utl::info FLW 41 [format "Strip needs %.0f um2 at %.0f%%; width %.2f um by area, %.2f um by the row." \
-  $strip_area [expr {100 * $strip_utilization}] $width_by_area $width_by_row]
+utl::info FLW 41 [format "Strip needs %.0f um2 at %.0f%%; width %.2f um by area, %.2f um by the row, %.2f um at most." \
+  $strip_area [expr {100 * $strip_utilization}] $width_by_area $width_by_row $width_by_cap]
 utl::info FLW 42 [format "Die %.2f x %.2f um (%.3f mm2); strip %.2f um tall, %.1f%% used after tree and repair." \
   $die_width $die_height [expr {$die_area / 1e6}] $strip_height [expr {100 * $placed_area / ($die_width * $strip_height)}]]
 utl::info FLW 43 [format "West margin %.2f um, channels %.2f um, port-buffer band %.2f um." \

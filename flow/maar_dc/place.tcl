@@ -200,8 +200,11 @@ repair_design
 detailed_placement
 improve_placement
 
+# Only the cells of failing paths are changed. Sizing every cell together
+# spent about 8,000 um2 on paths that met, which took the strip past its
+# target with the die at its goal.
 estimate_parasitics -placement
-repair_timing -setup
+repair_failing_setup
 detailed_placement
 check_placement -verbose
 

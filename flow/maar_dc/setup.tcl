@@ -73,6 +73,9 @@ set spare_share        0.014
 set strip_utilization  0.68
 set die_aspect         1.5
 set die_area_limit     4.8e6
+# Sign-off's die-area goal caps the die: past it the strip runs fuller than
+# its target rather than the die growing
+set die_area_cap       4.904e6
 set partition_count    4
 set channel_sites      21
 set margin_sites       40
