@@ -16,7 +16,7 @@
 # the survivors 16 and 94 of the sign-off command's mutant run on the top,
 # whose judged runs hold no dark reference. Those of earlier releases
 # patched the join rule and were retired with it.
-LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:faded_reference lane_zero_mantissa:leave_return
+LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:deep_fade_all lane_zero_mantissa:leave_return
 CUT_FAULTS   ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
 DARK_FAULTS  ?= dark_level_dropped:dark_reference dark_pair_usable:dark_reference_skip
 FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS) $(DARK_FAULTS)

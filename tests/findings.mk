@@ -1,50 +1,42 @@
 # ============================================================================
-# findings.mk : defect and finding runs, release 1.5 against the tree
+# findings.mk : defect and finding runs, release 1.6 against the tree
 # ============================================================================
 
-# The release side takes rtl/ and model/ from git at FINDINGS_BASE with the
-# load-skip patches of that commit applied, which are the sources release
-# 1.5 delivered, and the bench of the tree. The tree side takes rtl/, model/
-# and tb/ as they stand. A run is NAME:CLASS:SEEDS, one line a run, seed and
-# side. Class defect must fail on the release with its own message and pass
+# The release side takes rtl/ and model/ from git at FINDINGS_BASE, the
+# sources that release 1.6 delivered, with any FINDINGS_PATCHES applied, and
+# the bench of the tree. The tree side takes rtl/, model/ and tb/ as they
+# stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
+# defect must fail on the release with its own message and pass on the tree.
+# Class rule must fail on the release with the message of the bench's
+# edge-by-edge reference-rule check, which follows the tree's rule, and pass
 # on the tree. Class pass must pass on both. Class open must fail on the
 # release with its own message and is a listed miss on the tree. Class miss
-# is a listed miss on both. The release side checks the level on the
-# weight ports as release 1.5 forms it, from the amplitude register of the
-# edge before (+level_from_ar), so that its runs show their own findings;
-# floor_exit judges the amended level at the ports on both sides.
-FINDINGS_BASE    ?= 1391d09
-FINDINGS_PATCHES ?= eco/10_load_skip.patch eco/20_model_load_skip.patch
+# is a listed miss on both.
+FINDINGS_BASE    ?= 7e2dd77
+FINDINGS_PATCHES ?=
 FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
 FINDINGS_THREADS ?= 1
 
-FINDINGS_RUNS ?= gain_outer_runs:defect:1,2,3 gain_inner_runs:defect:1,2,3 gain_random:defect:2 \
-                 floor_exit:defect:1,2,3 tracker_walk:defect:1 \
-                 dark_reference:defect:1,2,3 dark_reference_fade:defect:1,2,3 dark_reference_skip:defect:1,2,3 \
-                 faded_reference:defect:1,3 \
-                 faded_reference_30db:defect:1,2,3 \
-                 floor_handover:defect:1,2,3 floor_handover_40:defect:2,3,5 reset_link:defect:1 \
+FINDINGS_RUNS ?= early_handover:defect:1,2,3 weak_first_reference:defect:1,2,3 late_handover:pass:1,2 \
+                 gain_outer_runs:pass:1,2,3 gain_inner_runs:pass:1,2,3 gain_random:pass:2 \
+                 floor_exit:pass:1,2,3 tracker_walk:pass:1 \
+                 dark_reference:pass:1,2,3 dark_reference_fade:pass:1,2,3 dark_reference_skip:rule:1,2,3 \
+                 faded_reference:rule:1,3 \
+                 faded_reference_30db:rule:1,2,3 \
+                 floor_handover:pass:1,2,3 floor_handover_40:pass:2,3,5 reset_link:pass:1 \
                  first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
                  unjoined_handover:pass:1,2,3 start_cuts:pass:1,2,3 \
                  false_cuts:pass:1 false_cuts_32:pass:1 false_cuts_110:pass:1 \
                  reference_cut:open:1,2,3 false_cuts_16:miss:1
 
-# message that a run of class defect or open must print on the release
-FINDINGS_EXPECT = case $$test in \
-                    gain_outer_runs)     expect='decision errors in [0-9]+ symbols with runs of 24 symbols of \+-3' ;; \
-                    gain_inner_runs)     expect='decision errors in [0-9]+ symbols with runs of 48 symbols of \+-1' ;; \
-                    gain_random)         expect='decision errors in [0-9]+ symbols of random PAM4' ;; \
-                    floor_exit)          expect='while the faded aperture 0 slewed through the floor' ;; \
-                    tracker_walk)        expect='common offset of the trackers walked beyond' ;; \
-                    dark_reference*)     expect='ref_index 0, the aperture without light' ;; \
-                    faded_reference)     expect='faded reference [0-9] not handed over within' ;; \
-                    faded_reference_30db) expect='ref_index [0-9] after this edge, expected [0-9] from reference [0-9]' ;; \
-                    floor_handover)      expect='expected aperture [0-9] with the largest level' ;; \
-                    floor_handover_40)   expect='at the handover from reference 0 with aperture 1 joined below the floor' ;; \
-                    reset_link)          expect='expected no change between edges' ;; \
-                    reference_cut)       expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
-                    *)                   expect='' ;; \
+# message that a run of class defect, rule or open must print on the release
+FINDINGS_EXPECT = case $$class:$$test in \
+                    rule:*)                     expect='ref_index [0-9] after this edge, expected [0-9] from reference [0-9]' ;; \
+                    *:early_handover)           expect='symbols lost after the handover to aperture [0-9]' ;; \
+                    *:weak_first_reference)     expect='the aperture with a weak signal' ;; \
+                    *:reference_cut)            expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
+                    *)                          expect='' ;; \
                   esac
 
 # figures that every review run prints, left off the lines
@@ -94,7 +86,7 @@ findings_runs: file_lists
 	    log=$(PROBES)/findings/$${test}_$$seed.log; \
 	    rm -f $$log; \
 	    rc=0; \
-	    $(call probe,$(call src_list,tests/review/files.f),maar_dc_tb,$$log,+test=$$test +seed=$$seed $(if $(filter release,$(FINDINGS_SIDE)),+level_from_ar)) || rc=$$?; \
+	    $(call probe,$(call src_list,tests/review/files.f),maar_dc_tb,$$log,+test=$$test +seed=$$seed) || rc=$$?; \
 	    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
 	       && ! grep -q -E '^(ERROR|BENCH FAIL)' $$log; then \
 	      result=PASS; detail=""; \
@@ -102,19 +94,20 @@ findings_runs: file_lists
 	      result=FAIL; detail="exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-200)"; \
 	    fi; \
 	    case $$class in \
-	      defect) note="defect, expected to fail on release 1.5 and pass on the tree" ;; \
-	      open)   note="finding left open, expected to fail on release 1.5, listed miss on the tree" ;; \
+	      defect) note="defect, expected to fail on release 1.6 and pass on the tree" ;; \
+	      rule)   note="amended reference rule, expected to fail on release 1.6 and pass on the tree" ;; \
+	      open)   note="finding left open, expected to fail on release 1.6, listed miss on the tree" ;; \
 	      miss)   note="listed miss, every aperture at the floor" ;; \
 	      *)      note="expected to pass" ;; \
 	    esac; \
 	    verdict=""; \
 	    case $(FINDINGS_SIDE):$$class:$$result in \
-	      release:defect:PASS|release:open:PASS) verdict="not as expected, the defect does not show"; failed=1 ;; \
-	      release:defect:FAIL|release:open:FAIL) \
+	      release:defect:PASS|release:rule:PASS|release:open:PASS) verdict="not as expected, the defect does not show"; failed=1 ;; \
+	      release:defect:FAIL|release:rule:FAIL|release:open:FAIL) \
 	        if [ -z "$$expect" ] || ! grep -q -E "^ERROR .*$$expect" $$log || ! grep -q '^BENCH FAIL' $$log; then \
 	          verdict="not as expected, without the defect's message"; failed=1; \
 	        fi ;; \
-	      *:pass:FAIL|tree:defect:FAIL) verdict="not as expected"; failed=1 ;; \
+	      *:pass:FAIL|tree:defect:FAIL|tree:rule:FAIL) verdict="not as expected"; failed=1 ;; \
 	    esac; \
 	    echo "$$result $(FINDINGS_SIDE) $$test seed $$seed ($$note)$${verdict:+: $$verdict}$${detail:+: $$detail}"; \
 	    grep -E '^FIGURE' $$log 2>/dev/null | grep -v -E "^FIGURE ($(FINDINGS_QUIET))" | cut -c 8- | sed 's/^/  /'; \
