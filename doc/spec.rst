@@ -911,9 +911,10 @@ joined two edges or more before carries a level. ``vmax`` takes
 weight two edges after the weight register loads it, one for the weight
 port register (3.8) and one for its own. Until then an aperture's ``v``
 still carries the weight it had before it joined. The aperture whose
-``ap_index`` equals ``ref_index`` returns its tracker's offset to 0 (3.6)
-and is weighted before it has joined (3.8), so a new reference takes over
-at its offset and then brings it back to 0.
+``ap_index`` equals ``ref_index`` returns its tracker's offset to the
+nearest whole sample (3.6) and is weighted before it has joined (3.8), so
+a new reference takes over at its offset and then brings its fraction of
+a sample back to its whole sample.
 
 At start the first aperture to become usable is the reference, and the
 timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
