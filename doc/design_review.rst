@@ -1054,7 +1054,7 @@ the patched sources and the patches' own runs (run RX1).
 Six defects of release 1.5 are seen at the block's ports and the ring
 registers. Each is mended in release 1.6, and each has a bench run in
 ``make findings`` that fails on release 1.5 with its own message and
-passes on release 1.6 (release notes, section 1.2). The defects are
+passes on release 1.6 (release notes, section 2.2). The defects are
 listed below.
 
 .. list-table::
@@ -1125,3 +1125,57 @@ listed below.
        own clock (5.2).
      - done in release 1.6: ``reset_link`` fails on 1.5 and passes on 1.6
        (runs FD1 and R16)
+
+12. Defects of release 1.6
+==========================
+
+Two defects of release 1.6 are seen at the block's ports, and the
+specification's alignment figure did not hold for the reference. Both
+defects are mended in release 1.7, and each has a bench run in ``make
+findings`` that fails on release 1.6 with its own message and passes on
+release 1.7 (release notes, section 1.2). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - E1
+     - A handover to an aperture at a negative whole-sample offset loses
+       symbols at zero frequency offset: the new reference's tracker
+       returns its offset to 0, the NCO follows it early and drops one
+       symbol a sample (4 at -4 samples).
+     - serious
+     - The reference's tracker returns its offset to the nearest whole
+       sample, which its selector keeps, so a change of reference moves
+       the NCO by half a sample at most (3.6).
+     - done in release 1.7: ``early_handover`` loses 4 symbols on
+       seeds 1 to 3 on 1.6 and none on 1.7, ``late_handover`` passes on
+       both, ``tracker_walk`` within 0.03 samples after 70 fades (runs
+       FD3 and RG17)
+   * - E2
+     - A first reference with a weak signal (amplitude 6) keeps the
+       decisions while no other aperture joins, since its ``g`` lies
+       where the dark count holds and the lit apertures' weights form
+       against decisions of which one in ten is wrong (finding T1).
+     - serious
+     - The dark count adds at ``g`` of 16384 or more, an amplitude below
+       8, and clears below 12288 (5.1).
+     - done in release 1.7: ``weak_first_reference`` fails on 1.6 on
+       seeds 1 to 3 and passes on 1.7, where a lit aperture takes over
+       840 to 1,348 cycles after the start at amplitudes 6 to 8 (runs
+       FD3 and WR1)
+   * - E3
+     - Specification 5.1 gave the apertures' alignment to each other as
+       0.055 samples, which the reference, placed by the Gardner
+       detector, does not meet.
+     - minor
+     - One figure for every aperture against the reference, with the
+       pulse shape: 0.14 samples for roll-off 0.35 to 1.0 (5.1).
+     - done in release 1.7: ``alignment_spread`` at roll-off 0.35, 0.5
+       and 1.0 on three seeds, largest 0.087, 0.096 and 0.137 samples
+       (run AS1)

@@ -17,21 +17,22 @@ no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
 commit ef95475), unless a figure names another run.
 
-Release 1.6 (commit 7e2dd77, run W27) is a new base revision with new
+Release 1.7 (commit 026c0c8, run W30) is a new base revision with new
 layouts of both levels. Its outline, pins, taps, register map, modes and
-port budgets are those of release 1.4. Three changes of behaviour concern
-the chip:
+port budgets are those of release 1.4. Release 1.6 changed the entry
+into reset, the slicer's gain loop and the reference's handover (the
+release notes, section 2), and two changes of behaviour in release 1.7
+concern the chip:
 
-* Each clock domain enters reset on an edge of its own clock, and the
-  framer link's and the ring's output registers are cleared one edge
-  later, so no output changes between clock edges (section 6).
-* The slicer's gain loop takes the decisions into its error. From reset
-  it settles in 64 cycles with four apertures at amplitude 110 and in 78
-  with one at 55, and in 3 and 12 cycles after a ``GAIN_LEVEL`` load
-  (specification, section 3.11).
-* A reference without light steps to the next usable aperture in ring
-  order, and a handover takes the joined aperture with the largest level
-  (specification, section 5.1).
+* A change of reference keeps the new reference's whole-sample skew in
+  its selector, so at zero frequency offset no symbol is lost or doubled
+  at a handover between apertures whose skews differ by whole samples
+  (specification, section 3.6).
+* A reference with a signal too weak to carry the decisions, below
+  amplitude 8 at a noise of standard deviation 4, counts as dark and steps to the
+  next usable aperture in ring order, so lit apertures take over; with
+  every other aperture without light it then carries the decisions a
+  quarter of the time (specification, section 5.1).
 
 2. Pins
 =======
@@ -105,24 +106,24 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W27)
+figures measured flat across the hierarchy (``make flat`` within W30)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,744     2.070 to 2.344 ns   2.156 ns    0.274 ns
-func    fast    12,744     0.988 to 1.111 ns   1.036 ns    0.124 ns
-shift   slow    13,025     2.070 to 2.352 ns   2.158 ns    0.282 ns
-shift   fast    13,025     0.988 to 1.111 ns   1.037 ns    0.124 ns
-mbist   slow    12,744     2.070 to 2.344 ns   2.156 ns    0.274 ns
-mbist   fast    12,744     0.988 to 1.111 ns   1.036 ns    0.124 ns
+func    slow    12,744     2.036 to 2.367 ns   2.190 ns    0.331 ns
+func    fast    12,744     0.929 to 1.069 ns   1.003 ns    0.141 ns
+shift   slow    13,025     2.036 to 2.367 ns   2.191 ns    0.331 ns
+shift   fast    13,025     0.929 to 1.081 ns   1.004 ns    0.153 ns
+mbist   slow    12,744     2.036 to 2.367 ns   2.190 ns    0.331 ns
+mbist   fast    12,744     0.929 to 1.069 ns   1.003 ns    0.141 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. The port budgets count
-from the mean arrival, which W27 gives as 2.156 ns at the slow corner and
-1.036 ns at the fast corner in the func mode.
+from the mean arrival, which W30 gives as 2.190 ns at the slow corner and
+1.003 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -174,24 +175,24 @@ block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
 currents at 1.25 times the peak workload's power (``make grid`` within
-W27, upper bounds) are listed below.
+W30, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     54.3 mA      64.6 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     83.3 mA      59.4 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    52.3 mA      54.5 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    59.0 mA      57.2 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    68.7 mA      54.7 mA      (2470.800, 1798.000)
+1           (241.200, 1798.000)     53.9 mA      64.1 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     82.5 mA      58.8 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    51.9 mA      53.9 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    58.3 mA      56.6 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    67.8 mA      54.1 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 231.0 mA on each net at the workload's 277.2 mW and 1.2 V,
-or 288.8 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 228.7 mA on each net at the workload's 274.5 mW and 1.2 V,
+or 285.9 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.159% on VDD and 0.957% on VSS in W27, taps to cells (the grid
+at most 1.085% on VDD and 0.963% on VSS in W30, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.841% (10.1 mV) on VDD and 1.043% (12.5 mV) on VSS
+therefore add at most 0.915% (11.0 mV) on VDD and 1.037% (12.4 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -379,7 +380,7 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 
 The partition's twelve views, from which the top is assembled, are built
 beside them, and the chip needs only those of ``maar_dc``. They come from
-the release databases (``make handoff`` within W27). In W16 the target
+the release databases (``make handoff`` within W30). In W16 the target
 passed on all 24 files, with antenna areas on the 540 signal pins of the
 two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
@@ -389,8 +390,8 @@ two abstracts. The SRAM's fast view in the kit is characterized at
 
 The figures of these notes come from the runs listed below, all on the
 build of the release run W16 (commit ef95475), except those that name run
-W27 (release 1.6, commit 7e2dd77), which come from the same targets on
-W27's build.
+W30 (release 1.7, commit 026c0c8), which come from the same targets on
+W30's build.
 
 ====================================  ==============================================
 Figures                               Source

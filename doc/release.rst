@@ -6,10 +6,252 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.6
+1. Release 1.7
 ==============
 
 1.1 Release
+-----------
+
+Release 1.7 of Maar-DC is built from commit 026c0c8. It is a new base
+revision after release 1.6: two defects of release 1.6 seen at the
+block's ports are mended in ``rtl/`` and ``model/``, and both levels are
+laid out anew. Its figures come from one ``make signoff`` on a clean
+checkout of that commit (run W30, 57 minutes at eight threads),
+which builds both levels from the sources, runs the whole sign-off of the
+partition and then of the top, and every own check. W30 gives SIGNOFF
+PASS at both levels and every own check passes, and ``signoff run
+--release`` then passed on both levels on its build, so release 1.7 is
+signed off. Release 1.7 has no ECO, so no frozen check applies to it. Release 1.5's
+ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
+configurations) stay in the tree outside the build and CI, and run at
+commit 1391d09 (README). Two earlier release runs did not count: W28 on
+commit 6ebd644 failed the partition's mutant run at 25 of 30, which the
+phase ``range_reference`` of the judged ``workload`` run mends (section
+1.4), and W29 on commit f40ed6a failed the bench group at both levels on
+a line of that phase that printed text as a figure. The layouts of W28,
+W29 and W30 are built from the same RTL and flow.
+
+1.2 Changes
+-----------
+
+The two mends are described below, each with the specification's
+section that states it. Each has a bench run in ``make findings`` that
+fails on release 1.6 with its own message and passes on 1.7 (design
+review, section 12).
+
+Reference offset (3.6). The reference's tracker returned its whole offset
+to 0 at 4/65536 of a sample a cycle. A new reference at a whole-sample
+skew moved the symbol timing by as many samples on the way, and the NCO
+follows an early move only by dropping symbols, so a handover to an
+aperture 4 samples early lost 4 symbols at zero frequency offset. The
+return now takes the fine offset to the nearest whole sample, which the
+selector keeps. ``early_handover`` loses 4 symbols on every seed on 1.6
+and none on 1.7, the same 4-sample move late loses none on either, and
+the trackers' common offset stays within 0.03 samples after 70 fades of
+the reference (``tracker_walk``). The fraction of a sample that a change
+of reference leaves still returns, so fades do not walk the trackers.
+
+Weak reference (5.1, finding T1). A first reference with a weak signal
+(amplitude 6 at the bench's noise) decided about one symbol in ten
+wrong, the lit apertures' weights formed against those decisions never
+let them join, and its gain (20,523 to 24,745 at 20,000 cycles on seeds
+1 to 3) lay where the dark count held, so it kept the decisions for the
+whole run on most seeds. The dark
+count now adds where ``g`` is 16384 or more, a signal below amplitude 8
+on the weight-sum normalization, and clears below 12288, above amplitude
+10.7. A lit aperture takes over 840 to 1,348 cycles after the start at
+amplitudes 6 to 8 (``weak_first_reference``); at 9 and 12 the lit
+apertures join and take over as before, within 5,220 cycles.
+
+The specification's alignment figure (5.1) now holds for every aperture
+against the reference: within 0.14 samples with raised-cosine pulses of
+roll-off 0.35 to 1.0 (run AS1).
+
+The mends leave the weaknesses below (specification 3.6 and 5.1).
+
+* A change of reference still moves the NCO by the fraction of a sample
+  between the new reference's offset and its nearest whole sample, up to
+  half a sample. Early, that costs a symbol where the NCO's phase lies
+  less than that above its lower limit of -0.5 samples (3.10). No run
+  sets up such a phase with a fractional handover.
+* Rounding to the nearest whole sample can walk the common offset where
+  three or more apertures' fractional delays lie less than half a sample
+  apart round the whole circle and the reference passes round them in
+  one direction, a whole sample each round. No run sets this up; the
+  return to 0 of release 1.6 had no such walk.
+* A signal below amplitude 8 on the reference now counts as dark, so with
+  the others without light it carries the decisions a quarter of the
+  time (release 1.6 kept it). Between amplitudes 8 and 10.7 the count
+  holds and clears, and the reference stays until a lit aperture joins.
+* With four apertures at one delay the reference's weight can fall below
+  a quarter of the others' as it sits off them, and the weak rule then
+  moves it between apertures (3 moves before the drift of
+  ``early_handover``, about 16 during the late drift). On seed 3 of
+  ``late_handover`` the moved aperture becomes the reference that way
+  before the run's own handover, so the run fails its set-up there on
+  1.6 and 1.7 alike, and ``make findings`` runs seeds 1 and 2.
+* ``false_cuts_16``, every aperture at the floor and outside the working
+  range, makes 7,942 decision errors on 1.7 against 5,151 on 1.6.
+
+1.3 CI and documents
+--------------------
+
+CI runs as for release 1.6. The specification (3.6, 5.1), the design
+review (section 12), the bench's README and these notes state the new
+behaviour.
+
+1.4 Tests
+---------
+
+``make findings`` now runs each defect and finding run once on release
+1.6 (``rtl/`` and ``model/`` of commit 7e2dd77) and once on the tree,
+both with the bench of the tree. ``early_handover`` and
+``weak_first_reference`` are its defect runs. ``dark_reference_skip``,
+``faded_reference`` and ``faded_reference_30db`` are of class rule: the
+bench's edge-by-edge check of the reference rule follows the amended
+dark count, so they fail on release 1.6 with that check's message and
+pass on the tree. The runs that were defects of release 1.5 pass on both,
+``reference_cut`` is open and ``false_cuts_16`` a listed miss, as before.
+
+New bench runs: ``early_handover``, ``late_handover``,
+``weak_first_reference`` (``+amp0``), and two measurement runs whose
+figures carry no criterion, ``weak_reference_alone`` (the table of 5.1,
+run WR1) and ``alignment_spread`` (``+rolloff``, run AS1). In ``make
+faults`` the fault ``level_zero_ignored`` is now caught by
+``deep_fade_all`` (beat 8,128 differs from the model), since
+``faded_reference`` no longer reaches it with the amended dark count, and
+the two dark-step faults are rewritten against the amended lines.
+
+The sign-off command judges the partition by the ``workload`` and
+``status_bits`` runs alone, and W28's mutant run on the partition left
+two survivors in the new return rule: ``sel_pending < SEL_MAX`` held at
+1, which pushes a reference at the upper end of its selector to its
+limit instead of back to its whole sample, and the sign bit of a pending
+step dropped from ``sel_pending``. The phase ``range_reference``, added
+to ``workload``, makes a reference of an aperture at selector 8 with its
+fine offset above half a sample and checks its return with every beat
+against the model; it fails with the first survivor applied (beat 10,975
+differs from the model, then ``FINE`` 0x2800 with the range flag) and
+passes on seeds 1 to 3. The second survivor differs only in the cycle
+after a downward wrap, where no check that reads it can hold, and stays
+a survivor. The workload run grows from 135,600 to 162,407 cycles.
+
+The regression on the mended RTL and model (commit 2d43874, before the
+bench runs were committed; run RG17) and on the release commit (FD3,
+``make findings`` and ``make faults`` on a clean checkout of 026c0c8)
+gave the results below.
+
+===============================  ===============================================
+Check                            Result
+===============================  ===============================================
+``make findings`` (FD3)          pass; ``reference_cut`` open, ``false_cuts_16``
+                                 7,942 decision errors (5,151 on release 1.6)
+``make faults`` (FD3)            8 of 8 caught
+``make ref_seeds``               120 of 120
+``make review_runs``             35 pass
+``make review5_runs``            31 pass; ``r3_fade`` seed 1 1 error, allowed
+``make review8_runs``            30 pass; ``weak_reference_12db`` seed 2 1
+                                 error, allowed
+``make status_runs``             10 pass
+``make slicer_slots``,           pass
+``make reset_sweep``
+===============================  ===============================================
+
+The settling figures of the gain loop, the table of the dark count in
+5.1 (WR1) and the alignment figure (AS1) come from probe runs outside
+every target.
+
+1.5 Layout changes
+------------------
+
+The first layout of the mended sources (run LY1) took the partition's
+outline to 660.96 x 1621.62 um, over its die-area goal, and the die to
+4.926 mm2: the partition's synthesis grew by 1,017 um2 and the top's by
+1,205. The partition's outline is now sought within both die-area goals,
+which keeps release 1.6's 659.52 x 1617.84 um at 63.4% in the estimate,
+and the top's die is capped at its goal. On that outline (run LY2) the
+top's placement repair, which sized every cell together, reached +0.75
+ns and 8,000 um2 more than release 1.6, and the strip read 69.2% at the
+end against 68% within a point. The top's placement repair now changes
+only the cells of failing paths (runs LR1 to LR3 compared three ways on
+LY2's database): the strip reads 68.2% after global route and 68.7% at the
+end, with +0.521 ns at the final step.
+
+1.6 Open items
+--------------
+
+The items below are open. ``signoff/pending``, which is locked, lists
+those that release 1.6 left open, with release 1.6's figures; survivor 2
+of the partition and the set-up of ``late_handover`` are new and stand
+here alone. The weaknesses of the mends are listed in 1.2.
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause                              State
+========  ==================================  =================================  ==============================
+T3        ``reference_cut`` fails             a reference that never joined      open
+                                              keeps ``WINIT``
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+2         survivor of W30's partition         the sign bit of a pending step     no check that reads it can
+                                              dropped from ``sel_pending``,      hold in the one cycle where it
+                                              read only at the selector's ends   differs
+31        survivor of W30's top               keeps the estimator's clock        caught by a review-probe
+                                              gate open, no port shows it        check only
+16, 94    survivors of W30's top              the dark step, which no judged     caught by ``make faults``
+                                              run reaches                        (``dark_reference``,
+                                                                                 ``dark_reference_skip``)
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` 7,942 decision    every aperture at the floor        outside the working range
+          errors (5,151 on release 1.6)
+Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
+          1: soft 98 against 99               cycle 5,039, on release 1.5 too
+Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
+          counted check                       ``DROP_COUNT`` that starts the     model's count while it
+                                              check is absorbed by the search    compares exactly; after that
+                                                                                 the race remains
+Bench     ``late_handover`` seed 3 fails its  the weak rule hands the reference  ``make findings`` runs seeds
+          set-up on 1.6 and 1.7               to the moved aperture first        1 and 2
+========  ==================================  =================================  ==============================
+
+The partition's other survivors of W30 (5, 9 and 21 of all mutants, 105,
+106 and 108 of the control mutants) change a register that is loaded
+before it is read, the estimator's clock gate and enable, a sample that
+an erased word's skip flag keeps out of every sum, and the ring node's
+short-frame flag and request reset; the top's are 3, 13, 16 and 31 of
+all, 92, 94 and 96 of the control mutants, as in release 1.6.
+
+1.7 Figures
+-----------
+
+The figures of run W30 are listed below beside those of release 1.6.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.6 (W27)          Release 1.7 (W30)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.381 / +0.063 ns         +0.409 / +0.075 ns
+Top setup / hold                         +0.598 / +0.138 ns         +0.712 / +0.127 ns
+Flat setup / hold                        +0.377 / +0.071 ns         +0.388 / +0.073 ns
+Insertion, skew, slow corner             2.070 to 2.352, 0.282 ns   2.036 to 2.367, 0.331 ns
+IR drop, partition / top                 0.624% / 0.337%            0.582% / 0.338%
+Drop sum at 1.25 x, VDD / VSS            1.201% / 1.021%            1.132% / 1.038%
+Current density, partition / top         52.7% / 60.0%              56.4% / 59.0%
+Power, partition / block                 63.9 / 277.2 mW            63.1 / 274.5 mW
+Area, partition / die                    1.067 / 4.903 mm2          1.067 / 4.903 mm2
+Strip, after global route / final        67.3% / 67.6%              68.2% / 68.7%
+Cells placed, partition / top            30,944 / 25,898            30,678 / 26,380
+Cells synthesized, partition / top       25,662 / 21,569            25,772 / 21,733
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
+Mutants, partition / top                 26/30, 17/20 each          26/30, 17/20 each
+Coverage, partition lines / branches     97.7% / 97.0%              97.7% / 97.0%
+Coverage, top lines / branches           97.8% / 95.7%              97.8% / 95.7%
+=======================================  =========================  =========================
+
+2. Release 1.6
+==============
+
+2.1 Release
 -----------
 
 Release 1.6 of Maar-DC is built from commit 7e2dd77. It is a new base
@@ -24,10 +266,10 @@ every own check passes, and ``signoff run --release`` then passed on both
 levels on its build, so release 1.6 is signed off. Release 1.6 has no
 ECO, so no frozen check applies to it. Two earlier release runs did not
 count: W25 on commit 3bdeb06 failed the partition's current density, and
-W26 on commit 8c7d104 the top's setup (section 1.5). Later commits
+W26 on commit 8c7d104 the top's setup (section 2.5). Later commits
 change only documents, pictures and ``runs/signoff.csv``.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The six mends are described below, each with the specification's
@@ -126,7 +368,7 @@ The mends leave the weaknesses below (specification 3.6, 5.1 and 5.2).
 * A domain enters reset only on an edge of its clock, so both clocks must
   run while a reset is held.
 
-1.3 CI and documents
+2.3 CI and documents
 --------------------
 
 The function step of CI signs off ``rtl/``, ``model/`` and ``tb/`` as
@@ -146,7 +388,7 @@ in 3.7 a load dropped at an estimator restart, the lost-signal run
 register's count and the up to two decision errors at the onset of an
 abrupt fade.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 ``make findings`` runs each defect and finding run once on release 1.5
@@ -196,7 +438,7 @@ catches it (beat 8,059 differs from the model) and is now its run. The
 settling figures of the gain loop, the runs of 1,000 fades and the dark
 step's table in 5.1 come from probe runs outside every target.
 
-1.5 Layout changes
+2.5 Layout changes
 ------------------
 
 Run W21, the first layout of release 1.5's sources, failed the top's
@@ -256,11 +498,11 @@ final repair now prices the wires of paths near its target 15% heavier,
 and the top's setup at sign-off rose to +0.598 ns on CI's layout of the
 same sources (run SL1, ``runs/release16.rst``, section 8).
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open, each listed in ``signoff/pending`` with its
-figure. The weaknesses of the mends are listed in 1.2.
+figure. The weaknesses of the mends are listed in 2.2.
 
 ========  ==================================  =================================  ==============================
 Finding   Best figure                         Cause                              State
@@ -286,7 +528,7 @@ Bench     drops counted at the start of a     a drop during the ring read of    
                                                                                  the race remains
 ========  ==================================  =================================  ==============================
 
-1.7 Figures
+2.7 Figures
 -----------
 
 The figures of run W27 are listed below beside those of release 1.5.
@@ -312,10 +554,10 @@ Coverage, partition lines / branches     97.3% / 96.5%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 96.1%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
@@ -338,7 +580,7 @@ synthesis result, and the spare check judged the reach of the spare kinds
 that the ECO used; W19 was stopped once both were mended. Later commits
 change only documents and ``runs/signoff.csv``.
 
-2.2 The change
+3.2 The change
 --------------
 
 The partition skips every weight load while the aperture is usable and
@@ -368,7 +610,7 @@ to the joined aperture with the largest level (T5), the stepped reference
 (T1), the refresh of the amplitude register (R3) and the detector input
 after the gain (U2).
 
-2.3 Spares
+3.3 Spares
 ----------
 
 Synthesis mapped the load skip onto ten spare-kind gates, seven of them
@@ -396,7 +638,7 @@ beyond the 100 um of specification 7.4, so the spare check reports those
 kinds on an ECO'd layout and judges the others, which keep their reach
 (listed in ``signoff/pending``).
 
-2.4 Frozen checks
+3.4 Frozen checks
 -----------------
 
 The partition's ECO configuration compares the final layout with release
@@ -412,7 +654,7 @@ no ``[frozen]`` table whose start is the final layout itself, so the top's
 configuration has none; the DEF compare of ``make eco-check`` shows every
 start cell in place at both levels.
 
-2.5 Figures against release 1.4
+3.5 Figures against release 1.4
 -------------------------------
 
 The figures of W20 are listed below beside those of release 1.4 (W17,
@@ -451,7 +693,7 @@ hand-off views and ``make handoff-timing`` come from the ECO'd databases
 of W20's build (256 ports, none timed in one view only, the largest
 difference on the setup of ``rst_n`` as in release 1.4).
 
-2.6 Testbench and model
+3.6 Testbench and model
 -----------------------
 
 The release patches the model and the bench as well as the RTL. The
@@ -527,7 +769,7 @@ into the sum at a level several times too small. Over seeds 1 to 48 the
 floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
 which Fisher's exact test does not separate (p = 0.67 and 0.59).
 
-2.7 Open items
+3.7 Open items
 --------------
 
 Each item below is listed in ``signoff/pending`` with its best figure
@@ -566,7 +808,7 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
 T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
 ========  ==================================  =================================  ==============================
 
-2.8 Not run or not checked
+3.8 Not run or not checked
 --------------------------
 
 * The sign-off command's mutant run cannot see survivor 31 or the seven
@@ -583,10 +825,10 @@ T4        ``false_cuts_16`` fails             every aperture at the floor       
 * T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
   TR1 was run once and is not part of a target.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -608,7 +850,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -645,7 +887,7 @@ top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
 (3.5).
 
-3.3 Figures against release 1.3
+4.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -682,7 +924,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-3.4 Spare cells
+4.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -706,7 +948,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-3.5 For chip integration
+4.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -717,7 +959,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-3.6 Testbench against release 1.3
+4.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -749,7 +991,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-3.7 Review findings and runs
+4.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -811,7 +1053,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-3.8 Not run or not checked
+4.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -830,10 +1072,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -851,7 +1093,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-4.2 The change
+5.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -877,7 +1119,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-4.3 The ECO
+5.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -905,7 +1147,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-4.4 Signed-off checks
+5.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -961,11 +1203,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-4.5 Open items
+5.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 5.4, with the same runs and figures, since the ECO
+listed in section 6.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -984,7 +1226,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-4.6 Not run
+5.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -993,10 +1235,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -1011,7 +1253,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-5.2 Changes since 1.1
+6.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1051,7 +1293,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-5.3 Signed-off checks
+6.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -1098,9 +1340,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 5.4).
+(section 6.4).
 
-5.4 Open items
+6.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -1131,7 +1373,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-5.5 Not run
+6.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1142,10 +1384,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -1166,9 +1408,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 6.4).
+buffers, half as wide, stood far enough apart (section 7.4).
 
-6.2 Changes since 1.0
+7.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1199,7 +1441,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-6.3 Signed-off checks
+7.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -1230,9 +1472,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 6.4.
+it passes 27 of 34 runs and fails the seven listed in section 7.4.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -1261,7 +1503,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-6.5 Not run
+7.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1272,10 +1514,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -1291,11 +1533,11 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-7.2 Signed-off checks
+8.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
-named in section 7.3: design, bench, gate-level simulation, coverage, size,
+named in section 8.3: design, bench, gate-level simulation, coverage, size,
 equivalence, RTL pairing, structure, crossings, placement, macros, grid,
 routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack in
 every mode at the slow, typical and fast corners, clocks, electrical
@@ -1327,7 +1569,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-7.3 Open items
+8.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -1354,7 +1596,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-7.4 Not run
+8.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

@@ -998,7 +998,7 @@ trackers. With four apertures at one delay and the reference's light lost
 for 3,000 of every 8,000 cycles 70 times, the trackers' common offset
 ended within 0.03 samples of its value before the fades on three seeds,
 and an aperture whose skew then moved 4 samples in 16,000 cycles was
-followed without a range flag (``tracker_walk``, run FD3). A change of
+followed without a range flag (``tracker_walk``, run RG17). A change of
 reference to an aperture at a whole-sample skew keeps that skew in its
 selector, so no symbol is lost or doubled (``early_handover`` and
 ``late_handover``, run FD3).

@@ -140,6 +140,18 @@ SL3   8c7d104  maar_dc      final       +0.357      0       +0.137         n/a  
 W27   7e2dd77  dc_aperture  sign-off    +0.381      0       +0.063         n/a         0    PASS, --release PASS, 63.9 mW, CD 52.7%
 W27   7e2dd77  maar_dc      sign-off    +0.598      0       +0.138         n/a         0    PASS, --release PASS, 277.2 mW, CD 60.0%
 FD2   7e2dd77  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,151), faults 8/8
+RG17  2d43874  both         bench       n/a         n/a     n/a            n/a         n/a  regression: every target PASS
+WR1   2d43874  both         RTL runs    n/a         n/a     n/a            n/a         n/a  dark count table of 5.1, three seeds
+AS1   2d43874  both         RTL runs    n/a         n/a     n/a            n/a         n/a  alignment 0.087 / 0.096 / 0.137 samples
+LY1   2d43874  both         floorplan   n/a         n/a     n/a            n/a         n/a  partition 1.0718 mm2, die 4.926 mm2
+LY2   2d43874  maar_dc      final       +0.609      0       +0.122         n/a         n/a  outline in goals; strip 69.2% (68% +-1)
+LR3   2d43874  maar_dc      final       +0.521      0       +0.123         n/a         n/a  failing paths alone: strip 68.7%
+W28   6ebd644  dc_aperture  sign-off    +0.409      0       +0.075         n/a         0    FAIL mutants 25/30 (survivor 14)
+W28   6ebd644  maar_dc      sign-off    +0.712      0       +0.127         n/a         0    FAIL levels only; stopped
+W29   f40ed6a  both         sign-off    n/a         n/a     n/a            n/a         n/a  FAIL bench (a FIGURE line); stopped
+W30   026c0c8  dc_aperture  sign-off    +0.409      0       +0.075         n/a         0    PASS, --release PASS, 63.1 mW, CD 56.4%
+W30   026c0c8  maar_dc      sign-off    +0.712      0       +0.127         n/a         0    PASS, --release PASS, 274.5 mW, CD 59.0%
+FD3   026c0c8  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 7,942), faults 8/8
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -268,6 +280,28 @@ faults`` on W27's checkout; ``false_cuts_16`` makes 5,151 decision errors
 on the tree there and on a clean checkout of 781f377, where R16's record
 gave 3,340.
 
+RG17 is the regression targets (``make ref_seeds``, ``review_runs``,
+``review5_runs``, ``review8_runs``, ``status_runs``, ``slicer_slots``,
+``reset_sweep`` and ``faults``) on the mended sources of 2d43874 with
+the new bench runs before their commit, and the reference-rule runs of
+``make findings`` (``faded_reference``, ``dark_reference``,
+``floor_handover``, ``join_handover``, ``unjoined_handover``,
+``floor_exit``, ``tracker_walk`` and kin) on seeds 1 to 3 with the
+bench's amended rule check: every run passes, and ``tracker_walk`` ends
+at -0.012, -0.028 and -0.021 samples after 70 fades. WR1 and AS1 are the measurement runs ``weak_reference_alone`` and
+``alignment_spread`` on the mended RTL and model of 2d43874 (the bench of
+that work, before its commit). LY1 is ``make all`` on those sources with
+release 1.6's flow; LY2 seeks the outlines within the die-area goals (the
+flow of 45b0f95 without its placement change), and LR1 to LR3 rerun the
+top from placement on LY2's database (``release17.rst``). W28 is ``make
+signoff`` on a clean checkout of 6ebd644: the partition failed its mutant
+run, the top only its check of the partition, and the run was stopped in
+the own checks. W29 is ``make signoff`` on a clean checkout of f40ed6a:
+the bench group failed at both levels on a line of ``range_reference``
+that printed text as a figure, and the run was stopped. W30 is release
+1.7's ``make signoff`` on a clean checkout of 026c0c8, and FD3 ``make
+findings`` and ``make faults`` on a clean checkout of the same commit.
+
 2. Records
 ==========
 
@@ -291,3 +325,5 @@ gave 3,340.
 - ``release16.rst``: the layout and defect runs of release 1.6 (runs W21,
   LM1, W22, K1, W23, H1, W24, Q1, D3a, D3b, D6, W25, CD1, W26 and SL1 to
   SL3).
+- ``release17.rst``: the defect, measurement and layout runs of release
+  1.7 (runs FD3, WR1, AS1, LY1, LY2, LR1 to LR3 and W28 to W30).

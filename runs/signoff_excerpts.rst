@@ -502,3 +502,34 @@ top's mutant run left survivors 3, 13, 16 and 31 of all mutants and 92,
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+14. Release run W30
+===================
+
+W30 is ``make signoff`` on a clean checkout of commit 026c0c8 at eight
+threads, release 1.7 (``release17.rst``, section 4). Its verdicts,
+figures, both levels' current density and ``signoff run --release`` on
+its build read as below; ``make signoff`` ended ``PASS signoff``. The
+partition's mutant run left survivors 2, 5, 9 and 21 of all mutants and
+105, 106 and 108 of the control mutants; the top's are those of W27
+(section 13).
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.40936 hold_slack_ns=0.075046 power_mw=63.113
+                 die_area_um2=1.067e+06 synth_cells=25772
+    maar_dc      setup_slack_ns=0.71179 hold_slack_ns=0.12677 power_mw=274.45
+                 die_area_um2=4.9033e+06 synth_cells=21733
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  Metal1      1  VSS   56.41     0.1240 of    0.2199 mA  (574.95, 1610.28) width 0.44 um
+    maar_dc      Metal5      1  VDD   59.03     0.9440 of    1.5991 mA  (1343.62, 1799.22) width 1.60 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
