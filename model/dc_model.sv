@@ -56,7 +56,6 @@ module dc_model (
   localparam longint GAIN_MAX       = 65535;
   localparam longint FINE_LIMIT     = 40960;
   localparam longint FINE_WRAP      = 65536;
-  localparam longint RETURN_HALF    = 32768;
   localparam longint NCO_ONE        = 64'sd1 <<< 24;
   localparam longint NCO_QUARTER    = 64'sd1 <<< 22;
   localparam longint NCO_HALF       = 64'sd1 <<< 23;
@@ -312,6 +311,7 @@ module dc_model (
   logic               wsmp_erased [APERTURES][LANES];
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
+  logic [11:0]        wsmp_light  [APERTURES];
   logic [7:0]         weight_port [APERTURES];
   logic [15:0]        amp_in_use  [APERTURES];
 
@@ -386,6 +386,9 @@ module dc_model (
   logic [23:0]        noise_acc        [APERTURES];
   logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
+  logic [21:0]        light_acc        [APERTURES];
+  logic [9:0]         light_count      [APERTURES];
+  logic [11:0]        light            [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
   logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
@@ -407,8 +410,10 @@ module dc_model (
   logic               reference_flag   [APERTURES];
   logic [1:0]         joined_before    [APERTURES];
 
-  // reference without light
-  logic [8:0]         dark_count;
+  // reference outshone by a brighter aperture
+  logic               outshone;
+  logic [1:0]         outshone_by;
+  logic [7:0]         outshone_edges;
 
   // framer link
   logic              pack_pending;
@@ -576,9 +581,13 @@ module dc_model (
     logic        found_joined;
     logic [1:0]  strongest;
     longint      strongest_level;
-    logic        other_usable;
-    logic        dark;
-    logic [1:0]  following;
+    logic [1:0]  brightest;
+    longint      brightest_light;
+    logic        outshone_now;
+    logic        early_room;
+    longint      magnitude;
+    longint      light_sum;
+    int          light_counted;
     logic [1:0]  reference_next;
     int          selector;
     int          aperture;
@@ -693,6 +702,10 @@ module dc_model (
         amp_after_low[a]    <= 1'b0;
         wsmp_active[a]      <= 1'b0;
         wsmp_level[a]       <= '0;
+        wsmp_light[a]       <= '0;
+        light_acc[a]        <= '0;
+        light_count[a]      <= '0;
+        light[a]            <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
@@ -751,7 +764,9 @@ module dc_model (
       dec_in_valid        <= '0;
       dec_in_data         <= '0;
       ref_index           <= '0;
-      dark_count          <= '0;
+      outshone            <= 1'b0;
+      outshone_by         <= '0;
+      outshone_edges      <= '0;
 
       write_queue.delete();
 
@@ -976,6 +991,7 @@ module dc_model (
           wsmp_level[a] <= 16'((longint'(amp_in_use[a]) * longint'(weight_port[a])) >>> 4);
         else
           wsmp_level[a] <= '0;
+        wsmp_light[a] <= light[a];
 
         // The amplitude register slews towards amp from one edge after its block
         // end, on every edge. While the aperture is not usable its weight in use
@@ -1013,8 +1029,8 @@ module dc_model (
           sum = sum + longint'(track_q[a][k]);
         track_error[a] <= 18'(sum);
 
-        // filter 1 with remainder, or the reference's return to the nearest
-        // whole sample
+        // filter 1 with remainder, or the reference's return to zero, early
+        // only while the NCO's phase has room
         // The offset is the f and s that the step register checks below, without
         // the correction still in flight, so the return stops within 8 of it.
         offset   = longint'(fine[a]) + longint'(track_delayed[a]);
@@ -1024,12 +1040,13 @@ module dc_model (
           track_adjust[a]    <= '0;
           track_remainder[a] <= '0;
         end else if (ref_index == 2'(a)) begin
-          if (offset > RETURN_HALF && selector < SEL_LIMIT)
-            track_adjust[a] <= 18'sd4;
-          else if (offset <= -RETURN_HALF && selector > -SEL_LIMIT)
+          early_room = !nco_in_strobe[0] || longint'(signed'(nco_in_phase[0])) >= -256;
+          if (selector > 0 || (selector == 0 && offset > 8))
             track_adjust[a] <= -18'sd4;
+          else if ((selector < 0 || (selector == 0 && offset < -8)) && early_room)
+            track_adjust[a] <= 18'sd4;
           else
-            track_adjust[a] <= (offset > 8) ? -18'sd4 : (offset < -8) ? 18'sd4 : 18'sd0;
+            track_adjust[a] <= 18'sd0;
           track_remainder[a] <= '0;
         end else begin
           track_adjust[a]    <= 18'(sum >>> track_shift[a]);
@@ -1062,6 +1079,9 @@ module dc_model (
 
         // power estimator
         if (becomes_usable) begin
+          light_acc[a]        <= '0;
+          light_count[a]      <= '0;
+          light[a]            <= '0;
           amp_acc[a]          <= '0;
           noise_acc[a]        <= '0;
           symbol_count[a]     <= '0;
@@ -1092,6 +1112,27 @@ module dc_model (
           // cut value.
           if (weight_cut[a] && lost_run[a] != 2'(LOST_RUN))
             weight_register[a] <= cut_of(weight_register[a]);
+
+          // light: mean magnitude of the on-time interpolants, every symbol
+          // of the cycle that completes 512 in the block
+          light_sum     = longint'(light_acc[a]);
+          light_counted = int'(light_count[a]);
+          for (int k = 0; k < LANES; k++) begin
+            if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
+                && !aligned_skip[a][k][ALIGN_DEPTH - 1]) begin
+              magnitude     = longint'(aligned_y[a][k][ALIGN_DEPTH - 1]);
+              light_sum     = light_sum + ((magnitude < 0) ? -magnitude : magnitude);
+              light_counted = light_counted + 1;
+            end
+          end
+          if (light_counted >= BLOCK_SYMBOLS) begin
+            light[a]       <= ((light_sum >>> BLOCK_SHIFT) == 0) ? 12'd1 : 12'(light_sum >>> BLOCK_SHIFT);
+            light_acc[a]   <= '0;
+            light_count[a] <= '0;
+          end else begin
+            light_acc[a]   <= 22'(light_sum);
+            light_count[a] <= 10'(light_counted);
+          end
 
           // inner-level blocks
           accumulated = longint'(amp_acc[a]);
@@ -1359,16 +1400,18 @@ module dc_model (
       for (int a = 0; a < APERTURES; a++)
         joined_before[a] <= {joined_before[a][0], joined[a]};
 
-      // dark reference and the next usable aperture in ring order
-      other_usable = 1'b0;
-      following    = ref_index;
-      for (int distance = APERTURES - 1; distance >= 1; distance--) begin
-        if (usable[2'(ref_index + distance)]) begin
-          other_usable = 1'b1;
-          following    = 2'(ref_index + distance);
+      // brightest usable aperture other than the reference, the lowest
+      // number on a tie, and the reference outshone by it
+      brightest       = '0;
+      brightest_light = 0;
+      for (int a = 0; a < APERTURES; a++) begin
+        if (usable[a] && 2'(a) != ref_index && longint'(wsmp_light[a]) > brightest_light) begin
+          brightest       = 2'(a);
+          brightest_light = longint'(wsmp_light[a]);
         end
       end
-      dark = usable[ref_index] && other_usable && wsmp_level[ref_index] == 16'd0;
+      outshone_now = usable[ref_index] && strongest_level == 0 && wsmp_light[ref_index] != 12'd0
+                     && 4 * longint'(wsmp_light[ref_index]) < brightest_light;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin
@@ -1378,15 +1421,17 @@ module dc_model (
           reference_next = found_joined ? lowest_joined : lowest;
       end else if (4 * longint'(wsmp_level[ref_index]) < strongest_level) begin
         reference_next = strongest;
-      end else if (dark && dark_count == 9'd511 && gain >= 16'd16384) begin
-        reference_next = following;
+      end else if (outshone && outshone_edges == 8'd255 && usable[outshone_by]) begin
+        reference_next = outshone_by;
       end
       ref_index <= reference_next;
 
-      if (!dark || gain < 16'd12288 || reference_next != ref_index)
-        dark_count <= '0;
-      else if (gain >= 16'd16384)
-        dark_count <= dark_count + 9'd1;
+      outshone    <= outshone_now && reference_next == ref_index;
+      outshone_by <= brightest;
+      if (!outshone || reference_next != ref_index)
+        outshone_edges <= '0;
+      else if (outshone_edges != 8'd255)
+        outshone_edges <= outshone_edges + 8'd1;
 
       // beat packing, edge 10
       pending        = pack_pending;
