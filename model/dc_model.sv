@@ -180,6 +180,19 @@ module dc_model (
     return saturate((shifted * longint'(level_reciprocal[mantissa - LEVEL_ENTRIES])) >>> 11, 13);
   endfunction
 
+  // Light as a float: exponent from 1 (leading one of the mean, at least 1)
+  // and the two bits below the leading one
+  function automatic logic [5:0] light_code(input longint mean);
+    longint value;
+    int     lead;
+    value = (mean < 1) ? 1 : mean;
+    lead  = 0;
+    for (int b = 1; b < 13; b++)
+      if (value[b])
+        lead = b;
+    return {4'(lead + 1), (lead >= 1) ? value[lead - 1] : 1'b0, (lead >= 2) ? value[lead - 2] : 1'b0};
+  endfunction
+
   // Amplitude register step towards the estimator's amp, by at most 1/32. Below
   // the floor it takes amp at once, except an amp at or above the floor whose
   // block followed one that ended below it, because that block spans the
@@ -311,7 +324,6 @@ module dc_model (
   logic               wsmp_erased [APERTURES][LANES];
   logic               wsmp_active [APERTURES];
   logic [15:0]        wsmp_level  [APERTURES];
-  logic [11:0]        wsmp_light  [APERTURES];
   logic [7:0]         weight_port [APERTURES];
   logic [15:0]        amp_in_use  [APERTURES];
 
@@ -386,9 +398,9 @@ module dc_model (
   logic [23:0]        noise_acc        [APERTURES];
   logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
-  logic [21:0]        light_acc        [APERTURES];
-  logic [9:0]         light_count      [APERTURES];
-  logic [11:0]        light            [APERTURES];
+  logic [20:0]        light_acc        [APERTURES];
+  logic [8:0]         light_count      [APERTURES];
+  logic [5:0]         light            [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
   logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
@@ -702,7 +714,6 @@ module dc_model (
         amp_after_low[a]    <= 1'b0;
         wsmp_active[a]      <= 1'b0;
         wsmp_level[a]       <= '0;
-        wsmp_light[a]       <= '0;
         light_acc[a]        <= '0;
         light_count[a]      <= '0;
         light[a]            <= '0;
@@ -991,7 +1002,6 @@ module dc_model (
           wsmp_level[a] <= 16'((longint'(amp_in_use[a]) * longint'(weight_port[a])) >>> 4);
         else
           wsmp_level[a] <= '0;
-        wsmp_light[a] <= light[a];
 
         // The amplitude register slews towards amp from one edge after its block
         // end, on every edge. While the aperture is not usable its weight in use
@@ -1113,25 +1123,26 @@ module dc_model (
           if (weight_cut[a] && lost_run[a] != 2'(LOST_RUN))
             weight_register[a] <= cut_of(weight_register[a]);
 
-          // light: mean magnitude of the on-time interpolants, every symbol
-          // of the cycle that completes 512 in the block
-          light_sum     = longint'(light_acc[a]);
-          light_counted = int'(light_count[a]);
-          for (int k = 0; k < LANES; k++) begin
+          // light: mean magnitude of the first on-time interpolant of each
+          // cycle that is not skipped, sent as a float of four exponent and
+          // two mantissa bits
+          light_counted = -1;
+          for (int k = LANES - 1; k >= 0; k--) begin
             if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
-                && !aligned_skip[a][k][ALIGN_DEPTH - 1]) begin
-              magnitude     = longint'(aligned_y[a][k][ALIGN_DEPTH - 1]);
-              light_sum     = light_sum + ((magnitude < 0) ? -magnitude : magnitude);
-              light_counted = light_counted + 1;
-            end
+                && !aligned_skip[a][k][ALIGN_DEPTH - 1])
+              light_counted = k;
           end
-          if (light_counted >= BLOCK_SYMBOLS) begin
-            light[a]       <= ((light_sum >>> BLOCK_SHIFT) == 0) ? 12'd1 : 12'(light_sum >>> BLOCK_SHIFT);
-            light_acc[a]   <= '0;
-            light_count[a] <= '0;
-          end else begin
-            light_acc[a]   <= 22'(light_sum);
-            light_count[a] <= 10'(light_counted);
+          if (light_counted >= 0) begin
+            magnitude = longint'(aligned_y[a][light_counted][ALIGN_DEPTH - 1]);
+            light_sum = longint'(light_acc[a]) + ((magnitude < 0) ? -magnitude : magnitude);
+            if (light_count[a] == 9'd511) begin
+              light[a]       <= light_code(light_sum >>> BLOCK_SHIFT);
+              light_acc[a]   <= '0;
+              light_count[a] <= '0;
+            end else begin
+              light_acc[a]   <= 21'(light_sum);
+              light_count[a] <= light_count[a] + 9'd1;
+            end
           end
 
           // inner-level blocks
@@ -1405,13 +1416,14 @@ module dc_model (
       brightest       = '0;
       brightest_light = 0;
       for (int a = 0; a < APERTURES; a++) begin
-        if (usable[a] && 2'(a) != ref_index && longint'(wsmp_light[a]) > brightest_light) begin
+        if (usable[a] && 2'(a) != ref_index && longint'(light[a]) > brightest_light) begin
           brightest       = 2'(a);
-          brightest_light = longint'(wsmp_light[a]);
+          brightest_light = longint'(light[a]);
         end
       end
-      outshone_now = usable[ref_index] && strongest_level == 0 && wsmp_light[ref_index] != 12'd0
-                     && 4 * longint'(wsmp_light[ref_index]) < brightest_light;
+      // four times a light is its code plus 8
+      outshone_now = usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0
+                     && longint'(light[ref_index]) + 8 < brightest_light;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin

@@ -53,9 +53,10 @@ set least_height [expr {2 * $column_top}]
 
 # The partition's rows and sites fix the die, at 3:2, and with it the strip
 # that the top gets. A row more or less moves the strip by about 1.5 points of
-# its utilization, so the outline is the whole count of rows and sites that
-# comes nearest to both utilizations together within the die-area goals. An
-# area past the partition's goal is sought at the goal, and fills it fuller.
+# its utilization, so the outline is the whole count of rows and sites whose
+# larger miss of the two utilizations is least within the die-area goals,
+# since each must lie within a point of its own. An area past the
+# partition's goal is sought at the goal, and fills it fuller.
 set top_area [expr {$top_cell_area * (1.0 + $top_growth)}]
 set sized    [expr {min($partition_area, $area_goal)}]
 set best     ""
@@ -71,7 +72,7 @@ for {set rows $first} {$rows < $first + 60} {incr rows} {
     if {$trial_width * $trial_height > $area_goal || $trial_die ** 2 / $die_aspect > $top_area_goal} continue
     set used       [expr {$placed_area / ($trial_width * $trial_height - $keepout_area)}]
     set strip_used [expr {$top_area / ($trial_die * $strip)}]
-    set miss       [expr {abs($used - $utilization) + abs($strip_used - $top_utilization)}]
+    set miss       [expr {max(abs($used - $utilization), abs($strip_used - $top_utilization))}]
     if {$best eq "" || $miss < [lindex $best 0]} {
       set best [list $miss $trial_width $trial_height $used $strip $strip_used]
     }
