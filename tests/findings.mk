@@ -1,9 +1,9 @@
 # ============================================================================
-# findings.mk : defect and finding runs, release 1.6 against the tree
+# findings.mk : defect and finding runs, release 1.7 against the tree
 # ============================================================================
 
 # The release side takes rtl/ and model/ from git at FINDINGS_BASE, the
-# sources that release 1.6 delivered, with any FINDINGS_PATCHES applied, and
+# sources that release 1.7 delivered, with any FINDINGS_PATCHES applied, and
 # the bench of the tree. The tree side takes rtl/, model/ and tb/ as they
 # stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
 # defect must fail on the release with its own message and pass on the tree.
@@ -12,7 +12,7 @@
 # on the tree. Class pass must pass on both. Class open must fail on the
 # release with its own message and is a listed miss on the tree. Class miss
 # is a listed miss on both.
-FINDINGS_BASE    ?= 7e2dd77
+FINDINGS_BASE    ?= 026c0c8
 FINDINGS_PATCHES ?=
 FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
@@ -28,7 +28,9 @@ FINDINGS_RUNS ?= early_handover:defect:1,2,3 weak_first_reference:defect:1,2,3 l
                  first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
                  unjoined_handover:pass:1,2,3 start_cuts:pass:1,2,3 \
                  false_cuts:pass:1 false_cuts_32:pass:1 false_cuts_110:pass:1 \
-                 reference_cut:open:1,2,3 false_cuts_16:miss:1
+                 reference_cut:open:1,2,3 false_cuts_16:miss:1 \
+                 fraction_handover:defect:1,2,3 reference_round:defect:1,2,3 \
+                 lone_weak_light:defect:1,2,3 weak_reference_noise:defect:1,2,3
 
 # message that a run of class defect, rule or open must print on the release
 FINDINGS_EXPECT = case $$class:$$test in \
@@ -36,6 +38,10 @@ FINDINGS_EXPECT = case $$class:$$test in \
                     *:early_handover)           expect='symbols lost after the handover to aperture [0-9]' ;; \
                     *:weak_first_reference)     expect='the aperture with a weak signal' ;; \
                     *:reference_cut)            expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
+                    *:fraction_handover)        expect='symbols lost after the handover to aperture [0-9] at .* against the others' ;; \
+                    *:reference_round)          expect='samples in [0-9]+ rounds of changes of reference' ;; \
+                    *:lone_weak_light)          expect='ref_index away from aperture 0, the only lit aperture' ;; \
+                    *:weak_reference_noise)     expect='the weak first reference at amplitude [0-9]+ and noise [0-9]+' ;; \
                     *)                          expect='' ;; \
                   esac
 
@@ -94,9 +100,9 @@ findings_runs: file_lists
 	      result=FAIL; detail="exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-200)"; \
 	    fi; \
 	    case $$class in \
-	      defect) note="defect, expected to fail on release 1.6 and pass on the tree" ;; \
-	      rule)   note="amended reference rule, expected to fail on release 1.6 and pass on the tree" ;; \
-	      open)   note="finding left open, expected to fail on release 1.6, listed miss on the tree" ;; \
+	      defect) note="defect, expected to fail on release 1.7 and pass on the tree" ;; \
+	      rule)   note="amended reference rule, expected to fail on release 1.7 and pass on the tree" ;; \
+	      open)   note="finding left open, expected to fail on release 1.7, listed miss on the tree" ;; \
 	      miss)   note="listed miss, every aperture at the floor" ;; \
 	      *)      note="expected to pass" ;; \
 	    esac; \
