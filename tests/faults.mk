@@ -12,15 +12,15 @@
 # never passes without a fault to catch.
 #
 # The faults are slips in the level normalization, the weight cut on a
-# lost signal and the dark step of the reference. The dark step's two are
-# the survivors 16 and 94 of the sign-off command's mutant run on the top,
-# whose judged runs hold no dark reference. Those of earlier releases
-# patched the join rule and were retired with it.
-LEVEL_FAULTS ?= level_erased:join_leave level_zero_ignored:deep_fade_all lane_zero_mantissa:leave_return
-CUT_FAULTS   ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
-DARK_FAULTS  ?= dark_level_dropped:dark_reference dark_pair_usable:dark_reference_skip
-FAULTS       ?= $(LEVEL_FAULTS) $(CUT_FAULTS) $(DARK_FAULTS)
-FAULT_DIR    := $(PROBES)/faults
+# lost signal, and the choice and return of the reference: the outshone
+# compare at one step of the light's exponent, and the gate of the early
+# return reading the NCO phase without its sign. Those of earlier releases
+# patched the join rule and the dark step and were retired with them.
+LEVEL_FAULTS     ?= level_erased:join_leave level_zero_ignored:deep_fade_all lane_zero_mantissa:leave_return
+CUT_FAULTS       ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
+REFERENCE_FAULTS ?= outshone_one_step:light_reference early_room_unsigned:range_reference
+FAULTS           ?= $(LEVEL_FAULTS) $(CUT_FAULTS) $(REFERENCE_FAULTS)
+FAULT_DIR        := $(PROBES)/faults
 
 # $(call fault_lists,TREE): the bench list and the review list of TREE
 fault_lists = sed -E "s@^(rtl|model|tb)/@$(1)/\1/@" tb/files.f > $(1)/files.f && \

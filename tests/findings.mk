@@ -4,7 +4,9 @@
 
 # The release side takes rtl/ and model/ from git at FINDINGS_BASE, the
 # sources that release 1.7 delivered, with any FINDINGS_PATCHES applied, and
-# the bench of the tree. The tree side takes rtl/, model/ and tb/ as they
+# the bench of the tree, built with DC_EARLIER_RULES, which leaves out the
+# checks of the outshone reference and of the return of its offset and
+# reads no light. The tree side takes rtl/, model/ and tb/ as they
 # stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
 # defect must fail on the release with its own message and pass on the tree.
 # Class rule must fail on the release with the message of the bench's
@@ -66,6 +68,9 @@ findings_release:
 	    -i $(CURDIR)/$(FINDINGS_RELEASE)/$$(basename $$patch) || { echo "FAIL findings: $$patch does not apply"; exit 1; }; \
 	done
 	cp -r tb $(FINDINGS_RELEASE)/
+	sed -i '/^+define+FUNCTIONAL$$/a +define+DC_EARLIER_RULES' $(FINDINGS_RELEASE)/tb/files.f
+	@grep -q -x '+define+DC_EARLIER_RULES' $(FINDINGS_RELEASE)/tb/files.f \
+	  || { echo "FAIL findings: the release list does not take the earlier rules"; exit 1; }
 
 findings: findings_release
 	@failed=0; \
