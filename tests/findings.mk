@@ -20,7 +20,7 @@ FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
 FINDINGS_THREADS ?= 1
 
-FINDINGS_RUNS ?= early_handover:defect:1,2,3 weak_first_reference:defect:1,2,3 late_handover:pass:1,2 \
+FINDINGS_RUNS ?= early_handover:pass:1,2,3 weak_first_reference:pass:1,2,3 late_handover:pass:1,2 \
                  gain_outer_runs:pass:1,2,3 gain_inner_runs:pass:1,2,3 gain_random:pass:2 \
                  floor_exit:pass:1,2,3 tracker_walk:pass:1 \
                  dark_reference:pass:1,2,3 dark_reference_fade:pass:1,2,3 dark_reference_skip:rule:1,2,3 \
@@ -37,8 +37,6 @@ FINDINGS_RUNS ?= early_handover:defect:1,2,3 weak_first_reference:defect:1,2,3 l
 # message that a run of class defect, rule or open must print on the release
 FINDINGS_EXPECT = case $$class:$$test in \
                     rule:*)                     expect='ref_index [0-9] after this edge, expected [0-9] from reference [0-9]' ;; \
-                    *:early_handover)           expect='symbols lost after the handover to aperture [0-9]' ;; \
-                    *:weak_first_reference)     expect='the aperture with a weak signal' ;; \
                     *:reference_cut)            expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
                     *:fraction_handover)        expect='symbols lost after the handover to aperture [0-9] at .* against the others' ;; \
                     *:reference_round)          expect='samples in [0-9]+ rounds of changes of reference' ;; \
