@@ -911,7 +911,7 @@ requirements and those changes with the sections that they touch (3.7
 to 3.9, 3.11, 5.1 and 7.4) gave the findings below. Only the load skip
 fits the spares, so release 1.5 carries it alone, and the other changes
 stand as measured patches for the next base revision (release notes,
-section 2). The runs are ``make findings`` (run F1), the review runs on
+section 4). The runs are ``make findings`` (run F1), the review runs on
 the patched sources and the patches' own runs (run RX1).
 
 .. list-table::
@@ -1054,7 +1054,7 @@ the patched sources and the patches' own runs (run RX1).
 Six defects of release 1.5 are seen at the block's ports and the ring
 registers. Each is mended in release 1.6, and each has a bench run in
 ``make findings`` that fails on release 1.5 with its own message and
-passes on release 1.6 (release notes, section 2.2). The defects are
+passes on release 1.6 (release notes, section 3.2). The defects are
 listed below.
 
 .. list-table::
@@ -1133,7 +1133,7 @@ Two defects of release 1.6 are seen at the block's ports, and the
 specification's alignment figure did not hold for the reference. Both
 defects are mended in release 1.7, and each has a bench run in ``make
 findings`` that fails on release 1.6 with its own message and passes on
-release 1.7 (release notes, section 1.2). They are listed below.
+release 1.7 (release notes, section 2.2). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1179,3 +1179,71 @@ release 1.7 (release notes, section 1.2). They are listed below.
      - done in release 1.7: ``alignment_spread`` at roll-off 0.35, 0.5
        and 1.0 on three seeds, largest 0.087, 0.096 and 0.137 samples
        (run AS1)
+
+13. Defects of release 1.7
+==========================
+
+Four defects of release 1.7 are seen at the block's ports, two from the
+return of a new reference's offset to its nearest whole sample and two
+from a reference judged by its gain alone. All four are mended in
+release 1.8, and each has a bench run in ``make findings`` that fails on
+release 1.7 with its own message and passes on release 1.8 (release
+notes, section 1.2). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - F1
+     - A handover to an aperture a fraction of a sample early loses a
+       symbol where the NCO's phase lies near its lower limit: the new
+       reference returns its fraction to its nearest whole sample, and
+       the NCO follows that early move past -0.5 samples only by
+       dropping a symbol.
+     - serious
+     - The reference's tracker returns its whole offset to zero: at once
+       where that moves the symbol timing late, and early only while
+       lane 0 of the NCO input register is idle or at -0.25 samples or
+       above (3.6).
+     - done in release 1.8: ``fraction_handover`` loses a symbol on
+       seeds 1 to 3 on 1.7 and none on 1.8, where the new reference
+       keeps 0.29 samples of its offset (runs FD4 and RG18)
+   * - F2
+     - Changes of reference round apertures whose fractions cover the
+       whole sample walk the trackers a whole sample a round, 3.7 to 6.5
+       samples after 64 rounds, and use up the trackers' range.
+     - serious
+     - As F1: a return to zero leaves no fraction in the common offset,
+       and an early return held for room leaves the symbol timing within
+       the span of the references' positions (3.6, 5.1).
+     - done in release 1.8: ``reference_round`` fails on 1.7 and keeps
+       every tracker within 0.733 samples of its place on 1.8, within
+       the apertures' skew of 0.75 samples (runs FD4 and RG18)
+   * - F3
+     - A lone lit aperture below amplitude 8 loses the decisions to dark
+       apertures: the dark count on the slicer's gain steps it round them
+       whether or not any other aperture has light.
+     - serious
+     - Each partition measures its light, the mean magnitude of its
+       on-time interpolants whatever the decisions, and the reference
+       gives way, while no joined aperture carries a level, only to an
+       aperture whose light is over four times its own. The dark count
+       is gone (3.7, 5.1).
+     - done in release 1.8: ``lone_weak_light`` fails on 1.7 and keeps
+       the reference at amplitudes 4, 7 and 9 on 1.8 (runs FD4 and LT1)
+   * - F4
+     - A first reference too weak to decide on keeps the decisions at a
+       noise other than the bench's: the dark count's gain threshold
+       stands for an amplitude against a noise of 4 only.
+     - serious
+     - As F3: the comparison of lights needs no threshold on the
+       reference's own figures.
+     - done in release 1.8: ``weak_reference_noise`` fails on 1.7 and on
+       1.8 a lit aperture takes over 1,038 cycles after the start at
+       amplitude 12 or 14 and a noise of 8 and at 10 and a noise of 6,
+       with no error in the last 12,000 symbols (runs FD4 and LT1)

@@ -6,10 +6,273 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.7
+1. Release 1.8
 ==============
 
 1.1 Release
+-----------
+
+Release 1.8 of Maar-DC is built from commit 4ae984d. It is a new base
+revision after release 1.7: four defects of release 1.7 seen at the
+block's ports are mended in ``rtl/`` and ``model/``, and both levels are
+laid out anew. Its figures come from one ``make signoff`` on a clean
+checkout of that commit (run W33, 61 minutes at eight threads), which
+builds both levels from the sources, runs the whole sign-off of the
+partition and then of the top, and every own check. W33 gives SIGNOFF
+PASS at both levels and every own check passes, and ``signoff run
+--release`` then passed on both levels on its build, so release 1.8 is
+signed off.
+Release 1.8 has no ECO, so no frozen check applies to it. Release 1.5's
+ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
+configurations) stay in the tree outside the build and CI, and run at
+commit 1391d09 (README). Two earlier release runs did not count: W31 on
+commit aadc9b5 failed the partition's mutant run at 25 of 30, with a
+survivor in the light meter that no judged check reached, and W32 on
+commit a63e798 failed the design check at both levels, since its bench
+read the lights inside the design (section 1.4). The layouts of W31 and
+W33 are built from the same RTL and flow.
+
+1.2 Changes
+-----------
+
+The mends are described below, each with the specification's section
+that states it. Each defect has a bench run in ``make findings`` that
+fails on release 1.7 with its own message and passes on 1.8 (design
+review, section 13).
+
+Return of the reference's offset (3.6; defects F1 and F2). Release 1.7
+returned a new reference's fine offset to its nearest whole sample. The
+fraction still moved the NCO by up to half a sample, early where the
+offset lay below its whole sample, and the NCO follows an early move past
+-0.5 samples only by dropping a symbol: a handover to an aperture 0.45
+samples early lost one symbol where the NCO's phase lay near that limit.
+The rounding also left the distance between the new reference's offset
+and its whole sample in the common offset, so references whose fractions
+cover the whole sample walked every tracker by a sample a round. The
+reference's tracker now returns its whole offset, selector and fine, to
+zero, at once where that moves the symbol timing late, which costs no
+symbol, and early only while lane 0 of the NCO input register is idle or
+at -0.25 samples or above. At zero frequency offset no change of
+reference loses or doubles a symbol, and the symbol timing stays within
+the span of the references' positions. ``fraction_handover`` loses a
+symbol on seeds 1 to 3 on 1.7 and none on 1.8, where the new reference
+keeps 0.29 samples of its offset; ``reference_round`` walks the trackers
+2.46 to 6.73 samples on 1.7 and keeps them within 0.733 samples on 1.8,
+within the apertures' skew of 0.75 samples; ``early_handover``,
+``late_handover`` and ``tracker_walk`` pass as on 1.7.
+
+Reference judged by light (3.7, 3.8, 5.1; defects F3 and F4). Release
+1.7 counted a reference with no level as dark where the slicer's gain
+read 16384 or more, an amplitude below 8 at the bench's noise, and
+stepped it to the next usable aperture in ring order. That stepped a
+lone lit aperture below amplitude 8 round dark apertures, and kept a
+first reference too weak to decide on at other noises, since the gain's
+threshold stands for an amplitude against a noise of 4 only. Each
+partition's estimator now measures its *light*, the mean magnitude of
+512 on-time interpolants whatever their decisions, and sends it as a
+float of four exponent and two mantissa bits on bits 21 to 16 of
+``wsmp_amplitude`` (``ap_light`` at the top). While no joined aperture
+carries a level, a reference whose light stays below a quarter of the
+brightest other usable aperture's for 257 edges gives way to that one;
+the dark count and its use of the gain are gone. ``lone_weak_light``
+moves the reference away from the lone lit aperture on 1.7 and keeps it
+on 1.8 at amplitudes 4, 7 and 9; ``weak_reference_noise`` keeps aperture
+0 at amplitude 12 and a noise of 8 for the whole run on 1.7, and on 1.8 a
+lit aperture takes over 1,038 cycles after the start at amplitude 12 or
+14 and a noise of 8 and at 10 and a noise of 6, with no error in the
+last 12,000 symbols (run LT1).
+
+The mends leave the weaknesses below (specification 3.6 and 5.1).
+
+* Where the NCO's phase leaves no room, an early return stops and the
+  new reference keeps the rest of its offset, within its skew to the
+  apertures that it took over from; the symbol timing then lies that much
+  later than the reference, with the same decisions.
+* With a transmitter faster than the clock the NCO drops symbols as
+  specification 3.10 states, and an early return adds its move to that
+  fall, about one drop for each sample returned. The release notes of
+  release 1.7 give the same for its fraction.
+* An aperture whose noise alone is over four times the reference's light
+  outshines a reference without light, and one that is over four times as
+  bright as a weak lit reference takes it while no joined aperture
+  carries a level, so a signal up to about amplitude 22 against others
+  at 110 gives way before the others join; the weak case would have moved
+  it after they joined.
+* A lone lit aperture carries the decisions with its own signal's
+  errors, about one in ten at amplitude 7. On ``lone_weak_light`` at
+  amplitude 9, seed 1, the bench's decision check lost its alignment and
+  found it again 63 symbols away with ``DROP_COUNT`` 0; at 7% decision
+  errors its search is not reliable, and the run does not judge
+  decisions.
+
+1.3 CI and documents
+--------------------
+
+CI runs as for release 1.7. The specification (3.6, 3.7, 3.8, 5.1), the
+interface specification (the width of ``wsmp_amplitude``), the
+integration notes (section 1), the design review (section 13), the
+bench's README and these notes state the new behaviour. Sections 3.7 and
+3.8 and the interface specification change only where the light is
+added.
+
+1.4 Tests
+---------
+
+``make findings`` now runs each defect and finding run once on release
+1.7 (``rtl/`` and ``model/`` of commit 026c0c8) and once on the tree,
+both with the bench of the tree; the release side builds the bench with
+``DC_EARLIER_RULES``, which leaves out the checks that read the light.
+``fraction_handover``, ``reference_round``, ``lone_weak_light`` and
+``weak_reference_noise`` are its defect runs, written from the reports'
+stimulus and the specification with no view of the mended RTL; each
+fails on release 1.7 on seeds 1 to 3 with its own message and passes on
+the tree. ``dark_reference_skip``, ``faded_reference`` and
+``faded_reference_30db`` stay of class rule, since the bench's
+edge-by-edge check of the reference rule now follows the outshone
+reference. ``early_handover`` and ``weak_first_reference``, the defect
+runs of release 1.6, pass on both sides. ``reference_cut`` is open and
+``false_cuts_16`` a listed miss, as before.
+
+The bench's check of the reference rule models the third case of 5.1
+(outshone register, brightest aperture, outshone count); with a wrong
+factor it fails ``dark_reference_skip`` and ``light_reference``. In
+the review build every run compares each aperture's ``ap_light`` with
+the model's light at every edge while it compares beats.
+``range_reference``,
+``early_handover`` and ``late_handover`` check the return of the
+reference's offset at every edge against 3.6. The judged ``workload``
+run has a rewritten ``range_reference`` (an early return held for room
+and a late one through the selector to zero) and a new phase
+``light_reference`` (a weak lone reference kept, kept against an
+aperture under four times its light, moved to the brightest on the tie
+on the edge the rule gives, then interpolants on lanes 1 and 3 and a
+dark aperture 0 whose light must fall to 8 or 10, checked in the
+review build). In ``make faults`` the two dark-count faults
+are replaced by ``outshone_one_step`` (four times taken as one exponent
+step, caught by ``light_reference``) and ``early_room_unsigned`` (the
+NCO's phase compared without its sign, caught by ``range_reference``).
+
+The sign-off command judges the partition by ``workload`` and
+``status_bits`` alone and makes its mutants in ``u_ap0``. W31's mutant
+run left survivor 15 of all mutants in the light meter's leading-one
+search (bit 1 read as 0, so noise alone reads light 4 in place of 8 or
+10) and 110 of the control mutants in its choice of interpolant. A
+comparison of the lights with the model on every edge caught both, but
+the design check refuses a judged bench that reads inside the design
+(W32), so it stands in the review build alone. Survivor 110 changes
+only the lane of the interpolant that aperture 0 takes, which no judged
+check sees at the ports. ``light_reference`` now ends with a restart in which aperture 0, without light, is the reference
+against aperture 1 at amplitude 4 (light 15 or 16 against 8 or 10): by
+5.1 the reference is kept, and with survivor 15 it moves, which STATUS
+and the beats against the model show (commit 4ae984d). ``workload``
+grows from 162,407 cycles on release 1.7 to 185,957.
+
+1.5 Layout changes
+------------------
+
+The first layout of the mended sources (run LY3, the 12-bit light of
+commit 968fb61 on bits 27 to 16 of ``wsmp_amplitude``, four interpolants
+a cycle and a port register) grew the partition's synthesis by 7,742
+um2, and the top's global route left 79 gcell edges over their adjusted
+capacity, one of them past its tracks (12 and none on release 1.7), so
+the flow refused detailed routing; the 48 new top wires ran along the
+strip's south rows to the ring controller. The light now leaves as a
+6-bit float straight from the estimator's light register, from one
+interpolant a cycle (commit e5d64b9): 24 top wires, 47 edges over their
+adjusted capacity and none past its tracks, and the partition's
+synthesis 2,813 um2 above release 1.7 (runs LY4 to LY6). With the top's
+synthesis 2,167 um2 larger, the outline search, which minimized the sum
+of the two utilizations' misses, traded a partition row for the strip
+and left the partition at 64.1% against 63% within a point (LY6). It now
+minimizes the larger of the two misses, since each must lie within a
+point of its own: release 1.7's outline of 659.52 x 1617.84 um, the
+partition at 63.6% after the tree and 63.5% final, the strip at 68.2%
+and 68.7% (LY7).
+
+1.6 Open items
+--------------
+
+The items below are open. ``signoff/pending``, which is locked, lists
+those that release 1.6 left open, with release 1.6's figures. The
+weaknesses of the mends are listed in 1.2.
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause                              State
+========  ==================================  =================================  ==============================
+T3        ``reference_cut`` fails             a reference that never joined      open
+                                              keeps ``WINIT``
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+2         survivor of W33's partition         the sign bit of a pending step     no check that reads it can
+                                              dropped from ``sel_pending``,      hold in the one cycle where it
+                                              read only at the selector's ends   differs
+3, 13,    survivors of W33's top              a register loaded before it is     as in release 1.7
+31                                            read, a Gardner flag, the
+                                              estimator's clock gate
+18        survivor of W33's top               aperture 3's level counted for     differs only for two edges
+                                              ``vmax`` from its join, without    after a join
+                                              the two edges' delay
+95, 99    control survivors of W33's top      the light meters of ``u_ap2`` and  no judged check sees the lane
+                                              ``u_ap3`` take another lane's      at the ports
+                                              interpolant or none
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` 5,238 decision    every aperture at the floor        outside the working range
+          errors (7,942 on release 1.7)
+Flat      hold +0.016 ns at the fast corner   a top path (``frm_data[5]``),      the aim of +0.05 ns is not
+          against the aim of +0.05 ns         +0.139 ns or more in the top's     met; the flat check (hold at
+                                              own sign-off, no reconvergence     or above 0) passes
+                                              credit flat
+Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
+          1: soft 98 against 99               cycle 5,039, on release 1.5 too
+Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
+          counted check                       ``DROP_COUNT`` that starts the     model's count while it
+                                              check is absorbed by the search    compares exactly; after that
+                                                                                 the race remains
+Bench     ``late_handover`` seed 3 fails its  the weak rule hands the reference  ``make findings`` runs seeds
+          set-up on 1.6 to 1.8                to the moved aperture first        1 and 2
+Bench     ``workload`` seed 2 fails in        2 decision errors, on release      the judged seed passes
+          ``equal_fill``                      1.7 as well; not traced
+========  ==================================  =================================  ==============================
+
+1.7 Figures
+-----------
+
+The figures of run W33 are listed below beside those of release 1.7.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.7 (W30)          Release 1.8 (W33)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.409 / +0.075 ns         +0.311 / +0.076 ns
+Top setup / hold                         +0.712 / +0.127 ns         +0.465 / +0.139 ns
+Flat setup / hold                        +0.388 / +0.073 ns         +0.273 / +0.016 ns
+Insertion, skew, slow corner             2.036 to 2.367, 0.331 ns   2.097 to 2.559, 0.462 ns
+IR drop, partition / top                 0.582% / 0.338%            0.571% / 0.343%
+Drop sum at 1.25 x, VDD / VSS            1.132% / 1.038%            1.118% / 1.052%
+Current density, partition / top         56.4% / 59.0%              46.8% / 59.7%
+Power, partition / block                 63.1 / 274.5 mW            64.0 / 278.2 mW
+Area, partition / die                    1.067 / 4.903 mm2          1.067 / 4.903 mm2
+Strip, after global route / final        68.2% / 68.7%              68.2% / 68.7%
+Cells placed, partition / top            30,678 / 26,380            31,084 / 26,697
+Cells synthesized, partition / top       25,772 / 21,733            25,967 / 21,817
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
+Mutants, partition / top                 26/30, 17/20 each          26/30, 16/20 each        
+Coverage, partition lines / branches     97.7% / 97.0%              97.8% / 97.1%
+Coverage, top lines / branches           97.8% / 95.7%              98.3% / 96.4%
+=======================================  =========================  =========================
+
+The top's tree is longer than in release 1.7 (insertion 2.097 to 2.559
+ns against 2.036 to 2.367 ns at the slow corner), and flat timing's hold
+at the fast corner falls to +0.016 ns on the framer link's
+``frm_data[5]``, a path inside the top that its own sign-off times at
++0.139 ns or more; the flat analysis takes no clock reconvergence credit.
+It is listed in 1.6 against the aim of +0.05 ns.
+
+2. Release 1.7
+==============
+
+2.1 Release
 -----------
 
 Release 1.7 of Maar-DC is built from commit 026c0c8. It is a new base
@@ -27,11 +290,11 @@ configurations) stay in the tree outside the build and CI, and run at
 commit 1391d09 (README). Two earlier release runs did not count: W28 on
 commit 6ebd644 failed the partition's mutant run at 25 of 30, which the
 phase ``range_reference`` of the judged ``workload`` run mends (section
-1.4), and W29 on commit f40ed6a failed the bench group at both levels on
+2.4), and W29 on commit f40ed6a failed the bench group at both levels on
 a line of that phase that printed text as a figure. The layouts of W28,
 W29 and W30 are built from the same RTL and flow.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The two mends are described below, each with the specification's
@@ -93,14 +356,14 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
 * ``false_cuts_16``, every aperture at the floor and outside the working
   range, makes 7,942 decision errors on 1.7 against 5,151 on 1.6.
 
-1.3 CI and documents
+2.3 CI and documents
 --------------------
 
 CI runs as for release 1.6. The specification (3.6, 5.1), the design
 review (section 12), the bench's README and these notes state the new
 behaviour.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -161,7 +424,7 @@ The settling figures of the gain loop, the table of the dark count in
 5.1 (WR1) and the alignment figure (AS1) come from probe runs outside
 every target.
 
-1.5 Layout changes
+2.5 Layout changes
 ------------------
 
 The first layout of the mended sources (run LY1) took the partition's
@@ -177,13 +440,13 @@ only the cells of failing paths (runs LR1 to LR3 compared three ways on
 LY2's database): the strip reads 68.2% after global route and 68.7% at the
 end, with +0.521 ns at the final step.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
 those that release 1.6 left open, with release 1.6's figures; survivor 2
 of the partition and the set-up of ``late_handover`` are new and stand
-here alone. The weaknesses of the mends are listed in 1.2.
+here alone. The weaknesses of the mends are listed in 2.2.
 
 ========  ==================================  =================================  ==============================
 Finding   Best figure                         Cause                              State
@@ -221,7 +484,7 @@ an erased word's skip flag keeps out of every sum, and the ring node's
 short-frame flag and request reset; the top's are 3, 13, 16 and 31 of
 all, 92, 94 and 96 of the control mutants, as in release 1.6.
 
-1.7 Figures
+2.7 Figures
 -----------
 
 The figures of run W30 are listed below beside those of release 1.6.
@@ -248,10 +511,10 @@ Coverage, partition lines / branches     97.7% / 97.0%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 95.7%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.6 of Maar-DC is built from commit 7e2dd77. It is a new base
@@ -266,10 +529,10 @@ every own check passes, and ``signoff run --release`` then passed on both
 levels on its build, so release 1.6 is signed off. Release 1.6 has no
 ECO, so no frozen check applies to it. Two earlier release runs did not
 count: W25 on commit 3bdeb06 failed the partition's current density, and
-W26 on commit 8c7d104 the top's setup (section 2.5). Later commits
+W26 on commit 8c7d104 the top's setup (section 3.5). Later commits
 change only documents, pictures and ``runs/signoff.csv``.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The six mends are described below, each with the specification's
@@ -368,7 +631,7 @@ The mends leave the weaknesses below (specification 3.6, 5.1 and 5.2).
 * A domain enters reset only on an edge of its clock, so both clocks must
   run while a reset is held.
 
-2.3 CI and documents
+3.3 CI and documents
 --------------------
 
 The function step of CI signs off ``rtl/``, ``model/`` and ``tb/`` as
@@ -388,7 +651,7 @@ in 3.7 a load dropped at an estimator restart, the lost-signal run
 register's count and the up to two decision errors at the onset of an
 abrupt fade.
 
-2.4 Tests
+3.4 Tests
 ---------
 
 ``make findings`` runs each defect and finding run once on release 1.5
@@ -438,7 +701,7 @@ catches it (beat 8,059 differs from the model) and is now its run. The
 settling figures of the gain loop, the runs of 1,000 fades and the dark
 step's table in 5.1 come from probe runs outside every target.
 
-2.5 Layout changes
+3.5 Layout changes
 ------------------
 
 Run W21, the first layout of release 1.5's sources, failed the top's
@@ -498,7 +761,7 @@ final repair now prices the wires of paths near its target 15% heavier,
 and the top's setup at sign-off rose to +0.598 ns on CI's layout of the
 same sources (run SL1, ``runs/release16.rst``, section 8).
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open, each listed in ``signoff/pending`` with its
@@ -528,7 +791,7 @@ Bench     drops counted at the start of a     a drop during the ring read of    
                                                                                  the race remains
 ========  ==================================  =================================  ==============================
 
-2.7 Figures
+3.7 Figures
 -----------
 
 The figures of run W27 are listed below beside those of release 1.5.
@@ -554,14 +817,14 @@ Coverage, partition lines / branches     97.3% / 96.5%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 96.1%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
-release 1.4 (section 3), made on the spare cells that release 1.4 placed,
+release 1.4 (section 5), made on the spare cells that release 1.4 placed,
 as a block does once its base layers are fabricated. The design of
 release 1.4 stays frozen, so ``make`` still rebuilds its databases, and
 the RTL, model and testbench changes are patches in ``eco/`` that make
@@ -580,7 +843,7 @@ synthesis result, and the spare check judged the reach of the spare kinds
 that the ECO used; W19 was stopped once both were mended. Later commits
 change only documents and ``runs/signoff.csv``.
 
-3.2 The change
+4.2 The change
 --------------
 
 The partition skips every weight load while the aperture is usable and
@@ -610,7 +873,7 @@ to the joined aperture with the largest level (T5), the stepped reference
 (T1), the refresh of the amplitude register (R3) and the detector input
 after the gain (U2).
 
-3.3 Spares
+4.3 Spares
 ----------
 
 Synthesis mapped the load skip onto ten spare-kind gates, seven of them
@@ -638,7 +901,7 @@ beyond the 100 um of specification 7.4, so the spare check reports those
 kinds on an ECO'd layout and judges the others, which keep their reach
 (listed in ``signoff/pending``).
 
-3.4 Frozen checks
+4.4 Frozen checks
 -----------------
 
 The partition's ECO configuration compares the final layout with release
@@ -654,7 +917,7 @@ no ``[frozen]`` table whose start is the final layout itself, so the top's
 configuration has none; the DEF compare of ``make eco-check`` shows every
 start cell in place at both levels.
 
-3.5 Figures against release 1.4
+4.5 Figures against release 1.4
 -------------------------------
 
 The figures of W20 are listed below beside those of release 1.4 (W17,
@@ -693,7 +956,7 @@ hand-off views and ``make handoff-timing`` come from the ECO'd databases
 of W20's build (256 ports, none timed in one view only, the largest
 difference on the setup of ``rst_n`` as in release 1.4).
 
-3.6 Testbench and model
+4.6 Testbench and model
 -----------------------
 
 The release patches the model and the bench as well as the RTL. The
@@ -769,7 +1032,7 @@ into the sum at a level several times too small. Over seeds 1 to 48 the
 floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
 which Fisher's exact test does not separate (p = 0.67 and 0.59).
 
-3.7 Open items
+4.7 Open items
 --------------
 
 Each item below is listed in ``signoff/pending`` with its best figure
@@ -808,7 +1071,7 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
 T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
 ========  ==================================  =================================  ==============================
 
-3.8 Not run or not checked
+4.8 Not run or not checked
 --------------------------
 
 * The sign-off command's mutant run cannot see survivor 31 or the seven
@@ -825,10 +1088,10 @@ T4        ``false_cuts_16`` fails             every aperture at the floor       
 * T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
   TR1 was run once and is not part of a target.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -850,7 +1113,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -887,7 +1150,7 @@ top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
 (3.5).
 
-4.3 Figures against release 1.3
+5.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -924,7 +1187,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-4.4 Spare cells
+5.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -948,7 +1211,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-4.5 For chip integration
+5.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -959,7 +1222,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-4.6 Testbench against release 1.3
+5.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -991,7 +1254,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-4.7 Review findings and runs
+5.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -1053,7 +1316,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-4.8 Not run or not checked
+5.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -1072,10 +1335,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -1093,7 +1356,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-5.2 The change
+6.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -1119,7 +1382,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-5.3 The ECO
+6.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -1147,7 +1410,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-5.4 Signed-off checks
+6.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -1203,11 +1466,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-5.5 Open items
+6.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 6.4, with the same runs and figures, since the ECO
+listed in section 7.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -1226,7 +1489,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-5.6 Not run
+6.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1235,10 +1498,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -1253,7 +1516,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-6.2 Changes since 1.1
+7.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1293,7 +1556,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-6.3 Signed-off checks
+7.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -1340,9 +1603,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 6.4).
+(section 7.4).
 
-6.4 Open items
+7.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -1373,7 +1636,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-6.5 Not run
+7.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1384,10 +1647,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -1408,9 +1671,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 7.4).
+buffers, half as wide, stood far enough apart (section 8.4).
 
-7.2 Changes since 1.0
+8.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1441,7 +1704,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-7.3 Signed-off checks
+8.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -1472,9 +1735,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 7.4.
+it passes 27 of 34 runs and fails the seven listed in section 8.4.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -1503,7 +1766,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-7.5 Not run
+8.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1514,10 +1777,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -1533,11 +1796,11 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-8.2 Signed-off checks
+9.2 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels but the two
-named in section 8.3: design, bench, gate-level simulation, coverage, size,
+named in section 9.3: design, bench, gate-level simulation, coverage, size,
 equivalence, RTL pairing, structure, crossings, placement, macros, grid,
 routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack in
 every mode at the slow, typical and fast corners, clocks, electrical
@@ -1569,7 +1832,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-8.3 Open items
+9.3 Open items
 --------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -1596,7 +1859,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-8.4 Not run
+9.4 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is

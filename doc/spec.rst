@@ -258,37 +258,42 @@ them.
 
 While ``ref_index`` equals ``ap_index``, the aperture is usable and
 ``CTRL.hold`` is clear, ``q`` and ``r`` are 0 and filter 1 returns the
-offset to the nearest whole sample, which the selector keeps:
+offset ``sel + fine`` to zero. A return from above zero moves the symbol
+timing late and goes at once. A return from below zero moves it early, and
+waits while the NCO's phase has no room for it:
 
 ::
 
     f and s as the step register checks them in the same cycle
-    a = +4  if f > 32768 and s < 8       (to the whole sample above)
-    a = -4  if f <= -32768 and s > -8    (to the whole sample below)
-    a = -4  if f > 8,  a = +4 if f < -8,  a = 0 otherwise       (edge 13)
+    room  = lane 0 of the NCO input register not strobed, or its
+            phase at or above -0.25 samples (-256 in Q2.10)
+    a = -4  if s > 0, or s = 0 and f > 8                  (late)
+    a = +4  if s < 0, or s = 0 and f < -8, and room       (early)
+    a = 0   otherwise                                     (edge 13)
 
 The step register applies ``a`` with its usual wrap and range rules, so
 the offset moves by 4/65536 of a sample a cycle (16,384 cycles a sample),
-by half a sample at most, and stops within 8/65536 of the whole sample.
-Half a sample exactly goes to the whole sample below. The correction
-still in flight is not in ``f``, so without that margin the return would
-dither. The NCO follows the reference while its offset moves, and every
-other tracker follows the NCO, so each other aperture ends at its skew
-relative to the reference, and the fraction of a sample that a change of
-reference leaves in the common offset returns to the NCO after each
-change (5.1). To the NCO the return is a frequency offset of 15 ppm. Half
-the rate is too slow, because the common offset then still grew by 0.8
-samples in every 100 fades of a reference that faded every 3,200 cycles.
+across whole samples through the selector, and stops within 8/65536 of
+zero. The correction still in flight is not in ``f``, so without that
+margin the return would dither. The NCO follows the reference while its
+offset moves, and every other tracker follows the NCO, so each other
+aperture ends at its skew relative to the reference. To the NCO the
+return is a frequency offset of 15 ppm.
 
-The whole samples of a new reference's offset are its skew against the
-apertures that it takes over from, and they stay in its selector.
-Returning them would move the symbol timing by whole samples, and the NCO
-follows a move early only by dropping symbols, one a sample (3.10). A
-change of reference therefore moves the NCO by half a sample at most:
-late where the new reference's offset lies above its nearest whole
-sample, early where it lies below. An early move of ``d`` samples costs no
-symbol while the NCO's phase lies more than ``d`` above its lower limit of
--0.5 samples.
+The NCO follows an early move past its lower limit of -0.5 samples only by
+dropping a symbol (3.10), and a late move costs none. An early return
+therefore stops while the phase of lane 0 lies below -0.25 samples, which
+leaves a quarter of a sample for the loop's lag and noise, and goes on
+when the phase has moved up again. With a transmitter faster than the
+clock the phase falls through its window and the NCO drops symbols as
+3.10 states; an early return then adds its move to that fall, about one
+drop for each sample returned. At zero frequency offset a change of
+reference thus loses and doubles no symbol, whatever whole or fractional
+offset the new reference takes over at. Where the phase holds the early
+return, the reference keeps the rest of its offset, which lies within its
+skew to the apertures that it took over from, and the symbol timing then
+lies that much later than the reference. Lane 0 is idle only with its
+phase at 1.25 samples or above, or in the cycle of a drop.
 
 Reset clears ``fine``, ``r`` and ``sel``. The range flag is sticky in
 ``STATUS``.
@@ -343,6 +348,36 @@ The slicer follows a change of the weights in the same cycle (3.11), but a
 step of one aperture's weight still moves that aperture's share of the
 sum. Halving or doubling per block bounds what one block's estimate can
 change.
+
+The estimator also measures the aperture's *light*, the mean magnitude of
+its on-time interpolants whatever their decisions, so that a lit aperture
+is told from a dark one where no aperture can join against the
+reference's decisions (5.1). While the aperture is usable it takes in each
+cycle the first on-time interpolant in lane order that is not skipped, if
+there is one:
+
+::
+
+    light_acc   += |y|                                    21-bit unsigned
+    light_count += 1                                      9 bits
+
+The interpolant that brings ``light_count`` to 512 ends the block: with
+``n = max(1, light_acc >>> 9)``, its own magnitude included, ``light``
+takes a float of ``n`` with four exponent and two mantissa bits, and the
+accumulator and count clear (edge 11):
+
+::
+
+    e     = position of the leading one of n (0 to 11)
+    light = {e + 1, the two bits of n below its leading one}  6 bits
+
+Bits missing below bit 0 read 0. ``light`` is 0 after reset and is
+cleared with the accumulator and count on the edge at which the estimator
+restarts, so 0 means not yet measured. Adding 8 to ``light`` gives the
+float of ``4 n``, and a larger ``light`` never stands for a smaller
+``n``. A symbol of level ``L`` and amplitude ``A`` gives ``|y|`` of
+``|L| A`` without noise, so PAM4 at amplitude ``A`` reads ``n`` of about
+``2 A``, and noise alone of standard deviation ``s`` about ``0.8 s``.
 
 An aperture *joins* the sum on the edge at which its weight register first
 loads a computed ``w`` since the estimator started, and leaves it on the
@@ -518,9 +553,15 @@ samples came out several times too large.
 
 ``wsmp_valid`` and ``wsmp_ontime`` are the lane's strobe and on-time flag,
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
-``wsmp_amplitude`` carries the expected level ``v``, the weighted sample
-that a symbol of level 1 gives on average, with ``amp`` from the amplitude
-register (3.7). Because ``amp`` is at most 2048, ``v`` stays below 2^15.
+``wsmp_amplitude`` carries in its bits 15 to 0 the expected level ``v``,
+the weighted sample that a symbol of level 1 gives on average, with
+``amp`` from the amplitude register (3.7), and in its bits 21 to 16 the
+estimator's ``light`` register (3.7), for the choice of the reference
+(5.1). The light changes once a block, so it leaves without a port
+register. Because ``amp`` is
+at most 2048, ``v`` stays below 2^15. The top names the upper field
+``ap_light``, and every other use of ``wsmp_amplitude`` in this
+specification means its bits 15 to 0.
 These outputs are registered at the partition's north edge in every cycle.
 The erased flags of an inactive aperture stay clear, and the top takes
 ``v`` only from active apertures (3.9).
@@ -879,9 +920,9 @@ used in the top without a further register, as is ``ap_joined`` (3.7).
 ``ref_index`` names the reference aperture. It is a top register, 0 after
 reset, and it changes on an edge in the three cases below, of which the
 first that holds applies. Otherwise, and while no aperture is usable, it
-holds its value. Each case reads ``ap_usable``, ``ap_joined``, ``v``
-(``wsmp_amplitude``, 3.8) and the gain register ``g`` (3.11) as they stand
-before the edge. ``vmax`` is the largest ``v`` among the apertures whose
+holds its value. Each case reads ``ap_usable``, ``ap_joined`` and ``v``
+(``wsmp_amplitude``, 3.8) as they stand before the edge, and the third
+case the outshone register and count below. ``vmax`` is the largest ``v`` among the apertures whose
 ``ap_joined`` is set and was set two edges before as well, or 0 where
 there is none. Where ``vmax`` is above 0, the *strongest* aperture is the
 lowest-numbered aperture with ``vmax``.
@@ -893,16 +934,24 @@ lowest-numbered aperture with ``vmax``.
 * The aperture it names is usable and its expected level is weak, which
   means ``4 * v[ref_index] < vmax``. ``ref_index`` then takes the
   strongest aperture.
-* The aperture it names is dark, its dark count is 511 and ``g`` is 16384
-  or more. ``ref_index`` then takes the first usable aperture after it in
-  ring order, ``ref_index + 1``, ``+ 2`` or ``+ 3`` modulo 4.
+* The outshone register is set, the outshone count is 255 and the
+  aperture that the register names is usable. ``ref_index`` then takes
+  that aperture.
 
-The reference is dark while it is usable, its ``v`` is 0 and another
-aperture is usable. The dark count is a 9-bit top register, 0 after
-reset. On each edge it clears where the reference is not dark, where
-``g`` is below 12288 or where ``ref_index`` changes on that edge.
-Otherwise it adds 1 where ``g`` is 16384 or more and holds where ``g``
-lies between.
+The *brightest* aperture is the usable aperture other than the one that
+``ref_index`` names with the largest ``ap_light`` (3.8), the
+lowest-numbered on a tie. The reference is *outshone* where it is usable,
+``vmax`` is 0, its own ``ap_light`` is above 0, and its ``ap_light`` plus
+8, the float of four times its mean magnitude (3.7), lies below the
+brightest aperture's. Each edge loads the
+outshone register with that flag, or with 0 where ``ref_index`` changes
+on that edge, and the register beside it with the brightest aperture's
+number. The outshone count is an 8-bit top register, 0 after reset. On
+each edge it clears where the outshone register is clear or where
+``ref_index`` changes on that edge, and otherwise adds 1 up to 255. The
+reference thus moves on the 257th edge of an outshone run that the
+design sees without a break, to the aperture that was brightest one edge
+before.
 
 A handover therefore gives the reference to a joined aperture below
 ``AMP_MIN`` only while ``vmax`` is 0, that is while no aperture that
@@ -911,10 +960,11 @@ joined two edges or more before carries a level. ``vmax`` takes
 weight two edges after the weight register loads it, one for the weight
 port register (3.8) and one for its own. Until then an aperture's ``v``
 still carries the weight it had before it joined. The aperture whose
-``ap_index`` equals ``ref_index`` returns its tracker's offset to the
-nearest whole sample (3.6) and is weighted before it has joined (3.8), so
-a new reference takes over at its offset and then brings its fraction of
-a sample back to its whole sample.
+``ap_index`` equals ``ref_index`` returns its tracker's offset to zero
+(3.6) and is weighted before it has joined (3.8), so a new reference
+takes over at its offset and then brings it back to zero, at once where
+that moves the symbol timing late and as far as the NCO's phase leaves
+room where it moves it early.
 
 At start the first aperture to become usable is the reference, and the
 timing loop acquires on it alone, weighted with ``WINIT``. The Gardner
@@ -934,74 +984,98 @@ pulls in to it instead, so the apertures end aligned to each other with
 the common offset in the NCO and the trackers. An aperture that returns
 from a fade or is enabled later adds 0 until it has joined, and does not
 take over as reference while the current one stays usable and is neither
-weak nor dark, so a stale offset is tracked out before it adds to the sum.
+weak nor outshone, so a stale offset is tracked out before it adds to the
+sum.
 
 A reference without light gives decisions from its noise, and one with a
-signal below amplitude 8 gives decisions of which about one in ten is
-wrong at the bench's noise. Against either no other aperture estimates a
-level or joins, so only the dark case moves it (design review, finding T1).
-With ``v`` of 0 and no joined aperture carrying a level, the reference is
-alone in the sum on the weight-sum normalization, where ``g`` settles near
-131072 / A for a signal of amplitude A (3.11), so ``g`` tells a signal
-that carries the decisions from noise or a weaker one without an
-estimate: ``g`` of 16384 or more is an amplitude below 8, and ``g`` below
-12288 one above 10.7. The measured figures below (run WR1) are for the
-bench's noise (standard deviation 4) over three seeds each, with the
-cycles counted from the edge at which ``g`` first reaches 16384.
+signal too weak against the noise gives decisions of which so many are
+wrong that no other aperture estimates a level against them or joins, so
+the weak case never moves it (design review, finding T1). Whether another
+aperture can join depends on the reference's amplitude against the noise,
+so no threshold on the reference's own figures tells this case at every
+noise. The light of every aperture is measured whatever the decisions
+(3.7), so the top compares the reference's light with the others': a
+reference that another usable aperture outshines four times over gives
+way to the brightest, while no joined aperture carries a level. Noise
+alone reads about ``0.8 s`` at every aperture, so apertures without light
+never outshine a reference with a signal, however weak, nor one without
+light at the same noise, and a lone lit aperture keeps the decisions. An
+aperture outshines a reference without light only where its noise alone is
+more than four times the reference's. The measured figures below (run
+LT1) are for three seeds each at a noise of 4 where none is given, with
+the cycles counted from the start.
 
-====================================================  ==================  ======================
-Case                                                  ``g``               Reference
-====================================================  ==================  ======================
-No light from the start, lit apertures next in ring   16384 or more on    moves after 512
-order, behind one, two or three dark apertures        every edge          cycles, 1,024 or 1,536
-Signal at amplitude 6 to 8 from the start, the        16384 or more       a lit aperture takes
-others lit                                                                over 840 to 1,348
-                                                                          cycles after the start
-Every aperture without light after a fade             16384 or more on    steps every 512 cycles
-                                                      99.2% of edges
-Signal at amplitude 6 or 4, or no light, the others   16384 or more on    steps every 512 cycles,
-without light                                         every edge          on aperture 0 a quarter
-                                                                          of the time
-Signal at amplitude 12, the others without light      below 12288 on      kept, no move in 30,000
-                                                      85% of edges,       cycles
-                                                      never 16384
-====================================================  ==================  ======================
+=======================================================  ================  =========================
+Case                                                     ``ap_light`` of   Reference
+                                                         aperture 0
+=======================================================  ================  =========================
+No light from the start, the others lit at 110           10                moves to the brightest at
+                                                                           1,038 cycles, outshone
+                                                                           from 782
+Signal at amplitude 6, 8 or 12 from the start, the       17, 19, 21        the same
+others lit
+Signal at 12 or 14 at a noise of 8, or at 10 at a noise  not read          the same; the lit
+of 6, the others lit                                                       apertures join, no error
+                                                                           in the last 12,000 symbols
+Signal at amplitude 4, 7 or 9, the others without light  15, 18, 20;       kept, no move in 20,000
+                                                         others 8 or 10    cycles
+Every aperture without light                             10; others 10     kept, no move in 29,000
+                                                                           cycles
+=======================================================  ================  =========================
 
-A dark reference therefore passes the decisions to a lit aperture that
-follows k dark ones in ring order after k + 1 counts, at most three with
-four usable apertures, which is 1,536 cycles with ``g`` at 16384 or more. The
-step needs no estimate of the new reference. Where that one has light,
-``g`` falls below 12288 and clears the count, so it is kept while its amplitude
-register climbs to the floor with its second block, which takes up to
-1,480 cycles (finding X8). The loop then pulls in on it as at a start, and
+The first light of every aperture comes 781 cycles after the start, so
+the reference moves 257 edges later whatever its signal. The lights of
+aperture 0 come from ``weak_reference_alone`` on seed 1, where the
+others carry noise alone. PAM4 at 110 gives a mean magnitude of about
+220, light 34 by the float of 3.7, so with the others at 110 a signal up
+to about amplitude 22 is outshone, and a
+stronger one keeps the reference until the others join against its
+decisions, where the weak case applies. A lone lit aperture carries the
+decisions with the errors of its own signal, about one in ten at
+amplitude 7 and one in fifteen to twenty at 9.
+
+The step needs no estimate of the new reference and no decision of the
+old one. The loop then pulls in on the new reference as at a start, and
 the other lit apertures join once its decisions have formed their weights.
+During a fade of every aperture the reference stays where it is, and the
+first aperture whose light returns takes over once its light has passed
+four times the reference's for 257 edges. A reference that carried a
+level when its light went is outshone only once its amplitude register
+has fallen below ``AMP_MIN`` at its next block end and ``vmax`` is 0
+(3.7); while another joined aperture carries a level, the weak case moves
+it first.
 
-During a fade of every aperture the reference steps round them for as long
-as the fade lasts, so the first aperture whose light returns takes over
-within three counts, whichever it is. A reference that carried a level when its light went counts
-as dark only once its amplitude register has fallen below ``AMP_MIN`` at
-its next block end (3.7).
+Because the reference's tracker returns its offset to zero (3.6), fades
+and changes of reference do not accumulate in the trackers, and at zero
+frequency offset a change of reference loses and doubles no symbol. A
+late return moves the symbol timing to the new reference at once, and an
+early one only as far as the NCO's phase leaves room, so the symbol
+timing never lies earlier than the reference, nor later than the latest
+reference position from which a return was held, and every tracker
+stays within the apertures' own skews. The runs below (RG18 and FD4,
+seeds 1 to 3, ``late_handover`` 1 and 2) show it.
 
-A signal of amplitude 11 or more keeps the reference however faded the
-others are (finding X6), and one below 8 counts as dark, so with the
-others without light it carries the decisions a quarter of the time, of
-which about one in ten is wrong. Between the two the count holds where
-``g`` lies between 12288 and 16384 and clears below, so the reference
-stays in most cases, and a lit aperture takes over once it joins against
-its decisions, within 5,220 cycles at amplitude 9 (run WR1). Noise strong
-enough to hold ``g`` below 12288, a mean magnitude above 21 in the
-normalized samples, makes an aperture without light read as lit.
-
-Because the reference's tracker returns its offset to the nearest whole
-sample (3.6), fades and changes of reference do not accumulate in the
-trackers. With four apertures at one delay and the reference's light lost
-for 3,000 of every 8,000 cycles 70 times, the trackers' common offset
-ended within 0.03 samples of its value before the fades on three seeds,
-and an aperture whose skew then moved 4 samples in 16,000 cycles was
-followed without a range flag (``tracker_walk``, run RG17). A change of
-reference to an aperture at a whole-sample skew keeps that skew in its
-selector, so no symbol is lost or doubled (``early_handover`` and
-``late_handover``, run FD3).
+* ``tracker_walk``: four apertures at one delay, the reference's light
+  lost for 3,000 of every 8,000 cycles 70 times. The trackers' common
+  offset ends within 0.03 samples of its value before the fades, and an
+  aperture whose skew then moves 4 samples in 16,000 cycles is followed
+  to within 0.08 samples without a range flag.
+* ``reference_round``: four apertures at delays a quarter of a sample
+  apart (0.3 to 1.05 samples), 64 rounds in which the reference passes to
+  the next one in ring order, 130 to 132 changes of reference. No tracker
+  moves more than 0.733 samples from its place before the rounds, within
+  the apertures' skew of 0.75 samples, and an aperture that then drifts
+  4 samples early is followed to within 0.12 samples without a range
+  flag.
+* ``fraction_handover``: a handover to an aperture 0.4 samples early of
+  the others at a delay of 1.9 samples, where the NCO's phase lies near
+  its lower limit. No symbol is lost or doubled, ``DROP_COUNT`` stays 0,
+  and the new reference keeps 0.29 samples of its offset, which the NCO's
+  phase leaves no room to return.
+* ``early_handover`` and ``late_handover``: a handover to an aperture
+  4 samples early or late. No symbol is lost or doubled; the late offset
+  returns to zero, and the early one returns as far as the NCO's phase
+  leaves room.
 
 Every aperture ends within 0.14 samples of the reference, with
 raised-cosine pulses of roll-off 0.35 to 1.0: the largest distance of an
@@ -1642,7 +1716,7 @@ those buffers and never the strip. The loads set are listed below.
 ==================  ====  ========  ============
 Group               Bits  Set, pF   Release 1.3
 ==================  ====  ========  ============
-``wsmp_amplitude``  16    0.520     0.250
+``wsmp_amplitude``  22    0.520     0.250
 ``wsmp_weight``     8     0.460     0.240
 ``wsmp_erased``     4     0.340     0.180
 ``ap_usable``       1     0.335     0.175

@@ -152,6 +152,21 @@ W29   f40ed6a  both         sign-off    n/a         n/a     n/a            n/a  
 W30   026c0c8  dc_aperture  sign-off    +0.409      0       +0.075         n/a         0    PASS, --release PASS, 63.1 mW, CD 56.4%
 W30   026c0c8  maar_dc      sign-off    +0.712      0       +0.127         n/a         0    PASS, --release PASS, 274.5 mW, CD 59.0%
 FD3   026c0c8  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 7,942), faults 8/8
+LY3   968fb61  both         global rt.  n/a         n/a     n/a            79, 1 past  n/a  12-bit light: route refused
+LY4   e5d64b9  dc_aperture  floorplan   n/a         n/a     n/a            12          n/a  6-bit light: partition 64.3%
+LY5   e5d64b9  dc_aperture  final       n/a         n/a     n/a            47          n/a  one interpolant: 64.0% (63% +-1)
+LY6   e5d64b9  dc_aperture  final       n/a         n/a     n/a            49          n/a  no port register: outline 64.1%
+LY7   e5d64b9  both         final       n/a         n/a     n/a            47          n/a  larger miss: 63.5%, strip 68.7%
+SO1   e5d64b9  dc_aperture  sign-off    +0.311      0       +0.076         n/a         0    groups of slack and layout PASS
+SO1   e5d64b9  maar_dc      sign-off    +0.465      0       +0.139         n/a         0    groups of slack and layout PASS
+RG18  aadc9b5  both         bench       n/a         n/a     n/a            n/a         n/a  regression: all pass but 2 misses
+LT1   aadc9b5  both         RTL runs    n/a         n/a     n/a            n/a         n/a  light table of 5.1, three seeds
+W31   aadc9b5  dc_aperture  sign-off    +0.311      0       +0.076         n/a         0    FAIL mutants 25/30 (15 in light)
+W31   aadc9b5  maar_dc      sign-off    +0.465      0       +0.139         n/a         0    FAIL levels only; own checks PASS
+W32   a63e798  both         sign-off    n/a         n/a     n/a            n/a         n/a  FAIL design (bench inside); stopped
+W33   4ae984d  dc_aperture  sign-off    +0.311      0       +0.076         n/a         0    PASS, --release PASS, 64.0 mW, CD 46.8%
+W33   4ae984d  maar_dc      sign-off    +0.465      0       +0.139         n/a         0    PASS, --release PASS, 278.2 mW, CD 59.7%
+FD4   4ae984d  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,238), faults 8/8
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -302,6 +317,17 @@ that printed text as a figure, and the run was stopped. W30 is release
 1.7's ``make signoff`` on a clean checkout of 026c0c8, and FD3 ``make
 findings`` and ``make faults`` on a clean checkout of the same commit.
 
+LY3 to LY7 are ``make all`` on the mended sources of release 1.8 as
+their light and the outline search changed (LY4 to LY6 ran on the
+working tree before commit e5d64b9, which holds LY7), and SO1 the
+sign-off command's slack, layout and logic groups on LY7's layouts.
+RG18 is the regression of the bench on the mended sources and LT1 the
+measurement runs of specification 5.1 (``release18.rst``). W31 and W32
+are ``make signoff`` on clean checkouts of aadc9b5 and a63e798; W33 is
+release 1.8's ``make signoff`` on a clean checkout of 4ae984d, and FD4
+``make findings`` and ``make faults`` on a clean checkout of the same
+commit.
+
 2. Records
 ==========
 
@@ -327,3 +353,5 @@ findings`` and ``make faults`` on a clean checkout of the same commit.
   SL3).
 - ``release17.rst``: the defect, measurement and layout runs of release
   1.7 (runs FD3, WR1, AS1, LY1, LY2, LR1 to LR3 and W28 to W30).
+- ``release18.rst``: the defect, measurement and layout runs of release
+  1.8 (runs FD4, RG18, LT1, LY3 to LY7, SO1 and W31 to W33).

@@ -533,3 +533,37 @@ partition's mutant run left survivors 2, 5, 9 and 21 of all mutants and
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+15. Release run W33
+===================
+
+W33 is ``make signoff`` on a clean checkout of commit 4ae984d at eight
+threads, release 1.8 (``release18.rst``, section 4). Its verdicts,
+figures, mutant runs, both levels' current density and ``signoff run
+--release`` on its build read as below; ``make signoff`` ended ``PASS
+signoff``.
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.311224 hold_slack_ns=0.075752 power_mw=63.974
+                 die_area_um2=1.067e+06 synth_cells=25967
+    maar_dc      setup_slack_ns=0.464798 hold_slack_ns=0.138804 power_mw=278.21
+                 die_area_um2=4.9033e+06 synth_cells=21817
+
+    dc_aperture  PASS  mutants      2 of 2 items passed, 950 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
+    maar_dc      PASS  mutants      2 of 2 items passed, 1090 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  Metal1      1  VDD   46.85     0.1030 of    0.2199 mA  (446.15, 1614.06) width 0.44 um
+    maar_dc      Metal5      1  VDD   59.71     0.9549 of    1.5991 mA  (1343.62, 1799.22) width 1.60 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
