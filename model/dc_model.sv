@@ -422,10 +422,12 @@ module dc_model (
   logic               reference_flag   [APERTURES];
   logic [1:0]         joined_before    [APERTURES];
 
-  // reference outshone by a brighter aperture
+  // reference outshone by a brighter aperture, or dim beside it
   logic               outshone;
   logic [1:0]         outshone_by;
   logic [7:0]         outshone_edges;
+  logic               dim;
+  logic [12:0]        dim_edges;
 
   // framer link
   logic              pack_pending;
@@ -596,6 +598,7 @@ module dc_model (
     logic [1:0]  brightest;
     longint      brightest_light;
     logic        outshone_now;
+    logic        dim_now;
     logic        early_room;
     longint      magnitude;
     longint      light_sum;
@@ -778,6 +781,8 @@ module dc_model (
       outshone            <= 1'b0;
       outshone_by         <= '0;
       outshone_edges      <= '0;
+      dim                 <= 1'b0;
+      dim_edges           <= '0;
 
       write_queue.delete();
 
@@ -1421,9 +1426,12 @@ module dc_model (
           brightest_light = longint'(light[a]);
         end
       end
-      // four times a light is its code plus 8
+      // four times a light is its code plus 8; dim is two steps of the
+      // float or more below the brightest
       outshone_now = usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0
                      && longint'(light[ref_index]) + 8 < brightest_light;
+      dim_now      = usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0
+                     && longint'(light[ref_index]) + 1 < brightest_light;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin
@@ -1433,7 +1441,7 @@ module dc_model (
           reference_next = found_joined ? lowest_joined : lowest;
       end else if (4 * longint'(wsmp_level[ref_index]) < strongest_level) begin
         reference_next = strongest;
-      end else if (outshone && outshone_edges == 8'd255 && usable[outshone_by]) begin
+      end else if (((outshone && outshone_edges == 8'd255) || (dim && dim_edges == 13'd8191)) && usable[outshone_by]) begin
         reference_next = outshone_by;
       end
       ref_index <= reference_next;
@@ -1444,6 +1452,11 @@ module dc_model (
         outshone_edges <= '0;
       else if (outshone_edges != 8'd255)
         outshone_edges <= outshone_edges + 8'd1;
+      dim <= dim_now && reference_next == ref_index;
+      if (!dim || reference_next != ref_index)
+        dim_edges <= '0;
+      else if (dim_edges != 13'd8191)
+        dim_edges <= dim_edges + 13'd1;
 
       // beat packing, edge 10
       pending        = pack_pending;
