@@ -1,20 +1,18 @@
 # ============================================================================
-# findings.mk : defect and finding runs, release 1.7 against the tree
+# findings.mk : defect and finding runs, release 1.8 against the tree
 # ============================================================================
 
 # The release side takes rtl/ and model/ from git at FINDINGS_BASE, the
-# sources that release 1.7 delivered, with any FINDINGS_PATCHES applied, and
-# the bench of the tree, built with DC_EARLIER_RULES, which leaves out the
-# checks of the outshone reference and of the return of its offset and
-# reads no light. The tree side takes rtl/, model/ and tb/ as they
+# sources that release 1.8 delivered, with any FINDINGS_PATCHES applied, and
+# the bench of the tree, built with DC_EARLIER_RULES, which leaves the dim
+# run out of the bench's checks of the reference rule, so that they follow
+# release 1.8's rule. The tree side takes rtl/, model/ and tb/ as they
 # stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
-# defect must fail on the release with its own message and pass on the tree.
-# Class rule must fail on the release with the message of the bench's
-# edge-by-edge reference-rule check, which follows the tree's rule, and pass
-# on the tree. Class pass must pass on both. Class open must fail on the
-# release with its own message and is a listed miss on the tree. Class miss
-# is a listed miss on both.
-FINDINGS_BASE    ?= 026c0c8
+# defect must fail on the release with its own message and pass on the
+# tree. Class pass must pass on both. Class open must fail on the release
+# with its own message and is a listed miss on the tree. Class miss is a
+# listed miss on both.
+FINDINGS_BASE    ?= 4ae984d
 FINDINGS_PATCHES ?=
 FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
@@ -23,25 +21,22 @@ FINDINGS_THREADS ?= 1
 FINDINGS_RUNS ?= early_handover:pass:1,2,3 weak_first_reference:pass:1,2,3 late_handover:pass:1,2 \
                  gain_outer_runs:pass:1,2,3 gain_inner_runs:pass:1,2,3 gain_random:pass:2 \
                  floor_exit:pass:1,2,3 tracker_walk:pass:1 \
-                 dark_reference:pass:1,2,3 dark_reference_fade:pass:1,2,3 dark_reference_skip:rule:1,2,3 \
-                 faded_reference:rule:1,3 \
-                 faded_reference_30db:rule:1,2,3 \
+                 dark_reference:pass:1,2,3 dark_reference_fade:pass:1,2,3 dark_reference_skip:pass:1,2,3 \
+                 faded_reference:pass:1,3 faded_reference_30db:pass:1,2,3 \
                  floor_handover:pass:1,2,3 floor_handover_40:pass:2,3,5 reset_link:pass:1 \
                  first_load_fade:pass:1,2,3 cut_load_skip:pass:1,2,3 join_handover:pass:1,2,3 \
                  unjoined_handover:pass:1,2,3 start_cuts:pass:1,2,3 \
                  false_cuts:pass:1 false_cuts_32:pass:1 false_cuts_110:pass:1 \
+                 fraction_handover:pass:1,2,3 reference_round:pass:1,2,3 \
+                 lone_weak_light:pass:1,2,3 weak_reference_noise:pass:1,2,3 \
+                 joined_weak_reference:pass:1,2,3 \
                  reference_cut:open:1,2,3 false_cuts_16:miss:1 \
-                 fraction_handover:defect:1,2,3 reference_round:defect:1,2,3 \
-                 lone_weak_light:defect:1,2,3 weak_reference_noise:defect:1,2,3
+                 unjoined_reference:defect:1,2,3,4
 
-# message that a run of class defect, rule or open must print on the release
+# message that a run of class defect or open must print on the release
 FINDINGS_EXPECT = case $$class:$$test in \
-                    rule:*)                     expect='ref_index [0-9] after this edge, expected [0-9] from reference [0-9]' ;; \
                     *:reference_cut)            expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
-                    *:fraction_handover)        expect='symbols lost after the handover to aperture [0-9] at .* against the others' ;; \
-                    *:reference_round)          expect='samples in [0-9]+ rounds of changes of reference' ;; \
-                    *:lone_weak_light)          expect='ref_index away from aperture 0, the only lit aperture' ;; \
-                    *:weak_reference_noise)     expect='the weak first reference at amplitude [0-9]+ and noise [0-9]+' ;; \
+                    *:unjoined_reference)       expect='ref_index kept on the weak first reference at amplitude [0-9]+ and noise [0-9]+' ;; \
                     *)                          expect='' ;; \
                   esac
 
@@ -103,20 +98,19 @@ findings_runs: file_lists
 	      result=FAIL; detail="exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-200)"; \
 	    fi; \
 	    case $$class in \
-	      defect) note="defect, expected to fail on release 1.7 and pass on the tree" ;; \
-	      rule)   note="amended reference rule, expected to fail on release 1.7 and pass on the tree" ;; \
-	      open)   note="finding left open, expected to fail on release 1.7, listed miss on the tree" ;; \
+	      defect) note="defect, expected to fail on release 1.8 and pass on the tree" ;; \
+	      open)   note="finding left open, expected to fail on release 1.8, listed miss on the tree" ;; \
 	      miss)   note="listed miss, every aperture at the floor" ;; \
 	      *)      note="expected to pass" ;; \
 	    esac; \
 	    verdict=""; \
 	    case $(FINDINGS_SIDE):$$class:$$result in \
-	      release:defect:PASS|release:rule:PASS|release:open:PASS) verdict="not as expected, the defect does not show"; failed=1 ;; \
-	      release:defect:FAIL|release:rule:FAIL|release:open:FAIL) \
+	      release:defect:PASS|release:open:PASS) verdict="not as expected, the defect does not show"; failed=1 ;; \
+	      release:defect:FAIL|release:open:FAIL) \
 	        if [ -z "$$expect" ] || ! grep -q -E "^ERROR .*$$expect" $$log || ! grep -q '^BENCH FAIL' $$log; then \
 	          verdict="not as expected, without the defect's message"; failed=1; \
 	        fi ;; \
-	      *:pass:FAIL|tree:defect:FAIL|tree:rule:FAIL) verdict="not as expected"; failed=1 ;; \
+	      *:pass:FAIL|tree:defect:FAIL) verdict="not as expected"; failed=1 ;; \
 	    esac; \
 	    echo "$$result $(FINDINGS_SIDE) $$test seed $$seed ($$note)$${verdict:+: $$verdict}$${detail:+: $$detail}"; \
 	    grep -E '^FIGURE' $$log 2>/dev/null | grep -v -E "^FIGURE ($(FINDINGS_QUIET))" | cut -c 8- | sed 's/^/  /'; \
