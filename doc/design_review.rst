@@ -1246,4 +1246,39 @@ notes, section 1.2). They are listed below.
      - done in release 1.8: ``weak_reference_noise`` fails on 1.7 and on
        1.8 a lit aperture takes over 1,038 cycles after the start at
        amplitude 12 or 14 and a noise of 8 and at 10 and a noise of 6,
-       with no error in the last 12,000 symbols (runs FD4 and LT1)
+       with no error in the last 12,000 symbols (runs FD4 and LT1; at
+       noises of 16 and 18 mended in release 1.9 (G1))
+
+14. Defects of release 1.8
+==========================
+
+One defect of release 1.8 is seen at the block's ports, with the cause of
+F3 and F4: a first reference too weak to decide on that keeps the
+decisions. It is mended in release 1.9, and its bench run in ``make
+findings`` fails on release 1.8 with its own message and passes on
+release 1.9 (release notes, section 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - G1
+     - At a noise of 16, a first reference at amplitude 28 or 30 against
+       three apertures at 110 keeps the reference for good, none of the
+       others joins, and 3 to 4% of the decisions are wrong; at 18 the
+       same at 30 and 34. Their light is less than four times its own,
+       so it is not outshone, and its errors keep the others' noise mean
+       above the join bound, so the weak case never acts.
+     - serious
+     - The reference also gives way to the brightest usable aperture
+       where that one's light lies two steps of the float or more above
+       its own for 8,193 edges, in which no joined aperture carries a
+       level (5.1). The outshone run of 257 edges stays.
+     - done in release 1.9: ``unjoined_reference`` fails on 1.8 and
+       passes on 1.9, a lit aperture taking over 8,791 cycles after the
+       start with no error in the last 12,000 symbols (runs FD5 and DS1)

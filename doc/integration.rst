@@ -31,12 +31,16 @@ concern the chip:
   late, and early only as far as the NCO's phase leaves room, so changes
   of reference in any order keep every tracker within the apertures' own
   skews (specification, section 3.6).
-* The reference gives way to another usable aperture whose light, the
-  mean magnitude of its samples, is over four times its own, while no
-  joined aperture carries a level. A first reference too weak to decide
-  on thus gives way to lit apertures at any noise, and a lone lit
-  aperture keeps the decisions however weak its signal; it carries them
-  with its own signal's errors (specification, section 5.1).
+* While no joined aperture carries a level, the reference gives way to
+  the brightest other usable aperture where that one's light, the mean
+  magnitude of its samples, has been over four times its own for 257
+  edges, or two steps of the light's float (14% or more) above its own
+  for 8,193 edges, in which no aperture joined against its decisions. A
+  first reference too weak to decide on thus gives way to lit apertures
+  at any noise at which they join on their own, and the lit apertures
+  then carry the decisions; a lone lit aperture keeps the decisions
+  however weak its signal, and carries them with its own signal's errors
+  (specification, section 5.1).
 
 2. Pins
 =======

@@ -405,7 +405,11 @@ such a block is several times that of an aligned aperture, so its ``w``
 falls far below the threshold. With the default ``WINIT`` and ``WSHIFT``
 an aperture joins once ``m * m + 1 <= 2 amp``. A host that runs an
 aperture whose noise mean is above that when aligned lowers ``WINIT`` for
-it, because otherwise the aperture never joins. The reference adds to the
+it, because otherwise the aperture never joins. The bound holds against
+right decisions: the wrong decisions of a reference too weak to decide
+on add to every other aperture's ``m``, which can lift it above the
+bound even where the aperture's own noise lies well within it, and such a
+reference gives way by its dim run (5.1). The reference adds to the
 sum with ``WINIT`` whether or not it has joined (3.8).
 
 An aperture loses its signal on the edge at which two on-time interpolants
@@ -934,24 +938,29 @@ lowest-numbered aperture with ``vmax``.
 * The aperture it names is usable and its expected level is weak, which
   means ``4 * v[ref_index] < vmax``. ``ref_index`` then takes the
   strongest aperture.
-* The outshone register is set, the outshone count is 255 and the
-  aperture that the register names is usable. ``ref_index`` then takes
-  that aperture.
+* The outshone register is set and the outshone count is 255, or the
+  dim register is set and the dim count is 8,191, and the aperture that
+  the brightest register names is usable. ``ref_index`` then takes that
+  aperture.
 
 The *brightest* aperture is the usable aperture other than the one that
 ``ref_index`` names with the largest ``ap_light`` (3.8), the
 lowest-numbered on a tie. The reference is *outshone* where it is usable,
 ``vmax`` is 0, its own ``ap_light`` is above 0, and its ``ap_light`` plus
 8, the float of four times its mean magnitude (3.7), lies below the
-brightest aperture's. Each edge loads the
-outshone register with that flag, or with 0 where ``ref_index`` changes
-on that edge, and the register beside it with the brightest aperture's
-number. The outshone count is an 8-bit top register, 0 after reset. On
-each edge it clears where the outshone register is clear or where
-``ref_index`` changes on that edge, and otherwise adds 1 up to 255. The
-reference thus moves on the 257th edge of an outshone run that the
-design sees without a break, to the aperture that was brightest one edge
-before.
+brightest aperture's. It is *dim* where the same holds with its
+``ap_light`` plus 1, that is where the brightest aperture's light lies
+two steps of the float or more above its own. Each edge loads the
+outshone and dim registers with those flags, or with 0 where
+``ref_index`` changes on that edge, and the brightest register with the
+brightest aperture's number. The outshone count is an 8-bit top register
+and the dim count a 13-bit one, both 0 after reset. On each edge each
+count clears where its register is clear or where ``ref_index`` changes
+on that edge, and otherwise adds 1, up to 255 and 8,191. The reference
+thus moves on the 257th edge of an outshone run or the 8,193rd edge of a
+dim run that the design sees without a break, to the aperture that was
+brightest one edge before. An outshone reference is also dim, so both
+counts run in an outshone run.
 
 A handover therefore gives the reference to a joined aperture below
 ``AMP_MIN`` only while ``vmax`` is 0, that is while no aperture that
@@ -984,7 +993,7 @@ pulls in to it instead, so the apertures end aligned to each other with
 the common offset in the NCO and the trackers. An aperture that returns
 from a fade or is enabled later adds 0 until it has joined, and does not
 take over as reference while the current one stays usable and is neither
-weak nor outshone, so a stale offset is tracked out before it adds to the
+weak nor outshone nor dim, so a stale offset is tracked out before it adds to the
 sum.
 
 A reference without light gives decisions from its noise, and one with a
@@ -993,17 +1002,36 @@ wrong that no other aperture estimates a level against them or joins, so
 the weak case never moves it (design review, finding T1). Whether another
 aperture can join depends on the reference's amplitude against the noise,
 so no threshold on the reference's own figures tells this case at every
-noise. The light of every aperture is measured whatever the decisions
-(3.7), so the top compares the reference's light with the others': a
-reference that another usable aperture outshines four times over gives
-way to the brightest, while no joined aperture carries a level. Noise
-alone reads about ``0.8 s`` at every aperture, so apertures without light
-never outshine a reference with a signal, however weak, nor one without
+noise, and no fixed ratio of lights does either, since the noise lies in
+both: at a noise of 16 the others, lit at 110, join against a reference
+at amplitude 32 or above and not against one at 28 to 31, whose lights
+differ by one step of the float, and the amplitude that they join against
+rises with the noise. The light of every aperture is measured whatever the
+decisions (3.7), so the top compares the reference's light with the
+others' while no joined aperture carries a level, in two runs. A
+reference that another usable aperture outshines four times over, one
+without light or with a signal far below the others', gives way to the
+brightest after 257 edges. A reference that is dim, whatever the ratio,
+gives way after 8,193 edges, about sixteen blocks of the light, in which
+no aperture has joined against its decisions with a level. At equal
+noise the brighter aperture carries the stronger signal at any noise, so
+the decisions pass to the lit apertures, which then join against them;
+a reference whose decisions they can join against mostly has them
+joined within a few blocks, and a joined aperture that carries a level
+ends the dim run, so that reference keeps its place.
+
+Noise alone reads about ``0.8 s`` at every aperture. Two lights two
+steps of the float apart differ by 14% or more, which the means of two
+blocks of 512 magnitudes of equal light reach only rarely, and never for
+the sixteen blocks of a dim run, so apertures without light never
+outshine or dim a reference with a signal, however weak, nor one without
 light at the same noise, and a lone lit aperture keeps the decisions. An
-aperture outshines a reference without light only where its noise alone is
-more than four times the reference's. The measured figures below (run
-LT1) are for three seeds each at a noise of 4 where none is given, with
-the cycles counted from the start.
+aperture outshines a reference without light only where its noise alone
+is more than four times the reference's light, and dims a reference
+where its light, noise included, lies two steps above the reference's
+for the whole dim run. The measured figures below (runs LT1 and DS1) are
+for three seeds each at a noise of 4 where none is given, with the cycles
+counted from the start.
 
 =======================================================  ================  =========================
 Case                                                     ``ap_light`` of   Reference
@@ -1017,6 +1045,18 @@ others lit
 Signal at 12 or 14 at a noise of 8, or at 10 at a noise  not read          the same; the lit
 of 6, the others lit                                                       apertures join, no error
                                                                            in the last 12,000 symbols
+Signal at 28 to 31 at a noise of 16, or at 28, 32 and    26 to 28          moves to the brightest at
+34 to 38 at a noise of 18, the others lit, seeds 1 to 4                    8,974 cycles, dim from
+                                                                           782; the lit apertures
+                                                                           join, no error in the
+                                                                           last 12,000 symbols
+Signal at 32 to 36 at a noise of 16, or at 39 to 44 at   27 to 29          kept where the lit
+a noise of 18, the others lit, seeds 1 to 4                                apertures join against it
+                                                                           within the dim run (14 of
+                                                                           20 runs at 16, 18 of 24
+                                                                           at 18), else as above; no
+                                                                           error in the last 12,000
+                                                                           symbols
 Signal at amplitude 4, 7 or 9, the others without light  15, 18, 20;       kept, no move in 20,000
                                                          others 8 or 10    cycles
 Every aperture without light                             10; others 10     kept, no move in 29,000
@@ -1024,13 +1064,14 @@ Every aperture without light                             10; others 10     kept,
 =======================================================  ================  =========================
 
 The first light of every aperture comes 781 cycles after the start, so
-the reference moves 257 edges later whatever its signal. The lights of
-aperture 0 come from ``weak_reference_alone`` on seed 1, where the
-others carry noise alone. PAM4 at 110 gives a mean magnitude of about
-220, light 34 by the float of 3.7, so with the others at 110 a signal up
-to about amplitude 22 is outshone, and a
-stronger one keeps the reference until the others join against its
-decisions, where the weak case applies. A lone lit aperture carries the
+an outshone reference moves 257 edges later and a dim one 8,193 edges
+later, whatever its signal. The lights of aperture 0 at a noise of 4 come
+from ``weak_reference_alone`` on seed 1, where the others carry noise
+alone. PAM4 at 110 gives a mean magnitude of about 220, light 34 by the
+float of 3.7, so with the others at 110 a signal up to about amplitude
+22 is outshone, and a stronger one keeps the reference until the others
+join against its decisions, where the weak case applies, or until its
+dim run ends where none has joined. A lone lit aperture carries the
 decisions with the errors of its own signal, about one in ten at
 amplitude 7 and one in fifteen to twenty at 9.
 
@@ -1039,7 +1080,8 @@ old one. The loop then pulls in on the new reference as at a start, and
 the other lit apertures join once its decisions have formed their weights.
 During a fade of every aperture the reference stays where it is, and the
 first aperture whose light returns takes over once its light has passed
-four times the reference's for 257 edges. A reference that carried a
+four times the reference's for 257 edges, or has lain two steps of the
+float above it for 8,193 edges. A reference that carried a
 level when its light went is outshone only once its amplitude register
 has fallen below ``AMP_MIN`` at its next block end and ``vmax`` is 0
 (3.7); while another joined aperture carries a level, the weak case moves
