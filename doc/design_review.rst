@@ -1054,7 +1054,7 @@ the patched sources and the patches' own runs (run RX1).
 Six defects of release 1.5 are seen at the block's ports and the ring
 registers. Each is mended in release 1.6, and each has a bench run in
 ``make findings`` that fails on release 1.5 with its own message and
-passes on release 1.6 (release notes, section 3.2). The defects are
+passes on release 1.6 (release notes, section 4.2). The defects are
 listed below.
 
 .. list-table::
@@ -1133,7 +1133,7 @@ Two defects of release 1.6 are seen at the block's ports, and the
 specification's alignment figure did not hold for the reference. Both
 defects are mended in release 1.7, and each has a bench run in ``make
 findings`` that fails on release 1.6 with its own message and passes on
-release 1.7 (release notes, section 2.2). They are listed below.
+release 1.7 (release notes, section 3.2). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1188,7 +1188,7 @@ return of a new reference's offset to its nearest whole sample and two
 from a reference judged by its gain alone. All four are mended in
 release 1.8, and each has a bench run in ``make findings`` that fails on
 release 1.7 with its own message and passes on release 1.8 (release
-notes, section 1.2). They are listed below.
+notes, section 2.2). They are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -79,24 +79,24 @@ first release run W25 (commit 3bdeb06) read a current density of 74.3% on
 three Metal1 VDD rail segments of the partition's top row (x 405 to 418
 um, 0.163 mA against 0.220 mA), where the port buffers stand under the
 north pins, against the bound of 70%. The rails of the partition's four
-north rows now have stacks twice as often (section 6.1). Release 1.8 lays
-both levels out anew on the same outlines, grid and taps, and its release
-run W33 (``make signoff`` on a clean checkout of commit 4ae984d) gives the
-figures below.
+north rows now have stacks twice as often (section 6.1). Release 1.9 lays
+both levels out anew on the same die, grid and taps, with the partition
+at 660.48 x 1614.06 um, and its release run W34 (``make signoff`` on a
+clean checkout of commit 0fd2e33) gives the figures below.
 
 ==========================================  ===========  ==========  ==========
-Item, release run W33                       Limit        VDD         VSS
+Item, release run W34                       Limit        VDD         VSS
 ==========================================  ===========  ==========  ==========
-Partition drop at 1.25 x power              1.25%        0.689%      0.713%
-Top drop at 1.25 x power, fed at the taps   0.75%        0.428%      0.339%
-Sum of both levels' worst drops             2.0%         1.118%      1.052%
-Sum along each partition's path, worst      2.0%         1.071%      0.952%
-Current density, partition, worst           70%          46.8%       44.9%
-Current density, top, worst                 70%          59.7%       31.2%
+Partition drop at 1.25 x power              1.25%        0.705%      0.732%
+Top drop at 1.25 x power, fed at the taps   0.75%        0.444%      0.332%
+Sum of both levels' worst drops             2.0%         1.149%      1.064%
+Sum along each partition's path, worst      2.0%         1.102%      0.973%
+Current density, partition, worst           70%          39.4%       59.6%
+Current density, top, worst                 70%          61.0%       36.0%
 ==========================================  ===========  ==========  ==========
 
 W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
-workload window, and W33 64.0 mW and 278.2 mW. The partition's worst current density lies in the Metal1
+workload window, and W34 64.1 mW and 278.5 mW. The partition's worst current density lies in the Metal1
 rail of the top row beside a TopMetal1 strap, where the output drivers
 sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments

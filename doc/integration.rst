@@ -17,12 +17,12 @@ no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
 commit ef95475), unless a figure names another run.
 
-Release 1.8 (commit 4ae984d, run W33) is a new base revision with new
+Release 1.9 (commit 0fd2e33, run W34) is a new base revision with new
 layouts of both levels. Its outline, pins, taps, register map, modes and
 port budgets are those of release 1.4. Release 1.6 changed the entry
 into reset, the slicer's gain loop and the reference's handover (the
-release notes, section 3), and two changes of behaviour in release 1.8
-concern the chip:
+release notes, section 4), and two changes of behaviour in releases 1.8
+and 1.9 concern the chip:
 
 * At zero frequency offset a change of reference loses and doubles no
   symbol, whatever whole or fractional offset the new reference takes
@@ -114,24 +114,24 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W33)
+figures measured flat across the hierarchy (``make flat`` within W34)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,890     2.097 to 2.515 ns   2.202 ns    0.417 ns
-func    fast    12,890     1.034 to 1.229 ns   1.076 ns    0.194 ns
-shift   slow    13,171     2.097 to 2.559 ns   2.207 ns    0.462 ns
-shift   fast    13,171     1.034 to 1.229 ns   1.078 ns    0.194 ns
-mbist   slow    12,890     2.097 to 2.515 ns   2.202 ns    0.417 ns
-mbist   fast    12,890     1.034 to 1.229 ns   1.076 ns    0.194 ns
+func    slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
+func    fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
+shift   slow    13,185     2.047 to 2.379 ns   2.167 ns    0.332 ns
+shift   fast    13,185     0.993 to 1.161 ns   1.053 ns    0.168 ns
+mbist   slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
+mbist   fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. The port budgets count
-from the mean arrival, which W33 gives as 2.202 ns at the slow corner and
-1.076 ns at the fast corner in the func mode.
+from the mean arrival, which W34 gives as 2.164 ns at the slow corner and
+1.051 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -183,24 +183,24 @@ block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
 currents at 1.25 times the peak workload's power (``make grid`` within
-W33, upper bounds) are listed below.
+W34, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     54.6 mA      65.0 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     83.7 mA      59.7 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    52.4 mA      54.5 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    59.1 mA      57.3 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    68.9 mA      55.0 mA      (2470.800, 1798.000)
+1           (241.200, 1798.000)     53.0 mA      64.6 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     60.4 mA      59.1 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    52.6 mA      54.9 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    60.2 mA      57.5 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    67.5 mA      55.6 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 231.9 mA on each net at the workload's 278.2 mW and 1.2 V,
-or 289.8 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 232.1 mA on each net at the workload's 278.5 mW and 1.2 V,
+or 290.1 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.071% on VDD and 0.952% on VSS in W33, taps to cells (the grid
+at most 1.102% on VDD and 0.973% on VSS in W34, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.929% (11.1 mV) on VDD and 1.048% (12.6 mV) on VSS
+therefore add at most 0.898% (10.8 mV) on VDD and 1.027% (12.3 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -388,7 +388,7 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 
 The partition's twelve views, from which the top is assembled, are built
 beside them, and the chip needs only those of ``maar_dc``. They come from
-the release databases (``make handoff`` within W33). In W16 the target
+the release databases (``make handoff`` within W34). In W16 the target
 passed on all 24 files, with antenna areas on the 540 signal pins of the
 two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
@@ -398,8 +398,8 @@ two abstracts. The SRAM's fast view in the kit is characterized at
 
 The figures of these notes come from the runs listed below, all on the
 build of the release run W16 (commit ef95475), except those that name run
-W33 (release 1.8, commit 4ae984d), which come from the same targets on
-W33's build.
+W34 (release 1.9, commit 0fd2e33), which come from the same targets on
+W34's build.
 
 ====================================  ==============================================
 Figures                               Source

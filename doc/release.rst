@@ -6,10 +6,237 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.8
+1. Release 1.9
 ==============
 
 1.1 Release
+-----------
+
+Release 1.9 of Maar-DC is built from commit 0fd2e33. It is a new base
+revision after release 1.8: one defect of release 1.8 seen at the
+block's ports is mended in ``rtl/`` and ``model/``, and both levels are
+laid out anew. Its figures come from one ``make signoff`` on a clean
+checkout of that commit (run W34, 67 minutes at eight threads), which
+builds both levels from the sources, runs the whole sign-off of the
+partition and then of the top, and every own check. W34
+gives SIGNOFF PASS at both levels and every own check passes, and
+``signoff run --release`` then passed on both levels on its build, so
+release 1.9 is signed off.
+Release 1.9 has no ECO, so no frozen check applies to it. Release 1.5's
+ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
+configurations) stay in the tree outside the build and CI, and run at
+commit 1391d09 (README).
+
+1.2 Changes
+-----------
+
+Dim reference (3.7, 5.1; defect G1). Release 1.8 moved a reference that
+carries no level only where another usable aperture's light was over
+four times its own. At a noise of 16, a first reference at amplitude 28
+to 31 against three apertures at 110 reads a light of 26 to 28 against
+their 34: it is not outshone, and its decisions, 3 to 4% wrong, lift the
+others' noise mean above the join bound, so none of them joins and the
+weak case never acts. At a noise of 18 the same holds up to amplitude
+38. The ratio of lights at which the others can join against the
+reference falls as the noise rises, so no fixed ratio tells the case.
+The top now also keeps a *dim* run: while no joined aperture carries a
+level, a reference whose light lies two steps of the float or more
+below the brightest other usable aperture's, 14% or more, gives way to
+that aperture on the 8,193rd edge of the run, about sixteen blocks of
+the light, beside the outshone run of 257 edges, which is unchanged. At
+equal noise the brighter aperture carries the stronger signal whatever
+the noise, so the decisions pass to the lit apertures, which then join
+against them; a reference whose decisions they join against within the
+run keeps its place. ``unjoined_reference``, the report's stimulus,
+keeps aperture 0 for the whole run on 1.8 with 466 to 522 of the last
+12,600 symbols that it checks wrong on seeds 1 to 4, and on 1.9 moves
+the reference to aperture 1 at 8,791 cycles, with no error in those
+symbols and none lost or doubled; at amplitude 30, and at a noise of 18
+with 30 and 34, the same (348 and 357, 612 and 598, 334 and 340 wrong on
+1.8). Over
+140 runs at noises of 8 to 18 (run DS1) no run of the tree has an error
+in the last 12,000 symbols, against 30 of the 131 that also ran on 1.8
+with 41 to 782.
+
+The mends leave the weaknesses below (specification 3.6 and 5.1).
+
+* The light counts noise as signal, and both runs compare lights, so
+  they serve apertures of equal noise. A reference with a signal and a
+  large noise of its own is neither outshone nor dim against clean
+  apertures of the same signal: aperture 0 at 110 with a noise of 70,
+  the others at 110 with 4, kept the reference and made 1,071 errors in
+  the last 12,000 symbols (1,610 at a noise of 80), in a copy of the
+  bench given a noise for each aperture, which is not delivered. And a
+  dark aperture whose noise alone reads two steps above a weak lone
+  lit reference's light takes it after the dim run.
+* The dim run needs its flag on every edge. A reference whose light
+  code alternates between one and two steps below the brightest's, as a
+  light near a code boundary does from block to block, breaks its run at
+  each alternation and may keep the decisions. No case of the report
+  or of DS1 lies there: their lights lie five steps or more apart.
+* A reference that the others would join against only after the dim run
+  gives way first to a brighter aperture: at a noise of 16 on 6 of 20
+  runs at amplitudes 32 to 36, and at 18 on 6 of 24 at 39 to 44 (DS1),
+  with no decision wrong in the end either way.
+* As in release 1.8: where the NCO's phase leaves no room an early
+  return stops and the new reference keeps the rest of its offset; with
+  a transmitter faster than the clock an early return adds about one
+  drop for each sample returned; an aperture over four times as bright
+  takes the reference after 257 edges, before the others join, so a
+  signal up to about amplitude 22 against others at 110 gives way early;
+  a lone lit aperture carries the decisions with its own signal's
+  errors, about one in ten at amplitude 7.
+
+1.3 CI and documents
+--------------------
+
+CI runs as for release 1.8. The specification (3.7, 5.1 and its table),
+the integration notes (section 1), the design review (section 14), the
+bench's README, the README and these notes state the new behaviour.
+Specification 3.8 names the light only as an input of the choice of the
+reference and needed no change.
+
+1.4 Tests
+---------
+
+``make findings`` now runs each defect and finding run once on release
+1.8 (``rtl/`` and ``model/`` of commit 4ae984d) and once on the tree,
+both with the bench of the tree; the release side builds the bench with
+``DC_EARLIER_RULES``, which now leaves only the dim run out of the
+bench's checks of the reference rule. ``unjoined_reference`` is its
+defect run, written from the report's stimulus and the specification
+with no view of the mended RTL; it fails on release 1.8 on seeds 1 to 4
+with its own message and passes on the tree. ``joined_weak_reference``
+(aperture 0 at 36 and a noise of 16, where the others join against it
+2,039 to 4,750 cycles after the start) keeps the reference on both. The
+defect runs of release 1.8 (``fraction_handover``, ``reference_round``,
+``lone_weak_light``, ``weak_reference_noise``) and the former rule-class
+runs (``dark_reference_skip``, ``faded_reference``,
+``faded_reference_30db``) pass on both sides and are of class pass.
+``reference_cut`` is open and ``false_cuts_16`` a listed miss, as
+before.
+
+The bench's edge-by-edge check of the reference rule and its first-move
+watch keep the dim register and count, expect the move on the 8,193rd
+edge of a dim run, and name the run that was due; each message was seen
+to fail on a model with the dim limit cut to 4,095 or with no dim move.
+The judged ``workload`` run has a new phase ``dim_reference``: with
+``WSHIFT`` 0 no aperture joins, aperture 0 at 91 (one step below the
+others) keeps the reference for 8,793 cycles, then at 75 (two steps
+below) moves on the 8,193rd edge of its dim run, checked through the
+ports and the model; faults in the dim count and margin made by hand
+are caught by it. The 12 judged runs take 20.0 s (15.2 s before) and
+``workload`` grows to 206,360 cycles. ``make faults`` adds
+``dim_run_half`` (the move read from the low 12 bits of the dim count),
+caught by ``unjoined_reference``: 9 of 9.
+
+The regression of 255 runs on seeds 1 to 3 (run RG19) fails 11, each
+the same on release 1.8; ``loop_limits`` seed 3, whose loop filter
+reaches one of its two limits only, was not listed before and is now
+(section 1.6).
+
+1.5 Layout changes
+------------------
+
+The flow is that of release 1.8. The top's synthesis grows from 21,817
+to 22,123 cells with the dim register, its count and compares, and the
+outline search, which minimizes the larger of the partition's and the
+strip's utilization misses, moves a row from the partitions to the
+strip: the partition is 660.48 x 1614.06 um (659.52 x 1617.84 um in
+release 1.8), at 63.6% after the tree and 63.7% final, and the strip at
+68.0% after global route and 68.1% final, on the same die, grid and
+taps. The top's global route leaves 11 gcell edges over their adjusted
+capacity, all with free tracks (47 in release 1.8). The top's tree is
+shorter than in release 1.8 (2.047 to 2.379 ns at the slow corner), and
+flat timing's hold at the fast corner is +0.052 ns, which meets the aim
+of +0.05 ns that release 1.8 missed. The partition's worst current
+density rises from 46.8% to 59.6% of the DC limit, on the Metal1 VSS
+rail of its top row, within the bound of 70%.
+
+1.6 Open items
+--------------
+
+The items below are open. ``signoff/pending``, which is locked, lists
+those that release 1.6 left open, with release 1.6's figures. The
+weaknesses of the mends are listed in 1.2.
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause                              State
+========  ==================================  =================================  ==============================
+T3        ``reference_cut`` fails             a reference that never joined      open
+                                              keeps ``WINIT``
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+2         survivor of W34's partition         the sign bit of a pending step     no check that reads it can
+                                              dropped from ``sel_pending``,      hold in the one cycle where it
+                                              read only at the selector's ends   differs
+3, 13,    survivors of W34's top              a register loaded before it is     as in release 1.7
+31                                            read, a Gardner flag, the
+                                              estimator's clock gate
+18        survivor of W34's top               aperture 3's level counted for     differs only for two edges
+                                              ``vmax`` from its join, without    after a join
+                                              the two edges' delay
+95, 99    control survivors of W34's top      the light meters of ``u_ap2`` and  no judged check sees the lane
+                                              ``u_ap3`` take another lane's      at the ports
+                                              interpolant or none
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` 5,238 decision    every aperture at the floor        outside the working range
+          errors
+Noise     a noisy reference keeps the         the light counts noise as signal   not mended; equal noise at
+          decisions: 1,071 of 12,000 wrong                                       every aperture is assumed
+          at a noise of 70 against 4
+Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
+          1: soft 98 against 99               cycle 5,039, on release 1.5 too
+Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
+          counted check                       ``DROP_COUNT`` that starts the     model's count while it
+                                              check is absorbed by the search    compares exactly; after that
+                                                                                 the race remains
+Bench     ``late_handover`` seed 3 fails its  the weak rule hands the reference  ``make findings`` runs seeds
+          set-up on 1.6 to 1.9                to the moved aperture first        1 and 2
+Bench     ``workload`` seed 2 fails in        2 decision errors, on release      the judged seed passes
+          ``equal_fill``                      1.7 and 1.8 as well; not traced
+Bench     ``loop_limits`` seed 3 fails        the loop filter reaches one of     the judged seed passes
+                                              its two limits only, on release
+                                              1.8 as well; not traced
+========  ==================================  =================================  ==============================
+
+1.7 Figures
+-----------
+
+The figures of run W34 are listed below beside those of release 1.8.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.8 (W33)          Release 1.9 (W34)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.311 / +0.076 ns         +0.304 / +0.066 ns
+Top setup / hold                         +0.465 / +0.139 ns         +0.642 / +0.142 ns
+Flat setup / hold                        +0.273 / +0.016 ns         +0.308 / +0.052 ns
+Insertion, skew, slow corner             2.097 to 2.559, 0.462 ns   2.047 to 2.379, 0.332 ns
+IR drop, partition / top                 0.571% / 0.343%            0.586% / 0.355%
+Drop sum at 1.25 x, VDD / VSS            1.118% / 1.052%            1.149% / 1.064%
+Current density, partition / top         46.8% / 59.7%              59.6% / 61.0%
+Power, partition / block                 64.0 / 278.2 mW            64.1 / 278.5 mW
+Area, partition / die                    1.067 / 4.903 mm2          1.066 / 4.903 mm2
+Strip, after global route / final        68.2% / 68.7%              68.0% / 68.1%
+Cells placed, partition / top            31,084 / 26,697            31,050 / 26,560
+Cells synthesized, partition / top       25,967 / 21,817            25,967 / 22,123
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Loop latencies, shared / delay           15 / 16 cycles             15 / 16 cycles
+Mutants, partition / top                 26/30, 16/20 each          26/30, 16/20 each
+Coverage, partition lines / branches     97.8% / 97.1%              97.8% / 97.1%
+Coverage, top lines / branches           98.3% / 96.4%              98.3% / 96.3%
+=======================================  =========================  =========================
+
+The drop summed along each partition's path at 1.25 times the power is at
+most 1.102% on VDD and 0.973% on VSS (1.071% and 0.952% in release 1.8),
+so the chip may add 0.898% on VDD and 1.027% on VSS between its pads and
+the taps.
+
+2. Release 1.8
+==============
+
+2.1 Release
 -----------
 
 Release 1.8 of Maar-DC is built from commit 4ae984d. It is a new base
@@ -29,10 +256,10 @@ commit 1391d09 (README). Two earlier release runs did not count: W31 on
 commit aadc9b5 failed the partition's mutant run at 25 of 30, with a
 survivor in the light meter that no judged check reached, and W32 on
 commit a63e798 failed the design check at both levels, since its bench
-read the lights inside the design (section 1.4). The layouts of W31 and
+read the lights inside the design (section 2.4). The layouts of W31 and
 W33 are built from the same RTL and flow.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The mends are described below, each with the specification's section
@@ -105,7 +332,7 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
   errors its search is not reliable, and the run does not judge
   decisions.
 
-1.3 CI and documents
+2.3 CI and documents
 --------------------
 
 CI runs as for release 1.7. The specification (3.6, 3.7, 3.8, 5.1), the
@@ -115,7 +342,7 @@ bench's README and these notes state the new behaviour. Sections 3.7 and
 3.8 and the interface specification change only where the light is
 added.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -167,7 +394,7 @@ against aperture 1 at amplitude 4 (light 15 or 16 against 8 or 10): by
 and the beats against the model show (commit 4ae984d). ``workload``
 grows from 162,407 cycles on release 1.7 to 185,957.
 
-1.5 Layout changes
+2.5 Layout changes
 ------------------
 
 The first layout of the mended sources (run LY3, the 12-bit light of
@@ -189,7 +416,7 @@ point of its own: release 1.7's outline of 659.52 x 1617.84 um, the
 partition at 63.6% after the tree and 63.5% final, the strip at 68.2%
 and 68.7% (LY7).
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
@@ -235,7 +462,7 @@ Bench     ``workload`` seed 2 fails in        2 decision errors, on release     
           ``equal_fill``                      1.7 as well; not traced
 ========  ==================================  =================================  ==============================
 
-1.7 Figures
+2.7 Figures
 -----------
 
 The figures of run W33 are listed below beside those of release 1.7.
@@ -269,10 +496,10 @@ at the fast corner falls to +0.016 ns on the framer link's
 +0.139 ns or more; the flat analysis takes no clock reconvergence credit.
 It is listed in 1.6 against the aim of +0.05 ns.
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.7 of Maar-DC is built from commit 026c0c8. It is a new base
@@ -290,11 +517,11 @@ configurations) stay in the tree outside the build and CI, and run at
 commit 1391d09 (README). Two earlier release runs did not count: W28 on
 commit 6ebd644 failed the partition's mutant run at 25 of 30, which the
 phase ``range_reference`` of the judged ``workload`` run mends (section
-2.4), and W29 on commit f40ed6a failed the bench group at both levels on
+3.4), and W29 on commit f40ed6a failed the bench group at both levels on
 a line of that phase that printed text as a figure. The layouts of W28,
 W29 and W30 are built from the same RTL and flow.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The two mends are described below, each with the specification's
@@ -356,14 +583,14 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
 * ``false_cuts_16``, every aperture at the floor and outside the working
   range, makes 7,942 decision errors on 1.7 against 5,151 on 1.6.
 
-2.3 CI and documents
+3.3 CI and documents
 --------------------
 
 CI runs as for release 1.6. The specification (3.6, 5.1), the design
 review (section 12), the bench's README and these notes state the new
 behaviour.
 
-2.4 Tests
+3.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -424,7 +651,7 @@ The settling figures of the gain loop, the table of the dark count in
 5.1 (WR1) and the alignment figure (AS1) come from probe runs outside
 every target.
 
-2.5 Layout changes
+3.5 Layout changes
 ------------------
 
 The first layout of the mended sources (run LY1) took the partition's
@@ -440,7 +667,7 @@ only the cells of failing paths (runs LR1 to LR3 compared three ways on
 LY2's database): the strip reads 68.2% after global route and 68.7% at the
 end, with +0.521 ns at the final step.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
@@ -484,7 +711,7 @@ an erased word's skip flag keeps out of every sum, and the ring node's
 short-frame flag and request reset; the top's are 3, 13, 16 and 31 of
 all, 92, 94 and 96 of the control mutants, as in release 1.6.
 
-2.7 Figures
+3.7 Figures
 -----------
 
 The figures of run W30 are listed below beside those of release 1.6.
@@ -511,10 +738,10 @@ Coverage, partition lines / branches     97.7% / 97.0%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 95.7%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.6 of Maar-DC is built from commit 7e2dd77. It is a new base
@@ -529,10 +756,10 @@ every own check passes, and ``signoff run --release`` then passed on both
 levels on its build, so release 1.6 is signed off. Release 1.6 has no
 ECO, so no frozen check applies to it. Two earlier release runs did not
 count: W25 on commit 3bdeb06 failed the partition's current density, and
-W26 on commit 8c7d104 the top's setup (section 3.5). Later commits
+W26 on commit 8c7d104 the top's setup (section 4.5). Later commits
 change only documents, pictures and ``runs/signoff.csv``.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The six mends are described below, each with the specification's
@@ -631,7 +858,7 @@ The mends leave the weaknesses below (specification 3.6, 5.1 and 5.2).
 * A domain enters reset only on an edge of its clock, so both clocks must
   run while a reset is held.
 
-3.3 CI and documents
+4.3 CI and documents
 --------------------
 
 The function step of CI signs off ``rtl/``, ``model/`` and ``tb/`` as
@@ -651,7 +878,7 @@ in 3.7 a load dropped at an estimator restart, the lost-signal run
 register's count and the up to two decision errors at the onset of an
 abrupt fade.
 
-3.4 Tests
+4.4 Tests
 ---------
 
 ``make findings`` runs each defect and finding run once on release 1.5
@@ -701,7 +928,7 @@ catches it (beat 8,059 differs from the model) and is now its run. The
 settling figures of the gain loop, the runs of 1,000 fades and the dark
 step's table in 5.1 come from probe runs outside every target.
 
-3.5 Layout changes
+4.5 Layout changes
 ------------------
 
 Run W21, the first layout of release 1.5's sources, failed the top's
@@ -761,7 +988,7 @@ final repair now prices the wires of paths near its target 15% heavier,
 and the top's setup at sign-off rose to +0.598 ns on CI's layout of the
 same sources (run SL1, ``runs/release16.rst``, section 8).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below are open, each listed in ``signoff/pending`` with its
@@ -791,7 +1018,7 @@ Bench     drops counted at the start of a     a drop during the ring read of    
                                                                                  the race remains
 ========  ==================================  =================================  ==============================
 
-3.7 Figures
+4.7 Figures
 -----------
 
 The figures of run W27 are listed below beside those of release 1.5.
@@ -817,14 +1044,14 @@ Coverage, partition lines / branches     97.3% / 96.5%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 96.1%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
-release 1.4 (section 5), made on the spare cells that release 1.4 placed,
+release 1.4 (section 6), made on the spare cells that release 1.4 placed,
 as a block does once its base layers are fabricated. The design of
 release 1.4 stays frozen, so ``make`` still rebuilds its databases, and
 the RTL, model and testbench changes are patches in ``eco/`` that make
@@ -843,7 +1070,7 @@ synthesis result, and the spare check judged the reach of the spare kinds
 that the ECO used; W19 was stopped once both were mended. Later commits
 change only documents and ``runs/signoff.csv``.
 
-4.2 The change
+5.2 The change
 --------------
 
 The partition skips every weight load while the aperture is usable and
@@ -873,7 +1100,7 @@ to the joined aperture with the largest level (T5), the stepped reference
 (T1), the refresh of the amplitude register (R3) and the detector input
 after the gain (U2).
 
-4.3 Spares
+5.3 Spares
 ----------
 
 Synthesis mapped the load skip onto ten spare-kind gates, seven of them
@@ -901,7 +1128,7 @@ beyond the 100 um of specification 7.4, so the spare check reports those
 kinds on an ECO'd layout and judges the others, which keep their reach
 (listed in ``signoff/pending``).
 
-4.4 Frozen checks
+5.4 Frozen checks
 -----------------
 
 The partition's ECO configuration compares the final layout with release
@@ -917,7 +1144,7 @@ no ``[frozen]`` table whose start is the final layout itself, so the top's
 configuration has none; the DEF compare of ``make eco-check`` shows every
 start cell in place at both levels.
 
-4.5 Figures against release 1.4
+5.5 Figures against release 1.4
 -------------------------------
 
 The figures of W20 are listed below beside those of release 1.4 (W17,
@@ -956,7 +1183,7 @@ hand-off views and ``make handoff-timing`` come from the ECO'd databases
 of W20's build (256 ports, none timed in one view only, the largest
 difference on the setup of ``rst_n`` as in release 1.4).
 
-4.6 Testbench and model
+5.6 Testbench and model
 -----------------------
 
 The release patches the model and the bench as well as the RTL. The
@@ -1032,7 +1259,7 @@ into the sum at a level several times too small. Over seeds 1 to 48 the
 floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
 which Fisher's exact test does not separate (p = 0.67 and 0.59).
 
-4.7 Open items
+5.7 Open items
 --------------
 
 Each item below is listed in ``signoff/pending`` with its best figure
@@ -1071,7 +1298,7 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
 T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
 ========  ==================================  =================================  ==============================
 
-4.8 Not run or not checked
+5.8 Not run or not checked
 --------------------------
 
 * The sign-off command's mutant run cannot see survivor 31 or the seven
@@ -1088,10 +1315,10 @@ T4        ``false_cuts_16`` fails             every aperture at the floor       
 * T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
   TR1 was run once and is not part of a target.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -1113,7 +1340,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -1150,7 +1377,7 @@ top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
 (3.5).
 
-5.3 Figures against release 1.3
+6.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -1187,7 +1414,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-5.4 Spare cells
+6.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -1211,7 +1438,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-5.5 For chip integration
+6.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -1222,7 +1449,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-5.6 Testbench against release 1.3
+6.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -1254,7 +1481,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-5.7 Review findings and runs
+6.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -1316,7 +1543,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-5.8 Not run or not checked
+6.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -1335,10 +1562,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -1356,7 +1583,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-6.2 The change
+7.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -1382,7 +1609,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-6.3 The ECO
+7.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -1410,7 +1637,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-6.4 Signed-off checks
+7.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -1466,11 +1693,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-6.5 Open items
+7.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 7.4, with the same runs and figures, since the ECO
+listed in section 8.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -1489,7 +1716,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-6.6 Not run
+7.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1498,10 +1725,10 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
@@ -1516,7 +1743,7 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-7.2 Changes since 1.1
+8.2 Changes since 1.1
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1556,7 +1783,7 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-7.3 Signed-off checks
+8.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at both levels. The main
@@ -1603,9 +1830,9 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 7.4).
+(section 8.4).
 
-7.4 Open items
+8.4 Open items
 --------------
 
 No sign-off item is open. The open items of the design are listed below
@@ -1636,7 +1863,7 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-7.5 Not run
+8.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1647,10 +1874,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -1671,9 +1898,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 8.4).
+buffers, half as wide, stood far enough apart (section 9.4).
 
-8.2 Changes since 1.0
+9.2 Changes since 1.0
 ---------------------
 
 The changes are listed below with their reasons.
@@ -1704,7 +1931,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-8.3 Signed-off checks
+9.3 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -1735,9 +1962,9 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 =======================================  ================================================
 
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
-it passes 27 of 34 runs and fails the seven listed in section 8.4.
+it passes 27 of 34 runs and fails the seven listed in section 9.4.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The open items are listed below with their best figures and causes.
@@ -1766,7 +1993,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-8.5 Not run
+9.5 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1777,11 +2004,11 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
 figures come from one ``make signoff`` on a clean checkout of commit
@@ -1796,11 +2023,11 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-9.2 Signed-off checks
----------------------
+10.2 Signed-off checks
+----------------------
 
 Every check of the sign-off command passes at both levels but the two
-named in section 9.3: design, bench, gate-level simulation, coverage, size,
+named in section 10.3: design, bench, gate-level simulation, coverage, size,
 equivalence, RTL pairing, structure, crossings, placement, macros, grid,
 routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack in
 every mode at the slow, typical and fast corners, clocks, electrical
@@ -1832,8 +2059,8 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-9.3 Open items
---------------
+10.3 Open items
+---------------
 
 The items of ``signoff/pending`` are listed below with their best figures
 and causes.
@@ -1859,8 +2086,8 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-9.4 Not run
------------
+10.4 Not run
+------------
 
 The kit's density rules were not run on either GDS, and no metal fill is
 drawn; chip integration fills the die. The SRAM models of the kit are ideal,

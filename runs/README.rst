@@ -167,6 +167,15 @@ W32   a63e798  both         sign-off    n/a         n/a     n/a            n/a  
 W33   4ae984d  dc_aperture  sign-off    +0.311      0       +0.076         n/a         0    PASS, --release PASS, 64.0 mW, CD 46.8%
 W33   4ae984d  maar_dc      sign-off    +0.465      0       +0.139         n/a         0    PASS, --release PASS, 278.2 mW, CD 59.7%
 FD4   4ae984d  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,238), faults 8/8
+DS1   c280884  both         RTL runs    n/a         n/a     n/a            n/a         n/a  140 runs, 0 errors (30 of 131 on 1.8)
+RG19  5fd2f5f  both         bench       n/a         n/a     n/a            n/a         n/a  regression: 244 of 255 pass, 11 as on 1.8
+LY8   c280884  both         final       +0.642      0       +0.142         11          n/a  partition 660.48 x 1614.06 um
+SO2   c280884  dc_aperture  sign-off    +0.304      0       +0.066         n/a         0    groups of slack and layout PASS
+SO2   c280884  maar_dc      sign-off    +0.642      0       +0.142         n/a         0    groups of slack and layout PASS
+FL3   c280884  both         flat        +0.308      0       +0.052         n/a         n/a  hold aim of +0.05 ns met
+W34   0fd2e33  dc_aperture  sign-off    +0.304      0       +0.066         n/a         0    PASS, --release PASS, 64.1 mW, CD 59.6%
+W34   0fd2e33  maar_dc      sign-off    +0.642      0       +0.142         n/a         0    PASS, --release PASS, 278.5 mW, CD 61.0%
+FD5   0fd2e33  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,238), faults 9/9
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -328,6 +337,15 @@ release 1.8's ``make signoff`` on a clean checkout of 4ae984d, and FD4
 ``make findings`` and ``make faults`` on a clean checkout of the same
 commit.
 
+DS1 is the sweep of ``weak_reference_noise`` over noises of 8 to 18 on
+release 1.8 and on the mended sources, RG19 the regression of the bench
+on the mended sources with the bench before its commit 5fd2f5f, LY8
+``make all`` on the mended sources, SO2 the sign-off command's slack and
+layout groups on LY8's layouts and FL3 ``make flat`` on them
+(``release19.rst``). W34 is release 1.9's ``make signoff`` on a clean
+checkout of 0fd2e33, and FD5 ``make findings`` and ``make faults`` on a
+clean checkout of the same commit.
+
 2. Records
 ==========
 
@@ -355,3 +373,5 @@ commit.
   1.7 (runs FD3, WR1, AS1, LY1, LY2, LR1 to LR3 and W28 to W30).
 - ``release18.rst``: the defect, measurement and layout runs of release
   1.8 (runs FD4, RG18, LT1, LY3 to LY7, SO1 and W31 to W33).
+- ``release19.rst``: the sweep, defect and layout runs of release 1.9
+  (runs DS1, RG19, FD5, LY8, SO2, FL3 and W34).

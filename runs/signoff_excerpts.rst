@@ -567,3 +567,37 @@ signoff``.
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+16. Release run W34
+===================
+
+W34 is ``make signoff`` on a clean checkout of commit 0fd2e33 at eight
+threads, release 1.9 (``release19.rst``, section 5). Its verdicts,
+figures, mutant runs, both levels' current density and ``signoff run
+--release`` on its build read as below; ``make signoff`` ended ``PASS
+signoff``.
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.30373 hold_slack_ns=0.065691 power_mw=64.06
+                 die_area_um2=1.0661e+06 synth_cells=25967
+    maar_dc      setup_slack_ns=0.64194 hold_slack_ns=0.14174 power_mw=278.54
+                 die_area_um2=4.9033e+06 synth_cells=22123
+
+    dc_aperture  PASS  mutants      2 of 2 items passed, 1048 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
+    maar_dc      PASS  mutants      2 of 2 items passed, 1083 s
+                 all: 86.667 % (at least 85), 26 of 30 caught; control: 80 % (at least 70), 16 of 20 caught
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  Metal1      1  VSS   59.63     0.1311 of    0.2199 mA  (430.81, 1610.28) width 0.44 um
+    maar_dc      Metal1      1  VDD   61.00     0.1341 of    0.2199 mA  (2466.44, 1780.38) width 0.44 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
