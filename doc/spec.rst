@@ -1004,9 +1004,10 @@ aperture can join depends on the reference's amplitude against the noise,
 so no threshold on the reference's own figures tells this case at every
 noise, and no fixed ratio of lights does either, since the noise lies in
 both: at a noise of 16 the others, lit at 110, join against a reference
-at amplitude 32 or above and not against one at 28 to 31, whose lights
-differ by one step of the float, and the amplitude that they join against
-rises with the noise. The light of every aperture is measured whatever the
+at amplitude 32 or above, on some seeds only after tens of thousands of
+cycles, and seldom against one at 28 to 31, whose light lies at most a
+step of the float lower, and the amplitude that they join against rises
+with the noise. The light of every aperture is measured whatever the
 decisions (3.7), so the top compares the reference's light with the
 others' while no joined aperture carries a level, in two runs. A
 reference that another usable aperture outshines four times over, one
@@ -1022,10 +1023,10 @@ ends the dim run, so that reference keeps its place.
 
 Noise alone reads about ``0.8 s`` at every aperture. Two lights two
 steps of the float apart differ by 14% or more, which the means of two
-blocks of 512 magnitudes of equal light reach only rarely, and never for
-the sixteen blocks of a dim run, so apertures without light never
-outshine or dim a reference with a signal, however weak, nor one without
-light at the same noise, and a lone lit aperture keeps the decisions. An
+blocks of 512 magnitudes of equal light reach only rarely, and sixteen
+blocks in a row, as a dim run needs, almost never, so apertures without
+light do not outshine or dim a reference with a signal, however weak, nor
+one without light at the same noise, and a lone lit aperture keeps the decisions. An
 aperture outshines a reference without light only where its noise alone
 is more than four times the reference's light, and dims a reference
 where its light, noise included, lies two steps above the reference's
