@@ -101,6 +101,14 @@ filler_placement $fill_cells
 global_connect
 
 # ============================================================================
+# Bus spacing
+# ============================================================================
+
+# The supply buses are set apart last, on the routed layout, which keeps
+# every cell and signal wire in its place
+source $flow_dir/maar_dc/bus_spacing.tcl
+
+# ============================================================================
 # Checks
 # ============================================================================
 

@@ -107,7 +107,7 @@ TP_ECO_SDC := constraints/maar_dc/func.sdc
 
 $(TP)/eco.sha: $(TP)/5_2_route.odb FORCE
 	$(call stamp,$(TP)/5_2_route.odb $(TP_SDC_FILES) $(TP_LATE) flow/lib/routed.tcl flow/maar_dc/eco.tcl \
-	  flow/maar_dc/band_fill.tcl $(TP_ECO_SCRIPTS),$(LAYOUT_KIT) $(TP_ECO_SDC))
+	  flow/maar_dc/band_fill.tcl flow/maar_dc/bus_spacing.tcl $(TP_ECO_SCRIPTS),$(LAYOUT_KIT) $(TP_ECO_SDC))
 
 $(TP)/6_final.odb: $(TP)/eco.sha $(TP)/5_2_route.odb
 	$(TP_ENV) SDC=$(TP_ECO_SDC) ECO_BASE=5_2_route ECO_OUT=6_final ECO_SCRIPTS="$(TP_ECO_SCRIPTS)" \

@@ -117,8 +117,10 @@ set tap_length         30.0
 set tap_gap            4.0
 set gap_strap_width    6.0
 
-# TopMetal2 lines beside a bus need the kit's wide spacing, which the router
-# does not apply.
+# TopMetal2 lines beside a bus need the kit's wide spacing (rule TM2.bR:
+# 5.0 um beside a line wider than 5.0 um over a run of more than 50 um),
+# which the router does not apply. The buses are drawn 4 um apart and set
+# that far apart on the routed layout (bus_spacing.tcl).
 set bus_wide_spacing   5.0
 
 # Mesh over the strip, each pitch for a VDD and VSS pair; the Metal5 offset
