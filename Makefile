@@ -739,6 +739,7 @@ include tests/power.mk
 include tests/antenna.mk
 include tests/faults.mk
 include tests/findings.mk
+include tests/wide_space.mk
 
 images: doc/images/dc_aperture_placed.png
 
@@ -789,7 +790,7 @@ SIGNOFF_DIR := build/signoff
 
 SIGNOFF_CHECKS := flat scan_shift mbist_netlist mbist_defects reset_x_netlist latency reset_x slicer_slots \
                   reset_sweep ref_seeds status_runs equiv-dc_aperture equiv-maar_dc tap_sources grid \
-                  strict_antenna handoff spare_check
+                  strict_antenna handoff spare_check wide_space wide_space_bad
 
 # $(call own_checks,VARIABLES,SUFFIX): every own check with VARIABLES, then
 # the current density of each level's sign-off run in the folder named by the

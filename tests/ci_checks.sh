@@ -43,6 +43,11 @@ step flow make all THREADS="$threads"
 step spare_check make spare_check PROBES="$out/probes"
 step spare_check_bad make spare_check_bad PROBES="$out/probes"
 
+# TopMetal2 space beside wide lines on both final layouts, and the check on
+# drawn lines that break the rule
+step wide_space make wide_space PROBES="$out/probes"
+step wide_space_bad make wide_space_bad PROBES="$out/probes"
+
 # Layout of each level against the open items: unconstrained endpoints,
 # constraints that match nothing, illegal macros, unconnected supplies,
 # unrouted nets, router violations and negative slack
