@@ -911,7 +911,7 @@ requirements and those changes with the sections that they touch (3.7
 to 3.9, 3.11, 5.1 and 7.4) gave the findings below. Only the load skip
 fits the spares, so release 1.5 carries it alone, and the other changes
 stand as measured patches for the next base revision (release notes,
-section 4). The runs are ``make findings`` (run F1), the review runs on
+section 5). The runs are ``make findings`` (run F1), the review runs on
 the patched sources and the patches' own runs (run RX1).
 
 .. list-table::
@@ -1054,7 +1054,7 @@ the patched sources and the patches' own runs (run RX1).
 Six defects of release 1.5 are seen at the block's ports and the ring
 registers. Each is mended in release 1.6, and each has a bench run in
 ``make findings`` that fails on release 1.5 with its own message and
-passes on release 1.6 (release notes, section 4.2). The defects are
+passes on release 1.6 (release notes, section 5.2). The defects are
 listed below.
 
 .. list-table::
@@ -1133,7 +1133,7 @@ Two defects of release 1.6 are seen at the block's ports, and the
 specification's alignment figure did not hold for the reference. Both
 defects are mended in release 1.7, and each has a bench run in ``make
 findings`` that fails on release 1.6 with its own message and passes on
-release 1.7 (release notes, section 3.2). They are listed below.
+release 1.7 (release notes, section 4.2). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1188,7 +1188,7 @@ return of a new reference's offset to its nearest whole sample and two
 from a reference judged by its gain alone. All four are mended in
 release 1.8, and each has a bench run in ``make findings`` that fails on
 release 1.7 with its own message and passes on release 1.8 (release
-notes, section 2.2). They are listed below.
+notes, section 3.2). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1256,7 +1256,7 @@ One defect of release 1.8 is seen at the block's ports, with the cause of
 F3 and F4: a first reference too weak to decide on that keeps the
 decisions. It is mended in release 1.9, and its bench run in ``make
 findings`` fails on release 1.8 with its own message and passes on
-release 1.9 (release notes, section 1.2).
+release 1.9 (release notes, section 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -1282,3 +1282,36 @@ release 1.9 (release notes, section 1.2).
      - done in release 1.9: ``unjoined_reference`` fails on 1.8 and
        passes on 1.9, a lit aperture taking over 8,791 cycles after the
        start with no error in the last 12,000 symbols (runs FD5 and DS1)
+
+15. Layout defect of release 1.9
+================================
+
+One defect of release 1.9's layout breaks a rule of the kit that the
+sign-off command's deck does not report: the top's TopMetal2 supply
+buses stand 4 um apart. It is mended in release 1.10 on the routed
+layout, and ``make wide_space`` fails on release 1.9's top and passes on
+release 1.10's (release notes, section 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - H1
+     - ``maar_dc:drc:rule/TM2.bR``: the four TopMetal2 buses at the
+       north edge, 16 um wide on a 40 um pitch, stand 4 um apart over
+       the die's width, where the kit asks for 5.0 um beside a line
+       wider than 5.0 um over a run of more than 50 um: eight markers at
+       y = 1,748, 1,768 and 1,788 um.
+     - serious
+     - The top's final ECO step trims each bus below the northmost by
+       1 um at its north edge, with the northmost row of cuts of the
+       TopVia2 arrays on it, so the buses stand 5.0 um apart; cells,
+       signal wires and pins stay as routed (9.3).
+     - done in release 1.10: ``make wide_space`` fails on 1.9's top with
+       the eight markers (run WS1) and passes on 1.10's at both levels
+       (runs LY9 and W35)

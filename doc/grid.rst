@@ -601,6 +601,16 @@ TopMetal1 to          1 x 5 (also       70, 69
 TopMetal2, band       1 x 3 and 1 x 1)
 ====================  ================  ===================================
 
+The grid still draws the buses so, 16 um wide and 4 um apart, and
+placement, the tree and routing take them so. Since release 1.10 the
+top's final ECO step (``flow/maar_dc/bus_spacing.tcl``) sets them 5.0 um
+apart, the kit's spacing beside TopMetal2 lines wider than 5 um (rule
+TM2.bR): each bus below the northmost gives up 1 um at its north edge,
+and the TopVia2 arrays on it lose their northmost row of cuts. In W35 the
+buses lie at y = 1,730 to 1,745 um (VSS), 1,750 to 1,765 um (VDD),
+1,770 to 1,785 um (VSS) and 1,790 to 1,806 um (VDD, with the taps), and
+207 arrays on the three lower buses have 7 x 5 or 7 x 3 cuts.
+
 6.3 Taps
 --------
 

@@ -17,11 +17,13 @@ no handling by the chip. Positions and figures in these notes are those of
 the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
 commit ef95475), unless a figure names another run.
 
-Release 1.9 (commit 0fd2e33, run W34) is a new base revision with new
-layouts of both levels. Its outline, pins, taps, register map, modes and
-port budgets are those of release 1.4. Release 1.6 changed the entry
+Release 1.10 (commit da2b0ff, run W35) has the layouts of release 1.9
+(commit 0fd2e33, run W34), a new base revision with new layouts of both
+levels, but for the top's TopMetal2 supply buses, which stand 5.0 um
+apart (section 5). Its outline, pins, taps, register map, modes and port
+budgets are those of release 1.4. Release 1.6 changed the entry
 into reset, the slicer's gain loop and the reference's handover (the
-release notes, section 4), and two changes of behaviour in releases 1.8
+release notes, section 5), and two changes of behaviour in releases 1.8
 and 1.9 concern the chip:
 
 * At zero frequency offset a change of reference loses and doubles no
@@ -114,7 +116,7 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W34)
+figures measured flat across the hierarchy (``make flat`` within W35)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
@@ -130,7 +132,7 @@ mbist   fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. The port budgets count
-from the mean arrival, which W34 gives as 2.164 ns at the slow corner and
+from the mean arrival, which W35 gives as 2.164 ns at the slow corner and
 1.051 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
@@ -181,26 +183,30 @@ host then programs the block again.
 Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
-die, and each VSS tap stands 60 um east of its VDD tap. The taps and their
+die, and each VSS tap stands 60 um east of its VDD tap. The taps stand on
+the northmost of four TopMetal2 buses, which fill y = 1,730 to 1,806 um
+across the die 5.0 um apart, the kit's spacing beside TopMetal2 lines
+wider than 5 um (rule TM2.bR); the chip's own TopMetal2 that runs beside
+them over more than 50 um keeps that spacing too. The taps and their
 currents at 1.25 times the peak workload's power (``make grid`` within
-W34, upper bounds) are listed below.
+W35, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     53.0 mA      64.6 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     60.4 mA      59.1 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    52.6 mA      54.9 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    60.2 mA      57.5 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    67.5 mA      55.6 mA      (2470.800, 1798.000)
+1           (241.200, 1798.000)     53.0 mA      64.2 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     60.0 mA      60.4 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    52.6 mA      54.5 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    60.8 mA      56.1 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    67.4 mA      56.7 mA      (2470.800, 1798.000)
 ==========  ======================  ===========  ===========  ======================
 
 The block draws 232.1 mA on each net at the workload's 278.5 mW and 1.2 V,
 or 290.1 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.102% on VDD and 0.973% on VSS in W34, taps to cells (the grid
+at most 1.111% on VDD and 0.991% on VSS in W35, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.898% (10.8 mV) on VDD and 1.027% (12.3 mV) on VSS
+therefore add at most 0.889% (10.7 mV) on VDD and 1.009% (12.1 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -388,7 +394,7 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 
 The partition's twelve views, from which the top is assembled, are built
 beside them, and the chip needs only those of ``maar_dc``. They come from
-the release databases (``make handoff`` within W34). In W16 the target
+the release databases (``make handoff`` within W35). In W16 the target
 passed on all 24 files, with antenna areas on the 540 signal pins of the
 two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
@@ -398,8 +404,8 @@ two abstracts. The SRAM's fast view in the kit is characterized at
 
 The figures of these notes come from the runs listed below, all on the
 build of the release run W16 (commit ef95475), except those that name run
-W34 (release 1.9, commit 0fd2e33), which come from the same targets on
-W34's build.
+W35 (release 1.10, commit da2b0ff), which come from the same targets on
+W35's build.
 
 ====================================  ==============================================
 Figures                               Source

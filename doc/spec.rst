@@ -1532,7 +1532,13 @@ taps. TopMetal1 straps continue every partition strap north through the
 strip to those buses, and a pair of narrower straps stands over each
 channel. The strip's rails join the straps through a Metal4 mesh every
 10.08 um and a Metal5 mesh every 60.48 um. TopMetal2 below the north buses
-is left to signals, which is what lets the strip route at 68%.
+is left to signals, which is what lets the strip route at 68%. The
+northmost VDD bus, which holds the taps, is 16 um wide and the three
+below it 15 um, each 5.0 um from the next and the signal lines kept as
+far below them, the kit's spacing beside TopMetal2 lines wider than
+5 um. The grid draws the buses 16 um wide and 4 um apart for placement
+and routing, and the final ECO step trims each lower bus at its north
+edge, with a row of cuts of its vias.
 
 9.4 Limits
 ----------

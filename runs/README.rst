@@ -176,6 +176,16 @@ FL3   c280884  both         flat        +0.308      0       +0.052         n/a  
 W34   0fd2e33  dc_aperture  sign-off    +0.304      0       +0.066         n/a         0    PASS, --release PASS, 64.1 mW, CD 59.6%
 W34   0fd2e33  maar_dc      sign-off    +0.642      0       +0.142         n/a         0    PASS, --release PASS, 278.5 mW, CD 61.0%
 FD5   0fd2e33  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,238), faults 9/9
+KD1   4b4cab3  maar_dc      kit deck    n/a         n/a     n/a            n/a         0    TopMetal2 table, flat: no TM2.bR marker
+WS1   4b4cab3  maar_dc      own check   n/a         n/a     n/a            n/a         8    wide_space: 8 markers of TM2.bR
+BS1   4b4cab3  maar_dc      final       +0.593      0       +0.129 fast    8 edges     0    buses 5 um apart by pitch; strip 66.6%
+BS2   4b4cab3  maar_dc      final       +0.582      0       +0.116 fast    n/a         0    15.25 um buses; strip 69.1%
+BS3   4b4cab3  maar_dc      final       +0.572      0       +0.128 fast    n/a         0    BS1, failing-path repairs; strip 69.8%
+BS4   4b4cab3  both         final       n/a         n/a     n/a            n/a         n/a  BS1, outline by its growth; strip 69.6%
+LY9   d0161ec  both         final       +0.608      0       +0.120 fast    11 edges    0    buses set apart after routing; 68.1%
+KD2   d0161ec  maar_dc      kit deck    n/a         n/a     n/a            n/a         0    TopMetal1, TopVia2, TopMetal2: clean
+W35   da2b0ff  dc_aperture  sign-off    +0.304      0       +0.066         n/a         0    PASS, --release PASS, 64.1 mW, CD 59.6%
+W35   da2b0ff  maar_dc      sign-off    +0.642      0       +0.142         n/a         0    PASS, --release PASS, 278.5 mW, CD 66.1%
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -346,6 +356,17 @@ layout groups on LY8's layouts and FL3 ``make flat`` on them
 checkout of 0fd2e33, and FD5 ``make findings`` and ``make faults`` on a
 clean checkout of the same commit.
 
+KD1 is the kit's DRC deck with its TopMetal2 table on release 1.9's top,
+and WS1 the project's check of the rule TM2.bR on the same GDS. BS1 to
+BS4 are ``make all`` on the working tree with the TopMetal2 buses drawn
+apart in the grid script, or with the flow changed behind it; their
+slack and hold are the flow's own final estimates, and the "DRC" column
+of KD1, WS1 and KD2 counts the markers of the rules named. LY9 is ``make
+all`` on the tree with the buses set apart on the routed layout, whose
+final DEF matches W34's but for the buses and their vias, and KD2 the
+kit's deck on LY9's top (``release110.rst``). W35 is release 1.10's
+``make signoff`` on a clean checkout of da2b0ff.
+
 2. Records
 ==========
 
@@ -375,3 +396,5 @@ clean checkout of the same commit.
   1.8 (runs FD4, RG18, LT1, LY3 to LY7, SO1 and W31 to W33).
 - ``release19.rst``: the sweep, defect and layout runs of release 1.9
   (runs DS1, RG19, FD5, LY8, SO2, FL3 and W34).
+- ``release110.rst``: the bus spacing runs of release 1.10 (runs KD1,
+  WS1, BS1 to BS4, LY9, KD2 and W35).

@@ -601,3 +601,40 @@ signoff``.
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+17. Release run W35
+===================
+
+W35 is ``make signoff`` on a clean checkout of commit da2b0ff at eight
+threads, release 1.10 (``release110.rst``, section 4). Its verdicts,
+figures, the top's ``drc`` check, the TopMetal2 wide-space check, both
+levels' current density and ``signoff run --release`` on its build read
+as below; ``make signoff`` ended ``PASS signoff``.
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.30373 hold_slack_ns=0.065691 power_mw=64.06
+                 die_area_um2=1.0661e+06 synth_cells=25967
+    maar_dc      setup_slack_ns=0.64194 hold_slack_ns=0.14174 power_mw=278.54
+                 die_area_um2=4.9033e+06 synth_cells=22123 ir_drop_pct=0.35933
+
+    maar_dc      PASS  drc          3 of 3 items passed, 1057 s
+                 deck: ran 862 KLayout rules; gds/wires: 0 shapes of the database are
+                 missing from the GDS; gds/cells: 0 cells differ
+
+    PASS wide_space dc_aperture: no space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um
+    PASS wide_space maar_dc: no space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um
+    PASS wide_space_bad: the 4 breaking cases of 8 found, the others kept, alone and together
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  Metal1      1  VSS   59.63     0.1311 of    0.2199 mA  (430.81, 1610.28) width 0.44 um
+    maar_dc      Metal1      1  VDD   66.11     0.1454 of    0.2199 mA  (2466.44, 1780.38) width 0.44 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
