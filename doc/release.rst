@@ -45,14 +45,12 @@ cuts). The northmost VDD bus keeps its 16 um, the ten taps keep their
 places, and cells, signal wires and pins stay as routed: the final DEF's
 components, nets and pins are those of release 1.9 line for line.
 
-Drawing the buses apart in the grid script instead moved the placement,
-whose routing estimate reads the grid, and with it the top's repairs:
-on one outline the strip ended at 66.6% with 16 um buses on a 42 um
-pitch and at 69.1% with 15.25 um buses on a 40.5 um pitch, both outside
-the floorplan check's 68% within a point, and two changes of the flow
-behind those (repairs on failing paths alone; the top's growth for the
-outline search measured on the first) ended at 69.8% and 69.6%
-(``runs/release110.rst``, runs BS1 to BS4).
+The buses are set apart on the routed layout and not in the grid
+script, because the placement's routing estimate reads the grid: a grid
+drawn anew moves the placement and with it the top's repairs, and the
+four such layouts made left the strip at 66.6% to 69.8%, outside the
+floorplan check's 68% within a point (``runs/release110.rst``, runs BS1
+to BS4).
 
 The mend leaves the weaknesses below.
 
