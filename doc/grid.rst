@@ -81,22 +81,27 @@ um, 0.163 mA against 0.220 mA), where the port buffers stand under the
 north pins, against the bound of 70%. The rails of the partition's four
 north rows now have stacks twice as often (section 6.1). Release 1.9 lays
 both levels out anew on the same die, grid and taps, with the partition
-at 660.48 x 1614.06 um, and its release run W34 (``make signoff`` on a
-clean checkout of commit 0fd2e33) gives the figures below.
+at 660.48 x 1614.06 um (release run W34, ``make signoff`` on a clean
+checkout of commit 0fd2e33). Release 1.10 keeps those layouts and sets
+the top's TopMetal2 buses 5.0 um apart (section 6.2), and its release
+run W35 (commit da2b0ff) gives the figures below beside W34's.
 
-==========================================  ===========  ==========  ==========
-Item, release run W34                       Limit        VDD         VSS
-==========================================  ===========  ==========  ==========
-Partition drop at 1.25 x power              1.25%        0.705%      0.732%
-Top drop at 1.25 x power, fed at the taps   0.75%        0.444%      0.332%
-Sum of both levels' worst drops             2.0%         1.149%      1.064%
-Sum along each partition's path, worst      2.0%         1.102%      0.973%
-Current density, partition, worst           70%          39.4%       59.6%
-Current density, top, worst                 70%          61.0%       36.0%
-==========================================  ===========  ==========  ==========
+==========================================  ===========  =================  =================
+Item, 1.25 x power                          Limit        W34, VDD / VSS     W35, VDD / VSS
+==========================================  ===========  =================  =================
+Partition drop                              1.25%        0.705% / 0.732%    0.705% / 0.732%
+Top drop, fed at the taps                   0.75%        0.444% / 0.332%    0.449% / 0.351%
+Sum of both levels' worst drops             2.0%         1.149% / 1.064%    1.154% / 1.083%
+Sum along each partition's path, worst      2.0%         1.102% / 0.973%    1.111% / 0.991%
+Current density, partition, worst           70%          39.4% / 59.6%      39.4% / 59.6%
+Current density, top, worst                 70%          61.0% / 36.0%      66.1% / 36.8%
+==========================================  ===========  =================  =================
 
 W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
-workload window, and W34 64.1 mW and 278.5 mW. The partition's worst current density lies in the Metal1
+workload window, and W34 and W35 64.1 mW and 278.5 mW. The top's worst
+current density in W35 lies on the Metal1 VDD rail at (2,466.44,
+1,780.38) um east of the fifth VDD tap, under the trimmed VSS bus, as
+W34's did. The partition's worst current density lies in the Metal1
 rail of the top row beside a TopMetal1 strap, where the output drivers
 sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments

@@ -116,7 +116,9 @@ bus), within the bound of 70%.
 
 The items below are open. ``signoff/pending``, which is locked, lists
 those that release 1.6 left open, with release 1.6's figures. The
-weaknesses of the mends are listed in 1.2 and in section 2.2.
+weaknesses of the mends are listed in 1.2 and in section 2.2. Release
+1.10 keeps release 1.9's RTL, model and bench, so the bench's items
+stand as measured on release 1.9; the mutant survivors are W35's.
 
 ========  ==================================  =================================  ==============================
 Finding   Best figure                         Cause                              State
@@ -151,7 +153,7 @@ Bench     drops counted at the start of a     a drop during the ring read of    
                                               check is absorbed by the search    compares exactly; after that
                                                                                  the race remains
 Bench     ``late_handover`` seed 3 fails its  the weak rule hands the reference  ``make findings`` runs seeds
-          set-up on 1.6 to 1.10                to the moved aperture first        1 and 2
+          set-up on 1.6 to 1.9                to the moved aperture first        1 and 2
 Bench     ``workload`` seed 2 fails in        2 decision errors, on release      the judged seed passes
           ``equal_fill``                      1.7 and 1.8 as well; not traced
 Bench     ``loop_limits`` seed 3 fails        the loop filter reaches one of     the judged seed passes
