@@ -33,10 +33,10 @@ top's grid draws four TopMetal2 buses at the north edge, 16 um wide on a
 40 um pitch, so neighbouring buses stand 4 um apart over the die's width.
 The kit's rule TM2.bR asks for 5.0 um beside a line wider than 5.0 um
 over a parallel run of more than 50 um, and release 1.9's top breaks it
-with eight markers at y = 1,748, 1,768 and 1,788 um. The sign-off
-command's ``drc`` check runs the kit's deck, and that deck, run on its
-own on the whole die with this machine's KLayout (run KD1), finds no
-marker of the rule where both facing lines are wide, so W34 passed. The
+with eight markers at y = 1,748, 1,768 and 1,788 um. The kit's deck,
+run on its own on the whole die with this machine's KLayout (run KD1),
+executes the rule and finds no marker of it where both facing lines are
+wide; W34's ``drc`` check, which runs that deck, passed as well. The
 top's final ECO step now sets the buses apart on the routed and filled
 layout: each bus below the northmost gives up the 1 um of its north edge
 that stands within 5.0 um of the bus above it, and the 207 TopVia2
