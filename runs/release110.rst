@@ -90,7 +90,8 @@ and sized the strip down by about 4,800 um2, where W34's found three
 (-0.077 ns) and kept its area; BS1 also took 2,700 um2 fewer hold delay
 cells. In BS2 one path into a partition's ``rst_n`` missed by 0.020 ns
 after global routing, and the repair there, which sizes every cell
-together, upsized 2,446 cells for it (about 19,000 um2). BS3's repairs
+together, upsized 2,446 cells for it; that stage added about 19,000 um2
+with its 424 hold buffers. BS3's repairs
 on failing paths alone kept the tree's repair from sizing cells down
 and ended higher still. The spread of the three grids, 66.6% to 69.1% on
 one outline, is wider than the window of two points, so a grid drawn
