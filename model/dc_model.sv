@@ -180,9 +180,9 @@ module dc_model (
     return saturate((shifted * longint'(level_reciprocal[mantissa - LEVEL_ENTRIES])) >>> 11, 13);
   endfunction
 
-  // Light as a float: exponent from 1 (leading one of the mean, at least 1)
-  // and the two bits below the leading one
-  function automatic logic [5:0] light_code(input longint mean);
+  // Light and clarity as floats: exponent from 1 (leading one of the
+  // value, at least 1) and the two bits below the leading one
+  function automatic logic [5:0] float_code(input longint mean);
     longint value;
     int     lead;
     value = (mean < 1) ? 1 : mean;
@@ -400,7 +400,19 @@ module dc_model (
   logic [15:0]        amp              [APERTURES];
   logic [20:0]        light_acc        [APERTURES];
   logic [8:0]         light_count      [APERTURES];
+  logic [12:0]        clarity_level    [APERTURES];
+  logic               dev_take         [APERTURES];
+  logic               dev_first        [APERTURES];
+  logic               dev_last         [APERTURES];
+  logic [11:0]        dev_magnitude    [APERTURES];
+  logic [21:0]        dev_acc          [APERTURES];
+  logic               clar_busy        [APERTURES];
+  logic [2:0]         clar_step        [APERTURES];
+  logic               clar_full        [APERTURES];
+  logic [25:0]        clar_rem         [APERTURES];
+  logic [5:0]         clar_quot        [APERTURES];
   logic [5:0]         light            [APERTURES];
+  logic [5:0]         clarity          [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
   logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
@@ -422,7 +434,7 @@ module dc_model (
   logic               reference_flag   [APERTURES];
   logic [1:0]         joined_before    [APERTURES];
 
-  // reference outshone by a brighter aperture, or dim beside it
+  // reference outshone by a clearer aperture, or dim beside it
   logic               outshone;
   logic [1:0]         outshone_by;
   logic [7:0]         outshone_edges;
@@ -595,14 +607,19 @@ module dc_model (
     logic        found_joined;
     logic [1:0]  strongest;
     longint      strongest_level;
-    logic [1:0]  brightest;
-    longint      brightest_light;
+    logic [1:0]  clearest;
+    longint      clearest_clarity;
     logic        outshone_now;
     logic        dim_now;
     logic        early_room;
     longint      magnitude;
     longint      light_sum;
     int          light_counted;
+    longint      scaled;
+    longint      nearest;
+    longint      distance;
+    longint      divisor;
+    longint      quotient;
     logic [1:0]  reference_next;
     int          selector;
     int          aperture;
@@ -719,7 +736,19 @@ module dc_model (
         wsmp_level[a]       <= '0;
         light_acc[a]        <= '0;
         light_count[a]      <= '0;
+        clarity_level[a]    <= '0;
+        dev_take[a]         <= 1'b0;
+        dev_first[a]        <= 1'b0;
+        dev_last[a]         <= 1'b0;
+        dev_magnitude[a]    <= '0;
+        dev_acc[a]          <= '0;
+        clar_busy[a]        <= 1'b0;
+        clar_step[a]        <= '0;
+        clar_full[a]        <= 1'b0;
+        clar_rem[a]         <= '0;
+        clar_quot[a]        <= '0;
         light[a]            <= '0;
+        clarity[a]          <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
@@ -1094,9 +1123,6 @@ module dc_model (
 
         // power estimator
         if (becomes_usable) begin
-          light_acc[a]        <= '0;
-          light_count[a]      <= '0;
-          light[a]            <= '0;
           amp_acc[a]          <= '0;
           noise_acc[a]        <= '0;
           symbol_count[a]     <= '0;
@@ -1127,28 +1153,6 @@ module dc_model (
           // cut value.
           if (weight_cut[a] && lost_run[a] != 2'(LOST_RUN))
             weight_register[a] <= cut_of(weight_register[a]);
-
-          // light: mean magnitude of the first on-time interpolant of each
-          // cycle that is not skipped, sent as a float of four exponent and
-          // two mantissa bits
-          light_counted = -1;
-          for (int k = LANES - 1; k >= 0; k--) begin
-            if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
-                && !aligned_skip[a][k][ALIGN_DEPTH - 1])
-              light_counted = k;
-          end
-          if (light_counted >= 0) begin
-            magnitude = longint'(aligned_y[a][light_counted][ALIGN_DEPTH - 1]);
-            light_sum = longint'(light_acc[a]) + ((magnitude < 0) ? -magnitude : magnitude);
-            if (light_count[a] == 9'd511) begin
-              light[a]       <= light_code(light_sum >>> BLOCK_SHIFT);
-              light_acc[a]   <= '0;
-              light_count[a] <= '0;
-            end else begin
-              light_acc[a]   <= 21'(light_sum);
-              light_count[a] <= light_count[a] + 9'd1;
-            end
-          end
 
           // inner-level blocks
           accumulated = longint'(amp_acc[a]);
@@ -1195,6 +1199,88 @@ module dc_model (
           amp[a]              <= 16'(amplitude);
           noise_mean[a]       <= 15'(mean);
           first_block_done[a] <= block_done;
+        end
+
+        // light and clarity: the estimator's clock runs for a take, and for the
+        // distance and the division in flight whether or not the aperture
+        // is usable; a restart clears them
+        if (becomes_usable) begin
+          light_acc[a]     <= '0;
+          light_count[a]   <= '0;
+          clarity_level[a] <= '0;
+          dev_take[a]      <= 1'b0;
+          dev_first[a]     <= 1'b0;
+          dev_last[a]      <= 1'b0;
+          dev_acc[a]       <= '0;
+          clar_busy[a]     <= 1'b0;
+          clar_step[a]     <= '0;
+          clar_full[a]     <= 1'b0;
+          light[a]         <= '0;
+          clarity[a]       <= '0;
+        end else begin
+          light_counted = -1;
+          if (usable[a]) begin
+            for (int k = LANES - 1; k >= 0; k--) begin
+              if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
+                  && !aligned_skip[a][k][ALIGN_DEPTH - 1])
+                light_counted = k;
+            end
+          end
+          magnitude = 0;
+          light_sum = longint'(light_acc[a]);
+          if (light_counted >= 0) begin
+            magnitude = longint'(aligned_y[a][light_counted][ALIGN_DEPTH - 1]);
+            if (magnitude < 0)
+              magnitude = -magnitude;
+            light_sum = longint'(light_acc[a]) + magnitude;
+            if (light_count[a] == 9'd511) begin
+              light[a]     <= float_code(light_sum >>> BLOCK_SHIFT);
+              light_acc[a]   <= '0;
+              light_count[a] <= '0;
+            end else begin
+              light_acc[a]   <= 21'(light_sum);
+              light_count[a] <= light_count[a] + 9'd1;
+            end
+            if (light_count[a] == 9'd255)
+              clarity_level[a] <= 13'(light_sum >>> (BLOCK_SHIFT - 2));
+            dev_magnitude[a] <= 12'(magnitude);
+          end
+          dev_take[a]  <= light_counted >= 0 && light_count[a] >= 9'd256;
+          dev_first[a] <= light_counted >= 0 && light_count[a] == 9'd256;
+          dev_last[a]  <= light_counted >= 0 && light_count[a] == 9'd511;
+
+          // distance of the previous take from the nearest of the levels,
+          // in quarters: threshold 2 level, inner level level, outer 3 level
+          if (dev_take[a]) begin
+            scaled   = 4 * longint'(dev_magnitude[a]);
+            nearest  = (scaled < 2 * longint'(clarity_level[a])) ? longint'(clarity_level[a])
+                                                                 : 3 * longint'(clarity_level[a]);
+            distance = (scaled < nearest) ? nearest - scaled : scaled - nearest;
+            dev_acc[a] <= 22'((dev_first[a] ? 0 : longint'(dev_acc[a])) + distance);
+          end
+
+          // min(127, 8 N / D) by restoring division, one bit an edge
+          divisor = 8 * ((dev_acc[a] == '0) ? 1 : longint'(dev_acc[a]));
+          if (light_counted >= 0 && light_count[a] == 9'd511)
+            clar_rem[a] <= 26'(light_sum);
+          else if (clar_busy[a])
+            clar_rem[a] <= 26'(2 * ((longint'(clar_rem[a]) >= divisor) ? longint'(clar_rem[a]) - divisor
+                                                                        : longint'(clar_rem[a])));
+          if (dev_last[a]) begin
+            clar_busy[a] <= 1'b1;
+            clar_step[a] <= '0;
+            clar_full[a] <= 1'b0;
+          end else if (clar_busy[a]) begin
+            quotient = 2 * longint'(clar_quot[a]) + ((longint'(clar_rem[a]) >= divisor) ? 1 : 0);
+            clar_quot[a] <= 6'(quotient);
+            clar_step[a] <= clar_step[a] + 3'd1;
+            if (clar_step[a] == 3'd0 && longint'(clar_rem[a]) >= 2 * divisor)
+              clar_full[a] <= 1'b1;
+            if (clar_step[a] == 3'd6) begin
+              clar_busy[a] <= 1'b0;
+              clarity[a]   <= float_code((clar_full[a] || quotient > 127) ? 127 : quotient);
+            end
+          end
         end
       end
 
@@ -1416,22 +1502,30 @@ module dc_model (
       for (int a = 0; a < APERTURES; a++)
         joined_before[a] <= {joined_before[a][0], joined[a]};
 
-      // brightest usable aperture other than the reference, the lowest
+      // clearest usable aperture other than the reference, the lowest
       // number on a tie, and the reference outshone by it
-      brightest       = '0;
-      brightest_light = 0;
+      clearest         = '0;
+      clearest_clarity = 0;
       for (int a = 0; a < APERTURES; a++) begin
-        if (usable[a] && 2'(a) != ref_index && longint'(light[a]) > brightest_light) begin
-          brightest       = 2'(a);
-          brightest_light = longint'(light[a]);
+        if (usable[a] && 2'(a) != ref_index && longint'(clarity[a]) > clearest_clarity) begin
+          clearest         = 2'(a);
+          clearest_clarity = longint'(clarity[a]);
         end
       end
-      // four times a light is its code plus 8; dim is two steps of the
-      // float or more below the brightest
-      outshone_now = usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0
-                     && longint'(light[ref_index]) + 8 < brightest_light;
-      dim_now      = usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0
-                     && longint'(light[ref_index]) + 1 < brightest_light;
+      // dim: another aperture's clarity two steps of the float or more
+      // above the reference's; outshone: such an aperture whose light is
+      // also above four times the reference's (its code plus 8)
+      outshone_now = 1'b0;
+      dim_now      = 1'b0;
+      for (int a = 0; a < APERTURES; a++) begin
+        if (usable[a] && 2'(a) != ref_index && longint'(clarity[ref_index]) + 1 < longint'(clarity[a])) begin
+          dim_now = 1'b1;
+          if (longint'(light[ref_index]) + 8 < longint'(light[a]))
+            outshone_now = 1'b1;
+        end
+      end
+      outshone_now = outshone_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
+      dim_now      = dim_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin
@@ -1447,7 +1541,7 @@ module dc_model (
       ref_index <= reference_next;
 
       outshone    <= outshone_now && reference_next == ref_index;
-      outshone_by <= brightest;
+      outshone_by <= clearest;
       if (!outshone || reference_next != ref_index)
         outshone_edges <= '0;
       else if (outshone_edges != 8'd255)
