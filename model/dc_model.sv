@@ -180,14 +180,14 @@ module dc_model (
     return saturate((shifted * longint'(level_reciprocal[mantissa - LEVEL_ENTRIES])) >>> 11, 13);
   endfunction
 
-  // Light and clarity as floats: exponent from 1 (leading one of the
+  // Light and spread as floats: exponent from 1 (leading one of the
   // value, at least 1) and the two bits below the leading one
   function automatic logic [5:0] float_code(input longint mean);
     longint value;
     int     lead;
     value = (mean < 1) ? 1 : mean;
     lead  = 0;
-    for (int b = 1; b < 13; b++)
+    for (int b = 1; b < 15; b++)
       if (value[b])
         lead = b;
     return {4'(lead + 1), (lead >= 1) ? value[lead - 1] : 1'b0, (lead >= 2) ? value[lead - 2] : 1'b0};
@@ -398,21 +398,11 @@ module dc_model (
   logic [23:0]        noise_acc        [APERTURES];
   logic [9:0]         symbol_count     [APERTURES];
   logic [15:0]        amp              [APERTURES];
-  logic [20:0]        light_acc        [APERTURES];
+  logic [21:0]        light_acc        [APERTURES];
   logic [8:0]         light_count      [APERTURES];
   logic [12:0]        clarity_level    [APERTURES];
-  logic               dev_take         [APERTURES];
-  logic               dev_first        [APERTURES];
-  logic               dev_last         [APERTURES];
-  logic [11:0]        dev_magnitude    [APERTURES];
-  logic [21:0]        dev_acc          [APERTURES];
-  logic               clar_busy        [APERTURES];
-  logic [2:0]         clar_step        [APERTURES];
-  logic               clar_full        [APERTURES];
-  logic [25:0]        clar_rem         [APERTURES];
-  logic [5:0]         clar_quot        [APERTURES];
   logic [5:0]         light            [APERTURES];
-  logic [5:0]         clarity          [APERTURES];
+  logic [5:0]         spread           [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
   logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
@@ -422,6 +412,12 @@ module dc_model (
   logic [7:0]         weight_pending   [APERTURES];
   logic [4:0]         weight_countdown [APERTURES];
   logic [7:0]         weight           [APERTURES];
+
+  // Clarity of an aperture for the choice of the reference: light + 64 -
+  // spread, or 0 where the light is not yet measured
+  function automatic longint clarity_of(input int a);
+    return (light[a] == 6'd0) ? 0 : longint'(light[a]) + 64 - longint'(spread[a]);
+  endfunction
 
   // lost signal
   logic [1:0]         lost_run         [APERTURES];
@@ -615,11 +611,8 @@ module dc_model (
     longint      magnitude;
     longint      light_sum;
     int          light_counted;
-    longint      scaled;
-    longint      nearest;
     longint      distance;
-    longint      divisor;
-    longint      quotient;
+    int          lead;
     logic [1:0]  reference_next;
     int          selector;
     int          aperture;
@@ -737,18 +730,8 @@ module dc_model (
         light_acc[a]        <= '0;
         light_count[a]      <= '0;
         clarity_level[a]    <= '0;
-        dev_take[a]         <= 1'b0;
-        dev_first[a]        <= 1'b0;
-        dev_last[a]         <= 1'b0;
-        dev_magnitude[a]    <= '0;
-        dev_acc[a]          <= '0;
-        clar_busy[a]        <= 1'b0;
-        clar_step[a]        <= '0;
-        clar_full[a]        <= 1'b0;
-        clar_rem[a]         <= '0;
-        clar_quot[a]        <= '0;
         light[a]            <= '0;
-        clarity[a]          <= '0;
+        spread[a]           <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
@@ -1201,84 +1184,57 @@ module dc_model (
           first_block_done[a] <= block_done;
         end
 
-        // light and clarity: the estimator's clock runs for a take, and for the
-        // distance and the division in flight whether or not the aperture
-        // is usable; a restart clears them
+        // light and spread: the first 256 takes of a block add their
+        // magnitudes, whose mean n sets the levels n/2 and 3n/2 (level = 2 n
+        // in quarters); the same sum then adds the distances of the next 255
+        // from the nearer level, and the block's last take loads the light,
+        // the float of n, and the spread, the float of the distance sum over
+        // 256. A restart clears them.
         if (becomes_usable) begin
           light_acc[a]     <= '0;
           light_count[a]   <= '0;
           clarity_level[a] <= '0;
-          dev_take[a]      <= 1'b0;
-          dev_first[a]     <= 1'b0;
-          dev_last[a]      <= 1'b0;
-          dev_acc[a]       <= '0;
-          clar_busy[a]     <= 1'b0;
-          clar_step[a]     <= '0;
-          clar_full[a]     <= 1'b0;
           light[a]         <= '0;
-          clarity[a]       <= '0;
-        end else begin
+          spread[a]        <= '0;
+        end else if (usable[a]) begin
           light_counted = -1;
-          if (usable[a]) begin
-            for (int k = LANES - 1; k >= 0; k--) begin
-              if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
-                  && !aligned_skip[a][k][ALIGN_DEPTH - 1])
-                light_counted = k;
-            end
+          for (int k = LANES - 1; k >= 0; k--) begin
+            if (aligned_strobe[a][k][ALIGN_DEPTH - 1] && aligned_ontime[a][k][ALIGN_DEPTH - 1] && dec_in_valid[k]
+                && !aligned_skip[a][k][ALIGN_DEPTH - 1])
+              light_counted = k;
           end
-          magnitude = 0;
-          light_sum = longint'(light_acc[a]);
           if (light_counted >= 0) begin
             magnitude = longint'(aligned_y[a][light_counted][ALIGN_DEPTH - 1]);
             if (magnitude < 0)
               magnitude = -magnitude;
-            light_sum = longint'(light_acc[a]) + magnitude;
             if (light_count[a] == 9'd511) begin
-              light[a]     <= float_code(light_sum >>> BLOCK_SHIFT);
+              // light: float of n = level / 2, at least 1
+              lead = 0;
+              for (int b = 2; b < 13; b++)
+                if (clarity_level[a][b])
+                  lead = b;
+              light[a] <= (lead == 0) ? 6'b000100 : {4'(lead), clarity_level[a][lead - 1], clarity_level[a][lead - 2]};
+              // spread: float of the distance sum over 256, at least 1
+              spread[a] <= float_code(longint'(light_acc[a]) >>> 8);
               light_acc[a]   <= '0;
               light_count[a] <= '0;
             end else begin
-              light_acc[a]   <= 21'(light_sum);
+              if (light_count[a] < 9'd256) begin
+                light_sum = longint'(light_acc[a]) + magnitude;
+              end else begin
+                // distance in quarters: | |4 m - 2 level| - level |
+                distance = 4 * magnitude - 2 * longint'(clarity_level[a]);
+                if (distance < 0)
+                  distance = -distance;
+                distance = distance - longint'(clarity_level[a]);
+                if (distance < 0)
+                  distance = -distance;
+                light_sum = ((light_count[a] == 9'd256) ? 0 : longint'(light_acc[a])) + distance;
+              end
+              if (light_count[a] == 9'd255)
+                clarity_level[a] <= 13'(light_sum >>> (BLOCK_SHIFT - 2));
+              light_acc[a]   <= 22'(light_sum);
               light_count[a] <= light_count[a] + 9'd1;
-            end
-            if (light_count[a] == 9'd255)
-              clarity_level[a] <= 13'(light_sum >>> (BLOCK_SHIFT - 2));
-            dev_magnitude[a] <= 12'(magnitude);
-          end
-          dev_take[a]  <= light_counted >= 0 && light_count[a] >= 9'd256;
-          dev_first[a] <= light_counted >= 0 && light_count[a] == 9'd256;
-          dev_last[a]  <= light_counted >= 0 && light_count[a] == 9'd511;
-
-          // distance of the previous take from the nearest of the levels,
-          // in quarters: threshold 2 level, inner level level, outer 3 level
-          if (dev_take[a]) begin
-            scaled   = 4 * longint'(dev_magnitude[a]);
-            nearest  = (scaled < 2 * longint'(clarity_level[a])) ? longint'(clarity_level[a])
-                                                                 : 3 * longint'(clarity_level[a]);
-            distance = (scaled < nearest) ? nearest - scaled : scaled - nearest;
-            dev_acc[a] <= 22'((dev_first[a] ? 0 : longint'(dev_acc[a])) + distance);
-          end
-
-          // min(127, 8 N / D) by restoring division, one bit an edge
-          divisor = 8 * ((dev_acc[a] == '0) ? 1 : longint'(dev_acc[a]));
-          if (light_counted >= 0 && light_count[a] == 9'd511)
-            clar_rem[a] <= 26'(light_sum);
-          else if (clar_busy[a])
-            clar_rem[a] <= 26'(2 * ((longint'(clar_rem[a]) >= divisor) ? longint'(clar_rem[a]) - divisor
-                                                                        : longint'(clar_rem[a])));
-          if (dev_last[a]) begin
-            clar_busy[a] <= 1'b1;
-            clar_step[a] <= '0;
-            clar_full[a] <= 1'b0;
-          end else if (clar_busy[a]) begin
-            quotient = 2 * longint'(clar_quot[a]) + ((longint'(clar_rem[a]) >= divisor) ? 1 : 0);
-            clar_quot[a] <= 6'(quotient);
-            clar_step[a] <= clar_step[a] + 3'd1;
-            if (clar_step[a] == 3'd0 && longint'(clar_rem[a]) >= 2 * divisor)
-              clar_full[a] <= 1'b1;
-            if (clar_step[a] == 3'd6) begin
-              clar_busy[a] <= 1'b0;
-              clarity[a]   <= float_code((clar_full[a] || quotient > 127) ? 127 : quotient);
             end
           end
         end
@@ -1502,30 +1458,29 @@ module dc_model (
       for (int a = 0; a < APERTURES; a++)
         joined_before[a] <= {joined_before[a][0], joined[a]};
 
-      // clearest usable aperture other than the reference, the lowest
-      // number on a tie, and the reference outshone by it
+      // clarity: light over spread as the difference of the floats, 0 for
+      // an aperture not yet measured; the clearest usable aperture other
+      // than the reference, the lowest number on a tie; dim: another's
+      // clarity two steps of the float or more above the reference's;
+      // outshone: such an aperture whose light is also above four times
+      // the reference's (its code plus 8)
       clearest         = '0;
       clearest_clarity = 0;
+      outshone_now     = 1'b0;
+      dim_now          = 1'b0;
       for (int a = 0; a < APERTURES; a++) begin
-        if (usable[a] && 2'(a) != ref_index && longint'(clarity[a]) > clearest_clarity) begin
+        if (usable[a] && 2'(a) != ref_index && clarity_of(a) > clearest_clarity) begin
           clearest         = 2'(a);
-          clearest_clarity = longint'(clarity[a]);
+          clearest_clarity = clarity_of(a);
         end
-      end
-      // dim: another aperture's clarity two steps of the float or more
-      // above the reference's; outshone: such an aperture whose light is
-      // also above four times the reference's (its code plus 8)
-      outshone_now = 1'b0;
-      dim_now      = 1'b0;
-      for (int a = 0; a < APERTURES; a++) begin
-        if (usable[a] && 2'(a) != ref_index && longint'(clarity[ref_index]) + 1 < longint'(clarity[a])) begin
+        if (usable[a] && 2'(a) != ref_index && clarity_of(int'(ref_index)) + 1 < clarity_of(a))
           dim_now = 1'b1;
-          if (longint'(light[ref_index]) + 8 < longint'(light[a]))
-            outshone_now = 1'b1;
-        end
+        if (usable[a] && 2'(a) != ref_index && clarity_of(int'(ref_index)) + 2 < clarity_of(a)
+            && longint'(light[ref_index]) + 8 < longint'(light[a]))
+          outshone_now = 1'b1;
       end
-      outshone_now = outshone_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
-      dim_now      = dim_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
+      outshone_now = outshone_now && usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0;
+      dim_now      = dim_now && usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin
