@@ -1208,12 +1208,13 @@ module dc_model (
             if (magnitude < 0)
               magnitude = -magnitude;
             if (light_count[a] == 9'd511) begin
-              // light: float of n = level / 2, at least 1
+              // light: float of the whole part of n = level / 2, at least 1
               lead = 0;
               for (int b = 2; b < 13; b++)
                 if (clarity_level[a][b])
                   lead = b;
-              light[a] <= (lead == 0) ? 6'b000100 : {4'(lead), clarity_level[a][lead - 1], clarity_level[a][lead - 2]};
+              light[a] <= (lead == 0) ? 6'b000100
+                          : {4'(lead), clarity_level[a][lead - 1], (lead >= 3) ? clarity_level[a][lead - 2] : 1'b0};
               // spread: float of the distance sum over 256, at least 1
               spread[a] <= float_code(longint'(light_acc[a]) >>> 8);
               light_acc[a]   <= '0;
