@@ -14,13 +14,14 @@
 # The faults are slips in the level normalization, the weight cut on a
 # lost signal, and the choice and return of the reference: the outshone
 # compare at one step of the light's exponent, the dim run cut to half its
-# length, and the gate of the early return reading the NCO phase without
-# its sign. Those of earlier releases patched the join rule and the dark
-# step and were retired with them.
+# length, the spread measured from the threshold rather than the levels,
+# and the gate of the early return reading the NCO phase without its sign.
+# Those of earlier releases patched the join rule and the dark step and
+# were retired with them.
 LEVEL_FAULTS     ?= level_erased:join_leave level_zero_ignored:deep_fade_all lane_zero_mantissa:leave_return
 CUT_FAULTS       ?= cut_not_held:zero_weight cut_late:zero_weight run_threshold_half:fade_step
 REFERENCE_FAULTS ?= outshone_one_step:light_reference dim_run_half:unjoined_reference \
-                    early_room_unsigned:range_reference
+                    spread_from_threshold:noisy_reference early_room_unsigned:range_reference
 FAULTS           ?= $(LEVEL_FAULTS) $(CUT_FAULTS) $(REFERENCE_FAULTS)
 FAULT_DIR        := $(PROBES)/faults
 

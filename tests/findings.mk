@@ -1,18 +1,18 @@
 # ============================================================================
-# findings.mk : defect and finding runs, release 1.8 against the tree
+# findings.mk : defect and finding runs, release 1.10 against the tree
 # ============================================================================
 
 # The release side takes rtl/ and model/ from git at FINDINGS_BASE, the
-# sources that release 1.8 delivered, with any FINDINGS_PATCHES applied, and
-# the bench of the tree, built with DC_EARLIER_RULES, which leaves the dim
-# run out of the bench's checks of the reference rule, so that they follow
-# release 1.8's rule. The tree side takes rtl/, model/ and tb/ as they
+# sources that release 1.10 delivered, with any FINDINGS_PATCHES applied,
+# and the bench of the tree, built with DC_EARLIER_RULES, whose checks of
+# the reference rule then compare lights alone, as release 1.10 does, and
+# read no spread. The tree side takes rtl/, model/ and tb/ as they
 # stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
 # defect must fail on the release with its own message and pass on the
 # tree. Class pass must pass on both. Class open must fail on the release
 # with its own message and is a listed miss on the tree. Class miss is a
 # listed miss on both.
-FINDINGS_BASE    ?= 4ae984d
+FINDINGS_BASE    ?= da2b0ff
 FINDINGS_PATCHES ?=
 FINDINGS_DIR     := build/findings
 FINDINGS_RELEASE := $(FINDINGS_DIR)/release_sources
@@ -30,13 +30,15 @@ FINDINGS_RUNS ?= early_handover:pass:1,2,3 weak_first_reference:pass:1,2,3 late_
                  fraction_handover:pass:1,2,3 reference_round:pass:1,2,3 \
                  lone_weak_light:pass:1,2,3 weak_reference_noise:pass:1,2,3 \
                  joined_weak_reference:pass:1,2,3 \
+                 unjoined_reference:pass:1,2,3,4 \
                  reference_cut:open:1,2,3 false_cuts_16:miss:1 \
-                 unjoined_reference:defect:1,2,3,4
+                 noisy_reference:defect:1,2,3 dark_rivals:defect:1,2,3
 
 # message that a run of class defect or open must print on the release
 FINDINGS_EXPECT = case $$class:$$test in \
                     *:reference_cut)            expect='that completed its run: wsmp_weight [0-9]+ and ap_joined 0' ;; \
-                    *:unjoined_reference)       expect='ref_index kept on the weak first reference at amplitude [0-9]+ and noise [0-9]+' ;; \
+                    *:noisy_reference)          expect='decisions kept on the noisy first reference' ;; \
+                    *:dark_rivals)              expect='reference left the lone lit aperture' ;; \
                     *)                          expect='' ;; \
                   esac
 
@@ -98,8 +100,8 @@ findings_runs: file_lists
 	      result=FAIL; detail="exit $$rc, $$(grep -m 1 -E '^ERROR' $$log 2>/dev/null | cut -c 1-200)"; \
 	    fi; \
 	    case $$class in \
-	      defect) note="defect, expected to fail on release 1.8 and pass on the tree" ;; \
-	      open)   note="finding left open, expected to fail on release 1.8, listed miss on the tree" ;; \
+	      defect) note="defect, expected to fail on release 1.10 and pass on the tree" ;; \
+	      open)   note="finding left open, expected to fail on release 1.10, listed miss on the tree" ;; \
 	      miss)   note="listed miss, every aperture at the floor" ;; \
 	      *)      note="expected to pass" ;; \
 	    esac; \
