@@ -402,7 +402,7 @@ module dc_model (
   logic [8:0]         light_count      [APERTURES];
   logic [12:0]        clarity_level    [APERTURES];
   logic [5:0]         light            [APERTURES];
-  logic [5:0]         spread           [APERTURES];
+  logic [5:0]         clarity          [APERTURES];
   logic [15:0]        amp_register     [APERTURES];
   logic               amp_after_low    [APERTURES];
   logic [14:0]        noise_mean       [APERTURES];
@@ -413,10 +413,10 @@ module dc_model (
   logic [4:0]         weight_countdown [APERTURES];
   logic [7:0]         weight           [APERTURES];
 
-  // Clarity of an aperture for the choice of the reference: light + 64 -
-  // spread, or 0 where the light is not yet measured
+  // Clarity of an aperture for the choice of the reference, 0 where not
+  // yet measured
   function automatic longint clarity_of(input int a);
-    return (light[a] == 6'd0) ? 0 : longint'(light[a]) + 64 - longint'(spread[a]);
+    return longint'(clarity[a]);
   endfunction
 
   // lost signal
@@ -612,6 +612,7 @@ module dc_model (
     longint      light_sum;
     int          light_counted;
     longint      distance;
+    longint      clarity_sum;
     int          lead;
     logic [1:0]  reference_next;
     int          selector;
@@ -731,7 +732,7 @@ module dc_model (
         light_count[a]      <= '0;
         clarity_level[a]    <= '0;
         light[a]            <= '0;
-        spread[a]           <= '0;
+        clarity[a]          <= '0;
         noise_mean[a]       <= '0;
         first_block_done[a] <= 1'b0;
         weight_computed[a]  <= 1'b0;
@@ -1184,18 +1185,19 @@ module dc_model (
           first_block_done[a] <= block_done;
         end
 
-        // light and spread: the first 256 takes of a block add their
+        // light and clarity: the first 256 takes of a block add their
         // magnitudes, whose mean n sets the levels n/2 and 3n/2 (level = 2 n
         // in quarters); the same sum then adds the distances of the next 255
         // from the nearer level, and the block's last take loads the light,
-        // the float of n, and the spread, the float of the distance sum over
-        // 256. A restart clears them.
+        // the float of n, and the clarity, the light's code plus 32 less that
+        // of the spread, the float of the distance sum over 256. A restart
+        // clears them.
         if (becomes_usable) begin
           light_acc[a]     <= '0;
           light_count[a]   <= '0;
           clarity_level[a] <= '0;
           light[a]         <= '0;
-          spread[a]        <= '0;
+          clarity[a]       <= '0;
         end else if (usable[a]) begin
           light_counted = -1;
           for (int k = LANES - 1; k >= 0; k--) begin
@@ -1215,8 +1217,13 @@ module dc_model (
                   lead = b;
               light[a] <= (lead == 0) ? 6'b000100
                           : {4'(lead), clarity_level[a][lead - 1], (lead >= 3) ? clarity_level[a][lead - 2] : 1'b0};
-              // spread: float of the distance sum over 256, at least 1
-              spread[a] <= float_code(longint'(light_acc[a]) >>> 8);
+              // clarity: light code + 32 - spread code within 1 to 63, the
+              // spread the float of the distance sum over 256, at least 1
+              clarity_sum = longint'((lead == 0) ? 6'b000100
+                                     : {4'(lead), clarity_level[a][lead - 1],
+                                        (lead >= 3) ? clarity_level[a][lead - 2] : 1'b0})
+                            + 32 - longint'(float_code(longint'(light_acc[a]) >>> 8));
+              clarity[a] <= (clarity_sum < 1) ? 6'd1 : (clarity_sum > 63) ? 6'd63 : 6'(clarity_sum);
               light_acc[a]   <= '0;
               light_count[a] <= '0;
             end else begin
@@ -1459,12 +1466,10 @@ module dc_model (
       for (int a = 0; a < APERTURES; a++)
         joined_before[a] <= {joined_before[a][0], joined[a]};
 
-      // clarity: light over spread as the difference of the floats, 0 for
-      // an aperture not yet measured; the clearest usable aperture other
-      // than the reference, the lowest number on a tie; dim: another's
-      // clarity two steps of the float or more above the reference's;
-      // outshone: such an aperture whose light is also above four times
-      // the reference's (its code plus 8)
+      // the clearest usable aperture other than the reference, the lowest
+      // number on a tie; dim: another's clarity two steps or more above the
+      // reference's; outshone: such an aperture whose light is also above
+      // four times the reference's (its code plus 8)
       clearest         = '0;
       clearest_clarity = 0;
       outshone_now     = 1'b0;
@@ -1474,14 +1479,14 @@ module dc_model (
           clearest         = 2'(a);
           clearest_clarity = clarity_of(a);
         end
-        if (usable[a] && 2'(a) != ref_index && clarity_of(int'(ref_index)) + 1 < clarity_of(a))
+        if (usable[a] && 2'(a) != ref_index && clarity_of(int'(ref_index)) + 1 < clarity_of(a)) begin
           dim_now = 1'b1;
-        if (usable[a] && 2'(a) != ref_index && clarity_of(int'(ref_index)) + 2 < clarity_of(a)
-            && longint'(light[ref_index]) + 8 < longint'(light[a]))
-          outshone_now = 1'b1;
+          if (longint'(light[ref_index]) + 8 < longint'(light[a]))
+            outshone_now = 1'b1;
+        end
       end
-      outshone_now = outshone_now && usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0;
-      dim_now      = dim_now && usable[ref_index] && strongest_level == 0 && light[ref_index] != 6'd0;
+      outshone_now = outshone_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
+      dim_now      = dim_now && usable[ref_index] && strongest_level == 0 && clarity[ref_index] != 6'd0;
 
       reference_next = ref_index;
       if (!usable[ref_index]) begin

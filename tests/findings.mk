@@ -6,7 +6,7 @@
 # sources that release 1.10 delivered, with any FINDINGS_PATCHES applied,
 # and the bench of the tree, built with DC_EARLIER_RULES, whose checks of
 # the reference rule then compare lights alone, as release 1.10 does, and
-# read no spread. The tree side takes rtl/, model/ and tb/ as they
+# read no clarity. The tree side takes rtl/, model/ and tb/ as they
 # stand. A run is NAME:CLASS:SEEDS, one line a run, seed and side. Class
 # defect must fail on the release with its own message and pass on the
 # tree. Class pass must pass on both. Class open must fail on the release
