@@ -43,7 +43,7 @@ FINDINGS_EXPECT = case $$class:$$test in \
                   esac
 
 # figures that every review run prints, left off the lines
-FINDINGS_QUIET := cycles|weight_rule|empty_sum|weight_sum|weight_cuts|reference_rule|below_floor_picks|estimator_gate
+FINDINGS_QUIET := cycles|weight_rule|empty_sum|weight_sum|weight_cuts|reference_rule|below_floor_picks|estimator_gate|clarity
 
 .PHONY: findings findings_release findings_runs
 
