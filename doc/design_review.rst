@@ -1054,7 +1054,7 @@ the patched sources and the patches' own runs (run RX1).
 Six defects of release 1.5 are seen at the block's ports and the ring
 registers. Each is mended in release 1.6, and each has a bench run in
 ``make findings`` that fails on release 1.5 with its own message and
-passes on release 1.6 (release notes, section 5.2). The defects are
+passes on release 1.6 (release notes, section 6.2). The defects are
 listed below.
 
 .. list-table::
@@ -1133,7 +1133,7 @@ Two defects of release 1.6 are seen at the block's ports, and the
 specification's alignment figure did not hold for the reference. Both
 defects are mended in release 1.7, and each has a bench run in ``make
 findings`` that fails on release 1.6 with its own message and passes on
-release 1.7 (release notes, section 4.2). They are listed below.
+release 1.7 (release notes, section 5.2). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1256,7 +1256,7 @@ One defect of release 1.8 is seen at the block's ports, with the cause of
 F3 and F4: a first reference too weak to decide on that keeps the
 decisions. It is mended in release 1.9, and its bench run in ``make
 findings`` fails on release 1.8 with its own message and passes on
-release 1.9 (release notes, section 2.2).
+release 1.9 (release notes, section 3.2).
 
 .. list-table::
    :header-rows: 1
@@ -1290,7 +1290,7 @@ One defect of release 1.9's layout breaks a rule of the kit that the
 sign-off command's deck does not report: the top's TopMetal2 supply
 buses stand 4 um apart. It is mended in release 1.10 on the routed
 layout, and ``make wide_space`` fails on release 1.9's top and passes on
-release 1.10's (release notes, section 1.2).
+release 1.10's (release notes, section 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -1315,3 +1315,49 @@ release 1.10's (release notes, section 1.2).
      - done in release 1.10: ``make wide_space`` fails on 1.9's top with
        the eight markers (run WS1) and passes on 1.10's at both levels
        (runs LY9 and W35)
+
+16. Defects of release 1.10 in the choice of the reference
+==========================================================
+
+Two defects of release 1.10 have one cause: while no joined aperture
+carries a level, the top chose the reference by comparing lights, and a
+light, the mean magnitude of an aperture's samples, counts noise as
+signal. They are mended in release 1.11 by the clarity, each aperture's
+own signal against its own noise (release notes, section 1.2), and the
+two bench runs written from their reports fail on release 1.10 and pass
+on release 1.11 (``make findings``, run FD6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+   * - J1
+     - ``noisy_reference``: every aperture at 110, aperture 0 at a noise
+       of 70 and the others at 16. Aperture 0's light is as bright as
+       the others', so it keeps the reference; its decisions, about 9%
+       wrong, keep the others from joining, and about 8% of the symbols
+       are decided wrong.
+     - serious
+     - Each partition measures its clarity, the mean magnitude of its
+       samples over their mean distance from its own PAM4 levels; the
+       dim run and the outshone run compare clarities, the outshone run
+       with the light's four times beside (3.7, 5.1).
+     - done in release 1.11: the reference moves by the dim run at 8,794
+       to 8,800 cycles, and the last 12,000 symbols are decided without
+       error (run FD6)
+   * - J2
+     - ``dark_rivals``: a lone lit aperture at amplitude 7 and a noise of
+       4 against apertures without signal at a noise of 40, whose light
+       reads two steps of the float above its own. The reference left it
+       after the dim run and the symbols were decided from noise.
+     - serious
+     - As J1: apertures without signal read no clearer than noise alone
+       at any noise, below the lit aperture.
+     - done in release 1.11: the reference stays on aperture 0 on every
+       read of 40,000 cycles at rivals' noises of 12 to 80 (runs FD6 and
+       LT2)

@@ -69,8 +69,9 @@ Port                   Dir    Width   Function
 ``wsmp_erased``        out    4       skipped lane of an active aperture
 ``wsmp_data``          out    64      weighted samples, 16 bits a lane
 ``wsmp_active``        out    1       weight in use is not 0
-``wsmp_amplitude``     out    22      expected weighted level of a symbol of 1
-                                      (15:0) and the aperture's light (21:16)
+``wsmp_amplitude``     out    28      expected weighted level of a symbol of 1
+                                      (15:0), the aperture's light (21:16) and
+                                      its clarity (27:22)
 ``wsmp_weight``        out    8       weight that forms the next ``wsmp_data``
 ``nco_phase``          in     48      lane phases, 12 bits a lane (Q2.10)
 ``nco_strobe``         in     4       lane strobes

@@ -6,10 +6,10 @@
 Maar-DC release notes
 =========================
 
-1. Release 1.10
+2. Release 1.10
 ===============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.10 of Maar-DC is built from commit da2b0ff. It is a revision of
@@ -25,7 +25,7 @@ run --release`` then passed on both levels on its build, so release 1.10
 is signed off. Release 1.10 has no metal-only ECO of a released layout,
 so no frozen check applies to it.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 TopMetal2 bus spacing (9.3; defect H1, ``maar_dc:drc:rule/TM2.bR``). The
@@ -60,7 +60,7 @@ The mend leaves the weaknesses below.
   analysis reads the final ones (0.359% in the top, 0.355% in W34).
 * The sign-off command's deck does not report TM2.bR on this machine, so
   the rule is held by the project's own check alone (``make
-  wide_space``, section 1.4). The deck's wide-line rules of Metal1 to
+  wide_space``, section 2.4). The deck's wide-line rules of Metal1 to
   Metal5 (M1.e, M1.f, Mn.e and Mn.f) are written the same way and may
   miss such pairs too; they were not checked beyond the deck.
 * The top's final cell area moves by more than a point of the strip
@@ -69,7 +69,7 @@ The mend leaves the weaknesses below.
   points, so a later change of the grid, floorplan or flow may need
   another outline.
 
-1.3 CI and documents
+2.3 CI and documents
 --------------------
 
 CI adds two steps, ``make wide_space`` and ``make wide_space_bad``, after
@@ -78,7 +78,7 @@ analysis (section 6.2), the integration notes (sections 1 and 5), the
 design review (section 15), the README and these notes state the
 change.
 
-1.4 Tests
+2.4 Tests
 ---------
 
 ``make wide_space`` measures the rule on each level's final GDS, the
@@ -92,7 +92,7 @@ lines, four that break the rule and four that keep it, and passes only
 if it flags the breaking four alone, apart and together. Both are part
 of ``make signoff`` and of CI.
 
-1.5 Layout changes
+2.5 Layout changes
 ------------------
 
 The flow is that of release 1.9 up to the top's final step, which sets
@@ -111,12 +111,12 @@ the DC limit, on the same Metal1 VDD rail of the strip's north rows
 east of its fifth VDD tap (x 2,466 um, y 1,780 um, under the trimmed VSS
 bus), within the bound of 70%.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
 those that release 1.6 left open, with release 1.6's figures. The
-weaknesses of the mends are listed in 1.2 and in section 2.2. Release
+weaknesses of the mends are listed in 2.2 and in section 3.2. Release
 1.10 keeps release 1.9's RTL, model and bench, so the bench's items
 stand as measured on release 1.9; the mutant survivors are W35's.
 
@@ -161,7 +161,7 @@ Bench     ``loop_limits`` seed 3 fails        the loop filter reaches one of    
                                               1.8 as well; not traced
 ========  ==================================  =================================  ==============================
 
-1.7 Figures
+2.7 Figures
 -----------
 
 The figures of run W35 are listed below beside those of release 1.9.
@@ -186,10 +186,10 @@ Coverage, partition lines / branches     97.8% / 97.1%              97.8% / 97.1
 Coverage, top lines / branches           98.3% / 96.3%              98.3% / 96.3%
 =======================================  =========================  =========================
 
-2. Release 1.9
+3. Release 1.9
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.9 of Maar-DC is built from commit 0fd2e33. It is a new base
@@ -207,7 +207,7 @@ ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
 configurations) stay in the tree outside the build and CI, and run at
 commit 1391d09 (README).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Dim reference (3.7, 5.1; defect G1). Release 1.8 moved a reference that
@@ -267,7 +267,7 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
   a lone lit aperture carries the decisions with its own signal's
   errors, about one in ten at amplitude 7.
 
-2.3 CI and documents
+3.3 CI and documents
 --------------------
 
 CI runs as for release 1.8. The specification (3.7, 5.1 and its table),
@@ -276,7 +276,7 @@ bench's README, the README and these notes state the new behaviour.
 Specification 3.8 names the light only as an input of the choice of the
 reference and needed no change.
 
-2.4 Tests
+3.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -313,9 +313,9 @@ caught by ``unjoined_reference``: 9 of 9.
 The regression of 255 runs on seeds 1 to 3 (run RG19) fails 11, each
 the same on release 1.8; ``loop_limits`` seed 3, whose loop filter
 reaches one of its two limits only, was not listed before and is now
-(section 2.6).
+(section 3.6).
 
-2.5 Layout changes
+3.5 Layout changes
 ------------------
 
 The flow is that of release 1.8. The top's synthesis grows from 21,817
@@ -333,7 +333,7 @@ of +0.05 ns that release 1.8 missed. The partition's worst current
 density rises from 46.8% to 59.6% of the DC limit, on the Metal1 VSS
 rail of its top row, within the bound of 70%.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
@@ -381,7 +381,7 @@ Bench     ``loop_limits`` seed 3 fails        the loop filter reaches one of    
                                               1.8 as well; not traced
 ========  ==================================  =================================  ==============================
 
-2.7 Figures
+3.7 Figures
 -----------
 
 The figures of run W34 are listed below beside those of release 1.8.
@@ -413,10 +413,10 @@ most 1.102% on VDD and 0.973% on VSS (1.071% and 0.952% in release 1.8),
 so the chip may add 0.898% on VDD and 1.027% on VSS between its pads and
 the taps.
 
-3. Release 1.8
+4. Release 1.8
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.8 of Maar-DC is built from commit 4ae984d. It is a new base
@@ -436,10 +436,10 @@ commit 1391d09 (README). Two earlier release runs did not count: W31 on
 commit aadc9b5 failed the partition's mutant run at 25 of 30, with a
 survivor in the light meter that no judged check reached, and W32 on
 commit a63e798 failed the design check at both levels, since its bench
-read the lights inside the design (section 3.4). The layouts of W31 and
+read the lights inside the design (section 4.4). The layouts of W31 and
 W33 are built from the same RTL and flow.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The mends are described below, each with the specification's section
@@ -512,7 +512,7 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
   errors its search is not reliable, and the run does not judge
   decisions.
 
-3.3 CI and documents
+4.3 CI and documents
 --------------------
 
 CI runs as for release 1.7. The specification (3.6, 3.7, 3.8, 5.1), the
@@ -522,7 +522,7 @@ bench's README and these notes state the new behaviour. Sections 3.7 and
 3.8 and the interface specification change only where the light is
 added.
 
-3.4 Tests
+4.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -574,7 +574,7 @@ against aperture 1 at amplitude 4 (light 15 or 16 against 8 or 10): by
 and the beats against the model show (commit 4ae984d). ``workload``
 grows from 162,407 cycles on release 1.7 to 185,957.
 
-3.5 Layout changes
+4.5 Layout changes
 ------------------
 
 The first layout of the mended sources (run LY3, the 12-bit light of
@@ -596,7 +596,7 @@ point of its own: release 1.7's outline of 659.52 x 1617.84 um, the
 partition at 63.6% after the tree and 63.5% final, the strip at 68.2%
 and 68.7% (LY7).
 
-3.6 Open items
+4.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
@@ -642,7 +642,7 @@ Bench     ``workload`` seed 2 fails in        2 decision errors, on release     
           ``equal_fill``                      1.7 as well; not traced
 ========  ==================================  =================================  ==============================
 
-3.7 Figures
+4.7 Figures
 -----------
 
 The figures of run W33 are listed below beside those of release 1.7.
@@ -674,12 +674,12 @@ ns against 2.036 to 2.367 ns at the slow corner), and flat timing's hold
 at the fast corner falls to +0.016 ns on the framer link's
 ``frm_data[5]``, a path inside the top that its own sign-off times at
 +0.139 ns or more; the flat analysis takes no clock reconvergence credit.
-It is listed in 1.6 against the aim of +0.05 ns.
+It is listed in 4.6 against the aim of +0.05 ns.
 
-4. Release 1.7
+5. Release 1.7
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.7 of Maar-DC is built from commit 026c0c8. It is a new base
@@ -701,7 +701,7 @@ phase ``range_reference`` of the judged ``workload`` run mends (section
 a line of that phase that printed text as a figure. The layouts of W28,
 W29 and W30 are built from the same RTL and flow.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The two mends are described below, each with the specification's
@@ -763,14 +763,14 @@ The mends leave the weaknesses below (specification 3.6 and 5.1).
 * ``false_cuts_16``, every aperture at the floor and outside the working
   range, makes 7,942 decision errors on 1.7 against 5,151 on 1.6.
 
-4.3 CI and documents
+5.3 CI and documents
 --------------------
 
 CI runs as for release 1.6. The specification (3.6, 5.1), the design
 review (section 12), the bench's README and these notes state the new
 behaviour.
 
-4.4 Tests
+5.4 Tests
 ---------
 
 ``make findings`` now runs each defect and finding run once on release
@@ -831,7 +831,7 @@ The settling figures of the gain loop, the table of the dark count in
 5.1 (WR1) and the alignment figure (AS1) come from probe runs outside
 every target.
 
-4.5 Layout changes
+5.5 Layout changes
 ------------------
 
 The first layout of the mended sources (run LY1) took the partition's
@@ -847,7 +847,7 @@ only the cells of failing paths (runs LR1 to LR3 compared three ways on
 LY2's database): the strip reads 68.2% after global route and 68.7% at the
 end, with +0.521 ns at the final step.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 The items below are open. ``signoff/pending``, which is locked, lists
@@ -891,7 +891,7 @@ an erased word's skip flag keeps out of every sum, and the ring node's
 short-frame flag and request reset; the top's are 3, 13, 16 and 31 of
 all, 92, 94 and 96 of the control mutants, as in release 1.6.
 
-4.7 Figures
+5.7 Figures
 -----------
 
 The figures of run W30 are listed below beside those of release 1.6.
@@ -918,10 +918,10 @@ Coverage, partition lines / branches     97.7% / 97.0%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 95.7%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-5. Release 1.6
+6. Release 1.6
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.6 of Maar-DC is built from commit 7e2dd77. It is a new base
@@ -936,10 +936,10 @@ every own check passes, and ``signoff run --release`` then passed on both
 levels on its build, so release 1.6 is signed off. Release 1.6 has no
 ECO, so no frozen check applies to it. Two earlier release runs did not
 count: W25 on commit 3bdeb06 failed the partition's current density, and
-W26 on commit 8c7d104 the top's setup (section 5.5). Later commits
+W26 on commit 8c7d104 the top's setup (section 6.5). Later commits
 change only documents, pictures and ``runs/signoff.csv``.
 
-5.2 Changes
+6.2 Changes
 -----------
 
 The six mends are described below, each with the specification's
@@ -1038,7 +1038,7 @@ The mends leave the weaknesses below (specification 3.6, 5.1 and 5.2).
 * A domain enters reset only on an edge of its clock, so both clocks must
   run while a reset is held.
 
-5.3 CI and documents
+6.3 CI and documents
 --------------------
 
 The function step of CI signs off ``rtl/``, ``model/`` and ``tb/`` as
@@ -1058,7 +1058,7 @@ in 3.7 a load dropped at an estimator restart, the lost-signal run
 register's count and the up to two decision errors at the onset of an
 abrupt fade.
 
-5.4 Tests
+6.4 Tests
 ---------
 
 ``make findings`` runs each defect and finding run once on release 1.5
@@ -1108,7 +1108,7 @@ catches it (beat 8,059 differs from the model) and is now its run. The
 settling figures of the gain loop, the runs of 1,000 fades and the dark
 step's table in 5.1 come from probe runs outside every target.
 
-5.5 Layout changes
+6.5 Layout changes
 ------------------
 
 Run W21, the first layout of release 1.5's sources, failed the top's
@@ -1168,7 +1168,7 @@ final repair now prices the wires of paths near its target 15% heavier,
 and the top's setup at sign-off rose to +0.598 ns on CI's layout of the
 same sources (run SL1, ``runs/release16.rst``, section 8).
 
-5.6 Open items
+6.6 Open items
 --------------
 
 The items below are open, each listed in ``signoff/pending`` with its
@@ -1198,7 +1198,7 @@ Bench     drops counted at the start of a     a drop during the ring read of    
                                                                                  the race remains
 ========  ==================================  =================================  ==============================
 
-5.7 Figures
+6.7 Figures
 -----------
 
 The figures of run W27 are listed below beside those of release 1.5.
@@ -1224,14 +1224,14 @@ Coverage, partition lines / branches     97.3% / 96.5%              97.7% / 97.0
 Coverage, top lines / branches           97.8% / 96.1%              97.8% / 95.7%
 =======================================  =========================  =========================
 
-6. Release 1.5
+7. Release 1.5
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.5 of Maar-DC is commit 0dc955b. It is a metal-only ECO of
-release 1.4 (section 7), made on the spare cells that release 1.4 placed,
+release 1.4 (section 8), made on the spare cells that release 1.4 placed,
 as a block does once its base layers are fabricated. The design of
 release 1.4 stays frozen, so ``make`` still rebuilds its databases, and
 the RTL, model and testbench changes are patches in ``eco/`` that make
@@ -1250,7 +1250,7 @@ synthesis result, and the spare check judged the reach of the spare kinds
 that the ECO used; W19 was stopped once both were mended. Later commits
 change only documents and ``runs/signoff.csv``.
 
-6.2 The change
+7.2 The change
 --------------
 
 The partition skips every weight load while the aperture is usable and
@@ -1280,7 +1280,7 @@ to the joined aperture with the largest level (T5), the stepped reference
 (T1), the refresh of the amplitude register (R3) and the detector input
 after the gain (U2).
 
-6.3 Spares
+7.3 Spares
 ----------
 
 Synthesis mapped the load skip onto ten spare-kind gates, seven of them
@@ -1308,7 +1308,7 @@ beyond the 100 um of specification 7.4, so the spare check reports those
 kinds on an ECO'd layout and judges the others, which keep their reach
 (listed in ``signoff/pending``).
 
-6.4 Frozen checks
+7.4 Frozen checks
 -----------------
 
 The partition's ECO configuration compares the final layout with release
@@ -1324,7 +1324,7 @@ no ``[frozen]`` table whose start is the final layout itself, so the top's
 configuration has none; the DEF compare of ``make eco-check`` shows every
 start cell in place at both levels.
 
-6.5 Figures against release 1.4
+7.5 Figures against release 1.4
 -------------------------------
 
 The figures of W20 are listed below beside those of release 1.4 (W17,
@@ -1363,7 +1363,7 @@ hand-off views and ``make handoff-timing`` come from the ECO'd databases
 of W20's build (256 ports, none timed in one view only, the largest
 difference on the setup of ``rst_n`` as in release 1.4).
 
-6.6 Testbench and model
+7.6 Testbench and model
 -----------------------
 
 The release patches the model and the bench as well as the RTL. The
@@ -1439,7 +1439,7 @@ into the sum at a level several times too small. Over seeds 1 to 48 the
 floor was crossed in 18 runs on 1.4 and 15 on 1.5 (10 and 7 passing),
 which Fisher's exact test does not separate (p = 0.67 and 0.59).
 
-6.7 Open items
+7.7 Open items
 --------------
 
 Each item below is listed in ``signoff/pending`` with its best figure
@@ -1478,7 +1478,7 @@ Faults    two realistic faults uncaught       the reciprocal a cycle early,     
 T4        ``false_cuts_16`` fails             every aperture at the floor        outside the working range
 ========  ==================================  =================================  ==============================
 
-6.8 Not run or not checked
+7.8 Not run or not checked
 --------------------------
 
 * The sign-off command's mutant run cannot see survivor 31 or the seven
@@ -1495,10 +1495,10 @@ T4        ``false_cuts_16`` fails             every aperture at the floor       
 * T1 is judged on seeds 1 to 3 in ``make findings``; the 48-seed sweep of
   TR1 was run once and is not part of a target.
 
-7. Release 1.4
+8. Release 1.4
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.4 of Maar-DC is commit ef95475. It is the next base revision
@@ -1520,7 +1520,7 @@ both levels and every own check passing, with layouts and figures equal to
 W16's. ``signoff run --release`` then passed on both levels on W17's build
 (41 minutes), so release 1.4 is signed off at W17.
 
-7.2 Changes
+8.2 Changes
 -----------
 
 The changes and their reasons are listed below. Sections name the
@@ -1557,7 +1557,7 @@ top's abstract keeps its pins and a host of release 1.3 runs unchanged.
 Chip integration sees a larger die and partition and new supply taps
 (3.5).
 
-7.3 Figures against release 1.3
+8.3 Figures against release 1.3
 -------------------------------
 
 The figures of W16 are listed below beside those of release 1.3 (W15).
@@ -1594,7 +1594,7 @@ not traced; the two survivors of the changed slicer logic that the first
 branches is 97.3% and 96.5% at the partition and 97.8% and 96.1% at the
 top.
 
-7.4 Spare cells
+8.4 Spare cells
 ---------------
 
 Each level holds groups of one each of sg13g2_inv_2, buf_2, nand2_1,
@@ -1618,7 +1618,7 @@ on a copy of the partition with one group removed (``make
 spare_check_bad``, on the reach alone). The partition's spares come with
 it into each of its four places.
 
-7.5 For chip integration
+8.5 For chip integration
 ------------------------
 
 The partition's pins and the block's ports, the register map and the
@@ -1629,7 +1629,7 @@ VDD at x = 241.20, 783.60, 1326.00, 1868.40 and 2410.80 um and VSS 60 um
 east of each (integration notes, section 5). Hand-off views of both levels
 come from W16's databases (``make handoff``).
 
-7.6 Testbench against release 1.3
+8.6 Testbench against release 1.3
 ---------------------------------
 
 The judged bench keeps every run, phase and allowance of release 1.3's
@@ -1661,7 +1661,7 @@ review8_runs`` with its six forced faults, the level flag ``lv_k``, the
 floor crossing and the stage-1 gain load in the model, and the slot
 slicer's per-lane reference for the lane levels.
 
-7.7 Review findings and runs
+8.7 Review findings and runs
 ----------------------------
 
 The findings of the design review that release 1.4 answers, and those
@@ -1723,7 +1723,7 @@ against 4,800,000 at 63% and 68% with the new logic, spares and output
 drivers (outline record, section 9). The open findings and the untraced
 mutant stand there too, as the project's own rows with their figures.
 
-7.8 Not run or not checked
+8.8 Not run or not checked
 --------------------------
 
 * The loads of W16's own top were only read back with the flow's
@@ -1742,10 +1742,10 @@ mutant stand there too, as the project's own rows with their figures.
   signoff``; their figures above come from the main build of commit
   af4f7bc, whose RTL W16 holds.
 
-8. Release 1.3
+9. Release 1.3
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.3 of Maar-DC is commit ae7a644. It is release 1.2 with three
@@ -1763,7 +1763,7 @@ ECO configurations, each with its ``[frozen]`` table passing, ``signoff
 run --release`` passes on both, and ``make signoff`` ends with PASS.
 ``signoff/pending`` holds no item.
 
-8.2 The change
+9.2 The change
 --------------
 
 Chip integration asked for the host's view of the combining. In release
@@ -1789,7 +1789,7 @@ The partition's ports are unchanged, so the top's abstract keeps its pins.
 The change was reviewed before the patch was written (design review,
 section 7), and the specification took the review's ten findings.
 
-8.3 The ECO
+9.3 The ECO
 -----------
 
 The frozen RTL, model and testbench stay as they are, and their changes
@@ -1817,7 +1817,7 @@ and keeps pins, pin order, outline, placement, clock tree and logic. Its
 exceptions are the removed cells, the new flop and clock buffer, and the
 registers whose logic changed, the flop after each new scan flop included.
 
-8.4 Signed-off checks
+9.4 Signed-off checks
 ---------------------
 
 Every check of the sign-off command passes on both ECO configurations.
@@ -1873,11 +1873,11 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 Status runs                              pass: status edges in 3 seeds, third lane, both faults
 =======================================  ================================================
 
-8.5 Open items
+9.5 Open items
 --------------
 
 No sign-off item is open. Findings R2, R3, R4, R8, U2 and U6 stay open as
-listed in section 9.4, with the same runs and figures, since the ECO
+listed in section 10.4, with the same runs and figures, since the ECO
 changes no logic that they involve. The status bits close U5, U10 and the
 flag of R6, and ``make faults`` now catches survivors 8 and 110 of release
 1.2's partition mutation run. The weaknesses found while testing the bits
@@ -1896,7 +1896,7 @@ are listed below.
   logic needs 0.60 ns of setup margin on the flow's extraction, because
   sign-off read a copied path 0.41 ns later.
 
-8.6 Not run
+9.6 Not run
 -----------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -1905,11 +1905,11 @@ SRAMs' share of power are estimates. The latency probe, the review runs and
 the status runs simulate the RTL only.
 
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.2 of Maar-DC is commit 2ce29a0. Its layouts and figures come
 from one ``make signoff`` on a clean checkout of it at eight threads, with
@@ -1923,8 +1923,8 @@ the row was removed and the run repeated.
 Both levels are signed off: SIGNOFF PASS at the partition and at the top,
 and every own check of ``make signoff`` passes.
 
-9.2 Changes since 1.1
----------------------
+10.2 Changes since 1.1
+----------------------
 
 The changes are listed below with their reasons.
 
@@ -1963,8 +1963,8 @@ The changes are listed below with their reasons.
   sections 6 and 7). ``make review5_runs`` holds the runs of the fifth
   design review (design review, section 6).
 
-9.3 Signed-off checks
----------------------
+10.3 Signed-off checks
+----------------------
 
 Every check of the sign-off command passes at both levels. The main
 figures of W12 are listed below.
@@ -2010,10 +2010,10 @@ Current density, both levels             pass: partition 60.0%, top 38.5% (70%)
 section 5). ``make review_runs`` is not part of ``make signoff``; on commit
 2ce29a0 it passes 27 of 34 runs and fails the seven of findings U2 and U6.
 ``make review5_runs`` fails the runs of findings R2 to R4, R6 and R8
-(section 9.4).
+(section 10.4).
 
-9.4 Open items
---------------
+10.4 Open items
+---------------
 
 No sign-off item is open. The open items of the design are listed below
 with their best figures and causes.
@@ -2043,8 +2043,8 @@ Mutant survivors        26 of 30 at each level   the locked judged testbench mis
                                                  (a window of 247 cycles) have no test
 ======================  =======================  =================================================
 
-9.5 Not run
------------
+10.5 Not run
+------------
 
 The kit's density rules were not run on either GDS, and no metal fill is
 drawn. The SRAM models of the kit are ideal, so the MBIST figures and the
@@ -2054,10 +2054,10 @@ hand with the probe's delay option, since ``make latency`` times only the
 shared loop.
 
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
-10.1 Release
+11.1 Release
 ------------
 
 Release 1.1 of Maar-DC is commit cefe094. Its layouts and figures come
@@ -2078,9 +2078,9 @@ space or notch below 0.62 um) between the ADC delay cells of the
 port-buffer band, which stand two sites apart at the partition pins'
 pitch while their wells reach past their outlines; the band holds no fill.
 The delay cells came with the flat-hold fix of this release, and W7's
-buffers, half as wide, stood far enough apart (section 10.4).
+buffers, half as wide, stood far enough apart (section 11.4).
 
-10.2 Changes since 1.0
+11.2 Changes since 1.0
 ----------------------
 
 The changes are listed below with their reasons.
@@ -2111,7 +2111,7 @@ The changes are listed below with their reasons.
 * The plan's change was reviewed by a reviewer with only the requirements
   and the changed plan (design review, section 5).
 
-10.3 Signed-off checks
+11.3 Signed-off checks
 ----------------------
 
 Every check of the sign-off command passes at the partition, and at the
@@ -2144,7 +2144,7 @@ Current density, both levels             pass: partition 65.2%, top 62.9% (70%)
 ``make review_runs`` is not part of ``make signoff``. On commit cefe094
 it passes 27 of 34 runs and fails the seven listed in section 10.4.
 
-10.4 Open items
+11.4 Open items
 ---------------
 
 The open items are listed below with their best figures and causes.
@@ -2173,7 +2173,7 @@ Partition survivors     26 of 30 caught (85%     2, 9, 19 and 33 change no outpu
                         met)                     can show (testbench record)
 ======================  =======================  =================================================
 
-10.5 Not run
+11.5 Not run
 ------------
 
 The kit's density rules were not run on either GDS, and no metal fill is
@@ -2184,10 +2184,10 @@ flat on the layouts of 1.0 (``runs/handoff.rst``). The latency probe and
 the review runs simulate the RTL only.
 
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
-11.1 Release
+12.1 Release
 ------------
 
 Release 1.0 of Maar-DC is commit c387a49. Its layouts and
@@ -2203,7 +2203,7 @@ both levels, because the partition's mutant bar is missed and the top's
 levels check follows the partition's verdict. ``signoff run --release`` was
 therefore not run at either level, since it fails on any open item.
 
-11.2 Signed-off checks
+12.2 Signed-off checks
 ----------------------
 
 Every check of the sign-off command passes at both levels but the two
@@ -2239,7 +2239,7 @@ Current density, both levels            top passes (45.1%); partition fails (71.
 Alignment seeds                         fail: 19 and 23 of 24 seeds (open)
 ======================================  =========================================
 
-11.3 Open items
+12.3 Open items
 ---------------
 
 The items of ``signoff/pending`` are listed below with their best figures
@@ -2266,7 +2266,7 @@ Current density         71.9% of the limit     four SRAM clock buffers of SRAM 1
                                                supply finger (W5)
 ======================  =====================  =================================================
 
-11.4 Not run
+12.4 Not run
 ------------
 
 The kit's density rules were not run on either GDS, and no metal fill is

@@ -349,35 +349,61 @@ step of one aperture's weight still moves that aperture's share of the
 sum. Halving or doubling per block bounds what one block's estimate can
 change.
 
-The estimator also measures the aperture's *light*, the mean magnitude of
-its on-time interpolants whatever their decisions, so that a lit aperture
-is told from a dark one where no aperture can join against the
-reference's decisions (5.1). While the aperture is usable it takes in each
-cycle the first on-time interpolant in lane order that is not skipped, if
-there is one:
+The estimator also measures the aperture's *light* and *clarity*, from
+its own on-time interpolants whatever their decisions, so that the top can
+tell which aperture would give the better decisions where no aperture can
+join against the reference's (5.1). While the aperture is usable it takes
+in each cycle the first on-time interpolant in lane order that is not
+skipped, if there is one, in blocks of 512. The first 256 of a block add
+their magnitudes, and the 256th sets the aperture's own PAM4 levels; each
+of the next 255 adds its distance from the nearer of those levels, in
+quarters of a code:
 
 ::
 
-    light_acc   += |y|                                    21-bit unsigned
-    light_count += 1                                      9 bits
+    light_acc   += |y|                             takes 1 to 256
+    level        = light_acc >>> 7                  with take 256, 2 n
+    s            = 4 |y|
+    light_acc   += | |s - 2 level| - level |        takes 257 to 511, from
+                                                   0 at take 257
+    light_count += 1                                9 bits; light_acc 22 bits
 
-The interpolant that brings ``light_count`` to 512 ends the block: with
-``n = max(1, light_acc >>> 9)``, its own magnitude included, ``light``
-takes a float of ``n`` with four exponent and two mantissa bits, and the
-accumulator and count clear (edge 11):
+``n`` is the mean magnitude of the first 256 takes and ``level`` twice it
+with one fraction bit, so the levels lie at ``n/2`` and ``3n/2`` with the
+threshold at ``n``, where PAM4 at amplitude ``A`` puts them when ``n`` is
+``2 A``. The 512th take ends the block, and its own distance is left out.
+On its edge ``light`` takes the float of the whole part of ``n`` and the
+estimator forms the *spread*, the same float of the distance sum
+``light_acc >>> 8``, about four times the mean distance, each with four
+exponent and two mantissa bits and at least 1, and ``clarity`` takes the
+light's code plus 32 less the spread's, limited to 1 to 63; the sum
+restarts at 0:
 
 ::
 
-    e     = position of the leading one of n (0 to 11)
-    light = {e + 1, the two bits of n below its leading one}  6 bits
+    e       = position of the leading one of x (0 to 13)
+    float   = {e + 1, the two bits of x below its leading one}    6 bits
+    clarity = min(63, max(1, light + 32 - spread))
 
-Bits missing below bit 0 read 0. ``light`` is 0 after reset and is
-cleared with the accumulator and count on the edge at which the estimator
-restarts, so 0 means not yet measured. Adding 8 to ``light`` gives the
-float of ``4 n``, and a larger ``light`` never stands for a smaller
-``n``. A symbol of level ``L`` and amplitude ``A`` gives ``|y|`` of
-``|L| A`` without noise, so PAM4 at amplitude ``A`` reads ``n`` of about
-``2 A``, and noise alone of standard deviation ``s`` about ``0.8 s``.
+Bits missing below bit 0 read 0. ``light`` and ``clarity`` are 0 after
+reset and are cleared with the sum and count on the edge at which the
+estimator restarts, so 0 means not yet measured. Adding 8 to ``light``
+gives the float of ``4 n``, and a larger ``light`` never stands for a
+smaller ``n``. A float code is about four times the base-2 logarithm of
+its value, so ``clarity`` counts quarter steps of the logarithm of the
+mean magnitude over the mean distance from the aperture's own levels. A
+symbol of level ``L`` and amplitude ``A`` gives ``|y|`` of ``|L| A``
+without noise, so PAM4 at amplitude ``A`` reads ``n`` of about ``2 A``,
+and noise alone of standard deviation ``s`` about ``0.8 s``. Magnitude
+and distance both grow with the noise, so noise alone reads one clarity
+at every noise, 27 to 32 over the blocks of runs at noises of 4 and 40
+(run LT2), and a signal against its noise reads more: 30 to 34 at
+amplitude 7 and noise 4, 31 to 34 at 110 and noise 70, 35 to 41 at noise
+16 and 37 to 43 at noise 4 (run LT2). An aperture whose tracker has not
+pulled in reads less clear than it is, since its on-time interpolants lie
+off the symbols: its first clarity is 33 to 43 at 110 and noise 4, and 31
+or 32 at amplitude 7, while it follows the decisions of a reference
+without light.
 
 An aperture *joins* the sum on the edge at which its weight register first
 loads a computed ``w`` since the estimator started, and leaves it on the
@@ -559,13 +585,13 @@ samples came out several times too large.
 ``wsmp_erased`` is ``erased_k`` and ``wsmp_active`` is ``active``.
 ``wsmp_amplitude`` carries in its bits 15 to 0 the expected level ``v``,
 the weighted sample that a symbol of level 1 gives on average, with
-``amp`` from the amplitude register (3.7), and in its bits 21 to 16 the
-estimator's ``light`` register (3.7), for the choice of the reference
-(5.1). The light changes once a block, so it leaves without a port
-register. Because ``amp`` is
-at most 2048, ``v`` stays below 2^15. The top names the upper field
-``ap_light``, and every other use of ``wsmp_amplitude`` in this
-specification means its bits 15 to 0.
+``amp`` from the amplitude register (3.7), in its bits 21 to 16 the
+estimator's ``light`` register and in its bits 27 to 22 its ``clarity``
+register (3.7), for the choice of the reference (5.1). Light and clarity
+change once a block, so they leave without a port register. Because
+``amp`` is at most 2048, ``v`` stays below 2^15. The top names the upper
+fields ``ap_light`` and ``ap_clarity``, and every other use of
+``wsmp_amplitude`` in this specification means its bits 15 to 0.
 These outputs are registered at the partition's north edge in every cycle.
 The erased flags of an inactive aperture stay clear, and the top takes
 ``v`` only from active apertures (3.9).
@@ -940,26 +966,26 @@ lowest-numbered aperture with ``vmax``.
   strongest aperture.
 * The outshone register is set and the outshone count is 255, or the
   dim register is set and the dim count is 8,191, and the aperture that
-  the brightest register names is usable. ``ref_index`` then takes that
+  the clearest register names is usable. ``ref_index`` then takes that
   aperture.
 
-The *brightest* aperture is the usable aperture other than the one that
-``ref_index`` names with the largest ``ap_light`` (3.8), the
-lowest-numbered on a tie. The reference is *outshone* where it is usable,
-``vmax`` is 0, its own ``ap_light`` is above 0, and its ``ap_light`` plus
-8, the float of four times its mean magnitude (3.7), lies below the
-brightest aperture's. It is *dim* where the same holds with its
-``ap_light`` plus 1, that is where the brightest aperture's light lies
-two steps of the float or more above its own. Each edge loads the
-outshone and dim registers with those flags, or with 0 where
-``ref_index`` changes on that edge, and the brightest register with the
-brightest aperture's number. The outshone count is an 8-bit top register
+The *clearest* aperture is the usable aperture other than the one that
+``ref_index`` names with the largest ``ap_clarity`` (3.7, 3.8), the
+lowest-numbered on a tie. The reference is *dim* where it is usable,
+``vmax`` is 0, its own ``ap_clarity`` is above 0, and another usable
+aperture's ``ap_clarity`` lies above its own plus 1, two steps or more
+above it. It is *outshone* where it is dim beside an aperture whose
+``ap_light`` also lies above its own ``ap_light`` plus 8, the float of
+four times its mean magnitude (3.7). Each edge loads the outshone and dim
+registers with those flags, or with 0 where ``ref_index`` changes on that
+edge, and the clearest register with the clearest aperture's number. The
+outshone count is an 8-bit top register
 and the dim count a 13-bit one, both 0 after reset. On each edge each
 count clears where its register is clear or where ``ref_index`` changes
 on that edge, and otherwise adds 1, up to 255 and 8,191. The reference
 thus moves on the 257th edge of an outshone run or the 8,193rd edge of a
 dim run that the design sees without a break, to the aperture that was
-brightest one edge before. An outshone reference is also dim, so both
+clearest one edge before. An outshone reference is also dim, so both
 counts run in an outshone run.
 
 A handover therefore gives the reference to a joined aperture below
@@ -1000,89 +1026,113 @@ A reference without light gives decisions from its noise, and one with a
 signal too weak against the noise gives decisions of which so many are
 wrong that no other aperture estimates a level against them or joins, so
 the weak case never moves it (design review, finding T1). Whether another
-aperture can join depends on the reference's amplitude against the noise,
-so no threshold on the reference's own figures tells this case at every
-noise, and no fixed ratio of lights does either, since the noise lies in
-both: at a noise of 16 the others, lit at 110, join against a reference
-at amplitude 32 or above, on some seeds only after tens of thousands of
-cycles, and seldom against one at 28 to 31, whose light lies at most a
-step of the float lower, and the amplitude that they join against rises
-with the noise. The light of every aperture is measured whatever the
-decisions (3.7), so the top compares the reference's light with the
-others' while no joined aperture carries a level, in two runs. A
-reference that another usable aperture outshines four times over, one
-without light or with a signal far below the others', gives way to the
-brightest after 257 edges. A reference that is dim, whatever the ratio,
-gives way after 8,193 edges, about sixteen blocks of the light, in which
-no aperture has joined against its decisions with a level. At equal
-noise the brighter aperture carries the stronger signal at any noise, so
-the decisions pass to the lit apertures, which then join against them;
-a reference whose decisions they can join against mostly has them
-joined within a few blocks, and a joined aperture that carries a level
-ends the dim run, so that reference keeps its place.
+aperture can join depends on the reference's signal against its noise,
+which no figure of the reference alone tells at every noise: at a noise
+of 16 the others, lit at 110, join against a reference at amplitude 32 or
+above, on some seeds only after tens of thousands of cycles, and seldom
+against one at 28 to 31, and with the reference at 110 they join against
+it at a noise of 50 to 65 and not at 70. The light and clarity of every
+aperture are measured whatever the decisions (3.7), so the top compares
+the reference's with the others' while no joined aperture carries a
+level, in two runs. A light counts noise as signal, so an aperture with
+more noise reads as bright as one with less, and noise alone reads
+brighter than a weak signal with little noise; the clarity, the mean
+magnitude over the mean distance from the aperture's own levels, rises
+with the signal against the noise and reads one value for noise alone at
+any noise. A reference that is dim, that another usable aperture lies two
+steps of the clarity or more above, gives way to the clearest after 8,193
+edges, about sixteen blocks, in which no aperture has joined against its
+decisions with a level. Where the clearer aperture is also more than four
+times as bright, the reference gives way after 257 edges: such a
+reference is without light or has a signal far below the other's, and the
+other may read little clearer than noise while its tracker follows the
+reference's noise (3.7). A reference whose decisions the others can join
+against mostly has them joined within a few blocks, and a joined aperture
+that carries a level ends both runs, so that reference keeps its place.
 
-Noise alone reads about ``0.8 s`` at every aperture. Two lights two
-steps of the float apart differ by 14% or more, which the means of two
-blocks of 512 magnitudes of equal light reach only rarely, and sixteen
-blocks in a row, as a dim run needs, almost never, so apertures without
-light do not outshine or dim a reference with a signal, however weak, nor
-one without light at the same noise, and a lone lit aperture keeps the decisions. An
-aperture outshines a reference without light only where its noise alone
-is more than four times the reference's light, and dims a reference
-where its light, noise included, lies two steps above the reference's
-for the whole dim run. The measured figures below (runs LT1 and DS1) are
-for three seeds each at a noise of 4 where none is given, with the cycles
-counted from the start.
+Clarities of one kind of aperture differ by a few steps from block to
+block (noise alone 27 to 32, run LT2), but two steps or more for sixteen
+blocks in a row, as a dim run needs, almost never, and an aperture
+without light can outshine only a reference it is more than four times as
+bright as. An aperture without light, at any noise, lies below a lone lit
+one, so the lone lit aperture keeps the decisions: at amplitude 7 and a
+noise of 4 it reads 31 to 34 against 28 to 32 of apertures without signal
+at noises of 12 to 80, whose light at 80 is more than four times its own,
+a margin of one step at the lowest. The measured figures below (runs LT2)
+are for three seeds each at a noise of 4 where none is given, with the
+cycles counted from the start.
 
 =======================================================  ================  =========================
-Case                                                     ``ap_light`` of   Reference
-                                                         aperture 0
+Case                                                     ``ap_clarity``    Reference
+                                                         of aperture 0
 =======================================================  ================  =========================
-No light from the start, the others lit at 110           10                moves to the brightest at
-                                                                           1,038 cycles, outshone
+No light from the start, the others lit at 110           30; others 33     moves to the clearest at
+                                                         to 43             1,038 cycles, outshone
                                                                            from 782
-Signal at amplitude 6, 8 or 12 from the start, the       17, 19, 21        the same
+Signal at amplitude 6, 8 or 12 from the start, the       32 to 34          the same
 others lit
-Signal at 12 or 14 at a noise of 8, or at 10 at a noise  not read          the same; the lit
+Signal at 12 or 14 at a noise of 8, or at 10 at a noise  31 to 33          the same; the lit
 of 6, the others lit                                                       apertures join, no error
                                                                            in the last 12,000 symbols
-Signal at 28 to 31 at a noise of 16, or at 28, 32 and    26 to 28          moves to the brightest at
-34 to 38 at a noise of 18, the others lit, seeds 1 to 4                    8,974 cycles, dim from
-                                                                           782; the lit apertures
-                                                                           join, no error in the
-                                                                           last 12,000 symbols
-Signal at 32 to 36 at a noise of 16, or at 39 to 44 at   27 to 29          kept where the lit
-a noise of 18, the others lit, seeds 1 to 4                                apertures join against it
-                                                                           within the dim run (14 of
-                                                                           20 runs at 16, 18 of 24
-                                                                           at 18), else as above; no
+Signal at 28 or 31 at a noise of 16, or at 28 or 36 at   32 or 33; others  moves to the clearest at
+a noise of 18, the others lit                            34 to 37          8,791 cycles by the dim
+                                                                           run, on 2 of 12 runs at
+                                                                           2,391 by the outshone run;
+                                                                           the lit apertures join, no
                                                                            error in the last 12,000
                                                                            symbols
-Signal at amplitude 4, 7 or 9, the others without light  15, 18, 20;       kept, no move in 20,000
-                                                         others 8 or 10    cycles
-Every aperture without light                             10; others 10     kept, no move in 29,000
-                                                                           cycles
+Signal at 32 or 36 at a noise of 16, or at 39 or 44 at   33 or 34          kept where the lit
+a noise of 18, the others lit                                              apertures join against it
+                                                                           within the dim run (8 of
+                                                                           12 runs), else moves by
+                                                                           the dim run at 8,791
+                                                                           cycles; no error in the
+                                                                           last 12,000 symbols
+At 110 with a noise of 70 or 80, or at 90 with a noise   32 or 33; others  moves to the clearest at
+of 55, the others at 110 with a noise of 4 to 16         38 to 41          8,791 to 8,807 cycles by
+                                                                           the dim run; the others
+                                                                           join, no error in the last
+                                                                           12,000 symbols
+At 110 with a noise of 65, the others at 110 and 16      33 or 34          the same
+At 110 with a noise of 50, the others at 110 and 16      34 or 35          kept, the others join
+                                                                           against it; no error in
+                                                                           the last 12,000 symbols
+No light from the start, the others at 12                30; others 31     moves to the clearest at
+                                                         or 32             855 cycles, outshone from
+                                                                           599
+No light from the start, the others at 7                 30; others 31     moves to the clearest at
+                                                         or 32             2,391 to 6,999 cycles by
+                                                                           the outshone run
+Signal at amplitude 4, 7 or 9, the others without light  31 to 33; others  kept, no move in 20,000
+                                                         29 to 32          cycles
+Signal at 7, the others without signal at a noise of     33; others 30 or  kept on every read of
+12, 24, 40 or 80                                         31                40,000 cycles
+Every aperture without light, at a noise of 4 or 40      29 to 31; others  kept, no move in 60,000
+                                                         the same          cycles
 =======================================================  ================  =========================
 
-The first light of every aperture comes 781 cycles after the start, so
-an outshone reference moves 257 edges later and a dim one 8,193 edges
-later, whatever its signal. The lights of aperture 0 at a noise of 4 come
-from ``weak_reference_alone`` on seed 1, where the others carry noise
-alone. PAM4 at 110 gives a mean magnitude of about 220, light 34 by the
-float of 3.7, so with the others at 110 a signal up to about amplitude
-22 is outshone, and a stronger one keeps the reference until the others
-join against its decisions, where the weak case applies, or until its
-dim run ends where none has joined. A lone lit aperture carries the
-decisions with the errors of its own signal, about one in ten at
-amplitude 7 and one in fifteen to twenty at 9.
+The first light and clarity of every aperture come 781 cycles after the
+start in the runs that count from the streams and 598 in those that count
+from the core reset, so an outshone reference moves 257 edges later and a
+dim one 8,193 edges later. The clarities are each run's first of aperture
+0 and, where given, the others' first, from the review build on seeds 1
+to 3. An aperture whose tracker follows the decisions of a reference
+without light reads little clearer than noise alone, 31 or 32 at
+amplitude 7 and 33 to 43 at 110, so a reference without light gives way
+at once only to rivals that also read two steps above it. A lone lit
+aperture carries the decisions with the errors of its own signal, about
+one in ten at amplitude 7 and one in fifteen to twenty at 9; over the
+last 10,000 cycles of ``dark_rivals`` its tracker's wander raised that to
+one in ten to one in five.
 
 The step needs no estimate of the new reference and no decision of the
 old one. The loop then pulls in on the new reference as at a start, and
 the other lit apertures join once its decisions have formed their weights.
 During a fade of every aperture the reference stays where it is, and the
-first aperture whose light returns takes over once its light has passed
-four times the reference's for 257 edges, or has lain two steps of the
-float above it for 8,193 edges. A reference that carried a
+first aperture whose light returns takes over once its clarity has lain
+two steps above the reference's, with its light above four times the
+reference's, for 257 edges, or for 8,193 edges with the clarity alone. A
+reference that carried a
 level when its light went is outshone only once its amplitude register
 has fallen below ``AMP_MIN`` at its next block end and ``vmax`` is 0
 (3.7); while another joined aperture carries a level, the weak case moves
