@@ -197,6 +197,23 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# The buffer that each port now meets is held from here on, at the size
+# that the repair gave it: the tree's setup repair removes buffers that it
+# finds of no use, and took ring_rst_n's in the first release run of 1.11.
+# The clock ports are the tree's.
+set held_ports 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {clk ring_clk} || [string match adc* $name]} continue
+  set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+  if {[llength $pins] != 1} continue
+  set inst [get_cells -of_objects $pins]
+  if {![string match sg13g2_buf_* [get_property $inst ref_name]]} continue
+  set_dont_touch $inst
+  incr held_ports
+}
+utl::info FLW 85 "$held_ports port buffers held after the repair."
+
 detailed_placement
 improve_placement
 
