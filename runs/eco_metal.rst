@@ -157,7 +157,7 @@ drew only in the changed modules and caught 23 of 30 (bar 85%) and 16 of
 20 control mutants. Its only mutant in the new logic, ``signal_low``
 stuck at 1, was caught by ``status_bits``. Seven survivors keep the
 estimator's clock gate open or change its pipeline flags, which no port
-shows (release notes, section 6.7). MU2 drew over every module, as
+shows (release notes, section 7.7). MU2 drew over every module, as
 release 1.4 does, and passed, so the ECO configurations draw so.
 
 4. Not done

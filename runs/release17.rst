@@ -184,7 +184,7 @@ W30 is ``make signoff`` on a clean checkout of 026c0c8 at eight threads,
 57 minutes. Both levels give SIGNOFF PASS, every own check passes, and
 ``signoff run --release`` then passed on both levels on its build
 (``signoff_excerpts.rst``, section 14). Its figures beside W27's are in
-the release notes (section 4.7). The partition's drop at 1.25 times the
+the release notes (section 5.7). The partition's drop at 1.25 times the
 power fell from 0.780% to 0.710% on VDD and rose from 0.720% to 0.728%
 on VSS, the top's VDD drop stayed at 0.422%, and the drop summed along
 each partition's path is at most 1.085% on VDD and 0.963% on VSS, so the

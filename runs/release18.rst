@@ -168,7 +168,7 @@ W33 is ``make signoff`` on a clean checkout of 4ae984d at eight threads,
 61 minutes. Both levels give SIGNOFF PASS, every own check passes,
 and ``signoff run --release`` then passed on both levels on its build
 (``signoff_excerpts.rst``, section 15). Its figures beside W30's are in
-the release notes (section 3.7). The partition's mutant run caught 26 of
+the release notes (section 4.7). The partition's mutant run caught 26 of
 30 and 16 of 20 (survivors 2, 5, 9 and 22 of all mutants, 106, 107, 109
 and 110 of the control mutants), and the top's 26 of 30 and 16 of 20
 (3, 13, 18 and 31; 92, 94, 95 and 99). The drop at 1.25 times the power
@@ -184,4 +184,4 @@ corner, a path that the top's own sign-off times at +0.139 ns or more;
 the flat analysis takes no clock reconvergence credit, and the top's
 tree reaches 1.034 to 1.229 ns at the fast corner against 0.929 to
 1.069 ns in release 1.7. The flat check passes, and the aim of +0.05 ns
-is missed (release notes, section 3.6).
+is missed (release notes, section 4.6).

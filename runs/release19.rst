@@ -154,7 +154,7 @@ release 1.8's figures, before the check read it:
 
 With the file that W34's ``--record`` wrote in place, the runs of both
 levels passed; that file is the committed ``runs/signoff.csv``. Its figures beside W33's
-are in the release notes (section 2.7). The partition's mutant run caught
+are in the release notes (section 3.7). The partition's mutant run caught
 26 of 30 and 16 of 20 (survivors 2, 5, 9 and 22 of all mutants, 106,
 107, 109 and 110 of the control mutants), and the top's 26 of 30 and 16
 of 20 (3, 13, 18 and 31; 92, 94, 95 and 99), the same survivors as W33;

@@ -9,7 +9,7 @@ Changes for the next base revision
 The patches in this folder are not applied by make. Each was measured on
 the RTL of release 1.4 and is too large for the spare cells of its level,
 so it waits for a base revision with new layouts. The release notes
-(section 6) give each patch's figures, its cell count against the spares
+(section 7) give each patch's figures, its cell count against the spares
 and its state. Release 1.6 mends T1 and T5 in its own way, so
 ``t1_faded_reference`` and the T5 half of
 ``t3_t5_reference_cut_handover`` are superseded, and the other patches
