@@ -49,6 +49,256 @@ release notes, section 6), and three changes of behaviour in releases 1.8,
   without signal at any noise, and carries them with its own signal's
   errors (specification, section 5.1).
 
+2. Pins
+=======
+
+The pins are listed below with their edge, layer and port budget. Widths and
+functions are given in the interface specification, section 1, and exact
+shapes in the block's LEF. Positions run along the edge from the south-west
+corner. Budgets count from the mean arrival of ``clk`` at the block's
+registers, and every minimum delay is 0. Signal pins on the south and north
+edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
+0.72 x 0.2 um on Metal3.
+
+=====================================  ===  =====  ======================  ===========  ======
+Pins                                   Dir  Edge   Position (um)           Func, mbist  Shift
+=====================================  ===  =====  ======================  ===========  ======
+``clk``                                in   west   y 8.40                  clock        clock
+``adc0_*``                             in   south  x 450.24 to 664.32      3.5 ns       10 ns
+``adc1_*``                             in   south  x 1106.88 to 1320.96    3.5 ns       10 ns
+``adc2_*``                             in   south  x 1763.52 to 1977.60    3.5 ns       10 ns
+``adc3_*``                             in   south  x 2420.16 to 2634.24    3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1616.58 to 1668.66    3.1 ns       10 ns
+``frm_ready``                          in   east   y 1624.14               3.1 ns       10 ns
+``ring_clk``                           in   north  x 728.16                clock        unused
+``ring_rst_n``                         in   north  x 703.20                async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 571.68 to 606.24      25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 790.56 to 798.24      25 ns        10 ns
+``rst_n``                              in   west   y 1745.10               async        10 ns
+``mbist_mode``                         in   west   y 1606.50               static       held 0
+``mbist_start``                        in   west   y 1605.66               1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1641.78, 1648.50      1.9 ns       10 ns
+``test_mode``                          in   west   y 1651.86               held 0       held 1
+``scan_en``                            in   west   y 1635.90               held 0       10 ns
+``scan_in``                            in   west   y 1607.34 to 1619.94    1.9 ns       10 ns
+``scan_out``                           out  west   y 1620.78 to 1634.22    1.9 ns       10 ns
+VDD, VSS taps                               north  section 5
+=====================================  ===  =====  ======================  ===========  ======
+
+Each ADC bus lies in lane order below its partition, aperture 0 at the
+west. The ``frm_data`` bits along the east edge, the ``ring_in_data``
+bits along the north edge and the ``scan_in`` and ``scan_out`` bits along
+the west edge are not in index order, so each pin must be taken from the
+LEF by name. The ring budgets count from ``ring_clk`` at its own
+registers. The asynchronous resets are bounded to one core period up to
+their synchronizers. In shift mode every data pin has a tester budget of a
+quarter of the 40 ns period on ``clk``.
+
+The framer must assume the following of the east-edge link:
+
+* ``frm_valid`` and ``frm_data`` come from registers next to the east pins
+  and settle 3.1 ns before the next clock edge at the block's registers.
+* ``frm_ready`` is not registered in the block. It drives the output
+  register's load and the FIFO pop directly, so its 3.1 ns budget covers
+  the framer's clock to output and the wire to the east pin.
+* A beat moves in each cycle in which ``frm_valid`` and ``frm_ready`` are
+  both high. The first soft symbol is in ``frm_data[7:0]``.
+* At zero frequency offset the block offers one beat in every cycle
+  (520 Mb/s). The framer may hold ``frm_ready`` low for at most 32 beats in
+  total before beats are dropped, so it must take a beat in each cycle on
+  average. Dropped beats are counted in ``OVF_COUNT``.
+* No beats are offered while no aperture is usable.
+* ``frm_valid`` and ``frm_data`` change only on ``clk`` edges, at a core
+  reset too. ``frm_valid`` falls on the second ``clk`` edge after ``rst_n``
+  falls, or on the third where ``rst_n`` falls within the setup and hold
+  window of an edge. Up to that edge beats move as usual, so a beat on
+  offer at that edge moves where ``frm_ready`` is high and is withdrawn
+  where it is low.
+
+3. Clock
+========
+
+``clk`` enters on the west edge 8.40 um above the south-west corner, from
+the front end's divider. Inside the block its insertion delay is at most
+5.1 ns and its skew at most 0.7 ns over every register of both levels. The
+figures measured flat across the hierarchy (``make flat`` within W35)
+are listed below.
+
+======  ======  =========  ==================  ==========  ========
+Mode    Corner  Registers  Insertion           Mean        Skew
+======  ======  =========  ==================  ==========  ========
+func    slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
+func    fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
+shift   slow    13,185     2.047 to 2.379 ns   2.167 ns    0.332 ns
+shift   fast    13,185     0.993 to 1.161 ns   1.053 ns    0.168 ns
+mbist   slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
+mbist   fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
+======  ======  =========  ==================  ==========  ========
+
+The mbist mode has the func mode's figures. In the shift mode the ring
+domain's 281 registers run on ``clk`` as well. The port budgets count
+from the mean arrival, which W35 gives as 2.164 ns at the slow corner and
+1.051 ns at the fast corner in the func mode.
+
+The framer samples the east-edge outputs and drives ``frm_ready`` on its
+own tree, and the front ends launch the ADC buses on theirs. The chip's
+clock plan must therefore bring ``clk`` to the block's pin earlier than to
+the framer's and the front ends' registers by the block's mean insertion,
+so that both sides see the same edge. Any difference between the two
+arrivals, at either corner, comes out of the 3.1 ns and 3.5 ns budgets.
+
+``ring_clk`` (20 MHz) has no insertion target, because the ring ports carry
+25 ns budgets. It is not used in test mode, where the ring domain runs on
+``clk``.
+
+4. Modes
+========
+
+The block has three modes, selected by static pins as listed below. Other
+combinations are not supported.
+
+========  =============  ===========  ==============  ================
+Mode      ``test_mode``  ``scan_en``  ``mbist_mode``  ``clk`` period
+========  =============  ===========  ==============  ================
+func      0              0            0               7.692 ns
+shift     1              0 or 1       0               40 ns
+mbist     0              0            1               7.692 ns
+========  =============  ===========  ==============  ================
+
+``test_mode`` switches the ring domain's clock through a plain mux cell and
+routes both resets around their synchronizers, so it must change only
+while ``rst_n`` and ``ring_rst_n`` are held low. ``mbist_mode`` only
+enables the ``mbist_start`` pin. A mode is entered as follows:
+
+* func: clear ``test_mode``, ``scan_en`` and ``mbist_mode``, apply both
+  resets (section 6), then program the block over the ring.
+* shift: hold both resets low, set ``test_mode``, clear ``mbist_mode``,
+  run ``clk`` at 25 MHz or slower and release ``rst_n``, which must then
+  stay high through shift and capture.
+* mbist: from func, set ``mbist_mode`` and raise ``mbist_start``
+  (section 8). The host can also start MBIST in any mode by writing 1 to
+  ``TEST[0]`` of the top node.
+
+The datapath must restart from a core reset after shift or MBIST, and the
+host then programs the block again.
+
+5. Supply
+=========
+
+Five VDD and five VSS taps on TopMetal2 along the north edge are the
+block's only supply connections, and all ten must be joined to the chip's
+core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
+die, and each VSS tap stands 60 um east of its VDD tap. The taps stand on
+the northmost of four TopMetal2 buses, which fill y = 1,730 to 1,806 um
+across the die 5.0 um apart, the kit's spacing beside TopMetal2 lines
+wider than 5 um (rule TM2.bR); the chip's own TopMetal2 that runs beside
+them over more than 50 um keeps that spacing too. The taps and their
+currents at 1.25 times the peak workload's power (``make grid`` within
+W35, upper bounds) are listed below.
+
+==========  ======================  ===========  ===========  ======================
+Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
+==========  ======================  ===========  ===========  ======================
+1           (241.200, 1798.000)     53.0 mA      64.2 mA      (301.200, 1798.000)
+2           (783.600, 1798.000)     60.0 mA      60.4 mA      (843.600, 1798.000)
+3           (1326.000, 1798.000)    52.6 mA      54.5 mA      (1386.000, 1798.000)
+4           (1868.400, 1798.000)    60.8 mA      56.1 mA      (1928.400, 1798.000)
+5           (2410.800, 1798.000)    67.4 mA      56.7 mA      (2470.800, 1798.000)
+==========  ======================  ===========  ===========  ======================
+
+The block draws 232.1 mA on each net at the workload's 278.5 mW and 1.2 V,
+or 290.1 mA at 1.25 times that power. The block's analysis takes the taps
+as ideal sources at one potential. Its own drop at 1.25 times the power is
+at most 1.111% on VDD and 0.991% on VSS in W35, taps to cells (the grid
+analysis, section 1). Within the requirement's 2% per rail the chip may
+therefore add at most 0.889% (10.7 mV) on VDD and 1.009% (12.1 mV) on VSS
+at 1.25 times the power between its pads and the taps, the difference
+between taps of one net included.
+
+6. Reset
+========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+synchronized inside the block and clears only its own clock domain. Their
+effects are given in the specification, section 5.2.
+
+The minimum lengths are listed below. They count cycles of a running
+clock, so both clocks must run while their resets are held.
+
+===============  ==============  ===============  ===========================
+Reset            Clock           Minimum length   Entry and release inside
+                                                  the block
+===============  ==============  ===============  ===========================
+``rst_n``        ``clk``         16 cycles        entry 1 or 2 edges, release
+                                                  3 or 4 edges after the pin
+``ring_rst_n``   ``ring_clk``    8 cycles         entry 1 or 2 edges, release
+                                                  3 or 4 edges after the pin
+===============  ==============  ===============  ===========================
+
+Each domain enters reset on an edge of its own clock, so no output of the
+block changes between clock edges. The framer link's output register and
+the ring's pin register are cleared one edge after the rest of their
+domain, so ``frm_valid`` falls on the second ``clk`` edge after ``rst_n``
+falls and ``ring_out_valid`` on the second ``ring_clk`` edge after
+``ring_rst_n`` falls, one edge later where the pin falls within the setup
+and hold window of an edge (section 2).
+
+At power-up both resets are held for at least their minimum lengths. They
+may be released in either order. The ring takes no frame until its reset
+has been released inside the block. A frame whose first byte is sampled on
+the fifth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is taken.
+A ring access to a core register that arrives during a core reset is
+refused with ``error`` (section 9).
+
+A core reset alone sets ``STATUS.reset``, and the host must then program
+the block again. A ring reset alone leaves the datapath and every core
+register as they were. In ``test_mode`` both resets follow the ``rst_n``
+pin.
+
+7. Scan
+=======
+
+Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
+``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
+i div 4 and a share of the top's flops. The chain lengths traced in the final
+netlists of W16 are listed below.
+
+=============================  =======  =============  =========
+Chains                         Flops    In partition   In top
+=============================  =======  =============  =========
+0                              915      759            156
+4, 8, 12                       842      759            83
+1, 5, 9, 13                    790      707            83
+2, 6, 10, 14                   790      707            83
+3, 7, 11                       788      705            83
+15                             783      705            78
+=============================  =======  =============  =========
+
+The sixteen chains hold all 12,908 flops (1,396 in the top and 2,878 in
+each partition). The spare flops of both levels are in no chain (the
+specification, section 7.4). For chip-level ATPG:
+
+* ``test_mode`` is held at 1 and ``mbist_mode`` at 0. ``rst_n`` is held
+  high, because in test mode it reaches every flop's reset directly.
+* Shift and capture both run at 25 MHz (40 ns) on ``clk``. Capture is not
+  at speed, so the patterns cover stuck-at faults and not transition
+  faults at 130 MHz.
+* ``scan_en`` high shifts and low captures. It is timed as an input with a
+  10 ns budget at the 40 ns period, as are ``scan_in`` and ``scan_out``,
+  and it also drives the test enable of every clock gate.
+* ``ring_clk`` and ``ring_rst_n`` are not used, since the ring domain runs
+  on ``clk``.
+
+The shift of every chain at its traced length was simulated on the final
+netlists of W16 (``make scan_shift``, 256 bits compared on each chain, all
+passing). No ATPG was run, and no scan DEF is written.
+
+8. Memory BIST
+==============
+
+MBIST tests all twelve SRAMs at once at 130 MHz (see the MBIST record for
+the algorithm and results). It is run from the pins as follows:
+
 1. Hold ``test_mode`` and ``scan_en`` low and set ``mbist_mode``.
 2. Raise ``mbist_start`` for at least one ``clk`` cycle. It is sampled
    twice on ``clk`` and timed as a synchronous input (1.9 ns), so it must

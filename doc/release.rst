@@ -6,6 +6,160 @@
 Maar-DC release notes
 =========================
 
+1. Release 1.11
+===============
+
+1.1 Release
+-----------
+
+Release 1.11 of Maar-DC is built from commit @REL@. It is a new base
+revision after release 1.10: two defects of release 1.10 seen at the
+block's ports, which have one cause, are mended in ``rtl/`` and
+``model/``, and both levels are laid out anew. Its figures come from one
+``make signoff`` on a clean checkout of that commit (run W37, @MIN@
+minutes at eight threads), which builds both levels from the sources,
+runs the whole sign-off of the partition and then of the top, and every
+own check. @VERDICT@
+Release 1.11 has no ECO, so no frozen check applies to it. Release 1.5's
+ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
+configurations) stay in the tree outside the build and CI, and run at
+commit 1391d09 (README); release 1.10's bus spacing is part of the top's
+final step and still runs. The first release run, W36 on commit 9191485,
+did not count: the top's tree repair had removed the buffer of the port
+``ring_rst_n``, and its sign-off failed the electrical check (1.5).
+
+1.2 Changes
+-----------
+
+Choice of the reference by clarity (3.7, 3.8, 5.1; defects J1 and J2).
+While no joined aperture carries a level, release 1.10 moved the
+reference by comparing lights, and a light, the mean magnitude of an
+aperture's samples, counts noise as signal. With every aperture at 110,
+a first reference at a noise of 70 read as bright as three apertures at
+a noise of 16, so it was neither outshone nor dim; its decisions, about
+9% wrong, kept the others from joining, and about 8% of the symbols were
+decided wrong (``noisy_reference``, 1,031 to 1,071 of the last 12,600
+checked on seeds 1 to 3). And a lone lit aperture at amplitude 7 and
+noise 4 read a light two steps of the float below apertures without
+signal at a noise of 40, so the dim run handed the reference to one of
+them after 8,193 edges and the symbols were decided from noise
+(``dark_rivals``, the reference away from aperture 0 on every read).
+
+Each partition now also measures its clarity, from the same on-time
+interpolants as the light and whatever the decisions. In each block of
+512 the first 256 add their magnitudes, whose mean ``n`` sets the
+aperture's own PAM4 levels ``n/2`` and ``3n/2`` and gives the light, and
+the same sum then adds the distances of the next 255 from the nearer
+level; the clarity is the light's float code plus 32 less the code of
+that distance sum, quarter steps of the logarithm of the mean magnitude
+over the mean distance, within 1 to 63. Noise alone reads one clarity at
+any noise (27 to 32), and a signal against its noise reads more. The
+clarity leaves on bits 27 to 22 of ``wsmp_amplitude`` beside the light.
+The top's dim run now reads clarities: a reference that another usable
+aperture lies two steps or more above gives way to the clearest after
+8,193 edges. The outshone run needs such an aperture whose light is also
+over four times the reference's, and gives way after 257 edges. On the
+reports' stimuli the reference now leaves the noisy aperture by the dim
+run at 8,794 to 8,800 cycles, the others join, and none of the last
+12,000 symbols is wrong; and the lone lit aperture keeps the reference
+on every read of 40,000 cycles against apertures without signal at
+noises of 12, 24, 40 and 80, the last over four times its light. Every
+case of release 1.10's table in specification 5.1 gives way as before,
+at 1,038 cycles by the outshone run or at 8,791 by the dim run (run LT2).
+
+The light stays in the outshone run because an aperture whose tracker
+follows the decisions of a reference without light reads little clearer
+than noise alone (31 or 32 at amplitude 7, 33 to 43 at 110), so by
+clarity alone a reference without light would wait for the dim run. The
+light is now the mean of the first 256 interpolants of a block, as a
+float of the whole part, where release 1.10 took all 512.
+
+Estimator area. Every form of the measure took 3,000 to 5,000 um2 in the
+partition, whose outline stands at the die-area goal, and put it at
+64.1% to 65.6% of its core against the floorplan check's 63% within a
+point (runs LY10 to LY16). The estimator's weight divider now keeps its
+divisor in place and shifts the remainder, and forms the divisor
+``m * m + 1`` and the numerator on the edge of its operands, so that it
+holds 97 registers fewer for the same quotient on the same edges; the
+partition then stands at 63.2% and @PARTUTIL@ (W37). Each partition
+forms its clarity itself and sends it in place of the distance, since
+the top routed the light and distance of every aperture with one gcell
+edge past its tracks (LY19).
+
+Port buffers of the top. The top's placement now holds the buffer that
+each port meets after its repair, the clocks and the ADC ports aside,
+since the tree's setup repair removed the buffer of ``ring_rst_n`` in
+W36 (1.5).
+
+The mend leaves the weaknesses below.
+
+* A lone lit aperture at amplitude 7 and noise 4 reads a clarity of 30
+  to 34, apertures without signal 28 to 32: one step apart at the least.
+  A weaker signal lies closer to noise alone, so a lit aperture whose
+  signal is below about its noise can give way to an aperture without
+  signal that is more than four times as bright by the outshone run.
+* A reference without light gives way by the outshone run only once a
+  rival reads two steps clearer, which rivals that follow its noise with
+  their trackers reach late when their signal is weak: at 2,391 to 6,999
+  cycles against rivals at amplitude 7 and noise 4, where release 1.10's
+  light moved it at 1,038 (LT2). At amplitude 12 it moves at 855.
+* Clarities of one kind of aperture spread over five steps from block to
+  block, and those of lit apertures of equal noise over three or more
+  with their fractional delays, so apertures at equal noise start dim
+  runs against one another; the runs end at the first join, and the
+  bench's runs at equal noise and amplitude keep the reference (LT2).
+* A reference whose decisions the others join against only after the
+  dim run gives way to a clearer aperture first (``joined_weak_reference``
+  at 32 and 39, seeds 2 and 3, LT2), as with release 1.10's lights.
+* ``light_reference`` seed 2, which no list runs, fails with 8 decision
+  errors against 4 allowed around two moves of the weak case during the
+  phase's delay ramp; it passes on release 1.10.
+
+1.3 CI and documents
+--------------------
+
+CI keeps its twenty steps. The specification (3.7, 3.8 and 5.1), the
+interface specification (``wsmp_amplitude``), the integration notes
+(section 1), the design review (section 16), the bench's README, the
+README and these notes state the change.
+
+1.4 Tests
+---------
+
+Two bench runs were written from the reports, with a noise of its own
+for each aperture, by a helper that wrote no RTL: ``noisy_reference`` and
+``dark_rivals``. ``make findings`` now takes release 1.10 (commit
+da2b0ff) as its release side, built with ``DC_EARLIER_RULES``, which now
+stands for release 1.10's rule: both runs fail there with their own
+messages and pass on the tree, seeds 1 to 3, and the runs of class pass
+pass on both; ``reference_cut`` stays open and ``false_cuts_16`` a listed
+miss (5,238 decision errors) (run FD6 on a clean checkout of @REL@...).
+The bench's rule checks follow the new rule, and the review build
+compares each aperture's clarity with the model's on every edge and
+prints each aperture's first clarity and its range. The judged
+``dim_reference`` phase is set up by noise, since clarity at a noise of 4
+hardly falls with the amplitude, and now also moves the reference back
+to aperture 0, which catches the one new mutant survivor of the tree
+(MU3): aperture 0 never counted as a rival of another reference.
+``make faults`` replaces its outshone and dim-run patches at their new
+lines and adds one that measures the distance from the threshold: 10 of
+10 caught (FD6).
+
+1.5 Layout changes
+------------------
+
+@LAYOUT@
+
+1.6 Open items
+--------------
+
+@OPEN@
+
+1.7 Figures
+-----------
+
+@FIGURES@
+
 2. Release 1.10
 ===============
 
