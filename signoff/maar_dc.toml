@@ -126,5 +126,5 @@ workload = "test=workload"
 from_ns  = "locked_from_ns"
 to_ns    = "locked_to_ns"
 
-sources.VDD = [["TopMetal2", 241.200, 1798.000], ["TopMetal2", 783.600, 1798.000], ["TopMetal2", 1326.000, 1798.000], ["TopMetal2", 1868.400, 1798.000], ["TopMetal2", 2410.800, 1798.000]]
-sources.VSS = [["TopMetal2", 301.200, 1798.000], ["TopMetal2", 843.600, 1798.000], ["TopMetal2", 1386.000, 1798.000], ["TopMetal2", 1928.400, 1798.000], ["TopMetal2", 2470.800, 1798.000]]
+sources.VDD = [["TopMetal2", 241.105, 1797.360], ["TopMetal2", 783.310, 1797.360], ["TopMetal2", 1325.520, 1797.360], ["TopMetal2", 1867.730, 1797.360], ["TopMetal2", 2409.935, 1797.360]]
+sources.VSS = [["TopMetal2", 301.105, 1797.360], ["TopMetal2", 843.310, 1797.360], ["TopMetal2", 1385.520, 1797.360], ["TopMetal2", 1927.730, 1797.360], ["TopMetal2", 2469.935, 1797.360]]
