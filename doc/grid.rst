@@ -97,11 +97,28 @@ Current density, partition, worst           70%          39.4% / 59.6%      39.4
 Current density, top, worst                 70%          61.0% / 36.0%      66.1% / 36.8%
 ==========================================  ===========  =================  =================
 
+Release 1.11 lays both levels out anew with the partition one site
+narrower, so the die is 0.96 um narrower and 0.64 um lower and the taps
+move with it; its release run W38 (commit be96784) gives the figures
+below beside W35's.
+
+==========================================  ===========  =================  =================
+Item, 1.25 x power                          Limit        W35, VDD / VSS     W38, VDD / VSS
+==========================================  ===========  =================  =================
+Partition drop                              1.25%        0.705% / 0.732%    0.684% / 0.715%
+Top drop, fed at the taps                   0.75%        0.449% / 0.351%    0.433% / 0.334%
+Sum of both levels' worst drops             2.0%         1.154% / 1.083%    1.117% / 1.049%
+Sum along each partition's path, worst      2.0%         1.111% / 0.991%    1.072% / 0.971%
+Current density, partition, worst           70%          39.4% / 59.6%      41.1% / 65.3%
+Current density, top, worst                 70%          66.1% / 36.8%      61.7% / 25.7%
+==========================================  ===========  =================  =================
+
 W16 draws 63.3 mW in a partition and 275.2 mW in the block over the
-workload window, and W34 and W35 64.1 mW and 278.5 mW. The top's worst
-current density in W35 lies on the Metal1 VDD rail at (2,466.44,
-1,780.38) um east of the fifth VDD tap, under the trimmed VSS bus, as
-W34's did. The partition's worst current density lies in the Metal1
+workload window, W34 and W35 64.1 mW and 278.5 mW, and W38 63.7 mW and
+277.0 mW. The top's worst current density in W35 lies on the Metal1 VDD
+rail at (2,466.44, 1,780.38) um east of the fifth VDD tap, under the
+trimmed VSS bus, as W34's did, and in W38 on a Metal5 VDD strap at
+(1,343.14, 1,799.22) um just east of the third VDD tap. The partition's worst current density lies in the Metal1
 rail of the top row beside a TopMetal1 strap, where the output drivers
 sized for the top's loads (87 sg13g2_buf_8 and 29 buf_16) draw their
 current. From release 1.4 the current density script lists the segments
@@ -614,7 +631,9 @@ TM2.bR): each bus below the northmost gives up 1 um at its north edge,
 and the TopVia2 arrays on it lose their northmost row of cuts. In W35 the
 buses lie at y = 1,730 to 1,745 um (VSS), 1,750 to 1,765 um (VDD),
 1,770 to 1,785 um (VSS) and 1,790 to 1,806 um (VDD, with the taps), and
-207 arrays on the three lower buses have 7 x 5 or 7 x 3 cuts.
+207 arrays on the three lower buses have 7 x 5 or 7 x 3 cuts. In W38
+(release 1.11) the die is 0.64 um lower and every bus lies 0.64 um lower
+with it, the northmost at y = 1,789.36 to 1,805.36 um.
 
 6.3 Taps
 --------

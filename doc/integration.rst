@@ -9,19 +9,24 @@ Maar-DC integration notes
 1. Block
 ========
 
-``maar_dc`` is delivered as one hard block of 2712.00 x 1808.00 um
-(4.903 mm2). It is placed with its south edge facing the four optical front
+``maar_dc`` is delivered as one hard block of 2711.04 x 1807.36 um
+(4.900 mm2). It is placed with its south edge facing the four optical front
 ends, its east edge facing the PAM4 framer and its north edge facing the
 chip's core supply pads. The four ``dc_aperture`` partitions inside it need
-no handling by the chip. Positions and figures in these notes are those of
-the release run W16 of release 1.4 (``make signoff`` on a clean checkout of
-commit ef95475), unless a figure names another run.
+no handling by the chip. The outline, pins, taps, clock, supply and scan
+figures in these notes are those of release 1.11's run W38 (``make
+signoff`` on a clean checkout of commit be96784), and the others those of
+the release run W16 of release 1.4 (commit ef95475), unless a figure names
+another run.
 
-Release 1.11 (commit 9191485, run W36) has new layouts of both
+Release 1.11 (commit be96784, run W38) has new layouts of both
 levels, from a change of the partition's estimator and of the top's choice
-of the reference. Its outline, pins, taps, register map, modes and port
-budgets are those of release 1.4, and the top's TopMetal2 supply buses
-stand 5.0 um apart as in release 1.10 (section 5). Release 1.6 changed the
+of the reference. Its register map, modes and port budgets are those of
+release 1.4, and the top's TopMetal2 supply buses stand 5.0 um apart as in
+release 1.10 (section 5). The partition came out one site narrower, so
+the block is 0.96 um narrower and 0.64 um lower than in releases 1.4 to
+1.10, and its taps and pins have moved (sections 2 and 5). The chip must
+take them from release 1.11's LEF. Release 1.6 changed the
 entry into reset, the slicer's gain loop and the reference's handover (the
 release notes, section 6), and three changes of behaviour in releases 1.8,
 1.9 and 1.11 concern the chip:
@@ -64,24 +69,24 @@ edges are 0.2 x 0.72 um on Metal4, and on the west and east edges
 Pins                                   Dir  Edge   Position (um)           Func, mbist  Shift
 =====================================  ===  =====  ======================  ===========  ======
 ``clk``                                in   west   y 8.40                  clock        clock
-``adc0_*``                             in   south  x 450.24 to 664.32      3.5 ns       10 ns
-``adc1_*``                             in   south  x 1106.88 to 1320.96    3.5 ns       10 ns
-``adc2_*``                             in   south  x 1763.52 to 1977.60    3.5 ns       10 ns
-``adc3_*``                             in   south  x 2420.16 to 2634.24    3.5 ns       10 ns
-``frm_valid``, ``frm_data``            out  east   y 1616.58 to 1668.66    3.1 ns       10 ns
-``frm_ready``                          in   east   y 1624.14               3.1 ns       10 ns
-``ring_clk``                           in   north  x 728.16                clock        unused
-``ring_rst_n``                         in   north  x 703.20                async        unused
-``ring_in_valid``, ``ring_in_data``    in   north  x 571.68 to 606.24      25 ns        10 ns
-``ring_out_valid``, ``ring_out_data``  out  north  x 790.56 to 798.24      25 ns        10 ns
-``rst_n``                              in   west   y 1745.10               async        10 ns
-``mbist_mode``                         in   west   y 1606.50               static       held 0
-``mbist_start``                        in   west   y 1605.66               1.9 ns       10 ns
-``mbist_done``, ``mbist_fail``         out  west   y 1641.78, 1648.50      1.9 ns       10 ns
-``test_mode``                          in   west   y 1651.86               held 0       held 1
-``scan_en``                            in   west   y 1635.90               held 0       10 ns
-``scan_in``                            in   west   y 1607.34 to 1619.94    1.9 ns       10 ns
-``scan_out``                           out  west   y 1620.78 to 1634.22    1.9 ns       10 ns
+``adc0_*``                             in   south  x 447.84 to 674.88      3.5 ns       10 ns
+``adc1_*``                             in   south  x 1117.92 to 1344.96    3.5 ns       10 ns
+``adc2_*``                             in   south  x 1788.00 to 2015.04    3.5 ns       10 ns
+``adc3_*``                             in   south  x 2458.08 to 2685.12    3.5 ns       10 ns
+``frm_valid``, ``frm_data``            out  east   y 1694.70 to 1755.18    3.1 ns       10 ns
+``frm_ready``                          in   east   y 1716.54               3.1 ns       10 ns
+``ring_clk``                           in   north  x 803.04                clock        unused
+``ring_rst_n``                         in   north  x 804.00                async        unused
+``ring_in_valid``, ``ring_in_data``    in   north  x 407.52 to 415.20      25 ns        10 ns
+``ring_out_valid``, ``ring_out_data``  out  north  x 804.96 to 812.64      25 ns        10 ns
+``rst_n``                              in   west   y 1797.18               async        10 ns
+``mbist_mode``                         in   west   y 1635.90               static       held 0
+``mbist_start``                        in   west   y 1636.74               1.9 ns       10 ns
+``mbist_done``, ``mbist_fail``         out  west   y 1690.50, 1681.26      1.9 ns       10 ns
+``test_mode``                          in   west   y 1709.82               held 0       held 1
+``scan_en``                            in   west   y 1717.38               held 0       10 ns
+``scan_in``                            in   west   y 1637.58 to 1650.18    1.9 ns       10 ns
+``scan_out``                           out  west   y 1651.02 to 1663.62    1.9 ns       10 ns
 VDD, VSS taps                               north  section 5
 =====================================  ===  =====  ======================  ===========  ======
 
@@ -121,24 +126,24 @@ The framer must assume the following of the east-edge link:
 ``clk`` enters on the west edge 8.40 um above the south-west corner, from
 the front end's divider. Inside the block its insertion delay is at most
 5.1 ns and its skew at most 0.7 ns over every register of both levels. The
-figures measured flat across the hierarchy (``make flat`` within W35)
+figures measured flat across the hierarchy (``make flat`` within W38)
 are listed below.
 
 ======  ======  =========  ==================  ==========  ========
 Mode    Corner  Registers  Insertion           Mean        Skew
 ======  ======  =========  ==================  ==========  ========
-func    slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
-func    fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
-shift   slow    13,185     2.047 to 2.379 ns   2.167 ns    0.332 ns
-shift   fast    13,185     0.993 to 1.161 ns   1.053 ns    0.168 ns
-mbist   slow    12,904     2.047 to 2.379 ns   2.164 ns    0.332 ns
-mbist   fast    12,904     0.993 to 1.161 ns   1.051 ns    0.168 ns
+func    slow    12,596     2.012 to 2.315 ns   2.100 ns    0.303 ns
+func    fast    12,596     0.927 to 1.057 ns   0.993 ns    0.130 ns
+shift   slow    12,877     2.012 to 2.315 ns   2.103 ns    0.303 ns
+shift   fast    12,877     0.927 to 1.066 ns   0.994 ns    0.138 ns
+mbist   slow    12,596     2.012 to 2.315 ns   2.100 ns    0.303 ns
+mbist   fast    12,596     0.927 to 1.057 ns   0.993 ns    0.130 ns
 ======  ======  =========  ==================  ==========  ========
 
 The mbist mode has the func mode's figures. In the shift mode the ring
 domain's 281 registers run on ``clk`` as well. The port budgets count
-from the mean arrival, which W35 gives as 2.164 ns at the slow corner and
-1.051 ns at the fast corner in the func mode.
+from the mean arrival, which W38 gives as 2.100 ns at the slow corner and
+0.993 ns at the fast corner in the func mode.
 
 The framer samples the east-edge outputs and drives ``frm_ready`` on its
 own tree, and the front ends launch the ADC buses on theirs. The chip's
@@ -189,29 +194,29 @@ Five VDD and five VSS taps on TopMetal2 along the north edge are the
 block's only supply connections, and all ten must be joined to the chip's
 core supply. Each tap is 30 x 16 um with its north edge 2 um inside the
 die, and each VSS tap stands 60 um east of its VDD tap. The taps stand on
-the northmost of four TopMetal2 buses, which fill y = 1,730 to 1,806 um
-across the die 5.0 um apart, the kit's spacing beside TopMetal2 lines
+the northmost of four TopMetal2 buses, which fill y = 1,729.36 to
+1,805.36 um across the die 5.0 um apart, the kit's spacing beside TopMetal2 lines
 wider than 5 um (rule TM2.bR); the chip's own TopMetal2 that runs beside
 them over more than 50 um keeps that spacing too. The taps and their
 currents at 1.25 times the peak workload's power (``make grid`` within
-W35, upper bounds) are listed below.
+W38, upper bounds) are listed below.
 
 ==========  ======================  ===========  ===========  ======================
 Tap pair    VDD centre (um)         VDD          VSS          VSS centre (um)
 ==========  ======================  ===========  ===========  ======================
-1           (241.200, 1798.000)     53.0 mA      64.2 mA      (301.200, 1798.000)
-2           (783.600, 1798.000)     60.0 mA      60.4 mA      (843.600, 1798.000)
-3           (1326.000, 1798.000)    52.6 mA      54.5 mA      (1386.000, 1798.000)
-4           (1868.400, 1798.000)    60.8 mA      56.1 mA      (1928.400, 1798.000)
-5           (2410.800, 1798.000)    67.4 mA      56.7 mA      (2470.800, 1798.000)
+1           (241.105, 1797.360)     52.4 mA      63.5 mA      (301.105, 1797.360)
+2           (783.310, 1797.360)     59.7 mA      60.1 mA      (843.310, 1797.360)
+3           (1325.520, 1797.360)    51.3 mA      54.3 mA      (1385.520, 1797.360)
+4           (1867.730, 1797.360)    59.6 mA      56.1 mA      (1927.730, 1797.360)
+5           (2409.935, 1797.360)    68.6 mA      56.4 mA      (2469.935, 1797.360)
 ==========  ======================  ===========  ===========  ======================
 
-The block draws 232.1 mA on each net at the workload's 278.5 mW and 1.2 V,
-or 290.1 mA at 1.25 times that power. The block's analysis takes the taps
+The block draws 230.8 mA on each net at the workload's 277.0 mW and 1.2 V,
+or 288.5 mA at 1.25 times that power. The block's analysis takes the taps
 as ideal sources at one potential. Its own drop at 1.25 times the power is
-at most 1.111% on VDD and 0.991% on VSS in W35, taps to cells (the grid
+at most 1.072% on VDD and 0.971% on VSS in W38, taps to cells (the grid
 analysis, section 1). Within the requirement's 2% per rail the chip may
-therefore add at most 0.889% (10.7 mV) on VDD and 1.009% (12.1 mV) on VSS
+therefore add at most 0.928% (11.1 mV) on VDD and 1.029% (12.3 mV) on VSS
 at 1.25 times the power between its pads and the taps, the difference
 between taps of one net included.
 
@@ -261,20 +266,18 @@ pin.
 Every flop is a scan flop on sixteen chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Chain i passes chain i mod 4 of the partition numbered
 i div 4 and a share of the top's flops. The chain lengths traced in the final
-netlists of W16 are listed below.
+netlists of W38 are listed below.
 
 =============================  =======  =============  =========
 Chains                         Flops    In partition   In top
 =============================  =======  =============  =========
-0                              915      759            156
-4, 8, 12                       842      759            83
-1, 5, 9, 13                    790      707            83
-2, 6, 10, 14                   790      707            83
-3, 7, 11                       788      705            83
-15                             783      705            78
+0                              913      755            158
+4, 8, 12                       840      755            85
+1-3, 5-7, 9-11, 13, 14         788      703            85
+15                             776      703            73
 =============================  =======  =============  =========
 
-The sixteen chains hold all 12,908 flops (1,396 in the top and 2,878 in
+The sixteen chains hold all 12,877 flops (1,421 in the top and 2,864 in
 each partition). The spare flops of both levels are in no chain (the
 specification, section 7.4). For chip-level ATPG:
 
@@ -290,7 +293,7 @@ specification, section 7.4). For chip-level ATPG:
   on ``clk``.
 
 The shift of every chain at its traced length was simulated on the final
-netlists of W16 (``make scan_shift``, 256 bits compared on each chain, all
+netlists of W38 (``make scan_shift``, 256 bits compared on each chain, all
 passing). No ATPG was run, and no scan DEF is written.
 
 8. Memory BIST
@@ -399,33 +402,32 @@ SDC            constraints for func, shift and mbist        ``maar_dc_func.sdc``
 
 The partition's twelve views, from which the top is assembled, are built
 beside them, and the chip needs only those of ``maar_dc``. They come from
-the release databases (``make handoff`` within W35). In W16 the target
-passed on all 24 files, with antenna areas on the 540 signal pins of the
+the release databases (``make handoff`` within W38), where the target
+passed on all 24 files, with antenna areas on the 552 signal pins of the
 two abstracts. The SRAM's fast view in the kit is characterized at
 -55 C, and it stands in the fast corner beside the cells' -40 C view.
 
 11. Sources of the figures
 ==========================
 
-The figures of these notes come from the runs listed below, all on the
-build of the release run W16 (commit ef95475), except those that name run
-W35 (release 1.10, commit da2b0ff), which come from the same targets on
-W35's build.
+The figures of these notes come from the runs listed below, on the build
+of release 1.11's run W38 (commit be96784) or of release 1.4's run W16
+(commit ef95475), as the table gives.
 
 ====================================  ==============================================
 Figures                               Source
 ====================================  ==============================================
-Outline, pin positions, taps          routed DEF of W16, sign-off configuration
+Outline, pin positions, taps          routed DEF of W38, sign-off configuration
 Port budgets                          constraints of the top, sign-off configuration
-Insertion and skew                    ``make flat`` of W16
-Tap currents, drop, allowance         ``make grid_drop`` of W16
+Insertion and skew                    ``make flat`` of W38
+Tap currents, drop, allowance         ``make grid`` of W38
 Reset lengths                         specification, section 5.2; testbench runs
                                       ``ring_reset`` and ``core_reset`` of the
                                       top's sign-off run
-Scan chains                           ``make scan_shift``
+Scan chains                           ``make scan_shift`` of W38
 MBIST cycles, pass and defects        ``make mbist_netlist`` and
-                                      ``make mbist_defects``
-Hand-off views                        ``make handoff``
+                                      ``make mbist_defects`` of W16
+Hand-off views                        ``make handoff`` of W38
 Liberty view against flat timing      ``make handoff-timing`` on W16's build
 Ring latency                          ``make workload_activity``, RTL
 ====================================  ==============================================

@@ -1653,18 +1653,19 @@ Strip at 68%                                       0.76 mm2       0.485 mm2    0
 Die                                                6.86 mm2       4.903 mm2    4.724 mm2
 =================================================  =============  ===========  ===========
 
-The partition is 660.48 x 1614.06 um. Its height is bounded from below by
+The partition is 660.00 x 1614.06 um in release 1.11 (run W38; 660.48 um
+wide in releases 1.9 and 1.10). Its height is bounded from below by
 the SRAM column, which must end in the southern half (791.6 um with its
 halo), and the outline takes the whole count of rows and sites nearest
 to 63% for the partition and 68% for the strip together, sized with 11.5%
 of growth and 1.4% of spares. The top's cells set the strip: at 68% after
 13.5% of growth and 1.4% of spares it asks for slightly more than the
-partitions' row (2711.93 um against 2706.72 um), so the die is sized by
-the strip at 3:2, 2712.00 um wide and 1808.00 um tall, with a west margin
-of 19.68 um beside four partitions and three
-channels of 10.08 um. Below the partitions lies the port-buffer band of
-three rows (11.34 um), filled where no buffer stands, and the strip above
-them is 182.60 um tall.
+partitions' row (2710.88 um against 2708.64 um in W38), so the die is
+sized by the strip at 3:2, 2711.04 um wide and 1807.36 um tall, with a
+west margin of 20.16 um beside four partitions and three channels of
+10.08 um. Below the partitions lies the port-buffer band of three rows
+(11.34 um), filled where no buffer stands, and the strip above them is
+181.96 um tall.
 Utilization counts the strip's whole height. Release 1.4's logic, spares
 and output drivers take the partition 1.6% over its goal of 1.05 mm2 and
 the die 2.2% over the goal of 4.8 mm2, both listed as open with their
