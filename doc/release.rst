@@ -12,21 +12,25 @@ Maar-DC release notes
 1.1 Release
 -----------
 
-Release 1.11 of Maar-DC is built from commit @REL@. It is a new base
+Release 1.11 of Maar-DC is built from commit be96784. It is a new base
 revision after release 1.10: two defects of release 1.10 seen at the
 block's ports, which have one cause, are mended in ``rtl/`` and
 ``model/``, and both levels are laid out anew. Its figures come from one
-``make signoff`` on a clean checkout of that commit (run W37, @MIN@
+``make signoff`` on a clean checkout of that commit (run W38, 80
 minutes at eight threads), which builds both levels from the sources,
 runs the whole sign-off of the partition and then of the top, and every
-own check. @VERDICT@
+own check. W38 gives SIGNOFF PASS at both levels and every own check
+passes, and ``signoff run --release`` then passed on both levels on its
+build, so release 1.11 is signed off.
 Release 1.11 has no ECO, so no frozen check applies to it. Release 1.5's
 ECO scripts and patches (``eco/``, ``flow/eco.mk`` and the ECO
 configurations) stay in the tree outside the build and CI, and run at
 commit 1391d09 (README); release 1.10's bus spacing is part of the top's
-final step and still runs. The first release run, W36 on commit 9191485,
-did not count: the top's tree repair had removed the buffer of the port
-``ring_rst_n``, and its sign-off failed the electrical check (1.5).
+final step and still runs. Two earlier release runs did not count: in
+W36 (commit 9191485) the top's tree repair had removed the buffer of the
+port ``ring_rst_n`` and its sign-off failed the electrical check, and in
+W37 (commit 1596519) the top's sign-off fed the grid at release 1.10's
+tap centres, which ``make tap_sources`` failed (1.5).
 
 1.2 Changes
 -----------
@@ -81,7 +85,7 @@ point (runs LY10 to LY16). The estimator's weight divider now keeps its
 divisor in place and shifts the remainder, and forms the divisor
 ``m * m + 1`` and the numerator on the edge of its operands, so that it
 holds 97 registers fewer for the same quotient on the same edges; the
-partition then stands at 63.2% and @PARTUTIL@ (W37). Each partition
+partition then stands at 63.2% after the tree and 63.5% final (W38). Each partition
 forms its clarity itself and sends it in place of the distance, since
 the top routed the light and distance of every aperture with one gcell
 edge past its tracks (LY19).
@@ -133,7 +137,8 @@ da2b0ff) as its release side, built with ``DC_EARLIER_RULES``, which now
 stands for release 1.10's rule: both runs fail there with their own
 messages and pass on the tree, seeds 1 to 3, and the runs of class pass
 pass on both; ``reference_cut`` stays open and ``false_cuts_16`` a listed
-miss (5,238 decision errors) (run FD6 on a clean checkout of @REL@...).
+miss (5,238 decision errors) (run FD6, on a clean checkout of commit
+9191485, whose RTL, model and bench are the release's).
 The bench's rule checks follow the new rule, and the review build
 compares each aperture's clarity with the model's on every edge and
 prints each aperture's first clarity and its range. The judged
@@ -148,17 +153,138 @@ lines and adds one that measures the distance from the threshold: 10 of
 1.5 Layout changes
 ------------------
 
-@LAYOUT@
+The flow is release 1.10's but for the top's placement, which now holds
+the buffer that each port meets after the repair (75 buffers; the clocks
+and the ADC ports aside). The partition's outline, which the floorplan
+takes as the whole count of rows and sites nearest to its two
+utilization goals, comes out one site narrower with the new cell area:
+660.00 x 1614.06 um (660.48 x 1614.06 um in release 1.10), at 63.2%
+after the tree and 63.5% final. The die follows at 2711.04 x 1807.36 um
+(4.900 mm2), so the ten taps move by up to 0.9 um west and 0.64 um south
+and the ADC pins by up to 1.44 um. The pin placement places the other
+pins anew: 26 of the 80 move by more than 5 um along their edges, the
+framer link's by up to 108 um and ``ring_clk`` and ``ring_rst_n`` by
+about 340 to 360 um. The integration notes give the new positions. The sign-off configuration of the top
+feeds the grid at the new tap centres: W37, with release 1.10's points,
+failed ``make tap_sources`` and did not count (runs W36 and W37 in the
+run record of release 1.11).
+
+The strip stands at 68.3% after global route and 68.5% final (68.0% and
+68.1% in release 1.10), and the top's global route leaves 123 gcell
+edges over their adjusted capacity, none past its tracks (11 in release
+1.10); the partition's leaves 56. The partition places 31,771 cells and
+the top 26,801 (31,050 and 26,560). The top's tree is shorter (2.012 to
+2.315 ns at the slow corner against 2.047 to 2.379 ns), and flat timing's
+hold falls to +0.038 ns in the shift mode at the fast corner, on the
+scan enable of ``nco_freq[10]`` in the top's register file, below the
+aim of +0.05 ns (1.6); the top's own sign-off gives hold of +0.110 ns or
+more on every path. The partition's worst current density rises from
+59.6% to 65.3% of the DC limit, on the Metal1 VSS rail of its top row
+beside a TopMetal1 strap, as in release 1.10, and the top's falls from
+66.1% to 61.7%, now on a Metal5 VDD strap just east of the third VDD tap
+(x 1,343 um), within the bound of 70%. At 1.25 times the power the drop
+summed along each partition's path is at most 1.072% on VDD and 0.971%
+on VSS, so the chip may add 0.928% and 1.029% between its pads and the
+taps.
 
 1.6 Open items
 --------------
 
-@OPEN@
+The items below are open. ``signoff/pending``, which is locked, lists
+those that release 1.6 left open, with release 1.6's figures. The
+weaknesses of the mend are listed in 1.2. The bench's items were run
+again on the tree (release 1.11's RTL, model and bench), and the mutant
+survivors are W38's.
+
+========  ==================================  =================================  ==============================
+Finding   Best figure                         Cause                              State
+========  ==================================  =================================  ==============================
+T3        ``reference_cut`` fails             a reference that never joined      open
+                                              keeps ``WINIT``
+T8        no run                              no spares in the port-buffer       base layers
+                                              band, buf_2 the only buffer
+2         survivor of W38's partition         the sign bit of a pending step     no check that reads it can
+                                              dropped from ``sel_pending``,      hold in the one cycle where it
+                                              read only at the selector's ends   differs
+3, 14,    survivors of W38's top              a register loaded before it is     as in release 1.7
+31                                            read, a Gardner flag, the
+                                              estimator's clock gate
+95, 99    control survivors of W38's top      the light meters of ``u_ap2`` and  no judged check sees the lane
+                                              ``u_ap3`` take another lane's      at the ports
+                                              interpolant or none
+Faults    two realistic faults uncaught       the reciprocal a cycle early,      no run sets up either case
+                                              the saturation fallback left out
+T4        ``false_cuts_16`` 5,238 decision    every aperture at the floor        outside the working range
+          errors
+Clarity   a lit aperture at amplitude 7 and   clarity of a weak signal lies      weakness of the mend (1.2)
+          noise 4 reads one step above        near that of noise alone
+          apertures without signal
+Dark ref  a reference without light gives     rivals that follow its noise       weakness of the mend (1.2)
+          way at 2,391 to 6,999 cycles to     read clearer only slowly
+          rivals at amplitude 7 (1,038 on
+          release 1.10)
+Bench     ``light_reference`` seed 2 fails    two moves of the weak case in      outside the lists; seeds 1 and
+          with 8 decision errors against 4    the delay ramp; passes on 1.10     3 to 6 pass
+Flat      hold +0.038 ns in the shift mode    the scan enable of                 the aim is not met; the flat
+          at the fast corner against the aim  ``nco_freq[10]``, +0.110 ns or     check (hold at or above 0)
+          of +0.05 ns                         more in the top's own sign-off     passes
+Model     ``r5_steady_on`` and ``_off`` seed  model and design apart from        not known; the runs pass
+          1: soft 98 against 99               cycle 5,041, on release 1.5 too
+Bench     drops counted at the start of a     a drop during the ring read of     the bench counts from the
+          counted check                       ``DROP_COUNT`` that starts the     model's count while it
+                                              check is absorbed by the search    compares exactly; after that
+                                                                                 the race remains
+Bench     ``late_handover`` seed 3 fails its  the weak rule hands the reference  ``make findings`` runs seeds
+          set-up on 1.6 to 1.11               to the moved aperture first        1 and 2
+Bench     ``workload`` seed 2 fails in        2 decision errors, on releases     the judged seed passes
+          ``equal_fill``                      1.7 to 1.11; not traced
+Bench     ``loop_limits`` seed 3 fails        the loop filter reaches one of     the judged seed passes
+                                              its two limits only, on releases
+                                              1.8 to 1.11; not traced
+========  ==================================  =================================  ==============================
+
+Release 1.10's row of the noisy reference (2.6) is mended (1.2), and
+release 1.10's top survivor 18 (``joined_before[3]`` held at 1) is not
+among the mutants that W38 draws, so it is neither caught nor ruled out. Of the top's control
+survivors, 92 holds the MBIST controller's write enable at read and 94
+leaves the ring node's ready flag without reset, as in release 1.10.
 
 1.7 Figures
 -----------
 
-@FIGURES@
+The figures of run W38 are listed below beside those of release 1.10.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.10 (W35)         Release 1.11 (W38)
+=======================================  =========================  =========================
+Partition setup / hold                   +0.304 / +0.066 ns         +0.378 / +0.074 ns
+Top setup / hold                         +0.642 / +0.142 ns         +0.726 / +0.110 ns
+Flat setup / hold                        +0.308 / +0.052 ns         +0.408 / +0.038 ns
+Insertion, skew, slow corner             2.047 to 2.379, 0.332 ns   2.012 to 2.315, 0.303 ns
+IR drop, partition / top                 0.586% / 0.359%            0.572% / 0.346%
+Drop sum at 1.25 x, VDD / VSS            1.154% / 1.083%            1.117% / 1.049%
+Current density, partition / top         59.6% / 66.1%              65.3% / 61.7%
+Power, partition / block                 64.1 / 278.5 mW            63.7 / 277.0 mW
+Area, partition / die                    1.066 / 4.903 mm2          1.065 / 4.900 mm2
+Partition, after the tree / final        63.6% / 63.7%              63.2% / 63.5%
+Strip, after global route / final        68.0% / 68.1%              68.3% / 68.5%
+Cells placed, partition / top            31,050 / 26,560            31,771 / 26,801
+Cells synthesized, partition / top       25,967 / 22,123            26,379 / 21,988
+Registers, flat (func mode)              12,904                     12,596
+Line rate, workload run                  520.06 Mb/s                520.06 Mb/s
+Workload run, cycles                     206,355                    215,085
+TM2.bR markers, top (``wide_space``)     0                          0
+Mutants, partition                       26/30, 16/20               26/30, 16/20
+Mutants, top                             26/30, 16/20               27/30, 16/20
+Coverage, partition lines / branches     97.8% / 97.1%              97.4% / 96.6%
+Coverage, top lines / branches           98.3% / 96.3%              98.0% / 96.0%
+=======================================  =========================  =========================
+
+The partition's estimator holds the clarity's sum and code and the
+top's choice reads them, while the divider holds 97 registers fewer, so
+the partition synthesizes to 412 cells more and places 721 more, with
+spares, tree and repair. The workload run is longer by the judged
+``dim_reference`` phase's move back to aperture 0 (1.4).
 
 2. Release 1.10
 ===============
