@@ -186,6 +186,27 @@ LY9   d0161ec  both         final       +0.608      0       +0.120 fast    11 ed
 KD2   d0161ec  maar_dc      kit deck    n/a         n/a     n/a            n/a         0    TopMetal1, TopVia2, TopMetal2: clean
 W35   da2b0ff  dc_aperture  sign-off    +0.304      0       +0.066         n/a         0    PASS, --release PASS, 64.1 mW, CD 59.6%
 W35   da2b0ff  maar_dc      sign-off    +0.642      0       +0.142         n/a         0    PASS, --release PASS, 278.5 mW, CD 66.1%
+LY10  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  clarity by division: 65.6%
+LY11  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  count near thresholds: 64.6%
+LY12  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  two logarithms: 64.9%
+LY13  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  one sum, light from levels: 64.1%
+LY14  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  light, spread sent: 64.3%
+LY15  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  LY14, synthesis seed 2: 64.5%
+LY16  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  LY14 at medium: 64.9%
+LY17  8eb0392  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  divider's shifted copy gone: 64.0%
+LY18  66cf693  dc_aperture  final       n/a         n/a     n/a            n/a         n/a  divisor on operand edge: 63.4%
+LY19  6e031f8  both         global rt.  n/a         n/a     n/a            88, 1 past  n/a  48 wires to the top: refused
+LY20  f0309e5  dc_aperture  final       +0.393      0       +0.072         n/a         n/a  clarity sent: 63.2% / 63.5%
+LY20  f0309e5  maar_dc      final       +0.453      0       +0.125         71 edges    n/a  strip 67.9% / 68.2%
+MU3   f0309e5  both         mutants     n/a         n/a     n/a            n/a         n/a  bars met; top survivor 13 new
+LT2   958b6ca  both         RTL runs    n/a         n/a     n/a            n/a         n/a  table of 5.1, three seeds
+FD6   9191485  both         bench       n/a         n/a     n/a            n/a         n/a  findings PASS (false_cuts_16 5,238), faults 10/10
+W36   9191485  dc_aperture  sign-off    +0.378      0       +0.074         n/a         0    PASS
+W36   9191485  maar_dc      sign-off    n/a         n/a     n/a            n/a         n/a  FAIL electrical (port buffer); stopped
+W37   1596519  dc_aperture  sign-off    +0.378      0       +0.074         n/a         0    PASS, 63.7 mW, CD 65.3%
+W37   1596519  maar_dc      sign-off    +0.726      0       +0.110         n/a         0    PASS; FAIL tap_sources
+W38   be96784  dc_aperture  sign-off    +0.378      0       +0.074         n/a         0    PASS, --release PASS, 63.7 mW, CD 65.3%
+W38   be96784  maar_dc      sign-off    +0.726      0       +0.110         n/a         0    PASS, --release PASS, 277.0 mW, CD 61.7%
 ====  =======  ===========  ==========  ==========  ======  =============  ==========  ===  =========================
 
 A1 and A2 ran on the commit named with the outline settings of their row
@@ -367,6 +388,20 @@ final DEF matches W34's but for the buses and their vias, and KD2 the
 kit's deck on LY9's top (``release110.rst``). W35 is release 1.10's
 ``make signoff`` on a clean checkout of da2b0ff.
 
+LY10 to LY18 laid out forms of release 1.11's clarity measure, LY11 to
+LY17 on the working tree after 8eb0392; their "Area" column gives the
+partition's utilization at the end (``release111.rst``). LY19 and LY20
+are ``make all`` with the clarity formed at the top (on a working tree
+whose partition 6e031f8 holds) and in the partition,
+whose "Overflow" counts gcell edges over their adjusted capacity. MU3 is
+the sign-off command's mutant check alone on both levels of LY20's tree,
+LT2 the review build's measurement runs behind specification 5.1, and
+FD6 ``make findings`` and ``make faults`` on a clean checkout of
+9191485. W36 to W38 are ``make signoff`` on clean checkouts: W36's top
+failed the electrical check on the port buffer of ``ring_rst_n`` and was
+stopped, W37's own check ``tap_sources`` failed on the sign-off's supply
+points, and W38 is release 1.11's run.
+
 2. Records
 ==========
 
@@ -398,3 +433,5 @@ kit's deck on LY9's top (``release110.rst``). W35 is release 1.10's
   (runs DS1, RG19, FD5, LY8, SO2, FL3 and W34).
 - ``release110.rst``: the bus spacing runs of release 1.10 (runs KD1,
   WS1, BS1 to BS4, LY9, KD2 and W35).
+- ``release111.rst``: the clarity, area and layout runs of release 1.11
+  (runs LY10 to LY20, MU3, LT2, FD6 and W36 to W38).

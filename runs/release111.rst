@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =======================================================================
-Release 1.11 runs: LY10 to LY20, MU3, LT2, FD6, W36
+Release 1.11 runs: LY10 to LY20, MU3, LT2, FD6, W36 to W38
 =======================================================================
 
 1. The measure and the partition's area (LY10 to LY18)
@@ -127,3 +127,87 @@ by the dim run at 8,791 cycles, as 5.1's table gives.
 errors against 4 allowed around two moves of the weak case (aperture 2 to
 3 and back) during its delay ramp; it passes on release 1.10, whose
 outshone move comes at another cycle, and on seeds 1 and 3 to 6.
+
+5. Defect and fault runs (FD6)
+==============================
+
+FD6 ran ``make findings`` and ``make faults`` on a clean checkout of
+commit 9191485, whose RTL, model and bench are those of release 1.11
+(18 and 1 minutes). ``make findings`` built release 1.10's RTL and model
+(commit da2b0ff) with ``DC_EARLIER_RULES`` beside the tree, both with the
+tree's bench, and passed: 185 runs, of which ``noisy_reference`` and
+``dark_rivals`` fail on release 1.10 on seeds 1 to 3 with their own
+messages (the reference kept at aperture 0 for 60,000 cycles with 1,031
+to 1,071 of the last 12,600 decisions wrong; the reference away from the
+lone lit aperture on 41 of 41 reads) and pass on the tree, the runs of
+class pass pass on both, ``reference_cut`` fails on both (finding T3,
+open) and ``false_cuts_16`` fails on the tree with 5,238 decision errors
+(listed miss). ``make faults`` caught 10 of 10 faults, among them
+``spread_from_threshold`` (the distance measured from the threshold, not
+from the nearer level), which ``noisy_reference`` catches at cycle 618 by
+the clarity that the review build compares with the model's.
+
+6. Release runs (W36 to W38)
+============================
+
+Each release run is ``make signoff`` on a clean checkout at eight
+threads. W36 (commit 9191485) passed the partition's sign-off, and the
+top's failed its electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   27 of 28 items passed, 49 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+
+The top's placement had buffered ``ring_rst_n`` at its port, and the
+tree's setup repair later removed that buffer, so the port met its
+synchronizer's logic directly. The run was stopped. Commit ac685d1 holds
+the buffer that each port meets after the placement's repair (75 of them,
+the clocks and the ADC ports aside, whose buffers the floorplan holds), and
+the top's layout groups then passed on the working tree.
+
+W37 (commit 1596519) gave SIGNOFF PASS at both levels, and every own
+check passed but ``tap_sources``:
+
+.. code-block:: text
+
+   mismatch: VDD source ['TopMetal2', 241.2, 1798.0] lies off the centre of its tap
+   layout's taps: sources.VDD = [["TopMetal2", 241.105, 1797.360], ...
+   FAIL signoff: tap_sources
+
+The partition came out one site narrower (660.00 um against 660.48 um),
+so the die shrank to 2711.04 x 1807.36 um and the taps moved, while the
+top's sign-off configuration still fed the grid at release 1.10's
+points. W37's figures are W38's but for the top's drops and tap currents.
+Commit be96784 sets the supply points at the routed taps' centres.
+
+W38 (commit be96784) is release 1.11's run. It took 80 minutes and
+ended ``PASS signoff``, with SIGNOFF PASS at both levels, and ``signoff
+run --release`` then passed on both levels on its build. Its layouts are
+W37's (the final DEF files of both levels match byte for byte), and so
+are all its figures but the top's grid: fed at the taps' centres, the
+top's static drop is 0.346% (0.347% in W37), and the tap currents move by
+at most 0.8 mA. The figures against release 1.10's W35 are listed below.
+
+=====================================  ===================  ===================
+Figure                                 W35 (release 1.10)   W38 (release 1.11)
+=====================================  ===================  ===================
+Partition setup / hold                 +0.304 / +0.066 ns   +0.378 / +0.074 ns
+Top setup / hold                       +0.642 / +0.142 ns   +0.726 / +0.110 ns
+Flat setup / hold                      +0.308 / +0.052 ns   +0.408 / +0.038 ns
+IR drop, partition / top               0.586% / 0.359%      0.572% / 0.346%
+Drop sum at 1.25 x, VDD / VSS          1.154% / 1.083%      1.117% / 1.049%
+Current density, partition / top       59.6% / 66.1%        65.3% / 61.7%
+Partition outline                      660.48 x 1614.06 um  660.00 x 1614.06 um
+Die                                    2712.00 x 1808.00    2711.04 x 1807.36
+Partition, after the tree / final      63.6% / 63.7%        63.2% / 63.5%
+Strip, after global route / final      68.0% / 68.1%        68.3% / 68.5%
+Top global route, edges over capacity  11                   123, none past
+Mutants, top                           26/30, 16/20         27/30, 16/20
+=====================================  ===================  ===================
+
+Flat timing's hold of +0.038 ns lies in the shift mode at the fast
+corner, on the scan enable of ``u_ring_controller.u_regs.nco_freq[10]``
+(required 0.98 ns, arrival 1.01 ns), below the aim of +0.05 ns; the flat
+analysis takes no clock reconvergence credit, and the top's own sign-off
+gives hold of +0.110 ns or more. It is listed as open.

@@ -638,3 +638,52 @@ as below; ``make signoff`` ended ``PASS signoff``.
     --release:
     SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
+
+18. Release run W38
+===================
+
+W38 is ``make signoff`` on a clean checkout of commit be96784 at eight
+threads, release 1.11 (``release111.rst``, section 6). Its verdicts,
+figures, the top's mutant survivors, flat timing, the TopMetal2
+wide-space check, the tap check, both levels' current density and
+``signoff run --release`` on its build read as below; ``make signoff``
+ended ``PASS signoff``.
+
+::
+
+    SIGNOFF PASS dc_aperture: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS maar_dc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+    dc_aperture  setup_slack_ns=0.37752 hold_slack_ns=0.073539 power_mw=63.705
+                 die_area_um2=1.0653e+06 synth_cells=26379 ir_drop_pct=0.57167
+    maar_dc      setup_slack_ns=0.72605 hold_slack_ns=0.11039 power_mw=277.01
+                 die_area_um2=4.8998e+06 synth_cells=21988 ir_drop_pct=0.34650
+
+    maar_dc      PASS  electrical   28 of 28 items passed, 80 s
+    maar_dc      PASS  mutants      2 of 2 items passed, 1190 s
+                 survivor 3 (all): rtl/dc_power_estimator.sv:475: u_ap1.u_estimator.s4_weigh is never reset
+                 survivor 14 (all): rtl/dc_gardner.sv:96: u_gardner.norm_valid[0] stuck at 1 ...
+                 survivor 31 (all): rtl/dc_power_estimator.sv:491: 's3_valid[0] || s3_valid[1]' stuck at 1 ...
+                 survivors 92, 94, 95 and 99 (control)
+
+    PASS func  slow 12596 registers, insertion 2.012 to 2.315 ns, skew 0.303 ns, setup +0.408 ns, hold +0.168 ns
+    PASS shift fast 12877 registers, insertion 0.927 to 1.066 ns, skew 0.138 ns, setup +25.825 ns, hold +0.038 ns
+
+    PASS wide_space dc_aperture: no space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um
+    PASS wide_space maar_dc: no space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um
+    PASS wide_space_bad: the 4 breaking cases of 8 found, the others kept, alone and together
+
+    tap_sources:
+    VDD   (  241.105, 1797.360)  (241.105, 1797.360)
+    VSS   ( 2469.935, 1797.360)  (2469.935, 1797.360)
+    PASS
+
+    current density, 1.25 times the power, 125 C:
+    dc_aperture  VSS   Metal1   0.1436 of 0.2199 mA  0.653  (445.93, 1610.28) width 0.44 um
+    maar_dc      VDD   Metal5   0.9870 of 1.5991 mA  0.617  (1343.14, 1799.22) width 1.60 um
+
+    PASS signoff
+
+    --release:
+    SIGNOFF PASS dc_aperture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS maar_dc: 31 passed; not applicable: frozen, rebuilt, faults
