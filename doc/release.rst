@@ -85,10 +85,10 @@ point (runs LY10 to LY16). The estimator's weight divider now keeps its
 divisor in place and shifts the remainder, and forms the divisor
 ``m * m + 1`` and the numerator on the edge of its operands, so that it
 holds 97 registers fewer for the same quotient on the same edges; the
-partition then stands at 63.2% after the tree and 63.5% final (W38). Each partition
-forms its clarity itself and sends it in place of the distance, since
-the top routed the light and distance of every aperture with one gcell
-edge past its tracks (LY19).
+partition then stands at 63.2% after the tree and 63.5% final (W38).
+Each partition forms its clarity itself and sends it in place of the
+distance, since the top routed the light and distance of every aperture
+with one gcell edge past its tracks (LY19).
 
 Port buffers of the top. The top's placement now holds the buffer that
 each port meets after its repair, the clocks and the ADC ports aside,
@@ -125,14 +125,16 @@ The mend leaves the weaknesses below.
 CI keeps its twenty steps. The specification (3.7, 3.8 and 5.1), the
 interface specification (``wsmp_amplitude``), the integration notes
 (section 1), the design review (section 16), the bench's README, the
-README and these notes state the change.
+README and these notes state the change. The integration notes (sections
+1 to 3, 5, 7, 10 and 11), the specification (10.1) and the grid analysis
+give release 1.11's outline, pins, taps, clock, scan chains and grid
+figures.
 
 1.4 Tests
 ---------
 
-Two bench runs were written from the reports, with a noise of its own
-for each aperture, by a helper that wrote no RTL: ``noisy_reference`` and
-``dark_rivals``. ``make findings`` now takes release 1.10 (commit
+Two bench runs, ``noisy_reference`` and ``dark_rivals``, set up the two
+defects' stimuli, with a noise of its own for each aperture. ``make findings`` now takes release 1.10 (commit
 da2b0ff) as its release side, built with ``DC_EARLIER_RULES``, which now
 stands for release 1.10's rule: both runs fail there with their own
 messages and pass on the tree, seeds 1 to 3, and the runs of class pass
