@@ -211,3 +211,7 @@ corner, on the scan enable of ``u_ring_controller.u_regs.nco_freq[10]``
 (required 0.98 ns, arrival 1.01 ns), below the aim of +0.05 ns; the flat
 analysis takes no clock reconvergence credit, and the top's own sign-off
 gives hold of +0.110 ns or more. It is listed as open.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed all
+twenty steps on be96784 in 20.7 minutes, on 1596519 in 23.0 minutes, and
+on 9191485 failed one, ``layout_maar_dc``, on the same port buffer as W36.
